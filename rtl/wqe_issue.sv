@@ -1,0 +1,296 @@
+// Fetch issue: row read, line count, credit check, way reservation, tracker fill and host read.
+module wqe_issue
+  import wqe_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // SCHEDULER
+  input  logic                   pick_valid,
+  input  logic [QUEUE_BITS-1:0]  pick_queue,
+  output logic                   pick_take,
+
+  // POINTER CACHE
+  output logic                   issue_request,
+  output logic [QUEUE_BITS-1:0]  issue_queue,
+  input  logic                   issue_accept,
+  input  logic                   b_issue,
+  input  logic [3:0]             b_entry,
+  input  logic [ROW_CREDIT_LSB+CREDIT_BITS-1:0] b_row,
+  input  logic                   b_enable,
+  input  logic                   b_flushing,
+  output logic                   grant_valid,
+  output logic [3:0]             grant_entry,
+  output logic [INDEX_BITS-1:0]  grant_fi,
+  output logic                   issue_eval_valid,
+  output logic                   hold_valid,
+  output logic [3:0]             hold_entry,
+
+  // TRACKERS
+  input  logic                   free_valid,
+  input  logic [TAG_ID_BITS-1:0] free_tag,
+  input  logic                   free_many,
+  output logic                   alloc_valid,
+  output logic [TAG_ID_BITS-1:0] alloc_tag,
+  output logic [1:0]             alloc_bank,
+  output logic [SET_BITS-1:0]    alloc_set,
+  output logic [7:0]             alloc_ways,
+  output logic [3:0]             alloc_quarters,
+
+  // RESERVATION
+  output logic [3:0]             resv_valid,
+  output logic [QUEUE_BITS-1:0]  resv_queue,
+  output logic [INDEX_BITS-1:0]  resv_index,
+  output logic [SET_BITS-1:0]    resv_set,
+  output logic [2:0]             resv_count,
+  input  logic [3:0]             resv_done,
+  input  logic [3:0]             resv_grant,
+  input  logic [3:0]             resv_victim,
+  input  logic [7:0]             resv_ways_0,
+  input  logic [7:0]             resv_ways_1,
+  input  logic [7:0]             resv_ways_2,
+  input  logic [7:0]             resv_ways_3,
+  input  logic [QUEUE_BITS-1:0]  resv_victim_queue_0,
+  input  logic [QUEUE_BITS-1:0]  resv_victim_queue_1,
+  input  logic [QUEUE_BITS-1:0]  resv_victim_queue_2,
+  input  logic [QUEUE_BITS-1:0]  resv_victim_queue_3,
+
+  // HOST READ
+  output logic                   rdreq_valid,
+  input  logic                   rdreq_ready,
+  output logic [ADDR_BITS-1:0]   rdreq_addr,
+  output logic [TAG_ID_BITS-1:0] rdreq_tag,
+
+  // FLUSH AND EVENTS
+  output logic                   busy,
+  output logic                   victim_valid,
+  output logic [QUEUE_BITS-1:0]  victim_queue,
+  output logic                   cfg_evt_deny
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    REQUEST,
+    ROW,
+    COUNT,
+    ROOM,
+    DECIDE,
+    RESERVE,
+    SEND
+  } state_t;
+
+  state_t state;
+
+  logic [QUEUE_BITS-1:0]  queue;
+  logic [TAG_ID_BITS-1:0] tag;
+  logic [3:0]             entry;
+  logic                   active;
+  logic [INDEX_BITS-1:0]  pi;
+  logic [INDEX_BITS-1:0]  fi;
+  logic [INDEX_BITS-1:0]  ci;
+  logic [BASE_BITS-1:0]   base;
+  logic [3:0]             size;
+  logic [CREDIT_BITS-1:0] credit;
+  logic [INDEX_BITS-1:0]  posted;
+  logic [INDEX_BITS-1:0]  fetched;
+  logic [2:0]             group_left;
+  logic [2:0]             count;
+  logic [INDEX_BITS:0]    room;
+  logic [1:0]             bank;
+  logic [SET_BITS-1:0]    set;
+  logic [ADDR_BITS-1:0]   address;
+
+  logic                   done;
+  logic                   granted;
+  logic                   denied_victim;
+  logic [7:0]             ways;
+  logic [QUEUE_BITS-1:0]  denied_victim_queue;
+  logic                   go;
+  logic                   abort;
+  logic [7:0]             ways_by_offset;
+  logic [3:0]             quarters;
+
+  // BANK ANSWER
+  always_comb begin
+    case (bank)
+      2'd0: ways = resv_ways_0;
+      2'd1: ways = resv_ways_1;
+      2'd2: ways = resv_ways_2;
+      default: ways = resv_ways_3;
+    endcase
+    case (bank)
+      2'd0: denied_victim_queue = resv_victim_queue_0;
+      2'd1: denied_victim_queue = resv_victim_queue_1;
+      2'd2: denied_victim_queue = resv_victim_queue_2;
+      default: denied_victim_queue = resv_victim_queue_3;
+    endcase
+  end
+
+  assign done = resv_done[bank];
+  assign granted = resv_grant[bank];
+  assign denied_victim = resv_victim[bank];
+
+  // Line k of the request sits at offset fi[1:0] + k of the group
+  always_comb begin
+    ways_by_offset = '0;
+    quarters = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (3'(k) < count) begin
+        ways_by_offset[2*(fi[1:0] + 2'(k)) +: 2] = ways[2*k +: 2];
+        quarters[fi[1:0] + 2'(k)] = 1'b1;
+      end
+    end
+  end
+
+  // DECISION
+  assign go = active && posted != '0 && !room[INDEX_BITS] && room[INDEX_BITS-1:0] >= 16'(count)
+              && (count == group_left || free_many);
+  assign abort = state == DECIDE && !go;
+
+  // STATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (pick_valid && free_valid) begin
+            state <= REQUEST;
+          end
+        end
+        REQUEST: begin
+          if (issue_accept) begin
+            state <= ROW;
+          end
+        end
+        ROW: begin
+          if (b_issue) begin
+            state <= COUNT;
+          end
+        end
+        COUNT: begin
+          state <= ROOM;
+        end
+        ROOM: begin
+          state <= DECIDE;
+        end
+        DECIDE: begin
+          state <= go ? RESERVE : IDLE;
+        end
+        RESERVE: begin
+          if (done) begin
+            state <= granted ? SEND : IDLE;
+          end
+        end
+        default: begin
+          if (!rdreq_valid || rdreq_ready) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign pick_take = state == IDLE && pick_valid && free_valid;
+  assign issue_request = state == REQUEST;
+  assign issue_queue = queue;
+  assign busy = state != IDLE && state != SEND;
+  assign hold_valid = state == COUNT || state == ROOM || state == DECIDE || state == RESERVE;
+  assign hold_entry = entry;
+  assign grant_valid = state == RESERVE && done && granted;
+  assign grant_entry = entry;
+  assign grant_fi = fi + 16'(count);
+  assign issue_eval_valid = abort || (state == RESERVE && done && !granted);
+
+  // REQUEST DATA
+  always_ff @(posedge clk) begin
+    if (pick_take) begin
+      queue <= pick_queue;
+      tag <= free_tag;
+    end
+    if (state == ROW && b_issue) begin
+      entry <= b_entry;
+      active <= b_enable && !b_flushing;
+      pi <= b_row[ROW_PI_LSB +: INDEX_BITS];
+      fi <= b_row[ROW_FI_LSB +: INDEX_BITS];
+      ci <= b_row[ROW_CI_LSB +: INDEX_BITS];
+      base <= b_row[ROW_BASE_LSB +: BASE_BITS];
+      size <= b_row[ROW_SIZE_LSB +: 4];
+      credit <= b_row[ROW_CREDIT_LSB +: CREDIT_BITS];
+    end
+    if (state == COUNT) begin
+      posted <= pi - fi;
+      fetched <= fi - ci;
+      group_left <= 3'd4 - {1'b0, fi[1:0]};
+      bank <= line_bank(queue, fi);
+      set <= line_set(queue, fi);
+      address <= group_address(base, size, fi);
+    end
+    if (state == ROOM) begin
+      count <= posted < 16'(group_left) ? posted[2:0] : group_left;
+      room <= {1'b0, credit} - {1'b0, fetched};
+    end
+  end
+
+  // RESERVATION REQUEST
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resv_valid <= '0;
+    end else begin
+      resv_valid <= (state == DECIDE && go) ? (4'b0001 << bank) : 4'b0000;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == DECIDE) begin
+      resv_queue <= queue;
+      resv_index <= fi;
+      resv_set <= set;
+      resv_count <= count;
+    end
+  end
+
+  // TRACKER FILL
+  assign alloc_valid = grant_valid;
+  assign alloc_tag = tag;
+  assign alloc_bank = bank;
+  assign alloc_set = set;
+  assign alloc_ways = ways_by_offset;
+  assign alloc_quarters = quarters;
+
+  // HOST READ
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rdreq_valid <= 1'b0;
+    end else if (state == SEND && (!rdreq_valid || rdreq_ready)) begin
+      rdreq_valid <= 1'b1;
+    end else if (rdreq_ready) begin
+      rdreq_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == SEND && (!rdreq_valid || rdreq_ready)) begin
+      rdreq_addr <= address;
+      rdreq_tag <= tag;
+    end
+  end
+
+  // DENY
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_evt_deny <= 1'b0;
+      victim_valid <= 1'b0;
+    end else begin
+      cfg_evt_deny <= state == RESERVE && done && !granted;
+      victim_valid <= state == RESERVE && done && !granted && denied_victim;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == RESERVE && done) begin
+      victim_queue <= denied_victim_queue;
+    end
+  end
+
+endmodule
