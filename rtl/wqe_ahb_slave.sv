@@ -1,0 +1,129 @@
+// AHB-Lite slave that hands every register access to the core clock domain.
+module wqe_ahb_slave (
+  input  logic        hclk,
+  input  logic        hrst_n,
+
+  // AHB-Lite
+  input  logic        ahb_sel,
+  input  logic [15:0] ahb_addr,
+  input  logic [1:0]  ahb_trans,
+  input  logic        ahb_write,
+  input  logic [2:0]  ahb_size,
+  input  logic [31:0] ahb_wdata,
+  input  logic        ahb_ready,
+  output logic        ahb_readyout,
+  output logic [31:0] ahb_rdata,
+  output logic        ahb_resp,
+
+  // Crossing, held stable while req is high
+  output logic        req,
+  output logic        req_write,
+  output logic [13:0] req_addr,
+  output logic [31:0] req_wdata,
+  input  logic        ack_sync,
+  input  logic        active_sync,
+  input  logic [31:0] resp_rdata,
+  input  logic        resp_error
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    DATA,
+    ISSUE,
+    WAIT,
+    ERROR_END
+  } state_t;
+
+  state_t     state;
+  logic [2:0] settle;
+  logic       settled;
+  logic       start;
+  logic       bad_access;
+  logic       crossing_idle;
+  logic       unused_trans_bit;
+
+  // IDLE and BUSY transfers get a zero-wait OKAY, so only bit 1 of the transfer type matters
+  assign unused_trans_bit = ahb_trans[0];
+  assign start = ahb_sel & ahb_ready & ahb_trans[1];
+  assign bad_access = (ahb_size != 3'b010) | (ahb_addr[1:0] != 2'b00);
+
+  // SETTLE AFTER RESET
+  // An access abandoned by this reset may still be running in the core, and its busy flag needs
+  // up to about two synchronizer delays to arrive. We wait four cycles before trusting it, which
+  // holds while clk is at least as fast as hclk.
+  assign settled = settle[2];
+  assign crossing_idle = settled & ~ack_sync & ~active_sync;
+
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) settle <= '0;
+    else if (!settled) settle <= settle + 3'd1;
+  end
+
+  // TRANSFER CONTROL
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
+      state <= IDLE;
+      ahb_readyout <= 1'b1;
+      ahb_resp <= 1'b0;
+      req <= 1'b0;
+    end else if (ahb_readyout) begin
+      ahb_resp <= 1'b0;
+      state <= IDLE;
+      if (start) begin
+        ahb_readyout <= 1'b0;
+        if (bad_access) begin
+          ahb_resp <= 1'b1;
+          state <= ERROR_END;
+        end else begin
+          state <= DATA;
+        end
+      end
+    end else begin
+      case (state)
+        DATA: begin
+          state <= ISSUE;
+        end
+        ISSUE: begin
+          if (crossing_idle) begin
+            req <= 1'b1;
+            state <= WAIT;
+          end
+        end
+        WAIT: begin
+          if (ack_sync) begin
+            req <= 1'b0;
+            if (resp_error) begin
+              ahb_resp <= 1'b1;
+              state <= ERROR_END;
+            end else begin
+              ahb_readyout <= 1'b1;
+              state <= IDLE;
+            end
+          end
+        end
+        ERROR_END: begin
+          ahb_readyout <= 1'b1;
+        end
+        default: begin
+          ahb_readyout <= 1'b1;
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // ACCESS REGISTERS
+  // Write data is taken one cycle before req rises, so it is stable when the core samples it
+  always_ff @(posedge hclk) begin
+    if (ahb_readyout && start) begin
+      req_addr <= ahb_addr[15:2];
+      req_write <= ahb_write;
+    end
+    if (state == DATA) req_wdata <= ahb_wdata;
+  end
+
+  always_ff @(posedge hclk) begin
+    if (state == WAIT && ack_sync) ahb_rdata <= resp_rdata;
+  end
+
+endmodule
