@@ -1,0 +1,128 @@
+Design review
+=============
+
+Before design work began, the plan was reviewed against concrete failing cases, and this table keeps the
+result. Each row gives the case that breaks the plan as first written, its severity, the fix taken into
+:doc:`plan` and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - One queue is consumed in every cycle. After a miss, or after a multi-line hit whose squashed
+       followers were still counted, every later speculative ``CI`` is too high, and the queue is
+       answered not-ready for as long as it is polled. Two queues consumed in turn lock up the same way.
+     - serious
+     - Commits are made per answer slot, each slot moving ``CI`` by one for the queue whose line it
+       carries. The guess repairs itself. The merge reports a wrong index, and the fetch partition stops
+       counting that queue's requests in flight and guesses again from the true ``CI``. A request whose
+       count an earlier repair has already cleared does not repair again.
+     - Murphi pipeline model (liveness and order). Bench run ``test=stream``.
+   * - DR-2
+     - The credit limit is 4 and four lines are fetched. A doorbell with ``PI`` = 8 arrives while no
+       credit is left. The consume returns credit, but only a doorbell sets the ready bit, so lines 4 to
+       7 are never fetched.
+     - serious
+     - Every commit that changes ``PI``, ``FI``, ``CI`` or the enable bit evaluates readiness again.
+     - Bench run ``test=credit``.
+   * - DR-3
+     - Consumes rotate over 17 or more queues of one pointer macro and read it in every cycle. Dirty rows
+       never get a write cycle, doorbells and fetch issue for that macro starve, and the next consume
+       finds no cache entry, so it either stalls and breaks the fixed latency or loses its commit.
+     - serious
+     - A consume pins its entry from C1 to its commit, and the cache keeps free or clean entries for the
+       commits in flight. Any other access that has waited four cycles takes the macro, and the consume
+       it displaces is answered not-ready and counted. The worst-case rate of one line every two cycles
+       is stated.
+     - Bench run ``test=rotate`` (20 queues of one pointer macro, fixed latency, progress of doorbells
+       and fetches, rate measured).
+   * - DR-4
+     - With ``FI`` = 0xFFF8 and ``PI`` = 0x0002, taking the lesser of ``PI`` and the group end selects 10
+       lines over three groups, which never fit. With ``FI`` = 0xFFFC and ``PI`` = 0xFFFE, it takes the
+       wrapped group end and fetches lines that were never posted.
+     - serious
+     - ``n = min((PI - FI) mod 2^16, 4 - FI[1:0])``, and all index arithmetic is done on distances
+       modulo 2^16.
+     - Bench run ``test=wrap`` (rings of 4 and 32,768 entries).
+   * - DR-5
+     - R0 is a 2-line hit in bank 0, R1 a 4-line hit in bank 1 squashed by R0's continuation, and R2 a
+       1-line hit in bank 1. Bank 1 goes on reading R1's continuation lines and blocks R2, or, if the
+       lookup wins, a beat carries the wrong line.
+     - minor with the rule, serious without
+     - Continuation reads win the data macros, and the merge's cancels reach the banks in C6.
+     - Bench run ``test=cancel`` (exactly this sequence, R2 must hit).
+   * - DR-6
+     - A core reset alone loses the dirty pointer cache. The macro row keeps enable set with old ``CI``
+       and ``FI``, so the first doorbell after the reset refetches old lines and the head line is not
+       fetched again.
+     - serious
+     - Enable and ready bits are flops cleared by a core reset, and software rewrites the rows before
+       enabling.
+     - Bench run ``test=core_reset`` (mid-traffic, doorbell and consume in the first cycle after).
+   * - DR-7
+     - Software disables a queue, rewrites its ring base and enables it. Old tags still hit and return
+       descriptors of the old ring, the old group's completion fills lines of the new ring, and
+       ``FI - CI`` wraps to 65,535.
+     - serious
+     - A disable flushes the queue (issue stops, trackers drain, lines ``CI`` to ``FI`` are freed, ``FI``
+       is set to ``CI``), and a status bit shows when configuration may be written.
+     - Bench run ``test=reconfig`` (resident lines and an outstanding read at the disable, no stale
+       descriptor, accounting intact).
+   * - DR-8
+     - The driver writes a 3-line descriptor across a group boundary. The head never completes, the queue
+       stays not-ready, and its lines hold a set that the all-or-nothing reservations of other queues then
+       cannot get.
+     - serious
+     - A head whose extra lines cross its group end flushes and disables the queue and sets an error
+       register.
+     - Bench run ``test=reconfig`` (crossing descriptor, another queue on the same set keeps working).
+   * - DR-9
+     - With a credit limit of 2 and a full group pending, the range never fits, and the queue is picked
+       again and again without being issued.
+     - minor
+     - The credit limit is at least 4, and a smaller write is stored as 4.
+     - Bench run ``test=credit`` (write 2, read 4, the queue progresses).
+   * - DR-10
+     - A paused queue keeps one filled line in a set. Another queue's 4-line group that maps there is
+       denied on every retry while the bank is nearly empty.
+     - serious
+     - After eight denies of one set in a row, the bank names the queue owning the set's oldest filled
+       line, which is flushed and fetched again later.
+     - Murphi message model (no deadlock with a parked queue). Bench runs ``test=reconfig`` (parked
+       queue) and ``test=full`` (every way of a set).
+   * - DR-11
+     - With one doorbell per one-line descriptor over many queues, each read holds a tracker for 600 ns
+       with a single line, and fetch falls to 3.4 GB/s against 13.65 GB/s.
+     - serious for the stated rate
+     - The 13.65 GB/s figure assumes full groups and is measured so. A partial group is held back while
+       fewer than four trackers are free. The one-line workload is measured and reported beside it.
+     - Bench runs ``test=workload`` (``FIGURE fetch_bytes_per_cycle``) and ``test=one_line`` (``FIGURE
+       one_line_bytes_per_cycle``).
+   * - DR-12
+     - The plan did not say how utilization is counted. Read as cells over the free area, a 95 x 180 um
+       bank is at about 25%, and at 52% the die becomes 1.57 times as tall as wide.
+     - serious for the outline
+     - Utilization is standard cells, taps and macros over the core area, as placement and sign-off
+       report it. A bank is then about 91 x 180 um and the die about 295 x 372 um, and the width that the
+       aspect of 1.3 leaves over goes to the center column's top regions.
+     - First placement of each partition (runs/ record of its area and utilization). The outline is
+       derived from these at RTL freeze.
+   * - DR-13
+     - Two stacked banks take 360 of 370 um, which leaves 10 um for a north strip and the channel between
+       the banks, and the channel's horizontal tracks cannot carry the 1,024 data nets at the facing
+       edges.
+     - minor
+     - The AHB-Lite logic moves into the center column above the fetch partition, the channel between
+       stacked banks is 12 um, and bank data nets climb to M6 over the banks.
+     - Top-level global route, congestion map and overflow at the first top placement.
+
+The review also recomputed these budgets and found them consistent: the latency of 7 cycles against the
+limit of 8, cycle C4 (tag compare to data macro address) at about 0.6 ns of 1.0 ns, the pointer row in
+128 bits, the IR-drop split adding to 3%, and the 420 ps that revision B leaves for a register at the
+pin.

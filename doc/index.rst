@@ -1,0 +1,9 @@
+WQE cache
+=========
+
+.. toctree::
+   :maxdepth: 2
+
+   plan
+   interface
+   design_review

@@ -1,0 +1,721 @@
+WQE prefetch cache
+==================
+
+The WQE cache sits between the PCIe DMA engine and the transmit packet engine of one 400G port of the
+NIC. It keeps the next transmit descriptors (work queue entries) of 1,024 send queues on chip, so that
+the packet engine gets them at a fixed latency instead of a host round trip. Software posts descriptors
+in host rings and rings a doorbell with the new producer index. The cache fetches each queue's posted
+lines in 256-byte host reads up to a per-queue credit and keeps them in four banks of 256 lines. When the
+packet engine asks for the next descriptor of a queue, the cache returns it and frees its lines at once,
+which returns their ways and their credit.
+
+Every consume request is answered exactly seven cycles after it is accepted, with the first line of a
+descriptor or with not-ready. A descriptor is one to four 64-byte lines and leaves at one line per cycle.
+To keep that rate on one queue, the fetch partition guesses the index of each request from the requests
+of that queue still in flight, and the output merge checks each guess against the committed index. A
+wrong guess costs a not-ready answer, never a wrong descriptor.
+
+The block is built in ASAP7 at 1.0 GHz with about 106,000 placed instances and 36 SRAM macros, in three
+levels. What is seen at the ports and registers is specified in :doc:`interface`.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 40 12 20
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+     - Cells (estimate)
+     - Macros
+   * - Top
+     - ``wqe_cache``
+     - (top)
+     - West and east port registers, completion FIFO and distribution, output merge, AHB-Lite slave and
+       its crossing, global registers
+     - 12,000
+     - none
+   * - Bank partition
+     - ``wqe_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - Tag macros, line state, tag compare, data macros, fill register, continuation reads, way
+       reservation
+     - 19,000 each
+     - 4 ``fakeram_256x128`` (data), 4 ``fakeram7_64x28`` (tags)
+   * - Fetch partition
+     - ``wqe_fetch``
+     - ``u_fetch``
+     - Pointer macros and pointer cache, ready scheduler, trackers, queue flush, per-queue registers
+     - 18,000
+     - 4 ``fakeram_256x128`` (pointer rows)
+
+The total is about 106,000 cells and 36 macros. Each level has a sign-off configuration of the same
+name. The package ``wqe_pkg`` holds the constants and the placement functions. Only the wrappers
+``wqe_sram_256x128``, ``wqe_sram_64x28``, ``wqe_clock_gate``, ``wqe_sync`` and ``wqe_reset_sync``
+instantiate kit cells or macros.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 10 14 14 14
+
+   * - Clock
+     - Frequency
+     - Period
+     - Enters at
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - 1.0 GHz
+     - 1.0 ns
+     - south edge
+     - 30 ps
+     - 8 ps
+   * - ``hclk``
+     - 400 MHz
+     - 2.5 ns
+     - north edge
+     - 75 ps
+     - 8 ps
+
+The two clocks are asynchronous. ``hclk`` clocks only the AHB-Lite slave and its side of the crossing.
+Skew within ``clk`` is held to 100 ps across the hierarchy. Timing closes at SS, 0.63 V, 100 C with 5%
+OCV and a further 10% on the SRAM views, and hold also at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 14 14
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+     - ``hclk``
+   * - ``func``
+     - 0
+     - 0
+     - 1.0 GHz
+     - 400 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - 100 MHz
+     - 100 MHz
+
+Clock gates (``wqe_clock_gate``, test enable from ``scan_en``) sit on wide registers loaded under an
+enable, such as the FIFO entries, the fill register, the beat register, the pointer cache entries and the
+trackers.
+
+``rst_n`` and ``hresetn`` are asynchronous at the pins. Each is synchronized in its own domain by
+``wqe_reset_sync`` (two flops) and bypassed by the pin in ``test_mode``. Inside a domain the resets are
+synchronous and active low, because ASAP7 scan flops have no asynchronous reset. The partitions get the
+synchronized core reset from the top. Only control registers, valid bits, counters and pointers are
+reset. Wide data registers (beats, tags in flight, FIFO payload) are not.
+
+Data structures
+---------------
+
+Ring indices
+~~~~~~~~~~~~
+
+Each queue has three 16-bit indices. ``PI`` is the producer index from the last doorbell, ``FI`` the
+first line not yet fetched and ``CI`` the first line not yet consumed. All index arithmetic is on
+distances modulo 2^16, so ``(PI - FI) mod 2^16`` lines are posted and not fetched, and ``(FI - CI) mod
+2^16`` lines are resident or on their way. No line counter is kept, and a consume returns credit simply
+by moving ``CI``.
+
+A ring holds 2^L lines of 64 bytes, with L from 2 to 15 (4 to 32,768 entries), and its base is 256-byte
+aligned. Line ``i`` belongs to group ``g = i[15:2]`` at offset ``i[1:0]``. A group is one contiguous
+256-byte host read and never crosses a 4 KB boundary.
+
+Pointer row
+~~~~~~~~~~~
+
+Queue ``q`` lives in pointer macro ``q[1:0]``, row ``q[9:2]``. The 128-bit row holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 40
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [15:0]
+     - ``PI``
+     - producer index
+   * - [31:16]
+     - ``FI``
+     - fetch index
+   * - [47:32]
+     - ``CI``
+     - consume index
+   * - [91:48]
+     - base
+     - ring base, host address bits [51:8]
+   * - [95:92]
+     - log2 size
+     - L, 2 to 15
+   * - [111:96]
+     - credit
+     - limit on resident lines ``(FI - CI) mod 2^16``, at least 4
+   * - [127:112]
+     - zero
+     - written as 0
+
+The enable bit, the ready bit, the flushing bit and the placement error bit of each queue are flops
+outside the row. A core reset clears them and leaves the rows as they are, so no stale row can be
+enabled after a reset.
+
+Lines, tags and trackers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank has 64 sets of four ways (256 lines). Tag macro ``w`` holds way ``w`` at address ``set``, and
+its 28-bit word is ``{2'b00, queue[9:0], index[15:0]}`` for the line it holds. A line is stored at
+address ``{set, way}`` of the four data macros, macro ``k`` holding line bits ``[128k+127:128k]``. Beside
+the tags sit four flops per line, ``reserved``, ``filled`` and ``extra[1:0]``. The extra-line count is
+copied from line bits [9:8] when the line is filled.
+
+A tracker belongs to one host read. It holds the queue, the index of the first line, the bank, the set,
+the way of each line, the mask of allocated quarters and the count of beats seen. The tracker number is
+the host read tag.
+
+Line placement
+~~~~~~~~~~~~~~
+
+For line ``i`` of queue ``q`` in group ``g = i[15:2]``:
+
+* ``bank(q, g) = (q[1:0] + g[1:0]) mod 4``
+* ``set(q, g) = q[7:2] ^ g[7:2] ^ {g[11:8], q[9:8]}`` (6 bits)
+
+The four lines of a group go to one set of one bank, each in any free way. Consecutive groups of a queue
+rotate over the banks, and queues with different ``q[1:0]`` start in different banks. Groups that differ
+only in ``g[13:12]`` share a set, and the full index in the tag tells them apart.
+
+Operations
+----------
+
+Doorbell
+~~~~~~~~
+
+An accepted doorbell writes ``db_pi`` as ``PI`` into the queue's pointer cache entry and re-evaluates
+readiness. A doorbell to a disabled or flushing queue is accepted the same way and fetches nothing until
+the queue is enabled and its flush has ended.
+
+Readiness
+~~~~~~~~~
+
+Readiness is evaluated again at each update of ``PI``, ``FI``, ``CI`` or the enable bit. With all
+distances modulo 2^16::
+
+   n_next = min(PI - FI, 4 - FI[1:0])
+   ready  = enable & !flushing & (PI != FI) & ((FI - CI) + n_next <= credit)
+
+A consume that returns credit therefore re-arms a queue whose doorbell came while it had none.
+
+Fetch issue
+~~~~~~~~~~~
+
+* A round-robin pick over the ready bitmap starts one issue at a time, and only while a tracker is free.
+* The issue takes ``n = n_next`` lines. A partial group (``n < 4 - FI[1:0]``) is held back while fewer
+  than four trackers are free, so the last trackers go to reads that end a group.
+* The issue asks ``bank(q, g)`` to reserve ``n`` ways in ``set(q, g)``, all or nothing.
+* On a grant, ``FI`` moves by ``n``, a tracker is filled, and a host read of group ``g`` goes out with
+  the tracker number as its tag.
+* On a deny nothing changes and the queue is tried again later. When a bank reports that one set was
+  denied eight times in a row, it names the queue owning that set's oldest filled line, and that queue
+  is flushed.
+
+Because the driver rings doorbells only at descriptor boundaries and no descriptor crosses a group, a
+fetch never ends inside a descriptor. A resident descriptor is therefore whole once its beats arrive
+and can always be consumed.
+
+Completion
+~~~~~~~~~~
+
+A completion beat enters the four-entry completion FIFO, whose free entries are the credits held by the
+DMA engine. At the FIFO head the tracker is looked up by tag and quarter. A live tracker with that
+quarter allocated gives the bank, set and way, and the beat moves to that bank's fill register. It is
+written into the data macros in a cycle when no consume read needs them, and the line then becomes
+filled with its extra-line count captured. A beat of a free tracker or of an unallocated quarter is
+dropped and counted. A beat, delivered or dropped, frees its FIFO entry and returns one credit, and a
+tracker frees after its four beats.
+
+Consume
+~~~~~~~
+
+A consume asks for the next descriptor of a queue. The lookup is described with the pipeline below. A
+complete hit sends the head line and then each extra line in the following cycles. Each line that
+leaves commits ``CI += 1`` and frees its way, which also returns its credit.
+
+Queue flush
+~~~~~~~~~~~
+
+A flush serves three cases: a disable by software (``QCTRL`` enable written 0), a head descriptor that
+crosses its group (a placement error), and a victim named by a bank after repeated denies. The steps are
+the same.
+
+1. Issue stops for the queue and it becomes not-ready for consumes.
+2. We wait until no tracker holds the queue and no request of the queue is in flight (C1 to C9).
+3. Flush lookups free the lines ``CI`` to ``FI - 1`` in slots without a consume request. A flush lookup
+   frees a reserved or filled line and cancels a pending fill.
+4. ``FI`` is set to ``CI``.
+
+After a disable the queue is disabled and its flushing bit clears. After a placement error the queue is
+also disabled, its error bit is set and the global error register records it. A victim stays enabled,
+its readiness is evaluated again and its lines are fetched again later.
+
+Consume pipeline
+----------------
+
+C0 is the cycle in which ``cons_valid`` and ``cons_ready`` are both high at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 60
+
+   * - Cycle
+     - Place
+     - Work
+   * - C0
+     - top, east port
+     - request at the pins, registered at the end of C0
+   * - C1
+     - fetch
+     - pointer cache search, pointer macro read on a miss (consume has priority)
+   * - C2
+     - fetch
+     - speculative index ``base CI + n``, bank and set, registered into ``lkup_*``
+   * - C3
+     - bank
+     - lookup at the bank ports, four tag macro reads at ``lkup_set``
+   * - C4
+     - bank
+     - tag compare (group match and presence per offset), line state, hit way, extra-line count,
+       completeness, data macro read of the head line, ``lres_*`` registered
+   * - C5
+     - bank, top merge
+     - head line into the bank beat register. The merge decides the slot and registers commit, eviction,
+       cancel and beat select
+   * - C6
+     - top merge
+     - one-hot merge of the four beat registers into the east port register
+   * - C7
+     - pins
+     - ``desc_resp``, ``desc_hit``, ``desc_queue``, ``desc_valid``, ``desc_last``, ``desc_data``
+
+Extra line ``k`` (1 to 3) of a hit is read by the bank in C4+k, takes the slot C5+k and is at the pins in
+C7+k. The latency is 7 cycles from C0 to C7, one under the limit of 8. We spend the spare stage only if
+the first placement shows that a travel stage (C2 to C3, C4 to C5 or C5 to C6) cannot close, and the
+specification and tests then change together.
+
+Speculative index
+~~~~~~~~~~~~~~~~~
+
+Slot T is the cycle in which request R_T is in C5. For a request in C2 in cycle U:
+
+* Base ``CI`` includes the commits present at ``cmt_valid`` in cycles up to U-1.
+* ``n`` is the number of counted requests of the same queue now in C3, C4, C5 or C6 (slots U-1 to U+2),
+  after applying a ``cmt_repair`` that arrives in cycle U.
+* The speculative index is ``base CI + n``. The request is counted if it gets a bank lookup.
+* A request of a disabled or flushing queue, a request displaced at the pointer macro, and a request
+  whose line is not fetched (``(index - CI) >= (FI - CI)``, modulo 2^16) get no lookup. They are not
+  counted and are answered not-ready.
+* ``cmt_repair`` of queue q clears the counted flag of every request of q in flight.
+
+Merge
+~~~~~
+
+The merge keeps the state of an active continuation (lines left, bank, queue, set, ways, offset) and a
+history of the last four slots, with the queue committed and the queue repaired in each. R_T is still
+counted when it got a lookup and no repair of its queue was sent in slots T-3 to T-1. In slot T the merge
+decides:
+
+* A continuation line is due. The slot carries it, commits its queue, evicts its line and selects its
+  bank, with ``desc_last`` on the last line. R_T, if present, is answered not-ready, and its queue is
+  repaired if R_T is still counted and belongs to another queue.
+* Otherwise R_T has a lookup. It is correct when ``n`` equals the number of commits of its queue in the
+  four previous slots.
+
+  * Not correct: not-ready, and a repair if R_T is still counted. If the bank hit with extra lines,
+    ``beat_cancel`` reaches that bank in T+1.
+  * Correct and the head crosses its group: not-ready, ``cmt_error``, and the same cancel.
+  * Correct and a hit: head line, commit, eviction of the head, bank select, and the extra-line count
+    becomes the continuation.
+  * Correct and no hit: not-ready, and a repair if R_T is still counted.
+
+* Otherwise R_T has no lookup and is answered not-ready without repair.
+* Pre-cancel: when slot T leaves a continuation for T+1 and R_T+1 has a lookup in another bank,
+  ``beat_cancel`` reaches that bank in T+1.
+* Commit, repair and error reach the fetch partition in T+1, evictions reach the bank in T+1, and the
+  beat selected in T enters the east port register in T+1.
+
+Base ``CI`` is ``CI`` after slot T-5, so ``n`` equal to the commits of slots T-4 to T-1 means that
+the speculative index equals the committed ``CI`` at slot T. The check is exact, and a hit always
+delivers the descriptor at ``CI``. The repair only restores the rate. A queue consumed every cycle keeps
+one line per cycle through descriptors of one to four lines, because each continuation slot commits a
+line of that queue and the request answered in it was counted for that line. When such a queue misses in
+slot T, the repair reaches the fetch partition in T+1, the requests answered in slots T+1 to T+3 are
+not-ready, and the request answered in slot T+4 is looked up at the true ``CI``. With other queues in
+between, a continuation line can commit in a slot that no request of its queue counted, and the guess may
+need further repairs before it holds.
+
+A request whose flag an earlier repair has already cleared must not repair again. Its failure is already
+accounted for, and a second repair would clear the flags of the requests formed after the first one,
+which guessed right. In a cycle model of one queue consumed every cycle, repairing on every wrong guess
+settles after a single miss at one line every four cycles, while the rule above resumes one line per
+cycle four slots after the miss.
+
+Pointer cache
+-------------
+
+All operations on a queue row go through a 16-entry write-back pointer cache in front of the four
+pointer macros. A macro is read to fill an entry and written to evict a dirty one.
+
+* An entry is pinned from C1 of a consume until 10 cycles after the last request of its queue entered
+  C1, which covers the commit of the last continuation line.
+* At least three entries are kept free or clean, so a consume in C1 always finds an entry.
+* Macro priority is consume read, fetch issue, doorbell, eviction (write-back), register access. Any
+  access that has waited four cycles takes the macro, and a consume that needed it in that cycle is
+  answered not-ready and counted.
+
+Doorbell, fetch issue and consume on one queue in consecutive cycles meet in one entry and see each
+other's updates without a stall. Consumes that rotate over more than 16 queues of one pointer macro miss
+every time, and each needs a read and later a write-back of its dirty row, so they get at most one line
+every two cycles.
+
+Port conflicts
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 40
+
+   * - Resource
+     - Order
+     - What the loser sees
+   * - Bank data macros
+     - continuation read, then consume head read, then fill write
+     - A blocked head read gives ``lres_block`` and not-ready. A fill waits in the fill register and
+       ``fill_ready`` stays low.
+   * - Bank tag macros
+     - The lookup reads all four ways. A tag write to way w goes in a cycle where the lookup does not
+       need w (line not filled, or no lookup). After waiting four cycles it takes the port.
+     - The displaced lookup gives ``lres_block`` and not-ready, counted in ``CNT_TAG_DISPLACED``.
+   * - Continuation reads
+     - one at a time per bank, stopped at once by ``beat_cancel`` (no read in that cycle)
+     - none
+   * - Pointer macro
+     - consume read, fetch issue, doorbell, eviction, register access, with the four-cycle rule
+     - A displaced consume is not-ready, counted in ``CNT_PTR_DISPLACED``. Doorbells wait behind
+       ``db_ready``.
+
+The merge's cancels reach the banks in C6, so the continuation reads of a squashed request stop before
+they block the head read of the next request.
+
+Crossings and test
+------------------
+
+Register accesses cross from ``hclk`` to ``clk`` by a request and acknowledge handshake through
+``wqe_sync`` flops. Address, write data and read data are held stable while the request is up (a
+qualified crossing), so these buses need no synchronizer, and their paths are constrained with a written
+reason. The core reset state is synchronized into ``hclk`` for the ERROR responses and ``STATUS``.
+Nothing else crosses.
+
+We use full scan with ASAP7 scan flops, and clock gates whose test enable is ``scan_en``. Each
+partition stitches its own chains, ``hclk`` flops have a chain of their own, and no chain crosses a clock
+domain. In the RTL each ``scan_out`` is tied to 0 and the flow stitches the chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 16 14
+
+   * - Owner
+     - Chains
+     - Top scan bits
+     - Clock
+   * - ``u_bank0``
+     - 3
+     - [2:0]
+     - ``clk``
+   * - ``u_bank1``
+     - 3
+     - [5:3]
+     - ``clk``
+   * - ``u_bank2``
+     - 3
+     - [8:6]
+     - ``clk``
+   * - ``u_bank3``
+     - 3
+     - [11:9]
+     - ``clk``
+   * - ``u_fetch``
+     - 7
+     - [18:12]
+     - ``clk``
+   * - top
+     - 8
+     - [26:19]
+     - ``clk``
+   * - top
+     - 1
+     - [27]
+     - ``hclk``
+
+``scan_in`` and ``scan_out`` are therefore 4 x 3 + 7 + 8 + 1 = 28 bits wide. A chain holds about 1,000
+flops (estimate), so one load takes about 10 us at 100 MHz.
+
+Sizes and margins
+-----------------
+
+Partition areas
+~~~~~~~~~~~~~~~
+
+Utilization is standard cells, taps and macros over the core area. Macro areas come from the kit's
+abstracts: ``fakeram_256x128`` is 16.72 x 84.0 um (1,404.5 um2) and ``fakeram7_64x28`` is 14.63 x 6.0 um
+(87.8 um2). We take 0.13 um2 per cell (estimate) and one tap cell (0.029 um2) every 25 um of each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 18
+
+   * - 
+     - Bank
+     - Fetch
+   * - Cells (estimate)
+     - 19,000 x 0.13 = 2,470 um2
+     - 18,000 x 0.13 = 2,340 um2
+   * - Macros
+     - 4 x 1,404.5 + 4 x 87.8 = 5,969 um2
+     - 4 x 1,404.5 = 5,618 um2
+   * - Taps (estimate)
+     - about 100 um2
+     - about 80 um2
+   * - Target utilization
+     - 52%
+     - 54%
+   * - Core area
+     - 8,539 / 0.52 = 16,420 um2
+     - 8,038 / 0.54 = 14,880 um2
+   * - Height
+     - 180 um
+     - 180 um
+   * - Width
+     - 91 um
+     - 83 um
+
+Both partitions are 180 um tall because their 84 um macros stand in two rows, with 12 um between the rows
+for the midline logic. The outlines (about 91 x 180 um for a bank and about 83 x 180 um for the fetch
+partition) are estimates until the first placement of each partition gives its area.
+
+Die outline
+~~~~~~~~~~~
+
+Two banks stacked with a 12 um channel set the height at 2 x 180 + 12 = 372 um. The width is two bank
+columns, the center column, two channels of 12 um and the west and east port strips of about 3 um each,
+91 + 12 + 83 + 12 + 91 + 6 = 295 um. The die is then about 295 x 372 um (109,700 um2), 1.26 times as tall
+as wide, against the target of about 1.3. Above and below the fetch partition the center column keeps
+two regions of about 83 x 84 um (13,900 um2, 13% of the die) for the top logic and the buffering of the
+buses that cross it. The top's 12,000 cells (about 1,560 um2) fill about a tenth of its regions, so the
+top is limited by wiring, not by area. The outline is an estimate. It is derived again from the placed
+partition areas at RTL freeze and kept about 1.3 times as tall as wide.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The static IR-drop limit of 3% per rail is divided between the levels, because their drops add. The top
+grid gets 1.5% and each partition 1.5%, which at 0.63 V is 9.5 mV each. We assume 8 mW per
+``fakeram_256x128`` and 2 mW per ``fakeram7_64x28``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 12
+
+   * - Level
+     - Macros
+     - Macro power
+   * - Bank (each)
+     - 4 x 8 mW + 4 x 2 mW
+     - 40 mW
+   * - Four banks
+     - 16 x 8 mW + 16 x 2 mW
+     - 160 mW
+   * - Fetch
+     - 4 x 8 mW
+     - 32 mW
+   * - Total
+     - 20 x 8 mW + 16 x 2 mW
+     - 192 mW
+
+At 0.63 V the macros draw about 63 mA per bank, 51 mA in the fetch partition and 305 mA in all.
+
+Fetch throughput
+~~~~~~~~~~~~~~~~
+
+The tracker count is the parameter ``NUM_TRACKERS`` of ``wqe_fetch``, set as the module default because
+a hardened block takes no parameter override. It is 32 now. Counts from 24 to 48 are accepted, and the
+final count is set after the first synthesis. A tracker is busy for one host round trip of 600 ns.
+
+* Full groups: 32 x 256 B / 600 ns = 13.65 GB/s, which is 13.65 bytes per cycle or one 64-byte line
+  every 4.7 cycles.
+* One line per doorbell: 32 x 64 B / 600 ns = 3.4 GB/s when each read carries a single line.
+* With 24 trackers the full-group rate is 10.2 GB/s and with 48 it is 20.5 GB/s. The workload goal of 13.0
+  bytes per cycle needs at least 13.0 x 600 / 256 = 30.5, so 31 trackers.
+* One issue at a time must finish within 256 / 13.65 = 18.7 cycles on average to keep up with the
+  trackers.
+
+The hold-back rule keeps the last four trackers for reads that end a group. If no group ever filled, one
+line per read would give between 28 x 64 B / 600 ns = 3.0 GB/s and 3.4 GB/s. While a partial group waits,
+further doorbells can fill it, so the one-line workload does better when doorbells keep coming. Both
+figures are measured. Consume hits leave at up to one line per cycle (64 bytes per cycle).
+
+Timing margins
+~~~~~~~~~~~~~~
+
+* C4, tag compare to data macro address. The tag macro's clock to output is 218 ps x 1.1 = 240 ps, the
+  data macro's setup 50 ps and the uncertainty 30 ps, which leaves 680 ps for the compare, the way select
+  and the address fan-out to four macros (estimate on the abstract SRAM views).
+* Port registers. The completion and host read interfaces are closed against 550 ps of external delay
+  already in revision A, which leaves 1,000 - 550 - 30 = 420 ps between the pin and its register.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Completions and host reads are on the west edge, consume requests
+and descriptors on the east edge, AHB-Lite on the north edge above the center column, and ``clk``,
+``rst_n``, ``test_mode`` and the scan ports on the south edge.
+
+* Banks stand in two columns of two around a center column, ``u_bank0`` and ``u_bank1`` in the west
+  column (south, north) and ``u_bank2`` and ``u_bank3`` in the east column (south, north). Channels
+  between partitions are at most 12 um.
+* The fetch partition sits at mid-height of the center column, within one travel stage of each bank and
+  of the east edge.
+* The west strip holds the doorbell, host read and completion port registers, the east strip the consume
+  and descriptor port registers.
+* The center column above the fetch partition holds the AHB-Lite slave, the crossing and the global
+  registers. Below it sit the completion FIFO and its distribution and the merge control.
+
+Bank
+~~~~
+
+The data macros stand in two rows of two, their pins facing a central logic column. All macro pins are
+on one long edge (M4), with address and clock at the north end in R0. The upper row is mirrored in X so
+that all address pins meet at the bank's midline, where the tag macros and the compare sit. Data pins
+leave through the bank's north edge (upper macros) and south edge (lower macros), since its west and east
+edges are macro backs. The lower banks are the same block mirrored in X, so that each bank's lookup,
+result and reservation pins face the fetch partition at the die's mid-height.
+
+Fetch partition
+~~~~~~~~~~~~~~~
+
+The four pointer macros stand in two rows of two around the fetch logic, oriented as in the bank, with
+the pointer cache and the scheduler between them.
+
+Macro orientation
+~~~~~~~~~~~~~~~~~
+
+Macros are placed only in R0, MX, MY and R180. A 90-degree turn would cross the FinFET poly direction,
+and it would put the M4 pins on an edge that the horizontal M4 tracks cannot leave.
+
+Layers, power grid and clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Partitions route on M1 to M5 with supply straps up to M5. The top routes over the partitions on M6 and
+M7, and its M6/M7 mesh feeds the partitions' M5 straps. Bank data nets climb to M6 over the banks, since
+the channel between stacked banks cannot carry 1,024 nets across its facing edges.
+
+``clk`` enters at the south edge. The top tree balances the partitions' insertion delays. SRAM clock pins
+hang on the register tree. Cells are LVT by default, with SLVT only on paths that need it (at most 32% of
+cells).
+
+Revision B provisions
+~~~~~~~~~~~~~~~~~~~~~
+
+Revision B moves the host read pins to the southern quarter of the west edge and tightens the completion
+and host read budgets to 550 ps. The clock tree is then frozen and at most 1,500 instances may be added
+or moved, none inside a bank. We prepare for it in revision A.
+
+* ``cpl_`` inputs and ``rdreq_`` outputs have port registers at the pins with no logic between.
+* The southern quarter of the west strip stays at low density with spare cells and clocked spare flops,
+  so that the moved pins, their buffers and any new flops fit without new clock cells.
+
+Verification plan
+-----------------
+
+The self-checking top-level testbench is written from this specification and :doc:`interface`. A
+reference model predicts the descriptors from a host memory model, and the bench checks that each
+accepted consume is answered exactly seven cycles later, that each hit delivers the descriptor at
+``CI`` with its lines in order, and that no descriptor is skipped or delivered twice. The host model
+answers reads after 600 ns with the beats of a read in any order, interleaved with other reads. The
+runs are selected by plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60
+
+   * - Run
+     - Covers
+   * - ``+test=workload``
+     - Sustained full-group workload with a 600 ns host round trip. Prints ``FIGURE
+       fetch_bytes_per_cycle``, ``FIGURE hit_lines_per_cycle`` and ``FIGURE consume_latency_max``, and
+       gives the activity for power.
+   * - ``+test=one_line``
+     - One line per doorbell over many queues. Prints ``FIGURE one_line_bytes_per_cycle``.
+   * - ``+test=stream``
+     - One queue consumed every cycle through misses and descriptors of one to four lines, and two
+       interleaved queues, with the hit rate asserted.
+   * - ``+test=credit``
+     - Doorbell beyond the credit, then a consume, and the refetch that follows. A credit write of 2
+       reads back 4 and the queue progresses.
+   * - ``+test=rotate``
+     - Consumes rotating over 20 queues of one pointer macro. The latency stays fixed, doorbells and
+       fetches progress, and the rate is measured.
+   * - ``+test=wrap``
+     - The 16-bit index wrap with rings of 4 and of 32,768 entries.
+   * - ``+test=cancel``
+     - A 2-line hit in one bank, a 4-line hit in another bank squashed by its continuation, then a 1-line
+       hit in that bank, which must hit. Out-of-order completions.
+   * - ``+test=reconfig``
+     - Disable with resident lines and an outstanding read, reconfigure, enable. A descriptor that
+       crosses its group, while another queue on the same set keeps working. A parked queue holding a
+       set.
+   * - ``+test=core_reset``
+     - Core reset alone in mid-traffic, then a doorbell and a consume in the first cycle after it ends.
+   * - ``+test=ahb``
+     - Register accesses, ERROR during a core reset, AHB reset alone in mid-traffic, and an access in the
+       first cycle after it ends.
+   * - ``+test=full``
+     - Full trackers, full pointer cache, full completion FIFO, exhausted credits, every way of a set in
+       use.
+   * - ``+test=random +seed=1``
+     - Random mix of all of the above.
+
+The workload figures are held against the top-level goals: ``fetch_bytes_per_cycle`` at least 13.0,
+``hit_lines_per_cycle`` at least 0.99 while the requested lines are resident, and
+``consume_latency_max`` at most 8 (7 by design). The same runs are repeated on the netlists.
+
+Model checking
+--------------
+
+The reservation, fill, consume and eviction protocol and the consume pipeline are checked in two Murphi
+models before their RTL, run by ``make model`` outside CI.
+
+* ``model/murphi/message.m`` models the messages between the fetch partition and a bank (reservation,
+  grant and deny, fill, consume commit, eviction, flush and victim). A message that a state does not
+  expect is an error. It checks ownership of ways, data, order and freedom from deadlock, a parked queue
+  included.
+* ``model/murphi/pipeline.m`` models the consume pipeline cycle by cycle with the speculative count, the
+  merge, the continuation and cancel rules and the pointer cache pin, and only the stalls and bypasses
+  stated here. It checks that each hit is the descriptor at ``CI``, that descriptors leave in order, and
+  that a queue consumed every cycle keeps making progress.
+
+Findings
+~~~~~~~~
+
+The findings, the choices the models required, their sizes and what they leave out are listed here once
+the models have run.
