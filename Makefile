@@ -1,0 +1,185 @@
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+BUILD := build
+THREADS := 8
+REVISION := a
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM)/lib/NLDM
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+include tools/tools.mk
+
+# LIBRARIES
+# Slow corner. LVT comes first and the other flavors of flops and clock gates are barred, so registers and
+# clock cells stay LVT. The SRAM views come last, since the first file sets the units.
+VT_ORDER := LVT SLVT RVT
+LIBERTY := $(foreach vt,$(VT_ORDER),$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+  AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+  SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz)) \
+  $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x28.lib
+
+# DFFHQx4 and DFFLQx4 have no scan twin, and the asynchronous flop cannot be scanned.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* \
+  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
+SYNTH_DONT_USE := SDF*
+export BUILD PLATFORM LIBERTY DONT_USE THREADS
+
+# LEVELS
+PARTITIONS := wqe_bank wqe_fetch
+LEVELS := $(PARTITIONS) wqe_cache
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+
+wqe_bank_TOP := wqe_bank
+wqe_bank_RTL := rtl/wqe_pkg.sv rtl/wqe_bank.sv
+wqe_bank_PINS := flow/wqe_bank/pins.tcl
+
+wqe_fetch_TOP := wqe_fetch
+wqe_fetch_RTL := rtl/wqe_pkg.sv rtl/wqe_fetch.sv
+wqe_fetch_PINS := flow/wqe_fetch/pins.tcl
+
+wqe_cache_TOP := wqe_cache
+wqe_cache_RTL := rtl/wqe_pkg.sv rtl/wqe_cache.sv
+wqe_cache_BLACKBOX := $(PARTITIONS)
+wqe_cache_PINS := flow/wqe_cache/pins_rev_$(REVISION).tcl
+# The top reads each partition as an abstract (LEF and slow-corner timing view) of its placed database.
+wqe_cache_PARTITION_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef $(BUILD)/$(level)/$(level).lib)
+
+$(foreach level,$(LEVELS),$(eval $(level)_SDC := constraints/$(level)_func.sdc))
+
+# CONTENT STAMPS
+# A stage runs again when the content of its inputs changes, not their dates. Each stamp holds the sums of
+# the inputs and is rewritten only when they differ, and the stage's output depends on the stamp alone.
+# $(call stamp,FILES,SETTINGS)
+define stamp
+$(shell mkdir -p $(@D))$(file >$@.settings,$(2))@sha1sum $(1) $@.settings > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+STAGES := floorplan pins pdn scan_swap place_global scan_stitch place_detail
+floorplan_DATABASE := 2_floorplan
+pins_DATABASE := 3_pins
+pdn_DATABASE := 4_pdn
+scan_swap_DATABASE := 5_scan_swap
+place_global_DATABASE := 6_place_global
+scan_stitch_DATABASE := 7_scan_stitch
+place_detail_DATABASE := 8_place_detail
+floorplan_INPUT := 1_synth.v
+pins_INPUT := 2_floorplan.odb
+pdn_INPUT := 3_pins.odb
+scan_swap_INPUT := 4_pdn.odb
+place_global_INPUT := 5_scan_swap.odb
+scan_stitch_INPUT := 6_place_global.odb
+place_detail_INPUT := 7_scan_stitch.odb
+FLOW_SCRIPTS := flow/settings.tcl flow/scripts/load.tcl flow/scripts/checks.tcl flow/scripts/partition_grid.tcl flow/scripts/pin_order.tcl tools/tools.mk
+
+# $(call level_rules,LEVEL)
+define level_rules
+$(BUILD)/$(1)/synth.sha1: FORCE
+	$$(call stamp,$(RTL_FILES) $($(1)_SDC) tools/synth.tcl tools/tools.mk,$(LIBERTY) $(DONT_USE) $($(1)_BLACKBOX))
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.sha1
+	$$(call synthesize,$(1))
+
+$(foreach stage,$(STAGES),
+$(BUILD)/$(1)/$(stage).sha1: $(BUILD)/$(1)/$($(stage)_INPUT) $($(1)_SDC) flow/$(1)/settings.tcl \
+  $(wildcard flow/$(1)/$(stage).tcl) $(if $(filter floorplan,$(stage)),$(wildcard flow/$(1)/outline.tcl)) \
+  $(if $(filter pins,$(stage)),$($(1)_PINS)) $($(1)_PARTITION_VIEWS) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/scripts/$(stage).tcl $(FLOW_SCRIPTS),$(LIBERTY) $(DONT_USE) $($(1)_PINS))
+
+$(BUILD)/$(1)/$($(stage)_DATABASE).odb: $(BUILD)/$(1)/$(stage).sha1
+	$$(call run_stage,$(1),$(stage))
+)
+
+$(BUILD)/$(1)/8_place_detail.def $(BUILD)/$(1)/8_place_detail.v: $(BUILD)/$(1)/8_place_detail.odb
+
+$(BUILD)/$(1)/%.png: $(BUILD)/$(1)/8_place_detail.odb
+	QT_QPA_PLATFORM=offscreen LEVEL=$(1) PLATFORM=$(PLATFORM) DEF=$(BUILD)/$(1)/$$*.def IMAGE=$$@ \
+	  openroad -no_init -no_splash -exit flow/scripts/image.tcl > $(BUILD)/$(1)/image.log 2>&1
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+synth-$(1): $(BUILD)/$(1)/1_synth.v
+floorplan-$(1): $(BUILD)/$(1)/4_pdn.odb
+place-$(1): $(BUILD)/$(1)/8_place_detail.odb $(BUILD)/$(1)/6_place_global.png $(BUILD)/$(1)/8_place_detail.png
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# TOP LEVEL
+$(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lib): $(BUILD)/%.lib: $(BUILD)/%.lef
+$(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef): $(BUILD)/%.lef: $$(dir $(BUILD)/%)8_place_detail.odb flow/scripts/abstract.tcl
+	$(call write_abstract,$(notdir $*))
+
+# EQUIVALENCE
+.PHONY: equivalence-wqe_bank
+equivalence-wqe_bank: $(BUILD)/wqe_bank/8_place_detail.v
+	$(call equivalence,wqe_bank,$<)
+
+# FLOORPLAN CHECK
+# Every placed level is held to its floorplan and scan settings, and the bad case in tests/cases must fail.
+CHECK_LEVELS := wqe_bank
+FLOORPLAN_CASE := tests/cases/check_floorplan/bad_bank.def
+FLOORPLAN_CASE_FAILURES := utilization "turned to R90" "keep-out of macro" "not on right" "not on top bottom" \
+  "above M5" "no scan ports"
+
+.PHONY: check-floorplan check-floorplan-fails
+check-floorplan: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/8_place_detail.def) check-floorplan-fails
+	@for level in $(CHECK_LEVELS); do \
+	  LEVEL=$$level DEF=$(BUILD)/$$level/8_place_detail.def openroad -no_init -no_splash -exit \
+	    scripts/check_floorplan.tcl > $(BUILD)/$$level/check_floorplan.log 2>&1; status=$$?; \
+	  grep '^check_floorplan:' $(BUILD)/$$level/check_floorplan.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+check-floorplan-fails:
+	@mkdir -p $(BUILD)/wqe_bank
+	@LEVEL=wqe_bank DEF=$(FLOORPLAN_CASE) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(BUILD)/wqe_bank/check_floorplan_case.log 2>&1; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "check_floorplan passed $(FLOORPLAN_CASE) (exit $$status)"; exit 1; fi; \
+	for failure in $(FLOORPLAN_CASE_FAILURES); do \
+	  grep -q "^check_floorplan: .*$$failure" $(BUILD)/wqe_bank/check_floorplan_case.log || \
+	    { echo "check_floorplan missed '$$failure' in $(FLOORPLAN_CASE)"; exit 1; }; \
+	done; \
+	echo "check_floorplan fails on $(FLOORPLAN_CASE) as it should"
+
+# EARLY SIGN-OFF
+# Each level's constraints and taps, on its placed DEF where the flow placed it, else on its netlist.
+EARLY_INPUT_wqe_bank := $(BUILD)/wqe_bank/8_place_detail.def
+EARLY_INPUT_wqe_fetch := $(BUILD)/wqe_fetch/1_synth.v
+EARLY_INPUT_wqe_cache := $(BUILD)/wqe_cache/1_synth.v
+
+.PHONY: $(foreach level,$(LEVELS),early-$(level))
+$(foreach level,$(LEVELS),early-$(level)): early-%: $$(EARLY_INPUT_$$*)
+	rm -rf $(BUILD)/signoff/$*.early
+	$(SIGNOFF) run signoff/$*.toml --early $< --out $(BUILD)/signoff/$*.early
+
+# CONTINUOUS INTEGRATION
+# Every step runs, so one run shows every failure; the last line counts them.
+CI_STEPS := bench place-wqe_bank equivalence-wqe_bank $(foreach level,$(LEVELS),early-$(level)) check-floorplan
+
+.PHONY: ci bench
+bench:
+	rm -rf $(BUILD)/signoff/ci_bench
+	$(SIGNOFF) run signoff/wqe_cache.toml --only lock,design,bench --out $(BUILD)/signoff/ci_bench
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# MODELS
+.PHONY: model
+model:
+	$(MAKE) -C model/murphi BUILD=$(abspath build/model)

@@ -1,0 +1,185 @@
+# Reads an SDC file and records every query in it that finds nothing.
+proc read_constraints {sdc} {
+  set ::unmatched_constraints {}
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename $query sdc_query_$query
+    proc $query {args} [format {
+      set found [sdc_query_%1$s {*}$args]
+      if {"-quiet" in $args || "-of_objects" in $args} {
+        return $found
+      }
+      if {![llength $found]} {
+        lappend ::unmatched_constraints [concat %1$s $args]
+      } elseif {[llength [lindex $args end]] > 1} {
+        foreach pattern [lindex $args end] {
+          if {![llength [sdc_query_%1$s -quiet {*}[lrange $args 0 end-1] $pattern]]} {
+            lappend ::unmatched_constraints [list %1$s $pattern]
+          }
+        }
+      }
+      return $found
+    } $query]
+  }
+  set failed [catch {source $sdc} message]
+  foreach query $queries {
+    rename $query {}
+    rename sdc_query_$query $query
+  }
+  if {$failed} {
+    error "constraints: $sdc: $message"
+  }
+}
+
+proc micron {value} {
+  expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Writes the stage report and returns the failures of the four checks.
+proc report_stage {stage} {
+  global results
+  set block [ord::get_db_block]
+  file mkdir $results/reports
+  set report $results/reports/$stage.rpt
+  set failures {}
+
+  # UTILIZATION
+  set core [$block getCoreArea]
+  set core_area [expr {[micron [$core dx]] * [micron [$core dy]]}]
+  set cell_area 0.0
+  set macro_area 0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[micron [$master getWidth]] * [micron [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller]} {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+    }
+  }
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+
+  # TIMING AT SS
+  set placed [expr {$stage in {place_global scan_stitch place_detail}}]
+  if {$placed} {
+    estimate_parasitics -placement
+  }
+  set setup_wns [sta::worst_slack -max]
+  set setup_tns [sta::total_negative_slack -max]
+
+  # UNCONSTRAINED ENDPOINTS
+  # Before stitching, the open SI pins of the scan flops have no arrival and are left out of the count.
+  set stitched [expr {$stage in {scan_stitch place_detail}}]
+  check_setup -verbose -unconstrained_endpoints > $results/reports/$stage.unconstrained
+  set unconstrained {}
+  set stream [open $results/reports/$stage.unconstrained]
+  foreach line [split [read $stream] \n] {
+    set pin [string trim $line]
+    if {![string match {* *} $pin] && $pin ne ""} {
+      if {!$stitched && [string match */SI $pin]} continue
+      lappend unconstrained $pin
+    }
+  }
+  close $stream
+  if {[llength $unconstrained]} {
+    lappend failures "[llength $unconstrained] unconstrained endpoints, first [lindex $unconstrained 0]"
+  }
+
+  # UNMATCHED CONSTRAINTS
+  if {[llength $::unmatched_constraints]} {
+    lappend failures "[llength $::unmatched_constraints] constraints match nothing, first {[lindex $::unmatched_constraints 0]}"
+  }
+
+  # ILLEGAL MACROS
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {![$inst isPlaced]} {
+      lappend failures "macro $name is not placed"
+      continue
+    }
+    if {[$inst getOrient] ni {R0 MX MY R180}} {
+      lappend failures "macro $name is turned to [$inst getOrient]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend failures "macro $name leaves the core"
+    }
+    foreach {other other_box} $macros {
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend failures "macro $name overlaps $other"
+      }
+    }
+    lappend macros $name $box
+  }
+
+  # UNCONNECTED SUPPLIES
+  # From the power grid stage on, every supply pin must be on a supply net that the grid reaches.
+  set power [$block findNet VDD]
+  if {$power ne "NULL" && [llength [$power getSWires]]} {
+    set open_supplies 0
+    foreach inst [$block getInsts] {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$net isSpecial]} {
+          incr open_supplies
+          if {$open_supplies == 1} {
+            set first "[$inst getName]/[[$iterm getMTerm] getName]"
+          }
+        }
+      }
+    }
+    if {$open_supplies} {
+      lappend failures "$open_supplies supply pins are not on a supply net, first $first"
+    }
+    # Cells sit on the rails only when legal, so the grid is traced before placement and after legalization.
+    if {$stage ni {place_global scan_stitch}} {
+      foreach net {VDD VSS} {
+        set floating $results/reports/$stage.$net.floating
+        file delete $floating
+        if {[catch {check_power_grid -net $net -error_file $floating}] || ([file exists $floating] && [file size $floating])} {
+          lappend failures "the $net grid leaves pins or shapes unconnected ($floating)"
+        }
+      }
+    }
+  }
+
+  # REPORT
+  set stream [open $report w]
+  puts $stream "stage $stage"
+  puts $stream [format "cells %d" $cells]
+  puts $stream [format "cell_area_um2 %.1f" $cell_area]
+  puts $stream [format "macro_area_um2 %.1f" $macro_area]
+  puts $stream [format "core_area_um2 %.1f" $core_area]
+  puts $stream [format "utilization_pct %.2f" $utilization]
+  puts $stream [format "setup_wns_ps %.1f" $setup_wns]
+  puts $stream [format "setup_tns_ps %.1f" $setup_tns]
+  puts $stream [format "unconstrained_endpoints %d" [llength $unconstrained]]
+  puts $stream [format "unmatched_constraints %d" [llength $::unmatched_constraints]]
+  puts $stream "failures [llength $failures]"
+  foreach failure $failures {
+    puts $stream "  $failure"
+  }
+  close $stream
+  report_checks -path_delay max -digits 1 > $results/reports/$stage.timing
+  puts [format "%s: cells %d, utilization %.2f%%, setup WNS %.1f ps, TNS %.1f ps, %d failures" \
+    $stage $cells $utilization $setup_wns $setup_tns [llength $failures]]
+  return $failures
+}
+
+# Saves the stage's database, or a copy for inspection and an error if a check failed.
+proc finish_stage {stage database} {
+  global results
+  set failures [report_stage $stage]
+  if {[llength $failures]} {
+    write_db $results/$database.failed.odb
+    error "$stage: [join $failures {; }]"
+  }
+  file delete $results/$database.failed.odb
+  write_db $results/$database.odb
+}

@@ -1,0 +1,19 @@
+# CORE GRID
+# M1 and M2 rails under the top's rows, M5 and M6 straps, and an M7 mesh over the whole die. Over the
+# partitions the M6 straps land on each partition's M5 straps.
+define_pdn_grid -name core -voltage_domains CORE -pins {M7}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08 -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 8.64 -offset 2.16 -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The default via array between M6 and M7 stands closer than the V6 spacing rule.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# PARTITION GRID
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {wqe_bank wqe_fetch} \
+  -orient {R0 R180 MX MY} -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid partitions -layers {M5 M6}
