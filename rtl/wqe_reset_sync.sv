@@ -7,6 +7,7 @@ module wqe_reset_sync (
 );
 
   logic synced;
+  logic functional_mode;
 
   wqe_sync u_sync (
     .clk (clk),
@@ -14,7 +15,20 @@ module wqe_reset_sync (
     .q   (synced)
   );
 
-  // Scan needs the reset straight from the pin so that it is controllable
-  assign rst_n_out = test_mode ? rst_n_in : synced;
+  // BYPASS MUX
+  // Built from kit cells so that test_mode = 0 cuts the pin's arc for timing; a synthesized mux merged
+  // the two terms into one gate whose pin arc no case analysis removes.
+  INVx1_ASAP7_75t_L u_mode_inv (
+    .A  (test_mode),
+    .Y  (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (functional_mode),
+    .B2 (synced),
+    .Y  (rst_n_out)
+  );
 
 endmodule
