@@ -2,7 +2,7 @@
 .SECONDEXPANSION:
 
 BUILD := build
-THREADS := 8
+THREADS := 6
 REVISION := a
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -63,22 +63,26 @@ endef
 .PHONY: FORCE
 FORCE:
 
-STAGES := floorplan pins pdn scan_swap place_global scan_stitch place_detail
+STAGES := floorplan pins pdn scan_swap place_global scan_stitch repair place_detail route_global
 floorplan_DATABASE := 2_floorplan
 pins_DATABASE := 3_pins
 pdn_DATABASE := 4_pdn
 scan_swap_DATABASE := 5_scan_swap
 place_global_DATABASE := 6_place_global
 scan_stitch_DATABASE := 7_scan_stitch
-place_detail_DATABASE := 8_place_detail
+repair_DATABASE := 8_repair
+place_detail_DATABASE := 9_place_detail
+route_global_DATABASE := 10_route_global
 floorplan_INPUT := 1_synth.v
 pins_INPUT := 2_floorplan.odb
 pdn_INPUT := 3_pins.odb
 scan_swap_INPUT := 4_pdn.odb
 place_global_INPUT := 5_scan_swap.odb
 scan_stitch_INPUT := 6_place_global.odb
-place_detail_INPUT := 7_scan_stitch.odb
-FLOW_SCRIPTS := flow/settings.tcl flow/scripts/load.tcl flow/scripts/checks.tcl flow/scripts/partition_grid.tcl flow/scripts/pin_order.tcl tools/tools.mk
+repair_INPUT := 7_scan_stitch.odb
+place_detail_INPUT := 8_repair.odb
+route_global_INPUT := 9_place_detail.odb
+FLOW_SCRIPTS := flow/settings.tcl flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/checks.tcl flow/scripts/partition_grid.tcl flow/scripts/pin_order.tcl tools/tools.mk
 
 # $(call level_rules,LEVEL)
 define level_rules
@@ -98,28 +102,42 @@ $(BUILD)/$(1)/$($(stage)_DATABASE).odb: $(BUILD)/$(1)/$(stage).sha1
 	$$(call run_stage,$(1),$(stage))
 )
 
-$(BUILD)/$(1)/8_place_detail.def $(BUILD)/$(1)/8_place_detail.v: $(BUILD)/$(1)/8_place_detail.odb
+$(BUILD)/$(1)/9_place_detail.def $(BUILD)/$(1)/9_place_detail.v: $(BUILD)/$(1)/9_place_detail.odb
 
-$(BUILD)/$(1)/%.png: $(BUILD)/$(1)/8_place_detail.odb
+$(BUILD)/$(1)/%.png: $(BUILD)/$(1)/9_place_detail.odb
 	QT_QPA_PLATFORM=offscreen LEVEL=$(1) PLATFORM=$(PLATFORM) DEF=$(BUILD)/$(1)/$$*.def IMAGE=$$@ \
 	  openroad -no_init -no_splash -exit flow/scripts/image.tcl > $(BUILD)/$(1)/image.log 2>&1
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+$(BUILD)/$(1)/congestion.png: $(BUILD)/$(1)/10_route_global.odb scripts/congestion_image.py
+	python3 scripts/congestion_image.py $(BUILD)/$(1)/reports/route_global.gcells $$@
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) route-$(1)
 synth-$(1): $(BUILD)/$(1)/1_synth.v
 floorplan-$(1): $(BUILD)/$(1)/4_pdn.odb
-place-$(1): $(BUILD)/$(1)/8_place_detail.odb $(BUILD)/$(1)/6_place_global.png $(BUILD)/$(1)/8_place_detail.png
+place-$(1): $(BUILD)/$(1)/9_place_detail.odb $(BUILD)/$(1)/6_place_global.png $(BUILD)/$(1)/9_place_detail.png
+route-$(1): $(BUILD)/$(1)/10_route_global.odb $(BUILD)/$(1)/congestion.png
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # TOP LEVEL
 $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lib): $(BUILD)/%.lib: $(BUILD)/%.lef
-$(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef): $(BUILD)/%.lef: $$(dir $(BUILD)/%)8_place_detail.odb flow/scripts/abstract.tcl
+$(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef): $(BUILD)/%.lef: $$(dir $(BUILD)/%)9_place_detail.odb flow/scripts/abstract.tcl
 	$(call write_abstract,$(notdir $*))
+
+# RUN PICTURES
+# Small placement pictures for the run records, drawn wide and scaled to 800 pixels on the long side.
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),runs/$(level)_place.png)
+
+runs/%_place.png: $(BUILD)/%/9_place_detail.odb flow/scripts/image.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=$* PLATFORM=$(PLATFORM) DEF=$(BUILD)/$*/9_place_detail.def IMAGE=$(BUILD)/$*/place_wide.png \
+	  IMAGE_WIDTH=3200 openroad -no_init -no_splash -exit flow/scripts/image.tcl > $(BUILD)/$*/image.log 2>&1
+	convert $(BUILD)/$*/place_wide.png -resize 800x800 -colors 64 $@
 
 # EQUIVALENCE
 .PHONY: equivalence-wqe_bank
-equivalence-wqe_bank: $(BUILD)/wqe_bank/8_place_detail.v
+equivalence-wqe_bank: $(BUILD)/wqe_bank/9_place_detail.v
 	$(call equivalence,wqe_bank,$<)
 
 # FLOORPLAN CHECK
@@ -130,9 +148,9 @@ FLOORPLAN_CASE_FAILURES := utilization "turned to R90" "keep-out of macro" "not 
   "above M5" "no scan ports"
 
 .PHONY: check-floorplan check-floorplan-fails
-check-floorplan: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/8_place_detail.def) check-floorplan-fails
+check-floorplan: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/9_place_detail.def) check-floorplan-fails
 	@for level in $(CHECK_LEVELS); do \
-	  LEVEL=$$level DEF=$(BUILD)/$$level/8_place_detail.def openroad -no_init -no_splash -exit \
+	  LEVEL=$$level DEF=$(BUILD)/$$level/9_place_detail.def openroad -no_init -no_splash -exit \
 	    scripts/check_floorplan.tcl > $(BUILD)/$$level/check_floorplan.log 2>&1; status=$$?; \
 	  grep '^check_floorplan:' $(BUILD)/$$level/check_floorplan.log; \
 	  [ $$status -eq 0 ] || exit 1; \
@@ -151,7 +169,7 @@ check-floorplan-fails:
 
 # EARLY SIGN-OFF
 # Each level's constraints and taps, on its placed DEF where the flow placed it, else on its netlist.
-EARLY_INPUT_wqe_bank := $(BUILD)/wqe_bank/8_place_detail.def
+EARLY_INPUT_wqe_bank := $(BUILD)/wqe_bank/9_place_detail.def
 EARLY_INPUT_wqe_fetch := $(BUILD)/wqe_fetch/1_synth.v
 EARLY_INPUT_wqe_cache := $(BUILD)/wqe_cache/1_synth.v
 

@@ -40,6 +40,28 @@ if {abs($utilization - $utilization_target) > $utilization_band} {
     [expr {100 * $utilization}] [expr {100 * $utilization_target}] [expr {100 * $utilization_band}]]
 }
 
+# ECO REGION
+# Where the level keeps an ECO region, its cells may fill at most twice the share that global placement
+# aims at there.
+if {[info procs eco_region] ne ""} {
+  lassign [lmap value [eco_region] { expr {round($value * $dbu)} }] eco_x0 eco_y0 eco_x1 eco_y1
+  set eco_used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} continue
+    set box [$inst getBBox]
+    set dx [expr {min([$box xMax], $eco_x1) - max([$box xMin], $eco_x0)}]
+    set dy [expr {min([$box yMax], $eco_y1) - max([$box yMin], $eco_y0)}]
+    if {$dx > 0 && $dy > 0} {
+      set eco_used [expr {$eco_used + [micron $dx] * [micron $dy]}]
+    }
+  }
+  set eco_fill [expr {100.0 * $eco_used / ([micron [expr {$eco_x1 - $eco_x0}]] * [micron [expr {$eco_y1 - $eco_y0}]])}]
+  if {$eco_fill > 2 * $eco_density} {
+    lappend failures [format "ECO region is %.1f%% full, over %d%%" $eco_fill [expr {2 * $eco_density}]]
+  }
+}
+
 # MACROS AND KEEP-OUTS
 set halo [expr {round($macro_halo * $dbu)}]
 set keep_outs {}
@@ -128,11 +150,33 @@ dict for {clock bits} $scan_chains {
     set length 0
     while {$scan_out ni [$net getBTerms]} {
       set next ""
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          set next [$iterm getInst]
+      # Repair may buffer a long hop of the chain, beside the functional loads of the flop: the nets behind
+      # buffers and inverters are searched for the next scan input or the scan output.
+      set nets [list $net]
+      set found_port 0
+      for {set index 0} {$index < [llength $nets] && $index < 200} {incr index} {
+        set hop [lindex $nets $index]
+        if {$scan_out in [$hop getBTerms]} {
+          set found_port 1
+          break
         }
+        foreach iterm [$hop getITerms] {
+          set pin [[$iterm getMTerm] getName]
+          if {$pin eq "SI"} {
+            set next [$iterm getInst]
+          } elseif {$pin eq "A" && [regexp {^(INV|BUF)} [[[$iterm getInst] getMaster] getName]]} {
+            set output [[[$iterm getInst] findITerm Y] getNet]
+            if {$output ne "NULL" && $output ni $nets} {
+              lappend nets $output
+            }
+          }
+        }
+        if {$next ne ""} break
       }
+      if {$found_port} {
+        set net $hop
+      }
+      if {$scan_out in [$net getBTerms]} break
       if {$next eq "" || [dict exists $on_chain $next]} {
         lappend failures "chain $bit on $clock breaks after $length flops"
         break

@@ -1,8 +1,7 @@
 source flow/scripts/load.tcl
-read_db $results/8_place_detail.odb
+read_db $results/9_place_detail.odb
 read_constraints $::env(SDC)
-source $::env(PLATFORM)/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/scripts/parasitics.tcl
 
 # The view is written without the port driver, which would be counted into every arc, and from the
 # placed database with estimated wires; it is an estimate until the block is routed.

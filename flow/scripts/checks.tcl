@@ -61,9 +61,32 @@ proc report_stage {stage} {
   }
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
+  # THRESHOLD MIX AND ECO REGION
+  set slvt 0
+  set eco_area 0.0
+  if {[info procs ::eco_region] ne ""} {
+    lassign [lmap value [::eco_region] { expr {round($value * [$block getDbUnitsPerMicron])} }] eco_x0 eco_y0 eco_x1 eco_y1
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+    if {[info exists eco_x0] && [$inst isPlaced] && ![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
+      set box [$inst getBBox]
+      set dx [expr {min([$box xMax], $eco_x1) - max([$box xMin], $eco_x0)}]
+      set dy [expr {min([$box yMax], $eco_y1) - max([$box yMin], $eco_y0)}]
+      if {$dx > 0 && $dy > 0} {
+        set eco_area [expr {$eco_area + [micron $dx] * [micron $dy]}]
+      }
+    }
+  }
+
   # TIMING AT SS
-  set placed [expr {$stage in {place_global scan_stitch place_detail}}]
-  if {$placed} {
+  set placed [expr {$stage in {place_global scan_stitch repair place_detail route_global}}]
+  if {$stage eq "route_global"} {
+    estimate_parasitics -global_routing
+  } elseif {$placed} {
     estimate_parasitics -placement
   }
   set setup_wns [sta::worst_slack -max]
@@ -71,7 +94,9 @@ proc report_stage {stage} {
 
   # UNCONSTRAINED ENDPOINTS
   # Before stitching, the open SI pins of the scan flops have no arrival and are left out of the count.
-  set stitched [expr {$stage in {scan_stitch place_detail}}]
+  # The timer also lists endpoints that a set_max_delay alone bounds (reset pins into their synchronizers);
+  # these have a required time and count as constrained.
+  set stitched [expr {$stage in {scan_stitch repair place_detail route_global}}]
   check_setup -verbose -unconstrained_endpoints > $results/reports/$stage.unconstrained
   set unconstrained {}
   set stream [open $results/reports/$stage.unconstrained]
@@ -79,6 +104,7 @@ proc report_stage {stage} {
     set pin [string trim $line]
     if {![string match {* *} $pin] && $pin ne ""} {
       if {!$stitched && [string match */SI $pin]} continue
+      if {abs([get_property [get_pins $pin] slack_max]) < 1e20} continue
       lappend unconstrained $pin
     }
   }
@@ -138,7 +164,7 @@ proc report_stage {stage} {
       lappend failures "$open_supplies supply pins are not on a supply net, first $first"
     }
     # Cells sit on the rails only when legal, so the grid is traced before placement and after legalization.
-    if {$stage ni {place_global scan_stitch}} {
+    if {$stage ni {place_global scan_stitch repair}} {
       foreach net {VDD VSS} {
         set floating $results/reports/$stage.$net.floating
         file delete $floating
@@ -157,6 +183,11 @@ proc report_stage {stage} {
   puts $stream [format "macro_area_um2 %.1f" $macro_area]
   puts $stream [format "core_area_um2 %.1f" $core_area]
   puts $stream [format "utilization_pct %.2f" $utilization]
+  puts $stream [format "slvt_pct %.1f" [expr {100.0 * $slvt / max(1, $cells)}]]
+  if {[info exists eco_x0]} {
+    set eco_region_area [expr {[micron [expr {$eco_x1 - $eco_x0}]] * [micron [expr {$eco_y1 - $eco_y0}]]}]
+    puts $stream [format "eco_region_density_pct %.1f" [expr {100.0 * $eco_area / $eco_region_area}]]
+  }
   puts $stream [format "setup_wns_ps %.1f" $setup_wns]
   puts $stream [format "setup_tns_ps %.1f" $setup_tns]
   puts $stream [format "unconstrained_endpoints %d" [llength $unconstrained]]

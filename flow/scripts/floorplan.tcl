@@ -8,8 +8,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CORE SIZE
-# The height is the level's; the width makes cells, taps and macros fill the target share of the core, with
-# every flop counted at its scan twin's size, unless the level fixes it.
+# One side is the level's; the other makes cells, taps and macros fill the target share of the core, with
+# every flop counted at its scan twin's size, unless the level fixes both.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -31,10 +31,16 @@ foreach inst [$block getInsts] {
 if {[file exists flow/$level/outline.tcl]} {
   source flow/$level/outline.tcl
 }
+set tap_share 0.006
+if {![info exists core_rows] || ![info exists core_width]} {
+  set needed_area [expr {($cell_area + $macro_area) / ($utilization_target - $tap_share)}]
+}
+if {![info exists core_rows]} {
+  set core_rows [expr {int(ceil($needed_area / $core_width / $row_height))}]
+}
 set core_height [expr {$core_rows * $row_height}]
 if {![info exists core_width]} {
-  set tap_share 0.006
-  set core_width [expr {($cell_area + $macro_area) / ($utilization_target - $tap_share) / $core_height}]
+  set core_width [expr {$needed_area / $core_height}]
   set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 }
 set die_width [expr {$core_width + 2 * $core_margin}]

@@ -13,5 +13,10 @@ foreach lef $partition_lefs {
 }
 read_def $::env(DEF)
 
-# The supply straps cover the cells at this scale, so the picture leaves them out.
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+# The supply straps cover the cells at this scale, so the picture leaves them out. Standard cells are drawn
+# only at a few pixels a row, so pictures of a large die are drawn wide and scaled down afterwards.
+set width 1200
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)

@@ -7,6 +7,11 @@ proc bits {name msb lsb} {
   return $ports
 }
 
+# Scan port names, each input beside its output.
+proc scan_pairs {bits} {
+  concat {*}[lmap bit $bits { list "scan_in\[$bit\]" "scan_out\[$bit\]" }]
+}
+
 # Port names that match the patterns, in the order of the patterns and by index within each.
 proc ports {patterns} {
   set names {}

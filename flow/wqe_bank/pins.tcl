@@ -23,9 +23,9 @@ set_io_pin_constraint -group -order -region bottom:$middle-$east_inner \
 
 # EAST EDGE
 # Control interfaces in the band between the macro rows, then clock, reset and scan.
-set_io_pin_constraint -group -order -region right:$band_bottom-$band_top -pin_names [ports {
+set_io_pin_constraint -group -order -region right:$band_bottom-$band_top -pin_names [concat [ports {
   lkup_* lres_* beat_valid beat_cancel evict_* fill_valid fill_ready fill_set* fill_way*
-  resv_* cfg_evt_* clk rst_n bank_id* scan_en scan_in* scan_out*
-}]
+  resv_* cfg_evt_* clk rst_n bank_id* scan_en
+}] [scan_pairs {0 1 2}]]
 
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical

@@ -37,6 +37,10 @@ set synchronizer_first_stage {*.stage1*}
 # PLACEMENT
 set place_density 0.62
 
+# PARASITICS
+set signal_wire_layers {M2 M3}
+set clock_wire_layer M5
+
 # ROUTING
 set signal_layers M2-M5
 set clock_layers M4-M5

@@ -6,12 +6,14 @@ set core_y [expr {[$core yMin] / double($dbu)}]
 # PARTITIONS
 # Bank 0 and 2 form the west column, 1 and 3 the east column, all with their control band facing the
 # fetch partition. The lower banks are the upper ones mirrored in X, the east ones mirrored in Y.
+# The bank stack and the fetch both stand at mid-height, on the row grid.
 set west_column [expr {$core_x + $west_strip}]
 set center_column [expr {$west_column + $bank_width + $channel}]
 set east_column [expr {$center_column + $fetch_width + $channel}]
+set south_strip [expr {floor(($core_height - 2 * $bank_height - $channel) / 2 / $row_height) * $row_height}]
 set lower_row [expr {$core_y + $south_strip}]
 set upper_row [expr {$lower_row + $bank_height + $channel}]
-set fetch_row [expr {$core_y + ($core_height - $bank_height) / 2}]
+set fetch_row [expr {$core_y + floor(($core_height - $fetch_height) / 2 / $row_height) * $row_height}]
 
 set banks [lsort -dictionary [lmap inst [get_cells -filter "ref_name == wqe_bank"] { get_full_name $inst }]]
 set bank_places [list \
@@ -27,18 +29,19 @@ set fetch [get_full_name [get_cells -filter "ref_name == wqe_fetch"]]
 place_macro -macro_name $fetch -location [list $center_column $fetch_row] -orientation R0
 
 # ECO REGION
-# Spare gates and clocked spare flops, inputs tied low, gather around their tie cell, which is fixed in
-# the southern quarter of the west strip. A partial blockage there would keep the area sparse, but the
-# detailed placer reads it as a hard one over the taps, so the spares alone hold the room.
+# Spare gates and clocked spare flops, inputs tied low, and their tie cell are kept inside the region by a
+# placement region. A partial blockage keeps other cells sparse there during global placement, which
+# removes it again, since the detailed placer reads it as a hard one over the taps.
+lassign [eco_region] eco_x0 eco_y0 eco_x1 eco_y1
+create_blockage -region [list $eco_x0 $eco_y0 $eco_x1 $eco_y1] -max_density $eco_density
+set region [odb::dbRegion_create $block eco]
+odb::dbBox_create $region {*}[lmap value [list $eco_x0 $eco_y0 $eco_x1 $eco_y1] { expr {round($value * $dbu)} }]
 
 set low [odb::dbNet_create $block spare_tie_low]
 set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L] spare_tie]
 [$tie findITerm L] connect $low
-set tie_x [expr {round(($core_x + $west_strip / 2) / $site_width) * $site_width}]
-set tie_y [expr {$core_y + round($core_height / 8 / $row_height) * $row_height}]
-$tie setOrigin [expr {round($tie_x * $dbu)}] [expr {round($tie_y * $dbu)}]
-$tie setPlacementStatus FIRM
 $tie setDoNotTouch 1
+$region addInst $tie
 
 set clock [[$block findBTerm clk] getNet]
 foreach {master count} $spare_cells {
@@ -54,5 +57,6 @@ foreach {master count} $spare_cells {
       }
     }
     $spare setDoNotTouch 1
+    $region addInst $spare
   }
 }

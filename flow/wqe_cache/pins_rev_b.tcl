@@ -30,7 +30,27 @@ set_io_pin_constraint -group -order -region right:[span 0.10 0.45] -pin_names [b
 set_io_pin_constraint -group -order -region top:$center_west-$center_east -pin_names [ports {hclk hresetn ahb_*}]
 
 # SOUTH EDGE
+# Clock, resets and test sit below the center column. Each scan input lies beside its output, and the
+# partitions' pairs lie below their own columns, so that chains start and end near their flops. The top's
+# own pairs follow its flops: the west strip and channel hold the port registers and the completion
+# buffer, about 60% of them.
+proc column {instances} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set west 1e9
+  set east 0
+  foreach name $instances {
+    set box [[$::block findInst $name] getBBox]
+    set west [expr {min($west, [$box xMin] / double($dbu))}]
+    set east [expr {max($east, [$box xMax] / double($dbu))}]
+  }
+  format "%.2f-%.2f" $west $east
+}
+
+set_io_pin_constraint -group -order -region bottom:[column {u_bank0 u_bank2}] \
+  -pin_names [scan_pairs {19 20 21 0 1 2 6 7 8 22 23}]
 set_io_pin_constraint -group -order -region bottom:$center_west-$center_east \
-  -pin_names [ports {clk rst_n test_mode scan_en scan_in* scan_out*}]
+  -pin_names [concat [scan_pairs {24 12 13 14}] [ports {clk rst_n test_mode scan_en}] [scan_pairs {15 16 17 18 27 25}]]
+set_io_pin_constraint -group -order -region bottom:[column {u_bank1 u_bank3}] \
+  -pin_names [scan_pairs {3 4 5 9 10 11 26}]
 
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical

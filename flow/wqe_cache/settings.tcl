@@ -5,21 +5,23 @@ set partition_liberty [lmap partition {wqe_bank wqe_fetch} { file join $::env(BU
 
 # FLOORPLAN
 # Banks in two columns of two around the center column, which holds the fetch partition at mid-height.
-# The outline follows the partitions' abstracts: strips for the port registers on the west and east,
-# strips north and south, and channels between partitions.
+# The outline follows the partitions' abstracts. Across: 6 um port strips west and east, two bank columns of
+# 88.9 um and the 82.2 um fetch with a 12 um channel on each side, 300 um with the margins. Up: 1.3 times
+# that, 390 um. The bank stack (two 182.5 um banks and a 12 um channel) leaves strips of about 4 um north
+# and south, and the 292 um fetch leaves about 47 um above it (bus slave, registers) and below it
+# (completion buffer, merge).
 set core_margin 2.16
-set west_strip 27.0
-set east_strip 27.0
-set north_strip 16.2
-set south_strip 16.2
+set west_strip 6.0
+set east_strip 6.0
 set channel 12.0
+set aspect 1.3
 set macro_halo 2.16
 set utilization_target 0.0
 set utilization_band 1.0
 
 # ECO REGION
 # The southern quarter of the west strip holds spare cells, so that the revision B pins, their buffers
-# and new flops fit without new clock cells.
+# and new flops fit without new clock cells. Global placement keeps other cells to a fifth of its area.
 set spare_cells {
   NAND2x1_ASAP7_75t_L 16
   NOR2x1_ASAP7_75t_L 16
@@ -27,6 +29,17 @@ set spare_cells {
   BUFx4_ASAP7_75t_L 16
   AO22x1_ASAP7_75t_L 8
   DFFHQNx1_ASAP7_75t_L 16
+}
+set eco_density 20
+
+# Lower left and upper right corner of the ECO region, in microns.
+proc eco_region {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set x [expr {[$core xMin] / double($dbu)}]
+  set y [expr {[$core yMin] / double($dbu)}]
+  list $x $y [expr {$x + $::west_strip}] [expr {$y + [$core dy] / 4.0 / $dbu}]
 }
 
 # PINS
@@ -39,6 +52,8 @@ set pin_sides {
   cons_* right
   desc_* right
   ahb_* top
+  hclk top
+  hresetn top
   * bottom
 }
 
@@ -47,11 +62,18 @@ set grid_script flow/wqe_cache/pdn.tcl
 
 # SCAN
 set scan_chains {clk {19 20 21 22 23 24 25 26} hclk {27}}
+set partition_scan_bits {u_bank0 0 u_bank1 3 u_bank2 6 u_bank3 9 u_fetch 12}
 set scan_chain_limit 1200
 set synchronizer_first_stage {*.stage1*}
 
 # PLACEMENT
 set place_density 0.55
+
+# PARASITICS
+# Long top nets cross the partitions on M6 and M7 and the channels on M4 and M5, so
+# M2 and M3 would overprice them.
+set signal_wire_layers {M4 M5}
+set clock_wire_layer M5
 
 # ROUTING
 set signal_layers M2-M7

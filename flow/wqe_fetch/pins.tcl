@@ -20,10 +20,11 @@ set_io_pin_constraint -group -order -region right:$band_bottom-$band_top -pin_na
   {lkup_valid[3] resv_valid[3] resv_done[3] resv_grant[3] resv_victim[3]} [ports {resv_ways_3* resv_victim_queue_3*}]]
 
 # NORTH EDGE
-set_io_pin_constraint -group -order -region top:$west_inner-$east_inner -pin_names [ports {cfg_*}]
+# Chains of the upper half start and end here, those of the lower half on the south edge.
+set_io_pin_constraint -group -order -region top:$west_inner-$east_inner -pin_names [concat [ports {cfg_*}] [scan_pairs {4 5 6}]]
 
 # SOUTH EDGE
 set_io_pin_constraint -group -order -region bottom:$west_inner-$east_inner -pin_names [concat \
-  [ports {rdreq_* trk_* cmt_* lkup_req}] [bits lkup_count 2 0] [ports {lkup_counted clk rst_n scan_en scan_in* scan_out*}]]
+  [ports {rdreq_* trk_* cmt_* lkup_req}] [bits lkup_count 2 0] [ports {lkup_counted clk rst_n scan_en}] [scan_pairs {0 1 2 3}]]
 
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical

@@ -4,8 +4,12 @@ set partition_lefs {}
 set partition_liberty {}
 
 # FLOORPLAN
-# Two pointer macro rows of 84 um around a midline band, the same height as a bank.
-set core_rows 668
+# The width is set by the top's outline. Two bank columns of 88.9 um, two 12 um channels, two 6 um port
+# strips and the 2.2 um die margins leave 82.2 um of a 300 um wide die for the fetch, so its core is 80 um
+# wide. The height follows from the area at 54%: 6,755 um2 of cells (flops at scan size) and 5,618 um2 of
+# pointer macros need about 23,200 um2, so about 290 um, and the die comes out 1.3 times as tall as wide.
+# The pointer macros stand in two rows of two at the corners, around the logic.
+set core_width 80.028
 set core_margin 1.08
 set utilization_target 0.54
 set utilization_band 0.02
@@ -30,6 +34,7 @@ set pin_sides {
   resv_* right
   cons_* right
   cfg_* top
+  {scan_*\[[4-6]\]} top
   * bottom
 }
 
@@ -48,6 +53,10 @@ set synchronizer_first_stage {*.stage1*}
 
 # PLACEMENT
 set place_density 0.64
+
+# PARASITICS
+set signal_wire_layers {M2 M3}
+set clock_wire_layer M5
 
 # ROUTING
 set signal_layers M2-M5

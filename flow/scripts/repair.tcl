@@ -1,0 +1,23 @@
+source flow/scripts/load.tcl
+read_db $results/7_scan_stitch.odb
+read_constraints $::env(SDC)
+source flow/scripts/parasitics.tcl
+
+# BEFORE REPAIR
+estimate_parasitics -placement
+file mkdir $results/reports
+set before [open $results/reports/repair.before w]
+puts $before [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
+puts $before [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
+close $before
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/repair.limits_before
+
+# ELECTRICAL LIMITS
+repair_design
+
+# SETUP
+estimate_parasitics -placement
+repair_timing -setup
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/repair.limits_after
+
+finish_stage repair 8_repair

@@ -1,0 +1,37 @@
+Runs
+====
+
+Every run is at the slow corner with ideal clocks and wires estimated from the placement, or from the
+global routes where the stage reached is the global route, so all figures are estimates. Hold is not
+judged before the clock tree, and DRC not before detailed routing. Area is the core area; utilization
+counts cells, taps and macros (partitions at the top). All runs are on the commit below with the flow
+changes of these records in the work tree. The pictures ``LEVEL_place.png`` come from ``make pictures``
+and ``wqe_cache_congestion.png`` from the global routing stage (``make route-wqe_cache``), both scaled
+to 800 pixels.
+
+=====  =========  ==============  ========  ========  ====  ========  ===  ===========  ======  ==========  =======  ============================
+Run    Level      Stage reached   WNS (ps)  TNS (ns)  Hold  Overflow  DRC  Area (um2)   Cells   Date        Commit   Record
+=====  =========  ==============  ========  ========  ====  ========  ===  ===========  ======  ==========  =======  ============================
+1      wqe_bank   place_detail    -79.8     -0.18     n/a   n/a       n/a  15,641       15,669  2026-12-19  fe92675  ``01_first_placement.rst``
+1      wqe_fetch  place_detail    -240.0    -21.96    n/a   n/a       n/a  23,170       52,119  2026-12-19  fe92675  ``01_first_placement.rst``
+1      wqe_cache  place_detail    -486.9    -11.40    n/a   n/a       n/a  158,275      40,779  2026-12-19  fe92675  ``01_first_placement.rst``
+2      wqe_bank   place_detail    +43.9     0         n/a   n/a       n/a  15,641       15,662  2026-12-19  fe92675  ``02_bank_repair.rst``
+3      wqe_bank   place_detail    +45.8     0         n/a   n/a       n/a  15,641       15,684  2026-12-19  fe92675  ``02_bank_repair.rst``
+4      wqe_bank   route_global    +30.6     0         n/a   0         n/a  15,641       15,759  2026-12-19  fe92675  ``02_bank_repair.rst``
+5      wqe_fetch  place_detail    -32.5     -2.83     n/a   n/a       n/a  23,185       54,068  2026-12-19  fe92675  ``03_fetch_outline.rst``
+6      wqe_fetch  place_detail    +6.3      0         n/a   n/a       n/a  23,185       54,359  2026-12-19  fe92675  ``03_fetch_outline.rst``
+7      wqe_fetch  place_detail    +19.1     0         n/a   n/a       n/a  23,120       54,095  2026-12-19  fe92675  ``03_fetch_outline.rst``
+8      wqe_cache  floorplan       failed    n/a       n/a   n/a       n/a  114,276      21,927  2026-12-19  fe92675  ``04_top_outline.rst``
+9      wqe_cache  pdn             failed    n/a       n/a   n/a       n/a  114,317      21,949  2026-12-19  fe92675  ``04_top_outline.rst``
+10     wqe_cache  route_global    -85.5     -0.60     n/a   0         n/a  114,317      39,527  2026-12-19  fe92675  ``04_top_outline.rst``
+11     wqe_bank   place_detail    +52.1     0         n/a   n/a       n/a  15,651       15,703  2026-12-19  fe92675  ``04_top_outline.rst``
+11     wqe_fetch  place_detail    +26.5     0         n/a   n/a       n/a  23,293       54,678  2026-12-19  fe92675  ``04_top_outline.rst``
+11     wqe_cache  place_detail    -0.9      -0.001    n/a   n/a       n/a  114,317      41,122  2026-12-19  fe92675  ``04_top_outline.rst``
+11     wqe_cache  route_global    -47.1     -0.19     n/a   0         n/a  114,317      41,122  2026-12-19  fe92675  ``04_top_outline.rst``
+=====  =========  ==============  ========  ========  ====  ========  ===  ===========  ======  ==========  =======  ============================
+
+Run 8 stopped at the floorplan on the reset synchronizers' first stages, which the timer lists as
+unconstrained although a ``set_max_delay`` from the reset pin bounds them; the stage checks now count an
+endpoint with a required time as constrained, as sign-off does. Run 9 stopped at the power grid on the
+fixed tie cell of the ECO region (``04_top_outline.rst``). Runs 7 and 11 took up RTL changes to the
+pointer table and scheduler that landed during the runs.
