@@ -3,7 +3,8 @@ Design review
 
 Before design work began, the plan was reviewed against concrete failing cases, and this table keeps the
 result. Each row gives the case that breaks the plan as first written, its severity, the fix taken into
-:doc:`plan` and the test or run that covers it.
+:doc:`plan` and the test or run that covers it. Rows DR-14 and DR-15 come from the model checking
+(:doc:`plan`, Findings), and DR-16 from the reset structure of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -21,8 +22,9 @@ result. Each row gives the case that breaks the plan as first written, its sever
      - serious
      - Commits are made per answer slot, each slot moving ``CI`` by one for the queue whose line it
        carries. The guess repairs itself. The merge reports a wrong index, and the fetch partition stops
-       counting that queue's requests in flight and guesses again from the true ``CI``. A request whose
-       count an earlier repair has already cleared does not repair again.
+       counting that queue's requests in flight and guesses again from the true ``CI``. The fetch
+       partition ignores a repair whose request, now at C6 of its in-flight register, an earlier repair
+       has already uncounted.
      - Murphi pipeline model (liveness and order). Bench run ``test=stream``.
    * - DR-2
      - The credit limit is 4 and four lines are fetched. A doorbell with ``PI`` = 8 arrives while no
@@ -112,7 +114,8 @@ result. Each row gives the case that breaks the plan as first written, its sever
        report it. A bank is then about 91 x 180 um and the die about 295 x 372 um, and the width that the
        aspect of 1.3 leaves over goes to the center column's top regions.
      - First placement of each partition (runs/ record of its area and utilization). The outline is
-       derived from these at RTL freeze.
+       derived from these at RTL freeze. Run 11 gives a bank of 88.9 x 182.5 um and a die of 300.4 x
+       390.4 um at an aspect of 1.30.
    * - DR-13
      - Two stacked banks take 360 of 370 um, which leaves 10 um for a north strip and the channel between
        the banks, and the channel's horizontal tracks cannot carry the 1,024 data nets at the facing
@@ -121,6 +124,43 @@ result. Each row gives the case that breaks the plan as first written, its sever
      - The AHB-Lite logic moves into the center column above the fetch partition, the channel between
        stacked banks is 12 um, and bank data nets climb to M6 over the banks.
      - Top-level global route, congestion map and overflow at the first top placement.
+   * - DR-14
+     - A queue is disabled while its reservation is at the bank. The flush drain sees no tracker and no
+       consume of the queue and ends, and ``FI`` is set to ``CI``. The grant then moves ``FI``, fills a
+       tracker and sends a host read for a disabled queue. Its ways stay reserved for good, or the flush
+       lookups free them under the live tracker, whose beats then fill ways that another queue may own.
+     - serious
+     - The flush drain also waits for the queue's issue in progress to get its answer, grant or deny,
+       and a grant then holds a tracker that the drain waits for. Status: being implemented in the RTL,
+       not complete at this revision. The drain waits while the issue is busy, but its tracker check is
+       registered and misses the cycle after a grant.
+     - Murphi message model (``message_two`` holds, ``message_bad`` without the wait fails, trace in
+       ``tests/cases/murphi_flush_reservation.txt``). Bench run ``test=reconfig`` (disable in traffic with
+       an outstanding read).
+   * - DR-15
+     - A lookup whose count is already wrong hits a filled head with extra lines. Its bank reads the
+       first continuation line in the request's C5, since the cancel for a wrong count arrives in C6, and
+       the read takes the data port from the head read of the next request in the same bank. A resident
+       head at the true ``CI`` is answered not-ready.
+     - minor (costs hits, never correctness)
+     - Early cancel. When deciding slot T, the merge checks the count of the lookup in C4 against the
+       commits of its queue in slots T-3 to T and sends ``beat_cancel`` to its bank for T+1, and the
+       cancel at T+1 for a wrong count in slot T goes away. The longest not-ready run falls from 9 to 7
+       (6 to 4 with every line resident). Status: being implemented in the RTL, not yet in the RTL at
+       this revision.
+     - Murphi pipeline model (``pipeline_one`` holds with K = 9, ``pipeline_fix`` with the early cancel
+       and the lost-hit check with K = 7, trace in ``tests/cases/murphi_lost_hit.txt``). Bench run
+       ``test=stream`` (hit rate).
+   * - DR-16
+     - Resets pass two synchronizer flops and then reset registers in each partition. The port outputs
+       fall only a few cycles after ``rst_n`` falls at the pin, and the AHB slave leaves reset 2 ``hclk``
+       cycles after ``hresetn`` rises. A consume, doorbell or completion in the first window, or an AHB
+       transfer in the second, is not served correctly.
+     - minor
+     - Integration rule stated in :doc:`interface` and :doc:`integration`. The DMA and packet engines
+       are reset with the block, and the AHB master is released at least 2 ``hclk`` cycles after
+       ``hresetn``.
+     - Bench runs ``test=ahb`` and ``test=core_reset``, which start accesses after these windows.
 
 The review also recomputed these budgets and found them consistent: the latency of 7 cycles against the
 limit of 8, cycle C4 (tag compare to data macro address) at about 0.6 ns of 1.0 ns, the pointer row in

@@ -7,3 +7,4 @@ WQE cache
    plan
    interface
    design_review
+   integration

@@ -265,14 +265,21 @@ The external delay of an interface applies to each of its ports, inputs and outp
      - east
      - 450 ps
      - 450 ps
-   * - AHB-Lite
+   * - AHB-Lite, with ``hclk`` and ``hresetn``
      - north, above the center column
      - 1.0 ns on ``hclk``
      - 1.0 ns on ``hclk``
-   * - Clock, reset, test
-     - south
+   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
+     - south, below the center column
      - 
      - 
+   * - Scan
+     - south, each pair below its owner
+     - 400 ps on ``clk``, 1.0 ns on ``hclk`` for bit 27, 4 ns in shift
+     - same
+
+The constraints of this revision hold the revision A figures. Pin positions, the two pin orders and the
+margins are in :doc:`integration`.
 
 Protocols
 ---------
@@ -325,6 +332,9 @@ tags. The sender may send a beat only while it holds a credit, and each beat use
 * A beat whose tracker is free, or whose quarter was not allocated in that tracker, is dropped and counted
   in ``CNT_DROP``.
 * ``cpl_valid`` during a core reset is ignored and returns no credit.
+* A beat at the pins in cycle t returns its credit in cycle t+6 at the earliest. A bank takes at most one
+  beat every two cycles into its fill register, so beats for one bank back-to-back return their credits
+  more slowly.
 
 Consume and descriptor
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -336,7 +346,8 @@ its queue. Answers come in the order the requests were accepted, and the block n
 A hit returns the descriptor at the queue's ``CI`` and moves ``CI`` past it. Its head line comes with
 ``desc_hit``, and its extra lines follow on ``desc_valid`` in the next cycles with no gap, ``desc_last``
 marking the last line. A not-ready answer changes nothing, and the requester may ask again. Each
-descriptor of a queue is delivered once and in ring order.
+descriptor of a queue is delivered once and in ring order. While ``desc_valid`` is low, ``desc_data``
+holds the last line sent.
 
 .. list-table::
    :header-rows: 1
@@ -380,16 +391,19 @@ A request is answered not-ready when any of these holds:
 * A line of the descriptor at ``CI`` is not fetched or not yet filled.
 * The index guessed for it was wrong.
 * Its answer cycle carries a continuation line.
-* It lost a pointer macro (counted in ``CNT_PTR_DISPLACED``), a tag macro (``CNT_TAG_DISPLACED``) or a
-  data macro to a continuation read.
+* It lost a pointer macro or found no free or clean pointer cache entry (both counted in
+  ``CNT_PTR_DISPLACED``), a tag macro (``CNT_TAG_DISPLACED``) or a data macro to a continuation read.
 * Its head descriptor crosses its group (see below).
 
 We guarantee the rate for one queue consumed in every cycle with no other queue in between. While its
 descriptors are resident and it meets no port conflict, it gets one line in every cycle through
 descriptors of one to four lines. When it misses, the answers of the next three cycles are not-ready,
 and the request answered four cycles after the miss is looked up at the true ``CI``, so the queue resumes
-within the pipeline depth. With other queues in between, order and data are kept and the rate is
-measured, not guaranteed.
+within the pipeline depth. At this revision that lookup can still lose its data port to a continuation
+read started by a request whose guess was wrong (DR-15 in :doc:`design_review`). The pipeline model then
+bounds a run of not-ready answers on a resident queue at 6 instead of 4 (9 instead of 7 while its lines
+are still arriving). With other queues in between, order and data are kept and the rate is measured, not
+guaranteed.
 
 Descriptor format and placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -536,16 +550,19 @@ Bits not listed read 0. Reads return the current values, taken from the pointer 
 
 * Writes to words 0, 1, 2 and 5 while the queue is enabled or flushing are refused with ERROR and change
   nothing. Configuration is written only while ``enable`` and ``flushing`` are both 0.
-* Writing ``QCTRL`` with bit 0 = 1 enables a queue whose ``enable`` and ``flushing`` are 0 and clears its
-  error bit. Otherwise it has no effect.
-* Writing ``QCTRL`` with bit 0 = 0 clears ``enable``. If the queue was enabled and not flushing, a flush
-  starts and ``flushing`` reads 1 until its lines are freed and ``FI`` equals ``CI``. If a flush is
-  already running, it ends with the queue disabled.
-* ``enable`` reads 0 from the start of a disable or error flush. During a victim flush it stays 1.
+* Writing ``QCTRL`` with bit 0 = 1 sets ``enable`` and clears the error bit, whatever the state of the
+  queue. During a flush this takes effect at once, even mid-flush, while issue and consumes stay masked
+  by ``flushing`` until the flush ends, so the queue comes out of the flush enabled.
+* Writing ``QCTRL`` with bit 0 = 0 to an enabled queue clears ``enable``. If the queue was not flushing, a
+  flush starts and ``flushing`` reads 1 until its lines are freed and ``FI`` equals ``CI``. If a flush is
+  already running, it ends with the queue disabled. Writing 0 to a disabled queue does nothing.
+* ``enable`` reads 0 from the start of a disable or error flush, unless software writes it to 1. During a
+  victim flush it stays 1.
 * Writes to word 4 and to the read-only bits are ignored with OKAY.
-* The enable, flushing and error bits are 0 after a core reset. The other words live in the pointer
-  macros and keep their contents, which may be older than the last updates before the reset. They are
-  undefined after power-up. Software writes ``QCI`` and the configuration words before enabling a queue.
+* The enable and flushing bits are 0 after a core reset. The error bit and the other words live in the
+  pointer macros and keep their contents, which may be older than the last updates before the reset.
+  They are undefined after power-up. Software writes ``QCI`` and the configuration words before enabling
+  a queue, and enabling clears the error bit.
 
 Where requests meet
 -------------------
@@ -565,7 +582,8 @@ Where requests meet
      - Applied in acceptance order, the later ``PI`` stays.
    * - One queue consumed in every cycle, through misses and descriptors of one to four lines
      - One line per cycle while the lines are resident and the guess holds. After a miss, not-ready
-       answers until the guess repairs, within the pipeline depth (the next three answers).
+       answers until the guess repairs, within the pipeline depth (the next three answers). At this
+       revision DR-15 can add up to two more.
    * - A request whose answer cycle carries a continuation line
      - ``desc_resp`` with ``desc_hit`` 0, while ``desc_valid`` carries the other descriptor's line.
    * - Two queues consumed alternately, with multi-line descriptors
@@ -583,10 +601,11 @@ Where requests meet
    * - A tag write for a reservation and a lookup on one bank
      - The tag write waits for a cycle where the lookup does not need its way. After four cycles it takes
        the port, and that lookup is not-ready and counted.
-   * - Consume, fetch issue, doorbell, eviction and register access on one pointer macro
-     - Served in that order. An access that has waited four cycles takes the macro, and a consume that
-       needed it is not-ready and counted. Consumes rotating over more than 16 queues of one pointer
-       macro get at most one line every two cycles.
+   * - Consume, fetch issue, doorbell, write-back, register access and flush on one pointer macro
+     - The consume read goes first, then issue or doorbell, then write-back, then register access or
+       flush. An access that has waited four cycles takes the macro, and a consume that needed it is
+       not-ready and counted. Consumes rotating over more than 16 queues of one pointer macro get at
+       most one line every two cycles.
    * - Reservation in a set without enough free ways
      - Denied, nothing changes, and the queue is tried again. After eight denies of one set in a row, the
        queue owning the set's oldest filled line is flushed and fetched again later.
@@ -595,8 +614,11 @@ Where requests meet
    * - Doorbell to a disabled or flushing queue
      - Accepted and written, no fetch until the queue is enabled and the flush has ended.
    * - ``QCTRL`` enable = 0 with lines resident, reads outstanding and consumes in flight
-     - Consumes already in the pipeline complete normally. The flush waits for them and for the
-       queue's reads, frees its lines and sets ``FI`` to ``CI``.
+     - Consumes already in the pipeline complete normally. The flush waits for them, for the queue's
+       reservation in progress and for the queue's reads, frees its lines and sets ``FI`` to ``CI``.
+   * - ``QCTRL`` enable = 1 during a flush
+     - ``enable`` is set and the error bit cleared at once. The queue is fetched and consumed again only
+       after the flush ends.
    * - Register write to words 0, 1, 2 or 5 of an enabled or flushing queue
      - Refused with AHB ERROR, no change.
    * - Register read of an enabled queue in traffic
@@ -613,7 +635,19 @@ Where requests meet
 Resets
 ------
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. Each reset passes two synchronizer
+flops in its own domain, and the core reset is then registered twice more on its way to every unit, so
+the block follows its reset pins a fixed few cycles late.
+
+* The port outputs fall within a few cycles of ``rst_n`` falling at the pin, at the fifth rising edge of
+  ``clk`` after the fall (sixth if the synchronizer misses the first edge). Until then the logic behind
+  the ports is not yet in reset and the ports still take transfers, and a transfer taken in this window
+  is not served correctly.
+* The AHB slave leaves reset 2 ``hclk`` cycles after ``hresetn`` rises. A transfer started before then is
+  not served correctly.
+* The system therefore resets the DMA and packet engines with the block, and releases the AHB master at
+  least 2 ``hclk`` cycles after ``hresetn`` (DR-16 in :doc:`design_review`). Both clocks run while their
+  resets are low.
 
 Core reset alone (``rst_n`` low):
 
@@ -636,8 +670,9 @@ AHB reset alone (``hresetn`` low):
 * The slave goes idle with ``ahb_readyout`` high and ``ahb_resp`` 0, and takes no transfer.
 * An access already handed to the core completes there and its result is dropped.
 * Core traffic, counters and registers are unaffected.
-* An access in the first cycle after ``hresetn`` rises is taken. Its data phase may wait until an
-  access handed over before the reset has completed.
+* An access that starts 2 ``hclk`` cycles or more after ``hresetn`` rises is taken. The slave hands it
+  to the core no earlier than 4 ``hclk`` cycles after it leaves reset, and only once an access handed
+  over before the reset has completed, so its data phase may wait that long.
 
 Partition interfaces
 --------------------

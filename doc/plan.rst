@@ -15,8 +15,11 @@ To keep that rate on one queue, the fetch partition guesses the index of each re
 of that queue still in flight, and the output merge checks each guess against the committed index. A
 wrong guess costs a not-ready answer, never a wrong descriptor.
 
-The block is built in ASAP7 at 1.0 GHz with about 106,000 placed instances and 36 SRAM macros, in three
-levels. What is seen at the ports and registers is specified in :doc:`interface`.
+The block is built in ASAP7 at 1.0 GHz with 36 SRAM macros in three levels. We planned about 106,000
+placed instances. The placement of every level in run 11 (``runs/runs.rst``) has about 159,000, and
+`Sizes and margins`_ gives the estimate and the measured figure side by side. What is seen at the ports
+and registers is specified in :doc:`interface`, and what the chip top needs to build around the block in
+:doc:`integration`.
 
 Levels and names
 ----------------
@@ -29,33 +32,35 @@ Levels and names
      - Module
      - Instances
      - Contents
-     - Cells (estimate)
+     - Cells (estimate, synthesized, placed in run 11)
      - Macros
    * - Top
      - ``wqe_cache``
      - (top)
      - West and east port registers, completion FIFO and distribution, output merge, AHB-Lite slave and
        its crossing, global registers
-     - 12,000
+     - 12,000, 10,381, 41,122
      - none
    * - Bank partition
      - ``wqe_bank``
      - ``u_bank0`` to ``u_bank3``
      - Tag macros, line state, tag compare, data macros, fill register, continuation reads, way
        reservation
-     - 19,000 each
+     - 19,000, 12,837, 15,703 each
      - 4 ``fakeram_256x128`` (data), 4 ``fakeram7_64x28`` (tags)
    * - Fetch partition
      - ``wqe_fetch``
      - ``u_fetch``
      - Pointer macros and pointer cache, ready scheduler, trackers, queue flush, per-queue registers
-     - 18,000
+     - 18,000, 46,266, 54,678
      - 4 ``fakeram_256x128`` (pointer rows)
 
-The total is about 106,000 cells and 36 macros. Each level has a sign-off configuration of the same
-name. The package ``wqe_pkg`` holds the constants and the placement functions. Only the wrappers
-``wqe_sram_256x128``, ``wqe_sram_64x28``, ``wqe_clock_gate``, ``wqe_sync`` and ``wqe_reset_sync``
-instantiate kit cells or macros.
+The estimates add up to about 106,000 cells and 36 macros. The synthesized cells come from the synthesis
+behind run 11, and the placed instances after detailed placement of run 11 include taps, repair buffers
+and, at the top, the buffers of the long buses, about 159,000 in all. Each level has a sign-off
+configuration of the same name. The package ``wqe_pkg`` holds the constants and the placement
+functions. Only the wrappers ``wqe_sram_256x128``, ``wqe_sram_64x28``, ``wqe_clock_gate``, ``wqe_sync``
+and ``wqe_reset_sync`` instantiate kit cells or macros.
 
 Clocks, resets and modes
 ------------------------
@@ -117,6 +122,18 @@ synchronous and active low, because ASAP7 scan flops have no asynchronous reset.
 synchronized core reset from the top. Only control registers, valid bits, counters and pointers are
 reset. Wide data registers (beats, tags in flight, FIFO payload) are not.
 
+The synchronized core reset is registered once beside each partition and once more for each unit inside
+it, and twice on its way to each unit of the top. Every core flop therefore sees the reset a fixed two
+cycles after the synchronizer, and no reset net crosses the die in one cycle. The AHB slave takes the
+output of its synchronizer directly.
+
+* The port outputs fall within a few cycles of ``rst_n`` falling at the pin, at the fifth rising edge of
+  ``clk`` after the fall (sixth if the synchronizer misses the first edge).
+* The AHB slave leaves reset 2 ``hclk`` cycles after ``hresetn`` rises.
+* A transfer in these windows is not served correctly. The system releases the AHB master at least 2
+  ``hclk`` cycles after ``hresetn`` and resets the DMA and packet engines with the block. The rules are
+  stated for the chip top in :doc:`integration`.
+
 Data structures
 ---------------
 
@@ -163,13 +180,18 @@ Queue ``q`` lives in pointer macro ``q[1:0]``, row ``q[9:2]``. The 128-bit row h
    * - [111:96]
      - credit
      - limit on resident lines ``(FI - CI) mod 2^16``, at least 4
-   * - [127:112]
+   * - [112]
+     - error
+     - placement error, set when the merge reports a crossing head, cleared by enabling the queue
+   * - [127:113]
      - zero
      - written as 0
 
-The enable bit, the ready bit, the flushing bit and the placement error bit of each queue are flops
-outside the row. A core reset clears them and leaves the rows as they are, so no stale row can be
-enabled after a reset.
+The enable bit, the ready bit and the flushing bit of each queue are flops outside the row, three
+1,024-bit arrays. A core reset clears them and leaves the rows as they are, so no stale row can be
+enabled after a reset. The placement error bit lives in the row and, like the other row fields, keeps
+what the pointer macro holds over a core reset. The ready bit holds only the pointer and credit terms of
+readiness, and the scheduler masks it with the enable bit and the inverted flushing bit.
 
 Lines, tags and trackers
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -177,8 +199,12 @@ Lines, tags and trackers
 A bank has 64 sets of four ways (256 lines). Tag macro ``w`` holds way ``w`` at address ``set``, and
 its 28-bit word is ``{2'b00, queue[9:0], index[15:0]}`` for the line it holds. A line is stored at
 address ``{set, way}`` of the four data macros, macro ``k`` holding line bits ``[128k+127:128k]``. Beside
-the tags sit four flops per line, ``reserved``, ``filled`` and ``extra[1:0]``. The extra-line count is
-copied from line bits [9:8] when the line is filled.
+the tags sit flops per line, ``reserved``, ``filled``, ``extra[1:0]`` and a copy of the tag's offset
+``index[1:0]``. The extra-line count is copied from line bits [9:8] when the line is filled.
+
+* A filled line stays reserved, and a line is present when it is reserved or filled.
+* A line whose tag write is still pending is left out of lookups.
+* Each set keeps its fill age order as a 6-bit pairwise matrix, updated at fill.
 
 A tracker belongs to one host read. It holds the queue, the index of the first line, the bank, the set,
 the way of each line, the mask of allocated quarters and the count of beats seen. The tracker number is
@@ -230,6 +256,17 @@ Fetch issue
   denied eight times in a row, it names the queue owning that set's oldest filled line, and that queue
   is flushed.
 
+A bank serves one reservation at a time and picks free ways in ascending order. For a request at the bank
+port in cycle V, ``resv_done`` comes in V+5 for a grant whose tag writes did not wait, in V+3 for a deny
+and in V+5 for a deny that names a victim. Tag writes of one grant go to the four tag macros in parallel
+with one common wait counter, so after four cycles of waiting they take the port in the fifth.
+
+Only consecutive denies of one set count towards a victim. A deny of another set restarts the count at
+1, and a grant to the counted set clears it. On the eighth deny the victim's tag is read under the tag
+port rule. A set with no filled line names no victim, and its count stays at 8. The fetch partition
+flushes one queue at a time, and a victim that arrives while another is waiting to be flushed is
+dropped, since the deny that named it recurs.
+
 Because the driver rings doorbells only at descriptor boundaries and no descriptor crosses a group, a
 fetch never ends inside a descriptor. A resident descriptor is therefore whole once its beats arrive
 and can always be consumed.
@@ -238,12 +275,16 @@ Completion
 ~~~~~~~~~~
 
 A completion beat enters the four-entry completion FIFO, whose free entries are the credits held by the
-DMA engine. At the FIFO head the tracker is looked up by tag and quarter. A live tracker with that
-quarter allocated gives the bank, set and way, and the beat moves to that bank's fill register. It is
-written into the data macros in a cycle when no consume read needs them, and the line then becomes
-filled with its extra-line count captured. A beat of a free tracker or of an unallocated quarter is
-dropped and counted. A beat, delivered or dropped, frees its FIFO entry and returns one credit, and a
-tracker frees after its four beats.
+DMA engine. The tracker is looked up by tag and quarter from the port register as the beat enters the
+FIFO, and the entry keeps the result beside the data. A live tracker with that quarter allocated gives
+the bank, set and way, and the beat moves to that bank's fill register. It is written into the data
+macros in a cycle when no consume read needs them, and the line then becomes filled with its extra-line
+count captured. ``fill_ready`` means that the fill register is empty, so a bank takes at most one beat
+every two cycles. A fill whose line is no longer reserved when it is written is dropped.
+
+A beat of a free tracker or of an unallocated quarter is dropped and counted. A beat, delivered or
+dropped, frees its FIFO entry and returns one credit, and a tracker frees after its four beats. A beat
+at the pins in cycle t returns its credit in t+6 at the earliest.
 
 Consume
 ~~~~~~~
@@ -260,14 +301,28 @@ crosses its group (a placement error), and a victim named by a bank after repeat
 the same.
 
 1. Issue stops for the queue and it becomes not-ready for consumes.
-2. We wait until no tracker holds the queue and no request of the queue is in flight (C1 to C9).
+2. We wait until the queue's issue in progress, if any, has the bank's answer (grant or deny), no tracker
+   holds the queue, and no request of the queue that got a bank lookup is in flight (C1 to C9). Requests
+   without a lookup cannot commit, so polling a flushing queue does not hold the flush up.
 3. Flush lookups free the lines ``CI`` to ``FI - 1`` in slots without a consume request. A flush lookup
-   frees a reserved or filled line and cancels a pending fill.
+   frees a reserved or filled line at the end of its C5, cancels a pending fill and is never displaced by
+   a tag write.
 4. ``FI`` is set to ``CI``.
+
+The wait for the issue in progress closes the race of DR-14 (`Findings`_). The RTL's drain waits while
+the queue's issue is between its row read and the bank's answer, and then for the trackers of the
+queue. The tracker check is registered, so it sees a tracker filled by a grant one cycle late. Status:
+being completed in the RTL, the cycle after a grant is not covered at this revision.
 
 After a disable the queue is disabled and its flushing bit clears. After a placement error the queue is
 also disabled, its error bit is set and the global error register records it. A victim stays enabled,
 its readiness is evaluated again and its lines are fetched again later.
+
+Software may write ``QCTRL`` during a flush. A write of enable = 1 sets the enable bit and clears the
+error bit at once, even mid-flush, while issue and consumes stay masked by the flushing bit until the
+flush ends, so the queue comes out of the flush enabled. A write of enable = 0 to an enabled queue clears
+the enable bit, so a running flush ends with the queue disabled. A write of enable = 0 to a disabled queue
+does nothing.
 
 Consume pipeline
 ----------------
@@ -296,7 +351,7 @@ C0 is the cycle in which ``cons_valid`` and ``cons_ready`` are both high at the 
    * - C4
      - bank
      - tag compare (group match and presence per offset), line state, hit way, extra-line count,
-       completeness, data macro read of the head line, ``lres_*`` registered
+       completeness, data macro read of the head line on a complete hit, ``lres_*`` registered
    * - C5
      - bank, top merge
      - head line into the bank beat register. The merge decides the slot and registers commit, eviction,
@@ -325,28 +380,34 @@ Slot T is the cycle in which request R_T is in C5. For a request in C2 in cycle 
 * A request of a disabled or flushing queue, a request displaced at the pointer macro, and a request
   whose line is not fetched (``(index - CI) >= (FI - CI)``, modulo 2^16) get no lookup. They are not
   counted and are answered not-ready.
-* ``cmt_repair`` of queue q clears the counted flag of every request of q in flight.
+* ``cmt_repair`` of queue q names the request now at the C6 position of the fetch partition's in-flight
+  register. It is applied only if that request is still counted and belongs to q, and then it clears
+  the counted flag of every request of q in flight. Otherwise an earlier repair has already cleared that
+  request, and the repair is stale and ignored.
+* A request that forms its index in the cycle a repair arrives is counted, since its index already
+  leaves the repaired requests out.
 
 Merge
 ~~~~~
 
 The merge keeps the state of an active continuation (lines left, bank, queue, set, ways, offset) and a
-history of the last four slots, with the queue committed and the queue repaired in each. R_T is still
-counted when it got a lookup and no repair of its queue was sent in slots T-3 to T-1. In slot T the merge
-decides:
+history of the queues committed in the last four slots. It keeps no history of repairs. Whether a repair
+still counts is decided in the fetch partition (`Speculative index`_), so the merge sends one for every
+request that failed with a lookup. In slot T the merge decides:
 
 * A continuation line is due. The slot carries it, commits its queue, evicts its line and selects its
   bank, with ``desc_last`` on the last line. R_T, if present, is answered not-ready, and its queue is
-  repaired if R_T is still counted and belongs to another queue.
+  repaired if R_T got a lookup (``lkup_counted`` as sent in C2) and belongs to another queue.
 * Otherwise R_T has a lookup. It is correct when ``n`` equals the number of commits of its queue in the
   four previous slots.
 
-  * Not correct: not-ready, and a repair if R_T is still counted. If the bank hit with extra lines,
-    ``beat_cancel`` reaches that bank in T+1.
-  * Correct and the head crosses its group: not-ready, ``cmt_error``, and the same cancel.
+  * Not correct: not-ready and a repair. If the bank hit with extra lines, ``beat_cancel`` reaches that
+    bank in T+1.
+  * Correct and the head crosses its group: not-ready and ``cmt_error``, with no repair. The bank
+    started no continuation for it.
   * Correct and a hit: head line, commit, eviction of the head, bank select, and the extra-line count
     becomes the continuation.
-  * Correct and no hit: not-ready, and a repair if R_T is still counted.
+  * Correct and no hit: not-ready and a repair.
 
 * Otherwise R_T has no lookup and is answered not-ready without repair.
 * Pre-cancel: when slot T leaves a continuation for T+1 and R_T+1 has a lookup in another bank,
@@ -360,15 +421,17 @@ delivers the descriptor at ``CI``. The repair only restores the rate. A queue co
 one line per cycle through descriptors of one to four lines, because each continuation slot commits a
 line of that queue and the request answered in it was counted for that line. When such a queue misses in
 slot T, the repair reaches the fetch partition in T+1, the requests answered in slots T+1 to T+3 are
-not-ready, and the request answered in slot T+4 is looked up at the true ``CI``. With other queues in
-between, a continuation line can commit in a slot that no request of its queue counted, and the guess may
-need further repairs before it holds.
+not-ready, and the request answered in slot T+4 is looked up at the true ``CI``. That lookup can still
+lose its head read to the first continuation read of a wrong-count request just before it in the same
+bank (DR-15 in `Findings`_). With other queues in between, a continuation line can commit in a slot that
+no request of its queue counted, and the guess may need further repairs before it holds.
 
-A request whose flag an earlier repair has already cleared must not repair again. Its failure is already
-accounted for, and a second repair would clear the flags of the requests formed after the first one,
-which guessed right. In a cycle model of one queue consumed every cycle, repairing on every wrong guess
-settles after a single miss at one line every four cycles, while the rule above resumes one line per
-cycle four slots after the miss.
+A repair about a request whose flag an earlier repair has already cleared must be ignored. Its failure
+is already accounted for, and a second repair would clear the flags of the requests formed after the
+first one, which guessed right. In a cycle model of one queue consumed every cycle, repairing on every
+wrong guess settles after a single miss at one line every four cycles, while the guard above resumes one
+line per cycle four slots after the miss. The guard sits in the fetch partition, where the counted flags
+are, and compares only the C6 entry with the late repair queue.
 
 Pointer cache
 -------------
@@ -376,12 +439,18 @@ Pointer cache
 All operations on a queue row go through a 16-entry write-back pointer cache in front of the four
 pointer macros. A macro is read to fill an entry and written to evict a dirty one.
 
-* An entry is pinned from C1 of a consume until 10 cycles after the last request of its queue entered
-  C1, which covers the commit of the last continuation line.
-* At least three entries are kept free or clean, so a consume in C1 always finds an entry.
-* Macro priority is consume read, fetch issue, doorbell, eviction (write-back), register access. Any
-  access that has waited four cycles takes the macro, and a consume that needed it in that cycle is
-  answered not-ready and counted.
+* An entry is pinned from C1 of a consume. A request that got a lookup keeps it pinned through its
+  C1+10, which covers the commit of its last continuation line.
+* New entries for doorbells, issue, register access and flush are allocated only while more than three
+  entries are free or clean, and a write-back becomes urgent when fewer than six are. A consume that
+  misses and still finds no free or clean entry is answered not-ready and counted as displaced.
+* Doorbell, fetch issue, register access and flush share one two-stage operation port, one operation a
+  cycle, in the order issue, doorbell, register access, flush. An operation that has waited four cycles
+  wins.
+* Macro priority is an operation that has waited four cycles, then a write-back that has waited four
+  cycles, then the consume read, then issue or doorbell, then a write-back that an allocation needs, then
+  register access or flush, then a write-back on an idle macro. A consume that needed the macro in a
+  cycle that an aged access took is answered not-ready and counted.
 
 Doorbell, fetch issue and consume on one queue in consecutive cycles meet in one entry and see each
 other's updates without a stall. Consumes that rotate over more than 16 queues of one pointer macro miss
@@ -399,7 +468,7 @@ Port conflicts
      - Order
      - What the loser sees
    * - Bank data macros
-     - continuation read, then consume head read, then fill write
+     - continuation read, then consume head read (complete hits only), then fill write
      - A blocked head read gives ``lres_block`` and not-ready. A fill waits in the fill register and
        ``fill_ready`` stays low.
    * - Bank tag macros
@@ -407,24 +476,36 @@ Port conflicts
        need w (line not filled, or no lookup). After waiting four cycles it takes the port.
      - The displaced lookup gives ``lres_block`` and not-ready, counted in ``CNT_TAG_DISPLACED``.
    * - Continuation reads
-     - one at a time per bank, stopped at once by ``beat_cancel`` (no read in that cycle)
+     - one at a time per bank, stopped at once by ``beat_cancel`` (no read in that cycle). A head read in
+       the cycle of the cancel may start a new continuation.
      - none
    * - Pointer macro
-     - consume read, fetch issue, doorbell, eviction, register access, with the four-cycle rule
+     - aged operation, aged write-back, consume read, issue or doorbell, needed write-back, register
+       access or flush, idle write-back
      - A displaced consume is not-ready, counted in ``CNT_PTR_DISPLACED``. Doorbells wait behind
        ``db_ready``.
 
-The merge's cancels reach the banks in C6, so the continuation reads of a squashed request stop before
-they block the head read of the next request.
+A head read is made only on a complete hit, so a filled head whose extra lines are missing does not take
+the data port, and polling cannot starve the fill of its missing line. A lookup in the cycle an
+eviction frees its line (one cycle after the eviction reaches the bank port) already sees the line
+free.
+
+The pre-cancel reaches the bank in C5 of the squashed request, so its continuation never reads a line
+and the head read of the next request is not blocked. The cancel of a wrong-count request arrives only in
+its C6, one cycle after its first continuation read, which can block the head read of the next request
+in that bank (DR-15).
 
 Crossings and test
 ------------------
 
-Register accesses cross from ``hclk`` to ``clk`` by a request and acknowledge handshake through
-``wqe_sync`` flops. Address, write data and read data are held stable while the request is up (a
-qualified crossing), so these buses need no synchronizer, and their paths are constrained with a written
-reason. The core reset state is synchronized into ``hclk`` for the ERROR responses and ``STATUS``.
-Nothing else crosses.
+Register accesses cross from ``hclk`` to ``clk`` by a four-phase request and acknowledge handshake
+through ``wqe_sync`` flops, with an active line back to ``hclk`` that stays up for the whole access.
+Address, write data and read data are held stable while the request is up (a qualified crossing), so
+these buses need no synchronizer, and their paths are constrained with a written reason. While the core
+is in reset, its side of the crossing answers every request at once with ERROR, so ``STATUS`` reads 1
+whenever an access completes. After an AHB reset the result of an abandoned access is dropped, and the
+slave waits 4 ``hclk`` cycles and until the active line falls before it sends the next request. Nothing
+else crosses.
 
 We use full scan with ASAP7 scan flops, and clock gates whose test enable is ``scan_en``. Each
 partition stitches its own chains, ``hclk`` flops have a chain of their own, and no chain crosses a clock
@@ -467,8 +548,12 @@ domain. In the RTL each ``scan_out`` is tied to 0 and the flow stitches the chai
      - [27]
      - ``hclk``
 
-``scan_in`` and ``scan_out`` are therefore 4 x 3 + 7 + 8 + 1 = 28 bits wide. A chain holds about 1,000
-flops (estimate), so one load takes about 10 us at 100 MHz.
+``scan_in`` and ``scan_out`` are therefore 4 x 3 + 7 + 8 + 1 = 28 bits wide. We estimated about 1,000
+flops a chain, and the stitch holds a chain to at most 1,200. A bank has 3,382 scan flops on three
+chains (``runs/02_bank_repair.rst``), the fetch partition 1,108 or 1,109 on each of seven
+(``runs/03_fetch_outline.rst``), and the top's eight ``clk`` chains hold 2,514 flops west of the center
+column on five chains, 579 east of it, 540 above the fetch partition and 427 below it
+(``runs/04_top_outline.rst``, run 11). One load of the longest chains takes about 11 us at 100 MHz.
 
 Sizes and margins
 -----------------
@@ -513,6 +598,69 @@ Both partitions are 180 um tall because their 84 um macros stand in two rows, wi
 for the midline logic. The outlines (about 91 x 180 um for a bank and about 83 x 180 um for the fetch
 partition) are estimates until the first placement of each partition gives its area.
 
+Measured sizes
+~~~~~~~~~~~~~~
+
+The placement of run 11 (``runs/runs.rst``) corrects these estimates. Synthesized cells come from the
+synthesis behind that run, and placed instances are counted after detailed placement, with taps,
+repair buffers and the top's buffers on the long buses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 18 18
+
+   * - 
+     - Bank
+     - Fetch
+     - Top
+   * - Cells (estimate)
+     - 19,000
+     - 18,000
+     - 12,000
+   * - Synthesized cells
+     - 12,837
+     - 46,266
+     - 10,381
+   * - Placed instances, run 11
+     - 15,703
+     - 54,678
+     - 41,122
+   * - of which taps
+     - 2,099
+     - 3,145
+     - 11,466
+   * - of which long-bus buffers
+     - 
+     - 
+     - 15,668
+   * - Core, run 11
+     - 86.7 x 180.4 um
+     - 80.0 x 291.1 um
+     - die 300.4 x 390.4 um
+   * - Utilization, run 11
+     - 52.3%
+     - 55.4%
+     - 
+   * - Die (abstract)
+     - 88.9 x 182.5 um
+     - 82.2 x 293.2 um
+     - 
+
+Over the levels that is 4 x 15,703 + 54,678 + 41,122, about 159,000 placed instances, against the
+estimate of about 106,000. The bank comes in under its estimate. The fetch partition synthesizes to about
+2.6 times its estimate (3.0 times once placed), because its estimate left out two structures that the
+function needs.
+
+* The enable, ready and flushing bits of 1,024 queues are three 1,024-bit flag arrays. With their write
+  and read logic they take about 16,000 cells.
+* The pointer cache holds 16 entries of full 128-bit rows, about 16,000 cells.
+
+Together they take about 32,000 cells, nearly twice the whole estimate, so the corrected estimate of the
+fetch partition is the synthesized 46,266 cells. We keep both structures as the function needs them,
+without padding and without cutting function to meet the first figure. The top's placed count is mostly
+taps and the buffers of the buses that cross the die. All these are placement figures with estimated
+wires, and they stay estimates until routing, since the SRAMs have typical-only views.
+
 Die outline
 ~~~~~~~~~~~
 
@@ -524,6 +672,40 @@ two regions of about 83 x 84 um (13,900 um2, 13% of the die) for the top logic a
 buses that cross it. The top's 12,000 cells (about 1,560 um2) fill about a tenth of its regions, so the
 top is limited by wiring, not by area. The outline is an estimate. It is derived again from the placed
 partition areas at RTL freeze and kept about 1.3 times as tall as wide.
+
+The outline now follows from the partitions' abstracts (``runs/04_top_outline.rst``, run 11). The fetch
+partition is 80 um wide and as tall as its area needs, so the center column sets the height instead of the
+bank stack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22
+
+   * - 
+     - Estimate
+     - Run 11
+   * - Die
+     - 295 x 372 um
+     - 300.4 x 390.4 um
+   * - Aspect (height over width)
+     - 1.26
+     - 1.30
+   * - Channels
+     - 12 um
+     - 12 um
+   * - West and east port strips
+     - about 3 um
+     - 6 um
+   * - Regions above and below the fetch partition
+     - about 84 um tall
+     - about 46 um tall
+   * - Bank stack (two banks and a channel)
+     - 372 um
+     - 377 um, strips of about 4 um north and south
+
+The regions above and below the fetch partition are about half as tall as planned. Global routing of
+run 11 ends with no overflow, and the bank-row channels are the place to watch at detailed routing. These
+are placement figures and estimates until routing.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -558,8 +740,8 @@ Fetch throughput
 ~~~~~~~~~~~~~~~~
 
 The tracker count is the parameter ``NUM_TRACKERS`` of ``wqe_fetch``, set as the module default because
-a hardened block takes no parameter override. It is 32 now. Counts from 24 to 48 are accepted, and the
-final count is set after the first synthesis. A tracker is busy for one host round trip of 600 ns.
+a hardened block takes no parameter override. Counts from 24 to 48 are accepted, and it is 32. A tracker
+is busy for one host round trip of 600 ns.
 
 * Full groups: 32 x 256 B / 600 ns = 13.65 GB/s, which is 13.65 bytes per cycle or one 64-byte line
   every 4.7 cycles.
@@ -568,6 +750,30 @@ final count is set after the first synthesis. A tracker is busy for one host rou
   bytes per cycle needs at least 13.0 x 600 / 256 = 30.5, so 31 trackers.
 * One issue at a time must finish within 256 / 13.65 = 18.7 cycles on average to keep up with the
   trackers.
+
+The count is set by measurement. With a 600 ns round trip the bench's workload measured 13.06 bytes per
+cycle with 32 trackers (bench run ``test=workload``, ``FIGURE fetch_bytes_per_cycle``), against the
+locked goal of 13.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30
+
+   * - Trackers
+     - Full groups, ideal
+     - Workload
+   * - 24
+     - 10.24 bytes per cycle
+     - about 9.8, scaled from the measurement
+   * - 31
+     - 13.23 bytes per cycle
+     - about 12.6, scaled from the measurement
+   * - 32
+     - 13.65 bytes per cycle
+     - 13.06, measured
+
+24 trackers would bring the fetch partition nearest its planned size but give at most 10.2, and 31 fall
+short by the same measurement scaled, so 32 is the smallest count that meets the goal.
 
 The hold-back rule keeps the last four trackers for reads that end a group. If no group ever filled, one
 line per read would give between 28 x 64 B / 600 ns = 3.0 GB/s and 3.4 GB/s. While a partial group waits,
@@ -580,25 +786,29 @@ Timing margins
 * C4, tag compare to data macro address. The tag macro's clock to output is 218 ps x 1.1 = 240 ps, the
   data macro's setup 50 ps and the uncertainty 30 ps, which leaves 680 ps for the compare, the way select
   and the address fan-out to four macros (estimate on the abstract SRAM views).
-* Port registers. The completion and host read interfaces are closed against 550 ps of external delay
-  already in revision A, which leaves 1,000 - 550 - 30 = 420 ps between the pin and its register.
+* Port registers. Revision B sets 550 ps of external delay on the completion and host read interfaces,
+  which leaves 1,000 - 550 - 30 = 420 ps between the pin and its register. The revision A constraints
+  hold these interfaces at 450 and 400 ps, so the 420 ps is not yet closed by the constraints of this
+  revision. The budgets of every interface are listed in :doc:`integration`.
 
 Floorplan
 ---------
 
 The floorplan follows the data flow. Completions and host reads are on the west edge, consume requests
-and descriptors on the east edge, AHB-Lite on the north edge above the center column, and ``clk``,
-``rst_n``, ``test_mode`` and the scan ports on the south edge.
+and descriptors on the east edge, AHB-Lite with ``hclk`` and ``hresetn`` on the north edge above the
+center column, and ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` and the scan ports on the south edge.
 
-* Banks stand in two columns of two around a center column, ``u_bank0`` and ``u_bank1`` in the west
-  column (south, north) and ``u_bank2`` and ``u_bank3`` in the east column (south, north). Channels
-  between partitions are at most 12 um.
+* Banks stand in two columns of two around a center column, ``u_bank0`` and ``u_bank2`` in the west
+  column (north, south) and ``u_bank1`` and ``u_bank3`` in the east column (north, south). Channels
+  between partitions are 12 um.
 * The fetch partition sits at mid-height of the center column, within one travel stage of each bank and
   of the east edge.
 * The west strip holds the doorbell, host read and completion port registers, the east strip the consume
   and descriptor port registers.
 * The center column above the fetch partition holds the AHB-Lite slave, the crossing and the global
-  registers. Below it sit the completion FIFO and its distribution and the merge control.
+  registers. Below it sit the completion distribution and the merge control. Placement puts the
+  completion FIFO beside the west port strip with the port registers (run 11).
+* The southern quarter of the west strip is the ECO region for revision B.
 
 Bank
 ~~~~
@@ -607,14 +817,19 @@ The data macros stand in two rows of two, their pins facing a central logic colu
 on one long edge (M4), with address and clock at the north end in R0. The upper row is mirrored in X so
 that all address pins meet at the bank's midline, where the tag macros and the compare sit. Data pins
 leave through the bank's north edge (upper macros) and south edge (lower macros), since its west and east
-edges are macro backs. The lower banks are the same block mirrored in X, so that each bank's lookup,
-result and reservation pins face the fetch partition at the die's mid-height.
+edges are macro backs. The lookup, result, reservation, fill control and scan pins sit in the midline
+band of the bank's east edge. The east banks are the same block mirrored in Y, so that the band of every
+bank faces the center column, and the lower banks are mirrored in X (``u_bank0`` R0, ``u_bank1`` MY,
+``u_bank2`` MX, ``u_bank3`` R180).
 
 Fetch partition
 ~~~~~~~~~~~~~~~
 
-The four pointer macros stand in two rows of two around the fetch logic, oriented as in the bank, with
-the pointer cache and the scheduler between them.
+The four pointer macros stand in two rows of two at the corners of the 80.0 x 291.1 um core (run 11),
+oriented as in the bank, with the pointer cache and the scheduler between them. The bank interfaces use
+the west and east edges, register access the north edge and the rest the south edge. Three of the seven
+scan port pairs are on the north edge and four on the south, and the chains split the flops where four
+sevenths of them lie below (``runs/03_fetch_outline.rst``).
 
 Macro orientation
 ~~~~~~~~~~~~~~~~~
@@ -642,7 +857,9 @@ or moved, none inside a bank. We prepare for it in revision A.
 
 * ``cpl_`` inputs and ``rdreq_`` outputs have port registers at the pins with no logic between.
 * The southern quarter of the west strip stays at low density with spare cells and clocked spare flops,
-  so that the moved pins, their buffers and any new flops fit without new clock cells.
+  so that the moved pins, their buffers and any new flops fit without new clock cells. It holds 16 each
+  of NAND2, NOR2, INV, BUF and DFF spares and 8 AO22, and its cells fill 2.2% of its area after detailed
+  placement in run 11 (``runs/04_top_outline.rst``).
 
 Verification plan
 -----------------
@@ -703,19 +920,151 @@ Model checking
 --------------
 
 The reservation, fill, consume and eviction protocol and the consume pipeline are checked in two Murphi
-models before their RTL, run by ``make model`` outside CI.
+models, run by ``make model`` outside CI with Rumur on 4 threads and a limit of 300 s per run.
 
 * ``model/murphi/message.m`` models the messages between the fetch partition and a bank (reservation,
   grant and deny, fill, consume commit, eviction, flush and victim). A message that a state does not
   expect is an error. It checks ownership of ways, data, order and freedom from deadlock, a parked queue
   included.
-* ``model/murphi/pipeline.m`` models the consume pipeline cycle by cycle with the speculative count, the
-  merge, the continuation and cancel rules and the pointer cache pin, and only the stalls and bypasses
-  stated here. It checks that each hit is the descriptor at ``CI``, that descriptors leave in order, and
-  that a queue consumed every cycle keeps making progress.
+* ``model/murphi/pipeline.m`` models the consume pipeline cycle by cycle from C2 to C6 with the
+  speculative count, the repair and its guard, the merge, and the continuation and cancel rules, and only
+  the stalls and bypasses stated here. It checks that each hit is the descriptor at ``CI``, that
+  descriptors leave in order, and that a resident queue keeps making progress.
 
 Findings
 ~~~~~~~~
 
-The findings, the choices the models required, their sizes and what they leave out are listed here once
-the models have run.
+A run whose name ends in ``_bad`` is a model with one rule broken. It must report an error, which shows
+that the checks can fail. K is the longest run of not-ready answers, outside continuation slots, that a
+resident queue may see.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 14 8 14
+
+   * - Run
+     - Model and configuration
+     - States
+     - Time
+     - Result
+   * - ``pipeline_two``
+     - pipeline, 2 queues polled in turn every cycle, 2 banks, K = 9
+     - 9,261,024
+     - 141 s
+     - no error
+   * - ``pipeline_one``
+     - pipeline, 1 queue polled in any pattern, K = 9
+     - 373,178
+     - 6 s
+     - no error
+   * - ``pipeline_fix``
+     - as ``pipeline_one`` with the early cancel and the lost-hit check, K = 7
+     - 213,800
+     - 4 s
+     - no error
+   * - ``pipeline_one_bad``
+     - as ``pipeline_one`` with K = 8
+     - 331,519
+     - 4 s
+     - error, as it must
+   * - ``message_two``
+     - messages, 2 queues on one set of 2 ways, rings of 3 entries, credit of 2 lines, host reads of 2
+       lines, 2 trackers, a victim after 2 denies in a row, queue 0 may park
+     - 3,321,172
+     - 73 s
+     - no error
+   * - ``message_bad``
+     - as ``message_two`` with a flush drain that ignores the reservation in flight
+     - 841
+     - 0 s
+     - error, as it must
+
+The smallest K that holds was found by changing the constants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 16
+
+   * - Configuration
+     - RTL rules
+     - Early cancel
+   * - 1 queue, any polling, lines arrive at any time
+     - 9
+     - 7
+   * - 1 queue, any polling, every line resident
+     - 6
+     - 4
+   * - 2 queues in turn, every line resident
+     - 5
+     - not run
+   * - 2 queues in turn, lines arrive at any time
+     - at most 9
+     - at most 7
+
+The pipeline model checks that every head and continuation line the merge commits is the line at the
+queue's true ``CI``, so no line is skipped or delivered twice, that the merge's continuation state
+matches the descriptor being consumed, that a cancel never reaches an accepted continuation and a request
+squashed by a continuation slot never reads a line (DR-5), the bound K, and with the lost-hit check that
+no head at the true ``CI`` loses its data port to a wrong-count request.
+
+The message model checks ring order and credit, that a filled line is reserved, that a reserved way
+belongs to a line of its queue between ``CI`` and ``FI`` (or to the line whose eviction is in flight),
+that no two ways hold one line, that every fetched line has its way, that filled data is the tagged
+line, that a tracker's pending beats point at reserved unfilled ways of its own lines, that the fill
+register targets its own reserved line, that the consume answer is the line at ``CI``, and that no state
+is stuck. From every state queue 1 can drain, and so can queue 0 unless it parked. With queue 0 parked
+on a filled way, queue 1 drains only through the victim flush (DR-10).
+
+The models found two faults in the rules as first written.
+
+* Flush racing a reservation (DR-14, ``tests/cases/murphi_flush_reservation.txt``). A disable arrives
+  while the queue's reservation is at the bank. The drain sees no tracker and no consume of the queue and
+  ends before the grant reaches the fetch partition. The grant then moves ``FI`` and fills a tracker for a
+  flushed queue, whose ways either stay reserved for good or are freed by the flush lookups under a live
+  tracker, whose beats may then fill ways that another queue owns. The fix makes the drain also wait
+  for the queue's issue in progress to get its answer, grant or deny, and a granted read then holds a
+  tracker that the drain waits for. With it every check holds (``message_two``), and without it the
+  model fails (``message_bad``). Status: being implemented in the RTL, not complete at this revision.
+  The RTL waits while the issue is busy up to the bank's answer, but its tracker check is registered, so
+  the cycle after a grant is not yet covered.
+* Lost hit (DR-15, ``tests/cases/murphi_lost_hit.txt``). A lookup whose count is already wrong can hit a
+  filled head with extra lines. Its bank reads the first continuation line in the request's C5, because
+  the cancel for a wrong count arrives only in C6, and that read takes the data port from the head read
+  of the next request in the same bank. A resident head at the true ``CI`` is then answered not-ready.
+  Data stay correct and the queue recovers, so the fault costs hits and never correctness, but the
+  longest not-ready run grows from 7 to 9 (4 to 6 with every line resident). The proposed fix is an early
+  cancel. When the merge decides slot T, it also compares the count of the lookup now in C4 with the
+  commits of its queue in slots T-3 to T, slot T's own commit included, and sends ``beat_cancel`` to its
+  bank for cycle T+1, as the pre-cancel does. The cancel at T+1 for a wrong count in slot T then goes
+  away, since the model shows that it would kill the accepted continuation of the next request, which
+  now gets the port. ``pipeline_fix`` holds with K = 7 and the lost-hit check. Status: being implemented
+  in the RTL, not yet in the RTL at this revision.
+
+The models also required these choices.
+
+* The tracker frees when its last beat enters the fill register, so a flush lookup can meet that beat
+  there. The flush cancels it, and the pending-fill guard keeps the way out of reservations until then.
+  Both rules are needed.
+* A completion for a tracker of a queue being flushed is filled as usual, since the flush waits for the
+  tracker to drain. An eviction cannot race a flush lookup, since the drain also waits for the queue's
+  requests in flight and so for their evictions.
+* A victim named while it is already flushing or disabled is ignored. The victim may be the queue that
+  was denied, and that queue is then flushed. In the RTL a running flush absorbs the victim, and a
+  disabled queue, which holds no lines, gets a flush that frees nothing.
+* The request that forms its index in the cycle a repair arrives is counted.
+* The merge's "was counted" is ``lkup_counted`` as sent in C2, not cleared by later repairs.
+* A lookup that sees ``lres_cross`` starts no continuation reads.
+
+The models leave these out.
+
+* The pipeline model has no pointer cache or macro priority (a displacement is a lookup that does not
+  happen), no tag writes or fills as users of the ports, no placement errors and no more than two banks.
+  Line contents at wrong indices are left free (any extra, or a miss), so a wrong lookup may do more than
+  real content allows.
+* The message model has no pipeline timing (a consume is one lookup, one commit and one delayed
+  eviction, one at a time per queue), no tag port rule or displaced lookups, no completion FIFO or
+  credits, no reset, no multi-line descriptors, one set only, and no round robin (any ready queue may
+  issue). Its messages are atomic, so it cannot show a one-cycle gap between two RTL signals, such as the
+  registered tracker check of DR-14.
+* Both models are small (two queues, one set or two banks), and their results hold for the RTL only as
+  far as the RTL follows the rules modeled. The bench runs of :doc:`design_review` cover the rest.

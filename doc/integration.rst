@@ -1,0 +1,332 @@
+WQE cache integration
+=====================
+
+The chip top places ``wqe_cache`` as one hard block of 300.4 x 390.4 um (run 11 in ``runs/runs.rst``)
+between the PCIe DMA engine on its west side and the transmit packet engine on its east side, with the
+AHB-Lite register bus above it. Its ports and protocols are specified in :doc:`interface` and its
+design in :doc:`plan`. This note gives what the chip top needs beyond them.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 14 14 16
+
+   * - Clock
+     - Function
+     - Shift
+     - Setup uncertainty
+     - Hold uncertainty
+     - Pin
+   * - ``clk``
+     - 1.0 GHz
+     - 100 MHz
+     - 30 ps
+     - 8 ps
+     - south edge, below the center column
+   * - ``hclk``
+     - 400 MHz
+     - 100 MHz
+     - 75 ps
+     - 8 ps
+     - north edge, with the AHB-Lite pins
+
+The clocks are asynchronous to each other, and only the register crossing joins them. Timing closes at
+SS, 0.63 V, 100 C with 5% OCV and a further 10% on the SRAM views, which have a typical view only. Port
+delays count from the mean clock arrival at the block's registers, so the chip top budgets the block's
+clock insertion delay on its side of each interface.
+
+Resets
+------
+
+``rst_n`` resets the core and ``hresetn`` the AHB-Lite slave. Both are asynchronous at the pins and
+active low. Each is synchronized by two flops in its own domain and bypassed by the pin in
+``test_mode``. The synchronized core reset is then registered twice more on its way to every unit, so the
+block follows its reset pins a fixed few cycles late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 60
+
+   * - Event at the pins
+     - Block
+   * - ``rst_n`` falls
+     - Port outputs fall at the fifth rising edge of ``clk`` (sixth if the synchronizer misses the first
+       edge). Until then the ports still take transfers.
+   * - ``rst_n`` low
+     - Every AHB access gets ERROR. ``cpl_valid`` is ignored and returns no credit.
+   * - ``rst_n`` rises
+     - Within 8 ``clk`` cycles ``db_ready`` and ``cons_ready`` are high and the four ``cpl_credit``
+       pulses begin. AHB accesses complete normally within 8 ``hclk`` cycles.
+   * - ``hresetn`` rises
+     - The AHB slave leaves reset 2 ``hclk`` cycles later and hands its first access to the core no
+       earlier than 4 ``hclk`` cycles after that.
+
+A transfer in the window after ``rst_n`` falls, or an AHB transfer started before the slave leaves reset,
+is not served correctly (DR-16 in :doc:`design_review`). The chip top keeps these rules.
+
+* Both clocks run while their resets are low. ``rst_n`` stays low for at least 8 ``clk`` cycles and
+  ``hresetn`` for at least 4 ``hclk`` cycles, so that every flop sees the reset after its synchronizer.
+* The DMA engine and the packet engine are reset with the block. The DMA engine then drops the block's
+  outstanding reads and holds no completion credit until the block's ``cpl_credit`` pulses return them.
+* The AHB master is released at least 2 ``hclk`` cycles after ``hresetn`` rises.
+* ``rst_n`` and ``hresetn`` need no order between them. Either may be asserted alone, as
+  :doc:`interface` describes.
+* In function ``test_mode`` and ``scan_en`` are held at 0. In shift both are 1, and the tester holds
+  ``rst_n`` and ``hresetn`` high.
+
+Port timing
+-----------
+
+Every west and east input is registered at the pin side before any logic, and every output comes
+straight from a register. The constraints assume a BUFx2 driver on each input and 10 fF on each output.
+The budget inside the block is the clock period less the external delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 12 12 14 14
+
+   * - Interface
+     - Ports
+     - External, revision A
+     - External, revision B
+     - Inside the block
+     - Margin
+   * - Doorbell
+     - ``db_*``
+     - 400 ps
+     - 400 ps
+     - 570 ps
+     - after routing
+   * - Host read
+     - ``rdreq_*``
+     - 400 ps
+     - 550 ps
+     - 570 ps, 420 ps in revision B
+     - after routing
+   * - Completion
+     - ``cpl_*``
+     - 450 ps
+     - 550 ps
+     - 520 ps, 420 ps in revision B
+     - after routing
+   * - Consume request
+     - ``cons_*``
+     - 400 ps
+     - 400 ps
+     - 570 ps
+     - after routing
+   * - Descriptor
+     - ``desc_*``
+     - 450 ps
+     - 450 ps
+     - 520 ps
+     - after routing
+   * - AHB-Lite
+     - ``ahb_*``
+     - 1.0 ns on ``hclk``
+     - 1.0 ns on ``hclk``
+     - 1,425 ps
+     - after routing
+   * - Scan, function
+     - ``scan_in``, ``scan_out``
+     - 400 ps on ``clk``, 1.0 ns on ``hclk`` for bit 27
+     - same
+     - 570 ps, 1,425 ps
+     - after routing
+   * - Scan, shift
+     - ``scan_in``, ``scan_out``
+     - 4 ns
+     - 4 ns
+     - 5,970 ps
+     - after routing
+
+The constraints of this revision hold the revision A figures. ``rst_n`` and ``hresetn`` reach their
+first synchronizer stage within 1 ns of the pin.
+
+Pins
+----
+
+Pins of the west and east edges are on M4 and M6, those of the north and south edges on M5 and M7.
+Each group below lies inside its span and in the order given, south to north on the west and east edges
+and west to east on the north and south edges. Spans are measured from the die's south-west corner on
+the die of run 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 48
+
+   * - Edge
+     - Span
+     - Pins in order
+   * - west
+     - 343.6 to 382.6 um
+     - ``db_pi[0]`` to ``db_pi[15]``, ``db_queue[0]`` to ``db_queue[9]``, ``db_ready``, ``db_valid``
+   * - west
+     - 218.6 to 335.8 um
+     - ``cpl_valid``, ``cpl_tag[0]`` to ``cpl_tag[5]``, ``cpl_beat[0]``, ``cpl_beat[1]``, ``cpl_credit``,
+       ``cpl_data[511]`` down to ``cpl_data[256]``
+   * - west
+     - 179.6 to 210.8 um (revision A)
+     - ``rdreq_addr[0]`` to ``rdreq_addr[51]``, ``rdreq_ready``, ``rdreq_tag[0]`` to ``rdreq_tag[5]``,
+       ``rdreq_valid``
+   * - west
+     - 105.4 to 175.7 um
+     - ``cpl_data[255]`` down to ``cpl_data[0]``
+   * - east
+     - 218.6 to 351.4 um
+     - ``desc_resp``, ``desc_hit``, ``desc_valid``, ``desc_last``, ``desc_queue[0]`` to
+       ``desc_queue[9]``, ``desc_data[511]`` down to ``desc_data[256]``
+   * - east
+     - 179.6 to 210.8 um
+     - ``cons_queue[0]`` to ``cons_queue[9]``, ``cons_ready``, ``cons_valid``
+   * - east
+     - 39.0 to 175.7 um
+     - ``desc_data[255]`` down to ``desc_data[0]``
+   * - north
+     - above the fetch partition, about 109 to 191 um
+     - ``hclk``, ``hresetn``, then ``ahb_addr``, ``ahb_burst``, ``ahb_prot``, ``ahb_rdata``,
+       ``ahb_ready``, ``ahb_readyout``, ``ahb_resp``, ``ahb_sel``, ``ahb_size``, ``ahb_trans``,
+       ``ahb_wdata``, ``ahb_write``, each bus from bit 0 up
+   * - south
+     - below the west bank column
+     - scan pairs 19, 20, 21, 0, 1, 2, 6, 7, 8, 22, 23
+   * - south
+     - below the fetch partition
+     - scan pairs 24, 12, 13, 14, then ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, then scan pairs
+       15, 16, 17, 18, 27, 25
+   * - south
+     - below the east bank column
+     - scan pairs 3, 4, 5, 9, 10, 11, 26
+
+A scan pair is ``scan_in[b]`` followed by ``scan_out[b]``.
+
+Revision B moves only the host read pins, in the same order, to 15.6 to 85.9 um of the west edge, inside
+the ECO region of the west strip's southern quarter. Every other pin stays where revision A has it. The
+completion and host read budgets tighten to 550 ps, the clock tree is frozen, and at most 1,500
+instances may be added or moved, none inside a bank. The ECO region holds spare gates and clocked spare
+flops for the moved pins' buffers and any new flops (:doc:`plan`, Revision B provisions). The revision
+is chosen by ``REVISION`` in the Makefile, which selects ``flow/wqe_cache/pins_rev_a.tcl`` or
+``pins_rev_b.tcl``.
+
+Power enters on the top's M7 mesh (0.544 um straps at a pitch of 8.64 um), which feeds the M6 straps and
+through them the partitions' M5 straps.
+
+Scan
+----
+
+The block has full scan with 28 chains. ``scan_en`` selects the scan data of every flop and is the test
+enable of every clock gate. ``test_mode`` bypasses both reset synchronizers, so the reset pins reach
+their domains directly. Chains stay inside one clock domain, and each partition chain runs from its bit
+of ``scan_in`` to the same bit of ``scan_out`` through buffers and inverters alone. The stitch holds a
+chain to at most 1,200 flops, so one load of the longest chain takes about 11 us at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 10 10 40
+
+   * - Bits
+     - Owner
+     - Chains
+     - Clock
+     - Flops (record)
+   * - [2:0]
+     - ``u_bank0``
+     - 3
+     - ``clk``
+     - 3,382 per bank (``runs/02_bank_repair.rst``)
+   * - [5:3]
+     - ``u_bank1``
+     - 3
+     - ``clk``
+     - as ``u_bank0``
+   * - [8:6]
+     - ``u_bank2``
+     - 3
+     - ``clk``
+     - as ``u_bank0``
+   * - [11:9]
+     - ``u_bank3``
+     - 3
+     - ``clk``
+     - as ``u_bank0``
+   * - [18:12]
+     - ``u_fetch``
+     - 7
+     - ``clk``
+     - 1,108 or 1,109 each (``runs/03_fetch_outline.rst``)
+   * - [23:19]
+     - top, west of the center column
+     - 5
+     - ``clk``
+     - 2,514 (run 11, ``runs/04_top_outline.rst``)
+   * - [24]
+     - top, above the fetch partition
+     - 1
+     - ``clk``
+     - 540 (run 11)
+   * - [25]
+     - top, below the fetch partition
+     - 1
+     - ``clk``
+     - 427 (run 11)
+   * - [26]
+     - top, east of the center column
+     - 1
+     - ``clk``
+     - 579 (run 11)
+   * - [27]
+     - top
+     - 1
+     - ``hclk``
+     - the ``hclk`` flops
+
+The stitch of each build writes the chain map of each level (``scan_chains.txt`` in the level's build
+folder) with every chain's flops in order from ``scan_in`` and its count of inverting stages, which the
+pattern generation needs. Flop counts change with each placement, so the map goes with the netlist it was
+made from.
+
+Hand-off views
+--------------
+
+The chip top builds against these views of ``wqe_cache``. No level has been routed at this revision, so
+none of them can be handed off yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - View
+     - Made from
+     - At this revision
+   * - LEF abstract
+     - the routed top
+     - none. The partitions have abstracts of their placed databases, which the top's own build reads.
+   * - Liberty SS
+     - the routed top with extracted parasitics
+     - none. The partitions have SS timing views from placement with estimated wires.
+   * - Liberty TT
+     - as SS, typical corner
+     - none
+   * - Liberty FF
+     - as SS, fast corner, for hold
+     - none
+   * - Netlist
+     - the routed top, with scan and clock tree
+     - placed netlists of every level in the build, before the clock tree
+   * - SPEF
+     - extraction of the routed top
+     - none
+   * - GDS
+     - the routed and filled top
+     - none
+   * - Scan chain map
+     - the stitch of the same build as the netlist
+     - from each placement, with its netlist
+   * - Constraints
+     - ``constraints/wqe_cache_func.sdc`` and ``wqe_cache_shift.sdc``
+     - in the repository, revision A budgets
+
+The SRAMs have typical-only views, so the SS and FF views of the block carry the 10% SRAM derate until
+corner views of the macros exist.
