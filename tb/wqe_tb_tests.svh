@@ -1,0 +1,954 @@
+  // COMMON STEPS
+  function automatic void write_descriptor(int queue, int extra);
+    bit [15:0] index;
+    index = posted[queue];
+    model.write_line(queue, index, make_line(queue, index, extra, 1));
+    for (int k = 1; k <= extra; k++) model.write_line(queue, index + 16'(k), make_line(queue, index + 16'(k), 0, 0));
+    posted[queue] = index + 16'(extra + 1);
+  endfunction
+
+  // Wait until every posted line of the queue has come back from the host
+  task automatic wait_fetched(int queue, int limit_cycles = 8000);
+    int limit;
+    limit = cycle + limit_cycles;
+    wait_doorbells();
+    while ((model.queues[queue].fi != model.queues[queue].pi || reads_outstanding > 0) && cycle < limit) @(posedge clk);
+    if (model.queues[queue].fi != model.queues[queue].pi) fail($sformatf("queue %0d not fetched: FI %h PI %h", queue,
+                                                                         model.queues[queue].fi, model.queues[queue].pi));
+    clocks(model.settle + 8);
+  endtask
+
+  // Count of answers of the given requests that carried a line
+  function automatic int lines_of(int serials[$]);
+    int count;
+    count = 0;
+    foreach (serials[k]) if (outcome.exists(serials[k]) && (outcome[serials[k]] == "H" || outcome[serials[k]] == "L")) count++;
+    return count;
+  endfunction
+
+  function automatic int counter_value(bit [31:0] value);
+    return int'(value);
+  endfunction
+
+  // A side process started with fork sets side_done when it ends
+  bit side_done = 1;
+
+  task automatic wait_side();
+    int limit;
+    limit = cycle + 20000;
+    while (!side_done && cycle < limit) @(posedge clk);
+    if (!side_done) fail("side process did not end");
+  endtask
+
+  task automatic start_feeder();
+    feeding = 1;
+    fork
+      feeder();
+    join_none
+  endtask
+
+  task automatic stop_feeder();
+    feeding = 0;
+    clocks(2);
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    int queues[$];
+    int burst_queue;
+    int burst[$];
+    real fetch_rate;
+    real hit_rate;
+    for (int k = 0; k < 48; k++) queues.push_back((k * 21 + 2) % 1000);
+    foreach (queues[k]) configure(queues[k], 9, 16);
+    burst_queue = 1001;
+    configure(burst_queue, 10, 512, 16'h0100);
+
+    active = queues;
+    auto_consume = 1;
+    feed_queues = queues;
+    feed_ahead = 48;
+    feed_chunk = 16;
+    feed_mix = MIX_ANY;
+    start_feeder();
+    clocks(2000);
+    window_open();
+    clocks(6000);
+    fetch_rate = window_rate();
+    figure("fetch_bytes_per_cycle", fetch_rate);
+    stop_feeder();
+    drain_all(queues);
+    auto_consume = 0;
+
+    // hit burst on one queue with every line resident
+    void'(post(burst_queue, 480, MIX_ANY));
+    wait_fetched(burst_queue);
+    model.set_strict(burst_queue, cycle);
+    for (int k = 0; k < 400; k++) burst.push_back(plan_consume(burst_queue));
+    wait_consumes();
+    model.set_strict(-1, 0);
+    hit_rate = real'(lines_of(burst)) / 400.0;
+    figure("hit_lines_per_cycle", hit_rate);
+    drain(burst_queue);
+
+    figure_int("host_reads_outstanding_max", outstanding_max);
+  endtask
+
+  // ONE LINE PER DOORBELL
+  task automatic test_one_line();
+    int queues[$];
+    real rate;
+    for (int k = 0; k < 64; k++) queues.push_back((k * 37 + 5) % 1024);
+    foreach (queues[k]) configure(queues[k], 6, 8);
+    active = queues;
+    auto_consume = 1;
+    feed_queues = queues;
+    feed_ahead = 2;
+    feed_chunk = 1;
+    feed_mix = MIX_SINGLE;
+    start_feeder();
+    clocks(1500);
+    window_open();
+    clocks(5000);
+    rate = window_rate();
+    figure("one_line_bytes_per_cycle", rate);
+    stop_feeder();
+    drain_all(queues);
+  endtask
+
+  // STREAM (one queue every cycle, then two interleaved)
+  task automatic test_stream();
+    int queue;
+    int first;
+    int second;
+    int burst[$];
+    int pair[$];
+    int limit;
+    queue = 6;
+    configure(queue, 8, 64);
+
+    // through misses while the fetch runs behind and ahead
+    feed_queues = '{queue};
+    feed_ahead = 64;
+    feed_chunk = 12;
+    feed_mix = MIX_ANY;
+    start_feeder();
+    model.live_queues.delete();
+    model.live_queues[queue] = 1;
+    model.live_gap = 8;
+    model.live_check = 1;
+    limit = cycle + 4000;
+    while (cycle < limit) begin
+      if (consume_plan.size() < 4) void'(plan_consume(queue));
+      @(posedge clk);
+    end
+    stop_feeder();
+    wait_consumes();
+    model.live_check = 0;
+
+    drain(queue);
+
+    // every line resident and no other traffic: one line in every cycle
+    queue = 7;
+    configure(queue, 9, 256);
+    void'(post(queue, 200, MIX_ANY));
+    wait_fetched(queue);
+    model.set_strict(queue, cycle);
+    for (int k = 0; k < 120; k++) burst.push_back(plan_consume(queue));
+    wait_consumes();
+    model.set_strict(-1, 0);
+    if (lines_of(burst) != 120) fail($sformatf("queue %0d polled every cycle delivered %0d lines in 120 answers", queue, lines_of(burst)));
+    drain(queue);
+
+    // two queues alternating, then in pairs; their groups never share a set
+    first = 9;
+    second = 41;
+    configure(first, 8, 128);
+    configure(second, 8, 128);
+    void'(post(first, 120, MIX_ANY));
+    void'(post(second, 120, MIX_ANY));
+    wait_fetched(first);
+    wait_fetched(second);
+    model.live_queues.delete();
+    model.live_queues[first] = 1;
+    model.live_queues[second] = 1;
+    model.live_check = 1;
+    for (int k = 0; k < 100; k++) pair.push_back(plan_consume((k % 2 == 0) ? first : second));
+    for (int k = 0; k < 80; k++) pair.push_back(plan_consume((k % 4 < 2) ? first : second));
+    wait_consumes();
+    model.live_check = 0;
+    figure("interleaved_lines_per_cycle", real'(lines_of(pair)) / 180.0);
+    drain(first);
+    drain(second);
+    check_pointers(queue, 1);
+    check_pointers(first, 1);
+  endtask
+
+  // CREDIT
+  task automatic test_credit();
+    int queue;
+    int reads_before;
+    bit [31:0] value;
+    queue = 12;
+    configure(queue, 6, 2);
+    reg_expect(queue_address(queue, WORD_CREDIT), 32'd4, 32'h0000_ffff);
+
+    // four lines fill the credit
+    write_descriptor(queue, 0);
+    write_descriptor(queue, 1);
+    write_descriptor(queue, 0);
+    ring_doorbell(queue);
+    wait_fetched(queue);
+    check_pointers(queue, 1);
+
+    // a doorbell beyond the credit fetches nothing
+    write_descriptor(queue, 3);
+    ring_doorbell(queue);
+    wait_doorbells();
+    reads_before = reads_of(queue);
+    clocks(1500);
+    if (reads_of(queue) != reads_before) fail("read issued beyond the credit");
+    check_pointers(queue, 1);
+
+    // one consume leaves too little credit, the rest re-arms the queue
+    void'(plan_consume(queue));
+    wait_consumes();
+    clocks(800);
+    if (reads_of(queue) != reads_before) fail("read issued with 3 lines held, 4 wanted and a credit of 4");
+    if (model.queues[queue].ci != 16'd1) fail("first line of the credit test not consumed");
+    for (int k = 0; k < 6; k++) void'(plan_consume(queue));
+    wait_consumes();
+    wait_fetched(queue);
+    if (reads_of(queue) != reads_before + 1) fail("no refetch after the consumes returned the credit");
+    drain(queue);
+    check_pointers(queue, 1);
+
+    // credit 6: the second group waits for two lines of credit
+    disable_queue(queue);
+    configure(queue, 6, 6, 16'h0040);
+    reg_expect(queue_address(queue, WORD_CREDIT), 32'd6, 32'h0000_ffff);
+    void'(post(queue, 8, MIX_SINGLE));
+    wait_doorbells();
+    clocks(1500);
+    check_pointers(queue, 0);
+    reg_read(queue_address(queue, WORD_PTR), value);
+    if (value[31:16] != 16'h0044) fail($sformatf("credit 6: FI %h, expected 0044", value[31:16]));
+    void'(plan_consume(queue));
+    wait_consumes();
+    clocks(800);
+    reg_read(queue_address(queue, WORD_PTR), value);
+    if (value[31:16] != 16'h0044) fail($sformatf("credit 6: FI %h after one consume, expected 0044", value[31:16]));
+    void'(plan_consume(queue));
+    wait_consumes();
+    wait_fetched(queue);
+    drain(queue);
+
+    // larger credits progress too
+    disable_queue(queue);
+    configure(queue, 6, 0, 16'h0100);
+    reg_expect(queue_address(queue, WORD_CREDIT), 32'd4, 32'h0000_ffff);
+    for (int k = 0; k < 6; k++) begin
+      void'(post(queue, 4, MIX_ANY));
+      drain(queue);
+    end
+  endtask
+
+  // ROTATE OVER ONE POINTER MACRO
+  task automatic test_rotate();
+    int queues[$];
+    int rotation[$];
+    int reads_before;
+    int doorbells_before;
+    int lines_before;
+    int limit;
+    int start;
+    bit [31:0] displaced;
+    for (int k = 0; k < 20; k++) queues.push_back(4 * (k * 11 % 64) + 1);
+    foreach (queues[k]) configure(queues[k], 6, 8);
+    foreach (queues[k]) void'(post(queues[k], 8, MIX_SINGLE));
+    foreach (queues[k]) wait_fetched(queues[k]);
+
+    feed_queues = queues;
+    feed_ahead = 8;
+    feed_chunk = 2;
+    feed_mix = MIX_SINGLE;
+    start_feeder();
+    reads_before = reads_accepted;
+    doorbells_before = doorbells_accepted;
+    lines_before = lines_seen;
+    doorbell_wait_max = 0;
+    start = cycle;
+    limit = cycle + 3000;
+    while (cycle < limit) begin
+      if (consume_plan.size() < 4) rotation.push_back(plan_consume(queues[rotation.size() % queues.size()]));
+      @(posedge clk);
+    end
+    figure("rotate_lines_per_cycle", real'(lines_seen - lines_before) / real'(cycle - start));
+    stop_feeder();
+    wait_consumes();
+    if (reads_accepted - reads_before < 40) fail($sformatf("only %0d host reads while rotating", reads_accepted - reads_before));
+    if (doorbells_accepted - doorbells_before < 40) fail($sformatf("only %0d doorbells taken while rotating", doorbells_accepted - doorbells_before));
+    if (doorbell_wait_max > 100) fail($sformatf("a doorbell waited %0d cycles while consumes rotated", doorbell_wait_max));
+    figure_int("rotate_doorbell_wait_max", doorbell_wait_max);
+    reg_read(REG_CNT_PTR_DISPLACED, displaced);
+    figure_int("rotate_ptr_displaced", counter_value(displaced));
+    drain_all(queues);
+  endtask
+
+  // 16-BIT INDEX WRAP
+  task automatic test_wrap();
+    int big_ring;
+    int short_ring;
+    int third;
+    bit [31:0] value;
+    big_ring = 33;
+    short_ring = 34;
+    third = 35;
+
+    // 32,768 entries, FI = 0xFFF8 and PI = 0x0002
+    configure(big_ring, 15, 16, 16'hFFF8);
+    write_descriptor(big_ring, 3);
+    write_descriptor(big_ring, 1);
+    write_descriptor(big_ring, 1);
+    write_descriptor(big_ring, 1);
+    ring_doorbell(big_ring);
+    wait_fetched(big_ring);
+    check_pointers(big_ring, 1);
+    drain(big_ring);
+    check_pointers(big_ring, 1);
+
+    // 4 entries, FI = 0xFFFC and PI = 0xFFFE
+    configure(short_ring, 2, 4, 16'hFFFC);
+    write_descriptor(short_ring, 1);
+    ring_doorbell(short_ring);
+    wait_fetched(short_ring);
+    reg_read(queue_address(short_ring, WORD_PTR), value);
+    if (value != 32'hFFFE_FFFE) fail($sformatf("ring of 4: QPTR %h, expected FFFEFFFE", value));
+    drain(short_ring);
+    for (int k = 0; k < 40; k++) begin
+      void'(post(short_ring, pick(1, ring_room(short_ring)), MIX_ANY));
+      if (chance(50)) wait_fetched(short_ring);
+      if (chance(30)) check_pointers(short_ring, 0);
+      drain(short_ring);
+    end
+    check_pointers(short_ring, 1);
+
+    // sustained traffic across the wrap
+    configure(third, 15, 64, 16'hFFC0);
+    configure(big_ring + 64, 2, 4, 16'hFFF8);
+    active = '{third, big_ring + 64};
+    auto_consume = 1;
+    feed_queues = active;
+    feed_ahead = 4;
+    feed_chunk = 4;
+    feed_mix = MIX_ANY;
+    start_feeder();
+    clocks(2500);
+    feed_ahead = 48;
+    clocks(1500);
+    stop_feeder();
+    drain_all(active);
+    auto_consume = 0;
+    if (model.queues[third].ci >= 16'hFFC0 || model.queues[big_ring + 64].ci >= 16'hFFF8) fail("wrap traffic did not cross index 0");
+    check_pointers(third, 1);
+    check_pointers(big_ring + 64, 1);
+  endtask
+
+  // CANCEL AND COMPLETION ORDER
+  task automatic test_cancel();
+    int first;
+    int second;
+    int third;
+    int serial[3];
+    bit [31:0] drops;
+    bit [31:0] drops_before;
+    first = 8;
+    second = 13;
+    third = 17;
+    host_reverse = 1;
+    configure(first, 4, 16);
+    configure(second, 4, 16);
+    configure(third, 4, 16);
+    if (line_bank(10'(first), 0) != 0 || line_bank(10'(second), 0) != 1 || line_bank(10'(third), 0) != 1) fail("cancel test queues in the wrong banks");
+
+    for (int round = 0; round < 3; round++) begin
+      // R0 two lines in bank 0, R1 four lines in bank 1, R2 one line in bank 1
+      if (round > 0) begin
+        disable_queue(first);
+        disable_queue(second);
+        disable_queue(third);
+        configure(first, 4, 16, 16'(64 * round));
+        configure(second, 4, 16, 16'(64 * round));
+        configure(third, 4, 16, 16'(64 * round));
+      end
+      write_descriptor(first, 1);
+      write_descriptor(first, 1);
+      write_descriptor(second, 3);
+      write_descriptor(third, 0);
+      write_descriptor(third, 0);
+      write_descriptor(third, 1);
+      ring_doorbell(first);
+      ring_doorbell(second);
+      ring_doorbell(third);
+      wait_fetched(first);
+      wait_fetched(second);
+      wait_fetched(third);
+      serial[0] = plan_consume(first);
+      serial[1] = plan_consume(second);
+      serial[2] = plan_consume(third);
+      wait_consumes();
+      if (outcome[serial[0]] != "H") fail($sformatf("round %0d: R0 (2-line hit in bank 0) answered %c", round, outcome[serial[0]]));
+      if (outcome[serial[1]] != "L") fail($sformatf("round %0d: R1 in the continuation slot answered %c", round, outcome[serial[1]]));
+      if (outcome[serial[2]] != "H") fail($sformatf("round %0d: R2 (1-line hit in bank 1 after the squashed R1) answered %c", round, outcome[serial[2]]));
+      serial[1] = plan_consume(second);
+      wait_consumes();
+      if (outcome[serial[1]] != "H") fail($sformatf("round %0d: the squashed 4-line descriptor did not hit later", round));
+      drain(first);
+      drain(second);
+      drain(third);
+      host_reverse = (round == 0);
+    end
+
+    // two lookups in one bank, the first with extra lines
+    write_descriptor(second, 2);
+    write_descriptor(third, 0);
+    ring_doorbell(second);
+    ring_doorbell(third);
+    wait_fetched(second);
+    wait_fetched(third);
+    if (line_bank(10'(second), model.queues[second].ci) == line_bank(10'(third), model.queues[third].ci)) begin
+      serial[0] = plan_consume(second);
+      serial[1] = plan_consume(third);
+      wait_consumes();
+      if (outcome[serial[0]] != "H") fail("3-line hit answered not-ready");
+      if (outcome[serial[1]] != "L") fail("request in the continuation slot not answered not-ready with the line");
+    end
+    drain(second);
+    drain(third);
+
+    // beats in random order and interleaved, and beats of free trackers
+    reg_read(REG_CNT_DROP, drops_before);
+    host_reverse = 0;
+    stray_beats = 3;
+    clocks(40);
+    if (stray_beats != 0) fail("stray beats not sent");
+    begin
+      int queues[$];
+      for (int k = 0; k < 12; k++) queues.push_back(100 + 4 * k);
+      foreach (queues[k]) configure(queues[k], 5, 16);
+      foreach (queues[k]) void'(post(queues[k], 16, MIX_ANY));
+      drain_all(queues);
+    end
+    reg_read(REG_CNT_DROP, drops);
+    if (drops - drops_before < 3) fail($sformatf("CNT_DROP rose by %0d for 3 beats of free trackers", drops - drops_before));
+  endtask
+
+  // RECONFIGURE, PLACEMENT ERROR, PARKED QUEUE
+  task automatic test_reconfig();
+    int queue;
+    int crossing;
+    int neighbour;
+    int parked;
+    int needy;
+    int serial;
+    bit [31:0] value;
+    bit [15:0] ci;
+
+    // disable with resident lines and an outstanding read
+    queue = 40;
+    configure(queue, 5, 16);
+    void'(post(queue, 8, MIX_ANY));
+    wait_fetched(queue);
+    host_hold = 1;
+    void'(post(queue, 8, MIX_ANY));
+    wait_doorbells();
+    clocks(700);
+    if (reads_outstanding == 0) fail("no outstanding read previous the disable");
+    side_done = 0;
+    fork
+      begin
+        disable_queue(queue);
+        side_done = 1;
+      end
+    join_none
+    clocks(200);
+    host_hold = 0;
+    wait_side();
+    check_pointers(queue, 0);
+    reg_read(queue_address(queue, WORD_PTR), value);
+    if (value[31:16] != model.queues[queue].ci) fail($sformatf("FI %h after the flush, CI %h", value[31:16], model.queues[queue].ci));
+    for (int k = 0; k < 4; k++) begin
+      serial = plan_consume(queue);
+      wait_consumes();
+      if (outcome[serial] != "N") fail("disabled queue answered with a line");
+    end
+
+    // new ring at another base, same indices: old lines must not come back
+    ci = model.queues[queue].ci;
+    configure(queue, 5, 12, ci);
+    posted[queue] = ci;
+    void'(post(queue, 12, MIX_ANY));
+    wait_fetched(queue);
+    check_pointers(queue, 1);
+    drain(queue);
+    check_pointers(queue, 1);
+
+    // a 3-line descriptor across a group boundary
+    crossing = 52;
+    configure(crossing, 5, 16);
+    reg_write(REG_ERROR, 32'h8000_0000);
+    write_descriptor(crossing, 0);
+    write_descriptor(crossing, 0);
+    model.write_line(crossing, 2, make_line(crossing, 2, 2, 1));
+    model.write_line(crossing, 3, make_line(crossing, 3, 0, 0));
+    model.write_line(crossing, 4, make_line(crossing, 4, 0, 0));
+    posted[crossing] = 5;
+    write_descriptor(crossing, 2);
+    ring_doorbell(crossing);
+    wait_fetched(crossing);
+
+    // a queue whose group shares the set and bank of the crossing queue's first group
+    neighbour = queue_for(line_bank(10'(crossing), 0), line_set(10'(crossing), 0), 16'h0010);
+    configure(neighbour, 6, 16, 16'h0010);
+
+    for (int k = 0; k < 8; k++) void'(plan_consume(crossing));
+    wait_consumes();
+    if (model.queues[crossing].ci != 16'd2) fail($sformatf("crossing queue consumed to %h, expected 0002", model.queues[crossing].ci));
+    reg_read(queue_address(crossing, WORD_CTRL), value);
+    if (value[2:0] != 3'b100 && value[2:0] != 3'b110) fail($sformatf("crossing queue QCTRL %h, expected error set and disabled", value));
+    reg_read(REG_ERROR, value);
+    if (value != (32'h8000_0000 | crossing)) fail($sformatf("ERROR register %h, expected %h", value, 32'h8000_0000 | crossing));
+    model.disable_queue(crossing);
+    begin
+      int tries = 0;
+      do begin
+        reg_read(queue_address(crossing, WORD_CTRL), value);
+        tries++;
+      end while (value[1] && tries < 1000);
+    end
+    model.flushed(crossing);
+    reg_read(queue_address(crossing, WORD_PTR), value);
+    if (value[31:16] != 16'd2) fail($sformatf("crossing queue FI %h after its flush, expected 0002", value[31:16]));
+    reg_write(REG_ERROR, 32'h8000_0000);
+    reg_expect(REG_ERROR, 32'h0);
+
+    for (int k = 0; k < 6; k++) begin
+      void'(post(neighbour, 4, MIX_ANY));
+      drain(neighbour);
+    end
+
+    // repair the ring and enable again
+    reg_write(queue_address(crossing, WORD_CI), 32'd2);
+    model.set_index(crossing, 16'd2);
+    posted[crossing] = 2;
+    write_descriptor(crossing, 1);
+    write_descriptor(crossing, 3);
+    write_descriptor(crossing, 0);
+    enable_queue(crossing);
+    reg_expect(queue_address(crossing, WORD_CTRL), 32'd1, 32'h7);
+    ring_doorbell(crossing);
+    drain(crossing);
+
+    // a parked queue holding one line of a set that another queue needs whole
+    model.victims_possible = 1;
+    parked = 70;
+    configure(parked, 6, 16);
+    needy = queue_for(line_bank(10'(parked), 0), line_set(10'(parked), 0), 16'h0020, 1);
+    configure(needy, 6, 16, 16'h0020);
+    void'(post(parked, 1, MIX_SINGLE));
+    wait_fetched(parked);
+    reg_read(REG_CNT_FLUSH, value);
+    void'(post(needy, 4, MIX_SINGLE));
+    wait_doorbells();
+    begin
+      int limit = cycle + 6000;
+      while (reads_of_queue.exists(needy) == 0 && cycle < limit) @(posedge clk);
+      if (!reads_of_queue.exists(needy)) fail("the needy queue never fetched its group past the parked queue");
+    end
+    drain(needy);
+    drain(parked);
+    begin
+      bit [31:0] flushes;
+      bit [31:0] denies;
+      reg_read(REG_CNT_FLUSH, flushes);
+      reg_read(REG_CNT_DENY, denies);
+      if (flushes == value) fail("no victim flush counted for the parked queue");
+      if (denies < 8) fail($sformatf("only %0d denies counted previous the victim flush", denies));
+    end
+  endtask
+
+  // CORE RESET ALONE
+  // Queues come back with their old base and the CI the bench saw consumed
+  task automatic reprogram(int queue);
+    wqe_ref_queue s = model.queues[queue];
+    reg_write(queue_address(queue, WORD_BASE_LO), s.base[31:0]);
+    reg_write(queue_address(queue, WORD_BASE_HI), {12'd0, s.log2_size, 4'd0, s.base[43:32]});
+    reg_write(queue_address(queue, WORD_CREDIT), 32'(s.credit));
+    reg_write(queue_address(queue, WORD_CI), {16'd0, s.ci});
+    model.set_index(queue, s.ci);
+    enable_queue(queue);
+    ring_doorbell(queue);
+  endtask
+
+  task automatic test_core_reset();
+    int queues[$];
+    int serial;
+    int reads_before;
+    bit [31:0] value;
+    for (int k = 0; k < 16; k++) queues.push_back(200 + 5 * k);
+    foreach (queues[k]) configure(queues[k], 7, 24);
+    active = queues;
+    auto_consume = 1;
+    random_consume_pct = 20;
+    feed_queues = queues;
+    feed_ahead = 40;
+    feed_chunk = 8;
+    start_feeder();
+    clocks(2500);
+    stop_feeder();
+
+    // reset in mid-traffic, with completions offered during it
+    cpl_garbage = 1;
+    @(negedge clk);
+    rst_n = 0;
+    side_done = 0;
+    fork
+      begin
+        hclocks(6);
+        reg_read(REG_ID, value, 1);
+        reg_write(queue_address(queues[0], WORD_CREDIT), 32'd9, 1);
+        side_done = 1;
+      end
+    join_none
+    clocks(2);
+    auto_consume = 0;
+    random_consume_pct = 0;
+    consume_plan.delete();
+    consume_now.queue = -1;
+    doorbell_fifo.delete();
+    doorbell_presented = 0;
+    clocks(58);
+    wait_side();
+    cpl_garbage = 0;
+
+    // doorbell and consume offered in the first cycle after the reset
+    ring_doorbell(queues[1]);
+    serial = plan_consume(queues[2]);
+    reads_before = reads_accepted;
+    @(negedge clk);
+    rst_n = 1;
+    clocks(1);
+    wait_credits();
+    wait_consumes();
+    if (!outcome.exists(serial) || outcome[serial] != "N") fail("consume in the first cycle after the core reset not answered not-ready");
+    wait_doorbells();
+    clocks(600);
+    if (reads_accepted != reads_before) fail("host read after the core reset previous any queue was enabled");
+    reg_expect(REG_STATUS, 32'd1, 32'd1);
+    reg_expect(REG_CNT_HIT, 32'd0);
+    reg_expect(REG_CNT_DOORBELL, 32'd1);
+    reg_expect(REG_CNT_NOTREADY, 32'd1);
+
+    // software rewrites every queue and traffic resumes
+    foreach (queues[k]) reprogram(queues[k]);
+    active = queues;
+    auto_consume = 1;
+    start_feeder();
+    clocks(2000);
+    stop_feeder();
+    drain_all(queues);
+    auto_consume = 0;
+    foreach (queues[k]) if (k < 4) check_pointers(queues[k], 1);
+  endtask
+
+  // AHB REGISTERS AND AHB RESET
+  task automatic test_ahb();
+    int queue;
+    int crossing;
+    int queues[$];
+    bit [31:0] value;
+    bit [31:0] previous;
+    bit [31:0] data;
+    bit error;
+    queue = 300;
+
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_STATUS, 32'd1);
+    reg_expect(REG_ERROR, 32'd0);
+    reg_expect(16'h000C, 32'd0);
+    reg_write(16'h0030, 32'hFFFF_FFFF);
+    reg_expect(16'h0030, 32'd0);
+    reg_write(16'h7FFC, 32'h1234_5678);
+    reg_expect(16'h7FFC, 32'd0);
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE);
+
+    // sizes and alignment
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      ahb_transfer(0, REG_ID, 32'd0, 3'(size), data, error);
+      if (!error) fail($sformatf("read of size %0d not answered ERROR", size));
+      ahb_transfer(1, queue_address(queue, WORD_BASE_LO), 32'hDEAD_BEEF, 3'(size), data, error);
+      if (!error) fail($sformatf("write of size %0d not answered ERROR", size));
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      ahb_transfer(0, REG_ID + 16'(offset), 32'd0, 3'b010, data, error);
+      if (!error) fail($sformatf("unaligned read at offset %0d not answered ERROR", offset));
+    end
+
+    // per-queue words of a disabled queue
+    reg_write(queue_address(queue, WORD_CI), 32'hABCD_1234);
+    reg_expect(queue_address(queue, WORD_CI), 32'h0000_1234);
+    reg_expect(queue_address(queue, WORD_PTR), 32'h1234_1234);
+    reg_write(queue_address(queue, WORD_PTR), 32'h5555_5555);
+    reg_expect(queue_address(queue, WORD_PTR), 32'h1234_1234);
+    reg_write(queue_address(queue, WORD_BASE_LO), 32'hA5C3_0F1E);
+    reg_expect(queue_address(queue, WORD_BASE_LO), 32'hA5C3_0F1E);
+    reg_write(queue_address(queue, WORD_BASE_HI), 32'hFFFF_FABC);
+    reg_expect(queue_address(queue, WORD_BASE_HI), 32'h000F_0ABC);
+    reg_write(queue_address(queue, WORD_BASE_HI), 32'h0001_0123);
+    reg_expect(queue_address(queue, WORD_BASE_HI), 32'h0002_0123);
+    reg_write(queue_address(queue, WORD_BASE_HI), 32'h0000_0123);
+    reg_expect(queue_address(queue, WORD_BASE_HI), 32'h0002_0123);
+    reg_write(queue_address(queue, WORD_BASE_HI), 32'h0009_0123);
+    reg_expect(queue_address(queue, WORD_BASE_HI), 32'h0009_0123);
+    reg_write(queue_address(queue, WORD_CREDIT), 32'd0);
+    reg_expect(queue_address(queue, WORD_CREDIT), 32'd4);
+    reg_write(queue_address(queue, WORD_CREDIT), 32'd3);
+    reg_expect(queue_address(queue, WORD_CREDIT), 32'd4);
+    reg_write(queue_address(queue, WORD_CREDIT), 32'hFFFF_03E8);
+    reg_expect(queue_address(queue, WORD_CREDIT), 32'd1000);
+    reg_expect(queue_address(queue, WORD_CTRL), 32'd0);
+    reg_expect(queue_address(queue, 6), 32'd0);
+    reg_write(queue_address(queue, 7), 32'hFFFF_FFFF);
+    reg_expect(queue_address(queue, 7), 32'd0);
+
+    // configuration of an enabled queue is refused
+    configure(queue, 6, 16, 16'h0200);
+    reg_expect(queue_address(queue, WORD_CTRL), 32'd1);
+    reg_read(queue_address(queue, WORD_BASE_LO), previous);
+    reg_write(queue_address(queue, WORD_BASE_LO), ~previous, 1);
+    reg_expect(queue_address(queue, WORD_BASE_LO), previous);
+    reg_read(queue_address(queue, WORD_BASE_HI), previous);
+    reg_write(queue_address(queue, WORD_BASE_HI), 32'h0003_0000, 1);
+    reg_expect(queue_address(queue, WORD_BASE_HI), previous);
+    reg_write(queue_address(queue, WORD_CREDIT), 32'd100, 1);
+    reg_expect(queue_address(queue, WORD_CREDIT), 32'd16);
+    reg_write(queue_address(queue, WORD_CI), 32'd7, 1);
+    reg_expect(queue_address(queue, WORD_CI), 32'h0200);
+    reg_write(queue_address(queue, WORD_CTRL), 32'd1);
+    reg_expect(queue_address(queue, WORD_CTRL), 32'd1);
+    void'(post(queue, 12, MIX_ANY));
+    wait_fetched(queue);
+    check_pointers(queue, 1);
+    drain(queue);
+
+    // placement error register
+    crossing = 301;
+    configure(crossing, 4, 16);
+    write_descriptor(crossing, 0);
+    model.write_line(crossing, 1, make_line(crossing, 1, 3, 1));
+    for (int k = 2; k < 8; k++) model.write_line(crossing, 16'(k), make_line(crossing, 16'(k), 0, 0));
+    posted[crossing] = 8;
+    ring_doorbell(crossing);
+    wait_fetched(crossing);
+    for (int k = 0; k < 4; k++) void'(plan_consume(crossing));
+    wait_consumes();
+    model.disable_queue(crossing);
+    clocks(200);
+    model.flushed(crossing);
+    reg_expect(REG_ERROR, 32'h8000_0000 | crossing);
+    reg_expect(queue_address(crossing, WORD_CTRL), 32'd4);
+    reg_write(REG_ERROR, 32'h0000_0000);
+    reg_expect(REG_ERROR, 32'h8000_0000 | crossing);
+    reg_write(REG_ERROR, 32'h8000_0000);
+    reg_expect(REG_ERROR, 32'h0);
+
+    // counters at a quiet point
+    reg_expect(REG_CNT_HIT, 32'(hits_seen));
+    reg_expect(REG_CNT_NOTREADY, 32'(not_ready_seen));
+    reg_expect(REG_CNT_DOORBELL, 32'(doorbells_accepted));
+    reg_read(REG_CNT_PTR_DISPLACED, value);
+    reg_read(REG_CNT_TAG_DISPLACED, value);
+    reg_read(REG_CNT_DENY, value);
+    reg_read(REG_CNT_FLUSH, value);
+    if (value < 1) fail("CNT_FLUSH did not count the error flush");
+    reg_read(REG_CNT_DROP, value);
+    if (value < 32'(unallocated_beats + beats_dropped_sent) || value > 32'(unallocated_beats + beats_dropped_sent + uncertain_beats))
+      fail($sformatf("CNT_DROP %0d, expected %0d to %0d", value, unallocated_beats + beats_dropped_sent,
+                     unallocated_beats + beats_dropped_sent + uncertain_beats));
+
+    // core reset: every access gets ERROR, then normal access again within 8 hclk cycles
+    @(negedge clk);
+    rst_n = 0;
+    clocks(40);
+    reg_read(REG_STATUS, value, 1);
+    reg_write(queue_address(queue, WORD_BASE_LO), 32'h1, 1);
+    reg_read(queue_address(queue, WORD_CI), value, 1);
+    @(negedge clk);
+    rst_n = 1;
+    hclocks(8);
+    reg_expect(REG_STATUS, 32'd1);
+    reg_expect(REG_CNT_HIT, 32'd0);
+    wait_credits();
+
+    // AHB reset alone in mid-traffic
+    for (int k = 0; k < 8; k++) queues.push_back(400 + 9 * k);
+    foreach (queues[k]) configure(queues[k], 7, 16);
+    active = queues;
+    auto_consume = 1;
+    feed_queues = queues;
+    feed_ahead = 32;
+    feed_chunk = 8;
+    start_feeder();
+    clocks(1000);
+    disable_queue(queue);
+    reg_read(queue_address(queue, WORD_BASE_LO), previous);
+    side_done = 0;
+    fork
+      begin
+        bit [31:0] ignored;
+        bit ignored_error;
+        ahb_transfer(1, queue_address(queue, WORD_BASE_LO), 32'h0BAD_F00D, 3'b010, ignored, ignored_error);
+        side_done = 1;
+      end
+    join_none
+    hclocks(3);
+    @(negedge hclk);
+    ahb_abort = 1;
+    hresetn = 0;
+    ahb_sel = 0;
+    ahb_trans = 2'b00;
+    wait_side();
+    repeat (12) @(negedge hclk);
+    ahb_abort = 0;
+    hresetn = 1;
+    ahb_drive_address(0, REG_ID, 3'b010);
+    ahb_finish(0, 32'd0, data, error);
+    if (error || data != ID_VALUE) fail($sformatf("access in the first cycle after the AHB reset: %s, %h", error ? "ERROR" : "OKAY", data));
+    reg_read(queue_address(queue, WORD_BASE_LO), value);
+    if (value != previous && value != 32'h0BAD_F00D) fail($sformatf("QBASE_LO %h after the AHB reset, expected %h or 0badf00d", value, previous));
+    reg_expect(REG_STATUS, 32'd1);
+    clocks(1000);
+    stop_feeder();
+    drain_all(queues);
+    auto_consume = 0;
+  endtask
+
+  // FULL TRACKERS, POINTER CACHE, FIFO AND SET
+  task automatic test_full();
+    int owner;
+    int denied;
+    int queues[$];
+    int serial;
+    bit [31:0] denies;
+    int held;
+
+    // every way of a set reserved, then a deny
+    model.victims_possible = 1;
+    owner = 500;
+    configure(owner, 6, 16);
+    denied = queue_for(line_bank(10'(owner), 0), line_set(10'(owner), 0), 16'h0040, 3);
+    configure(denied, 6, 16, 16'h0040);
+    host_hold = 1;
+    void'(post(owner, 4, MIX_ANY));
+    wait_doorbells();
+    clocks(100);
+    if (reads_outstanding != 1) fail($sformatf("%0d reads outstanding, expected the owner's one", reads_outstanding));
+    serial = plan_consume(owner);
+    wait_consumes();
+    if (outcome[serial] != "N") fail("consume of reserved, unfilled lines not answered not-ready");
+    void'(post(denied, 4, MIX_ANY));
+    wait_doorbells();
+    clocks(300);
+    if (reads_outstanding != 1) fail("a reservation was granted in a set whose four ways are reserved");
+    reg_read(REG_CNT_DENY, denies);
+    if (denies == 0) fail("no deny counted for a full set");
+    host_hold = 0;
+    drain(owner);
+    drain(denied);
+
+    // every tracker busy, with more than 16 queues in the pointer cache
+    model.victims_possible = 1;
+    for (int k = 0; k < 40; k++) queues.push_back(600 + 7 * k);
+    foreach (queues[k]) configure(queues[k], 6, 16);
+    host_hold = 1;
+    foreach (queues[k]) void'(post(queues[k], 16, MIX_ANY));
+    wait_doorbells();
+    begin
+      int stable = 0;
+      int last = -1;
+      int limit = cycle + 4000;
+      while (stable < 400 && cycle < limit) begin
+        @(posedge clk);
+        stable = (reads_outstanding == last) ? stable + 1 : 0;
+        last = reads_outstanding;
+      end
+    end
+    held = reads_outstanding;
+    figure_int("trackers_busy_max", held);
+    if (held != TRACKERS) fail($sformatf("%0d reads outstanding with completions held, expected %0d trackers", held, TRACKERS));
+
+    // release: completions meet a full FIFO and no credit
+    host_hold = 0;
+    active = queues;
+    auto_consume = 1;
+    begin
+      int starved = 0;
+      int limit = cycle + 3000;
+      while (cycle < limit) begin
+        @(posedge clk);
+        if (credits == 0 && reads_outstanding > 0) starved++;
+      end
+      figure_int("credit_starved_cycles", starved);
+      if (starved == 0) fail("completion credits never ran out");
+    end
+    drain_all(queues);
+    auto_consume = 0;
+  endtask
+
+  // RANDOM MIX
+  task automatic test_random();
+    int queues[$];
+    int limit;
+    int next_reconfig;
+    bit [31:0] value;
+    model.victims_possible = 1;
+    rdreq_ready_pct = 70;
+    host_extra_delay = 150;
+    for (int k = 0; k < 20; k++) begin
+      int q;
+      do q = pick(0, 1023); while (posted.exists(q));
+      configure(q, pick(2, 10), pick(0, 48), 16'($urandom));
+      queues.push_back(q);
+    end
+    active = queues;
+    auto_consume = 1;
+    random_consume_pct = 25;
+    next_reconfig = cycle + 2500;
+    limit = cycle + 12000;
+    while (cycle < limit) begin
+      int q = queues[pick(0, queues.size() - 1)];
+      if (doorbell_fifo.size() < 3 && model.queues[q].mode == QUEUE_ON && ring_room(q) > 0 && chance(20)) begin
+        void'(post(q, pick(1, ring_room(q) < 12 ? ring_room(q) : 12), chance(50) ? MIX_ANY : MIX_SINGLE));
+      end
+      if (chance(2)) begin
+        reg_read(queue_address(q, WORD_PTR), value);
+        if (distance(value[31:16], value[15:0]) > 16'h8000) fail($sformatf("queue %0d FI %h past PI %h", q, value[31:16], value[15:0]));
+      end
+      if (cycle >= next_reconfig) begin
+        bit [15:0] ci;
+        disable_queue(q);
+        check_pointers(q, 0);
+        ci = chance(50) ? model.queues[q].ci : 16'($urandom);
+        configure(q, pick(2, 10), pick(4, 40), ci);
+        active.push_back(q);
+        next_reconfig = cycle + 2500;
+      end
+      @(posedge clk);
+    end
+    drain_all(queues, 60000);
+    auto_consume = 0;
+    random_consume_pct = 0;
+    foreach (queues[k]) check_pointers(queues[k], 1);
+  endtask
