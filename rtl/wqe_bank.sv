@@ -97,12 +97,26 @@ module wqe_bank (
   logic [5:0]   fill_pending_set;
   logic [1:0]   fill_pending_way;
 
+  // RESET PIPELINE
+  // Every unit takes the reset from a flop of its own, placed among the flops it resets.
+  logic state_rst_n;
+  logic lookup_rst_n;
+  logic reserve_rst_n;
+  logic data_rst_n;
+
+  always_ff @(posedge clk) begin
+    state_rst_n <= rst_n;
+    lookup_rst_n <= rst_n;
+    reserve_rst_n <= rst_n;
+    data_rst_n <= rst_n;
+  end
+
   // Scan chains are stitched in the layout flow
   assign scan_out = 3'b000;
 
   wqe_bank_state u_state (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (state_rst_n),
     .evict_valid     (evict_valid),
     .evict_set       (evict_set),
     .evict_way       (evict_way),
@@ -133,7 +147,7 @@ module wqe_bank (
 
   wqe_bank_lookup u_lookup (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (lookup_rst_n),
     .lkup_valid            (lkup_valid),
     .lkup_flush            (lkup_flush),
     .lkup_queue            (lkup_queue),
@@ -174,7 +188,7 @@ module wqe_bank (
 
   wqe_bank_reserve u_reserve (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reserve_rst_n),
     .bank_id           (bank_id),
     .resv_valid        (resv_valid),
     .resv_queue        (resv_queue),
@@ -209,7 +223,7 @@ module wqe_bank (
 
   wqe_bank_data u_data (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (data_rst_n),
     .scan_en              (scan_en),
     .head_hit             (head_hit),
     .head_possible        (head_possible),

@@ -76,6 +76,37 @@ module wqe_cache
     .rst_n_out (ahb_rst_n)
   );
 
+  // RESET PIPELINE
+  // The core reset is registered beside each partition, which registers it again for each of its units,
+  // and twice on its way to each unit of the top, so every flop of the core sees it two cycles after the
+  // synchronizer and no reset path crosses the die in one cycle.
+  logic [NUM_BANKS-1:0] bank_rst_n;
+  logic                 fetch_rst_n;
+  logic                 top_rst_n;
+  logic                 west_rst_n;
+  logic                 cpl_fifo_rst_n;
+  logic                 cpl_steer_rst_n;
+  logic                 east_rst_n;
+  logic                 merge_rst_n;
+  logic                 bridge_rst_n;
+  logic                 regs_rst_n;
+
+  always_ff @(posedge clk) begin
+    bank_rst_n <= {NUM_BANKS{core_rst_n}};
+    fetch_rst_n <= core_rst_n;
+    top_rst_n <= core_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    west_rst_n <= top_rst_n;
+    cpl_fifo_rst_n <= top_rst_n;
+    cpl_steer_rst_n <= top_rst_n;
+    east_rst_n <= top_rst_n;
+    merge_rst_n <= top_rst_n;
+    bridge_rst_n <= top_rst_n;
+    regs_rst_n <= top_rst_n;
+  end
+
   // SCAN
   // The flow stitches the top's own chains later, so their outputs are tied here
   logic unused_top_scan_in;
@@ -172,7 +203,7 @@ module wqe_cache
 
   wqe_west_ports u_west (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (west_rst_n),
     .db_valid          (db_valid),
     .db_ready          (db_ready),
     .db_queue          (db_queue),
@@ -210,7 +241,7 @@ module wqe_cache
 
   wqe_cpl_fifo u_cpl_fifo (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (cpl_fifo_rst_n),
     .scan_en      (scan_en),
     .in_valid     (cpl_port_valid),
     .in_tag       (cpl_port_tag),
@@ -226,7 +257,7 @@ module wqe_cache
 
   wqe_cpl_steer u_cpl_steer (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (cpl_steer_rst_n),
     .write        (cpl_write),
     .write_onehot (cpl_write_onehot),
     .port_tag     (cpl_port_tag),
@@ -253,7 +284,7 @@ module wqe_cache
   // EAST PORTS AND MERGE
   wqe_east_ports u_east (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (east_rst_n),
     .cons_valid (cons_valid),
     .cons_ready (cons_ready),
     .cons_queue (cons_queue),
@@ -263,7 +294,7 @@ module wqe_cache
 
   wqe_merge u_merge (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (merge_rst_n),
     .scan_en          (scan_en),
     .req_valid        (req_valid),
     .req_queue        (req_queue),
@@ -341,7 +372,7 @@ module wqe_cache
 
   wqe_ahb_bridge u_ahb_bridge (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (bridge_rst_n),
     .hclk        (hclk),
     .req         (access_req),
     .ack_sync    (access_ack_sync),
@@ -356,7 +387,7 @@ module wqe_cache
 
   wqe_regs u_regs (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (regs_rst_n),
     .start               (access_start),
     .access_write        (access_write),
     .access_addr         (access_addr),
@@ -387,7 +418,7 @@ module wqe_cache
   // BANK PARTITIONS
   wqe_bank u_bank0 (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (bank_rst_n[0]),
     .bank_id               (2'd0),
     .scan_en               (scan_en),
     .scan_in               (scan_in[2:0]),
@@ -430,7 +461,7 @@ module wqe_cache
 
   wqe_bank u_bank1 (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (bank_rst_n[1]),
     .bank_id               (2'd1),
     .scan_en               (scan_en),
     .scan_in               (scan_in[5:3]),
@@ -473,7 +504,7 @@ module wqe_cache
 
   wqe_bank u_bank2 (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (bank_rst_n[2]),
     .bank_id               (2'd2),
     .scan_en               (scan_en),
     .scan_in               (scan_in[8:6]),
@@ -516,7 +547,7 @@ module wqe_cache
 
   wqe_bank u_bank3 (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (bank_rst_n[3]),
     .bank_id               (2'd3),
     .scan_en               (scan_en),
     .scan_in               (scan_in[11:9]),
@@ -560,7 +591,7 @@ module wqe_cache
   // FETCH PARTITION
   wqe_fetch u_fetch (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (fetch_rst_n),
     .scan_en             (scan_en),
     .scan_in             (scan_in[18:12]),
     .scan_out            (scan_out[18:12]),

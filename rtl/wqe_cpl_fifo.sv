@@ -76,11 +76,43 @@ module wqe_cpl_fifo
   // HEAD SELECT
   always_comb begin
     head_tag = '0;
-    head_data = '0;
     for (int entry = 0; entry < CPL_FIFO_DEPTH; entry++) begin
       head_tag = head_tag | (entry_tag[entry] & {TAG_ID_BITS{read_onehot[entry]}});
-      head_data = head_data | (entry_data[entry] & {LINE_BITS{read_onehot[entry]}});
     end
+  end
+
+  // HEAD DATA REGISTER
+  // The head line drives the fill data of all four banks, so it leaves a flop of its own instead of the
+  // entry mux. The register follows the head entry: a pop moves it to the next entry, and a beat written
+  // into the entry that will be the head is taken from the port. It is not reloaded at reset, since the
+  // banks take fill data only with fill_valid, which needs a beat written after the reset.
+  logic [CPL_FIFO_DEPTH-1:0] head_onehot_next;
+  logic [LINE_BITS-1:0]      head_data_next;
+  logic                      head_data_load;
+  logic                      head_data_clk;
+
+  assign head_onehot_next = pop ? {read_onehot[CPL_FIFO_DEPTH-2:0], read_onehot[CPL_FIFO_DEPTH-1]} : read_onehot;
+  assign head_data_load = pop || (write && (write_onehot & read_onehot) != '0);
+
+  always_comb begin
+    head_data_next = '0;
+    for (int entry = 0; entry < CPL_FIFO_DEPTH; entry++) begin
+      head_data_next = head_data_next | (entry_data[entry] & {LINE_BITS{head_onehot_next[entry]}});
+    end
+    if (write && (write_onehot & head_onehot_next) != '0) begin
+      head_data_next = in_data;
+    end
+  end
+
+  wqe_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_data_clk)
+  );
+
+  always_ff @(posedge head_data_clk) begin
+    head_data <= head_data_next;
   end
 
   // CREDITS

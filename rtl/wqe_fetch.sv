@@ -94,11 +94,37 @@ module wqe_fetch
   assign unused_scan_in = ^scan_in;
   assign scan_out = '0;
 
+  // RESET PIPELINE
+  // Every unit takes the reset from a flop of its own, placed among the flops it resets.
+  logic ptr_table_rst_n;
+  logic queue_flags_rst_n;
+  logic consume_front_rst_n;
+  logic ready_sched_rst_n;
+  logic doorbell_queue_rst_n;
+  logic issue_rst_n;
+  logic trackers_rst_n;
+  logic queue_cfg_rst_n;
+  logic flush_rst_n;
+
+  always_ff @(posedge clk) begin
+    ptr_table_rst_n <= rst_n;
+    queue_flags_rst_n <= rst_n;
+    consume_front_rst_n <= rst_n;
+    ready_sched_rst_n <= rst_n;
+    doorbell_queue_rst_n <= rst_n;
+    issue_rst_n <= rst_n;
+    trackers_rst_n <= rst_n;
+    queue_cfg_rst_n <= rst_n;
+    flush_rst_n <= rst_n;
+  end
+
   // INTERNAL SIGNALS
   logic                   c2_enable;
   logic                   c2_flushing;
   logic                   c2_valid;
   logic [QUEUE_BITS-1:0]  c2_queue;
+  logic [31:0]            c2_group_select;
+  logic [31:0]            c2_bit_select;
   logic                   c2_usable;
   logic                   c2_active;
   logic                   c2_displaced;
@@ -120,7 +146,8 @@ module wqe_fetch
   logic [QUEUE_BITS-1:0]  flush_queue;
   logic                   flush_accept;
 
-  logic [QUEUE_BITS-1:0]  aux_queue;
+  logic [31:0]            aux_group_select;
+  logic [31:0]            aux_bit_select;
   logic                   aux_enable;
   logic                   aux_flushing;
   logic                   b_issue;
@@ -196,12 +223,14 @@ module wqe_fetch
   // POINTER CACHE
   wqe_ptr_table u_ptr_table (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (ptr_table_rst_n),
     .scan_en                (scan_en),
     .cons_valid             (cons_valid),
     .cons_queue             (cons_queue),
     .c2_valid               (c2_valid),
     .c2_queue               (c2_queue),
+    .c2_group_select        (c2_group_select),
+    .c2_bit_select          (c2_bit_select),
     .c2_enable              (c2_enable),
     .c2_flushing            (c2_flushing),
     .c2_usable              (c2_usable),
@@ -227,7 +256,8 @@ module wqe_fetch
     .flush_request          (flush_request),
     .flush_queue            (flush_queue),
     .flush_accept           (flush_accept),
-    .aux_queue              (aux_queue),
+    .aux_group_select       (aux_group_select),
+    .aux_bit_select         (aux_bit_select),
     .aux_enable             (aux_enable),
     .aux_flushing           (aux_flushing),
     .b_issue                (b_issue),
@@ -266,7 +296,7 @@ module wqe_fetch
   // QUEUE FLAGS
   wqe_queue_flags u_queue_flags (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (queue_flags_rst_n),
     .flag_valid        (flag_valid),
     .flag_queue        (flag_queue),
     .flag_enable_write (flag_enable_write),
@@ -277,10 +307,12 @@ module wqe_fetch
     .ready_valid       (ready_valid),
     .ready_queue       (ready_queue),
     .ready_value       (ready_value),
-    .consume_queue     (c2_queue),
+    .consume_group     (c2_group_select),
+    .consume_bit       (c2_bit_select),
     .consume_enable    (c2_enable),
     .consume_flushing  (c2_flushing),
-    .aux_queue         (aux_queue),
+    .aux_group         (aux_group_select),
+    .aux_bit           (aux_bit_select),
     .aux_enable        (aux_enable),
     .aux_flushing      (aux_flushing),
     .enable_bits       (enable_bits),
@@ -291,7 +323,8 @@ module wqe_fetch
   // CONSUME FRONT
   wqe_consume_front u_consume_front (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (consume_front_rst_n),
+    .c1_queue           (cons_queue),
     .c2_valid           (c2_valid),
     .c2_queue           (c2_queue),
     .c2_usable          (c2_usable),
@@ -322,7 +355,7 @@ module wqe_fetch
 
   wqe_ready_sched u_ready_sched (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (ready_sched_rst_n),
     .request    (issue_candidates),
     .restart    (1'b0),
     .take       (pick_take),
@@ -333,7 +366,7 @@ module wqe_fetch
   // DOORBELL
   wqe_doorbell_queue u_doorbell_queue (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (doorbell_queue_rst_n),
     .db_valid         (db_valid),
     .db_ready         (db_ready),
     .db_queue         (db_queue),
@@ -347,7 +380,7 @@ module wqe_fetch
   // ISSUE
   wqe_issue u_issue (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (issue_rst_n),
     .pick_valid          (pick_valid),
     .pick_queue          (pick_queue),
     .pick_take           (pick_take),
@@ -405,7 +438,7 @@ module wqe_fetch
     .NUM_TRACKERS (NUM_TRACKERS)
   ) u_trackers (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (trackers_rst_n),
     .scan_en        (scan_en),
     .alloc_valid    (alloc_valid),
     .alloc_tag      (alloc_tag),
@@ -434,7 +467,7 @@ module wqe_fetch
   // REGISTER ACCESS
   wqe_queue_cfg u_queue_cfg (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (queue_cfg_rst_n),
     .cfg_valid              (cfg_valid),
     .cfg_write              (cfg_write),
     .cfg_queue              (cfg_queue),
@@ -465,7 +498,7 @@ module wqe_fetch
   // QUEUE FLUSH
   wqe_flush u_flush (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (flush_rst_n),
     .cmt_error           (cmt_error),
     .cmt_error_queue     (cmt_error_queue),
     .victim_valid        (victim_valid),

@@ -13,6 +13,8 @@ module wqe_ptr_table
   // CONSUME C2
   output logic                    c2_valid,
   output logic [QUEUE_BITS-1:0]   c2_queue,
+  output logic [31:0]             c2_group_select,
+  output logic [31:0]             c2_bit_select,
   input  logic                    c2_enable,
   input  logic                    c2_flushing,
   output logic                    c2_usable,
@@ -44,7 +46,8 @@ module wqe_ptr_table
   output logic                    flush_accept,
 
   // AUX PORT STAGE A FLAG READ
-  output logic [QUEUE_BITS-1:0]   aux_queue,
+  output logic [31:0]             aux_group_select,
+  output logic [31:0]             aux_bit_select,
   input  logic                    aux_enable,
   input  logic                    aux_flushing,
 
@@ -270,11 +273,16 @@ module wqe_ptr_table
   logic               aux_hit;
   logic               aux_share;
   logic               aux_miss;
-  logic [ENTRIES-1:0] candidate_free;
+  logic [ENTRIES-1:0] victim_base;
+  logic [ENTRIES-1:0] victim_rest;
+  logic [ENTRIES-1:0] victim_last;
+  logic [ENTRIES-1:0] victim_next;
   logic [3:0]         cons_victim;
-  logic [3:0]         aux_victim;
-  logic               victim_any;
-  logic               victim_two;
+  logic [3:0]         base_last;
+  logic [3:0]         base_next;
+  logic               base_any;
+  logic               base_two;
+  logic               cons_takes_last;
   logic               aux_alloc_ok;
   logic               spare_ok;
   logic               write_back_need;
@@ -294,14 +302,24 @@ module wqe_ptr_table
   assign aux_share = a_valid && !aux_hit && cons_miss && a_queue == cons_queue;
   assign aux_miss = a_valid && !aux_hit && !aux_share;
 
-  assign candidate_free = candidate & ~(cons_valid ? cons_hit_vector : '0) & ~(a_valid ? aux_hit_vector : '0);
-  assign cons_victim = first_index(candidate_free);
-  assign aux_victim = last_index(candidate_free);
-  assign victim_any = |candidate_free;
-  assign victim_two = victim_any && cons_victim != aux_victim;
+  // VICTIMS
+  // The victims are chosen among the candidates before the consume search ends. A consume that hits takes
+  // its own entry out of the choice, and since a queue sits in one entry at most, only a hit on the last
+  // candidate moves the aux victim to the next one down.
+  assign victim_base = candidate & ~(a_valid ? aux_hit_vector : '0);
+  assign base_last = last_index(victim_base);
+  assign base_any = |victim_base;
+  assign victim_last = base_any ? ENTRIES'(1) << base_last : '0;
+  assign victim_rest = victim_base & ~victim_last;
+  assign base_next = last_index(victim_rest);
+  assign base_two = |victim_rest;
+  assign victim_next = base_two ? ENTRIES'(1) << base_next : '0;
+  assign cons_victim = first_index(victim_base);
+
+  assign cons_takes_last = cons_valid && |(cons_hit_vector & victim_last);
   assign spare_ok = spare_count > 5'(RESERVE);
   assign write_back_need = spare_count < 5'(WRITE_BACK_LEVEL);
-  assign aux_alloc_ok = spare_ok && victim_any && (victim_two || !cons_miss);
+  assign aux_alloc_ok = spare_ok && ((cons_miss || cons_takes_last) ? base_two : base_any);
 
   // MACRO ARBITRATION
   // A request that waited WAIT_LIMIT cycles goes first; the consume it displaces is answered not-ready.
@@ -328,7 +346,7 @@ module wqe_ptr_table
       logic cons_want;
       logic aux_want;
       logic write_back_want;
-      cons_want = cons_miss && victim_any && cons_queue[1:0] == 2'(m);
+      cons_want = cons_miss && base_any && cons_queue[1:0] == 2'(m);
       aux_want = aux_miss && aux_alloc_ok && a_queue[1:0] == 2'(m);
       write_back_want = write_back_dirty && write_back_macro == 2'(m);
       cons_grant[m] = 1'b0;
@@ -356,7 +374,6 @@ module wqe_ptr_table
   assign aux_alloc = |aux_grant;
   assign write_back_go = |write_back_grant;
   assign a_advance = a_valid && (aux_hit || (aux_share && cons_alloc) || aux_alloc);
-  assign aux_queue = a_queue;
 
   // STAGE A REGISTERS
   always_ff @(posedge clk) begin
@@ -378,6 +395,8 @@ module wqe_ptr_table
       a_kind <= port_select;
       a_pi <= doorbell_pi;
       a_queue <= port_queue;
+      aux_group_select <= 32'd1 << port_queue[QUEUE_BITS-1:5];
+      aux_bit_select <= 32'd1 << port_queue[4:0];
     end
   end
 
@@ -388,7 +407,9 @@ module wqe_ptr_table
   always_comb begin
     aux_alloc_onehot = '0;
     cons_alloc_onehot = '0;
-    aux_alloc_onehot[aux_victim] = aux_alloc;
+    if (aux_alloc) begin
+      aux_alloc_onehot = cons_takes_last ? victim_next : victim_last;
+    end
     cons_alloc_onehot[cons_victim] = cons_alloc;
   end
 
@@ -436,6 +457,8 @@ module wqe_ptr_table
 
   always_ff @(posedge clk) begin
     c2_queue <= cons_queue;
+    c2_group_select <= 32'd1 << cons_queue[QUEUE_BITS-1:5];
+    c2_bit_select <= 32'd1 << cons_queue[4:0];
     c2_onehot <= cons_hit ? cons_hit_vector : cons_alloc_onehot;
     c2_fill <= cons_alloc;
     c2_usable <= cons_hit || cons_alloc;

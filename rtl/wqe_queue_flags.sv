@@ -21,11 +21,13 @@ module wqe_queue_flags
   input  logic [QUEUE_BITS-1:0] ready_queue,
   input  logic                  ready_value,
 
-  // READ PORTS
-  input  logic [QUEUE_BITS-1:0] consume_queue,
+  // READ PORTS (one-hot group and bit of the queue)
+  input  logic [31:0]           consume_group,
+  input  logic [31:0]           consume_bit,
   output logic                  consume_enable,
   output logic                  consume_flushing,
-  input  logic [QUEUE_BITS-1:0] aux_queue,
+  input  logic [31:0]           aux_group,
+  input  logic [31:0]           aux_bit,
   output logic                  aux_enable,
   output logic                  aux_flushing,
 
@@ -68,9 +70,20 @@ module wqe_queue_flags
   end
 
   // READ PORTS
-  assign consume_enable = enable_bits[consume_queue];
-  assign consume_flushing = flushing_bits[consume_queue];
-  assign aux_enable = enable_bits[aux_queue];
-  assign aux_flushing = flushing_bits[aux_queue];
+  // The selects come one-hot from flops, so a read is an AND-OR tree with no wide select fanout.
+  function automatic logic read_flag(input logic [NUM_QUEUES-1:0] bits, input logic [31:0] group,
+                                     input logic [31:0] position);
+    logic [31:0] word;
+    word = '0;
+    for (int g = 0; g < 32; g++) begin
+      word = word | (bits[g*32 +: 32] & {32{group[g]}});
+    end
+    read_flag = |(word & position);
+  endfunction
+
+  assign consume_enable = read_flag(enable_bits, consume_group, consume_bit);
+  assign consume_flushing = read_flag(flushing_bits, consume_group, consume_bit);
+  assign aux_enable = read_flag(enable_bits, aux_group, aux_bit);
+  assign aux_flushing = read_flag(flushing_bits, aux_group, aux_bit);
 
 endmodule

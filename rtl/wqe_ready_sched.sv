@@ -17,6 +17,8 @@ module wqe_ready_sched
   logic [GROUPS-1:0]     summary;
   logic                  group_valid;
   logic [GROUP_BITS-1:0] group;
+  logic [GROUPS-1:0]     group_select;
+  logic [GROUP_BITS-1:0] bit_start;
   logic [GROUP_BITS-1:0] group_pointer;
   logic [GROUP_BITS-1:0] bit_pointer [GROUPS];
 
@@ -69,11 +71,29 @@ module wqe_ready_sched
 
   always_ff @(posedge clk) begin
     group <= group_next;
+    group_select <= GROUPS'(1) << group_next;
+  end
+
+  // The bit pointer of the group is read with the group pick; a take in that cycle moves it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bit_start <= '0;
+    end else if (take && pick_queue[QUEUE_BITS-1:GROUP_BITS] == group_next) begin
+      bit_start <= pick_queue[GROUP_BITS-1:0] + GROUP_BITS'(1);
+    end else begin
+      bit_start <= bit_pointer[group_next];
+    end
   end
 
   // BIT PICK
-  assign word = request[group*32 +: 32];
-  assign {bit_found, bit_next} = rotate_first(word, bit_pointer[group]);
+  always_comb begin
+    word = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      word = word | (request[g*32 +: 32] & {32{group_select[g]}});
+    end
+  end
+
+  assign {bit_found, bit_next} = rotate_first(word, bit_start);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
