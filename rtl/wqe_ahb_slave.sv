@@ -26,9 +26,8 @@ module wqe_ahb_slave (
   input  logic        resp_error
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
-    DATA,
     ISSUE,
     WAIT,
     ERROR_END
@@ -39,6 +38,9 @@ module wqe_ahb_slave (
   logic       settled;
   logic       start;
   logic       bad_access;
+  logic       access_bad;
+  logic [1:0] reset_hold;
+  logic       finish;
   logic       crossing_idle;
   logic       unused_trans_bit;
 
@@ -59,29 +61,54 @@ module wqe_ahb_slave (
     else if (!settled) settle <= settle + 3'd1;
   end
 
-  // TRANSFER CONTROL
+  // ADDRESS PHASE
+  // The address phase is taken whenever ahb_readyout is high, also in the last cycles of the
+  // synchronized reset after hresetn has risen. Every master drives IDLE while hresetn is low, so
+  // these flops need no reset, and a transfer taken in reset started after hresetn rose. Its data
+  // phase holds ahb_readyout low through the two or three cycles the synchronizer still needs, and
+  // the slave serves it once out of reset. A data phase that the reset finds in progress is dropped.
+  always_ff @(posedge hclk) begin
+    if (ahb_readyout) begin
+      ahb_readyout <= ~start;
+      reset_hold <= (start && !hrst_n) ? 2'd2 : 2'd0;
+    end else if (!hrst_n) begin
+      ahb_readyout <= reset_hold == '0;
+      if (reset_hold != '0) reset_hold <= reset_hold - 2'd1;
+    end else begin
+      ahb_readyout <= finish;
+      reset_hold <= '0;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (ahb_readyout && start) begin
+      req_addr <= ahb_addr[15:2];
+      req_write <= ahb_write;
+      access_bad <= bad_access;
+    end
+  end
+
+  // DATA PHASE
+  // A data phase is pending while ahb_readyout is low and the slave is idle
+  assign finish = (state == WAIT && ack_sync && !resp_error) || state == ERROR_END;
+
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
       state <= IDLE;
-      ahb_readyout <= 1'b1;
       ahb_resp <= 1'b0;
       req <= 1'b0;
-    end else if (ahb_readyout) begin
-      ahb_resp <= 1'b0;
-      state <= IDLE;
-      if (start) begin
-        ahb_readyout <= 1'b0;
-        if (bad_access) begin
-          ahb_resp <= 1'b1;
-          state <= ERROR_END;
-        end else begin
-          state <= DATA;
-        end
-      end
     end else begin
       case (state)
-        DATA: begin
-          state <= ISSUE;
+        IDLE: begin
+          ahb_resp <= 1'b0;
+          if (!ahb_readyout) begin
+            if (access_bad) begin
+              ahb_resp <= 1'b1;
+              state <= ERROR_END;
+            end else begin
+              state <= ISSUE;
+            end
+          end
         end
         ISSUE: begin
           if (crossing_idle) begin
@@ -96,30 +123,21 @@ module wqe_ahb_slave (
               ahb_resp <= 1'b1;
               state <= ERROR_END;
             end else begin
-              ahb_readyout <= 1'b1;
               state <= IDLE;
             end
           end
         end
-        ERROR_END: begin
-          ahb_readyout <= 1'b1;
-        end
         default: begin
-          ahb_readyout <= 1'b1;
           state <= IDLE;
         end
       endcase
     end
   end
 
-  // ACCESS REGISTERS
+  // ACCESS DATA
   // Write data is taken one cycle before req rises, so it is stable when the core samples it
   always_ff @(posedge hclk) begin
-    if (ahb_readyout && start) begin
-      req_addr <= ahb_addr[15:2];
-      req_write <= ahb_write;
-    end
-    if (state == DATA) req_wdata <= ahb_wdata;
+    if (state == IDLE && !ahb_readyout) req_wdata <= ahb_wdata;
   end
 
   always_ff @(posedge hclk) begin

@@ -245,4 +245,8 @@ module wqe_flush
     end
   end
 
+  // CHECKS
+  assert property (@(posedge clk) disable iff (!rst_n) (state == READ || state == LOOKUP) |-> !tracker_holds)
+    else $error("flush frees the lines of a queue with a live tracker");
+
 endmodule

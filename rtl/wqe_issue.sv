@@ -194,7 +194,8 @@ module wqe_issue
   assign pick_take = state == IDLE && pick_valid && free_valid;
   assign issue_request = state == REQUEST;
   assign issue_queue = queue;
-  assign busy = state != IDLE && state != SEND;
+  // The flush drain sees the tracker of a grant only two cycles later, so SEND still counts as busy
+  assign busy = state != IDLE;
   assign hold_valid = state == COUNT || state == ROOM || state == DECIDE || state == RESERVE;
   assign hold_entry = entry;
   assign grant_valid = state == RESERVE && done && granted;

@@ -111,6 +111,7 @@ module wqe_merge
   logic [2:0]            history_valid;
   logic [QUEUE_BITS-1:0] history_queue [3];
   logic [1:0]            history_matches;
+  logic [1:0]            history_matches_next;
   logic                  last_slot_match;
 
   // SELECTED BANK RESULT
@@ -140,7 +141,6 @@ module wqe_merge
   logic                  take_hit;
   logic                  take_error;
   logic                  repair;
-  logic                  self_cancel;
   logic                  commit;
   logic [QUEUE_BITS-1:0] commit_queue;
   logic [NUM_BANKS-1:0]  commit_bank;
@@ -163,10 +163,6 @@ module wqe_merge
   assign repair = (head_slot & ~take_hit & ~take_error)
                 | (in_cont & stage_valid[5] & has_lookup & look_counted_c5 & ~last_slot_match);
 
-  // A refused hit stops the reads of its own continuation. In a continuation slot the pre-cancel
-  // of the cycle before has done so already.
-  assign self_cancel = head_slot & result_hit & (result_extra != '0) & ~take_hit;
-
   assign commit = in_cont | take_hit;
   assign commit_queue = in_cont ? cont_queue : stage_queue[5];
   assign commit_bank = in_cont ? cont_bank : look_bank_c5;
@@ -183,6 +179,27 @@ module wqe_merge
   // Pre-cancel stops the continuation of the next request before it reads a line
   assign cont_bank_next = in_cont ? cont_bank : look_bank_c5;
   assign precancel = {NUM_BANKS{cont_left_next != '0}} & look_bank_c4 & ~cont_bank_next;
+
+  // EARLY CANCEL
+  // The count of the next request is checked one slot ahead, with this slot's commit included, and a
+  // wrong count stops its continuation before the first read, so that read never takes the data port
+  // from the head read behind it. Its own slot then sends no cancel, which could stop the continuation
+  // of the request after it.
+  logic                  next_count_low;
+  logic                  next_count_high;
+  logic                  next_cont_match;
+  logic                  next_head_match;
+  logic                  next_slot_match;
+  logic                  next_count_wrong;
+  logic [NUM_BANKS-1:0]  early_cancel;
+
+  assign next_count_low = look_count_c4 == {1'b0, history_matches_next};
+  assign next_count_high = look_count_c4 == {1'b0, history_matches_next} + 3'd1;
+  assign next_cont_match = cont_queue == stage_queue[4];
+  assign next_head_match = stage_queue[5] == stage_queue[4];
+  assign next_slot_match = in_cont ? next_cont_match : (take_hit & next_head_match);
+  assign next_count_wrong = next_slot_match ? ~next_count_high : ~next_count_low;
+  assign early_cancel = {NUM_BANKS{cont_left_next == '0 && next_count_wrong}} & look_bank_c4;
 
   // SLOT REGISTERS
   logic                  slot_hit;
@@ -206,7 +223,7 @@ module wqe_merge
     end else begin
       cont_left <= cont_left_next;
       history_valid <= {history_valid[1:0], commit};
-      beat_cancel <= precancel | (look_bank_c5 & {NUM_BANKS{self_cancel}});
+      beat_cancel <= precancel | early_cancel;
       evict_valid <= commit_bank & {NUM_BANKS{commit}};
       cmt_valid <= commit;
       cmt_repair <= repair;
@@ -244,8 +261,6 @@ module wqe_merge
   // COMMIT COUNT AHEAD
   // For the request now in cycle 4: same-queue commits in the three slots before the one being
   // decided, and whether the slot being decided commits its queue.
-  logic [1:0] history_matches_next;
-
   always_comb begin
     history_matches_next = '0;
     for (int slot = 0; slot < 3; slot++) begin

@@ -235,7 +235,9 @@ module wqe_regs
   end
 
   always_ff @(posedge clk) begin
-    if (error_seen && (!error_valid || error_clear)) error_queue_held <= error_seen_queue;
+    if (!rst_n) error_queue_held <= '0;
+    else if (error_seen && (!error_valid || error_clear)) error_queue_held <= error_seen_queue;
+    else if (error_clear) error_queue_held <= '0;
   end
 
 endmodule
