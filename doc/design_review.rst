@@ -4,7 +4,8 @@ Design review
 Before design work began, the plan was reviewed against concrete failing cases, and this table keeps the
 result. Each row gives the case that breaks the plan as first written, its severity, the fix taken into
 :doc:`plan` and the test or run that covers it. Rows DR-14 and DR-15 come from the model checking
-(:doc:`plan`, Findings), and DR-16 from the reset structure of the RTL.
+(:doc:`plan`, Findings), DR-16 from the reset structure of the RTL, and DR-17 from random bench runs
+with other seeds, reasoned from the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -131,12 +132,13 @@ result. Each row gives the case that breaks the plan as first written, its sever
        lookups free them under the live tracker, whose beats then fill ways that another queue may own.
      - serious
      - The flush drain also waits for the queue's issue in progress to get its answer, grant or deny,
-       and a grant then holds a tracker that the drain waits for. Status: being implemented in the RTL,
-       not complete at this revision. The drain waits while the issue is busy, but its tracker check is
-       registered and misses the cycle after a grant.
+       and a grant then holds a tracker that the drain waits for. The issue counts as busy until its
+       tracker is visible to the drain's registered tracker check. Status: in the RTL since the commit
+       that fixes the faults found by the bench and the Murphi models.
      - Murphi message model (``message_two`` holds, ``message_bad`` without the wait fails, trace in
-       ``tests/cases/murphi_flush_reservation.txt``). Bench run ``test=reconfig`` (disable in traffic with
-       an outstanding read).
+       ``tests/cases/murphi_flush_reservation.txt``). RTL assertion that no flush frees the lines of a
+       queue with a live tracker, checked in the bench runs. Bench run ``test=reconfig`` (disable in
+       traffic with an outstanding read).
    * - DR-15
      - A lookup whose count is already wrong hits a filled head with extra lines. Its bank reads the
        first continuation line in the request's C5, since the cancel for a wrong count arrives in C6, and
@@ -145,22 +147,35 @@ result. Each row gives the case that breaks the plan as first written, its sever
      - minor (costs hits, never correctness)
      - Early cancel. When deciding slot T, the merge checks the count of the lookup in C4 against the
        commits of its queue in slots T-3 to T and sends ``beat_cancel`` to its bank for T+1, and the
-       cancel at T+1 for a wrong count in slot T goes away. The longest not-ready run falls from 9 to 7
-       (6 to 4 with every line resident). Status: being implemented in the RTL, not yet in the RTL at
-       this revision.
+       late cancel at T+1 for a wrong count in slot T is gone. The longest not-ready run falls from 9 to
+       7 (6 to 4 with every line resident). Status: in the RTL since the commit that fixes the faults
+       found by the bench and the Murphi models.
      - Murphi pipeline model (``pipeline_one`` holds with K = 9, ``pipeline_fix`` with the early cancel
        and the lost-hit check with K = 7, trace in ``tests/cases/murphi_lost_hit.txt``). Bench run
-       ``test=stream`` (hit rate).
+       ``test=stream`` (hit rate), which passes with the fix.
    * - DR-16
-     - Resets pass two synchronizer flops and then reset registers in each partition. The port outputs
-       fall only a few cycles after ``rst_n`` falls at the pin, and the AHB slave leaves reset 2 ``hclk``
-       cycles after ``hresetn`` rises. A consume, doorbell or completion in the first window, or an AHB
-       transfer in the second, is not served correctly.
+     - Resets pass two synchronizer flops and two reset pipeline registers. The port outputs fall only
+       about 5 cycles after ``rst_n`` falls at the pin, and the AHB slave leaves reset 2 ``hclk`` cycles
+       after ``hresetn`` rises. A consume, doorbell or completion in the first window, or an AHB transfer
+       offered in the second, is not served correctly.
      - minor
-     - Integration rule stated in :doc:`interface` and :doc:`integration`. The DMA and packet engines
-       are reset with the block, and the AHB master is released at least 2 ``hclk`` cycles after
-       ``hresetn``.
-     - Bench runs ``test=ahb`` and ``test=core_reset``, which start accesses after these windows.
+     - For the core reset the integration rule stated in :doc:`interface` and :doc:`integration` stays,
+       and the DMA and packet engines are reset with the block. For the AHB reset the RTL is fixed. The
+       slave samples the address phase in flops without reset, since masters drive IDLE while
+       ``hresetn`` is low, and holds HREADYOUT low in the data phase until it is out of its synchronized
+       reset and the access completes. The AHB master needs no release rule.
+     - Bench run ``test=ahb`` (access in the first ``hclk`` cycle after ``hresetn`` rises). Bench run
+       ``test=core_reset`` (reset in mid-traffic, doorbell and consume in the first cycle after it).
+   * - DR-17
+     - Several queues have their head groups in one set. While the set has no filled line its deny count
+       stays at 8, so the first deny after a line fills names that line's queue as the victim at once.
+       The line is flushed about 5 cycles after it fills, before a consumer asks for it. In one random
+       run three queues in one set were flushed 44 to 76 times each and barely advanced.
+     - serious for throughput under set contention, not for correctness
+     - Open. The design follows its own rule (DR-10), and no fix is in the RTL at this revision. The
+       proposed fix keeps a freshly filled line out of victim choice for a while, or restarts the deny
+       count after a fill.
+     - None yet. The random run with seed 1 does not reach it.
 
 The review also recomputed these budgets and found them consistent: the latency of 7 cycles against the
 limit of 8, cycle C4 (tag compare to data macro address) at about 0.6 ns of 1.0 ns, the pointer row in

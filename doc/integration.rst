@@ -43,7 +43,8 @@ Resets
 ``rst_n`` resets the core and ``hresetn`` the AHB-Lite slave. Both are asynchronous at the pins and
 active low. Each is synchronized by two flops in its own domain and bypassed by the pin in
 ``test_mode``. The synchronized core reset is then registered twice more on its way to every unit, so the
-block follows its reset pins a fixed few cycles late.
+block follows its reset pins a fixed few cycles late. These reset pipeline registers stay in the path in
+``test_mode`` and are scan flops.
 
 .. list-table::
    :header-rows: 1
@@ -52,25 +53,30 @@ block follows its reset pins a fixed few cycles late.
    * - Event at the pins
      - Block
    * - ``rst_n`` falls
-     - Port outputs fall at the fifth rising edge of ``clk`` (sixth if the synchronizer misses the first
-       edge). Until then the ports still take transfers.
+     - Port outputs fall at the fifth rising edge of ``clk``, about 5 cycles later (sixth if the
+       synchronizer misses the first edge). Until then the ports still take transfers.
    * - ``rst_n`` low
      - Every AHB access gets ERROR. ``cpl_valid`` is ignored and returns no credit.
    * - ``rst_n`` rises
-     - Within 8 ``clk`` cycles ``db_ready`` and ``cons_ready`` are high and the four ``cpl_credit``
-       pulses begin. AHB accesses complete normally within 8 ``hclk`` cycles.
+     - At the fifth rising edge of ``clk`` (sixth if the synchronizer misses the first edge)
+       ``db_ready`` and ``cons_ready`` rise and the four ``cpl_credit`` pulses begin. AHB accesses
+       complete normally within 8 ``hclk`` cycles.
+   * - ``hresetn`` low
+     - ``ahb_readyout`` is high and ``ahb_resp`` 0.
    * - ``hresetn`` rises
-     - The AHB slave leaves reset 2 ``hclk`` cycles later and hands its first access to the core no
-       earlier than 4 ``hclk`` cycles after that.
+     - An access may start in the first ``hclk`` cycle. The slave takes its address phase at once, leaves
+       reset 2 ``hclk`` cycles later and hands the access to the core no earlier than 4 ``hclk`` cycles
+       after that, with ``ahb_readyout`` low meanwhile.
 
-A transfer in the window after ``rst_n`` falls, or an AHB transfer started before the slave leaves reset,
-is not served correctly (DR-16 in :doc:`design_review`). The chip top keeps these rules.
+A transfer in the window after ``rst_n`` falls is not served correctly (DR-16 in :doc:`design_review`).
+An AHB access needs no such window. The chip top keeps these rules.
 
 * Both clocks run while their resets are low. ``rst_n`` stays low for at least 8 ``clk`` cycles and
   ``hresetn`` for at least 4 ``hclk`` cycles, so that every flop sees the reset after its synchronizer.
 * The DMA engine and the packet engine are reset with the block. The DMA engine then drops the block's
   outstanding reads and holds no completion credit until the block's ``cpl_credit`` pulses return them.
-* The AHB master is released at least 2 ``hclk`` cycles after ``hresetn`` rises.
+* Every AHB master drives IDLE while ``hresetn`` is low, as AHB-Lite requires. The slave's address
+  phase flops have no reset and rely on it.
 * ``rst_n`` and ``hresetn`` need no order between them. Either may be asserted alone, as
   :doc:`interface` describes.
 * In function ``test_mode`` and ``scan_en`` are held at 0. In shift both are 1, and the tester holds
@@ -217,10 +223,11 @@ Scan
 ----
 
 The block has full scan with 28 chains. ``scan_en`` selects the scan data of every flop and is the test
-enable of every clock gate. ``test_mode`` bypasses both reset synchronizers, so the reset pins reach
-their domains directly. Chains stay inside one clock domain, and each partition chain runs from its bit
-of ``scan_in`` to the same bit of ``scan_out`` through buffers and inverters alone. The stitch holds a
-chain to at most 1,200 flops, so one load of the longest chain takes about 11 us at 100 MHz.
+enable of every clock gate. ``test_mode`` bypasses both reset synchronizers. The core reset then still
+passes the two reset pipeline registers, which are scan flops on the chains like every other flop.
+Chains stay inside one clock domain, and each partition chain runs from its bit of ``scan_in`` to the
+same bit of ``scan_out`` through buffers and inverters alone. The stitch holds a chain to at most 1,200
+flops, so one load of the longest chain takes about 11 us at 100 MHz.
 
 .. list-table::
    :header-rows: 1

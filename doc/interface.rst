@@ -43,7 +43,8 @@ Ports
      - in
      - 1
      - static
-     - 1 in scan shift. The reset synchronizers are bypassed by the reset pins.
+     - 1 in scan shift. The reset synchronizers are bypassed by the reset pins. The reset pipeline
+       registers after them stay in the path and are scan flops.
    * - ``scan_en``
      - in
      - 1
@@ -393,17 +394,17 @@ A request is answered not-ready when any of these holds:
 * Its answer cycle carries a continuation line.
 * It lost a pointer macro or found no free or clean pointer cache entry (both counted in
   ``CNT_PTR_DISPLACED``), a tag macro (``CNT_TAG_DISPLACED``) or a data macro to a continuation read.
+* Its lookup slot went to a flush lookup that had waited four cycles (not counted as displaced).
 * Its head descriptor crosses its group (see below).
 
 We guarantee the rate for one queue consumed in every cycle with no other queue in between. While its
 descriptors are resident and it meets no port conflict, it gets one line in every cycle through
 descriptors of one to four lines. When it misses, the answers of the next three cycles are not-ready,
 and the request answered four cycles after the miss is looked up at the true ``CI``, so the queue resumes
-within the pipeline depth. At this revision that lookup can still lose its data port to a continuation
-read started by a request whose guess was wrong (DR-15 in :doc:`design_review`). The pipeline model then
-bounds a run of not-ready answers on a resident queue at 6 instead of 4 (9 instead of 7 while its lines
-are still arriving). With other queues in between, order and data are kept and the rate is measured, not
-guaranteed.
+within the pipeline depth. A request whose guess was wrong starts no continuation read, so it cannot
+take that lookup's data port (DR-15 in :doc:`design_review`). The pipeline model bounds a run of
+not-ready answers on a resident queue at 4, and at 7 while its lines are still arriving. With other
+queues in between, order and data are kept and the rate is measured, not guaranteed.
 
 Descriptor format and placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -430,7 +431,7 @@ IDLE and BUSY get an OKAY response with no wait state. Every transfer is handled
 whatever ``ahb_burst`` says.
 
 * Only 32-bit (``ahb_size`` = 3'b010), word-aligned accesses are allowed. Any other size or alignment
-  gets ERROR.
+  gets one wait cycle and then ERROR.
 * A valid access crosses to ``clk`` and back, so its data phase holds ``ahb_readyout`` low for a number
   of cycles that is not fixed. One access is outstanding at a time.
 * An ERROR response takes two cycles, ``ahb_resp`` high with ``ahb_readyout`` low, then both high.
@@ -465,7 +466,8 @@ OKAY response. The counters are 32 bits, wrap, and are cleared by a core reset.
      - ``ERROR``
      - RW1C
      - [31] valid, [9:0] queue of the first placement error since the register was cleared. Writing 1 to
-       bit 31 clears bits 31 and 9:0.
+       bit 31 clears bits 31 and 9:0, unless a new error arrives in the same cycle, which is then
+       recorded.
      - 0
    * - 0x0010
      - ``CNT_HIT``
@@ -582,8 +584,7 @@ Where requests meet
      - Applied in acceptance order, the later ``PI`` stays.
    * - One queue consumed in every cycle, through misses and descriptors of one to four lines
      - One line per cycle while the lines are resident and the guess holds. After a miss, not-ready
-       answers until the guess repairs, within the pipeline depth (the next three answers). At this
-       revision DR-15 can add up to two more.
+       answers until the guess repairs, within the pipeline depth (the next three answers).
    * - A request whose answer cycle carries a continuation line
      - ``desc_resp`` with ``desc_hit`` 0, while ``desc_valid`` carries the other descriptor's line.
    * - Two queues consumed alternately, with multi-line descriptors
@@ -608,7 +609,12 @@ Where requests meet
        most one line every two cycles.
    * - Reservation in a set without enough free ways
      - Denied, nothing changes, and the queue is tried again. After eight denies of one set in a row, the
-       queue owning the set's oldest filled line is flushed and fetched again later.
+       queue owning the set's oldest filled line is flushed and fetched again later. With several queues
+       contending for one set, a line can be flushed a few cycles after it fills, and these queues barely
+       advance (DR-17, open at this revision).
+   * - Flush lookups of a queue and consume requests in every cycle
+     - A flush lookup waits for a slot without a consume request. After waiting four cycles it takes the
+       slot, and the consume in it gets no lookup and is answered not-ready.
    * - Consume of a disabled or flushing queue
      - Not-ready.
    * - Doorbell to a disabled or flushing queue
@@ -639,15 +645,15 @@ No port accepts a transfer while the logic behind it is in reset. Each reset pas
 flops in its own domain, and the core reset is then registered twice more on its way to every unit, so
 the block follows its reset pins a fixed few cycles late.
 
-* The port outputs fall within a few cycles of ``rst_n`` falling at the pin, at the fifth rising edge of
-  ``clk`` after the fall (sixth if the synchronizer misses the first edge). Until then the logic behind
-  the ports is not yet in reset and the ports still take transfers, and a transfer taken in this window
-  is not served correctly.
-* The AHB slave leaves reset 2 ``hclk`` cycles after ``hresetn`` rises. A transfer started before then is
-  not served correctly.
-* The system therefore resets the DMA and packet engines with the block, and releases the AHB master at
-  least 2 ``hclk`` cycles after ``hresetn`` (DR-16 in :doc:`design_review`). Both clocks run while their
-  resets are low.
+* Every port output falls about 5 cycles after ``rst_n`` falls at the pin, at the fifth rising edge of
+  ``clk`` after the fall (sixth if the synchronizer misses the first edge). The reset passes two
+  synchronizer flops and two reset pipeline registers before the port flop. Until then the ports still
+  take transfers, and a transfer taken in this window is not served correctly.
+* The system therefore resets the DMA and packet engines with the block (DR-16 in
+  :doc:`design_review`). Both clocks run while their resets are low.
+* The AHB slave leaves reset 2 ``hclk`` cycles after ``hresetn`` rises, and it serves an access offered
+  in any cycle after ``hresetn`` rises, the first included. Masters drive IDLE while ``hresetn`` is low,
+  as AHB-Lite requires, and the slave relies on it.
 
 Core reset alone (``rst_n`` low):
 
@@ -660,26 +666,32 @@ Core reset alone (``rst_n`` low):
   beat of a read issued before it. A beat that finds a free tracker is dropped.
 * Every AHB access gets ERROR. An access already handed to the core when it enters reset also ends with
   ERROR, and a write in it may or may not have taken effect.
-* Within 8 ``clk`` cycles after ``rst_n`` rises, ``db_ready`` and ``cons_ready`` are high and the four
-  ``cpl_credit`` pulses begin. A doorbell or consume offered in the first cycle with ready high is
-  accepted. The consume is answered not-ready, because every queue is disabled.
+* At the fifth rising edge of ``clk`` after ``rst_n`` rises (sixth if the synchronizer misses the first
+  edge), ``db_ready`` and ``cons_ready`` rise and the four ``cpl_credit`` pulses begin. This is two
+  cycles later than without the reset pipeline, and within 8 ``clk`` cycles. A doorbell or consume
+  offered in the first cycle with ready high is accepted. The consume is answered not-ready, because
+  every queue is disabled.
 * Within 8 ``hclk`` cycles after ``rst_n`` rises, AHB accesses complete normally again.
 
 AHB reset alone (``hresetn`` low):
 
-* The slave goes idle with ``ahb_readyout`` high and ``ahb_resp`` 0, and takes no transfer.
+* While ``hresetn`` is low the slave is idle with ``ahb_readyout`` high and ``ahb_resp`` 0. A data phase
+  that the reset finds in progress is dropped.
 * An access already handed to the core completes there and its result is dropped.
 * Core traffic, counters and registers are unaffected.
-* An access that starts 2 ``hclk`` cycles or more after ``hresetn`` rises is taken. The slave hands it
-  to the core no earlier than 4 ``hclk`` cycles after it leaves reset, and only once an access handed
-  over before the reset has completed, so its data phase may wait that long.
+* The slave samples the address phase in flops without reset, so an access offered in the first
+  ``hclk`` cycle after ``hresetn`` rises is taken while the synchronized reset is still low. Its data
+  phase holds ``ahb_readyout`` low until the slave is out of reset and the access completes.
+* The slave hands an access to the core no earlier than 4 ``hclk`` cycles after it leaves reset, and
+  only once an access handed over before the reset has completed, so a data phase may wait that long.
 
 Partition interfaces
 --------------------
 
 These ports connect the partitions inside the top and are listed for integration. Every partition signal
-is synchronous to ``clk``, each partition gets a synchronous ``rst_n`` from the top, and every partition
-output comes straight from a flop. The prefixes name the interfaces.
+is synchronous to ``clk``, each partition gets a synchronous ``rst_n`` from a register of the top, and
+every partition output comes straight from a flop. A partition registers ``rst_n`` once more for each of
+its units, so it acts on its ``rst_n`` pin one cycle late. The prefixes name the interfaces.
 
 .. list-table::
    :header-rows: 1
@@ -720,7 +732,7 @@ wqe_bank
    * - ``clk``, ``rst_n``
      - in
      - 1
-     - ``rst_n`` synchronous, from the top
+     - ``rst_n`` synchronous, from the top, acted on one cycle late
    * - ``bank_id``
      - in
      - 2
@@ -878,7 +890,7 @@ wqe_fetch
    * - ``clk``, ``rst_n``
      - in
      - 1
-     - 
+     - ``rst_n`` synchronous, from the top, acted on one cycle late
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 7, 7
@@ -902,7 +914,8 @@ wqe_fetch
    * - ``lkup_req``
      - out
      - 1
-     - end-of-C2 register: a consume request occupies this slot (to the top merge)
+     - end-of-C2 register: a consume request occupies this slot (to the top merge), with or without a
+       lookup
    * - ``lkup_valid``
      - out
      - 4
@@ -910,7 +923,8 @@ wqe_fetch
    * - ``lkup_flush``
      - out
      - 1
-     - the lookup is a flush lookup (``lkup_req`` is 0 then)
+     - the lookup is a flush lookup. ``lkup_req`` is 1 as well when an aged flush lookup took the slot of
+       a consume request, which then has no lookup and is not counted.
    * - ``lkup_queue``
      - out
      - 10

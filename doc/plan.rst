@@ -124,15 +124,24 @@ reset. Wide data registers (beats, tags in flight, FIFO payload) are not.
 
 The synchronized core reset is registered once beside each partition and once more for each unit inside
 it, and twice on its way to each unit of the top. Every core flop therefore sees the reset a fixed two
-cycles after the synchronizer, and no reset net crosses the die in one cycle. The AHB slave takes the
-output of its synchronizer directly.
+cycles after the synchronizer, and no reset net crosses the die in one cycle. A partition acts on its
+``rst_n`` pin one cycle late. In test mode the reset pipeline registers stay in the path, and they are
+scan flops like the rest. The AHB slave takes the output of its synchronizer directly.
 
-* The port outputs fall within a few cycles of ``rst_n`` falling at the pin, at the fifth rising edge of
-  ``clk`` after the fall (sixth if the synchronizer misses the first edge).
-* The AHB slave leaves reset 2 ``hclk`` cycles after ``hresetn`` rises.
-* A transfer in these windows is not served correctly. The system releases the AHB master at least 2
-  ``hclk`` cycles after ``hresetn`` and resets the DMA and packet engines with the block. The rules are
-  stated for the chip top in :doc:`integration`.
+* The port outputs fall about 5 cycles after ``rst_n`` falls at the pin, at the fifth rising edge of
+  ``clk`` after the fall (sixth if the synchronizer misses the first edge). The reset passes two
+  synchronizer flops and two reset pipeline registers before the port flop.
+* After ``rst_n`` rises, ``db_ready`` and ``cons_ready`` rise and the ``cpl_credit`` pulses begin at the
+  fifth rising edge of ``clk`` (sixth if the synchronizer misses the first edge), two cycles later than
+  without the reset pipeline.
+* A transfer in the window after ``rst_n`` falls is not served correctly. The system therefore resets
+  the DMA and packet engines with the block.
+* The AHB slave leaves reset 2 ``hclk`` cycles after ``hresetn`` rises. It samples the address phase in
+  flops without reset, which is safe because masters drive IDLE while ``hresetn`` is low. An access
+  offered in the first ``hclk`` cycle after ``hresetn`` rises is taken, and its data phase holds
+  ``ahb_readyout`` low until the slave is out of reset and the access completes.
+
+The rules are stated for the chip top in :doc:`integration`.
 
 Data structures
 ---------------
@@ -267,6 +276,12 @@ port rule. A set with no filled line names no victim, and its count stays at 8. 
 flushes one queue at a time, and a victim that arrives while another is waiting to be flushed is
 dropped, since the deny that named it recurs.
 
+When several queues have their head groups in one set, the first deny after a line of that set fills
+names that line's queue at once, and the line is flushed about 5 cycles after it fills, before a
+consumer asks for it. Such queues are flushed again and again and barely advance (DR-17 in
+:doc:`design_review`). This is open at this revision. The proposed fix keeps a freshly filled line out
+of victim choice for a while, or restarts the deny count after a fill.
+
 Because the driver rings doorbells only at descriptor boundaries and no descriptor crosses a group, a
 fetch never ends inside a descriptor. A resident descriptor is therefore whole once its beats arrive
 and can always be consumed.
@@ -305,14 +320,17 @@ the same.
    holds the queue, and no request of the queue that got a bank lookup is in flight (C1 to C9). Requests
    without a lookup cannot commit, so polling a flushing queue does not hold the flush up.
 3. Flush lookups free the lines ``CI`` to ``FI - 1`` in slots without a consume request. A flush lookup
-   frees a reserved or filled line at the end of its C5, cancels a pending fill and is never displaced by
-   a tag write.
+   that has waited four cycles takes the slot of a consume, which then gets no lookup, is not counted
+   and is answered not-ready. Without this a consume in every cycle holds the flush for good, and a queue
+   flushed as a victim is never fetched again (found by ``test=workload``). A flush lookup frees a
+   reserved or filled line at the end of its C5, cancels a pending fill and is never displaced by a tag
+   write.
 4. ``FI`` is set to ``CI``.
 
-The wait for the issue in progress closes the race of DR-14 (`Findings`_). The RTL's drain waits while
-the queue's issue is between its row read and the bank's answer, and then for the trackers of the
-queue. The tracker check is registered, so it sees a tracker filled by a grant one cycle late. Status:
-being completed in the RTL, the cycle after a grant is not covered at this revision.
+The wait for the issue in progress closes the race of DR-14 (`Findings`_). The drain waits while the
+queue's issue is busy, and then for the trackers of the queue. The drain's tracker check is registered,
+so the issue counts as busy after a grant until its tracker is visible to that check. An assertion in
+the RTL checks that no flush frees the lines of a queue with a live tracker.
 
 After a disable the queue is disabled and its flushing bit clears. After a placement error the queue is
 also disabled, its error bit is set and the global error register records it. A victim stays enabled,
@@ -377,9 +395,9 @@ Slot T is the cycle in which request R_T is in C5. For a request in C2 in cycle 
 * ``n`` is the number of counted requests of the same queue now in C3, C4, C5 or C6 (slots U-1 to U+2),
   after applying a ``cmt_repair`` that arrives in cycle U.
 * The speculative index is ``base CI + n``. The request is counted if it gets a bank lookup.
-* A request of a disabled or flushing queue, a request displaced at the pointer macro, and a request
-  whose line is not fetched (``(index - CI) >= (FI - CI)``, modulo 2^16) get no lookup. They are not
-  counted and are answered not-ready.
+* A request of a disabled or flushing queue, a request displaced at the pointer macro, a request whose
+  line is not fetched (``(index - CI) >= (FI - CI)``, modulo 2^16), and a request whose slot an aged
+  flush lookup takes get no lookup. They are not counted and are answered not-ready.
 * ``cmt_repair`` of queue q names the request now at the C6 position of the fetch partition's in-flight
   register. It is applied only if that request is still counted and belongs to q, and then it clears
   the counted flag of every request of q in flight. Otherwise an earlier repair has already cleared that
@@ -401,8 +419,8 @@ request that failed with a lookup. In slot T the merge decides:
 * Otherwise R_T has a lookup. It is correct when ``n`` equals the number of commits of its queue in the
   four previous slots.
 
-  * Not correct: not-ready and a repair. If the bank hit with extra lines, ``beat_cancel`` reaches that
-    bank in T+1.
+  * Not correct: not-ready and a repair. The early cancel of slot T-1 has already stopped its
+    continuation reads.
   * Correct and the head crosses its group: not-ready and ``cmt_error``, with no repair. The bank
     started no continuation for it.
   * Correct and a hit: head line, commit, eviction of the head, bank select, and the extra-line count
@@ -412,6 +430,10 @@ request that failed with a lookup. In slot T the merge decides:
 * Otherwise R_T has no lookup and is answered not-ready without repair.
 * Pre-cancel: when slot T leaves a continuation for T+1 and R_T+1 has a lookup in another bank,
   ``beat_cancel`` reaches that bank in T+1.
+* Early cancel: when slot T leaves no continuation for T+1, the merge checks the count of R_T+1, now in
+  C4, against the commits of its queue in slots T-3 to T, slot T's own commit included. A wrong count
+  sends ``beat_cancel`` to its bank for T+1, before its first continuation read. Slot T+1 then sends no
+  cancel for it, since that cancel could stop the accepted continuation of the request after it.
 * Commit, repair and error reach the fetch partition in T+1, evictions reach the bank in T+1, and the
   beat selected in T enters the east port register in T+1.
 
@@ -421,10 +443,10 @@ delivers the descriptor at ``CI``. The repair only restores the rate. A queue co
 one line per cycle through descriptors of one to four lines, because each continuation slot commits a
 line of that queue and the request answered in it was counted for that line. When such a queue misses in
 slot T, the repair reaches the fetch partition in T+1, the requests answered in slots T+1 to T+3 are
-not-ready, and the request answered in slot T+4 is looked up at the true ``CI``. That lookup can still
-lose its head read to the first continuation read of a wrong-count request just before it in the same
-bank (DR-15 in `Findings`_). With other queues in between, a continuation line can commit in a slot that
-no request of its queue counted, and the guess may need further repairs before it holds.
+not-ready, and the request answered in slot T+4 is looked up at the true ``CI``. The early cancel keeps
+a wrong-count request just before it from taking its head read's data port (DR-15 in `Findings`_). With
+other queues in between, a continuation line can commit in a slot that no request of its queue counted,
+and the guess may need further repairs before it holds.
 
 A repair about a request whose flag an earlier repair has already cleared must be ignored. Its failure
 is already accounted for, and a second repair would clear the flags of the requests formed after the
@@ -479,6 +501,11 @@ Port conflicts
      - one at a time per bank, stopped at once by ``beat_cancel`` (no read in that cycle). A head read in
        the cycle of the cancel may start a new continuation.
      - none
+   * - Lookup slot (C2)
+     - consume request, with or without a lookup, then flush lookup. A flush lookup that has waited four
+       cycles goes first.
+     - A flush lookup waits. A consume that loses its slot gets no lookup, is not counted and is answered
+       not-ready.
    * - Pointer macro
      - aged operation, aged write-back, consume read, issue or doorbell, needed write-back, register
        access or flush, idle write-back
@@ -490,10 +517,9 @@ the data port, and polling cannot starve the fill of its missing line. A lookup 
 eviction frees its line (one cycle after the eviction reaches the bank port) already sees the line
 free.
 
-The pre-cancel reaches the bank in C5 of the squashed request, so its continuation never reads a line
-and the head read of the next request is not blocked. The cancel of a wrong-count request arrives only in
-its C6, one cycle after its first continuation read, which can block the head read of the next request
-in that bank (DR-15).
+The pre-cancel and the early cancel reach the bank in C5 of the request they stop, so a squashed or
+wrong-count request never reads a continuation line, and the head read of the next request in that bank
+is not blocked (DR-5, DR-15).
 
 Crossings and test
 ------------------
@@ -751,9 +777,11 @@ is busy for one host round trip of 600 ns.
 * One issue at a time must finish within 256 / 13.65 = 18.7 cycles on average to keep up with the
   trackers.
 
-The count is set by measurement. With a 600 ns round trip the bench's workload measured 13.06 bytes per
-cycle with 32 trackers (bench run ``test=workload``, ``FIGURE fetch_bytes_per_cycle``), against the
-locked goal of 13.0.
+The count is set by measurement. With a 600 ns round trip the bench's workload measured 13.01 bytes per
+cycle with 32 trackers (sign-off bench run on commit 14428cc, ``test=workload``, ``FIGURE
+fetch_bytes_per_cycle``), against the locked goal of 13.0. The margin is thin. With issue and completion
+handling each tracker holds its read about 630 ns rather than 600, and 32 x 256 B / 630 ns is 13.0
+bytes per cycle, below the estimate of 13.65.
 
 .. list-table::
    :header-rows: 1
@@ -770,15 +798,16 @@ locked goal of 13.0.
      - about 12.6, scaled from the measurement
    * - 32
      - 13.65 bytes per cycle
-     - 13.06, measured
+     - 13.01, measured
 
 24 trackers would bring the fetch partition nearest its planned size but give at most 10.2, and 31 fall
 short by the same measurement scaled, so 32 is the smallest count that meets the goal.
 
 The hold-back rule keeps the last four trackers for reads that end a group. If no group ever filled, one
 line per read would give between 28 x 64 B / 600 ns = 3.0 GB/s and 3.4 GB/s. While a partial group waits,
-further doorbells can fill it, so the one-line workload does better when doorbells keep coming. Both
-figures are measured. Consume hits leave at up to one line per cycle (64 bytes per cycle).
+further doorbells can fill it, so the one-line workload does better when doorbells keep coming. It
+measured 6.12 bytes per cycle (sign-off bench run on commit 14428cc, ``test=one_line``). Consume hits
+leave at up to one line per cycle (64 bytes per cycle).
 
 Timing margins
 ~~~~~~~~~~~~~~
@@ -885,13 +914,13 @@ runs are selected by plusarg.
      - One line per doorbell over many queues. Prints ``FIGURE one_line_bytes_per_cycle``.
    * - ``+test=stream``
      - One queue consumed every cycle through misses and descriptors of one to four lines, and two
-       interleaved queues, with the hit rate asserted.
+       interleaved queues, with the hit rate asserted. Prints ``FIGURE interleaved_lines_per_cycle``.
    * - ``+test=credit``
      - Doorbell beyond the credit, then a consume, and the refetch that follows. A credit write of 2
        reads back 4 and the queue progresses.
    * - ``+test=rotate``
      - Consumes rotating over 20 queues of one pointer macro. The latency stays fixed, doorbells and
-       fetches progress, and the rate is measured.
+       fetches progress, and ``FIGURE rotate_lines_per_cycle`` gives the rate.
    * - ``+test=wrap``
      - The 16-bit index wrap with rings of 4 and of 32,768 entries.
    * - ``+test=cancel``
@@ -905,7 +934,7 @@ runs are selected by plusarg.
      - Core reset alone in mid-traffic, then a doorbell and a consume in the first cycle after it ends.
    * - ``+test=ahb``
      - Register accesses, ERROR during a core reset, AHB reset alone in mid-traffic, and an access in the
-       first cycle after it ends.
+       first ``hclk`` cycle after ``hresetn`` rises, which must be served.
    * - ``+test=full``
      - Full trackers, full pointer cache, full completion FIFO, exhausted credits, every way of a set in
        use.
@@ -914,7 +943,50 @@ runs are selected by plusarg.
 
 The workload figures are held against the top-level goals: ``fetch_bytes_per_cycle`` at least 13.0,
 ``hit_lines_per_cycle`` at least 0.99 while the requested lines are resident, and
-``consume_latency_max`` at most 8 (7 by design). The same runs are repeated on the netlists.
+``consume_latency_max`` at most 8 (7 by design). The bench compiles in about 5 minutes, and the twelve
+runs then take about 5 seconds together.
+
+.. list-table:: Figures of the sign-off bench run on commit 14428cc
+   :header-rows: 1
+   :widths: 28 14 12 34
+
+   * - Figure
+     - Run
+     - Measured
+     - Goal or bound
+   * - ``fetch_bytes_per_cycle``
+     - ``workload``
+     - 13.01
+     - at least 13.0, thin margin (`Fetch throughput`_)
+   * - ``hit_lines_per_cycle``
+     - ``workload``
+     - 1.00
+     - at least 0.99
+   * - ``consume_latency_max``
+     - ``workload``
+     - 7
+     - at most 8
+   * - ``one_line_bytes_per_cycle``
+     - ``one_line``
+     - 6.12
+     - measured, no goal
+   * - ``interleaved_lines_per_cycle``
+     - ``stream``
+     - 0.66
+     - measured, no goal
+   * - ``rotate_lines_per_cycle``
+     - ``rotate``
+     - 0.21
+     - at most 0.5, one line every two cycles (`Pointer cache`_)
+
+The rotate figure comes from 20 queues on one pointer macro and is within the plan's bound. Two items
+are not yet run.
+
+* Mutant testing has not run to completion. Sign-off's mutant check reads the bank's RTL with its own
+  reader, and the workload run then fails with no mutant switched on (the head beat of a 2-line
+  descriptor carries the next line). The cause is under investigation, and the item is open.
+* Gate-level simulation of the same runs on the netlists, from random initial states, has not yet run
+  clean. It is left for the full sign-off pass.
 
 Model checking
 --------------
@@ -979,15 +1051,17 @@ resident queue may see.
      - 0 s
      - error, as it must
 
-The smallest K that holds was found by changing the constants.
+The smallest K that holds was found by changing the constants. With the early cancel, which the RTL now
+has, one queue gives K = 7 with lines arriving at any time and K = 4 with every line resident, against 9
+and 6 without it.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 16 16
 
    * - Configuration
-     - RTL rules
-     - Early cancel
+     - Without the early cancel
+     - With the early cancel (RTL)
    * - 1 queue, any polling, lines arrive at any time
      - 9
      - 7
@@ -1024,21 +1098,23 @@ The models found two faults in the rules as first written.
   tracker, whose beats may then fill ways that another queue owns. The fix makes the drain also wait
   for the queue's issue in progress to get its answer, grant or deny, and a granted read then holds a
   tracker that the drain waits for. With it every check holds (``message_two``), and without it the
-  model fails (``message_bad``). Status: being implemented in the RTL, not complete at this revision.
-  The RTL waits while the issue is busy up to the bank's answer, but its tracker check is registered, so
-  the cycle after a grant is not yet covered.
+  model fails (``message_bad``). In the RTL the issue counts as busy until its tracker is visible to the
+  drain's registered tracker check, and an assertion checks that no flush frees the lines of a queue
+  with a live tracker. Status: in the RTL since the commit that fixes the faults found by the bench and
+  the Murphi models.
 * Lost hit (DR-15, ``tests/cases/murphi_lost_hit.txt``). A lookup whose count is already wrong can hit a
   filled head with extra lines. Its bank reads the first continuation line in the request's C5, because
   the cancel for a wrong count arrives only in C6, and that read takes the data port from the head read
   of the next request in the same bank. A resident head at the true ``CI`` is then answered not-ready.
   Data stay correct and the queue recovers, so the fault costs hits and never correctness, but the
-  longest not-ready run grows from 7 to 9 (4 to 6 with every line resident). The proposed fix is an early
+  longest not-ready run grows from 7 to 9 (4 to 6 with every line resident). The fix is an early
   cancel. When the merge decides slot T, it also compares the count of the lookup now in C4 with the
   commits of its queue in slots T-3 to T, slot T's own commit included, and sends ``beat_cancel`` to its
   bank for cycle T+1, as the pre-cancel does. The cancel at T+1 for a wrong count in slot T then goes
   away, since the model shows that it would kill the accepted continuation of the next request, which
-  now gets the port. ``pipeline_fix`` holds with K = 7 and the lost-hit check. Status: being implemented
-  in the RTL, not yet in the RTL at this revision.
+  now gets the port. ``pipeline_fix`` holds with K = 7 and the lost-hit check, and the bench's
+  ``test=stream`` passes with the fix. Status: in the RTL since the commit that fixes the faults found by
+  the bench and the Murphi models.
 
 The models also required these choices.
 
@@ -1065,6 +1141,6 @@ The models leave these out.
   eviction, one at a time per queue), no tag port rule or displaced lookups, no completion FIFO or
   credits, no reset, no multi-line descriptors, one set only, and no round robin (any ready queue may
   issue). Its messages are atomic, so it cannot show a one-cycle gap between two RTL signals, such as the
-  registered tracker check of DR-14.
+  registered tracker check of DR-14. The RTL assertion on the flush covers that gap.
 * Both models are small (two queues, one set or two banks), and their results hold for the RTL only as
   far as the RTL follows the rules modeled. The bench runs of :doc:`design_review` cover the rest.
