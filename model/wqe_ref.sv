@@ -65,6 +65,7 @@ package wqe_ref;
     bit [3:0] log2_size = 2;
     bit [15:0] credit = 4;
     queue_mode_t mode = QUEUE_OFF;
+    int disabled_at;                      // requests accepted after this cycle of a draining queue never hit
     bit error;
     bit [15:0] pi;
     bit [15:0] ci;
@@ -177,13 +178,17 @@ package wqe_ref;
       s.uncertain_group_valid = 0;
     endfunction
 
+    // Called once the disable has reached the block. Requests accepted up to now may still hit, and
+    // until the flush ends the block may still send the read of an issue that was under way, so the
+    // lines and the fetch index are kept until then.
     function void disable_queue(int q);
       queues[q].mode = QUEUE_DRAINING;
-      drop_lines(q);
+      queues[q].disabled_at = cycle;
     endfunction
 
     function void flushed(int q);
       queues[q].mode = QUEUE_OFF;
+      drop_lines(q);
     endfunction
 
     function void core_reset();
@@ -244,8 +249,10 @@ package wqe_ref;
         bit [15:0] candidates[3];
         int count;
         if (s.mode == QUEUE_OFF) continue;
+        // In a ring of one or two groups these may share an address, so a candidate that has nothing
+        // to fetch gives way to the next
         count = 0;
-        candidates[count++] = {s.fi[15:2], 2'b00};
+        if (s.fi != s.pi) candidates[count++] = {s.fi[15:2], 2'b00};
         if (s.uncertain_group_valid) candidates[count++] = {s.uncertain_group, 2'b00};
         if (victims_possible) candidates[count++] = {s.ci[15:2], 2'b00};
         for (int k = 0; k < count; k++) begin
@@ -322,7 +329,7 @@ package wqe_ref;
       bit [15:0] index;
       if (info.queue < 0) return;
       s = queues[info.queue];
-      if (s.mode != QUEUE_ON) return;
+      if (s.mode == QUEUE_OFF) return;
       index = info.first | {14'd0, beat};
       if (!info.possible[beat]) return;
       if (distance(s.ci, index) >= distance(s.ci, s.pi)) return;
@@ -442,7 +449,8 @@ package wqe_ref;
           line_t expected;
           int extra;
           if (!valid) return fail($sformatf("queue %0d: desc_hit without desc_valid", resp_queue));
-          if (s.mode != QUEUE_ON) return fail($sformatf("queue %0d: hit on a disabled queue", resp_queue));
+          if (s.mode == QUEUE_OFF || (s.mode == QUEUE_DRAINING && resp_c0 > s.disabled_at))
+            return fail($sformatf("queue %0d: hit on a disabled queue", resp_queue));
           if (distance(s.ci, s.pi) == 0) return fail($sformatf("queue %0d: hit at CI %h with nothing posted (PI %h)",
                                                                resp_queue, s.ci, s.pi));
           if (!s.delivered.exists(s.ci)) return fail($sformatf("queue %0d: hit on line %h that no completion delivered",

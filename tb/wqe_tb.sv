@@ -8,6 +8,9 @@ module wqe_tb;
   localparam int NUM_TAGS = 64;
   localparam int TRACKERS = 32;
   localparam int SCAN_WIDTH = 28;
+  localparam int TRIP_OVERHEAD = 200;     // issue, beats, settle and consume around a host round trip
+  localparam int DRAIN_SLACK = 4000;
+  localparam int BACKLOG_TRIPS = 6;
 
   // AHB ADDRESSES
   localparam bit [15:0] REG_ID = 16'h0000;
@@ -781,8 +784,9 @@ module wqe_tb;
   task automatic disable_queue(int queue);
     bit [31:0] data;
     int tries;
-    model.disable_queue(queue);
     reg_write(queue_address(queue, WORD_CTRL), 32'd0);
+    model.disable_queue(queue);
+    if (queue == trace_queue) $display("%0d: trace disabled", cycle);
     tries = 0;
     do begin
       reg_read(queue_address(queue, WORD_CTRL), data);
@@ -791,6 +795,7 @@ module wqe_tb;
     end while (data[1] && tries < 2000);
     if (data[1]) fail($sformatf("queue %0d flush did not end", queue));
     model.flushed(queue);
+    if (queue == trace_queue) $display("%0d: trace flushed", cycle);
     remove_active(queue);
   endtask
 
@@ -900,11 +905,32 @@ module wqe_tb;
     while (consume_plan.size() > 0 || consume_now.queue >= 0 || in_flight.size() > 0 || model.continuation_owed()) @(posedge clk);
   endtask
 
+  // Cycles to drain the queues. A queue holds at most its credit in lines resident or on their way and
+  // fetches whole groups, so it needs one host round trip for each credit's worth of groups, and the
+  // trackers bound all queues together. The factor 2 leaves room for denies and victim refetches.
+  function automatic int drain_budget(int queues[$]);
+    int trip;
+    int rounds;
+    int reads_total;
+    trip = host_round_trip + host_extra_delay + TRIP_OVERHEAD;
+    rounds = 0;
+    reads_total = 0;
+    foreach (queues[k]) begin
+      int q = queues[k];
+      int reads = (int'(distance(model.queues[q].ci, posted[q])) + 3) / 4 + 1;
+      int parallel = int'(model.queues[q].credit) / 4;
+      if ((reads + parallel - 1) / parallel > rounds) rounds = (reads + parallel - 1) / parallel;
+      reads_total += reads;
+    end
+    if ((reads_total + TRACKERS - 1) / TRACKERS > rounds) rounds = (reads_total + TRACKERS - 1) / TRACKERS;
+    return DRAIN_SLACK + 2 * rounds * trip;
+  endfunction
+
   // Poll a queue in every cycle until everything posted is consumed
-  task automatic drain(int queue, int limit_cycles = 20000);
+  task automatic drain(int queue);
     int limit;
-    limit = cycle + limit_cycles;
     wait_doorbells();
+    limit = cycle + drain_budget('{queue});
     while (model.queues[queue].ci != posted[queue] && cycle < limit) begin
       if (consume_plan.size() < 4) void'(plan_consume(queue));
       @(posedge clk);
@@ -913,12 +939,13 @@ module wqe_tb;
     if (model.queues[queue].ci != posted[queue]) report_stuck(queue);
   endtask
 
-  task automatic drain_all(int queues[$], int limit_cycles = 40000);
+  task automatic drain_all(int queues[$]);
     int limit;
     int turn;
     bit done;
-    limit = cycle + limit_cycles;
     wait_doorbells();
+    limit = cycle + drain_budget(queues);
+    if (verbose) $display("%0d: drain of %0d queues within %0d cycles", cycle, queues.size(), limit - cycle);
     turn = 0;
     do begin
       done = 1;

@@ -908,6 +908,14 @@
   endtask
 
   // RANDOM MIX
+  // The driver keeps no more work posted than the queue's credit fetches in a few host round trips, so
+  // the final drain stays short
+  function automatic int backlog_room(int queue);
+    int limit;
+    limit = BACKLOG_TRIPS * 4 * (int'(model.queues[queue].credit) / 4);
+    return limit - int'(distance(model.queues[queue].ci, posted[queue]));
+  endfunction
+
   task automatic test_random();
     int queues[$];
     int limit;
@@ -929,8 +937,11 @@
     limit = cycle + 12000;
     while (cycle < limit) begin
       int q = queues[pick(0, queues.size() - 1)];
-      if (doorbell_fifo.size() < 3 && model.queues[q].mode == QUEUE_ON && ring_room(q) > 0 && chance(20)) begin
-        void'(post(q, pick(1, ring_room(q) < 12 ? ring_room(q) : 12), chance(50) ? MIX_ANY : MIX_SINGLE));
+      if (doorbell_fifo.size() < 3 && model.queues[q].mode == QUEUE_ON && chance(20)) begin
+        int room = ring_room(q);
+        if (room > backlog_room(q)) room = backlog_room(q);
+        if (room > 12) room = 12;
+        if (room > 0) void'(post(q, pick(1, room), chance(50) ? MIX_ANY : MIX_SINGLE));
       end
       if (chance(2)) begin
         reg_read(queue_address(q, WORD_PTR), value);
@@ -947,7 +958,7 @@
       end
       @(posedge clk);
     end
-    drain_all(queues, 60000);
+    drain_all(queues);
     auto_consume = 0;
     random_consume_pct = 0;
     foreach (queues[k]) check_pointers(queues[k], 1);
