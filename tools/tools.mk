@@ -8,11 +8,19 @@ define synthesize
 endef
 
 # PLACE AND ROUTE
-# $(call run_stage,LEVEL,STAGE)
+# $(call run_stage,LEVEL,STAGE,INPUT,DATABASE)
 define run_stage
 @echo "$(1): $(2)"
 @LEVEL=$(1) RESULTS=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/1_synth.v SDC=$($(1)_SDC) PIN_ORDER=$($(1)_PINS) \
+  INPUT=$(3) DATABASE=$(4) CLOCK_TREE=$(if $(filter cts,$($(1)_STAGES)),1,0) \
   laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/$(2).log flow/scripts/$(2).tcl > /dev/null
+endef
+
+# $(call write_view,LEVEL,CORNER)
+define write_view
+@echo "$(1): $(2) view"
+@LEVEL=$(1) RESULTS=$(BUILD)/$(1) SDC=$($(1)_SDC) TIMING_VIEWS=1 VIEW_CORNER=$(2) \
+  laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/final/view_$(2).log flow/scripts/views.tcl > /dev/null
 endef
 
 # $(call write_abstract,LEVEL)
