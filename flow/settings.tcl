@@ -26,3 +26,30 @@ set scan_twins {
 
 # PLACEMENT
 set place_seed 1
+
+# CLOCK TREE
+# LVT buffers only, so the tree shares the threshold of the registers; the skew bound keeps the builder
+# from spending skew on timing.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 25
+set sram_clock_pin clk
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
+
+# TIMING REPAIR
+# Hold is repaired behind the tree on estimated wires, with a small margin: at 25 ps the margin alone
+# asked for buffers on 2,800 register paths of the bank that met hold.
+set hold_margin 10
+set routed_hold_margin 8
+# Percent of the slew limit kept in hand behind the tree: the first routed bank missed the 320 ps limit
+# by 38 ps on a net of 13 inverters that its estimate had passed.
+set slew_margin 15
+
+# FILL
+# Each threshold has its own fillers, since a filler continues the implant of its neighbors.
+set fill_cells {}
+foreach vt {L SL R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

@@ -9,26 +9,41 @@ changes of these records in the work tree. The pictures ``LEVEL_place.png`` come
 and ``wqe_cache_congestion.png`` from the global routing stage (``make route-wqe_cache``), both scaled
 to 800 pixels.
 
-=====  =========  ==============  ========  ========  ====  ========  ===  ===========  ======  ==========  =======  ============================
-Run    Level      Stage reached   WNS (ps)  TNS (ns)  Hold  Overflow  DRC  Area (um2)   Cells   Date        Commit   Record
-=====  =========  ==============  ========  ========  ====  ========  ===  ===========  ======  ==========  =======  ============================
-1      wqe_bank   place_detail    -79.8     -0.18     n/a   n/a       n/a  15,641       15,669  2026-12-19  fe92675  ``01_first_placement.rst``
-1      wqe_fetch  place_detail    -240.0    -21.96    n/a   n/a       n/a  23,170       52,119  2026-12-19  fe92675  ``01_first_placement.rst``
-1      wqe_cache  place_detail    -486.9    -11.40    n/a   n/a       n/a  158,275      40,779  2026-12-19  fe92675  ``01_first_placement.rst``
-2      wqe_bank   place_detail    +43.9     0         n/a   n/a       n/a  15,641       15,662  2026-12-19  fe92675  ``02_bank_repair.rst``
-3      wqe_bank   place_detail    +45.8     0         n/a   n/a       n/a  15,641       15,684  2026-12-19  fe92675  ``02_bank_repair.rst``
-4      wqe_bank   route_global    +30.6     0         n/a   0         n/a  15,641       15,759  2026-12-19  fe92675  ``02_bank_repair.rst``
-5      wqe_fetch  place_detail    -32.5     -2.83     n/a   n/a       n/a  23,185       54,068  2026-12-19  fe92675  ``03_fetch_outline.rst``
-6      wqe_fetch  place_detail    +6.3      0         n/a   n/a       n/a  23,185       54,359  2026-12-19  fe92675  ``03_fetch_outline.rst``
-7      wqe_fetch  place_detail    +19.1     0         n/a   n/a       n/a  23,120       54,095  2026-12-19  fe92675  ``03_fetch_outline.rst``
-8      wqe_cache  floorplan       failed    n/a       n/a   n/a       n/a  114,276      21,927  2026-12-19  fe92675  ``04_top_outline.rst``
-9      wqe_cache  pdn             failed    n/a       n/a   n/a       n/a  114,317      21,949  2026-12-19  fe92675  ``04_top_outline.rst``
-10     wqe_cache  route_global    -85.5     -0.60     n/a   0         n/a  114,317      39,527  2026-12-19  fe92675  ``04_top_outline.rst``
-11     wqe_bank   place_detail    +52.1     0         n/a   n/a       n/a  15,651       15,703  2026-12-19  fe92675  ``04_top_outline.rst``
-11     wqe_fetch  place_detail    +26.5     0         n/a   n/a       n/a  23,293       54,678  2026-12-19  fe92675  ``04_top_outline.rst``
-11     wqe_cache  place_detail    -0.9      -0.001    n/a   n/a       n/a  114,317      41,122  2026-12-19  fe92675  ``04_top_outline.rst``
-11     wqe_cache  route_global    -47.1     -0.19     n/a   0         n/a  114,317      41,122  2026-12-19  fe92675  ``04_top_outline.rst``
-=====  =========  ==============  ========  ========  ====  ========  ===  ===========  ======  ==========  =======  ============================
+===  =========  =============  ========  ========  =========  ========  ===  ==========  ======  ==========  =======  ==========================
+Run  Level      Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Area (um2)  Cells   Date        Commit   Record
+===  =========  =============  ========  ========  =========  ========  ===  ==========  ======  ==========  =======  ==========================
+1    wqe_bank   place_detail   -79.8     -0.18     n/a        n/a       n/a  15,641      15,669  2026-12-19  fe92675  ``01_first_placement.rst``
+1    wqe_fetch  place_detail   -240.0    -21.96    n/a        n/a       n/a  23,170      52,119  2026-12-19  fe92675  ``01_first_placement.rst``
+1    wqe_cache  place_detail   -486.9    -11.40    n/a        n/a       n/a  158,275     40,779  2026-12-19  fe92675  ``01_first_placement.rst``
+2    wqe_bank   place_detail   +43.9     0         n/a        n/a       n/a  15,641      15,662  2026-12-19  fe92675  ``02_bank_repair.rst``
+3    wqe_bank   place_detail   +45.8     0         n/a        n/a       n/a  15,641      15,684  2026-12-19  fe92675  ``02_bank_repair.rst``
+4    wqe_bank   route_global   +30.6     0         n/a        0         n/a  15,641      15,759  2026-12-19  fe92675  ``02_bank_repair.rst``
+5    wqe_fetch  place_detail   -32.5     -2.83     n/a        n/a       n/a  23,185      54,068  2026-12-19  fe92675  ``03_fetch_outline.rst``
+6    wqe_fetch  place_detail   +6.3      0         n/a        n/a       n/a  23,185      54,359  2026-12-19  fe92675  ``03_fetch_outline.rst``
+7    wqe_fetch  place_detail   +19.1     0         n/a        n/a       n/a  23,120      54,095  2026-12-19  fe92675  ``03_fetch_outline.rst``
+8    wqe_cache  floorplan      failed    n/a       n/a        n/a       n/a  114,276     21,927  2026-12-19  fe92675  ``04_top_outline.rst``
+9    wqe_cache  pdn            failed    n/a       n/a        n/a       n/a  114,317     21,949  2026-12-19  fe92675  ``04_top_outline.rst``
+10   wqe_cache  route_global   -85.5     -0.60     n/a        0         n/a  114,317     39,527  2026-12-19  fe92675  ``04_top_outline.rst``
+11   wqe_bank   place_detail   +52.1     0         n/a        n/a       n/a  15,651      15,703  2026-12-19  fe92675  ``04_top_outline.rst``
+11   wqe_fetch  place_detail   +26.5     0         n/a        n/a       n/a  23,293      54,678  2026-12-19  fe92675  ``04_top_outline.rst``
+11   wqe_cache  place_detail   -0.9      -0.001    n/a        n/a       n/a  114,317     41,122  2026-12-19  fe92675  ``04_top_outline.rst``
+11   wqe_cache  route_global   -47.1     -0.19     n/a        0         n/a  114,317     41,122  2026-12-19  fe92675  ``04_top_outline.rst``
+12   wqe_bank   cts            failed    n/a       -24.8      n/a       n/a  15,651      19,082  2026-12-20  5846b12  ``05_partition_route.rst``
+13   wqe_bank   route_detail   +19.0     0         +5.0       0         0    15,651      19,352  2026-12-20  5846b12  ``05_partition_route.rst``
+14   wqe_bank   route_detail   +11.4     0         +10.1      0         0    15,651      22,068  2026-12-20  5846b12  ``05_partition_route.rst``
+15   wqe_bank   cts            failed    n/a       n/a        n/a       n/a  15,651      n/a     2026-12-20  5846b12  ``05_partition_route.rst``
+16   wqe_bank   route_detail   +21.8     0         +10.7      0         0    15,651      21,161  2026-12-20  5846b12  ``05_partition_route.rst``
+17   wqe_bank   route_detail   +18.6     0         +0.7       0         0    15,651      17,845  2026-12-20  5846b12  ``05_partition_route.rst``
+18   wqe_bank   sign-off       +21.3     0         +11.1      0         60   15,651      18,457  2026-12-20  5846b12  ``05_partition_route.rst``
+19   wqe_bank   sign-off       +25.3     0         +10.4      0         0    15,651      19,331  2026-12-20  5846b12  ``05_partition_route.rst``
+20   wqe_fetch  sign-off       -24.8     -0.60     +3.0       0         0    23,315      57,384  2026-12-20  5846b12  ``05_partition_route.rst``
+===  =========  =============  ========  ========  =========  ========  ===  ==========  ======  ==========  =======  ==========================
+
+From run 12 on, the partitions go through the clock tree, routing and fill. Their figures are at
+both corners with the tree built, WNS and TNS at SS and hold at FF, the worst of the two; routed
+stages are extracted, and DRC counts the router's markers, except for runs 18 to 20, whose figures
+are sign-off's (DRC is its deck's count over the windows it checked). Hold buffers behind the tree
+decided the bank's runs 12 to 17, and the cells column shows them.
 
 Run 8 stopped at the floorplan on the reset synchronizers' first stages, which the timer lists as
 unconstrained although a ``set_max_delay`` from the reset pin bounds them; the stage checks now count an

@@ -69,7 +69,7 @@ proc report_stage {stage} {
   }
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match *_SL [$master getName]]} {
+    if {[string match *_SL [$master getName]] && ![$master isFiller]} {
       incr slvt
     }
     if {[info exists eco_x0] && [$inst isPlaced] && ![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
@@ -83,7 +83,8 @@ proc report_stage {stage} {
   }
 
   # TIMING AT SS
-  set placed [expr {$stage in {place_global scan_stitch repair place_detail route_global}}]
+  # Routed stages bring their own extracted parasitics.
+  set placed [expr {$stage in {place_global scan_stitch repair place_detail cts route_global}}]
   if {$stage eq "route_global"} {
     estimate_parasitics -global_routing
   } elseif {$placed} {
@@ -92,11 +93,25 @@ proc report_stage {stage} {
   set setup_wns [sta::worst_slack -max]
   set setup_tns [sta::total_negative_slack -max]
 
+  # TIMING BY CORNER
+  # Hold counts once the tree is built.
+  set corner_lines {}
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach scene [sta::scenes] {
+      set corner [$scene name]
+      foreach {check side} {setup max hold min} {
+        set wns [sta::worst_slack -$side -scene $corner]
+        set tns [sta::total_negative_slack -$side -scene $corner]
+        lappend corner_lines [format "%s_wns_ps_%s %.1f" $check $corner $wns] [format "%s_tns_ps_%s %.1f" $check $corner $tns]
+      }
+    }
+  }
+
   # UNCONSTRAINED ENDPOINTS
   # Before stitching, the open SI pins of the scan flops have no arrival and are left out of the count.
   # The timer also lists endpoints that a set_max_delay alone bounds (reset pins into their synchronizers);
   # these have a required time and count as constrained.
-  set stitched [expr {$stage in {scan_stitch repair place_detail route_global}}]
+  set stitched [expr {$stage ni {floorplan pins pdn scan_swap place_global}}]
   check_setup -verbose -unconstrained_endpoints > $results/reports/$stage.unconstrained
   set unconstrained {}
   set stream [open $results/reports/$stage.unconstrained]
@@ -190,6 +205,9 @@ proc report_stage {stage} {
   }
   puts $stream [format "setup_wns_ps %.1f" $setup_wns]
   puts $stream [format "setup_tns_ps %.1f" $setup_tns]
+  foreach line $corner_lines {
+    puts $stream $line
+  }
   puts $stream [format "unconstrained_endpoints %d" [llength $unconstrained]]
   puts $stream [format "unmatched_constraints %d" [llength $::unmatched_constraints]]
   puts $stream "failures [llength $failures]"
@@ -213,4 +231,13 @@ proc finish_stage {stage database} {
   }
   file delete $results/$database.failed.odb
   write_db $results/$database.odb
+}
+
+# Runs the router's check on the routed design and returns the count of its markers.
+proc router_violations {report} {
+  detailed_route -check_only -output_drc $report -verbose 0
+  set stream [open $report]
+  set count [regexp -all {violation type} [read $stream]]
+  close $stream
+  return $count
 }

@@ -17,7 +17,17 @@ foreach master $macro_masters {
 foreach lef $partition_lefs {
   read_lef $lef
 }
-foreach liberty [concat $::env(LIBERTY) $partition_liberty] {
-  read_liberty $liberty
+# A stage that sets corners reads each corner's libraries (LIBERTY_SS, LIBERTY_FF, LIBERTY_TT), else the slow ones.
+if {[info exists corners]} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach liberty [concat $::env(LIBERTY_[string toupper $corner]) $partition_liberty] {
+      read_liberty -corner $corner $liberty
+    }
+  }
+} else {
+  foreach liberty [concat $::env(LIBERTY) $partition_liberty] {
+    read_liberty $liberty
+  }
 }
 set_dont_use $::env(DONT_USE)

@@ -12,6 +12,11 @@ puts $before [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
 close $before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/repair.limits_before
 
+# PORT BUFFERS
+# Every port meets one buffer of its own, which the later repairs keep, so the port sees a known load
+# and drive whatever logic stands behind it.
+buffer_ports
+
 # ELECTRICAL LIMITS
 repair_design
 

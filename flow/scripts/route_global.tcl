@@ -1,9 +1,21 @@
+# Behind a clock tree both corners are timed, and the port budgets follow the tree.
+set clock_tree [expr {$::env(CLOCK_TREE) == 1}]
+if {$clock_tree} {
+  set corners {ss ff}
+}
 source flow/scripts/load.tcl
-read_db $results/9_place_detail.odb
+read_db $results/$::env(INPUT)
+set ::clock_tree_built $clock_tree
 read_constraints $::env(SDC)
 source flow/scripts/parasitics.tcl
 
 global_route -allow_congestion -verbose
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules, so the check must come out empty; it is kept so that a
+# rule that appears is seen.
+set antennas [check_antennas -report_file $results/reports/route_global.antenna]
+puts "route_global: antenna violations $antennas"
 
 # CONGESTION MAP
 # Usage over capacity of every gcell, the highest of its signal layers, one row of gcells a line, for the
@@ -82,4 +94,8 @@ set stream [open $results/reports/route_global.overflow w]
 puts $stream [format "overflow_tracks %d" [expr {round($overflow)}]]
 close $stream
 
-finish_stage route_global 10_route_global
+set stream [open $results/reports/route_global.overflow a]
+puts $stream "antenna_violations $antennas"
+close $stream
+
+finish_stage route_global $::env(DATABASE)

@@ -1,0 +1,138 @@
+set corners {ss ff}
+source flow/scripts/load.tcl
+read_db $results/9_place_detail.odb
+read_constraints $::env(SDC)
+source flow/scripts/parasitics.tcl
+
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the registers.
+# Their clock pins leave the clock net for the build and are tapped from the register tree afterwards.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm $sram_clock_pin]
+  lappend sram_clock_pins $pin [[$pin getNet] getName]
+  $pin disconnect
+}
+
+# TREE
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -no_gate_clones
+
+# SRAM TAPS
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net one level above the register
+# leaf nearest to the pin. The SRAM is then clocked one leaf buffer ahead of the registers around it, which
+# covers the 50 ps of hold that its inputs ask for, and it loads no register leaf.
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      incr registers
+    }
+  }
+  if {$driver ne "" && $registers && [string match BUF* [[$driver getMaster] getName]]} {
+    lappend leaves $driver
+  }
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Returns the net above a leaf where its chain of tree buffers begins, so a leaf behind a clock gate is
+# never taken for an SRAM on the free clock.
+proc tree_source {driver} {
+  set net [[$driver findITerm A] getNet]
+  while {[set upper [net_driver $net]] ne "" && [string match BUF* [[$upper getMaster] getName]]} {
+    set net [[$upper findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+foreach {pin source} $sram_clock_pins {
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  set nearest_distance 1e18
+  foreach driver $leaves {
+    if {[tree_source $driver] ne $source} continue
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $driver
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "cts: no register leaf on $source for [[$pin getInst] getName]"
+  }
+  set feed [[$nearest findITerm A] getNet]
+  set upper [net_driver $feed]
+  if {$upper ne "" && [string match BUF* [[$upper getMaster] getName]]} {
+    set feed [[$upper findITerm A] getNet]
+  }
+  set name "clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} [[$pin getInst] getName] _]"
+  set buffer [odb::dbInst_create $block $sram_buffer_master $name]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  set tap [odb::dbNet_create $block "${name}_clk"]
+  $tap setSigType CLOCK
+  [$buffer findITerm Y] connect $tap
+  $pin connect $tap
+  puts [format "cts: %s from %s, above %s %.1f um away" [[$pin getInst] getName] [$feed getName] [$nearest getName] [micron $nearest_distance]]
+}
+detailed_placement
+
+# CLOCK GATES
+# Every gate keeps its test enable, which reaches scan_en through the buffers and inverter pairs of repair.
+foreach gate [get_cells -filter "ref_name =~ ICG*"] {
+  set net [[[$block findInst [get_full_name $gate]] findITerm SE] getNet]
+  set inversions 0
+  while {$net ne "NULL" && "scan_en" ni [lmap bterm [$net getBTerms] { $bterm getName }]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName] -> kind]} {
+        set driver [$iterm getInst]
+        incr inversions [expr {$kind eq "INV"}]
+      }
+    }
+    set net [expr {$driver eq "" ? "NULL" : [[$driver findITerm A] getNet]}]
+  }
+  if {$net eq "NULL" || $inversions % 2} {
+    error "cts: clock gate [get_full_name $gate] lost its test enable"
+  }
+}
+
+# PORT BUDGETS
+# The constraints are read again with the tree built, so the port delays count from its mean arrival.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $results/reports/cts.skew_before_repair
+
+# REPAIR
+repair_design -slew_margin $slew_margin
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+detailed_placement
+check_placement -verbose -report_file_name $results/reports/cts.placement
+global_connect
+
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $results/reports/cts.skew
+finish_stage cts 10_cts

@@ -1,0 +1,40 @@
+set corners {ss ff}
+source flow/scripts/load.tcl
+read_db $results/11_route_global.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+source flow/scripts/parasitics.tcl
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $results/reports/route_detail.drc -verbose 1
+
+# ROUTED REPAIR
+# Hold comes out some 10 ps worse on extracted wires than behind the tree, mostly at the SRAM inputs, and
+# long repair nets come out slower, so the routed design is repaired to the margins once more.
+set rules $::env(PLATFORM)/rcx_patterns.rules
+repair_routed_timing -hold_margin $routed_hold_margin -design_args [list -slew_margin $slew_margin] \
+  -extract_args [list -ext_model_file $rules] -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+
+# The database is written before extraction, which drops the router's patches.
+write_db $results/12_route_detail.odb
+
+# CHECKS
+set violations [router_violations $results/reports/route_detail.drc_check]
+set antennas [check_antennas -report_file $results/reports/route_detail.antenna]
+set stream [open $results/reports/route_detail.drc_count w]
+puts $stream "router_violations $violations"
+puts $stream "antenna_violations $antennas"
+close $stream
+puts "route_detail: router violations $violations, antenna violations $antennas"
+
+extract_parasitics -ext_model_file $rules -for_timing
+report_clock_skew -digits 1 > $results/reports/route_detail.skew
+set failures [report_stage route_detail]
+if {$violations} {
+  lappend failures "$violations router violations"
+}
+if {[llength $failures]} {
+  file rename -force $results/12_route_detail.odb $results/12_route_detail.failed.odb
+  error "route_detail: [join $failures {; }]"
+}
