@@ -37,7 +37,7 @@ Utilization            52.3%             52.3%
 
 The worst path is now a bank output, whose 800 ps output budget leaves 170 ps inside the bank. Chain 1
 covers the lower third of the logic, so its first and last flops stand 60 and 68 um from the port pairs
-in the east band; repair buffers these hops. The placed netlist stays equivalent to the RTL (eqcheck,
+in the east band; repair buffers these hops. The placed netlist stays equivalent to the RTL (equivalence check,
 7 s), and the early sign-off of the placed DEF passes.
 
 The floorplan check walks every chain from its scan input through the buffers that repair puts on long
