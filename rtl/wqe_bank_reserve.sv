@@ -127,11 +127,18 @@ module wqe_bank_reserve (
   assign grant = free_count >= req_count;
 
   always_comb begin
-    line_ways = '0;
     for (int way = 0; way < 4; way++) begin
       chosen[way] = free[way] && rank[way] < req_count;
-      if (chosen[way]) begin
-        line_ways[2*rank[way][1:0] +: 2] = 2'(way);
+    end
+  end
+
+  // Each line slot collects its way at a fixed position. A write at a variable position elaborates to a
+  // shift by a negative amount, which the simulator gets wrong on the elaborated netlist.
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      line_ways[2*slot +: 2] = 2'd0;
+      for (int way = 0; way < 4; way++) begin
+        line_ways[2*slot +: 2] = line_ways[2*slot +: 2] | ({2{chosen[way] && rank[way][1:0] == 2'(slot)}} & 2'(way));
       end
     end
   end

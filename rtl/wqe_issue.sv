@@ -132,12 +132,23 @@ module wqe_issue
 
   // Line k of the request sits at offset fi[1:0] + k of the group
   always_comb begin
-    ways_by_offset = '0;
     quarters = '0;
     for (int k = 0; k < 4; k++) begin
       if (3'(k) < count) begin
-        ways_by_offset[2*(fi[1:0] + 2'(k)) +: 2] = ways[2*k +: 2];
         quarters[fi[1:0] + 2'(k)] = 1'b1;
+      end
+    end
+  end
+
+  // Each offset picks its way at a fixed position. A write at a variable position elaborates to a shift by a
+  // negative amount, which the simulator gets wrong on the elaborated netlist.
+  always_comb begin
+    for (int offset = 0; offset < 4; offset++) begin
+      ways_by_offset[2*offset +: 2] = 2'd0;
+      for (int k = 0; k < 4; k++) begin
+        if (3'(k) < count && {1'b0, fi[1:0]} + 3'(k) == 3'(offset)) begin
+          ways_by_offset[2*offset +: 2] = ways[2*k +: 2];
+        end
       end
     end
   end
