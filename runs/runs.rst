@@ -37,6 +37,10 @@ Run  Level      Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Are
 18   wqe_bank   sign-off       +21.3     0         +11.1      0         60   15,651      18,457  2026-12-20  5846b12  ``05_partition_route.rst``
 19   wqe_bank   sign-off       +25.3     0         +10.4      0         0    15,651      19,331  2026-12-20  5846b12  ``05_partition_route.rst``
 20   wqe_fetch  sign-off       -24.8     -0.60     +3.0       0         0    23,315      57,384  2026-12-20  5846b12  ``05_partition_route.rst``
+21   wqe_bank   place_detail   +46.3     0         n/a        n/a       n/a  15,651      16,882  2026-12-20  988efe8  ``06_trial_netlist.rst``
+21   wqe_fetch  place_detail   +1.2      0         n/a        n/a       n/a  23,293      55,151  2026-12-20  988efe8  ``06_trial_netlist.rst``
+21   wqe_cache  place_detail   +96.2     0         n/a        n/a       n/a  114,317     41,482  2026-12-20  988efe8  ``06_trial_netlist.rst``
+21   wqe_cache  route_global   -48.8     -0.09     n/a        0         n/a  114,317     41,482  2026-12-20  988efe8  ``06_trial_netlist.rst``
 ===  =========  =============  ========  ========  =========  ========  ===  ==========  ======  ==========  =======  ==========================
 
 From run 12 on, the partitions go through the clock tree, routing and fill. Their figures are at
