@@ -297,8 +297,10 @@ made from.
 Hand-off views
 --------------
 
-The chip top builds against these views of ``wqe_cache``. No level has been routed at this revision, so
-none of them can be handed off yet.
+The chip top builds against these views of ``wqe_cache``. The top is not routed at this revision, so
+none of them can be handed off yet. The partitions are routed (runs 19 and 20), and ``make final-wqe_bank``
+and ``make views-wqe_bank`` (likewise for ``wqe_fetch``) build their final DEF, netlist, GDS, LEF abstract
+and Liberty views for SS, TT and FF, each view written with only its own corner loaded.
 
 .. list-table::
    :header-rows: 1
@@ -309,10 +311,11 @@ none of them can be handed off yet.
      - At this revision
    * - LEF abstract
      - the routed top
-     - none. The partitions have abstracts of their placed databases, which the top's own build reads.
+     - none for the top. The partitions have abstracts of their routed databases; the top's own build
+       still reads those of their placed databases.
    * - Liberty SS
      - the routed top with extracted parasitics
-     - none. The partitions have SS timing views from placement with estimated wires.
+     - none for the top. The routed partitions have SS, TT and FF views.
    * - Liberty TT
      - as SS, typical corner
      - none
