@@ -248,9 +248,10 @@ $(foreach level,$(LEVELS),early-$(level)): early-%: $$(EARLY_INPUT_$$*)
 CI_STEPS := bench place-wqe_bank equivalence-wqe_bank $(foreach level,$(LEVELS),early-$(level)) check-floorplan
 
 .PHONY: ci bench
+# The mutants repeat the bench's runs, so they share its build and take the flow's cores.
 bench:
 	rm -rf $(BUILD)/signoff/ci_bench
-	$(SIGNOFF) run signoff/wqe_cache.toml --only lock,design,bench --out $(BUILD)/signoff/ci_bench
+	$(SIGNOFF) run signoff/wqe_cache.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_bench
 
 ci:
 	@passed=0; failed=0; \

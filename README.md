@@ -59,7 +59,7 @@ cycle. The locked planned sizes in `signoff/*.limits.toml` are twice the require
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench through sign-off, the bank through placement with its checks, equivalence of the placed bank, early sign-off of every level, the floorplan check |
+| `make ci` | The test command: bench and mutants through sign-off, the bank through placement with its checks, equivalence of the placed bank, early sign-off of every level, the floorplan check |
 | `make place-wqe_bank` | One level through detailed placement (also `wqe_fetch`, `wqe_cache`) |
 | `make route-wqe_bank` | A partition through clock tree and detailed routing (`final-` and `views-` give the final database, GDS and hand-off views) |
 | `make route-wqe_cache` | The top through global route and its congestion picture |
