@@ -979,14 +979,18 @@ runs then take about 5 seconds together.
      - 0.21
      - at most 0.5, one line every two cycles (`Pointer cache`_)
 
-The rotate figure comes from 20 queues on one pointer macro and is within the plan's bound. Two items
-are not yet run.
+The rotate figure comes from 20 queues on one pointer macro and is within the plan's bound.
 
-* Mutant testing has not run to completion. Sign-off's mutant check reads the bank's RTL with its own
-  reader, and the workload run then fails with no mutant switched on (the head beat of a 2-line
-  descriptor carries the next line). The cause is under investigation, and the item is open.
-* Gate-level simulation of the same runs on the netlists, from random initial states, has not yet run
-  clean. It is left for the full sign-off pass.
+Mutant testing meets both bars on commit 988efe8: 26 of 30 mutants caught over all modules and 16 of 20
+in control logic. Before that commit no mutant could be judged, since the way lists were written at
+variable part-select positions, which the mutation reader's netlist turns into shifts by negative
+amounts that the simulator evaluates wrongly. The eight survivors, and what each needs, are listed in
+the run record of the first mutant run; none has its better test yet. No run drives ``test_mode``.
+
+Gate-level simulation of the same runs on the netlists, from random initial states, has not yet run
+clean. Assertions in the merge, the completion buffer and the bank's reservation act in the first
+cycles, while the reset pipeline flops still hold their random start values. It is left for the full
+sign-off pass.
 
 Model checking
 --------------
