@@ -59,7 +59,7 @@ module wqe_bank (
   logic [5:0]   state_resv_set;
   logic [3:0]   resv_occupied;
   logic [3:0]   resv_filled;
-  logic [1:0]   resv_oldest;
+  logic [5:0]   resv_age;
   logic         fill_target_reserved;
 
   // STATE UPDATES
@@ -139,7 +139,7 @@ module wqe_bank (
     .resv_set        (state_resv_set),
     .resv_occupied   (resv_occupied),
     .resv_filled     (resv_filled),
-    .resv_oldest     (resv_oldest),
+    .resv_age        (resv_age),
     .target_set      (fill_pending_set),
     .target_way      (fill_pending_way),
     .target_reserved (fill_target_reserved)
@@ -203,7 +203,7 @@ module wqe_bank (
     .state_set         (state_resv_set),
     .state_occupied    (resv_occupied),
     .state_filled      (resv_filled),
-    .state_oldest      (resv_oldest),
+    .state_age         (resv_age),
     .fill_pending      (fill_pending),
     .fill_pending_set  (fill_pending_set),
     .fill_pending_way  (fill_pending_way),

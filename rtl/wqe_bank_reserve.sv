@@ -1,4 +1,4 @@
-// Way reservation, tag port arbitration and set deny tracking of one bank.
+// Way reservation, tag port arbitration, set deny tracking and set hold of one bank.
 module wqe_bank_reserve (
   input  logic         clk,
   input  logic         rst_n,
@@ -18,7 +18,7 @@ module wqe_bank_reserve (
   output logic [5:0]   state_set,
   input  logic [3:0]   state_occupied,
   input  logic [3:0]   state_filled,
-  input  logic [1:0]   state_oldest,
+  input  logic [5:0]   state_age,
   input  logic         fill_pending,
   input  logic [5:0]   fill_pending_set,
   input  logic [1:0]   fill_pending_way,
@@ -39,6 +39,7 @@ module wqe_bank_reserve (
 
   localparam logic [3:0] VICTIM_DENIES = 4'd8;
   localparam logic [2:0] TAG_WAIT_LIMIT = 3'd4;
+  localparam logic [8:0] HOLD_IDLE_LIMIT = 9'd511;
 
   logic        req_valid;
   logic [9:0]  req_queue;
@@ -49,7 +50,7 @@ module wqe_bank_reserve (
   logic        decide_valid;
   logic [3:0]  set_occupied;
   logic [3:0]  set_filled;
-  logic [1:0]  set_oldest;
+  logic [5:0]  set_age;
 
   logic [3:0]  port_request;
   logic [2:0]  port_wait;
@@ -57,23 +58,56 @@ module wqe_bank_reserve (
   logic        port_waited;
   logic        port_busy;
   logic        port_done;
-  logic [1:0]  victim_way;
   logic [7:0]  grant_ways;
   logic [103:0] tag_line;        // queue and index of the line of each way
 
   logic [5:0]  deny_set;
   logic [3:0]  deny_count;
 
+  logic        hold_valid;
+  logic [5:0]  hold_set;
+  logic [9:0]  hold_queue;
+  logic [3:0]  hold_count;
+  logic [8:0]  hold_idle;
+
+  logic [3:0]  read_back;       // the way's tag read of the previous cycle is on rd_out
+  logic [39:0] victim_queues;   // queue of the line read from each way
+  logic [3:0]  victim_filled;
+  logic [5:0]  victim_age;
+  logic        victim_exclude;  // leave out the lines of the holding queue
+  logic        victim_ready;
+
   logic [3:0]  fill_exclude;
   logic [3:0]  free;
   logic [2:0]  rank [4];
   logic [2:0]  free_count;
+  logic        room;
+  logic        held;
+  logic        held_own;
+  logic        held_out;
   logic        grant;
   logic [3:0]  chosen;
   logic [7:0]  line_ways;
   logic        deny_same;
   logic [3:0]  deny_next;
   logic        victim_due;
+  logic        run_victim;
+  logic [3:0]  hold_next;
+  logic        hold_due;
+  logic        hold_victim;
+  logic        victim_read;
+  logic [3:0]  victim_other;
+  logic [1:0]  victim_pick;
+  logic [9:0]  victim_queue;
+
+  // Oldest filled way of a mask in the pair order of the set
+  function automatic logic [1:0] oldest_way(input logic [3:0] mask, input logic [5:0] age);
+    logic [3:1] oldest;
+    oldest[1] = mask[1] & (~mask[0] | ~age[0]) & (~mask[2] | age[3]) & (~mask[3] | age[4]);
+    oldest[2] = mask[2] & (~mask[0] | ~age[1]) & (~mask[1] | ~age[3]) & (~mask[3] | age[5]);
+    oldest[3] = mask[3] & (~mask[0] | ~age[2]) & (~mask[1] | ~age[4]) & (~mask[2] | ~age[5]);
+    oldest_way = {oldest[3] | oldest[2], oldest[3] | oldest[1]};
+  endfunction
 
   // REQUEST REGISTER
   always_ff @(posedge clk) begin
@@ -109,7 +143,7 @@ module wqe_bank_reserve (
   always_ff @(posedge clk) begin
     set_occupied <= state_occupied;
     set_filled <= state_filled;
-    set_oldest <= state_oldest;
+    set_age <= state_age;
   end
 
   // FREE WAYS
@@ -124,7 +158,12 @@ module wqe_bank_reserve (
     end
   end
 
-  assign grant = free_count >= req_count;
+  // A held set is granted to its holding queue alone
+  assign room = free_count >= req_count;
+  assign held = hold_valid && hold_set == req_set;
+  assign held_own = held && hold_queue == req_queue;
+  assign held_out = held && hold_queue != req_queue;
+  assign grant = room && !held_out;
 
   always_comb begin
     for (int way = 0; way < 4; way++) begin
@@ -153,19 +192,21 @@ module wqe_bank_reserve (
   end
 
   // DENY RUN
+  // Requests in a held set leave the run alone.
   assign deny_same = deny_count != 4'd0 && deny_set == req_set;
   assign deny_next = deny_same ? deny_count + 4'd1 : 4'd1;
   assign victim_due = deny_next >= VICTIM_DENIES;
+  assign run_victim = decide_valid && !held && !grant && victim_due && |set_filled;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       deny_count <= 4'd0;
       deny_set <= 6'd0;
-    end else if (decide_valid && grant) begin
+    end else if (decide_valid && !held && grant) begin
       if (deny_set == req_set) begin
         deny_count <= 4'd0;
       end
-    end else if (decide_valid) begin
+    end else if (decide_valid && !held) begin
       deny_set <= req_set;
       if (victim_due && |set_filled) begin
         deny_count <= 4'd0;
@@ -174,6 +215,49 @@ module wqe_bank_reserve (
       end else begin
         deny_count <= deny_next;
       end
+    end
+  end
+
+  // SET HOLD
+  // The run that names a victim also holds its set for the denied queue, so the ways that the flush frees
+  // go to that queue. Its own denies go on counting, and every eighth names the oldest line of another
+  // queue. The hold ends with a grant to the queue or after 512 cycles without a request of it there.
+  assign hold_next = hold_count + 4'd1;
+  assign hold_due = hold_next >= VICTIM_DENIES;
+  assign hold_victim = decide_valid && held_own && !grant && hold_due && |set_filled;
+  assign victim_read = run_victim || hold_victim;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      hold_count <= 4'd0;
+      hold_idle <= 9'd0;
+    end else if (run_victim && !hold_valid) begin
+      hold_valid <= 1'b1;
+      hold_count <= 4'd0;
+      hold_idle <= 9'd0;
+    end else if (decide_valid && held_own) begin
+      hold_idle <= 9'd0;
+      if (grant) begin
+        hold_valid <= 1'b0;
+      end else if (hold_due && |set_filled) begin
+        hold_count <= 4'd0;
+      end else if (hold_due) begin
+        hold_count <= VICTIM_DENIES;
+      end else begin
+        hold_count <= hold_next;
+      end
+    end else if (hold_valid && hold_idle == HOLD_IDLE_LIMIT) begin
+      hold_valid <= 1'b0;
+    end else if (hold_valid) begin
+      hold_idle <= hold_idle + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run_victim && !hold_valid) begin
+      hold_set <= req_set;
+      hold_queue <= req_queue;
     end
   end
 
@@ -186,7 +270,7 @@ module wqe_bank_reserve (
   assign port_request_next = port_request & ~tag_go;
 
   // The answer waits one cycle after the last port access, which keeps the lookup's port needs off the
-  // answer registers. A victim tag read is on rd_out in that cycle.
+  // answer registers. A victim answer waits one more cycle, for the tags read in that cycle to be held.
   assign port_done = port_busy && port_request == 4'd0;
 
   always_ff @(posedge clk) begin
@@ -200,8 +284,8 @@ module wqe_bank_reserve (
       port_wait <= 3'd0;
       port_busy <= chosen != 4'd0;
       tag_write <= 1'b1;
-    end else if (decide_valid && victim_due && |set_filled) begin
-      port_request <= 4'b0001 << set_oldest;
+    end else if (victim_read) begin
+      port_request <= set_filled;
       port_wait <= 3'd0;
       port_busy <= 1'b1;
       tag_write <= 1'b0;
@@ -219,7 +303,9 @@ module wqe_bank_reserve (
   always_ff @(posedge clk) begin
     if (decide_valid) begin
       tag_set <= req_set;
-      victim_way <= set_oldest;
+      victim_filled <= set_filled;
+      victim_age <= set_age;
+      victim_exclude <= held_own;
       grant_ways <= line_ways;
       for (int way = 0; way < 4; way++) begin
         tag_line[26*way +: 26] <= {req_queue, req_index + {13'd0, rank[way]}};
@@ -233,6 +319,41 @@ module wqe_bank_reserve (
     end
   end
 
+  // VICTIM TAGS
+  // A victim read takes every filled way of the set, each in the first cycle its macro is free.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_back <= 4'd0;
+      victim_ready <= 1'b0;
+    end else begin
+      read_back <= tag_go & {4{~tag_write}};
+      victim_ready <= port_done && !tag_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int way = 0; way < 4; way++) begin
+      if (read_back[way]) begin
+        victim_queues[10*way +: 10] <= tag_rdata[28*way + 16 +: 10];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int way = 0; way < 4; way++) begin
+      victim_other[way] = victim_filled[way] && !(victim_exclude && victim_queues[10*way +: 10] == hold_queue);
+    end
+  end
+
+  assign victim_pick = oldest_way(victim_other, victim_age);
+
+  always_comb begin
+    victim_queue = 10'd0;
+    for (int way = 0; way < 4; way++) begin
+      victim_queue = victim_queue | ({10{victim_pick == 2'(way)}} & victim_queues[10*way +: 10]);
+    end
+  end
+
   // ANSWER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -243,7 +364,7 @@ module wqe_bank_reserve (
       resv_done <= 1'b1;
       resv_grant <= 1'b1;
       resv_victim <= 1'b0;
-    end else if (decide_valid && !grant && !(victim_due && |set_filled)) begin
+    end else if (decide_valid && !grant && !victim_read) begin
       resv_done <= 1'b1;
       resv_grant <= 1'b0;
       resv_victim <= 1'b0;
@@ -251,10 +372,10 @@ module wqe_bank_reserve (
       resv_done <= 1'b1;
       resv_grant <= 1'b1;
       resv_victim <= 1'b0;
-    end else if (port_done) begin
+    end else if (victim_ready) begin
       resv_done <= 1'b1;
       resv_grant <= 1'b0;
-      resv_victim <= 1'b1;
+      resv_victim <= |victim_other;
     end else begin
       resv_done <= 1'b0;
       resv_grant <= 1'b0;
@@ -268,15 +389,15 @@ module wqe_bank_reserve (
     end else if (port_done && tag_write) begin
       resv_ways <= grant_ways;
     end
-    if (port_done && !tag_write) begin
-      resv_victim_queue <= tag_rdata[28*victim_way + 16 +: 10];
+    if (victim_ready) begin
+      resv_victim_queue <= victim_queue;
     end
   end
 
   // ASSERTIONS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(resv_valid && (req_valid || decide_valid || port_busy)))
+      assert (!(resv_valid && (req_valid || decide_valid || port_busy || victim_ready)))
         else $error("bank %0d: reservation request while another is in progress", bank_id);
     end
   end

@@ -27,7 +27,7 @@ module wqe_bank_state (
   input  logic [5:0] resv_set,
   output logic [3:0] resv_occupied,
   output logic [3:0] resv_filled,
-  output logic [1:0] resv_oldest,
+  output logic [5:0] resv_age,
 
   input  logic [5:0] target_set,
   input  logic [1:0] target_way,
@@ -48,8 +48,6 @@ module wqe_bank_state (
   logic [255:0] reserve_lines;
   logic [255:0] fill_lines;
   logic [3:0]   evict_kill;
-  logic [5:0]   resv_age;
-  logic [3:1]   oldest;             // way 0 is the oldest when no other way is
 
   // EVICTION PORT REGISTER
   always_ff @(posedge clk) begin
@@ -152,15 +150,6 @@ module wqe_bank_state (
   assign resv_occupied = reserved[{resv_set, 2'd0} +: 4] | filled[{resv_set, 2'd0} +: 4];
   assign resv_filled = filled[{resv_set, 2'd0} +: 4];
   assign resv_age = age[resv_set];
-
-  assign oldest[1] = resv_filled[1] & (~resv_filled[0] | ~resv_age[0]) & (~resv_filled[2] | resv_age[3])
-                   & (~resv_filled[3] | resv_age[4]);
-  assign oldest[2] = resv_filled[2] & (~resv_filled[0] | ~resv_age[1]) & (~resv_filled[1] | ~resv_age[3])
-                   & (~resv_filled[3] | resv_age[5]);
-  assign oldest[3] = resv_filled[3] & (~resv_filled[0] | ~resv_age[2]) & (~resv_filled[1] | ~resv_age[4])
-                   & (~resv_filled[2] | ~resv_age[5]);
-
-  assign resv_oldest = {oldest[3] | oldest[2], oldest[3] | oldest[1]};
 
   // FILL TARGET READ
   assign target_reserved = reserved[{target_set, target_way}];
