@@ -250,4 +250,13 @@ module wqe_bank (
     .beat_data            (beat_data)
   );
 
+  // CHECKS
+  // A way that the fill register targets is never granted, and a pending fill whose line is freed is dropped.
+  assert property (@(posedge clk) disable iff (!reserve_rst_n)
+                   reserve_valid && fill_pending && fill_pending_set == state_resv_set |-> !reserve_ways[fill_pending_way])
+    else $error("bank %0d: way with a pending fill granted", bank_id);
+
+  assert property (@(posedge clk) disable iff (!data_rst_n) fill_pending && !fill_target_reserved |=> !fill_pending)
+    else $error("bank %0d: fill of a freed line kept", bank_id);
+
 endmodule

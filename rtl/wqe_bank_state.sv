@@ -48,6 +48,7 @@ module wqe_bank_state (
   logic [255:0] reserve_lines;
   logic [255:0] fill_lines;
   logic [3:0]   evict_kill;
+  logic         target_freed;
 
   // EVICTION PORT REGISTER
   always_ff @(posedge clk) begin
@@ -152,6 +153,23 @@ module wqe_bank_state (
   assign resv_age = age[resv_set];
 
   // FILL TARGET READ
-  assign target_reserved = reserved[{target_set, target_way}];
+  // A line freed in this cycle no longer counts as reserved, so the fill register drops a beat for it
+  // instead of writing it in the cycle of the free.
+  assign target_freed = (evict_r_valid && {evict_r_set, evict_r_way} == {target_set, target_way})
+                      || (flush_valid && {flush_set, flush_way} == {target_set, target_way});
+  assign target_reserved = reserved[{target_set, target_way}] & ~target_freed;
+
+  // CHECKS
+  // A filled line stays reserved, and the line of a fill is still reserved when its filled bit is set. The
+  // first check waits for a known reset, since the line flops start unknown in a four-state simulation.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (filled & ~reserved) == '0)
+    else $error("filled line that is not reserved");
+
+  assert property (@(posedge clk) disable iff (!rst_n) fill_valid |-> reserved[{fill_set, fill_way}])
+    else $error("fill written to a line freed before or in the cycle of the write");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   reserve_valid |-> (reserve_ways & (reserved[{reserve_set, 2'd0} +: 4] | filled[{reserve_set, 2'd0} +: 4])) == '0)
+    else $error("reservation of an occupied line");
 
 endmodule
