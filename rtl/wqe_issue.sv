@@ -10,6 +10,16 @@ module wqe_issue
   input  logic [QUEUE_BITS-1:0]  pick_queue,
   output logic                   pick_take,
 
+  // READINESS AND FLAG UPDATES
+  input  logic                   ready_valid,
+  input  logic [QUEUE_BITS-1:0]  ready_queue,
+  input  logic                   ready_value,
+  input  logic                   flag_valid,
+  input  logic [QUEUE_BITS-1:0]  flag_queue,
+  input  logic                   flag_enable_write,
+  input  logic                   flag_enable_value,
+  input  logic                   flag_flush_set,
+
   // POINTER CACHE
   output logic                   issue_request,
   output logic [QUEUE_BITS-1:0]  issue_queue,
@@ -110,6 +120,19 @@ module wqe_issue
   logic [7:0]             ways_by_offset;
   logic [3:0]             quarters;
 
+  logic                   tracked_valid;
+  logic [QUEUE_BITS-1:0]  tracked_queue;
+  logic [3:0]             tracked_holds;
+  logic                   tracked_here;   // the queue in issue is the tracked one
+  logic                   tracked_first;  // the tracked queue goes ahead of the pick
+  logic                   tracked_stop;
+  logic                   start;
+  logic                   fits;
+  logic                   bound;
+  logic                   held_back;
+
+  localparam logic [3:0] HOLD_BACK_LIMIT = 4'd8;
+
   // BANK ANSWER
   always_comb begin
     case (bank)
@@ -154,9 +177,50 @@ module wqe_issue
   end
 
   // DECISION
-  assign go = active && posted != '0 && !room[INDEX_BITS] && room[INDEX_BITS-1:0] >= 16'(count)
-              && (count == group_left || free_many);
+  assign fits = active && posted != '0 && !room[INDEX_BITS] && room[INDEX_BITS-1:0] >= 16'(count);
+  assign bound = tracked_valid && tracked_here && tracked_holds == HOLD_BACK_LIMIT;
+  assign go = fits && (count == group_left || free_many || bound);
+  assign held_back = state == DECIDE && fits && !go;
   assign abort = state == DECIDE && !go;
+
+  // PARTIAL GROUP BOUND
+  // The first queue whose partial group is held back is tracked, and after its eighth hold-back it takes
+  // the next free tracker ahead of the pick. A deny of the tracked queue starts its count again, so a
+  // full set never keeps the issue on one queue.
+  assign tracked_first = tracked_valid && tracked_holds == HOLD_BACK_LIMIT;
+  assign tracked_stop = (ready_valid && !ready_value && ready_queue == tracked_queue)
+                        || (flag_valid && flag_queue == tracked_queue
+                            && (flag_flush_set || (flag_enable_write && !flag_enable_value)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tracked_valid <= 1'b0;
+      tracked_holds <= 4'd0;
+    end else if (tracked_valid && tracked_stop) begin
+      tracked_valid <= 1'b0;
+    end else if (state == DECIDE && tracked_valid && tracked_here) begin
+      if (held_back) begin
+        tracked_holds <= tracked_holds + 4'd1;
+      end else if (!fits) begin
+        tracked_valid <= 1'b0;
+      end
+    end else if (state == DECIDE && held_back && !tracked_valid) begin
+      tracked_valid <= 1'b1;
+      tracked_holds <= 4'd1;
+    end else if (state == RESERVE && done && tracked_valid && tracked_here) begin
+      if (granted) begin
+        tracked_valid <= 1'b0;
+      end else begin
+        tracked_holds <= 4'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == DECIDE && held_back && !tracked_valid) begin
+      tracked_queue <= queue;
+    end
+  end
 
   // STATE
   always_ff @(posedge clk) begin
@@ -165,7 +229,7 @@ module wqe_issue
     end else begin
       case (state)
         IDLE: begin
-          if (pick_valid && free_valid) begin
+          if (start) begin
             state <= REQUEST;
           end
         end
@@ -202,7 +266,8 @@ module wqe_issue
     end
   end
 
-  assign pick_take = state == IDLE && pick_valid && free_valid;
+  assign start = state == IDLE && free_valid && (pick_valid || tracked_first);
+  assign pick_take = start && !tracked_first;
   assign issue_request = state == REQUEST;
   assign issue_queue = queue;
   // The flush drain sees the tracker of a grant only two cycles later, so SEND still counts as busy
@@ -216,8 +281,8 @@ module wqe_issue
 
   // REQUEST DATA
   always_ff @(posedge clk) begin
-    if (pick_take) begin
-      queue <= pick_queue;
+    if (start) begin
+      queue <= tracked_first ? tracked_queue : pick_queue;
       tag <= free_tag;
     end
     if (state == ROW && b_issue) begin
@@ -241,6 +306,7 @@ module wqe_issue
     if (state == ROOM) begin
       count <= posted < 16'(group_left) ? posted[2:0] : group_left;
       room <= {1'b0, credit} - {1'b0, fetched};
+      tracked_here <= tracked_queue == queue;
     end
   end
 
