@@ -507,6 +507,10 @@ module wqe_fetch
   wqe_flush u_flush (
     .clk                 (clk),
     .rst_n               (flush_rst_n),
+    .cmt_valid           (cmt_valid),
+    .cmt_queue           (cmt_queue),
+    .consume_lookup      (c2_lookup),
+    .consume_queue       (c2_queue),
     .cmt_error           (cmt_error),
     .cmt_error_queue     (cmt_error_queue),
     .victim_valid        (victim_valid),

@@ -5,6 +5,12 @@ module wqe_flush
   input  logic                   clk,
   input  logic                   rst_n,
 
+  // COMMITS AND CONSUME LOOKUPS, FOR CHECKS
+  input  logic                   cmt_valid,
+  input  logic [QUEUE_BITS-1:0]  cmt_queue,
+  input  logic                   consume_lookup,
+  input  logic [QUEUE_BITS-1:0]  consume_queue,
+
   // FLUSH CAUSES
   input  logic                   cmt_error,
   input  logic [QUEUE_BITS-1:0]  cmt_error_queue,
@@ -246,7 +252,16 @@ module wqe_flush
   end
 
   // CHECKS
+  // A flushing queue gets no consume lookup, and every consume of it that got one has committed before the
+  // flush reads CI. No commit may change CI from then until FI is written.
   assert property (@(posedge clk) disable iff (!rst_n) (state == READ || state == LOOKUP) |-> !tracker_holds)
     else $error("flush frees the lines of a queue with a live tracker");
+
+  assert property (@(posedge clk) disable iff (!rst_n) consume_lookup |-> !flushing_bits[consume_queue])
+    else $error("consume lookup of a flushing queue");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (state == READ || state == LOOKUP || state == FINISH) |-> !(cmt_valid && cmt_queue == queue))
+    else $error("commit of queue %0d after its flush read CI", queue);
 
 endmodule
