@@ -205,6 +205,7 @@ module wqe_merge
   logic                  slot_hit;
   logic                  slot_valid;
   logic                  slot_last;
+  logic [QUEUE_BITS-1:0] slot_queue;
   logic [NUM_BANKS-1:0]  beat_select;
 
   always_ff @(posedge clk) begin
@@ -254,6 +255,7 @@ module wqe_merge
     evict_set <= commit_set;
     evict_way <= commit_way;
     cmt_queue <= commit_queue;
+    slot_queue <= commit_queue;
     cmt_repair_queue <= stage_queue[5];
     cmt_error_queue <= stage_queue[5];
   end
@@ -288,8 +290,13 @@ module wqe_merge
     end
   end
 
+  // A line on desc_data names its own queue, also when a refusal of another queue shares the cycle
   always_ff @(posedge clk) begin
-    desc_queue <= stage_queue[6];
+    if (slot_valid) begin
+      desc_queue <= slot_queue;
+    end else if (stage_valid[6]) begin
+      desc_queue <= stage_queue[6];
+    end
   end
 
   // BEAT MERGE
