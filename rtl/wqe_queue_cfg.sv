@@ -100,7 +100,7 @@ module wqe_queue_cfg
   assign config_write_credit = accepted && word == 3'd2;
   assign config_write_index = accepted && word == 3'd5;
   assign control_write = accepted && word == 3'd3;
-  assign config_clear_error = control_write && config_wdata[0];
+  assign config_clear_error = (control_write && config_wdata[0]) || config_write_index;
 
   // Enabling sets the bit; disabling an enabled queue clears it and starts its flush.
   assign config_flag_valid = control_write && (config_wdata[0] || b_enable);
