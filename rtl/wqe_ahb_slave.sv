@@ -63,17 +63,19 @@ module wqe_ahb_slave (
 
   // ADDRESS PHASE
   // The address phase is taken whenever ahb_readyout is high, also in the last cycles of the
-  // synchronized reset after hresetn has risen. Every master drives IDLE while hresetn is low, so
-  // these flops need no reset, and a transfer taken in reset started after hresetn rose. Its data
-  // phase holds ahb_readyout low through the two or three cycles the synchronizer still needs, and
-  // the slave serves it once out of reset. A data phase that the reset finds in progress is dropped.
+  // synchronized reset after hresetn has risen. Every master drives IDLE while hresetn is low, so a
+  // transfer taken in reset started after hresetn rose. Its data phase holds ahb_readyout low through
+  // the two or three cycles the synchronizer still needs, and the slave serves it once out of reset.
+  // A data phase that the reset finds in progress is dropped.
+  // In reset, ahb_readyout rises once reset_hold has shifted out the last transfer taken, and since
+  // no transfer starts while hresetn is low, both flops settle from any power-up value.
   always_ff @(posedge hclk) begin
-    if (ahb_readyout) begin
+    if (!hrst_n) begin
+      ahb_readyout <= ~(ahb_readyout & start) & ~|reset_hold;
+      reset_hold <= {reset_hold[0], ahb_readyout & start};
+    end else if (ahb_readyout) begin
       ahb_readyout <= ~start;
-      reset_hold <= (start && !hrst_n) ? 2'd2 : 2'd0;
-    end else if (!hrst_n) begin
-      ahb_readyout <= reset_hold == '0;
-      if (reset_hold != '0) reset_hold <= reset_hold - 2'd1;
+      reset_hold <= '0;
     end else begin
       ahb_readyout <= finish;
       reset_hold <= '0;

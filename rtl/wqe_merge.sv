@@ -319,13 +319,14 @@ module wqe_merge
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) lkup_req == stage_valid[3])
+  // The checks wait for a known reset, since the pipeline flops start unknown in a four-state simulation.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lkup_req == stage_valid[3])
     else $error("lookup slot out of step with the request pipeline");
 
   assert property (@(posedge clk) disable iff (!rst_n) has_lookup |-> |(look_bank_c5 & lres_valid))
     else $error("no lookup result from the looked-up bank");
 
-  assert property (@(posedge clk) disable iff (!rst_n) (beat_select & ~beat_valid) == '0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (beat_select & ~beat_valid) == '0)
     else $error("selected bank holds no beat");
 
 endmodule
