@@ -156,7 +156,7 @@ Ports
      - out
      - 10
      - ``clk``
-     - Queue of the answered request, valid with ``desc_resp``.
+     - Queue of the line on ``desc_data`` or of the answered request (see Consume and descriptor).
    * - ``desc_valid``
      - out
      - 1
@@ -341,8 +341,14 @@ Consume and descriptor
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every accepted consume request is answered exactly once, 7 cycles after it is accepted, whatever the
-traffic. ``desc_resp`` in cycle t answers the request accepted in cycle t-7, and ``desc_queue`` repeats
-its queue. Answers come in the order the requests were accepted, and the block never stalls a request.
+traffic. ``desc_resp`` in cycle t answers the request accepted in cycle t-7. Answers come in the order
+the requests were accepted, and the block never stalls a request.
+
+``desc_queue`` names the queue of the line on ``desc_data`` while ``desc_valid`` is high, head or
+continuation. In a cycle with ``desc_resp`` high and ``desc_valid`` low it names the answered queue. A
+not-ready answer that falls on a continuation line is matched to its request by the fixed latency alone,
+and ``desc_queue`` then names the line's queue. With neither ``desc_resp`` nor ``desc_valid`` high it
+holds its last value.
 
 A hit returns the descriptor at the queue's ``CI`` and moves ``CI`` past it. Its head line comes with
 ``desc_hit``, and its extra lines follow on ``desc_valid`` in the next cycles with no gap, ``desc_last``
@@ -546,7 +552,8 @@ Queue ``q`` has a 32-byte window at ``0x8000 + 32 x q``, so ``q = ahb_addr[14:5]
    * - 5
      - ``QCI``
      - RW
-     - Read [15:0] ``CI``. A write sets ``PI``, ``FI`` and ``CI`` to wdata[15:0].
+     - Read [15:0] ``CI``. A write sets ``PI``, ``FI`` and ``CI`` to wdata[15:0] and clears the
+       placement error bit.
 
 Bits not listed read 0. Reads return the current values, taken from the pointer cache.
 
@@ -561,10 +568,11 @@ Bits not listed read 0. Reads return the current values, taken from the pointer 
 * ``enable`` reads 0 from the start of a disable or error flush, unless software writes it to 1. During a
   victim flush it stays 1.
 * Writes to word 4 and to the read-only bits are ignored with OKAY.
-* The enable and flushing bits are 0 after a core reset. The error bit and the other words live in the
-  pointer macros and keep their contents, which may be older than the last updates before the reset.
-  They are undefined after power-up. Software writes ``QCI`` and the configuration words before enabling
-  a queue, and enabling clears the error bit.
+* The enable and flushing bits are flops and read 0 after a core reset. Every other field of a queue's
+  row (``PI``, ``FI``, ``CI``, base, size, credit and the placement error bit) lives in the pointer
+  macros, which are never cleared. These fields are undefined after power-up until software writes them,
+  and a core reset leaves them as they are, possibly older than the last updates before it. Software
+  writes ``QCI`` and the configuration words before enabling a queue.
 
 Where requests meet
 -------------------
@@ -659,8 +667,9 @@ Core reset alone (``rst_n`` low):
 
 * ``db_ready``, ``cons_ready``, ``rdreq_valid``, ``desc_resp``, ``desc_valid`` and ``cpl_credit`` are
   0, and ``cpl_valid`` is ignored.
-* The cache contents, trackers, pointer cache, enable, ready, flushing and error bits, completion FIFO,
-  counters and ``ERROR`` are cleared. The pointer macros keep their contents.
+* The cache contents, trackers, pointer cache, enable, ready and flushing bits, completion FIFO,
+  counters and ``ERROR`` are cleared. The pointer macros keep their contents, the placement error bits
+  among them.
 * Requests accepted before the reset and not yet answered are not answered.
 * The DMA engine discards the block's outstanding reads and its credits with the reset and delivers no
   beat of a read issued before it. A beat that finds a free tracker is dropped.

@@ -191,7 +191,7 @@ Queue ``q`` lives in pointer macro ``q[1:0]``, row ``q[9:2]``. The 128-bit row h
      - limit on resident lines ``(FI - CI) mod 2^16``, at least 4
    * - [112]
      - error
-     - placement error, set when the merge reports a crossing head, cleared by enabling the queue
+     - placement error, set when the merge reports a crossing head
    * - [127:113]
      - zero
      - written as 0
@@ -258,6 +258,10 @@ Fetch issue
 * A round-robin pick over the ready bitmap starts one issue at a time, and only while a tracker is free.
 * The issue takes ``n = n_next`` lines. A partial group (``n < 4 - FI[1:0]``) is held back while fewer
   than four trackers are free, so the last trackers go to reads that end a group.
+* The first queue held back this way while none is tracked becomes the tracked queue, and we count its
+  hold-backs. After its eighth it takes the next free tracker ahead of the round-robin pick, partial
+  group and all, as long as it is still ready. Tracking ends when the queue issues or is no longer ready
+  (disabled, flushing, no posted line or no credit), and a deny of the tracked queue restarts its count.
 * The issue asks ``bank(q, g)`` to reserve ``n`` ways in ``set(q, g)``, all or nothing.
 * On a grant, ``FI`` moves by ``n``, a tracker is filled, and a host read of group ``g`` goes out with
   the tracker number as its tag.
@@ -267,14 +271,27 @@ Fetch issue
 
 A bank serves one reservation at a time and picks free ways in ascending order. For a request at the bank
 port in cycle V, ``resv_done`` comes in V+5 for a grant whose tag writes did not wait, in V+3 for a deny
-and in V+5 for a deny that names a victim. Tag writes of one grant go to the four tag macros in parallel
+and in V+6 for a deny that reads victim tags. Tag writes of one grant go to the four tag macros in parallel
 with one common wait counter, so after four cycles of waiting they take the port in the fifth.
 
 Only consecutive denies of one set count towards a victim. A deny of another set restarts the count at
-1, and a grant to the counted set clears it. On the eighth deny the victim's tag is read under the tag
-port rule. A set with no filled line names no victim, and its count stays at 8. The fetch partition
-flushes one queue at a time, and a victim that arrives while another is waiting to be flushed is
-dropped, since the deny that named it recurs.
+1, and a grant to the counted set clears it. On the eighth deny the tags of every filled way of the set
+are read under the tag port rule. A set with no filled line names no victim, and its count stays at 8.
+
+The deny that names a victim also makes the bank hold that set for the denied queue A, one hold per bank.
+While the hold stands:
+
+* A reservation in the set from another queue is denied. It neither counts towards A's run nor names a
+  victim.
+* A's denies in the set keep their own count, and every eighth names the queue of the oldest filled line
+  in the set that is not A's, or no victim if there is none.
+* Reservations in other sets follow the deny run above and leave A's count alone.
+* The hold ends when A is granted in the set, or after 512 cycles in which no reservation of A in the set
+  arrived.
+
+The ways that a victim's flush frees therefore go to A. The fetch partition flushes one queue at a time,
+and a victim that arrives while another is waiting to be flushed is dropped, since the deny that named
+it recurs.
 
 When several queues have their head groups in one set, the first deny after a line of that set fills
 names that line's queue at once, and the line is flushed about 5 cycles after it fills, before a
@@ -295,7 +312,11 @@ FIFO, and the entry keeps the result beside the data. A live tracker with that q
 the bank, set and way, and the beat moves to that bank's fill register. It is written into the data
 macros in a cycle when no consume read needs them, and the line then becomes filled with its extra-line
 count captured. ``fill_ready`` means that the fill register is empty, so a bank takes at most one beat
-every two cycles. A fill whose line is no longer reserved when it is written is dropped.
+every two cycles.
+
+A line freed by an eviction or a flush never receives a later fill. A pending fill whose line is freed,
+also in the cycle it would be written, is dropped, and a reservation never takes the way of a pending
+fill. Assertions in the bank check both, and that a filled line stays reserved.
 
 A beat of a free tracker or of an unallocated quarter is dropped and counted. A beat, delivered or
 dropped, frees its FIFO entry and returns one credit, and a tracker frees after its four beats. A beat
@@ -315,10 +336,14 @@ A flush serves three cases: a disable by software (``QCTRL`` enable written 0), 
 crosses its group (a placement error), and a victim named by a bank after repeated denies. The steps are
 the same.
 
-1. Issue stops for the queue and it becomes not-ready for consumes.
+1. From the cycle the flushing bit is set, issue stops for the queue and every new consume of it is
+   answered not-ready without a lookup.
 2. We wait until the queue's issue in progress, if any, has the bank's answer (grant or deny), no tracker
    holds the queue, and no request of the queue that got a bank lookup is in flight (C1 to C9). Requests
-   without a lookup cannot commit, so polling a flushing queue does not hold the flush up.
+   without a lookup cannot commit, so polling a flushing queue does not hold the flush up. The pointer
+   cache entry counts a request with a lookup as in flight from C3 through C11, and the last
+   continuation line commits in C9, so every accepted consume of the queue has committed before the
+   flush reads ``CI``.
 3. Flush lookups free the lines ``CI`` to ``FI - 1`` in slots without a consume request. A flush lookup
    that has waited four cycles takes the slot of a consume, which then gets no lookup, is not counted
    and is answered not-ready. Without this a consume in every cycle holds the flush for good, and a queue
@@ -329,8 +354,10 @@ the same.
 
 The wait for the issue in progress closes the race of DR-14 (`Findings`_). The drain waits while the
 queue's issue is busy, and then for the trackers of the queue. The drain's tracker check is registered,
-so the issue counts as busy after a grant until its tracker is visible to that check. An assertion in
-the RTL checks that no flush frees the lines of a queue with a live tracker.
+so the issue counts as busy after a grant until its tracker is visible to that check. Assertions in the
+flush unit check that no flush frees the lines of a queue with a live tracker, that a flushing queue gets
+no consume lookup, and that no commit of the queue arrives from the cycle the flush reads ``CI`` until
+``FI`` is written.
 
 After a disable the queue is disabled and its flushing bit clears. After a placement error the queue is
 also disabled, its error bit is set and the global error register records it. A victim stays enabled,
