@@ -295,9 +295,11 @@ it recurs.
 
 When several queues have their head groups in one set, the first deny after a line of that set fills
 names that line's queue at once, and the line is flushed about 5 cycles after it fills, before a
-consumer asks for it. Such queues are flushed again and again and barely advance (DR-17 in
-:doc:`design_review`). This is open at this revision. The proposed fix keeps a freshly filled line out
-of victim choice for a while, or restarts the deny count after a fill.
+consumer asks for it. Without the set hold such queues were flushed again and again and barely advanced
+(DR-17 in :doc:`design_review`), and random bench runs with seeds 2 and 6 stalled on it. The hold keeps
+the other queues out of the set until the denied queue is granted, and both runs now finish without a
+stuck queue. The first victim of a run is still chosen among all filled lines, a freshly filled one
+included.
 
 Because the driver rings doorbells only at descriptor boundaries and no descriptor crosses a group, a
 fetch never ends inside a descriptor. A resident descriptor is therefore whole once its beats arrive
