@@ -68,5 +68,14 @@ cd $(realpath $(BUILD))/$(1)/eqcheck && eqcheck --config job.yaml > result.txt 2
   tail -5 result.txt; exit $$status
 endef
 
+# SIMULATION
+# Runs start from X in four states. The kit's cell models run without their specify blocks, whose zero
+# delays add nothing but timing checks. A run that hangs fails after SIM_WALL seconds.
+SIM_WALL := 1800
+
+# $(call simulate,TOP,FOLDER,FILES)
+simulate = printf '%s\n' +incdir+$(2) $(3) > $(2)/files.f && timeout $(SIM_WALL) poppy sim -f $(2)/files.f \
+  --top $(1) -nospecify --threads $(THREADS) --build-threads $(THREADS) > $(2)/sim.log 2>&1
+
 # SIGN-OFF
 SIGNOFF := signoff
