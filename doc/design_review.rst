@@ -5,7 +5,11 @@ Before design work began, the plan was reviewed against concrete failing cases, 
 result. Each row gives the case that breaks the plan as first written, its severity, the fix taken into
 :doc:`plan` and the test or run that covers it. Rows DR-14 and DR-15 come from the model checking
 (:doc:`plan`, Findings), DR-16 from the reset structure of the RTL, and DR-17 from random bench runs
-with other seeds, reasoned from the RTL.
+with other seeds, reasoned from the RTL. Rows DR-18 to DR-21 come from a second reading of the plan
+against the requirements. That reading also raised a flush that overlaps consumes of its queue still in
+flight, which the plan already excluded (Queue flush, step 2). Assertions in the flush engine now check
+that no consume of a flushing queue commits after ``CI`` is read, and the bench runs a directed case
+for it (``test=reconfig``, flush against consumes in flight).
 
 .. list-table::
    :header-rows: 1
@@ -172,10 +176,50 @@ with other seeds, reasoned from the RTL.
        The line is flushed about 5 cycles after it fills, before a consumer asks for it. In one random
        run three queues in one set were flushed 44 to 76 times each and barely advanced.
      - serious for throughput under set contention, not for correctness
-     - Open. The design follows its own rule (DR-10), and no fix is in the RTL at this revision. The
-       proposed fix keeps a freshly filled line out of victim choice for a while, or restarts the deny
-       count after a fill.
-     - None yet. The random run with seed 1 does not reach it.
+     - The set hold of DR-18 cures it. Once a victim is named, the other queues are refused in the set
+       until the denied queue is granted, so a refilled line is no longer flushed before it is consumed.
+       Status: in the RTL since the commit that adds the set hold.
+     - Random bench runs with seeds 2 and 6, which stalled before the set hold and finish without a
+       stuck queue after it. Seed 1 is in the regression.
+   * - DR-18
+     - Queues B and C each park two filled lines in one set and are not consumed. Queue A needs the
+       whole set. The deny limit names B, B is flushed and is ready again at once, so the round-robin
+       pick gives B its two ways back before C is flushed. C is then flushed and refetched the same
+       way. Four ways are never free together, A is never fetched, and host reads are wasted.
+     - serious
+     - The deny that names a victim makes the bank hold the set for the denied queue. Other queues are
+       refused there without counting, every eighth deny of A names the next holder, and the hold ends
+       when A is granted or after 512 cycles without a reservation of A in the set.
+     - Bench run ``test=starve`` (set hold case).
+   * - DR-19
+     - The last beat of a disabled queue's read waits in the bank's fill register behind consume reads.
+       The tracker has freed after its four beats, so the flush finds no tracker, frees the way, and the
+       late fill marks it filled. The way may already belong to another queue, which would be answered
+       with the old queue's descriptor, or a stale line keeps the old key.
+     - serious
+     - A pending fill whose line is freed is dropped, also when the free and the write fall in the same
+       cycle, and a reservation never takes the way of a pending fill. The plan had the first rule, and
+       the same-cycle case was added to the RTL.
+     - Bench run ``test=reconfig`` (fill after free, with the owner's last beat held at the host). Bank
+       assertions that no freed line receives a fill and that a filled line stays reserved.
+   * - DR-20
+     - Every tracker is busy with full groups and each freed tracker is taken again at once, so fewer
+       than four are ever free. A queue with one posted line, whose driver waits for it before posting
+       more, is held back as a partial group for as long as the load lasts.
+     - serious
+     - The first queue held back is tracked, and after its eighth hold-back it takes the next free
+       tracker ahead of the round-robin pick. A deny of the tracked queue restarts its count.
+     - Bench run ``test=starve`` (partial-group bound, with a host that completes one read at a time).
+   * - DR-21
+     - A hit with an extra line sends that line in the cycle that carries the refusal of the next
+       request. The one ``desc_queue`` port cannot name both queues, and the plan did not say which it
+       names, so the packet engine could steer a line to the wrong packet or log the refusal against
+       the wrong queue.
+     - serious for integration
+     - ``desc_queue`` names the queue of the line while ``desc_valid`` is high, else the answered queue.
+       Refusals are matched to their requests by the fixed latency. :doc:`interface` states both.
+     - Bench run ``test=cancel`` (refusal on a continuation beat), and the bench checks ``desc_queue`` on
+       every continuation beat.
 
 The review also recomputed these budgets and found them consistent: the latency of 7 cycles against the
 limit of 8, cycle C4 (tag compare to data macro address) at about 0.6 ns of 1.0 ns, the pointer row in
