@@ -54,8 +54,9 @@ wqe_cache_TOP := wqe_cache
 wqe_cache_RTL := rtl/wqe_pkg.sv rtl/wqe_cache.sv
 wqe_cache_BLACKBOX := $(PARTITIONS)
 wqe_cache_PINS := flow/wqe_cache/pins_rev_$(REVISION).tcl
-# The top reads each partition as an abstract (LEF and slow-corner timing view) of its placed database.
-wqe_cache_PARTITION_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef $(BUILD)/$(level)/$(level).lib)
+# The top reads each partition's hand-off views, its LEF and the SS and FF timing views, at every stage.
+wqe_cache_PARTITION_VIEWS := $(foreach level,$(PARTITIONS),$(addprefix $(BUILD)/$(level)/final/$(level),.lef _ss.lib _ff.lib))
+wqe_cache_BLOCK_GDS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final/$(level).gds)
 
 $(foreach level,$(LEVELS),$(eval $(level)_SDC := constraints/$(level)_func.sdc))
 
@@ -91,16 +92,14 @@ repair_INPUT := 7_scan_stitch.odb
 place_detail_INPUT := 8_repair.odb
 route_global_INPUT := 9_place_detail.odb
 
-# Partitions build their clock tree before global routing and go on to detailed routing. The top routes
-# globally from its placement until its tree is planned.
+# Every level builds its clock tree before global routing and goes on to detailed routing.
 PARTITION_STAGES := $(filter-out route_global,$(STAGES)) cts route_global route_detail
 cts_DATABASE := 10_cts
 cts_INPUT := 9_place_detail.odb
 route_detail_DATABASE := 12_route_detail
 route_detail_INPUT := 11_route_global.odb
-$(foreach level,$(PARTITIONS),$(eval $(level)_STAGES := $(PARTITION_STAGES)) \
+$(foreach level,$(LEVELS),$(eval $(level)_STAGES := $(PARTITION_STAGES)) \
   $(eval $(level)_route_global_INPUT := 10_cts.odb) $(eval $(level)_route_global_DATABASE := 11_route_global))
-wqe_cache_STAGES := $(STAGES)
 
 # $(call stage_input,LEVEL,STAGE) and $(call stage_database,LEVEL,STAGE)
 stage_input = $(or $($(1)_$(2)_INPUT),$($(2)_INPUT))
@@ -143,11 +142,6 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# TOP LEVEL
-$(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lib): $(BUILD)/%.lib: $(BUILD)/%.lef
-$(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef): $(BUILD)/%.lef: $$(dir $(BUILD)/%)9_place_detail.odb flow/scripts/abstract.tcl
-	$(call write_abstract,$(notdir $*))
-
 # FINAL LAYOUT AND HAND-OFF VIEWS
 # The final stage fills the rows and writes the database, DEF and netlist; the GDS merges the DEF with the
 # kit's cell layouts. Each timing view is written in a session with its corner alone.
@@ -159,14 +153,15 @@ KLAYOUT_TECH := $(PLATFORM)/KLayout/asap7.lyt
 define final_rules
 $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v: $(BUILD)/$(1)/final/$(1).odb
 $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/12_route_detail.odb flow/scripts/final.tcl $(FLOW_SCRIPTS) \
-  $($(1)_SDC) flow/$(1)/settings.tcl
+  $($(1)_SDC) flow/$(1)/settings.tcl $($(1)_PARTITION_VIEWS)
 	$$(call run_stage,$(1),final,12_route_detail.odb,final/$(1))
 
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def scripts/merge_gds.py
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def scripts/merge_gds.py $($(1)_BLOCK_GDS)
 	python3 scripts/merge_gds.py --def $$< --top $(1) --tech $(KLAYOUT_TECH) --out $$@ \
 	  --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-	  $(foreach master,$($(1)_MACROS),$(PLATFORM)/lef/$(master).lef) \
-	  --gds $(CELL_GDS) --lef-only '$(subst $(space),|,$($(1)_MACROS))' > $(BUILD)/$(1)/final/gds.log 2>&1 || \
+	  $(foreach master,$($(1)_MACROS),$(PLATFORM)/lef/$(master).lef) $(filter %.lef,$($(1)_PARTITION_VIEWS)) \
+	  --gds $(CELL_GDS) --lef-only '$(subst $(space),|,$($(1)_MACROS))' \
+	  $(if $($(1)_BLOCK_GDS),--block-gds $($(1)_BLOCK_GDS)) > $(BUILD)/$(1)/final/gds.log 2>&1 || \
 	  { tail -5 $(BUILD)/$(1)/final/gds.log; exit 1; }
 	@tail -3 $(BUILD)/$(1)/final/gds.log
 
@@ -183,7 +178,9 @@ endef
 
 wqe_bank_MACROS := fakeram_256x128 fakeram7_64x28
 wqe_fetch_MACROS := fakeram_256x128
-$(foreach level,$(PARTITIONS),$(eval $(call final_rules,$(level))))
+# The top holds no SRAM of its own; the partitions' GDS bring the SRAMs' LEF views.
+wqe_cache_MACROS :=
+$(foreach level,$(LEVELS),$(eval $(call final_rules,$(level))))
 
 # RUN PICTURES
 # Small placement pictures for the run records, drawn wide and scaled to 800 pixels on the long side.
@@ -232,6 +229,111 @@ check-floorplan-fails:
 	done; \
 	echo "check_floorplan fails on $(FLOORPLAN_CASE) as it should"
 
+# SCAN AND FOUR-STATE SIMULATION
+# Every chain of a level is traced from scan_in[k] to scan_out[k] in its final netlist, the top's with the
+# partitions' final netlists, and shifted in the simulator on the kit's cell models. The top takes its
+# placed netlist until it has a final one. Netlists are only read here, never rebuilt.
+SIM := $(BUILD)/sims
+CELL_MODELS := $(SIM)/cells.v
+KIT_CELL_MODELS := $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM)/verilog/stdcell/empty.v
+SRAM_MODELS := model/fakeram_256x128.v model/fakeram7_64x28.v
+SCAN_NETLISTS_wqe_bank := $(BUILD)/wqe_bank/final/wqe_bank.v
+SCAN_NETLISTS_wqe_fetch := $(BUILD)/wqe_fetch/final/wqe_fetch.v
+SCAN_NETLISTS_wqe_cache := $(firstword $(wildcard $(BUILD)/wqe_cache/final/wqe_cache.v) $(BUILD)/wqe_cache/9_place_detail.v) \
+  $(SCAN_NETLISTS_wqe_bank) $(SCAN_NETLISTS_wqe_fetch)
+
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py --out $@ $(KIT_CELL_MODELS)
+
+# $(call need_files,FILES)
+need_files = for file in $(1); do [ -f $$file ] || { echo "missing $$file"; exit 1; }; done
+
+# $(call trace_chains,LEVEL,NETLISTS,ARGUMENTS)
+trace_chains = python3 scripts/scan_chains.py --top $(1) $(addprefix --netlist ,$(2)) \
+  $(addprefix --models ,$(CELL_MODELS) $(SRAM_MODELS)) $(3)
+
+# $(call chain_files,FOLDER)
+chain_files = --out $(1)/chains.txt --table $(1)/scan_chains.svh --instance $(1)/scan_dut.svh
+
+.PHONY: scan-shift scan-shift-fails $(foreach level,$(LEVELS),scan-shift-$(level))
+scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level)) scan-shift-fails
+
+$(foreach level,$(LEVELS),scan-shift-$(level)): scan-shift-%: $(CELL_MODELS)
+	@$(call need_files,$(SCAN_NETLISTS_$*))
+	@rm -rf $(SIM)/scan_$* && mkdir -p $(SIM)/scan_$*
+	@echo "$*: scan shift of $(SCAN_NETLISTS_$*)"
+	@$(call trace_chains,$*,$(SCAN_NETLISTS_$*),$(call chain_files,$(SIM)/scan_$*)) > /dev/null || \
+	  { cat $(SIM)/scan_$*/chains.txt; exit 1; }
+	@$(call simulate,scan_shift_tb,$(SIM)/scan_$*,$(CELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLISTS_$*) tb/scan_shift_tb.sv); \
+	status=$$?; grep '^ERROR\|^scan_shift: chain [0-9]* length\|^scan_shift: all' $(SIM)/scan_$*/sim.log; \
+	[ $$status -eq 0 ] && grep -q '^scan_shift: all [0-9]* chains passed' $(SIM)/scan_$*/sim.log
+
+# A copy of the bank's netlist in which one chain skips a flop must fail the trace at that chain, and,
+# shifted against the intact netlist's chain table, fail at that chain alone.
+SCAN_BROKEN := $(SIM)/scan_broken
+SCAN_BROKEN_CHAIN := 1
+
+scan-shift-fails: $(CELL_MODELS)
+	@$(call need_files,$(SCAN_NETLISTS_wqe_bank))
+	@rm -rf $(SCAN_BROKEN) && mkdir -p $(SCAN_BROKEN)
+	@$(call trace_chains,wqe_bank,$(SCAN_NETLISTS_wqe_bank),$(call chain_files,$(SCAN_BROKEN))) > /dev/null
+	@$(call trace_chains,wqe_bank,$(SCAN_NETLISTS_wqe_bank),--break-chain $(SCAN_BROKEN_CHAIN) --broken $(SCAN_BROKEN)/wqe_bank.v)
+	@$(call trace_chains,wqe_bank,$(SCAN_BROKEN)/wqe_bank.v,) > $(SCAN_BROKEN)/trace.txt; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "scan_chains passed the broken netlist (exit $$status)"; exit 1; fi; \
+	grep '^error: ' $(SCAN_BROKEN)/trace.txt; \
+	grep -q '^error: wqe_bank: chain $(SCAN_BROKEN_CHAIN): net .* reaches flop .*, flop ' $(SCAN_BROKEN)/trace.txt || \
+	  { echo "scan_chains missed the fork in chain $(SCAN_BROKEN_CHAIN)"; exit 1; }
+	@if $(call simulate,scan_shift_tb,$(SCAN_BROKEN),$(CELL_MODELS) $(SRAM_MODELS) $(SCAN_BROKEN)/wqe_bank.v tb/scan_shift_tb.sv); \
+	then echo "the shift passed the broken netlist"; exit 1; fi; \
+	grep '^scan_shift: chain [0-9]* length' $(SCAN_BROKEN)/sim.log; \
+	chains=$$(grep -c '^scan_shift: chain [0-9]* length' $(SCAN_BROKEN)/sim.log); \
+	passed=$$(grep -c '^scan_shift: chain [0-9]* length .* pass$$' $(SCAN_BROKEN)/sim.log); \
+	grep -q '^scan_shift: chain $(SCAN_BROKEN_CHAIN) length .* FAIL$$' $(SCAN_BROKEN)/sim.log && \
+	  [ $$chains -gt 1 ] && [ $$passed -eq $$((chains - 1)) ] || \
+	  { echo "the shift did not fail at chain $(SCAN_BROKEN_CHAIN) alone"; exit 1; }
+	@echo "scan shift fails on the broken chain $(SCAN_BROKEN_CHAIN) as it should"
+
+# Four states from X on the top's RTL and on the synthesized netlists. No control output may be X or Z
+# after reset, and the stand-in in tests/cases, whose cons_ready flop has no reset, must fail on it alone.
+FOUR_STATE_RTL := $(SRAM_MODELS) rtl/wqe_pkg.sv $(filter-out rtl/wqe_pkg.sv,$(RTL_FILES))
+FOUR_STATE_GATES := $(SRAM_MODELS) $(foreach level,wqe_cache $(PARTITIONS),$(BUILD)/$(level)/1_synth.v)
+FOUR_STATE_CASE := tests/cases/four_state/unreset_cons_ready.v
+
+# $(call four_state,NAME,FILES)
+define four_state
+@$(call need_files,$(2))
+@rm -rf $(SIM)/four_state_$(1) && mkdir -p $(SIM)/four_state_$(1)
+@echo "four-state run on the $(1)"
+@$(call simulate,four_state_tb,$(SIM)/four_state_$(1),$(CELL_MODELS) $(2) tb/four_state_tb.sv); \
+status=$$?; grep '^ERROR\|^four_state: .*\(X or Z\|checked\|after reset\)' $(SIM)/four_state_$(1)/sim.log; \
+[ $$status -eq 0 ] && grep -q '^four_state: no control output unknown after reset' $(SIM)/four_state_$(1)/sim.log
+endef
+
+.PHONY: four-state four-state-rtl four-state-gates four-state-fails
+four-state: four-state-fails
+	@failed=0; \
+	for step in four-state-rtl four-state-gates; do \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "$$step FAILED"; }; \
+	done; \
+	[ $$failed -eq 0 ]
+
+four-state-rtl: $(CELL_MODELS)
+	$(call four_state,rtl,$(FOUR_STATE_RTL))
+
+four-state-gates: $(CELL_MODELS)
+	$(call four_state,gates,$(FOUR_STATE_GATES))
+
+four-state-fails: $(CELL_MODELS)
+	@rm -rf $(SIM)/four_state_case && mkdir -p $(SIM)/four_state_case
+	@if $(call simulate,four_state_tb,$(SIM)/four_state_case,$(CELL_MODELS) $(FOUR_STATE_CASE) tb/four_state_tb.sv); \
+	then echo "the four-state run passed $(FOUR_STATE_CASE)"; exit 1; fi; \
+	grep '^four_state: .*X or Z' $(SIM)/four_state_case/sim.log; \
+	grep -q '^four_state: cons_ready X or Z' $(SIM)/four_state_case/sim.log && \
+	  grep -q 'unknown control outputs after reset: 1$$' $(SIM)/four_state_case/sim.log || \
+	  { echo "the four-state run did not fail on cons_ready alone in $(FOUR_STATE_CASE)"; exit 1; }
+	@echo "four-state run fails on $(FOUR_STATE_CASE) as it should"
+
 # EARLY SIGN-OFF
 # Each level's constraints and taps, on its placed DEF where the flow placed it, else on its netlist.
 EARLY_INPUT_wqe_bank := $(BUILD)/wqe_bank/9_place_detail.def
@@ -261,6 +363,167 @@ ci:
 	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# FLAT TIMING
+# Each level hands off the parasitics of its final database. The top is timed flat with every partition's
+# netlist and parasitics, in both modes at the slow and the fast corner. FLAT_TOP=estimate takes the top's
+# globally routed database, with wires estimated from its routes, for development only: the check then
+# never passes.
+# The commands sit apart from tools/tools.mk, since every stage's stamp holds that file's sum.
+include tools/flat_timing.mk
+
+FLAT := $(BUILD)/flat_timing
+FLAT_MODES := func shift
+FLAT_CORNERS := ss ff
+FLAT_TOP := final
+FLAT_INSTANCES := u_bank0=wqe_bank u_bank1=wqe_bank u_bank2=wqe_bank u_bank3=wqe_bank u_fetch=wqe_fetch
+FLAT_CASE_LEFT_OUT := u_bank2
+
+top_netlist_final := $(BUILD)/wqe_cache/final/wqe_cache.v
+top_spef_final := $(BUILD)/wqe_cache/final/wqe_cache.spef
+top_netlist_estimate := $(FLAT)/wqe_cache_estimate.v
+top_spef_estimate := $(FLAT)/wqe_cache_estimate.spef
+FLAT_NETLISTS := $(top_netlist_$(FLAT_TOP)) $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final/$(level).v)
+FLAT_SPEF := $(top_spef_$(FLAT_TOP)) \
+  $(foreach pair,$(FLAT_INSTANCES),$(word 1,$(subst =, ,$(pair)))=$(BUILD)/$(word 2,$(subst =, ,$(pair)))/final/$(word 2,$(subst =, ,$(pair))).spef)
+FLAT_INPUTS := $(FLAT_NETLISTS) $(foreach item,$(FLAT_SPEF),$(lastword $(subst =, ,$(item)))) scripts/flat_timing.tcl \
+  $(foreach mode,$(FLAT_MODES),constraints/wqe_cache_$(mode).sdc)
+
+$(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).spef): $(BUILD)/%.spef: $(BUILD)/%.odb flow/scripts/spef.tcl $(FLOW_SCRIPTS)
+	$(call write_spef,$(notdir $*),final/$(notdir $*).odb,$@,0)
+
+$(top_netlist_estimate): $(top_spef_estimate)
+$(top_spef_estimate): $(BUILD)/wqe_cache/11_route_global.odb flow/scripts/spef.tcl
+	@mkdir -p $(@D)
+	$(call write_spef,wqe_cache,11_route_global.odb,$@,1)
+
+# $(call flat_run,MODE,CORNER,SPEF,LOG)
+define flat_run
+MODE=$(1) CORNER=$(2) SDC=constraints/wqe_cache_$(1).sdc NETLISTS="$(FLAT_NETLISTS)" SPEF="$(3)" \
+  ESTIMATE=$(if $(filter estimate,$(FLAT_TOP)),1,0) REPORTS=$(basename $(4)) $(call flat_timing,$(4))
+endef
+
+.PHONY: $(foreach level,$(LEVELS),spef-$(level)) flat-timing flat-timing-fails
+$(foreach level,$(LEVELS),spef-$(level)): spef-%: $(BUILD)/$$*/final/$$*.spef
+
+flat-timing: $(FLAT_INPUTS) flat-timing-fails
+	@runs=0; failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    $(call flat_run,$${mode},$${corner},$(FLAT_SPEF),$(FLAT)/$${mode}_$${corner}.log); status=$$?; \
+	    grep '^flat:' $(FLAT)/$${mode}_$${corner}.log; \
+	    runs=$$((runs + 1)); [ $$status -eq 0 ] || failed=$$((failed + 1)); \
+	  done; \
+	done; \
+	echo "flat timing: $$failed of $$runs runs failed"; \
+	[ $$failed -eq 0 ]
+
+# One partition copy's parasitics are left out, so the check must stop on its unannotated nets.
+flat-timing-fails: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT)
+	@$(call flat_run,func,ss,$(filter-out $(FLAT_CASE_LEFT_OUT)=%,$(FLAT_SPEF)),$(FLAT)/case_left_out.log); status=$$?; \
+	if [ $$status -ne 1 ]; then echo "flat timing passed without $(FLAT_CASE_LEFT_OUT)'s parasitics (exit $$status)"; exit 1; fi; \
+	grep -q '^flat: FAIL unannotated nets .* by level: .*$(FLAT_CASE_LEFT_OUT) [0-9]' $(FLAT)/case_left_out.log || \
+	  { echo "flat timing failed without naming $(FLAT_CASE_LEFT_OUT)'s unannotated nets"; exit 1; }; \
+	echo "flat timing fails without $(FLAT_CASE_LEFT_OUT)'s parasitics as it should"
+
+# TARGET CHECKS
+# Targets that sign-off does not measure, a line each: "target: NAME VALUE LIMIT pass|fail". Every level is
+# read from its final DEF. TARGET_STAGE=placement reads a level that has no final DEF from its detailed
+# placement instead, for development only, and each "input:" line names the stage and file read.
+TARGET_STAGE := final
+TARGET_BENCH := $(BUILD)/signoff/wqe_cache
+TARGET_SKEW_LOGS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner).log))
+TARGETS := $(BUILD)/check_targets
+TARGET_CHECK := python3 scripts/check_targets.py
+TARGET_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach master,$(sort $(foreach level,$(LEVELS),$($(level)_MACROS))),$(PLATFORM)/lef/$(master).lef)
+$(if $(filter-out final placement,$(TARGET_STAGE)),$(error TARGET_STAGE is final or placement))
+
+# $(call target_file,LEVEL,SUFFIX,PLACED)
+target_file = $(or $(if $(filter placement,$(TARGET_STAGE)),$(wildcard $(BUILD)/$(1)/final/$(1)$(2)),$(BUILD)/$(1)/final/$(1)$(2)),$(3))
+target_def = $(call target_file,$(1),.def,$(BUILD)/$(1)/9_place_detail.def)
+target_lef = $(call target_file,$(1),.lef,$(BUILD)/$(1)/$(1).lef)
+
+TARGET_RUNS := utilization channels aspect slvt bench skew
+target_utilization = --lef $(TARGET_LEFS) $(foreach level,$(PARTITIONS),--level $(level)=$(call target_def,$(level)))
+target_channels = --top $(call target_def,wqe_cache) --partition-lef $(foreach level,$(PARTITIONS),$(call target_lef,$(level)))
+target_aspect = --top $(call target_def,wqe_cache)
+target_slvt = --lef $(TARGET_LEFS) --top wqe_cache=$(call target_def,wqe_cache) \
+  $(foreach level,$(PARTITIONS),--level $(level)=$(call target_def,$(level)))
+target_bench = --run $(TARGET_BENCH)
+target_skew = --log $(TARGET_SKEW_LOGS)
+
+# Each bad input must fail, and on exactly the targets listed with it.
+TARGET_CASES := tests/cases/check_targets
+TARGET_CASE_RUNS := utilization channels aspect slvt bench bench_logs skew skew_missing
+target_case_utilization = utilization --lef $(TARGET_LEFS) --level wqe_bank=$(TARGET_CASES)/crowded_bank.def
+target_case_utilization_fails := utilization_pct.wqe_bank
+target_case_channels = channels --top $(TARGET_CASES)/wide_channel.def --partition-lef $(TARGET_CASES)/partitions.lef
+target_case_channels_fails := channel_um.u_bank0-u_fetch channel_um.u_bank2-u_fetch edge_um.u_bank0.west \
+  edge_um.u_bank2.west
+target_case_aspect = aspect --top $(TARGET_CASES)/flat_outline.def
+target_case_aspect_fails := aspect.outline
+target_case_slvt = slvt --lef $(TARGET_LEFS) --top wqe_cache=$(TARGET_CASES)/slvt_top.def \
+  --level wqe_bank=$(TARGET_CASES)/slvt_bank.def --level wqe_fetch=$(TARGET_CASES)/slvt_fetch.def
+target_case_slvt_fails := slvt_pct.wqe_bank slvt_pct.hierarchy
+target_case_bench = bench --run $(TARGET_CASES)/low_bench
+target_case_bench_fails := bench.fetch_bytes_per_cycle bench.hit_lines_per_cycle bench.consume_latency_max \
+  bench.consume_latency_fixed
+target_case_bench_logs = bench --run $(TARGET_CASES)/bench_logs
+target_case_bench_logs_fails := bench.fetch_bytes_per_cycle
+target_case_skew = skew --log $(TARGET_CASES)/skew_high.txt
+target_case_skew_fails := clock_skew_ps.func.ss
+target_case_skew_missing = skew --log $(TARGET_CASES)/skew_missing.txt
+target_case_skew_missing_fails := clock_skew_ps
+
+.PHONY: check-targets check-targets-fails
+check-targets: check-targets-fails
+	@failed=0; \
+	$(foreach check,$(TARGET_RUNS),$(TARGET_CHECK) $(check) $(target_$(check)) > $(TARGETS)/$(check).log 2>&1 || \
+	  failed=$$((failed + 1)); cat $(TARGETS)/$(check).log;) \
+	echo "check_targets: $$failed of $(words $(TARGET_RUNS)) checks failed ($(TARGET_STAGE))"; \
+	[ $$failed -eq 0 ]
+
+check-targets-fails:
+	@mkdir -p $(TARGETS)
+	@$(foreach case,$(TARGET_CASE_RUNS),$(TARGET_CHECK) $(target_case_$(case)) > $(TARGETS)/case_$(case).log 2>&1; \
+	  status=$$?; failures=$$(sed -n 's/^target: \([^ ]*\) .* fail$$/\1/p' $(TARGETS)/case_$(case).log | LC_ALL=C sort -u | xargs); \
+	  if [ $$status -ne 1 ] || [ "$$failures" != "$(sort $(target_case_$(case)_fails))" ]; then \
+	    echo "check_targets case $(case): exit $$status, failed on '$$failures', not on '$(sort $(target_case_$(case)_fails))'"; \
+	    exit 1; \
+	  fi;) \
+	echo "check_targets fails on every case in $(TARGET_CASES) as it should"
+
+# SIGN-OFF
+# The whole sign-off from a clean checkout. Every level is built to GDS, the partitions first with their
+# hand-off views, which the top reads. The three sign-off runs go one after the other, whole and into their
+# default folders, since each takes most of the machine's memory. The project's own checks follow, flat
+# timing ahead of the target checks, which read its clock skew. A failed build stops the target; after that
+# every step runs, so one pass shows every failure, and the last line counts them.
+SIGNOFF_BUILDS := $(foreach level,$(PARTITIONS),final-$(level) views-$(level)) final-wqe_cache
+SIGNOFF_RUNS := $(foreach level,$(LEVELS),signoff-$(level))
+SIGNOFF_CHECKS := flat-timing check-targets scan-shift four-state check-floorplan
+SIGNOFF_JOBS := 4
+
+.PHONY: signoff $(SIGNOFF_RUNS)
+$(SIGNOFF_RUNS): signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --record
+
+signoff:
+	@for build in $(SIGNOFF_BUILDS); do \
+	  echo "=== $$build"; \
+	  $(MAKE) --no-print-directory $$build || { echo "=== $$build FAILED"; exit 1; }; \
+	done
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "sign-off: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # MODELS

@@ -35,6 +35,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 25
 set sram_clock_pin clk
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
+set sram_clock_lead 30
 
 # TIMING REPAIR
 # Hold is repaired behind the tree on estimated wires, with a small margin: at 25 ps the margin alone

@@ -17,6 +17,7 @@ def arguments():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--gds", nargs="+", required=True)
     parser.add_argument("--lef-only", default="")
+    parser.add_argument("--block-gds", nargs="+", default=[])
     return parser.parse_args()
 
 
@@ -132,6 +133,19 @@ def main():
     for path in options.gds:
         layout.read(path)
 
+    # HARDENED PARTITIONS
+    # Each partition's own GDS fills its cell, the one cell that the kit's layouts leave empty. The cells
+    # that the top holds already, the kit's cells and the vias, which are named by their shape, are not
+    # read again.
+    if options.block_gds:
+        for cell in layout.each_cell():
+            if cell.cell_index() != top.cell_index() and cell.is_empty():
+                cell.ghost_cell = True
+        block_options = db.LoadLayoutOptions()
+        block_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+        for path in options.block_gds:
+            layout.read(path, block_options)
+
     result = db.Layout()
     result.dbu = layout.dbu
     result.create_cell(options.top).copy_tree(top)
@@ -152,6 +166,7 @@ def main():
     expected_vias = via_count(options.def_file)
     print(f"merge_gds: {len(used)} cells, {len(vias)} via cells, {via_instances} via instances, {expected_vias} vias in the DEF")
     print(f"merge_gds: LEF views kept for {', '.join(sorted(kept)) or 'none'}")
+    print(f"merge_gds: partitions from {', '.join(options.block_gds) or 'none'}")
     if not vias or via_instances < expected_vias:
         failures.append(f"{via_instances} via instances for {expected_vias} vias in the DEF")
 

@@ -31,6 +31,19 @@ proc read_constraints {sdc} {
   }
 }
 
+# Repairs slew, load and fanout, with the case analysis lifted from the level's switching_ports while the
+# wires are estimated and the limits repaired, then reads the constraints again. Sign-off holds every net
+# to the limits in every mode, but a net that the case analysis holds constant gets no wire in the estimate
+# and no slew in the timer, so the repair would never see the scan enable tree.
+proc repair_limits {args} {
+  if {[info exists ::switching_ports]} {
+    unset_case_analysis [get_ports $::switching_ports]
+  }
+  estimate_parasitics -placement
+  repair_design {*}$args
+  read_constraints $::env(SDC)
+}
+
 proc micron {value} {
   expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
@@ -119,7 +132,13 @@ proc report_stage {stage} {
     set pin [string trim $line]
     if {![string match {* *} $pin] && $pin ne ""} {
       if {!$stitched && [string match */SI $pin]} continue
-      if {abs([get_property [get_pins $pin] slack_max]) < 1e20} continue
+      # An input port that the logic never reads is listed as well, though it ends no path.
+      set object [get_pins -quiet $pin]
+      if {![llength $object]} {
+        set object [get_ports -quiet $pin]
+        if {[llength $object] && [get_property $object direction] eq "input"} continue
+      }
+      if {abs([get_property $object slack_max]) < 1e20} continue
       lappend unconstrained $pin
     }
   }

@@ -11,20 +11,27 @@ set block [ord::get_db_block]
 # Their clock pins leave the clock net for the build and are tapped from the register tree afterwards.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] getName] ni $macro_masters} continue
   set pin [$inst findITerm $sram_clock_pin]
   lappend sram_clock_pins $pin [[$pin getNet] getName]
   $pin disconnect
 }
 
 # TREE
+# A level with hardened partitions builds its own tree (flow/LEVEL/cts.tcl).
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -no_gate_clones
+if {[file exists flow/$level/cts.tcl]} {
+  source flow/$level/cts.tcl
+} else {
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -no_gate_clones
+}
 
 # SRAM TAPS
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the net one level above the register
-# leaf nearest to the pin. The SRAM is then clocked one leaf buffer ahead of the registers around it, which
-# covers the 50 ps of hold that its inputs ask for, and it loads no register leaf.
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the register leaf nearest to the pin or
+# from a net on the chain of tree buffers above it: the one that clocks the SRAM nearest to sram_clock_lead
+# ahead of the mean register arrival. That lead covers most of the 50 ps of hold that the SRAM inputs ask
+# for, and the SRAM loads no register leaf. A fixed count of levels above the leaf clocked one SRAM of the
+# fetch 125 ps ahead, since the leaves of the tree stand at different depths.
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -61,6 +68,21 @@ proc tree_source {driver} {
   return [$net getName]
 }
 
+# Late arrival of a clock net at its driver, in ps; the clock port's net counts from zero.
+proc net_arrival {net} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return 0.0
+  }
+  get_property [get_pins [$driver getName]/Y] arrival_max_rise
+}
+
+estimate_parasitics -placement
+set arrivals {}
+foreach cell [get_cells -filter "ref_name =~ $scan_flop_pattern"] {
+  lappend arrivals [get_property [get_pins [get_full_name $cell]/CLK] arrival_max_rise]
+}
+set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 foreach {pin source} $sram_clock_pins {
   set box [$pin getBBox]
@@ -80,21 +102,39 @@ foreach {pin source} $sram_clock_pins {
   if {$nearest eq ""} {
     error "cts: no register leaf on $source for [[$pin getInst] getName]"
   }
-  set feed [[$nearest findITerm A] getNet]
-  set upper [net_driver $feed]
-  if {$upper ne "" && [string match BUF* [[$upper getMaster] getName]]} {
-    set feed [[$upper findITerm A] getNet]
-  }
   set name "clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} [[$pin getInst] getName] _]"
   set buffer [odb::dbInst_create $block $sram_buffer_master $name]
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
+  set candidates [list [[$nearest findITerm Y] getNet]]
+  set net [[$nearest findITerm A] getNet]
+  while {1} {
+    lappend candidates $net
+    set upper [net_driver $net]
+    if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} break
+    set net [[$upper findITerm A] getNet]
+  }
+
+  # The buffer's own delay is timed on the leaf's input net, then the feed is chosen.
+  set feed [lindex $candidates 1]
   [$buffer findITerm A] connect $feed
   set tap [odb::dbNet_create $block "${name}_clk"]
   $tap setSigType CLOCK
   [$buffer findITerm Y] connect $tap
   $pin connect $tap
-  puts [format "cts: %s from %s, above %s %.1f um away" [[$pin getInst] getName] [$feed getName] [$nearest getName] [micron $nearest_distance]]
+  estimate_parasitics -placement
+  set buffer_delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [net_arrival $feed]}]
+  set target [expr {$register_arrival - $sram_clock_lead - $buffer_delay}]
+  foreach net $candidates {
+    if {abs([net_arrival $net] - $target) < abs([net_arrival $feed] - $target)} {
+      set feed $net
+    }
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $feed
+  puts [format "cts: %s from %s, clocked at %.1f ps against %.1f ps at the registers, beside %s %.1f um away" \
+    [[$pin getInst] getName] [$feed getName] [expr {[net_arrival $feed] + $buffer_delay}] $register_arrival \
+    [$nearest getName] [micron $nearest_distance]]
 }
 detailed_placement
 
@@ -126,7 +166,7 @@ estimate_parasitics -placement
 report_clock_skew -digits 1 > $results/reports/cts.skew_before_repair
 
 # REPAIR
-repair_design -slew_margin $slew_margin
+repair_limits -slew_margin $slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement

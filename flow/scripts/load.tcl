@@ -18,10 +18,15 @@ foreach lef $partition_lefs {
   read_lef $lef
 }
 # A stage that sets corners reads each corner's libraries (LIBERTY_SS, LIBERTY_FF, LIBERTY_TT), else the slow ones.
+# A level whose partitions have a view for each corner gives them in partition_corner_liberty.
 if {[info exists corners]} {
   define_corners {*}$corners
   foreach corner $corners {
-    foreach liberty [concat $::env(LIBERTY_[string toupper $corner]) $partition_liberty] {
+    set views $partition_liberty
+    if {[info exists partition_corner_liberty]} {
+      set views [dict get $partition_corner_liberty $corner]
+    }
+    foreach liberty [concat $::env(LIBERTY_[string toupper $corner]) $views] {
       read_liberty -corner $corner $liberty
     }
   }

@@ -13,12 +13,16 @@ close $before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/repair.limits_before
 
 # PORT BUFFERS
-# Every port meets one buffer of its own, which the later repairs keep, so the port sees a known load
-# and drive whatever logic stands behind it.
+# Every port meets one buffer of its own, so the port sees a known load and drive whatever logic stands
+# behind it. Setup repair takes out an input's buffer that does not pay for itself, which sign-off fails,
+# so a level that sets keep_port_buffers has every later repair keep them.
+if {[info exists keep_port_buffers]} {
+  set_opt_config -keep_port_buffers $keep_port_buffers
+}
 buffer_ports
 
 # ELECTRICAL LIMITS
-repair_design
+repair_limits
 
 # SETUP
 estimate_parasitics -placement

@@ -37,6 +37,15 @@ set synchronizer_first_stage {*.stage1*}
 # PLACEMENT
 set place_density 0.62
 
+# TIMING REPAIR
+# Limits are repaired with the scan enable switching, since sign-off checks them in every mode, and every
+# repair keeps the port buffers.
+set switching_ports scan_en
+set keep_port_buffers 1
+# Hold inside a partition reads 4 to 6 ps worse in flat timing than alone, so the routed repair keeps
+# 12 ps in hand.
+set routed_hold_margin 12
+
 # PARASITICS
 set signal_wire_layers {M2 M3}
 set clock_wire_layer M5

@@ -1,7 +1,17 @@
 set top wqe_cache
 set macro_masters {}
-set partition_lefs [lmap partition {wqe_bank wqe_fetch} { file join $::env(BUILD) $partition $partition.lef }]
-set partition_liberty [lmap partition {wqe_bank wqe_fetch} { file join $::env(BUILD) $partition $partition.lib }]
+
+# PARTITION VIEWS
+# Every stage reads the partitions' hand-off views, so that the floorplan is made for the blocks that the GDS
+# takes in. A stage that times one corner reads the SS views.
+set partitions {wqe_bank wqe_fetch}
+set partition_lefs [lmap partition $partitions { file join $::env(BUILD) $partition final $partition.lef }]
+set partition_corner_liberty {}
+foreach corner {ss tt ff} {
+  dict set partition_corner_liberty $corner \
+    [lmap partition $partitions { file join $::env(BUILD) $partition final ${partition}_$corner.lib }]
+}
+set partition_liberty [dict get $partition_corner_liberty ss]
 
 # FLOORPLAN
 # Banks in two columns of two around the center column, which holds the fetch partition at mid-height.
@@ -75,7 +85,14 @@ set place_density 0.55
 set signal_wire_layers {M4 M5}
 set clock_wire_layer M5
 
+# CLOCK TREE
+# Skew from the earliest to the latest register of clk over the top and the partitions, at SS and at FF,
+# and the most trim buffers ahead of one partition clock pin.
+set hierarchy_skew_limit 100
+set trim_buffer_limit 6
+
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_layer M7
+

@@ -54,6 +54,19 @@ set synchronizer_first_stage {*.stage1*}
 # PLACEMENT
 set place_density 0.64
 
+# The lookup outputs leave the consume front at mid-height for the south edge, and the event outputs
+# leave their units for the north edge, so their registers stand at the pins.
+set pin_registers {lkup_req lkup_count* lkup_counted cfg_evt_*}
+
+# TIMING REPAIR
+# Limits are repaired with the scan enable switching, since sign-off checks them in every mode, and every
+# repair keeps the port buffers.
+set switching_ports scan_en
+set keep_port_buffers 1
+# Hold inside a partition reads 4 to 6 ps worse in flat timing than alone, so the routed repair keeps
+# 12 ps in hand.
+set routed_hold_margin 12
+
 # PARASITICS
 set signal_wire_layers {M2 M3}
 set clock_wire_layer M5
