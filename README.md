@@ -22,7 +22,7 @@ partitions also go through clock tree, routing, fill, GDS and hand-off views; th
 passes sign-off's timing, electrical, routing, DRC and LVS checks (run 19), and the fetch partition
 misses setup by 25 ps (run 20). The top is placed and globally routed only. Nothing is signed off.
 
-Open items are in `tb/pending` and in the review table (DR-17, victim thrash under set contention, is
+Open items are in `signoff/pending` and in the review table (DR-17, victim thrash under set contention, is
 open). Mutant testing runs for the first time at this revision, and gate-level simulation from random
 start states fails on assertions that act before reset has reached them. Timing figures before routing
 are at the slow corner with ideal clocks and estimated wires, and the SRAMs have typical-only timing
@@ -53,7 +53,7 @@ three 1,024-bit flag arrays and a 16-entry pointer cache of full rows, which do 
 18,000 cells. [doc/plan.rst](doc/plan.rst) carries the corrected sizes. 32 trackers is the smallest
 count that meets the fetch goal; 24 would come nearest the planned size but gives about 10 bytes per
 cycle. The locked planned sizes in `signoff/*.limits.toml` are twice the requirement's estimates, which
-`tb/pending` records.
+`signoff/pending` records.
 
 ## Use
 
