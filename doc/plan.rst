@@ -275,16 +275,18 @@ and in V+6 for a deny that reads victim tags. Tag writes of one grant go to the 
 with one common wait counter, so after four cycles of waiting they take the port in the fifth.
 
 Only consecutive denies of one set count towards a victim. A deny of another set restarts the count at
-1, and a grant to the counted set clears it. On the eighth deny the tags of every filled way of the set
-are read under the tag port rule. A set with no filled line names no victim, and its count stays at 8.
+1, and a grant to the counted set or a fill of one of its lines clears it. On the eighth deny the tags of
+every filled way of the set are read under the tag port rule. A set with no filled line names no victim,
+and its count stays at 8 until a fill clears it. A line is therefore named only after eight denies of its
+set that came after it filled.
 
 The deny that names a victim also makes the bank hold that set for the denied queue A, one hold per bank.
 While the hold stands:
 
 * A reservation in the set from another queue is denied. It neither counts towards A's run nor names a
   victim.
-* A's denies in the set keep their own count, and every eighth names the queue of the oldest filled line
-  in the set that is not A's, or no victim if there is none.
+* A's denies in the set keep their own count, which a fill in the set also clears, and every eighth names
+  the queue of the oldest filled line in the set that is not A's, or no victim if there is none.
 * Reservations in other sets follow the deny run above and leave A's count alone.
 * The hold ends when A is granted in the set, or after 512 cycles in which no reservation of A in the set
   arrived.
@@ -293,13 +295,15 @@ The ways that a victim's flush frees therefore go to A. The fetch partition flus
 and a victim that arrives while another is waiting to be flushed is dropped, since the deny that named
 it recurs.
 
-When several queues have their head groups in one set, the first deny after a line of that set fills
-names that line's queue at once, and the line is flushed about 5 cycles after it fills, before a
-consumer asks for it. Without the set hold such queues were flushed again and again and barely advanced
-(DR-17 in :doc:`design_review`), and random bench runs with seeds 2 and 6 stalled on it. The hold keeps
-the other queues out of the set until the denied queue is granted, and both runs now finish without a
-stuck queue. The first victim of a run is still chosen among all filled lines, a freshly filled one
-included.
+The fill rule gives the owner of a line time to consume it before the line can be named. Without it, a
+run that had reached 8 while the set held only lines on their way named the first line to fill at the
+next deny, and the line was flushed about 5 cycles after it filled, before a consumer asked for it.
+Queues with their head groups in one set were flushed again and again and barely advanced (DR-17 in
+:doc:`design_review`). The set hold keeps third queues out of the set, but it cannot help two queues
+that need the same set, since the queue whose lines fill is then the victim itself. In random bench runs
+with seeds 7 and 8, two pairs of queues flushed each other in turn for 30,000 cycles, and the drain ended
+with stuck queues. With the fill rule both runs finish, and so do seeds 1 to 60. The issue starts at most
+one reservation every 11 cycles, so a line is named at least 78 cycles after the last fill of its set.
 
 Because the driver rings doorbells only at descriptor boundaries and no descriptor crosses a group, a
 fetch never ends inside a descriptor. A resident descriptor is therefore whole once its beats arrive

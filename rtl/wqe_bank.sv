@@ -207,6 +207,8 @@ module wqe_bank (
     .fill_pending      (fill_pending),
     .fill_pending_set  (fill_pending_set),
     .fill_pending_way  (fill_pending_way),
+    .fill_done         (fill_done),
+    .fill_done_set     (fill_done_set),
     .reserve_valid     (reserve_valid),
     .reserve_ways      (reserve_ways),
     .reserve_offsets   (reserve_offsets),

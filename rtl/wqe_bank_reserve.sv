@@ -22,6 +22,8 @@ module wqe_bank_reserve (
   input  logic         fill_pending,
   input  logic [5:0]   fill_pending_set,
   input  logic [1:0]   fill_pending_way,
+  input  logic         fill_done,
+  input  logic [5:0]   fill_done_set,
   output logic         reserve_valid,
   output logic [3:0]   reserve_ways,
   output logic [7:0]   reserve_offsets,
@@ -90,10 +92,13 @@ module wqe_bank_reserve (
   logic [7:0]  line_ways;
   logic        deny_same;
   logic [3:0]  deny_next;
+  logic        deny_fill;
+  logic        run_fill;
   logic        victim_due;
   logic        run_victim;
   logic [3:0]  hold_next;
   logic        hold_due;
+  logic        hold_fill;
   logic        hold_victim;
   logic        victim_read;
   logic [3:0]  victim_other;
@@ -192,38 +197,41 @@ module wqe_bank_reserve (
   end
 
   // DENY RUN
-  // Requests in a held set leave the run alone.
+  // Requests in a held set leave the run alone. A fill in the counted set starts the run again, so a line
+  // is named only after eight denies that came after it filled, which gives its consumer time to take it.
   assign deny_same = deny_count != 4'd0 && deny_set == req_set;
   assign deny_next = deny_same ? deny_count + 4'd1 : 4'd1;
   assign victim_due = deny_next >= VICTIM_DENIES;
   assign run_victim = decide_valid && !held && !grant && victim_due && |set_filled;
+  assign deny_fill = fill_done && fill_done_set == req_set;
+  assign run_fill = fill_done && fill_done_set == deny_set;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       deny_count <= 4'd0;
       deny_set <= 6'd0;
-    end else if (decide_valid && !held && grant) begin
-      if (deny_set == req_set) begin
-        deny_count <= 4'd0;
-      end
-    end else if (decide_valid && !held) begin
+    end else if (decide_valid && !held && !grant) begin
       deny_set <= req_set;
-      if (victim_due && |set_filled) begin
+      if (deny_fill || (victim_due && |set_filled)) begin
         deny_count <= 4'd0;
       end else if (victim_due) begin
         deny_count <= VICTIM_DENIES;
       end else begin
         deny_count <= deny_next;
       end
+    end else if ((decide_valid && !held && grant && deny_set == req_set) || run_fill) begin
+      deny_count <= 4'd0;
     end
   end
 
   // SET HOLD
   // The run that names a victim also holds its set for the denied queue, so the ways that the flush frees
   // go to that queue. Its own denies go on counting, and every eighth names the oldest line of another
-  // queue. The hold ends with a grant to the queue or after 512 cycles without a request of it there.
+  // queue. A fill in the held set starts that count again. The hold ends with a grant to the queue or after
+  // 512 cycles without a request of it there.
   assign hold_next = hold_count + 4'd1;
   assign hold_due = hold_next >= VICTIM_DENIES;
+  assign hold_fill = fill_done && fill_done_set == hold_set;
   assign hold_victim = decide_valid && held_own && !grant && hold_due && |set_filled;
   assign victim_read = run_victim || hold_victim;
 
@@ -240,7 +248,7 @@ module wqe_bank_reserve (
       hold_idle <= 9'd0;
       if (grant) begin
         hold_valid <= 1'b0;
-      end else if (hold_due && |set_filled) begin
+      end else if (hold_fill || (hold_due && |set_filled)) begin
         hold_count <= 4'd0;
       end else if (hold_due) begin
         hold_count <= VICTIM_DENIES;
@@ -251,6 +259,9 @@ module wqe_bank_reserve (
       hold_valid <= 1'b0;
     end else if (hold_valid) begin
       hold_idle <= hold_idle + 9'd1;
+      if (hold_fill) begin
+        hold_count <= 4'd0;
+      end
     end
   end
 
