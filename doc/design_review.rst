@@ -176,11 +176,13 @@ for it (``test=reconfig``, flush against consumes in flight).
        The line is flushed about 5 cycles after it fills, before a consumer asks for it. In one random
        run three queues in one set were flushed 44 to 76 times each and barely advanced.
      - serious for throughput under set contention, not for correctness
-     - The set hold of DR-18 cures it. Once a victim is named, the other queues are refused in the set
-       until the denied queue is granted, so a refilled line is no longer flushed before it is consumed.
-       Status: in the RTL since the commit that adds the set hold.
-     - Random bench runs with seeds 2 and 6, which stalled before the set hold and finish without a
-       stuck queue after it. Seed 1 is in the regression.
+     - A fill in the set clears its deny count and its hold count, so a line is named only after eight
+       denies that came after it filled. The set hold of DR-18 alone does not cure it, since with two
+       queues in one set the queue whose lines fill is the victim itself. Status: in the RTL since the
+       commit that clears the count on a fill.
+     - Random bench runs with seeds 2 and 6 stalled before the set hold, and seeds 7 and 8 still stalled
+       with it. With the fill rule seeds 1 to 60 finish without a stuck queue. Seed 1 is in the
+       regression.
    * - DR-18
      - Queues B and C each park two filled lines in one set and are not consumed. Queue A needs the
        whole set. The deny limit names B, B is flushed and is ready again at once, so the round-robin
