@@ -400,7 +400,7 @@ $(top_spef_estimate): $(BUILD)/wqe_cache/11_route_global.odb flow/scripts/spef.t
 
 # $(call flat_run,MODE,CORNER,SPEF,LOG)
 define flat_run
-MODE=$(1) CORNER=$(2) SDC=constraints/wqe_cache_$(1).sdc NETLISTS="$(FLAT_NETLISTS)" SPEF="$(3)" \
+TOP=wqe_cache MODE=$(1) CORNER=$(2) SDC=constraints/wqe_cache_$(1).sdc NETLISTS="$(FLAT_NETLISTS)" SPEF="$(3)" \
   ESTIMATE=$(if $(filter estimate,$(FLAT_TOP)),1,0) REPORTS=$(basename $(4)) $(call flat_timing,$(4))
 endef
 
@@ -412,7 +412,7 @@ flat-timing: $(FLAT_INPUTS) flat-timing-fails
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    $(call flat_run,$${mode},$${corner},$(FLAT_SPEF),$(FLAT)/$${mode}_$${corner}.log); status=$$?; \
-	    grep '^flat:' $(FLAT)/$${mode}_$${corner}.log; \
+	    grep -E '^(flat|error|note):' $(FLAT)/$${mode}_$${corner}.log; \
 	    runs=$$((runs + 1)); [ $$status -eq 0 ] || failed=$$((failed + 1)); \
 	  done; \
 	done; \
@@ -423,8 +423,11 @@ flat-timing: $(FLAT_INPUTS) flat-timing-fails
 flat-timing-fails: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT)
 	@$(call flat_run,func,ss,$(filter-out $(FLAT_CASE_LEFT_OUT)=%,$(FLAT_SPEF)),$(FLAT)/case_left_out.log); status=$$?; \
-	if [ $$status -ne 1 ]; then echo "flat timing passed without $(FLAT_CASE_LEFT_OUT)'s parasitics (exit $$status)"; exit 1; fi; \
-	grep -q '^flat: FAIL unannotated nets .* by level: .*$(FLAT_CASE_LEFT_OUT) [0-9]' $(FLAT)/case_left_out.log || \
+	grep -E '^(flat|error):' $(FLAT)/case_left_out.log; \
+	if [ $$status -ne 1 ]; then echo "flat timing did not fail without $(FLAT_CASE_LEFT_OUT)'s parasitics (exit $$status)"; exit 1; fi; \
+	grep -q '^flat: unannotated_nets\.$(FLAT_CASE_LEFT_OUT) func ss [1-9]' $(FLAT)/case_left_out.log && \
+	grep -q '^error: nets without parasitics, by level: .*$(FLAT_CASE_LEFT_OUT) [1-9]' $(FLAT)/case_left_out.log && \
+	grep -q '^flat: result func ss FAIL$$' $(FLAT)/case_left_out.log || \
 	  { echo "flat timing failed without naming $(FLAT_CASE_LEFT_OUT)'s unannotated nets"; exit 1; }; \
 	echo "flat timing fails without $(FLAT_CASE_LEFT_OUT)'s parasitics as it should"
 
