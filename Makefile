@@ -124,7 +124,7 @@ $(BUILD)/$(1)/$(call stage_database,$(1),$(stage)).odb: $(BUILD)/$(1)/$(stage).s
 	$$(call run_stage,$(1),$(stage),$(call stage_input,$(1),$(stage)),$(call stage_database,$(1),$(stage)))
 )
 
-$(BUILD)/$(1)/9_place_detail.def $(BUILD)/$(1)/9_place_detail.v: $(BUILD)/$(1)/9_place_detail.odb
+$(BUILD)/$(1)/9_place_detail.def $(BUILD)/$(1)/9_place_detail.v: $(BUILD)/$(1)/9_place_detail.odb ;
 
 $(BUILD)/$(1)/%.png: $(BUILD)/$(1)/9_place_detail.odb
 	QT_QPA_PLATFORM=offscreen LEVEL=$(1) PLATFORM=$(PLATFORM) DEF=$(BUILD)/$(1)/$$*.def IMAGE=$$@ \
@@ -151,7 +151,7 @@ KLAYOUT_TECH := $(PLATFORM)/KLayout/asap7.lyt
 
 # $(call final_rules,LEVEL)
 define final_rules
-$(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v: $(BUILD)/$(1)/final/$(1).odb
+$(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v: $(BUILD)/$(1)/final/$(1).odb ;
 $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/12_route_detail.odb flow/scripts/final.tcl $(FLOW_SCRIPTS) \
   $($(1)_SDC) flow/$(1)/settings.tcl $($(1)_PARTITION_VIEWS)
 	$$(call run_stage,$(1),final,12_route_detail.odb,final/$(1))
@@ -165,7 +165,7 @@ $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def scripts/merge_gds.py 
 	  { tail -5 $(BUILD)/$(1)/final/gds.log; exit 1; }
 	@tail -3 $(BUILD)/$(1)/final/gds.log
 
-$(BUILD)/$(1)/final/$(1).lef: $(BUILD)/$(1)/final/$(1)_ss.lib
+$(BUILD)/$(1)/final/$(1).lef: $(BUILD)/$(1)/final/$(1)_ss.lib ;
 $(foreach corner,$(VIEW_CORNERS),
 $(BUILD)/$(1)/final/$(1)_$(corner).lib: $(BUILD)/$(1)/final/$(1).odb flow/scripts/views.tcl $($(1)_SDC) $(FLOW_SCRIPTS)
 	$$(call write_view,$(1),$(corner))
