@@ -26,12 +26,21 @@ if {[file exists flow/$level/cts.tcl]} {
   clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -no_gate_clones
 }
 
+# PORT BUDGETS
+# The constraints are read again with the tree built, so the port delays count from its mean arrival and
+# the SRAM taps below are judged on those budgets.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+
 # SRAM TAPS
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the register leaf nearest to the pin or
-# from a net on the chain of tree buffers above it: the one that clocks the SRAM nearest to sram_clock_lead
-# ahead of the mean register arrival. That lead covers most of the 50 ps of hold that the SRAM inputs ask
-# for, and the SRAM loads no register leaf. A fixed count of levels above the leaf clocked one SRAM of the
-# fetch 125 ps ahead, since the leaves of the tree stand at different depths.
+# Each SRAM gets a buffer of its own beside its clock pin, so it loads no register leaf. The buffer is fed
+# from the register leaf nearest to the pin or from a net on the chain of tree buffers above it. The fakeram
+# inputs ask for 50 ps of hold, so an SRAM clocked with its registers needs hold buffers on most of them,
+# and one clocked ahead gives that time up from the setup of its inputs. Each net on the chain is tried, and
+# the feed is the one whose worse margin is largest: the setup slack of the SRAM inputs over
+# sram_setup_reserve, or their hold slack over sram_hold_reserve. One lead for every SRAM put 800 hold
+# buffers on the write data of the bank's data SRAMs, which have 600 ps of setup to spare, and left the
+# tag SRAMs, whose address comes from a port late in the cycle, little setup.
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -68,15 +77,6 @@ proc tree_source {driver} {
   return [$net getName]
 }
 
-# Late arrival of a clock net at its driver, in ps; the clock port's net counts from zero.
-proc net_arrival {net} {
-  set driver [net_driver $net]
-  if {$driver eq ""} {
-    return 0.0
-  }
-  get_property [get_pins [$driver getName]/Y] arrival_max_rise
-}
-
 estimate_parasitics -placement
 set arrivals {}
 foreach cell [get_cells -filter "ref_name =~ $scan_flop_pattern"] {
@@ -102,10 +102,19 @@ foreach {pin source} $sram_clock_pins {
   if {$nearest eq ""} {
     error "cts: no register leaf on $source for [[$pin getInst] getName]"
   }
-  set name "clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} [[$pin getInst] getName] _]"
+  set sram [[$pin getInst] getName]
+  set name "clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} $sram _]"
   set buffer [odb::dbInst_create $block $sram_buffer_master $name]
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
+  set tap [odb::dbNet_create $block "${name}_clk"]
+  $tap setSigType CLOCK
+  [$buffer findITerm Y] connect $tap
+  $pin connect $tap
+  set clock_input [get_pins -of_objects [get_cells $sram] -filter "lib_pin_name == $sram_clock_pin"]
+  set inputs [get_pins -of_objects [get_cells $sram] -filter "direction == input && lib_pin_name != $sram_clock_pin"]
+
+  # Candidates from the leaf up, so from the latest clock to the earliest.
   set candidates [list [[$nearest findITerm Y] getNet]]
   set net [[$nearest findITerm A] getNet]
   while {1} {
@@ -114,27 +123,23 @@ foreach {pin source} $sram_clock_pins {
     if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} break
     set net [[$upper findITerm A] getNet]
   }
-
-  # The buffer's own delay is timed on the leaf's input net, then the feed is chosen.
-  set feed [lindex $candidates 1]
-  [$buffer findITerm A] connect $feed
-  set tap [odb::dbNet_create $block "${name}_clk"]
-  $tap setSigType CLOCK
-  [$buffer findITerm Y] connect $tap
-  $pin connect $tap
-  estimate_parasitics -placement
-  set buffer_delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [net_arrival $feed]}]
-  set target [expr {$register_arrival - $sram_clock_lead - $buffer_delay}]
+  set feed ""
   foreach net $candidates {
-    if {abs([net_arrival $net] - $target) < abs([net_arrival $feed] - $target)} {
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    set lead [expr {$register_arrival - [get_property $clock_input arrival_max_rise]}]
+    set setup [tcl::mathfunc::min {*}[lmap input $inputs { get_property $input slack_max }]]
+    set hold [tcl::mathfunc::min {*}[lmap input $inputs { get_property $input slack_min }]]
+    [$buffer findITerm A] disconnect
+    puts [format "cts: %s on %s leads by %.1f ps, input setup %.1f ps, hold %.1f ps" $sram [$net getName] $lead $setup $hold]
+    set margin [expr {min($setup - $sram_setup_reserve, $hold - $sram_hold_reserve)}]
+    if {$feed eq "" || $margin > $best_margin} {
       set feed $net
+      set best_margin $margin
     }
   }
-  [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $feed
-  puts [format "cts: %s from %s, clocked at %.1f ps against %.1f ps at the registers, beside %s %.1f um away" \
-    [[$pin getInst] getName] [$feed getName] [expr {[net_arrival $feed] + $buffer_delay}] $register_arrival \
-    [$nearest getName] [micron $nearest_distance]]
+  puts [format "cts: %s from %s, beside %s %.1f um away" $sram [$feed getName] [$nearest getName] [micron $nearest_distance]]
 }
 detailed_placement
 
@@ -158,17 +163,19 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   }
 }
 
-# PORT BUDGETS
-# The constraints are read again with the tree built, so the port delays count from its mean arrival.
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
+# REPAIR
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $results/reports/cts.skew_before_repair
-
-# REPAIR
 repair_limits -slew_margin $slew_margin
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+if {[info exists hold_cells]} {
+  unset_dont_use $hold_cells
+}
+set hold_options [list -hold_margin $hold_margin -max_buffer_percent 40]
+if {[info exists hold_missed_only] && $hold_missed_only} {
+  lappend hold_options -hold_missed_only
+}
+repair_timing -hold {*}$hold_options
 detailed_placement
 check_placement -verbose -report_file_name $results/reports/cts.placement
 global_connect

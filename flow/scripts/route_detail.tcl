@@ -13,8 +13,15 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 # Hold comes out some 10 ps worse on extracted wires than behind the tree, mostly at the SRAM inputs, and
 # long repair nets come out slower, so the routed design is repaired to the margins once more.
 set rules $::env(PLATFORM)/rcx_patterns.rules
-repair_routed_timing -hold_margin $routed_hold_margin -design_args [list -slew_margin $slew_margin] \
-  -extract_args [list -ext_model_file $rules] -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+if {[info exists hold_cells]} {
+  unset_dont_use $hold_cells
+}
+set repair_options [list -hold_margin $routed_hold_margin -design_args [list -slew_margin $slew_margin] \
+  -extract_args [list -ext_model_file $rules] -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]]
+if {[info exists hold_missed_only] && $hold_missed_only} {
+  lappend repair_options -hold_args -hold_missed_only
+}
+repair_routed_timing {*}$repair_options
 
 # The database is written before extraction, which drops the router's patches.
 write_db $results/12_route_detail.odb

@@ -37,11 +37,24 @@ set synchronizer_first_stage {*.stage1*}
 # PLACEMENT
 set place_density 0.62
 
+# CLOCK TREE
+# Margins that place each SRAM's clock between the setup and the hold of its inputs, on the estimate before
+# repair (see the SRAM taps of the tree stage).
+set sram_setup_reserve 0
+set sram_hold_reserve 15
+
 # TIMING REPAIR
 # Limits are repaired with the scan enable switching, since sign-off checks them in every mode, and every
 # repair keeps the port buffers.
 set switching_ports scan_en
 set keep_port_buffers 1
+# Hold is also repaired with the kit's delay cells, which the general list bars with every fractional drive.
+# At the fast corner an HB4 gives 35 ps for 0.10 um2 against 14 ps for 0.07 um2 of a BUFx2, and the bank's
+# hold cells went from 1,700 to 860.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# Hold repair pads only the ends under the margin. By default it also padded ends that met it, and the
+# routed repair of the fetch put 1,566 buffers on 228 failing ends, against 257 with this.
+set hold_missed_only 1
 # Hold inside a partition reads 4 to 6 ps worse in flat timing than alone, so the routed repair keeps
 # 12 ps in hand.
 set routed_hold_margin 12

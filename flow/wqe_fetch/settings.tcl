@@ -18,7 +18,9 @@ set macro_halo 1.08
 # PINS
 # Bank interfaces on the west and east bands, register access north, the rest south; first match counts.
 set pin_layers_horizontal M4
-set pin_layers_vertical {M3 M5}
+# The south edge holds 136 pins in 42 um; on M5 they packed against the supply straps, which reach the
+# die edge there, and left 90 router markers that no round cleared.
+set pin_layers_vertical M3
 set pin_sides {
   lkup_valid* {left right}
   resv_valid* {left right}
@@ -52,17 +54,32 @@ set scan_chain_limit 1200
 set synchronizer_first_stage {*.stage1*}
 
 # PLACEMENT
-set place_density 0.64
+# At 0.64 the cells gathered in the middle, global routing found 13.5% of the die over what the router can
+# fill, and the detours left setup at -145 ps after routing. At 0.50 that share is 7.6% and setup is met.
+set place_density 0.50
 
 # The lookup outputs leave the consume front at mid-height for the south edge, and the event outputs
 # leave their units for the north edge, so their registers stand at the pins.
 set pin_registers {lkup_req lkup_count* lkup_counted cfg_evt_*}
+
+# CLOCK TREE
+# Margins that place each SRAM's clock between the setup and the hold of its inputs, on the estimate before
+# repair (see the SRAM taps of the tree stage).
+set sram_setup_reserve 0
+set sram_hold_reserve 15
 
 # TIMING REPAIR
 # Limits are repaired with the scan enable switching, since sign-off checks them in every mode, and every
 # repair keeps the port buffers.
 set switching_ports scan_en
 set keep_port_buffers 1
+# Hold is also repaired with the kit's delay cells, which the general list bars with every fractional drive.
+# At the fast corner an HB4 gives 35 ps for 0.10 um2 against 14 ps for 0.07 um2 of a BUFx2, and the bank's
+# hold cells went from 1,700 to 860.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# Hold repair pads only the ends under the margin. By default it also padded ends that met it, and the
+# routed repair of the fetch put 1,566 buffers on 228 failing ends, against 257 with this.
+set hold_missed_only 1
 # Hold inside a partition reads 4 to 6 ps worse in flat timing than alone, so the routed repair keeps
 # 12 ps in hand.
 set routed_hold_margin 12
