@@ -437,6 +437,9 @@ package wqe_ref;
           not_ready++;
           queues[resp_queue].not_ready++;
         end
+        if (desc_queue != 10'(cont_queue)) begin
+          return fail($sformatf("desc_queue %0d on continuation line %h of queue %0d", desc_queue, cont_index - 16'd1, cont_queue));
+        end
       end else if (resp_queue < 0) begin
         if (valid) return fail("desc_valid with no request and no continuation owed");
         return 1;

@@ -179,6 +179,7 @@ module wqe_tb;
   request_t in_flight[$];
   int next_serial = 0;
   byte outcome[int];                      // serial -> "H" hit, "N" not-ready, "L" not-ready carrying a continuation
+  int answer_queue[int];                  // serial -> desc_queue of its answer
 
   doorbell_t doorbell_fifo[$];
   bit doorbell_presented = 0;
@@ -190,6 +191,9 @@ module wqe_tb;
   int host_extra_delay = 0;
   bit host_hold = 0;                      // completions wait while set
   bit host_reverse = 0;                   // beats of a read in descending order
+  bit held_queue[int];                    // completions of these queues wait
+  int held_beat_queue = -1;               // one quarter of this queue's reads waits
+  int held_beat = 0;
   int rdreq_ready_pct = 100;
   int credits = 0;
   int credit_pulses = 0;
@@ -444,6 +448,7 @@ module wqe_tb;
     if (desc_valid) lines_seen++;
     if (queue == trace_queue && queue >= 0) $display("%0d: trace answer hit %0d valid %0d CI %h", cycle, desc_hit, desc_valid, model.queues[queue].ci);
     if (desc_resp) begin
+      answer_queue[serial] = int'(desc_queue);
       if (desc_hit) begin
         hits_seen++;
         outcome[serial] = "H";
@@ -532,16 +537,18 @@ module wqe_tb;
 
     if (host_hold) return;
     for (int t = 0; t < NUM_TAGS; t++) begin
-      if (host[t].busy && host[t].due <= cycle) candidates.push_back(t);
+      if (host[t].busy && host[t].due <= cycle && !held_queue.exists(host[t].info.queue) && beat_free(t) != 0) candidates.push_back(t);
     end
     if (candidates.size() == 0) return;
     begin
       int tag;
       int beat;
+      bit [3:0] free;
       tag = host_reverse ? candidates[0] : candidates[pick(0, candidates.size() - 1)];
+      free = beat_free(tag);
       beat = -1;
       for (int b = 0; b < 4; b++) begin
-        if (host[tag].left[b]) begin
+        if (free[b]) begin
           if (host_reverse || beat < 0 || chance(50)) beat = b;
         end
       end
@@ -567,6 +574,14 @@ module wqe_tb;
         reads_outstanding--;
       end
     end
+  endfunction
+
+  // Beats of a read that the host may send now
+  function automatic bit [3:0] beat_free(int tag);
+    bit [3:0] free;
+    free = host[tag].left;
+    if (host[tag].info.queue == held_beat_queue && held_beat_queue >= 0) free[held_beat] = 0;
+    return free;
   endfunction
 
   // PROTOCOL ASSERTIONS
@@ -623,7 +638,8 @@ module wqe_tb;
     if (checking && rst_n && accepted_void == 0 && cycle > void_until) begin
       assert (desc_resp == accepted_pipe[LATENCY]) else fail($sformatf("desc_resp %0d but a request was %0saccepted %0d cycles earlier",
                                                                           desc_resp, accepted_pipe[LATENCY] ? "" : "not ", LATENCY));
-      if (desc_resp) begin
+      // a refusal on a continuation beat names the beat's queue, which the model checks
+      if (desc_resp && !desc_valid) begin
         assert (desc_queue == accepted_queue[LATENCY]) else fail("desc_queue differs from the queue accepted 7 cycles earlier");
       end
     end
@@ -1017,7 +1033,10 @@ module wqe_tb;
     if (credits != FIFO_CREDITS) fail($sformatf("%0d credits after the core reset, expected %0d", credits, FIFO_CREDITS));
   endtask
 
+  // The design's assertions stay off until both resets have acted. A netlist starts from random
+  // flops, and its reset pipeline holds random values for the first cycles.
   task automatic start_up();
+    $assertoff(0, dut);
     rst_n = 0;
     hresetn = 0;
     clocks(24);
@@ -1027,6 +1046,7 @@ module wqe_tb;
     hresetn = 1;
     clocks(2);
     wait_credits();
+    $asserton(0, dut);
     hclocks(10);
   endtask
 
@@ -1093,7 +1113,22 @@ module wqe_tb;
     inject_data = $test$plusargs("inject");
     host_round_trip = int'(HOST_ROUND_TRIP_NS / period_ns + 0.5);
     start_up();
-    case (test_name)
+    // one run may name several tests, separated by commas
+    begin
+      int from;
+      from = 0;
+      for (int k = 0; k <= test_name.len(); k++) begin
+        if (k == test_name.len() || test_name[k] == ",") begin
+          run_test(test_name.substr(from, k - 1));
+          from = k + 1;
+        end
+      end
+    end
+    finish();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "one_line": test_one_line();
       "stream": test_stream();
@@ -1106,10 +1141,10 @@ module wqe_tb;
       "ahb": test_ahb();
       "full": test_full();
       "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
+      "starve": test_starve();
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    finish();
-  end
+  endtask
 
   task automatic finish();
     clocks(20);

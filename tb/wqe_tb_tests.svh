@@ -441,6 +441,44 @@
     end
     reg_read(REG_CNT_DROP, drops);
     if (drops - drops_before < 3) fail($sformatf("CNT_DROP rose by %0d for 3 beats of free trackers", drops - drops_before));
+
+    continuation_refusal();
+  endtask
+
+  // REFUSAL ON A CONTINUATION BEAT
+  // A 2-line hit of one queue in cycle 0, then a queue of another bank polled from cycle 1 on. Its first
+  // answer falls on the continuation beat, which names the first queue. That request was counted, so
+  // its queue is repaired in that slot, and the answer four slots later is looked up at the true CI.
+  task automatic continuation_refusal();
+    int first;
+    int second;
+    int head;
+    int polls[$];
+    string pattern;
+    first = 20;
+    second = 21;
+    configure(first, 5, 16);
+    configure(second, 5, 16);
+    write_descriptor(first, 1);
+    for (int k = 0; k < 8; k++) write_descriptor(second, 0);
+    ring_doorbell(first);
+    ring_doorbell(second);
+    wait_fetched(first);
+    wait_fetched(second);
+
+    head = plan_consume(first);
+    for (int k = 0; k < 8; k++) polls.push_back(plan_consume(second));
+    wait_consumes();
+    pattern = "";
+    foreach (polls[k]) pattern = $sformatf("%s%c", pattern, outcome[polls[k]]);
+    if (outcome[head] != "H") fail($sformatf("2-line head of queue %0d answered %c", first, outcome[head]));
+    if (pattern != "LNNNHHHH") fail($sformatf("queue %0d polled after a 2-line hit answered %s, expected LNNNHHHH", second, pattern));
+    if (answer_queue[polls[0]] != first) fail($sformatf("refusal on the continuation beat names queue %0d, the beat is of queue %0d",
+                                                        answer_queue[polls[0]], first));
+    if (answer_queue[polls[1]] != second) fail($sformatf("not-ready answer names queue %0d, expected %0d", answer_queue[polls[1]], second));
+    drain(second);
+    check_pointers(first, 1);
+    check_pointers(second, 1);
   endtask
 
   // RECONFIGURE, PLACEMENT ERROR, PARKED QUEUE
@@ -575,6 +613,111 @@
       if (flushes == value) fail("no victim flush counted for the parked queue");
       if (denies < 8) fail($sformatf("only %0d denies counted previous the victim flush", denies));
     end
+
+    flush_against_consumes();
+    fill_after_free();
+  endtask
+
+  // FLUSH AGAINST CONSUMES IN FLIGHT
+  // A queue streams 4-line descriptors at one line a cycle while its disable lands at a swept offset.
+  // The flush must wait for every accepted consume, continuation lines included, so CI, FI and the
+  // lines delivered after the queue is enabled again agree with the model.
+  task automatic flush_against_consumes();
+    int queue;
+    int saved_trip;
+    int cuts;
+    bit [31:0] pointers;
+    queue = 44;
+    saved_trip = host_round_trip;
+    host_round_trip = 150;
+    configure(queue, 7, 32);
+    cuts = 0;
+    for (int offset = 0; offset < 16; offset += 2) begin
+      bit [15:0] ci_before;
+      int limit;
+      void'(post(queue, 32, MIX_LONG));
+      wait_fetched(queue);
+      ci_before = model.queues[queue].ci;
+      side_done = 0;
+      fork
+        begin
+          disable_queue(queue);
+          side_done = 1;
+        end
+      join_none
+      clocks(offset);
+      limit = cycle + 60;
+      while (cycle < limit) begin
+        if (consume_plan.size() < 2) void'(plan_consume(queue));
+        @(posedge clk);
+      end
+      wait_side();
+      wait_consumes();
+      check_pointers(queue, 0);
+      reg_read(queue_address(queue, WORD_PTR), pointers);
+      if (pointers[31:16] != model.queues[queue].ci) fail($sformatf("offset %0d: FI %h after the flush, CI %h", offset, pointers[31:16], model.queues[queue].ci));
+      if (model.queues[queue].ci != ci_before && model.queues[queue].ci != posted[queue]) cuts++;
+      enable_queue(queue);
+      drain(queue);
+      check_pointers(queue, 1);
+    end
+    host_round_trip = saved_trip;
+    if (cuts < 4) fail($sformatf("the disable cut the stream of lines in only %0d of 8 offsets", cuts));
+  endtask
+
+  // FILL AFTER FREE
+  // The owner's last beat waits in the fill register while 4-line hits of other queues keep the
+  // bank's data macros busy, with one idle cycle after every four hits. The owner is disabled
+  // meanwhile, so its flush frees the line under the pending fill. Another queue then takes the same
+  // ways, and the owner comes back on a new ring at the same indices.
+  task automatic fill_after_free();
+    int busy[$];
+    int owner;
+    int taker;
+    int reads_before;
+    for (int k = 0; k < 20; k++) busy.push_back(2 + 4 * (40 + k));
+    owner = 2 + 4 * 60;
+    taker = queue_for(line_bank(10'(owner), 0), line_set(10'(owner), 0), 16'h0010, 1);
+    foreach (busy[k]) configure(busy[k], 5, 16);
+    configure(owner, 5, 16);
+    configure(taker, 5, 16, 16'h0010);
+    foreach (busy[k]) void'(post(busy[k], 4, MIX_LONG));
+    foreach (busy[k]) wait_fetched(busy[k]);
+
+    held_queue[owner] = 1;
+    reads_before = reads_of(owner);
+    void'(post(owner, 4, MIX_LONG));
+    wait_doorbells();
+    clocks(100);
+    if (reads_of(owner) != reads_before + 1) fail("owner's read not issued");
+    clocks(host_round_trip);
+
+    side_done = 0;
+    fork
+      begin
+        disable_queue(owner);
+        side_done = 1;
+      end
+    join_none
+    foreach (busy[k]) begin
+      if (k % 4 == 0) void'(plan_consume(-1));
+      void'(plan_consume(busy[k]));
+      for (int j = 0; j < 3; j++) void'(plan_consume(-1));
+    end
+    clocks(4);
+    held_queue.delete(owner);
+    wait_side();
+    wait_consumes();
+    wait_reads_done();
+    check_pointers(owner, 0);
+
+    void'(post(taker, 4, MIX_LONG));
+    drain(taker);
+    check_pointers(taker, 1);
+    configure(owner, 5, 16, model.queues[owner].ci);
+    void'(post(owner, 4, MIX_LONG));
+    drain(owner);
+    check_pointers(owner, 1);
   endtask
 
   // CORE RESET ALONE
@@ -962,4 +1105,8 @@
     auto_consume = 0;
     random_consume_pct = 0;
     foreach (queues[k]) check_pointers(queues[k], 1);
+  endtask
+
+  // STARVATION BOUNDS
+  task automatic test_starve();
   endtask
