@@ -193,6 +193,8 @@ module wqe_tb;
   bit host_reverse = 0;                   // beats of a read in descending order
   bit held_queue[int];                    // completions of these queues wait
   int held_beat_queue = -1;               // one quarter of this queue's reads waits
+  int host_read_gap = 0;                  // with a gap, reads complete one at a time that many cycles apart
+  int host_next_read = 0;
   int held_beat = 0;
   int rdreq_ready_pct = 100;
   int credits = 0;
@@ -539,6 +541,17 @@ module wqe_tb;
     for (int t = 0; t < NUM_TAGS; t++) begin
       if (host[t].busy && host[t].due <= cycle && !held_queue.exists(host[t].info.queue) && beat_free(t) != 0) candidates.push_back(t);
     end
+    if (host_read_gap > 0 && candidates.size() > 0) begin
+      int started[$];
+      foreach (candidates[k]) if (host[candidates[k]].left != 4'hf) started.push_back(candidates[k]);
+      if (started.size() > 0) candidates = started;
+      else if (cycle < host_next_read) return;
+      else begin
+        int oldest = candidates[0];
+        foreach (candidates[k]) if (host[candidates[k]].due < host[oldest].due) oldest = candidates[k];
+        candidates = '{oldest};
+      end
+    end
     if (candidates.size() == 0) return;
     begin
       int tag;
@@ -571,6 +584,7 @@ module wqe_tb;
       else if (!host[tag].info.certain[beat]) uncertain_beats++;
       if (host[tag].left == 0) begin
         host[tag].busy = 0;
+        host_next_read = cycle + host_read_gap;
         reads_outstanding--;
       end
     end

@@ -1109,4 +1109,105 @@
 
   // STARVATION BOUNDS
   task automatic test_starve();
+    model.victims_possible = 1;
+    set_hold();
+    partial_bound();
+  endtask
+
+  // SET HOLD
+  // Two queues park two filled lines each in one set, and a third needs the whole set. Its eighth deny
+  // names the first victim and holds the set for it, so the refetch of the victim is denied, and the
+  // next eight denies name the second. The needy queue then needs 16 denies, each within a round of
+  // the three ready queues, and two flushes, which 2,000 cycles cover.
+  localparam int HOLD_BOUND = 2000;
+
+  task automatic set_hold();
+    int needy;
+    int first;
+    int second;
+    int start;
+    int limit;
+    needy = 130;
+    first = queue_for(line_bank(10'(needy), 0), line_set(10'(needy), 0), 16'h0040, 1);
+    second = queue_for(line_bank(10'(needy), 0), line_set(10'(needy), 0), 16'h0080, 2);
+    configure(first, 6, 16, 16'h0040);
+    configure(second, 6, 16, 16'h0080);
+    configure(needy, 6, 16);
+    void'(post(first, 2, MIX_SINGLE));
+    wait_fetched(first);
+    void'(post(second, 2, MIX_SINGLE));
+    wait_fetched(second);
+
+    void'(post(needy, 4, MIX_SINGLE));
+    wait_doorbells();
+    start = cycle;
+    limit = cycle + HOLD_BOUND;
+    while (reads_of(needy) == 0 && cycle < limit) @(posedge clk);
+    if (reads_of(needy) == 0) fail($sformatf("queue %0d needing a whole set was not granted within %0d cycles while queues %0d and %0d park in it",
+                                             needy, HOLD_BOUND, first, second));
+    else $display("%0d: queue %0d granted %0d cycles after its doorbell", cycle, needy, cycle - start);
+
+    // the needy queue's consumer waits for its lines, and the parked queues are fetched again later
+    drain(needy);
+    drain(first);
+    drain(second);
+    check_pointers(needy, 1);
+    check_pointers(first, 1);
+    check_pointers(second, 1);
+    disable_queue(needy);
+    disable_queue(first);
+    disable_queue(second);
+  endtask
+
+  // PARTIAL-GROUP BOUND
+  // Six queues keep every tracker busy with full groups, and the host completes one read every
+  // READ_GAP cycles, slower than the fetch issues, so a freed tracker is taken again at once. Their
+  // groups never share a set (sets 8m to 8m+7 for queue 32m while the index stays below 128). One more
+  // queue posts a single line. Between two picks of that queue the round robin issues at most one read
+  // of each other queue, so it is held back at most 8 times in 8 * 7 issues, and then takes the next
+  // free tracker. Its read then waits behind every other read at the host.
+  localparam int READ_GAP = 32;
+
+  task automatic partial_bound();
+    int hogs[$];
+    int single;
+    int start;
+    int bound;
+    bit [15:0] ci_before;
+    for (int k = 0; k < 6; k++) hogs.push_back(32 * k);
+    single = 225;
+    foreach (hogs[k]) configure(hogs[k], 9, 64);
+    configure(single, 6, 16);
+    host_read_gap = READ_GAP;
+    bound = (8 * (hogs.size() + 1) + 1 + TRACKERS) * READ_GAP + host_round_trip + TRIP_OVERHEAD;
+
+    active = hogs;
+    auto_consume = 1;
+    feed_queues = hogs;
+    feed_ahead = 96;
+    feed_chunk = 16;
+    feed_mix = MIX_ANY;
+    start_feeder();
+    begin
+      int limit = cycle + 4000;
+      while (reads_outstanding < TRACKERS && cycle < limit) @(posedge clk);
+      if (reads_outstanding < TRACKERS) fail($sformatf("only %0d of %0d trackers busy with full groups", reads_outstanding, TRACKERS));
+    end
+
+    ci_before = model.queues[single].ci;
+    void'(post(single, 1, MIX_SINGLE));
+    active.push_back(single);
+    wait_doorbells();
+    start = cycle;
+    while (model.queues[single].ci == ci_before && cycle < start + bound) @(posedge clk);
+    if (model.queues[single].ci == ci_before)
+      fail($sformatf("a single posted line of queue %0d was not delivered within %0d cycles while full groups keep the trackers busy (%0d reads of it)",
+                     single, bound, reads_of(single)));
+    else $display("%0d: single line of queue %0d delivered %0d cycles after its doorbell, bound %0d", cycle, single, cycle - start, bound);
+
+    stop_feeder();
+    host_read_gap = 0;
+    drain_all(hogs);
+    drain(single);
+    auto_consume = 0;
   endtask
