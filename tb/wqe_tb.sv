@@ -812,21 +812,37 @@ module wqe_tb;
 
   // Disable and wait for the flush to end
   task automatic disable_queue(int queue);
-    bit [31:0] data;
-    int tries;
+    start_disable(queue);
+    wait_flushed(queue);
+  endtask
+
+  task automatic start_disable(int queue);
     reg_write(queue_address(queue, WORD_CTRL), 32'd0);
     model.disable_queue(queue);
     if (queue == trace_queue) $display("%0d: trace disabled", cycle);
+  endtask
+
+  task automatic wait_flushed(int queue, int tries_max = 2000);
+    bit [31:0] data;
+    int tries;
     tries = 0;
     do begin
       reg_read(queue_address(queue, WORD_CTRL), data);
       if (data[0]) fail($sformatf("queue %0d reads enabled after a disable", queue));
       tries++;
-    end while (data[1] && tries < 2000);
+    end while (data[1] && tries < tries_max);
     if (data[1]) fail($sformatf("queue %0d flush did not end", queue));
     model.flushed(queue);
     if (queue == trace_queue) $display("%0d: trace flushed", cycle);
     remove_active(queue);
+  endtask
+
+  // A ring at a given base, written while the queue is disabled
+  task automatic set_base(int queue, bit [43:0] base);
+    wqe_ref_queue s = model.queues[queue];
+    reg_write(queue_address(queue, WORD_BASE_LO), base[31:0]);
+    reg_write(queue_address(queue, WORD_BASE_HI), {12'd0, s.log2_size, 4'd0, base[43:32]});
+    model.configure(queue, base, s.log2_size, s.credit);
   endtask
 
   function automatic void remove_active(int queue);

@@ -292,7 +292,43 @@
     figure_int("rotate_doorbell_wait_max", doorbell_wait_max);
     reg_read(REG_CNT_PTR_DISPLACED, displaced);
     figure_int("rotate_ptr_displaced", counter_value(displaced));
+    registers_against_consumes(queues);
     drain_all(queues);
+  endtask
+
+  // REGISTER ACCESS AGAINST ROTATING CONSUMES
+  // Consumes rotate with random gaps while the rows of a disabled queue of the same pointer macro are
+  // written and read back, and the rotating queues' QCTRL is read, so each access waits a varying
+  // number of cycles for the macro.
+  task automatic registers_against_consumes(int queues[$]);
+    int spare;
+    int limit;
+    spare = 4 * 100 + 1;
+    configure(spare, 6, 8, 16'h0000, 0);
+    side_done = 0;
+    fork
+      begin
+        for (int k = 0; k < 24; k++) begin
+          bit [31:0] value;
+          bit [31:0] credit;
+          value = $urandom;
+          credit = 32'(pick(4, 60000));
+          reg_write(queue_address(spare, WORD_BASE_LO), value);
+          reg_expect(queue_address(spare, WORD_BASE_LO), value);
+          reg_write(queue_address(spare, WORD_CREDIT), credit);
+          reg_expect(queue_address(spare, WORD_CREDIT), credit, 32'h0000_ffff);
+          reg_expect(queue_address(queues[k % queues.size()], WORD_CTRL), 32'd1, 32'h0000_0003);
+        end
+        side_done = 1;
+      end
+    join_none
+    limit = cycle + 20000;
+    while (!side_done && cycle < limit) begin
+      if (consume_plan.size() < 4) void'(plan_consume(chance(70) ? queues[pick(0, queues.size() - 1)] : -1));
+      @(posedge clk);
+    end
+    wait_side();
+    wait_consumes();
   endtask
 
   // 16-BIT INDEX WRAP
@@ -802,6 +838,119 @@
     drain_all(queues);
     auto_consume = 0;
     foreach (queues[k]) if (k < 4) check_pointers(queues[k], 1);
+
+    flush_order_after_reset();
+    test_mode_resets();
+  endtask
+
+  function automatic int reads_pending(int queue);
+    int count;
+    count = 0;
+    for (int t = 0; t < NUM_TAGS; t++) if (host[t].busy && host[t].info.queue == queue) count++;
+    return count;
+  endfunction
+
+  // FLUSH ORDER AFTER A CORE RESET
+  // A core reset clears the round robin of the flush engine, which then starts at queue 0. Queue 165
+  // moves the pointer of the group of 160 to 191 before the reset. After it, the reads of queues 65,
+  // 160 and 191 wait at the host, and all three are disabled, 65 first, so the engine waits on 65
+  // while the other two start flushing. Once the reads of 65 and 191 return, the engine takes 160,
+  // whose read still waits, so 191 must go on flushing behind it.
+  task automatic flush_order_after_reset();
+    int mover;
+    int blocker;
+    int low;
+    int high;
+    bit [31:0] control;
+    mover = 165;
+    blocker = 65;
+    low = 160;
+    high = 191;
+    configure(mover, 5, 16);
+    void'(post(mover, 1, MIX_SINGLE));
+    wait_fetched(mover);
+    disable_queue(mover);
+
+    core_reset(60);
+    wait_credits();
+    hclocks(10);
+
+    configure(blocker, 5, 16);
+    configure(low, 5, 16);
+    configure(high, 5, 16);
+    held_queue[blocker] = 1;
+    held_queue[low] = 1;
+    held_queue[high] = 1;
+    void'(post(blocker, 1, MIX_SINGLE));
+    void'(post(low, 1, MIX_SINGLE));
+    void'(post(high, 1, MIX_SINGLE));
+    wait_doorbells();
+    clocks(100);
+    if (reads_of(blocker) == 0 || reads_of(low) == 0 || reads_of(high) == 0) fail("reads of the flush order queues not issued");
+    start_disable(blocker);
+    start_disable(low);
+    start_disable(high);
+    held_queue.delete(blocker);
+    held_queue.delete(high);
+    begin
+      int limit = cycle + 2000;
+      while ((reads_pending(blocker) > 0 || reads_pending(high) > 0) && cycle < limit) @(posedge clk);
+    end
+    clocks(200);
+    reg_read(queue_address(high, WORD_CTRL), control);
+    if (!control[1]) fail($sformatf("queue %0d finished its flush ahead of queue %0d, which the flush engine takes first after a core reset", high, low));
+    held_queue.delete(low);
+    wait_flushed(blocker);
+    wait_flushed(low);
+    wait_flushed(high);
+    wait_reads_done();
+  endtask
+
+  // TEST MODE
+  // With test_mode high both reset pins bypass their synchronizers, and the block works as in
+  // functional mode.
+  task automatic test_mode_resets();
+    int queue;
+    bit [31:0] value;
+    queue = 330;
+    test_mode = 1;
+    @(negedge clk);
+    rst_n = 0;
+    hresetn = 0;
+    clocks(30);
+    @(negedge clk);
+    rst_n = 1;
+    hresetn = 1;
+    wait_credits();
+    hclocks(4);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_STATUS, 32'd1);
+    configure(queue, 5, 16);
+    void'(post(queue, 12, MIX_ANY));
+    drain(queue);
+    check_pointers(queue, 1);
+
+    // the AHB reset alone, while the core runs
+    @(negedge hclk);
+    hresetn = 0;
+    hclocks(6);
+    @(negedge hclk);
+    hresetn = 1;
+    reg_read(queue_address(queue, WORD_PTR), value);
+    if (value[15:0] != model.queues[queue].pi) fail($sformatf("QPTR %h in test mode after the AHB reset, PI %h", value, model.queues[queue].pi));
+    void'(post(queue, 8, MIX_ANY));
+    drain(queue);
+    test_mode = 0;
+    @(negedge clk);
+    rst_n = 0;
+    hresetn = 0;
+    clocks(30);
+    @(negedge clk);
+    rst_n = 1;
+    hresetn = 1;
+    wait_credits();
+    hclocks(10);
+    reg_expect(REG_ID, ID_VALUE);
   endtask
 
   // AHB REGISTERS AND AHB RESET
@@ -838,6 +987,12 @@
       ahb_transfer(0, REG_ID + 16'(offset), 32'd0, 3'b010, data, error);
       if (!error) fail($sformatf("unaligned read at offset %0d not answered ERROR", offset));
     end
+
+    // Rows never written since power-up read undefined fields, and enable and flushing read 0. A QCI
+    // write clears the placement error bit.
+    reg_expect(queue_address(queue + 2, WORD_CTRL), 32'd0, 32'h0000_0003);
+    reg_write(queue_address(queue + 2, WORD_CI), 32'h0000_0010);
+    reg_expect(queue_address(queue + 2, WORD_CTRL), 32'd0);
 
     // per-queue words of a disabled queue
     reg_write(queue_address(queue, WORD_CI), 32'hABCD_1234);
@@ -1048,6 +1203,100 @@
     end
     drain_all(queues);
     auto_consume = 0;
+
+    skid_reads();
+    tag_write_against_lookups();
+  endtask
+
+  // HOST READS IN THE SKID ENTRY
+  // rdreq_ready stays low while six queues post, so reads wait in the pin register and in the skid
+  // entry behind it. Half of the rings sit at a base with address bit 38 set.
+  task automatic skid_reads();
+    int queues[$];
+    int reads_before;
+    for (int k = 0; k < 6; k++) queues.push_back(880 + k);
+    foreach (queues[k]) begin
+      configure(queues[k], 6, 16, 16'h0000, 0);
+      if (k % 2 == 1) set_base(queues[k], model.queues[queues[k]].base | 44'h0_4000_0000);
+      enable_queue(queues[k]);
+    end
+    for (int high = 0; high < 2; high++) begin
+      reads_before = reads_accepted;
+      rdreq_ready_pct = 0;
+      foreach (queues[k]) if (k % 2 == high) void'(post(queues[k], 8, MIX_ANY));
+      wait_doorbells();
+      clocks(300);
+      if (reads_accepted != reads_before) fail("host read taken while rdreq_ready was low");
+      rdreq_ready_pct = 100;
+      drain_all(queues);
+    end
+    rdreq_ready_pct = 50;
+    foreach (queues[k]) void'(post(queues[k], 12, MIX_ANY));
+    drain_all(queues);
+    rdreq_ready_pct = 100;
+    foreach (queues[k]) check_pointers(queues[k], 1);
+  endtask
+
+  // TAG WRITE AGAINST LOOKUPS
+  // The head of a 4-line descriptor waits at the host while its other three lines fill ways 1 to 3
+  // of its set, and its queue is polled every other cycle, so every other lookup in the bank needs
+  // way 3. Another queue of the bank is then granted way 3 of a set whose ways 0 to 2 are taken. Its
+  // tag write finds a cycle without a lookup within two, so no lookup may be displaced.
+  task automatic tag_write_against_lookups();
+    int polled;
+    int filler;
+    int taker;
+    int set;
+    int limit;
+    bit [31:0] displaced_before;
+    bit [31:0] displaced;
+    polled = 5;
+    filler = 9;
+    taker = queue_for(line_bank(10'(filler), 0), line_set(10'(filler), 0), 16'h0010, 1);
+    configure(polled, 5, 16);
+    configure(filler, 5, 16);
+    configure(taker, 5, 16, 16'h0010);
+    if (line_bank(10'(polled), 0) != line_bank(10'(filler), 0)) fail("tag write test queues in different banks");
+
+    held_beat_queue = polled;
+    held_beat = 0;
+    void'(post(polled, 4, MIX_LONG));
+    void'(post(filler, 3, MIX_SINGLE));
+    wait_doorbells();
+    begin
+      limit = cycle + 3000;
+      while ((reads_pending(filler) > 0 || reads_of(polled) == 0) && cycle < limit) @(posedge clk);
+    end
+    wait_fetched(filler);
+    clocks(host_round_trip);
+
+    reg_read(REG_CNT_TAG_DISPLACED, displaced_before);
+    side_done = 0;
+    fork
+      begin
+        clocks(20);
+        void'(post(taker, 1, MIX_SINGLE));
+        wait_doorbells();
+        clocks(200);
+        side_done = 1;
+      end
+    join_none
+    while (!side_done) begin
+      if (consume_plan.size() < 2) begin
+        void'(plan_consume(polled));
+        void'(plan_consume(-1));
+      end
+      @(posedge clk);
+    end
+    wait_consumes();
+    reg_read(REG_CNT_TAG_DISPLACED, displaced);
+    if (reads_of(taker) == 0) fail("taker's read not issued");
+    if (displaced != displaced_before) fail($sformatf("%0d lookups displaced by a tag write that had a free cycle within two",
+                                                      displaced - displaced_before));
+    held_beat_queue = -1;
+    drain(polled);
+    drain(filler);
+    drain(taker);
   endtask
 
   // RANDOM MIX
