@@ -74,15 +74,15 @@
       "+test=workload",
       "+test=one_line",
       "+test=stream",
-      "+test=credit",
+      "+test=credit,wrap",
       "+test=rotate",
-      "+test=wrap",
       "+test=cancel",
       "+test=reconfig",
       "+test=core_reset",
       "+test=ahb",
       "+test=full",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=starve"
     ]
   },
   "spec": "doc/plan.rst",
