@@ -27,7 +27,7 @@ module wqe_bank_state (
   input  logic [5:0] resv_set,
   output logic [3:0] resv_occupied,
   output logic [3:0] resv_filled,
-  output logic [1:0] resv_oldest,
+  output logic [5:0] resv_age,
 
   input  logic [5:0] target_set,
   input  logic [1:0] target_way,
@@ -48,8 +48,7 @@ module wqe_bank_state (
   logic [255:0] reserve_lines;
   logic [255:0] fill_lines;
   logic [3:0]   evict_kill;
-  logic [5:0]   resv_age;
-  logic [3:1]   oldest;             // way 0 is the oldest when no other way is
+  logic         target_freed;
 
   // EVICTION PORT REGISTER
   always_ff @(posedge clk) begin
@@ -153,16 +152,24 @@ module wqe_bank_state (
   assign resv_filled = filled[{resv_set, 2'd0} +: 4];
   assign resv_age = age[resv_set];
 
-  assign oldest[1] = resv_filled[1] & (~resv_filled[0] | ~resv_age[0]) & (~resv_filled[2] | resv_age[3])
-                   & (~resv_filled[3] | resv_age[4]);
-  assign oldest[2] = resv_filled[2] & (~resv_filled[0] | ~resv_age[1]) & (~resv_filled[1] | ~resv_age[3])
-                   & (~resv_filled[3] | resv_age[5]);
-  assign oldest[3] = resv_filled[3] & (~resv_filled[0] | ~resv_age[2]) & (~resv_filled[1] | ~resv_age[4])
-                   & (~resv_filled[2] | ~resv_age[5]);
-
-  assign resv_oldest = {oldest[3] | oldest[2], oldest[3] | oldest[1]};
-
   // FILL TARGET READ
-  assign target_reserved = reserved[{target_set, target_way}];
+  // A line freed in this cycle no longer counts as reserved, so the fill register drops a beat for it
+  // instead of writing it in the cycle of the free.
+  assign target_freed = (evict_r_valid && {evict_r_set, evict_r_way} == {target_set, target_way})
+                      || (flush_valid && {flush_set, flush_way} == {target_set, target_way});
+  assign target_reserved = reserved[{target_set, target_way}] & ~target_freed;
+
+  // CHECKS
+  // A filled line stays reserved, and the line of a fill is still reserved when its filled bit is set. The
+  // first check waits for a known reset, since the line flops start unknown in a four-state simulation.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (filled & ~reserved) == '0)
+    else $error("filled line that is not reserved");
+
+  assert property (@(posedge clk) disable iff (!rst_n) fill_valid |-> reserved[{fill_set, fill_way}])
+    else $error("fill written to a line freed before or in the cycle of the write");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   reserve_valid |-> (reserve_ways & (reserved[{reserve_set, 2'd0} +: 4] | filled[{reserve_set, 2'd0} +: 4])) == '0)
+    else $error("reservation of an occupied line");
 
 endmodule

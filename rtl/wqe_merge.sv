@@ -205,6 +205,7 @@ module wqe_merge
   logic                  slot_hit;
   logic                  slot_valid;
   logic                  slot_last;
+  logic [QUEUE_BITS-1:0] slot_queue;
   logic [NUM_BANKS-1:0]  beat_select;
 
   always_ff @(posedge clk) begin
@@ -254,6 +255,7 @@ module wqe_merge
     evict_set <= commit_set;
     evict_way <= commit_way;
     cmt_queue <= commit_queue;
+    slot_queue <= commit_queue;
     cmt_repair_queue <= stage_queue[5];
     cmt_error_queue <= stage_queue[5];
   end
@@ -288,8 +290,13 @@ module wqe_merge
     end
   end
 
+  // A line on desc_data names its own queue, also when a refusal of another queue shares the cycle
   always_ff @(posedge clk) begin
-    desc_queue <= stage_queue[6];
+    if (slot_valid) begin
+      desc_queue <= slot_queue;
+    end else if (stage_valid[6]) begin
+      desc_queue <= stage_queue[6];
+    end
   end
 
   // BEAT MERGE
@@ -312,13 +319,14 @@ module wqe_merge
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) lkup_req == stage_valid[3])
+  // The checks wait for a known reset, since the pipeline flops start unknown in a four-state simulation.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lkup_req == stage_valid[3])
     else $error("lookup slot out of step with the request pipeline");
 
   assert property (@(posedge clk) disable iff (!rst_n) has_lookup |-> |(look_bank_c5 & lres_valid))
     else $error("no lookup result from the looked-up bank");
 
-  assert property (@(posedge clk) disable iff (!rst_n) (beat_select & ~beat_valid) == '0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (beat_select & ~beat_valid) == '0)
     else $error("selected bank holds no beat");
 
 endmodule
