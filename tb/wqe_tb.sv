@@ -721,6 +721,51 @@ module wqe_tb;
   // AHB MASTER
   bit ahb_abort = 0;
 
+  // Every register access of the tests runs through one process, which keeps a single copy of the
+  // transfer in the compiled bench.
+  typedef struct {
+    bit write;
+    bit [15:0] address;
+    bit [31:0] wdata;
+    bit [2:0] size;
+    int ticket;
+  } ahb_request_t;
+
+  ahb_request_t ahb_requests[$];
+  int ahb_tickets = 0;
+  bit [31:0] ahb_rdata_of[int];
+  bit ahb_error_of[int];
+
+  initial begin
+    forever begin
+      ahb_request_t request;
+      bit [31:0] rdata;
+      bit error;
+      while (ahb_requests.size() == 0) @(negedge hclk);
+      request = ahb_requests.pop_front();
+      ahb_transfer(request.write, request.address, request.wdata, request.size, rdata, error);
+      ahb_rdata_of[request.ticket] = rdata;
+      ahb_error_of[request.ticket] = error;
+    end
+  end
+
+  task automatic ahb_access(bit write, bit [15:0] address, bit [31:0] wdata, bit [2:0] size,
+                            output bit [31:0] rdata, output bit error);
+    ahb_request_t request;
+    request.write = write;
+    request.address = address;
+    request.wdata = wdata;
+    request.size = size;
+    request.ticket = ahb_tickets;
+    ahb_tickets++;
+    ahb_requests.push_back(request);
+    while (!ahb_error_of.exists(request.ticket)) @(posedge hclk);
+    rdata = ahb_rdata_of[request.ticket];
+    error = ahb_error_of[request.ticket];
+    ahb_rdata_of.delete(request.ticket);
+    ahb_error_of.delete(request.ticket);
+  endtask
+
   task automatic ahb_transfer(bit write, bit [15:0] address, bit [31:0] wdata, bit [2:0] size,
                               output bit [31:0] rdata, output bit error);
     @(negedge hclk);
@@ -756,14 +801,14 @@ module wqe_tb;
   task automatic reg_write(bit [15:0] address, bit [31:0] data, bit expect_error = 0);
     bit [31:0] rdata;
     bit error;
-    ahb_transfer(1, address, data, 3'b010, rdata, error);
+    ahb_access(1, address, data, 3'b010, rdata, error);
     if (error != expect_error) fail($sformatf("AHB write %h of %h: %s, expected %s", address, data,
                                               error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
   endtask
 
   task automatic reg_read(bit [15:0] address, output bit [31:0] data, input bit expect_error = 0);
     bit error;
-    ahb_transfer(0, address, 32'd0, 3'b010, data, error);
+    ahb_access(0, address, 32'd0, 3'b010, data, error);
     if (error != expect_error) fail($sformatf("AHB read %h: %s, expected %s", address,
                                               error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
   endtask

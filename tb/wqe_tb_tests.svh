@@ -978,13 +978,13 @@
     // sizes and alignment
     for (int size = 0; size < 8; size++) begin
       if (size == 2) continue;
-      ahb_transfer(0, REG_ID, 32'd0, 3'(size), data, error);
+      ahb_access(0, REG_ID, 32'd0, 3'(size), data, error);
       if (!error) fail($sformatf("read of size %0d not answered ERROR", size));
-      ahb_transfer(1, queue_address(queue, WORD_BASE_LO), 32'hDEAD_BEEF, 3'(size), data, error);
+      ahb_access(1, queue_address(queue, WORD_BASE_LO), 32'hDEAD_BEEF, 3'(size), data, error);
       if (!error) fail($sformatf("write of size %0d not answered ERROR", size));
     end
     for (int offset = 1; offset < 4; offset++) begin
-      ahb_transfer(0, REG_ID + 16'(offset), 32'd0, 3'b010, data, error);
+      ahb_access(0, REG_ID + 16'(offset), 32'd0, 3'b010, data, error);
       if (!error) fail($sformatf("unaligned read at offset %0d not answered ERROR", offset));
     end
 
@@ -1107,7 +1107,7 @@
       begin
         bit [31:0] ignored;
         bit ignored_error;
-        ahb_transfer(1, queue_address(queue, WORD_BASE_LO), 32'h0BAD_F00D, 3'b010, ignored, ignored_error);
+        ahb_access(1, queue_address(queue, WORD_BASE_LO), 32'h0BAD_F00D, 3'b010, ignored, ignored_error);
         side_done = 1;
       end
     join_none
