@@ -141,6 +141,8 @@ module wqe_tb;
   int cycle = 0;
   int errors = 0;
   string test_name = "workload";
+  localparam string TEST_NAMES[13] = '{"workload", "one_line", "stream", "credit", "wrap", "rotate", "cancel", "reconfig",
+                                       "core_reset", "ahb", "full", "random", "starve"};
   int seed = 1;
   bit checking = 0;                       // outputs are judged once a reset has acted
   int rst_low_cycles = 0;
@@ -1202,24 +1204,98 @@ module wqe_tb;
     finish();
   end
 
+  // Each test runs in a process of its own, which keeps the compiled processes small
+  string test_now = "";
+
   task automatic run_test(string name);
-    case (name)
-      "workload": test_workload();
-      "one_line": test_one_line();
-      "stream": test_stream();
-      "credit": test_credit();
-      "rotate": test_rotate();
-      "wrap": test_wrap();
-      "cancel": test_cancel();
-      "reconfig": test_reconfig();
-      "core_reset": test_core_reset();
-      "ahb": test_ahb();
-      "full": test_full();
-      "random": test_random();
-      "starve": test_starve();
-      default: fail($sformatf("unknown test %s", name));
-    endcase
+    bit known;
+    known = 0;
+    foreach (TEST_NAMES[k]) if (TEST_NAMES[k] == name) known = 1;
+    if (!known) begin
+      fail($sformatf("unknown test %s", name));
+      return;
+    end
+    test_now = name;
+    while (test_now != "") @(posedge clk);
   endtask
+
+  initial begin
+    while (test_now != "workload") @(posedge clk);
+    test_workload();
+    test_now = "";
+  end
+
+  initial begin
+    while (test_now != "one_line") @(posedge clk);
+    test_one_line();
+    test_now = "";
+  end
+
+  initial begin
+    while (test_now != "stream") @(posedge clk);
+    test_stream();
+    test_now = "";
+  end
+
+  initial begin
+    while (test_now != "credit") @(posedge clk);
+    test_credit();
+    test_now = "";
+  end
+
+  initial begin
+    while (test_now != "wrap") @(posedge clk);
+    test_wrap();
+    test_now = "";
+  end
+
+  initial begin
+    while (test_now != "rotate") @(posedge clk);
+    test_rotate();
+    test_now = "";
+  end
+
+  initial begin
+    while (test_now != "cancel") @(posedge clk);
+    test_cancel();
+    test_now = "";
+  end
+
+  initial begin
+    while (test_now != "reconfig") @(posedge clk);
+    test_reconfig();
+    test_now = "";
+  end
+
+  initial begin
+    while (test_now != "core_reset") @(posedge clk);
+    test_core_reset();
+    test_now = "";
+  end
+
+  initial begin
+    while (test_now != "ahb") @(posedge clk);
+    test_ahb();
+    test_now = "";
+  end
+
+  initial begin
+    while (test_now != "full") @(posedge clk);
+    test_full();
+    test_now = "";
+  end
+
+  initial begin
+    while (test_now != "random") @(posedge clk);
+    test_random();
+    test_now = "";
+  end
+
+  initial begin
+    while (test_now != "starve") @(posedge clk);
+    test_starve();
+    test_now = "";
+  end
 
   task automatic finish();
     clocks(20);
