@@ -702,16 +702,19 @@
   endtask
 
   // FILL AFTER FREE
-  // The owner's last beat waits in the fill register while 4-line hits of other queues keep the
-  // bank's data macros busy, with one idle cycle after every four hits. The owner is disabled
-  // meanwhile, so its flush frees the line under the pending fill. Another queue then takes the same
-  // ways, and the owner comes back on a new ring at the same indices.
+  // The owner's read returns three beats, and its fourth waits at the host while the owner is
+  // disabled, so the flush waits for the tracker. Back-to-back 4-line hits of other queues then keep
+  // the bank's data macros busy, and the fourth beat arrives and waits in the fill register. Its
+  // tracker frees, and the flush frees the line under the pending fill. Another queue asks for the
+  // same set from the start and is granted its ways while the data macros are still busy. The owner
+  // then comes back on a new ring at the same indices. The model checks every line either queue
+  // receives.
   task automatic fill_after_free();
     int busy[$];
     int owner;
     int taker;
     int reads_before;
-    for (int k = 0; k < 20; k++) busy.push_back(2 + 4 * (40 + k));
+    for (int k = 0; k < 28; k++) busy.push_back(2 + 4 * (32 + k));
     owner = 2 + 4 * 60;
     taker = queue_for(line_bank(10'(owner), 0), line_set(10'(owner), 0), 16'h0010, 1);
     foreach (busy[k]) configure(busy[k], 5, 16);
@@ -720,34 +723,28 @@
     foreach (busy[k]) void'(post(busy[k], 4, MIX_LONG));
     foreach (busy[k]) wait_fetched(busy[k]);
 
-    held_queue[owner] = 1;
+    held_beat_queue = owner;
+    held_beat = 3;
     reads_before = reads_of(owner);
     void'(post(owner, 4, MIX_LONG));
     wait_doorbells();
     clocks(100);
     if (reads_of(owner) != reads_before + 1) fail("owner's read not issued");
-    clocks(host_round_trip);
+    clocks(host_round_trip + 50);
+    start_disable(owner);
 
-    side_done = 0;
-    fork
-      begin
-        disable_queue(owner);
-        side_done = 1;
-      end
-    join_none
     foreach (busy[k]) begin
-      if (k % 4 == 0) void'(plan_consume(-1));
       void'(plan_consume(busy[k]));
       for (int j = 0; j < 3; j++) void'(plan_consume(-1));
     end
-    clocks(4);
-    held_queue.delete(owner);
-    wait_side();
+    void'(post(taker, 4, MIX_LONG));
+    clocks(8);
+    held_beat_queue = -1;
     wait_consumes();
+    wait_flushed(owner);
     wait_reads_done();
     check_pointers(owner, 0);
 
-    void'(post(taker, 4, MIX_LONG));
     drain(taker);
     check_pointers(taker, 1);
     configure(owner, 5, 16, model.queues[owner].ci);
