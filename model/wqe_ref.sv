@@ -249,6 +249,10 @@ package wqe_ref;
         bit [15:0] candidates[3];
         int count;
         if (s.mode == QUEUE_OFF) continue;
+        // A group that CI has left can no longer be fetched again. Kept, it would match a later read of
+        // a group that shares its address in a small ring.
+        if (s.uncertain_group_valid && distance({s.uncertain_group, 2'b00}, s.ci) >= 4
+            && distance({s.uncertain_group, 2'b00}, s.ci) < 16'h8000) s.uncertain_group_valid = 0;
         // In a ring of one or two groups these may share an address, so a candidate that has nothing
         // to fetch gives way to the next
         count = 0;
