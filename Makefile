@@ -334,6 +334,50 @@ four-state-fails: $(CELL_MODELS)
 	  { echo "the four-state run did not fail on cons_ready alone in $(FOUR_STATE_CASE)"; exit 1; }
 	@echo "four-state run fails on $(FOUR_STATE_CASE) as it should"
 
+# BENCH IN FOUR STATES
+# Every bench run of design.json, on the RTL from X in four states, with the first clock's period added
+# as sign-off adds it. The logs take the names that a sign-off run gives them, so check_targets.py reads
+# the bench figures from this folder as well. With +inject the bench flips one bit of a fetched line,
+# and that run must fail on the model's data check.
+BENCH_FOUR_STATE := $(SIM)/bench_four_state
+BENCH_FOUR_STATE_CASE := $(SIM)/bench_four_state_case
+design_field = $(shell python3 -c 'import json; design = json.load(open("design.json")); print($(1))')
+BENCH_FILES := $(call design_field,*design["files"]$(comma) *design["bench"]["files"])
+BENCH_PERIOD := $(call design_field,design["clocks"][0]["period_ns"])
+
+# $(call bench_run,FOLDER,PLUSARGS)
+bench_run = mkdir -p $(1) && $(call simulate,wqe_tb,$(1),+incdir+tb $(CELL_MODELS) $(BENCH_FILES) $(2) \
+  +period_ns=$(BENCH_PERIOD)) < /dev/null
+
+.PHONY: bench-four-state bench-four-state-fails
+bench-four-state: $(CELL_MODELS) bench-four-state-fails
+	@rm -rf $(BENCH_FOUR_STATE) && mkdir -p $(BENCH_FOUR_STATE)/bench
+	@python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")' \
+	  > $(BENCH_FOUR_STATE)/runs.txt
+	@runs=0; failed=0; \
+	while read -r arguments; do \
+	  name=$$(echo $$arguments | tr -d + | tr ' ' ,); \
+	  $(call bench_run,$(BENCH_FOUR_STATE)/$$name,$$arguments); status=$$?; \
+	  log=$(BENCH_FOUR_STATE)/bench/run.$$name.log; cp $(BENCH_FOUR_STATE)/$$name/sim.log $$log; \
+	  runs=$$((runs + 1)); \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "$$name: pass, $$(grep '^FIGURE cycles' $$log | cut -d' ' -f3) cycles"; \
+	  else \
+	    failed=$$((failed + 1)); echo "$$name: FAIL (exit $$status)"; grep -m 3 '^ERROR' $$log; \
+	  fi; \
+	done < $(BENCH_FOUR_STATE)/runs.txt; \
+	echo "bench in four states: $$failed of $$runs runs failed"; \
+	[ $$runs -gt 0 ] && [ $$failed -eq 0 ]
+
+bench-four-state-fails: $(CELL_MODELS)
+	@rm -rf $(BENCH_FOUR_STATE_CASE)
+	@if $(call bench_run,$(BENCH_FOUR_STATE_CASE),+test=one_line +inject); \
+	then echo "the bench passed a run with a flipped bit"; exit 1; fi; \
+	grep -m 2 'flipped\|^ERROR' $(BENCH_FOUR_STATE_CASE)/sim.log; \
+	grep -q '^ERROR: .*: queue [0-9]*: hit carries ' $(BENCH_FOUR_STATE_CASE)/sim.log || \
+	  { echo "the bench did not fail on the flipped bit"; exit 1; }
+	@echo "the bench fails on a flipped bit as it should"
+
 # EARLY SIGN-OFF
 # Each level's constraints and taps, on its placed DEF where the flow placed it, else on its netlist.
 EARLY_INPUT_wqe_bank := $(BUILD)/wqe_bank/9_place_detail.def
@@ -505,7 +549,7 @@ check-targets-fails:
 # every step runs, so one pass shows every failure, and the last line counts them.
 SIGNOFF_BUILDS := $(foreach level,$(PARTITIONS),final-$(level) views-$(level)) final-wqe_cache
 SIGNOFF_RUNS := $(foreach level,$(LEVELS),signoff-$(level))
-SIGNOFF_CHECKS := flat-timing check-targets scan-shift four-state check-floorplan
+SIGNOFF_CHECKS := flat-timing check-targets scan-shift four-state bench-four-state check-floorplan
 SIGNOFF_JOBS := 4
 
 .PHONY: signoff $(SIGNOFF_RUNS)
