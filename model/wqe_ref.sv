@@ -226,6 +226,11 @@ package wqe_ref;
       return value;
     endfunction
 
+    function int first_difference(line_t a, line_t b);
+      for (int k = 0; k < 512; k++) if (a[k] != b[k]) return k;
+      return -1;
+    endfunction
+
     function bit fail(string text);
       message = text;
       errors++;
@@ -424,8 +429,8 @@ package wqe_ref;
         if (!valid) return fail($sformatf("queue %0d: continuation line %h missing", cont_queue, cont_index));
         if (hit) return fail($sformatf("queue %0d: desc_hit in the continuation slot of queue %0d line %h",
                                        resp_queue, cont_queue, cont_index));
-        if (data != expected) return fail($sformatf("queue %0d: continuation line %h carries %h, ring holds %h",
-                                                    cont_queue, cont_index, data[63:0], expected[63:0]));
+        if (data != expected) return fail($sformatf("queue %0d: continuation line %h carries %h, ring holds %h (bit %0d differs)",
+                                                    cont_queue, cont_index, data[63:0], expected[63:0], first_difference(data, expected)));
         if (last != (cont_left == 1)) return fail($sformatf("queue %0d: desc_last %0d on continuation line %h with %0d to go",
                                                             cont_queue, last, cont_index, cont_left - 1));
         s.ci = cont_index + 16'd1;
@@ -463,8 +468,8 @@ package wqe_ref;
           if (!s.delivered.exists(s.ci)) return fail($sformatf("queue %0d: hit on line %h that no completion delivered",
                                                                resp_queue, s.ci));
           expected = ring_line(resp_queue, s.ci);
-          if (data != expected) return fail($sformatf("queue %0d: hit carries %h, the line at CI %h is %h",
-                                                      resp_queue, data[63:0], s.ci, expected[63:0]));
+          if (data != expected) return fail($sformatf("queue %0d: hit carries %h, the line at CI %h is %h (bit %0d differs)",
+                                                      resp_queue, data[63:0], s.ci, expected[63:0], first_difference(data, expected)));
           extra = line_extra(expected);
           if (s.ci[1:0] + extra > 3) return fail($sformatf("queue %0d: hit on head %h whose %0d extra lines cross its group",
                                                            resp_queue, s.ci, extra));

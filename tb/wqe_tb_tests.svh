@@ -656,8 +656,9 @@
 
   // FLUSH AGAINST CONSUMES IN FLIGHT
   // A queue streams 4-line descriptors at one line a cycle while its disable lands at a swept offset.
-  // The flush must wait for every accepted consume, continuation lines included, so CI, FI and the
-  // lines delivered after the queue is enabled again agree with the model.
+  // The flush must wait for every accepted consume, continuation lines included, so CI and FI agree
+  // with the model. The queue then comes back on a new ring at the same indices, where a line that the
+  // flush left behind would hit with the old ring's data.
   task automatic flush_against_consumes();
     int queue;
     int saved_trip;
@@ -693,7 +694,8 @@
       reg_read(queue_address(queue, WORD_PTR), pointers);
       if (pointers[31:16] != model.queues[queue].ci) fail($sformatf("offset %0d: FI %h after the flush, CI %h", offset, pointers[31:16], model.queues[queue].ci));
       if (model.queues[queue].ci != ci_before && model.queues[queue].ci != posted[queue]) cuts++;
-      enable_queue(queue);
+      configure(queue, 7, 32, model.queues[queue].ci);
+      void'(post(queue, 8, MIX_LONG));
       drain(queue);
       check_pointers(queue, 1);
     end
