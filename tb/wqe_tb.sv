@@ -148,6 +148,10 @@ module wqe_tb;
   int rst_low_cycles = 0;
   int rst_high_cycles = 0;
   int void_until = -1;                    // answers of requests cut by a core reset are not judged
+  bit verbose = 0;
+  int trace_queue = -1;                   // +trace: events of one queue are printed
+  int rdreq_since = 0;                    // cycle the host read at the pins first showed
+  bit rdreq_seen = 0;
 
   typedef struct {
     int queue;
@@ -500,9 +504,6 @@ module wqe_tb;
     end
   endfunction
 
-  int rdreq_since = 0;
-  bit rdreq_seen = 0;
-
   always @(posedge clk) begin
     if (rdreq_valid && !rdreq_seen) rdreq_since <= cycle;
     rdreq_seen <= rdreq_valid && !rdreq_ready;
@@ -694,8 +695,6 @@ module wqe_tb;
   endfunction
 
   // Progress lines with +verbose
-  bit verbose = 0;
-  int trace_queue = -1;
   always @(posedge clk) begin
     if (verbose && cycle % 2000 == 0) begin
       $display("%0d: credits %0d reads %0d outstanding %0d answers %0d hits %0d lines %0d doorbells %0d", cycle, credits,

@@ -849,59 +849,72 @@
     return count;
   endfunction
 
-  // FLUSH ORDER AFTER A CORE RESET
-  // A core reset clears the round robin of the flush engine, which then starts at queue 0. Queue 165
-  // moves the pointer of the group of 160 to 191 before the reset. After it, the reads of queues 65,
-  // 160 and 191 wait at the host, and all three are disabled, 65 first, so the engine waits on 65
-  // while the other two start flushing. Once the reads of 65 and 191 return, the engine takes 160,
-  // whose read still waits, so 191 must go on flushing behind it.
+  // FLUSH ORDER
+  // The flush engine picks flushing queues in round robin, by group of 32 queues and then by queue in
+  // the group, and a core reset starts every group again at its first queue. Queues 165 and 933 are
+  // flushed before a core reset, which moves the pointers of groups 5 and 29 past their first queue.
+  // After the reset queues 160 and 191, then 928 and 959, must be taken in that order. Queue 289 is
+  // flushed next, so group 9 must then take queue 319 ahead of queue 288.
   task automatic flush_order_after_reset();
-    int mover;
-    int blocker;
-    int low;
-    int high;
-    bit [31:0] control;
-    mover = 165;
-    blocker = 65;
-    low = 160;
-    high = 191;
-    configure(mover, 5, 16);
-    void'(post(mover, 1, MIX_SINGLE));
-    wait_fetched(mover);
-    disable_queue(mover);
+    int movers[$];
+    movers = '{165, 933};
+    foreach (movers[k]) begin
+      configure(movers[k], 5, 16);
+      void'(post(movers[k], 1, MIX_SINGLE));
+      wait_fetched(movers[k]);
+      disable_queue(movers[k]);
+    end
 
     core_reset(60);
     wait_credits();
     hclocks(10);
 
+    flush_order(160, 191);
+    flush_order(928, 959);
+
+    configure(289, 5, 16);
+    void'(post(289, 1, MIX_SINGLE));
+    wait_fetched(289);
+    disable_queue(289);
+    flush_order(319, 288);
+  endtask
+
+  // The reads of three queues wait at the host, and all three are disabled, the blocker of group 2
+  // first, so the engine waits on it while the other two start flushing. Once the reads of the blocker
+  // and of the queue expected second return, the engine takes the queue expected first, whose read
+  // still waits, so the other must go on flushing behind it.
+  task automatic flush_order(int first, int second);
+    int blocker;
+    bit [31:0] control;
+    blocker = 65;
     configure(blocker, 5, 16);
-    configure(low, 5, 16);
-    configure(high, 5, 16);
+    configure(first, 5, 16);
+    configure(second, 5, 16);
     held_queue[blocker] = 1;
-    held_queue[low] = 1;
-    held_queue[high] = 1;
+    held_queue[first] = 1;
+    held_queue[second] = 1;
     void'(post(blocker, 1, MIX_SINGLE));
-    void'(post(low, 1, MIX_SINGLE));
-    void'(post(high, 1, MIX_SINGLE));
+    void'(post(first, 1, MIX_SINGLE));
+    void'(post(second, 1, MIX_SINGLE));
     wait_doorbells();
     clocks(100);
-    if (reads_of(blocker) == 0 || reads_of(low) == 0 || reads_of(high) == 0) fail("reads of the flush order queues not issued");
+    if (reads_of(blocker) == 0 || reads_of(first) == 0 || reads_of(second) == 0) fail("reads of the flush order queues not issued");
     start_disable(blocker);
-    start_disable(low);
-    start_disable(high);
+    start_disable(first);
+    start_disable(second);
     held_queue.delete(blocker);
-    held_queue.delete(high);
+    held_queue.delete(second);
     begin
       int limit = cycle + 2000;
-      while ((reads_pending(blocker) > 0 || reads_pending(high) > 0) && cycle < limit) @(posedge clk);
+      while ((reads_pending(blocker) > 0 || reads_pending(second) > 0) && cycle < limit) @(posedge clk);
     end
     clocks(200);
-    reg_read(queue_address(high, WORD_CTRL), control);
-    if (!control[1]) fail($sformatf("queue %0d finished its flush ahead of queue %0d, which the flush engine takes first after a core reset", high, low));
-    held_queue.delete(low);
+    reg_read(queue_address(second, WORD_CTRL), control);
+    if (!control[1]) fail($sformatf("queue %0d finished its flush ahead of queue %0d, which the flush engine must take first", second, first));
+    held_queue.delete(first);
     wait_flushed(blocker);
-    wait_flushed(low);
-    wait_flushed(high);
+    wait_flushed(first);
+    wait_flushed(second);
     wait_reads_done();
   endtask
 
@@ -1358,7 +1371,7 @@
   // STARVATION BOUNDS
   task automatic test_starve();
     model.victims_possible = 1;
-    set_hold();
+    for (int bank = 0; bank < 4; bank++) set_hold(128 + bank);
     partial_bound();
   endtask
 
@@ -1366,16 +1379,15 @@
   // Two queues park two filled lines each in one set, and a third needs the whole set. Its eighth deny
   // names the first victim and holds the set for it, so the refetch of the victim is denied, and the
   // next eight denies name the second. The needy queue then needs 16 denies, each within a round of
-  // the three ready queues, and two flushes, which 2,000 cycles cover.
+  // the three ready queues, and two flushes, which 2,000 cycles cover. Each bank holds its own set, so
+  // the case runs once in every bank.
   localparam int HOLD_BOUND = 2000;
 
-  task automatic set_hold();
-    int needy;
+  task automatic set_hold(int needy);
     int first;
     int second;
     int start;
     int limit;
-    needy = 130;
     first = queue_for(line_bank(10'(needy), 0), line_set(10'(needy), 0), 16'h0040, 1);
     second = queue_for(line_bank(10'(needy), 0), line_set(10'(needy), 0), 16'h0080, 2);
     configure(first, 6, 16, 16'h0040);
@@ -1415,6 +1427,7 @@
   // of each other queue, so it is held back at most 8 times in 8 * 7 issues, and then takes the next
   // free tracker. Its read then waits behind every other read at the host.
   localparam int READ_GAP = 32;
+  localparam int ENABLE_GAP = 300;
 
   task automatic partial_bound();
     int hogs[$];
@@ -1447,7 +1460,21 @@
     active.push_back(single);
     wait_doorbells();
     start = cycle;
+
+    // Software writes enable = 1 to the enabled queue now and then, which leaves it ready, so its
+    // hold-backs must go on counting.
+    side_done = 0;
+    fork
+      begin
+        while (model.queues[single].ci == ci_before && cycle < start + bound) begin
+          clocks(ENABLE_GAP);
+          enable_queue(single);
+        end
+        side_done = 1;
+      end
+    join_none
     while (model.queues[single].ci == ci_before && cycle < start + bound) @(posedge clk);
+    wait_side();
     if (model.queues[single].ci == ci_before)
       fail($sformatf("a single posted line of queue %0d was not delivered within %0d cycles while full groups keep the trackers busy (%0d reads of it)",
                      single, bound, reads_of(single)));
