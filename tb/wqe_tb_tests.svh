@@ -1372,6 +1372,7 @@
   task automatic test_starve();
     model.victims_possible = 1;
     for (int bank = 0; bank < 4; bank++) set_hold(128 + bank);
+    hold_release(130);
     partial_bound();
   endtask
 
@@ -1415,6 +1416,58 @@
     check_pointers(first, 1);
     check_pointers(second, 1);
     disable_queue(needy);
+    disable_queue(first);
+    disable_queue(second);
+  endtask
+
+  // HOLD RELEASE
+  // The set hold case again, with the needy queue disabled as soon as the first victim's flush is
+  // counted. The hold then stands with no request of its queue, so the victim's refetch is refused in
+  // the set until 512 cycles after the last request, and must be granted after that.
+  localparam int HOLD_IDLE = 512;
+  localparam int HOLD_IDLE_SLACK = 256;
+
+  task automatic hold_release(int needy);
+    int first;
+    int second;
+    int parked_reads;
+    int disabled;
+    int limit;
+    bit [31:0] flushes_before;
+    bit [31:0] flushes;
+    first = queue_for(line_bank(10'(needy), 0), line_set(10'(needy), 0), 16'h0040, 1);
+    second = queue_for(line_bank(10'(needy), 0), line_set(10'(needy), 0), 16'h0080, 2);
+    configure(first, 6, 16, 16'h0040);
+    configure(second, 6, 16, 16'h0080);
+    configure(needy, 6, 16);
+    void'(post(first, 2, MIX_SINGLE));
+    wait_fetched(first);
+    void'(post(second, 2, MIX_SINGLE));
+    wait_fetched(second);
+
+    reg_read(REG_CNT_FLUSH, flushes_before);
+    parked_reads = reads_of(first) + reads_of(second);
+    void'(post(needy, 4, MIX_SINGLE));
+    wait_doorbells();
+    limit = cycle + HOLD_BOUND;
+    do reg_read(REG_CNT_FLUSH, flushes); while (flushes == flushes_before && cycle < limit);
+    if (flushes == flushes_before) fail($sformatf("no victim flushed within %0d cycles for queue %0d", HOLD_BOUND, needy));
+    disable_queue(needy);
+    disabled = cycle;
+
+    limit = cycle + HOLD_IDLE + HOLD_BOUND;
+    while (reads_of(first) + reads_of(second) == parked_reads && cycle < limit) @(posedge clk);
+    if (reads_of(first) + reads_of(second) == parked_reads)
+      fail($sformatf("the victim of queue %0d was not fetched again within %0d cycles after its disable", needy, limit - disabled));
+    else if (cycle - disabled < HOLD_IDLE - HOLD_IDLE_SLACK)
+      fail($sformatf("the victim of queue %0d was fetched again %0d cycles after its disable, while the hold stands for %0d",
+                     needy, cycle - disabled, HOLD_IDLE));
+    else $display("%0d: victim fetched again %0d cycles after the holding queue %0d was disabled", cycle, cycle - disabled, needy);
+
+    drain(first);
+    drain(second);
+    check_pointers(first, 1);
+    check_pointers(second, 1);
     disable_queue(first);
     disable_queue(second);
   endtask
