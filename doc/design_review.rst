@@ -176,11 +176,15 @@ for it (``test=reconfig``, flush against consumes in flight).
        The line is flushed about 5 cycles after it fills, before a consumer asks for it. In one random
        run three queues in one set were flushed 44 to 76 times each and barely advanced.
      - serious for throughput under set contention, not for correctness
-     - The set hold of DR-18 cures it. Once a victim is named, the other queues are refused in the set
-       until the denied queue is granted, so a refilled line is no longer flushed before it is consumed.
-       Status: in the RTL since the commit that adds the set hold.
+     - The set hold of DR-18 cures it where one queue is denied. Once a victim is named, the other
+       queues are refused in the set until the denied queue is granted, so a refilled line is no longer
+       flushed before it is consumed. Status: in the RTL since the commit that adds the set hold. Open
+       where two queues each need every way of the set. The deny run of one still names the other's
+       line a few cycles after it fills, the hold then passes back and forth between the two, and each
+       is flushed before its consumer asks for the line.
      - Random bench runs with seeds 2 and 6, which stalled before the set hold and finish without a
-       stuck queue after it. Seed 1 is in the regression.
+       stuck queue after it. Seed 1 is in the regression. Seeds 16, 20, 29, 43, 49, 55, 59 and 60 of
+       1 to 60 still stall on the open case (listed misses in :doc:`plan`).
    * - DR-18
      - Queues B and C each park two filled lines in one set and are not consumed. Queue A needs the
        whole set. The deny limit names B, B is flushed and is ready again at once, so the round-robin
@@ -190,7 +194,8 @@ for it (``test=reconfig``, flush against consumes in flight).
      - The deny that names a victim makes the bank hold the set for the denied queue. Other queues are
        refused there without counting, every eighth deny of A names the next holder, and the hold ends
        when A is granted or after 512 cycles without a reservation of A in the set.
-     - Bench run ``test=starve`` (set hold case).
+     - Bench run ``test=starve`` (set hold case in each bank, and the hold's end 512 cycles after its
+       queue is disabled).
    * - DR-19
      - The last beat of a disabled queue's read waits in the bank's fill register behind consume reads.
        The tracker has freed after its four beats, so the flush finds no tracker, frees the way, and the

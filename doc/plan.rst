@@ -299,7 +299,10 @@ consumer asks for it. Without the set hold such queues were flushed again and ag
 (DR-17 in :doc:`design_review`), and random bench runs with seeds 2 and 6 stalled on it. The hold keeps
 the other queues out of the set until the denied queue is granted, and both runs now finish without a
 stuck queue. The first victim of a run is still chosen among all filled lines, a freshly filled one
-included.
+included. Two queues that each need every way of one set therefore still evict each other. The deny run
+of one names the other's line a few cycles after it fills, the hold passes back and forth between the
+two, and each is flushed before its consumer asks for the line. This case of DR-17 is open, and random
+bench runs with other seeds stall on it (`Verification plan`_).
 
 Because the driver rings doorbells only at descriptor boundaries and no descriptor crosses a group, a
 fetch never ends inside a descriptor. A resident descriptor is therefore whole once its beats arrive
@@ -806,11 +809,12 @@ is busy for one host round trip of 600 ns.
 * One issue at a time must finish within 256 / 13.65 = 18.7 cycles on average to keep up with the
   trackers.
 
-The count is set by measurement. With a 600 ns round trip the bench's workload measured 13.01 bytes per
-cycle with 32 trackers (sign-off bench run on commit 14428cc, ``test=workload``, ``FIGURE
-fetch_bytes_per_cycle``), against the locked goal of 13.0. The margin is thin. With issue and completion
-handling each tracker holds its read about 630 ns rather than 600, and 32 x 256 B / 630 ns is 13.0
-bytes per cycle, below the estimate of 13.65.
+The count is set by measurement. With a 600 ns round trip the bench's workload measured 13.04 bytes per
+cycle with 32 trackers (sign-off bench run on commit 60fbcf1, ``test=workload``, ``FIGURE
+fetch_bytes_per_cycle``), and 13.01 in four states (``make bench-four-state`` on the same commit),
+against the locked goal of 13.0. The margin is thin. With issue and completion handling each tracker
+holds its read about 630 ns rather than 600, and 32 x 256 B / 630 ns is 13.0 bytes per cycle, below the
+estimate of 13.65.
 
 .. list-table::
    :header-rows: 1
@@ -827,7 +831,7 @@ bytes per cycle, below the estimate of 13.65.
      - about 12.6, scaled from the measurement
    * - 32
      - 13.65 bytes per cycle
-     - 13.01, measured
+     - 13.04, measured
 
 24 trackers would bring the fetch partition nearest its planned size but give at most 10.2, and 31 fall
 short by the same measurement scaled, so 32 is the smallest count that meets the goal.
@@ -835,7 +839,7 @@ short by the same measurement scaled, so 32 is the smallest count that meets the
 The hold-back rule keeps the last four trackers for reads that end a group. If no group ever filled, one
 line per read would give between 28 x 64 B / 600 ns = 3.0 GB/s and 3.4 GB/s. While a partial group waits,
 further doorbells can fill it, so the one-line workload does better when doorbells keep coming. It
-measured 6.12 bytes per cycle (sign-off bench run on commit 14428cc, ``test=one_line``). Consume hits
+measured 6.12 bytes per cycle (sign-off bench run on commit 60fbcf1, ``test=one_line``). Consume hits
 leave at up to one line per cycle (64 bytes per cycle).
 
 Timing margins
@@ -925,9 +929,10 @@ Verification plan
 The self-checking top-level testbench is written from this specification and :doc:`interface`. A
 reference model predicts the descriptors from a host memory model, and the bench checks that each
 accepted consume is answered exactly seven cycles later, that each hit delivers the descriptor at
-``CI`` with its lines in order, and that no descriptor is skipped or delivered twice. The host model
-answers reads after 600 ns with the beats of a read in any order, interleaved with other reads. The
-runs are selected by plusarg.
+``CI`` with its lines in order, and that no descriptor is skipped or delivered twice. ``desc_queue`` is
+checked on every answer and every line, head, continuation or refusal. The host model answers reads
+after 600 ns with the beats of a read in any order, interleaved with other reads. The runs are selected
+by plusarg, and one run may name several tests, separated by commas.
 
 .. list-table::
    :header-rows: 1
@@ -944,77 +949,108 @@ runs are selected by plusarg.
    * - ``+test=stream``
      - One queue consumed every cycle through misses and descriptors of one to four lines, and two
        interleaved queues, with the hit rate asserted. Prints ``FIGURE interleaved_lines_per_cycle``.
-   * - ``+test=credit``
+   * - ``+test=credit,wrap``
      - Doorbell beyond the credit, then a consume, and the refetch that follows. A credit write of 2
-       reads back 4 and the queue progresses.
+       reads back 4 and the queue progresses. The 16-bit index wrap with rings of 4 and of 32,768
+       entries.
    * - ``+test=rotate``
      - Consumes rotating over 20 queues of one pointer macro. The latency stays fixed, doorbells and
-       fetches progress, and ``FIGURE rotate_lines_per_cycle`` gives the rate.
-   * - ``+test=wrap``
-     - The 16-bit index wrap with rings of 4 and of 32,768 entries.
+       fetches progress, and ``FIGURE rotate_lines_per_cycle`` gives the rate. Register writes and reads
+       of the same macro against the rotating consumes.
    * - ``+test=cancel``
      - A 2-line hit in one bank, a 4-line hit in another bank squashed by its continuation, then a 1-line
-       hit in that bank, which must hit. Out-of-order completions.
+       hit in that bank, which must hit. Out-of-order completions and beats of free trackers. A refusal
+       on a continuation beat (``continuation_refusal``), whose ``desc_queue`` names the line's queue
+       while the next refusal names the answered queue.
    * - ``+test=reconfig``
      - Disable with resident lines and an outstanding read, reconfigure, enable. A descriptor that
        crosses its group, while another queue on the same set keeps working. A parked queue holding a
-       set.
+       set. A disable at swept offsets into a stream of 4-line hits (``flush_against_consumes``), after
+       which the queue returns on a new ring at the same indices. A fill whose line the flush frees in
+       the cycle of its write, after which another queue owns the way (``fill_after_free``).
    * - ``+test=core_reset``
      - Core reset alone in mid-traffic, then a doorbell and a consume in the first cycle after it ends.
+       The flush engine's restart after a core reset and its round robin within a group of queues
+       (``flush_order_after_reset``). Both resets in test mode.
    * - ``+test=ahb``
      - Register accesses, ERROR during a core reset, AHB reset alone in mid-traffic, and an access in the
-       first ``hclk`` cycle after ``hresetn`` rises, which must be served.
+       first ``hclk`` cycle after ``hresetn`` rises, which must be served. A QCI write clears the
+       placement error bit.
    * - ``+test=full``
      - Full trackers, full pointer cache, full completion FIFO, exhausted credits, every way of a set in
-       use.
+       use. Host reads that wait in the skid entry, and a tag write against lookups of its bank.
    * - ``+test=random +seed=1``
      - Random mix of all of the above.
+   * - ``+test=starve``
+     - The set hold in each of the four banks (``set_hold``). Two queues park two filled lines each in
+       one set and are not consumed, and a third queue needing the whole set must be granted within
+       2,000 cycles. The partial-group bound (``partial_bound``). Six queues keep every tracker busy
+       with full groups while one queue posts a single line, which must be delivered within the bound,
+       also while software writes enable to it. A hold whose queue is disabled refuses the victim's
+       refetch and ends 512 cycles after the queue's last request (``hold_release``).
 
 The workload figures are held against the top-level goals: ``fetch_bytes_per_cycle`` at least 13.0,
 ``hit_lines_per_cycle`` at least 0.99 while the requested lines are resident, and
-``consume_latency_max`` at most 8 (7 by design). The bench compiles in about 5 minutes, and the twelve
-runs then take about 5 seconds together.
+``consume_latency_max`` at most 8 (7 by design). The bench builds in one to three minutes, and the
+twelve runs then take about 7 seconds together. ``make bench-four-state`` runs the same twelve runs in the
+simulator's four states from X, and passes only if every run passes and a run with one flipped bit of a
+fetched line fails. Its logs carry the same ``FIGURE`` lines, which ``check_targets.py bench`` reads.
 
-.. list-table:: Figures of the sign-off bench run on commit 14428cc
+.. list-table:: Figures of the sign-off bench run on commit 60fbcf1 and of the four-state runs of the same commit
    :header-rows: 1
-   :widths: 28 14 12 34
+   :widths: 28 12 12 12 30
 
    * - Figure
      - Run
-     - Measured
+     - Sign-off
+     - Four states
      - Goal or bound
    * - ``fetch_bytes_per_cycle``
      - ``workload``
+     - 13.04
      - 13.01
      - at least 13.0, thin margin (`Fetch throughput`_)
    * - ``hit_lines_per_cycle``
      - ``workload``
      - 1.00
+     - 1.00
      - at least 0.99
    * - ``consume_latency_max``
-     - ``workload``
+     - every run
+     - 7
      - 7
      - at most 8
    * - ``one_line_bytes_per_cycle``
      - ``one_line``
      - 6.12
+     - 6.12
      - measured, no goal
    * - ``interleaved_lines_per_cycle``
      - ``stream``
-     - 0.66
+     - 0.70
+     - 0.73
      - measured, no goal
    * - ``rotate_lines_per_cycle``
      - ``rotate``
      - 0.21
+     - 0.21
      - at most 0.5, one line every two cycles (`Pointer cache`_)
 
-The rotate figure comes from 20 queues on one pointer macro and is within the plan's bound.
+The rotate figure comes from 20 queues on one pointer macro and is within the plan's bound. The two
+simulators draw different random numbers, so the figures of a run differ slightly between them.
 
-Mutant testing meets both bars on commit 988efe8: 26 of 30 mutants caught over all modules and 16 of 20
-in control logic. Before that commit no mutant could be judged, since the way lists were written at
-variable part-select positions, which the mutation reader's netlist turns into shifts by negative
-amounts that the simulator evaluates wrongly. The eight survivors, and what each needs, are listed in
-the run record of the first mutant run; none has its better test yet. No run drives ``test_mode``.
+Mutant testing on commit 60fbcf1 catches 30 of 30 mutants over all modules and 20 of 20 in control
+logic, and the runs reach 99.1% of the RTL's lines (1,590 of 1,604) and 98.6% of its branches (618 of
+627). The survivors of each mutant run, the test that now catches each, and the branches not reached
+are listed in the run record of the mutant runs.
+
+The random run passes with seed 1, which is in the regression. Other seeds are listed misses. Of seeds 1
+to 60 in the sign-off simulator, seeds 16, 20, 29, 43, 49, 55, 59 and 60 end with a queue that does not
+drain within the bench's bound, and of seeds 1 to 12 in four states, seeds 7 and 8. In each, queues whose
+head groups need every way of one set evict each other, the open case of DR-17 (`Fetch issue`_). With
+seed 20, queue 168's deny run in set 14 of bank 1 names queue 678 in cycle 21,353, nine cycles after
+the last beat of 678's group in that set reached the pins. By cycle 33,379 the two have each held the
+set eight times, and queue 678 is still 11 lines short of its posted lines.
 
 Gate-level simulation of the same runs on the netlists, from random initial states, has not yet run
 clean. Assertions in the merge, the completion buffer and the bank's reservation act in the first
