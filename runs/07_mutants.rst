@@ -1,5 +1,8 @@
-First mutant run
-================
+Mutant runs
+===========
+
+First run
+---------
 
 The first mutant run (``signoff run signoff/wqe_cache.toml --only lock,design,bench,mutants -j 6``) on
 commit 988efe8 meets both bars, 26 of 30 mutants caught over all modules and 16 of 20 in control logic.
@@ -12,24 +15,173 @@ variable part-select position in the bank's reservation (``line_ways``) and in t
 wrongly, so every granted way landed in slot 0. Both lists are now built at fixed positions, and each
 module was proved equal to its old version.
 
-Survivors
----------
+Eight mutants survived. The RTL edits since then renumber the draw, and the last column gives each
+change's number and verdict in the second run. Mutants 107 and 109 were not drawn again, so their
+tests are unchecked.
 
-These survive and each needs a better test. None has one yet at this revision.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 40 26
 
-==========  =============================  =======================================================
-Mutant      Place                          Change
-==========  =============================  =======================================================
-1 (all)     ``wqe_bank_reserve.sv:183``    bit 3 of ``~need_consume`` inverted in the tag write go
-14 (all)    ``wqe_ready_sched.sv:115``     flush finder's bit pointer reset value stuck at 1
-18 (all)    ``wqe_west_ports.sv:127``      bit 38 of the host read skid address stuck at 1
-22 (all)    ``wqe_reset_sync.sv:26``       AHB reset bypass input stuck at 0 (test mode only)
-99 (ctl)    ``wqe_regs.sv:186``            write flag of a forwarded register access inverted
-104 (ctl)   ``wqe_ready_sched.sv:115``     flush finder's bit pointer reset value stuck at 0
-107 (ctl)   ``wqe_merge.sv:93``            counted flag of the C5 request inverted
-109 (ctl)   ``wqe_flush.sv:70``            victim pop condition ``error_count == 0`` stuck at 1
-==========  =============================  =======================================================
+   * - Mutant
+     - Place
+     - Change
+     - Second run
+   * - 1 (all)
+     - ``wqe_bank_reserve.sv:183``
+     - bit 3 of ``~need_consume`` inverted in the tag write go
+     - mutant 1, caught by ``test=random``
+   * - 14 (all)
+     - ``wqe_ready_sched.sv:115``
+     - flush finder's bit pointer reset value stuck at 1
+     - mutant 14, survived
+   * - 18 (all)
+     - ``wqe_west_ports.sv:127``
+     - bit 38 of the host read skid address stuck at 1
+     - mutant 18, caught by ``test=full``
+   * - 22 (all)
+     - ``wqe_reset_sync.sv:26``
+     - AHB reset bypass input stuck at 0 (test mode only)
+     - mutant 22, caught by ``test=core_reset``
+   * - 99 (ctl)
+     - ``wqe_regs.sv:186``
+     - write flag of a forwarded register access inverted
+     - mutant 100, caught by ``test=ahb``
+   * - 104 (ctl)
+     - ``wqe_ready_sched.sv:115``
+     - flush finder's bit pointer reset value stuck at 0
+     - mutant 109, survived
+   * - 107 (ctl)
+     - ``wqe_merge.sv:93``
+     - counted flag of the C5 request inverted
+     - not drawn
+   * - 109 (ctl)
+     - ``wqe_flush.sv:70``
+     - victim pop condition ``error_count == 0`` stuck at 1
+     - not drawn
 
-Mutant 22 shows that no run drives ``test_mode``. Mutant 18 needs a host read that waits in the skid
-entry with a high address bit set, and mutant 1 a tag write that meets a lookup of a set whose way 3 is
-filled.
+Second run
+----------
+
+The second run (``signoff run signoff/wqe_cache.toml --only lock,design,bench,mutants -j 3``, folder
+``build/sb_mutants``) is on commit e51e229, with the set hold, the partial-group bound and the tests
+written for the first run's survivors. It caught 29 of 30 over all modules and 17 of 20 in control
+logic, and took 14.2 minutes, of which the mutants took 849 s. Mutants 20 and 29 invert an address bit
+at a RAM and were set aside and redrawn, and mutant 95 was proved equivalent.
+
+Four survived. Each reset write of the flush finder's bit pointers is a mutant of its own array
+element. Mutant 14 clears the pointer of group 9 (queues 288 to 319) in every cycle, and mutant 109
+keeps the pointer of group 29 (queues 928 to 959) over a core reset, while the flush order test moved
+group 5 alone. Mutant 96 stops the holding queue's denies from naming a victim in bank 0, and the set
+hold case ran in bank 2 alone. Mutant 102 ends the partial-group tracking on any enable write, and no
+test wrote enable to a held-back queue.
+
+The bench now checks the flush order in three groups, after a core reset and in round robin, runs the
+set hold in every bank, and writes enable to the held-back queue of the partial-group case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 18 48
+
+   * - Mutant
+     - Place
+     - Caught by
+     - Test
+   * - 14 (all)
+     - ``wqe_ready_sched.sv:115``
+     - ``test=core_reset``
+     - ``flush_order``: after queue 289 is flushed, group 9 takes queue 319 ahead of queue 288
+   * - 96 (ctl)
+     - ``wqe_bank_reserve.sv:227``
+     - ``test=starve``
+     - ``set_hold`` in every bank, bank 0 included
+   * - 102 (ctl)
+     - ``wqe_issue.sv:193``
+     - ``test=starve``
+     - ``partial_bound``, with enable written to the held-back queue every 300 cycles
+   * - 109 (ctl)
+     - ``wqe_ready_sched.sv:115``
+     - ``test=core_reset``
+     - ``flush_order`` after a core reset, in groups 5 and 29
+
+Third and fourth runs
+---------------------
+
+The third run (folder ``build/sb_mutants2``) on commit 0438438 caught every mutant, 30 of 30 and 20 of
+20, and took 10.9 minutes. The coverage check (``--only lock,design,coverage``, folder
+``build/sb_coverage``) then showed that no run reached the end of a set hold whose queue stops asking,
+so commit 60fbcf1 adds ``hold_release`` to ``test=starve``. The fourth run (folder
+``build/sb_mutants3``) on that commit is the current result. In every run the mutant draw is the same,
+mutant 21 hangs the bench and counts as caught, and the set-aside and equivalent mutants are those of
+the second run.
+
+::
+
+   PASS  bench        16 of 16 items passed, 184 s
+   PASS  mutants      2 of 2 items passed, 622 s
+   all 100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 2 set aside)
+   control 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 22 22 12
+
+   * - Run
+     - Commit
+     - All (bar 26 of 30)
+     - Control (bar 14 of 20)
+     - Minutes
+   * - First
+     - 988efe8
+     - 26 of 30
+     - 16 of 20
+     - 17.5
+   * - Second
+     - e51e229
+     - 29 of 30
+     - 17 of 20
+     - 14.2
+   * - Third
+     - 0438438
+     - 30 of 30
+     - 20 of 20
+     - 10.9
+   * - Fourth
+     - 60fbcf1
+     - 30 of 30
+     - 20 of 20
+     - 10.4
+
+Coverage
+--------
+
+The mutant command prints no coverage, so the coverage check ran on its own on commit 60fbcf1 (folder
+``build/sb_coverage2``). The runs reach 99.1% of the RTL's lines (1,590 of 1,604) and 98.6% of its
+branches (618 of 627), against a bar of 90% for each. On commit 0438438 they reached 1,588 lines and 617
+branches. These branches are still not reached:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Place
+     - Branch
+   * - ``wqe_bank_reserve.sv:245``
+     - the holding queue's eighth deny in a set with no filled line
+   * - ``wqe_bank_reserve.sv:363``, ``387``
+     - a grant of no way
+   * - ``wqe_consume_front.sv:117``
+     - a flush lookup that has aged and still waits for its slot
+   * - ``wqe_flush.sv:189``
+     - the flush engine's request not accepted at once
+   * - ``wqe_issue.sv:204``
+     - the tracked queue comes up again and no longer fits (enable, posted lines or credit)
+   * - ``wqe_ptr_table.sv:259``
+     - a request at a pointer macro that has waited 15 cycles
+   * - ``wqe_ptr_table.sv:355``
+     - an aged auxiliary request at a pointer macro
+   * - ``wqe_regs.sv:177``
+     - the default arm of the register access state machine, which no state code reaches
+
+The draw of 50 mutants leaves the rest of the RTL's mutants untested, first-run survivors 107 and 109
+among them. No other seed of the draw has run.
