@@ -1373,6 +1373,7 @@
     model.victims_possible = 1;
     for (int bank = 0; bank < 4; bank++) set_hold(128 + bank);
     hold_release(130);
+    hold_without_victim(131);
     partial_bound();
   endtask
 
@@ -1468,6 +1469,64 @@
     drain(second);
     check_pointers(first, 1);
     check_pointers(second, 1);
+    disable_queue(first);
+    disable_queue(second);
+  endtask
+
+  // HOLD WITHOUT A VICTIM
+  // The set hold case with the second parked queue's read waiting at the host, so its two lines are
+  // reserved but not filled. The first victim's flush leaves no filled line of another queue in the
+  // set, so the needy queue's further denies name no victim and nothing more is flushed. Once the
+  // waiting read completes, the next eighth deny names the second queue, and the needy queue must then
+  // be granted.
+  localparam int NO_VICTIM_WAIT = 1000;
+
+  task automatic hold_without_victim(int needy);
+    int first;
+    int second;
+    int limit;
+    int needy_reads;
+    int second_reads;
+    bit [31:0] flushes_before;
+    bit [31:0] flushes;
+    first = queue_for(line_bank(10'(needy), 0), line_set(10'(needy), 0), 16'h0040, 1);
+    second = queue_for(line_bank(10'(needy), 0), line_set(10'(needy), 0), 16'h0080, 2);
+    configure(first, 6, 16, 16'h0040);
+    configure(second, 6, 16, 16'h0080);
+    configure(needy, 6, 16);
+    void'(post(first, 2, MIX_SINGLE));
+    wait_fetched(first);
+    held_queue[second] = 1;
+    second_reads = reads_of(second);
+    void'(post(second, 2, MIX_SINGLE));
+    wait_doorbells();
+    limit = cycle + 1000;
+    while (reads_of(second) == second_reads && cycle < limit) @(posedge clk);
+    if (reads_of(second) == second_reads) fail($sformatf("read of queue %0d not issued", second));
+
+    reg_read(REG_CNT_FLUSH, flushes_before);
+    needy_reads = reads_of(needy);
+    void'(post(needy, 4, MIX_SINGLE));
+    wait_doorbells();
+    clocks(NO_VICTIM_WAIT);
+    reg_read(REG_CNT_FLUSH, flushes);
+    if (flushes != flushes_before + 1)
+      fail($sformatf("%0d flushes while queue %0d waited on a set with one filled line of another queue, expected 1",
+                     flushes - flushes_before, needy));
+    if (reads_of(needy) != needy_reads) fail($sformatf("queue %0d granted in a set whose other two ways are reserved", needy));
+
+    held_queue.delete(second);
+    limit = cycle + HOLD_BOUND;
+    while (reads_of(needy) == needy_reads && cycle < limit) @(posedge clk);
+    if (reads_of(needy) == needy_reads) fail($sformatf("queue %0d not granted within %0d cycles after the reserved lines filled", needy, HOLD_BOUND));
+
+    drain(needy);
+    drain(first);
+    drain(second);
+    check_pointers(needy, 1);
+    check_pointers(first, 1);
+    check_pointers(second, 1);
+    disable_queue(needy);
     disable_queue(first);
     disable_queue(second);
   endtask
