@@ -11,6 +11,7 @@ module wqe_tb;
   localparam int TRIP_OVERHEAD = 200;     // issue, beats, settle and consume around a host round trip
   localparam int DRAIN_SLACK = 4000;
   localparam int BACKLOG_TRIPS = 6;
+  localparam real WATCHDOG_NS = 200_000.0;  // four times the longest run, within a mutant run's time limit
 
   // AHB ADDRESSES
   localparam bit [15:0] REG_ID = 16'h0000;
@@ -704,8 +705,8 @@ module wqe_tb;
 
   // WATCHDOG
   initial begin
-    #(2_000_000.0);
-    fail("watchdog: the run did not finish in 2 ms of simulated time");
+    #(WATCHDOG_NS);
+    fail($sformatf("watchdog: the run did not finish in %0.0f ns of simulated time", WATCHDOG_NS));
     $display("BENCH FAIL");
     $finish;
   end
