@@ -194,8 +194,8 @@ for it (``test=reconfig``, flush against consumes in flight).
      - The deny that names a victim makes the bank hold the set for the denied queue. Other queues are
        refused there without counting, every eighth deny of A names the next holder, and the hold ends
        when A is granted or after 512 cycles without a reservation of A in the set.
-     - Bench run ``test=starve`` (set hold case in each bank, and the hold's end 512 cycles after its
-       queue is disabled).
+     - Bench run ``test=starve`` (set hold case in each bank, the hold's end 512 cycles after its queue
+       is disabled, and no victim while the other lines are reserved but not filled).
    * - DR-19
      - The last beat of a disabled queue's read waits in the bank's fill register behind consume reads.
        The tracker has freed after its four beats, so the flush finds no tracker, frees the way, and the

@@ -810,7 +810,7 @@ is busy for one host round trip of 600 ns.
   trackers.
 
 The count is set by measurement. With a 600 ns round trip the bench's workload measured 13.04 bytes per
-cycle with 32 trackers (sign-off bench run on commit 60fbcf1, ``test=workload``, ``FIGURE
+cycle with 32 trackers (sign-off bench run on commit 2704b01, ``test=workload``, ``FIGURE
 fetch_bytes_per_cycle``), and 13.01 in four states (``make bench-four-state`` on the same commit),
 against the locked goal of 13.0. The margin is thin. With issue and completion handling each tracker
 holds its read about 630 ns rather than 600, and 32 x 256 B / 630 ns is 13.0 bytes per cycle, below the
@@ -839,7 +839,7 @@ short by the same measurement scaled, so 32 is the smallest count that meets the
 The hold-back rule keeps the last four trackers for reads that end a group. If no group ever filled, one
 line per read would give between 28 x 64 B / 600 ns = 3.0 GB/s and 3.4 GB/s. While a partial group waits,
 further doorbells can fill it, so the one-line workload does better when doorbells keep coming. It
-measured 6.12 bytes per cycle (sign-off bench run on commit 60fbcf1, ``test=one_line``). Consume hits
+measured 6.12 bytes per cycle (sign-off bench run on commit 2704b01, ``test=one_line``). Consume hits
 leave at up to one line per cycle (64 bytes per cycle).
 
 Timing margins
@@ -987,7 +987,9 @@ by plusarg, and one run may name several tests, separated by commas.
        2,000 cycles. The partial-group bound (``partial_bound``). Six queues keep every tracker busy
        with full groups while one queue posts a single line, which must be delivered within the bound,
        also while software writes enable to it. A hold whose queue is disabled refuses the victim's
-       refetch and ends 512 cycles after the queue's last request (``hold_release``).
+       refetch and ends 512 cycles after the queue's last request (``hold_release``). A held set whose
+       other lines are reserved but not filled names no victim until they fill
+       (``hold_without_victim``).
 
 The workload figures are held against the top-level goals: ``fetch_bytes_per_cycle`` at least 13.0,
 ``hit_lines_per_cycle`` at least 0.99 while the requested lines are resident, and
@@ -996,7 +998,7 @@ twelve runs then take about 7 seconds together. ``make bench-four-state`` runs t
 simulator's four states from X, and passes only if every run passes and a run with one flipped bit of a
 fetched line fails. Its logs carry the same ``FIGURE`` lines, which ``check_targets.py bench`` reads.
 
-.. list-table:: Figures of the sign-off bench run on commit 60fbcf1 and of the four-state runs of the same commit
+.. list-table:: Figures of the sign-off bench run on commit 2704b01 and of the four-state runs of the same commit
    :header-rows: 1
    :widths: 28 12 12 12 30
 
@@ -1039,8 +1041,8 @@ fetched line fails. Its logs carry the same ``FIGURE`` lines, which ``check_targ
 The rotate figure comes from 20 queues on one pointer macro and is within the plan's bound. The two
 simulators draw different random numbers, so the figures of a run differ slightly between them.
 
-Mutant testing on commit 60fbcf1 catches 30 of 30 mutants over all modules and 20 of 20 in control
-logic, and the runs reach 99.1% of the RTL's lines (1,590 of 1,604) and 98.6% of its branches (618 of
+Mutant testing on commit 2704b01 catches 30 of 30 mutants over all modules and 20 of 20 in control
+logic, and the runs reach 99.3% of the RTL's lines (1,592 of 1,604) and 98.7% of its branches (619 of
 627). The survivors of each mutant run, the test that now catches each, and the branches not reached
 are listed in the run record of the mutant runs.
 

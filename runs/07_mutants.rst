@@ -104,21 +104,24 @@ set hold in every bank, and writes enable to the held-back queue of the partial-
      - ``test=core_reset``
      - ``flush_order`` after a core reset, in groups 5 and 29
 
-Third and fourth runs
----------------------
+Later runs
+----------
 
 The third run (folder ``build/sb_mutants2``) on commit 0438438 caught every mutant, 30 of 30 and 20 of
 20, and took 10.9 minutes. The coverage check (``--only lock,design,coverage``, folder
-``build/sb_coverage``) then showed that no run reached the end of a set hold whose queue stops asking,
-so commit 60fbcf1 adds ``hold_release`` to ``test=starve``. The fourth run (folder
-``build/sb_mutants3``) on that commit is the current result. In every run the mutant draw is the same,
-mutant 21 hangs the bench and counts as caught, and the set-aside and equivalent mutants are those of
-the second run.
+``build/sb_coverage``) then showed two branches of the set hold that no run reached, its end 512 cycles
+after the holding queue's last request and its eighth deny in a set with no filled line of another
+queue. Commits 60fbcf1 and a2ebaf2 add ``hold_release`` and ``hold_without_victim`` to ``test=starve``
+for them. In the fifth run mutants 17 and 21 hung ``test=ahb`` and were counted as caught by the time
+limit, since the bench's watchdog stood at 2 ms of simulated time, far beyond that limit. Commit
+2704b01 brings it to 200 us, four times the longest run, so that such a mutant fails in about 6 s. The
+sixth run (folder ``build/sb_mutants5``) on that commit is the current result. The mutant draw is the
+same in every run from the second on, and so are the set-aside and equivalent mutants.
 
 ::
 
-   PASS  bench        16 of 16 items passed, 184 s
-   PASS  mutants      2 of 2 items passed, 622 s
+   PASS  bench        16 of 16 items passed, 186 s
+   PASS  mutants      2 of 2 items passed, 630 s
    all 100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 2 set aside)
    control 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
 
@@ -151,14 +154,50 @@ the second run.
      - 30 of 30
      - 20 of 20
      - 10.4
+   * - Fifth
+     - a2ebaf2
+     - 30 of 30
+     - 20 of 20
+     - 10.5
+   * - Sixth
+     - 2704b01
+     - 30 of 30
+     - 20 of 20
+     - 10.5
 
 Coverage
 --------
 
-The mutant command prints no coverage, so the coverage check ran on its own on commit 60fbcf1 (folder
-``build/sb_coverage2``). The runs reach 99.1% of the RTL's lines (1,590 of 1,604) and 98.6% of its
-branches (618 of 627), against a bar of 90% for each. On commit 0438438 they reached 1,588 lines and 617
-branches. These branches are still not reached:
+The mutant command prints no coverage, so the coverage check ran on its own (``--only
+lock,design,coverage``). On commit 2704b01 (folder ``build/sb_coverage4``) the runs reach 99.3% of the
+RTL's lines (1,592 of 1,604) and 98.7% of its branches (619 of 627), against a bar of 90% for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 20 20
+
+   * - Commit
+     - Folder
+     - Lines
+     - Branches
+   * - 0438438
+     - ``build/sb_coverage``
+     - 1,588 of 1,604
+     - 617 of 627
+   * - 60fbcf1
+     - ``build/sb_coverage2``
+     - 1,590 of 1,604
+     - 618 of 627
+   * - a2ebaf2
+     - ``build/sb_coverage3``
+     - 1,592 of 1,604
+     - 619 of 627
+   * - 2704b01
+     - ``build/sb_coverage4``
+     - 1,592 of 1,604
+     - 619 of 627
+
+These branches are still not reached:
 
 .. list-table::
    :header-rows: 1
@@ -166,8 +205,6 @@ branches. These branches are still not reached:
 
    * - Place
      - Branch
-   * - ``wqe_bank_reserve.sv:245``
-     - the holding queue's eighth deny in a set with no filled line
    * - ``wqe_bank_reserve.sv:363``, ``387``
      - a grant of no way
    * - ``wqe_consume_front.sv:117``

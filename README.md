@@ -35,9 +35,9 @@ views, so they are estimates.
 | Core clock at SS with OCV, placed | 1.0 GHz, WNS within about 50 ps | bank +46 ps, fetch +1 ps, top +96 ps (-49 ps at global route) | run 21 |
 | Core clock at SS, routed and extracted | 1.0 GHz, no negative slack | bank +25 ps setup, +10 ps hold; fetch -25 ps setup | runs 19 and 20 (sign-off) |
 | Fixed consume latency | at most 8 cycles | 7 on every request of every run | bench, `consume_latency_max` |
-| Descriptor fetch, full groups | 13.0 bytes per cycle (13.6 GB/s planned) | 13.04 bytes per cycle, 13.01 in four states | bench `test=workload` on 60fbcf1 |
-| Hits on resident lines | 0.99 lines per cycle | 1.00 | bench `test=workload` on 60fbcf1 |
-| One line per doorbell | reported beside the full-group figure | 6.12 bytes per cycle | bench `test=one_line` on 60fbcf1 |
+| Descriptor fetch, full groups | 13.0 bytes per cycle (13.6 GB/s planned) | 13.04 bytes per cycle, 13.01 in four states | bench `test=workload` on 2704b01 |
+| Hits on resident lines | 0.99 lines per cycle | 1.00 | bench `test=workload` on 2704b01 |
+| One line per doorbell | reported beside the full-group figure | 6.12 bytes per cycle | bench `test=one_line` on 2704b01 |
 | Utilization | bank 52%, fetch 54% | bank 52.8%, fetch 55.5% | run 21 |
 | Outline | rectangle about 1.3 tall to wide | 300.4 x 390.4 um, 1.30 | run 21 |
 | Channels between partitions | at most 12 um | 12 um | run 21 |
