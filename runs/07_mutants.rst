@@ -112,8 +112,9 @@ The third run (folder ``build/sb_mutants2``) on commit 0438438 caught every muta
 ``build/sb_coverage``) then showed two branches of the set hold that no run reached, its end 512 cycles
 after the holding queue's last request and its eighth deny in a set with no filled line of another
 queue. Commits 60fbcf1 and a2ebaf2 add ``hold_release`` and ``hold_without_victim`` to ``test=starve``
-for them. In the fifth run mutants 17 and 21 hung ``test=ahb`` and were counted as caught by the time
-limit, since the bench's watchdog stood at 2 ms of simulated time, far beyond that limit. Commit
+for them. Mutant 21 hung a run in the second to fifth runs, and mutant 17 in the fifth, and each was
+counted as caught by the time limit, since the bench's watchdog stood at 2 ms of simulated time, far
+beyond that limit. Commit
 2704b01 brings it to 200 us, four times the longest run, so that such a mutant fails in about 6 s. The
 sixth run (folder ``build/sb_mutants5``) on that commit is the current result. The mutant draw is the
 same in every run from the second on, and so are the set-aside and equivalent mutants.
