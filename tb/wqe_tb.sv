@@ -11,6 +11,7 @@ module wqe_tb;
   localparam int TRIP_OVERHEAD = 200;     // issue, beats, settle and consume around a host round trip
   localparam int DRAIN_SLACK = 4000;
   localparam int BACKLOG_TRIPS = 6;
+  localparam real WATCHDOG_NS = 200_000.0;  // four times the longest run, within a mutant run's time limit
 
   // AHB ADDRESSES
   localparam bit [15:0] REG_ID = 16'h0000;
@@ -141,11 +142,17 @@ module wqe_tb;
   int cycle = 0;
   int errors = 0;
   string test_name = "workload";
+  localparam string TEST_NAMES[13] = '{"workload", "one_line", "stream", "credit", "wrap", "rotate", "cancel", "reconfig",
+                                       "core_reset", "ahb", "full", "random", "starve"};
   int seed = 1;
   bit checking = 0;                       // outputs are judged once a reset has acted
   int rst_low_cycles = 0;
   int rst_high_cycles = 0;
   int void_until = -1;                    // answers of requests cut by a core reset are not judged
+  bit verbose = 0;
+  int trace_queue = -1;                   // +trace: events of one queue are printed
+  int rdreq_since = 0;                    // cycle the host read at the pins first showed
+  bit rdreq_seen = 0;
 
   typedef struct {
     int queue;
@@ -179,6 +186,7 @@ module wqe_tb;
   request_t in_flight[$];
   int next_serial = 0;
   byte outcome[int];                      // serial -> "H" hit, "N" not-ready, "L" not-ready carrying a continuation
+  int answer_queue[int];                  // serial -> desc_queue of its answer
 
   doorbell_t doorbell_fifo[$];
   bit doorbell_presented = 0;
@@ -190,6 +198,11 @@ module wqe_tb;
   int host_extra_delay = 0;
   bit host_hold = 0;                      // completions wait while set
   bit host_reverse = 0;                   // beats of a read in descending order
+  bit held_queue[int];                    // completions of these queues wait
+  int held_beat_queue = -1;               // one quarter of this queue's reads waits
+  int host_read_gap = 0;                  // with a gap, reads complete one at a time that many cycles apart
+  int host_next_read = 0;
+  int held_beat = 0;
   int rdreq_ready_pct = 100;
   int credits = 0;
   int credit_pulses = 0;
@@ -444,6 +457,7 @@ module wqe_tb;
     if (desc_valid) lines_seen++;
     if (queue == trace_queue && queue >= 0) $display("%0d: trace answer hit %0d valid %0d CI %h", cycle, desc_hit, desc_valid, model.queues[queue].ci);
     if (desc_resp) begin
+      answer_queue[serial] = int'(desc_queue);
       if (desc_hit) begin
         hits_seen++;
         outcome[serial] = "H";
@@ -491,9 +505,6 @@ module wqe_tb;
     end
   endfunction
 
-  int rdreq_since = 0;
-  bit rdreq_seen = 0;
-
   always @(posedge clk) begin
     if (rdreq_valid && !rdreq_seen) rdreq_since <= cycle;
     rdreq_seen <= rdreq_valid && !rdreq_ready;
@@ -532,16 +543,29 @@ module wqe_tb;
 
     if (host_hold) return;
     for (int t = 0; t < NUM_TAGS; t++) begin
-      if (host[t].busy && host[t].due <= cycle) candidates.push_back(t);
+      if (host[t].busy && host[t].due <= cycle && !held_queue.exists(host[t].info.queue) && beat_free(t) != 0) candidates.push_back(t);
+    end
+    if (host_read_gap > 0 && candidates.size() > 0) begin
+      int started[$];
+      foreach (candidates[k]) if (host[candidates[k]].left != 4'hf) started.push_back(candidates[k]);
+      if (started.size() > 0) candidates = started;
+      else if (cycle < host_next_read) return;
+      else begin
+        int oldest = candidates[0];
+        foreach (candidates[k]) if (host[candidates[k]].due < host[oldest].due) oldest = candidates[k];
+        candidates = '{oldest};
+      end
     end
     if (candidates.size() == 0) return;
     begin
       int tag;
       int beat;
+      bit [3:0] free;
       tag = host_reverse ? candidates[0] : candidates[pick(0, candidates.size() - 1)];
+      free = beat_free(tag);
       beat = -1;
       for (int b = 0; b < 4; b++) begin
-        if (host[tag].left[b]) begin
+        if (free[b]) begin
           if (host_reverse || beat < 0 || chance(50)) beat = b;
         end
       end
@@ -564,9 +588,18 @@ module wqe_tb;
       else if (!host[tag].info.certain[beat]) uncertain_beats++;
       if (host[tag].left == 0) begin
         host[tag].busy = 0;
+        host_next_read = cycle + host_read_gap;
         reads_outstanding--;
       end
     end
+  endfunction
+
+  // Beats of a read that the host may send now
+  function automatic bit [3:0] beat_free(int tag);
+    bit [3:0] free;
+    free = host[tag].left;
+    if (host[tag].info.queue == held_beat_queue && held_beat_queue >= 0) free[held_beat] = 0;
+    return free;
   endfunction
 
   // PROTOCOL ASSERTIONS
@@ -623,7 +656,8 @@ module wqe_tb;
     if (checking && rst_n && accepted_void == 0 && cycle > void_until) begin
       assert (desc_resp == accepted_pipe[LATENCY]) else fail($sformatf("desc_resp %0d but a request was %0saccepted %0d cycles earlier",
                                                                           desc_resp, accepted_pipe[LATENCY] ? "" : "not ", LATENCY));
-      if (desc_resp) begin
+      // a refusal on a continuation beat names the beat's queue, which the model checks
+      if (desc_resp && !desc_valid) begin
         assert (desc_queue == accepted_queue[LATENCY]) else fail("desc_queue differs from the queue accepted 7 cycles earlier");
       end
     end
@@ -662,8 +696,6 @@ module wqe_tb;
   endfunction
 
   // Progress lines with +verbose
-  bit verbose = 0;
-  int trace_queue = -1;
   always @(posedge clk) begin
     if (verbose && cycle % 2000 == 0) begin
       $display("%0d: credits %0d reads %0d outstanding %0d answers %0d hits %0d lines %0d doorbells %0d", cycle, credits,
@@ -673,8 +705,8 @@ module wqe_tb;
 
   // WATCHDOG
   initial begin
-    #(2_000_000.0);
-    fail("watchdog: the run did not finish in 2 ms of simulated time");
+    #(WATCHDOG_NS);
+    fail($sformatf("watchdog: the run did not finish in %0.0f ns of simulated time", WATCHDOG_NS));
     $display("BENCH FAIL");
     $finish;
   end
@@ -690,6 +722,51 @@ module wqe_tb;
 
   // AHB MASTER
   bit ahb_abort = 0;
+
+  // Every register access of the tests runs through one process, which keeps a single copy of the
+  // transfer in the compiled bench.
+  typedef struct {
+    bit write;
+    bit [15:0] address;
+    bit [31:0] wdata;
+    bit [2:0] size;
+    int ticket;
+  } ahb_request_t;
+
+  ahb_request_t ahb_requests[$];
+  int ahb_tickets = 0;
+  bit [31:0] ahb_rdata_of[int];
+  bit ahb_error_of[int];
+
+  initial begin
+    forever begin
+      ahb_request_t request;
+      bit [31:0] rdata;
+      bit error;
+      while (ahb_requests.size() == 0) @(negedge hclk);
+      request = ahb_requests.pop_front();
+      ahb_transfer(request.write, request.address, request.wdata, request.size, rdata, error);
+      ahb_rdata_of[request.ticket] = rdata;
+      ahb_error_of[request.ticket] = error;
+    end
+  end
+
+  task automatic ahb_access(bit write, bit [15:0] address, bit [31:0] wdata, bit [2:0] size,
+                            output bit [31:0] rdata, output bit error);
+    ahb_request_t request;
+    request.write = write;
+    request.address = address;
+    request.wdata = wdata;
+    request.size = size;
+    request.ticket = ahb_tickets;
+    ahb_tickets++;
+    ahb_requests.push_back(request);
+    while (!ahb_error_of.exists(request.ticket)) @(posedge hclk);
+    rdata = ahb_rdata_of[request.ticket];
+    error = ahb_error_of[request.ticket];
+    ahb_rdata_of.delete(request.ticket);
+    ahb_error_of.delete(request.ticket);
+  endtask
 
   task automatic ahb_transfer(bit write, bit [15:0] address, bit [31:0] wdata, bit [2:0] size,
                               output bit [31:0] rdata, output bit error);
@@ -726,14 +803,14 @@ module wqe_tb;
   task automatic reg_write(bit [15:0] address, bit [31:0] data, bit expect_error = 0);
     bit [31:0] rdata;
     bit error;
-    ahb_transfer(1, address, data, 3'b010, rdata, error);
+    ahb_access(1, address, data, 3'b010, rdata, error);
     if (error != expect_error) fail($sformatf("AHB write %h of %h: %s, expected %s", address, data,
                                               error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
   endtask
 
   task automatic reg_read(bit [15:0] address, output bit [31:0] data, input bit expect_error = 0);
     bit error;
-    ahb_transfer(0, address, 32'd0, 3'b010, data, error);
+    ahb_access(0, address, 32'd0, 3'b010, data, error);
     if (error != expect_error) fail($sformatf("AHB read %h: %s, expected %s", address,
                                               error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
   endtask
@@ -782,21 +859,37 @@ module wqe_tb;
 
   // Disable and wait for the flush to end
   task automatic disable_queue(int queue);
-    bit [31:0] data;
-    int tries;
+    start_disable(queue);
+    wait_flushed(queue);
+  endtask
+
+  task automatic start_disable(int queue);
     reg_write(queue_address(queue, WORD_CTRL), 32'd0);
     model.disable_queue(queue);
     if (queue == trace_queue) $display("%0d: trace disabled", cycle);
+  endtask
+
+  task automatic wait_flushed(int queue, int tries_max = 2000);
+    bit [31:0] data;
+    int tries;
     tries = 0;
     do begin
       reg_read(queue_address(queue, WORD_CTRL), data);
       if (data[0]) fail($sformatf("queue %0d reads enabled after a disable", queue));
       tries++;
-    end while (data[1] && tries < 2000);
+    end while (data[1] && tries < tries_max);
     if (data[1]) fail($sformatf("queue %0d flush did not end", queue));
     model.flushed(queue);
     if (queue == trace_queue) $display("%0d: trace flushed", cycle);
     remove_active(queue);
+  endtask
+
+  // A ring at a given base, written while the queue is disabled
+  task automatic set_base(int queue, bit [43:0] base);
+    wqe_ref_queue s = model.queues[queue];
+    reg_write(queue_address(queue, WORD_BASE_LO), base[31:0]);
+    reg_write(queue_address(queue, WORD_BASE_HI), {12'd0, s.log2_size, 4'd0, base[43:32]});
+    model.configure(queue, base, s.log2_size, s.credit);
   endtask
 
   function automatic void remove_active(int queue);
@@ -1017,7 +1110,10 @@ module wqe_tb;
     if (credits != FIFO_CREDITS) fail($sformatf("%0d credits after the core reset, expected %0d", credits, FIFO_CREDITS));
   endtask
 
+  // The design's assertions stay off until both resets have acted. A netlist starts from random
+  // flops, and its reset pipeline holds random values for the first cycles.
   task automatic start_up();
+    $assertoff(0, dut);
     rst_n = 0;
     hresetn = 0;
     clocks(24);
@@ -1027,6 +1123,7 @@ module wqe_tb;
     hresetn = 1;
     clocks(2);
     wait_credits();
+    $asserton(0, dut);
     hclocks(10);
   endtask
 
@@ -1093,22 +1190,111 @@ module wqe_tb;
     inject_data = $test$plusargs("inject");
     host_round_trip = int'(HOST_ROUND_TRIP_NS / period_ns + 0.5);
     start_up();
-    case (test_name)
-      "workload": test_workload();
-      "one_line": test_one_line();
-      "stream": test_stream();
-      "credit": test_credit();
-      "rotate": test_rotate();
-      "wrap": test_wrap();
-      "cancel": test_cancel();
-      "reconfig": test_reconfig();
-      "core_reset": test_core_reset();
-      "ahb": test_ahb();
-      "full": test_full();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // one run may name several tests, separated by commas
+    begin
+      int from;
+      from = 0;
+      for (int k = 0; k <= test_name.len(); k++) begin
+        if (k == test_name.len() || test_name[k] == ",") begin
+          run_test(test_name.substr(from, k - 1));
+          from = k + 1;
+        end
+      end
+    end
     finish();
+  end
+
+  // Each test runs in a process of its own, which keeps the compiled processes small
+  string test_now = "";
+
+  task automatic run_test(string name);
+    bit known;
+    known = 0;
+    foreach (TEST_NAMES[k]) if (TEST_NAMES[k] == name) known = 1;
+    if (!known) begin
+      fail($sformatf("unknown test %s", name));
+      return;
+    end
+    test_now = name;
+    while (test_now != "") @(posedge clk);
+  endtask
+
+  initial begin
+    while (test_now != "workload") @(posedge clk);
+    test_workload();
+    test_now = "";
+  end
+
+  initial begin
+    while (test_now != "one_line") @(posedge clk);
+    test_one_line();
+    test_now = "";
+  end
+
+  initial begin
+    while (test_now != "stream") @(posedge clk);
+    test_stream();
+    test_now = "";
+  end
+
+  initial begin
+    while (test_now != "credit") @(posedge clk);
+    test_credit();
+    test_now = "";
+  end
+
+  initial begin
+    while (test_now != "wrap") @(posedge clk);
+    test_wrap();
+    test_now = "";
+  end
+
+  initial begin
+    while (test_now != "rotate") @(posedge clk);
+    test_rotate();
+    test_now = "";
+  end
+
+  initial begin
+    while (test_now != "cancel") @(posedge clk);
+    test_cancel();
+    test_now = "";
+  end
+
+  initial begin
+    while (test_now != "reconfig") @(posedge clk);
+    test_reconfig();
+    test_now = "";
+  end
+
+  initial begin
+    while (test_now != "core_reset") @(posedge clk);
+    test_core_reset();
+    test_now = "";
+  end
+
+  initial begin
+    while (test_now != "ahb") @(posedge clk);
+    test_ahb();
+    test_now = "";
+  end
+
+  initial begin
+    while (test_now != "full") @(posedge clk);
+    test_full();
+    test_now = "";
+  end
+
+  initial begin
+    while (test_now != "random") @(posedge clk);
+    test_random();
+    test_now = "";
+  end
+
+  initial begin
+    while (test_now != "starve") @(posedge clk);
+    test_starve();
+    test_now = "";
   end
 
   task automatic finish();

@@ -292,7 +292,43 @@
     figure_int("rotate_doorbell_wait_max", doorbell_wait_max);
     reg_read(REG_CNT_PTR_DISPLACED, displaced);
     figure_int("rotate_ptr_displaced", counter_value(displaced));
+    registers_against_consumes(queues);
     drain_all(queues);
+  endtask
+
+  // REGISTER ACCESS AGAINST ROTATING CONSUMES
+  // Consumes rotate with random gaps while the rows of a disabled queue of the same pointer macro are
+  // written and read back, and the rotating queues' QCTRL is read, so each access waits a varying
+  // number of cycles for the macro.
+  task automatic registers_against_consumes(int queues[$]);
+    int spare;
+    int limit;
+    spare = 4 * 100 + 1;
+    configure(spare, 6, 8, 16'h0000, 0);
+    side_done = 0;
+    fork
+      begin
+        for (int k = 0; k < 24; k++) begin
+          bit [31:0] value;
+          bit [31:0] credit;
+          value = $urandom;
+          credit = 32'(pick(4, 60000));
+          reg_write(queue_address(spare, WORD_BASE_LO), value);
+          reg_expect(queue_address(spare, WORD_BASE_LO), value);
+          reg_write(queue_address(spare, WORD_CREDIT), credit);
+          reg_expect(queue_address(spare, WORD_CREDIT), credit, 32'h0000_ffff);
+          reg_expect(queue_address(queues[k % queues.size()], WORD_CTRL), 32'd1, 32'h0000_0003);
+        end
+        side_done = 1;
+      end
+    join_none
+    limit = cycle + 20000;
+    while (!side_done && cycle < limit) begin
+      if (consume_plan.size() < 4) void'(plan_consume(chance(70) ? queues[pick(0, queues.size() - 1)] : -1));
+      @(posedge clk);
+    end
+    wait_side();
+    wait_consumes();
   endtask
 
   // 16-BIT INDEX WRAP
@@ -441,6 +477,44 @@
     end
     reg_read(REG_CNT_DROP, drops);
     if (drops - drops_before < 3) fail($sformatf("CNT_DROP rose by %0d for 3 beats of free trackers", drops - drops_before));
+
+    continuation_refusal();
+  endtask
+
+  // REFUSAL ON A CONTINUATION BEAT
+  // A 2-line hit of one queue in cycle 0, then a queue of another bank polled from cycle 1 on. Its first
+  // answer falls on the continuation beat, which names the first queue. That request was counted, so
+  // its queue is repaired in that slot, and the answer four slots later is looked up at the true CI.
+  task automatic continuation_refusal();
+    int first;
+    int second;
+    int head;
+    int polls[$];
+    string pattern;
+    first = 20;
+    second = 21;
+    configure(first, 5, 16);
+    configure(second, 5, 16);
+    write_descriptor(first, 1);
+    for (int k = 0; k < 8; k++) write_descriptor(second, 0);
+    ring_doorbell(first);
+    ring_doorbell(second);
+    wait_fetched(first);
+    wait_fetched(second);
+
+    head = plan_consume(first);
+    for (int k = 0; k < 8; k++) polls.push_back(plan_consume(second));
+    wait_consumes();
+    pattern = "";
+    foreach (polls[k]) pattern = $sformatf("%s%c", pattern, outcome[polls[k]]);
+    if (outcome[head] != "H") fail($sformatf("2-line head of queue %0d answered %c", first, outcome[head]));
+    if (pattern != "LNNNHHHH") fail($sformatf("queue %0d polled after a 2-line hit answered %s, expected LNNNHHHH", second, pattern));
+    if (answer_queue[polls[0]] != first) fail($sformatf("refusal on the continuation beat names queue %0d, the beat is of queue %0d",
+                                                        answer_queue[polls[0]], first));
+    if (answer_queue[polls[1]] != second) fail($sformatf("not-ready answer names queue %0d, expected %0d", answer_queue[polls[1]], second));
+    drain(second);
+    check_pointers(first, 1);
+    check_pointers(second, 1);
   endtask
 
   // RECONFIGURE, PLACEMENT ERROR, PARKED QUEUE
@@ -575,6 +649,110 @@
       if (flushes == value) fail("no victim flush counted for the parked queue");
       if (denies < 8) fail($sformatf("only %0d denies counted previous the victim flush", denies));
     end
+
+    flush_against_consumes();
+    fill_after_free();
+  endtask
+
+  // FLUSH AGAINST CONSUMES IN FLIGHT
+  // A queue streams 4-line descriptors at one line a cycle while its disable lands at a swept offset.
+  // The flush must wait for every accepted consume, continuation lines included, so CI and FI agree
+  // with the model. The queue then comes back on a new ring at the same indices, where a line that the
+  // flush left behind would hit with the old ring's data.
+  task automatic flush_against_consumes();
+    int queue;
+    int saved_trip;
+    int cuts;
+    bit [31:0] pointers;
+    queue = 44;
+    saved_trip = host_round_trip;
+    host_round_trip = 150;
+    configure(queue, 7, 32);
+    cuts = 0;
+    for (int offset = 0; offset < 16; offset += 2) begin
+      bit [15:0] ci_before;
+      int limit;
+      void'(post(queue, 32, MIX_LONG));
+      wait_fetched(queue);
+      ci_before = model.queues[queue].ci;
+      side_done = 0;
+      fork
+        begin
+          disable_queue(queue);
+          side_done = 1;
+        end
+      join_none
+      clocks(offset);
+      limit = cycle + 60;
+      while (cycle < limit) begin
+        if (consume_plan.size() < 2) void'(plan_consume(queue));
+        @(posedge clk);
+      end
+      wait_side();
+      wait_consumes();
+      check_pointers(queue, 0);
+      reg_read(queue_address(queue, WORD_PTR), pointers);
+      if (pointers[31:16] != model.queues[queue].ci) fail($sformatf("offset %0d: FI %h after the flush, CI %h", offset, pointers[31:16], model.queues[queue].ci));
+      if (model.queues[queue].ci != ci_before && model.queues[queue].ci != posted[queue]) cuts++;
+      configure(queue, 7, 32, model.queues[queue].ci);
+      void'(post(queue, 8, MIX_LONG));
+      drain(queue);
+      check_pointers(queue, 1);
+    end
+    host_round_trip = saved_trip;
+    if (cuts < 4) fail($sformatf("the disable cut the stream of lines in only %0d of 8 offsets", cuts));
+  endtask
+
+  // FILL AFTER FREE
+  // The owner's read returns three beats, and its fourth waits at the host while the owner is
+  // disabled, so the flush waits for the tracker. Back-to-back 4-line hits of other queues then keep
+  // the bank's data macros busy, and the fourth beat arrives and waits in the fill register. Its
+  // tracker frees, and the flush frees the line under the pending fill. Another queue asks for the
+  // same set from the start and is granted its ways while the data macros are still busy. The owner
+  // then comes back on a new ring at the same indices. The model checks every line either queue
+  // receives.
+  task automatic fill_after_free();
+    int busy[$];
+    int owner;
+    int taker;
+    int reads_before;
+    for (int k = 0; k < 28; k++) busy.push_back(2 + 4 * (32 + k));
+    owner = 2 + 4 * 60;
+    taker = queue_for(line_bank(10'(owner), 0), line_set(10'(owner), 0), 16'h0010, 1);
+    foreach (busy[k]) configure(busy[k], 5, 16);
+    configure(owner, 5, 16);
+    configure(taker, 5, 16, 16'h0010);
+    foreach (busy[k]) void'(post(busy[k], 4, MIX_LONG));
+    foreach (busy[k]) wait_fetched(busy[k]);
+
+    held_beat_queue = owner;
+    held_beat = 3;
+    reads_before = reads_of(owner);
+    void'(post(owner, 4, MIX_LONG));
+    wait_doorbells();
+    clocks(100);
+    if (reads_of(owner) != reads_before + 1) fail("owner's read not issued");
+    clocks(host_round_trip + 50);
+    start_disable(owner);
+
+    foreach (busy[k]) begin
+      void'(plan_consume(busy[k]));
+      for (int j = 0; j < 3; j++) void'(plan_consume(-1));
+    end
+    void'(post(taker, 4, MIX_LONG));
+    clocks(8);
+    held_beat_queue = -1;
+    wait_consumes();
+    wait_flushed(owner);
+    wait_reads_done();
+    check_pointers(owner, 0);
+
+    drain(taker);
+    check_pointers(taker, 1);
+    configure(owner, 5, 16, model.queues[owner].ci);
+    void'(post(owner, 4, MIX_LONG));
+    drain(owner);
+    check_pointers(owner, 1);
   endtask
 
   // CORE RESET ALONE
@@ -659,6 +837,132 @@
     drain_all(queues);
     auto_consume = 0;
     foreach (queues[k]) if (k < 4) check_pointers(queues[k], 1);
+
+    flush_order_after_reset();
+    test_mode_resets();
+  endtask
+
+  function automatic int reads_pending(int queue);
+    int count;
+    count = 0;
+    for (int t = 0; t < NUM_TAGS; t++) if (host[t].busy && host[t].info.queue == queue) count++;
+    return count;
+  endfunction
+
+  // FLUSH ORDER
+  // The flush engine picks flushing queues in round robin, by group of 32 queues and then by queue in
+  // the group, and a core reset starts every group again at its first queue. Queues 165 and 933 are
+  // flushed before a core reset, which moves the pointers of groups 5 and 29 past their first queue.
+  // After the reset queues 160 and 191, then 928 and 959, must be taken in that order. Queue 289 is
+  // flushed next, so group 9 must then take queue 319 ahead of queue 288.
+  task automatic flush_order_after_reset();
+    int movers[$];
+    movers = '{165, 933};
+    foreach (movers[k]) begin
+      configure(movers[k], 5, 16);
+      void'(post(movers[k], 1, MIX_SINGLE));
+      wait_fetched(movers[k]);
+      disable_queue(movers[k]);
+    end
+
+    core_reset(60);
+    wait_credits();
+    hclocks(10);
+
+    flush_order(160, 191);
+    flush_order(928, 959);
+
+    configure(289, 5, 16);
+    void'(post(289, 1, MIX_SINGLE));
+    wait_fetched(289);
+    disable_queue(289);
+    flush_order(319, 288);
+  endtask
+
+  // The reads of three queues wait at the host, and all three are disabled, the blocker of group 2
+  // first, so the engine waits on it while the other two start flushing. Once the reads of the blocker
+  // and of the queue expected second return, the engine takes the queue expected first, whose read
+  // still waits, so the other must go on flushing behind it.
+  task automatic flush_order(int first, int second);
+    int blocker;
+    bit [31:0] control;
+    blocker = 65;
+    configure(blocker, 5, 16);
+    configure(first, 5, 16);
+    configure(second, 5, 16);
+    held_queue[blocker] = 1;
+    held_queue[first] = 1;
+    held_queue[second] = 1;
+    void'(post(blocker, 1, MIX_SINGLE));
+    void'(post(first, 1, MIX_SINGLE));
+    void'(post(second, 1, MIX_SINGLE));
+    wait_doorbells();
+    clocks(100);
+    if (reads_of(blocker) == 0 || reads_of(first) == 0 || reads_of(second) == 0) fail("reads of the flush order queues not issued");
+    start_disable(blocker);
+    start_disable(first);
+    start_disable(second);
+    held_queue.delete(blocker);
+    held_queue.delete(second);
+    begin
+      int limit = cycle + 2000;
+      while ((reads_pending(blocker) > 0 || reads_pending(second) > 0) && cycle < limit) @(posedge clk);
+    end
+    clocks(200);
+    reg_read(queue_address(second, WORD_CTRL), control);
+    if (!control[1]) fail($sformatf("queue %0d finished its flush ahead of queue %0d, which the flush engine must take first", second, first));
+    held_queue.delete(first);
+    wait_flushed(blocker);
+    wait_flushed(first);
+    wait_flushed(second);
+    wait_reads_done();
+  endtask
+
+  // TEST MODE
+  // With test_mode high both reset pins bypass their synchronizers, and the block works as in
+  // functional mode.
+  task automatic test_mode_resets();
+    int queue;
+    bit [31:0] value;
+    queue = 330;
+    test_mode = 1;
+    @(negedge clk);
+    rst_n = 0;
+    hresetn = 0;
+    clocks(30);
+    @(negedge clk);
+    rst_n = 1;
+    hresetn = 1;
+    wait_credits();
+    hclocks(4);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_STATUS, 32'd1);
+    configure(queue, 5, 16);
+    void'(post(queue, 12, MIX_ANY));
+    drain(queue);
+    check_pointers(queue, 1);
+
+    // the AHB reset alone, while the core runs
+    @(negedge hclk);
+    hresetn = 0;
+    hclocks(6);
+    @(negedge hclk);
+    hresetn = 1;
+    reg_read(queue_address(queue, WORD_PTR), value);
+    if (value[15:0] != model.queues[queue].pi) fail($sformatf("QPTR %h in test mode after the AHB reset, PI %h", value, model.queues[queue].pi));
+    void'(post(queue, 8, MIX_ANY));
+    drain(queue);
+    test_mode = 0;
+    @(negedge clk);
+    rst_n = 0;
+    hresetn = 0;
+    clocks(30);
+    @(negedge clk);
+    rst_n = 1;
+    hresetn = 1;
+    wait_credits();
+    hclocks(10);
+    reg_expect(REG_ID, ID_VALUE);
   endtask
 
   // AHB REGISTERS AND AHB RESET
@@ -686,15 +990,21 @@
     // sizes and alignment
     for (int size = 0; size < 8; size++) begin
       if (size == 2) continue;
-      ahb_transfer(0, REG_ID, 32'd0, 3'(size), data, error);
+      ahb_access(0, REG_ID, 32'd0, 3'(size), data, error);
       if (!error) fail($sformatf("read of size %0d not answered ERROR", size));
-      ahb_transfer(1, queue_address(queue, WORD_BASE_LO), 32'hDEAD_BEEF, 3'(size), data, error);
+      ahb_access(1, queue_address(queue, WORD_BASE_LO), 32'hDEAD_BEEF, 3'(size), data, error);
       if (!error) fail($sformatf("write of size %0d not answered ERROR", size));
     end
     for (int offset = 1; offset < 4; offset++) begin
-      ahb_transfer(0, REG_ID + 16'(offset), 32'd0, 3'b010, data, error);
+      ahb_access(0, REG_ID + 16'(offset), 32'd0, 3'b010, data, error);
       if (!error) fail($sformatf("unaligned read at offset %0d not answered ERROR", offset));
     end
+
+    // Rows never written since power-up read undefined fields, and enable and flushing read 0. A QCI
+    // write clears the placement error bit.
+    reg_expect(queue_address(queue + 2, WORD_CTRL), 32'd0, 32'h0000_0003);
+    reg_write(queue_address(queue + 2, WORD_CI), 32'h0000_0010);
+    reg_expect(queue_address(queue + 2, WORD_CTRL), 32'd0);
 
     // per-queue words of a disabled queue
     reg_write(queue_address(queue, WORD_CI), 32'hABCD_1234);
@@ -809,7 +1119,7 @@
       begin
         bit [31:0] ignored;
         bit ignored_error;
-        ahb_transfer(1, queue_address(queue, WORD_BASE_LO), 32'h0BAD_F00D, 3'b010, ignored, ignored_error);
+        ahb_access(1, queue_address(queue, WORD_BASE_LO), 32'h0BAD_F00D, 3'b010, ignored, ignored_error);
         side_done = 1;
       end
     join_none
@@ -905,6 +1215,100 @@
     end
     drain_all(queues);
     auto_consume = 0;
+
+    skid_reads();
+    tag_write_against_lookups();
+  endtask
+
+  // HOST READS IN THE SKID ENTRY
+  // rdreq_ready stays low while six queues post, so reads wait in the pin register and in the skid
+  // entry behind it. Half of the rings sit at a base with address bit 38 set.
+  task automatic skid_reads();
+    int queues[$];
+    int reads_before;
+    for (int k = 0; k < 6; k++) queues.push_back(880 + k);
+    foreach (queues[k]) begin
+      configure(queues[k], 6, 16, 16'h0000, 0);
+      if (k % 2 == 1) set_base(queues[k], model.queues[queues[k]].base | 44'h0_4000_0000);
+      enable_queue(queues[k]);
+    end
+    for (int high = 0; high < 2; high++) begin
+      reads_before = reads_accepted;
+      rdreq_ready_pct = 0;
+      foreach (queues[k]) if (k % 2 == high) void'(post(queues[k], 8, MIX_ANY));
+      wait_doorbells();
+      clocks(300);
+      if (reads_accepted != reads_before) fail("host read taken while rdreq_ready was low");
+      rdreq_ready_pct = 100;
+      drain_all(queues);
+    end
+    rdreq_ready_pct = 50;
+    foreach (queues[k]) void'(post(queues[k], 12, MIX_ANY));
+    drain_all(queues);
+    rdreq_ready_pct = 100;
+    foreach (queues[k]) check_pointers(queues[k], 1);
+  endtask
+
+  // TAG WRITE AGAINST LOOKUPS
+  // The head of a 4-line descriptor waits at the host while its other three lines fill ways 1 to 3
+  // of its set, and its queue is polled every other cycle, so every other lookup in the bank needs
+  // way 3. Another queue of the bank is then granted way 3 of a set whose ways 0 to 2 are taken. Its
+  // tag write finds a cycle without a lookup within two, so no lookup may be displaced.
+  task automatic tag_write_against_lookups();
+    int polled;
+    int filler;
+    int taker;
+    int set;
+    int limit;
+    bit [31:0] displaced_before;
+    bit [31:0] displaced;
+    polled = 5;
+    filler = 9;
+    taker = queue_for(line_bank(10'(filler), 0), line_set(10'(filler), 0), 16'h0010, 1);
+    configure(polled, 5, 16);
+    configure(filler, 5, 16);
+    configure(taker, 5, 16, 16'h0010);
+    if (line_bank(10'(polled), 0) != line_bank(10'(filler), 0)) fail("tag write test queues in different banks");
+
+    held_beat_queue = polled;
+    held_beat = 0;
+    void'(post(polled, 4, MIX_LONG));
+    void'(post(filler, 3, MIX_SINGLE));
+    wait_doorbells();
+    begin
+      limit = cycle + 3000;
+      while ((reads_pending(filler) > 0 || reads_of(polled) == 0) && cycle < limit) @(posedge clk);
+    end
+    wait_fetched(filler);
+    clocks(host_round_trip);
+
+    reg_read(REG_CNT_TAG_DISPLACED, displaced_before);
+    side_done = 0;
+    fork
+      begin
+        clocks(20);
+        void'(post(taker, 1, MIX_SINGLE));
+        wait_doorbells();
+        clocks(200);
+        side_done = 1;
+      end
+    join_none
+    while (!side_done) begin
+      if (consume_plan.size() < 2) begin
+        void'(plan_consume(polled));
+        void'(plan_consume(-1));
+      end
+      @(posedge clk);
+    end
+    wait_consumes();
+    reg_read(REG_CNT_TAG_DISPLACED, displaced);
+    if (reads_of(taker) == 0) fail("taker's read not issued");
+    if (displaced != displaced_before) fail($sformatf("%0d lookups displaced by a tag write that had a free cycle within two",
+                                                      displaced - displaced_before));
+    held_beat_queue = -1;
+    drain(polled);
+    drain(filler);
+    drain(taker);
   endtask
 
   // RANDOM MIX
@@ -962,4 +1366,235 @@
     auto_consume = 0;
     random_consume_pct = 0;
     foreach (queues[k]) check_pointers(queues[k], 1);
+  endtask
+
+  // STARVATION BOUNDS
+  task automatic test_starve();
+    model.victims_possible = 1;
+    for (int bank = 0; bank < 4; bank++) set_hold(128 + bank);
+    hold_release(130);
+    hold_without_victim(131);
+    partial_bound();
+  endtask
+
+  // SET HOLD
+  // Two queues park two filled lines each in one set, and a third needs the whole set. Its eighth deny
+  // names the first victim and holds the set for it, so the refetch of the victim is denied, and the
+  // next eight denies name the second. The needy queue then needs 16 denies, each within a round of
+  // the three ready queues, and two flushes, which 2,000 cycles cover. Each bank holds its own set, so
+  // the case runs once in every bank.
+  localparam int HOLD_BOUND = 2000;
+
+  task automatic set_hold(int needy);
+    int first;
+    int second;
+    int start;
+    int limit;
+    first = queue_for(line_bank(10'(needy), 0), line_set(10'(needy), 0), 16'h0040, 1);
+    second = queue_for(line_bank(10'(needy), 0), line_set(10'(needy), 0), 16'h0080, 2);
+    configure(first, 6, 16, 16'h0040);
+    configure(second, 6, 16, 16'h0080);
+    configure(needy, 6, 16);
+    void'(post(first, 2, MIX_SINGLE));
+    wait_fetched(first);
+    void'(post(second, 2, MIX_SINGLE));
+    wait_fetched(second);
+
+    void'(post(needy, 4, MIX_SINGLE));
+    wait_doorbells();
+    start = cycle;
+    limit = cycle + HOLD_BOUND;
+    while (reads_of(needy) == 0 && cycle < limit) @(posedge clk);
+    if (reads_of(needy) == 0) fail($sformatf("queue %0d needing a whole set was not granted within %0d cycles while queues %0d and %0d park in it",
+                                             needy, HOLD_BOUND, first, second));
+    else $display("%0d: queue %0d granted %0d cycles after its doorbell", cycle, needy, cycle - start);
+
+    // the needy queue's consumer waits for its lines, and the parked queues are fetched again later
+    drain(needy);
+    drain(first);
+    drain(second);
+    check_pointers(needy, 1);
+    check_pointers(first, 1);
+    check_pointers(second, 1);
+    disable_queue(needy);
+    disable_queue(first);
+    disable_queue(second);
+  endtask
+
+  // HOLD RELEASE
+  // The set hold case again, with the needy queue disabled as soon as the first victim's flush is
+  // counted. The hold then stands with no request of its queue, so the victim's refetch is refused in
+  // the set until 512 cycles after the last request, and must be granted after that.
+  localparam int HOLD_IDLE = 512;
+  localparam int HOLD_IDLE_SLACK = 256;
+
+  task automatic hold_release(int needy);
+    int first;
+    int second;
+    int parked_reads;
+    int disabled;
+    int limit;
+    bit [31:0] flushes_before;
+    bit [31:0] flushes;
+    first = queue_for(line_bank(10'(needy), 0), line_set(10'(needy), 0), 16'h0040, 1);
+    second = queue_for(line_bank(10'(needy), 0), line_set(10'(needy), 0), 16'h0080, 2);
+    configure(first, 6, 16, 16'h0040);
+    configure(second, 6, 16, 16'h0080);
+    configure(needy, 6, 16);
+    void'(post(first, 2, MIX_SINGLE));
+    wait_fetched(first);
+    void'(post(second, 2, MIX_SINGLE));
+    wait_fetched(second);
+
+    reg_read(REG_CNT_FLUSH, flushes_before);
+    parked_reads = reads_of(first) + reads_of(second);
+    void'(post(needy, 4, MIX_SINGLE));
+    wait_doorbells();
+    limit = cycle + HOLD_BOUND;
+    do reg_read(REG_CNT_FLUSH, flushes); while (flushes == flushes_before && cycle < limit);
+    if (flushes == flushes_before) fail($sformatf("no victim flushed within %0d cycles for queue %0d", HOLD_BOUND, needy));
+    disable_queue(needy);
+    disabled = cycle;
+
+    limit = cycle + HOLD_IDLE + HOLD_BOUND;
+    while (reads_of(first) + reads_of(second) == parked_reads && cycle < limit) @(posedge clk);
+    if (reads_of(first) + reads_of(second) == parked_reads)
+      fail($sformatf("the victim of queue %0d was not fetched again within %0d cycles after its disable", needy, limit - disabled));
+    else if (cycle - disabled < HOLD_IDLE - HOLD_IDLE_SLACK)
+      fail($sformatf("the victim of queue %0d was fetched again %0d cycles after its disable, while the hold stands for %0d",
+                     needy, cycle - disabled, HOLD_IDLE));
+    else $display("%0d: victim fetched again %0d cycles after the holding queue %0d was disabled", cycle, cycle - disabled, needy);
+
+    drain(first);
+    drain(second);
+    check_pointers(first, 1);
+    check_pointers(second, 1);
+    disable_queue(first);
+    disable_queue(second);
+  endtask
+
+  // HOLD WITHOUT A VICTIM
+  // The set hold case with the second parked queue's read waiting at the host, so its two lines are
+  // reserved but not filled. The first victim's flush leaves no filled line of another queue in the
+  // set, so the needy queue's further denies name no victim and nothing more is flushed. Once the
+  // waiting read completes, the next eighth deny names the second queue, and the needy queue must then
+  // be granted.
+  localparam int NO_VICTIM_WAIT = 1000;
+
+  task automatic hold_without_victim(int needy);
+    int first;
+    int second;
+    int limit;
+    int needy_reads;
+    int second_reads;
+    bit [31:0] flushes_before;
+    bit [31:0] flushes;
+    first = queue_for(line_bank(10'(needy), 0), line_set(10'(needy), 0), 16'h0040, 1);
+    second = queue_for(line_bank(10'(needy), 0), line_set(10'(needy), 0), 16'h0080, 2);
+    configure(first, 6, 16, 16'h0040);
+    configure(second, 6, 16, 16'h0080);
+    configure(needy, 6, 16);
+    void'(post(first, 2, MIX_SINGLE));
+    wait_fetched(first);
+    held_queue[second] = 1;
+    second_reads = reads_of(second);
+    void'(post(second, 2, MIX_SINGLE));
+    wait_doorbells();
+    limit = cycle + 1000;
+    while (reads_of(second) == second_reads && cycle < limit) @(posedge clk);
+    if (reads_of(second) == second_reads) fail($sformatf("read of queue %0d not issued", second));
+
+    reg_read(REG_CNT_FLUSH, flushes_before);
+    needy_reads = reads_of(needy);
+    void'(post(needy, 4, MIX_SINGLE));
+    wait_doorbells();
+    clocks(NO_VICTIM_WAIT);
+    reg_read(REG_CNT_FLUSH, flushes);
+    if (flushes != flushes_before + 1)
+      fail($sformatf("%0d flushes while queue %0d waited on a set with one filled line of another queue, expected 1",
+                     flushes - flushes_before, needy));
+    if (reads_of(needy) != needy_reads) fail($sformatf("queue %0d granted in a set whose other two ways are reserved", needy));
+
+    held_queue.delete(second);
+    limit = cycle + HOLD_BOUND;
+    while (reads_of(needy) == needy_reads && cycle < limit) @(posedge clk);
+    if (reads_of(needy) == needy_reads) fail($sformatf("queue %0d not granted within %0d cycles after the reserved lines filled", needy, HOLD_BOUND));
+
+    drain(needy);
+    drain(first);
+    drain(second);
+    check_pointers(needy, 1);
+    check_pointers(first, 1);
+    check_pointers(second, 1);
+    disable_queue(needy);
+    disable_queue(first);
+    disable_queue(second);
+  endtask
+
+  // PARTIAL-GROUP BOUND
+  // Six queues keep every tracker busy with full groups, and the host completes one read every
+  // READ_GAP cycles, slower than the fetch issues, so a freed tracker is taken again at once. Their
+  // groups never share a set (sets 8m to 8m+7 for queue 32m while the index stays below 128). One more
+  // queue posts a single line. Between two picks of that queue the round robin issues at most one read
+  // of each other queue, so it is held back at most 8 times in 8 * 7 issues, and then takes the next
+  // free tracker. Its read then waits behind every other read at the host.
+  localparam int READ_GAP = 32;
+  localparam int ENABLE_GAP = 300;
+
+  task automatic partial_bound();
+    int hogs[$];
+    int single;
+    int start;
+    int bound;
+    bit [15:0] ci_before;
+    for (int k = 0; k < 6; k++) hogs.push_back(32 * k);
+    single = 225;
+    foreach (hogs[k]) configure(hogs[k], 9, 64);
+    configure(single, 6, 16);
+    host_read_gap = READ_GAP;
+    bound = (8 * (hogs.size() + 1) + 1 + TRACKERS) * READ_GAP + host_round_trip + TRIP_OVERHEAD;
+
+    active = hogs;
+    auto_consume = 1;
+    feed_queues = hogs;
+    feed_ahead = 96;
+    feed_chunk = 16;
+    feed_mix = MIX_ANY;
+    start_feeder();
+    begin
+      int limit = cycle + 4000;
+      while (reads_outstanding < TRACKERS && cycle < limit) @(posedge clk);
+      if (reads_outstanding < TRACKERS) fail($sformatf("only %0d of %0d trackers busy with full groups", reads_outstanding, TRACKERS));
+    end
+
+    ci_before = model.queues[single].ci;
+    void'(post(single, 1, MIX_SINGLE));
+    active.push_back(single);
+    wait_doorbells();
+    start = cycle;
+
+    // Software writes enable = 1 to the enabled queue now and then, which leaves it ready, so its
+    // hold-backs must go on counting.
+    side_done = 0;
+    fork
+      begin
+        while (model.queues[single].ci == ci_before && cycle < start + bound) begin
+          clocks(ENABLE_GAP);
+          enable_queue(single);
+        end
+        side_done = 1;
+      end
+    join_none
+    while (model.queues[single].ci == ci_before && cycle < start + bound) @(posedge clk);
+    wait_side();
+    if (model.queues[single].ci == ci_before)
+      fail($sformatf("a single posted line of queue %0d was not delivered within %0d cycles while full groups keep the trackers busy (%0d reads of it)",
+                     single, bound, reads_of(single)));
+    else $display("%0d: single line of queue %0d delivered %0d cycles after its doorbell, bound %0d", cycle, single, cycle - start, bound);
+
+    stop_feeder();
+    host_read_gap = 0;
+    drain_all(hogs);
+    drain(single);
+    auto_consume = 0;
   endtask
