@@ -82,6 +82,7 @@
       "+test=ahb",
       "+test=full",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=starve"
     ]
   },

@@ -180,9 +180,9 @@ for it (``test=reconfig``, flush against consumes in flight).
        denies that came after it filled. The set hold of DR-18 alone does not cure it, since with two
        queues in one set the queue whose lines fill is the victim itself. Status: in the RTL since the
        commit that clears the count on a fill.
-     - Random bench runs with seeds 2 and 6 stalled before the set hold, and seeds 7 and 8 still stalled
-       with it. With the fill rule seeds 1 to 60 finish without a stuck queue. Seed 1 is in the
-       regression.
+     - Bench run ``test=random`` with seed 2, which stalled with the set hold alone. With the fill rule
+       seeds 1 to 60 finish without a stuck queue in the four-state simulator, against 10 of 60 stuck
+       before it.
    * - DR-18
      - Queues B and C each park two filled lines in one set and are not consumed. Queue A needs the
        whole set. The deny limit names B, B is flushed and is ready again at once, so the round-robin

@@ -301,9 +301,10 @@ next deny, and the line was flushed about 5 cycles after it filled, before a con
 Queues with their head groups in one set were flushed again and again and barely advanced (DR-17 in
 :doc:`design_review`). The set hold keeps third queues out of the set, but it cannot help two queues
 that need the same set, since the queue whose lines fill is then the victim itself. In random bench runs
-with seeds 7 and 8, two pairs of queues flushed each other in turn for 30,000 cycles, and the drain ended
-with stuck queues. With the fill rule both runs finish, and so do seeds 1 to 60. The issue starts at most
-one reservation every 11 cycles, so a line is named at least 78 cycles after the last fill of its set.
+two pairs of queues flushed each other in turn for 30,000 cycles, and the drain ended with stuck queues
+(`Verification plan`_). The issue starts at most one reservation every 11 cycles, so a line is named at
+least 78 cycles after the last fill of its set. A packet engine that leaves a filled line unconsumed for
+longer can still lose it to a victim flush, which costs a refetch but never correctness.
 
 Because the driver rings doorbells only at descriptor boundaries and no descriptor crosses a group, a
 fetch never ends inside a descriptor. A resident descriptor is therefore whole once its beats arrive
@@ -1047,13 +1048,12 @@ logic, and the runs reach 99.3% of the RTL's lines (1,592 of 1,604) and 98.7% of
 627). The survivors of each mutant run, the test that now catches each, and the branches not reached
 are listed in the run record of the mutant runs.
 
-The random run passes with seed 1, which is in the regression. Other seeds are listed misses. Of seeds 1
-to 60 in the sign-off simulator, seeds 16, 20, 29, 43, 49, 55, 59 and 60 end with a queue that does not
-drain within the bench's bound, and of seeds 1 to 12 in four states, seeds 7 and 8. In each, queues whose
-head groups need every way of one set evict each other, the open case of DR-17 (`Fetch issue`_). With
-seed 20, queue 168's deny run in set 14 of bank 1 names queue 678 in cycle 21,353, nine cycles after
-the last beat of 678's group in that set reached the pins. By cycle 33,379 the two have each held the
-set eight times, and queue 678 is still 11 lines short of its posted lines.
+The random run passes with seeds 1 and 2, which are in the regression, and with every seed from 1 to 60
+in the four-state simulator. Each test and the per-cycle block seed their own random state from
+``+seed``. On the RTL before the fill rule of the deny run, seeds 2, 8, 12, 30, 36, 38, 40, 57, 58 and 60
+of 1 to 60 ended with queues that did not drain within the bench's bound, because two queues whose head
+groups need every way of one set evicted each other (DR-17 in :doc:`design_review`, `Fetch issue`_).
+Seed 2 stays in the regression for that case.
 
 Gate-level simulation of the same runs on the netlists, from random initial states, has not yet run
 clean. Assertions in the merge, the completion buffer and the bank's reservation act in the first

@@ -280,8 +280,21 @@ module wqe_tb;
   end
 
   // PER-CYCLE BENCH
-  // One block samples every output, feeds the model in a fixed order and drives the next inputs.
+  // One block samples every output, feeds the model in a fixed order and drives the next inputs. Its
+  // random state is seeded in its first cycle, since +seed reaches only the process that reads it.
+  bit cycle_seeded;
+
+  task automatic seed_process(int offset);
+    process self;
+    self = process::self();
+    self.srandom(seed + offset);
+  endtask
+
   always @(posedge clk) begin
+    if (!cycle_seeded) begin
+      seed_process(1);
+      cycle_seeded = 1;
+    end
     model.cycle = cycle;
     cycle <= cycle + 1;
 
@@ -1204,7 +1217,8 @@ module wqe_tb;
     finish();
   end
 
-  // Each test runs in a process of its own, which keeps the compiled processes small
+  // Each test runs in a process of its own, which keeps the compiled processes small. Each seeds its own
+  // random state from +seed.
   string test_now = "";
 
   task automatic run_test(string name);
@@ -1217,82 +1231,96 @@ module wqe_tb;
     end
     test_now = name;
     while (test_now != "") @(posedge clk);
+    seed_process(0);
   endtask
 
   initial begin
     while (test_now != "workload") @(posedge clk);
+    seed_process(0);
     test_workload();
     test_now = "";
   end
 
   initial begin
     while (test_now != "one_line") @(posedge clk);
+    seed_process(0);
     test_one_line();
     test_now = "";
   end
 
   initial begin
     while (test_now != "stream") @(posedge clk);
+    seed_process(0);
     test_stream();
     test_now = "";
   end
 
   initial begin
     while (test_now != "credit") @(posedge clk);
+    seed_process(0);
     test_credit();
     test_now = "";
   end
 
   initial begin
     while (test_now != "wrap") @(posedge clk);
+    seed_process(0);
     test_wrap();
     test_now = "";
   end
 
   initial begin
     while (test_now != "rotate") @(posedge clk);
+    seed_process(0);
     test_rotate();
     test_now = "";
   end
 
   initial begin
     while (test_now != "cancel") @(posedge clk);
+    seed_process(0);
     test_cancel();
     test_now = "";
   end
 
   initial begin
     while (test_now != "reconfig") @(posedge clk);
+    seed_process(0);
     test_reconfig();
     test_now = "";
   end
 
   initial begin
     while (test_now != "core_reset") @(posedge clk);
+    seed_process(0);
     test_core_reset();
     test_now = "";
   end
 
   initial begin
     while (test_now != "ahb") @(posedge clk);
+    seed_process(0);
     test_ahb();
     test_now = "";
   end
 
   initial begin
     while (test_now != "full") @(posedge clk);
+    seed_process(0);
     test_full();
     test_now = "";
   end
 
   initial begin
     while (test_now != "random") @(posedge clk);
+    seed_process(0);
     test_random();
     test_now = "";
   end
 
   initial begin
     while (test_now != "starve") @(posedge clk);
+    seed_process(0);
     test_starve();
     test_now = "";
   end
