@@ -5,7 +5,6 @@ set site_width 0.054
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set tie_cells {TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L}
-set hold_buffer BUFx2_ASAP7_75t_L
 
 # LIBRARIES
 set technology_lef $::env(PLATFORM)/lef/asap7_tech_1x_201209.lef
@@ -35,7 +34,10 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 25
 set sram_clock_pin clk
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
-set sram_clock_lead 30
+# No SRAM is clocked more than this ahead of the mean register arrival of its partition. A data SRAM of the
+# bank, left to its input margins alone, led by up to 102 ps, and flat timing read 137.5 ps of skew over
+# the hierarchy at SS against a budget of 100 ps.
+set sram_lead_limit 40
 
 # TIMING REPAIR
 # Hold is repaired behind the tree on estimated wires, with a small margin: at 25 ps the margin alone

@@ -1,9 +1,10 @@
 Partitions: SRAM clock taps, hold cells and a routable fetch
 ============================================================
 
-Both partitions now reach their final database, GDS and hand-off views on the current RTL, and pass
-sign-off's electrical, slack and layout checks. The bank ends at 53.4% utilization. The fetch ends at
-56.5%, half a point over its band (see the last section).
+Both partitions reach their final database, GDS and hand-off views on the current RTL. The bank passes
+sign-off's electrical and slack checks at 53.5% utilization, and the fetch its slack check at 53.8%. The
+fetch fails the slew limit on one pin, and the DRC of the bank and the layout checks of the fetch were
+still running when this was written (see the last section).
 
 Bank run r1 is the flow as it stood at ba31d37. Run r2 adds the SRAM clock taps and the delay cells
 below, r3 the hold repair of failing ends alone, and r4 takes commit 1c3ff77, whose bank RTL clears the
@@ -89,17 +90,79 @@ Cells                  19,803        18,314        57,296
 Utilization            54.26%        53.36%        56.47%
 =====================  ============  ============  ============
 
+SRAM lead and partition height
+------------------------------
+
+Flat timing measured 137.5 ps of skew of ``clk`` over the hierarchy at SS, against 100 ps, with the
+registers alone at 63 ps. The bank's data SRAMs, whose inputs have setup to spare, took their clock from
+high up the tree, 63 to 102 ps ahead of the register mean, so that each bank's own clock pins spread
+over 109.5 ps. The tap choice of the tree stage now stops climbing at the first net that leads the
+register mean by more than ``sram_lead_limit`` (40 ps, in ``flow/settings.tcl``). Every SRAM of the bank
+now hangs one level lower, 29 to 36 ps ahead on the estimate, and the hold repair behind the tree pays
+for the margin given up on the write data with 403 more hold cells. The fetch taps lead by 1 to 39 ps.
+
+The fetch core was sized for 54% of its synthesized cells at scan size, and implementation added 627
+um2 to 6,841, so the fetch ended at 56.5%. The core sizing of the floorplan now adds each level's
+growth allowance (``cell_growth``) to the synthesized area first. The fetch's is 9.2%, measured on fetch
+run r3, and its core grows from 291.6 to 306.45 um at the same width. The bank keeps its size, since it
+ends inside its band.
+
+The spread is the latest minus the earliest arrival of the rising edge of ``clk`` over the level's own
+register and SRAM clock pins, each midway between early and late, as flat timing takes it, on the
+final database with extracted wires (``flow/scripts/sink_spread.tcl``, reports ``sink_spread_ss.rpt``
+and ``sink_spread_ff.rpt``). Sign-off slack is the worst of ``func`` and ``shift``. Bank run r5 and
+fetch run r4 are this round, on six threads. Fetch run r5 repeated r4 with a routed slew margin of 25%
+and came out with the same cells, hold cells and slack, so the margin was taken out again. Sign-off's
+slack and electrical checks of the fetch ran on r4, its layout checks on r5.
+
+=========================  ==========  ==========  ==========  ==========
+Figure                     Bank r4     Bank r5     Fetch r3    Fetch r4
+=========================  ==========  ==========  ==========  ==========
+SRAM lead, estimate (ps)   22 to 102   29 to 36    0 to 5      1 to 39
+Sink spread SS (ps)        109.5       44.5        23.7        45.8
+Sink spread FF (ps)        66.9        27.7        19.7        29.2
+Setup SS (sign-off)        +41.5       +43.7       +5.9        +11.7
+Hold FF (sign-off)         +9.5        +8.5        +9.1        +10.5
+Worst slew SS (ps)         290         288         281         352
+Hold cells                 480         883         1,424       1,271
+Cells                      18,314      18,713      57,296      57,302
+Utilization                53.36%      53.51%      56.47%      53.81%
+Die (um)                   89.586 x    89.586 x    82.188 x    82.188 x
+                           182.52      182.52      293.76      308.61
+=========================  ==========  ==========  ==========  ==========
+
+The checks of this round are in ``build/sb/wqe_bank_se5``, ``wqe_bank_layout5``, ``wqe_bank_drc5``,
+``wqe_fetch_se5`` and ``wqe_fetch_layout5``, and their lines in ``signoff_wqe_bank.txt`` and
+``signoff_wqe_fetch.txt``. The layout checks of the bank passed but for DRC, which was stopped with
+another run and started again on its own in ``wqe_bank_drc5``.
+The target check passes both levels' utilization (53.514% and 53.807%), and the scan shift of both
+final netlists passes (3 and 7 chains).
+
 Left open
 ---------
 
-The fetch ends 0.47 points over its band. Its core is sized for 54% with every flop at its scan size, and
-the implementation adds 2.7 points (627 um2): timing repair buffers 1.6 (382 um2, of which 39 um2 buffer
-``scan_en`` to the slew limit), hold cells 0.36 (1,424 cells), the clock tree 0.36 (513 buffers) and port
-buffers 0.15. Trials with no repair during global placement (56.41%), with no hold margin behind the tree
-(56.47%), with repair spending spare slack on area (56.54%) and with area priced higher against period
-(56.5% behind the tree) did not gain. Of the hold cells, 1,376 drive scan inputs. The chains are stitched
-by place before the tree exists, and the sampled scan paths join flops that the tree clocks about 20 ps
-apart, so an order of the chains that follows the tree might save up to 0.3 points; that is not tried.
+Sign-off reads 352 ps against the 320 ps slew limit at SS on ``load_slew6057/A`` in the fetch, at the far
+end of a ``scan_en`` net of 100 um with 32 loads, where the flow's extraction gives 246 ps. The routed
+repair acts only on nets that break a limit in the flow's own extraction, so a larger routed slew
+margin did not reach it (fetch run r5). A trial in a scratch copy cut signal wires over 60 um in the limit
+repair behind the tree (``-max_wire_length``): 2,142 buffers on 1,474 nets, 54.06% utilization and +8.9
+ps of setup at SS in the flow, but sign-off then found 11 pins over the slew limit (worst 376 ps), so it
+is not taken. The gap between the two extractions on long ``scan_en`` nets is the open question.
+
+The DRC of bank run r5 (``wqe_bank_drc5``) and the layout checks of fetch run r5
+(``wqe_fetch_layout5``) had not finished when this was written.
+
+In fetch run r3 the implementation added 2.7 points (627 um2): timing repair buffers 1.6 (382 um2, of
+which 39 um2 buffer ``scan_en`` to the slew limit), hold cells 0.36 (1,424 cells), the clock tree 0.36
+(513 buffers) and port buffers 0.15. Trials with no repair during global placement (56.41%), with no hold
+margin behind the tree (56.47%), with repair spending spare slack on area (56.54%) and with area priced
+higher against period (56.5% behind the tree) did not gain. Of the hold cells, 1,376 drive scan inputs.
+The chains are stitched by place before the tree exists, and the sampled scan paths join flops that the
+tree clocks about 20 ps apart, so an order of the chains that follows the tree might save up to 0.3
+points; that is not tried.
+
+The sink spread is the partitions' own. Flat timing over the hierarchy waits for the top, which is
+rebuilt around the new fetch height.
 
 The sign-off lines are in ``signoff_wqe_bank.txt`` and ``signoff_wqe_fetch.txt``. The scan shift of both
 final netlists passes (``make scan-shift-wqe_bank scan-shift-wqe_fetch``: 3 and 7 chains). Not run here:

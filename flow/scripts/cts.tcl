@@ -40,7 +40,9 @@ read_constraints $::env(SDC)
 # the feed is the one whose worse margin is largest: the setup slack of the SRAM inputs over
 # sram_setup_reserve, or their hold slack over sram_hold_reserve. One lead for every SRAM put 800 hold
 # buffers on the write data of the bank's data SRAMs, which have 600 ps of setup to spare, and left the
-# tag SRAMs, whose address comes from a port late in the cycle, little setup.
+# tag SRAMs, whose address comes from a port late in the cycle, little setup. The climb stops at the first
+# net that clocks the SRAM more than sram_lead_limit ahead of the register mean, since every SRAM clock pin
+# counts in the skew of clk, and the hold repair behind the tree pays for the margin given up.
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -128,6 +130,11 @@ foreach {pin source} $sram_clock_pins {
     [$buffer findITerm A] connect $net
     estimate_parasitics -placement
     set lead [expr {$register_arrival - [get_property $clock_input arrival_max_rise]}]
+    if {$feed ne "" && $lead > $sram_lead_limit} {
+      [$buffer findITerm A] disconnect
+      puts [format "cts: %s on %s leads by %.1f ps, over the limit" $sram [$net getName] $lead]
+      break
+    }
     set setup [tcl::mathfunc::min {*}[lmap input $inputs { get_property $input slack_max }]]
     set hold [tcl::mathfunc::min {*}[lmap input $inputs { get_property $input slack_min }]]
     [$buffer findITerm A] disconnect

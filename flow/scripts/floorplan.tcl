@@ -28,6 +28,12 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
+# The level's growth allowance covers what implementation adds to the synthesized cells: the clock tree,
+# timing and hold repair, and the port buffers.
+if {[info exists cell_growth]} {
+  set cell_area [expr {$cell_area * (1 + $cell_growth)}]
+}
+
 if {[file exists flow/$level/outline.tcl]} {
   source flow/$level/outline.tcl
 }

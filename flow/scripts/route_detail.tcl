@@ -16,8 +16,17 @@ set rules $::env(PLATFORM)/rcx_patterns.rules
 if {[info exists hold_cells]} {
   unset_dont_use $hold_cells
 }
-set repair_options [list -hold_margin $routed_hold_margin -design_args [list -slew_margin $slew_margin] \
+# A level may give the limit repair options of its own (routed_design_options) and keep setup slack in
+# hand against sign-off's extraction (routed_setup_margin).
+set design_options [list -slew_margin $slew_margin]
+if {[info exists routed_design_options]} {
+  lappend design_options {*}$routed_design_options
+}
+set repair_options [list -hold_margin $routed_hold_margin -design_args $design_options \
   -extract_args [list -ext_model_file $rules] -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]]
+if {[info exists routed_setup_margin]} {
+  lappend repair_options -setup_margin $routed_setup_margin
+}
 if {[info exists hold_missed_only] && $hold_missed_only} {
   lappend repair_options -hold_args -hold_missed_only
 }

@@ -6,13 +6,16 @@ set partition_liberty {}
 # FLOORPLAN
 # The width is set by the top's outline. Two bank columns of 88.9 um, two 12 um channels, two 6 um port
 # strips and the 2.2 um die margins leave 82.2 um of a 300 um wide die for the fetch, so its core is 80 um
-# wide. The height follows from the area at 54%: 6,755 um2 of cells (flops at scan size) and 5,618 um2 of
-# pointer macros need about 23,200 um2, so about 290 um, and the die comes out 1.3 times as tall as wide.
-# The pointer macros stand in two rows of two at the corners, around the logic.
+# wide. The height follows from the area at 54% of the finished partition. The pointer macros stand in two
+# rows of two at the corners, around the logic.
 set core_width 80.028
 set core_margin 1.08
 set utilization_target 0.54
 set utilization_band 0.02
+# In fetch run r3 (93e59c4) timing repair, hold cells, the clock tree and the port buffers added 627 um2
+# to 6,841 um2 of synthesized cells at scan size, so 9.2%, and its core, sized without this allowance,
+# ended at 56.5%.
+set cell_growth 0.092
 set macro_halo 1.08
 
 # PINS
