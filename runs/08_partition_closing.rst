@@ -168,3 +168,40 @@ The sign-off lines are in ``signoff_wqe_bank.txt`` and ``signoff_wqe_fetch.txt``
 final netlists passes (``make scan-shift-wqe_bank scan-shift-wqe_fetch``: 3 and 7 chains). Not run here:
 bench, mutants, gatesim, equivalence, rtl, structure, crossings, power, ir, sdc, constrained, exceptions
 and flat timing.
+
+Scan enable slew after routing
+------------------------------
+
+The slew miss on ``load_slew6057/A`` left open above came from the case analysis, not from the
+extraction. The function constraints hold ``scan_en`` at 0, so the timer gives the scan enable nets no
+transition from the port and takes the slew at their loads from the wire alone. On the final database of
+fetch run r4, with the flow's extraction, the pin reads 252 ps with the case analysis in place and
+366 ps with it lifted, and 352 ps on sign-off's parasitics. The limit repair behind the tree lifts the
+case analysis of ``switching_ports``, but the routed repair did not, so it never saw the net.
+
+A level that sets ``routed_switching_repair`` now lifts the case analysis of its switching ports for the
+routed repair and reads the constraints again after it (``flow/scripts/route_detail.tcl``). The fetch
+sets it. With the case analysis lifted, setup and hold in the flow read the same as with it in place,
+since no timed path starts at ``scan_en``. The bank and the top do not set it and route as before. Fetch
+run r6 is this change, on six threads, and bank run r6 repeats bank r5 with the new stage script.
+
+=========================  ==========  ==========
+Figure                     Fetch r4    Fetch r6
+=========================  ==========  ==========
+Worst slew SS (ps)         352         272
+Worst slew TT (ps)         306         240
+Worst slew FF (ps)         288         234
+Setup SS (sign-off)        +11.7       +11.7
+Setup TT (sign-off)        +75.4       +75.4
+Setup FF (sign-off)        +96.3       +96.3
+Hold SS (sign-off)         +26.1       +26.1
+Hold TT (sign-off)         +17.5       +17.5
+Hold FF (sign-off)         +10.5       +10.5
+Cells                      57,302      57,305
+Utilization                53.81%      53.81%
+=========================  ==========  ==========
+
+The worst slew of r6 at SS is on a scan enable pin (``u_issue.size[0]$_DFFE_PP_/SE``), 48 ps under the
+limit. Bank run r6 gave the same sign-off figures as r5 (setup +43.7 ps at SS, hold +8.5 ps at FF, worst
+slew 288 ps at SS). The checks are in ``build/sb/wqe_fetch_se6`` and ``wqe_bank_se6`` (lock, design, slack and
+electrical only). The layout checks were not run again on r6.

@@ -30,7 +30,16 @@ if {[info exists routed_setup_margin]} {
 if {[info exists hold_missed_only] && $hold_missed_only} {
   lappend repair_options -hold_args -hold_missed_only
 }
+# The case analysis that holds the switching ports gives their nets no slew in the timer, so a level that sets
+# routed_switching_repair lifts it for the routed repair, as sign-off checks the limits in every mode.
+set lift_case [expr {[info exists routed_switching_repair] && $routed_switching_repair}]
+if {$lift_case} {
+  unset_case_analysis [get_ports $switching_ports]
+}
 repair_routed_timing {*}$repair_options
+if {$lift_case} {
+  read_constraints $::env(SDC)
+}
 
 # The database is written before extraction, which drops the router's patches.
 write_db $results/12_route_detail.odb

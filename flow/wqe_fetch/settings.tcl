@@ -83,6 +83,9 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # Hold repair pads only the ends under the margin. By default it also padded ends that met it, and the
 # routed repair of the fetch put 1,566 buffers on 228 failing ends, against 257 with this.
 set hold_missed_only 1
+# The scan enable tree is repaired after routing as well. With the case analysis in place the routed repair
+# read 246 ps at the far end of a 32-load scan enable net that sign-off read at 352 ps against 320 ps.
+set routed_switching_repair 1
 # Hold inside a partition reads 4 to 6 ps worse in flat timing than alone, so the routed repair keeps
 # 12 ps in hand.
 set routed_hold_margin 12
