@@ -73,10 +73,9 @@
     "plusargs": [
       "+test=workload",
       "+test=one_line",
-      "+test=stream",
+      "+test=stream,cancel",
       "+test=credit,wrap",
       "+test=rotate",
-      "+test=cancel",
       "+test=reconfig",
       "+test=core_reset",
       "+test=ahb",

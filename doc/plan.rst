@@ -934,7 +934,8 @@ accepted consume is answered exactly seven cycles later, that each hit delivers 
 ``CI`` with its lines in order, and that no descriptor is skipped or delivered twice. ``desc_queue`` is
 checked on every answer and every line, head, continuation or refusal. The host model answers reads
 after 600 ns with the beats of a read in any order, interleaved with other reads. The runs are selected
-by plusarg, and one run may name several tests, separated by commas.
+by plusarg, and one run may name several tests, separated by commas. Sign-off takes at most twelve
+runs, so some tests share a run.
 
 .. list-table::
    :header-rows: 1
@@ -948,9 +949,14 @@ by plusarg, and one run may name several tests, separated by commas.
        gives the activity for power.
    * - ``+test=one_line``
      - One line per doorbell over many queues. Prints ``FIGURE one_line_bytes_per_cycle``.
-   * - ``+test=stream``
-     - One queue consumed every cycle through misses and descriptors of one to four lines, and two
-       interleaved queues, with the hit rate asserted. Prints ``FIGURE interleaved_lines_per_cycle``.
+   * - ``+test=stream,cancel``
+     - Stream: one queue consumed every cycle through misses and descriptors of one to four lines, and
+       two interleaved queues, with the hit rate asserted. Prints ``FIGURE
+       interleaved_lines_per_cycle``. Cancel: a 2-line hit in one bank, a 4-line hit in another bank
+       squashed by its continuation, then a 1-line hit in that bank, which must hit. Out-of-order
+       completions and beats of free trackers. A refusal on a continuation beat
+       (``continuation_refusal``), whose ``desc_queue`` names the line's queue while the next refusal
+       names the answered queue.
    * - ``+test=credit,wrap``
      - Doorbell beyond the credit, then a consume, and the refetch that follows. A credit write of 2
        reads back 4 and the queue progresses. The 16-bit index wrap with rings of 4 and of 32,768
@@ -959,11 +965,6 @@ by plusarg, and one run may name several tests, separated by commas.
      - Consumes rotating over 20 queues of one pointer macro. The latency stays fixed, doorbells and
        fetches progress, and ``FIGURE rotate_lines_per_cycle`` gives the rate. Register writes and reads
        of the same macro against the rotating consumes.
-   * - ``+test=cancel``
-     - A 2-line hit in one bank, a 4-line hit in another bank squashed by its continuation, then a 1-line
-       hit in that bank, which must hit. Out-of-order completions and beats of free trackers. A refusal
-       on a continuation beat (``continuation_refusal``), whose ``desc_queue`` names the line's queue
-       while the next refusal names the answered queue.
    * - ``+test=reconfig``
      - Disable with resident lines and an outstanding read, reconfigure, enable. A descriptor that
        crosses its group, while another queue on the same set keeps working. A parked queue holding a
@@ -981,8 +982,8 @@ by plusarg, and one run may name several tests, separated by commas.
    * - ``+test=full``
      - Full trackers, full pointer cache, full completion FIFO, exhausted credits, every way of a set in
        use. Host reads that wait in the skid entry, and a tag write against lookups of its bank.
-   * - ``+test=random +seed=1``
-     - Random mix of all of the above.
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - Random mix of all of the above. Seed 2 stalled before the fill rule of the deny run.
    * - ``+test=starve``
      - The set hold in each of the four banks (``set_hold``). Two queues park two filled lines each in
        one set and are not consumed, and a third queue needing the whole set must be granted within
