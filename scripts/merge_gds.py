@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 
@@ -37,6 +38,23 @@ def via_count(def_file):
             elif in_wiring:
                 count += sum(1 for word in re.findall(r"\)\s+(\S+)", line) if word not in ("(", "MASK", "RECT", ";") and not word.startswith("+"))
     return count
+
+
+def die_area(def_file):
+    # Die outline of the DEF in microns, from its rectangle.
+    units = None
+    with open(def_file) as stream:
+        for line in stream:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif words[:1] == ["DIEAREA"] and units:
+                numbers = [float(word) / units for word in words if re.fullmatch(r"-?\d+", word)]
+                if len(numbers) == 4:
+                    return db.DBox(*numbers)
+            elif words[:1] == ["COMPONENTS"]:
+                break
+    return None
 
 
 def supply_rectangles(lef_files, macro):
@@ -104,11 +122,17 @@ def main():
 
     # DEF
     # The LEF files are given with full paths, since the technology file's own paths count from the DEF's
-    # folder and a DEF read elsewhere would lose its vias with only a warning.
+    # folder and a DEF read elsewhere would lose its vias with only a warning. A LEF named by a relative
+    # path was not found, and each partition became an empty macro, which placed the mirrored ones off
+    # their outline by their own size.
+    lef_files = [os.path.abspath(path) for path in options.lef]
+    missing = [path for path in lef_files if not os.path.isfile(path)]
+    if missing:
+        sys.exit(f"merge_gds: no LEF file {', '.join(missing)}")
     technology = db.Technology()
     technology.load(options.tech)
     load_options = technology.load_layout_options
-    load_options.lefdef_config.lef_files = options.lef
+    load_options.lefdef_config.lef_files = lef_files
     load_options.lefdef_config.read_lef_with_def = False
     load_options.lefdef_config.macro_resolution_mode = 1
     layout = db.Layout()
@@ -161,6 +185,15 @@ def main():
     for cell in result.top_cells():
         if cell.name != options.top:
             failures.append(f"cell {cell.name} is placed nowhere")
+    die = die_area(options.def_file)
+    if die is None:
+        failures.append(f"no die area in {options.def_file}")
+    else:
+        outside = [result.cell(instance.cell_index).name for instance in result_top.each_inst()
+                   if not instance.dbbox().empty()
+                   and not (die.contains(instance.dbbox().p1) and die.contains(instance.dbbox().p2))]
+        if outside:
+            failures.append(f"{len(outside)} instances reach out of the die, first {outside[0]}")
     vias = [name for name in used if name.startswith("VIA")]
     via_instances = sum(1 for instance in result_top.each_inst() if result.cell(instance.cell_index).name.startswith("VIA"))
     expected_vias = via_count(options.def_file)

@@ -8,25 +8,53 @@ set core_y [expr {[$core yMin] / double($dbu)}]
 # fetch partition. The lower banks are the upper ones mirrored in X, the east ones mirrored in Y.
 # The bank stack and the fetch both stand at mid-height, on the row grid.
 set west_column [expr {$core_x + $west_strip}]
-set center_column [expr {$west_column + $bank_width + $channel}]
-set east_column [expr {$center_column + $fetch_width + $channel}]
 set south_strip [expr {floor(($core_height - 2 * $bank_height - $channel) / 2 / $row_height) * $row_height}]
 set lower_row [expr {$core_y + $south_strip}]
-set upper_row [expr {$lower_row + $bank_height + $channel}]
 set fetch_row [expr {$core_y + floor(($core_height - $fetch_height) / 2 / $row_height) * $row_height}]
 
-set banks [lsort -dictionary [lmap inst [get_cells -filter "ref_name == wqe_bank"] { get_full_name $inst }]]
-set bank_places [list \
-  [list $west_column $upper_row R0] \
-  [list $east_column $upper_row MY] \
-  [list $west_column $lower_row MX] \
-  [list $east_column $lower_row R180]]
-foreach name $banks place $bank_places {
-  lassign $place x y orientation
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+# Edges of a placed instance in microns: west south east north.
+proc edges {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($::dbu)} }
 }
+
+# place_macro moves a partition onto the top's tracks, which widened the channels to 12.024 and
+# 12.006 um. A partition that lies across a channel is placed from the measured edge of its neighbour and
+# steps back by what it overshot until its west edge is at most limit_x and its south edge at most
+# limit_y; an empty limit leaves that side as placed.
+proc place_across {name x y orientation limit_x limit_y} {
+  for {set step 0} {$step < 20} {incr step} {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    lassign [edges $name] west south
+    set over_x [expr {$limit_x eq "" ? 0.0 : $west - $limit_x}]
+    set over_y [expr {$limit_y eq "" ? 0.0 : $south - $limit_y}]
+    if {$over_x <= 0.0 && $over_y <= 0.0} {
+      return
+    }
+    [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
+    if {$over_x > 0.0} {
+      set x [expr {$x - max($over_x, 0.001)}]
+    }
+    if {$over_y > 0.0} {
+      set y [expr {$y - max($over_y, 0.001)}]
+    }
+  }
+  error "floorplan: $name does not come within the channel"
+}
+
+set banks [lsort -dictionary [lmap inst [get_cells -filter "ref_name == wqe_bank"] { get_full_name $inst }]]
+lassign $banks upper_west upper_east lower_west lower_east
 set fetch [get_full_name [get_cells -filter "ref_name == wqe_fetch"]]
-place_macro -macro_name $fetch -location [list $center_column $fetch_row] -orientation R0
+
+place_macro -macro_name $lower_west -location [list $west_column $lower_row] -orientation MX
+set upper_row [expr {[lindex [edges $lower_west] 3] + $channel}]
+place_across $upper_west $west_column $upper_row R0 "" $upper_row
+set center_column [expr {max([lindex [edges $lower_west] 2], [lindex [edges $upper_west] 2]) + $channel}]
+place_across $fetch $center_column $fetch_row R0 $center_column ""
+set east_column [expr {[lindex [edges $fetch] 2] + $channel}]
+place_across $lower_east $east_column $lower_row R180 $east_column ""
+set upper_row [expr {[lindex [edges $lower_east] 3] + $channel}]
+place_across $upper_east $east_column $upper_row MY $east_column $upper_row
 
 # ECO REGION
 # Spare gates and clocked spare flops, inputs tied low, and their tie cell are kept inside the region by a

@@ -79,6 +79,22 @@ set synchronizer_first_stage {*.stage1*}
 # PLACEMENT
 set place_density 0.55
 
+# TIMING REPAIR
+# Limits are repaired with the test controls switching, since sign-off checks them in every mode: under
+# the functional case analysis the scan enable tree to the clock gates reached 850 ps of slew. Every
+# repair keeps the port buffers.
+set switching_ports {scan_en test_mode}
+set keep_port_buffers 1
+# The test control nets are repaired apart behind the clock tree, on the layers where they run.
+set control_wire_layers {M2 M3}
+set control_slew_margin 40
+# The routed repair leaves the nets of ports under case analysis as they are, and two test control nets
+# that routing took round the fetch partition came out at 348 ps against the limit of 320, so it buffers
+# them too. Sign-off read the worst setup 7 to 14 ps below the routed stage's own figure, so the routed
+# repair keeps 20 ps in hand.
+set routed_design_options {-case_ports}
+set routed_setup_margin 20
+
 # PARASITICS
 # Long top nets cross the partitions on M6 and M7 and the channels on M4 and M5, so
 # M2 and M3 would overprice them.
