@@ -21,6 +21,11 @@ placed instances. The placement of every level in run 11 (``runs/runs.rst``) has
 and registers is specified in :doc:`interface`, and what the chip top needs to build around the block in
 :doc:`integration`.
 
+The RTL is frozen at commit 1c3ff77, the last commit that changes ``rtl/`` (it clears the set deny count
+on a fill, DR-17 in :doc:`design_review`). From then on, an RTL change needs a reason from a sign-off
+report, a review row or a failing test, and its commit message names it. The outline derived at the
+freeze is in `Outline at RTL freeze`_.
+
 Levels and names
 ----------------
 
@@ -766,6 +771,42 @@ bank stack.
 The regions above and below the fetch partition are about half as tall as planned. Global routing of
 run 11 ends with no overflow, and the bank-row channels are the place to watch at detailed routing. These
 are placement figures and estimates until routing.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+At RTL freeze the outline is derived again from the routed partitions. Each partition core is sized so
+that cells, taps and macros fill its target share at the end of the flow, with the cells that the clock
+tree, repair and hold fixing add (9.2% of the synthesized cell area in the fetch partition, measured on
+its routed run). The bank ends at 53.5% and the fetch partition at 53.8% (``runs/08_partition_closing.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30
+
+   * - Item
+     - Size
+   * - Bank abstract
+     - 89.586 x 182.520 um
+   * - Fetch abstract
+     - 82.188 x 308.610 um
+   * - Core width: strips, two bank columns, fetch, two channels
+     - 6.0 + 2 x 89.586 + 82.188 + 2 x 12.0 + 6.0 = 297.36 um, 297.378 on the site grid
+   * - Die width, with 2.16 um margins
+     - 301.698 um
+   * - Die height, 1.3 times the width
+     - 392.310 um (1,437 rows of 0.27 um in the core)
+   * - Bank stack (two banks and a channel)
+     - 377.04 um, which fits the core height of 387.99 um
+   * - Fetch with a channel above and below
+     - 332.61 um
+   * - Die area
+     - 301.698 x 392.310 = 118,359 um2
+
+The die is therefore 301.698 x 392.310 um, 118,359 um2 and 1.30 times as tall as wide. The width follows
+from the partitions and the channels, and the height from the aspect, which the bank stack then fits with
+about 5 um to spare at the north and south. The regions above and below the fetch partition shrink to
+about 40 um, which holds the top's logic and the repeaters of the buses that cross the die.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
