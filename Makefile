@@ -390,14 +390,16 @@ $(foreach level,$(LEVELS),early-$(level)): early-%: $$(EARLY_INPUT_$$*)
 	$(SIGNOFF) run signoff/$*.toml --early $< --out $(BUILD)/signoff/$*.early
 
 # CONTINUOUS INTEGRATION
-# Every step runs, so one run shows every failure; the last line counts them.
-CI_STEPS := bench place-wqe_bank equivalence-wqe_bank $(foreach level,$(LEVELS),early-$(level)) check-floorplan
+# Every step runs, so one run shows every failure; the last line counts them. Coverage joins the bench
+# from RTL freeze on. The bank goes on to its final netlist for the scan shift.
+CI_STEPS := bench place-wqe_bank equivalence-wqe_bank $(foreach level,$(LEVELS),early-$(level)) check-floorplan \
+  four-state check-targets-fails final-wqe_bank scan-shift-wqe_bank scan-shift-fails
 
 .PHONY: ci bench
 # The mutants repeat the bench's runs, so they share its build and take the flow's cores.
 bench:
 	rm -rf $(BUILD)/signoff/ci_bench
-	$(SIGNOFF) run signoff/wqe_cache.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_bench
+	$(SIGNOFF) run signoff/wqe_cache.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_bench
 
 ci:
 	@passed=0; failed=0; \
