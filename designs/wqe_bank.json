@@ -62,16 +62,16 @@
     "plusargs": [
       "+test=workload",
       "+test=one_line",
-      "+test=stream",
-      "+test=credit",
+      "+test=stream,cancel",
+      "+test=credit,wrap",
       "+test=rotate",
-      "+test=wrap",
-      "+test=cancel",
       "+test=reconfig",
       "+test=core_reset",
       "+test=ahb",
       "+test=full",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=starve"
     ]
   },
   "spec": "doc/plan.rst",
