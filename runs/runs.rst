@@ -41,6 +41,14 @@ Run  Level      Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Are
 21   wqe_fetch  place_detail   +1.2      0         n/a        n/a       n/a  23,293      55,151  2026-12-20  988efe8  ``06_trial_netlist.rst``
 21   wqe_cache  place_detail   +96.2     0         n/a        n/a       n/a  114,317     41,482  2026-12-20  988efe8  ``06_trial_netlist.rst``
 21   wqe_cache  route_global   -48.8     -0.09     n/a        0         n/a  114,317     41,482  2026-12-20  988efe8  ``06_trial_netlist.rst``
+22   wqe_bank   sign-off       +41.5     0         +9.5       0         0    15,768      18,314  2026-12-20  1c3ff77  ``08_partition_closing.rst``
+22   wqe_fetch  sign-off       +5.9      0         +9.1       0         0    23,336      57,296  2026-12-20  1c3ff77  ``08_partition_closing.rst``
+23   wqe_bank   sign-off       +43.7     0         +8.5       0         0    15,768      18,713  2026-12-20  93e59c4  ``08_partition_closing.rst``
+23   wqe_fetch  sign-off       +11.7     0         +10.5      0         0    24,525      57,302  2026-12-20  93e59c4  ``08_partition_closing.rst``
+24   wqe_fetch  sign-off       +11.7     0         +10.5      0         0    24,525      57,305  2026-12-20  1c48d04  ``08_partition_closing.rst``
+25   wqe_cache  sign-off       -6.4      -0.007    -0.1       0         0    115,379     49,332  2026-12-20  93e59c4  ``09_top_route.rst``
+26   wqe_bank   sign-off       +43.7     0         +8.5       0         0    15,768      18,713  2026-12-20  3c13755  ``signoff_wqe_bank.txt``
+26   wqe_fetch  sign-off       +11.7     0         +10.5      0         0    24,525      57,305  2026-12-20  3c13755  ``signoff_wqe_fetch.txt``
 ===  =========  =============  ========  ========  =========  ========  ===  ==========  ======  ==========  =======  ==========================
 
 From run 12 on, the partitions go through the clock tree, routing and fill. Their figures are at
@@ -48,6 +56,13 @@ both corners with the tree built, WNS and TNS at SS and hold at FF, the worst of
 stages are extracted, and DRC counts the router's markers, except for runs 18 to 20, whose figures
 are sign-off's (DRC is its deck's count over the windows it checked). Hold buffers behind the tree
 decided the bank's runs 12 to 17, and the cells column shows them.
+
+Runs 22 to 24 are the partition runs r3 to r6 of ``08_partition_closing.rst`` (bank r4 and r5, fetch r3,
+r4 and r6), and run 25 is top run 3 of ``09_top_route.rst``, each with sign-off's timing and electrical
+checks: setup at SS, hold at FF, the worst of both modes. Run 24 clears the fetch's one slew miss of
+run 23, and run 25 misses setup and hold by the figures shown and has five slew misses. Run 26 is the
+whole sign-off of each partition with ``--record`` (``runs/signoff.csv``), which passes every check but
+mutants. DRC is the router's marker count, and sign-off's deck passed every run from 22 on.
 
 Run 8 stopped at the floorplan on the reset synchronizers' first stages, which the timer lists as
 unconstrained although a ``set_max_delay`` from the reset pin bounds them; the stage checks now count an

@@ -1,0 +1,49 @@
+name,figure,value
+wqe_bank,bench_consume_latency_max,7
+wqe_bank,bench_credit_starved_cycles,726
+wqe_bank,bench_cycles,32144
+wqe_bank,bench_fetch_bytes_per_cycle,13.013
+wqe_bank,bench_hit_lines_per_cycle,1
+wqe_bank,bench_host_reads_outstanding_max,32
+wqe_bank,bench_interleaved_lines_per_cycle,0.7
+wqe_bank,bench_one_line_bytes_per_cycle,6.093
+wqe_bank,bench_rotate_doorbell_wait_max,1
+wqe_bank,bench_rotate_lines_per_cycle,0.205
+wqe_bank,bench_rotate_ptr_displaced,73
+wqe_bank,bench_trackers_busy_max,32
+wqe_bank,cell_area_um2,2407.9
+wqe_bank,core_area_um2,15768.2
+wqe_bank,die_area_um2,16351.2
+wqe_bank,excepted_endpoints,0
+wqe_bank,exceptions,2
+wqe_bank,hold_slack_ns,0.008499
+wqe_bank,period_ns,1
+wqe_bank,power_mw,67.4849
+wqe_bank,setup_slack_ns,0.043697
+wqe_bank,synth_cells,13161
+wqe_bank,timed_endpoints,16360
+wqe_bank,wire_length_um,136456
+wqe_fetch,bench_consume_latency_max,7
+wqe_fetch,bench_credit_starved_cycles,726
+wqe_fetch,bench_cycles,32144
+wqe_fetch,bench_fetch_bytes_per_cycle,13.013
+wqe_fetch,bench_hit_lines_per_cycle,1
+wqe_fetch,bench_host_reads_outstanding_max,32
+wqe_fetch,bench_interleaved_lines_per_cycle,0.7
+wqe_fetch,bench_one_line_bytes_per_cycle,6.093
+wqe_fetch,bench_rotate_doorbell_wait_max,1
+wqe_fetch,bench_rotate_lines_per_cycle,0.205
+wqe_fetch,bench_rotate_ptr_displaced,73
+wqe_fetch,bench_trackers_busy_max,32
+wqe_fetch,cell_area_um2,7480.69
+wqe_fetch,core_area_um2,24524.6
+wqe_fetch,die_area_um2,25364
+wqe_fetch,excepted_endpoints,0
+wqe_fetch,exceptions,2
+wqe_fetch,hold_slack_ns,0.010519
+wqe_fetch,period_ns,1
+wqe_fetch,power_mw,54.995
+wqe_fetch,setup_slack_ns,0.011744
+wqe_fetch,synth_cells,46396
+wqe_fetch,timed_endpoints,33156
+wqe_fetch,wire_length_um,550002
