@@ -104,3 +104,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ahb_burst", "ahb_prot", "ahb_trans[0]"]
+reason = "the AHB-Lite slave serves every transfer as a single one and ignores its protection, so HBURST and HPROT are not read, and HTRANS[1] alone tells a transfer from IDLE and BUSY"
