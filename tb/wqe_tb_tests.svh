@@ -1218,6 +1218,7 @@
 
     skid_reads();
     tag_write_against_lookups();
+    held_last_line();
   endtask
 
   // HOST READS IN THE SKID ENTRY
@@ -1258,10 +1259,12 @@
     int polled;
     int filler;
     int taker;
+    int crowded;
     int set;
     int limit;
     bit [31:0] displaced_before;
     bit [31:0] displaced;
+    bit [31:0] displaced_crowded;
     polled = 5;
     filler = 9;
     taker = queue_for(line_bank(10'(filler), 0), line_set(10'(filler), 0), 16'h0010, 1);
@@ -1305,10 +1308,71 @@
     if (reads_of(taker) == 0) fail("taker's read not issued");
     if (displaced != displaced_before) fail($sformatf("%0d lookups displaced by a tag write that had a free cycle within two",
                                                       displaced - displaced_before));
+
+    // lookups in every cycle
+    // The polled queue now asks in every cycle, so ways 1 to 3 never have a free cycle. A second queue's
+    // descriptor takes every way of another set of the bank, and its writes must take those ports after
+    // the wait limit and count the lookups they displace.
+    crowded = queue_for(line_bank(10'(polled), 0), (int'(line_set(10'(polled), 0)) + 8) % 64, 16'h0010, 1);
+    configure(crowded, 5, 16, 16'h0010);
+    side_done = 0;
+    fork
+      begin
+        clocks(20);
+        void'(post(crowded, 4, MIX_LONG));
+        wait_doorbells();
+        clocks(200);
+        side_done = 1;
+      end
+    join_none
+    while (!side_done) begin
+      if (consume_plan.size() < 2) begin
+        void'(plan_consume(polled));
+        void'(plan_consume(polled));
+      end
+      @(posedge clk);
+    end
+    wait_consumes();
+    reg_read(REG_CNT_TAG_DISPLACED, displaced_crowded);
+    if (reads_of(crowded) == 0) fail("crowded queue's read not issued");
+    if (displaced_crowded == displaced) fail("no lookup displaced by tag writes that waited past the limit");
+
     held_beat_queue = -1;
     drain(polled);
     drain(filler);
     drain(taker);
+    drain(crowded);
+  endtask
+
+  // LAST LINE HELD AT THE HOST
+  // The fourth line of a 4-line descriptor waits at the host while its queue is polled, so way 3 of its
+  // set is reserved and not filled. Every lookup must answer not ready, since that way still holds stale
+  // data. It runs in set 49 of bank 0, where no other run polls a reserved and unfilled way 3.
+  task automatic held_last_line();
+    int queue;
+    int hits_before;
+    int limit;
+    queue = queue_for(0, 49, 16'h0010, 1);
+    if (queue < 0) fail("no queue places line 0010 in set 49 of bank 0");
+    configure(queue, 5, 16, 16'h0010);
+    held_beat_queue = queue;
+    held_beat = 3;
+    void'(post(queue, 4, MIX_LONG));
+    wait_doorbells();
+    limit = cycle + 3000;
+    while (reads_of(queue) == 0 && cycle < limit) @(posedge clk);
+    clocks(host_round_trip + 50);
+
+    hits_before = hits_seen;
+    for (int k = 0; k < 64; k++) begin
+      if (consume_plan.size() < 2) void'(plan_consume(queue));
+      @(posedge clk);
+    end
+    wait_consumes();
+    if (hits_seen != hits_before) fail("hit on a descriptor whose last line is at the host");
+    held_beat_queue = -1;
+    held_beat = 0;
+    drain(queue);
   endtask
 
   // RANDOM MIX
