@@ -223,3 +223,100 @@ These branches are still not reached:
 
 The draw of 50 mutants leaves the rest of the RTL's mutants untested, first-run survivors 107 and 109
 among them. No other seed of the draw has run.
+
+Bank partition
+--------------
+
+The bank partition's own mutant check (``signoff run signoff/wqe_bank.toml --only
+lock,design,bench,mutants -j 3``, folder ``build/sb/bank_mut``) on commit e4a687e draws its mutants from
+the bank's RTL alone and runs them through the top's twelve bench runs. The mutated bank stands in all
+four copies, u_bank0 to u_bank3. It caught 16 of 30 over all modules, against a bar of 26, and 14 of 20
+in control logic, which meets the bar of 14. The top's own run draws few mutants in the bank, so these
+survivors had not been seen there.
+
+Mutants 3, 9 and 11 were repeated by hand with the mutated bench of that folder, and all twelve runs
+passed for each. Mutant 3 holds the bank's beat_valid high in every cycle and keeps the beat register's
+clock gate open. The merge reads beat_valid only in an assertion that a selected beat is valid, and
+reads beat_data only in the cycle of a selected beat, so no run at the top can see the change. Mutant 4,
+which holds the test enable of the same gate high, shows only in beat_data outside that cycle too. These
+two can only be caught by a bench of the bank itself.
+
+Mutant 9 turns the consume lookup's tag port need into that of a flush lookup, so a waiting tag write
+never defers to a consume lookup and the displacement counter never counts. The existing case expects
+no displacement, so it passed. Mutant 2 marks way 3 of set 49 filled as soon as it is reserved. No run
+polled a descriptor whose line in that way was still at the host.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 36 26
+
+   * - Mutant
+     - Place
+     - Change
+     - Test
+   * - 2 (all)
+     - ``wqe_bank_state.sv:101``
+     - way 3 of set 49 filled once reserved
+     - ``held_last_line`` in ``test=full``
+   * - 9 (all)
+     - ``wqe_bank_lookup.sv:106``
+     - consume lookups claim the tag port as flush lookups do
+     - ``tag_write_against_lookups``, second part, polled in every cycle
+
+The rerun (folder ``build/sb/bank_mut2``) on commit 666eccf has the same draw. Both mutants fail
+``test=full``, and the check still fails.
+
+::
+
+   PASS  bench        15 of 15 items passed, 194 s
+   FAIL  mutants      1 of 2 items passed, 634 s
+   fail all: 60 % (at least 85), 18 of 30 caught (2 others proved equivalent)
+   control 70 % (at least 70), 14 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 22 22 14
+
+   * - Folder
+     - Commit
+     - All (bar 26 of 30)
+     - Control (bar 14 of 20)
+     - Mutant seconds
+   * - ``build/sb/bank_mut``
+     - e4a687e
+     - 16 of 30
+     - 14 of 20
+     - 721
+   * - ``build/sb/bank_mut2``
+     - 666eccf
+     - 18 of 30
+     - 14 of 20
+     - 634
+
+Eighteen survivors have no test yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Mutants
+     - Why no run sees them
+   * - 3, 4
+     - beat_valid and beat_data outside a selected beat, which the top never reads
+   * - 8, 11, 30
+     - hit patterns with way 3 or with two matching ways, which no run reaches with an incomplete line
+       beside them
+   * - 1, 12, 94, 108
+     - when the deny and hold counts start again, which changes only how soon a victim is named
+   * - 18, 27, 29, 91
+     - which line is named victim, while the model takes a flush of any queue in a denied set
+   * - 23
+     - a victim's tag read that takes the port without waiting, with no lookup polled beside it
+   * - 28, 90, 96, 98
+     - a grant of no way, a branch that coverage lists as unreached
+
+The top's survivor, bit 3 of ``~need_consume`` inverted in the tag write go at
+``wqe_bank_reserve.sv:278``, was repeated by hand in a copy of the RTL on commit e4a687e. ``test=full``
+fails at cycle 26856, as ``tag_write_against_lookups`` finds one lookup displaced. Set 1 of bank 1 has
+ways 1 to 3 filled and is polled every other cycle, and the write to way 3 arrives in a cycle without a
+lookup, which the mutant defers into the next. The top's run has not been repeated on this commit.
