@@ -320,3 +320,8 @@ The top's survivor, bit 3 of ``~need_consume`` inverted in the tag write go at
 fails at cycle 26856, as ``tag_write_against_lookups`` finds one lookup displaced. Set 1 of bank 1 has
 ways 1 to 3 filled and is polled every other cycle, and the write to way 3 arrives in a cycle without a
 lookup, which the mutant defers into the next. The top's run has not been repeated on this commit.
+
+The fetch partition's check (``signoff run signoff/wqe_fetch.toml --only lock,design,bench,mutants -j 3``,
+folder ``build/sb/fetch_mut``) on commit 666eccf also fails, with 19 of 30 caught over all modules and
+14 of 20 in control logic, in 967 s. Its eleven and six survivors are in that folder's
+``mutants/mutants.csv`` and have no test yet.
