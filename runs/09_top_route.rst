@@ -5,7 +5,7 @@ The top is built on the partitions' final views (LEF, and Liberty written one co
 routed on M2 to M7. Its tree is balanced against each partition's insertion delay as its view gives it,
 and the GDS merge takes in the partitions' own GDS. Top runs 1 to 3 went to a final database, run 4 was
 stopped in detailed routing, and run 5 is the one that the sign-off of this revision reads
-(``09_top_route.rst`` is the record of all five).
+(this record covers all five).
 
 Tree against the partitions
 ---------------------------
@@ -86,5 +86,33 @@ are two-pin repeater nets whose ends are 88 um apart but which were routed 220 t
 partition.
 
 Run 4 kept 35 ps of setup and 12 ps of hold in hand in the routed repair and raised its slew margin to
-30%. The repair did not converge (setup -25 ps after four rounds) and was stopped. Run 5 keeps the two
-margins and the old slew margin, on the final partition views of 08:33.
+30%. The repair did not converge (setup -25 ps after four rounds) and was stopped.
+
+Run 5
+-----
+
+Run 5 keeps the two margins and the old slew margin, on the partitions' final views of the whole
+sign-off runs (run 26 of ``runs.rst``). Global routing ends with no overflow at -82.1 ps, and the tree's
+own estimate of the hierarchy skew is 61.8 ps at SS and 48.3 ps at FF. The routed repair ran 24 rounds,
+the last ones on pins within the slew margin, and kept 35.7 ps of setup and 11.8 ps of hold by the
+flow's extraction. The repeaters it added on nets that routing took round the fetch partition went to
+where the wires went, and sign-off then finds no slew miss::
+
+  PASS  electrical   13 of 13 items passed, 330 s
+  PASS  slack        36 of 36 items passed, 330 s
+  figures: period_ns=1 setup_slack_ns=0.012857 hold_slack_ns=0.002733
+
+=================  ========  ========  ========
+Figure             Run 3     Run 5     Folder
+=================  ========  ========  ========
+Setup SS (ps)      -6.4      +12.9     top_se5
+Hold FF (ps)       -0.1      +2.7      top_se5
+Slew misses        5         0         top_se5
+Cells              49,332    53,089    flow
+Router markers     0         0         flow
+=================  ========  ========  ========
+
+Sign-off's setup is 22.8 ps under the flow's, close to the 27 ps that run 3 showed, so the 35 ps margin
+is what carries the top. Hold at the top has 2.7 ps left, less than the partitions keep, and flat timing
+(``make flat-timing``) reads +11.2 ps at FF and +0.6 ps of setup at SS across the hierarchy with every
+level's own extraction. Both are thin and are the first things to watch when the partitions change.

@@ -6,7 +6,7 @@ fill reserved lines in four cache banks, and the packet engine consumes the head
 with a fixed latency of 7 cycles. The block has three levels: the top `wqe_cache`, four `wqe_bank`
 partitions (`u_bank0` to `u_bank3`) and one `wqe_fetch` partition (`u_fetch`), with 36 SRAM macros.
 
-<img src="runs/wqe_cache_place.png" width="300" alt="Top-level placement: banks in two columns of two around the fetch partition">
+<img src="runs/wqe_cache_routed.png" width="300" alt="Routed top: banks in two columns of two around the fetch partition">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is in
@@ -15,57 +15,79 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The trial netlist is complete at full size: the specification, the review table, two Murphi models,
-the RTL of every level, a self-checking testbench whose twelve runs pass, constraints by mode, and
-every level placed on its designed floorplan at 1.0 GHz within 50 ps at the slow corner (run 21). Both
-partitions also go through clock tree, routing, fill, GDS and hand-off views; the bank's routed layout
-passes sign-off's timing, electrical, routing, DRC and LVS checks (run 19), and the fetch partition
-misses setup by 25 ps (run 20). The top is placed and globally routed only. Nothing is signed off.
+The RTL is frozen at commit 1c3ff77. Every level goes from RTL to a routed database, DEF, netlist and
+GDS by `make`, the partitions with hand-off views written one corner a session, and `make signoff` runs
+the whole sign-off of every level and the project's own checks. The die is 301.698 x 392.310 um
+(118,359 um2, aspect 1.30), derived from the routed partitions in [doc/plan.rst](doc/plan.rst).
 
-Open items are in `signoff/pending` and in the review table (DR-17, victim thrash under set contention, is
-open). Mutant testing runs for the first time at this revision, and gate-level simulation from random
-start states fails on assertions that act before reset has reached them. Timing figures before routing
-are at the slow corner with ideal clocks and estimated wires, and the SRAMs have typical-only timing
-views, so they are estimates.
+Closed at this revision:
+
+- Both partitions pass every check of the whole sign-off in both modes but mutants: timing at SS, TT and
+  FF, slew and load, equivalence, crossings, gate-level simulation, power and IR drop, routing, DRC and
+  LVS ([runs/signoff_wqe_bank.txt](runs/signoff_wqe_bank.txt),
+  [runs/signoff_wqe_fetch.txt](runs/signoff_wqe_fetch.txt)).
+- The bench's twelve runs pass in Verilator for sign-off and in the four-state simulator from X, and
+  sign-off's coverage (99.4% of lines, 98.7% of branches) and top-level mutants (29 of 30, 20 of 20) pass.
+- The scan shift through every chain of the final netlists, the four-state run after reset, and the
+  target checks, each seen to fail on a bad input.
+
+Open, each in `signoff/pending` with its figure and cause:
+
+- Mutants of the partitions: the bank catches 18 of 30 and the fetch 19 of 30 against a bar of 26, since
+  their draws fall on logic whose changes the bench does not show at the top's ports
+  ([runs/07_mutants.rst](runs/07_mutants.rst) lists each survivor).
+- The locked planned cell counts, which are twice the requirement's estimates.
+
+The top's whole sign-off run of this revision is recorded in
+[runs/signoff_wqe_cache.txt](runs/signoff_wqe_cache.txt). Hold at the top has 2.7 ps left at FF, and flat
+timing across the hierarchy leaves 0.6 ps of setup at SS, so both margins are thin.
+
+Timing views of the SRAMs are typical only, so every path through an SRAM is an estimate, and the LVS
+of the kit traces metal to pins without extracting devices. Nothing is signed off.
 
 ## Targets and measured figures
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS with OCV, placed | 1.0 GHz, WNS within about 50 ps | bank +46 ps, fetch +1 ps, top +96 ps (-49 ps at global route) | run 21 |
-| Core clock at SS, routed and extracted | 1.0 GHz, no negative slack | bank +25 ps setup, +10 ps hold; fetch -25 ps setup | runs 19 and 20 (sign-off) |
-| Fixed consume latency | at most 8 cycles | 7 on every request of every run | bench, `consume_latency_max` |
-| Descriptor fetch, full groups | 13.0 bytes per cycle (13.6 GB/s planned) | 13.04 bytes per cycle, 13.01 in four states | bench `test=workload` on 2704b01 |
-| Hits on resident lines | 0.99 lines per cycle | 1.00 | bench `test=workload` on 2704b01 |
-| One line per doorbell | reported beside the full-group figure | 6.12 bytes per cycle | bench `test=one_line` on 2704b01 |
-| Utilization | bank 52%, fetch 54% | bank 52.8%, fetch 55.5% | run 21 |
-| Outline | rectangle about 1.3 tall to wide | 300.4 x 390.4 um, 1.30 | run 21 |
-| Channels between partitions | at most 12 um | 12 um | run 21 |
-| SLVT share of cells | at most 32% | bank 11.5%, fetch 5.8%, top 6.2% | run 21 |
-| Top-level congestion | no overflow | 0 at global route | run 21 |
-| Cells | about 106,000 placed (estimate) | 109,747 synthesized, 164,161 placed | run 21 |
+| Core clock, routed and extracted, 5% OCV | 1.0 GHz, no negative slack at SS, TT, FF | bank +43.7 ps setup, +8.5 ps hold; fetch +11.7 ps, +10.5 ps; top +12.9 ps, +2.7 ps | whole sign-off of each level |
+| Flat timing across the hierarchy | no negative slack in func and shift at SS and FF | setup +0.6 ps at SS, hold +11.2 ps at FF (func); shift +5,282 ps and +11.2 ps; no unannotated net | `make flat-timing` |
+| Clock skew of `clk` across the hierarchy | at most 100 ps | 71.6 ps at SS, 76.8 ps at FF, over 26,411 register and SRAM clock pins | `make flat-timing`, `check_targets.py skew` |
+| Fixed consume latency | at most 8 cycles | 7 on every request of every run | bench `consume_latency_max` |
+| Descriptor fetch, full groups | 13.0 bytes per cycle (13.6 GB/s planned) | 13.01 bytes per cycle | bench `test=workload` on e4a687e |
+| Hits on resident lines | 0.99 lines per cycle | 1.00 | bench `test=workload` on e4a687e |
+| One line per doorbell | reported beside the full-group figure | 6.09 bytes per cycle | bench `test=one_line` on e4a687e |
+| Utilization at final | bank 52%, fetch 54% (within 2 points) | bank 53.5%, fetch 53.8% | `check_targets.py utilization` |
+| Outline | about 1.3 times as tall as wide | 301.698 x 392.310 um, 1.30 | `check_targets.py aspect` |
+| Channels between partitions | at most 12 um | 11.970 to 11.988 um | `check_targets.py channels` |
+| top 7.9%, bank 12.9%, fetch 8.5%, 10.1% over the hierarchy share of cells | at most 32% | top 7.9%, bank 12.9%, fetch 8.5%, 10.1% over the hierarchy | `check_targets.py slvt` |
+| Static IR drop | 3% per rail, split 1.5% top and 1.5% partition | bank and fetch pass sign-off's ir check; the top passes too | whole sign-off |
+| Coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | `signoff --only coverage` in CI on e4a687e |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 20 of 20; bank 18 of 30, 14 of 20; fetch 19 of 30, 14 of 20 | CI on e4a687e (top), mutant runs on 666eccf (partitions) |
+| Cells | about 106,000 placed (estimate) | 53,089 top, 18,713 a bank, 57,305 fetch (185,246 over the hierarchy, taps included, fill left out) | final databases |
 | Trackers | 24 to 48 | 32 | `rtl/wqe_fetch.sv` |
-| Hold at the top, clock skew across the hierarchy, IR drop | per the specification | not run yet | |
 
-The placed count is about 1.5 times the estimate: taps in the top's channel rows and buffers on the
-512-bit buses that cross the die come on top of the synthesized cells, and the fetch partition holds
-three 1,024-bit flag arrays and a 16-entry pointer cache of full rows, which do not fit its estimate of
-18,000 cells. [doc/plan.rst](doc/plan.rst) carries the corrected sizes. 32 trackers is the smallest
-count that meets the fetch goal; 24 would come nearest the planned size but gives about 10 bytes per
-cycle. The locked planned sizes in `signoff/*.limits.toml` are twice the requirement's estimates, which
-`signoff/pending` records.
+The placed count is well over the estimate: taps in the top's channel rows and buffers on the 512-bit
+buses that cross the die come on top of the synthesized cells, and the fetch partition holds three
+1,024-bit flag arrays and a 16-entry pointer cache of full rows, which do not fit its estimate of 18,000
+cells. [doc/plan.rst](doc/plan.rst) carries the corrected sizes. 32 trackers is the smallest count that
+meets the fetch goal. The locked planned sizes in `signoff/*.limits.toml` are twice the requirement's
+estimates, which `signoff/pending` records.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench and mutants through sign-off, the bank through placement with its checks, equivalence of the placed bank, early sign-off of every level, the floorplan check |
-| `make place-wqe_bank` | One level through detailed placement (also `wqe_fetch`, `wqe_cache`) |
-| `make route-wqe_bank` | A partition through clock tree and detailed routing (`final-` and `views-` give the final database, GDS and hand-off views) |
-| `make route-wqe_cache` | The top through global route and its congestion picture |
+| `make ci` | The test command: bench, coverage and mutants through sign-off, the bank through placement with its equivalence check, early sign-off of every level, the floorplan check, the four-state runs, the target check cases, and the scan shift of the final bank |
+| `make signoff` | Every level from a clean checkout to GDS, the whole sign-off of each level (partitions first, with `--record`), then flat timing, the target checks, the scan shift, the four-state runs and the floorplan check; outside CI |
+| `make final-wqe_bank` | One level to its final database, DEF, netlist and GDS (also `wqe_fetch`, `wqe_cache`); `views-wqe_bank` adds a partition's LEF and its SS, TT and FF Liberty |
+| `make place-wqe_bank` | One level through detailed placement |
+| `make flat-timing` | Flat timing of the top with every partition's final netlist and parasitics, both modes at SS and FF, with the skew of `clk` |
+| `make check-targets` | The targets that sign-off does not measure (utilization, channels, aspect, top 7.9%, bank 12.9%, fetch 8.5%, 10.1% over the hierarchy share, bench figures, skew) |
+| `make scan-shift` | A pattern through every chain of each level's final netlist, and a broken chain that must fail |
+| `make four-state` | The top's RTL and netlists from X, with no control output unknown after reset |
 | `make bench-four-state` | The bench's twelve runs in the simulator's four states from X, and a run with a flipped bit that must fail |
 | `make model` | The Murphi models (Debian package `rumur`), outside CI |
-| `make pictures` | Placement pictures of every level |
+| `make pictures` | Placement pictures of every level; `runs/LEVEL_routed.png` draws a final layout |
 
 `build/` is the build folder. Every stage saves its database there and reruns only when the content of
 its inputs changes.
