@@ -63,7 +63,7 @@ r4 and r6), and run 25 is top run 3 of ``09_top_route.rst``, each with sign-off'
 checks: setup at SS, hold at FF, the worst of both modes. Run 24 clears the fetch's one slew miss of
 run 23, and run 25 misses setup and hold by the figures shown and has five slew misses. Run 26 is the
 whole sign-off of each partition with ``--record`` (``runs/signoff.csv``), which passes every check but
-mutants. Run 27 is top run 5 of ``09_top_route.rst`` and its whole sign-off (``signoff_wqe_cache.txt``).
+mutants. Run 27 is top run 5 of ``09_top_route.rst`` and its whole sign-off (``signoff_wqe_cache.txt``), which passes every check but structure, answered since, and levels.
 DRC is the router's marker count, and sign-off's deck passed every run from 22 on.
 
 Run 8 stopped at the floorplan on the reset synchronizers' first stages, which the timer lists as

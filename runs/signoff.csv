@@ -23,6 +23,31 @@ wqe_bank,setup_slack_ns,0.043697
 wqe_bank,synth_cells,13161
 wqe_bank,timed_endpoints,16360
 wqe_bank,wire_length_um,136456
+wqe_cache,bench_consume_latency_max,7
+wqe_cache,bench_credit_starved_cycles,726
+wqe_cache,bench_cycles,32144
+wqe_cache,bench_fetch_bytes_per_cycle,13.013
+wqe_cache,bench_hit_lines_per_cycle,1
+wqe_cache,bench_host_reads_outstanding_max,32
+wqe_cache,bench_interleaved_lines_per_cycle,0.7
+wqe_cache,bench_one_line_bytes_per_cycle,6.093
+wqe_cache,bench_rotate_doorbell_wait_max,1
+wqe_cache,bench_rotate_lines_per_cycle,0.205
+wqe_cache,bench_rotate_ptr_displaced,73
+wqe_cache,bench_trackers_busy_max,32
+wqe_cache,cell_area_um2,5213.08
+wqe_cache,core_area_um2,115380
+wqe_cache,die_area_um2,118359
+wqe_cache,excepted_endpoints,352
+wqe_cache,exceptions,18
+wqe_cache,hold_slack_ns,0.002733
+wqe_cache,max_delays_ns,11
+wqe_cache,period_ns,1
+wqe_cache,power_mw,333.592
+wqe_cache,setup_slack_ns,0.012857
+wqe_cache,synth_cells,11985
+wqe_cache,timed_endpoints,25278
+wqe_cache,wire_length_um,1.16489e+06
 wqe_fetch,bench_consume_latency_max,7
 wqe_fetch,bench_credit_starved_cycles,726
 wqe_fetch,bench_cycles,32144

@@ -36,14 +36,15 @@ Open, each in `signoff/pending` with its figure and cause:
 - Mutants of the partitions: the bank catches 18 of 30 and the fetch 19 of 30 against a bar of 26, since
   their draws fall on logic whose changes the bench does not show at the top's ports
   ([runs/07_mutants.rst](runs/07_mutants.rst) lists each survivor).
+- The top's levels check, which follows the partitions' verdicts.
 - The locked planned cell counts, which are twice the requirement's estimates.
 
 The top's whole sign-off run (top run 5, [runs/signoff_wqe_cache.txt](runs/signoff_wqe_cache.txt))
 passes timing, slew, equivalence, crossings, bench, coverage, mutants, gate-level simulation, power, IR
-drop, routing and LVS. It failed the structure check on AHB inputs that the slave does not read, which
-are now listed with their reason and pass alone, and its DRC had not finished at hand-off, so the top's
-verdict and its row in `runs/signoff.csv` are still to come. Hold at the top has 2.7 ps left at FF, and
-flat timing across the hierarchy leaves 0.6 ps of setup at SS, so both margins are thin.
+drop, routing, DRC and LVS. It failed the structure check on AHB inputs that the slave does not read,
+which are now listed with their reason and pass alone, and the levels check, which fails while the
+partitions fail on mutants. Hold at the top has 2.7 ps left at FF, and flat timing across the hierarchy
+leaves 0.6 ps of setup at SS, so both margins are thin.
 
 Timing views of the SRAMs are typical only, so every path through an SRAM is an estimate, and the LVS
 of the kit traces metal to pins without extracting devices. Nothing is signed off.
