@@ -79,7 +79,7 @@
       "+test=reconfig",
       "+test=core_reset",
       "+test=ahb",
-      "+test=full",
+      "+test=full,bank_corners",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=starve"

@@ -142,8 +142,8 @@ module wqe_tb;
   int cycle = 0;
   int errors = 0;
   string test_name = "workload";
-  localparam string TEST_NAMES[13] = '{"workload", "one_line", "stream", "credit", "wrap", "rotate", "cancel", "reconfig",
-                                       "core_reset", "ahb", "full", "random", "starve"};
+  localparam string TEST_NAMES[14] = '{"workload", "one_line", "stream", "credit", "wrap", "rotate", "cancel", "reconfig",
+                                       "core_reset", "ahb", "full", "random", "starve", "bank_corners"};
   int seed = 1;
   bit checking = 0;                       // outputs are judged once a reset has acted
   int rst_low_cycles = 0;
@@ -1193,6 +1193,7 @@ module wqe_tb;
 
   // TESTS
   `include "wqe_tb_tests.svh"
+  `include "wqe_tb_bank_tests.svh"
 
   initial begin
     model = new();
@@ -1322,6 +1323,13 @@ module wqe_tb;
     while (test_now != "starve") @(posedge clk);
     seed_process(0);
     test_starve();
+    test_now = "";
+  end
+
+  initial begin
+    while (test_now != "bank_corners") @(posedge clk);
+    seed_process(0);
+    test_bank_corners();
     test_now = "";
   end
 
