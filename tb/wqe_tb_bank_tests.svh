@@ -5,6 +5,7 @@
   task automatic test_bank_corners();
     model.victims_possible = 1;
     hold_victims();
+    alternate_denies();
     way_patterns();
   endtask
 
@@ -238,6 +239,42 @@
     drain(newer);
     drain(waiting);
     drain(polled);
+  endtask
+
+  // DENIES IN TWO SETS
+  // Two queues of bank 3 need ways in two full sets, 10 and 11, and are denied in turn. Each deny of
+  // the other set starts the deny run again, so no victim is named while they alternate.
+  localparam int ALTERNATE_DENIES = 24;
+
+  task automatic alternate_denies();
+    int owners[2];
+    int needy[2];
+    int limit;
+    bit [31:0] flushes;
+    bit [31:0] flushes_now;
+    bit [31:0] denies_before;
+    bit [31:0] denies;
+    for (int k = 0; k < 2; k++) begin
+      owners[k] = unused_queue(3, 10 + k, 16'h0100);
+      configure(owners[k], 6, 16, 16'h0100);
+      needy[k] = unused_queue(3, 10 + k, 16'h0100);
+      configure(needy[k], 6, 16, 16'h0100);
+      void'(post(owners[k], 4, MIX_SINGLE));
+      wait_fetched(owners[k]);
+    end
+
+    reg_read(REG_CNT_FLUSH, flushes);
+    reg_read(REG_CNT_DENY, denies_before);
+    foreach (needy[k]) void'(post(needy[k], 1, MIX_SINGLE));
+    wait_doorbells();
+    limit = cycle + 3000;
+    do reg_read(REG_CNT_DENY, denies); while (denies < denies_before + ALTERNATE_DENIES && cycle < limit);
+    if (denies < denies_before + ALTERNATE_DENIES) fail($sformatf("%0d denies of two full sets, expected %0d", denies - denies_before, ALTERNATE_DENIES));
+    reg_read(REG_CNT_FLUSH, flushes_now);
+    if (flushes_now != flushes) fail($sformatf("victim named after %0d denies that alternate between two sets", denies - denies_before));
+
+    foreach (owners[k]) drain(owners[k]);
+    foreach (needy[k]) drain(needy[k]);
   endtask
 
   // MATCH PATTERNS
