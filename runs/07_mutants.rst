@@ -325,3 +325,135 @@ The fetch partition's check (``signoff run signoff/wqe_fetch.toml --only lock,de
 folder ``build/sb/fetch_mut``) on commit 666eccf also fails, with 19 of 30 caught over all modules and
 14 of 20 in control logic, in 967 s. Its eleven and six survivors are in that folder's
 ``mutants/mutants.csv`` and have no test yet.
+
+Bank corner tests
+-----------------
+
+The third bank run (folder ``build/sb/bank_mut3``) on commit 3669711 had the same draw and the same
+result as the second, 18 of 30 and 14 of 20. Commits 76cfaf4 and 942a508 add the test ``bank_corners``
+to the run ``+test=full`` (now ``+test=full,bank_corners``), in ``tb/wqe_tb_bank_tests.svh``. Like the
+rest of the bench it reads only the top's ports and registers, since a bench may not reach inside the
+design.
+
+* ``hold_victims`` parks single lines of three queues in set 3 of bank 0, with a fourth line still at
+  the host, and then lets queue 264 need three more ways of that set. The victim of each step is found
+  by the fetch index of each parked queue, which stays at CI while the hold refuses its refetch. Queue
+  264 owns way 0, has bit 8 set and bit 4 clear, and set 3 has bit 1 set, so a hold compare that drops
+  one of these bits names another victim. While the only filled line is the holding queue's, no victim
+  may be named. A fill placed late in the hold count must start it again, so the next victim comes no
+  earlier than four fifths of a count interval after the fill. A queue of the same bank is polled in
+  three cycles of every four while the victims are named, so a victim tag read never displaces a
+  lookup. It is then polled in every cycle, so each tag read of the hold displaces one lookup and the
+  displacement counter shows how often the hold reads the tags.
+* ``alternate_denies`` lets two queues wait on two full sets of bank 3. Their denies alternate, so each
+  starts the deny run again and no victim may be named.
+* ``way_patterns`` polls a reserved line beside another queue's filled head in way 3, a 2-line
+  descriptor in ways 1 and 3, and a 3-line descriptor in ways 0, 1 and 3 whose last line is still at
+  the host.
+
+The test adds 16,600 cycles to the run (44,892 against 28,301) and about 0.3 s. The fourth run (folder
+``build/sb/bank_mut4``) was started on commit 76cfaf4, but the bench was verilated again while
+942a508's change was already in the work tree, so its figures are not counted for either commit. The
+fifth run (``signoff run signoff/wqe_bank.toml --only lock,design,bench,mutants -j 3``, folder
+``build/sb/bank_mut5``) on commit 942a508 has the same draw and meets both bars. The mutant check still
+fails, on its pending row alone, which now excuses nothing.
+
+::
+
+   PASS  bench        15 of 15 items passed, 224 s
+   FAIL  mutants      2 of 3 items passed, 498 s
+           fail pending/*: nothing fails under the pending row wqe_bank:mutants: remove the row
+   all 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+   control 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 36 28
+
+   * - Mutant
+     - Place
+     - Change
+     - Failing check of ``bank_corners``
+   * - 1 (all)
+     - ``wqe_bank_reserve.sv:251``
+     - hold count kept at 8 after a hold victim
+     - ``hold_victims``: tag reads of the hold 75 cycles apart, a count interval takes about 150
+   * - 8 (all)
+     - ``wqe_bank_lookup.sv:144``
+     - offset 2 of match pattern 11 seen filled whenever way 0 holds no filled line there
+     - ``way_patterns``: hit on a 3-line descriptor whose last line is at the host
+   * - 11 (all)
+     - ``wqe_bank_lookup.sv:210``
+     - hit pattern selected with way 3 always matching
+     - ``way_patterns``: hit on a reserved line beside a filled way 3
+   * - 12 (all)
+     - ``wqe_bank_reserve.sv:234``
+     - bit 1 of the fill set lost in the hold's fill compare
+     - ``hold_victims``: victim flushed 102 cycles after a fill in the held set, against 275
+   * - 18 (all)
+     - ``wqe_bank_reserve.sv:355``
+     - bit 4 of the holding queue set in way 0's exclusion
+     - ``hold_victims``: the second parked queue not flushed as the second victim
+   * - 23 (all)
+     - ``wqe_bank_reserve.sv:298``
+     - victim tag read starts with its wait already at the limit
+     - ``hold_victims``: a lookup displaced by a victim tag read
+   * - 27 (all)
+     - ``wqe_bank_reserve.sv:355``
+     - way 3 left out of the victims unless it is the holding queue's
+     - ``hold_victims``: no victim after the fill of way 3
+   * - 29 (all)
+     - ``wqe_bank_reserve.sv:169``
+     - bit 8 of the holding queue lost in ``held_own``
+     - ``hold_victims``: the second parked queue not flushed as the second victim
+   * - 30 (all)
+     - ``wqe_bank_lookup.sv:171``
+     - offset 2 of match pattern 10 inverted in C4
+     - ``way_patterns``: a 2-line descriptor in ways 1 and 3 never hits
+   * - 91 (ctl)
+     - ``wqe_bank_reserve.sv:386``
+     - ``resv_victim`` set by every victim answer
+     - ``hold_victims``: victim named while only the holding queue's line is filled
+   * - 94 (ctl)
+     - ``wqe_bank_reserve.sv:202``
+     - ``deny_same`` stuck at 1
+     - ``alternate_denies``: victim named after 24 denies in two sets
+
+Seven survive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Mutants
+     - Why no run sees them
+   * - 3, 4
+     - ``beat_valid`` and ``beat_data`` outside a selected beat, which the top never reads. Only a bench
+       of the bank itself can see them.
+   * - 28, 90, 96, 98
+     - a grant of no way, which needs ``resv_count`` 0. The issue asks for the smaller of the posted
+       lines and the lines left in the group, and only for a queue with a posted line, so the count is
+       1 to 4 and the branch cannot be reached from the top.
+   * - 108
+     - the set compare of ``deny_fill``, which matters only for a deny decided in the cycle of a fill.
+       No run lines the two up, and the bench cannot place a fill in a given cycle of the bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 22 22 14
+
+   * - Folder
+     - Commit
+     - All (bar 26 of 30)
+     - Control (bar 14 of 20)
+     - Mutant seconds
+   * - ``build/sb/bank_mut3``
+     - 3669711
+     - 18 of 30
+     - 14 of 20
+     - 747
+   * - ``build/sb/bank_mut5``
+     - 942a508
+     - 27 of 30
+     - 16 of 20
+     - 498
