@@ -63,7 +63,7 @@
       "+test=workload",
       "+test=one_line",
       "+test=stream,cancel",
-      "+test=credit,wrap",
+      "+test=credit,wrap,fetch_corners",
       "+test=rotate",
       "+test=reconfig",
       "+test=core_reset",

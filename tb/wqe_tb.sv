@@ -142,8 +142,8 @@ module wqe_tb;
   int cycle = 0;
   int errors = 0;
   string test_name = "workload";
-  localparam string TEST_NAMES[13] = '{"workload", "one_line", "stream", "credit", "wrap", "rotate", "cancel", "reconfig",
-                                       "core_reset", "ahb", "full", "random", "starve"};
+  localparam string TEST_NAMES[14] = '{"workload", "one_line", "stream", "credit", "wrap", "rotate", "cancel", "reconfig",
+                                       "core_reset", "ahb", "full", "random", "starve", "fetch_corners"};
   int seed = 1;
   bit checking = 0;                       // outputs are judged once a reset has acted
   int rst_low_cycles = 0;
@@ -203,6 +203,7 @@ module wqe_tb;
   int host_read_gap = 0;                  // with a gap, reads complete one at a time that many cycles apart
   int host_next_read = 0;
   int held_beat = 0;
+  bit held_beat_all = 0;                  // that quarter of every read waits
   int rdreq_ready_pct = 100;
   int credits = 0;
   int credit_pulses = 0;
@@ -612,6 +613,7 @@ module wqe_tb;
     bit [3:0] free;
     free = host[tag].left;
     if (host[tag].info.queue == held_beat_queue && held_beat_queue >= 0) free[held_beat] = 0;
+    if (held_beat_all) free[held_beat] = 0;
     return free;
   endfunction
 
@@ -1193,6 +1195,7 @@ module wqe_tb;
 
   // TESTS
   `include "wqe_tb_tests.svh"
+  `include "wqe_tb_fetch_tests.svh"
 
   initial begin
     model = new();
@@ -1322,6 +1325,13 @@ module wqe_tb;
     while (test_now != "starve") @(posedge clk);
     seed_process(0);
     test_starve();
+    test_now = "";
+  end
+
+  initial begin
+    while (test_now != "fetch_corners") @(posedge clk);
+    seed_process(0);
+    test_fetch_corners();
     test_now = "";
   end
 

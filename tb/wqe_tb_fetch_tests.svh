@@ -1,0 +1,209 @@
+  // FETCH PARTITION CORNERS
+  task automatic test_fetch_corners();
+    int fillers[$];
+    for (int k = 0; k < TRACKERS; k++) fillers.push_back(512 + k);
+    model.victims_possible = 1;
+    tracker_release(fillers);
+    hold_back_count(fillers);
+    enable_during_flush();
+  endtask
+
+  // Wait until the count of host reads outstanding has stood still for 400 cycles
+  task automatic wait_reads_steady();
+    int stable;
+    int last;
+    int limit;
+    stable = 0;
+    last = -1;
+    limit = cycle + 4000;
+    while (stable < 400 && cycle < limit) begin
+      @(posedge clk);
+      stable = (reads_outstanding == last) ? stable + 1 : 0;
+      last = reads_outstanding;
+    end
+  endtask
+
+  // QCTRL of an enabled queue after its flushes: enabled, not flushing, no placement error
+  task automatic expect_control_clean(int queue);
+    bit [31:0] control;
+    reg_read(queue_address(queue, WORD_CTRL), control);
+    if (control[2:0] != 3'b001) fail($sformatf("queue %0d QCTRL %h, expected enable alone with no placement error", queue, control));
+  endtask
+
+  // TRACKER RELEASE AND PICK ORDER AFTER A CORE RESET
+  // Before a core reset queue 180 is fetched, which moves the ready scheduler's pointer of group 5
+  // past bit 20. After the reset one full group of each of 32 queues takes every tracker, and beat 0
+  // of every read waits at the host while beats 3 to 1 arrive. No tracker may free on three beats, so
+  // queues 161 and 185, both of group 5 and posted meanwhile, must wait. The last beats then arrive in
+  // tag order, and the first tracker freed must go to queue 161, since the reset starts group 5 at its
+  // first queue again. A second round of 32 reads must again take all 32 trackers, and no beat may
+  // be dropped.
+  task automatic tracker_release(int fillers[$]);
+    int pair[$];
+    int everyone[$];
+    int reads_before;
+    bit [31:0] drops_before;
+    bit [31:0] drops;
+
+    configure(180, 6, 16);
+    void'(post(180, 1, MIX_SINGLE));
+    drain(180);
+    core_reset(60);
+    wait_credits();
+    hclocks(10);
+
+    pair = '{161, 185};
+    foreach (fillers[k]) configure(fillers[k], 6, 16);
+    foreach (pair[k]) configure(pair[k], 6, 16);
+    host_hold = 1;
+    host_reverse = 1;
+    held_beat_all = 1;
+    held_beat = 0;
+    foreach (fillers[k]) void'(post(fillers[k], 4, MIX_SINGLE));
+    wait_doorbells();
+    wait_reads_steady();
+    if (reads_outstanding != TRACKERS)
+      fail($sformatf("%0d reads outstanding with completions held after a core reset, expected %0d trackers", reads_outstanding, TRACKERS));
+
+    reads_before = reads_accepted;
+    foreach (pair[k]) void'(post(pair[k], 4, MIX_SINGLE));
+    wait_doorbells();
+    reg_read(REG_CNT_DROP, drops_before);
+    host_hold = 0;
+    begin
+      int limit = cycle + 2000;
+      bit waiting;
+      do begin
+        @(posedge clk);
+        waiting = 0;
+        for (int t = 0; t < TRACKERS; t++) if (host[t].busy && host[t].left != 4'b0001) waiting = 1;
+      end while (waiting && cycle < limit);
+      if (waiting) fail("beats 3 to 1 of the held reads not delivered");
+    end
+    clocks(300);
+    if (reads_accepted != reads_before) fail($sformatf("%0d host reads issued while every tracker still waited for its fourth beat",
+                                                       reads_accepted - reads_before));
+
+    held_beat_all = 0;
+    begin
+      int limit = cycle + 2000;
+      while (reads_of(pair[0]) == 0 && reads_of(pair[1]) == 0 && cycle < limit) @(posedge clk);
+      if (reads_of(pair[0]) == 0 && reads_of(pair[1]) == 0) fail("queues 161 and 185 not fetched once the trackers freed");
+      else if (reads_of(pair[0]) == 0) fail("queue 185 fetched ahead of queue 161, while a core reset starts every group at its first queue");
+    end
+    wait_reads_done();
+    host_reverse = 0;
+    everyone = fillers;
+    foreach (pair[k]) everyone.push_back(pair[k]);
+    drain_all(everyone);
+    reg_read(REG_CNT_DROP, drops);
+    if (drops != drops_before) fail($sformatf("%0d beats dropped while every read had its tracker", drops - drops_before));
+    foreach (everyone[k]) expect_control_clean(everyone[k]);
+
+    host_hold = 1;
+    foreach (fillers[k]) void'(post(fillers[k], 4, MIX_SINGLE));
+    wait_doorbells();
+    wait_reads_steady();
+    if (reads_outstanding != TRACKERS)
+      fail($sformatf("%0d reads outstanding in the second round, expected %0d: a tracker did not free after its four beats",
+                     reads_outstanding, TRACKERS));
+    host_hold = 0;
+    drain_all(fillers);
+  endtask
+
+  // HOLD-BACK COUNT
+  // 31 trackers wait at the host and queue 601 takes the last one with a full group. Queue 640 then
+  // posts one line, a partial group, and the host completes one read every HOLD_GAP cycles. Each freed
+  // tracker gives one pick of queue 640, which is held back with fewer than four trackers free, and
+  // then one of queue 601, which takes the tracker. Queue 640 goes only after its eighth hold-back, so
+  // queue 601 issues at least seven reads before it.
+  localparam int HOLD_GAP = 120;
+
+  task automatic hold_back_count(int fillers[$]);
+    int single;
+    int rival;
+    int rival_before;
+    int limit;
+    int everyone[$];
+    single = 640;
+    rival = 601;
+    configure(single, 6, 16);
+    configure(rival, 7, 64);
+
+    host_hold = 1;
+    for (int k = 0; k < TRACKERS - 1; k++) void'(post(fillers[k], 4, MIX_SINGLE));
+    wait_doorbells();
+    wait_reads_steady();
+    void'(post(rival, 48, MIX_SINGLE));
+    wait_doorbells();
+    wait_reads_steady();
+    if (reads_outstanding != TRACKERS) fail($sformatf("%0d reads outstanding before the hold-back count, expected %0d", reads_outstanding, TRACKERS));
+    void'(post(single, 1, MIX_SINGLE));
+    wait_doorbells();
+    clocks(100);
+    rival_before = reads_of(rival);
+
+    host_read_gap = HOLD_GAP;
+    host_hold = 0;
+    limit = cycle + 20 * HOLD_GAP + 2000;
+    while (reads_of(single) == 0 && cycle < limit) @(posedge clk);
+    if (reads_of(single) == 0) fail($sformatf("the partial group of queue %0d was not fetched within %0d cycles", single, 20 * HOLD_GAP + 2000));
+    else if (reads_of(rival) - rival_before < 7)
+      fail($sformatf("the partial group of queue %0d went after %0d reads of queue %0d, before its eighth hold-back",
+                     single, reads_of(rival) - rival_before, rival));
+    else $display("%0d: partial group of queue %0d fetched after %0d reads of queue %0d", cycle, single, reads_of(rival) - rival_before, rival);
+
+    host_read_gap = 0;
+    for (int k = 0; k < TRACKERS - 1; k++) everyone.push_back(fillers[k]);
+    everyone.push_back(single);
+    everyone.push_back(rival);
+    drain_all(everyone);
+    expect_control_clean(single);
+    expect_control_clean(rival);
+  endtask
+
+  // ENABLE DURING A FLUSH
+  // A queue with a resident group is disabled while the read of its next group waits at the host, so
+  // the flush waits for that tracker, and software sets enable again at once. The consumes of the
+  // queue must be answered not-ready until the flush ends, since the flushing bit still masks them.
+  task automatic enable_during_flush();
+    int queue;
+    int serials[$];
+    bit [31:0] control;
+    int tries;
+    queue = 700;
+    configure(queue, 6, 16);
+    void'(post(queue, 4, MIX_SINGLE));
+    wait_fetched(queue);
+    held_queue[queue] = 1;
+    void'(post(queue, 4, MIX_SINGLE));
+    wait_doorbells();
+    begin
+      int limit = cycle + 2000;
+      while (reads_pending(queue) == 0 && cycle < limit) @(posedge clk);
+      if (reads_pending(queue) == 0) fail($sformatf("read of queue %0d not issued", queue));
+    end
+
+    start_disable(queue);
+    reg_write(queue_address(queue, WORD_CTRL), 32'd1);
+    reg_read(queue_address(queue, WORD_CTRL), control);
+    if (control[1:0] != 2'b11) fail($sformatf("queue %0d QCTRL %h after enable = 1 in its flush, expected enabled and flushing", queue, control));
+    for (int k = 0; k < 8; k++) begin
+      serials.push_back(plan_consume(queue));
+      clocks(3);
+    end
+    wait_consumes();
+    if (lines_of(serials) != 0) fail($sformatf("%0d consumes of queue %0d answered with a line while it was flushing", lines_of(serials), queue));
+
+    held_queue.delete(queue);
+    tries = 0;
+    do begin
+      reg_read(queue_address(queue, WORD_CTRL), control);
+      tries++;
+    end while (control[1] && tries < 2000);
+    if (control[1:0] != 2'b01) fail($sformatf("queue %0d QCTRL %h after its flush, expected enabled", queue, control));
+    model.enable(queue);
+    drain(queue);
+    check_pointers(queue, 1);
+    expect_control_clean(queue);
+  endtask
