@@ -6,6 +6,9 @@
     tracker_release(fillers);
     hold_back_count(fillers);
     enable_during_flush();
+    aged_doorbells();
+    // group 2 holds the blocker, so the flush engine must go on to group 25 ahead of group 2
+    flush_order(810, 70);
   endtask
 
   // Wait until the count of host reads outstanding has stood still for 400 cycles
@@ -206,4 +209,36 @@
     drain(queue);
     check_pointers(queue, 1);
     expect_control_clean(queue);
+  endtask
+
+  // AGED DOORBELL AT A POINTER MACRO
+  // For each pointer macro a doorbell to a queue that is in no pointer cache entry is offered while
+  // consumes of 16 other such queues of the same macro arrive one a cycle. Each consume misses and
+  // needs the macro, so the doorbell waits in the operation port. After four cycles it must take the
+  // macro, and the consume of that cycle is displaced and counted. A fetch of another queue of the
+  // macro then shows that the operation port still moves.
+  task automatic aged_doorbells();
+    bit [31:0] displaced_before;
+    bit [31:0] displaced;
+    reg_read(REG_CNT_PTR_DISPLACED, displaced_before);
+    for (int m = 0; m < 4; m++) begin
+      doorbell_t item;
+      int target;
+      target = 820 + m;
+      configure(target, 6, 16);
+      clocks(50);
+      item.queue = 900 + m;
+      item.pi = 16'd4;
+      item.offered = 0;
+      doorbell_fifo.push_back(item);
+      for (int k = 0; k < 16; k++) void'(plan_consume(904 + 4 * k + m));
+      wait_doorbells();
+      wait_consumes();
+      void'(post(target, 4, MIX_SINGLE));
+      wait_fetched(target, 2000);
+      drain(target);
+    end
+    reg_read(REG_CNT_PTR_DISPLACED, displaced);
+    if (displaced - displaced_before < 4)
+      fail($sformatf("%0d consumes displaced by doorbells aged at the four pointer macros, expected at least 4", displaced - displaced_before));
   endtask
