@@ -9,6 +9,7 @@
     aged_doorbells();
     // group 2 holds the blocker, so the flush engine must go on to group 25 ahead of group 2
     flush_order(810, 70);
+    pointer_cache_ends(fillers);
   endtask
 
   // Wait until the count of host reads outstanding has stood still for 400 cycles
@@ -241,4 +242,63 @@
     reg_read(REG_CNT_PTR_DISPLACED, displaced);
     if (displaced - displaced_before < 4)
       fail($sformatf("%0d consumes displaced by doorbells aged at the four pointer macros, expected at least 4", displaced - displaced_before));
+  endtask
+
+  // POINTER CACHE ENTRIES AT BOTH ENDS
+  // Ten queues with resident lines are consumed once each in ten consecutive cycles. A consume that
+  // misses the pointer cache takes the lowest entry not pinned by the lookups before it, and an
+  // operation that misses takes the highest free or clean entry. The queues still cached from their
+  // posts sit in the top entries, so the others fill the low entries from entry 0 up. Their next reads
+  // wait at the host, and the ten are polled in rotation, so a lookup pins each of them in every cycle
+  // while an odd queue is configured. It takes the highest entry below the pinned ones, and its
+  // BASE_HI must read back as written. Every queue is then disabled where it sits, and each flush
+  // must set FI to CI in its entry.
+  bit polling = 0;
+  int poll_queues[$];
+
+  task automatic poller();
+    int turn;
+    turn = 0;
+    while (polling) begin
+      if (consume_plan.size() < 2) begin
+        void'(plan_consume(poll_queues[turn]));
+        turn = (turn + 1) % poll_queues.size();
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic pointer_cache_ends(int fillers[$]);
+    int stream[$];
+    int odd;
+    bit [43:0] base;
+    for (int k = 0; k < 10; k++) stream.push_back(fillers[4 + k]);
+    foreach (stream[k]) void'(post(stream[k], 4, MIX_SINGLE));
+    foreach (stream[k]) wait_fetched(stream[k]);
+    foreach (stream[k]) void'(plan_consume(stream[k]));
+    wait_consumes();
+
+    foreach (stream[k]) held_queue[stream[k]] = 1;
+    foreach (stream[k]) void'(post(stream[k], 4, MIX_SINGLE));
+    wait_doorbells();
+    clocks(200);
+    poll_queues = stream;
+    polling = 1;
+    fork
+      poller();
+    join_none
+    clocks(20);
+    odd = 853;
+    configure(odd, 6, 16);
+    base = model.queues[odd].base;
+    reg_expect(queue_address(odd, WORD_BASE_HI), {12'd0, 4'd6, 4'd0, base[43:32]});
+    polling = 0;
+    wait_consumes();
+
+    foreach (stream[k]) start_disable(stream[k]);
+    foreach (stream[k]) held_queue.delete(stream[k]);
+    foreach (stream[k]) wait_flushed(stream[k]);
+    foreach (stream[k]) check_pointers(stream[k], 1);
+    void'(post(odd, 8, MIX_ANY));
+    drain(odd);
   endtask
