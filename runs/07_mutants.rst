@@ -325,3 +325,157 @@ The fetch partition's check (``signoff run signoff/wqe_fetch.toml --only lock,de
 folder ``build/sb/fetch_mut``) on commit 666eccf also fails, with 19 of 30 caught over all modules and
 14 of 20 in control logic, in 967 s. Its eleven and six survivors are in that folder's
 ``mutants/mutants.csv`` and have no test yet.
+
+Fetch partition, second pass
+----------------------------
+
+The fetch partition's check on commit 3669711 (folder ``build/sb/fetch_mut3``) caught 19 of 30 over all
+modules and 14 of 20 in control logic. Its survivors were repeated by hand on that folder's mutated
+bench and traced in the RTL. We added ``test=fetch_corners``
+(``tb/wqe_tb_fetch_tests.svh``) to the run ``+test=credit,wrap``, which is now
+``+test=credit,wrap,fetch_corners`` in all three design files. The bench gained one knob,
+``held_beat_all``, which holds one quarter of every host read at the host. With no mutant the run ends
+at cycle 71,139, against 46,406 before.
+
+Mutants 2, 16 and 23 each leave one tracker valid for good (trackers 9, 14 and 19). The done count
+feeds only the tracker's release, and the other 31 trackers carried every run, so no run noticed. The
+test now holds beat 0 of all 32 reads while beats 3 to 1 arrive and checks that no tracker frees on
+three beats. It then releases the last beats in tag order, so tracker 6 frees while tracker 14 still
+waits, and requires a second round of 32 reads.
+
+Mutant 5 lets the tracked queue's partial group go at its second pick, and ``partial_bound`` checked
+only that it goes within a bound. With 31 reads held and a rival queue taking each freed tracker, the
+partial group must now wait for at least seven reads of the rival. Mutant 11 keeps the ready
+scheduler's pointers over a core reset, and no run checked the pick order after a reset.
+
+The merge drives ``cmt_error_queue`` with the queue of its stage 5 in every cycle, so mutant 24 sets
+the placement error bit of the queue in pointer cache entry 12 at each of its consumes. No run read
+``QCTRL`` bit 2 after traffic. Mutant 29 shows only while a queue is enabled and flushing, which needs
+``enable = 1`` written during a flush. Mutants 26 and 91 need a doorbell that ages at a pointer macro,
+a branch that coverage had listed as unreached, and mutants 99 and 111 need a flush in entry 4 and a
+``BASE_HI`` write in entry 11. An operation that misses takes the highest free or clean entry and a
+consume that misses takes the lowest, so a middle entry is reached only while the entries on one side
+of it are pinned. The test pins them with lookups of queues whose next reads wait at the host.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 36 28
+
+   * - Mutant
+     - Place
+     - Change
+     - Check in ``test=fetch_corners``
+   * - 2 (all)
+     - ``wqe_trackers.sv:94``
+     - done count of tracker 9 never counts
+     - ``tracker_release``, second round of 32 reads
+   * - 5 (all)
+     - ``wqe_issue.sv:181``
+     - partial-group bound at the first hold-back
+     - ``hold_back_count``, seven reads of the rival
+   * - 11 (all)
+     - ``wqe_fetch.sv:109``
+     - ready scheduler never reset
+     - ``tracker_release``, queue 161 ahead of 185
+   * - 16 (all)
+     - ``wqe_trackers.sv``, done count
+     - release of tracker 6 clears the count of tracker 14
+     - ``tracker_release``, second round of 32 reads
+   * - 23 (all)
+     - ``wqe_trackers.sv:95``
+     - tracker 19 stays valid at its release
+     - ``tracker_release``, second round of 32 reads
+   * - 24 (all)
+     - ``wqe_ptr_table.sv:295``
+     - placement error set in entry 12 at every consume
+     - ``QCTRL`` bit 2 after ``tracker_release``
+   * - 26 (all)
+     - ``wqe_ptr_table.sv:356``
+     - an aged operation is not granted its macro
+     - ``aged_doorbells``, ``CNT_PTR_DISPLACED``
+   * - 29 (all)
+     - ``wqe_ptr_table.sv:490``
+     - consume lookups of a flushing queue
+     - ``enable_during_flush``
+   * - 91 (ctl)
+     - ``wqe_ptr_table.sv:465``
+     - displaced consumes not flagged
+     - ``aged_doorbells``, ``CNT_PTR_DISPLACED``
+   * - 98 (ctl)
+     - ``wqe_ready_sched.sv:117``
+     - flush engine's group pointer never moves
+     - ``flush_order(810, 70)``
+   * - 99 (ctl)
+     - ``wqe_ptr_table.sv:568``
+     - flush end lost in entry 4
+     - ``pointer_cache_ends``, ``QPTR`` after the flushes
+   * - 111 (ctl)
+     - ``wqe_ptr_table.sv:562``
+     - ``BASE_HI`` write lost in entry 11
+     - ``pointer_cache_ends``, ``BASE_HI`` read back
+
+Each of these was repeated by hand on a mutated bench built from the worktree's bench and the mutated
+netlist of ``build/sb/fetch_mut3``, and each fails ``+test=credit,wrap,fetch_corners``.
+
+Both checks on commit 2b79686 (folder ``build/sb/fetch_mut5``) pass, in 686 s for the mutants::
+
+   PASS  bench        15 of 15 items passed, 130 s
+   PASS  mutants      2 of 2 items passed, 686 s
+   all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 1 set aside)
+   control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+
+An earlier run (folder ``build/sb/fetch_mut4``) gave 27 of 30 and 15 of 20, but its mutated bench was
+built while the test file was being edited, so it records no single commit. The bar of the pending row
+for this check is gone from ``signoff/pending``, since sign-off fails a pending row under which nothing
+fails. With no mutant, the top's bench check (``signoff run signoff/wqe_cache.toml --only
+lock,design,bench -j 3``, folder ``build/sb/top_bench``) passes on the same commit, 16 of 16 items. The
+top's own mutant check and coverage have not been run again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 22 22 14
+
+   * - Folder
+     - Commit
+     - All (bar 26 of 30)
+     - Control (bar 14 of 20)
+     - Mutant seconds
+   * - ``build/sb/fetch_mut3``
+     - 3669711
+     - 19 of 30
+     - 14 of 20
+     - 1047
+   * - ``build/sb/fetch_mut5``
+     - 2b79686
+     - 27 of 30
+     - 18 of 20
+     - 686
+
+Five survivors are left. The reasons below come from the RTL and from repeating each mutant by hand;
+none was proved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Mutants
+     - Why no run sees them
+   * - 10 (all)
+     - The payload flops of tracker 15 load at the falling edge inside the grant cycle, with the same
+       values, since the grant's inputs come from flops. The payload is read only once the tracker is
+       valid, from the next rising edge, or for a beat of that tag in the grant cycle, which is dropped
+       and whose lookup result the completion buffer never uses.
+   * - 17 (all)
+     - A needed write-back ages after three cycles instead of four, which only moves the cycle in which
+       it displaces a consume. No run pins down that cycle.
+   * - 18 (all)
+     - Entry 11 is never replaced once valid, so the cache works with 15 entries. Only a consume that
+       misses while every other entry is pinned or dirty could tell, and a lookup pins an entry for 11
+       cycles, so polling cannot hold 15 entries at once.
+   * - 90 (ctl)
+     - The issue's set register is loaded in every state but ``COUNT`` instead of in ``COUNT`` alone. It
+       then takes its value at the end of ``ROOM`` from the same queue and ``FI``, and is read only from
+       ``DECIDE`` on.
+   * - 102 (ctl)
+     - One tracker's done count keeps its value over a core reset. The count is cleared at the tracker's
+       next allocation, and a done for a free tracker is ignored, so no output changes.
