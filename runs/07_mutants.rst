@@ -415,7 +415,18 @@ of it are pinned. The test pins them with lookups of queues whose next reads wai
      - ``pointer_cache_ends``, ``BASE_HI`` read back
 
 Each of these was repeated by hand on a mutated bench built from the worktree's bench and the mutated
-netlist of ``build/sb/fetch_mut3``, and each fails ``+test=credit,wrap,fetch_corners``.
+netlist of ``build/sb/fetch_mut3``, and each fails ``+test=credit,wrap,fetch_corners``. Run alone over
+all 150 mutants of that netlist, ``+test=fetch_corners`` stops first on 33 different checks, among them
+the first round of 32 reads after the core reset (13 mutants) and ``QCTRL`` after the flush with
+enable set again (6). The checks that no mutant reaches first were seen to fail once each with a
+fault put into a scratch copy of the bench, never committed:
+
+* the last beats released early: reads issued while every tracker waits for its fourth beat
+* a stray beat for a free tracker: ``CNT_DROP`` moves
+* the last beats never released: queues 161 and 185 not fetched
+* 30 reads and one rival read held: 31 reads before the hold-back count
+* ``rdreq_ready`` held low: the read of queue 700 not issued
+* the model told of the enable during the flush, with mutant 29: consumes answered with a line
 
 Both checks on commit 2b79686 (folder ``build/sb/fetch_mut5``) pass, in 686 s for the mutants::
 
