@@ -416,10 +416,10 @@ of it are pinned. The test pins them with lookups of queues whose next reads wai
 
 Each of these was repeated by hand on a mutated bench built from the worktree's bench and the mutated
 netlist of ``build/sb/fetch_mut3``, and each fails ``+test=credit,wrap,fetch_corners``. Run alone over
-all 150 mutants of that netlist, ``+test=fetch_corners`` fails on 98 and stops first on 22 different checks, among them
-the first round of 32 reads after the core reset (13 mutants) and ``QCTRL`` after the flush with
-enable set again (6). The checks that no mutant reaches first were seen to fail once each with a
-fault put into a scratch copy of the bench, never committed:
+all 150 mutants of that netlist, ``+test=fetch_corners`` fails on 98 and stops first on 22 different
+checks, among them the first round of 32 reads after the core reset (13 mutants) and ``QCTRL`` after the
+flush with enable set again (6). The checks that no mutant reaches first were seen to fail once each
+with a fault put into a scratch copy of the bench, never committed:
 
 * the last beats released early: reads issued while every tracker waits for its fourth beat
 * a stray beat for a free tracker: ``CNT_DROP`` moves
