@@ -998,10 +998,14 @@ runs, so some tests share a run.
        completions and beats of free trackers. A refusal on a continuation beat
        (``continuation_refusal``), whose ``desc_queue`` names the line's queue while the next refusal
        names the answered queue.
-   * - ``+test=credit,wrap``
+   * - ``+test=credit,wrap,fetch_corners``
      - Doorbell beyond the credit, then a consume, and the refetch that follows. A credit write of 2
        reads back 4 and the queue progresses. The 16-bit index wrap with rings of 4 and of 32,768
-       entries.
+       entries. Corners of the fetch partition: no tracker frees on three beats and all 32 are taken
+       again, the ready scheduler restarts each group after a core reset, a partial group waits for its
+       eighth hold-back, consumes stay not-ready while enable is written 1 during a flush, a doorbell
+       aged at each pointer macro, the flush engine's round robin across groups, and a flush and a
+       ``BASE_HI`` write in middle pointer cache entries.
    * - ``+test=rotate``
      - Consumes rotating over 20 queues of one pointer macro. The latency stays fixed, doorbells and
        fetches progress, and ``FIGURE rotate_lines_per_cycle`` gives the rate. Register writes and reads
