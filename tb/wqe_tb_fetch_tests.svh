@@ -253,13 +253,13 @@
   // while an odd queue is configured. It takes the highest entry below the pinned ones, and its
   // BASE_HI must read back as written. Every queue is then disabled where it sits, and each flush
   // must set FI to CI in its entry.
-  bit polling = 0;
+  bit rotation_polling = 0;
   int poll_queues[$];
 
   task automatic poller();
     int turn;
     turn = 0;
-    while (polling) begin
+    while (rotation_polling) begin
       if (consume_plan.size() < 2) begin
         void'(plan_consume(poll_queues[turn]));
         turn = (turn + 1) % poll_queues.size();
@@ -283,7 +283,7 @@
     wait_doorbells();
     clocks(200);
     poll_queues = stream;
-    polling = 1;
+    rotation_polling = 1;
     fork
       poller();
     join_none
@@ -292,7 +292,7 @@
     configure(odd, 6, 16);
     base = model.queues[odd].base;
     reg_expect(queue_address(odd, WORD_BASE_HI), {12'd0, 4'd6, 4'd0, base[43:32]});
-    polling = 0;
+    rotation_polling = 0;
     wait_consumes();
 
     foreach (stream[k]) start_disable(stream[k]);
