@@ -568,11 +568,11 @@ Both checks on commit 2b79686 (folder ``build/sb/fetch_mut5``) pass, in 686 s fo
    control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
 
 An earlier run (folder ``build/sb/fetch_mut4``) gave 27 of 30 and 15 of 20, but its mutated bench was
-built while the test file was being edited, so it records no single commit. The bar of the pending row
-for this check is gone from ``signoff/pending``, since sign-off fails a pending row under which nothing
-fails. With no mutant, the top's bench check (``signoff run signoff/wqe_cache.toml --only
-lock,design,bench -j 3``, folder ``build/sb/top_bench``) passes on the same commit, 16 of 16 items. The
-top's own mutant check and coverage have not been run again.
+built while the test file was being edited, so it records no single commit. The check's pending row is
+removed from ``signoff/pending``, since sign-off fails a pending row under which nothing fails. With no
+mutant, the top's bench check (``signoff run signoff/wqe_cache.toml --only lock,design,bench -j 3``,
+folder ``build/sb/top_bench``) passes on the same commit, 16 of 16 items. The top's own mutant check and
+coverage have not been run again.
 
 .. list-table::
    :header-rows: 1

@@ -50,6 +50,9 @@ Run  Level      Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Are
 26   wqe_bank   sign-off       +43.7     0         +8.5       0         0    15,768      18,713  2026-12-20  3c13755  ``signoff_wqe_bank.txt``
 26   wqe_fetch  sign-off       +11.7     0         +10.5      0         0    24,525      57,305  2026-12-20  3c13755  ``signoff_wqe_fetch.txt``
 27   wqe_cache  sign-off       +12.9     0         +2.7       0         0    115,379     53,089  2026-12-20  8df86e4  ``09_top_route.rst``
+28   wqe_bank   sign-off       +43.7     0         +8.5       0         0    15,768      18,713  2026-12-20  ff0e78d  ``signoff_wqe_bank.txt``
+28   wqe_fetch  sign-off       +11.7     0         +10.5      0         0    24,525      57,305  2026-12-20  ff0e78d  ``signoff_wqe_fetch.txt``
+29   wqe_cache  sign-off       +12.9     0         +2.7       0         0    115,379     53,089  2026-12-20  ff001c6  ``signoff_wqe_cache.txt``
 ===  =========  =============  ========  ========  =========  ========  ===  ==========  ======  ==========  =======  ==========================
 
 From run 12 on, the partitions go through the clock tree, routing and fill. Their figures are at
@@ -63,7 +66,10 @@ r4 and r6), and run 25 is top run 3 of ``09_top_route.rst``, each with sign-off'
 checks: setup at SS, hold at FF, the worst of both modes. Run 24 clears the fetch's one slew miss of
 run 23, and run 25 misses setup and hold by the figures shown and has five slew misses. Run 26 is the
 whole sign-off of each partition with ``--record`` (``runs/signoff.csv``), which passes every check but
-mutants. Run 27 is top run 5 of ``09_top_route.rst`` and its whole sign-off (``signoff_wqe_cache.txt``), which passes every check but structure, answered since, and levels.
+mutants. Run 27 is top run 5 of ``09_top_route.rst`` and its whole sign-off, which passed every check but
+structure, answered since, and levels. Runs 28 and 29 rebuild every level from a clean build folder with
+the same figures and run the whole sign-off with ``--record`` on the bench of ff0e78d. Each level ends in
+SIGNOFF PASS, mutants and levels included.
 DRC is the router's marker count, and sign-off's deck passed every run from 22 on.
 
 Run 8 stopped at the floorplan on the reset synchronizers' first stages, which the timer lists as

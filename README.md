@@ -22,32 +22,32 @@ the whole sign-off of every level and the project's own checks. The die is 301.6
 
 Closed at this revision:
 
-- Both partitions pass every check of the whole sign-off in both modes but mutants: timing at SS, TT and
-  FF, slew and load, equivalence, crossings, gate-level simulation, power and IR drop, routing, DRC and
-  LVS ([runs/signoff_wqe_bank.txt](runs/signoff_wqe_bank.txt),
-  [runs/signoff_wqe_fetch.txt](runs/signoff_wqe_fetch.txt)).
+- The whole sign-off of every level in both modes ends in SIGNOFF PASS, on commit ff0e78d for the
+  partitions and ff001c6 for the top (the same design, with the partitions' records). It covers timing
+  at SS, TT and FF, slew and load, equivalence, crossings, gate-level simulation, power and IR drop,
+  routing, DRC, LVS, coverage and mutants ([runs/signoff_wqe_bank.txt](runs/signoff_wqe_bank.txt),
+  [runs/signoff_wqe_fetch.txt](runs/signoff_wqe_fetch.txt),
+  [runs/signoff_wqe_cache.txt](runs/signoff_wqe_cache.txt)).
+- Mutants: the top catches 29 of 30 and 20 of 20, the bank 27 of 30 and 16 of 20, and the fetch 27 of 30
+  and 18 of 20 (bars 26 and 14). Each survivor and the reason no run sees it are in
+  [runs/07_mutants.rst](runs/07_mutants.rst).
 - The bench's twelve runs pass in Verilator for sign-off and in the four-state simulator from X, and
-  sign-off's coverage (99.4% of lines, 98.7% of branches) and top-level mutants (29 of 30, 20 of 20) pass.
-- The scan shift through every chain of the final netlists, the four-state run after reset, and the
-  target checks, each seen to fail on a bad input.
+  sign-off's coverage reaches 99.4% of lines and 98.9% of branches.
+- The scan shift through every chain of the final netlists, the four-state run after reset, flat timing
+  across the hierarchy and the target checks, each seen to fail on a bad input.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open:
 
-- Mutants of the partitions: the bank catches 18 of 30 and the fetch 19 of 30 against a bar of 26, since
-  their draws fall on logic whose changes the bench does not show at the top's ports
-  ([runs/07_mutants.rst](runs/07_mutants.rst) lists each survivor).
-- The top's levels check, which follows the partitions' verdicts.
-- The locked planned cell counts, which are twice the requirement's estimates.
-
-The top's whole sign-off run (top run 5, [runs/signoff_wqe_cache.txt](runs/signoff_wqe_cache.txt))
-passes timing, slew, equivalence, crossings, bench, coverage, mutants, gate-level simulation, power, IR
-drop, routing, DRC and LVS. It failed the structure check on AHB inputs that the slave does not read,
-which are now listed with their reason and pass alone, and the levels check, which fails while the
-partitions fail on mutants. Hold at the top has 2.7 ps left at FF, and flat timing across the hierarchy
-leaves 0.6 ps of setup at SS, so both margins are thin.
+- The locked planned cell counts are twice the requirement's estimates (`signoff/pending`).
+- Margins are thin in two places. Hold at the top has 2.7 ps left at FF, and flat timing across the
+  hierarchy leaves 0.6 ps of setup at SS.
+- The listed mutant survivors have no test that reaches them from the top's ports. Bank mutants 3 and
+  4 change only outputs that the top never reads, and four more sit on a grant of no way, which the
+  issue logic never asks for.
 
 Timing views of the SRAMs are typical only, so every path through an SRAM is an estimate, and the LVS
-of the kit traces metal to pins without extracting devices. Nothing is signed off.
+of the kit traces metal to pins without extracting devices. Sign-off's own notes list these and the
+other estimates in each report.
 
 ## Targets and measured figures
 
@@ -65,8 +65,8 @@ of the kit traces metal to pins without extracting devices. Nothing is signed of
 | Channels between partitions | at most 12 um | 11.970 to 11.988 um | `check_targets.py channels` |
 | top 7.9%, bank 12.9%, fetch 8.5%, 10.1% over the hierarchy share of cells | at most 32% | top 7.9%, bank 12.9%, fetch 8.5%, 10.1% over the hierarchy | `check_targets.py slvt` |
 | Static IR drop | 3% per rail, split 1.5% top and 1.5% partition | bank and fetch pass sign-off's ir check; the top passes too | whole sign-off |
-| Coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | `signoff --only coverage` in CI on e4a687e |
-| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 20 of 20; bank 18 of 30, 14 of 20; fetch 19 of 30, 14 of 20 | CI on e4a687e (top), mutant runs on 666eccf (partitions) |
+| Coverage | 90% of lines and branches | 99.4% lines (1,595 of 1,605), 98.9% branches (620 of 627) | `signoff --only coverage` in CI on ff001c6 |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 20 of 20; bank 27 of 30, 16 of 20; fetch 27 of 30, 18 of 20 | CI on ff001c6 (top), whole sign-off on ff0e78d (partitions) |
 | Cells | about 106,000 placed (estimate) | 53,089 top, 18,713 a bank, 57,305 fetch (185,246 over the hierarchy, taps included, fill left out) | final databases |
 | Trackers | 24 to 48 | 32 | `rtl/wqe_fetch.sv` |
 
