@@ -1217,7 +1217,7 @@
     auto_consume = 0;
 
     skid_reads();
-    tag_write_against_lookups();
+    for (int bank = 0; bank < 4; bank++) tag_write_against_lookups(bank);
     held_last_line();
   endtask
 
@@ -1254,8 +1254,9 @@
   // The head of a 4-line descriptor waits at the host while its other three lines fill ways 1 to 3
   // of its set, and its queue is polled every other cycle, so every other lookup in the bank needs
   // way 3. Another queue of the bank is then granted way 3 of a set whose ways 0 to 2 are taken. Its
-  // tag write finds a cycle without a lookup within two, so no lookup may be displaced.
-  task automatic tag_write_against_lookups();
+  // tag write finds a cycle without a lookup within two, so no lookup may be displaced. It runs once
+  // in each bank, since every bank has its own tag port.
+  task automatic tag_write_against_lookups(int bank);
     int polled;
     int filler;
     int taker;
@@ -1265,9 +1266,9 @@
     bit [31:0] displaced_before;
     bit [31:0] displaced;
     bit [31:0] displaced_crowded;
-    polled = 5;
-    filler = 9;
-    taker = queue_for(line_bank(10'(filler), 0), line_set(10'(filler), 0), 16'h0010, 1);
+    polled = 4 + bank;
+    filler = 8 + bank;
+    taker = queue_for(line_bank(10'(filler), 0), line_set(10'(filler), 0), 16'h0010, 0);
     configure(polled, 5, 16);
     configure(filler, 5, 16);
     configure(taker, 5, 16, 16'h0010);
@@ -1282,8 +1283,11 @@
       limit = cycle + 3000;
       while ((reads_pending(filler) > 0 || reads_of(polled) == 0) && cycle < limit) @(posedge clk);
     end
-    wait_fetched(filler);
-    clocks(host_round_trip);
+
+    // The polled queue's read stays outstanding, so wait_fetched would run to its limit.
+    while (model.queues[filler].fi != model.queues[filler].pi && cycle < limit) @(posedge clk);
+    if (model.queues[filler].fi != model.queues[filler].pi) fail($sformatf("queue %0d not fetched", filler));
+    clocks(model.settle + 8 + host_round_trip);
 
     reg_read(REG_CNT_TAG_DISPLACED, displaced_before);
     side_done = 0;
@@ -1313,7 +1317,7 @@
     // The polled queue now asks in every cycle, so ways 1 to 3 never have a free cycle. A second queue's
     // descriptor takes every way of another set of the bank, and its writes must take those ports after
     // the wait limit and count the lookups they displace.
-    crowded = queue_for(line_bank(10'(polled), 0), (int'(line_set(10'(polled), 0)) + 8) % 64, 16'h0010, 1);
+    crowded = queue_for(line_bank(10'(polled), 0), (int'(line_set(10'(polled), 0)) + 8) % 64, 16'h0010, 0);
     configure(crowded, 5, 16, 16'h0010);
     side_done = 0;
     fork
