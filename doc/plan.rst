@@ -1026,12 +1026,12 @@ runs, so some tests share a run.
        placement error bit.
    * - ``+test=full,bank_corners``
      - Full trackers, full pointer cache, full completion FIFO, exhausted credits, every way of a set in
-       use. Host reads that wait in the skid entry, and a tag write against lookups of its bank. Bank
-       corners: the exact victim of each step of a set hold, no victim while only the holding queue's
-       line is filled, the hold count restarted by a fill, victim tag reads that never displace a
-       lookup polled in three cycles of four (``hold_victims``), denies alternating between two sets
-       that name no victim (``alternate_denies``), and hits of descriptors in ways 0, 1 and 3 or 1 and
-       3 and beside a filled way 3 (``way_patterns``).
+       use. Host reads that wait in the skid entry, and a tag write against lookups in each of the four
+       banks. Bank corners: the exact victim of each step of a set hold, no victim while only the holding
+       queue's line is filled, the hold count restarted by a fill, victim tag reads that never displace a
+       lookup polled in three cycles of four (``hold_victims``), denies alternating between two sets that
+       name no victim (``alternate_denies``), and hits of descriptors in ways 0, 1 and 3 or 1 and 3 and
+       beside a filled way 3 (``way_patterns``).
    * - ``+test=random +seed=1``, ``+seed=2``
      - Random mix of all of the above. Seed 2 stalled before the fill rule of the deny run.
    * - ``+test=starve``

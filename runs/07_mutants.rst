@@ -622,3 +622,63 @@ none was proved.
    * - 102 (ctl)
      - One tracker's done count keeps its value over a core reset. The count is cleared at the tracker's
        next allocation, and a done for a free tracker is ignored, so no output changes.
+
+Top level, bank 0 tag write
+---------------------------
+
+The top's mutant check on commit ff001c6 (folder ``build/signoff/ci_bench`` of a clean clone) caught 29
+of 30 and 20 of 20. Its survivor, mutant 1, is bit 3 of ``~need_consume`` inverted in the tag write go
+at ``wqe_bank_reserve.sv:278``, drawn in ``u_bank0`` alone. ``tag_write_against_lookups`` catches that
+change in bank 1, but its queues (5 and 9) place every line in bank 1, so bank 0's tag port was never
+driven this way.
+
+Commit f866536 runs the test once in each bank, with the polled queue 4 + bank and the filler 8 + bank,
+so sets 1 and 2 of every bank are used. The taker and the crowded queue are now taken from queues 0 to
+255, because the one for bank 0 in the upper quarter would be queue 264, which ``hold_victims`` needs
+unused. Each pass used to wait in ``wait_fetched`` for its full 8,000-cycle limit, since the polled
+queue's held read never completes. A pass now waits for the filler's fetch index alone, so the run
+``+test=full,bank_corners`` takes 43,652 cycles against 44,892 with the single bank 1 pass.
+
+We built a mutated bench from the worktree's testbench and that folder's ``mutants/mutated.v``, in the
+same way as its ``mutants/bench0``. With ``+signoff_mutant=1`` the run ``+test=full,bank_corners``
+fails at cycle 18639 in the bank 0 pass, with one lookup displaced by a tag write that had a free cycle
+within two. With no mutant every one of the twelve runs passes.
+
+The top's check on commit f866536 (``signoff run signoff/wqe_cache.toml --only
+lock,design,bench,coverage,mutants -j 4``, folder ``build/sb/top_mut``) catches every mutant::
+
+   PASS  bench        16 of 16 items passed, 201 s
+   PASS  coverage     3 of 3 items passed, 205 s
+   PASS  mutants      2 of 2 items passed, 636 s
+   all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 2 set aside)
+   control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+
+Mutants 20 and 29 were set aside by the check's own rule and redrawn. Line and branch coverage are
+unchanged at 1595 of 1605 and 620 of 627. The mutant seconds of the two runs are not comparable,
+because the machine carried other jobs during the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 20 20 14
+
+   * - Folder
+     - Commit
+     - All (bar 26 of 30)
+     - Control (bar 14 of 20)
+     - Mutant seconds
+   * - ``build/signoff/ci_bench``
+     - ff001c6
+     - 29 of 30
+     - 20 of 20
+     - 452
+   * - ``build/sb/top_mut``
+     - f866536
+     - 30 of 30
+     - 20 of 20
+     - 636
+
+The bank's check on the same commit (``signoff run signoff/wqe_bank.toml --only
+lock,design,bench,mutants -j 3``, folder ``build/sb/bank_mut``) passes with 27 of 30 and 16 of 20, in
+535 s for the mutants, as ``build/sb/bank_mut5`` did on commit 942a508. Its seven survivors (3, 4, 28,
+90, 96, 98 and 108) are the ones listed under bank corner tests. The fetch partition's check has not been
+run again.
