@@ -1094,8 +1094,8 @@ fetched line fails. Its logs carry the same ``FIGURE`` lines, which ``check_targ
 The rotate figure comes from 20 queues on one pointer macro and is within the plan's bound. The two
 simulators draw different random numbers, so the figures of a run differ slightly between them.
 
-Mutant testing of the top on commit ff001c6 (CI) catches 29 of 30 mutants over all modules and 20 of 20
-in control logic, and the runs reach 99.4% of the RTL's lines (1,595 of 1,605) and 98.9% of its branches
+Mutant testing of the top on commit f866536 catches 30 of 30 mutants over all modules and 20 of 20 in
+control logic, and the runs reach 99.4% of the RTL's lines (1,595 of 1,605) and 98.9% of its branches
 (620 of 627). Each partition draws its own mutants from its RTL and is tested where it stands. In their
 whole sign-off runs on commit ff0e78d, the bank catches 27 of 30 and 16 of 20, and the fetch partition
 27 of 30 and 18 of 20. The survivors of each mutant run, the test that now catches each, and the

@@ -28,8 +28,8 @@ Closed at this revision:
   routing, DRC, LVS, coverage and mutants ([runs/signoff_wqe_bank.txt](runs/signoff_wqe_bank.txt),
   [runs/signoff_wqe_fetch.txt](runs/signoff_wqe_fetch.txt),
   [runs/signoff_wqe_cache.txt](runs/signoff_wqe_cache.txt)).
-- Mutants: the top catches 29 of 30 and 20 of 20, the bank 27 of 30 and 16 of 20, and the fetch 27 of 30
-  and 18 of 20 (bars 26 and 14). Each survivor and the reason no run sees it are in
+- Mutants: the top catches 30 of 30 and 20 of 20 (commit f866536), the bank 27 of 30 and 16 of 20, and
+  the fetch 27 of 30 and 18 of 20 (bars 26 and 14). Each survivor and the reason no run sees it are in
   [runs/07_mutants.rst](runs/07_mutants.rst).
 - The bench's twelve runs pass in Verilator for sign-off and in the four-state simulator from X, and
   sign-off's coverage reaches 99.4% of lines and 98.9% of branches.
@@ -66,7 +66,7 @@ other estimates in each report.
 | top 7.9%, bank 12.9%, fetch 8.5%, 10.1% over the hierarchy share of cells | at most 32% | top 7.9%, bank 12.9%, fetch 8.5%, 10.1% over the hierarchy | `check_targets.py slvt` |
 | Static IR drop | 3% per rail, split 1.5% top and 1.5% partition | bank and fetch pass sign-off's ir check; the top passes too | whole sign-off |
 | Coverage | 90% of lines and branches | 99.4% lines (1,595 of 1,605), 98.9% branches (620 of 627) | `signoff --only coverage` in CI on ff001c6 |
-| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 20 of 20; bank 27 of 30, 16 of 20; fetch 27 of 30, 18 of 20 | CI on ff001c6 (top), whole sign-off on ff0e78d (partitions) |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; bank 27 of 30, 16 of 20; fetch 27 of 30, 18 of 20 | top mutant check on f866536, whole sign-off on ff0e78d (partitions) |
 | Cells | about 106,000 placed (estimate) | 53,089 top, 18,713 a bank, 57,305 fetch (185,246 over the hierarchy, taps included, fill left out) | final databases |
 | Trackers | 24 to 48 | 32 | `rtl/wqe_fetch.sv` |
 
