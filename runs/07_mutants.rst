@@ -680,5 +680,7 @@ because the machine carried other jobs during the second.
 The bank's check on the same commit (``signoff run signoff/wqe_bank.toml --only
 lock,design,bench,mutants -j 3``, folder ``build/sb/bank_mut``) passes with 27 of 30 and 16 of 20, in
 535 s for the mutants, as ``build/sb/bank_mut5`` did on commit 942a508. Its seven survivors (3, 4, 28,
-90, 96, 98 and 108) are the ones listed under bank corner tests. The fetch partition's check has not been
-run again.
+90, 96, 98 and 108) are the ones listed under bank corner tests. The fetch partition's check on commit
+eac5138 (``signoff run signoff/wqe_fetch.toml --only lock,design,bench,mutants -j 6``, folder
+``build/sb/fetch_mut_final``) also passes, with 27 of 30 and 18 of 20 as before, in 436 s for the
+mutants.
