@@ -72,3 +72,7 @@ min = 0.99
 [[goal]]
 figure = "bench_consume_latency_max"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 118400
