@@ -1,8 +1,8 @@
-# PARASITICS HAND-OFF
-# $(call write_spef,LEVEL,DATABASE,SPEF,ESTIMATE)
+# ESTIMATED PARASITICS
+# $(call write_spef,LEVEL,DATABASE,SPEF)
 define write_spef
 @echo "$(1): parasitics $(3)"
-@LEVEL=$(1) RESULTS=$(BUILD)/$(1) INPUT=$(2) SPEF=$(3) ESTIMATE=$(4) \
+@LEVEL=$(1) RESULTS=$(BUILD)/$(1) INPUT=$(2) SPEF=$(3) \
   laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(3).log flow/scripts/spef.tcl > /dev/null
 endef
 
