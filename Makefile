@@ -436,13 +436,20 @@ FLAT_SPEF := $(top_spef_$(FLAT_TOP)) \
 FLAT_INPUTS := $(FLAT_NETLISTS) $(foreach item,$(FLAT_SPEF),$(lastword $(subst =, ,$(item)))) scripts/flat_timing.tcl \
   $(foreach mode,$(FLAT_MODES),constraints/wqe_cache_$(mode).sdc)
 
-$(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).spef): $(BUILD)/%.spef: $(BUILD)/%.odb flow/scripts/spef.tcl $(FLOW_SCRIPTS)
-	$(call write_spef,$(notdir $*),final/$(notdir $*).odb,$@,0)
+# The final parasitics come from the open extractor, with the kit's rules and cut resistances, which is how
+# sign-off extracts them. The router's own extraction read 7.6% more capacitance on the fetch partition's
+# final layout, so flat timing read paths inside it up to 18 ps slower than the partition's sign-off.
+$(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).spef): $(BUILD)/%.spef: $(BUILD)/%.odb flow/scripts/spef_open.tcl \
+  flow/settings.tcl flow/$$(notdir $$*)/settings.tcl
+	@echo "$(notdir $*): parasitics $@"
+	@LEVEL=$(notdir $*) DEF=$(BUILD)/$*.def SPEF=$@ \
+	  openroad -no_splash -no_init -threads $(THREADS) -exit flow/scripts/spef_open.tcl > $@.log 2>&1 || \
+	  { tail -20 $@.log; rm -f $@; exit 1; }
 
 $(top_netlist_estimate): $(top_spef_estimate)
 $(top_spef_estimate): $(BUILD)/wqe_cache/11_route_global.odb flow/scripts/spef.tcl
 	@mkdir -p $(@D)
-	$(call write_spef,wqe_cache,11_route_global.odb,$@,1)
+	$(call write_spef,wqe_cache,11_route_global.odb,$@)
 
 # $(call flat_run,MODE,CORNER,SPEF,LOG)
 define flat_run
@@ -547,29 +554,33 @@ check-targets-fails:
 	echo "check_targets fails on every case in $(TARGET_CASES) as it should"
 
 # SIGN-OFF
-# The whole sign-off from a clean checkout. Every level is built to GDS, the partitions first with their
-# hand-off views, which the top reads. The three sign-off runs go one after the other, whole and into their
-# default folders, since each takes most of the machine's memory. The project's own checks follow, flat
-# timing ahead of the target checks, which read its clock skew. A failed build stops the target; after that
-# every step runs, so one pass shows every failure, and the last line counts them.
-SIGNOFF_BUILDS := $(foreach level,$(PARTITIONS),final-$(level) views-$(level)) final-wqe_cache
-SIGNOFF_RUNS := $(foreach level,$(LEVELS),signoff-$(level))
+# The whole sign-off from a clean checkout. Every level is built to GDS, the partitions first and side by
+# side with their hand-off views, which the top reads. The two partitions' sign-off runs go side by side
+# into their default folders, and the top's follows, since the levels check reads theirs. Each run applies
+# the release bars and records its figures. The project's own checks follow, flat timing ahead of the
+# target checks, which read its clock skew. A failed build stops the target; after that every step runs,
+# so one pass shows every failure, and the last line counts them.
+SIGNOFF_PARTITION_BUILDS := $(foreach level,$(PARTITIONS),final-$(level) views-$(level))
 SIGNOFF_CHECKS := flat-timing check-targets scan-shift four-state bench-four-state check-floorplan
 SIGNOFF_JOBS := 4
 
-.PHONY: signoff $(SIGNOFF_RUNS)
-$(SIGNOFF_RUNS): signoff-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --record
+.PHONY: signoff signoff-partitions $(foreach level,$(LEVELS),signoff-$(level))
+$(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --release --record > $(BUILD)/signoff-$*.log 2>&1; \
+	  status=$$?; tail -3 $(BUILD)/signoff-$*.log; exit $$status
+
+signoff-partitions: $(foreach level,$(PARTITIONS),signoff-$(level))
 
 signoff:
-	@for build in $(SIGNOFF_BUILDS); do \
-	  echo "=== $$build"; \
-	  $(MAKE) --no-print-directory $$build || { echo "=== $$build FAILED"; exit 1; }; \
-	done
+	@echo "=== partitions"
+	@$(MAKE) --no-print-directory -j 2 $(SIGNOFF_PARTITION_BUILDS) || { echo "=== partitions FAILED"; exit 1; }
+	@echo "=== final-wqe_cache"
+	@$(MAKE) --no-print-directory final-wqe_cache || { echo "=== final-wqe_cache FAILED"; exit 1; }
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS); do \
+	for step in signoff-partitions signoff-wqe_cache $(SIGNOFF_CHECKS); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  jobs=1; [ $$step = signoff-partitions ] && jobs=2; \
+	  if $(MAKE) --no-print-directory -j $$jobs -k $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
 	echo "sign-off: $$passed passed, $$failed failed"; \

@@ -26,6 +26,9 @@ write_def $results/final/$top.def
 write_verilog $results/final/$top.v
 
 extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules -for_timing
+if {[info exists routed_constraints_extracted] && $routed_constraints_extracted} {
+  read_constraints $::env(SDC)
+}
 set failures [report_stage final]
 if {[llength $failures]} {
   file rename -force $results/final/$top.odb $results/final/$top.failed.odb

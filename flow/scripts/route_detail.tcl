@@ -22,6 +22,12 @@ set design_options [list -slew_margin $slew_margin]
 if {[info exists routed_design_options]} {
   lappend design_options {*}$routed_design_options
 }
+# A level that sets routed_constraints_extracted reads its constraints again on extracted wires, since its
+# port delays count from the mean clock arrival that the constraints take when they are read.
+if {[info exists routed_constraints_extracted] && $routed_constraints_extracted} {
+  extract_parasitics -ext_model_file $rules -for_timing
+  read_constraints $::env(SDC)
+}
 set repair_options [list -hold_margin $routed_hold_margin -design_args $design_options \
   -extract_args [list -ext_model_file $rules] -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]]
 if {[info exists routed_setup_margin]} {

@@ -90,12 +90,16 @@ set control_wire_layers {M2 M3}
 set control_slew_margin 40
 # The routed repair leaves the nets of ports under case analysis as they are, and two test control nets
 # that routing took round the fetch partition came out at 348 ps against the limit of 320, so it buffers
-# them too. Sign-off reads long repeater chains across the die up to 27 ps slower for setup and 8 ps
-# faster for hold than the routed stage's own extraction, so the routed repair keeps 35 ps of setup and
-# 12 ps of hold in hand.
+# them too. Sign-off reads long repeater chains across the die up to 27 ps slower for setup than the
+# routed stage's own extraction, so the routed repair keeps 35 ps of setup in hand.
 set routed_design_options {-case_ports}
 set routed_setup_margin 35
-set routed_hold_margin 12
+# The port delays count from the mean clock arrival at the registers. Taken on the estimated wires, that
+# mean came 8 ps later than on the extracted ones, and the routed stage read hold from the scan inputs
+# 8 ps better than sign-off, so the constraints are read again once the wires are extracted. The router's
+# extraction still reads that path 4 ps better than sign-off's, and the repair keeps 20 ps of hold in hand.
+set routed_constraints_extracted 1
+set routed_hold_margin 20
 
 # PARASITICS
 # Long top nets cross the partitions on M6 and M7 and the channels on M4 and M5, so
