@@ -439,7 +439,7 @@ FLAT_INPUTS := $(FLAT_NETLISTS) $(foreach item,$(FLAT_SPEF),$(lastword $(subst =
 # The final parasitics come from the open extractor, with the kit's rules and cut resistances, which is how
 # sign-off extracts them. The router's own extraction read 7.6% more capacitance on the fetch partition's
 # final layout, so flat timing read paths inside it up to 18 ps slower than the partition's sign-off.
-$(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).spef): $(BUILD)/%.spef: $(BUILD)/%.odb flow/scripts/spef_open.tcl \
+$(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).spef) $(BUILD)/wqe_cache_rev_b/final/wqe_cache.spef: $(BUILD)/%.spef: $(BUILD)/%.odb flow/scripts/spef_open.tcl \
   flow/settings.tcl flow/$$(notdir $$*)/settings.tcl
 	@echo "$(notdir $*): parasitics $@"
 	@LEVEL=$(notdir $*) DEF=$(BUILD)/$*.def SPEF=$@ \
@@ -483,6 +483,64 @@ flat-timing-fails: $(FLAT_INPUTS)
 	grep -q '^flat: result func ss FAIL$$' $(FLAT)/case_left_out.log || \
 	  { echo "flat timing failed without naming $(FLAT_CASE_LEFT_OUT)'s unannotated nets"; exit 1; }; \
 	echo "flat timing fails without $(FLAT_CASE_LEFT_OUT)'s parasitics as it should"
+
+# HAND-OFF
+# Each revision of the top goes to the chip top in a folder of its own: the routed database, DEF, GDS and
+# netlist, the LEF abstract, Liberty and parasitics at SS, TT and FF, the mean clock arrivals that the port
+# budgets count from, and the constraints of each mode. The kit has one RC set, so the SPEF of every corner
+# is the one final extraction. Revision B is built once its final database exists.
+# The commands sit apart from tools/tools.mk, since every stage's stamp holds that file's sum.
+include tools/handoff.mk
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_REVISIONS := rev_a rev_b
+HANDOFF_LAYOUT := odb def v gds
+handoff_final_rev_a := $(BUILD)/wqe_cache/final
+handoff_final_rev_b := $(BUILD)/wqe_cache_rev_b/final
+handoff_func_rev_a := constraints/wqe_cache_func.sdc
+handoff_func_rev_b := constraints/wqe_cache_rev_b_func.sdc
+handoff_shift_rev_a := constraints/wqe_cache_shift.sdc
+handoff_shift_rev_b := constraints/wqe_cache_shift.sdc
+
+# $(call handoff_files,REVISION)
+handoff_files = $(addprefix $(HANDOFF)/$(1)/wqe_cache,$(addprefix .,$(HANDOFF_LAYOUT) lef) \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).clocks _$(corner).spef) _func.sdc _shift.sdc)
+
+# $(call handoff_rules,REVISION)
+define handoff_rules
+$(addprefix $(HANDOFF)/$(1)/wqe_cache.,$(HANDOFF_LAYOUT)): $(HANDOFF)/$(1)/%: $(handoff_final_$(1))/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/wqe_cache_func.sdc: $(handoff_func_$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/wqe_cache_shift.sdc: $(handoff_shift_$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/wqe_cache.lef: $(HANDOFF)/$(1)/wqe_cache_ss.lib ;
+$(foreach corner,$(VIEW_CORNERS),
+$(HANDOFF)/$(1)/wqe_cache_$(corner).spef: $(handoff_final_$(1))/wqe_cache.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/wqe_cache_$(corner).clocks: $(HANDOFF)/$(1)/wqe_cache_$(corner).lib ;
+$(HANDOFF)/$(1)/wqe_cache_$(corner).lib: $(handoff_final_$(1))/wqe_cache.odb $(handoff_final_$(1))/wqe_cache.spef \
+  $(handoff_func_$(1)) flow/scripts/handoff_views.tcl tools/handoff.mk $(FLOW_SCRIPTS)
+	@mkdir -p $$(@D)
+	$$(call handoff_view,$(HANDOFF)/$(1),$(corner),$(handoff_final_$(1))/wqe_cache.odb,$(handoff_final_$(1))/wqe_cache.spef,$(handoff_func_$(1)))
+)
+
+.PHONY: handoff-$(1)
+handoff-$(1): $(call handoff_files,$(1))
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_rules,$(revision))))
+
+.PHONY: handoff
+handoff: $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
 
 # TARGET CHECKS
 # Targets that sign-off does not measure, a line each: "target: NAME VALUE LIMIT pass|fail". Every level is
