@@ -542,6 +542,64 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_rules,$(revision))
 .PHONY: handoff
 handoff: $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
 
+# CHIP-TOP TIMING
+# A chip top that holds the block as one cell of its hand-off Liberty is timed on the specification's
+# interface budgets at SS and FF. Each interface's worst setup and hold slack is set against flat timing of
+# the block on the same budgets, and the difference is written. A missing view and a port without a budget
+# must each fail.
+CHIP_TOP := $(BUILD)/chip_top
+CHIP_TOP_CASES := tests/cases/chip_top
+CHIP_TOP_REVISION := rev_a
+CHIP_TOP_CORNERS := ss ff
+CHIP_TOP_SDC := $(CHIP_TOP_CASES)/chip_top_func.sdc
+CHIP_TOP_VIEWS := $(foreach corner,$(CHIP_TOP_CORNERS),$(addprefix $(HANDOFF)/$(CHIP_TOP_REVISION)/wqe_cache_$(corner),.lib .clocks))
+
+# $(call chip_top_run,CORNER,LIBERTY,SDC,NAME)
+define chip_top_run
+TOP=chip_top MODEL=liberty CORNER=$(1) BLOCK_LIBERTY=$(2) CLOCKS=$(HANDOFF)/$(CHIP_TOP_REVISION)/wqe_cache_$(1).clocks \
+  NETLIST=$(CHIP_TOP_CASES)/chip_top.v SDC=$(3) TABLE=$(CHIP_TOP)/$(4).txt $(call chip_top_timing,$(CHIP_TOP)/$(4).log)
+endef
+
+# $(call flat_interface_run,CORNER)
+define flat_interface_run
+TOP=wqe_cache MODEL=flat CORNER=$(1) SDC=constraints/wqe_cache_func.sdc NETLISTS="$(FLAT_NETLISTS)" SPEF="$(FLAT_SPEF)" \
+  TABLE=$(CHIP_TOP)/flat_$(1).txt $(call chip_top_timing,$(CHIP_TOP)/flat_$(1).log)
+endef
+
+.PHONY: chip-top-timing chip-top-timing-fails
+chip-top-timing: $(CHIP_TOP_VIEWS) $(FLAT_INPUTS) scripts/chip_top_timing.tcl scripts/chip_top_compare.py chip-top-timing-fails
+	@failed=0; \
+	for corner in $(CHIP_TOP_CORNERS); do \
+	  $(call chip_top_run,$${corner},$(HANDOFF)/$(CHIP_TOP_REVISION)/wqe_cache_$${corner}.lib,$(CHIP_TOP_SDC),liberty_$${corner}); \
+	  status=$$?; grep -E '^(chip_top|error):' $(CHIP_TOP)/liberty_$${corner}.log; [ $$status -eq 0 ] || failed=$$((failed + 1)); \
+	  $(call flat_interface_run,$${corner}); \
+	  status=$$?; grep -E '^(chip_top|error):' $(CHIP_TOP)/flat_$${corner}.log; [ $$status -eq 0 ] || failed=$$((failed + 1)); \
+	  python3 scripts/chip_top_compare.py --corner $${corner} --liberty $(CHIP_TOP)/liberty_$${corner}.txt \
+	    --flat $(CHIP_TOP)/flat_$${corner}.txt --out $(CHIP_TOP)/difference_$${corner}.txt || failed=$$((failed + 1)); \
+	done; \
+	echo "chip-top timing: $$failed of $(words $(CHIP_TOP_CORNERS)) corners' runs failed"; \
+	[ $$failed -eq 0 ]
+
+# The first case reads a view that does not exist, the second leaves one port of the consume request
+# without its budget.
+CHIP_TOP_CASE_LIBERTY := $(CHIP_TOP)/no_view/wqe_cache_ss.lib
+CHIP_TOP_CASE_SDC := $(CHIP_TOP_CASES)/no_budget.sdc
+CHIP_TOP_CASE_PORT := cons_valid
+
+chip-top-timing-fails: $(CHIP_TOP_VIEWS) scripts/chip_top_timing.tcl
+	@mkdir -p $(CHIP_TOP)
+	@$(call chip_top_run,ss,$(CHIP_TOP_CASE_LIBERTY),$(CHIP_TOP_SDC),case_no_view); status=$$?; \
+	grep -E '^(chip_top|error):' $(CHIP_TOP)/case_no_view.log; \
+	if [ $$status -ne 1 ]; then echo "chip-top timing passed without a view (exit $$status)"; exit 1; fi; \
+	grep -q '^error: cannot read $(CHIP_TOP_CASE_LIBERTY)$$' $(CHIP_TOP)/case_no_view.log || \
+	  { echo "chip-top timing failed without naming the missing view"; exit 1; }
+	@$(call chip_top_run,ss,$(HANDOFF)/$(CHIP_TOP_REVISION)/wqe_cache_ss.lib,$(CHIP_TOP_CASE_SDC),case_no_budget); status=$$?; \
+	grep -E '^(chip_top|error):' $(CHIP_TOP)/case_no_budget.log; \
+	if [ $$status -ne 1 ]; then echo "chip-top timing passed a port without a budget (exit $$status)"; exit 1; fi; \
+	grep -q '^error: 2 ports or pins without a budget: $(CHIP_TOP_CASE_PORT), u_wqe_cache/$(CHIP_TOP_CASE_PORT)$$' $(CHIP_TOP)/case_no_budget.log || \
+	  { echo "chip-top timing failed without naming $(CHIP_TOP_CASE_PORT)"; exit 1; }
+	@echo "chip-top timing fails without a view and on a port without a budget as it should"
+
 # TARGET CHECKS
 # Targets that sign-off does not measure, a line each: "target: NAME VALUE LIMIT pass|fail". Every level is
 # read from its final DEF. TARGET_STAGE=placement reads a level that has no final DEF from its detailed
