@@ -542,6 +542,24 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_rules,$(revision))
 .PHONY: handoff
 handoff: $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
 
+# PIN TABLES
+# The pin order of each revision's final DEF, by edge, as doc/pins_REVISION.rst. Revision B's table is
+# written once its final DEF exists.
+pin_title_rev_a := Pins of revision A
+pin_title_rev_b := Pins of revision B
+
+# $(call pin_table_rule,REVISION)
+define pin_table_rule
+doc/pins_$(1).rst: $(handoff_final_$(1))/wqe_cache.def flow/wqe_cache/pins_$(1).tcl scripts/pin_table.py
+	python3 scripts/pin_table.py --def $$< --pins flow/wqe_cache/pins_$(1).tcl --title "$(pin_title_$(1))" --out $$@
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call pin_table_rule,$(revision))))
+
+.PHONY: pin-tables
+pin-tables: $(foreach revision,$(HANDOFF_REVISIONS),$(if $(wildcard $(handoff_final_$(revision))/wqe_cache.def),doc/pins_$(revision).rst))
+	@$(foreach revision,$(HANDOFF_REVISIONS),$(if $(wildcard $(handoff_final_$(revision))/wqe_cache.def),,echo "pin tables: no final DEF of $(revision) yet";))
+
 # CHIP-TOP TIMING
 # A chip top that holds the block as one cell of its hand-off Liberty is timed on the specification's
 # interface budgets at SS and FF. Each interface's worst setup and hold slack is set against flat timing of
