@@ -185,7 +185,18 @@ $(foreach level,$(LEVELS),$(eval $(call final_rules,$(level))))
 # RUN PICTURES
 # Small placement pictures for the run records, drawn wide and scaled to 800 pixels on the long side.
 .PHONY: pictures
-pictures: $(foreach level,$(LEVELS),runs/$(level)_place.png)
+pictures: $(foreach level,$(LEVELS),runs/$(level)_place.png) runs/wqe_cache_floorplan.png
+
+# The floorplan of the top for the README: partitions, port strips, channels, the top's regions above and
+# below the fetch partition, and the ECO region with its spare cells. The labels are drawn at the final size.
+FLOORPLAN_HEIGHT := 800
+
+runs/wqe_cache_floorplan.png: $(BUILD)/wqe_cache/9_place_detail.def flow/scripts/floorplan_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(BUILD)/wqe_cache/floorplan_wide.png OVERLAY=$(BUILD)/wqe_cache/floorplan.mvg \
+	  IMAGE_WIDTH=2400 FINAL_HEIGHT=$(FLOORPLAN_HEIGHT) openroad -no_init -no_splash -exit flow/scripts/floorplan_image.tcl \
+	  > $(BUILD)/wqe_cache/floorplan_image.log 2>&1
+	convert $(BUILD)/wqe_cache/floorplan_wide.png -resize x$(FLOORPLAN_HEIGHT) \
+	  -draw "$$(cat $(BUILD)/wqe_cache/floorplan.mvg)" -colors 64 $@
 
 runs/%_routed.png: $(BUILD)/%/final/$$*.def flow/scripts/image.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=$* PLATFORM=$(PLATFORM) DEF=$< IMAGE=$(BUILD)/$*/routed_wide.png \
