@@ -73,17 +73,21 @@ def expand(expression, names):
     return ordered
 
 
-def read_groups(path, names):
+def read_groups(path, names, height):
     with open(path) as stream:
         text = stream.read().replace("\\\n", " ")
     groups = []
     for line in text.splitlines():
-        match = re.match(r"\s*set_io_pin_constraint .*-region (left|right|top|bottom):(?:\[[^]]*\]|\S+)\s+-pin_names (.*)$", line)
+        match = re.match(r"\s*set_io_pin_constraint .*-region (left|right|top|bottom):(\[[^]]*\]|\S+)\s+-pin_names (.*)$",
+                         line)
         if match:
-            members = expand(match.group(2), names)
+            members = expand(match.group(3), names)
             if not members:
                 fail(f"{path}: no pin in '{line.strip()}'")
-            groups.append((EDGES[match.group(1)], members))
+            # A span of the die's height is checked here; spans that follow the partitions are not.
+            span = re.fullmatch(r"\[span ([0-9.]+) ([0-9.]+)\]", match.group(2))
+            region = (float(span.group(1)) * height, float(span.group(2)) * height) if span else None
+            groups.append((EDGES[match.group(1)], members, region))
     if not groups:
         fail(f"{path} has no ordered pin groups")
     return groups
@@ -138,8 +142,8 @@ def main():
     arguments = parser.parse_args()
 
     pins, (width, height) = read_def(arguments.def_file)
-    groups = read_groups(arguments.pins, list(pins))
-    grouped = [name for _, members in groups for name in members]
+    groups = read_groups(arguments.pins, list(pins), height)
+    grouped = [name for _, members, _ in groups for name in members]
     unknown = [name for name in grouped if name not in pins]
     if unknown:
         fail(f"{arguments.pins} names pins that {arguments.def_file} lacks: {', '.join(unknown[:5])}")
@@ -149,7 +153,7 @@ def main():
     ungrouped = sorted(set(pins) - set(grouped), key=dictionary_key)
     if ungrouped:
         fail(f"pins of {arguments.def_file} in no group of {arguments.pins}: {', '.join(ungrouped[:5])}")
-    for edge, members in groups:
+    for edge, members, _ in groups:
         for name in members:
             if pins[name]["edge"] != edge:
                 fail(f"{name} lies on the {pins[name]['edge']} edge, not on the {edge} edge of its group")
@@ -172,27 +176,31 @@ def main():
             " ``set_io_pin_constraint`` of the pin script, and its pins must lie in the order it gives."]:
         lines += textwrap.wrap(paragraph, 105, break_on_hyphens=False) + [""]
     for edge in EDGE_ORDER:
-        edge_groups = [(index, members) for index, (group_edge, members) in enumerate(groups, start=1)
+        edge_groups = [(index, members, region) for index, (group_edge, members, region) in enumerate(groups, start=1)
                        if group_edge == edge]
         if not edge_groups:
             continue
         rows = []
-        for index, members in edge_groups:
+        for index, members, _ in edge_groups:
             for row in rows_of_group(members, pins, 0.5e-3):
                 rows.append((index, row))
         rows.sort(key=lambda item: pins[item[1]["names"][0]]["position"])
-        out_of_order = []
-        for index, members in edge_groups:
-            positions = [pins[name]["position"] for name in members]
-            if positions != sorted(positions):
-                out_of_order.append(str(index))
         title = f"{edge.capitalize()} edge"
         lines += [title, "-" * len(title), ""]
-        count = sum(len(members) for _, members in edge_groups)
-        lines += [f"{count} pins, ordered {ALONG[edge]}."
-                  + (f" Group {', '.join(out_of_order)} {'does' if len(out_of_order) == 1 else 'do'} not follow"
-                     " the order of the script." if out_of_order else ""),
-                  ""]
+        count = sum(len(members) for _, members, _ in edge_groups)
+        lines += [f"{count} pins, ordered {ALONG[edge]}, in these groups:", ""]
+        for index, members, region in edge_groups:
+            positions = [pins[name]["position"] for name in members]
+            notes = []
+            if region:
+                notes.append(f"span {format_um(region[0])} to {format_um(region[1])} um")
+                if min(positions) < region[0] or max(positions) > region[1]:
+                    notes.append("**pins outside the span**")
+            if positions != sorted(positions):
+                notes.append("**not in the order of the script**")
+            lines.append(f"- Group {index}: {len(members)} pins from {format_um(min(positions))} to "
+                         f"{format_um(max(positions))} um" + (f" ({', '.join(notes)})" if notes else ""))
+        lines.append("")
         lines += [".. list-table::", "   :header-rows: 1", "   :widths: 8 34 12 8 12 12 10", "",
                   "   * - Group", "     - Pins", "     - Order", "     - Layer", "     - First", "     - Last",
                   "     - Pitch"]
