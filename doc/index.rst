@@ -8,3 +8,4 @@ WQE cache
    interface
    design_review
    integration
+   pins_rev_a

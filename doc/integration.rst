@@ -206,7 +206,8 @@ the die of run 11.
      - below the east bank column
      - scan pairs 3, 4, 5, 9, 10, 11, 26
 
-A scan pair is ``scan_in[b]`` followed by ``scan_out[b]``.
+A scan pair is ``scan_in[b]`` followed by ``scan_out[b]``. The placed pins of each revision, with their
+layers and positions, are listed in :doc:`pins_rev_a` (generated from the final DEF).
 
 Revision B moves only the host read pins, in the same order, to 15.6 to 85.9 um of the west edge, inside
 the ECO region of the west strip's southern quarter. Every other pin stays where revision A has it. The
@@ -297,46 +298,58 @@ made from.
 Hand-off views
 --------------
 
-The chip top builds against these views of ``wqe_cache``. The top is not routed at this revision, so
-none of them can be handed off yet. The partitions are routed (runs 19 and 20), and ``make final-wqe_bank``
-and ``make views-wqe_bank`` (likewise for ``wqe_fetch``) build their final DEF, netlist, GDS, LEF abstract
-and Liberty views for SS, TT and FF, each view written with only its own corner loaded.
+The chip top builds against these views of ``wqe_cache``. ``make handoff-rev_a`` gathers revision A's
+views in ``build/handoff/rev_a/``, and ``make handoff-rev_b`` gathers revision B's in
+``build/handoff/rev_b/`` once the I/O ECO has built its final database. The partitions' own views come
+from ``make views-wqe_bank`` and ``make views-wqe_fetch``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 20 34 46
 
    * - View
+     - File
      - Made from
-     - At this revision
-   * - LEF abstract
-     - the routed top
-     - none for the top. The partitions have abstracts of their routed databases; the top's own build
-       still reads those of their placed databases.
-   * - Liberty SS
-     - the routed top with extracted parasitics
-     - none for the top. The routed partitions have SS, TT and FF views.
-   * - Liberty TT
-     - as SS, typical corner
-     - none
-   * - Liberty FF
-     - as SS, fast corner, for hold
-     - none
-   * - Netlist
-     - the routed top, with scan and clock tree
-     - placed netlists of every level in the build, before the clock tree
-   * - SPEF
-     - extraction of the routed top
-     - none
-   * - GDS
+   * - Layout
+     - ``wqe_cache.odb``, ``.def``, ``.gds``
      - the routed and filled top
-     - none
-   * - Scan chain map
-     - the stitch of the same build as the netlist
-     - from each placement, with its netlist
+   * - Netlist
+     - ``wqe_cache.v``
+     - the routed top, with scan and clock tree
+   * - LEF abstract
+     - ``wqe_cache.lef``
+     - the routed top
+   * - Liberty
+     - ``wqe_cache_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - the routed top with its final parasitics, one corner a session, from the functional constraints
+       without port drivers
+   * - Clock arrival
+     - ``wqe_cache_ss.clocks``, ``_tt.clocks``, ``_ff.clocks``
+     - the mean arrival of ``clk`` and ``hclk`` at the registers, in ps, from which the port budgets count
+   * - SPEF
+     - ``wqe_cache_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - the one final extraction, since the kit has one RC set
    * - Constraints
-     - ``constraints/wqe_cache_func.sdc`` and ``wqe_cache_shift.sdc``
-     - in the repository, revision A budgets
+     - ``wqe_cache_func.sdc``, ``wqe_cache_shift.sdc``
+     - ``constraints/wqe_cache_func.sdc`` (revision B: ``wqe_cache_rev_b_func.sdc``) and
+       ``wqe_cache_shift.sdc``
+   * - Pin order
+     - :doc:`pins_rev_a`
+     - the final DEF and the pin script, by ``make pin-tables``
+   * - Scan chain map
+     - ``scan_chains.txt`` in the level's build folder
+     - the stitch of the same build as the netlist
 
-The SRAMs have typical-only views, so the SS and FF views of the block carry the 10% SRAM derate until
-corner views of the macros exist.
+The Liberty views are written from the final parasitics of the open extractor, which sign-off also reads.
+The router's own extraction reads 5.8% more capacitance on the top's nets and would make every arc slower
+than the block was signed off with.
+
+The views carry no OCV. A view written with the 5% derates of the constraints has the same clock-to-output
+arcs as one written without them, and a check arc cannot hold a derate of its data and clock paths apart. The chip top
+therefore derates the block's cell as any other, and still reads input setup and hold, and output hold,
+better on the views than flat timing of the block does. ``make chip-top-timing`` times a chip top that
+holds the block as its Liberty cell on the budgets of this note at SS and FF, with the neighbors clocked
+at the block's mean register arrival, and writes each interface's slack beside flat timing of the block
+(``build/chip_top/difference_CORNER.txt``). The chip top keeps at least that difference of margin on each
+interface. The SRAMs have typical-only views, which the 10% SRAM derate of the constraints covers in
+flat timing and sign-off.
