@@ -346,10 +346,13 @@ than the block was signed off with.
 
 The views carry no OCV. A view written with the 5% derates of the constraints has the same clock-to-output
 arcs as one written without them, and a check arc cannot hold a derate of its data and clock paths apart. The chip top
-therefore derates the block's cell as any other, and still reads input setup and hold, and output hold,
-better on the views than flat timing of the block does. ``make chip-top-timing`` times a chip top that
-holds the block as its Liberty cell on the budgets of this note at SS and FF, with the neighbors clocked
-at the block's mean register arrival, and writes each interface's slack beside flat timing of the block
-(``build/chip_top/difference_CORNER.txt``). The chip top keeps at least that difference of margin on each
-interface. The SRAMs have typical-only views, which the 10% SRAM derate of the constraints covers in
+therefore derates the block's cell as any other, and the latency of the neighbors' clocks as well. Input
+setup then still reads better on the views than in flat timing of the block, since the setup arcs keep the
+block's clock and data paths underated, while output setup reads worse and hold about the same.
+``make chip-top-timing`` times a chip top that holds the block as its Liberty cell on the budgets of this
+note at SS and FF, with the neighbors clocked at the block's mean register arrival, and writes each
+interface's slack beside flat timing of the block (``build/chip_top/difference_CORNER.txt``). Where the
+views read better, the chip top keeps that difference as margin. The views do not hold the reset pins'
+bound of 1 ns, since their setup arcs take the clock insertion off the path from each pin to its
+synchronizer, which the bound leaves out. The SRAMs have typical-only views, which the 10% SRAM derate of the constraints covers in
 flat timing and sign-off.

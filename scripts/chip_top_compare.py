@@ -5,7 +5,11 @@ import sys
 
 def read_table(path):
     rows = {}
-    with open(path) as stream:
+    try:
+        stream = open(path)
+    except OSError as error:
+        sys.exit(f"error: cannot read {path}: {error.strerror}")
+    with stream:
         header = stream.readline().split()
         if header != ["interface", "direction", "setup_ps", "hold_ps"]:
             sys.exit(f"error: {path} is not an interface table")

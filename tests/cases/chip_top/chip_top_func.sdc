@@ -11,14 +11,16 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 # The registers of the DMA engine, the packet engine and the bus master are clocked at the block's mean
 # register arrival, which the chip top's tree balances them to. The block's arcs count from its clock
 # pins, so these virtual clocks carry that arrival as latency, and each budget then counts from it as in
-# the block's own constraints.
+# the block's own constraints. The latency takes the 5% OCV of a real tree, early and late.
 create_clock -name clk_neighbor -period 1000
-set_clock_latency [dict get $::block_clock_arrival clk] [get_clocks clk_neighbor]
+set_clock_latency -source -early [expr {0.95 * [dict get $::block_clock_arrival clk]}] [get_clocks clk_neighbor]
+set_clock_latency -source -late [expr {1.05 * [dict get $::block_clock_arrival clk]}] [get_clocks clk_neighbor]
 set_clock_uncertainty -setup 30 [get_clocks clk_neighbor]
 set_clock_uncertainty -hold 8 [get_clocks clk_neighbor]
 
 create_clock -name hclk_neighbor -period 2500
-set_clock_latency [dict get $::block_clock_arrival hclk] [get_clocks hclk_neighbor]
+set_clock_latency -source -early [expr {0.95 * [dict get $::block_clock_arrival hclk]}] [get_clocks hclk_neighbor]
+set_clock_latency -source -late [expr {1.05 * [dict get $::block_clock_arrival hclk]}] [get_clocks hclk_neighbor]
 set_clock_uncertainty -setup 75 [get_clocks hclk_neighbor]
 set_clock_uncertainty -hold 8 [get_clocks hclk_neighbor]
 
