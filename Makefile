@@ -185,7 +185,18 @@ $(foreach level,$(LEVELS),$(eval $(call final_rules,$(level))))
 # RUN PICTURES
 # Small placement pictures for the run records, drawn wide and scaled to 800 pixels on the long side.
 .PHONY: pictures
-pictures: $(foreach level,$(LEVELS),runs/$(level)_place.png)
+pictures: $(foreach level,$(LEVELS),runs/$(level)_place.png) runs/wqe_cache_floorplan.png
+
+# The floorplan of the top for the README: partitions, port strips, channels, the top's regions above and
+# below the fetch partition, and the ECO region with its spare cells. The labels are drawn at the final size.
+FLOORPLAN_HEIGHT := 800
+
+runs/wqe_cache_floorplan.png: $(BUILD)/wqe_cache/9_place_detail.def flow/scripts/floorplan_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(BUILD)/wqe_cache/floorplan_wide.png OVERLAY=$(BUILD)/wqe_cache/floorplan.mvg \
+	  IMAGE_WIDTH=2400 FINAL_HEIGHT=$(FLOORPLAN_HEIGHT) openroad -no_init -no_splash -exit flow/scripts/floorplan_image.tcl \
+	  > $(BUILD)/wqe_cache/floorplan_image.log 2>&1
+	convert $(BUILD)/wqe_cache/floorplan_wide.png -resize x$(FLOORPLAN_HEIGHT) \
+	  -draw "$$(cat $(BUILD)/wqe_cache/floorplan.mvg)" -colors 64 $@
 
 runs/%_routed.png: $(BUILD)/%/final/$$*.def flow/scripts/image.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=$* PLATFORM=$(PLATFORM) DEF=$< IMAGE=$(BUILD)/$*/routed_wide.png \
@@ -439,7 +450,7 @@ FLAT_INPUTS := $(FLAT_NETLISTS) $(foreach item,$(FLAT_SPEF),$(lastword $(subst =
 # The final parasitics come from the open extractor, with the kit's rules and cut resistances, which is how
 # sign-off extracts them. The router's own extraction read 7.6% more capacitance on the fetch partition's
 # final layout, so flat timing read paths inside it up to 18 ps slower than the partition's sign-off.
-$(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).spef): $(BUILD)/%.spef: $(BUILD)/%.odb flow/scripts/spef_open.tcl \
+$(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).spef) $(BUILD)/wqe_cache_rev_b/final/wqe_cache.spef: $(BUILD)/%.spef: $(BUILD)/%.odb flow/scripts/spef_open.tcl \
   flow/settings.tcl flow/$$(notdir $$*)/settings.tcl
 	@echo "$(notdir $*): parasitics $@"
 	@LEVEL=$(notdir $*) DEF=$(BUILD)/$*.def SPEF=$@ \
@@ -483,6 +494,140 @@ flat-timing-fails: $(FLAT_INPUTS)
 	grep -q '^flat: result func ss FAIL$$' $(FLAT)/case_left_out.log || \
 	  { echo "flat timing failed without naming $(FLAT_CASE_LEFT_OUT)'s unannotated nets"; exit 1; }; \
 	echo "flat timing fails without $(FLAT_CASE_LEFT_OUT)'s parasitics as it should"
+
+# HAND-OFF
+# Each revision of the top goes to the chip top in a folder of its own: the routed database, DEF, GDS and
+# netlist, the LEF abstract, Liberty and parasitics at SS, TT and FF, the mean clock arrivals that the port
+# budgets count from, and the constraints of each mode. The kit has one RC set, so the SPEF of every corner
+# is the one final extraction. Revision B is built once its final database exists.
+# The commands sit apart from tools/tools.mk, since every stage's stamp holds that file's sum.
+include tools/handoff.mk
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_REVISIONS := rev_a rev_b
+HANDOFF_LAYOUT := odb def v gds
+handoff_final_rev_a := $(BUILD)/wqe_cache/final
+handoff_final_rev_b := $(BUILD)/wqe_cache_rev_b/final
+handoff_func_rev_a := constraints/wqe_cache_func.sdc
+handoff_func_rev_b := constraints/wqe_cache_rev_b_func.sdc
+handoff_shift_rev_a := constraints/wqe_cache_shift.sdc
+handoff_shift_rev_b := constraints/wqe_cache_shift.sdc
+
+# $(call handoff_files,REVISION)
+handoff_files = $(addprefix $(HANDOFF)/$(1)/wqe_cache,$(addprefix .,$(HANDOFF_LAYOUT) lef) \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).clocks _$(corner).spef) _func.sdc _shift.sdc)
+
+# $(call handoff_rules,REVISION)
+define handoff_rules
+$(addprefix $(HANDOFF)/$(1)/wqe_cache.,$(HANDOFF_LAYOUT)): $(HANDOFF)/$(1)/%: $(handoff_final_$(1))/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/wqe_cache_func.sdc: $(handoff_func_$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/wqe_cache_shift.sdc: $(handoff_shift_$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/wqe_cache.lef: $(HANDOFF)/$(1)/wqe_cache_ss.lib ;
+$(foreach corner,$(VIEW_CORNERS),
+$(HANDOFF)/$(1)/wqe_cache_$(corner).spef: $(handoff_final_$(1))/wqe_cache.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/wqe_cache_$(corner).clocks: $(HANDOFF)/$(1)/wqe_cache_$(corner).lib ;
+$(HANDOFF)/$(1)/wqe_cache_$(corner).lib: $(handoff_final_$(1))/wqe_cache.odb $(handoff_final_$(1))/wqe_cache.spef \
+  $(handoff_func_$(1)) flow/scripts/handoff_views.tcl tools/handoff.mk $(FLOW_SCRIPTS)
+	@mkdir -p $$(@D)
+	$$(call handoff_view,$(HANDOFF)/$(1),$(corner),$(handoff_final_$(1))/wqe_cache.odb,$(handoff_final_$(1))/wqe_cache.spef,$(handoff_func_$(1)))
+)
+
+.PHONY: handoff-$(1)
+handoff-$(1): $(call handoff_files,$(1))
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_rules,$(revision))))
+
+.PHONY: handoff
+handoff: $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
+
+# PIN TABLES
+# The pin order of each revision's final DEF, by edge, as doc/pins_REVISION.rst. Revision B's table is
+# written once its final DEF exists.
+pin_title_rev_a := Pins of revision A
+pin_title_rev_b := Pins of revision B
+
+# $(call pin_table_rule,REVISION)
+define pin_table_rule
+doc/pins_$(1).rst: $(handoff_final_$(1))/wqe_cache.def flow/wqe_cache/pins_$(1).tcl scripts/pin_table.py
+	python3 scripts/pin_table.py --def $$< --pins flow/wqe_cache/pins_$(1).tcl --title "$(pin_title_$(1))" --out $$@
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call pin_table_rule,$(revision))))
+
+.PHONY: pin-tables
+pin-tables: $(foreach revision,$(HANDOFF_REVISIONS),$(if $(wildcard $(handoff_final_$(revision))/wqe_cache.def),doc/pins_$(revision).rst))
+	@$(foreach revision,$(HANDOFF_REVISIONS),$(if $(wildcard $(handoff_final_$(revision))/wqe_cache.def),,echo "pin tables: no final DEF of $(revision) yet";))
+
+# CHIP-TOP TIMING
+# A chip top that holds the block as one cell of its hand-off Liberty is timed on the specification's
+# interface budgets at SS and FF. Each interface's worst setup and hold slack is set against flat timing of
+# the block on the same budgets, and the difference is written. A missing view and a port without a budget
+# must each fail.
+CHIP_TOP := $(BUILD)/chip_top
+CHIP_TOP_CASES := tests/cases/chip_top
+CHIP_TOP_REVISION := rev_a
+CHIP_TOP_CORNERS := ss ff
+CHIP_TOP_SDC := $(CHIP_TOP_CASES)/chip_top_func.sdc
+CHIP_TOP_VIEWS := $(foreach corner,$(CHIP_TOP_CORNERS),$(addprefix $(HANDOFF)/$(CHIP_TOP_REVISION)/wqe_cache_$(corner),.lib .clocks))
+
+# $(call chip_top_run,CORNER,LIBERTY,SDC,NAME)
+define chip_top_run
+TOP=chip_top MODEL=liberty CORNER=$(1) BLOCK_LIBERTY=$(2) CLOCKS=$(HANDOFF)/$(CHIP_TOP_REVISION)/wqe_cache_$(1).clocks \
+  NETLIST=$(CHIP_TOP_CASES)/chip_top.v SDC=$(3) TABLE=$(CHIP_TOP)/$(4).txt $(call chip_top_timing,$(CHIP_TOP)/$(4).log)
+endef
+
+# $(call flat_interface_run,CORNER)
+define flat_interface_run
+TOP=wqe_cache MODEL=flat CORNER=$(1) SDC=constraints/wqe_cache_func.sdc NETLISTS="$(FLAT_NETLISTS)" SPEF="$(FLAT_SPEF)" \
+  TABLE=$(CHIP_TOP)/flat_$(1).txt $(call chip_top_timing,$(CHIP_TOP)/flat_$(1).log)
+endef
+
+.PHONY: chip-top-timing chip-top-timing-fails
+chip-top-timing: $(CHIP_TOP_VIEWS) $(FLAT_INPUTS) scripts/chip_top_timing.tcl scripts/chip_top_compare.py chip-top-timing-fails
+	@failed=0; \
+	for corner in $(CHIP_TOP_CORNERS); do \
+	  $(call chip_top_run,$${corner},$(HANDOFF)/$(CHIP_TOP_REVISION)/wqe_cache_$${corner}.lib,$(CHIP_TOP_SDC),liberty_$${corner}); \
+	  status=$$?; grep -E '^(chip_top|error):' $(CHIP_TOP)/liberty_$${corner}.log; [ $$status -eq 0 ] || failed=$$((failed + 1)); \
+	  $(call flat_interface_run,$${corner}); \
+	  status=$$?; grep -E '^(chip_top|error):' $(CHIP_TOP)/flat_$${corner}.log; [ $$status -eq 0 ] || failed=$$((failed + 1)); \
+	  python3 scripts/chip_top_compare.py --corner $${corner} --liberty $(CHIP_TOP)/liberty_$${corner}.txt \
+	    --flat $(CHIP_TOP)/flat_$${corner}.txt --out $(CHIP_TOP)/difference_$${corner}.txt || failed=$$((failed + 1)); \
+	done; \
+	echo "chip-top timing: $$failed of $(words $(CHIP_TOP_CORNERS)) corners' runs failed"; \
+	[ $$failed -eq 0 ]
+
+# The first case reads a view that does not exist, the second leaves one port of the consume request
+# without its budget.
+CHIP_TOP_CASE_LIBERTY := $(CHIP_TOP)/no_view/wqe_cache_ss.lib
+CHIP_TOP_CASE_SDC := $(CHIP_TOP_CASES)/no_budget.sdc
+CHIP_TOP_CASE_PORT := cons_valid
+
+chip-top-timing-fails: $(CHIP_TOP_VIEWS) scripts/chip_top_timing.tcl
+	@mkdir -p $(CHIP_TOP)
+	@$(call chip_top_run,ss,$(CHIP_TOP_CASE_LIBERTY),$(CHIP_TOP_SDC),case_no_view); status=$$?; \
+	grep -E '^(chip_top|error):' $(CHIP_TOP)/case_no_view.log; \
+	if [ $$status -ne 1 ]; then echo "chip-top timing passed without a view (exit $$status)"; exit 1; fi; \
+	grep -q '^error: cannot read $(CHIP_TOP_CASE_LIBERTY)$$' $(CHIP_TOP)/case_no_view.log || \
+	  { echo "chip-top timing failed without naming the missing view"; exit 1; }
+	@$(call chip_top_run,ss,$(HANDOFF)/$(CHIP_TOP_REVISION)/wqe_cache_ss.lib,$(CHIP_TOP_CASE_SDC),case_no_budget); status=$$?; \
+	grep -E '^(chip_top|error):' $(CHIP_TOP)/case_no_budget.log; \
+	if [ $$status -ne 1 ]; then echo "chip-top timing passed a port without a budget (exit $$status)"; exit 1; fi; \
+	grep -q '^error: 2 ports or pins without a budget: $(CHIP_TOP_CASE_PORT), u_wqe_cache/$(CHIP_TOP_CASE_PORT)$$' $(CHIP_TOP)/case_no_budget.log || \
+	  { echo "chip-top timing failed without naming $(CHIP_TOP_CASE_PORT)"; exit 1; }
+	@echo "chip-top timing fails without a view and on a port without a budget as it should"
 
 # TARGET CHECKS
 # Targets that sign-off does not measure, a line each: "target: NAME VALUE LIMIT pass|fail". Every level is
