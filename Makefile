@@ -586,6 +586,59 @@ signoff:
 	echo "sign-off: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# REVISION B ECO
+# Revision B starts from a copy of revision A's final top. The host read pins move, the paths of the new
+# port budgets are repaired with the clock network held, the touched nets are routed again and the rows
+# filled. Every stage counts its cells against revision A and fails past the limit or on a clock change.
+# Revision A's final and the partitions' views and GDS are only read here, so they are no prerequisites;
+# give make -o with revision A's database and DEF to keep it as it is.
+include tools/eco.mk
+
+ECO := $(BUILD)/wqe_cache_rev_b
+ECO_SDC := constraints/wqe_cache_rev_b_func.sdc
+ECO_FLOW := flow/wqe_cache/eco_rev_b
+ECO_SCRIPTS := $(ECO_FLOW)/settings.tcl $(ECO_FLOW)/eco.tcl $(FLOW_SCRIPTS) flow/wqe_cache/settings.tcl \
+  $(ECO_SDC) $(wqe_cache_SDC) tools/eco.mk
+
+$(ECO)/start/wqe_cache.def: $(ECO)/start/wqe_cache.odb ;
+$(ECO)/start/wqe_cache.odb: $(BUILD)/wqe_cache/final/wqe_cache.odb $(BUILD)/wqe_cache/final/wqe_cache.def
+	@mkdir -p $(@D)
+	cp $(BUILD)/wqe_cache/final/wqe_cache.def $(@D)/wqe_cache.def
+	cp $< $@
+
+$(ECO)/1_pins.odb: $(ECO)/start/wqe_cache.odb $(ECO_FLOW)/pins.tcl $(ECO_SCRIPTS)
+	$(call run_eco_stage,pins,start/wqe_cache.odb,1_pins,$(ECO_FLOW)/pins.tcl)
+
+$(ECO)/2_repair.odb: $(ECO)/1_pins.odb $(ECO_FLOW)/repair.tcl $(ECO_SCRIPTS)
+	$(call run_eco_stage,repair,1_pins.odb,2_repair,$(ECO_FLOW)/repair.tcl)
+
+$(ECO)/12_route_detail.odb: $(ECO)/2_repair.odb $(ECO_FLOW)/route.tcl $(ECO_SCRIPTS)
+	$(call run_eco_stage,route,2_repair.odb,12_route_detail,$(ECO_FLOW)/route.tcl)
+
+# The final stage is revision A's, on the ECO's folder; a last count follows on the final database.
+$(ECO)/final/wqe_cache.def $(ECO)/final/wqe_cache.v: $(ECO)/final/wqe_cache.odb ;
+$(ECO)/final/wqe_cache.odb: $(ECO)/12_route_detail.odb flow/scripts/final.tcl $(ECO_SCRIPTS)
+	$(call run_eco_stage,final,12_route_detail.odb,final/wqe_cache,flow/scripts/final.tcl)
+
+$(ECO)/reports/eco_final.eco: $(ECO)/final/wqe_cache.odb $(ECO_FLOW)/check.tcl $(ECO_SCRIPTS)
+	$(call run_eco_stage,check,final/wqe_cache.odb,final/wqe_cache,$(ECO_FLOW)/check.tcl)
+	@cat $@ | head -5
+
+$(ECO)/final/wqe_cache.gds: $(ECO)/final/wqe_cache.def scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $< --top wqe_cache --tech $(KLAYOUT_TECH) --out $@ \
+	  --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	  $(filter %.lef,$(wqe_cache_PARTITION_VIEWS)) --gds $(CELL_GDS) --lef-only '' \
+	  --block-gds $(wqe_cache_BLOCK_GDS) > $(ECO)/final/gds.log 2>&1 || { tail -5 $(ECO)/final/gds.log; exit 1; }
+	@tail -3 $(ECO)/final/gds.log
+
+.PHONY: final-wqe_cache_rev_b equivalence-wqe_cache_rev_b
+final-wqe_cache_rev_b: $(ECO)/final/wqe_cache.def $(ECO)/final/wqe_cache.v $(ECO)/final/wqe_cache.gds \
+  $(ECO)/reports/eco_final.eco
+
+# The RTL of revision B is that of revision A, so the synthesis hints of revision A serve.
+equivalence-wqe_cache_rev_b: $(ECO)/final/wqe_cache.v
+	$(call top_equivalence,wqe_cache_rev_b/eqcheck,wqe_cache,$(wqe_cache_RTL),$(PARTITIONS),$(BUILD)/wqe_cache/stages,$<)
+
 # MODELS
 .PHONY: model
 model:
