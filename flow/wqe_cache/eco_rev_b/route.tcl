@@ -42,6 +42,26 @@ lassign [split $signal_layers -] bottom_layer top_layer
 global_route -allow_congestion
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $results/reports/eco_route.drc -verbose 1
+
+# ROUTED REPAIR
+# The estimates of the repair stage leave the changed ports' paths near zero on extracted wires, so
+# their cells are sized once more on the routed design, with the same scope and holds. The repair takes
+# up the wires of the nets it changes, and routing lays them again.
+set rules $::env(PLATFORM)/rcx_patterns.rules
+set scope [eco_scope $eco_ports]
+set held [eco_hold $scope]
+set locked [eco_lock [lindex $scope 1]]
+set_opt_config -keep_port_buffers $keep_port_buffers
+extract_parasitics -ext_model_file $rules -for_timing
+read_constraints $::env(SDC)
+repair_timing -setup -setup_margin $eco_routed_setup_margin -skip_cell_moves -skip_placing_again -skip_last_gasp
+eco_unlock $locked
+eco_legalize $record
+global_connect
+eco_release $held
+global_route -allow_congestion
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $results/reports/eco_route.drc -verbose 1
 write_db $results/12_route_detail.odb
 
 # CHECKS

@@ -11,9 +11,11 @@ set eco_ports {cpl_valid cpl_tag* cpl_beat* cpl_data* rdreq_*}
 
 # MARGINS
 # Setup is repaired on estimated wires with revision A's routed margin in hand, since sign-off reads long
-# repeater chains slower than the router's extraction. Hold keeps revision A's routed margin.
+# repeater chains slower than the router's extraction, and again on extracted wires with a little more.
+# Hold keeps revision A's routed margin.
 set eco_setup_margin 35
 set eco_hold_margin 20
+set eco_routed_setup_margin 40
 
 # LIMITS
 set eco_instance_limit 1500
