@@ -702,16 +702,19 @@ check-targets-fails:
 # The whole sign-off from a clean checkout. Every level is built to GDS, the partitions first and side by
 # side with their hand-off views, which the top reads. The two partitions' sign-off runs go side by side
 # into their default folders, and the top's follows, since the levels check reads theirs. Each run applies
-# the release bars and records its figures. The project's own checks follow, flat timing ahead of the
-# target checks, which read its clock skew. A failed build stops the target; after that every step runs,
-# so one pass shows every failure, and the last line counts them.
+# the release bars, which compare its figures with runs/signoff.csv; after a change that moves them, the
+# record is written first by a run of its own (make signoff-LEVEL SIGNOFF_FLAGS=--record). The project's
+# own checks follow, flat timing ahead of the target checks, which read its clock skew. A failed build
+# stops the target; after that every step runs, so one pass shows every failure, and the last line counts
+# them.
 SIGNOFF_PARTITION_BUILDS := $(foreach level,$(PARTITIONS),final-$(level) views-$(level))
 SIGNOFF_CHECKS := flat-timing check-targets scan-shift four-state bench-four-state check-floorplan
 SIGNOFF_JOBS := 4
+SIGNOFF_FLAGS := --release
 
 .PHONY: signoff signoff-partitions $(foreach level,$(LEVELS),signoff-$(level))
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --release --record > $(BUILD)/signoff-$*.log 2>&1; \
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff-$*.log 2>&1; \
 	  status=$$?; tail -3 $(BUILD)/signoff-$*.log; exit $$status
 
 signoff-partitions: $(foreach level,$(PARTITIONS),signoff-$(level))
