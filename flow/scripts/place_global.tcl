@@ -7,42 +7,32 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 global_connect
 
 # PIN REGISTERS
-# A register that drives one of the level's pin_registers outputs, or that an input of that list drives,
-# straight or through buffers, moves to the row inside the port's pin. Between its logic and the pin every
-# place costs the same wire, and the port budget leaves the register's own path to the pin little time;
-# the logic on its other side has the whole cycle.
-proc pin_register {bterm} {
-  set net [$bterm getNet]
-  while {$net ne "NULL"} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$bterm getIoType] eq "OUTPUT" ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
-        if {$next ne ""} {
-          return ""
-        }
-        set next [$iterm getInst]
-      }
-    }
-    if {$next eq "" || [$next findITerm CLK] ne "NULL"} {
-      return $next
-    }
-    if {![regexp {^(BUF|INV)} [[$next getMaster] getName]]} {
-      return ""
-    }
-    set pin [expr {[$bterm getIoType] eq "OUTPUT" ? "A" : "Y"}]
-    set net [[$next findITerm $pin] getNet]
-  }
-  return ""
-}
-
+# A register that drives one of the level's pin_registers ports, straight or through buffers, moves to the
+# row inside the port's pin. Between its logic and the pin every place costs the same wire, and the output
+# budget leaves the register's own path to the pin little time; the logic before it has the whole cycle.
 if {[info exists pin_registers]} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   foreach port [get_ports $pin_registers] {
     set bterm [$block findBTerm [get_full_name $port]]
-    set register [pin_register $bterm]
+    set net [$bterm getNet]
+    set register ""
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [$driver findITerm CLK] ne "NULL"} {
+        set register $driver
+        break
+      }
+      if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
+      set net [[$driver findITerm A] getNet]
+    }
     if {$register eq ""} {
-      error "place_global: [$bterm getName] does not meet one register through buffers alone"
+      error "place_global: [$bterm getName] is not driven by a register"
     }
     set box [$bterm getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$register getMaster] getWidth])}]

@@ -79,12 +79,6 @@ set synchronizer_first_stage {*.stage1*}
 # PLACEMENT
 set place_density 0.55
 
-# The completion inputs and host read outputs keep their registers at the pins, so that revision B's 550 ps
-# budgets close with the same registers. Left to placement, they stood about 100 um inside the west edge,
-# and the routed revision A missed 550 ps by 41 ps on the completion inputs and 118 ps on the host read
-# outputs.
-set pin_registers {cpl_valid cpl_tag* cpl_beat* cpl_data* rdreq_valid rdreq_addr* rdreq_tag*}
-
 # TIMING REPAIR
 # Limits are repaired with the test controls switching, since sign-off checks them in every mode: under
 # the functional case analysis the scan enable tree to the clock gates reached 850 ps of slew. Every
