@@ -787,6 +787,56 @@ final-wqe_cache_rev_b: $(ECO)/final/wqe_cache.def $(ECO)/final/wqe_cache.v $(ECO
 equivalence-wqe_cache_rev_b: $(ECO)/final/wqe_cache.v
 	$(call top_equivalence,wqe_cache_rev_b/eqcheck,wqe_cache,$(wqe_cache_RTL),$(PARTITIONS),$(BUILD)/wqe_cache/stages,$<)
 
+# REVISION B CHECKS
+# Revision B's final top is held to revision A's own checks, with the partitions as they are: flat timing
+# on its functional constraints, the scan shift, the four-state run on its gates and its targets, each with
+# a bad input of its own. Revision B's final files are only read here.
+
+# FLAT TIMING OF REVISION B
+# The functional mode takes revision B's port budgets, the shift mode the common shift constraints.
+FLAT_REV_B := $(BUILD)/flat_timing_rev_b
+FLAT_REV_B_NETLISTS := $(ECO)/final/wqe_cache.v $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final/$(level).v)
+FLAT_PARTITION_SPEF := $(foreach item,$(FLAT_SPEF),$(if $(findstring =,$(item)),$(item)))
+FLAT_REV_B_SPEF := $(ECO)/final/wqe_cache.spef $(FLAT_PARTITION_SPEF)
+FLAT_REV_B_SDC := func=$(ECO_SDC) shift=constraints/wqe_cache_shift.sdc
+FLAT_REV_B_INPUTS := $(FLAT_REV_B_NETLISTS) $(foreach item,$(FLAT_REV_B_SPEF),$(lastword $(subst =, ,$(item)))) \
+  scripts/flat_timing.tcl $(ECO_SDC) $(wqe_cache_SDC) constraints/wqe_cache_shift.sdc
+
+# $(call flat_run_rev_b,MODE,CORNER,SDC,SPEF,LOG)
+define flat_run_rev_b
+TOP=wqe_cache MODE=$(1) CORNER=$(2) SDC=$(3) NETLISTS="$(FLAT_REV_B_NETLISTS)" SPEF="$(4)" ESTIMATE=0 \
+  REPORTS=$(basename $(5)) $(call flat_timing,$(5))
+endef
+
+.PHONY: flat-timing-rev_b flat-timing-rev_b-fails
+flat-timing-rev_b: $(FLAT_REV_B_INPUTS) flat-timing-rev_b-fails
+	@runs=0; failed=0; \
+	for pair in $(FLAT_REV_B_SDC); do \
+	  mode=$${pair%%=*}; sdc=$${pair#*=}; \
+	  for corner in $(FLAT_CORNERS); do \
+	    $(call flat_run_rev_b,$${mode},$${corner},$${sdc},$(FLAT_REV_B_SPEF),$(FLAT_REV_B)/$${mode}_$${corner}.log); \
+	    status=$$?; grep -E '^(flat|error|note):' $(FLAT_REV_B)/$${mode}_$${corner}.log; \
+	    runs=$$((runs + 1)); [ $$status -eq 0 ] || failed=$$((failed + 1)); \
+	  done; \
+	done; \
+	echo "flat timing of revision B: $$failed of $$runs runs failed"; \
+	[ $$failed -eq 0 ]
+
+# Revision A's parasitics of the top, read with revision B's netlist, leave the nets that the ECO added
+# without parasitics and name nets that it removed, so the check must stop on the top.
+FLAT_REV_B_CASE_SPEF := $(top_spef_final) $(FLAT_PARTITION_SPEF)
+
+flat-timing-rev_b-fails: $(FLAT_REV_B_INPUTS) $(top_spef_final)
+	@mkdir -p $(FLAT_REV_B)
+	@$(call flat_run_rev_b,func,ss,$(ECO_SDC),$(FLAT_REV_B_CASE_SPEF),$(FLAT_REV_B)/case_stale_top.log); status=$$?; \
+	grep -E '^(flat|error):' $(FLAT_REV_B)/case_stale_top.log; \
+	if [ $$status -ne 1 ]; then echo "flat timing of revision B passed on revision A's top parasitics (exit $$status)"; exit 1; fi; \
+	grep -q '^flat: unannotated_nets\.wqe_cache func ss [1-9]' $(FLAT_REV_B)/case_stale_top.log && \
+	grep -q '^error: nets without parasitics, by level: wqe_cache [1-9]' $(FLAT_REV_B)/case_stale_top.log && \
+	grep -q '^flat: result func ss FAIL$$' $(FLAT_REV_B)/case_stale_top.log || \
+	  { echo "flat timing of revision B failed without naming the top's unannotated nets"; exit 1; }; \
+	echo "flat timing of revision B fails on revision A's top parasitics as it should"
+
 # MODELS
 .PHONY: model
 model:
