@@ -270,40 +270,52 @@ chain_files = --out $(1)/chains.txt --table $(1)/scan_chains.svh --instance $(1)
 .PHONY: scan-shift scan-shift-fails $(foreach level,$(LEVELS),scan-shift-$(level))
 scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level)) scan-shift-fails
 
+# $(call scan_shift,NAME,TOP,NETLISTS)
+define scan_shift
+@$(call need_files,$(3))
+@rm -rf $(SIM)/scan_$(1) && mkdir -p $(SIM)/scan_$(1)
+@echo "$(1): scan shift of $(3)"
+@$(call trace_chains,$(2),$(3),$(call chain_files,$(SIM)/scan_$(1))) > /dev/null || \
+  { cat $(SIM)/scan_$(1)/chains.txt; exit 1; }
+@$(call simulate,scan_shift_tb,$(SIM)/scan_$(1),$(CELL_MODELS) $(SRAM_MODELS) $(3) tb/scan_shift_tb.sv); \
+status=$$?; grep '^ERROR\|^scan_shift: chain [0-9]* length\|^scan_shift: all' $(SIM)/scan_$(1)/sim.log; \
+[ $$status -eq 0 ] && grep -q '^scan_shift: all [0-9]* chains passed' $(SIM)/scan_$(1)/sim.log
+endef
+
 $(foreach level,$(LEVELS),scan-shift-$(level)): scan-shift-%: $(CELL_MODELS)
-	@$(call need_files,$(SCAN_NETLISTS_$*))
-	@rm -rf $(SIM)/scan_$* && mkdir -p $(SIM)/scan_$*
-	@echo "$*: scan shift of $(SCAN_NETLISTS_$*)"
-	@$(call trace_chains,$*,$(SCAN_NETLISTS_$*),$(call chain_files,$(SIM)/scan_$*)) > /dev/null || \
-	  { cat $(SIM)/scan_$*/chains.txt; exit 1; }
-	@$(call simulate,scan_shift_tb,$(SIM)/scan_$*,$(CELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLISTS_$*) tb/scan_shift_tb.sv); \
-	status=$$?; grep '^ERROR\|^scan_shift: chain [0-9]* length\|^scan_shift: all' $(SIM)/scan_$*/sim.log; \
-	[ $$status -eq 0 ] && grep -q '^scan_shift: all [0-9]* chains passed' $(SIM)/scan_$*/sim.log
+	$(call scan_shift,$*,$*,$(SCAN_NETLISTS_$*))
 
 # A copy of the bank's netlist in which one chain skips a flop must fail the trace at that chain, and,
 # shifted against the intact netlist's chain table, fail at that chain alone.
 SCAN_BROKEN := $(SIM)/scan_broken
 SCAN_BROKEN_CHAIN := 1
 
+# $(call scan_broken,FOLDER,TOP,NETLISTS,CHAIN), the first netlist broken and the others read as they are
+define scan_broken
+@$(call need_files,$(3))
+@rm -rf $(1) && mkdir -p $(1)
+@$(call trace_chains,$(2),$(3),$(call chain_files,$(1))) > /dev/null
+@$(call trace_chains,$(2),$(3),--break-chain $(4) --broken $(1)/$(notdir $(firstword $(3))))
+@$(call trace_chains,$(2),$(1)/$(notdir $(firstword $(3))) $(wordlist 2,$(words $(3)),$(3)),) > $(1)/trace.txt; \
+status=$$?; \
+if [ $$status -ne 1 ]; then echo "scan_chains passed the broken netlist (exit $$status)"; exit 1; fi; \
+grep '^error: ' $(1)/trace.txt; \
+grep -q '^error: $(2): chain $(4): net .* reaches flop .*, flop ' $(1)/trace.txt || \
+  { echo "scan_chains missed the fork in chain $(4)"; exit 1; }
+@if $(call simulate,scan_shift_tb,$(1),$(CELL_MODELS) $(SRAM_MODELS) $(1)/$(notdir $(firstword $(3))) \
+  $(wordlist 2,$(words $(3)),$(3)) tb/scan_shift_tb.sv); \
+then echo "the shift passed the broken netlist"; exit 1; fi; \
+grep '^scan_shift: chain [0-9]* length' $(1)/sim.log; \
+chains=$$(grep -c '^scan_shift: chain [0-9]* length' $(1)/sim.log); \
+passed=$$(grep -c '^scan_shift: chain [0-9]* length .* pass$$' $(1)/sim.log); \
+grep -q '^scan_shift: chain $(4) length .* FAIL$$' $(1)/sim.log && \
+  [ $$chains -gt 1 ] && [ $$passed -eq $$((chains - 1)) ] || \
+  { echo "the shift did not fail at chain $(4) alone"; exit 1; }
+@echo "scan shift fails on the broken chain $(4) of $(2) as it should"
+endef
+
 scan-shift-fails: $(CELL_MODELS)
-	@$(call need_files,$(SCAN_NETLISTS_wqe_bank))
-	@rm -rf $(SCAN_BROKEN) && mkdir -p $(SCAN_BROKEN)
-	@$(call trace_chains,wqe_bank,$(SCAN_NETLISTS_wqe_bank),$(call chain_files,$(SCAN_BROKEN))) > /dev/null
-	@$(call trace_chains,wqe_bank,$(SCAN_NETLISTS_wqe_bank),--break-chain $(SCAN_BROKEN_CHAIN) --broken $(SCAN_BROKEN)/wqe_bank.v)
-	@$(call trace_chains,wqe_bank,$(SCAN_BROKEN)/wqe_bank.v,) > $(SCAN_BROKEN)/trace.txt; status=$$?; \
-	if [ $$status -ne 1 ]; then echo "scan_chains passed the broken netlist (exit $$status)"; exit 1; fi; \
-	grep '^error: ' $(SCAN_BROKEN)/trace.txt; \
-	grep -q '^error: wqe_bank: chain $(SCAN_BROKEN_CHAIN): net .* reaches flop .*, flop ' $(SCAN_BROKEN)/trace.txt || \
-	  { echo "scan_chains missed the fork in chain $(SCAN_BROKEN_CHAIN)"; exit 1; }
-	@if $(call simulate,scan_shift_tb,$(SCAN_BROKEN),$(CELL_MODELS) $(SRAM_MODELS) $(SCAN_BROKEN)/wqe_bank.v tb/scan_shift_tb.sv); \
-	then echo "the shift passed the broken netlist"; exit 1; fi; \
-	grep '^scan_shift: chain [0-9]* length' $(SCAN_BROKEN)/sim.log; \
-	chains=$$(grep -c '^scan_shift: chain [0-9]* length' $(SCAN_BROKEN)/sim.log); \
-	passed=$$(grep -c '^scan_shift: chain [0-9]* length .* pass$$' $(SCAN_BROKEN)/sim.log); \
-	grep -q '^scan_shift: chain $(SCAN_BROKEN_CHAIN) length .* FAIL$$' $(SCAN_BROKEN)/sim.log && \
-	  [ $$chains -gt 1 ] && [ $$passed -eq $$((chains - 1)) ] || \
-	  { echo "the shift did not fail at chain $(SCAN_BROKEN_CHAIN) alone"; exit 1; }
-	@echo "scan shift fails on the broken chain $(SCAN_BROKEN_CHAIN) as it should"
+	$(call scan_broken,$(SCAN_BROKEN),wqe_bank,$(SCAN_NETLISTS_wqe_bank),$(SCAN_BROKEN_CHAIN))
 
 # Four states from X on the top's RTL and on the synthesized netlists. No control output may be X or Z
 # after reset, and the stand-in in tests/cases, whose cons_ready flop has no reset, must fail on it alone.
@@ -836,6 +848,20 @@ flat-timing-rev_b-fails: $(FLAT_REV_B_INPUTS) $(top_spef_final)
 	grep -q '^flat: result func ss FAIL$$' $(FLAT_REV_B)/case_stale_top.log || \
 	  { echo "flat timing of revision B failed without naming the top's unannotated nets"; exit 1; }; \
 	echo "flat timing of revision B fails on revision A's top parasitics as it should"
+
+# SCAN SHIFT OF REVISION B
+# Every chain of revision B's final netlist with the partitions' final netlists. The broken copy skips a
+# flop of the first chain of the top's own flops.
+SCAN_NETLISTS_rev_b := $(ECO)/final/wqe_cache.v $(SCAN_NETLISTS_wqe_bank) $(SCAN_NETLISTS_wqe_fetch)
+SCAN_BROKEN_REV_B := $(SIM)/scan_broken_rev_b
+SCAN_BROKEN_REV_B_CHAIN := 19
+
+.PHONY: scan-shift-rev_b scan-shift-rev_b-fails
+scan-shift-rev_b: $(CELL_MODELS) scan-shift-rev_b-fails
+	$(call scan_shift,rev_b,wqe_cache,$(SCAN_NETLISTS_rev_b))
+
+scan-shift-rev_b-fails: $(CELL_MODELS)
+	$(call scan_broken,$(SCAN_BROKEN_REV_B),wqe_cache,$(SCAN_NETLISTS_rev_b),$(SCAN_BROKEN_REV_B_CHAIN))
 
 # MODELS
 .PHONY: model
