@@ -863,6 +863,34 @@ scan-shift-rev_b: $(CELL_MODELS) scan-shift-rev_b-fails
 scan-shift-rev_b-fails: $(CELL_MODELS)
 	$(call scan_broken,$(SCAN_BROKEN_REV_B),wqe_cache,$(SCAN_NETLISTS_rev_b),$(SCAN_BROKEN_REV_B_CHAIN))
 
+# FOUR STATES ON REVISION B
+# Revision B's final netlist with the partitions' final netlists, from X. In the bad copy the port buffer of
+# rdreq_valid, which the ECO moved, has its input open. The run must fail on rdreq_valid and on rdreq_tag
+# alone, since the bench judges the tag whenever the valid is not low.
+FOUR_STATE_REV_B := $(SRAM_MODELS) $(SCAN_NETLISTS_rev_b)
+FOUR_STATE_REV_B_CASE := $(SIM)/four_state_rev_b_case
+FOUR_STATE_REV_B_PORT := rdreq_valid
+FOUR_STATE_REV_B_FAILURES := rdreq_tag rdreq_valid
+
+.PHONY: four-state-rev_b four-state-rev_b-fails
+four-state-rev_b: $(CELL_MODELS) four-state-rev_b-fails
+	$(call four_state,gates_rev_b,$(FOUR_STATE_REV_B))
+
+four-state-rev_b-fails: $(CELL_MODELS) scripts/open_port_driver.py
+	@$(call need_files,$(FOUR_STATE_REV_B))
+	@rm -rf $(FOUR_STATE_REV_B_CASE) && mkdir -p $(FOUR_STATE_REV_B_CASE)
+	@python3 scripts/open_port_driver.py --netlist $(ECO)/final/wqe_cache.v --port $(FOUR_STATE_REV_B_PORT) \
+	  --out $(FOUR_STATE_REV_B_CASE)/wqe_cache.v
+	@if $(call simulate,four_state_tb,$(FOUR_STATE_REV_B_CASE),$(CELL_MODELS) \
+	  $(filter-out $(ECO)/final/wqe_cache.v,$(FOUR_STATE_REV_B)) $(FOUR_STATE_REV_B_CASE)/wqe_cache.v tb/four_state_tb.sv); \
+	then echo "the four-state run passed an open input on $(FOUR_STATE_REV_B_PORT)"; exit 1; fi; \
+	grep '^four_state: .*X or Z' $(FOUR_STATE_REV_B_CASE)/sim.log; \
+	failures=$$(sed -n 's/^four_state: \([a-z_]*\) X or Z .*/\1/p' $(FOUR_STATE_REV_B_CASE)/sim.log | LC_ALL=C sort | xargs); \
+	[ "$$failures" = "$(FOUR_STATE_REV_B_FAILURES)" ] && \
+	  grep -q 'unknown control outputs after reset: $(words $(FOUR_STATE_REV_B_FAILURES))$$' $(FOUR_STATE_REV_B_CASE)/sim.log || \
+	  { echo "the four-state run failed on '$$failures', not on '$(FOUR_STATE_REV_B_FAILURES)'"; exit 1; }
+	@echo "four-state run of revision B fails on an open input on $(FOUR_STATE_REV_B_PORT) as it should"
+
 # MODELS
 .PHONY: model
 model:
