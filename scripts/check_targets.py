@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import glob
 import json
 import os
 import re
 import sys
+
+from pin_table import expand
 
 # LIMITS
 # Utilization is a design value that sets the outline, so we flag a level more than two points away from it
@@ -22,6 +25,12 @@ BENCH_GOALS = [
 ]
 CONSUME_LATENCY = 7
 SLVT_SUFFIX = "_SL"
+# Revision B moves the host read pins into the southern quarter of the west edge and adds or moves at most
+# 1,500 cells against revision A.
+MOVED_PIN_EDGE = "west"
+MOVED_PIN_HEIGHT_FRACTION = 0.25
+ECO_INSTANCE_LIMIT = 1500
+CLOCK_GATE = re.compile(r"^ICG")
 
 # Half a database unit, for lengths compared in microns
 LENGTH_EPSILON = 0.0005
@@ -56,7 +65,7 @@ def read_lefs(paths):
             stream = open(path)
         except OSError as error:
             raise Unreadable(f"cannot read LEF {path}: {error.strerror}")
-        kind = name = None
+        kind = name = pin = None
         with stream:
             for line in stream:
                 words = line.replace(";", " ; ").split()
@@ -66,11 +75,15 @@ def read_lefs(paths):
                     kind, name = "properties", "PROPERTYDEFINITIONS"
                 elif kind is None and words[0] == "MACRO" and len(words) == 2:
                     kind, name = "macro", words[1]
-                    masters[name] = {"class": None, "size": None}
+                    masters[name] = {"class": None, "size": None, "outputs": set()}
                 elif kind is None and words[0] == "SITE" and len(words) == 2:
                     kind, name = "site", words[1]
                 elif kind is not None and words[0] == "END" and len(words) > 1 and words[1] == name:
                     kind = name = None
+                elif kind == "macro" and words[0] == "PIN" and len(words) >= 2:
+                    pin = words[1]
+                elif kind == "macro" and words[0] == "DIRECTION" and pin is not None and words[1] == "OUTPUT":
+                    masters[name]["outputs"].add(pin)
                 elif kind == "macro" and words[0] == "CLASS" and masters[name]["class"] is None:
                     masters[name]["class"] = " ".join(word for word in words[1:] if word != ";")
                 elif words[0] == "SIZE" and len(words) >= 4:
@@ -92,26 +105,43 @@ def is_logic_cell(lef_class):
 
 
 # DEF
-def read_def(path):
-    design = {"path": path, "units": None, "die": None, "rows": [], "components": []}
+# Components always; pins and the connections of nets of one use when asked, since the routes of a top make
+# the nets section long.
+def read_def(path, pins=False, net_use=None):
+    design = {"path": path, "units": None, "die": None, "rows": [], "components": [], "pins": {}, "nets": {}}
     try:
         stream = open(path)
     except OSError as error:
         raise Unreadable(f"cannot read DEF {path}: {error.strerror}")
+    sections = {"COMPONENTS": parse_component}
+    if pins:
+        sections["PINS"] = parse_pin
+    if net_use:
+        sections["NETS"] = lambda path, words: parse_net(path, words, net_use)
     with stream:
-        in_components = False
+        section = None
         statement = []
         for line in stream:
             words = line.split()
             if not words:
                 continue
-            if in_components:
-                if words[:2] == ["END", "COMPONENTS"]:
-                    break
+            if section is not None:
+                if words[0] == "END" and words[1:2] == [section]:
+                    del sections[section]
+                    section = None
+                    if not sections:
+                        break
+                    continue
                 statement.extend(words)
                 if statement[-1] == ";":
-                    design["components"].append(parse_component(path, statement))
+                    item = sections[section](path, statement)
                     statement = []
+                    if item is None:
+                        continue
+                    if section == "COMPONENTS":
+                        design["components"].append(item)
+                    else:
+                        design[section.lower()][item[0]] = item[1]
             elif words[0] == "UNITS":
                 design["units"] = float(words[3])
             elif words[0] == "DIEAREA":
@@ -122,14 +152,55 @@ def read_def(path):
                 design["die"] = (min(xs), min(ys), max(xs), max(ys))
             elif words[0] == "ROW":
                 design["rows"].append(words)
-            elif words[0] == "COMPONENTS":
-                in_components = True
+            elif words[0] in sections:
+                section = words[0]
         else:
-            if in_components:
-                raise Unreadable(f"{path}: COMPONENTS section has no end")
+            if section is not None:
+                raise Unreadable(f"{path}: {section} section has no end")
     if design["units"] is None or design["die"] is None:
         raise Unreadable(f"{path}: no UNITS or DIEAREA")
+    absent = sorted(set(sections) - {"COMPONENTS"})
+    if absent:
+        raise Unreadable(f"{path}: no {' or '.join(absent)} section")
     return design
+
+
+# A pin is its shapes in absolute coordinates, each a layer and a box. Power pins are left out.
+def parse_pin(path, words):
+    if len(words) < 2 or words[0] != "-":
+        raise Unreadable(f"{path}: unread pin '{' '.join(words[:8])}'")
+    if "SPECIAL" in words:
+        return None
+    shapes = []
+    location = None
+    orient = None
+    for index, word in enumerate(words):
+        if word == "LAYER":
+            numbers = [words[index + offset] for offset in (3, 4, 7, 8)]
+            shapes.append((words[index + 1], *map(int, numbers)))
+        elif word in ("PLACED", "FIXED", "COVER") and words[index + 1] == "(":
+            location = (int(words[index + 2]), int(words[index + 3]))
+            orient = words[index + 5]
+    if not shapes or location is None:
+        raise Unreadable(f"{path}: pin {words[1]} has no shape or no placement")
+    if orient != "N":
+        raise Unreadable(f"{path}: pin {words[1]} is placed in {orient}, not N")
+    x, y = location
+    return words[1], sorted((layer, x + x0, y + y0, x + x1, y + y1) for layer, x0, y0, x1, y1 in shapes)
+
+
+# A net of the use asked for is the set of its connections, each an instance and a pin, or PIN and a port.
+def parse_net(path, words, use):
+    if len(words) < 2 or words[0] != "-":
+        raise Unreadable(f"{path}: unread net '{' '.join(words[:8])}'")
+    if not any(words[index] == "USE" and words[index + 1] == use for index in range(len(words) - 1)):
+        return None
+    connections = set()
+    index = 2
+    while index + 3 < len(words) and words[index] == "(":
+        connections.add((words[index + 1], words[index + 2]))
+        index += 4
+    return words[1], connections
 
 
 def parse_component(path, words):
@@ -500,6 +571,189 @@ def check_skew(arguments, report):
             report.target(f"clock_skew_ps.{words[2]}.{words[3]}", skew, limit, skew <= SKEW_MAX_PS)
 
 
+# REVISION B PINS
+# The moved pins must lie on their edge below the given fraction of the die height, in the order of the pin
+# script from the south or west end, and every other pin must keep revision A's shapes exactly.
+def script_order(path, names, patterns):
+    try:
+        with open(path) as stream:
+            text = stream.read().replace("\\\n", " ")
+    except OSError as error:
+        raise Unreadable(f"cannot read pin script {path}: {error.strerror}")
+    ordered = []
+    for line in text.splitlines():
+        match = re.match(r"\s*set_io_pin_constraint .*-pin_names (.*)$", line)
+        if match:
+            ordered += [name for name in expand(match.group(1), names)
+                        if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
+    return ordered
+
+
+def shapes_text(shapes):
+    return ", ".join(f"{layer} ({x0} {y0}) ({x1} {y1})" for layer, x0, y0, x1, y1 in shapes)
+
+
+def listed(names, count=5):
+    names = sorted(names)
+    return ", ".join(names[:count]) + (f" and {len(names) - count} more" if len(names) > count else "")
+
+
+def check_pins(arguments, report):
+    try:
+        announce("reference", arguments.reference)
+        reference = read_def(arguments.reference, pins=True)
+        announce("top", arguments.top)
+        design = read_def(arguments.top, pins=True)
+    except Unreadable as error:
+        report.missing("pins", "-", str(error))
+        return
+    before, after = reference["pins"], design["pins"]
+    moved = sorted(name for name in after if any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.moved))
+    if not moved:
+        report.missing("pins.moved", "-", f"{arguments.top}: no pin matches {' '.join(arguments.moved)}")
+        return
+
+    # MOVED PINS
+    x0, y0, x1, y1 = design["die"]
+    bound = y0 + MOVED_PIN_HEIGHT_FRACTION * (y1 - y0)
+    edges = {"west": lambda shape: shape[1] == x0, "east": lambda shape: shape[3] == x1,
+             "south": lambda shape: shape[2] == y0, "north": lambda shape: shape[4] == y1}
+    off_edge = [name for name in moved if not all(edges[MOVED_PIN_EDGE](shape) for shape in after[name])]
+    report.target(f"pins.moved_off_{MOVED_PIN_EDGE}_edge", str(len(off_edge)), "==0", not off_edge)
+    if off_edge:
+        print(f"error: not on the {MOVED_PIN_EDGE} edge: {listed(off_edge)}")
+    highest = max(max(shape[4] for shape in after[name]) for name in moved)
+    lowest = min(min(shape[2] for shape in after[name]) for name in moved)
+    above = [name for name in moved if max(shape[4] for shape in after[name]) > bound]
+    print(f"note: {len(moved)} moved pins from {microns(design, lowest - y0):.3f} to "
+          f"{microns(design, highest - y0):.3f} um of a {microns(design, y1 - y0):.3f} um die height")
+    report.target("pins.moved_top_um", microns(design, highest - y0), f"<={microns(design, bound - y0):.3f}",
+                  highest <= bound and lowest >= y0)
+    if above:
+        print(f"error: above {MOVED_PIN_HEIGHT_FRACTION:g} of the die height: {listed(above)}")
+
+    # ORDER
+    # Pins in the script's order must stand at rising positions along the edge.
+    try:
+        ordered = script_order(arguments.pins, list(after), arguments.moved)
+    except Unreadable as error:
+        report.missing("pins.moved_out_of_order", "==0", str(error))
+        ordered = None
+    if ordered is not None:
+        unlisted = sorted(set(moved) - set(ordered))
+        if unlisted or len(ordered) != len(set(ordered)):
+            report.missing("pins.moved_out_of_order", "==0",
+                           f"{arguments.pins} lists the moved pins {len(ordered)} times, misses {listed(unlisted)}")
+        else:
+            along = 2 if MOVED_PIN_EDGE in ("west", "east") else 1
+
+            def position(name):
+                return sum(shape[along] + shape[along + 2] for shape in after[name]) / (2 * len(after[name]))
+            swapped = [f"{first}/{second}" for first, second in zip(ordered, ordered[1:])
+                       if position(second) <= position(first)]
+            report.target("pins.moved_out_of_order", str(len(swapped)), "==0", not swapped)
+            if swapped:
+                print(f"error: pairs out of the order of {arguments.pins}: {listed(swapped)}")
+
+    # OTHER PINS
+    others = set(before) - set(moved)
+    changed = sorted(name for name in others if after.get(name) != before[name])
+    added = sorted(set(after) - set(before) - set(moved))
+    report.target("pins.others_changed", str(len(changed) + len(added)), "==0", not changed and not added)
+    for name in changed[:5]:
+        print(f"error: pin {name} was {shapes_text(before[name])} in {arguments.reference}, is "
+              f"{shapes_text(after[name]) if name in after else 'missing'}")
+    if added:
+        print(f"error: pins that {arguments.reference} lacks: {listed(added)}")
+
+
+# REVISION B INSTANCES
+# Cells against revision A: added, removed, resized (another master) and moved (another place or
+# orientation). Fill cells are left out, since every final fills its rows anew. A clock cell is a clock
+# gate or a cell that drives a clock net in either revision, and none may change; no cell may be added or
+# moved into a partition, and the partitions must stand where revision A has them.
+def check_instances(arguments, report):
+    limit = f"<={ECO_INSTANCE_LIMIT}"
+    try:
+        _, masters = read_lefs(arguments.lef)
+        announce("reference", arguments.reference)
+        reference = read_def(arguments.reference, net_use="CLOCK")
+        announce("top", arguments.top)
+        design = read_def(arguments.top, net_use="CLOCK")
+        revisions = []
+        for revision in (reference, design):
+            cells = {}
+            for component in revision["components"]:
+                if master_of(revision, masters, component)["class"] == "CORE SPACER":
+                    continue
+                cells[component["name"]] = component
+            revisions.append(cells)
+    except Unreadable as error:
+        report.missing("eco.added_and_moved", limit, str(error))
+        return
+    before, after = revisions
+    added = sorted(set(after) - set(before))
+    removed = sorted(set(before) - set(after))
+    common = set(before) & set(after)
+    resized = sorted(name for name in common if before[name]["master"] != after[name]["master"])
+    moved = sorted(name for name in common if (before[name]["location"], before[name]["orient"]) !=
+                   (after[name]["location"], after[name]["orient"]))
+    for kind, names in (("added", added), ("moved", moved), ("resized", resized), ("removed", removed)):
+        report.target(f"eco.{kind}", str(len(names)), "report", True)
+    report.target("eco.added_and_moved", str(len(added) + len(moved)), limit,
+                  len(added) + len(moved) <= ECO_INSTANCE_LIMIT)
+
+    # CLOCK NETWORK
+    clock_cells = set()
+    for revision, cells in ((reference, before), (design, after)):
+        for connections in revision["nets"].values():
+            for instance, pin in connections:
+                if instance in cells and pin in masters[cells[instance]["master"]]["outputs"]:
+                    clock_cells.add(instance)
+        clock_cells.update(name for name, cell in cells.items() if CLOCK_GATE.match(cell["master"]))
+    print(f"note: {len(clock_cells)} clock cells in either revision")
+    touched = [f"{name} {kind}" for kind, names in (("added", added), ("moved", moved), ("resized", resized),
+                                                    ("removed", removed)) for name in names if name in clock_cells]
+    report.target("eco.clock_cells_changed", str(len(touched)), "==0", not touched)
+    if touched:
+        print(f"error: clock cells changed: {listed(touched)}")
+    nets_before, nets_after = reference["nets"], design["nets"]
+    nets = sorted(name for name in set(nets_before) | set(nets_after) if nets_before.get(name) != nets_after.get(name))
+    report.target("eco.clock_nets_changed", str(len(nets)), "==0", not nets)
+    if nets:
+        print(f"error: clock nets with other connections, added or removed: {listed(nets)}")
+
+    # PARTITIONS
+    partitions = {}
+    for name, cell in after.items():
+        if masters[cell["master"]]["class"] == "BLOCK":
+            partitions[name] = outline(design, masters, cell)
+    blocks_before = sorted(name for name, cell in before.items() if masters[cell["master"]]["class"] == "BLOCK")
+    if not blocks_before:
+        report.missing("eco.partitions_changed", "==0", f"{arguments.reference}: no partition instance")
+    else:
+        shifted = [name for name in blocks_before if name not in after or
+                   (before[name]["master"], before[name]["location"], before[name]["orient"]) !=
+                   (after[name]["master"], after[name]["location"], after[name]["orient"])]
+        shifted += sorted(set(partitions) - set(blocks_before))
+        report.target("eco.partitions_changed", str(len(shifted)), "==0", not shifted)
+        if shifted:
+            print(f"error: partitions moved, resized, added or removed: {listed(shifted)}")
+    inside = []
+    for name in added + moved:
+        if name in partitions:
+            continue
+        box = outline(design, masters, after[name])
+        for partition, area in partitions.items():
+            if overlap(box[0], box[2], area[0], area[2]) > LENGTH_EPSILON and \
+                    overlap(box[1], box[3], area[1], area[3]) > LENGTH_EPSILON:
+                inside.append(f"{name} in {partition}")
+                break
+    report.target("eco.in_partition", str(len(inside)), "==0", not inside)
+    if inside:
+        print(f"error: cells added or moved over a partition: {listed(inside)}")
+
+
 def main():
     parser = argparse.ArgumentParser(prog="check_targets.py")
     checks = parser.add_subparsers(dest="check", required=True)
@@ -531,6 +785,19 @@ def main():
     skew = checks.add_parser("skew")
     skew.add_argument("--log", nargs="*", default=[])
     skew.set_defaults(action=check_skew)
+
+    pins = checks.add_parser("pins")
+    pins.add_argument("--reference", required=True)
+    pins.add_argument("--top", required=True)
+    pins.add_argument("--pins", required=True)
+    pins.add_argument("--moved", nargs="+", required=True)
+    pins.set_defaults(action=check_pins)
+
+    instances = checks.add_parser("instances")
+    instances.add_argument("--lef", nargs="+", required=True)
+    instances.add_argument("--reference", required=True)
+    instances.add_argument("--top", required=True)
+    instances.set_defaults(action=check_instances)
 
     arguments = parser.parse_args()
     report = Report()
