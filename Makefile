@@ -416,7 +416,7 @@ $(foreach level,$(LEVELS),early-$(level)): early-%: $$(EARLY_INPUT_$$*)
 # Every step runs, so one run shows every failure; the last line counts them. Coverage joins the bench
 # from RTL freeze on. The bank goes on to its final netlist for the scan shift.
 CI_STEPS := bench place-wqe_bank equivalence-wqe_bank $(foreach level,$(LEVELS),early-$(level)) check-floorplan \
-  four-state check-targets-fails final-wqe_bank scan-shift-wqe_bank scan-shift-fails
+  four-state check-targets-fails check-targets-rev_b-fails final-wqe_bank scan-shift-wqe_bank scan-shift-fails
 
 .PHONY: ci bench
 # The mutants repeat the bench's runs, so they share its build and take the flow's cores.
@@ -700,15 +700,20 @@ check-targets: check-targets-fails
 	echo "check_targets: $$failed of $(words $(TARGET_RUNS)) checks failed ($(TARGET_STAGE))"; \
 	[ $$failed -eq 0 ]
 
+# $(call target_cases,CASES)
+define target_cases
+@mkdir -p $(TARGETS)
+@$(foreach case,$(1),$(TARGET_CHECK) $(target_case_$(case)) > $(TARGETS)/case_$(case).log 2>&1; \
+  status=$$?; failures=$$(sed -n 's/^target: \([^ ]*\) .* fail$$/\1/p' $(TARGETS)/case_$(case).log | LC_ALL=C sort -u | xargs); \
+  if [ $$status -ne 1 ] || [ "$$failures" != "$(sort $(target_case_$(case)_fails))" ]; then \
+    echo "check_targets case $(case): exit $$status, failed on '$$failures', not on '$(sort $(target_case_$(case)_fails))'"; \
+    exit 1; \
+  fi;) \
+echo "check_targets fails on every case of $(1) as it should"
+endef
+
 check-targets-fails:
-	@mkdir -p $(TARGETS)
-	@$(foreach case,$(TARGET_CASE_RUNS),$(TARGET_CHECK) $(target_case_$(case)) > $(TARGETS)/case_$(case).log 2>&1; \
-	  status=$$?; failures=$$(sed -n 's/^target: \([^ ]*\) .* fail$$/\1/p' $(TARGETS)/case_$(case).log | LC_ALL=C sort -u | xargs); \
-	  if [ $$status -ne 1 ] || [ "$$failures" != "$(sort $(target_case_$(case)_fails))" ]; then \
-	    echo "check_targets case $(case): exit $$status, failed on '$$failures', not on '$(sort $(target_case_$(case)_fails))'"; \
-	    exit 1; \
-	  fi;) \
-	echo "check_targets fails on every case in $(TARGET_CASES) as it should"
+	$(call target_cases,$(TARGET_CASE_RUNS))
 
 # SIGN-OFF
 # The whole sign-off from a clean checkout. Every level is built to GDS, the partitions first and side by
@@ -890,6 +895,49 @@ four-state-rev_b-fails: $(CELL_MODELS) scripts/open_port_driver.py
 	  grep -q 'unknown control outputs after reset: $(words $(FOUR_STATE_REV_B_FAILURES))$$' $(FOUR_STATE_REV_B_CASE)/sim.log || \
 	  { echo "the four-state run failed on '$$failures', not on '$(FOUR_STATE_REV_B_FAILURES)'"; exit 1; }
 	@echo "four-state run of revision B fails on an open input on $(FOUR_STATE_REV_B_PORT) as it should"
+
+# TARGETS OF REVISION B
+# Revision B's pins and cells against revision A's final DEF, and the targets that its top can move:
+# channels, aspect, SLVT share and the skew of its flat timing.
+TARGETS_REV_B := $(TARGETS)/rev_b
+TARGET_REV_A_DEF := $(BUILD)/wqe_cache/final/wqe_cache.def
+TARGET_REV_B_DEF := $(ECO)/final/wqe_cache.def
+TARGET_PARTITION_LEFS = $(foreach level,$(PARTITIONS),$(call target_lef,$(level)))
+MOVED_PINS := rdreq_*
+TARGET_REV_B_RUNS := pins instances channels aspect slvt skew
+target_rev_b_pins = --reference $(TARGET_REV_A_DEF) --top $(TARGET_REV_B_DEF) --pins flow/wqe_cache/pins_rev_b.tcl \
+  --moved '$(MOVED_PINS)'
+target_rev_b_instances = --lef $(TARGET_LEFS) $(TARGET_PARTITION_LEFS) --reference $(TARGET_REV_A_DEF) --top $(TARGET_REV_B_DEF)
+target_rev_b_channels = --top $(TARGET_REV_B_DEF) --partition-lef $(TARGET_PARTITION_LEFS)
+target_rev_b_aspect = --top $(TARGET_REV_B_DEF)
+target_rev_b_slvt = --lef $(TARGET_LEFS) --top wqe_cache=$(TARGET_REV_B_DEF) \
+  $(foreach level,$(PARTITIONS),--level $(level)=$(call target_def,$(level)))
+target_rev_b_skew = --log $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_REV_B)/$(mode)_$(corner).log))
+
+# The pin case moves one host read pin north of the quarter and one to the east edge, swaps two and shifts
+# another pin by a track. The cell case is written by its script into the build folder.
+TARGET_REV_B_CASES := $(TARGETS_REV_B)/cases
+TARGET_REV_B_CASE_RUNS := rev_b_pins rev_b_instances
+target_case_rev_b_pins = pins --reference $(TARGET_CASES)/pins_rev_a.def --top $(TARGET_CASES)/pins_moved.def \
+  --pins flow/wqe_cache/pins_rev_b.tcl --moved '$(MOVED_PINS)'
+target_case_rev_b_pins_fails := pins.moved_off_west_edge pins.moved_top_um pins.moved_out_of_order pins.others_changed
+target_case_rev_b_instances = instances --lef $(TARGET_LEFS) $(TARGET_CASES)/partitions.lef \
+  --reference $(TARGET_REV_B_CASES)/rev_a.def --top $(TARGET_REV_B_CASES)/rev_b.def
+target_case_rev_b_instances_fails := eco.added_and_moved eco.clock_cells_changed eco.clock_nets_changed \
+  eco.partitions_changed eco.in_partition
+
+.PHONY: check-targets-rev_b check-targets-rev_b-fails
+check-targets-rev_b: check-targets-rev_b-fails
+	@mkdir -p $(TARGETS_REV_B)
+	@failed=0; \
+	$(foreach check,$(TARGET_REV_B_RUNS),$(TARGET_CHECK) $(check) $(target_rev_b_$(check)) > $(TARGETS_REV_B)/$(check).log 2>&1 || \
+	  failed=$$((failed + 1)); cat $(TARGETS_REV_B)/$(check).log;) \
+	echo "check_targets of revision B: $$failed of $(words $(TARGET_REV_B_RUNS)) checks failed"; \
+	[ $$failed -eq 0 ]
+
+check-targets-rev_b-fails: $(TARGET_CASES)/eco_cells.py
+	@python3 $(TARGET_CASES)/eco_cells.py --out $(TARGET_REV_B_CASES)
+	$(call target_cases,$(TARGET_REV_B_CASE_RUNS))
 
 # MODELS
 .PHONY: model
