@@ -270,40 +270,52 @@ chain_files = --out $(1)/chains.txt --table $(1)/scan_chains.svh --instance $(1)
 .PHONY: scan-shift scan-shift-fails $(foreach level,$(LEVELS),scan-shift-$(level))
 scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level)) scan-shift-fails
 
+# $(call scan_shift,NAME,TOP,NETLISTS)
+define scan_shift
+@$(call need_files,$(3))
+@rm -rf $(SIM)/scan_$(1) && mkdir -p $(SIM)/scan_$(1)
+@echo "$(1): scan shift of $(3)"
+@$(call trace_chains,$(2),$(3),$(call chain_files,$(SIM)/scan_$(1))) > /dev/null || \
+  { cat $(SIM)/scan_$(1)/chains.txt; exit 1; }
+@$(call simulate,scan_shift_tb,$(SIM)/scan_$(1),$(CELL_MODELS) $(SRAM_MODELS) $(3) tb/scan_shift_tb.sv); \
+status=$$?; grep '^ERROR\|^scan_shift: chain [0-9]* length\|^scan_shift: all' $(SIM)/scan_$(1)/sim.log; \
+[ $$status -eq 0 ] && grep -q '^scan_shift: all [0-9]* chains passed' $(SIM)/scan_$(1)/sim.log
+endef
+
 $(foreach level,$(LEVELS),scan-shift-$(level)): scan-shift-%: $(CELL_MODELS)
-	@$(call need_files,$(SCAN_NETLISTS_$*))
-	@rm -rf $(SIM)/scan_$* && mkdir -p $(SIM)/scan_$*
-	@echo "$*: scan shift of $(SCAN_NETLISTS_$*)"
-	@$(call trace_chains,$*,$(SCAN_NETLISTS_$*),$(call chain_files,$(SIM)/scan_$*)) > /dev/null || \
-	  { cat $(SIM)/scan_$*/chains.txt; exit 1; }
-	@$(call simulate,scan_shift_tb,$(SIM)/scan_$*,$(CELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLISTS_$*) tb/scan_shift_tb.sv); \
-	status=$$?; grep '^ERROR\|^scan_shift: chain [0-9]* length\|^scan_shift: all' $(SIM)/scan_$*/sim.log; \
-	[ $$status -eq 0 ] && grep -q '^scan_shift: all [0-9]* chains passed' $(SIM)/scan_$*/sim.log
+	$(call scan_shift,$*,$*,$(SCAN_NETLISTS_$*))
 
 # A copy of the bank's netlist in which one chain skips a flop must fail the trace at that chain, and,
 # shifted against the intact netlist's chain table, fail at that chain alone.
 SCAN_BROKEN := $(SIM)/scan_broken
 SCAN_BROKEN_CHAIN := 1
 
+# $(call scan_broken,FOLDER,TOP,NETLISTS,CHAIN), the first netlist broken and the others read as they are
+define scan_broken
+@$(call need_files,$(3))
+@rm -rf $(1) && mkdir -p $(1)
+@$(call trace_chains,$(2),$(3),$(call chain_files,$(1))) > /dev/null
+@$(call trace_chains,$(2),$(3),--break-chain $(4) --broken $(1)/$(notdir $(firstword $(3))))
+@$(call trace_chains,$(2),$(1)/$(notdir $(firstword $(3))) $(wordlist 2,$(words $(3)),$(3)),) > $(1)/trace.txt; \
+status=$$?; \
+if [ $$status -ne 1 ]; then echo "scan_chains passed the broken netlist (exit $$status)"; exit 1; fi; \
+grep '^error: ' $(1)/trace.txt; \
+grep -q '^error: $(2): chain $(4): net .* reaches flop .*, flop ' $(1)/trace.txt || \
+  { echo "scan_chains missed the fork in chain $(4)"; exit 1; }
+@if $(call simulate,scan_shift_tb,$(1),$(CELL_MODELS) $(SRAM_MODELS) $(1)/$(notdir $(firstword $(3))) \
+  $(wordlist 2,$(words $(3)),$(3)) tb/scan_shift_tb.sv); \
+then echo "the shift passed the broken netlist"; exit 1; fi; \
+grep '^scan_shift: chain [0-9]* length' $(1)/sim.log; \
+chains=$$(grep -c '^scan_shift: chain [0-9]* length' $(1)/sim.log); \
+passed=$$(grep -c '^scan_shift: chain [0-9]* length .* pass$$' $(1)/sim.log); \
+grep -q '^scan_shift: chain $(4) length .* FAIL$$' $(1)/sim.log && \
+  [ $$chains -gt 1 ] && [ $$passed -eq $$((chains - 1)) ] || \
+  { echo "the shift did not fail at chain $(4) alone"; exit 1; }
+@echo "scan shift fails on the broken chain $(4) of $(2) as it should"
+endef
+
 scan-shift-fails: $(CELL_MODELS)
-	@$(call need_files,$(SCAN_NETLISTS_wqe_bank))
-	@rm -rf $(SCAN_BROKEN) && mkdir -p $(SCAN_BROKEN)
-	@$(call trace_chains,wqe_bank,$(SCAN_NETLISTS_wqe_bank),$(call chain_files,$(SCAN_BROKEN))) > /dev/null
-	@$(call trace_chains,wqe_bank,$(SCAN_NETLISTS_wqe_bank),--break-chain $(SCAN_BROKEN_CHAIN) --broken $(SCAN_BROKEN)/wqe_bank.v)
-	@$(call trace_chains,wqe_bank,$(SCAN_BROKEN)/wqe_bank.v,) > $(SCAN_BROKEN)/trace.txt; status=$$?; \
-	if [ $$status -ne 1 ]; then echo "scan_chains passed the broken netlist (exit $$status)"; exit 1; fi; \
-	grep '^error: ' $(SCAN_BROKEN)/trace.txt; \
-	grep -q '^error: wqe_bank: chain $(SCAN_BROKEN_CHAIN): net .* reaches flop .*, flop ' $(SCAN_BROKEN)/trace.txt || \
-	  { echo "scan_chains missed the fork in chain $(SCAN_BROKEN_CHAIN)"; exit 1; }
-	@if $(call simulate,scan_shift_tb,$(SCAN_BROKEN),$(CELL_MODELS) $(SRAM_MODELS) $(SCAN_BROKEN)/wqe_bank.v tb/scan_shift_tb.sv); \
-	then echo "the shift passed the broken netlist"; exit 1; fi; \
-	grep '^scan_shift: chain [0-9]* length' $(SCAN_BROKEN)/sim.log; \
-	chains=$$(grep -c '^scan_shift: chain [0-9]* length' $(SCAN_BROKEN)/sim.log); \
-	passed=$$(grep -c '^scan_shift: chain [0-9]* length .* pass$$' $(SCAN_BROKEN)/sim.log); \
-	grep -q '^scan_shift: chain $(SCAN_BROKEN_CHAIN) length .* FAIL$$' $(SCAN_BROKEN)/sim.log && \
-	  [ $$chains -gt 1 ] && [ $$passed -eq $$((chains - 1)) ] || \
-	  { echo "the shift did not fail at chain $(SCAN_BROKEN_CHAIN) alone"; exit 1; }
-	@echo "scan shift fails on the broken chain $(SCAN_BROKEN_CHAIN) as it should"
+	$(call scan_broken,$(SCAN_BROKEN),wqe_bank,$(SCAN_NETLISTS_wqe_bank),$(SCAN_BROKEN_CHAIN))
 
 # Four states from X on the top's RTL and on the synthesized netlists. No control output may be X or Z
 # after reset, and the stand-in in tests/cases, whose cons_ready flop has no reset, must fail on it alone.
@@ -404,7 +416,7 @@ $(foreach level,$(LEVELS),early-$(level)): early-%: $$(EARLY_INPUT_$$*)
 # Every step runs, so one run shows every failure; the last line counts them. Coverage joins the bench
 # from RTL freeze on. The bank goes on to its final netlist for the scan shift.
 CI_STEPS := bench place-wqe_bank equivalence-wqe_bank $(foreach level,$(LEVELS),early-$(level)) check-floorplan \
-  four-state check-targets-fails final-wqe_bank scan-shift-wqe_bank scan-shift-fails
+  four-state check-targets-fails check-targets-rev_b-fails final-wqe_bank scan-shift-wqe_bank scan-shift-fails
 
 .PHONY: ci bench
 # The mutants repeat the bench's runs, so they share its build and take the flow's cores.
@@ -688,15 +700,20 @@ check-targets: check-targets-fails
 	echo "check_targets: $$failed of $(words $(TARGET_RUNS)) checks failed ($(TARGET_STAGE))"; \
 	[ $$failed -eq 0 ]
 
+# $(call target_cases,CASES)
+define target_cases
+@mkdir -p $(TARGETS)
+@$(foreach case,$(1),$(TARGET_CHECK) $(target_case_$(case)) > $(TARGETS)/case_$(case).log 2>&1; \
+  status=$$?; failures=$$(sed -n 's/^target: \([^ ]*\) .* fail$$/\1/p' $(TARGETS)/case_$(case).log | LC_ALL=C sort -u | xargs); \
+  if [ $$status -ne 1 ] || [ "$$failures" != "$(sort $(target_case_$(case)_fails))" ]; then \
+    echo "check_targets case $(case): exit $$status, failed on '$$failures', not on '$(sort $(target_case_$(case)_fails))'"; \
+    exit 1; \
+  fi;) \
+echo "check_targets fails on every case of $(1) as it should"
+endef
+
 check-targets-fails:
-	@mkdir -p $(TARGETS)
-	@$(foreach case,$(TARGET_CASE_RUNS),$(TARGET_CHECK) $(target_case_$(case)) > $(TARGETS)/case_$(case).log 2>&1; \
-	  status=$$?; failures=$$(sed -n 's/^target: \([^ ]*\) .* fail$$/\1/p' $(TARGETS)/case_$(case).log | LC_ALL=C sort -u | xargs); \
-	  if [ $$status -ne 1 ] || [ "$$failures" != "$(sort $(target_case_$(case)_fails))" ]; then \
-	    echo "check_targets case $(case): exit $$status, failed on '$$failures', not on '$(sort $(target_case_$(case)_fails))'"; \
-	    exit 1; \
-	  fi;) \
-	echo "check_targets fails on every case in $(TARGET_CASES) as it should"
+	$(call target_cases,$(TARGET_CASE_RUNS))
 
 # SIGN-OFF
 # The whole sign-off from a clean checkout. Every level is built to GDS, the partitions first and side by
@@ -786,6 +803,141 @@ final-wqe_cache_rev_b: $(ECO)/final/wqe_cache.def $(ECO)/final/wqe_cache.v $(ECO
 # The RTL of revision B is that of revision A, so the synthesis hints of revision A serve.
 equivalence-wqe_cache_rev_b: $(ECO)/final/wqe_cache.v
 	$(call top_equivalence,wqe_cache_rev_b/eqcheck,wqe_cache,$(wqe_cache_RTL),$(PARTITIONS),$(BUILD)/wqe_cache/stages,$<)
+
+# REVISION B CHECKS
+# Revision B's final top is held to revision A's own checks, with the partitions as they are: flat timing
+# on its functional constraints, the scan shift, the four-state run on its gates and its targets, each with
+# a bad input of its own. Revision B's final files are only read here.
+
+# FLAT TIMING OF REVISION B
+# The functional mode takes revision B's port budgets, the shift mode the common shift constraints.
+FLAT_REV_B := $(BUILD)/flat_timing_rev_b
+FLAT_REV_B_NETLISTS := $(ECO)/final/wqe_cache.v $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final/$(level).v)
+FLAT_PARTITION_SPEF := $(foreach item,$(FLAT_SPEF),$(if $(findstring =,$(item)),$(item)))
+FLAT_REV_B_SPEF := $(ECO)/final/wqe_cache.spef $(FLAT_PARTITION_SPEF)
+FLAT_REV_B_SDC := func=$(ECO_SDC) shift=constraints/wqe_cache_shift.sdc
+FLAT_REV_B_INPUTS := $(FLAT_REV_B_NETLISTS) $(foreach item,$(FLAT_REV_B_SPEF),$(lastword $(subst =, ,$(item)))) \
+  scripts/flat_timing.tcl $(ECO_SDC) $(wqe_cache_SDC) constraints/wqe_cache_shift.sdc
+
+# $(call flat_run_rev_b,MODE,CORNER,SDC,SPEF,LOG)
+define flat_run_rev_b
+TOP=wqe_cache MODE=$(1) CORNER=$(2) SDC=$(3) NETLISTS="$(FLAT_REV_B_NETLISTS)" SPEF="$(4)" ESTIMATE=0 \
+  REPORTS=$(basename $(5)) $(call flat_timing,$(5))
+endef
+
+.PHONY: flat-timing-rev_b flat-timing-rev_b-fails
+flat-timing-rev_b: $(FLAT_REV_B_INPUTS) flat-timing-rev_b-fails
+	@runs=0; failed=0; \
+	for pair in $(FLAT_REV_B_SDC); do \
+	  mode=$${pair%%=*}; sdc=$${pair#*=}; \
+	  for corner in $(FLAT_CORNERS); do \
+	    $(call flat_run_rev_b,$${mode},$${corner},$${sdc},$(FLAT_REV_B_SPEF),$(FLAT_REV_B)/$${mode}_$${corner}.log); \
+	    status=$$?; grep -E '^(flat|error|note):' $(FLAT_REV_B)/$${mode}_$${corner}.log; \
+	    runs=$$((runs + 1)); [ $$status -eq 0 ] || failed=$$((failed + 1)); \
+	  done; \
+	done; \
+	echo "flat timing of revision B: $$failed of $$runs runs failed"; \
+	[ $$failed -eq 0 ]
+
+# Revision A's parasitics of the top, read with revision B's netlist, leave the nets that the ECO added
+# without parasitics and name nets that it removed, so the check must stop on the top.
+FLAT_REV_B_CASE_SPEF := $(top_spef_final) $(FLAT_PARTITION_SPEF)
+
+flat-timing-rev_b-fails: $(FLAT_REV_B_INPUTS) $(top_spef_final)
+	@mkdir -p $(FLAT_REV_B)
+	@$(call flat_run_rev_b,func,ss,$(ECO_SDC),$(FLAT_REV_B_CASE_SPEF),$(FLAT_REV_B)/case_stale_top.log); status=$$?; \
+	grep -E '^(flat|error):' $(FLAT_REV_B)/case_stale_top.log; \
+	if [ $$status -ne 1 ]; then echo "flat timing of revision B passed on revision A's top parasitics (exit $$status)"; exit 1; fi; \
+	grep -q '^flat: unannotated_nets\.wqe_cache func ss [1-9]' $(FLAT_REV_B)/case_stale_top.log && \
+	grep -q '^error: nets without parasitics, by level: wqe_cache [1-9]' $(FLAT_REV_B)/case_stale_top.log && \
+	grep -q '^flat: result func ss FAIL$$' $(FLAT_REV_B)/case_stale_top.log || \
+	  { echo "flat timing of revision B failed without naming the top's unannotated nets"; exit 1; }; \
+	echo "flat timing of revision B fails on revision A's top parasitics as it should"
+
+# SCAN SHIFT OF REVISION B
+# Every chain of revision B's final netlist with the partitions' final netlists. The broken copy skips a
+# flop of the first chain of the top's own flops.
+SCAN_NETLISTS_rev_b := $(ECO)/final/wqe_cache.v $(SCAN_NETLISTS_wqe_bank) $(SCAN_NETLISTS_wqe_fetch)
+SCAN_BROKEN_REV_B := $(SIM)/scan_broken_rev_b
+SCAN_BROKEN_REV_B_CHAIN := 19
+
+.PHONY: scan-shift-rev_b scan-shift-rev_b-fails
+scan-shift-rev_b: $(CELL_MODELS) scan-shift-rev_b-fails
+	$(call scan_shift,rev_b,wqe_cache,$(SCAN_NETLISTS_rev_b))
+
+scan-shift-rev_b-fails: $(CELL_MODELS)
+	$(call scan_broken,$(SCAN_BROKEN_REV_B),wqe_cache,$(SCAN_NETLISTS_rev_b),$(SCAN_BROKEN_REV_B_CHAIN))
+
+# FOUR STATES ON REVISION B
+# Revision B's final netlist with the partitions' final netlists, from X. In the bad copy the port buffer of
+# rdreq_valid, which the ECO moved, has its input open. The run must fail on rdreq_valid and on rdreq_tag
+# alone, since the bench judges the tag whenever the valid is not low.
+FOUR_STATE_REV_B := $(SRAM_MODELS) $(SCAN_NETLISTS_rev_b)
+FOUR_STATE_REV_B_CASE := $(SIM)/four_state_rev_b_case
+FOUR_STATE_REV_B_PORT := rdreq_valid
+FOUR_STATE_REV_B_FAILURES := rdreq_tag rdreq_valid
+
+.PHONY: four-state-rev_b four-state-rev_b-fails
+four-state-rev_b: $(CELL_MODELS) four-state-rev_b-fails
+	$(call four_state,gates_rev_b,$(FOUR_STATE_REV_B))
+
+four-state-rev_b-fails: $(CELL_MODELS) scripts/open_port_driver.py
+	@$(call need_files,$(FOUR_STATE_REV_B))
+	@rm -rf $(FOUR_STATE_REV_B_CASE) && mkdir -p $(FOUR_STATE_REV_B_CASE)
+	@python3 scripts/open_port_driver.py --netlist $(ECO)/final/wqe_cache.v --port $(FOUR_STATE_REV_B_PORT) \
+	  --out $(FOUR_STATE_REV_B_CASE)/wqe_cache.v
+	@if $(call simulate,four_state_tb,$(FOUR_STATE_REV_B_CASE),$(CELL_MODELS) \
+	  $(filter-out $(ECO)/final/wqe_cache.v,$(FOUR_STATE_REV_B)) $(FOUR_STATE_REV_B_CASE)/wqe_cache.v tb/four_state_tb.sv); \
+	then echo "the four-state run passed an open input on $(FOUR_STATE_REV_B_PORT)"; exit 1; fi; \
+	grep '^four_state: .*X or Z' $(FOUR_STATE_REV_B_CASE)/sim.log; \
+	failures=$$(sed -n 's/^four_state: \([a-z_]*\) X or Z .*/\1/p' $(FOUR_STATE_REV_B_CASE)/sim.log | LC_ALL=C sort | xargs); \
+	[ "$$failures" = "$(FOUR_STATE_REV_B_FAILURES)" ] && \
+	  grep -q 'unknown control outputs after reset: $(words $(FOUR_STATE_REV_B_FAILURES))$$' $(FOUR_STATE_REV_B_CASE)/sim.log || \
+	  { echo "the four-state run failed on '$$failures', not on '$(FOUR_STATE_REV_B_FAILURES)'"; exit 1; }
+	@echo "four-state run of revision B fails on an open input on $(FOUR_STATE_REV_B_PORT) as it should"
+
+# TARGETS OF REVISION B
+# Revision B's pins and cells against revision A's final DEF, and the targets that its top can move:
+# channels, aspect, SLVT share and the skew of its flat timing.
+TARGETS_REV_B := $(TARGETS)/rev_b
+TARGET_REV_A_DEF := $(BUILD)/wqe_cache/final/wqe_cache.def
+TARGET_REV_B_DEF := $(ECO)/final/wqe_cache.def
+TARGET_PARTITION_LEFS = $(foreach level,$(PARTITIONS),$(call target_lef,$(level)))
+MOVED_PINS := rdreq_*
+TARGET_REV_B_RUNS := pins instances channels aspect slvt skew
+target_rev_b_pins = --reference $(TARGET_REV_A_DEF) --top $(TARGET_REV_B_DEF) --pins flow/wqe_cache/pins_rev_b.tcl \
+  --moved '$(MOVED_PINS)'
+target_rev_b_instances = --lef $(TARGET_LEFS) $(TARGET_PARTITION_LEFS) --reference $(TARGET_REV_A_DEF) --top $(TARGET_REV_B_DEF)
+target_rev_b_channels = --top $(TARGET_REV_B_DEF) --partition-lef $(TARGET_PARTITION_LEFS)
+target_rev_b_aspect = --top $(TARGET_REV_B_DEF)
+target_rev_b_slvt = --lef $(TARGET_LEFS) --top wqe_cache=$(TARGET_REV_B_DEF) \
+  $(foreach level,$(PARTITIONS),--level $(level)=$(call target_def,$(level)))
+target_rev_b_skew = --log $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_REV_B)/$(mode)_$(corner).log))
+
+# The pin case moves one host read pin north of the quarter and one to the east edge, swaps two and shifts
+# another pin by a track. The cell case is written by its script into the build folder.
+TARGET_REV_B_CASES := $(TARGETS_REV_B)/cases
+TARGET_REV_B_CASE_RUNS := rev_b_pins rev_b_instances
+target_case_rev_b_pins = pins --reference $(TARGET_CASES)/pins_rev_a.def --top $(TARGET_CASES)/pins_moved.def \
+  --pins flow/wqe_cache/pins_rev_b.tcl --moved '$(MOVED_PINS)'
+target_case_rev_b_pins_fails := pins.moved_off_west_edge pins.moved_top_um pins.moved_out_of_order pins.others_changed
+target_case_rev_b_instances = instances --lef $(TARGET_LEFS) $(TARGET_CASES)/partitions.lef \
+  --reference $(TARGET_REV_B_CASES)/rev_a.def --top $(TARGET_REV_B_CASES)/rev_b.def
+target_case_rev_b_instances_fails := eco.added_and_moved eco.clock_cells_changed eco.clock_nets_changed \
+  eco.partitions_changed eco.in_partition
+
+.PHONY: check-targets-rev_b check-targets-rev_b-fails
+check-targets-rev_b: check-targets-rev_b-fails
+	@mkdir -p $(TARGETS_REV_B)
+	@failed=0; \
+	$(foreach check,$(TARGET_REV_B_RUNS),$(TARGET_CHECK) $(check) $(target_rev_b_$(check)) > $(TARGETS_REV_B)/$(check).log 2>&1 || \
+	  failed=$$((failed + 1)); cat $(TARGETS_REV_B)/$(check).log;) \
+	echo "check_targets of revision B: $$failed of $(words $(TARGET_REV_B_RUNS)) checks failed"; \
+	[ $$failed -eq 0 ]
+
+check-targets-rev_b-fails: $(TARGET_CASES)/eco_cells.py
+	@python3 $(TARGET_CASES)/eco_cells.py --out $(TARGET_REV_B_CASES)
+	$(call target_cases,$(TARGET_REV_B_CASE_RUNS))
 
 # MODELS
 .PHONY: model
