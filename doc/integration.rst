@@ -1,7 +1,7 @@
 WQE cache integration
 =====================
 
-The chip top places ``wqe_cache`` as one hard block of 300.4 x 390.4 um (run 11 in ``runs/runs.rst``)
+The chip top places ``wqe_cache`` as one hard block of 301.698 x 392.310 um (the frozen outline)
 between the PCIe DMA engine on its west side and the transmit packet engine on its east side, with the
 AHB-Lite register bus above it. Its ports and protocols are specified in :doc:`interface` and its
 design in :doc:`plan`. This note gives what the chip top needs beyond them.
@@ -154,68 +154,136 @@ first synchronizer stage within 1 ns of the pin.
 Pins
 ----
 
-Pins of the west and east edges are on M4 and M6, those of the north and south edges on M5 and M7.
-Each group below lies inside its span and in the order given, south to north on the west and east edges
-and west to east on the north and south edges. Spans are measured from the die's south-west corner on
-the die of run 11.
+Pins of the west and east edges are on M4 and M6, those of the north and south edges on M5. Each group
+below is placed in the order given, south to north on the west and east edges and west to east on the
+north and south edges, at a pitch of 0.096 um on its layer. Positions are pin centers in um from the die's
+south-west corner, on the final DEF of revision A. :doc:`pins_rev_a` lists every pin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 24 48
+   :widths: 8 22 8 52
 
    * - Edge
-     - Span
+     - Extent
+     - Layer
      - Pins in order
    * - west
-     - 343.6 to 382.6 um
+     - 345.324 to 347.916 um
+     - M4
      - ``db_pi[0]`` to ``db_pi[15]``, ``db_queue[0]`` to ``db_queue[9]``, ``db_ready``, ``db_valid``
    * - west
-     - 218.6 to 335.8 um
+     - 254.736 to 288.656 um
+     - M6
      - ``cpl_valid``, ``cpl_tag[0]`` to ``cpl_tag[5]``, ``cpl_beat[0]``, ``cpl_beat[1]``, ``cpl_credit``,
-       ``cpl_data[511]`` down to ``cpl_data[256]``
+       ``cpl_data[256]`` to ``cpl_data[511]``
    * - west
-     - 179.6 to 210.8 um (revision A)
+     - 180.492 to 186.156 um (revision A)
+     - M4
      - ``rdreq_addr[0]`` to ``rdreq_addr[51]``, ``rdreq_ready``, ``rdreq_tag[0]`` to ``rdreq_tag[5]``,
        ``rdreq_valid``
    * - west
-     - 105.4 to 175.7 um
-     - ``cpl_data[255]`` down to ``cpl_data[0]``
+     - 151.980 to 176.460 um
+     - M4
+     - ``cpl_data[0]`` to ``cpl_data[255]``
    * - east
-     - 218.6 to 351.4 um
+     - 219.756 to 245.580 um
+     - M4
      - ``desc_resp``, ``desc_hit``, ``desc_valid``, ``desc_last``, ``desc_queue[0]`` to
-       ``desc_queue[9]``, ``desc_data[511]`` down to ``desc_data[256]``
+       ``desc_queue[9]``, ``desc_data[256]`` to ``desc_data[511]``
    * - east
-     - 179.6 to 210.8 um
+     - 194.704 to 196.112 um
+     - M6
      - ``cons_queue[0]`` to ``cons_queue[9]``, ``cons_ready``, ``cons_valid``
    * - east
-     - 39.0 to 175.7 um
-     - ``desc_data[255]`` down to ``desc_data[0]``
+     - 151.980 to 176.460 um
+     - M4
+     - ``desc_data[0]`` to ``desc_data[255]``
    * - north
-     - above the fetch partition, about 109 to 191 um
+     - 146.988 to 156.396 um
+     - M5
      - ``hclk``, ``hresetn``, then ``ahb_addr``, ``ahb_burst``, ``ahb_prot``, ``ahb_rdata``,
        ``ahb_ready``, ``ahb_readyout``, ``ahb_resp``, ``ahb_sel``, ``ahb_size``, ``ahb_trans``,
        ``ahb_wdata``, ``ahb_write``, each bus from bit 0 up
    * - south
-     - below the west bank column
-     - scan pairs 19, 20, 21, 0, 1, 2, 6, 7, 8, 22, 23
-   * - south
-     - below the fetch partition
-     - scan pairs 24, 12, 13, 14, then ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, then scan pairs
-       15, 16, 17, 18, 27, 25
-   * - south
-     - below the east bank column
-     - scan pairs 3, 4, 5, 9, 10, 11, 26
+     - 95.724 to 205.164 um
+     - M5
+     - scan pairs 19, 20, 21, 0, 1, 2, 6, 7, 8, 22, 23 below the west bank column; scan pairs 24, 12, 13,
+       14, then ``clk`` (151.500 um), ``rst_n``, ``test_mode``, ``scan_en``, then scan pairs 15, 16, 17,
+       18, 27, 25 below the fetch partition; scan pairs 3, 4, 5, 9, 10, 11, 26 below the east bank column
 
-A scan pair is ``scan_in[b]`` followed by ``scan_out[b]``. The placed pins of each revision, with their
-layers and positions, are listed in :doc:`pins_rev_a` (generated from the final DEF).
+A scan pair is ``scan_in[b]`` followed by ``scan_out[b]``. The supplies ``VDD`` and ``VSS`` are the
+top's M7 straps.
 
-Revision B moves only the host read pins, in the same order, to 15.6 to 85.9 um of the west edge, inside
-the ECO region of the west strip's southern quarter. Every other pin stays where revision A has it. The
-completion and host read budgets tighten to 550 ps, the clock tree is frozen, and at most 1,500
-instances may be added or moved, none inside a bank. The ECO region holds spare gates and clocked spare
-flops for the moved pins' buffers and any new flops (:doc:`plan`, Revision B provisions). The revision
-is chosen by ``REVISION`` in the Makefile, which selects ``flow/wqe_cache/pins_rev_a.tcl`` or
-``pins_rev_b.tcl``.
+Revisions
+---------
+
+Revision B is an I/O ECO of revision A's routed top (``eco/``). At the chip top it differs only in these
+points, and both revisions ship.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - Host read pins (``rdreq_*``, 60 pins)
+     - west edge, 180.492 to 186.156 um
+     - west edge, southern quarter, same order and layer (``doc/pins_rev_b.rst``, written by ``make
+       pin-tables`` once revision B is built)
+   * - Completion inputs (``cpl_valid``, ``cpl_tag``, ``cpl_beat``, ``cpl_data``)
+     - 450 ps external delay
+     - 550 ps
+   * - Host read outputs (``rdreq_valid``, ``rdreq_addr``, ``rdreq_tag``)
+     - 400 ps
+     - 550 ps
+   * - ``cpl_credit`` and ``rdreq_ready``
+     - 450 ps and 400 ps
+     - unchanged, since the DMA engine's revision changes only the completion input and host read output
+       directions
+   * - Views
+     - ``build/handoff/rev_a/``
+     - ``build/handoff/rev_b/``: new LEF, Liberty, netlist, SPEF, GDS and functional SDC
+   * - Partitions, clock tree, every other pin
+     - as built
+     - unchanged
+
+Placing the block twice
+-----------------------
+
+The NIC carries one block per 400G port. Each copy is one hard macro of the same views, and the chip top
+may place it in R0, MX, MY or R180. A quarter turn is not allowed, because the partitions' SRAMs would
+turn with it across the FinFET poly direction and their M4 pins would face the wrong way. The die height is
+1,453 rows of 0.27 um and the width 5,587 sites of 0.054 um, so every orientation keeps the block on the
+chip's row and site grid when its origin is on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Orientation
+     - Edges
+     - Order along the edges
+   * - R0
+     - DMA engine side west, packet engine side east, AHB-Lite north, clock and test south
+     - as listed above
+   * - MY
+     - DMA engine side east, packet engine side west
+     - unchanged on the east and west edges, reversed on the north and south edges
+   * - MX
+     - AHB-Lite south, clock and test north
+     - reversed on the east and west edges: doorbells come lowest, and revision B's host read pins lie in
+       the northern quarter
+   * - R180
+     - DMA engine side east, packet engine side west, AHB-Lite south
+     - reversed on every edge
+
+Two copies that share a DMA engine between them can face it with their DMA sides, one in R0 to its east
+and one in MY to its west, which keeps each copy's packet engine on its outer side. Two copies stacked on
+one side of the DMA engine can both be R0, or the lower one MX so that both AHB-Lite edges face the gap
+between them. Each copy has its own ``clk`` tree, so the chip top balances the two ``clk`` pins only as far
+as its own paths between the copies need, and the port budgets count from each copy's mean register
+arrival (``wqe_cache_CORNER.clocks`` in the hand-off).
 
 Power enters on the top's M7 mesh (0.544 um straps at a pitch of 8.64 um), which feeds the M6 straps and
 through them the partitions' M5 straps.
@@ -238,12 +306,12 @@ flops, so one load of the longest chain takes about 11 us at 100 MHz.
      - Owner
      - Chains
      - Clock
-     - Flops (record)
+     - Flops (run 33)
    * - [2:0]
      - ``u_bank0``
      - 3
      - ``clk``
-     - 3,382 per bank (``runs/02_bank_repair.rst``)
+     - 1,157, 1,157 and 1,156 (3,470 per bank)
    * - [5:3]
      - ``u_bank1``
      - 3
@@ -263,32 +331,32 @@ flops, so one load of the longest chain takes about 11 us at 100 MHz.
      - ``u_fetch``
      - 7
      - ``clk``
-     - 1,108 or 1,109 each (``runs/03_fetch_outline.rst``)
+     - 1,130 or 1,131 each (7,914)
    * - [23:19]
      - top, west of the center column
      - 5
      - ``clk``
-     - 2,514 (run 11, ``runs/04_top_outline.rst``)
+     - 563, 563, 564, 563 and 563 (2,816)
    * - [24]
-     - top, above the fetch partition
-     - 1
-     - ``clk``
-     - 540 (run 11)
-   * - [25]
      - top, below the fetch partition
      - 1
      - ``clk``
-     - 427 (run 11)
+     - 549
+   * - [25]
+     - top, above the fetch partition
+     - 1
+     - ``clk``
+     - 674
    * - [26]
      - top, east of the center column
      - 1
      - ``clk``
-     - 579 (run 11)
+     - 543
    * - [27]
      - top
      - 1
      - ``hclk``
-     - the ``hclk`` flops
+     - 96
 
 The stitch of each build writes the chain map of each level (``scan_chains.txt`` in the level's build
 folder) with every chain's flops in order from ``scan_in`` and its count of inverting stages, which the

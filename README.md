@@ -63,7 +63,7 @@ other estimates in each report.
 | Utilization at final | bank 52%, fetch 54% (within 2 points) | bank 53.5%, fetch 53.8% | `check_targets.py utilization` |
 | Outline | about 1.3 times as tall as wide | 301.698 x 392.310 um, 1.30 | `check_targets.py aspect` |
 | Channels between partitions | at most 12 um | 11.970 to 11.988 um | `check_targets.py channels` |
-| top 7.9%, bank 12.9%, fetch 8.5%, 10.1% over the hierarchy share of cells | at most 32% | top 7.9%, bank 12.9%, fetch 8.5%, 10.1% over the hierarchy | `check_targets.py slvt` |
+| SLVT share of cells | at most 32% | top 7.9%, bank 12.9%, fetch 8.5%, 10.1% over the hierarchy | `check_targets.py slvt` |
 | Static IR drop | 3% per rail, split 1.5% top and 1.5% partition | bank and fetch pass sign-off's ir check; the top passes too | whole sign-off |
 | Coverage | 90% of lines and branches | 99.4% lines (1,595 of 1,605), 98.9% branches (620 of 627) | `signoff --only coverage` in CI on ff001c6 |
 | Mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; bank 27 of 30, 16 of 20; fetch 27 of 30, 18 of 20 | top mutant check on f866536, whole sign-off on ff0e78d (partitions) |
@@ -86,7 +86,7 @@ estimates, which `signoff/pending` records.
 | `make final-wqe_bank` | One level to its final database, DEF, netlist and GDS (also `wqe_fetch`, `wqe_cache`); `views-wqe_bank` adds a partition's LEF and its SS, TT and FF Liberty |
 | `make place-wqe_bank` | One level through detailed placement |
 | `make flat-timing` | Flat timing of the top with every partition's final netlist and parasitics, both modes at SS and FF, with the skew of `clk` |
-| `make check-targets` | The targets that sign-off does not measure (utilization, channels, aspect, top 7.9%, bank 12.9%, fetch 8.5%, 10.1% over the hierarchy share, bench figures, skew) |
+| `make check-targets` | The targets that sign-off does not measure (utilization, channels, aspect, SLVT share of cells, bench figures, skew) |
 | `make scan-shift` | A pattern through every chain of each level's final netlist, and a broken chain that must fail |
 | `make four-state` | The top's RTL and netlists from X, with no control output unknown after reset |
 | `make bench-four-state` | The bench's twelve runs in the simulator's four states from X, and a run with a flipped bit that must fail |
