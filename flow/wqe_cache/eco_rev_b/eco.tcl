@@ -1,6 +1,7 @@
 # REVISION A RECORD
-# Cells with master, place and orientation, the connections of every net, the clock network and the pin
-# shapes, as a Tcl dictionary. Fillers are left out, since every final fills its rows anew.
+# Cells with master, place and orientation, the connections of every net, the clock network with its
+# wires, and the pins with their shapes and placement status, as a Tcl dictionary. Fillers are left out,
+# since every final fills its rows anew.
 proc eco_record {file} {
   set block [ord::get_db_block]
   set cells {}
@@ -11,12 +12,14 @@ proc eco_record {file} {
   set nets {}
   set clock_nets {}
   set clock_cells {}
+  set clock_wires {}
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set terms [eco_terms $net]
     dict set nets [$net getName] $terms
     if {[$net getSigType] eq "CLOCK"} {
       dict set clock_nets [$net getName] $terms
+      dict set clock_wires [$net getName] [eco_wire $net]
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
           lappend clock_cells [[$iterm getInst] getName]
@@ -25,7 +28,8 @@ proc eco_record {file} {
     }
   }
   set stream [open $file w]
-  puts $stream [list cells $cells nets $nets clock_nets $clock_nets clock_cells [lsort -unique $clock_cells] pins [eco_pin_shapes]]
+  puts $stream [list cells $cells nets $nets clock_nets $clock_nets clock_cells [lsort -unique $clock_cells] \
+    clock_wires $clock_wires pins [eco_pin_shapes] pin_status [eco_pin_status]]
   close $stream
 }
 
@@ -52,6 +56,123 @@ proc eco_pin_shapes {} {
     }
   }
   return $shapes
+}
+
+proc eco_pin_status {} {
+  set status {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    dict set status [$bterm getName] [lmap bpin [$bterm getBPins] { $bpin getPlacementStatus }]
+  }
+  return $status
+}
+
+# The encoded wire of a net, opcodes and coordinates, which is the same as long as no shape changes.
+proc eco_wire {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set items {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    lappend items [$wire getOpcode $i] [$wire getCoord $i]
+  }
+  return $items
+}
+
+# PIN PLAN
+# The region and pin names of each constraint that a pin file sets, read without placing a pin.
+proc eco_pin_plan {file} {
+  set ::eco_plan {}
+  rename ::set_io_pin_constraint ::eco_set_io_pin_constraint
+  rename ::place_pins ::eco_place_pins
+  proc ::set_io_pin_constraint {args} {
+    if {"-region" ni $args || "-pin_names" ni $args} return
+    lappend ::eco_plan [list [lindex $args [lsearch -exact $args -region]+1] [lindex $args [lsearch -exact $args -pin_names]+1]]
+  }
+  proc ::place_pins {args} {}
+  set failed [catch {uplevel #0 [list source $file]} message]
+  rename ::set_io_pin_constraint {}
+  rename ::place_pins {}
+  rename ::eco_set_io_pin_constraint ::set_io_pin_constraint
+  rename ::eco_place_pins ::place_pins
+  if {$failed} {
+    error "eco_pin_plan: $file: $message"
+  }
+  return $::eco_plan
+}
+
+# Region and ordered names of the constraint in the pin file that holds exactly the moved pins.
+proc eco_moved_plan {file patterns} {
+  set moved [lsort [ports $patterns]]
+  foreach item [eco_pin_plan $file] {
+    lassign $item region names
+    if {[lsort $names] eq $moved} {
+      return $item
+    }
+  }
+  error "eco_moved_plan: no constraint of $file holds exactly the pins $patterns"
+}
+
+# Centers of the pins' first shapes along the edge of a region.
+proc eco_pin_positions {shapes edge names} {
+  set axis [expr {$edge in {left right} ? 2 : 1}]
+  lmap name $names {
+    set box [lindex [dict get $shapes $name] 0]
+    expr {([lindex $box $axis] + [lindex $box $axis+2]) / 2}
+  }
+}
+
+# Failures of the moved pins: each must lie on the edge and inside the span of its region, and the pins
+# must follow the names' order strictly, in the direction that revision A's order takes. A tie fails.
+proc eco_pin_place_failures {record region names} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  lassign [split $region :] edge span
+  lassign [lmap value [split $span -] { expr {round($value * $dbu)} }] low high
+  set shapes [eco_pin_shapes]
+  set failures {}
+  foreach name $names {
+    lassign [lindex [dict get $shapes $name] 0] layer x0 y0 x1 y1
+    switch $edge {
+      left { set inside [expr {$x0 == [$die xMin] && $y0 >= $low && $y1 <= $high}] }
+      right { set inside [expr {$x1 == [$die xMax] && $y0 >= $low && $y1 <= $high}] }
+      bottom { set inside [expr {$y0 == [$die yMin] && $x0 >= $low && $x1 <= $high}] }
+      top { set inside [expr {$y1 == [$die yMax] && $x0 >= $low && $x1 <= $high}] }
+    }
+    if {!$inside} {
+      lappend failures "pin $name lies outside $region"
+    }
+  }
+  set before [eco_pin_positions [dict get $record pins] $edge $names]
+  set direction [expr {[lindex $before end] > [lindex $before 0] ? 1 : -1}]
+  set after [eco_pin_positions $shapes $edge $names]
+  foreach first [lrange $names 0 end-1] second [lrange $names 1 end] \
+      from [lrange $after 0 end-1] to [lrange $after 1 end] {
+    if {($to - $from) * $direction <= 0} {
+      lappend failures "pins $first and $second are out of order"
+    }
+  }
+  return $failures
+}
+
+# Failures of every pin against revision A: the pins that stay keep their shapes, and every pin keeps its
+# placement status.
+proc eco_pin_failures {record moved} {
+  set failures {}
+  set shapes [eco_pin_shapes]
+  dict for {name before} [dict get $record pins] {
+    if {$name ni $moved && [dict get $shapes $name] ne $before} {
+      lappend failures "pin $name moved"
+    }
+  }
+  set status [eco_pin_status]
+  dict for {name before} [dict get $record pin_status] {
+    if {[dict get $status $name] ne $before} {
+      lappend failures "pin $name is [dict get $status $name], not $before"
+    }
+  }
+  return $failures
 }
 
 # CHANGES AGAINST REVISION A
@@ -193,6 +314,24 @@ proc eco_hold {scope} {
   return $held
 }
 
+# Holds the clock nets, the cells that drive them and every register, for a repair over the whole design.
+proc eco_hold_clock_network {} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {([$iterm isOutputSignal] || [$inst findITerm CLK] ne "NULL") && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
+    }
+  }
+  return $held
+}
+
 proc eco_release {held} {
   foreach object $held {
     $object setDoNotTouch 0
@@ -232,4 +371,266 @@ proc eco_unlock {locked} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+}
+
+# CLOCK NETWORK
+# Clock nets whose wires differ from revision A's.
+proc eco_clock_wire_changes {record} {
+  set block [ord::get_db_block]
+  set changed {}
+  dict for {name wire} [dict get $record clock_wires] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [eco_wire $net] ne $wire} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+# Latest clock arrival at SS and earliest at FF of every register and partition clock pin, in ps.
+proc eco_clock_arrivals {} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+    dict set arrivals [get_full_name $pin] [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+  return $arrivals
+}
+
+# TIMING CHECKS
+# Failures on the wires at hand: setup slack at SS under the floor on a path to or from the ports, and
+# negative hold slack anywhere at FF. Setup missed elsewhere is reported and fails too.
+proc eco_timing_failures {stage ports floor} {
+  global results
+  set port_setup 1e30
+  set port_hold 1e30
+  set worst_port {}
+  foreach port [get_ports $ports] {
+    set setup [get_property $port slack_max]
+    set hold [get_property $port slack_min]
+    if {$setup < $port_setup} {
+      set port_setup $setup
+      set worst_port [get_full_name $port]
+    }
+    set port_hold [expr {min($port_hold, $hold)}]
+  }
+  set setup_ss [sta::worst_slack -max -scene ss]
+  set hold_ff [sta::worst_slack -min -scene ff]
+  set stream [open $results/reports/$stage.slack w]
+  puts $stream [format "port_setup_ps %.1f %s" $port_setup $worst_port]
+  puts $stream [format "port_hold_ps %.1f" $port_hold]
+  puts $stream [format "setup_wns_ps_ss %.1f" $setup_ss]
+  puts $stream [format "hold_wns_ps_ff %.1f" $hold_ff]
+  close $stream
+  puts [format "%s: port setup %.1f ps (%s), port hold %.1f ps, setup at SS %.1f ps, hold at FF %.1f ps" \
+    $stage $port_setup $worst_port $port_hold $setup_ss $hold_ff]
+  set failures {}
+  if {$port_setup < $floor} {
+    lappend failures [format "setup slack %.1f ps at %s, under %.1f" $port_setup $worst_port $floor]
+  }
+  if {$port_hold < 0} {
+    lappend failures [format "hold slack %.1f ps on a port path" $port_hold]
+  }
+  if {$setup_ss < 0} {
+    lappend failures [format "setup slack %.1f ps at SS" $setup_ss]
+  }
+  if {$hold_ff < 0} {
+    lappend failures [format "hold slack %.1f ps at FF" $hold_ff]
+  }
+  return $failures
+}
+
+# PORT BRANCHES
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc eco_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc eco_loads {net} {
+  expr {[llength [$net getBTerms]] + [llength [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]]}
+}
+
+proc eco_center {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The point of the core nearest to a port's pin.
+proc eco_pin_point {bterm} {
+  set core [[ord::get_db_block] getCoreArea]
+  lassign [eco_center [$bterm getBBox]] x y
+  list [expr {min(max($x, [$core xMin]), [$core xMax])}] [expr {min(max($y, [$core yMin]), [$core yMax])}]
+}
+
+# Places a new cell, inside the ECO region where its place lies there. The region holds the spare cells
+# and is closed to other cells, so without this a cell meant for a moved pin is legalized far from it.
+proc eco_new_cell {master name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  eco_join_region $inst
+  return $inst
+}
+
+proc eco_new_net {name} {
+  odb::dbNet_create [ord::get_db_block] $name
+}
+
+proc eco_join_region {inst} {
+  set region [[ord::get_db_block] findRegion eco]
+  if {$region eq "NULL"} return
+  lassign [$inst getLocation] x y
+  foreach box [$region getBoundaries] {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      $region addInst $inst
+      return
+    }
+  }
+}
+
+# Splits the loads of a net that lie more than branch_reach microns from its driver onto a buffer beside
+# the driver, so that a long wire to them does not slow the driver for the near loads. Returns the buffer
+# or nothing.
+proc eco_isolate_far_loads {net name} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set driver [eco_driver $net]
+  lassign [eco_center [[$driver getInst] getBBox]] x0 y0
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [eco_center [[$iterm getInst] getBBox]] x y
+    if {abs($x - $x0) + abs($y - $y0) > $::branch_reach * $dbu} {
+      lappend far [sta::db_to_sta_pin $iterm]
+    }
+  }
+  if {![llength $far]} {
+    return {}
+  }
+  set buffer [insert_buffer -buffer_cell $::branch_isolation_buffer -load_pins $far \
+    -location [list [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]] -buffer_name $name -net_name ${name}_net]
+  sta::sta_to_db_inst $buffer
+}
+
+# Gives a moved output a chain of its own from the cell that feeds it through buffers and inverters, a
+# register or a gate: an inverter where the old path inverts, else a buffer, and a driver beside that
+# cell, a repeater about every branch_spacing microns up the west strip and a buffer at the pin. The
+# feeding cell's far loads go onto a buffer of their own. The old path's cells that then drive nothing
+# are removed. Returns the chain's nets between its cells and the counts of cells added and removed.
+proc eco_output_branch {port} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set net $port_net
+  set inversions 0
+  while {1} {
+    set driver [eco_driver $net]
+    if {$driver eq "NULL"} {
+      error "eco_output_branch: $port has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master]} break
+    if {[string match INV* $master]} {
+      incr inversions
+    }
+    set net [[eco_input $inst] getNet]
+  }
+  set source $net
+  lassign [eco_center [$inst getBBox]] x0 y0
+  lassign [eco_pin_point $bterm] x1 y1
+  set base eco_[string map {[ _ ] {}} $port]
+  set added [llength [eco_isolate_far_loads $source ${base}_far]]
+
+  # The chain
+  set old_driver [eco_driver $port_net]
+  $old_driver disconnect
+  set first [expr {$inversions % 2 ? $::branch_inverter : $::branch_first_buffer}]
+  set run [expr {abs($y1 - $y0) / double($dbu)}]
+  set repeaters [expr {max(0, int(ceil($run / $::branch_spacing)) - 1)}]
+  set places [list [list $x0 $y0 $first] [list $x0 $y0 $::branch_buffer]]
+  for {set k 1} {$k <= $repeaters} {incr k} {
+    lappend places [list $x1 [expr {$y0 + ($y1 - $y0) * $k / double($repeaters + 1)}] $::branch_buffer]
+  }
+  lappend places [list $x1 $y1 $::branch_port_buffer]
+  set nets {}
+  set input $source
+  foreach place $places {
+    lassign $place x y master
+    set cell [eco_new_cell $master ${base}_[incr added] $x $y]
+    [$cell findITerm A] connect $input
+    if {$place eq [lindex $places end]} {
+      set output $port_net
+    } else {
+      set output [eco_new_net ${base}_net$added]
+      lappend nets $output
+    }
+    [$cell findITerm Y] connect $output
+    set input $output
+  }
+
+  # Old path
+  set removed 0
+  set inst [$old_driver getInst]
+  while {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [eco_loads $output]} break
+    set input [[eco_input $inst] getNet]
+    odb::dbInst_destroy $inst
+    incr removed
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    set driver [eco_driver $input]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+  }
+  list [lrange $nets 1 end] $added $removed
+}
+
+# Takes a moved input's buffer to its pin, with a repeater where its wire leaves the west strip toward the
+# middle of its loads if that is more than branch_spacing microns away. Returns the net from the buffer to
+# the repeater.
+proc eco_input_branch {port} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $port]
+  set loads [lmap iterm [[$bterm getNet] getITerms] { $iterm getInst }]
+  if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    error "eco_input_branch: $port does not drive a buffer alone"
+  }
+  set buffer [lindex $loads 0]
+  lassign [eco_pin_point $bterm] x0 y0
+  $buffer setLocation {*}[lmap value [list $x0 $y0] { expr {round($value)} }]
+  eco_join_region $buffer
+  set net [[$buffer findITerm Y] getNet]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [eco_center [[$iterm getInst] getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x1 [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  set y1 [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+  if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) <= $::branch_spacing} {
+    return {}
+  }
+  set base eco_[string map {[ _ ] {}} $port]
+  set repeater [insert_buffer -buffer_cell $::branch_buffer -net [sta::db_to_sta_net $net] \
+    -location [list [expr {$x0 / double($dbu)}] [expr {$y1 / double($dbu)}]] -buffer_name ${base}_1 -net_name ${base}_net1]
+  list [[[sta::sta_to_db_inst $repeater] findITerm A] getNet]
 }

@@ -8,60 +8,100 @@ read_constraints $::env(SDC)
 source flow/scripts/parasitics.tcl
 set record [eco_read_record $results/reports/rev_a.record]
 set block [ord::get_db_block]
+set rules $::env(PLATFORM)/rcx_patterns.rules
+lassign [split $signal_layers -] bottom_layer top_layer
 
-# TOUCHED NETS
-# A net is routed again if it is new, connects other pins than in revision A, or reaches a cell that was
-# added, moved or resized. Every other net keeps its wires, which the router loads as they are.
-set changes [eco_changes $record]
-set changed {}
-foreach kind {added moved resized} {
-  foreach name [dict get $changes $kind] {
-    dict set changed $name 1
+# Nets whose wires are taken up: new ones, those that connect other pins than in revision A, and those
+# that reach a cell added, moved or resized. Every other net keeps its wires, which the router loads as
+# they are.
+proc eco_take_up {record} {
+  set changes [eco_changes $record]
+  set changed {}
+  foreach kind {added moved resized} {
+    foreach name [dict get $changes $kind] {
+      dict set changed $name 1
+    }
   }
-}
-set nets [dict get $record nets]
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set reroute [expr {![dict exists $nets $name] || [eco_terms $net] ne [dict get $nets $name]}]
-  foreach iterm [$net getITerms] {
-    if {$reroute} break
-    set reroute [dict exists $changed [[$iterm getInst] getName]]
-  }
-  if {!$reroute} continue
-  if {[$net getWire] ne "NULL"} {
+  set nets [dict get $record nets]
+  set touched 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set reroute [expr {![dict exists $nets $name] || [eco_terms $net] ne [dict get $nets $name]}]
+    foreach iterm [$net getITerms] {
+      if {$reroute} break
+      set reroute [dict exists $changed [[$iterm getInst] getName]]
+    }
+    if {!$reroute || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
+    incr touched
   }
-  incr touched
+  return $touched
 }
-puts "eco_route: $touched nets routed again"
+
+# The chains of the moved ports run on the upper layers: nets between two buffers or inverters, one of them
+# new, with a single load.
+proc eco_branch_layers {record} {
+  set cells [dict get $record cells]
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2} continue
+    set masters [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+    set new [lmap iterm [$net getITerms] { expr {![dict exists $cells [[$iterm getInst] getName]]} }]
+    if {[llength [lsearch -all -regexp $masters {^(BUF|INV)}]] == 2 && 1 in $new} {
+      lappend nets [$net getName]
+    }
+  }
+  if {[llength $nets]} {
+    set_net_routing -layers $::branch_layers [get_nets $nets]
+  }
+  return [llength $nets]
+}
+
+proc eco_route {} {
+  global bottom_layer top_layer results
+  global_route -allow_congestion
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $results/reports/eco_route.drc -verbose 1
+}
 
 # ROUTING
-lassign [split $signal_layers -] bottom_layer top_layer
-global_route -allow_congestion
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $results/reports/eco_route.drc -verbose 1
+puts "eco_route: [eco_take_up $record] nets routed again, [eco_branch_layers $record] of them on $branch_layers"
+eco_route
 
 # ROUTED REPAIR
 # The estimates of the repair stage leave the changed ports' paths near zero on extracted wires, so
-# their cells are sized once more on the routed design, with the same scope and holds. The repair takes
-# up the wires of the nets it changes, and routing lays them again.
-set rules $::env(PLATFORM)/rcx_patterns.rules
+# their cells are sized once more on the routed design, with the same scope and holds. Hold is repaired to
+# revision A's routed margin on the paths of the moved ports alone, since revision A leaves the completion
+# inputs a few ps under it and hold buffers on them, in a full strip, land far away. What the routing
+# leaves missed elsewhere is repaired to zero with the clock network and the registers held. The nets
+# that the repair changes are routed again.
+set_opt_config -keep_port_buffers $keep_port_buffers -keep_logic 1 -copy_registers off -area_per_period $eco_area_per_period
+extract_parasitics -ext_model_file $rules -for_timing
+read_constraints $::env(SDC)
 set scope [eco_scope $eco_ports]
 set held [eco_hold $scope]
 set locked [eco_lock [lindex $scope 1]]
-set_opt_config -keep_port_buffers $keep_port_buffers
-extract_parasitics -ext_model_file $rules -for_timing
-read_constraints $::env(SDC)
-repair_timing -setup -setup_margin $eco_routed_setup_margin -skip_cell_moves -skip_placing_again -skip_last_gasp
+repair_timing -setup -setup_margin $eco_routed_setup_margin -skip_remap -skip_cell_moves -skip_placing_again \
+  -skip_last_gasp
 eco_unlock $locked
+eco_release $held
+set scope [eco_scope $moved_pins]
+set held [eco_hold $scope]
+set locked [eco_lock [lindex $scope 1]]
+repair_timing -hold -hold_margin $eco_routed_hold_margin -hold_missed_only -skip_remap -skip_cell_moves \
+  -skip_placing_again
+eco_unlock $locked
+eco_release $held
+set held [eco_hold_clock_network]
+set locked [eco_lock {}]
+repair_timing -setup -setup_margin 0 -skip_remap -skip_cell_moves -skip_placing_again -skip_last_gasp
+eco_unlock $locked
+eco_release $held
 eco_legalize $record
 global_connect
-eco_release $held
-global_route -allow_congestion
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $results/reports/eco_route.drc -verbose 1
+puts "eco_route: [eco_take_up $record] nets routed again after the repair, [eco_branch_layers $record] of them on $branch_layers"
+eco_route
 write_db $results/12_route_detail.odb
 
 # CHECKS
@@ -69,16 +109,24 @@ set violations [router_violations $results/reports/eco_route.drc_check]
 set antennas [check_antennas -report_file $results/reports/eco_route.antenna]
 puts "eco_route: router violations $violations, antenna violations $antennas"
 
-extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $rules -for_timing
 read_constraints $::env(SDC)
 report_checks -path_delay max -to [get_ports $eco_ports] -group_path_count 20 -format end -digits 1 \
   > $results/reports/eco_route.ports
 report_checks -path_delay max -from [get_ports $eco_ports] -group_path_count 20 -format end -digits 1 \
   >> $results/reports/eco_route.ports
+report_checks -path_delay min -to [get_ports $eco_ports] -group_path_count 20 -format end -digits 1 -scene ff \
+  >> $results/reports/eco_route.ports
+report_checks -path_delay min -from [get_ports $eco_ports] -group_path_count 20 -format end -digits 1 -scene ff \
+  >> $results/reports/eco_route.ports
 set failures [eco_report eco_route $record]
 lappend failures {*}[report_stage eco_route]
+lappend failures {*}[eco_timing_failures eco_route $eco_ports $eco_port_setup_floor]
 if {$violations} {
   lappend failures "$violations router violations"
+}
+if {$antennas} {
+  lappend failures "$antennas antenna violations"
 }
 if {[llength $failures]} {
   file rename -force $results/12_route_detail.odb $results/12_route_detail.failed.odb
