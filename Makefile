@@ -703,17 +703,18 @@ check-targets-fails:
 # side with their hand-off views, which the top reads. The two partitions' sign-off runs go side by side
 # into their default folders, and the top's follows, since the levels check reads theirs. Each run applies
 # the release bars, which compare its figures with runs/signoff.csv; after a change that moves them, the
-# record is written first by a run of its own (make signoff-LEVEL SIGNOFF_FLAGS=--record). The project's
-# own checks follow, flat timing ahead of the target checks, which read its clock skew. A failed build
-# stops the target; after that every step runs, so one pass shows every failure, and the last line counts
-# them.
+# record is written first by a run of its own (make signoff-LEVEL SIGNOFF_FLAGS=--record). Revision B is
+# built after revision A's final, as an ECO of it, proved equal to the RTL, and signed off after revision
+# A. The project's own checks follow, flat timing ahead of the target checks, which read its clock skew. A
+# failed build stops the target; after that every step runs, so one pass shows every failure, and the last
+# line counts them.
 SIGNOFF_PARTITION_BUILDS := $(foreach level,$(PARTITIONS),final-$(level) views-$(level))
 SIGNOFF_CHECKS := flat-timing check-targets scan-shift four-state bench-four-state check-floorplan
 SIGNOFF_JOBS := 4
 SIGNOFF_FLAGS := --release
 
-.PHONY: signoff signoff-partitions $(foreach level,$(LEVELS),signoff-$(level))
-$(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
+.PHONY: signoff signoff-partitions $(foreach level,$(LEVELS),signoff-$(level)) signoff-wqe_cache_rev_b
+$(foreach level,$(LEVELS) wqe_cache_rev_b,signoff-$(level)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff-$*.log 2>&1; \
 	  status=$$?; tail -3 $(BUILD)/signoff-$*.log; exit $$status
 
@@ -724,8 +725,11 @@ signoff:
 	@$(MAKE) --no-print-directory -j 2 $(SIGNOFF_PARTITION_BUILDS) || { echo "=== partitions FAILED"; exit 1; }
 	@echo "=== final-wqe_cache"
 	@$(MAKE) --no-print-directory final-wqe_cache || { echo "=== final-wqe_cache FAILED"; exit 1; }
+	@echo "=== final-wqe_cache_rev_b"
+	@$(MAKE) --no-print-directory final-wqe_cache_rev_b equivalence-wqe_cache_rev_b || \
+	  { echo "=== final-wqe_cache_rev_b FAILED"; exit 1; }
 	@passed=0; failed=0; \
-	for step in signoff-partitions signoff-wqe_cache $(SIGNOFF_CHECKS); do \
+	for step in signoff-partitions signoff-wqe_cache signoff-wqe_cache_rev_b $(SIGNOFF_CHECKS); do \
 	  echo "=== $$step"; \
 	  jobs=1; [ $$step = signoff-partitions ] && jobs=2; \
 	  if $(MAKE) --no-print-directory -j $$jobs -k $$step; then passed=$$((passed + 1)); \
@@ -737,9 +741,10 @@ signoff:
 # REVISION B ECO
 # Revision B starts from a copy of revision A's final top. The host read pins move, the paths of the new
 # port budgets are repaired with the clock network held, the touched nets are routed again and the rows
-# filled. Every stage counts its cells against revision A and fails past the limit or on a clock change.
-# Revision A's final and the partitions' views and GDS are only read here, so they are no prerequisites;
-# give make -o with revision A's database and DEF to keep it as it is.
+# filled. Every stage counts its cells against revision A and fails past the limit or on a clock change,
+# and the route and the last check fail on missed timing. Revision A's final database and DEF and its
+# synthesis are prerequisites, so a clean build makes revision A first; the partitions' views and GDS are
+# only read. Give make -o with revision A's files to keep a copy of them as it is.
 include tools/eco.mk
 
 ECO := $(BUILD)/wqe_cache_rev_b
@@ -754,7 +759,7 @@ $(ECO)/start/wqe_cache.odb: $(BUILD)/wqe_cache/final/wqe_cache.odb $(BUILD)/wqe_
 	cp $(BUILD)/wqe_cache/final/wqe_cache.def $(@D)/wqe_cache.def
 	cp $< $@
 
-$(ECO)/1_pins.odb: $(ECO)/start/wqe_cache.odb $(ECO_FLOW)/pins.tcl $(ECO_SCRIPTS)
+$(ECO)/1_pins.odb: $(ECO)/start/wqe_cache.odb $(ECO_FLOW)/pins.tcl flow/wqe_cache/pins_rev_b.tcl $(ECO_SCRIPTS)
 	$(call run_eco_stage,pins,start/wqe_cache.odb,1_pins,$(ECO_FLOW)/pins.tcl)
 
 $(ECO)/2_repair.odb: $(ECO)/1_pins.odb $(ECO_FLOW)/repair.tcl $(ECO_SCRIPTS)
@@ -768,7 +773,7 @@ $(ECO)/final/wqe_cache.def $(ECO)/final/wqe_cache.v: $(ECO)/final/wqe_cache.odb 
 $(ECO)/final/wqe_cache.odb: $(ECO)/12_route_detail.odb flow/scripts/final.tcl $(ECO_SCRIPTS)
 	$(call run_eco_stage,final,12_route_detail.odb,final/wqe_cache,flow/scripts/final.tcl)
 
-$(ECO)/reports/eco_final.eco: $(ECO)/final/wqe_cache.odb $(ECO_FLOW)/check.tcl $(ECO_SCRIPTS)
+$(ECO)/reports/eco_final.eco: $(ECO)/final/wqe_cache.odb $(ECO_FLOW)/check.tcl flow/wqe_cache/pins_rev_b.tcl $(ECO_SCRIPTS)
 	$(call run_eco_stage,check,final/wqe_cache.odb,final/wqe_cache,$(ECO_FLOW)/check.tcl)
 	@cat $@ | head -5
 
@@ -784,7 +789,7 @@ final-wqe_cache_rev_b: $(ECO)/final/wqe_cache.def $(ECO)/final/wqe_cache.v $(ECO
   $(ECO)/reports/eco_final.eco
 
 # The RTL of revision B is that of revision A, so the synthesis hints of revision A serve.
-equivalence-wqe_cache_rev_b: $(ECO)/final/wqe_cache.v
+equivalence-wqe_cache_rev_b: $(ECO)/final/wqe_cache.v $(BUILD)/wqe_cache/1_synth.v
 	$(call top_equivalence,wqe_cache_rev_b/eqcheck,wqe_cache,$(wqe_cache_RTL),$(PARTITIONS),$(BUILD)/wqe_cache/stages,$<)
 
 # MODELS
