@@ -600,37 +600,95 @@ proc eco_output_branch {port} {
   list [lrange $nets 1 end] $added $removed
 }
 
-# Takes a moved input's buffer to its pin, with a repeater where its wire leaves the west strip toward the
-# middle of its loads if that is more than branch_spacing microns away. Returns the net from the buffer to
-# the repeater.
+# Takes a moved input's buffer to its pin at the drive of branch_input_buffer, and takes out the buffers
+# that follow it alone, so that it drives the first gate straight over the bank partition on the upper
+# layers. Returns its output net and the counts of cells added and removed.
 proc eco_input_branch {port} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set bterm [$block findBTerm $port]
   set loads [lmap iterm [[$bterm getNet] getITerms] { $iterm getInst }]
   if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
     error "eco_input_branch: $port does not drive a buffer alone"
   }
   set buffer [lindex $loads 0]
-  lassign [eco_pin_point $bterm] x0 y0
-  $buffer setLocation {*}[lmap value [list $x0 $y0] { expr {round($value)} }]
+  $buffer setLocation {*}[eco_pin_point $bterm]
   eco_join_region $buffer
+  $buffer swapMaster [[ord::get_db] findMaster $::branch_input_buffer]
   set net [[$buffer findITerm Y] getNet]
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lassign [eco_center [[$iterm getInst] getBBox]] x y
-    lappend xs $x
-    lappend ys $y
+  set removed 0
+  while {![llength [$net getBTerms]]} {
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    if {[llength $loads] != 1} break
+    set next [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$next getMaster] getName]] || [$next isDoNotTouch]} break
+    set after [[$next findITerm Y] getNet]
+    if {[llength [$after getBTerms]]} break
+    set moved [lmap iterm [$after getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    odb::dbInst_destroy $next
+    odb::dbNet_destroy $after
+    foreach iterm $moved {
+      $iterm connect $net
+    }
+    incr removed
   }
-  set x1 [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
-  set y1 [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
-  if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) <= $::branch_spacing} {
-    return {}
+  list [list $net] 0 $removed
+}
+
+# SIZING OF LATE PATHS
+# The setup repair takes back its steps on the long buffer chains from the completion buffer to the bank
+# partitions, which revision A leaves missed. Each buffer and inverter on a path under the target slack
+# at SS takes the next drive of its own threshold, and a swap stays only if the path's end gains and the
+# worst slack gets no worse. Held cells are left alone. Returns the count of swaps that stayed.
+proc eco_size_late_paths {target passes} {
+  set ladders {
+    {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+    {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
   }
-  set base eco_[string map {[ _ ] {}} $port]
-  set repeater [insert_buffer -buffer_cell $::branch_buffer -net [sta::db_to_sta_net $net] \
-    -location [list [expr {$x0 / double($dbu)}] [expr {$y1 / double($dbu)}]] -buffer_name ${base}_1 -net_name ${base}_net1]
-  list [[[sta::sta_to_db_inst $repeater] findITerm A] getNet]
+  set db [ord::get_db]
+  set swaps 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set work {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 200 -slack_max $target -scene ss] {
+      set cells {}
+      foreach point [get_property $end points] {
+        set cell [[get_property $point pin] instance]
+        if {$cell ne "NULL" && [sta::sta_to_db_inst $cell] ne "NULL"} {
+          lappend cells [get_full_name $cell]
+        }
+      }
+      lappend work [list [get_property $end endpoint] [lsort -unique $cells]]
+    }
+    if {![llength $work]} break
+    set gained 0
+    set done {}
+    foreach item $work {
+      lassign $item endpoint cells
+      foreach name $cells {
+        if {[dict exists $done $name]} continue
+        dict set done $name 1
+        set inst [[ord::get_db_block] findInst $name]
+        if {[$inst isDoNotTouch]} continue
+        set master [[$inst getMaster] getName]
+        if {![regexp {^([A-Z]+x[0-9]+f?)(_ASAP7_75t_.*)$} $master match size flavor]} continue
+        foreach ladder $ladders {
+          set index [lsearch -exact $ladder $size]
+          if {$index < 0 || $index == [llength $ladder] - 1} continue
+          set bigger [lindex $ladder $index+1]$flavor
+          if {[$db findMaster $bigger] eq "NULL"} continue
+          set cell [sta::db_to_sta_inst $inst]
+          set before [get_property $endpoint slack_max]
+          set wns [sta::worst_slack -max -scene ss]
+          replace_cell $cell $bigger
+          if {[get_property $endpoint slack_max] > $before + 0.2 && [sta::worst_slack -max -scene ss] >= min($wns, $target)} {
+            incr swaps
+            set gained 1
+          } else {
+            replace_cell $cell $master
+          }
+        }
+      }
+    }
+    if {!$gained} break
+  }
+  return $swaps
 }

@@ -19,14 +19,16 @@ foreach name [ports $moved_pins] {
   if {[[$block findBTerm $name] getIoType] eq "OUTPUT"} {
     lassign [eco_output_branch $name] nets count gone
     incr outputs
-    incr added $count
-    incr removed $gone
   } else {
-    set nets [eco_input_branch $name]
-    incr added [llength $nets]
+    lassign [eco_input_branch $name] nets count gone
   }
+  incr added $count
+  incr removed $gone
   lappend branch_nets {*}$nets
 }
+set stream [open $results/reports/eco_branch.nets w]
+puts $stream [lmap net $branch_nets { $net getName }]
+close $stream
 if {[llength $branch_nets]} {
   set_net_routing -layers $branch_layers [lmap net $branch_nets { sta::db_to_sta_net $net }]
 }

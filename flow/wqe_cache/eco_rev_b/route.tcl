@@ -39,21 +39,25 @@ proc eco_take_up {record} {
   return $touched
 }
 
-# The chains of the moved ports run on the upper layers: nets between two buffers or inverters, one of them
-# new, with a single load.
+# The chains of the moved ports run on the upper layers: the nets that the repair stage listed, and nets
+# between two buffers or inverters, one of them new, with a single load.
 proc eco_branch_layers {record} {
+  global results
+  set block [ord::get_db_block]
   set cells [dict get $record cells]
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
+  set stream [open $results/reports/eco_branch.nets]
+  set nets [lmap name [read $stream] { if {[$block findNet $name] eq "NULL"} continue; set name }]
+  close $stream
+  foreach net [$block getNets] {
     if {[$net isSpecial] || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2} continue
     set masters [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
     set new [lmap iterm [$net getITerms] { expr {![dict exists $cells [[$iterm getInst] getName]]} }]
-    if {[llength [lsearch -all -regexp $masters {^(BUF|INV)}]] == 2 && 1 in $new} {
+    if {[llength [lsearch -all -regexp $masters {^(BUF|INV)}]] == 2 && 1 in $new && [$net getName] ni $nets} {
       lappend nets [$net getName]
     }
   }
   if {[llength $nets]} {
-    set_net_routing -layers $::branch_layers [get_nets $nets]
+    set_net_routing -layers $::branch_layers [lmap name $nets { sta::db_to_sta_net [$block findNet $name] }]
   }
   return [llength $nets]
 }
@@ -73,9 +77,9 @@ eco_route
 # The estimates of the repair stage leave the changed ports' paths near zero on extracted wires, so
 # their cells are sized once more on the routed design, with the same scope and holds. Hold is repaired to
 # revision A's routed margin on the paths of the moved ports alone, since revision A leaves the completion
-# inputs a few ps under it and hold buffers on them, in a full strip, land far away. What the routing
-# leaves missed elsewhere is repaired to zero with the clock network and the registers held. The nets
-# that the repair changes are routed again.
+# inputs a few ps under it and hold buffers on them, in a full strip, land far away. Paths elsewhere that
+# the routing leaves late are sized up with the clock network and the registers held. The nets that the
+# repair changes are routed again.
 set_opt_config -keep_port_buffers $keep_port_buffers -keep_logic 1 -copy_registers off -area_per_period $eco_area_per_period
 extract_parasitics -ext_model_file $rules -for_timing
 read_constraints $::env(SDC)
@@ -94,9 +98,7 @@ repair_timing -hold -hold_margin $eco_routed_hold_margin -hold_missed_only -skip
 eco_unlock $locked
 eco_release $held
 set held [eco_hold_clock_network]
-set locked [eco_lock {}]
-repair_timing -setup -setup_margin 0 -skip_remap -skip_cell_moves -skip_placing_again -skip_last_gasp
-eco_unlock $locked
+puts "eco_route: [eco_size_late_paths $eco_size_target $eco_size_passes] cells of late paths sized up"
 eco_release $held
 eco_legalize $record
 global_connect

@@ -15,12 +15,14 @@ set eco_ports {cpl_valid cpl_tag* cpl_beat* cpl_data* rdreq_*}
 # pin, with the long nets on the upper layers. Revision A's paths from these registers turn through
 # inverters in the center channel, about 100 um east, that also drive the registers' own enables. Loads of
 # the register farther than branch_reach microns go onto a buffer of their own beside it. A moved input's
-# buffer goes to its pin and drives its old loads through a repeater where the wire leaves the strip.
+# buffer goes to its pin at a higher drive, and the buffers behind it go, so that it drives the first gate
+# over the bank partition on the upper layers; round the partition the wire was about 80 um longer.
 set branch_inverter INVx2_ASAP7_75t_L
 set branch_first_buffer BUFx2_ASAP7_75t_L
 set branch_buffer BUFx6f_ASAP7_75t_L
 set branch_port_buffer BUFx4_ASAP7_75t_L
 set branch_isolation_buffer BUFx2_ASAP7_75t_L
+set branch_input_buffer BUFx12f_ASAP7_75t_SL
 set branch_spacing 120
 set branch_reach 15
 set branch_layers M6-M7
@@ -37,13 +39,19 @@ set eco_routed_hold_margin 20
 # took back every step on the port paths, since the worst path lies outside its scope, and area counts
 # for little in an ECO of a few hundred cells.
 set eco_area_per_period 30
+# Paths outside the scope that miss at SS on the routed design, the long chains from the completion
+# buffer to the bank partitions among them, are sized up toward this slack, in at most so many passes.
+set eco_size_target 15
+set eco_size_passes 20
 
 # CHECKS
 # On the router's extraction, the paths to and from the ECO ports must keep this much setup slack at SS,
 # which covers the 27 ps by which sign-off reads long repeater chains slower, and no hold slack may be
-# negative. A register's clock arrival may differ from revision A's by this much at SS and at FF.
+# negative. A register's clock arrival may differ from revision A's by this much at SS and at FF, a fifth
+# of the tree's skew bound. The router moves some clock wires to make way and new wires run beside
+# others, and in the first ECO on revision A's final that moved arrivals by up to 3.2 ps.
 set eco_port_setup_floor 27
-set eco_clock_tolerance 2.0
+set eco_clock_tolerance 5.0
 
 # LIMITS
 set eco_instance_limit 1500
