@@ -20,13 +20,15 @@ The ECO
   and a driver beside the register, and a buffer at the pin inside the ECO region. The old paths turn
   through inverters in the center channel that also drive the registers' enables, and their cells that
   then drive nothing are removed. Far loads of the register go onto a buffer beside it. The moved
-  input's buffer goes to its pin with a repeater where its wire leaves the west strip. The paths of the
-  changed ports are then sized and buffered on estimated wires, with everything else, the registers
-  and the clock network held with dont_touch and locked, and no logic rebuilt.
+  input's buffer goes to its pin at a higher drive, and the buffers behind it go, so that it drives the
+  first gate over the bank partition on M6 and M7. The paths of the changed ports are then sized and
+  buffered on estimated wires, with everything else, the registers and the clock network held with
+  dont_touch and locked, and no logic rebuilt.
 * ``route.tcl`` takes up the wires of every net that is new or reaches a new, moved or resized cell,
   routes them again with the chains' long nets on M6 and M7, and repairs once more on extracted wires:
-  setup on the changed ports' paths, hold to 20 ps on the moved ports' paths, and setup left missed
-  elsewhere with the clock network and the registers held.
+  setup on the changed ports' paths and hold to 20 ps on the moved ports' paths. Paths elsewhere that
+  the routing leaves under 0 ps at SS are sized up, drive by drive, toward 15 ps with the clock network
+  and the registers held, since the setup repair takes its steps back on long repeater chains.
 * ``flow/scripts/final.tcl`` fills the rows and writes the database, DEF and netlist, and
   ``check.tcl`` checks the final database against revision A.
 
@@ -34,14 +36,14 @@ Each stage writes ``reports/STAGE.eco`` with the cells added, moved, resized and
 more than 1,500 cells are added or moved or if any clock cell or clock net connection differs from
 revision A. The route and the check fail on router or antenna violations, on setup slack under 27 ps
 at SS on a path to or from the changed ports, on negative setup at SS or hold at FF anywhere, on a
-pin out of place, order or status, and (the check) on a register clock arrival more than 2 ps from
+pin out of place, order or status, and (the check) on a register clock arrival more than 5 ps from
 revision A's.
 
-The router moves a few clock wires to make way (8 clock nets in one run), and dont_touch does not
-stop it. Making the clock nets special during routing kept every clock wire, but the router then
-ignored their non-default spacing at about 1,000 places, and the clock arrival of completion buffer
-registers rose by 13 ps. The clock nets are therefore routed as usual, the rewired ones are listed in
-``reports/eco_final.clocks``, and the clock arrivals are held to revision A's.
+The router moves some clock wires to make way (56 clock nets on revision A's final), and dont_touch
+does not stop it. Making the clock nets special during routing kept every clock wire, but the router
+then ignored their non-default spacing at about 1,000 places, and the clock arrival of completion
+buffer registers rose by 13 ps. The clock nets are therefore routed as usual, the rewired ones are
+listed in ``reports/eco_final.clocks``, and the clock arrivals are held to revision A's.
 
 Sign-off
 --------
