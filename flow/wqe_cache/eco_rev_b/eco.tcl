@@ -692,3 +692,56 @@ proc eco_size_late_paths {target passes} {
   }
   return $swaps
 }
+
+# SLEW
+# Sign-off holds every net to the slew limit in every mode, and revision A leaves a scan enable net of the
+# merge registers at 368 ps on the router's extraction against 320, a BUFx2 driving 95 um and 26 loads.
+# With the test controls switching, the driver of each net with a pin over the limit takes the next
+# drive of its own threshold until the net's pins are under the limit less the share kept in hand. Held
+# cells are left alone. Returns the count of swaps.
+proc eco_size_slow_drivers {share} {
+  set ladders {
+    {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+    {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+  }
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  unset_case_analysis [get_ports $::switching_ports]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set swaps 0
+  set done {}
+  foreach {match name limit} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [eco_driver $net]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[dict exists $done [$inst getName]] || [$inst isDoNotTouch]} continue
+    dict set done [$inst getName] 1
+    set cell [sta::db_to_sta_inst $inst]
+    set pins [lmap iterm [$net getITerms] { sta::db_to_sta_pin $iterm }]
+    while {1} {
+      set worst 0
+      foreach load $pins {
+        set worst [expr {max($worst, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+      }
+      if {$worst <= $limit * (1 - $share)} break
+      if {![regexp {^([A-Z]+x[0-9]+f?)(_ASAP7_75t_.*)$} [[$inst getMaster] getName] match size flavor]} break
+      set bigger {}
+      foreach ladder $ladders {
+        set index [lsearch -exact $ladder $size]
+        if {$index >= 0 && $index < [llength $ladder] - 1} {
+          set bigger [lindex $ladder $index+1]$flavor
+        }
+      }
+      if {$bigger eq "" || [$db findMaster $bigger] eq "NULL"} break
+      replace_cell $cell $bigger
+      incr swaps
+    }
+  }
+  read_constraints $::env(SDC)
+  return $swaps
+}

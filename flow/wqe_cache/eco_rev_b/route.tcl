@@ -78,8 +78,8 @@ eco_route
 # their cells are sized once more on the routed design, with the same scope and holds. Hold is repaired to
 # revision A's routed margin on the paths of the moved ports alone, since revision A leaves the completion
 # inputs a few ps under it and hold buffers on them, in a full strip, land far away. Paths elsewhere that
-# the routing leaves late are sized up with the clock network and the registers held. The nets that the
-# repair changes are routed again.
+# the routing leaves late, and drivers of nets over the slew limit, are sized up with the clock network and
+# the registers held. The nets that the repair changes are routed again.
 set_opt_config -keep_port_buffers $keep_port_buffers -keep_logic 1 -copy_registers off -area_per_period $eco_area_per_period
 extract_parasitics -ext_model_file $rules -for_timing
 read_constraints $::env(SDC)
@@ -99,6 +99,7 @@ eco_unlock $locked
 eco_release $held
 set held [eco_hold_clock_network]
 puts "eco_route: [eco_size_late_paths $eco_size_target $eco_size_passes] cells of late paths sized up"
+puts "eco_route: [eco_size_slow_drivers [expr {$slew_margin / 100.0}]] drivers of nets over the slew limit sized up"
 eco_release $held
 eco_legalize $record
 global_connect
