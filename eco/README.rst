@@ -39,11 +39,12 @@ at SS on a path to or from the changed ports, on negative setup at SS or hold at
 pin out of place, order or status, and (the check) on a register clock arrival more than 5 ps from
 revision A's.
 
-The router moves some clock wires to make way (56 clock nets on revision A's final), and dont_touch
-does not stop it. Making the clock nets special during routing kept every clock wire, but the router
-then ignored their non-default spacing at about 1,000 places, and the clock arrival of completion
-buffer registers rose by 13 ps. The clock nets are therefore routed as usual, the rewired ones are
-listed in ``reports/eco_final.clocks``, and the clock arrivals are held to revision A's.
+The router moves some clock wires to make way (54 and 56 clock nets in two runs on revision A's
+final), and dont_touch does not stop it. Making the clock nets special during routing kept every clock
+wire, but the router then ignored their non-default spacing at about 1,000 places, and the clock
+arrival of completion buffer registers rose by 13 ps. The clock nets are therefore routed as usual,
+the rewired ones are listed in ``reports/eco_final.clocks``, and the clock arrivals are held to
+revision A's.
 
 Sign-off
 --------

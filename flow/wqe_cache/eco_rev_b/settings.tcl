@@ -49,7 +49,7 @@ set eco_size_passes 20
 # which covers the 27 ps by which sign-off reads long repeater chains slower, and no hold slack may be
 # negative. A register's clock arrival may differ from revision A's by this much at SS and at FF, a fifth
 # of the tree's skew bound. The router moves some clock wires to make way and new wires run beside
-# others, and in the first ECO on revision A's final that moved arrivals by up to 3.2 ps.
+# others, and in two ECO runs on revision A's final that moved arrivals by 3.2 and 4.1 ps.
 set eco_port_setup_floor 27
 set eco_clock_tolerance 5.0
 
