@@ -101,6 +101,13 @@ route_detail_INPUT := 11_route_global.odb
 $(foreach level,$(LEVELS),$(eval $(level)_STAGES := $(PARTITION_STAGES)) \
   $(eval $(level)_route_global_INPUT := 10_cts.odb) $(eval $(level)_route_global_DATABASE := 11_route_global))
 
+# The top ends with a scripted ECO on its routed database for the last violations, with the ECO's
+# procedures.
+wqe_cache_STAGES += route_eco
+route_eco_DATABASE := 13_route_eco
+route_eco_INPUT := 12_route_detail.odb
+route_eco_SCRIPTS := flow/wqe_cache/eco.tcl
+
 # $(call stage_input,LEVEL,STAGE) and $(call stage_database,LEVEL,STAGE)
 stage_input = $(or $($(1)_$(2)_INPUT),$($(2)_INPUT))
 stage_database = $(or $($(1)_$(2)_DATABASE),$($(2)_DATABASE))
@@ -117,7 +124,7 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.sha1
 $(foreach stage,$($(1)_STAGES),
 $(BUILD)/$(1)/$(stage).sha1: $(BUILD)/$(1)/$(call stage_input,$(1),$(stage)) $($(1)_SDC) flow/$(1)/settings.tcl \
   $(wildcard flow/$(1)/$(stage).tcl) $(if $(filter floorplan,$(stage)),$(wildcard flow/$(1)/outline.tcl)) \
-  $(if $(filter pins,$(stage)),$($(1)_PINS)) $($(1)_PARTITION_VIEWS) FORCE
+  $(if $(filter pins,$(stage)),$($(1)_PINS)) $($(stage)_SCRIPTS) $($(1)_PARTITION_VIEWS) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) flow/scripts/$(stage).tcl $(FLOW_SCRIPTS),$(LIBERTY) $(DONT_USE) $($(1)_PINS))
 
 $(BUILD)/$(1)/$(call stage_database,$(1),$(stage)).odb: $(BUILD)/$(1)/$(stage).sha1
@@ -152,9 +159,9 @@ KLAYOUT_TECH := $(PLATFORM)/KLayout/asap7.lyt
 # $(call final_rules,LEVEL)
 define final_rules
 $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v: $(BUILD)/$(1)/final/$(1).odb ;
-$(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/12_route_detail.odb flow/scripts/final.tcl $(FLOW_SCRIPTS) \
-  $($(1)_SDC) flow/$(1)/settings.tcl $($(1)_PARTITION_VIEWS)
-	$$(call run_stage,$(1),final,12_route_detail.odb,final/$(1))
+$(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/$(call stage_database,$(1),$(lastword $($(1)_STAGES))).odb \
+  flow/scripts/final.tcl $(FLOW_SCRIPTS) $($(1)_SDC) flow/$(1)/settings.tcl $($(1)_PARTITION_VIEWS)
+	$$(call run_stage,$(1),final,$(call stage_database,$(1),$(lastword $($(1)_STAGES))).odb,final/$(1))
 
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def scripts/merge_gds.py $($(1)_BLOCK_GDS)
 	python3 scripts/merge_gds.py --def $$< --top $(1) --tech $(KLAYOUT_TECH) --out $$@ \
@@ -767,7 +774,7 @@ include tools/eco.mk
 ECO := $(BUILD)/wqe_cache_rev_b
 ECO_SDC := constraints/wqe_cache_rev_b_func.sdc
 ECO_FLOW := flow/wqe_cache/eco_rev_b
-ECO_SCRIPTS := $(ECO_FLOW)/settings.tcl $(ECO_FLOW)/eco.tcl $(FLOW_SCRIPTS) flow/wqe_cache/settings.tcl \
+ECO_SCRIPTS := $(ECO_FLOW)/settings.tcl flow/wqe_cache/eco.tcl $(FLOW_SCRIPTS) flow/wqe_cache/settings.tcl \
   $(ECO_SDC) $(wqe_cache_SDC) tools/eco.mk
 
 $(ECO)/start/wqe_cache.def: $(ECO)/start/wqe_cache.odb ;

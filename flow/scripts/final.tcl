@@ -1,6 +1,6 @@
 set corners {ss ff}
 source flow/scripts/load.tcl
-read_db $results/12_route_detail.odb
+read_db $results/$::env(INPUT)
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 source flow/scripts/parasitics.tcl

@@ -1,7 +1,7 @@
 set corners {ss ff}
 source flow/scripts/load.tcl
 source flow/wqe_cache/eco_rev_b/settings.tcl
-source flow/wqe_cache/eco_rev_b/eco.tcl
+source flow/wqe_cache/eco.tcl
 read_db $results/$::env(INPUT)
 set ::clock_tree_built 1
 read_constraints $::env(SDC)

@@ -1,7 +1,7 @@
 set corners {ss ff}
 source flow/scripts/load.tcl
 source flow/wqe_cache/eco_rev_b/settings.tcl
-source flow/wqe_cache/eco_rev_b/eco.tcl
+source flow/wqe_cache/eco.tcl
 read_db $results/$::env(INPUT)
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
@@ -10,34 +10,6 @@ set record [eco_read_record $results/reports/rev_a.record]
 set block [ord::get_db_block]
 set rules $::env(PLATFORM)/rcx_patterns.rules
 lassign [split $signal_layers -] bottom_layer top_layer
-
-# Nets whose wires are taken up: new ones, those that connect other pins than in revision A, and those
-# that reach a cell added, moved or resized. Every other net keeps its wires, which the router loads as
-# they are.
-proc eco_take_up {record} {
-  set changes [eco_changes $record]
-  set changed {}
-  foreach kind {added moved resized} {
-    foreach name [dict get $changes $kind] {
-      dict set changed $name 1
-    }
-  }
-  set nets [dict get $record nets]
-  set touched 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    set reroute [expr {![dict exists $nets $name] || [eco_terms $net] ne [dict get $nets $name]}]
-    foreach iterm [$net getITerms] {
-      if {$reroute} break
-      set reroute [dict exists $changed [[$iterm getInst] getName]]
-    }
-    if {!$reroute || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr touched
-  }
-  return $touched
-}
 
 # The chains of the moved ports run on the upper layers: the nets that the repair stage listed, and nets
 # between two buffers or inverters, one of them new, with a single load.
@@ -62,16 +34,9 @@ proc eco_branch_layers {record} {
   return [llength $nets]
 }
 
-proc eco_route {} {
-  global bottom_layer top_layer results
-  global_route -allow_congestion
-  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $results/reports/eco_route.drc -verbose 1
-}
-
 # ROUTING
 puts "eco_route: [eco_take_up $record] nets routed again, [eco_branch_layers $record] of them on $branch_layers"
-eco_route
+eco_route $results/reports/eco_route.drc
 
 # ROUTED REPAIR
 # The estimates of the repair stage leave the changed ports' paths near zero on extracted wires, so
@@ -104,7 +69,7 @@ eco_release $held
 eco_legalize $record
 global_connect
 puts "eco_route: [eco_take_up $record] nets routed again after the repair, [eco_branch_layers $record] of them on $branch_layers"
-eco_route
+eco_route $results/reports/eco_route.drc
 write_db $results/12_route_detail.odb
 
 # CHECKS

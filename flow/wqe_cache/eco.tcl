@@ -745,3 +745,38 @@ proc eco_size_slow_drivers {share} {
   read_constraints $::env(SDC)
   return $swaps
 }
+
+# ROUTING
+# Nets whose wires are taken up: new ones, those that connect other pins than in revision A, and those
+# that reach a cell added, moved or resized. Every other net keeps its wires, which the router loads as
+# they are.
+proc eco_take_up {record} {
+  set changes [eco_changes $record]
+  set changed {}
+  foreach kind {added moved resized} {
+    foreach name [dict get $changes $kind] {
+      dict set changed $name 1
+    }
+  }
+  set nets [dict get $record nets]
+  set touched 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set reroute [expr {![dict exists $nets $name] || [eco_terms $net] ne [dict get $nets $name]}]
+    foreach iterm [$net getITerms] {
+      if {$reroute} break
+      set reroute [dict exists $changed [[$iterm getInst] getName]]
+    }
+    if {!$reroute || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+  return $touched
+}
+
+proc eco_route {report} {
+  global bottom_layer top_layer
+  global_route -allow_congestion
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $report -verbose 1
+}
