@@ -729,11 +729,13 @@ check-targets-fails:
 # the release bars, which compare its figures with runs/signoff.csv; after a change that moves them, the
 # record is written first by a run of its own (make signoff-LEVEL SIGNOFF_FLAGS=--record). Revision B is
 # built after revision A's final, as an ECO of it, proved equal to the RTL, and signed off after revision
-# A. The project's own checks follow, flat timing ahead of the target checks, which read its clock skew. A
+# A. The project's own checks of both revisions follow, flat timing ahead of the target checks, which read its
+# clock skew, and the interface margins of both revisions last. A
 # failed build stops the target; after that every step runs, so one pass shows every failure, and the last
 # line counts them.
 SIGNOFF_PARTITION_BUILDS := $(foreach level,$(PARTITIONS),final-$(level) views-$(level))
-SIGNOFF_CHECKS := flat-timing check-targets scan-shift four-state bench-four-state check-floorplan
+SIGNOFF_CHECKS := flat-timing check-targets scan-shift four-state bench-four-state check-floorplan \
+  flat-timing-rev_b check-targets-rev_b scan-shift-rev_b four-state-rev_b interface-margins-rev_a interface-margins-rev_b
 SIGNOFF_JOBS := 4
 SIGNOFF_FLAGS := --release
 
@@ -830,6 +832,30 @@ FLAT_REV_B_SPEF := $(ECO)/final/wqe_cache.spef $(FLAT_PARTITION_SPEF)
 FLAT_REV_B_SDC := func=$(ECO_SDC) shift=constraints/wqe_cache_shift.sdc
 FLAT_REV_B_INPUTS := $(FLAT_REV_B_NETLISTS) $(foreach item,$(FLAT_REV_B_SPEF),$(lastword $(subst =, ,$(item)))) \
   scripts/flat_timing.tcl $(ECO_SDC) $(wqe_cache_SDC) constraints/wqe_cache_shift.sdc
+
+# INTERFACE MARGINS
+# Flat timing of each revision by interface, at SS and FF on the functional constraints of that revision,
+# for doc/margins.rst. Revision B's part runs once its final database exists.
+MARGINS := $(BUILD)/margins
+margins_inputs_rev_a := $(FLAT_INPUTS)
+margins_inputs_rev_b := $(FLAT_REV_B_INPUTS)
+
+# $(call margins_run,REVISION,CORNER,SDC,NETLISTS,SPEF)
+define margins_run
+TOP=wqe_cache MODEL=flat CORNER=$(2) SDC=$(3) NETLISTS="$(4)" SPEF="$(5)" TABLE=$(MARGINS)/$(1)_$(2).txt \
+  $(call chip_top_timing,$(MARGINS)/$(1)_$(2).log) || failed=$$((failed + 1)); grep -E '^(chip_top|error):' $(MARGINS)/$(1)_$(2).log;
+endef
+
+.PHONY: interface-margins-rev_a interface-margins-rev_b
+interface-margins-rev_a: $(margins_inputs_rev_a) scripts/chip_top_timing.tcl
+	@mkdir -p $(MARGINS); failed=0; \
+	$(foreach corner,ss ff,$(call margins_run,rev_a,$(corner),$(wqe_cache_SDC),$(FLAT_NETLISTS),$(FLAT_SPEF))) \
+	[ $$failed -eq 0 ]
+
+interface-margins-rev_b: $(margins_inputs_rev_b) scripts/chip_top_timing.tcl
+	@mkdir -p $(MARGINS); failed=0; \
+	$(foreach corner,ss ff,$(call margins_run,rev_b,$(corner),$(ECO_SDC),$(FLAT_REV_B_NETLISTS),$(FLAT_REV_B_SPEF))) \
+	[ $$failed -eq 0 ]
 
 # $(call flat_run_rev_b,MODE,CORNER,SDC,SPEF,LOG)
 define flat_run_rev_b
