@@ -203,7 +203,11 @@ def main():
     if not vias or via_instances < expected_vias:
         failures.append(f"{via_instances} via instances for {expected_vias} vias in the DEF")
 
-    result.write(options.out)
+    # Without timestamps the same layout streams to the same bytes, which sign-off's hash of a
+    # partition's GDS compares between the partition's own run and the top's.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    result.write(options.out, save)
     for failure in failures:
         print(f"merge_gds: {failure}")
     if failures:
