@@ -228,3 +228,103 @@ The review also recomputed these budgets and found them consistent: the latency 
 limit of 8, cycle C4 (tag compare to data macro address) at about 0.6 ns of 1.0 ns, the pointer row in
 128 bits, the IR-drop split adding to 3%, and the 420 ps that revision B leaves for a register at the
 pin.
+
+Revision B ECO
+--------------
+
+Before revision B's ECO ran at full size, its plan (the requirements, :doc:`plan` and the ECO's scripts,
+constraints and sign-off configuration) was read by a reviewer who had no part in it, hunting faults in
+the pin move, the budgets, the frozen clock tree and the instance count, each with a concrete case. The
+trial ECO behind it ran on an earlier revision A final.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - ECO-1
+     - ``make signoff`` built and signed off revision A alone, so revision B's budgets, pins and
+       instance count were never judged by it.
+     - serious
+     - ``make signoff`` builds revision B after revision A, proves it equal to the RTL and runs
+       ``signoff-wqe_cache_rev_b``; revision B's own checks have make targets of their own.
+     - ``make signoff`` (``=== signoff-wqe_cache_rev_b``), ``make flat-timing-rev_b``,
+       ``check-targets-rev_b``
+   * - ECO-2
+     - The 59 host read output registers stay where revision A placed them, 98 to 115 um from the moved
+       pins, and ``rdreq_valid``'s inverter also drives the enables of about 120 flops. The trial closed
+       ``rdreq_valid`` at +17.5 ps on the router's extraction, inside the 27 ps by which sign-off reads
+       repeater chains slower.
+     - serious
+     - Each moved output gets a chain of its own from its register (a driver beside the register, a
+       buffer at the pin in the ECO region, long wires on M6 and M7), and the shared inverters' other
+       loads keep their own buffer. ``rdreq_ready``'s buffer moves to its pin at a higher drive.
+     - Sign-off timing of revision B (``runs/11_rev_b.rst``)
+   * - ECO-3
+     - The ECO reported "failures 0" with -0.2 ps of setup on ``cpl_tag[4]``, and make went on.
+     - minor
+     - The route stage and the final check fail on setup under 27 ps at SS on a changed port's path,
+       on any negative setup at SS or hold at FF, and on router or antenna violations.
+     - Seen to fail on the earlier revision A (-31.3 ps at SS)
+   * - ECO-4
+     - The pin step set every pin to PLACED, so the supply pins changed status unseen.
+     - minor
+     - Each pin keeps its own status, and the pin check compares it.
+     - Seen to fail on a copy with ``VDD`` set to PLACED
+   * - ECO-5
+     - Detailed routing rewired 42 clock nets, which neither the ECO's check nor the frozen clock tree
+       compares.
+     - minor
+     - Held clock nets lost their spacing rule when made special, so they are routed as usual, the
+       rewired ones are listed, and every register's clock arrival must stay within 5 ps of revision A's.
+       The 5 ps bound is the project's own choice.
+     - ``reports/eco_final.clocks`` and the final check
+   * - ECO-6
+     - The repair calls could rebuild logic, which the frozen logic check forbids.
+     - minor
+     - Every repair skips logic rebuilds, keeps logic and copies no register.
+     - Sign-off's frozen check on revision B
+   * - ECO-7
+     - The moved pins' span and order were checked after the pin step only, and sign-off excepts them.
+     - minor
+     - The final check tests them again on the final database.
+     - ``make check-targets-rev_b`` and the final check
+   * - ECO-8
+     - Two moved pins at the same height on different layers could swap unseen in a stable sort.
+     - minor
+     - The order is checked strictly against ``pins_rev_b.tcl``, and a tie fails.
+     - Seen to fail on a copy with a tie
+   * - ECO-9
+     - The plan's 420 ps between pin and register leaves out the register's clock arrival against the
+       mean, 5% OCV, clock to output and setup: about 370 ps remain from clock pin to output pin.
+     - minor
+     - :doc:`plan` and :doc:`margins` state the usable budget and the measured margin.
+     - :doc:`margins`
+   * - ECO-10
+     - The integration note gave revision B's span on an old die (its last three pins lay above it) and
+       a ``REVISION`` knob that would rebuild the top instead of running the ECO. The span stood in two
+       files.
+     - minor
+     - The note quotes the final DEF, the knob is gone from it, and the ECO reads its span from
+       ``pins_rev_b.tcl`` alone.
+     - ``make pin-tables``
+   * - ECO-11
+     - ``signoff/wqe_cache_rev_b.limits.toml`` is not among the locked limits, so an edit to it passes the
+       lock check.
+     - minor
+     - None in the project: the file is the project's own, and its entries restate the requirement's
+       550 ps and 1,500 instances.
+     - Review of each change to the file
+   * - ECO-12
+     - The route stage counted antenna violations without failing and ran no hold repair after its
+       routed setup repair (hold fell from 11.3 to 7.3 ps at FF in the trial).
+     - minor
+     - Antennas and negative hold fail the stage, and hold is repaired to 20 ps on the moved ports'
+       paths. The completion inputs keep revision A's hold, since hold buffers in the full west strip
+       cost 60 ps of setup there.
+     - Revision B's route stage and sign-off hold
+

@@ -8,4 +8,6 @@ WQE cache
    interface
    design_review
    integration
+   margins
    pins_rev_a
+   pins_rev_b

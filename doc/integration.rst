@@ -157,7 +157,8 @@ Pins
 Pins of the west and east edges are on M4 and M6, those of the north and south edges on M5. Each group
 below is placed in the order given, south to north on the west and east edges and west to east on the
 north and south edges, at a pitch of 0.096 um on its layer. Positions are pin centers in um from the die's
-south-west corner, on the final DEF of revision A. :doc:`pins_rev_a` lists every pin.
+south-west corner, on the final DEF of revision A. :doc:`pins_rev_a` and :doc:`pins_rev_b` list every
+pin of each revision.
 
 .. list-table::
    :header-rows: 1
@@ -229,8 +230,7 @@ points, and both revisions ship.
      - Revision B
    * - Host read pins (``rdreq_*``, 60 pins)
      - west edge, 180.492 to 186.156 um
-     - west edge, southern quarter, same order and layer (``doc/pins_rev_b.rst``, written by ``make
-       pin-tables`` once revision B is built)
+     - west edge, southern quarter, 80.556 to 86.220 um, same order and layer (:doc:`pins_rev_b`)
    * - Completion inputs (``cpl_valid``, ``cpl_tag``, ``cpl_beat``, ``cpl_data``)
      - 450 ps external delay
      - 550 ps

@@ -16,8 +16,9 @@ of that queue still in flight, and the output merge checks each guess against th
 wrong guess costs a not-ready answer, never a wrong descriptor.
 
 The block is built in ASAP7 at 1.0 GHz with 36 SRAM macros in three levels. We planned about 106,000
-placed instances. The placement of every level in run 11 (``runs/runs.rst``) has about 159,000, and
-`Sizes and margins`_ gives the estimate and the measured figure side by side. What is seen at the ports
+cells. Synthesis gives about 111,000 over the hierarchy, and the routed levels of runs 33 and 34
+(``runs/runs.rst``) place about 163,000 without taps and fill. `Sizes and margins`_ gives the estimate
+and the measured figures side by side. What is seen at the ports
 and registers is specified in :doc:`interface`, and what the chip top needs to build around the block in
 :doc:`integration`.
 
@@ -37,32 +38,32 @@ Levels and names
      - Module
      - Instances
      - Contents
-     - Cells (estimate, synthesized, placed in run 11)
+     - Cells (estimate, synthesized, placed in runs 33 and 34)
      - Macros
    * - Top
      - ``wqe_cache``
      - (top)
      - West and east port registers, completion FIFO and distribution, output merge, AHB-Lite slave and
        its crossing, global registers
-     - 12,000, 10,381, 41,122
+     - 12,000, 11,985, 42,733
      - none
    * - Bank partition
      - ``wqe_bank``
      - ``u_bank0`` to ``u_bank3``
      - Tag macros, line state, tag compare, data macros, fill register, continuation reads, way
        reservation
-     - 19,000, 12,837, 15,703 each
+     - 19,000, 13,161, 16,614 each
      - 4 ``fakeram_256x128`` (data), 4 ``fakeram7_64x28`` (tags)
    * - Fetch partition
      - ``wqe_fetch``
      - ``u_fetch``
      - Pointer macros and pointer cache, ready scheduler, trackers, queue flush, per-queue registers
-     - 18,000, 46,266, 54,678
+     - 18,000, 46,396, 53,962
      - 4 ``fakeram_256x128`` (pointer rows)
 
-The estimates add up to about 106,000 cells and 36 macros. The synthesized cells come from the synthesis
-behind run 11, and the placed instances after detailed placement of run 11 include taps, repair buffers
-and, at the top, the buffers of the long buses, about 159,000 in all. Each level has a sign-off
+The estimates add up to about 106,000 cells and 36 macros. The synthesized cells are those of the final
+netlists' synthesis, and the placed cells are sign-off's count of the routed levels without taps and fill.
+They include scan, clock tree and repair buffers and, at the top, the buffers of the long buses. Each level has a sign-off
 configuration of the same name. The package ``wqe_pkg`` holds the constants and the placement
 functions. Only the wrappers ``wqe_sram_256x128``, ``wqe_sram_64x28``, ``wqe_clock_gate``, ``wqe_sync``
 and ``wqe_reset_sync`` instantiate kit cells or macros.
@@ -666,7 +667,54 @@ partition) are estimates until the first placement of each partition gives its a
 Measured sizes
 ~~~~~~~~~~~~~~
 
-The placement of run 11 (``runs/runs.rst``) corrects these estimates. Synthesized cells come from the
+The routed levels of runs 33 and 34 give the sizes that sign-off measures. The size check holds each level's
+synthesized cells to 1.5 times its planned count in the sign-off limits (``cells``), and that planned
+count is set at twice the estimate of each level: 38,000 for a bank, 36,000 for the fetch partition and
+24,000 for the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - 
+     - Bank (each)
+     - Fetch
+     - Top
+     - Hierarchy
+   * - Estimate
+     - 19,000
+     - 18,000
+     - 12,000
+     - about 106,000
+   * - Synthesized cells
+     - 13,161
+     - 46,396
+     - 11,985
+     - 111,025
+   * - Size-check ceiling (1.5 x planned)
+     - 57,000
+     - 54,000
+     - 36,000
+     - 
+   * - Placed cells, routed (no taps or fill)
+     - 16,614
+     - 53,962
+     - 42,733
+     - 163,151
+   * - Utilization
+     - 53.5%
+     - 53.8%
+     - 83.5% (partitions as macros)
+     - 
+
+Synthesis lands within 5% of the estimate over the hierarchy. The bank comes in at 0.69 times its
+estimate, the top at 1.00 and the fetch partition at 2.58, for the reasons below, so the corrected
+estimate of the fetch partition is its synthesized 46,396 cells, which still passes the size check (54,000).
+The placed count is about 1.5 times the estimate. Scan, the clock trees and hold and repair buffers add
+26% to the bank and 16% to the fetch partition, and the top's placed count is mostly buffers of the 512-bit
+buses that cross the die.
+
+The first placement of every level, run 11 (``runs/runs.rst``), gave the first correction. Synthesized cells come from the
 synthesis behind that run, and placed instances are counted after detailed placement, with taps,
 repair buffers and the top's buffers on the long buses.
 
@@ -892,9 +940,10 @@ Timing margins
   data macro's setup 50 ps and the uncertainty 30 ps, which leaves 680 ps for the compare, the way select
   and the address fan-out to four macros (estimate on the abstract SRAM views).
 * Port registers. Revision B sets 550 ps of external delay on the completion and host read interfaces,
-  which leaves 1,000 - 550 - 30 = 420 ps between the pin and its register. The revision A constraints
-  hold these interfaces at 450 and 400 ps, so the 420 ps is not yet closed by the constraints of this
-  revision. The budgets of every interface are listed in :doc:`integration`.
+  which leaves 1,000 - 550 - 30 = 420 ps between the pin and its register, less the clock arrival of the
+  register against the mean, its clock to output or setup, and 5% OCV on both. The revision A
+  constraints hold these interfaces at 450 and 400 ps, and revision B's ECO closes the 550 ps. The
+  remaining margin of every interface is in :doc:`margins`.
 
 Floorplan
 ---------
@@ -960,11 +1009,16 @@ Revision B moves the host read pins to the southern quarter of the west edge and
 and host read budgets to 550 ps. The clock tree is then frozen and at most 1,500 instances may be added
 or moved, none inside a bank. We prepare for it in revision A.
 
-* ``cpl_`` inputs and ``rdreq_`` outputs have port registers at the pins with no logic between.
+* ``cpl_`` inputs and ``rdreq_`` outputs have port registers with no logic between them and the pins.
+  We planned to place those registers at the pins as well. With the 580 registers there, the west strip
+  could not hold the completion FIFO beside them, and the routed top missed setup by 43 ps (run 32 in
+  ``runs/10_closure.rst``), so placement puts them where their fan-out pulls them, up to about 100 um
+  inside the west edge. Revision A's routed top is therefore short of the 550 ps budgets, and revision
+  B's ECO buffers those paths (``eco/README.rst``).
 * The southern quarter of the west strip stays at low density with spare cells and clocked spare flops,
   so that the moved pins, their buffers and any new flops fit without new clock cells. It holds 16 each
-  of NAND2, NOR2, INV, BUF and DFF spares and 8 AO22, and its cells fill 2.2% of its area after detailed
-  placement in run 11 (``runs/04_top_outline.rst``).
+  of NAND2, NOR2, INV, BUF and DFF spares and 8 AO22, and its cells fill 2.3% of its area after routing
+  (run 34, fill cells aside).
 
 Verification plan
 -----------------

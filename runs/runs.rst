@@ -53,6 +53,14 @@ Run  Level      Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Are
 28   wqe_bank   sign-off       +43.7     0         +8.5       0         0    15,768      18,713  2026-12-20  ff0e78d  ``signoff_wqe_bank.txt``
 28   wqe_fetch  sign-off       +11.7     0         +10.5      0         0    24,525      57,305  2026-12-20  ff0e78d  ``signoff_wqe_fetch.txt``
 29   wqe_cache  sign-off       +12.9     0         +2.7       0         0    115,379     53,089  2026-12-20  ff001c6  ``signoff_wqe_cache.txt``
+30   wqe_cache  flat timing    +11.7     0         +5.0       n/a       n/a  115,379     n/a     2026-12-20  12b56a8  ``10_closure.rst``
+31   wqe_cache  final          +33.2     0         +20.1      0         0    115,379     54,251  2026-12-20  12b56a8  ``10_closure.rst``
+32   wqe_cache  final          -43.0     -0.38     +4.0       0         0    115,379     48,138  2026-12-20  235daa7  ``10_closure.rst``
+33   wqe_bank   sign-off       +43.7     0         +8.5       0         0    15,768      18,713  2026-12-20  cdbd482  ``signoff_wqe_bank.txt``
+33   wqe_fetch  sign-off       +11.7     0         +10.5      0         0    24,525      57,305  2026-12-20  cdbd482  ``signoff_wqe_fetch.txt``
+33   wqe_cache  sign-off       failed    n/a       n/a        0         n/a  115,379     54,251  2026-12-20  cdbd482  ``10_closure.rst``
+34   wqe_cache  sign-off       +24.1     0         +16.4      0         0    115,379     54,251  2026-12-20  5742a8b  ``signoff_wqe_cache.txt``
+35   rev B      sign-off       +24.1     0         +13.8      0         0    115,379     54,263  2026-12-20  5742a8b  ``11_rev_b.rst``
 ===  =========  =============  ========  ========  =========  ========  ===  ==========  ======  ==========  =======  ==========================
 
 From run 12 on, the partitions go through the clock tree, routing and fill. Their figures are at
@@ -70,6 +78,13 @@ mutants. Run 27 is top run 5 of ``09_top_route.rst`` and its whole sign-off, whi
 structure, answered since, and levels. Runs 28 and 29 rebuild every level from a clean build folder with
 the same figures and run the whole sign-off with ``--record`` on the bench of ff0e78d. Each level ends in
 SIGNOFF PASS, mutants and levels included.
+Run 30 is flat timing of run 29's finals on the parasitics of the open extractor, and run 31 rebuilds the
+top with its constraints read again on extracted wires and 20 ps of routed hold margin; both figures are
+the flow's own (flat timing's and the final stage's). Run 32 is the trial of port registers at the pins,
+withdrawn. Run 33 is the clean build of 12b56a8 from an empty build folder, with the release bars; the
+top's sign-off failed the slew limit and was stopped before its DRC. Run 34 adds the top's routed ECO
+stage to that build and signs the top off again, and run 35 is revision B's ECO on it, with its own
+sign-off configuration. Their cells count the top's own instances, taps included and fill left out.
 DRC is the router's marker count, and sign-off's deck passed every run from 22 on.
 
 Run 8 stopped at the floorplan on the reset synchronizers' first stages, which the timer lists as

@@ -1,0 +1,131 @@
+Interface margins
+=================
+
+These are the margins that the block leaves on each interface, at the external delays of
+:doc:`integration`, for both revisions. They come from flat timing of the routed block, the top with
+every partition's netlist and the parasitics of the sign-off extraction, in functional mode with 5% OCV,
+30 ps of setup and 8 ps of hold uncertainty (``make interface-margins-rev_a`` and ``-rev_b`` on the build
+of runs 34 and 35, ``runs/10_closure.rst`` and ``runs/11_rev_b.rst``). Port delays count from the mean
+clock arrival at the registers of the whole block. Setup is at SS, hold at FF, and each figure is the
+worst port of its group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 10 12 12 12 12
+
+   * - Interface
+     - Ports
+     - External delay A / B
+     - Setup A
+     - Hold A
+     - Setup B
+     - Hold B
+   * - Doorbell
+     - ``db_valid``, ``db_queue``, ``db_pi``
+     - 400 / 400 ps
+     - 142.9 ps
+     - 26.8 ps
+     - 142.3 ps
+     - 27.2 ps
+   * - 
+     - ``db_ready``
+     - 400 / 400 ps
+     - 316.9 ps
+     - 39.7 ps
+     - 316.5 ps
+     - 44.3 ps
+   * - Host read request
+     - ``rdreq_valid``, ``rdreq_addr``, ``rdreq_tag``
+     - 400 / 550 ps
+     - 67.5 ps
+     - 66.0 ps
+     - 68.9 ps
+     - 17.2 ps
+   * - 
+     - ``rdreq_ready``
+     - 400 / 400 ps
+     - 24.7 ps
+     - 84.1 ps
+     - 37.1 ps
+     - 82.1 ps
+   * - Completion
+     - ``cpl_valid``, ``cpl_tag``, ``cpl_beat``, ``cpl_data``
+     - 450 / 550 ps
+     - 26.4 ps
+     - 24.8 ps
+     - 30.9 ps
+     - 22.0 ps
+   * - 
+     - ``cpl_credit``
+     - 450 / 450 ps
+     - 190.0 ps
+     - 91.2 ps
+     - 197.4 ps
+     - 84.0 ps
+   * - Consume request
+     - ``cons_valid``, ``cons_queue``
+     - 400 / 400 ps
+     - 38.3 ps
+     - 39.3 ps
+     - 37.7 ps
+     - 39.6 ps
+   * - 
+     - ``cons_ready``
+     - 400 / 400 ps
+     - 175.2 ps
+     - 114.7 ps
+     - 181.3 ps
+     - 112.2 ps
+   * - Descriptor
+     - ``desc_*``
+     - 450 / 450 ps
+     - 57.3 ps
+     - 19.2 ps
+     - 57.4 ps
+     - 16.7 ps
+   * - AHB-Lite
+     - inputs, on ``hclk``
+     - 1.0 / 1.0 ns
+     - 1,035.8 ps
+     - 21.4 ps
+     - 1,035.8 ps
+     - 21.4 ps
+   * - 
+     - outputs, on ``hclk``
+     - 1.0 / 1.0 ns
+     - 1,231.4 ps
+     - 58.4 ps
+     - 1,231.4 ps
+     - 58.4 ps
+   * - Scan, functional mode
+     - ``scan_in``
+     - 400 ps (1.0 ns on ``hclk``)
+     - 30.4 ps
+     - 31.6 ps
+     - 29.7 ps
+     - 31.9 ps
+   * - 
+     - ``scan_out``
+     - 400 ps (1.0 ns on ``hclk``)
+     - 49.0 ps
+     - 16.8 ps
+     - 48.7 ps
+     - 14.4 ps
+   * - Resets
+     - ``rst_n``, ``hresetn`` to their first synchronizer stage
+     - 1 ns bound
+     - 926.7 ps
+     - 
+     - 926.7 ps
+     - 
+
+Revision B's completion inputs and host read outputs carry 100 and 150 ps more external delay than in
+revision A, and its ECO gives them back: the host read outputs have a chain of their own from each
+register to the moved pin, and the completion inputs' paths are sized. The host read outputs keep 17.2 ps
+of hold at FF in revision B, against 66.0 ps in revision A, since the new chains are faster.
+
+The hand-off Liberty carries no OCV, so a chip top that times the block on its views reads input setup up
+to 25 ps better and output setup up to 21 ps worse than these figures at SS (``make chip-top-timing``,
+:doc:`integration`). The chip top should budget against the lower of the two figures.
+
+Scan in shift mode has more than 5 ns on every chain at 100 MHz.

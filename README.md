@@ -4,46 +4,49 @@ The transmit WQE prefetch cache of a 2x400G RDMA SmartNIC, in ASAP7 at 1.0 GHz. 
 queue's producer index, a scheduler reads ready queues from host memory in 256-byte groups, completions
 fill reserved lines in four cache banks, and the packet engine consumes the head descriptor of a queue
 with a fixed latency of 7 cycles. The block has three levels: the top `wqe_cache`, four `wqe_bank`
-partitions (`u_bank0` to `u_bank3`) and one `wqe_fetch` partition (`u_fetch`), with 36 SRAM macros.
+partitions (`u_bank0` to `u_bank3`) and one `wqe_fetch` partition (`u_fetch`), with 36 SRAM macros. It
+ships in two revisions: revision A, and revision B, an I/O ECO of revision A's routed top that moves the
+host read pins to the southern quarter of the west edge and meets 550 ps budgets on the completion inputs
+and host read outputs.
 
-<img src="runs/wqe_cache_routed.png" width="300" alt="Routed top: banks in two columns of two around the fetch partition">
+<img src="runs/wqe_cache_floorplan.png" width="300" alt="Top floorplan: banks in two columns of two around the fetch partition, port strips, channels and the ECO region">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), the review table is in
-[doc/design_review.rst](doc/design_review.rst) and the chip-top notes are in
-[doc/integration.rst](doc/integration.rst). The run records are in [runs/](runs/runs.rst).
+[doc/interface.rst](doc/interface.rst), the review tables are in
+[doc/design_review.rst](doc/design_review.rst), the chip-top notes are in
+[doc/integration.rst](doc/integration.rst) with the pin orders in [doc/pins_rev_a.rst](doc/pins_rev_a.rst),
+and the remaining margin of each interface is in [doc/margins.rst](doc/margins.rst). The run records are
+in [runs/](runs/runs.rst); the routed pictures are `runs/LEVEL_routed.png`.
 
 ## Status
 
-The RTL is frozen at commit 1c3ff77. Every level goes from RTL to a routed database, DEF, netlist and
-GDS by `make`, the partitions with hand-off views written one corner a session, and `make signoff` runs
-the whole sign-off of every level and the project's own checks. The die is 301.698 x 392.310 um
-(118,359 um2, aspect 1.30), derived from the routed partitions in [doc/plan.rst](doc/plan.rst).
+Both revisions are built by `make` from a clean checkout, revision B as a scripted ECO of revision A's
+routed top, and both are close to signed off. On one clean build (runs 33 to 35 in
+[runs/10_closure.rst](runs/10_closure.rst) and [runs/11_rev_b.rst](runs/11_rev_b.rst)):
 
-Closed at this revision:
-
-- The whole sign-off of every level in both modes ends in SIGNOFF PASS, on commit ff0e78d for the
-  partitions and ff001c6 for the top (the same design, with the partitions' records). It covers timing
-  at SS, TT and FF, slew and load, equivalence, crossings, gate-level simulation, power and IR drop,
-  routing, DRC, LVS, coverage and mutants ([runs/signoff_wqe_bank.txt](runs/signoff_wqe_bank.txt),
-  [runs/signoff_wqe_fetch.txt](runs/signoff_wqe_fetch.txt),
-  [runs/signoff_wqe_cache.txt](runs/signoff_wqe_cache.txt)).
-- Mutants: the top catches 30 of 30 and 20 of 20 (commit f866536), the bank 27 of 30 and 16 of 20, and
-  the fetch 27 of 30 and 18 of 20 (bars 26 and 14). Each survivor and the reason no run sees it are in
-  [runs/07_mutants.rst](runs/07_mutants.rst).
-- The bench's twelve runs pass in Verilator for sign-off and in the four-state simulator from X, and
-  sign-off's coverage reaches 99.4% of lines and 98.9% of branches.
-- The scan shift through every chain of the final netlists, the four-state run after reset, flat timing
-  across the hierarchy and the target checks, each seen to fail on a bad input.
+- `wqe_bank` and `wqe_fetch` end in SIGNOFF PASS with the release bars (commit cdbd482,
+  [runs/signoff_wqe_bank.txt](runs/signoff_wqe_bank.txt),
+  [runs/signoff_wqe_fetch.txt](runs/signoff_wqe_fetch.txt)).
+- `wqe_cache` passes 28 checks with the release bars, timing, DRC, LVS, IR drop, mutants, coverage and
+  its goals among them (commit 5742a8b, [runs/signoff_wqe_cache.txt](runs/signoff_wqe_cache.txt)).
+  Revision B passes 30 checks, frozen, goals and its 550 ps budgets among them
+  ([runs/signoff_wqe_cache_rev_b.txt](runs/signoff_wqe_cache_rev_b.txt)).
+- The project's own checks of both revisions pass on the same build: flat timing and `clk` skew across
+  the hierarchy, the scan shift through every chain, the four-state runs, the target checks, revision
+  B's pin locations and instance count, and its equivalence proof.
 
 Open:
 
-- The locked planned cell counts are twice the requirement's estimates (`signoff/pending`).
-- Margins are thin in two places. Hold at the top has 2.7 ps left at FF, and flat timing across the
-  hierarchy leaves 0.6 ps of setup at SS.
-- The listed mutant survivors have no test that reaches them from the top's ports. Bank mutants 3 and
-  4 change only outputs that the top never reads, and four more sit on a grant of no way, which the
-  issue logic never asks for.
+- Neither the top nor revision B is signed off yet. Their levels check failed, and the top's record
+  with it, because the partitions' GDS were streamed again after the partitions' own runs and the header
+  time alone changed their hashes. The merge now streams without timestamps; the partitions' runs and
+  then the top's and revision B's must be repeated on the rebuilt GDS. `signoff/pending` lists the three
+  items.
+- Release 1.0, one clean `make signoff` of both revisions with the release bars, has not been run.
+- The hand-off Liberty carries no OCV, so the chip top derates the block's cell itself
+  ([doc/integration.rst](doc/integration.rst)).
+- The listed mutant survivors of the partitions have no test that reaches them from the top's ports
+  ([runs/07_mutants.rst](runs/07_mutants.rst)).
 
 Timing views of the SRAMs are typical only, so every path through an SRAM is an estimate, and the LVS
 of the kit traces metal to pins without extracting devices. Sign-off's own notes list these and the
@@ -51,47 +54,66 @@ other estimates in each report.
 
 ## Targets and measured figures
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock, routed and extracted, 5% OCV | 1.0 GHz, no negative slack at SS, TT, FF | bank +43.7 ps setup, +8.5 ps hold; fetch +11.7 ps, +10.5 ps; top +12.9 ps, +2.7 ps | whole sign-off of each level |
-| Flat timing across the hierarchy | no negative slack in func and shift at SS and FF | setup +0.6 ps at SS, hold +11.2 ps at FF (func); shift +5,282 ps and +11.2 ps; no unannotated net | `make flat-timing` |
-| Clock skew of `clk` across the hierarchy | at most 100 ps | 71.6 ps at SS, 76.8 ps at FF, over 26,411 register and SRAM clock pins | `make flat-timing`, `check_targets.py skew` |
-| Fixed consume latency | at most 8 cycles | 7 on every request of every run | bench `consume_latency_max` |
-| Descriptor fetch, full groups | 13.0 bytes per cycle (13.6 GB/s planned) | 13.01 bytes per cycle | bench `test=workload` on e4a687e |
-| Hits on resident lines | 0.99 lines per cycle | 1.00 | bench `test=workload` on e4a687e |
-| One line per doorbell | reported beside the full-group figure | 6.09 bytes per cycle | bench `test=one_line` on e4a687e |
-| Utilization at final | bank 52%, fetch 54% (within 2 points) | bank 53.5%, fetch 53.8% | `check_targets.py utilization` |
-| Outline | about 1.3 times as tall as wide | 301.698 x 392.310 um, 1.30 | `check_targets.py aspect` |
-| Channels between partitions | at most 12 um | 11.970 to 11.988 um | `check_targets.py channels` |
-| SLVT share of cells | at most 32% | top 7.9%, bank 12.9%, fetch 8.5%, 10.1% over the hierarchy | `check_targets.py slvt` |
-| Static IR drop | 3% per rail, split 1.5% top and 1.5% partition | bank and fetch pass sign-off's ir check; the top passes too | whole sign-off |
-| Coverage | 90% of lines and branches | 99.4% lines (1,595 of 1,605), 98.9% branches (620 of 627) | `signoff --only coverage` in CI on ff001c6 |
-| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; bank 27 of 30, 16 of 20; fetch 27 of 30, 18 of 20 | top mutant check on f866536, whole sign-off on ff0e78d (partitions) |
-| Cells | about 106,000 placed (estimate) | 53,089 top, 18,713 a bank, 57,305 fetch (185,246 over the hierarchy, taps included, fill left out) | final databases |
-| Trackers | 24 to 48 | 32 | `rtl/wqe_fetch.sv` |
+Revision A's figures come from runs 33 and 34 (`runs/10_closure.rst`): a clean build of commit 12b56a8,
+whose top then took the routed ECO stage of commit 89e1c8d, and sign-off with the release bars on commits
+cdbd482 (partitions) and 5742a8b (top). Revision B's come from run 35 (`runs/11_rev_b.rst`) on the same build.
 
-The placed count is well over the estimate: taps in the top's channel rows and buffers on the 512-bit
-buses that cross the die come on top of the synthesized cells, and the fetch partition holds three
-1,024-bit flag arrays and a 16-entry pointer cache of full rows, which do not fit its estimate of 18,000
-cells. [doc/plan.rst](doc/plan.rst) carries the corrected sizes. 32 trackers is the smallest count that
-meets the fetch goal. The locked planned sizes in `signoff/*.limits.toml` are twice the requirement's
-estimates, which `signoff/pending` records.
+| Target | Specification | Revision A | Revision B | Source |
+|---|---|---|---|---|
+| Core clock, routed and extracted, 5% OCV | 1.0 GHz, no negative slack at SS, TT, FF in both modes | bank +43.7 ps setup, +8.5 ps hold; fetch +11.7 ps, +10.5 ps; top +24.1 ps, +16.4 ps | top +24.1 ps, +13.8 ps (partitions as A) | sign-off of each level |
+| Flat timing across the hierarchy | no negative slack in func and shift at SS and FF | +14.6 ps setup at SS, +10.1 ps hold at FF; shift +5,296 ps, +10.1 ps | +14.6 ps, +10.1 ps; shift +5,296 ps, +10.1 ps | `make flat-timing`, `flat-timing-rev_b` |
+| Clock skew of `clk` across the hierarchy | at most 100 ps | 64.0 ps at SS, 69.7 ps at FF over 26,411 clock pins | 63.6 ps, 70.6 ps | flat timing |
+| I/O budgets | 400, 400, 450, 400, 450 ps and 1.0 ns; revision B 550 ps on completion inputs and host read outputs | every interface met, worst +24.7 ps setup (`rdreq_ready`) and +16.8 ps hold (`scan_out`) | completion inputs +30.9 ps, host read outputs +68.9 ps at 550 ps; worst hold +14.4 ps | [doc/margins.rst](doc/margins.rst) |
+| Host read pins (revision B) | southern quarter of the west edge, every other pin unchanged | 180.5 to 186.2 um | 80.6 to 86.2 um (quarter ends at 98.1 um), order kept, 0 other pins changed | `make check-targets-rev_b` |
+| ECO size (revision B) | at most 1,500 added or moved, none in a bank, no clock cell changed | | 266 added, 143 moved (409); 454 resized, 254 removed; 0 clock cells, 0 partition cells | sign-off frozen and goals, `check-targets-rev_b` |
+| Fixed consume latency | at most 8 cycles | 7 on every request of every run | same RTL | bench `consume_latency_max` |
+| Descriptor fetch, full groups | 13.0 bytes per cycle (13.6 GB/s planned) | 13.01 bytes per cycle | same RTL | bench `test=workload` |
+| Hits on resident lines | 0.99 lines per cycle | 1.00 | same RTL | bench `test=workload` |
+| One line per doorbell | reported beside the full-group figure | 6.09 bytes per cycle | same RTL | bench `test=one_line` |
+| Utilization at final | bank 52%, fetch 54% (within 2 points) | bank 53.5%, fetch 53.8% | partitions as A | sign-off placement, `check_targets.py` |
+| Outline | about 1.3 times as tall as wide; die at most 118,400 um2 | 301.698 x 392.310 um, 1.30, 118,359 um2 | unchanged (frozen) | sign-off goals, `check_targets.py aspect` |
+| Channels between partitions | at most 12 um | 11.970 to 11.988 um | same | `check_targets.py channels` |
+| SLVT share of cells | at most 32% | top 7.3%, bank 12.9%, fetch 8.5%, 10.0% over the hierarchy | top 7.6%, 10.1% over the hierarchy | `check_targets.py slvt` |
+| Static IR drop | 3% per rail, 1.5% top and 1.5% each partition | top 0.46%, bank 0.58%, fetch 0.12% | top 0.46% | sign-off `ir` |
+| Coverage | 90% of lines and branches | 99.4% lines (1,595 of 1,605), 98.9% branches (620 of 627) | same | sign-off `coverage` of the top |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 20 of 20; bank 27 of 30, 16 of 20; fetch 27 of 30, 18 of 20 | top 30 of 30, 20 of 20 | sign-off `mutants` |
+| Trackers | 24 to 48 | 32 | same | `rtl/wqe_fetch.sv` |
+
+## Sizes
+
+The requirement estimates about 106,000 cells: 19,000 for each bank, 18,000 for the fetch partition and
+12,000 for the top. Synthesis gives 13,161 for a bank, 46,396 for the fetch partition and 11,985 for the
+top, 111,025 over the hierarchy, within 5% of the estimate. The fetch partition is 2.6 times its estimate,
+because its three 1,024-bit queue flag arrays and its 16-entry pointer cache of full rows take about
+32,000 cells, which its estimate left out; its corrected estimate is its synthesized count. The locked
+planned counts in `signoff/*.limits.toml` (38,000, 36,000 and 24,000) are the size check's ceilings,
+set at twice each estimate, and every level passes the size check (the fetch partition's 46,396 against
+1.5 x 36,000). Placed and routed, without taps and fill, the levels hold 16,614 cells a bank, 53,962 in
+the fetch partition and 42,733 in the top, about 163,000 over the hierarchy: scan, clock trees and
+repair buffers, and at the top the buffers of the 512-bit buses that cross the die.
+[doc/plan.rst](doc/plan.rst) carries the corrected sizes.
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: bench, coverage and mutants through sign-off, the bank through placement with its equivalence check, early sign-off of every level, the floorplan check, the four-state runs, the target check cases, and the scan shift of the final bank |
-| `make signoff` | Every level from a clean checkout to GDS, the whole sign-off of each level (partitions first, with `--record`), then flat timing, the target checks, the scan shift, the four-state runs and the floorplan check; outside CI |
+| `make signoff` | Every level of revision A from a clean checkout to GDS, revision B's ECO on it with its equivalence proof, the whole sign-off of each level and of revision B with the release bars (partitions first), then the project's own checks of both revisions and their interface margins; outside CI |
+| `make signoff-wqe_cache SIGNOFF_FLAGS=--record` | One sign-off run that writes its figures to `runs/signoff.csv`, after a change that moves them |
 | `make final-wqe_bank` | One level to its final database, DEF, netlist and GDS (also `wqe_fetch`, `wqe_cache`); `views-wqe_bank` adds a partition's LEF and its SS, TT and FF Liberty |
+| `make final-wqe_cache_rev_b` | Revision B: the ECO stages on revision A's final top, with their counts against revision A; `equivalence-wqe_cache_rev_b` proves its netlist equal to the RTL |
+| `make handoff` | Both revisions' hand-off into `build/handoff/rev_a` and `rev_b`: database, DEF, GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, mean clock arrivals, and the SDC of each mode |
+| `make pin-tables` | The pin order tables `doc/pins_rev_a.rst` and `doc/pins_rev_b.rst` from each revision's final DEF |
 | `make place-wqe_bank` | One level through detailed placement |
-| `make flat-timing` | Flat timing of the top with every partition's final netlist and parasitics, both modes at SS and FF, with the skew of `clk` |
-| `make check-targets` | The targets that sign-off does not measure (utilization, channels, aspect, SLVT share of cells, bench figures, skew) |
-| `make scan-shift` | A pattern through every chain of each level's final netlist, and a broken chain that must fail |
-| `make four-state` | The top's RTL and netlists from X, with no control output unknown after reset |
+| `make flat-timing` | Flat timing of the top with every partition's final netlist and parasitics, both modes at SS and FF, with the skew of `clk` (`flat-timing-rev_b` for revision B) |
+| `make check-targets` | The targets that sign-off does not measure (utilization, channels, aspect, SLVT share of cells, bench figures, skew); `check-targets-rev_b` adds revision B's pin locations and instance counts |
+| `make scan-shift` | A pattern through every chain of each level's final netlist, and a broken chain that must fail (`scan-shift-rev_b` for revision B) |
+| `make four-state` | The top's RTL and netlists from X, with no control output unknown after reset (`four-state-rev_b` for revision B's gates) |
 | `make bench-four-state` | The bench's twelve runs in the simulator's four states from X, and a run with a flipped bit that must fail |
+| `make chip-top-timing` | A chip top that holds the block as its SS and FF Liberty, on the interface budgets, set against flat timing of the block |
+| `make interface-margins-rev_a` | Flat timing by interface at SS and FF for the margin note (also `-rev_b`) |
 | `make model` | The Murphi models (Debian package `rumur`), outside CI |
-| `make pictures` | Placement pictures of every level; `runs/LEVEL_routed.png` draws a final layout |
+| `make pictures` | Placement pictures of every level and the floorplan picture; `runs/LEVEL_routed.png` draws a final layout |
 
 `build/` is the build folder. Every stage saves its database there and reruns only when the content of
 its inputs changes.
@@ -101,9 +123,10 @@ its inputs changes.
 The project needs these installed tools:
 
 - `signoff`, the project's sign-off command. Its configurations are `signoff/wqe_bank.toml`,
-  `signoff/wqe_fetch.toml` and `signoff/wqe_cache.toml`; the locked limits are the `*.limits.toml`
-  files beside them. Only SIGNOFF PASS counts as signed off.
+  `signoff/wqe_fetch.toml`, `signoff/wqe_cache.toml` and, for revision B, `signoff/wqe_cache_rev_b.toml`
+  with its own limits `signoff/wqe_cache_rev_b.limits.toml` ahead of the top's; the locked limits are the
+  other `*.limits.toml` files. Only SIGNOFF PASS counts as signed off.
 - The synthesis, place-and-route, simulation and equivalence tools, with OpenROAD, Verilator, Yosys and
   KLayout. [tools/](tools/README.rst) lists which tool runs each step and their versions; every command
-  line of those tools is in `tools/tools.mk`.
+  line of those tools is in `tools/*.mk`.
 - `rumur` (Debian) for `make model`.
