@@ -215,6 +215,11 @@ the BUFx2 stages of the south strip can be sized up and its M4 runs moved to M6.
 Not run
 -------
 
-* The partitions' and the top's sign-off on the GDS streamed without timestamps, which the levels
-  check needs (above).
+Run 36 streamed the partitions' GDS again without timestamps on the same build (e8dc294) and signed
+both partitions off once more with the release bars: ``SIGNOFF PASS`` for ``wqe_bank`` and
+``wqe_fetch``, record 26 of 26 in range, with the same figures as run 33. The top's and revision B's runs
+on these GDS were started and stopped before their DRC, since they could not end within the session, so:
+
+* The top's sign-off with a levels check that finds the partitions' runs, and with it the record of its
+  power, is not yet run. Both stand in ``signoff/pending``.
 * A second clean build at e8dc294: the merge's change alters no layout, only the GDS headers.

@@ -61,6 +61,8 @@ Run  Level      Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Are
 33   wqe_cache  sign-off       failed    n/a       n/a        0         n/a  115,379     54,251  2026-12-20  cdbd482  ``10_closure.rst``
 34   wqe_cache  sign-off       +24.1     0         +16.4      0         0    115,379     54,251  2026-12-20  5742a8b  ``signoff_wqe_cache.txt``
 35   rev B      sign-off       +24.1     0         +13.8      0         0    115,379     54,263  2026-12-20  5742a8b  ``11_rev_b.rst``
+36   wqe_bank   sign-off       +43.7     0         +8.5       0         0    15,768      18,713  2026-12-20  e8dc294  ``10_closure.rst``
+36   wqe_fetch  sign-off       +11.7     0         +10.5      0         0    24,525      57,305  2026-12-20  e8dc294  ``10_closure.rst``
 ===  =========  =============  ========  ========  =========  ========  ===  ==========  ======  ==========  =======  ==========================
 
 From run 12 on, the partitions go through the clock tree, routing and fill. Their figures are at
@@ -84,7 +86,8 @@ the flow's own (flat timing's and the final stage's). Run 32 is the trial of por
 withdrawn. Run 33 is the clean build of 12b56a8 from an empty build folder, with the release bars; the
 top's sign-off failed the slew limit and was stopped before its DRC. Run 34 adds the top's routed ECO
 stage to that build and signs the top off again, and run 35 is revision B's ECO on it, with its own
-sign-off configuration. Their cells count the top's own instances, taps included and fill left out.
+sign-off configuration. Run 36 signs the partitions off again on the same build with the GDS streamed
+without timestamps. Their cells count the top's own instances, taps included and fill left out.
 DRC is the router's marker count, and sign-off's deck passed every run from 22 on.
 
 Run 8 stopped at the floorplan on the reset synchronizers' first stages, which the timer lists as

@@ -21,10 +21,12 @@ in [runs/](runs/runs.rst); the routed pictures are `runs/LEVEL_routed.png`.
 ## Status
 
 Both revisions are built by `make` from a clean checkout, revision B as a scripted ECO of revision A's
-routed top, and both are close to signed off. On one clean build (runs 33 to 35 in
+routed top. Every sign-off check of every level passes but the top's link to its partitions' runs. On one
+clean build (runs 33 to 36 in
 [runs/10_closure.rst](runs/10_closure.rst) and [runs/11_rev_b.rst](runs/11_rev_b.rst)):
 
-- `wqe_bank` and `wqe_fetch` end in SIGNOFF PASS with the release bars (commit cdbd482,
+- `wqe_bank` and `wqe_fetch` end in SIGNOFF PASS with the release bars (commit cdbd482, and again on
+  the GDS streamed without timestamps at e8dc294,
   [runs/signoff_wqe_bank.txt](runs/signoff_wqe_bank.txt),
   [runs/signoff_wqe_fetch.txt](runs/signoff_wqe_fetch.txt)).
 - `wqe_cache` passes 28 checks with the release bars, timing, DRC, LVS, IR drop, mutants, coverage and
@@ -39,9 +41,9 @@ Open:
 
 - Neither the top nor revision B is signed off yet. Their levels check failed, and the top's record
   with it, because the partitions' GDS were streamed again after the partitions' own runs and the header
-  time alone changed their hashes. The merge now streams without timestamps; the partitions' runs and
-  then the top's and revision B's must be repeated on the rebuilt GDS. `signoff/pending` lists the three
-  items.
+  time alone changed their hashes. The merge now streams without timestamps, and the partitions have
+  passed again on the rebuilt GDS (run 36); the top's and revision B's runs must follow.
+  `signoff/pending` lists the three items.
 - Release 1.0, one clean `make signoff` of both revisions with the release bars, has not been run.
 - The hand-off Liberty carries no OCV, so the chip top derates the block's cell itself
   ([doc/integration.rst](doc/integration.rst)).
