@@ -233,9 +233,9 @@ Revision B ECO
 --------------
 
 Before revision B's ECO ran at full size, its plan (the requirements, :doc:`plan` and the ECO's scripts,
-constraints and sign-off configuration) was read by a reviewer who had no part in it, hunting faults in
-the pin move, the budgets, the frozen clock tree and the instance count, each with a concrete case. The
-trial ECO behind it ran on an earlier revision A final.
+constraints and sign-off configuration) was reviewed apart from its writing for faults in the pin move,
+the budgets, the frozen clock tree and the instance count, each with a concrete case. The trial ECO
+behind it ran on an earlier revision A final.
 
 .. list-table::
    :header-rows: 1
