@@ -724,41 +724,80 @@ check-targets-fails:
 
 # SIGN-OFF
 # The whole sign-off from a clean checkout. Every level is built to GDS, the partitions first and side by
-# side with their hand-off views, which the top reads. The two partitions' sign-off runs go side by side
-# into their default folders, and the top's follows, since the levels check reads theirs. Each run applies
-# the release bars, which compare its figures with runs/signoff.csv; after a change that moves them, the
-# record is written first by a run of its own (make signoff-LEVEL SIGNOFF_FLAGS=--record). Revision B is
-# built after revision A's final, as an ECO of it, proved equal to the RTL, and signed off after revision
-# A. The project's own checks of both revisions follow, flat timing ahead of the target checks, which read its
-# clock skew, and the interface margins of both revisions last. A
-# failed build stops the target; after that every step runs, so one pass shows every failure, and the last
-# line counts them.
+# side with their hand-off views, which the top reads. The two partitions' sign-off runs then go side by
+# side in the background while the top and revision B are built, so their reports stand when the top's
+# levels check reads them. Revision B is built after revision A's final, as an ECO of it, and proved equal
+# to the RTL. The top's and revision B's sign-off runs go side by side, and the project's own checks of
+# both revisions run beside them, flat timing first. The target checks come last, since they read the
+# top's bench figures and the flat clock skew. Each run applies the release bars, which compare its
+# figures with runs/signoff.csv; after a change that moves them, the record is written first by a run of
+# its own (make signoff-LEVEL SIGNOFF_FLAGS=--record). A failed build stops the target; after that every
+# step runs, so one pass shows every failure, and the last line counts them. The logs of the steps that
+# run in the background are printed once they end.
 SIGNOFF_PARTITION_BUILDS := $(foreach level,$(PARTITIONS),final-$(level) views-$(level))
-SIGNOFF_CHECKS := flat-timing check-targets scan-shift four-state bench-four-state check-floorplan \
-  flat-timing-rev_b check-targets-rev_b scan-shift-rev_b four-state-rev_b interface-margins-rev_a interface-margins-rev_b
+SIGNOFF_CHECKS := flat-timing scan-shift four-state bench-four-state check-floorplan flat-timing-rev_b \
+  scan-shift-rev_b four-state-rev_b interface-margins-rev_a interface-margins-rev_b
+SIGNOFF_TARGET_CHECKS := check-targets check-targets-rev_b
 SIGNOFF_JOBS := 4
 SIGNOFF_FLAGS := --release
+SIGNOFF_STEPS := $(BUILD)/signoff-steps
 
-.PHONY: signoff signoff-partitions $(foreach level,$(LEVELS),signoff-$(level)) signoff-wqe_cache_rev_b
+.PHONY: signoff signoff-partitions signoff-tops signoff-checks $(foreach level,$(LEVELS),signoff-$(level)) \
+  signoff-wqe_cache_rev_b
 $(foreach level,$(LEVELS) wqe_cache_rev_b,signoff-$(level)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff-$*.log 2>&1; \
 	  status=$$?; tail -3 $(BUILD)/signoff-$*.log; exit $$status
 
 signoff-partitions: $(foreach level,$(PARTITIONS),signoff-$(level))
+signoff-tops: signoff-wqe_cache signoff-wqe_cache_rev_b
+
+# Each step's outcome goes to a file of its own, as "pass STEP" or "fail STEP".
+signoff-checks:
+	@for step in $(SIGNOFF_CHECKS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory -k $$step; then echo "pass $$step" >> $(SIGNOFF_STEPS)/checks; \
+	  else echo "fail $$step" >> $(SIGNOFF_STEPS)/checks; echo "=== $$step FAILED"; fi; \
+	done
+
+# $(call signoff_background,STEP,JOBS)
+signoff_background = { $(MAKE) --no-print-directory -j $(2) -k $(1) > $(SIGNOFF_STEPS)/$(1).log 2>&1; \
+  echo $$? > $(SIGNOFF_STEPS)/$(1).status; }
+
+# $(call signoff_collect,STEP)
+signoff_collect = echo "=== $(1)"; cat $(SIGNOFF_STEPS)/$(1).log; \
+  if [ "$$(cat $(SIGNOFF_STEPS)/$(1).status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+  else failed=$$((failed + 1)); echo "=== $(1) FAILED"; fi
 
 signoff:
+	@rm -rf $(SIGNOFF_STEPS); mkdir -p $(SIGNOFF_STEPS); touch $(SIGNOFF_STEPS)/checks
 	@echo "=== partitions"
 	@$(MAKE) --no-print-directory -j 2 $(SIGNOFF_PARTITION_BUILDS) || { echo "=== partitions FAILED"; exit 1; }
-	@echo "=== final-wqe_cache"
-	@$(MAKE) --no-print-directory final-wqe_cache || { echo "=== final-wqe_cache FAILED"; exit 1; }
-	@echo "=== final-wqe_cache_rev_b"
-	@$(MAKE) --no-print-directory final-wqe_cache_rev_b equivalence-wqe_cache_rev_b || \
-	  { echo "=== final-wqe_cache_rev_b FAILED"; exit 1; }
-	@passed=0; failed=0; \
-	for step in signoff-partitions signoff-wqe_cache signoff-wqe_cache_rev_b $(SIGNOFF_CHECKS); do \
+	@$(call signoff_background,signoff-partitions,2) & partitions=$$!; \
+	echo "=== final-wqe_cache, with signoff-partitions in the background"; \
+	if ! $(MAKE) --no-print-directory final-wqe_cache; then \
+	  echo "=== final-wqe_cache FAILED"; wait $$partitions; exit 1; \
+	fi; \
+	echo "=== final-wqe_cache_rev_b"; \
+	if ! $(MAKE) --no-print-directory final-wqe_cache_rev_b equivalence-wqe_cache_rev_b; then \
+	  echo "=== final-wqe_cache_rev_b FAILED"; wait $$partitions; exit 1; \
+	fi; \
+	echo "=== waiting for signoff-partitions"; \
+	wait $$partitions; \
+	passed=0; failed=0; \
+	$(call signoff_collect,signoff-partitions); \
+	echo "=== signoff-tops and signoff-checks, side by side"; \
+	$(call signoff_background,signoff-tops,2) & tops=$$!; \
+	$(call signoff_background,signoff-checks,1) & checks=$$!; \
+	wait $$tops $$checks; \
+	$(call signoff_collect,signoff-tops); \
+	echo "=== signoff-checks"; cat $(SIGNOFF_STEPS)/signoff-checks.log; \
+	passed=$$((passed + $$(grep -c '^pass ' $(SIGNOFF_STEPS)/checks))); \
+	failed=$$((failed + $$(grep -c '^fail ' $(SIGNOFF_STEPS)/checks))); \
+	[ "$$(wc -l < $(SIGNOFF_STEPS)/checks)" -eq $(words $(SIGNOFF_CHECKS)) ] || \
+	  { failed=$$((failed + 1)); echo "=== signoff-checks did not run every step"; }; \
+	for step in $(SIGNOFF_TARGET_CHECKS); do \
 	  echo "=== $$step"; \
-	  jobs=1; [ $$step = signoff-partitions ] && jobs=2; \
-	  if $(MAKE) --no-print-directory -j $$jobs -k $$step; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory -k $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
 	echo "sign-off: $$passed passed, $$failed failed"; \
