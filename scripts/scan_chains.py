@@ -317,6 +317,7 @@ def trace_level(name, modules, outputs, traced):
         length = 0
         inversions = 0
         clocks = set()
+        flops = []
         while True:
             loads = level.scan_loads(net)
             if len(loads) != 1:
@@ -328,7 +329,8 @@ def trace_level(name, modules, outputs, traced):
             if kind == "port":
                 if target != index:
                     errors.append(f"{module.name}: chain {index} ends at scan_out[{target}]")
-                chains.append({"index": index, "length": length, "inverted": inversions % 2, "clocks": clocks})
+                chains.append({"index": index, "length": length, "inverted": inversions % 2, "clocks": clocks,
+                               "flops": flops})
                 break
             if kind == "flop":
                 if target in on_chain:
@@ -336,6 +338,7 @@ def trace_level(name, modules, outputs, traced):
                     break
                 on_chain.add(target)
                 length += 1
+                flops.append((target, inversions % 2))
                 inversions += 1
                 clock, clock_inversions = level.source(level.pin_net(target, "CLK"), through_clock_gates=True)
                 clocks.add(clock)
@@ -349,6 +352,7 @@ def trace_level(name, modules, outputs, traced):
                     break
                 chain = inner["chains"][bit]
                 length += chain["length"]
+                flops += [(f"{instance}/{flop}", (inversions + polarity) % 2) for flop, polarity in chain["flops"]]
                 inversions += chain["inverted"]
                 for clock in chain["clocks"]:
                     clock_net = level.pin_net(instance, clock)
@@ -380,6 +384,20 @@ def write_chain_table(path, chains, shifts_beyond):
         out.write("localparam int LENGTH [CHAINS] = '{" + ", ".join(str(c["length"]) for c in chains) + "};\n")
         out.write("localparam bit INVERTED [CHAINS] = '{" + ", ".join(str(c["inverted"]) for c in chains) + "};\n")
         out.write(f"localparam int SHIFTS = {longest + shifts_beyond};\n")
+
+
+# CHAIN MAP
+# The polarity of a flop is 1 where it holds the complement of the bit shifted in at scan_in.
+def write_chain_map(path, top, netlists, chains):
+    with open(path, "w") as out:
+        out.write(f"# {top} scan chains traced from {' '.join(netlists)}\n")
+        out.write("# flops in order from scan_in, polarity 1 where the flop holds the complement of scan_in\n")
+        for chain in chains:
+            index = chain["index"]
+            out.write(f"\nchain {index} scan_in[{index}] scan_out[{index}] length {chain['length']} "
+                      f"inverted {chain['inverted']} clock {'/'.join(sorted(map(str, chain['clocks'])))}\n")
+            for position, (flop, polarity) in enumerate(chain["flops"]):
+                out.write(f"{position} {flop} {polarity}\n")
 
 
 def write_instance(path, module):
@@ -440,6 +458,7 @@ def main():
     parser.add_argument("--out")
     parser.add_argument("--table")
     parser.add_argument("--instance")
+    parser.add_argument("--map")
     parser.add_argument("--shifts-beyond", type=int, default=64)
     parser.add_argument("--break-chain", type=int)
     parser.add_argument("--broken")
@@ -481,6 +500,8 @@ def main():
         write_chain_table(arguments.table, result["chains"], arguments.shifts_beyond)
     if arguments.instance:
         write_instance(arguments.instance, result["module"])
+    if arguments.map:
+        write_chain_map(arguments.map, arguments.top, arguments.netlist, result["chains"])
 
 
 if __name__ == "__main__":
