@@ -517,8 +517,8 @@ flat-timing-fails: $(FLAT_INPUTS)
 # HAND-OFF
 # Each revision of the top goes to the chip top in a folder of its own: the routed database, DEF, GDS and
 # netlist, the LEF abstract, Liberty and parasitics at SS, TT and FF, the mean clock arrivals that the port
-# budgets count from, and the constraints of each mode. The kit has one RC set, so the SPEF of every corner
-# is the one final extraction. Revision B is built once its final database exists.
+# budgets count from, the constraints of each mode and the scan chain map. The kit has one RC set, so the
+# SPEF of every corner is the one final extraction. Revision B is built once its final database exists.
 # The commands sit apart from tools/tools.mk, since every stage's stamp holds that file's sum.
 include tools/handoff.mk
 
@@ -531,10 +531,25 @@ handoff_func_rev_a := constraints/wqe_cache_func.sdc
 handoff_func_rev_b := constraints/wqe_cache_rev_b_func.sdc
 handoff_shift_rev_a := constraints/wqe_cache_shift.sdc
 handoff_shift_rev_b := constraints/wqe_cache_shift.sdc
+HANDOFF_MODES := func shift
+HANDOFF_CHECK := $(BUILD)/handoff_check
+
+# $(call handoff_netlists,REVISION)
+handoff_netlists = $(handoff_final_$(1))/wqe_cache.v $(SCAN_NETLISTS_wqe_bank) $(SCAN_NETLISTS_wqe_fetch)
+
+# The constraints are written as the router's timer holds them, so that they read without the sign-off
+# helper that the project's SDC sources. Any source line, path under /opt or helper procedure left in fails,
+# and so does a file that cannot be read.
+HANDOFF_SDC_FORBIDDEN := (^|[][;{[:space:]])source[[:space:]]|(mean_clock_arrival|at_mean_arrival|clock_arrival::)|/opt/
+
+# $(call handoff_sdc_clean,FILE)
+handoff_sdc_clean = grep -nE '$(HANDOFF_SDC_FORBIDDEN)' $(1); \
+  [ $$? -eq 1 ] || { echo "handoff: $(1) needs the sign-off helper or cannot be read"; exit 1; }
 
 # $(call handoff_files,REVISION)
 handoff_files = $(addprefix $(HANDOFF)/$(1)/wqe_cache,$(addprefix .,$(HANDOFF_LAYOUT) lef) \
-  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).clocks _$(corner).spef) _func.sdc _shift.sdc)
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).clocks _$(corner).spef) _func.sdc _shift.sdc \
+  _scan_chains.txt)
 
 # $(call handoff_rules,REVISION)
 define handoff_rules
@@ -542,13 +557,28 @@ $(addprefix $(HANDOFF)/$(1)/wqe_cache.,$(HANDOFF_LAYOUT)): $(HANDOFF)/$(1)/%: $(
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/wqe_cache_func.sdc: $(handoff_func_$(1))
+$(foreach mode,$(HANDOFF_MODES),
+$(HANDOFF)/$(1)/wqe_cache_$(mode).sdc: $(handoff_final_$(1))/wqe_cache.odb $(handoff_final_$(1))/wqe_cache.spef \
+  $(wildcard constraints/wqe_cache*.sdc) flow/scripts/handoff_sdc.tcl tools/handoff.mk $(FLOW_SCRIPTS)
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	@echo "wqe_cache: $(1) $(mode) constraints resolved at SS in $$@"
+	@rm -f $$@ $$@.tmp
+	@WRITE_SDC=$$@.tmp $$(call handoff_sdc,$(HANDOFF)/$(1)/sdc_$(mode).log,$(handoff_final_$(1))/wqe_cache.odb,$(handoff_final_$(1))/wqe_cache.spef,$(handoff_$(mode)_$(1)))
+	@$$(call handoff_sdc_clean,$$@.tmp)
+	@mv $$@.tmp $$@
 
-$(HANDOFF)/$(1)/wqe_cache_shift.sdc: $(handoff_shift_$(1))
+.PHONY: handoff-sdc-check-$(1)-$(mode)
+handoff-sdc-check-$(1)-$(mode): $(HANDOFF)/$(1)/wqe_cache_$(mode).sdc
+	@$$(call handoff_sdc_check,$(HANDOFF_CHECK)/$(1)_$(mode),$(1),$(handoff_$(mode)_$(1)),$$<)
+)
+
+$(HANDOFF)/$(1)/wqe_cache_scan_chains.txt: $(call handoff_netlists,$(1)) scripts/scan_chains.py $(CELL_MODELS)
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	@$$(call need_files,$(call handoff_netlists,$(1)))
+	@echo "wqe_cache: $(1) scan chain map in $$@"
+	@$$(call trace_chains,wqe_cache,$(call handoff_netlists,$(1)),--map $$@.tmp) > $(HANDOFF)/$(1)/scan_chains.log || \
+	  { cat $(HANDOFF)/$(1)/scan_chains.log; exit 1; }
+	@mv $$@.tmp $$@
 
 $(HANDOFF)/$(1)/wqe_cache.lef: $(HANDOFF)/$(1)/wqe_cache_ss.lib ;
 $(foreach corner,$(VIEW_CORNERS),
@@ -571,6 +601,47 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_rules,$(revision))
 
 .PHONY: handoff
 handoff: $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
+
+# RESOLVED CONSTRAINTS CHECK
+# Each written SDC must time the block as the project's SDC does: the 20 worst setup and hold endpoints of
+# every path group at SS, each in a session of its own, with the same endpoints and slack within 0.1 ps.
+# $(call handoff_sdc_check,FOLDER,REVISION,ORIGINAL_SDC,WRITTEN_SDC)
+handoff_sdc_check = mkdir -p $(1) && \
+  { SLACK_REPORT=$(1)/original.txt \
+    $(call handoff_sdc,$(1)/original.log,$(handoff_final_$(2))/wqe_cache.odb,$(handoff_final_$(2))/wqe_cache.spef,$(3)); } && \
+  { SLACK_REPORT=$(1)/written.txt SLACK_REFERENCE=$(1)/original.txt \
+    $(call handoff_sdc,$(1)/written.log,$(handoff_final_$(2))/wqe_cache.odb,$(handoff_final_$(2))/wqe_cache.spef,$(4)); } && \
+  grep '^handoff: ' $(1)/written.log
+
+.PHONY: handoff-sdc-check handoff-fails
+handoff-sdc-check: $(foreach revision,$(HANDOFF_REVISIONS),$(foreach mode,$(HANDOFF_MODES),handoff-sdc-check-$(revision)-$(mode)))
+
+# The case in tests/cases sources the sign-off helper and must fail the hand-off's own check. Two copies of
+# revision A's written functional SDC must fail the timing comparison: with the rdreq_ready setup budget
+# 30 ps larger, new endpoints join the worst of clk, and with 0.5 ps more setup uncertainty on clk, the
+# same endpoints lose 0.5 ps.
+HANDOFF_SOURCE_CASE := tests/cases/handoff/wqe_cache_func_source.sdc
+HANDOFF_BAD := $(HANDOFF_CHECK)/rev_a_func_bad
+HANDOFF_BAD_BUDGET := s/^(set_input_delay )400(\.0+ -clock \[get_clocks \{clk\}\] -max .*\[get_ports \{rdreq_ready\}\])$$/\1430\2/
+HANDOFF_BAD_UNCERTAINTY := s/^(set_clock_uncertainty -setup )30\.0+ clk$$/\130.5 clk/
+
+# $(call handoff_bad,NAME,SED,EXPECTED), the expected line of the comparison as a pattern
+define handoff_bad
+@rm -rf $(HANDOFF_BAD)_$(1) && mkdir -p $(HANDOFF_BAD)_$(1)
+@sed -E '$(2)' $< > $(HANDOFF_BAD)_$(1)/wqe_cache_func.sdc
+@cmp -s $< $(HANDOFF_BAD)_$(1)/wqe_cache_func.sdc && { echo "the $(1) copy of $< is unchanged"; exit 1; }; \
+  diff $< $(HANDOFF_BAD)_$(1)/wqe_cache_func.sdc | grep '^>' | cut -c1-120
+@if ( $(call handoff_sdc_check,$(HANDOFF_BAD)_$(1),rev_a,$(handoff_func_rev_a),$(HANDOFF_BAD)_$(1)/wqe_cache_func.sdc) ) \
+  > $(HANDOFF_BAD)_$(1)/check.txt; then echo "the timing comparison passed the $(1) copy"; exit 1; fi
+@head -3 $(HANDOFF_BAD)_$(1)/check.txt; tail -1 $(HANDOFF_BAD)_$(1)/check.txt
+@grep -q '$(3)' $(HANDOFF_BAD)_$(1)/check.txt || { echo "the timing comparison of the $(1) copy missed '$(3)'"; exit 1; }
+endef
+
+handoff-fails: $(HANDOFF)/rev_a/wqe_cache_func.sdc
+	@if ( $(call handoff_sdc_clean,$(HANDOFF_SOURCE_CASE)) ); then echo "the helper check passed $(HANDOFF_SOURCE_CASE)"; exit 1; fi
+	$(call handoff_bad,budget,$(HANDOFF_BAD_BUDGET),^handoff: setup clk u_west.* ps here, not among)
+	$(call handoff_bad,uncertainty,$(HANDOFF_BAD_UNCERTAINTY),^handoff: setup clk .* ps in the reference, .* ps here$$)
+	@echo "the hand-off checks fail on the three bad inputs as they should"
 
 # PIN TABLES
 # The pin order of each revision's final DEF, by edge, as doc/pins_REVISION.rst. Revision B's table is
