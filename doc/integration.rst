@@ -243,7 +243,7 @@ points, and both revisions ship.
        directions
    * - Views
      - ``build/handoff/rev_a/``
-     - ``build/handoff/rev_b/``: new LEF, Liberty, netlist, SPEF, GDS and functional SDC
+     - ``build/handoff/rev_b/``: new LEF, Liberty, netlist, SPEF, GDS and SDC
    * - Partitions, clock tree, every other pin
      - as built
      - unchanged
@@ -361,7 +361,7 @@ flops, so one load of the longest chain takes about 11 us at 100 MHz.
 The stitch of each build writes the chain map of each level (``scan_chains.txt`` in the level's build
 folder) with every chain's flops in order from ``scan_in`` and its count of inverting stages, which the
 pattern generation needs. Flop counts change with each placement, so the map goes with the netlist it was
-made from.
+made from. The hand-off holds the map of the final netlist (``wqe_cache_scan_chains.txt``).
 
 Hand-off views
 --------------
@@ -400,13 +400,29 @@ from ``make views-wqe_bank`` and ``make views-wqe_fetch``.
    * - Constraints
      - ``wqe_cache_func.sdc``, ``wqe_cache_shift.sdc``
      - ``constraints/wqe_cache_func.sdc`` (revision B: ``wqe_cache_rev_b_func.sdc``) and
-       ``wqe_cache_shift.sdc``
+       ``wqe_cache_shift.sdc``, as the router's timer holds them at SS on the final database and
+       parasitics
    * - Pin order
      - :doc:`pins_rev_a`
      - the final DEF and the pin script, by ``make pin-tables``
    * - Scan chain map
-     - ``scan_chains.txt`` in the level's build folder
-     - the stitch of the same build as the netlist
+     - ``wqe_cache_scan_chains.txt``
+     - the final netlist of the top with the partitions' final netlists, traced from each ``scan_in``
+
+The project's SDC takes the mean clock arrival at the registers from a sign-off helper that exists on the
+build machine alone, and revision B's functional SDC reads revision A's. The hand-off SDC is therefore
+written back from the timer once the constraints are read, with no ``source`` line and no helper
+procedure. Each port delay then names, as its reference pin, the clock pin of the register whose SS
+arrival is nearest the mean, so the budgets hold at SS. At TT and FF that register's arrival is near the
+mean of the corner without being equal to it, and the ``.clocks`` file of each corner gives the mean. The
+port drivers stay in. ``make handoff-sdc-check`` times the
+final database at SS with the project's SDC and then, in a new session, with the written one, and fails
+unless the 20 worst setup and hold endpoints of every path group are the same, each within 0.1 ps.
+
+The scan chain map has one block per chain: the index, ``scan_in`` and ``scan_out`` bits, length, the
+parity of the whole chain and its clock, then every flop in order from ``scan_in`` with its polarity. A
+polarity of 1 means that the flop holds the complement of the bit shifted in, since the scan flops of
+the kit have only a QN output. Its first line names the netlists that it was traced from.
 
 The Liberty views are written from the final parasitics of the open extractor, which sign-off also reads.
 The router's own extraction reads 5.8% more capacitance on the top's nets and would make every arc slower

@@ -104,7 +104,7 @@ repair buffers, and at the top the buffers of the 512-bit buses that cross the d
 | `make signoff-wqe_cache SIGNOFF_FLAGS=--record` | One sign-off run that writes its figures to `runs/signoff.csv`, after a change that moves them |
 | `make final-wqe_bank` | One level to its final database, DEF, netlist and GDS (also `wqe_fetch`, `wqe_cache`); `views-wqe_bank` adds a partition's LEF and its SS, TT and FF Liberty |
 | `make final-wqe_cache_rev_b` | Revision B: the ECO stages on revision A's final top, with their counts against revision A; `equivalence-wqe_cache_rev_b` proves its netlist equal to the RTL |
-| `make handoff` | Both revisions' hand-off into `build/handoff/rev_a` and `rev_b`: database, DEF, GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, mean clock arrivals, and the SDC of each mode |
+| `make handoff` | Both revisions' hand-off into `build/handoff/rev_a` and `rev_b`: database, DEF, GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, mean clock arrivals, the SDC of each mode as read at SS, and the scan chain map; `handoff-sdc-check` times each written SDC against the project's, and `handoff-fails` must fail both checks on bad inputs |
 | `make pin-tables` | The pin order tables `doc/pins_rev_a.rst` and `doc/pins_rev_b.rst` from each revision's final DEF |
 | `make place-wqe_bank` | One level through detailed placement |
 | `make flat-timing` | Flat timing of the top with every partition's final netlist and parasitics, both modes at SS and FF, with the skew of `clk` (`flat-timing-rev_b` for revision B) |
