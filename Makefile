@@ -799,15 +799,16 @@ check-targets-fails:
 # side in the background while the top and revision B are built, so their reports stand when the top's
 # levels check reads them. Revision B is built after revision A's final, as an ECO of it, and proved equal
 # to the RTL. The top's and revision B's sign-off runs go side by side, and the project's own checks of
-# both revisions run beside them, flat timing first. The target checks come last, since they read the
-# top's bench figures and the flat clock skew. Each run applies the release bars, which compare its
+# both revisions run beside them, flat timing first and the hand-off with its checks last. The target
+# checks follow both, since they read the top's bench figures and the flat clock skew. Each run applies the release bars, which compare its
 # figures with runs/signoff.csv; after a change that moves them, the record is written first by a run of
 # its own (make signoff-LEVEL SIGNOFF_FLAGS=--record). A failed build stops the target; after that every
 # step runs, so one pass shows every failure, and the last line counts them. The logs of the steps that
 # run in the background are printed once they end.
 SIGNOFF_PARTITION_BUILDS := $(foreach level,$(PARTITIONS),final-$(level) views-$(level))
 SIGNOFF_CHECKS := flat-timing scan-shift four-state bench-four-state check-floorplan flat-timing-rev_b \
-  scan-shift-rev_b four-state-rev_b interface-margins-rev_a interface-margins-rev_b
+  scan-shift-rev_b four-state-rev_b interface-margins-rev_a interface-margins-rev_b handoff handoff-sdc-check \
+  handoff-fails chip-top-timing
 SIGNOFF_TARGET_CHECKS := check-targets check-targets-rev_b
 SIGNOFF_JOBS := 4
 SIGNOFF_FLAGS := --release

@@ -100,7 +100,7 @@ repair buffers, and at the top the buffers of the 512-bit buses that cross the d
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: bench, coverage and mutants through sign-off, the bank through placement with its equivalence check, early sign-off of every level, the floorplan check, the four-state runs, the target check cases, and the scan shift of the final bank |
-| `make signoff` | Every level of revision A from a clean checkout to GDS, revision B's ECO on it with its equivalence proof, the whole sign-off of each level and of revision B with the release bars (the partitions' runs beside the top's build, the top's and revision B's side by side), the project's own checks of both revisions and their interface margins beside them, and the target checks last; outside CI |
+| `make signoff` | Every level of revision A from a clean checkout to GDS, revision B's ECO on it with its equivalence proof, the whole sign-off of each level and of revision B with the release bars (the partitions' runs beside the top's build, the top's and revision B's side by side), the project's own checks of both revisions, their interface margins and the hand-off with its checks beside them, and the target checks last; outside CI |
 | `make signoff-wqe_cache SIGNOFF_FLAGS=--record` | One sign-off run that writes its figures to `runs/signoff.csv`, after a change that moves them |
 | `make final-wqe_bank` | One level to its final database, DEF, netlist and GDS (also `wqe_fetch`, `wqe_cache`); `views-wqe_bank` adds a partition's LEF and its SS, TT and FF Liberty |
 | `make final-wqe_cache_rev_b` | Revision B: the ECO stages on revision A's final top, with their counts against revision A; `equivalence-wqe_cache_rev_b` proves its netlist equal to the RTL |
