@@ -35,19 +35,45 @@ wqe_cache,bench_rotate_doorbell_wait_max,1
 wqe_cache,bench_rotate_lines_per_cycle,0.205
 wqe_cache,bench_rotate_ptr_displaced,73
 wqe_cache,bench_trackers_busy_max,32
-wqe_cache,cell_area_um2,5213.08
+wqe_cache,cell_area_um2,5289.14
 wqe_cache,core_area_um2,115380
 wqe_cache,die_area_um2,118359
 wqe_cache,excepted_endpoints,352
 wqe_cache,exceptions,18
-wqe_cache,hold_slack_ns,0.002733
+wqe_cache,hold_slack_ns,0.016424
 wqe_cache,max_delays_ns,11
 wqe_cache,period_ns,1
-wqe_cache,power_mw,333.592
-wqe_cache,setup_slack_ns,0.012857
+wqe_cache,power_mw,333.619
+wqe_cache,setup_slack_ns,0.024103
 wqe_cache,synth_cells,11985
 wqe_cache,timed_endpoints,25278
-wqe_cache,wire_length_um,1.16489e+06
+wqe_cache,wire_length_um,1.16597e+06
+wqe_cache_rev_b,bench_consume_latency_max,7
+wqe_cache_rev_b,bench_credit_starved_cycles,726
+wqe_cache_rev_b,bench_cycles,32144
+wqe_cache_rev_b,bench_fetch_bytes_per_cycle,13.013
+wqe_cache_rev_b,bench_hit_lines_per_cycle,1
+wqe_cache_rev_b,bench_host_reads_outstanding_max,32
+wqe_cache_rev_b,bench_interleaved_lines_per_cycle,0.7
+wqe_cache_rev_b,bench_one_line_bytes_per_cycle,6.093
+wqe_cache_rev_b,bench_rotate_doorbell_wait_max,1
+wqe_cache_rev_b,bench_rotate_lines_per_cycle,0.205
+wqe_cache_rev_b,bench_rotate_ptr_displaced,73
+wqe_cache_rev_b,bench_trackers_busy_max,32
+wqe_cache_rev_b,cell_area_um2,5284.75
+wqe_cache_rev_b,core_area_um2,115380
+wqe_cache_rev_b,die_area_um2,118359
+wqe_cache_rev_b,eco_cells_added_moved,409
+wqe_cache_rev_b,excepted_endpoints,352
+wqe_cache_rev_b,exceptions,18
+wqe_cache_rev_b,hold_slack_ns,0.013829
+wqe_cache_rev_b,max_delays_ns,11
+wqe_cache_rev_b,period_ns,1
+wqe_cache_rev_b,power_mw,333.615
+wqe_cache_rev_b,setup_slack_ns,0.024106
+wqe_cache_rev_b,synth_cells,11985
+wqe_cache_rev_b,timed_endpoints,25278
+wqe_cache_rev_b,wire_length_um,1.16221e+06
 wqe_fetch,bench_consume_latency_max,7
 wqe_fetch,bench_credit_starved_cycles,726
 wqe_fetch,bench_cycles,32144
