@@ -212,14 +212,27 @@ margin is lost, the next step is a second copy of the completion FIFO's head reg
 banks, placed in the south-west corner, which halves the wire to ``u_bank2`` and ``u_bank3``; before that,
 the BUFx2 stages of the south strip can be sized up and its M4 runs moved to M6.
 
-Not run
--------
+Top sign-off on the rebuilt GDS
+-------------------------------
 
 Run 36 streamed the partitions' GDS again without timestamps on the same build (e8dc294) and signed
 both partitions off once more with the release bars: ``SIGNOFF PASS`` for ``wqe_bank`` and
-``wqe_fetch``, record 26 of 26 in range, with the same figures as run 33. The top's and revision B's runs
-on these GDS were started and stopped before their DRC, since they could not end within the session, so:
+``wqe_fetch``, record 26 of 26 in range, with the same figures as run 33. Run 37 signed the top off on
+that build, with the empty pending list, and wrote its figures to the record (``signoff_wqe_cache.txt``)::
 
-* The top's sign-off with a levels check that finds the partitions' runs, and with it the record of its
-  power, is not yet run. Both stand in ``signoff/pending``.
-* A second clean build at e8dc294: the merge's change alters no layout, only the GDS headers.
+  PASS  levels       2 of 2 items passed, 0 s
+          wqe_bank: build/signoff/wqe_bank/report.json says PASS
+          wqe_fetch: build/signoff/wqe_fetch/report.json says PASS
+  PASS  power        4 of 4 items passed, 1700 s
+          note: each wqe_bank counts with the 67.48 mW of its own run
+          note: each wqe_fetch counts with the 55 mW of its own run
+  SIGNOFF PASS wqe_cache: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal run 34's (setup +24.1 ps, hold +16.4 ps, DRC and LVS clean), and power is 333.62 mW
+with the partitions' runs counted. The two rows of ``signoff/pending`` are gone with it.
+
+Not run
+-------
+
+* A second clean build at e8dc294 or later with the release bars on every level; the merge's change
+  alters no layout, only the GDS headers. The release run of ``make signoff`` does this.

@@ -63,8 +63,10 @@ record (``signoff_wqe_cache_rev_b.txt``):
   (0.46%) and the goals (409 of 1,500 added or moved, die area 118,359 um2).
 * Setup +24.1 ps at SS and hold +13.8 ps at FF, in both modes. Revision A's top reads +24.1 and +16.4 ps
   on the same build.
-* The levels check failed for the reason of ``10_closure.rst`` (the partitions' GDS were streamed again
-  after their runs), and stands in ``signoff/pending``.
+* The levels check of this run (run 35) failed for the reason of ``10_closure.rst`` (the partitions' GDS
+  were streamed again after their runs). Run 37 repeated the whole run on the partitions' runs of run 36
+  and ended in ``SIGNOFF PASS`` (30 checks, the same figures, levels included), and its figures are the
+  record of revision B.
 
 Shown once, the same configuration fails revision A's constraints, so the 550 ps entries bind
 (``-D func_sdc=constraints/wqe_cache_func.sdc``, on the first trial ECO)::
@@ -97,9 +99,7 @@ Completion inputs (550 ps)                  +30.9 ps     +22.0 ps
 What was not run
 ----------------
 
-* Revision B's sign-off with the release bars: its figures are first written to the record by this
-  run, and the levels check waits for the partitions' runs on the rebuilt GDS.
-* The hand-off of revision B (``make handoff-rev_b``) and its pin table (``make pin-tables``) were not
-  built in this run.
+* Revision B's sign-off with the release bars: its figures were first written to the record by run 37,
+  and the release run of ``make signoff`` compares with them.
 * The 5 ps bound on clock arrivals is the ECO's own, not a requirement; the router rewired 56 clock nets.
 

@@ -21,30 +21,25 @@ in [runs/](runs/runs.rst); the routed pictures are `runs/LEVEL_routed.png`.
 ## Status
 
 Both revisions are built by `make` from a clean checkout, revision B as a scripted ECO of revision A's
-routed top. Every sign-off check of every level passes but the top's link to its partitions' runs. On one
-clean build (runs 33 to 36 in
-[runs/10_closure.rst](runs/10_closure.rst) and [runs/11_rev_b.rst](runs/11_rev_b.rst)):
+routed top. On one clean build (runs 33 to 37 in [runs/10_closure.rst](runs/10_closure.rst) and
+[runs/11_rev_b.rst](runs/11_rev_b.rst)) every level and revision B end in SIGNOFF PASS, and the pending
+list is empty:
 
-- `wqe_bank` and `wqe_fetch` end in SIGNOFF PASS with the release bars (commit cdbd482, and again on
-  the GDS streamed without timestamps at e8dc294,
-  [runs/signoff_wqe_bank.txt](runs/signoff_wqe_bank.txt),
+- `wqe_bank` and `wqe_fetch` with the release bars (commit cdbd482, and again on the GDS streamed
+  without timestamps at e8dc294, [runs/signoff_wqe_bank.txt](runs/signoff_wqe_bank.txt),
   [runs/signoff_wqe_fetch.txt](runs/signoff_wqe_fetch.txt)).
-- `wqe_cache` passes 28 checks with the release bars, timing, DRC, LVS, IR drop, mutants, coverage and
-  its goals among them (commit 5742a8b, [runs/signoff_wqe_cache.txt](runs/signoff_wqe_cache.txt)).
-  Revision B passes 30 checks, frozen, goals and its 550 ps budgets among them
-  ([runs/signoff_wqe_cache_rev_b.txt](runs/signoff_wqe_cache_rev_b.txt)).
+- `wqe_cache`, 29 checks with timing, DRC, LVS, IR drop, mutants, coverage, levels and its goals among
+  them, and revision B, 30 checks with frozen, goals and its 550 ps budgets among them, both written to
+  the record (run 37, [runs/signoff_wqe_cache.txt](runs/signoff_wqe_cache.txt),
+  [runs/signoff_wqe_cache_rev_b.txt](runs/signoff_wqe_cache_rev_b.txt)).
 - The project's own checks of both revisions pass on the same build: flat timing and `clk` skew across
   the hierarchy, the scan shift through every chain, the four-state runs, the target checks, revision
   B's pin locations and instance count, and its equivalence proof.
 
 Open:
 
-- Neither the top nor revision B is signed off yet. Their levels check failed, and the top's record
-  with it, because the partitions' GDS were streamed again after the partitions' own runs and the header
-  time alone changed their hashes. The merge now streams without timestamps, and the partitions have
-  passed again on the rebuilt GDS (run 36); the top's and revision B's runs must follow.
-  `signoff/pending` lists the three items.
-- Release 1.0, one clean `make signoff` of both revisions with the release bars, has not been run.
+- Release 1.0, one clean `make signoff` of both revisions with the release bars on commit 33efa97, is
+  running and has not yet ended.
 - The hand-off Liberty carries no OCV, so the chip top derates the block's cell itself
   ([doc/integration.rst](doc/integration.rst)).
 - The listed mutant survivors of the partitions have no test that reaches them from the top's ports
