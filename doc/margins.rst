@@ -4,8 +4,8 @@ Interface margins
 These are the margins that the block leaves on each interface, at the external delays of
 :doc:`integration`, for both revisions. They come from flat timing of the routed block, the top with
 every partition's netlist and the parasitics of the sign-off extraction, in functional mode with 5% OCV,
-30 ps of setup and 8 ps of hold uncertainty (``make interface-margins-rev_a`` and ``-rev_b`` on the build
-of runs 34 and 35, ``runs/10_closure.rst`` and ``runs/11_rev_b.rst``). Port delays count from the mean
+30 ps of setup and 8 ps of hold uncertainty (``make interface-margins-rev_a`` and ``-rev_b`` in release
+run 38 on commit 33efa97, ``runs/12_release.rst``, with the same tables as the build of runs 34 and 35). Port delays count from the mean
 clock arrival at the registers of the whole block. Setup is at SS, hold at FF, and each figure is the
 worst port of its group.
 

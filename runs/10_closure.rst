@@ -231,8 +231,9 @@ that build, with the empty pending list, and wrote its figures to the record (``
 Its figures equal run 34's (setup +24.1 ps, hold +16.4 ps, DRC and LVS clean), and power is 333.62 mW
 with the partitions' runs counted. The two rows of ``signoff/pending`` are gone with it.
 
-Not run
--------
+Release run
+-----------
 
-* A second clean build at e8dc294 or later with the release bars on every level; the merge's change
-  alters no layout, only the GDS headers. The release run of ``make signoff`` does this.
+Run 38 (``12_release.rst``) is ``make signoff`` on a clean clone of 33efa97 with an empty build folder.
+Every level ended in ``SIGNOFF PASS`` with the release bars, with byte-identical GDS and the figures
+above.

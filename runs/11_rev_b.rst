@@ -99,7 +99,7 @@ Completion inputs (550 ps)                  +30.9 ps     +22.0 ps
 What was not run
 ----------------
 
-* Revision B's sign-off with the release bars: its figures were first written to the record by run 37,
-  and the release run of ``make signoff`` compares with them.
+* Revision B's sign-off with the release bars is run 38 (``12_release.rst``), which ended in
+  ``SIGNOFF PASS`` with its record in range.
 * The 5 ps bound on clock arrivals is the ECO's own, not a requirement; the router rewired 56 clock nets.
 

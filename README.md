@@ -20,28 +20,31 @@ in [runs/](runs/runs.rst); the routed pictures are `runs/LEVEL_routed.png`.
 
 ## Status
 
-Both revisions are built by `make` from a clean checkout, revision B as a scripted ECO of revision A's
-routed top. On one clean build (runs 33 to 37 in [runs/10_closure.rst](runs/10_closure.rst) and
-[runs/11_rev_b.rst](runs/11_rev_b.rst)) every level and revision B end in SIGNOFF PASS, and the pending
-list is empty:
+Release 1.0 is commit 33efa97. One `make signoff` on a clean clone of it, with an empty build folder,
+rebuilt every level of revision A and revision B's ECO to GDS and ended with `sign-off: 18 passed, 0
+failed` (run 38, [runs/12_release.rst](runs/12_release.rst)):
 
-- `wqe_bank` and `wqe_fetch` with the release bars (commit cdbd482, and again on the GDS streamed
-  without timestamps at e8dc294, [runs/signoff_wqe_bank.txt](runs/signoff_wqe_bank.txt),
-  [runs/signoff_wqe_fetch.txt](runs/signoff_wqe_fetch.txt)).
-- `wqe_cache`, 29 checks with timing, DRC, LVS, IR drop, mutants, coverage, levels and its goals among
-  them, and revision B, 30 checks with frozen, goals and its 550 ps budgets among them, both written to
-  the record (run 37, [runs/signoff_wqe_cache.txt](runs/signoff_wqe_cache.txt),
-  [runs/signoff_wqe_cache_rev_b.txt](runs/signoff_wqe_cache_rev_b.txt)).
-- The project's own checks of both revisions pass on the same build: flat timing and `clk` skew across
-  the hierarchy, the scan shift through every chain, the four-state runs, the target checks, revision
-  B's pin locations and instance count, and its equivalence proof.
+- `wqe_bank`, `wqe_fetch`, `wqe_cache` and revision B end in SIGNOFF PASS with the release bars, each
+  record in range and the pending list empty ([runs/signoff_wqe_bank.txt](runs/signoff_wqe_bank.txt),
+  [runs/signoff_wqe_fetch.txt](runs/signoff_wqe_fetch.txt),
+  [runs/signoff_wqe_cache.txt](runs/signoff_wqe_cache.txt),
+  [runs/signoff_wqe_cache_rev_b.txt](runs/signoff_wqe_cache_rev_b.txt)). The top passes 30 checks, levels
+  and its outline goal among them, and revision B 31, frozen, its 550 ps budgets and its ECO size among
+  them.
+- The project's own checks of both revisions pass: flat timing and `clk` skew across the hierarchy, the
+  scan shift through every chain, the four-state runs, the floorplan and target checks, revision B's pin
+  locations and instance count, its equivalence proof, the interface margins and the chip-top timing on
+  the hand-off views.
+- `make handoff` built both revisions' hand-off in the same run, and its constraints time the block as
+  the project's do.
 
 Open:
 
-- Release 1.0, one clean `make signoff` of both revisions with the release bars on commit 33efa97, is
-  running and has not yet ended.
 - The hand-off Liberty carries no OCV, so the chip top derates the block's cell itself
   ([doc/integration.rst](doc/integration.rst)).
+- The port delays of the hand-off SDC name a register's clock pin inside the block as their reference,
+  which serves a chip top that reads the block's netlist; one that reads the Liberty uses the `.clocks`
+  files instead.
 - The listed mutant survivors of the partitions have no test that reaches them from the top's ports
   ([runs/07_mutants.rst](runs/07_mutants.rst)).
 
@@ -51,9 +54,9 @@ other estimates in each report.
 
 ## Targets and measured figures
 
-Revision A's figures come from runs 33 and 34 (`runs/10_closure.rst`): a clean build of commit 12b56a8,
-whose top then took the routed ECO stage of commit 89e1c8d, and sign-off with the release bars on commits
-cdbd482 (partitions) and 5742a8b (top). Revision B's come from run 35 (`runs/11_rev_b.rst`) on the same build.
+Every figure comes from release run 38 on commit 33efa97 ([runs/12_release.rst](runs/12_release.rst)),
+whose layouts are byte for byte those of runs 33 to 37 ([runs/10_closure.rst](runs/10_closure.rst),
+[runs/11_rev_b.rst](runs/11_rev_b.rst)).
 
 | Target | Specification | Revision A | Revision B | Source |
 |---|---|---|---|---|
