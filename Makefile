@@ -538,13 +538,13 @@ HANDOFF_CHECK := $(BUILD)/handoff_check
 handoff_netlists = $(handoff_final_$(1))/wqe_cache.v $(SCAN_NETLISTS_wqe_bank) $(SCAN_NETLISTS_wqe_fetch)
 
 # The constraints are written as the router's timer holds them, so that they read without the sign-off
-# helper that the project's SDC sources. Any source line, path under /opt or helper procedure left in fails,
-# and so does a file that cannot be read.
+# procedures that the project's SDC sources. Any source line, path under /opt or call of those procedures
+# left in fails, and so does a file that cannot be read.
 HANDOFF_SDC_FORBIDDEN := (^|[][;{[:space:]])source[[:space:]]|(mean_clock_arrival|at_mean_arrival|clock_arrival::)|/opt/
 
 # $(call handoff_sdc_clean,FILE)
 handoff_sdc_clean = grep -nE '$(HANDOFF_SDC_FORBIDDEN)' $(1); \
-  [ $$? -eq 1 ] || { echo "handoff: $(1) needs the sign-off helper or cannot be read"; exit 1; }
+  [ $$? -eq 1 ] || { echo "handoff: $(1) needs the sign-off procedures or cannot be read"; exit 1; }
 
 # $(call handoff_files,REVISION)
 handoff_files = $(addprefix $(HANDOFF)/$(1)/wqe_cache,$(addprefix .,$(HANDOFF_LAYOUT) lef) \
@@ -616,7 +616,7 @@ handoff_sdc_check = mkdir -p $(1) && \
 .PHONY: handoff-sdc-check handoff-fails
 handoff-sdc-check: $(foreach revision,$(HANDOFF_REVISIONS),$(foreach mode,$(HANDOFF_MODES),handoff-sdc-check-$(revision)-$(mode)))
 
-# The case in tests/cases sources the sign-off helper and must fail the hand-off's own check. Two copies of
+# The case in tests/cases sources the sign-off procedures and must fail the hand-off's own check. Two copies of
 # revision A's written functional SDC must fail the timing comparison: with the rdreq_ready setup budget
 # 30 ps larger, new endpoints join the worst of clk, and with 0.5 ps more setup uncertainty on clk, the
 # same endpoints lose 0.5 ps.
@@ -638,7 +638,7 @@ define handoff_bad
 endef
 
 handoff-fails: $(HANDOFF)/rev_a/wqe_cache_func.sdc
-	@if ( $(call handoff_sdc_clean,$(HANDOFF_SOURCE_CASE)) ); then echo "the helper check passed $(HANDOFF_SOURCE_CASE)"; exit 1; fi
+	@if ( $(call handoff_sdc_clean,$(HANDOFF_SOURCE_CASE)) ); then echo "the procedure check passed $(HANDOFF_SOURCE_CASE)"; exit 1; fi
 	$(call handoff_bad,budget,$(HANDOFF_BAD_BUDGET),^handoff: setup clk u_west.* ps here, not among)
 	$(call handoff_bad,uncertainty,$(HANDOFF_BAD_UNCERTAINTY),^handoff: setup clk .* ps in the reference, .* ps here$$)
 	@echo "the hand-off checks fail on the three bad inputs as they should"

@@ -409,10 +409,10 @@ from ``make views-wqe_bank`` and ``make views-wqe_fetch``.
      - ``wqe_cache_scan_chains.txt``
      - the final netlist of the top with the partitions' final netlists, traced from each ``scan_in``
 
-The project's SDC takes the mean clock arrival at the registers from a sign-off helper that exists on the
+The project's SDC takes the mean clock arrival at the registers from sign-off procedures that exist on the
 build machine alone, and revision B's functional SDC reads revision A's. The hand-off SDC is therefore
-written back from the timer once the constraints are read, with no ``source`` line and no helper
-procedure. Each port delay then names, as its reference pin, the clock pin of the register whose SS
+written back from the timer once the constraints are read, with no ``source`` line and no call of those
+procedures. Each port delay then names, as its reference pin, the clock pin of the register whose SS
 arrival is nearest the mean, so the budgets hold at SS. At TT and FF that register's arrival is near the
 mean of the corner without being equal to it, and the ``.clocks`` file of each corner gives the mean. The
 port drivers stay in. ``make handoff-sdc-check`` times the
