@@ -424,6 +424,16 @@ parity of the whole chain and its clock, then every flop in order from ``scan_in
 polarity of 1 means that the flop holds the complement of the bit shifted in, since the scan flops of
 the kit have only a QN output. Its first line names the netlists that it was traced from.
 
+These limits of the written SDC and the map are known:
+
+- The reference pins of the port delays lie inside the block, so the file serves a chip top that reads
+  the block's netlist. A chip top that reads the Liberty takes the mean arrivals of the ``.clocks`` files.
+- The file keeps the SRAM derates by library cell, which only warn where the SRAM views are not loaded,
+  and the timer's own header lines, which name the SS libraries of the build machine.
+- The comparison covers SS and the 20 worst endpoints of each group, with the partitions as their views.
+- The chain lengths of the map equal those of the scan-shift run, but the polarities are not compared
+  with a simulation.
+
 The Liberty views are written from the final parasitics of the open extractor, which sign-off also reads.
 The router's own extraction reads 5.8% more capacitance on the top's nets and would make every arc slower
 than the block was signed off with.
