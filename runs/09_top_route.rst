@@ -1,5 +1,5 @@
 Top: clock tree on the partitions' views, routing and GDS
-========================================================
+=========================================================
 
 The top is built on the partitions' final views (LEF, and Liberty written one corner a session) and
 routed on M2 to M7. Its tree is balanced against each partition's insertion delay as its view gives it,
