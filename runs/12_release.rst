@@ -69,6 +69,15 @@ Hand-off                               both revisions; the written SDC times 100
 Chip-top timing                        both corners pass, differences as in ``doc/integration.rst``
 =====================================  ============================================================
 
+Repeat on the landed commit
+---------------------------
+
+Run 39 is the same ``make signoff`` on a clean clone of e01f182, whose commits after 33efa97 change only
+documents, records and messages, with sign-off version 1.6d. It ended with ``sign-off: 18 passed, 0
+failed`` in 80 minutes. Every level and revision B gave SIGNOFF PASS with the release bars and the same
+figures as run 38 (setup and hold to 0.01 ps, power, areas, placed cells and revision B's 409 added or
+moved), each record in range.
+
 Not checked
 -----------
 

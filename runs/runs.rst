@@ -69,6 +69,10 @@ Run  Level      Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Are
 38   wqe_fetch  sign-off       +11.7     0         +10.5      0         0    24,525      57,305  2026-12-21  33efa97  ``12_release.rst``
 38   wqe_cache  sign-off       +24.1     0         +16.4      0         0    115,379     54,251  2026-12-21  33efa97  ``12_release.rst``
 38   rev B      sign-off       +24.1     0         +13.8      0         0    115,379     54,263  2026-12-21  33efa97  ``12_release.rst``
+39   wqe_bank   sign-off       +43.7     0         +8.5       0         0    15,768      18,713  2026-12-21  e01f182  ``12_release.rst``
+39   wqe_fetch  sign-off       +11.7     0         +10.5      0         0    24,525      57,305  2026-12-21  e01f182  ``12_release.rst``
+39   wqe_cache  sign-off       +24.1     0         +16.4      0         0    115,379     54,251  2026-12-21  e01f182  ``12_release.rst``
+39   rev B      sign-off       +24.1     0         +13.8      0         0    115,379     54,263  2026-12-21  e01f182  ``12_release.rst``
 ===  =========  =============  ========  ========  =========  ========  ===  ==========  ======  ==========  =======  ==========================
 
 From run 12 on, the partitions go through the clock tree, routing and fill. Their figures are at
@@ -94,7 +98,7 @@ top's sign-off failed the slew limit and was stopped before its DRC. Run 34 adds
 stage to that build and signs the top off again, and run 35 is revision B's ECO on it, with its own
 sign-off configuration. Run 36 signs the partitions off again on the same build with the GDS streamed
 without timestamps, and run 37 signs the top and revision B off on those partition runs, both to the
-record. Run 38 is release 1.0, ``make signoff`` on a clean clone of 33efa97, with the release bars. Their cells count the top's own instances, taps included and fill left out.
+record. Run 38 is release 1.0, ``make signoff`` on a clean clone of 33efa97, with the release bars. Run 39 repeats it on a clean clone of e01f182, whose later commits change only documents and messages. Their cells count the top's own instances, taps included and fill left out.
 DRC is the router's marker count, and sign-off's deck passed every run from 22 on.
 
 Run 8 stopped at the floorplan on the reset synchronizers' first stages, which the timer lists as
