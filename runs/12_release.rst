@@ -75,7 +75,7 @@ Repeat on the landed commit
 Run 39 is the same ``make signoff`` on a clean clone of e01f182, whose commits after 33efa97 change only
 documents, records and messages, with sign-off version 1.6d. It ended with ``sign-off: 18 passed, 0
 failed`` in 80 minutes. Every level and revision B gave SIGNOFF PASS with the release bars and the same
-figures as run 38 (setup and hold to 0.01 ps, power, areas, placed cells and revision B's 409 added or
+figures as recorded for run 38 (setup and hold to 0.1 ps, power, areas, placed cells and revision B's 409 added or
 moved), each record in range.
 
 Not checked
