@@ -30,11 +30,11 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 endef
 
-# $(call top_equivalence,FOLDER,TOP,RTL,BLACKBOXES,STAGES,NETLIST), FOLDER below the build folder
+# $(call top_equivalence,FOLDER,TOP,RTL,BLACKBOXES,STAGES,NETLIST[,RTL_FOLDER]), FOLDER below the build folder
 define top_equivalence
 rm -rf $(BUILD)/$(1) && mkdir -p $(BUILD)/$(1)/reference $(BUILD)/$(1)/netlist
 @gatesyn ref --top $(2) $(foreach lib,$(LIBERTY),--lib $(lib)) $(addprefix --blackbox ,$(4)) --remove-port scan_out \
-  -o $(BUILD)/$(1)/reference/reference.v -y rtl $(3) > $(BUILD)/$(1)/reference.log 2>&1
+  -o $(BUILD)/$(1)/reference/reference.v -y $(or $(7),rtl) $(3) > $(BUILD)/$(1)/reference.log 2>&1
 python3 tools/remove_port.py $(6) $(BUILD)/$(1)/netlist/$(2).v scan_out
 cp -r $(5) $(BUILD)/$(1)/stages
 $(file >$(BUILD)/$(1).yaml,$(call top_equivalence_job,$(2)))cp $(BUILD)/$(1).yaml $(BUILD)/$(1)/job.yaml

@@ -1,0 +1,30 @@
+# SYNTHESIS OF THE PATCHED TOP
+# The script reads its modules from rtl/ of the folder it runs in, so it runs in the patched copy with
+# every other path absolute. The stages folder holds the hints that the equivalence runs read.
+# $(call synthesize_patched,OUT,SDC)
+define synthesize_patched
+@echo "wqe_cache: synthesis of the patched copy"
+@mkdir -p $(1)
+@cd $(PAUSE_SOURCE) && gatesyn $(CURDIR)/tools/synth.tcl top wqe_cache out $(abspath $(1)) sdc $(abspath $(2)) \
+  rtl "rtl/wqe_pkg.sv rtl/wqe_cache.sv" blackbox "$(PARTITIONS)" liberty "$$LIBERTY" \
+  dont_use "$$DONT_USE $(SYNTH_DONT_USE)" threads $(THREADS) > $(abspath $(1))/synth.log 2>&1 || \
+  { tail -20 $(abspath $(1))/synth.log; exit 1; }
+endef
+
+# REVISIONS A1 AND B1 ECO
+# $(call run_pause_stage,REVISION,STAGE,INPUT,DATABASE,SCRIPT)
+define run_pause_stage
+@echo "wqe_cache_$(1): $(2)"
+@LEVEL=wqe_cache RESULTS=$(BUILD)/wqe_cache_$(1) SDC=$(pause_sdc_$(1)) BASE_LABEL="$(pause_label_$(1))" \
+  PATCH=$(BUILD)/wqe_cache_$(1)/patch/patch.txt INPUT=$(3) DATABASE=$(4) \
+  laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD)/wqe_cache_$(1)/$(2).log $(5) > /dev/null
+endef
+
+# METAL-ONLY LEGS
+# $(call metal_only_legs,RESULTS,DATABASE,SDC,REPORT)
+define metal_only_legs
+@mkdir -p $(dir $(4))
+@LEVEL=wqe_cache RESULTS=$(1) DATABASE=$(2) SDC=$(3) REPORT=$(4) \
+  laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(4).log scripts/metal_only_legs.tcl > /dev/null || \
+  { tail -5 $(4).log; exit 1; }
+endef
