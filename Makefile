@@ -38,6 +38,8 @@ SYNTH_DONT_USE := SDF*
 export BUILD PLATFORM LIBERTY LIBERTY_SS LIBERTY_TT LIBERTY_FF DONT_USE THREADS
 
 # LEVELS
+# Revisions A1 and B1 are ECOs of revisions A and B, built after them.
+PAUSE_REVISIONS := rev_a1 rev_b1
 PARTITIONS := wqe_bank wqe_fetch
 LEVELS := $(PARTITIONS) wqe_cache
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
@@ -422,7 +424,7 @@ $(foreach level,$(LEVELS),early-$(level)): early-%: $$(EARLY_INPUT_$$*)
 # CONTINUOUS INTEGRATION
 # Every step runs, so one run shows every failure; the last line counts them. Coverage joins the bench
 # from RTL freeze on. The bank goes on to its final netlist for the scan shift.
-CI_STEPS := bench place-wqe_bank equivalence-wqe_bank $(foreach level,$(LEVELS),early-$(level)) check-floorplan \
+CI_STEPS := bench bench-rev_a1 place-wqe_bank equivalence-wqe_bank $(foreach level,$(LEVELS),early-$(level)) check-floorplan \
   four-state check-targets-fails check-targets-rev_b-fails final-wqe_bank scan-shift-wqe_bank scan-shift-fails
 
 .PHONY: ci bench
@@ -430,6 +432,12 @@ CI_STEPS := bench place-wqe_bank equivalence-wqe_bank $(foreach level,$(LEVELS),
 bench:
 	rm -rf $(BUILD)/signoff/ci_bench
 	$(SIGNOFF) run signoff/wqe_cache.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_bench
+
+# The bench of revisions A1 and B1, on the patched copy of the RTL, bench and model.
+.PHONY: bench-rev_a1
+bench-rev_a1: $(PAUSE)/design.json
+	rm -rf $(BUILD)/signoff/ci_bench_rev_a1
+	$(SIGNOFF) run signoff/wqe_cache_rev_a1.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_bench_rev_a1
 
 ci:
 	@passed=0; failed=0; \
@@ -469,7 +477,7 @@ FLAT_INPUTS := $(FLAT_NETLISTS) $(foreach item,$(FLAT_SPEF),$(lastword $(subst =
 # The final parasitics come from the open extractor, with the kit's rules and cut resistances, which is how
 # sign-off extracts them. The router's own extraction read 7.6% more capacitance on the fetch partition's
 # final layout, so flat timing read paths inside it up to 18 ps slower than the partition's sign-off.
-$(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).spef) $(BUILD)/wqe_cache_rev_b/final/wqe_cache.spef: $(BUILD)/%.spef: $(BUILD)/%.odb flow/scripts/spef_open.tcl \
+$(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).spef) $(foreach revision,rev_b rev_a1 rev_b1,$(BUILD)/wqe_cache_$(revision)/final/wqe_cache.spef): $(BUILD)/%.spef: $(BUILD)/%.odb flow/scripts/spef_open.tcl \
   flow/settings.tcl flow/$$(notdir $$*)/settings.tcl
 	@echo "$(notdir $*): parasitics $@"
 	@LEVEL=$(notdir $*) DEF=$(BUILD)/$*.def SPEF=$@ \
@@ -523,14 +531,20 @@ flat-timing-fails: $(FLAT_INPUTS)
 include tools/handoff.mk
 
 HANDOFF := $(BUILD)/handoff
-HANDOFF_REVISIONS := rev_a rev_b
+HANDOFF_REVISIONS := rev_a rev_b rev_a1 rev_b1
 HANDOFF_LAYOUT := odb def v gds
 handoff_final_rev_a := $(BUILD)/wqe_cache/final
 handoff_final_rev_b := $(BUILD)/wqe_cache_rev_b/final
+handoff_final_rev_a1 := $(BUILD)/wqe_cache_rev_a1/final
+handoff_final_rev_b1 := $(BUILD)/wqe_cache_rev_b1/final
 handoff_func_rev_a := constraints/wqe_cache_func.sdc
 handoff_func_rev_b := constraints/wqe_cache_rev_b_func.sdc
-handoff_shift_rev_a := constraints/wqe_cache_shift.sdc
-handoff_shift_rev_b := constraints/wqe_cache_shift.sdc
+handoff_func_rev_a1 := constraints/wqe_cache_func.sdc
+handoff_func_rev_b1 := constraints/wqe_cache_rev_b_func.sdc
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval handoff_shift_$(revision) := constraints/wqe_cache_shift.sdc))
+# Revisions A1 and B1 keep their base's pins, so their abstracts are compared with the base's.
+handoff_base_rev_a1 := rev_a
+handoff_base_rev_b1 := rev_b
 HANDOFF_MODES := func shift
 HANDOFF_CHECK := $(BUILD)/handoff_check
 
@@ -593,8 +607,16 @@ $(HANDOFF)/$(1)/wqe_cache_$(corner).lib: $(handoff_final_$(1))/wqe_cache.odb $(h
 	$$(call handoff_view,$(HANDOFF)/$(1),$(corner),$(handoff_final_$(1))/wqe_cache.odb,$(handoff_final_$(1))/wqe_cache.spef,$(handoff_func_$(1)))
 )
 
+$(if $(handoff_base_$(1)),
+$(HANDOFF)/$(1)/lef_compare.txt: $(HANDOFF)/$(1)/wqe_cache.lef $(HANDOFF)/$(handoff_base_$(1))/wqe_cache.lef
+	@if cmp -s $$^; then echo "$(1): LEF abstract equal to $(handoff_base_$(1))'s" > $$@; \
+	else echo "$(1): LEF abstract differs from $(handoff_base_$(1))'s in $$$$(diff $$^ | grep -c '^[<>]') lines" > $$@; \
+	  diff $$^ | grep '^[<>]' | head -20 >> $$@; fi
+	@head -1 $$@
+)
+
 .PHONY: handoff-$(1)
-handoff-$(1): $(call handoff_files,$(1))
+handoff-$(1): $(call handoff_files,$(1)) $(if $(handoff_base_$(1)),$(HANDOFF)/$(1)/lef_compare.txt)
 endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_rules,$(revision))))
@@ -655,11 +677,13 @@ doc/pins_$(1).rst: $(handoff_final_$(1))/wqe_cache.def flow/wqe_cache/pins_$(1).
 	python3 scripts/pin_table.py --def $$< --pins flow/wqe_cache/pins_$(1).tcl --title "$(pin_title_$(1))" --out $$@
 endef
 
-$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call pin_table_rule,$(revision))))
+# Revisions A1 and B1 have the pins of A and B.
+PIN_TABLE_REVISIONS := rev_a rev_b
+$(foreach revision,$(PIN_TABLE_REVISIONS),$(eval $(call pin_table_rule,$(revision))))
 
 .PHONY: pin-tables
-pin-tables: $(foreach revision,$(HANDOFF_REVISIONS),$(if $(wildcard $(handoff_final_$(revision))/wqe_cache.def),doc/pins_$(revision).rst))
-	@$(foreach revision,$(HANDOFF_REVISIONS),$(if $(wildcard $(handoff_final_$(revision))/wqe_cache.def),,echo "pin tables: no final DEF of $(revision) yet";))
+pin-tables: $(foreach revision,$(PIN_TABLE_REVISIONS),$(if $(wildcard $(handoff_final_$(revision))/wqe_cache.def),doc/pins_$(revision).rst))
+	@$(foreach revision,$(PIN_TABLE_REVISIONS),$(if $(wildcard $(handoff_final_$(revision))/wqe_cache.def),,echo "pin tables: no final DEF of $(revision) yet";))
 
 # CHIP-TOP TIMING
 # A chip top that holds the block as one cell of its hand-off Liberty is timed on the specification's
@@ -797,31 +821,34 @@ check-targets-fails:
 # The whole sign-off from a clean checkout. Every level is built to GDS, the partitions first and side by
 # side with their hand-off views, which the top reads. The two partitions' sign-off runs then go side by
 # side in the background while the top and revision B are built, so their reports stand when the top's
-# levels check reads them. Revision B is built after revision A's final, as an ECO of it, and proved equal
-# to the RTL. The top's and revision B's sign-off runs go side by side, and the project's own checks of
-# both revisions run beside them, flat timing first and the hand-off with its checks last. The target
-# checks follow both, since they read the top's bench figures and the flat clock skew. Each run applies the release bars, which compare its
+# levels check reads them. Revision B is built after revision A's final, as an ECO of it, and revisions
+# A1 and B1 after it, as ECOs of A and B, each proved equal to its RTL. The sign-off runs of the four tops
+# go two at a time, and the project's own checks of every revision run beside them, flat timing first and
+# the hand-off with its checks last. The target checks follow, since they read the top's bench figures,
+# the flat clock skew and the interface margins. Each run applies the release bars, which compare its
 # figures with runs/signoff.csv; after a change that moves them, the record is written first by a run of
 # its own (make signoff-LEVEL SIGNOFF_FLAGS=--record). A failed build stops the target; after that every
 # step runs, so one pass shows every failure, and the last line counts them. The logs of the steps that
 # run in the background are printed once they end.
 SIGNOFF_PARTITION_BUILDS := $(foreach level,$(PARTITIONS),final-$(level) views-$(level))
 SIGNOFF_CHECKS := flat-timing scan-shift four-state bench-four-state check-floorplan flat-timing-rev_b \
-  scan-shift-rev_b four-state-rev_b interface-margins-rev_a interface-margins-rev_b handoff handoff-sdc-check \
-  handoff-fails chip-top-timing
-SIGNOFF_TARGET_CHECKS := check-targets check-targets-rev_b
+  scan-shift-rev_b four-state-rev_b interface-margins-rev_a interface-margins-rev_b \
+  $(foreach revision,$(PAUSE_REVISIONS),flat-timing-$(revision) scan-shift-$(revision) four-state-$(revision) \
+  interface-margins-$(revision)) handoff handoff-sdc-check handoff-fails chip-top-timing
+SIGNOFF_TARGET_CHECKS := check-targets check-targets-rev_b $(foreach revision,$(PAUSE_REVISIONS),check-targets-$(revision))
 SIGNOFF_JOBS := 4
 SIGNOFF_FLAGS := --release
 SIGNOFF_STEPS := $(BUILD)/signoff-steps
 
-.PHONY: signoff signoff-partitions signoff-tops signoff-checks $(foreach level,$(LEVELS),signoff-$(level)) \
-  signoff-wqe_cache_rev_b
-$(foreach level,$(LEVELS) wqe_cache_rev_b,signoff-$(level)): signoff-%:
+SIGNOFF_TOPS := wqe_cache wqe_cache_rev_b $(foreach revision,$(PAUSE_REVISIONS),wqe_cache_$(revision))
+
+.PHONY: signoff signoff-partitions signoff-tops signoff-checks $(foreach top,$(PARTITIONS) $(SIGNOFF_TOPS),signoff-$(top))
+$(foreach top,$(PARTITIONS) $(SIGNOFF_TOPS),signoff-$(top)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff-$*.log 2>&1; \
 	  status=$$?; tail -3 $(BUILD)/signoff-$*.log; exit $$status
 
 signoff-partitions: $(foreach level,$(PARTITIONS),signoff-$(level))
-signoff-tops: signoff-wqe_cache signoff-wqe_cache_rev_b
+signoff-tops: $(foreach top,$(SIGNOFF_TOPS),signoff-$(top))
 
 # Each step's outcome goes to a file of its own, as "pass STEP" or "fail STEP".
 signoff-checks:
@@ -853,6 +880,12 @@ signoff:
 	if ! $(MAKE) --no-print-directory final-wqe_cache_rev_b equivalence-wqe_cache_rev_b; then \
 	  echo "=== final-wqe_cache_rev_b FAILED"; wait $$partitions; exit 1; \
 	fi; \
+	for revision in $(PAUSE_REVISIONS); do \
+	  echo "=== final-wqe_cache_$$revision"; \
+	  if ! $(MAKE) --no-print-directory final-wqe_cache_$$revision equivalence-wqe_cache_$$revision; then \
+	    echo "=== final-wqe_cache_$$revision FAILED"; wait $$partitions; exit 1; \
+	  fi; \
+	done; \
 	echo "=== waiting for signoff-partitions"; \
 	wait $$partitions; \
 	passed=0; failed=0; \
@@ -927,7 +960,7 @@ final-wqe_cache_rev_b: $(ECO)/final/wqe_cache.def $(ECO)/final/wqe_cache.v $(ECO
 
 # The RTL of revision B is that of revision A, so the synthesis hints of revision A serve.
 equivalence-wqe_cache_rev_b: $(ECO)/final/wqe_cache.v $(BUILD)/wqe_cache/1_synth.v
-	$(call top_equivalence,wqe_cache_rev_b/eqcheck,wqe_cache,$(wqe_cache_RTL),$(PARTITIONS),$(BUILD)/wqe_cache/stages,$<)
+	$(call top_equivalence,wqe_cache_rev_b/equivalence,wqe_cache,$(wqe_cache_RTL),$(PARTITIONS),$(BUILD)/wqe_cache/stages,$<)
 
 # REVISION B CHECKS
 # Revision B's final top is held to revision A's own checks, with the partitions as they are: flat timing
@@ -1092,3 +1125,269 @@ check-targets-rev_b-fails: $(TARGET_CASES)/eco_cells.py
 .PHONY: model
 model:
 	$(MAKE) -C model/murphi BUILD=$(abspath build/model)
+
+# HOST READ PAUSE
+# Revisions A1 and B1 take revision A's RTL, bench and model with eco/pause.patch applied, in a copy under
+# the build folder. The copy's design.json names the copied files, so that sign-off reads the patched
+# design, and revision A's own files stay as they are.
+PAUSE := $(BUILD)/pause
+PAUSE_SOURCE := $(PAUSE)/source
+PAUSE_PATCH := eco/pause.patch
+PAUSE_COPIED := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.svh model/*.sv model/*.v)) design.json
+
+$(PAUSE)/design.json: $(PAUSE_PATCH) $(PAUSE_COPIED)
+	@rm -rf $(PAUSE_SOURCE) && mkdir -p $(PAUSE_SOURCE)
+	@cp --parents $(PAUSE_COPIED) $(PAUSE_SOURCE)
+	patch -s -p1 -d $(PAUSE_SOURCE) < $(PAUSE_PATCH)
+	sed -E -e 's#"(rtl|tb|model)/#"$(PAUSE_SOURCE)/\1/#' -e 's#"tb"#"$(PAUSE_SOURCE)/tb"#' $(PAUSE_SOURCE)/design.json > $@
+
+.PHONY: pause-source
+pause-source: $(PAUSE)/design.json
+
+# The patched top is synthesized as revision A's top is, with revision A's functional constraints. Its
+# netlist is the reference of both ECOs and of their sign-off.
+include tools/pause.mk
+PAUSE_SYNTH := $(PAUSE)/wqe_cache
+
+# A change of the bench alone leaves the synthesis and the ECOs as they are.
+$(PAUSE)/rtl.sha1: $(PAUSE)/design.json FORCE
+	$(call stamp,$(addprefix $(PAUSE_SOURCE)/,$(RTL_FILES)) $(wqe_cache_SDC) tools/synth.tcl tools/pause.mk,$(LIBERTY) $(DONT_USE))
+
+$(PAUSE_SYNTH)/1_synth.v: $(PAUSE)/rtl.sha1
+	$(call synthesize_patched,$(PAUSE_SYNTH),$(wqe_cache_SDC))
+
+# REVISIONS A1 AND B1 ECO
+# Each starts from a copy of its base revision's final top: revision A's for A1, revision B's for B1. The
+# patch is the comparison of the base's final netlist with the patched synthesis. The patch stage adds its
+# cells beside the logic they join, moves the changed registers' data pins onto them, renames two spare
+# flops after the new registers and removes the logic that then drives nothing; the repair stage buffers
+# and sizes the new paths with every base cell held; the route stage routes the touched nets again and
+# repairs once more on extracted wires. The final stage and a last count against the base follow. Each
+# stage fails past 300 cells added or moved or on any change to the clock network.
+PAUSE_FLOW := flow/wqe_cache/eco_pause
+pause_base_rev_a1 := $(BUILD)/wqe_cache/final
+pause_base_rev_b1 := $(ECO)/final
+pause_sdc_rev_a1 := $(wqe_cache_SDC)
+pause_sdc_rev_b1 := $(ECO_SDC)
+pause_label_rev_a1 := revision A
+pause_label_rev_b1 := revision B
+PAUSE_SCRIPTS := $(PAUSE_FLOW)/settings.tcl flow/wqe_cache/eco.tcl $(FLOW_SCRIPTS) flow/wqe_cache/settings.tcl \
+  $(wqe_cache_SDC) $(ECO_SDC) tools/pause.mk
+PAUSE_PARTITION_LEFS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final/$(level).lef)
+# The held-read flag of the host read port lies on the path from the rdreq_ready pin, which revision A
+# leaves 35 ps of setup. A spare flop in the ECO region is 100 um from the port registers and missed by
+# 50 ps after routing, so this register joins the clock leaf and scan chain of rdreq_valid beside it. The
+# pause register joins those of the register block's read data, since a spare flop would take 400 um of
+# wire from the decode and 400 um back to the read data, and that wiring moved clock wires in the center
+# column enough to shift a completion buffer register's clock by 8.7 ps.
+PAUSE_LEAF_REGISTERS := u_west\.rdreq_held.* u_regs\.pause_rd.*=u_regs\.done_rdata.0.*
+
+# $(call pause_rules,REVISION)
+define pause_rules
+$(BUILD)/wqe_cache_$(1)/start/wqe_cache.def: $(BUILD)/wqe_cache_$(1)/start/wqe_cache.odb ;
+$(BUILD)/wqe_cache_$(1)/start/wqe_cache.odb: $(pause_base_$(1))/wqe_cache.odb $(pause_base_$(1))/wqe_cache.def
+	@mkdir -p $$(@D)
+	cp $(pause_base_$(1))/wqe_cache.def $$(@D)/wqe_cache.def
+	cp $$< $$@
+
+$(BUILD)/wqe_cache_$(1)/patch/patch.txt: $(pause_base_$(1))/wqe_cache.v $(pause_base_$(1))/wqe_cache.def \
+  $(PAUSE_SYNTH)/1_synth.v scripts/eco_cones.py $(PAUSE_PARTITION_LEFS)
+	@mkdir -p $$(@D)
+	@echo "wqe_cache_$(1): patch from the patched synthesis"
+	@python3 scripts/eco_cones.py --base $(pause_base_$(1))/wqe_cache.v --base-def $(pause_base_$(1))/wqe_cache.def \
+	  --new $(PAUSE_SYNTH)/1_synth.v --liberty $(LIBERTY) --partition-lef $(PAUSE_PARTITION_LEFS) \
+	  --held $(wqe_cache_SWITCHING) --ignore 'scan_out*' '*/scan_in*' --leaf $(foreach item,$(PAUSE_LEAF_REGISTERS),'$(item)') --prefix eco_pause \
+	  --out $$@.tmp --report $$(@D)/report.txt > $$(@D)/patch.log 2>&1 || { cat $$(@D)/patch.log; exit 1; }
+	@cat $$(@D)/report.txt
+	@mv $$@.tmp $$@
+
+$(BUILD)/wqe_cache_$(1)/1_patch.odb: $(BUILD)/wqe_cache_$(1)/start/wqe_cache.odb $(BUILD)/wqe_cache_$(1)/patch/patch.txt \
+  $(PAUSE_FLOW)/patch.tcl $(PAUSE_SCRIPTS)
+	$$(call run_pause_stage,$(1),patch,start/wqe_cache.odb,1_patch,$(PAUSE_FLOW)/patch.tcl)
+
+$(BUILD)/wqe_cache_$(1)/2_repair.odb: $(BUILD)/wqe_cache_$(1)/1_patch.odb $(PAUSE_FLOW)/repair.tcl $(PAUSE_SCRIPTS)
+	$$(call run_pause_stage,$(1),repair,1_patch.odb,2_repair,$(PAUSE_FLOW)/repair.tcl)
+
+$(BUILD)/wqe_cache_$(1)/12_route_detail.odb: $(BUILD)/wqe_cache_$(1)/2_repair.odb $(PAUSE_FLOW)/route.tcl $(PAUSE_SCRIPTS)
+	$$(call run_pause_stage,$(1),route,2_repair.odb,12_route_detail,$(PAUSE_FLOW)/route.tcl)
+
+$(BUILD)/wqe_cache_$(1)/final/wqe_cache.def $(BUILD)/wqe_cache_$(1)/final/wqe_cache.v: $(BUILD)/wqe_cache_$(1)/final/wqe_cache.odb ;
+$(BUILD)/wqe_cache_$(1)/final/wqe_cache.odb: $(BUILD)/wqe_cache_$(1)/12_route_detail.odb flow/scripts/final.tcl $(PAUSE_SCRIPTS)
+	$$(call run_pause_stage,$(1),final,12_route_detail.odb,final/wqe_cache,flow/scripts/final.tcl)
+
+$(BUILD)/wqe_cache_$(1)/reports/eco_final.eco: $(BUILD)/wqe_cache_$(1)/final/wqe_cache.odb $(PAUSE_FLOW)/check.tcl $(PAUSE_SCRIPTS)
+	$$(call run_pause_stage,$(1),check,final/wqe_cache.odb,final/wqe_cache,$(PAUSE_FLOW)/check.tcl)
+	@head -5 $$@
+
+$(BUILD)/wqe_cache_$(1)/final/wqe_cache.gds: $(BUILD)/wqe_cache_$(1)/final/wqe_cache.def scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $$< --top wqe_cache --tech $(KLAYOUT_TECH) --out $$@ \
+	  --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	  $(filter %.lef,$(wqe_cache_PARTITION_VIEWS)) --gds $(CELL_GDS) --lef-only '' \
+	  --block-gds $(wqe_cache_BLOCK_GDS) > $(BUILD)/wqe_cache_$(1)/final/gds.log 2>&1 || \
+	  { tail -5 $(BUILD)/wqe_cache_$(1)/final/gds.log; exit 1; }
+	@tail -3 $(BUILD)/wqe_cache_$(1)/final/gds.log
+
+.PHONY: final-wqe_cache_$(1) equivalence-wqe_cache_$(1)
+final-wqe_cache_$(1): $(BUILD)/wqe_cache_$(1)/final/wqe_cache.def $(BUILD)/wqe_cache_$(1)/final/wqe_cache.v \
+  $(BUILD)/wqe_cache_$(1)/final/wqe_cache.gds $(BUILD)/wqe_cache_$(1)/reports/eco_final.eco
+
+# The ECO netlist against the patched RTL, with the patched synthesis's hints.
+equivalence-wqe_cache_$(1): $(BUILD)/wqe_cache_$(1)/final/wqe_cache.v $(PAUSE_SYNTH)/1_synth.v
+	$$(call top_equivalence,wqe_cache_$(1)/equivalence,wqe_cache,$(addprefix $(PAUSE_SOURCE)/,$(wqe_cache_RTL)),$(PARTITIONS),$(PAUSE_SYNTH)/stages,$$<,$(PAUSE_SOURCE)/rtl)
+endef
+
+wqe_cache_SWITCHING := scan_en test_mode
+$(foreach revision,$(PAUSE_REVISIONS),$(eval $(call pause_rules,$(revision))))
+
+# CHECKS OF REVISIONS A1 AND B1
+# Each is held to its base revision's own checks: flat timing in both modes at SS and FF, the scan shift
+# through every chain, the four-state run on its gates with the patched bench's expected ID, the targets
+# of its base (revision B1's pin places among them) with the cell count against its base, a setup margin
+# of 10 ps at SS, and each interface's margin against its base's. The partitions are read as they are.
+pause_spef_rev_a1 := $(top_spef_final)
+pause_spef_rev_b1 := $(ECO)/final/wqe_cache.spef
+pause_func_rev_a1 := $(wqe_cache_SDC)
+pause_func_rev_b1 := $(ECO_SDC)
+pause_base_name_rev_a1 := rev_a
+pause_base_name_rev_b1 := rev_b
+pause_targets_rev_a1 := instances channels aspect slvt skew setup margins
+pause_targets_rev_b1 := pins instances channels aspect slvt skew setup margins
+
+# $(call pause_netlists,REVISION) and $(call pause_spef,REVISION)
+pause_netlists = $(BUILD)/wqe_cache_$(1)/final/wqe_cache.v $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final/$(level).v)
+pause_spef = $(BUILD)/wqe_cache_$(1)/final/wqe_cache.spef $(FLAT_PARTITION_SPEF)
+pause_renamed = $(shell sed -n "s/^rename \([^ ]*\) \(.*\)$$/'\1=\2'/p" $(BUILD)/wqe_cache_$(1)/patch/patch.txt 2>/dev/null)
+
+# $(call pause_flat_run,REVISION,MODE,CORNER,SDC,SPEF,LOG)
+define pause_flat_run
+TOP=wqe_cache MODE=$(2) CORNER=$(3) SDC=$(4) NETLISTS="$(call pause_netlists,$(1))" SPEF="$(5)" ESTIMATE=0 \
+  REPORTS=$(basename $(6)) $(call flat_timing,$(6))
+endef
+
+# $(call pause_check_rules,REVISION)
+define pause_check_rules
+FLAT_$(1) := $(BUILD)/flat_timing_$(1)
+TARGETS_$(1) := $(TARGETS)/$(1)
+$(1)_inputs := $(call pause_netlists,$(1)) $(foreach item,$(call pause_spef,$(1)),$(lastword $(subst =, ,$(item)))) \
+  scripts/flat_timing.tcl $(pause_func_$(1)) $(wqe_cache_SDC) constraints/wqe_cache_shift.sdc
+
+.PHONY: flat-timing-$(1) flat-timing-$(1)-fails scan-shift-$(1) scan-shift-$(1)-fails four-state-$(1) \
+  four-state-$(1)-fails interface-margins-$(1) check-targets-$(1) check-targets-$(1)-fails checks-$(1)
+flat-timing-$(1): $$($(1)_inputs) flat-timing-$(1)-fails
+	@runs=0; failed=0; \
+	for pair in func=$(pause_func_$(1)) shift=constraints/wqe_cache_shift.sdc; do \
+	  mode=$$$${pair%%=*}; sdc=$$$${pair#*=}; \
+	  for corner in $(FLAT_CORNERS); do \
+	    $(call pause_flat_run,$(1),$$$${mode},$$$${corner},$$$${sdc},$(call pause_spef,$(1)),$$(FLAT_$(1))/$$$${mode}_$$$${corner}.log); \
+	    status=$$$$?; grep -E '^(flat|error|note):' $$(FLAT_$(1))/$$$${mode}_$$$${corner}.log; \
+	    runs=$$$$((runs + 1)); [ $$$$status -eq 0 ] || failed=$$$$((failed + 1)); \
+	  done; \
+	done; \
+	echo "flat timing of $(1): $$$$failed of $$$$runs runs failed"; \
+	[ $$$$failed -eq 0 ]
+
+# The base's parasitics of the top, read with this revision's netlist, leave the new nets without
+# parasitics, so the check must stop on the top.
+flat-timing-$(1)-fails: $$($(1)_inputs)
+	@mkdir -p $$(FLAT_$(1))
+	@$(call pause_flat_run,$(1),func,ss,$(pause_func_$(1)),$(pause_spef_$(1)) $(FLAT_PARTITION_SPEF),$$(FLAT_$(1))/case_stale_top.log); status=$$$$?; \
+	grep -E '^(flat|error):' $$(FLAT_$(1))/case_stale_top.log; \
+	if [ $$$$status -ne 1 ]; then echo "flat timing of $(1) passed on the base's top parasitics (exit $$$$status)"; exit 1; fi; \
+	grep -q '^flat: unannotated_nets\.wqe_cache func ss [1-9]' $$(FLAT_$(1))/case_stale_top.log && \
+	grep -q '^flat: result func ss FAIL$$$$' $$(FLAT_$(1))/case_stale_top.log || \
+	  { echo "flat timing of $(1) failed without naming the top's unannotated nets"; exit 1; }; \
+	echo "flat timing of $(1) fails on the base's top parasitics as it should"
+
+# The broken copy skips a flop of the chain that holds the renamed spare flops.
+scan-shift-$(1): $(CELL_MODELS) scan-shift-$(1)-fails
+	$$(call scan_shift,$(1),wqe_cache,$(call pause_netlists,$(1)))
+
+scan-shift-$(1)-fails: $(CELL_MODELS)
+	$$(call scan_broken,$(SIM)/scan_broken_$(1),wqe_cache,$(call pause_netlists,$(1)),$(PAUSE_SCAN_BROKEN_CHAIN))
+
+four-state-$(1): $(CELL_MODELS) $(PAUSE)/design.json four-state-$(1)-fails
+	$$(call pause_four_state,gates_$(1),$(SIM)/four_state_gates_$(1),$(SRAM_MODELS) $(call pause_netlists,$(1)))
+
+# In the bad copy the port buffer of rdreq_valid has its input open, as for revision B.
+four-state-$(1)-fails: $(CELL_MODELS) $(PAUSE)/design.json scripts/open_port_driver.py
+	@rm -rf $(SIM)/four_state_$(1)_case && mkdir -p $(SIM)/four_state_$(1)_case
+	@python3 scripts/open_port_driver.py --netlist $(BUILD)/wqe_cache_$(1)/final/wqe_cache.v --port $(FOUR_STATE_REV_B_PORT) \
+	  --out $(SIM)/four_state_$(1)_case/wqe_cache.v
+	@if $(call simulate,four_state_tb,$(SIM)/four_state_$(1)_case,$(CELL_MODELS) $(SRAM_MODELS) \
+	  $(SIM)/four_state_$(1)_case/wqe_cache.v $(wordlist 2,9,$(call pause_netlists,$(1))) $(PAUSE_SOURCE)/tb/four_state_tb.sv); \
+	then echo "the four-state run of $(1) passed an open input on $(FOUR_STATE_REV_B_PORT)"; exit 1; fi; \
+	failures=$$$$(sed -n 's/^four_state: \([a-z_]*\) X or Z .*/\1/p' $(SIM)/four_state_$(1)_case/sim.log | LC_ALL=C sort | xargs); \
+	[ "$$$$failures" = "$(FOUR_STATE_REV_B_FAILURES)" ] || \
+	  { echo "the four-state run of $(1) failed on '$$$$failures', not on '$(FOUR_STATE_REV_B_FAILURES)'"; exit 1; }
+	@echo "four-state run of $(1) fails on an open input on $(FOUR_STATE_REV_B_PORT) as it should"
+
+interface-margins-$(1): $$($(1)_inputs) scripts/chip_top_timing.tcl
+	@mkdir -p $(MARGINS); failed=0; \
+	$$(foreach corner,ss ff,$$(call margins_run,$(1),$$(corner),$(pause_func_$(1)),$(call pause_netlists,$(1)),$(call pause_spef,$(1)))) \
+	[ $$$$failed -eq 0 ]
+
+target_$(1)_pins = $(target_rev_b_pins:$(TARGET_REV_B_DEF)=$(BUILD)/wqe_cache_$(1)/final/wqe_cache.def)
+target_$(1)_instances = --lef $(TARGET_LEFS) $$(TARGET_PARTITION_LEFS) --reference $(pause_base_$(1))/wqe_cache.def \
+  --top $(BUILD)/wqe_cache_$(1)/final/wqe_cache.def --limit 300 --renamed $$(call pause_renamed,$(1))
+target_$(1)_channels = --top $(BUILD)/wqe_cache_$(1)/final/wqe_cache.def --partition-lef $$(TARGET_PARTITION_LEFS)
+target_$(1)_aspect = --top $(BUILD)/wqe_cache_$(1)/final/wqe_cache.def
+target_$(1)_slvt = --lef $(TARGET_LEFS) --top wqe_cache=$(BUILD)/wqe_cache_$(1)/final/wqe_cache.def \
+  $(foreach level,$(PARTITIONS),--level $(level)=$(call target_def,$(level)))
+target_$(1)_skew = --log $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$$(FLAT_$(1))/$(mode)_$(corner).log))
+target_$(1)_setup = --log $(foreach mode,$(FLAT_MODES),$$(FLAT_$(1))/$(mode)_ss.log)
+target_$(1)_margins = --base $(foreach corner,ss ff,$(MARGINS)/$(pause_base_name_$(1))_$(corner).txt) \
+  --table $(foreach corner,ss ff,$(MARGINS)/$(1)_$(corner).txt)
+
+check-targets-$(1): check-targets-pause-fails
+	@mkdir -p $$(TARGETS_$(1))
+	@failed=0; \
+	$$(foreach check,$(pause_targets_$(1)),$(TARGET_CHECK) $$(check) $$(target_$(1)_$$(check)) > $$(TARGETS_$(1))/$$(check).log 2>&1 || \
+	  failed=$$$$((failed + 1)); cat $$(TARGETS_$(1))/$$(check).log;) \
+	echo "check_targets of $(1): $$$$failed of $(words $(pause_targets_$(1))) checks failed"; \
+	[ $$$$failed -eq 0 ]
+
+checks-$(1): flat-timing-$(1) scan-shift-$(1) four-state-$(1) interface-margins-$(1)
+	$(MAKE) --no-print-directory check-targets-$(1)
+endef
+
+# The chain with the spare flops, which the pause registers take.
+PAUSE_SCAN_BROKEN_CHAIN := 22
+
+# $(call pause_four_state,NAME,FOLDER,FILES)
+define pause_four_state
+@$(call need_files,$(3))
+@rm -rf $(2) && mkdir -p $(2)
+@echo "four-state run on the $(1)"
+@$(call simulate,four_state_tb,$(2),$(CELL_MODELS) $(3) $(PAUSE_SOURCE)/tb/four_state_tb.sv); \
+status=$$?; grep '^ERROR\|^four_state: .*\(X or Z\|checked\|after reset\)' $(2)/sim.log; \
+[ $$status -eq 0 ] && grep -q '^four_state: no control output unknown after reset' $(2)/sim.log
+endef
+
+$(foreach revision,$(PAUSE_REVISIONS),$(eval $(call pause_check_rules,$(revision))))
+
+# The setup case is a flat log with 8 ps at SS, the margin case a table that loses 6 ps of setup on the
+# host read outputs and 5.1 ps of hold on the completion inputs at SS. The instance case counts revision
+# A1 against its base with a limit of 10 and without its renamed spare flops.
+target_case_setup = setup --log $(TARGET_CASES)/setup_low.txt
+target_case_setup_fails := setup_ps.func.ss
+target_case_margins = margins --base $(TARGET_CASES)/margins_base_ss.txt --table $(TARGET_CASES)/margins_lost_ss.txt
+target_case_margins_fails := margin_loss_ps.ss.completion.in.hold margin_loss_ps.ss.host_read.out.setup
+target_case_pause_instances = instances --lef $(TARGET_LEFS) $(TARGET_PARTITION_LEFS) --reference $(pause_base_rev_a1)/wqe_cache.def \
+  --top $(BUILD)/wqe_cache_rev_a1/final/wqe_cache.def --limit 10
+target_case_pause_instances_fails := eco.added_and_moved eco.clock_nets_changed
+
+.PHONY: check-targets-pause-fails
+check-targets-pause-fails:
+	$(call target_cases,setup margins pause_instances)
+
+# METAL-ONLY LEGS
+# The legs that a metal-only change would need, from the spare cells of the ECO region to the logic the
+# pause joins, on revision A's and revision B's final layouts: wire, capacitance, slew and delay at SS of
+# each spare driving each leg, tried in memory and undone. The figures stand in doc/design_review.rst.
+LEGS := $(BUILD)/metal_only_legs
+
+.PHONY: metal-only-legs
+metal-only-legs: $(BUILD)/wqe_cache/final/wqe_cache.odb $(ECO)/final/wqe_cache.odb scripts/metal_only_legs.tcl
+	$(call metal_only_legs,$(BUILD)/wqe_cache,$(BUILD)/wqe_cache/final/wqe_cache.odb,$(wqe_cache_SDC),$(LEGS)/rev_a.txt)
+	$(call metal_only_legs,$(ECO),$(ECO)/final/wqe_cache.odb,$(ECO_SDC),$(LEGS)/rev_b.txt)
+	@grep -h '^legs:' $(LEGS)/rev_a.txt $(LEGS)/rev_b.txt

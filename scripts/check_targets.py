@@ -30,6 +30,8 @@ SLVT_SUFFIX = "_SL"
 MOVED_PIN_EDGE = "west"
 MOVED_PIN_HEIGHT_FRACTION = 0.25
 ECO_INSTANCE_LIMIT = 1500
+PAUSE_SETUP_MIN_PS = 10.0
+PAUSE_MARGIN_LOSS_PS = 5.0
 CLOCK_GATE = re.compile(r"^ICG")
 
 # Half a database unit, for lengths compared in microns
@@ -571,6 +573,79 @@ def check_skew(arguments, report):
             report.target(f"clock_skew_ps.{words[2]}.{words[3]}", skew, limit, skew <= SKEW_MAX_PS)
 
 
+# SETUP MARGIN OF THE PAUSE REVISIONS
+# Flat setup slack at SS in every mode of the logs given.
+def check_setup(arguments, report):
+    limit = f">={PAUSE_SETUP_MIN_PS:g}"
+    if not arguments.log:
+        report.missing("setup_ps", limit, "no flat timing log given")
+    for log in arguments.log:
+        announce("flat", log)
+        try:
+            with open(log, errors="replace") as stream:
+                lines = [line.split() for line in stream if line.startswith("flat: setup_wns_ps")]
+        except OSError as error:
+            report.missing("setup_ps", limit, f"cannot read {log}: {error.strerror}")
+            continue
+        if not lines:
+            report.missing("setup_ps", limit, f"no line 'flat: setup_wns_ps MODE CORNER VALUE' in {log}")
+        for words in lines:
+            try:
+                if len(words) != 5:
+                    raise ValueError
+                slack = float(words[4])
+            except ValueError:
+                report.missing("setup_ps", limit, f"{log}: unread line '{' '.join(words)}'")
+                continue
+            if words[3] == "ss":
+                report.target(f"setup_ps.{words[2]}.{words[3]}", slack, limit, slack >= PAUSE_SETUP_MIN_PS)
+
+
+# INTERFACE MARGINS AGAINST THE BASE
+# Each interface's setup and hold margin in a revision's table against its base revision's, corner by
+# corner: none may lose more than the limit. Tables are those of the interface margins runs.
+def read_margins(path):
+    with open(path) as stream:
+        lines = [line.split() for line in stream if line.strip()]
+    if not lines or lines[0] != ["interface", "direction", "setup_ps", "hold_ps"]:
+        raise Unreadable(f"{path}: no margins table header")
+    margins = {}
+    for words in lines[1:]:
+        if len(words) != 4:
+            raise Unreadable(f"{path}: unread line '{' '.join(words)}'")
+        margins[(words[0], words[1])] = [None if value == "-" else float(value) for value in words[2:]]
+    return margins
+
+
+def check_margins(arguments, report):
+    limit = f"loss<={PAUSE_MARGIN_LOSS_PS:g}"
+    if len(arguments.base) != len(arguments.table):
+        report.missing("margin_loss_ps", limit, "base and revision tables do not pair up")
+        return
+    for base_path, path in zip(arguments.base, arguments.table):
+        announce("base", base_path)
+        announce("revision", path)
+        corner = re.sub(r"\.txt$", "", path).rsplit("_", 1)[-1]
+        try:
+            base, revision = read_margins(base_path), read_margins(path)
+        except (OSError, Unreadable) as error:
+            report.missing(f"margin_loss_ps.{corner}", limit, str(error))
+            continue
+        if set(base) != set(revision):
+            report.missing(f"margin_loss_ps.{corner}", limit, f"{path} and {base_path} list other interfaces")
+            continue
+        for key in sorted(base):
+            for check, was, now in zip(("setup", "hold"), base[key], revision[key]):
+                if was is None and now is None:
+                    continue
+                name = f"margin_loss_ps.{corner}.{key[0]}.{key[1]}.{check}"
+                if was is None or now is None:
+                    report.missing(name, limit, f"{key[0]} {key[1]} {check} in one table only")
+                    continue
+                loss = round(was - now, 1)
+                report.target(name, loss, limit, loss <= PAUSE_MARGIN_LOSS_PS)
+
+
 # REVISION B PINS
 # The moved pins must lie on their edge below the given fraction of the die height, in the order of the pin
 # script from the south or west end, and every other pin must keep revision A's shapes exactly.
@@ -673,7 +748,7 @@ def check_pins(arguments, report):
 # gate or a cell that drives a clock net in either revision, and none may change; no cell may be added or
 # moved into a partition, and the partitions must stand where revision A has them.
 def check_instances(arguments, report):
-    limit = f"<={ECO_INSTANCE_LIMIT}"
+    limit = f"<={arguments.limit}"
     try:
         _, masters = read_lefs(arguments.lef)
         announce("reference", arguments.reference)
@@ -692,6 +767,18 @@ def check_instances(arguments, report):
         report.missing("eco.added_and_moved", limit, str(error))
         return
     before, after = revisions
+
+    # A cell that the ECO renames, such as a spare flop that takes a new register's name, is compared
+    # under its new name.
+    renamed = dict(pair.split("=", 1) for pair in arguments.renamed)
+    for old, new in renamed.items():
+        if old not in before:
+            report.missing("eco.added_and_moved", limit, f"{arguments.reference}: no cell {old} to rename")
+            return
+        before[new] = before.pop(old)
+        before[new]["name"] = new
+    for name, connections in reference["nets"].items():
+        reference["nets"][name] = type(connections)((renamed.get(instance, instance), pin) for instance, pin in connections)
     added = sorted(set(after) - set(before))
     removed = sorted(set(before) - set(after))
     common = set(before) & set(after)
@@ -701,7 +788,7 @@ def check_instances(arguments, report):
     for kind, names in (("added", added), ("moved", moved), ("resized", resized), ("removed", removed)):
         report.target(f"eco.{kind}", str(len(names)), "report", True)
     report.target("eco.added_and_moved", str(len(added) + len(moved)), limit,
-                  len(added) + len(moved) <= ECO_INSTANCE_LIMIT)
+                  len(added) + len(moved) <= arguments.limit)
 
     # CLOCK NETWORK
     clock_cells = set()
@@ -786,6 +873,15 @@ def main():
     skew.add_argument("--log", nargs="*", default=[])
     skew.set_defaults(action=check_skew)
 
+    setup = checks.add_parser("setup")
+    setup.add_argument("--log", nargs="*", default=[])
+    setup.set_defaults(action=check_setup)
+
+    margins = checks.add_parser("margins")
+    margins.add_argument("--base", nargs="+", required=True)
+    margins.add_argument("--table", nargs="+", required=True)
+    margins.set_defaults(action=check_margins)
+
     pins = checks.add_parser("pins")
     pins.add_argument("--reference", required=True)
     pins.add_argument("--top", required=True)
@@ -797,6 +893,8 @@ def main():
     instances.add_argument("--lef", nargs="+", required=True)
     instances.add_argument("--reference", required=True)
     instances.add_argument("--top", required=True)
+    instances.add_argument("--limit", type=int, default=ECO_INSTANCE_LIMIT)
+    instances.add_argument("--renamed", nargs="*", default=[], help="OLD=NEW names of renamed cells")
     instances.set_defaults(action=check_instances)
 
     arguments = parser.parse_args()

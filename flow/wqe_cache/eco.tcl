@@ -175,6 +175,55 @@ proc eco_pin_failures {record moved} {
   return $failures
 }
 
+# RENAMED CELLS
+# An ECO may give a cell of the base a new name, as a spare flop takes the name of a new register. The
+# comparisons with the base read the base's names through this dictionary, from base name to new name.
+set ::eco_renamed [dict create]
+if {![info exists ::eco_base_label]} {
+  set ::eco_base_label "revision A"
+}
+
+# New registers that join an existing clock leaf: their clock pins are left out where the clock nets are
+# compared with the base's.
+set ::eco_clock_joins {}
+
+proc eco_joined_terms {terms} {
+  lmap term $terms {
+    if {[regexp {^(.*)/([^/]+)$} $term match inst pin] && $inst in $::eco_clock_joins} continue
+    set term
+  }
+}
+
+proc eco_new_name {name} {
+  if {[dict exists $::eco_renamed $name]} {
+    return [dict get $::eco_renamed $name]
+  }
+  return $name
+}
+
+proc eco_base_name {name} {
+  dict for {base renamed} $::eco_renamed {
+    if {$renamed eq $name} {
+      return $base
+    }
+  }
+  return $name
+}
+
+# Connections of the base with the new names.
+proc eco_renamed_terms {terms} {
+  if {![dict size $::eco_renamed]} {
+    return $terms
+  }
+  lsort [lmap term $terms {
+    if {[regexp {^(.*)/([^/]+)$} $term match inst pin]} {
+      string cat [eco_new_name $inst] / $pin
+    } else {
+      set term
+    }
+  }]
+}
+
 # CHANGES AGAINST REVISION A
 # Returns lists of added, removed, resized and moved cells, and of changes to the clock network: a clock
 # cell moved, resized or removed, a clock net with other connections, or a new cell that drives a clock net.
@@ -185,7 +234,7 @@ proc eco_changes {record} {
   set clock_cells [dict get $record clock_cells]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isFiller]} continue
-    set name [$inst getName]
+    set name [eco_base_name [$inst getName]]
     if {![dict exists $cells $name]} {
       dict lappend changes added $name
       continue
@@ -205,7 +254,7 @@ proc eco_changes {record} {
     }
   }
   dict for {name values} $cells {
-    if {[$block findInst $name] eq "NULL"} {
+    if {[$block findInst [eco_new_name $name]] eq "NULL"} {
       dict lappend changes removed $name
       if {$name in $clock_cells} {
         dict lappend changes clock "$name removed"
@@ -217,7 +266,7 @@ proc eco_changes {record} {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       dict lappend changes clock "net $name removed"
-    } elseif {[eco_terms $net] ne $terms} {
+    } elseif {[eco_joined_terms [eco_terms $net]] ne [eco_renamed_terms $terms]} {
       dict lappend changes clock "net $name connects other pins"
     }
   }
@@ -243,14 +292,17 @@ proc eco_report {stage record} {
   }
   puts $stream "added_and_moved [expr {$added + $moved}] limit $::eco_instance_limit"
   puts $stream "clock_changes [llength [dict get $changes clock]]"
+  foreach name $::eco_clock_joins {
+    puts $stream "joined_clock_leaf $name"
+  }
   foreach kind {added moved resized removed clock} {
     foreach item [dict get $changes $kind] {
       puts $stream "$kind $item"
     }
   }
   close $stream
-  puts [format "%s: %d added, %d moved, %d resized, %d removed against revision A, %d clock changes" \
-    $stage $added $moved $resized $removed [llength [dict get $changes clock]]]
+  puts [format "%s: %d added, %d moved, %d resized, %d removed against %s, %d clock changes" \
+    $stage $added $moved $resized $removed $::eco_base_label [llength [dict get $changes clock]]]
   set failures {}
   if {$added + $moved > $::eco_instance_limit} {
     lappend failures "[expr {$added + $moved}] cells added or moved, over $::eco_instance_limit"
@@ -292,6 +344,62 @@ proc eco_scope {ports} {
     }
   }
   list $nets $cells
+}
+
+# The cells added against the base and every net that they or the renamed cells touch, clock nets
+# left out, in the form of eco_scope.
+proc eco_added_scope {record} {
+  set block [ord::get_db_block]
+  set nets {}
+  set cells {}
+  set insts [lmap name [dict get [eco_changes $record] added] { $block findInst $name }]
+  dict for {base name} $::eco_renamed {
+    lappend insts [$block findInst $name]
+  }
+  foreach inst $insts {
+    if {[dict exists $::eco_renamed [eco_base_name [$inst getName]]]} {
+      set pins [lmap iterm [$inst getITerms] { if {[$iterm getNet] eq "NULL"} continue; set iterm }]
+    } else {
+      dict set cells [$inst getName] 1
+      set pins [$inst getITerms]
+    }
+    foreach iterm $pins {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      dict set nets [$net getName] 1
+    }
+  }
+
+  # The base gates that drive these nets may be sized, since the new loads slow them. Registers, clock
+  # cells, partitions and untouched cells stay as they are.
+  foreach name [dict keys $nets] {
+    set driver [eco_driver [$block findNet $name]]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL" || [$inst isDoNotTouch]} continue
+    dict set cells [$inst getName] 1
+  }
+  list $nets $cells
+}
+
+# Lays the nets that the base lacks and that are longer than the reach on the given layers, where they
+# pass over the partitions and keep out of the clock wires below. Returns how many.
+proc eco_upper_layers {record reach layers} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set base [dict get $record nets]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $base [$net getName]] || [$net getSigType] eq "CLOCK"} continue
+    set box [$net getTermBBox]
+    if {([$box dx] + [$box dy]) / double($dbu) > $reach} {
+      lappend nets [sta::db_to_sta_net $net]
+    }
+  }
+  if {[llength $nets]} {
+    set_net_routing -layers $layers $nets
+  }
+  llength $nets
 }
 
 # Holds every net and cell outside the scope with dont_touch, and the clock network in any case. Returns
@@ -344,7 +452,7 @@ proc eco_legalize {record} {
   set cells [dict get $record cells]
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
+    set name [eco_base_name [$inst getName]]
     if {![dict exists $cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
     lassign [dict get $cells $name] master x y orient
     if {$master ne [[$inst getMaster] getName]} continue
@@ -763,7 +871,7 @@ proc eco_take_up {record} {
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    set reroute [expr {![dict exists $nets $name] || [eco_terms $net] ne [dict get $nets $name]}]
+    set reroute [expr {![dict exists $nets $name] || [eco_terms $net] ne [eco_renamed_terms [dict get $nets $name]]}]
     foreach iterm [$net getITerms] {
       if {$reroute} break
       set reroute [dict exists $changed [[$iterm getInst] getName]]

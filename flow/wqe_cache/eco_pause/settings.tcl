@@ -1,0 +1,34 @@
+# BASE
+# Revision A1 starts from revision A's final top, revision B1 from revision B's. The patch comes from a
+# comparison of the base's final netlist with the patched RTL's synthesis.
+set eco_base_label $::env(BASE_LABEL)
+set eco_patch $::env(PATCH)
+
+# PATCH PLACES
+# A new cell starts at the center of the base cells it connects to, and a cell that connects only to
+# other new cells at the center of those, after this many rounds.
+set patch_place_rounds 8
+
+# REPAIR
+# The new paths are buffered and sized with every base cell held, on estimated wires with the base's
+# routed margins in hand, and again on extracted wires. New nets longer than patch_long_net microns are
+# laid on the upper layers.
+set eco_setup_margin 35
+set eco_hold_margin 20
+set eco_routed_setup_margin 30
+set eco_routed_hold_margin 20
+set eco_area_per_period 30
+set patch_long_net 150
+set patch_layers M6-M7
+
+# CHECKS
+# A register's clock arrival may differ from the base's by this much at SS and at FF, as in revision B.
+# Registers on a leaf that a new register joins, which takes its load and is routed again, are reported
+# apart under the same bound. The router moves clock wires to make way for the new nets: with the new nets
+# over 60 um on M6 and M7, which put 43 nets of revision B1 beside the trunk in the center column, the
+# arrivals moved by up to 20 ps; with only those over 150 um there, by 3.4 ps.
+set eco_clock_tolerance 5.0
+set eco_joined_leaf_tolerance 5.0
+
+# LIMITS
+set eco_instance_limit 300
