@@ -328,3 +328,108 @@ behind it ran on an earlier revision A final.
        cost 60 ps of setup there.
      - Revision B's route stage and sign-off hold
 
+
+Host read pause (revisions A1 and B1)
+-------------------------------------
+
+The host read pause came as a late functional change to both released revisions. Before its RTL patch
+and ECO scripts were run at full size, the change (the requirement, :doc:`plan`, :doc:`interface`, the
+patch plan with its RTL difference and the ECO plan) was read by a reader who had no part in it, hunting
+faults in the pause rule and the ECO. Rows PR-1 to PR-5 are the cases that the change request named,
+rows PR-6 to PR-10 are what the reading found. The reading modelled the port cycle by cycle (300 random
+runs of 20,000 cycles with pause toggles, stalls and gaps) and found no read lost, duplicated or
+reordered, no ``rdreq_valid`` rising while paused and the stated bound holding, for the port logic as
+patched. It read but did not start the trial ECO runs, simulated no RTL or netlist and ran no B1 trial.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - PR-1
+     - A ``PAUSE_RD`` write takes effect in the cycle that the port takes a read with its pin register
+       free. A gate on the next state of ``rdreq_valid`` and on the registered ready alone leaves the read
+       in the address register with valid low, while the scheduler has moved on, and its tracker, lines
+       and queue flush wait for ever.
+     - serious
+     - The port keeps such a read: a new flag ``rdreq_held`` marks a read in the pin register held back
+       by the pause, and the address registers load exactly as before. ``fetch_rdreq_ready`` falls at the
+       edge after the pause takes effect, so at most one read is taken after it, and that one is held.
+     - Bench tests ``pause_set`` (the write's core edge swept over a held pin register, a draining skid
+       entry and a take with the pin register free) and ``pause_clear`` (the clear on a take)
+   * - PR-2
+     - The ``ahb`` run writes 0x0030 and expects 0, and the four-state bench waits for an ``ID`` of
+       0x5143_0001. Both fail on the patched RTL.
+     - medium
+     - The patch moves the unmapped-address check to 0x0034, which stays unmapped, and makes the expected
+       ``ID`` follow the revision in the model and the four-state bench. ``eco/README.rst`` lists each
+       change to an existing run.
+     - Patched bench, and the four-state runs of both new netlists
+   * - PR-3
+     - A read of queue q held by the pause blocks the flush of q, whose drain waits for that read, and
+       every later flush queues behind it.
+     - medium
+     - Specified, not changed. Such a flush ends after the pause or a core reset, and
+       :doc:`integration` gives the driver's order of steps.
+     - Bench test ``pause_flush``
+   * - PR-4
+     - ``PAUSE_RD`` cleared by the register block's own reset could fall before the port registers reset,
+       so a read in the skid entry would be presented during the reset.
+     - medium
+     - The register takes the host read port's reset register, ``west_rst_n``, and clears at the same
+       edge as the port.
+     - Bench test ``pause_core_reset``
+   * - PR-5
+     - A metal-only change would join the register decode, ``ID``, ``STATUS`` and the read data, above the
+       fetch partition, to the spares of the ECO region. The request put that at 340 um or more and 53 fF
+       against an x1 spare's 46 fF, with no repeater possible.
+     - serious
+     - Confirmed and corrected from the final layouts (``make metal-only-legs``, both revisions alike). The
+       legs are 412 to 444 um of wire, 74 to 79 fF at 0.18 fF/um, against 46.1 fF for an x1 spare
+       output. Slew fails first: an x1 spare reaches the 320 ps limit at about 125 um, and these legs give
+       1.22 to 1.34 ns. The region's BUFx4 and INVx2 spares still give 869 and 999 ps at the far pin.
+       Even the 100 to 130 um legs to the host read port registers, within slew, miss setup by 92 to
+       203 ps with one spare gate in the next state. The change is therefore a functional ECO with new
+       cells beside the logic they join. :doc:`plan` says where a later base-layer revision adds spares.
+     - Revision A1 and B1 sign-off
+   * - PR-6
+     - The ``rdreq_ready`` input path takes the pause terms. With ``rdreq_held`` in a spare flop 98 um
+       from its readers the first trial missed by 50 to 70 ps after routing. With it beside
+       ``rdreq_valid``, ``fetch_rdreq_ready`` still missed by 21.8 ps, since the base inverter on
+       ``rdreq_ready`` (INVx1) was held and took the new loads (98 ps where it had 25).
+     - serious
+     - ``rdreq_held`` joins the clock leaf and scan chain of ``rdreq_valid`` beside it, and the base gates
+       that drive the patch's nets may be resized (counted apart from added and moved cells). The pause
+       register joins the leaf of the register block's read data, since a spare flop needs 400 um of
+       wire each way and that wiring shifted a completion buffer register's clock by 8.7 ps.
+     - ECO route and check stages, interface margins of A1 and B1 against their bases
+   * - PR-7
+     - The first patch held the RTL alone, so the patched copy ran revision A's bench and model, which
+       expect the old ``ID`` and map and run no pause test.
+     - serious
+     - ``eco/pause.patch`` covers ``rtl/``, ``tb/``, ``model/`` and ``design.json``, and the four-state
+       runs of A1 and B1 read the copy's bench.
+     - CI step ``bench-rev_a1``, four-state runs of A1 and B1
+   * - PR-8
+     - Clearing the pause after a function-level reset without a core reset presents up to three reads
+       formed before the pause (pin register, fetch output register, issue in progress).
+     - medium
+     - Specified: :doc:`interface` states it, and the driver ends the pause by a core reset after a
+       function-level reset unless the old rings stay mapped.
+     - Bench tests ``pause_clear`` and ``pause_drain`` (held reads delivered in ring order, each once)
+   * - PR-9
+     - The first text said a held read is presented at C+1 after a clear at C. When it waits in the fetch
+       partition it is presented at C+2, and the skid entry never holds a read with valid low.
+     - minor
+     - :doc:`interface` gives both cases and the bounds on held reads.
+     - Bench tests ``pause_set`` and ``pause_clear``
+   * - PR-10
+     - :doc:`interface` referred to a driver sequence that :doc:`integration` did not have, and
+       :doc:`plan` did not mention revisions A1 and B1.
+     - minor
+     - Both notes now cover them.
+     - This table

@@ -248,6 +248,32 @@ points, and both revisions ship.
      - as built
      - unchanged
 
+Revisions A1 and B1
+~~~~~~~~~~~~~~~~~~~
+
+Revisions A1 and B1 are revisions A and B with the host read pause of :doc:`interface`, each made as a
+functional ECO on its base's final top. At the chip top they keep their base's pins, budgets, clock and
+scan ports, and the chip top builds them from their own views (``build/handoff/rev_a1/`` and
+``build/handoff/rev_b1/``). They change the register map and ``ID``:
+
+* ``ID`` reads 0x5143_0002, where revisions A and B read 0x5143_0001, so software can tell whether
+  ``CTRL`` exists.
+* ``CTRL`` at 0x0030 holds ``PAUSE_RD`` in bit 0, and ``STATUS[1]`` reads 1 while the pause holds and no
+  host read is presented.
+
+Before a function-level reset of the NIC's PCIe function, the driver takes these steps:
+
+1. Write ``CTRL`` = 1. Once the write completes, no host read is presented that was not presented then.
+2. Read ``STATUS`` until bit 1 is 1, so the last presented read has been taken by the DMA engine.
+3. Wait until the DMA engine has delivered every completion that it owes the block.
+4. Reset the function.
+5. Reset the core, or write ``CTRL`` = 0. Clearing the pause presents up to three reads formed before it,
+   for the rings as they were mapped then, so after a function-level reset the driver resets the core
+   unless those rings are still mapped.
+
+A queue flush that waits on a held read ends only after the pause ends or a core reset, so the driver
+does not disable queues and wait for their flushes while the pause holds.
+
 Placing the block twice
 -----------------------
 
@@ -368,7 +394,9 @@ Hand-off views
 
 The chip top builds against these views of ``wqe_cache``. ``make handoff-rev_a`` gathers revision A's
 views in ``build/handoff/rev_a/``, and ``make handoff-rev_b`` gathers revision B's in
-``build/handoff/rev_b/`` once the I/O ECO has built its final database. The partitions' own views come
+``build/handoff/rev_b/`` once the I/O ECO has built its final database. ``make handoff-rev_a1`` and
+``make handoff-rev_b1`` do the same for revisions A1 and B1 and compare each LEF abstract with its base's
+(``lef_compare.txt``). The partitions' own views come
 from ``make views-wqe_bank`` and ``make views-wqe_fetch``.
 
 .. list-table::

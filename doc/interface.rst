@@ -694,6 +694,83 @@ AHB reset alone (``hresetn`` low):
 * The slave hands an access to the core no earlier than 4 ``hclk`` cycles after it leaves reset, and
   only once an access handed over before the reset has completed, so a data phase may wait that long.
 
+Host read pause (revisions A1 and B1)
+-------------------------------------
+
+Revisions A1 and B1 add one global register, ``CTRL``, with which the driver stops the block's host reads
+before a function-level reset of the NIC's PCIe function and lets the reads already presented complete.
+Their ports, pin positions and budgets are those of revisions A and B. Everything else in this document
+holds for them unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 10 56 12
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - After core reset
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x5143_0002 (0x5143_0001 on revisions A and B, so software can tell whether ``CTRL`` exists)
+     - 0x5143_0002
+   * - 0x0004
+     - ``STATUS``
+     - RO
+     - [0] core out of reset, [1] reads pause: ``PAUSE_RD`` is set and ``rdreq_valid`` is low
+     - 
+   * - 0x0030
+     - ``CTRL``
+     - RW
+     - [0] ``PAUSE_RD``. Bits 31:1 read 0 and ignore writes.
+     - 0
+
+``CTRL`` is accessed like the other global registers, and an access during a core reset gets ERROR.
+``STATUS[1]`` is sampled in the ``clk`` cycle in which the access is decoded. Addresses 0x0034 to 0x003C
+stay unmapped.
+
+Pause rule
+~~~~~~~~~~
+
+A write of ``PAUSE_RD`` takes effect at the rising edge of ``clk`` at which ``CTRL`` takes the value,
+edge W. The write completes on AHB-Lite at least one ``clk`` cycle and two ``hclk`` cycles after W,
+since the completion crosses back through a two-flop synchronizer. The bound is therefore zero cycles
+from the write's completion: after the completion no read is presented that was not presented then.
+
+* While ``PAUSE_RD`` is 1, ``rdreq_valid`` does not rise. It rises at W at the latest.
+* A read presented at W stays presented, with ``rdreq_addr`` and ``rdreq_tag`` stable, until the DMA
+  engine takes it, as always.
+* Reads that reach the port during the pause stay in the block in order. At most one waits in the port
+  with ``rdreq_valid`` low, and the fetch partition holds at most two more (its output register and the
+  issue in progress), issuing no further read while they wait.
+* When a write clears ``PAUSE_RD`` at edge C, the first held read is presented at edge C+1 if it waits
+  in the port, or at C+2 if it waits in the fetch partition, and the others follow in order at the rate
+  of the port. No read is lost, duplicated or reordered.
+* The held reads were formed before the pause, so clearing the pause sends up to three reads of the
+  rings as they were mapped then. After a function-level reset the driver ends the pause by a core reset
+  unless those rings are still mapped.
+* Doorbells, completions, credits, consume requests and descriptor answers go on during the pause
+  exactly as without it.
+* A queue flush waits for the queue's reads to complete, and a read held by the pause is one of them.
+  Such a flush, and every flush behind it, ends only after the pause ends or a core reset. ``QCTRL[1]``
+  stays 1 until then.
+
+The order of steps for the driver around a function-level reset is in :doc:`integration`.
+
+Resets during a pause
+~~~~~~~~~~~~~~~~~~~~~
+
+* Core reset alone: ``CTRL`` is cleared by the same reset register as the host read port, at the same
+  edge, about 5 cycles after ``rst_n`` falls. ``rdreq_valid`` therefore does not rise between ``rst_n``
+  falling and the port's reset. The held reads are discarded with the reset like every outstanding read,
+  and the block leaves the reset with the pause off.
+* AHB reset alone: ``CTRL`` is in the ``clk`` domain and keeps its value, so the pause stays in force.
+  An access already handed to the core completes there, as for every register.
+* An access offered in the first cycle after either reset ends is served as in `Resets`_, and a write of
+  ``CTRL`` then takes effect as above.
+
 Partition interfaces
 --------------------
 

@@ -1020,6 +1020,38 @@ or moved, none inside a bank. We prepare for it in revision A.
   of NAND2, NOR2, INV, BUF and DFF spares and 8 AO22, and its cells fill 2.3% of its area after routing
   (run 34, fill cells aside).
 
+Revisions A1 and B1
+~~~~~~~~~~~~~~~~~~~
+
+Revisions A1 and B1 add the host read pause of :doc:`interface` to the released revisions A and B, as a
+functional ECO on each final top. Their RTL, bench and model are revision A's with ``eco/pause.patch``
+applied to a copy, and the partitions do not change. The logic sits in the top:
+
+* ``CTRL`` and its write decode sit in the register block (``wqe_regs``), in the center column above the
+  fetch partition. The register clears on ``west_rst_n``, the reset register of the host read port, so
+  that a core reset clears the pause and the port at the same edge. ``STATUS[1]`` and the new ``ID``
+  change the register block's read data.
+* The host read port (``wqe_west_ports``) takes the pause as a register input. A flag, ``rdreq_held``,
+  marks a read that reaches the pin register while paused. The pin and skid address registers load
+  exactly as in revision A, so only the valid, ready and held flags change.
+* In the layout, ``rdreq_held`` stands beside ``rdreq_valid`` on its clock leaf and scan chain, and the
+  pause register beside the register block's read data on theirs. The ECO region's clocked spare flops
+  lie 100 um from the port and 400 um from the register block. The first is too far for the
+  ``rdreq_ready`` input path, which revision A leaves about 30 ps, and the second cost 800 um of wire
+  that moved clock wires in the center column (``eco/README.rst``).
+
+A metal-only change was not possible, since the ECO region is 412 to 444 um of wire from the register
+block (:doc:`design_review`, PR-5). A later base-layer revision should keep the ECO region for the west
+pins and add spare clusters within about 30 um, and never beyond 100 um, of the logic that late changes
+reach. An x1 spare drives about 125 um of wire before the 320 ps slew limit:
+
+* beside the register block and its read data, at x 145 to 168 um and y 351 to 375 um, in two or three
+  groups, 4 clocked spare flops, 6 NAND2, 6 NOR2, 4 AO22, 4 INV and 2 BUF;
+* beside the host read port registers, in the west channel between ``u_bank2`` and the fetch partition
+  (x 98 to 109 um, y 35 to 95 um), 2 flops, 4 NAND2, 4 NOR2, 2 AO22 and 2 INV;
+* beside the output merge, in the channel between ``u_bank1`` and ``u_bank3`` and the east strip beside
+  it, and in the channel east of the fetch partition, the register block's set in each.
+
 Verification plan
 -----------------
 

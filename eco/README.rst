@@ -55,3 +55,84 @@ tree, outline, logic and pins of revision A's final DEF, except the moved host r
 bounds the added and moved cells at 1,500. ``make equivalence-wqe_cache_rev_b`` proves the ECO netlist
 equal to the RTL with the partitions as black boxes, and ``make signoff`` builds and signs off revision
 B after revision A.
+
+Revisions A1 and B1
+===================
+
+Revisions A1 and B1 add the host read pause of ``doc/interface.rst`` to revisions A and B as a
+functional ECO on each released top: A1 on revision A's final database, B1 on revision B's. Revisions A
+and B stay as released, and ``make`` still builds them from their own RTL and scripts.
+
+The RTL difference
+------------------
+
+``pause.patch`` is applied by ``make pause-source`` to a copy of ``rtl/``, ``tb/``, ``model/`` and
+``design.json`` in ``build/pause/source``, and ``build/pause/design.json`` names the copied files. The
+RTL changes three files:
+
+* ``wqe_regs.sv``: ``CTRL`` at word 0xC with ``PAUSE_RD``, written in the decode cycle of a global
+  write and cleared by the host read port's reset; ``STATUS[1]`` = ``PAUSE_RD`` and not
+  ``rdreq_valid``; ``ID`` 0x5143_0002.
+* ``wqe_west_ports.sv``: the flag ``rdreq_held`` for a read in the pin register held back by the pause,
+  and the pause in the next state of ``rdreq_valid``, ``rdreq_held`` and ``fetch_rdreq_ready``. The
+  address and skid registers load as before.
+* ``wqe_cache.sv``: the wiring between them.
+
+The bench and model changes are listed below with the runs.
+
+The ECO
+-------
+
+``make final-wqe_cache_rev_a1`` and ``make final-wqe_cache_rev_b1`` copy their base's final database to
+``build/wqe_cache_REVISION/start`` and run the stages in ``flow/wqe_cache/eco_pause``, one set of
+scripts for both:
+
+* ``scripts/eco_cones.py`` compares the base's final netlist with the patched RTL's synthesis
+  (``build/pause/wqe_cache/1_synth.v``). Both are simulated on the same 5,120 patterns, with every
+  register, input port and partition output a variable drawn at rates from 1% to 99%, so that wide
+  decodes are exercised. A register whose next state differs, or that only the synthesis has, is
+  changed. Its fan-in cone is taken from the synthesis, and every net of it whose values match a net of
+  the base is taken from the base, the earliest such net by logic depth and distance. The patch lists the
+  new cells, their connections and the moved data pins.
+* ``patch.tcl`` records the base, adds the cells at the center of the base cells they connect to, moves
+  the changed registers' data pins onto them and removes the base gates that then drive nothing. Each
+  new register joins the clock leaf and scan chain of a register beside it: ``rdreq_held`` beside
+  ``rdreq_valid``, ahead of it in its chain, and ``pause_rd`` beside ``done_rdata[0]``. Only new cells
+  are legalized, with every base cell locked.
+* ``repair.tcl`` buffers and sizes the new paths on estimated wires, with the base cells held, except the
+  gates that drive the patch's nets, which may be resized. New nets over 60 um go on M6 and M7.
+* ``route.tcl`` routes the touched nets again and repairs once more on extracted wires, setup and then
+  hold to 20 ps.
+* ``flow/scripts/final.tcl`` fills the rows and writes the database, DEF and netlist, and ``check.tcl``
+  checks the final database against the base.
+
+Each stage fails past 300 cells added or moved or on any change to the clock network other than the new
+registers' clock pins on their leaves. The route and the check fail on router or antenna violations, on
+negative setup at SS or hold at FF, on a pin that moved, and (the check) on a register clock arrival more
+than 10 ps from the base's. ``make equivalence-wqe_cache_rev_a1`` and ``-rev_b1`` prove each ECO netlist
+equal to the patched RTL with the partitions as black boxes.
+
+Changes to the bench and model
+------------------------------
+
+The patch changes these existing runs and files, and nothing else in them:
+
+* ``test=ahb`` writes all ones to 0x0034 and reads 0 back, where it used 0x0030, which is now ``CTRL``.
+* The model's ``ID_VALUE`` and the four-state bench expect 0x5143_0002.
+* ``design.json`` keeps its twelve runs, sign-off's most, and seven of them take a pause test after their
+  own tests: ``pause_set`` (rotate), ``pause_clear`` (one_line), ``pause_long`` (stream), ``pause_drain``
+  (starve), ``pause_registers`` and ``pause_ahb_reset`` (ahb), ``pause_core_reset`` and
+  ``pause_first_access`` (core_reset), and ``pause_flush`` (reconfig).
+* A monitor of the pause rule runs in every run. The model takes each ``CTRL`` write at its start and its
+  completion, and counts a line as surely fetched only from a read formed before the pause.
+
+``STATUS`` reads of the old runs are unchanged, since bit 1 is 0 whenever ``PAUSE_RD`` is 0. Every old run
+keeps its figures (13.01 bytes per cycle in the workload run, 1.00 hit lines per cycle, latency 7 on every
+request). Each new test fails on revision A's RTL: ``pause_registers`` on the ``ID``, ``pause_set`` on
+``STATUS``, and the other seven on a read presented while ``PAUSE_RD`` is set.
+
+The bench sees only the ports, so it cannot see the core edge at which ``CTRL`` changes. ``pause_set`` and
+``pause_clear`` sweep the write against the traffic instead, and a probe run once in both simulators, not
+kept, showed the sweeps reaching a held pin register with a full skid entry, a skid entry draining as the
+pause takes effect, a take with the pin register free, and a take into the skid entry at the clear. Some
+of these are reached only one to five times.

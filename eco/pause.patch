@@ -490,7 +490,7 @@ diff -ruN a/tb/wqe_tb.sv b/tb/wqe_tb.sv
 diff -ruN a/tb/wqe_tb_pause_tests.svh b/tb/wqe_tb_pause_tests.svh
 --- a/tb/wqe_tb_pause_tests.svh
 +++ b/tb/wqe_tb_pause_tests.svh
-@@ -0,0 +1,703 @@
+@@ -0,0 +1,711 @@
 +  // HOST READ PAUSE
 +  // Every run checks the pause rule in sample_pause, so the tests below only set up the cases.
 +  localparam int SWEEP_FIRST = -4;
@@ -502,6 +502,7 @@ diff -ruN a/tb/wqe_tb_pause_tests.svh b/tb/wqe_tb_pause_tests.svh
 +  localparam int PAUSE_LONG_CYCLES = 3000;
 +  localparam int EVENT_READY = 0;
 +  localparam int EVENT_DOORBELL = 1;
++  localparam bit [43:0] HIGH_BASE = 44'hFFFF_0000000;  // host address bits 51:36, which other rings leave at 0
 +
 +  // A queue that no earlier test of the run configured
 +  function automatic int fresh_queue(int from);
@@ -511,6 +512,13 @@ diff -ruN a/tb/wqe_tb_pause_tests.svh b/tb/wqe_tb_pause_tests.svh
 +    end
 +    return -1;
 +  endfunction
++
++  // The sweeps' rings sit high, so that every address bit passes the skid entry as 1 in some read
++  task automatic configure_high(int queue);
++    configure(queue, 8, 64, 16'h0000, 0);
++    set_base(queue, model.queues[queue].base | HIGH_BASE);
++    enable_queue(queue);
++  endtask
 +
 +  function automatic void pause_quiet();
 +    rdreq_ready_pct = 100;
@@ -614,7 +622,7 @@ diff -ruN a/tb/wqe_tb_pause_tests.svh b/tb/wqe_tb_pause_tests.svh
 +    saved_trip = host_round_trip;
 +    host_round_trip = SWEEP_TRIP;
 +    queue = fresh_queue(700);
-+    configure(queue, 8, 64);
++    configure_high(queue);
 +
 +    for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
 +      reads_before = reads_of(queue);
@@ -659,7 +667,7 @@ diff -ruN a/tb/wqe_tb_pause_tests.svh b/tb/wqe_tb_pause_tests.svh
 +    saved_trip = host_round_trip;
 +    host_round_trip = SWEEP_TRIP;
 +    queue = fresh_queue(720);
-+    configure(queue, 8, 64);
++    configure_high(queue);
 +
 +    for (int offset = DOORBELL_FIRST; offset <= DOORBELL_LAST; offset++) begin
 +      for (int phase = 0; phase < PHASES; phase++) begin
