@@ -1,0 +1,120 @@
+Revisions A1 and B1: the host read pause as a functional ECO
+============================================================
+
+Revisions A1 and B1 add the host read pause (``doc/interface.rst``) to revisions A and B as a
+functional ECO on each released final top, with the clock tree frozen but for the new registers' clock
+pins and at most 300 cells added or moved. The RTL, bench and model are revision A's with
+``eco/pause.patch``; the partitions do not change (``eco/README.rst``). Runs 40 and 41 are on the build of
+release 1.0, whose revision A and B finals the ECO runs left byte for byte as run 39 built them.
+
+What the change needed
+----------------------
+
+The patched synthesis differs from revision A's top in six registers: ``rdreq_valid``,
+``fetch_rdreq_ready``, ``done_rdata[0]`` and ``done_rdata[1]`` change their next state, and
+``pause_rd`` and ``rdreq_held`` are new. A metal-only change was ruled out first from the final layouts
+(``make metal-only-legs``, PR-5 in ``doc/design_review.rst``): the spares of the ECO region are 412 to
+444 um of wire from the register block.
+
+Trials
+------
+
+Each trial ran the ECO stages of revision A1 (B1 where named) on revision A's final top. The patch and
+stage scripts changed between them as the last column says; each fix came from the failing paths or
+reports of the trial before it.
+
+===  ===========================================  ==========================================================
+Run  Result                                       Cause and fix that followed
+===  ===========================================  ==========================================================
+40a  route -70.0 ps at SS (``rdreq_held``)        Both new registers in spare flops. The patch took each
+                                                  base net of the right value nearest the spare, and the
+                                                  reset came through a 12-stage buffer chain (800 ps). The
+                                                  patch now takes the earliest net by logic depth and
+                                                  distance.
+40b  route -50.3 ps (``rdreq_ready`` to           The spare flop is 98 um from the port registers, and the
+     ``rdreq_held``)                              ``rdreq_ready`` path had 35 ps. ``rdreq_held`` joins the
+                                                  clock leaf and scan chain of ``rdreq_valid`` beside it.
+40c  route -21.8 ps (``fetch_rdreq_ready``)       The base inverter on ``rdreq_ready`` (INVx1) was held
+                                                  and took the new loads, 98 ps where it had 25. The base
+                                                  gates that drive the patch's nets may now be resized.
+40d  routed +29.6 ps; check: clock arrival        ``pause_rd`` in a spare flop took 400 um of wire each way
+     moved 8.7 ps (completion buffer register)    through the center column, and the router moved 42 clock
+                                                  nets. ``pause_rd`` joins the leaf of ``done_rdata[0]``.
+40e  routed +24.5 ps; clock 4.6 ps (A1), 8.6 ps   Sign-off's equivalence found ``done_rdata[0]`` and
+     (B1)                                         ``pause_rd`` differing from the synthesis: a base net of
+                                                  wide logic had matched a new net on every pattern. The
+                                                  patch then took only register, port and partition nets.
+40f  route -196 ps (A1); clock 20 ps (B1)         Without the base's ``rdreq_ready`` tree the copy tapped
+                                                  the pin's net 200 um away, and 43 new nets on M6 and M7
+                                                  moved the clock trunk. Base nets of at most six
+                                                  variables are taken again, ports last, and only nets over
+                                                  150 um go on M6 and M7.
+40g  routed +29.5 ps (A1), +27.4 ps (B1); clock   Sign-off's equivalence still found ``pause_rd`` different:
+     3.3 ps                                       its next state, a wide function, had matched the narrower
+                                                  reset net on every pattern. A base net now stands for a
+                                                  new one only with the same variables.
+40h  A1 ``rdreq_ready`` margin -8.9 ps; B1 clock  A buffer on each base net that the new logic reads, beside
+     6.7 ps                                       its driver. Legalization put some of them 30 um away, and
+                                                  A1 lost margin it had kept; the buffers were taken out.
+40i  A1 clock 5.5 ps; B1 clock 13.1 ps            The repairs' setup margin raised from 30 to 60 ps, so that
+                                                  they work on the ``rdreq_ready`` paths, which the router
+                                                  reads 24 ps better than flat timing on revision B. The
+                                                  repairs changed more and moved the clock trunk; not kept.
+40j  A1 passes; B1 route -2.1 ps                  No base gate resized. A1 kept its margins, B1 missed.
+41   A1 passes every check; B1 misses its         Sign-off equivalence passes on both revisions; the state
+     margins (below)                              of run 40g, with the same-variables rule.
+===  ===========================================  ==========================================================
+
+Runs 40h to 40j ran the ECO stages in a scratch folder with the changed script or setting, and were not
+kept.
+
+What the ECO changed
+--------------------
+
+The patch of both revisions changes the next state of ``rdreq_valid``, ``fetch_rdreq_ready``,
+``done_rdata[0]`` and ``done_rdata[1]`` and adds ``pause_rd`` and ``rdreq_held``. It copies 46 cells from
+the synthesis, two of them the new scan flops: ``rdreq_held`` beside ``rdreq_valid`` on
+``clknet_leaf_11_clk``, ahead of it in chain 22, and ``pause_rd`` beside ``done_rdata[0]`` on
+``clknet_leaf_37_clk``, ahead of it in chain 25. The hand-off scan chain map lists both. The repairs add buffers on the new nets and resize the
+base gates that drive them.
+
+Counts against each base (``reports/eco_final.eco``, and sign-off's frozen check):
+
+========  =====  =====  ===============  =======  =======  ==============================
+Revision  Added  Moved  Added and moved  Resized  Removed  Clock arrivals against base
+========  =====  =====  ===============  =======  =======  ==============================
+A1        85     4      89 (of 300)      13       19       within 3.9 ps, 4.5 ps on leaves
+B1        77     3      80 (of 300)      8        19       within 4.1 ps, 3.2 ps on leaves
+========  =====  =====  ===============  =======  =======  ==============================
+
+No clock cell was added, moved or resized, and no partition changed. The two new registers join existing
+leaves, which sign-off's frozen check allows by name. The long new nets run on M6 and M7 over the
+partitions. Revision A's and revision B's finals stayed byte for byte as run 39 built them.
+
+Results
+-------
+
+Both ECO netlists are equivalent to the patched RTL (``make equivalence-wqe_cache_rev_a1``, ``-rev_b1``,
+EQUIVALENT), and revision A's final netlist against the patched RTL is not (NOT-EQUIVALENT), as it must
+be. The own checks of run 41:
+
+=========================================  ==================  ==================
+Check                                      Revision A1         Revision B1
+=========================================  ==================  ==================
+Flat setup at SS, func (at least 10 ps)    +14.6 ps            +7.2 ps (miss)
+Flat hold at FF, func                      +10.1 ps            +9.6 ps
+``clk`` skew across the hierarchy (SS/FF)  65.7 / 71.0 ps      63.5 / 70.3 ps
+Scan shift                                 28 chains pass      28 chains pass
+Four states from X on the gates            no control unknown  no control unknown
+Interface margins against the base         all within 5 ps     four beyond 5 ps
+LEF abstract against the base              equal               equal
+=========================================  ==================  ==================
+
+Revision B1's misses stand in ``signoff/pending``. Its ``rdreq_ready`` path runs from the moved pin over
+the bank partition to the port's ready OR gate and its buffer, and the repair upsized a base inverter
+(INVx1 to INVx5) on that buffer's net for the new logic, which slowed the base path by 21 ps. The repair
+read that path at +31.6 ps, flat timing at +7.2 ps: the port budgets count from the mean clock arrival of
+the registers that the session holds, the top's alone in the ECO and every partition's too in flat timing.
+The completion inputs, ``cons_ready`` and ``db_ready`` lost 6.0 to 7.4 ps where the router moved clock
+trunk wires for the new nets. The next step is a repair that reads the port paths as flat timing does and
+leaves the base's ready path unsized.

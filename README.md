@@ -5,9 +5,10 @@ queue's producer index, a scheduler reads ready queues from host memory in 256-b
 fill reserved lines in four cache banks, and the packet engine consumes the head descriptor of a queue
 with a fixed latency of 7 cycles. The block has three levels: the top `wqe_cache`, four `wqe_bank`
 partitions (`u_bank0` to `u_bank3`) and one `wqe_fetch` partition (`u_fetch`), with 36 SRAM macros. It
-ships in two revisions: revision A, and revision B, an I/O ECO of revision A's routed top that moves the
+ships in four revisions: revision A; revision B, an I/O ECO of revision A's routed top that moves the
 host read pins to the southern quarter of the west edge and meets 550 ps budgets on the completion inputs
-and host read outputs.
+and host read outputs; and revisions A1 and B1, functional ECOs of A and B that add a global pause of
+host reads (register `CTRL`, `ID` 0x5143_0002) for a function-level reset of the NIC's PCIe function.
 
 <img src="runs/wqe_cache_floorplan.png" width="300" alt="Top floorplan: banks in two columns of two around the fetch partition, port strips, channels and the ECO region">
 
@@ -97,12 +98,16 @@ repair buffers, and at the top the buffers of the 512-bit buses that cross the d
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants through sign-off, the bank through placement with its equivalence check, early sign-off of every level, the floorplan check, the four-state runs, the target check cases, and the scan shift of the final bank |
-| `make signoff` | Every level of revision A from a clean checkout to GDS, revision B's ECO on it with its equivalence proof, the whole sign-off of each level and of revision B with the release bars (the partitions' runs beside the top's build, the top's and revision B's side by side), the project's own checks of both revisions, their interface margins and the hand-off with its checks beside them, and the target checks last; outside CI |
+| `make ci` | The test command: bench, coverage and mutants through sign-off, the bench of revisions A1 and B1 on their patched copy, the bank through placement with its equivalence check, early sign-off of every level, the floorplan check, the four-state runs, the target check cases, and the scan shift of the final bank |
+| `make signoff` | Every level of revision A from a clean checkout to GDS, revision B's ECO on it and revisions A1 and B1 on A and B, each with its equivalence proof, the whole sign-off of each level and of the four top revisions with the release bars (the partitions' runs beside the top's build, the tops two at a time), the project's own checks of every revision, their interface margins and the hand-off with its checks beside them, and the target checks last; outside CI |
 | `make signoff-wqe_cache SIGNOFF_FLAGS=--record` | One sign-off run that writes its figures to `runs/signoff.csv`, after a change that moves them |
 | `make final-wqe_bank` | One level to its final database, DEF, netlist and GDS (also `wqe_fetch`, `wqe_cache`); `views-wqe_bank` adds a partition's LEF and its SS, TT and FF Liberty |
 | `make final-wqe_cache_rev_b` | Revision B: the ECO stages on revision A's final top, with their counts against revision A; `equivalence-wqe_cache_rev_b` proves its netlist equal to the RTL |
-| `make handoff` | Both revisions' hand-off into `build/handoff/rev_a` and `rev_b`: database, DEF, GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, mean clock arrivals, the SDC of each mode as read at SS, and the scan chain map; `handoff-sdc-check` times each written SDC against the project's, and `handoff-fails` must fail both checks on bad inputs |
+| `make final-wqe_cache_rev_a1` | Revision A1: the patched copy (`pause-source`) and its synthesis, the patch from it and the ECO stages on revision A's final top, with their counts against it (`final-wqe_cache_rev_b1` on revision B's); `equivalence-wqe_cache_rev_a1` proves the netlist equal to the patched RTL |
+| `make checks-rev_a1` | Revision A1's own checks: flat timing, scan shift, four states on its gates, interface margins and its targets against revision A (also `-rev_b1`) |
+| `make bench-rev_a1` | The bench, with its pause runs, on the patched copy through sign-off, as CI runs it |
+| `make metal-only-legs` | The legs that a metal-only pause would need, from the ECO region's spares, on the final layouts of A and B |
+| `make handoff` | Every revision's hand-off into `build/handoff/rev_a`, `rev_b`, `rev_a1` and `rev_b1`: database, DEF, GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, mean clock arrivals, the SDC of each mode as read at SS, and the scan chain map; `handoff-sdc-check` times each written SDC against the project's, and `handoff-fails` must fail both checks on bad inputs |
 | `make pin-tables` | The pin order tables `doc/pins_rev_a.rst` and `doc/pins_rev_b.rst` from each revision's final DEF |
 | `make place-wqe_bank` | One level through detailed placement |
 | `make flat-timing` | Flat timing of the top with every partition's final netlist and parasitics, both modes at SS and FF, with the skew of `clk` (`flat-timing-rev_b` for revision B) |
