@@ -39,6 +39,24 @@ failed` (run 38, [runs/12_release.rst](runs/12_release.rst)):
 - `make handoff` built both revisions' hand-off in the same run, and its constraints time the block as
   the project's do.
 
+Revisions A1 and B1 are built by `make` as functional ECOs of revisions A and B, whose finals they leave
+byte for byte as released, and run 41 took them through the whole flow on release 1.0's build
+([runs/13_pause.rst](runs/13_pause.rst)):
+
+- Both ECO netlists are proved equal to the patched RTL, and both revisions end in SIGNOFF PASS, 30
+  checks each, frozen clock tree, pins and outline and the goal of at most 300 cells added or moved among
+  them ([runs/signoff_wqe_cache_rev_a1.txt](runs/signoff_wqe_cache_rev_a1.txt),
+  [runs/signoff_wqe_cache_rev_b1.txt](runs/signoff_wqe_cache_rev_b1.txt)). Those runs wrote their records,
+  so they ran without the release bars.
+- Revision A1 passes every own check: flat timing with 14.6 ps of setup at SS, skew, the scan shift, the
+  four-state run, its targets and every interface within 5 ps of revision A. Its hand-off is built, with
+  a LEF abstract equal to revision A's.
+- Revision B1 passes all but one own check: it keeps 7.2 ps of flat setup at SS, where revisions A1 and
+  B1 must keep 10 ps, and loses up to 29.9 ps of revision B's margin on `rdreq_ready` and 6.0 to 7.4 ps
+  on three other interfaces, where 5 ps may go. The miss stands in `signoff/pending` with its cause, so
+  revision B1 is not signed off.
+- Release 1.1, one clean `make signoff` with the four revisions, has not been run.
+
 Open:
 
 - The hand-off Liberty carries no OCV, so the chip top derates the block's cell itself
@@ -55,30 +73,31 @@ other estimates in each report.
 
 ## Targets and measured figures
 
-Every figure comes from release run 38 on commit 33efa97 ([runs/12_release.rst](runs/12_release.rst)),
-whose layouts are byte for byte those of runs 33 to 37 ([runs/10_closure.rst](runs/10_closure.rst),
-[runs/11_rev_b.rst](runs/11_rev_b.rst)).
+The figures of revisions A and B come from release run 38 on commit 33efa97
+([runs/12_release.rst](runs/12_release.rst)), whose layouts are byte for byte those of runs 33 to 37
+([runs/10_closure.rst](runs/10_closure.rst), [runs/11_rev_b.rst](runs/11_rev_b.rst)). Those of revisions A1
+and B1 come from run 41 on the same build of A and B ([runs/13_pause.rst](runs/13_pause.rst)).
 
-| Target | Specification | Revision A | Revision B | Source |
-|---|---|---|---|---|
-| Core clock, routed and extracted, 5% OCV | 1.0 GHz, no negative slack at SS, TT, FF in both modes | bank +43.7 ps setup, +8.5 ps hold; fetch +11.7 ps, +10.5 ps; top +24.1 ps, +16.4 ps | top +24.1 ps, +13.8 ps (partitions as A) | sign-off of each level |
-| Flat timing across the hierarchy | no negative slack in func and shift at SS and FF | +14.6 ps setup at SS, +10.1 ps hold at FF; shift +5,296 ps, +10.1 ps | +14.6 ps, +10.1 ps; shift +5,296 ps, +10.1 ps | `make flat-timing`, `flat-timing-rev_b` |
-| Clock skew of `clk` across the hierarchy | at most 100 ps | 64.0 ps at SS, 69.7 ps at FF over 26,411 clock pins | 63.6 ps, 70.6 ps | flat timing |
-| I/O budgets | 400, 400, 450, 400, 450 ps and 1.0 ns; revision B 550 ps on completion inputs and host read outputs | every interface met, worst +24.7 ps setup (`rdreq_ready`) and +16.8 ps hold (`scan_out`) | completion inputs +30.9 ps, host read outputs +68.9 ps at 550 ps; worst hold +14.4 ps | [doc/margins.rst](doc/margins.rst) |
-| Host read pins (revision B) | southern quarter of the west edge, every other pin unchanged | 180.5 to 186.2 um | 80.6 to 86.2 um (quarter ends at 98.1 um), order kept, 0 other pins changed | `make check-targets-rev_b` |
-| ECO size (revision B) | at most 1,500 added or moved, none in a bank, no clock cell changed | | 266 added, 143 moved (409); 454 resized, 254 removed; 0 clock cells, 0 partition cells | sign-off frozen and goals, `check-targets-rev_b` |
-| Fixed consume latency | at most 8 cycles | 7 on every request of every run | same RTL | bench `consume_latency_max` |
-| Descriptor fetch, full groups | 13.0 bytes per cycle (13.6 GB/s planned) | 13.01 bytes per cycle | same RTL | bench `test=workload` |
-| Hits on resident lines | 0.99 lines per cycle | 1.00 | same RTL | bench `test=workload` |
-| One line per doorbell | reported beside the full-group figure | 6.09 bytes per cycle | same RTL | bench `test=one_line` |
-| Utilization at final | bank 52%, fetch 54% (within 2 points) | bank 53.5%, fetch 53.8% | partitions as A | sign-off placement, `check_targets.py` |
-| Outline | about 1.3 times as tall as wide; die at most 118,400 um2 | 301.698 x 392.310 um, 1.30, 118,359 um2 | unchanged (frozen) | sign-off goals, `check_targets.py aspect` |
-| Channels between partitions | at most 12 um | 11.970 to 11.988 um | same | `check_targets.py channels` |
-| SLVT share of cells | at most 32% | top 7.3%, bank 12.9%, fetch 8.5%, 10.0% over the hierarchy | top 7.6%, 10.1% over the hierarchy | `check_targets.py slvt` |
-| Static IR drop | 3% per rail, 1.5% top and 1.5% each partition | top 0.46%, bank 0.58%, fetch 0.12% | top 0.46% | sign-off `ir` |
-| Coverage | 90% of lines and branches | 99.4% lines (1,595 of 1,605), 98.9% branches (620 of 627) | same | sign-off `coverage` of the top |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 20 of 20; bank 27 of 30, 16 of 20; fetch 27 of 30, 18 of 20 | top 30 of 30, 20 of 20 | sign-off `mutants` |
-| Trackers | 24 to 48 | 32 | same | `rtl/wqe_fetch.sv` |
+| Target | Specification | Revision A | Revision B | Revisions A1 / B1 | Source |
+|---|---|---|---| --- |---|
+| Core clock, routed and extracted, 5% OCV | 1.0 GHz, no negative slack at SS, TT, FF in both modes | bank +43.7 ps setup, +8.5 ps hold; fetch +11.7 ps, +10.5 ps; top +24.1 ps, +16.4 ps | top +24.1 ps, +13.8 ps (partitions as A) | A1 +22.1 ps setup, +15.1 ps hold; B1 +7.9 ps, +9.6 ps (partitions as A) | sign-off of each level |
+| Flat timing across the hierarchy | no negative slack in func and shift at SS and FF | +14.6 ps setup at SS, +10.1 ps hold at FF; shift +5,296 ps, +10.1 ps | +14.6 ps, +10.1 ps; shift +5,296 ps, +10.1 ps | A1 +14.6 ps, +10.1 ps; B1 +7.2 ps (under its own 10 ps), +9.6 ps | `make flat-timing`, `flat-timing-rev_b` |
+| Clock skew of `clk` across the hierarchy | at most 100 ps | 64.0 ps at SS, 69.7 ps at FF over 26,411 clock pins | 63.6 ps, 70.6 ps | A1 65.7 ps, 71.0 ps; B1 63.5 ps, 70.3 ps | flat timing |
+| I/O budgets | 400, 400, 450, 400, 450 ps and 1.0 ns; revision B 550 ps on completion inputs and host read outputs | every interface met, worst +24.7 ps setup (`rdreq_ready`) and +16.8 ps hold (`scan_out`) | completion inputs +30.9 ps, host read outputs +68.9 ps at 550 ps; worst hold +14.4 ps | A1 within 5 ps of A on every interface; B1 loses up to 29.9 ps of B on `rdreq_ready` (7.2 ps left), see Status | [doc/margins.rst](doc/margins.rst) |
+| Host read pins (revision B) | southern quarter of the west edge, every other pin unchanged | 180.5 to 186.2 um | 80.6 to 86.2 um (quarter ends at 98.1 um), order kept, 0 other pins changed | A1 as A, B1 as B | `make check-targets-rev_b` |
+| ECO size | revision B at most 1,500 added or moved, none in a bank, no clock cell changed; revisions A1 and B1 at most 300 each | | 266 added, 143 moved (409); 454 resized, 254 removed; 0 clock cells, 0 partition cells | A1 85 added, 4 moved (89 of 300); B1 77 and 3 (80); 0 clock cells, 2 new registers on existing leaves | sign-off frozen and goals, `check-targets-rev_b` |
+| Fixed consume latency | at most 8 cycles | 7 on every request of every run | same RTL | 7 on every request | bench `consume_latency_max` |
+| Descriptor fetch, full groups | 13.0 bytes per cycle (13.6 GB/s planned) | 13.01 bytes per cycle | same RTL | 13.01 bytes per cycle | bench `test=workload` |
+| Hits on resident lines | 0.99 lines per cycle | 1.00 | same RTL | 1.00 | bench `test=workload` |
+| One line per doorbell | reported beside the full-group figure | 6.09 bytes per cycle | same RTL | 6.09 bytes per cycle | bench `test=one_line` |
+| Utilization at final | bank 52%, fetch 54% (within 2 points) | bank 53.5%, fetch 53.8% | partitions as A | partitions as A | sign-off placement, `check_targets.py` |
+| Outline | about 1.3 times as tall as wide; die at most 118,400 um2 | 301.698 x 392.310 um, 1.30, 118,359 um2 | unchanged (frozen) | unchanged (frozen) | sign-off goals, `check_targets.py aspect` |
+| Channels between partitions | at most 12 um | 11.970 to 11.988 um | same | same | `check_targets.py channels` |
+| SLVT share of cells | at most 32% | top 7.3%, bank 12.9%, fetch 8.5%, 10.0% over the hierarchy | top 7.6%, 10.1% over the hierarchy | A1 top 7.4%, B1 7.7%; 10.0% and 10.1% over the hierarchy | `check_targets.py slvt` |
+| Static IR drop | 3% per rail, 1.5% top and 1.5% each partition | top 0.46%, bank 0.58%, fetch 0.12% | top 0.46% | sign-off `ir` passes on both | sign-off `ir` |
+| Coverage | 90% of lines and branches | 99.4% lines (1,595 of 1,605), 98.9% branches (620 of 627) | same | 99.4% lines (1,601 of 1,611), 98.9% branches (624 of 631) | sign-off `coverage` of the top |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 20 of 20; bank 27 of 30, 16 of 20; fetch 27 of 30, 18 of 20 | top 30 of 30, 20 of 20 | top 30 of 30, 20 of 20 | sign-off `mutants` |
+| Trackers | 24 to 48 | 32 | same | 32 | `rtl/wqe_fetch.sv` |
 
 ## Sizes
 
