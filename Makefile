@@ -38,8 +38,9 @@ SYNTH_DONT_USE := SDF*
 export BUILD PLATFORM LIBERTY LIBERTY_SS LIBERTY_TT LIBERTY_FF DONT_USE THREADS
 
 # LEVELS
-# Revisions A1 and B1 are ECOs of revisions A and B, built after them.
+# Revisions A1 and B1 are ECOs of revisions A and B, built after them from a patched copy of the sources.
 PAUSE_REVISIONS := rev_a1 rev_b1
+PAUSE := $(BUILD)/pause
 PARTITIONS := wqe_bank wqe_fetch
 LEVELS := $(PARTITIONS) wqe_cache
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
@@ -1130,7 +1131,6 @@ model:
 # Revisions A1 and B1 take revision A's RTL, bench and model with eco/pause.patch applied, in a copy under
 # the build folder. The copy's design.json names the copied files, so that sign-off reads the patched
 # design, and revision A's own files stay as they are.
-PAUSE := $(BUILD)/pause
 PAUSE_SOURCE := $(PAUSE)/source
 PAUSE_PATCH := eco/pause.patch
 PAUSE_COPIED := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.svh model/*.sv model/*.v)) design.json
@@ -1256,6 +1256,7 @@ pause_targets_rev_b1 := pins instances channels aspect slvt skew setup margins
 # $(call pause_netlists,REVISION) and $(call pause_spef,REVISION)
 pause_netlists = $(BUILD)/wqe_cache_$(1)/final/wqe_cache.v $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final/$(level).v)
 pause_spef = $(BUILD)/wqe_cache_$(1)/final/wqe_cache.spef $(FLAT_PARTITION_SPEF)
+pause_joined = $(shell sed -n "s/^join \(.*\)$$/'\1'/p" $(BUILD)/wqe_cache_$(1)/patch/patch.txt 2>/dev/null)
 pause_renamed = $(shell sed -n "s/^rename \([^ ]*\) \(.*\)$$/'\1=\2'/p" $(BUILD)/wqe_cache_$(1)/patch/patch.txt 2>/dev/null)
 
 # $(call pause_flat_run,REVISION,MODE,CORNER,SDC,SPEF,LOG)
@@ -1328,7 +1329,8 @@ interface-margins-$(1): $$($(1)_inputs) scripts/chip_top_timing.tcl
 
 target_$(1)_pins = $(target_rev_b_pins:$(TARGET_REV_B_DEF)=$(BUILD)/wqe_cache_$(1)/final/wqe_cache.def)
 target_$(1)_instances = --lef $(TARGET_LEFS) $$(TARGET_PARTITION_LEFS) --reference $(pause_base_$(1))/wqe_cache.def \
-  --top $(BUILD)/wqe_cache_$(1)/final/wqe_cache.def --limit 300 --renamed $$(call pause_renamed,$(1))
+  --top $(BUILD)/wqe_cache_$(1)/final/wqe_cache.def --limit 300 --renamed $$(call pause_renamed,$(1)) \
+  --joined $$(call pause_joined,$(1))
 target_$(1)_channels = --top $(BUILD)/wqe_cache_$(1)/final/wqe_cache.def --partition-lef $$(TARGET_PARTITION_LEFS)
 target_$(1)_aspect = --top $(BUILD)/wqe_cache_$(1)/final/wqe_cache.def
 target_$(1)_slvt = --lef $(TARGET_LEFS) --top wqe_cache=$(BUILD)/wqe_cache_$(1)/final/wqe_cache.def \
@@ -1365,13 +1367,14 @@ endef
 
 $(foreach revision,$(PAUSE_REVISIONS),$(eval $(call pause_check_rules,$(revision))))
 
-# The setup case is a flat log with 8 ps at SS, the margin case a table that loses 6 ps of setup on the
-# host read outputs and 5.1 ps of hold on the completion inputs at SS. The instance case counts revision
-# A1 against its base with a limit of 10 and without its renamed spare flops.
+# The setup case is a flat log with 8 ps at SS, the margin case tables that lose 6 ps of setup on the
+# host read outputs at SS and 5.1 ps of hold on the completion inputs at FF. The instance case counts
+# revision A1 against its base with a limit of 10 and without its new registers' leaves allowed.
 target_case_setup = setup --log $(TARGET_CASES)/setup_low.txt
 target_case_setup_fails := setup_ps.func.ss
-target_case_margins = margins --base $(TARGET_CASES)/margins_base_ss.txt --table $(TARGET_CASES)/margins_lost_ss.txt
-target_case_margins_fails := margin_loss_ps.ss.completion.in.hold margin_loss_ps.ss.host_read.out.setup
+target_case_margins = margins --base $(TARGET_CASES)/margins_base_ss.txt $(TARGET_CASES)/margins_base_ff.txt \
+  --table $(TARGET_CASES)/margins_lost_ss.txt $(TARGET_CASES)/margins_lost_ff.txt
+target_case_margins_fails := margin_loss_ps.ff.completion.in.hold margin_loss_ps.ss.host_read.out.setup
 target_case_pause_instances = instances --lef $(TARGET_LEFS) $(TARGET_PARTITION_LEFS) --reference $(pause_base_rev_a1)/wqe_cache.def \
   --top $(BUILD)/wqe_cache_rev_a1/final/wqe_cache.def --limit 10
 target_case_pause_instances_fails := eco.added_and_moved eco.clock_nets_changed
