@@ -32,6 +32,7 @@ MOVED_PIN_HEIGHT_FRACTION = 0.25
 ECO_INSTANCE_LIMIT = 1500
 PAUSE_SETUP_MIN_PS = 10.0
 PAUSE_MARGIN_LOSS_PS = 5.0
+MARGIN_CHECKS = {"ss": "setup", "ff": "hold"}
 CLOCK_GATE = re.compile(r"^ICG")
 
 # Half a database unit, for lengths compared in microns
@@ -602,8 +603,9 @@ def check_setup(arguments, report):
 
 
 # INTERFACE MARGINS AGAINST THE BASE
-# Each interface's setup and hold margin in a revision's table against its base revision's, corner by
-# corner: none may lose more than the limit. Tables are those of the interface margins runs.
+# Each interface's margin in a revision's table against its base revision's, setup at SS and hold at FF
+# as the margin note gives them: none may lose more than the limit. Tables are those of the interface
+# margins runs, and the corner is the last word of each file's name.
 def read_margins(path):
     with open(path) as stream:
         lines = [line.split() for line in stream if line.strip()]
@@ -634,9 +636,12 @@ def check_margins(arguments, report):
         if set(base) != set(revision):
             report.missing(f"margin_loss_ps.{corner}", limit, f"{path} and {base_path} list other interfaces")
             continue
+        if corner not in MARGIN_CHECKS:
+            report.missing(f"margin_loss_ps.{corner}", limit, f"{path}: no corner ss or ff in its name")
+            continue
         for key in sorted(base):
             for check, was, now in zip(("setup", "hold"), base[key], revision[key]):
-                if was is None and now is None:
+                if check != MARGIN_CHECKS[corner] or was is None and now is None:
                     continue
                 name = f"margin_loss_ps.{corner}.{key[0]}.{key[1]}.{check}"
                 if was is None or now is None:
@@ -771,6 +776,7 @@ def check_instances(arguments, report):
     # A cell that the ECO renames, such as a spare flop that takes a new register's name, is compared
     # under its new name.
     renamed = dict(pair.split("=", 1) for pair in arguments.renamed)
+    joined = set(arguments.joined)
     for old, new in renamed.items():
         if old not in before:
             report.missing("eco.added_and_moved", limit, f"{arguments.reference}: no cell {old} to rename")
@@ -804,7 +810,13 @@ def check_instances(arguments, report):
     report.target("eco.clock_cells_changed", str(len(touched)), "==0", not touched)
     if touched:
         print(f"error: clock cells changed: {listed(touched)}")
-    nets_before, nets_after = reference["nets"], design["nets"]
+    # A new register that joins an existing leaf is left out of the leaf's connections, and listed.
+    nets_before = reference["nets"]
+    nets_after = {name: type(connections)((instance, pin) for instance, pin in connections if instance not in joined)
+                  for name, connections in design["nets"].items()}
+    for name in sorted(joined):
+        leaves = sorted(net for net, connections in design["nets"].items() if any(instance == name for instance, _ in connections))
+        print(f"note: {name} joins {listed(leaves)}")
     nets = sorted(name for name in set(nets_before) | set(nets_after) if nets_before.get(name) != nets_after.get(name))
     report.target("eco.clock_nets_changed", str(len(nets)), "==0", not nets)
     if nets:
@@ -895,6 +907,7 @@ def main():
     instances.add_argument("--top", required=True)
     instances.add_argument("--limit", type=int, default=ECO_INSTANCE_LIMIT)
     instances.add_argument("--renamed", nargs="*", default=[], help="OLD=NEW names of renamed cells")
+    instances.add_argument("--joined", nargs="*", default=[], help="new registers that join existing clock nets")
     instances.set_defaults(action=check_instances)
 
     arguments = parser.parse_args()
