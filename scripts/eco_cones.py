@@ -538,6 +538,36 @@ def main():
             continue
         by_value[value].append(net)
 
+    # TAPS OF THE BASE CONES
+    # For each changed register of the base, each base net in its fan-in cone with the fewest gates between
+    # it and the register's data pin. Of the base nets that carry a value, the patch of that register's
+    # cone takes one of these first, the nearest the register, so that it taps the signal where the base
+    # logic it replaces tapped it. The earliest copy lies further up the base's own path: on revisions A1
+    # and B1 it was the host read port's ready net, 64 um long on the port's critical path, whose new load
+    # and new route cost that path 10 to 30 ps. A new register's cone takes the earliest copy.
+    def base_cone(name):
+        depths = {}
+        frontier = [base.pin_net(name, "D")]
+        depth = 0
+        while frontier:
+            following = []
+            for net in frontier:
+                if net in depths:
+                    continue
+                depths[net] = depth
+                driver, _ = base.driver.get(net, (None, None))
+                if driver in base.gates:
+                    master, pins = base.gates[driver]
+                    following.extend(bits[0] for input_pin, bits in pins.items()
+                                     if input_pin not in library[master]["outputs"] and bits)
+            frontier = following
+            depth += 1
+        return depths
+
+    cones = {name: base_cone(name) for kind, name, _ in changed if kind == "register" and name in base.registers}
+    context = {"name": None, "cone": {}}
+    taps = {"cone": 0, "earliest": 0}
+
     # SPARE FLOPS
     spares = sorted(name for name, (master, pins) in base_instances.items()
                     if re.fullmatch(arguments.spares, name) and pins.get("D", [None])[0] == arguments.spare_tie)
@@ -562,14 +592,22 @@ def main():
                 return math.inf
             wire = distance(places[driver], near) if near is not None and driver in places else 0.0
             return base.levels.get(net, 0) * STAGE_PS + wire * WIRE_PS_PER_UM
+        cone_depth = context["cone"]
+        in_cone = [net for net in candidates if net in cone_depth and base.driver[net][0] != ""]
+        if in_cone:
+            taps["cone"] += 1
+            nearest = min(cone_depth[net] for net in in_cone)
+            return min((net for net in in_cone if cone_depth[net] == nearest), key=cost)
+        taps["earliest"] += 1
         return min(candidates, key=cost)
 
     spare_of = {}
 
     def build(net, near):
         """A net of the base that carries what the new netlist's net carries, made if need be."""
-        if net in nets:
-            return nets[net]
+        key = (context["name"], net)
+        if key in nets:
+            return nets[key]
         value = new.value(net)
         if net in ("1'b0", "1'b1"):
             fail("constant connection in a changed cone")
@@ -579,14 +617,14 @@ def main():
         support = new.supports.get(net)
         matches = [candidate for candidate in by_value.get(value, []) if base.supports.get(candidate) == support]
         if value not in (0, ONES) and support is not None and matches and driver not in new_registers:
-            nets[net] = pick(matches, near)
-            return nets[net]
+            nets[key] = pick(matches, near)
+            return nets[key]
         if driver == "":
-            nets[net] = net
+            nets[key] = net
             return net
         if driver in new_registers:
-            nets[net] = cells[driver][1][pin] if driver in cells else f"{spare_of[driver]}/{pin}"
-            return nets[net]
+            nets[key] = cells[driver][1][pin] if driver in cells else f"{spare_of[driver]}/{pin}"
+            return nets[key]
         complement = ONES ^ value
         inverse = [candidate for candidate in by_value.get(complement, []) if base.supports.get(candidate) == support]
         if value not in (0, ONES) and support is not None and inverse:
@@ -596,14 +634,14 @@ def main():
             cell = f"{arguments.prefix}_{counter['cell']}"
             output = f"{arguments.prefix}_net_{counter['net']}"
             cells[cell] = (arguments.inverter, {"A": source, "Y": output})
-            nets[net] = output
+            nets[key] = output
             return output
         master, pins = new.gates[driver]
         counter["cell"] += 1
         counter["net"] += 1
         cell = f"{arguments.prefix}_{counter['cell']}"
         output = f"{arguments.prefix}_net_{counter['net']}"
-        nets[net] = output
+        nets[key] = output
         connections = {}
         for input_pin, bits in pins.items():
             if input_pin in library[master]["outputs"]:
@@ -685,6 +723,8 @@ def main():
     for kind, name, net in changed:
         target = spare_of.get(name, name)
         near = anchor(leaves[name]) if name in leaves else anchor(target)
+        context["name"] = name if name in cones else None
+        context["cone"] = cones.get(name, {})
         source = build(net, near)
         if name in leaves:
             cells[name][1]["D"] = source
@@ -712,6 +752,7 @@ def main():
         masters[master] += 1
     report.insert(0, f"registers changed {len(changed) - len(new_registers)}, new {len(new_registers)}, "
                      f"cells added {len(cells)}, patterns {WIDTH}")
+    report.append(f"base nets taken: {taps['cone']} from a changed register's base cone, {taps['earliest']} the earliest copy")
     for kind, name, _ in changed:
         report.append(f"changed {kind} {name}{' (new)' if name in new_registers else ''}")
     for master, count in sorted(masters.items()):
