@@ -336,7 +336,8 @@ The host read pause came as a late functional change to both released revisions.
 and ECO scripts were run at full size, the change (the requirement, :doc:`plan`, :doc:`interface`, the
 patch plan with its RTL difference and the ECO plan) was read by a reader who had no part in it, hunting
 faults in the pause rule and the ECO. Rows PR-1 to PR-5 are the cases that the change request named,
-rows PR-6 to PR-10 are what the reading found. The reading modelled the port cycle by cycle (300 random
+rows PR-6 to PR-10 are what the reading found, and rows PR-11 and PR-12 came from the trial runs on
+revision B1's misses after run 42. The reading modelled the port cycle by cycle (300 random
 runs of 20,000 cycles with pause toggles, stalls and gaps) and found no read lost, duplicated or
 reordered, no ``rdreq_valid`` rising while paused and the stated bound holding, for the port logic as
 patched. It read but did not start the trial ECO runs, simulated no RTL or netlist and ran no B1 trial.
@@ -433,3 +434,24 @@ patched. It read but did not start the trial ECO runs, simulated no RTL or netli
      - minor
      - Both notes now cover them.
      - This table
+   * - PR-11
+     - The patch took the earliest copy of each base signal. For ``fetch_rdreq_ready`` that was the host
+       read port's ready net ahead of ``rebuffer7655``, 64 um on the ``rdreq_ready`` path: its new load
+       and its new route, in jogs on M5 (13.1 to 21.7 fF), left revision B1 7.2 ps of flat setup at SS.
+     - serious
+     - A changed register's cone takes first the copy in its own base cone nearest its data pin, where
+       the logic it replaces tapped the signal; a new register's cone keeps the earliest copy. Revision B1
+       then keeps 11.2 ps (trial 43f). The repair still sizes ``rebuffer7655`` up for the new loads, so
+       the net ahead of it is routed again in jogs and ``rdreq_ready`` keeps 11.2 of revision B's 37.1 ps:
+       open.
+     - Flat timing and interface margins of A1 and B1 (``runs/13_pause.rst``, 43a to 43h)
+   * - PR-12
+     - The constraints count port delays from the register nearest the mean clock arrival
+       (``at_mean_arrival``). A few picoseconds of clock change move that choice to another register,
+       whose clock path shares a different part of the trunk with the launching or capturing register,
+       and the reconvergence credit of a port path changes with it: 4.2 ps of revision B1's ``db_ready``
+       hold and 6.5 ps of a trial's ``cons_ready`` setup, with no change on the path.
+     - medium
+     - None in the ECO: any change of clock arrivals can move the choice. The 5 ps bound on interface
+       margins is judged as the constraints count them, and the notes give the share of each loss.
+     - Interface margins of B1 against B (``runs/13_pause.rst``)

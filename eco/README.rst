@@ -92,15 +92,17 @@ scripts for both:
   register, input port and partition output a variable drawn at rates from 1% to 99%, so that wide
   decodes are exercised. A register whose next state differs, or that only the synthesis has, is
   changed. Its fan-in cone is taken from the synthesis, and every net of it whose values match a net of
-  the base is taken from the base, the earliest such net by logic depth and distance. The patch lists the
-  new cells, their connections and the moved data pins.
+  the base, with the same variables, is taken from the base. For a changed register the copy in its own
+  base cone nearest its data pin comes first, where the logic it replaces tapped the signal; otherwise,
+  and for a new register, the earliest copy by logic depth and distance. The patch lists the new cells,
+  their connections and the moved data pins.
 * ``patch.tcl`` records the base, adds the cells at the center of the base cells they connect to, moves
   the changed registers' data pins onto them and removes the base gates that then drive nothing. Each
   new register joins the clock leaf and scan chain of a register beside it: ``rdreq_held`` beside
   ``rdreq_valid``, ahead of it in its chain, and ``pause_rd`` beside ``done_rdata[0]``. Only new cells
   are legalized, with every base cell locked.
 * ``repair.tcl`` buffers and sizes the new paths on estimated wires, with the base cells held, except the
-  gates that drive the patch's nets, which may be resized. New nets over 60 um go on M6 and M7.
+  gates that drive the patch's nets, which may be resized. New nets over 150 um go on M6 and M7.
 * ``route.tcl`` routes the touched nets again and repairs once more on extracted wires, setup and then
   hold to 20 ps.
 * ``flow/scripts/final.tcl`` fills the rows and writes the database, DEF and netlist, and ``check.tcl``
@@ -109,7 +111,7 @@ scripts for both:
 Each stage fails past 300 cells added or moved or on any change to the clock network other than the new
 registers' clock pins on their leaves. The route and the check fail on router or antenna violations, on
 negative setup at SS or hold at FF, on a pin that moved, and (the check) on a register clock arrival more
-than 10 ps from the base's. ``make equivalence-wqe_cache_rev_a1`` and ``-rev_b1`` prove each ECO netlist
+than 5 ps from the base's. ``make equivalence-wqe_cache_rev_a1`` and ``-rev_b1`` prove each ECO netlist
 equal to the patched RTL with the partitions as black boxes.
 
 Changes to the bench and model

@@ -68,6 +68,60 @@ Run  Result                                       Cause and fix that followed
 Runs 40h to 40j ran the ECO stages in a scratch folder with the changed script or setting, and were not
 kept.
 
+Trials on revision B1's misses
+------------------------------
+
+Run 42 is ``make signoff`` on a clean clone of 3ab1263, the state of run 41 (``runs/14_release.rst``).
+Trials 43a to 43h ran the ECO stages of both revisions and their own checks on run 42's build of
+revisions A and B, one change at a time, each from the paths of the trial before it. Only 43f was kept.
+
+===  =============================================  ========================================================
+Run  Result                                         Cause and change that followed
+===  =============================================  ========================================================
+43a  A1 passes; B1 flat setup 7.2 ps, router view   Each ECO stage also timed the ports from the top
+     14.5 ps                                        register nearest the base's flat mean clock arrival,
+                                                    the worse of the two references holding. The router's
+                                                    view came 17 ps nearer flat timing, but 7 ps stayed:
+                                                    flat timing's reference register lies inside a
+                                                    partition, and its clock path shares a different part
+                                                    of the trunk with the capturing register.
+43b  B1 flat setup 14.6 ps; margins lost: 10.5 ps   With 43a, each base net routed again that spans more
+     ``rdreq_ready``, 10.1 ps completion inputs,    than 40 um kept to M5 to M7. The ready net ahead of
+     7.7 ps ``cons_ready``; A1 loses 7.5 ps         ``rebuffer7655`` (64 um) had come back in jogs on M5,
+     setup and 10.2 ps hold on ``rdreq_ready``      13.1 to 21.7 fF. A1 lost the margins it had kept.
+43c  A1 route -0.6 ps at SS on a base path          With 43b, every net routed again at twice the spacing,
+                                                    against the coupling onto the completion inputs' nets
+                                                    (0.5 to 1.3 fF each). It pushed a base net aside.
+43d  B1 clock arrival moved 5.1 ps (check fails)    With 43b, each port's second delays tightened so that
+                                                    the repairs keep its base slack within 4 ps. The
+                                                    routed repair added 46 buffers and moved 31 clock
+                                                    nets' wires.
+43e  pause_rd route -58 ps                          On the state of run 42, the patch took each base
+                                                    signal where the changed registers' base cones tapped
+                                                    it, nearest a register's data pin. The pause
+                                                    register's cone, new, took late nets of the read data
+                                                    cone. Each changed register now prefers its own cone,
+                                                    and a new register takes the earliest copy.
+43f  A1 passes every check; B1 flat setup 11.2      ``fetch_rdreq_ready``'s new logic taps the buffered
+     ps, loses 25.9 ps on ``rdreq_ready`` and 5.6   ready net beside the port registers, where its base
+     ps of ``db_ready`` hold                        logic did. B1's repair sized ``rebuffer7655`` up
+                                                    (BUFx6f to BUFx12f) for the new loads, so the net ahead
+                                                    of it was routed again in jogs on M5 (13.1 to 20.1 fF).
+                                                    Kept (75494d3).
+43g  B1 clock arrival moved 10.3 ps                 With 43f, the base nets routed again on M5 to M7 as in
+                                                    43b: 38 clock nets' wires moved.
+43h  B1 router view 9.6 ps, clock 5.0 ps; A1 loses  With 43f, a base gate with an input net over 40 um kept
+     13.1 ps setup on ``rdreq_ready``               its size. The repair buffered the new loads instead,
+                                                    further from the port registers.
+===  =============================================  ========================================================
+
+Of ``db_ready``'s hold loss on revision B1, 4.2 ps is the reconvergence credit of the reference register:
+the constraints count the port delays from the register nearest the mean clock arrival
+(``at_mean_arrival``), and the ECO's few picoseconds of clock change made that a register of another
+bank, whose clock path leaves the launching register's two trunk stages earlier. ``cons_ready``'s loss in
+43b is the same: 6.5 of its 7.7 ps. No ECO can hold those figures still; they move with any change of the
+clock arrivals.
+
 What the ECO changed
 --------------------
 
