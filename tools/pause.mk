@@ -20,6 +20,14 @@ define run_pause_stage
   laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD)/wqe_cache_$(1)/$(2).log $(5) > /dev/null
 endef
 
+# PATHS OF THE PAUSE
+# $(call pause_paths,REVISION,CORNER,SDC,NETLISTS,SPEF,OUT)
+define pause_paths
+@REVISION=$(1) CORNER=$(2) SDC=$(3) NETLISTS="$(4)" SPEF="$(5)" OUT=$(6) \
+  laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(6).$(1)_$(2).log scripts/pause_paths.tcl > /dev/null || \
+  { tail -5 $(6).$(1)_$(2).log; exit 1; }
+endef
+
 # METAL-ONLY LEGS
 # $(call metal_only_legs,RESULTS,DATABASE,SDC,REPORT)
 define metal_only_legs
