@@ -1383,6 +1383,25 @@ target_case_pause_instances_fails := eco.added_and_moved eco.clock_nets_changed
 check-targets-pause-fails:
 	$(call target_cases,setup margins pause_instances)
 
+# PATHS OF THE PAUSE
+# The paths that the pause changes or adds on revisions A1 and B1, and the same endpoints on revisions A and
+# B, timed flat at SS (setup) and FF (hold) on each revision's functional constraints, for eco/README.rst.
+PAUSE_PATHS := $(BUILD)/pause_paths/paths.txt
+
+.PHONY: pause-paths
+pause-paths: $(FLAT_INPUTS) $(FLAT_REV_B_INPUTS) $(rev_a1_inputs) $(rev_b1_inputs) scripts/pause_paths.tcl
+	@mkdir -p $(dir $(PAUSE_PATHS))
+	@rm -f $(PAUSE_PATHS)
+	$(call pause_paths,rev_a,ss,$(wqe_cache_SDC),$(FLAT_NETLISTS),$(FLAT_SPEF),$(PAUSE_PATHS))
+	$(call pause_paths,rev_a,ff,$(wqe_cache_SDC),$(FLAT_NETLISTS),$(FLAT_SPEF),$(PAUSE_PATHS))
+	$(call pause_paths,rev_a1,ss,$(wqe_cache_SDC),$(call pause_netlists,rev_a1),$(call pause_spef,rev_a1),$(PAUSE_PATHS))
+	$(call pause_paths,rev_a1,ff,$(wqe_cache_SDC),$(call pause_netlists,rev_a1),$(call pause_spef,rev_a1),$(PAUSE_PATHS))
+	$(call pause_paths,rev_b,ss,$(ECO_SDC),$(FLAT_REV_B_NETLISTS),$(FLAT_REV_B_SPEF),$(PAUSE_PATHS))
+	$(call pause_paths,rev_b,ff,$(ECO_SDC),$(FLAT_REV_B_NETLISTS),$(FLAT_REV_B_SPEF),$(PAUSE_PATHS))
+	$(call pause_paths,rev_b1,ss,$(ECO_SDC),$(call pause_netlists,rev_b1),$(call pause_spef,rev_b1),$(PAUSE_PATHS))
+	$(call pause_paths,rev_b1,ff,$(ECO_SDC),$(call pause_netlists,rev_b1),$(call pause_spef,rev_b1),$(PAUSE_PATHS))
+	@cat $(PAUSE_PATHS)
+
 # METAL-ONLY LEGS
 # The legs that a metal-only change would need, from the spare cells of the ECO region to the logic the
 # pause joins, on revision A's and revision B's final layouts: wire, capacitance, slew and delay at SS of
