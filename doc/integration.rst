@@ -396,7 +396,7 @@ The chip top builds against these views of ``wqe_cache``. ``make handoff-rev_a``
 views in ``build/handoff/rev_a/``, and ``make handoff-rev_b`` gathers revision B's in
 ``build/handoff/rev_b/`` once the I/O ECO has built its final database. ``make handoff-rev_a1`` and
 ``make handoff-rev_b1`` do the same for revisions A1 and B1 and compare each LEF abstract with its base's
-(``lef_compare.txt``). Both abstracts are equal to their base's in run 41, since the ECOs move no pin and
+(``lef_compare.txt``). Both abstracts are equal to their base's in runs 41 and 44, since the ECOs move no pin and
 change no blockage, so a chip top built on revision A or B takes A1 or B1 with new timing views, netlist,
 GDS and SPEF alone. Revision A1 takes revision A's constraints and B1 revision B's. The partitions' own views come
 from ``make views-wqe_bank`` and ``make views-wqe_fetch``.

@@ -114,6 +114,94 @@ negative setup at SS or hold at FF, on a pin that moved, and (the check) on a re
 than 5 ps from the base's. ``make equivalence-wqe_cache_rev_a1`` and ``-rev_b1`` prove each ECO netlist
 equal to the patched RTL with the partitions as black boxes.
 
+Cells, places and paths
+-----------------------
+
+Each revision adds 88 cells and moves 4 (release run 44, ``runs/13_pause.rst``): 61 copied from
+the synthesis and 27 buffers and delay cells of the repairs. The new registers stand beside the registers
+whose leaves they join: ``pause_rd`` at (148.5, 367.7) um beside ``done_rdata[0]`` in the register block
+above the fetch partition, ``rdreq_held`` at (101.2, 92.1) um beside ``rdreq_valid`` in the west channel.
+The port logic sits beside the host read port registers (about x 101 to 114 um, y 38 to 92 um) and the
+register logic beside the register block. The five new nets over 150 um, the pause from the register
+block to the host read port about 330 um away among them, are laid on M6 and M7 over the partitions and
+buffered by the repair against the slew and capacitance limits; the other new nets take the layers the
+router gives them.
+
+The paths, flat on the final layouts at SS (setup) and FF (hold), each group's worst
+(``make pause-paths`` on run 44's build):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11 11 11
+
+   * - Paths
+     - A setup
+     - A1 setup
+     - A hold
+     - A1 hold
+     - B setup
+     - B1 setup
+     - B hold
+     - B1 hold
+   * - ``CTRL`` write to ``PAUSE_RD``
+     - 
+     - 161.8 ps
+     - 
+     - 63.7 ps
+     - 
+     - 158.2 ps
+     - 
+     - 64.1 ps
+   * - ``PAUSE_RD`` to the host read port registers
+     - 
+     - 328.9 ps
+     - 
+     - 210.2 ps
+     - 
+     - 329.5 ps
+     - 
+     - 228.4 ps
+   * - ``PAUSE_RD`` to the read data
+     - 
+     - 303.8 ps
+     - 
+     - 108.4 ps
+     - 
+     - 323.0 ps
+     - 
+     - 106.8 ps
+   * - Next state of ``rdreq_valid``, ``rdreq_held``, ``fetch_rdreq_ready``
+     - 95.6 ps
+     - 25.7 ps
+     - 62.1 ps
+     - 50.1 ps
+     - 90.2 ps
+     - 45.6 ps
+     - 62.2 ps
+     - 56.1 ps
+   * - Read data bits 0 and 1
+     - 231.7 ps
+     - 303.8 ps
+     - 39.3 ps
+     - 44.2 ps
+     - 231.7 ps
+     - 315.6 ps
+     - 39.3 ps
+     - 44.0 ps
+   * - From ``rdreq_ready``
+     - 24.7 ps
+     - 20.5 ps
+     - 84.1 ps
+     - 79.4 ps
+     - 37.1 ps
+     - 11.2 ps
+     - 82.1 ps
+     - 97.2 ps
+
+The port's next state takes the pause and the held flag, so its setup falls from about 90 to 26 and 46
+ps; ``rdreq_ready``'s worst path, into the address and tag registers, is the base's own. Revision B1 keeps
+11.2 ps of its 37.1 on that path, beyond the 5 ps bound (``signoff/pending``).
+
 Changes to the bench and model
 ------------------------------
 

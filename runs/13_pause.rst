@@ -126,49 +126,59 @@ What the ECO changed
 --------------------
 
 The patch of both revisions changes the next state of ``rdreq_valid``, ``fetch_rdreq_ready``,
-``done_rdata[0]`` and ``done_rdata[1]`` and adds ``pause_rd`` and ``rdreq_held``. It copies 46 cells from
-the synthesis, two of them the new scan flops: ``rdreq_held`` beside ``rdreq_valid`` on
-``clknet_leaf_11_clk``, ahead of it in chain 22, and ``pause_rd`` beside ``done_rdata[0]`` on
-``clknet_leaf_37_clk``, ahead of it in chain 25. The hand-off scan chain map lists both. The repairs add buffers on the new nets and resize the
-base gates that drive them.
+``done_rdata[0]`` and ``done_rdata[1]`` and adds ``pause_rd`` and ``rdreq_held``. Since 75494d3 it copies
+61 cells from the synthesis (46 in run 41), two of them the new scan flops: ``rdreq_held`` beside
+``rdreq_valid`` on ``clknet_leaf_11_clk``, ahead of it in chain 22, and ``pause_rd`` beside
+``done_rdata[0]`` on ``clknet_leaf_37_clk``, ahead of it in chain 25. The hand-off scan chain map lists
+both. A changed register's cone taps each base signal where its base logic did, so a signal that two
+cones read at different places is copied once for each. The repairs add buffers on the new nets and
+resize the base gates that drive them.
 
-Counts against each base (``reports/eco_final.eco``, and sign-off's frozen check):
+Counts against each base (``reports/eco_final.eco``, and sign-off's frozen check), in release run 44 and
+in run 41 before the tap change:
 
-========  =====  =====  ===============  =======  =======  ==============================
-Revision  Added  Moved  Added and moved  Resized  Removed  Clock arrivals against base
-========  =====  =====  ===============  =======  =======  ==============================
-A1        85     4      89 (of 300)      13       19       within 3.9 ps, 4.5 ps on leaves
-B1        77     3      80 (of 300)      8        19       within 4.1 ps, 3.2 ps on leaves
-========  =====  =====  ===============  =======  =======  ==============================
+========  =====  =====  ===============  =======  =======  ==============================  ======
+Revision  Added  Moved  Added and moved  Resized  Removed  Clock arrivals against base     Run
+========  =====  =====  ===============  =======  =======  ==============================  ======
+A1        88     4      92 (of 300)      15       14       within 2.6 ps, 3.2 ps on leaves  44
+B1        88     4      92 (of 300)      16       14       within 3.3 ps, 2.5 ps on leaves  44
+A1        85     4      89 (of 300)      13       19       within 3.9 ps, 4.5 ps on leaves  41
+B1        77     3      80 (of 300)      8        19       within 4.1 ps, 3.2 ps on leaves  41
+========  =====  =====  ===============  =======  =======  ==============================  ======
 
 No clock cell was added, moved or resized, and no partition changed. The two new registers join existing
-leaves, which sign-off's frozen check allows by name. The long new nets run on M6 and M7 over the
-partitions. Revision A's and revision B's finals stayed byte for byte as run 39 built them.
+leaves, which sign-off's frozen check allows by name. The router moved the wires of 36 clock nets on A1
+and 30 on B1 to make way, within the arrivals above. The long new nets run on M6 and M7 over the
+partitions. The ECOs leave revisions A's and B's finals as they were built (the same SHA-1 in runs 42 and 44).
 
 Results
 -------
 
 Both ECO netlists are equivalent to the patched RTL (``make equivalence-wqe_cache_rev_a1``, ``-rev_b1``,
 EQUIVALENT), and revision A's final netlist against the patched RTL is not (NOT-EQUIVALENT), as it must
-be. The own checks of run 41:
+be. Sign-off gives A1 +22.2 ps of setup at SS and +16.2 ps of hold at FF, B1 +24.1 ps and +11.7 ps
+(run 41: +22.1 and +15.1 ps, +7.9 and +9.6 ps). The own checks, in release run 44 and in run 41:
 
-=========================================  ==================  ==================
-Check                                      Revision A1         Revision B1
-=========================================  ==================  ==================
-Flat setup at SS, func (at least 10 ps)    +14.6 ps            +7.2 ps (miss)
-Flat hold at FF, func                      +10.1 ps            +9.6 ps
-``clk`` skew across the hierarchy (SS/FF)  65.7 / 71.0 ps      63.5 / 70.3 ps
-Scan shift                                 28 chains pass      28 chains pass
-Four states from X on the gates            no control unknown  no control unknown
-Interface margins against the base         all within 5 ps     four beyond 5 ps
-LEF abstract against the base              equal               equal
-=========================================  ==================  ==================
+=========================================  ==================  ==================  ==================
+Check                                      Revision A1         Revision B1         B1 in run 41
+=========================================  ==================  ==================  ==================
+Flat setup at SS, func (at least 10 ps)    +14.6 ps            +11.2 ps            +7.2 ps (miss)
+Flat hold at FF, func                      +10.1 ps            +10.1 ps            +9.6 ps
+``clk`` skew across the hierarchy (SS/FF)  63.4 / 68.6 ps      64.9 / 71.5 ps      63.5 / 70.3 ps
+Scan shift                                 28 chains pass      28 chains pass      28 chains pass
+Four states from X on the gates            no control unknown  no control unknown  no control unknown
+Interface margins against the base         all within 5 ps     two beyond 5 ps     four beyond 5 ps
+LEF abstract against the base              equal               equal               equal
+=========================================  ==================  ==================  ==================
 
-Revision B1's misses stand in ``signoff/pending``. Its ``rdreq_ready`` path runs from the moved pin over
-the bank partition to the port's ready OR gate and its buffer, and the repair upsized a base inverter
-(INVx1 to INVx5) on that buffer's net for the new logic, which slowed the base path by 21 ps. The repair
-read that path at +31.6 ps, flat timing at +7.2 ps: the port budgets count from the mean clock arrival of
-the registers that the session holds, the top's alone in the ECO and every partition's too in flat timing.
-The completion inputs, ``cons_ready`` and ``db_ready`` lost 6.0 to 7.4 ps where the router moved clock
-trunk wires for the new nets. The next step is a repair that reads the port paths as flat timing does and
-leaves the base's ready path unsized.
+Revision B1's two misses stand in ``signoff/pending``. Its ``rdreq_ready`` path runs from the moved pin
+over the bank partition to the port's ready OR gate (``remap26065``), 64 um of wire to ``rebuffer7655``
+beside the port registers, and on to the address and tag registers. The new logic of
+``fetch_rdreq_ready`` now reads the net after ``rebuffer7655``, as its base logic did, but the repair
+sizes that buffer up (BUFx6f to BUFx12f) for the new loads; its input pin changes, the 64 um net is routed
+again in jogs on M5 (13.1 to 20.1 fF where revision B has it on M5 to M7), and the path keeps 11.2 of
+revision B's 37.1 ps. Holding that buffer's size, or the net's upper layers, moved clock wires beyond the
+ECO's 5 ps bound (trials 43g and 43h). ``db_ready`` loses 5.6 ps of hold, 4.2 ps of it the reference
+register's reconvergence credit (PR-12 in ``doc/design_review.rst``). The next step is to keep the base
+net's wire when only the buffer at its end changes size, by splicing the base route back, or to place the
+new logic's tap buffer beside ``rebuffer7655`` so that it keeps its size.

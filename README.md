@@ -21,41 +21,36 @@ in [runs/](runs/runs.rst); the routed pictures are `runs/LEVEL_routed.png`.
 
 ## Status
 
-Release 1.0 is commit 33efa97. One `make signoff` on a clean clone of it, with an empty build folder,
-rebuilt every level of revision A and revision B's ECO to GDS and ended with `sign-off: 18 passed, 0
-failed` (run 38, [runs/12_release.rst](runs/12_release.rst)):
+Release 1.1 is commit a915e59. One `make signoff` on a clean clone of it, with an empty build folder,
+rebuilt revision A, revision B's ECO and the A1 and B1 ECOs to GDS and ended with `sign-off: 27 passed,
+1 failed` (run 44, [runs/14_release.rst](runs/14_release.rst)). The one failure is revision B1's target
+check, below. Release 1.0 was commit 33efa97 (run 38, [runs/12_release.rst](runs/12_release.rst)):
+revisions A and B, `sign-off: 18 passed, 0 failed`; release 1.1 rebuilds them with the same figures.
 
-- `wqe_bank`, `wqe_fetch`, `wqe_cache` and revision B end in SIGNOFF PASS with the release bars, each
-  record in range and the pending list empty ([runs/signoff_wqe_bank.txt](runs/signoff_wqe_bank.txt),
+- `wqe_bank`, `wqe_fetch` and the four top revisions end in SIGNOFF PASS with the release bars, each
+  record in range ([runs/signoff_wqe_bank.txt](runs/signoff_wqe_bank.txt),
   [runs/signoff_wqe_fetch.txt](runs/signoff_wqe_fetch.txt),
   [runs/signoff_wqe_cache.txt](runs/signoff_wqe_cache.txt),
-  [runs/signoff_wqe_cache_rev_b.txt](runs/signoff_wqe_cache_rev_b.txt)). The top passes 30 checks, levels
-  and its outline goal among them, and revision B 31, frozen, its 550 ps budgets and its ECO size among
-  them.
-- The project's own checks of both revisions pass: flat timing and `clk` skew across the hierarchy, the
-  scan shift through every chain, the four-state runs, the floorplan and target checks, revision B's pin
-  locations and instance count, its equivalence proof, the interface margins and the chip-top timing on
-  the hand-off views.
-- `make handoff` built both revisions' hand-off in the same run, and its constraints time the block as
-  the project's do.
-
-Revisions A1 and B1 are built by `make` as functional ECOs of revisions A and B, whose finals they leave
-byte for byte as released, and run 41 took them through the whole flow on release 1.0's build
-([runs/13_pause.rst](runs/13_pause.rst)):
-
-- Both ECO netlists are proved equal to the patched RTL, and both revisions end in SIGNOFF PASS, 30
-  checks each, frozen clock tree, pins and outline and the goal of at most 300 cells added or moved among
-  them ([runs/signoff_wqe_cache_rev_a1.txt](runs/signoff_wqe_cache_rev_a1.txt),
-  [runs/signoff_wqe_cache_rev_b1.txt](runs/signoff_wqe_cache_rev_b1.txt)). Those runs wrote their records,
-  so they ran without the release bars.
-- Revision A1 passes every own check: flat timing with 14.6 ps of setup at SS, skew, the scan shift, the
-  four-state run, its targets and every interface within 5 ps of revision A. Its hand-off is built, with
-  a LEF abstract equal to revision A's.
-- Revision B1 passes all but one own check: it keeps 7.2 ps of flat setup at SS, where revisions A1 and
-  B1 must keep 10 ps, and loses up to 29.9 ps of revision B's margin on `rdreq_ready` and 6.0 to 7.4 ps
-  on three other interfaces, where 5 ps may go. The miss stands in `signoff/pending` with its cause, so
-  revision B1 is not signed off.
-- Release 1.1, one clean `make signoff` with the four revisions, has not been run.
+  [runs/signoff_wqe_cache_rev_b.txt](runs/signoff_wqe_cache_rev_b.txt),
+  [runs/signoff_wqe_cache_rev_a1.txt](runs/signoff_wqe_cache_rev_a1.txt),
+  [runs/signoff_wqe_cache_rev_b1.txt](runs/signoff_wqe_cache_rev_b1.txt)). The top passes 30 checks,
+  levels and its outline goal among them; revision B 31, frozen, its 550 ps budgets and its ECO size
+  among them; revisions A1 and B1 31 each, with their frozen clock tree, pins and outline and the goal of
+  at most 300 cells added or moved (92 each).
+- Revisions A1 and B1 are built by `make` as functional ECOs of revisions A and B, whose finals they
+  leave as built, and both ECO netlists are proved equal to the patched RTL. The bench passes on the
+  patched copy with the pause runs ([eco/README.rst](eco/README.rst)).
+- The project's own checks pass for revisions A, B and A1: flat timing and `clk` skew across the
+  hierarchy, the scan shift through every chain, the four-state runs, the floorplan and target checks,
+  revision B's pin locations and instance count, the equivalence proofs, the interface margins and the
+  chip-top timing on the hand-off views. Revision A1 keeps 14.6 ps of flat setup at SS and every
+  interface within 5 ps of revision A.
+- Revision B1 passes all own checks but its interface margins: it keeps 11.2 ps of flat setup at SS
+  (at least 10 ps asked), but loses 25.9 ps of revision B's `rdreq_ready` setup (11.2 ps left) and 5.6 ps
+  of `db_ready` hold (38.7 ps left), where 5 ps may go. The miss stands in `signoff/pending` with its
+  cause ([runs/13_pause.rst](runs/13_pause.rst)), so revision B1's own checks are not met.
+- `make handoff` built the four revisions' hand-off in the same run; the LEF abstracts of A1 and B1
+  equal those of A and B.
 
 Open:
 
@@ -73,19 +68,20 @@ other estimates in each report.
 
 ## Targets and measured figures
 
-The figures of revisions A and B come from release run 38 on commit 33efa97
-([runs/12_release.rst](runs/12_release.rst)), whose layouts are byte for byte those of runs 33 to 37
-([runs/10_closure.rst](runs/10_closure.rst), [runs/11_rev_b.rst](runs/11_rev_b.rst)). Those of revisions A1
-and B1 come from run 41 on the same build of A and B ([runs/13_pause.rst](runs/13_pause.rst)).
+The figures come from release 1.1, run 44 on commit a915e59 ([runs/14_release.rst](runs/14_release.rst)).
+Those of revisions A and B equal release 1.0's (run 38 on 33efa97, [runs/12_release.rst](runs/12_release.rst)),
+whose layouts are byte for byte those of runs 33 to 37 ([runs/10_closure.rst](runs/10_closure.rst),
+[runs/11_rev_b.rst](runs/11_rev_b.rst)); revisions A1 and B1 are described in
+[runs/13_pause.rst](runs/13_pause.rst).
 
 | Target | Specification | Revision A | Revision B | Revisions A1 / B1 | Source |
 |---|---|---|---| --- |---|
-| Core clock, routed and extracted, 5% OCV | 1.0 GHz, no negative slack at SS, TT, FF in both modes | bank +43.7 ps setup, +8.5 ps hold; fetch +11.7 ps, +10.5 ps; top +24.1 ps, +16.4 ps | top +24.1 ps, +13.8 ps (partitions as A) | A1 +22.1 ps setup, +15.1 ps hold; B1 +7.9 ps, +9.6 ps (partitions as A) | sign-off of each level |
-| Flat timing across the hierarchy | no negative slack in func and shift at SS and FF | +14.6 ps setup at SS, +10.1 ps hold at FF; shift +5,296 ps, +10.1 ps | +14.6 ps, +10.1 ps; shift +5,296 ps, +10.1 ps | A1 +14.6 ps, +10.1 ps; B1 +7.2 ps (under its own 10 ps), +9.6 ps | `make flat-timing`, `flat-timing-rev_b` |
-| Clock skew of `clk` across the hierarchy | at most 100 ps | 64.0 ps at SS, 69.7 ps at FF over 26,411 clock pins | 63.6 ps, 70.6 ps | A1 65.7 ps, 71.0 ps; B1 63.5 ps, 70.3 ps | flat timing |
-| I/O budgets | 400, 400, 450, 400, 450 ps and 1.0 ns; revision B 550 ps on completion inputs and host read outputs | every interface met, worst +24.7 ps setup (`rdreq_ready`) and +16.8 ps hold (`scan_out`) | completion inputs +30.9 ps, host read outputs +68.9 ps at 550 ps; worst hold +14.4 ps | A1 within 5 ps of A on every interface; B1 loses up to 29.9 ps of B on `rdreq_ready` (7.2 ps left), see Status | [doc/margins.rst](doc/margins.rst) |
+| Core clock, routed and extracted, 5% OCV | 1.0 GHz, no negative slack at SS, TT, FF in both modes | bank +43.7 ps setup, +8.5 ps hold; fetch +11.7 ps, +10.5 ps; top +24.1 ps, +16.4 ps | top +24.1 ps, +13.8 ps (partitions as A) | A1 +22.2 ps setup, +16.2 ps hold; B1 +24.1 ps, +11.7 ps (partitions as A) | sign-off of each level |
+| Flat timing across the hierarchy | no negative slack in func and shift at SS and FF | +14.6 ps setup at SS, +10.1 ps hold at FF; shift +5,296 ps, +10.1 ps | +14.6 ps, +10.1 ps; shift +5,296 ps, +10.1 ps | A1 +14.6 ps, +10.1 ps; B1 +11.2 ps, +10.1 ps (both at least their own 10 ps) | `make flat-timing`, `flat-timing-rev_b` |
+| Clock skew of `clk` across the hierarchy | at most 100 ps | 64.0 ps at SS, 69.7 ps at FF over 26,411 clock pins | 63.6 ps, 70.6 ps | A1 63.4 ps, 68.6 ps; B1 64.9 ps, 71.5 ps | flat timing |
+| I/O budgets | 400, 400, 450, 400, 450 ps and 1.0 ns; revision B 550 ps on completion inputs and host read outputs | every interface met, worst +24.7 ps setup (`rdreq_ready`) and +16.8 ps hold (`scan_out`) | completion inputs +30.9 ps, host read outputs +68.9 ps at 550 ps; worst hold +14.4 ps | A1 within 5 ps of A on every interface; B1 loses 25.9 ps of B's `rdreq_ready` setup (11.2 ps left) and 5.6 ps of `db_ready` hold, see Status | [doc/margins.rst](doc/margins.rst) |
 | Host read pins (revision B) | southern quarter of the west edge, every other pin unchanged | 180.5 to 186.2 um | 80.6 to 86.2 um (quarter ends at 98.1 um), order kept, 0 other pins changed | A1 as A, B1 as B | `make check-targets-rev_b` |
-| ECO size | revision B at most 1,500 added or moved, none in a bank, no clock cell changed; revisions A1 and B1 at most 300 each | | 266 added, 143 moved (409); 454 resized, 254 removed; 0 clock cells, 0 partition cells | A1 85 added, 4 moved (89 of 300); B1 77 and 3 (80); 0 clock cells, 2 new registers on existing leaves | sign-off frozen and goals, `check-targets-rev_b` |
+| ECO size | revision B at most 1,500 added or moved, none in a bank, no clock cell changed; revisions A1 and B1 at most 300 each | | 266 added, 143 moved (409); 454 resized, 254 removed; 0 clock cells, 0 partition cells | A1 88 added, 4 moved (92 of 300); B1 88 and 4 (92); 0 clock cells, 2 new registers on existing leaves | sign-off frozen and goals, `check-targets-rev_b` |
 | Fixed consume latency | at most 8 cycles | 7 on every request of every run | same RTL | 7 on every request | bench `consume_latency_max` |
 | Descriptor fetch, full groups | 13.0 bytes per cycle (13.6 GB/s planned) | 13.01 bytes per cycle | same RTL | 13.01 bytes per cycle | bench `test=workload` |
 | Hits on resident lines | 0.99 lines per cycle | 1.00 | same RTL | 1.00 | bench `test=workload` |
@@ -93,7 +89,7 @@ and B1 come from run 41 on the same build of A and B ([runs/13_pause.rst](runs/1
 | Utilization at final | bank 52%, fetch 54% (within 2 points) | bank 53.5%, fetch 53.8% | partitions as A | partitions as A | sign-off placement, `check_targets.py` |
 | Outline | about 1.3 times as tall as wide; die at most 118,400 um2 | 301.698 x 392.310 um, 1.30, 118,359 um2 | unchanged (frozen) | unchanged (frozen) | sign-off goals, `check_targets.py aspect` |
 | Channels between partitions | at most 12 um | 11.970 to 11.988 um | same | same | `check_targets.py channels` |
-| SLVT share of cells | at most 32% | top 7.3%, bank 12.9%, fetch 8.5%, 10.0% over the hierarchy | top 7.6%, 10.1% over the hierarchy | A1 top 7.4%, B1 7.7%; 10.0% and 10.1% over the hierarchy | `check_targets.py slvt` |
+| SLVT share of cells | at most 32% | top 7.3%, bank 12.9%, fetch 8.5%, 10.0% over the hierarchy | top 7.6%, 10.1% over the hierarchy | A1 top 7.3%, B1 7.7%; 10.0% and 10.1% over the hierarchy | `check_targets.py slvt` |
 | Static IR drop | 3% per rail, 1.5% top and 1.5% each partition | top 0.46%, bank 0.58%, fetch 0.12% | top 0.46% | sign-off `ir` passes on both | sign-off `ir` |
 | Coverage | 90% of lines and branches | 99.4% lines (1,595 of 1,605), 98.9% branches (620 of 627) | same | 99.4% lines (1,601 of 1,611), 98.9% branches (624 of 631) | sign-off `coverage` of the top |
 | Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 20 of 20; bank 27 of 30, 16 of 20; fetch 27 of 30, 18 of 20 | top 30 of 30, 20 of 20 | top 30 of 30, 20 of 20 | sign-off `mutants` |
@@ -126,6 +122,7 @@ repair buffers, and at the top the buffers of the 512-bit buses that cross the d
 | `make checks-rev_a1` | Revision A1's own checks: flat timing, scan shift, four states on its gates, interface margins and its targets against revision A (also `-rev_b1`) |
 | `make bench-rev_a1` | The bench, with its pause runs, on the patched copy through sign-off, as CI runs it |
 | `make metal-only-legs` | The legs that a metal-only pause would need, from the ECO region's spares, on the final layouts of A and B |
+| `make pause-paths` | The pause's new and changed paths on A1 and B1 and the same endpoints on A and B, flat at SS and FF |
 | `make handoff` | Every revision's hand-off into `build/handoff/rev_a`, `rev_b`, `rev_a1` and `rev_b1`: database, DEF, GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, mean clock arrivals, the SDC of each mode as read at SS, and the scan chain map; `handoff-sdc-check` times each written SDC against the project's, and `handoff-fails` must fail both checks on bad inputs |
 | `make pin-tables` | The pin order tables `doc/pins_rev_a.rst` and `doc/pins_rev_b.rst` from each revision's final DEF |
 | `make place-wqe_bank` | One level through detailed placement |
