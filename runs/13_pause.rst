@@ -87,11 +87,14 @@ Run  Result                                         Cause and change that follow
                                                     of the trunk with the capturing register.
 43b  B1 flat setup 14.6 ps; margins lost: 10.5 ps   With 43a, each base net routed again that spans more
      ``rdreq_ready``, 10.1 ps completion inputs,    than 40 um kept to M5 to M7. The ready net ahead of
-     7.7 ps ``cons_ready``; A1 loses 7.5 ps         ``rebuffer7655`` (64 um) had come back in jogs on M5,
-     setup and 10.2 ps hold on ``rdreq_ready``      13.1 to 21.7 fF. A1 lost the margins it had kept.
+     7.7 ps ``cons_ready``, 14.4 and 6.8 ps of      ``rebuffer7655`` (64 um) had come back in jogs on M5,
+     ``rdreq_ready`` and ``db_ready`` hold; A1      13.1 to 21.7 fF. A1 lost the margins it had kept.
+     loses 7.5 ps setup and 10.2 ps hold on
+     ``rdreq_ready``
 43c  A1 route -0.6 ps at SS on a base path          With 43b, every net routed again at twice the spacing,
                                                     against the coupling onto the completion inputs' nets
-                                                    (0.5 to 1.3 fF each). It pushed a base net aside.
+                                                    (0.5 to 1.3 fF each). A base path outside the ECO's
+                                                    nets fell to -0.6 ps; not examined further.
 43d  B1 clock arrival moved 5.1 ps (check fails)    With 43b, each port's second delays tightened so that
                                                     the repairs keep its base slack within 4 ps. The
                                                     routed repair added 46 buffers and moved 31 clock
@@ -137,14 +140,14 @@ resize the base gates that drive them.
 Counts against each base (``reports/eco_final.eco``, and sign-off's frozen check), in release run 44 and
 in run 41 before the tap change:
 
-========  =====  =====  ===============  =======  =======  ==============================  ======
-Revision  Added  Moved  Added and moved  Resized  Removed  Clock arrivals against base     Run
-========  =====  =====  ===============  =======  =======  ==============================  ======
-A1        88     4      92 (of 300)      15       14       within 2.6 ps, 3.2 ps on leaves  44
-B1        88     4      92 (of 300)      16       14       within 3.3 ps, 2.5 ps on leaves  44
-A1        85     4      89 (of 300)      13       19       within 3.9 ps, 4.5 ps on leaves  41
-B1        77     3      80 (of 300)      8        19       within 4.1 ps, 3.2 ps on leaves  41
-========  =====  =====  ===============  =======  =======  ==============================  ======
+========  =====  =====  ===============  =======  =======  ================================  ======
+Revision  Added  Moved  Added and moved  Resized  Removed  Clock arrivals against base       Run
+========  =====  =====  ===============  =======  =======  ================================  ======
+A1        88     4      92 (of 300)      15       14       within 2.6 ps, 3.2 ps on leaves    44
+B1        88     4      92 (of 300)      16       14       within 3.3 ps, 2.5 ps on leaves    44
+A1        85     4      89 (of 300)      13       19       within 3.9 ps, 4.5 ps on leaves    41
+B1        77     3      80 (of 300)      8        19       within 4.1 ps, 3.2 ps on leaves    41
+========  =====  =====  ===============  =======  =======  ================================  ======
 
 No clock cell was added, moved or resized, and no partition changed. The two new registers join existing
 leaves, which sign-off's frozen check allows by name. The router moved the wires of 36 clock nets on A1
