@@ -77,6 +77,20 @@ Run  Level      Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Are
 40   rev B1     eco check      +27.4     0         +16.8      0         0    115,379     54,309  2026-12-21  f9d8ab5  ``13_pause.rst``
 41   rev A1     sign-off       +22.1     0         +15.1      0         0    115,379     54,317  2026-12-21  33323ca  ``signoff_wqe_cache_rev_a1.txt``
 41   rev B1     sign-off       +7.9      0         +9.6       0         0    115,379     54,321  2026-12-21  33323ca  ``signoff_wqe_cache_rev_b1.txt``
+42   wqe_bank   sign-off       +43.7     0         +8.5       0         0    15,768      18,713  2026-12-21  3ab1263  ``14_release.rst``
+42   wqe_fetch  sign-off       +11.7     0         +10.5      0         0    24,525      57,305  2026-12-21  3ab1263  ``14_release.rst``
+42   wqe_cache  sign-off       +24.1     0         +16.4      0         0    115,379     54,251  2026-12-21  3ab1263  ``14_release.rst``
+42   rev B      sign-off       +24.1     0         +13.8      0         0    115,379     54,263  2026-12-21  3ab1263  ``14_release.rst``
+42   rev A1     sign-off       +22.1     0         +15.1      0         0    115,379     54,317  2026-12-21  3ab1263  ``14_release.rst``
+42   rev B1     sign-off       +7.9      0         +9.6       0         0    115,379     54,321  2026-12-21  3ab1263  ``14_release.rst``
+43f  rev A1     eco check      +14.9     0         +19.7      0         0    115,379     54,325  2026-12-21  75494d3  ``13_pause.rst``
+43f  rev B1     eco check      +27.8     0         +16.4      0         0    115,379     54,337  2026-12-21  75494d3  ``13_pause.rst``
+44   wqe_bank   sign-off       +43.7     0         +8.5       0         0    15,768      18,713  2026-12-21  a915e59  ``14_release.rst``
+44   wqe_fetch  sign-off       +11.7     0         +10.5      0         0    24,525      57,305  2026-12-21  a915e59  ``14_release.rst``
+44   wqe_cache  sign-off       +24.1     0         +16.4      0         0    115,379     54,251  2026-12-21  a915e59  ``14_release.rst``
+44   rev B      sign-off       +24.1     0         +13.8      0         0    115,379     54,263  2026-12-21  a915e59  ``14_release.rst``
+44   rev A1     sign-off       +22.2     0         +16.2      0         0    115,379     54,325  2026-12-21  a915e59  ``signoff_wqe_cache_rev_a1.txt``
+44   rev B1     sign-off       +24.1     0         +11.7      0         0    115,379     54,337  2026-12-21  a915e59  ``signoff_wqe_cache_rev_b1.txt``
 ===  =========  =============  ========  ========  =========  ========  ===  ==========  ======  ==========  =======  ==========================
 
 From run 12 on, the partitions go through the clock tree, routing and fill. Their figures are at
@@ -102,7 +116,7 @@ top's sign-off failed the slew limit and was stopped before its DRC. Run 34 adds
 stage to that build and signs the top off again, and run 35 is revision B's ECO on it, with its own
 sign-off configuration. Run 36 signs the partitions off again on the same build with the GDS streamed
 without timestamps, and run 37 signs the top and revision B off on those partition runs, both to the
-record. Run 38 is release 1.0, ``make signoff`` on a clean clone of 33efa97, with the release bars. Run 39 repeats it on a clean clone of e01f182, whose later commits change only documents and messages. Runs 40 are the trial ECOs of revisions A1 and B1 on release 1.0's build (figures of the router's extraction at the ECO's last check, run 40g), and run 41 their sign-off with the final scripts (``13_pause.rst``). Their cells count the top's own instances, taps included and fill left out.
+record. Run 38 is release 1.0, ``make signoff`` on a clean clone of 33efa97, with the release bars. Run 39 repeats it on a clean clone of e01f182, whose later commits change only documents and messages. Runs 40 are the trial ECOs of revisions A1 and B1 on release 1.0's build (figures of the router's extraction at the ECO's last check, run 40g), and run 41 their sign-off with the scripts of that time (``13_pause.rst``). Run 42 is ``make signoff`` on a clean clone of 3ab1263, the state of run 41; runs 43a to 43h are trials on revision B1's misses on its build, of which 43f was kept (figures of the router's extraction at the ECO's last check); run 44 is release 1.1, ``make signoff`` on a clean clone of a915e59 (``14_release.rst``). Their cells count the top's own instances, taps included and fill left out.
 DRC is the router's marker count, and sign-off's deck passed every run from 22 on.
 
 Run 8 stopped at the floorplan on the reset synchronizers' first stages, which the timer lists as
