@@ -982,6 +982,7 @@ FLAT_REV_B_INPUTS := $(FLAT_REV_B_NETLISTS) $(foreach item,$(FLAT_REV_B_SPEF),$(
 # Flat timing of each revision by interface, at SS and FF on the functional constraints of that revision,
 # for doc/margins.rst. Revision B's part runs once its final database exists.
 MARGINS := $(BUILD)/margins
+MARGINS_MISSING_REFERENCE := tests/cases/margins/references_missing_register.txt
 margins_inputs_rev_a := $(FLAT_INPUTS)
 margins_inputs_rev_b := $(FLAT_REV_B_INPUTS)
 
@@ -1322,9 +1323,20 @@ four-state-$(1)-fails: $(CELL_MODELS) $(PAUSE)/design.json scripts/open_port_dri
 	  { echo "the four-state run of $(1) failed on '$$$$failures', not on '$(FOUR_STATE_REV_B_FAILURES)'"; exit 1; }
 	@echo "four-state run of $(1) fails on an open input on $(FOUR_STATE_REV_B_PORT) as it should"
 
-interface-margins-$(1): $$($(1)_inputs) scripts/chip_top_timing.tcl
+# The margins that the 5 ps bound judges count from the base revision's reference registers, which
+# its own margins run wrote; the margins with this revision's own reference registers are written beside
+# them as REVISION_own_CORNER.txt. A run given a reference register that the layout lacks must fail.
+interface-margins-$(1): $$($(1)_inputs) scripts/chip_top_timing.tcl $(MARGINS_MISSING_REFERENCE)
 	@mkdir -p $(MARGINS); failed=0; \
-	$$(foreach corner,ss ff,$$(call margins_run,$(1),$$(corner),$(pause_func_$(1)),$(call pause_netlists,$(1)),$(call pause_spef,$(1)))) \
+	$$(foreach corner,ss ff,$$(call need_files,$(MARGINS)/$(pause_base_name_$(1))_$$(corner)/references); \
+	  REFERENCES=$(MARGINS)/$(pause_base_name_$(1))_$$(corner)/references \
+	  $$(call margins_run,$(1),$$(corner),$(pause_func_$(1)),$(call pause_netlists,$(1)),$(call pause_spef,$(1))) \
+	  $$(call margins_run,$(1)_own,$$(corner),$(pause_func_$(1)),$(call pause_netlists,$(1)),$(call pause_spef,$(1)))) \
+	case_failed=$$$$failed; REFERENCES=$(MARGINS_MISSING_REFERENCE) \
+	  $$(call margins_run,$(1)_case_missing,ss,$(pause_func_$(1)),$(call pause_netlists,$(1)),$(call pause_spef,$(1))) \
+	if [ $$$$failed -eq $$$$((case_failed + 1)) ] && grep -q '^error: .*no_such_register' $(MARGINS)/$(1)_case_missing_ss.log; then \
+	  failed=$$$$((failed - 1)); echo "interface margins of $(1) fail on a reference register that the layout lacks as they should"; \
+	else failed=$$$$((failed + 1)); echo "interface margins of $(1) did not fail on a reference register that the layout lacks"; fi; \
 	[ $$$$failed -eq 0 ]
 
 target_$(1)_pins = $(target_rev_b_pins:$(TARGET_REV_B_DEF)=$(BUILD)/wqe_cache_$(1)/final/wqe_cache.def)

@@ -110,15 +110,95 @@ if {$model eq "liberty"} {
 }
 
 # CONSTRAINTS
+# The constraints count the port delays from the register nearest the mean clock arrival of each clock
+# (at_mean_arrival). A revision made by an ECO is also counted from its base revision's registers: with
+# REFERENCES set, a file of 'CLOCK PIN' lines, at_mean_arrival names those registers once the constraints
+# have sourced it, so that a change of margin is the change of the paths and clocks and not of the
+# register that the constraints take. The registers taken, and how far each lies from the mean arrival of
+# its clock in this layout, are written to REPORTS/references and as figures.
 source flow/scripts/checks.tcl
 set ::clock_tree_built 1
-if {[catch {read_constraints $::env(SDC)} message]} {
+set references {}
+set reference_calls {}
+set reference_body {
+  if {![dict exists $::references $clock]} {
+    stop "no register of $clock in $::env(REFERENCES)"
+  }
+  dict incr ::reference_calls $clock
+  list -clock $clock -reference_pin [get_pins [dict get $::references $clock]]
+}
+proc name_references {command code result op} {
+  if {[info commands ::at_mean_arrival] ne "" && [info body ::at_mean_arrival] ne $::reference_body} {
+    proc ::at_mean_arrival {clock} $::reference_body
+  }
+}
+if {[info exists ::env(REFERENCES)] && $::env(REFERENCES) ne ""} {
+  need $::env(REFERENCES)
+  set stream [open $::env(REFERENCES)]
+  foreach line [split [string trim [read $stream]] \n] {
+    if {[llength $line] != 2} {
+      stop "unread line '$line' of $::env(REFERENCES)"
+    }
+    if {![llength [get_pins -quiet [lindex $line 1]]]} {
+      stop "no register pin [lindex $line 1] of $::env(REFERENCES) in the layout"
+    }
+    dict set references {*}$line
+  }
+  close $stream
+  trace add execution source leave name_references
+}
+set read_failed [catch {read_constraints $::env(SDC)} message]
+if {[dict size $references]} {
+  trace remove execution source leave name_references
+}
+if {$read_failed} {
   stop $message
+}
+foreach clock [dict keys $references] {
+  if {![dict exists $reference_calls $clock]} {
+    stop "$::env(SDC) takes no reference register of $clock"
+  }
 }
 if {[llength $::unmatched_constraints]} {
   failure "constraints that match nothing: [join $::unmatched_constraints {; }]"
 }
 set_propagated_clock [get_clocks {clk hclk}]
+
+# Arrival of the active clock edge at a register's clock pin, midway between early and late, in ps.
+proc register_arrival {clock pin} {
+  with_output_to_variable text { report_arrival -digits 6 $pin }
+  set head "([get_name [get_clocks $clock]] ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    stop "no arrival of $clock at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+if {$model ne "liberty"} {
+  set stream [open $reports/references w]
+  foreach clock {clk hclk} {
+    if {[dict exists $references $clock]} {
+      set pin [get_pins -quiet [dict get $references $clock]]
+      if {![llength $pin]} {
+        stop "no pin [dict get $references $clock]"
+      }
+    } else {
+      set options [at_mean_arrival $clock]
+      set at [lsearch -exact $options -reference_pin]
+      if {$at < 0} {
+        stop "at_mean_arrival $clock names no register"
+      }
+      set pin [lindex $options $at+1]
+    }
+    set name [get_full_name $pin]
+    set offset [expr {[register_arrival $clock $pin] - [mean_clock_arrival $clock]}]
+    puts $stream "$clock {$name}"
+    figure reference.$clock $name
+    figure reference_offset_ps.$clock [format %.2f $offset]
+  }
+  close $stream
+}
 
 # BUDGETS
 # Every data port needs a budget. A port without an input or output delay passes only where a bound such
