@@ -208,6 +208,21 @@ runs/wqe_cache_floorplan.png: $(BUILD)/wqe_cache/9_place_detail.def flow/scripts
 	convert $(BUILD)/wqe_cache/floorplan_wide.png -resize x$(FLOORPLAN_HEIGHT) \
 	  -draw "$$(cat $(BUILD)/wqe_cache/floorplan.mvg)" -colors 64 $@
 
+# The top of each pause revision with the cells that its ECO added (red), moved or resized (yellow) and its
+# new registers (cyan rings) marked, for eco/README.rst.
+.PHONY: pause-pictures
+pause-pictures: $(foreach revision,$(PAUSE_REVISIONS),runs/wqe_cache_$(revision)_eco.png)
+
+runs/wqe_cache_rev_%_eco.png: $(BUILD)/wqe_cache_rev_%/final/wqe_cache.def $(BUILD)/wqe_cache_rev_%/reports/eco_final.eco \
+  flow/scripts/eco_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< CHANGES=$(word 2,$^) IMAGE=$(BUILD)/wqe_cache_rev_$*/eco_wide.png \
+	  OVERLAY=$(BUILD)/wqe_cache_rev_$*/eco.mvg IMAGE_WIDTH=2400 FINAL_HEIGHT=$(FLOORPLAN_HEIGHT) \
+	  openroad -no_init -no_splash -exit flow/scripts/eco_image.tcl > $(BUILD)/wqe_cache_rev_$*/eco_image.log 2>&1 || \
+	  { tail -5 $(BUILD)/wqe_cache_rev_$*/eco_image.log; exit 1; }
+	@grep '^eco_image:' $(BUILD)/wqe_cache_rev_$*/eco_image.log
+	convert $(BUILD)/wqe_cache_rev_$*/eco_wide.png -resize x$(FLOORPLAN_HEIGHT) \
+	  -draw "$$(cat $(BUILD)/wqe_cache_rev_$*/eco.mvg)" -colors 64 $@
+
 runs/%_routed.png: $(BUILD)/%/final/$$*.def flow/scripts/image.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=$* PLATFORM=$(PLATFORM) DEF=$< IMAGE=$(BUILD)/$*/routed_wide.png \
 	  IMAGE_WIDTH=3200 openroad -no_init -no_splash -exit flow/scripts/image.tcl > $(BUILD)/$*/image.log 2>&1
