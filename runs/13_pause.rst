@@ -125,6 +125,69 @@ bank, whose clock path leaves the launching register's two trunk stages earlier.
 43b is the same: 6.5 of its 7.7 ps. No ECO can hold those figures still; they move with any change of the
 clock arrivals.
 
+Trials on the routing and the margins
+-------------------------------------
+
+Trials 45a to 45h ran the ECO stages of both revisions and their own checks on the build of release run
+44, one change at a time, each from the paths or reports of the trial before it. 45a and 45e were kept
+(e61caca), with the margins counted from the base's reference registers (6f34596); run 45 is the release
+run on them (``runs/14_release.rst``). The losses are against the base's margins, counted from the
+base's reference registers from 45e on.
+
+===  =============================================  ========================================================
+Run  Result                                         Cause and change that followed
+===  =============================================  ========================================================
+45a  B1 router view ``rdreq_ready`` 49.5 ps (30.6   The routed repair sizes only the new cells and the base
+     in run 44); B1 check: a clock arrival moved    gates that the placement repair sized, so
+     5.6 ps                                         ``rebuffer7655`` keeps BUFx6f and the 64 um net ahead of
+                                                    it keeps its base route. The router laid the wire from
+                                                    the root buffer of the completion FIFO's gated tree
+                                                    again, longer (+6.0 ps in that stage). Kept.
+45b  2 clock nets rewired, but arrivals moved by    With 45a, each clock net that keeps its connections is
+     up to 39 ps                                    held while the router runs: its wire stands as special
+                                                    wires and is attached again after. The router keeps
+                                                    only the layer's spacing from a special wire, not the
+                                                    tree's double spacing: 148 um of moved signal nets ran
+                                                    beside two trunks at the least spacing (17 um on
+                                                    revision B), ``clknet_2_0_0_clk`` 20.4 to 28.3 fF.
+45c  740 (B1) and 804 (A1) router violations        The held segments widened by the rule's extra spacing:
+                                                    the widened shapes break the width table, rectangles
+                                                    only and minimum width rules.
+45d  120 router violations (B1); the router         Every net that keeps its wire held, so that only the
+     stopped without pin access (A1)                taken-up nets are routed: no room for them.
+45e  0 router violations, 2 clock nets rewired,     The held clock wires of 45b, with a routing blockage
+     arrivals within 1.9 (B1) and 2.2 ps (A1);      beside each segment on M4 and above of a net under the
+     B1 ``rdreq_ready`` setup 31.5 ps, own          double-spacing rule, one spacing off the wire and as
+     reference registers: ``cons_ready`` setup      wide as the rule's extra spacing. Kept. Counted from
+     loses 6.7 ps, ``db_ready`` hold 4.9 ps         the registers that the base's run took, ``cons_ready``
+                                                    loses 0.0 ps and ``db_ready`` 0.1 ps: the rest is the
+                                                    reference registers' reconvergence credit (PR-12). The
+                                                    margins of A1 and B1 are now counted so: A1 loses 5.5
+                                                    ps of ``rdreq_ready`` hold at FF, B1 5.8 ps of its
+                                                    setup at SS.
+45f  A1 loses 13.7 ps of ``rdreq_ready`` hold, B1   The gate that drives a changed register's data pin in
+     9.2 ps; B1 setup loss 5.8 ps                   place of a base gate took that gate's place, beside the
+                                                    port registers: the hold path shortened. Not kept.
+45g  B1 loses 11.9 ps of ``rdreq_ready`` setup, A1  Both repairs kept each cell's threshold voltage, so that
+     16.3 ps, and 7.2 ps of the completion inputs   the new gate after ``rebuffer7655`` kept synthesis's RVT
+                                                    (the repair makes it SLVT): the repairs then sized and
+                                                    buffered more. Not kept.
+45h  A1 keeps its ``rdreq_ready`` hold, but flat    A new cell reads a base signal with under 50 ps of setup
+     setup at SS is 8.9 ps                          at SS on the base through a BUFx2 of its own at the
+                                                    signal's driver. Only A1's ready net qualified (39.5 ps;
+                                                    B1's has more); the buffer's delay took the
+                                                    ``rdreq_ready`` path to ``fetch_rdreq_ready`` under
+                                                    10 ps. Not kept.
+===  =============================================  ========================================================
+
+Both remaining losses are on the ``rdreq_ready`` paths that the new logic joins. On A1 the hold path to
+``fetch_rdreq_ready`` runs through the new AO32x1 after ``rebuffer7655``, 23.3 ps at FF where the base's
+OA211x2 took 31.2 ps, and the data pin's slower slew lowers the register's hold time by 1.0 ps; its setup
+at SS keeps 21.4 of revision A's 24.7 ps, so the new gate trades 3.3 ps of setup for 5.5 ps of hold on the
+same input (45g, 45h). On B1 the ready net after ``rebuffer7655`` gains the new gate 30 um from its other
+loads and is routed again: the AND2x4 after it takes 2.6 ps more, and the clocks of the reference and
+capturing registers arrive 2.1 and 1.2 ps later than on revision B, through the trunk's new neighbours.
+
 What the ECO changed
 --------------------
 
@@ -137,12 +200,15 @@ both. A changed register's cone taps each base signal where its base logic did, 
 cones read at different places is copied once for each. The repairs add buffers on the new nets and
 resize the base gates that drive them.
 
-Counts against each base (``reports/eco_final.eco``, and sign-off's frozen check), in release run 44 and
-in run 41 before the tap change:
+Counts against each base (``reports/eco_final.eco``, and sign-off's frozen check), in release run 45,
+in run 44 before the routing held the clock wires and the routed repair the base sizes, and in run 41
+before the tap change:
 
 ========  =====  =====  ===============  =======  =======  ================================  ======
 Revision  Added  Moved  Added and moved  Resized  Removed  Clock arrivals against base       Run
 ========  =====  =====  ===============  =======  =======  ================================  ======
+A1        89     4      93 (of 300)      14       14       within 2.2 ps, 3.3 ps on leaves    45
+B1        89     4      93 (of 300)      14       14       within 1.9 ps, 2.7 ps on leaves    45
 A1        88     4      92 (of 300)      15       14       within 2.6 ps, 3.2 ps on leaves    44
 B1        88     4      92 (of 300)      16       14       within 3.3 ps, 2.5 ps on leaves    44
 A1        85     4      89 (of 300)      13       19       within 3.9 ps, 4.5 ps on leaves    41
@@ -150,38 +216,35 @@ B1        77     3      80 (of 300)      8        19       within 4.1 ps, 3.2 ps
 ========  =====  =====  ===============  =======  =======  ================================  ======
 
 No clock cell was added, moved or resized, and no partition changed. The two new registers join existing
-leaves, which sign-off's frozen check allows by name. The router moved the wires of 36 clock nets on A1
-and 30 on B1 to make way, within the arrivals above. The long new nets run on M6 and M7 over the
-partitions. The ECOs leave revisions A's and B's finals as they were built (the same SHA-1 in runs 42 and 44).
+leaves, which sign-off's frozen check allows by name. In run 45 the router held every clock wire but
+those of the two joined leaves; in run 44 it moved the wires of 36 clock nets on A1 and 30 on B1 to make
+way. The long new nets run on M6 and M7 over the partitions. The ECOs leave revisions A's and B's finals as
+they were built (the same SHA-1 in runs 42, 44 and 45).
 
 Results
 -------
 
 Both ECO netlists are equivalent to the patched RTL (``make equivalence-wqe_cache_rev_a1``, ``-rev_b1``,
 EQUIVALENT), and revision A's final netlist against the patched RTL is not (NOT-EQUIVALENT), as it must
-be. Sign-off gives A1 +22.2 ps of setup at SS and +16.2 ps of hold at FF, B1 +24.1 ps and +11.7 ps
-(run 41: +22.1 and +15.1 ps, +7.9 and +9.6 ps). The own checks, in release run 44 and in run 41:
+be. Sign-off gives A1 +21.0 ps of setup at SS and +16.7 ps of hold at FF, B1 +20.0 ps and +14.5 ps (run 44:
++22.2 and +16.2 ps, +24.1 and +11.7 ps). The own checks, in release runs 45 and 44; the margins of run 45
+count from the base's reference registers, those of run 44 from the revision's own:
 
 =========================================  ==================  ==================  ==================
-Check                                      Revision A1         Revision B1         B1 in run 41
+Check                                      Revision A1         Revision B1         B1 in run 44
 =========================================  ==================  ==================  ==================
-Flat setup at SS, func (at least 10 ps)    +14.6 ps            +11.2 ps            +7.2 ps (miss)
-Flat hold at FF, func                      +10.1 ps            +10.1 ps            +9.6 ps
-``clk`` skew across the hierarchy (SS/FF)  63.4 / 68.6 ps      64.9 / 71.5 ps      63.5 / 70.3 ps
+Flat setup at SS, func (at least 10 ps)    +14.6 ps            +14.6 ps            +11.2 ps
+Flat hold at FF, func                      +10.1 ps            +10.1 ps            +10.1 ps
+``clk`` skew across the hierarchy (SS/FF)  63.2 / 68.6 ps      62.4 / 69.6 ps      64.9 / 71.5 ps
 Scan shift                                 28 chains pass      28 chains pass      28 chains pass
 Four states from X on the gates            no control unknown  no control unknown  no control unknown
-Interface margins against the base         all within 5 ps     two beyond 5 ps     four beyond 5 ps
+Interface margins against the base         one beyond 5 ps     one beyond 5 ps     two beyond 5 ps
 LEF abstract against the base              equal               equal               equal
 =========================================  ==================  ==================  ==================
 
-Revision B1's two misses stand in ``signoff/pending``. Its ``rdreq_ready`` path runs from the moved pin
-over the bank partition to the port's ready OR gate (``remap26065``), 64 um of wire to ``rebuffer7655``
-beside the port registers, and on to the address and tag registers. The new logic of
-``fetch_rdreq_ready`` now reads the net after ``rebuffer7655``, as its base logic did, but the repair
-sizes that buffer up (BUFx6f to BUFx12f) for the new loads; its input pin changes, the 64 um net is routed
-again in jogs on M5 (13.1 to 20.1 fF where revision B has it on M5 to M7), and the path keeps 11.2 of
-revision B's 37.1 ps. Holding that buffer's size, or the net's upper layers, moved clock wires beyond the
-ECO's 5 ps bound (trials 43g and 43h). ``db_ready`` loses 5.6 ps of hold, 4.2 ps of it the reference
-register's reconvergence credit (PR-12 in ``doc/design_review.rst``). The next step is to keep the base
-net's wire when only the buffer at its end changes size, by splicing the base route back, or to place the
-new logic's tap buffer beside ``rebuffer7655`` so that it keeps its size.
+Revision A1 passed every own check in run 44. Each revision's one miss stands in ``signoff/pending``:
+A1's ``rdreq_ready`` hold at FF keeps 78.6 of revision A's 84.1 ps, and B1's ``rdreq_ready`` setup at SS
+31.3 of revision B's 37.1 ps (the paths under *Trials on the routing and the margins*; PR-14 in
+``doc/design_review.rst``). The routing now keeps every clock wire of the base but the joined leaves,
+and the routed repair keeps the base gates' sizes, which took B1's ``rdreq_ready`` loss from 25.9 to
+5.8 ps.

@@ -23,8 +23,8 @@ ps), the completion inputs (7.4 ps), ``cons_ready`` (7.3 ps) and ``db_ready`` ho
 and B and every sign-off figure of A and B equal those of release 1.0 (run 38), and revisions A1 and B1
 equal run 41. Trials 43a to 43h then ran on this build (``runs/13_pause.rst``).
 
-Run 44: release 1.1
--------------------
+Run 44: the first release run
+-----------------------------
 
 Run 44 is the same run on a clean clone of a915e59, whose A1 and B1 patch taps each base signal where the
 replaced logic did (75494d3) and whose records of A1 and B1 were renewed for it (1aad13b). It took
@@ -89,4 +89,76 @@ Chip-top timing                        both corners pass
 =====================================  ============================================================
 
 The GDS, DEF and netlist of revisions A and B and of both partitions are byte for byte those of run 42,
-and so are revision A1's and B1's those of trial 43f.
+and so are revision A1's and B1's those of trial 43f. Trials 45a to 45h then ran on this build
+(``runs/13_pause.rst``).
+
+Run 45: release 1.1
+-------------------
+
+Run 45 is the same run on a clean clone of 6f34596, whose A1 and B1 routing holds every clock wire but
+the joined leaves' and whose routed repair keeps the base gates' sizes (e61caca), and whose margins of A1
+and B1 count from their bases' reference registers (6f34596). It took 1 hour 48 minutes and ended with::
+
+  sign-off: 26 passed, 2 failed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 12 12 40
+
+   * - Level
+     - Verdict
+     - Setup, SS
+     - Hold, FF
+     - Other figures
+   * - ``wqe_bank``
+     - SIGNOFF PASS, 28 checks
+     - +43.7 ps
+     - +8.5 ps
+     - record 26 of 26 in range
+   * - ``wqe_fetch``
+     - SIGNOFF PASS, 28 checks
+     - +11.7 ps
+     - +10.5 ps
+     - record 26 of 26 in range
+   * - ``wqe_cache`` (revision A)
+     - SIGNOFF PASS, 30 checks
+     - +24.1 ps
+     - +16.4 ps
+     - levels 2 of 2, goals 4 of 4, record in range
+   * - ``wqe_cache_rev_b``
+     - SIGNOFF PASS, 31 checks
+     - +24.1 ps
+     - +13.8 ps
+     - frozen, goals (409 of 1,500 added or moved), record in range
+   * - ``wqe_cache_rev_a1``
+     - SIGNOFF PASS, 31 checks
+     - +21.0 ps
+     - +16.7 ps
+     - frozen 6 of 6, goals (93 of 300 added or moved), record in range
+   * - ``wqe_cache_rev_b1``
+     - SIGNOFF PASS, 31 checks
+     - +20.0 ps
+     - +14.5 ps
+     - frozen 6 of 6, goals (93 of 300 added or moved), record in range
+
+Every own check passed, each with its failing case, but the target checks of A1 and B1:
+
+=====================================  ============================================================
+Check                                  Result
+=====================================  ============================================================
+Flat timing, A / B                     func +14.6 ps setup at SS, +10.1 ps hold at FF, both
+Flat timing, A1 / B1                   +14.6 / +10.1 ps, both
+``clk`` skew                           A 64.0 / 69.7, B 63.6 / 70.6, A1 63.2 / 68.6, B1 62.4 / 69.6 ps at SS / FF
+Equivalence                            revision B, A1 and B1 EQUIVALENT
+Scan shift, four-state                 all 28 chains of each top revision; no control output unknown
+Interface margins                      A, B, A1, B1 and the case with a missing reference register
+Targets, A / B                         every target passes
+Targets, A1                            every target but one margin: ``rdreq_ready`` hold at FF loses 5.5 ps of revision A's (78.6 ps left), where 5 ps may go
+Targets, B1                            every target but one margin: ``rdreq_ready`` setup at SS loses 5.8 ps of revision B's (31.3 ps left)
+Hand-off                               four revisions; LEF abstracts of A1 and B1 equal those of A and B
+Chip-top timing                        both corners pass
+=====================================  ============================================================
+
+The GDS, DEF and netlist of revisions A and B and of both partitions are byte for byte those of runs 42
+and 44, and revision A1's and B1's those of trial 45e. The A1 and B1 records of ``runs/signoff.csv``
+(1aad13b) stayed in range, so they were not renewed.
