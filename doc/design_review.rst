@@ -336,8 +336,8 @@ The host read pause came as a late functional change to both released revisions.
 and ECO scripts were run at full size, the change (the requirement, :doc:`plan`, :doc:`interface`, the
 patch plan with its RTL difference and the ECO plan) was read by a reader who had no part in it, hunting
 faults in the pause rule and the ECO. Rows PR-1 to PR-5 are the cases that the change request named,
-rows PR-6 to PR-10 are what the reading found, and rows PR-11 and PR-12 came from the trial runs on
-revision B1's misses after run 42. The reading modelled the port cycle by cycle (300 random
+rows PR-6 to PR-10 are what the reading found, and rows PR-11 to PR-14 came from the trial runs on
+revision B1's misses after runs 42 and 44. The reading modelled the port cycle by cycle (300 random
 runs of 20,000 cycles with pause toggles, stalls and gaps) and found no read lost, duplicated or
 reordered, no ``rdreq_valid`` rising while paused and the stated bound holding, for the port logic as
 patched. It read but did not start the trial ECO runs, simulated no RTL or netlist and ran no B1 trial.
@@ -442,9 +442,11 @@ patched. It read but did not start the trial ECO runs, simulated no RTL or netli
      - A changed register's cone takes first the copy in its own base cone nearest its data pin, where
        the logic it replaces tapped the signal; a new register's cone keeps the earliest copy. Revision B1
        then keeps 11.2 ps (trial 43f). The repair still sizes ``rebuffer7655`` up for the new loads, so
-       the net ahead of it is routed again in jogs and ``rdreq_ready`` keeps 11.2 of revision B's 37.1 ps:
-       open.
-     - Flat timing and interface margins of A1 and B1 (``runs/13_pause.rst``, 43a to 43h)
+       the net ahead of it is routed again in jogs and ``rdreq_ready`` kept 11.2 of revision B's 37.1 ps
+       (release run 44). The routed repair now sizes only new cells and the base gates that the repair on
+       estimated wires sized (trial 45a), and B1 keeps 31.3 ps; the 5.8 ps that it loses stay open
+       (PR-14).
+     - Flat timing and interface margins of A1 and B1 (``runs/13_pause.rst``, 43a to 43h, 45a to 45h)
    * - PR-12
      - The constraints count port delays from the register nearest the mean clock arrival
        (``at_mean_arrival``). A few picoseconds of clock change move that choice to another register,
@@ -452,6 +454,32 @@ patched. It read but did not start the trial ECO runs, simulated no RTL or netli
        and the reconvergence credit of a port path changes with it: 4.2 ps of revision B1's ``db_ready``
        hold and 6.5 ps of a trial's ``cons_ready`` setup, with no change on the path.
      - medium
-     - None in the ECO: any change of clock arrivals can move the choice. The 5 ps bound on interface
-       margins is judged as the constraints count them, and the notes give the share of each loss.
-     - Interface margins of B1 against B (``runs/13_pause.rst``)
+     - The margins of A1 and B1 that the 5 ps bound judges are counted from the registers that the
+       base's margins run took (``REFERENCES`` in ``scripts/chip_top_timing.tcl``, since 6f34596), so
+       that a loss is a change of the paths and clocks; the margins with each revision's own registers
+       are written beside them. The base's registers lie within 0.4 ps of the revisions' mean arrivals.
+       Sign-off and the hand-off constraints still take each layout's own register.
+     - Interface margins of A1 and B1 against A and B (``runs/13_pause.rst``, 45e)
+   * - PR-13
+     - The router moves wires of other nets to make way for the ones it routes, clock wires among them:
+       revisions A1 and B1 rewired 36 and 30 clock nets, and a trial moved a register's clock arrival by
+       5.6 ps. Held as special wires, the clock nets kept their wires, but the router then laid signal
+       nets beside the trunks at the layer's spacing, where the tree's rule keeps twice that, and clock
+       arrivals moved by up to 39 ps.
+     - serious
+     - The ECO's routing holds every clock net that keeps its connections, with a routing blockage beside
+       each segment on M4 and above of a net under the double-spacing rule while the router runs
+       (``flow/wqe_cache/eco_pause/route.tcl``). Only the two joined leaves are rewired, and arrivals
+       stay within 1.9 and 2.2 ps of the bases (release run 45). The router still moves signal nets
+       around the 240 or so that it routes: sign-off counts 2,026 nets rerouted on A1 and 1,868 on B1
+       (2,178 and 2,208 in run 44).
+     - ECO check of clock wires and arrivals (``reports/eco_final.clocks``, trials 45b to 45e)
+   * - PR-14
+     - The new logic joins the ``rdreq_ready`` paths. On A1 the new AO32x1 before ``fetch_rdreq_ready``
+       is faster at FF than the gate it replaces, and the hold margin of the ``rdreq_ready`` input loses
+       5.5 ps while its setup loses 3.3 ps. On B1 the ready net after ``rebuffer7655`` gains the new gate
+       30 um from its other loads, and the setup margin loses 5.8 ps.
+     - medium
+     - None found: a slower gate, a buffer of its own or the gate in the replaced gate's place each moved
+       the loss to setup or made it larger (trials 45f to 45h). Both stay open in ``signoff/pending``.
+     - Interface margins of A1 and B1 (``runs/13_pause.rst``)

@@ -104,7 +104,14 @@ scripts for both:
 * ``repair.tcl`` buffers and sizes the new paths on estimated wires, with the base cells held, except the
   gates that drive the patch's nets, which may be resized. New nets over 150 um go on M6 and M7.
 * ``route.tcl`` routes the touched nets again and repairs once more on extracted wires, setup and then
-  hold to 20 ps.
+  hold to 20 ps. That repair sizes the new cells and the base gates that ``repair.tcl`` sized, and no other
+  base gate, since a base gate sized on the routed database has its input nets routed again (revision
+  B1's ``rebuffer7655``, ``runs/13_pause.rst``). While the router runs, every clock net that keeps its
+  connections is held: its wire stands as special wires, with a routing blockage beside each segment on
+  M4 and above of a net under the tree's double-spacing rule, so that the router neither moves it nor
+  lays a signal wire nearer than the rule allows; afterwards the same wire is attached again. Only the
+  two leaves that the new registers join are routed again. Held without the blockages, as tried for
+  revision B (above), the clock nets kept their wires but not their spacing.
 * ``flow/scripts/final.tcl`` fills the rows and writes the database, DEF and netlist, and ``check.tcl``
   checks the final database against the base.
 
@@ -117,18 +124,20 @@ equal to the patched RTL with the partitions as black boxes.
 Cells, places and paths
 -----------------------
 
-Each revision adds 88 cells and moves 4 (release run 44, ``runs/13_pause.rst``): 61 copied from
-the synthesis and 27 buffers and delay cells of the repairs. The new registers stand beside the registers
-whose leaves they join: ``pause_rd`` at (148.5, 367.7) um beside ``done_rdata[0]`` in the register block
-above the fetch partition, ``rdreq_held`` at (101.2, 92.1) um beside ``rdreq_valid`` in the west channel.
+Each revision adds 89 cells and moves 4 (release run 45, ``runs/13_pause.rst``): 61 copied from
+the synthesis and 28 buffers and delay cells of the repairs. ``runs/wqe_cache_rev_a1_eco.png`` and
+``runs/wqe_cache_rev_b1_eco.png`` (``make pause-pictures``) mark them on each top. The new registers stand
+beside the registers whose leaves they join: ``pause_rd`` with its origin at (148.6, 368.3) um beside
+``done_rdata[0]`` in the register block above the fetch partition, ``rdreq_held`` at (100.6, 92.3) um on
+A1 and (100.4, 92.3) um on B1 beside ``rdreq_valid`` in the west channel.
 The port logic sits beside the host read port registers (about x 101 to 114 um, y 38 to 92 um) and the
 register logic beside the register block. The five new nets over 150 um, the pause from the register
 block to the host read port about 330 um away among them, are laid on M6 and M7 over the partitions and
 buffered by the repair against the slew and capacitance limits; the other new nets take the layers the
 router gives them.
 
-The paths, flat on the final layouts at SS (setup) and FF (hold), each group's worst
-(``make pause-paths`` on run 44's build):
+The paths, flat on the final layouts at SS (setup) and FF (hold), each group's worst, with each
+revision's own constraints (``make pause-paths`` on the build of release run 45):
 
 .. list-table::
    :header-rows: 1
@@ -145,62 +154,64 @@ The paths, flat on the final layouts at SS (setup) and FF (hold), each group's w
      - B1 hold
    * - ``CTRL`` write to ``PAUSE_RD``
      - 
-     - 161.8 ps
-     - 
-     - 63.7 ps
-     - 
-     - 158.2 ps
+     - 159.7 ps
      - 
      - 64.1 ps
+     - 
+     - 155.1 ps
+     - 
+     - 62.5 ps
    * - ``PAUSE_RD`` to the host read port registers
      - 
-     - 328.9 ps
+     - 325.5 ps
      - 
-     - 210.2 ps
+     - 213.6 ps
      - 
-     - 329.5 ps
+     - 332.1 ps
      - 
-     - 228.4 ps
+     - 222.7 ps
    * - ``PAUSE_RD`` to the read data
      - 
-     - 303.8 ps
+     - 304.8 ps
      - 
-     - 108.4 ps
+     - 107.9 ps
      - 
-     - 323.0 ps
+     - 332.5 ps
      - 
-     - 106.8 ps
+     - 106.7 ps
    * - Next state of ``rdreq_valid``, ``rdreq_held``, ``fetch_rdreq_ready``
      - 95.6 ps
-     - 25.7 ps
+     - 51.3 ps
      - 62.1 ps
-     - 50.1 ps
+     - 49.1 ps
      - 90.2 ps
-     - 45.6 ps
+     - 36.6 ps
      - 62.2 ps
-     - 56.1 ps
+     - 55.5 ps
    * - Read data bits 0 and 1
      - 231.7 ps
-     - 303.8 ps
+     - 304.8 ps
      - 39.3 ps
      - 44.2 ps
      - 231.7 ps
-     - 315.6 ps
+     - 320.2 ps
      - 39.3 ps
-     - 44.0 ps
+     - 44.2 ps
    * - From ``rdreq_ready``
      - 24.7 ps
-     - 20.5 ps
+     - 21.3 ps
      - 84.1 ps
-     - 79.4 ps
+     - 78.4 ps
      - 37.1 ps
-     - 11.2 ps
+     - 31.5 ps
      - 82.1 ps
-     - 97.2 ps
+     - 79.2 ps
 
-The port's next state takes the pause and the held flag, so its setup falls from about 90 to 26 and 46
-ps; ``rdreq_ready``'s worst path, into the address and tag registers, is the base's own. Revision B1 keeps
-11.2 ps of its 37.1 on that path, beyond the 5 ps bound (``signoff/pending``).
+The port's next state takes the pause and the held flag, so its setup falls from about 90 to 51 and 37
+ps; ``rdreq_ready``'s worst path, into the address and tag registers, is the base's own. Counted from the
+base's reference registers, as the 5 ps bound is judged (``doc/margins.rst``), revision B1 keeps 31.3 of
+revision B's 37.1 ps on that path and revision A1 78.6 of revision A's 84.1 ps of hold into
+``fetch_rdreq_ready``; both losses are beyond the bound (``signoff/pending``).
 
 Changes to the bench and model
 ------------------------------

@@ -21,10 +21,13 @@ in [runs/](runs/runs.rst); the routed pictures are `runs/LEVEL_routed.png`.
 
 ## Status
 
-Release 1.1 is commit a915e59. One `make signoff` on a clean clone of it, with an empty build folder,
-rebuilt revision A, revision B's ECO and the A1 and B1 ECOs to GDS and ended with `sign-off: 27 passed,
-1 failed` (run 44, [runs/14_release.rst](runs/14_release.rst)). The one failure is revision B1's target
-check, below. Release 1.0 was commit 33efa97 (run 38, [runs/12_release.rst](runs/12_release.rst)):
+Release 1.1 is commit 6f34596. One `make signoff` on a clean clone of it, with an empty build folder,
+rebuilt revision A, revision B's ECO and the A1 and B1 ECOs to GDS and ended with `sign-off: 26 passed, 2 failed`
+(run 45, [runs/14_release.rst](runs/14_release.rst)). The two failures are the target checks of
+revisions A1 and B1, below. A first release run on a915e59 (run 44) ended with 27 passed, 1 failed, with
+revision B1 losing 25.9 ps of an interface margin; the commits since hold the clock wires and the base
+gates' sizes in the ECO's routing and count the revisions' margins from their bases' reference
+registers. Release 1.0 was commit 33efa97 (run 38, [runs/12_release.rst](runs/12_release.rst)):
 revisions A and B, `sign-off: 18 passed, 0 failed`; release 1.1 rebuilds them with the same figures.
 
 - `wqe_bank`, `wqe_fetch` and the four top revisions end in SIGNOFF PASS with the release bars, each
@@ -36,19 +39,21 @@ revisions A and B, `sign-off: 18 passed, 0 failed`; release 1.1 rebuilds them wi
   [runs/signoff_wqe_cache_rev_b1.txt](runs/signoff_wqe_cache_rev_b1.txt)). The top passes 30 checks,
   levels and its outline goal among them; revision B 31, frozen, its 550 ps budgets and its ECO size
   among them; revisions A1 and B1 31 each, with their frozen clock tree, pins and outline and the goal of
-  at most 300 cells added or moved (92 each).
+  at most 300 cells added or moved (93 each).
 - Revisions A1 and B1 are built by `make` as functional ECOs of revisions A and B, whose finals they
-  leave as built, and both ECO netlists are proved equal to the patched RTL. The bench passes on the
-  patched copy with the pause runs ([eco/README.rst](eco/README.rst)).
-- The project's own checks pass for revisions A, B and A1: flat timing and `clk` skew across the
+  leave as built, and both ECO netlists are proved equal to the patched RTL. The ECO's routing keeps
+  every clock wire of the base but the two leaves that the new registers join. The bench passes on the
+  patched copy with the pause runs ([eco/README.rst](eco/README.rst)); `runs/wqe_cache_rev_a1_eco.png`
+  and `runs/wqe_cache_rev_b1_eco.png` mark the ECO's cells on each top.
+- The project's own checks pass for revisions A and B: flat timing and `clk` skew across the
   hierarchy, the scan shift through every chain, the four-state runs, the floorplan and target checks,
   revision B's pin locations and instance count, the equivalence proofs, the interface margins and the
-  chip-top timing on the hand-off views. Revision A1 keeps 14.6 ps of flat setup at SS and every
-  interface within 5 ps of revision A.
-- Revision B1 passes all own checks but its interface margins: it keeps 11.2 ps of flat setup at SS
-  (at least 10 ps asked), but loses 25.9 ps of revision B's `rdreq_ready` setup (11.2 ps left) and 5.6 ps
-  of `db_ready` hold (38.7 ps left), where 5 ps may go. The miss stands in `signoff/pending` with its
-  cause ([runs/13_pause.rst](runs/13_pause.rst)), so revision B1's own checks are not met.
+  chip-top timing on the hand-off views.
+- Revisions A1 and B1 pass all own checks but one interface margin each: both keep 14.6 ps of flat
+  setup at SS (at least 10 ps asked), but A1 loses 5.5 ps of revision A's `rdreq_ready` hold at FF (78.6
+  ps left) and B1 5.8 ps of revision B's `rdreq_ready` setup at SS (31.3 ps left), where 5 ps may go.
+  Both stand in `signoff/pending` with their causes ([runs/13_pause.rst](runs/13_pause.rst)), so the
+  revisions' own checks are not met.
 - `make handoff` built the four revisions' hand-off in the same run; the LEF abstracts of A1 and B1
   equal those of A and B.
 
@@ -68,7 +73,7 @@ other estimates in each report.
 
 ## Targets and measured figures
 
-The figures come from release 1.1, run 44 on commit a915e59 ([runs/14_release.rst](runs/14_release.rst)).
+The figures come from release 1.1, run 45 on commit 6f34596 ([runs/14_release.rst](runs/14_release.rst)).
 Those of revisions A and B equal release 1.0's (run 38 on 33efa97, [runs/12_release.rst](runs/12_release.rst)),
 whose layouts are byte for byte those of runs 33 to 37 ([runs/10_closure.rst](runs/10_closure.rst),
 [runs/11_rev_b.rst](runs/11_rev_b.rst)); revisions A1 and B1 are described in
@@ -76,12 +81,12 @@ whose layouts are byte for byte those of runs 33 to 37 ([runs/10_closure.rst](ru
 
 | Target | Specification | Revision A | Revision B | Revisions A1 / B1 | Source |
 |---|---|---|---| --- |---|
-| Core clock, routed and extracted, 5% OCV | 1.0 GHz, no negative slack at SS, TT, FF in both modes | bank +43.7 ps setup, +8.5 ps hold; fetch +11.7 ps, +10.5 ps; top +24.1 ps, +16.4 ps | top +24.1 ps, +13.8 ps (partitions as A) | A1 +22.2 ps setup, +16.2 ps hold; B1 +24.1 ps, +11.7 ps (partitions as A) | sign-off of each level |
-| Flat timing across the hierarchy | no negative slack in func and shift at SS and FF | +14.6 ps setup at SS, +10.1 ps hold at FF; shift +5,296 ps, +10.1 ps | +14.6 ps, +10.1 ps; shift +5,296 ps, +10.1 ps | A1 +14.6 ps, +10.1 ps; B1 +11.2 ps, +10.1 ps (both at least their own 10 ps) | `make flat-timing`, `flat-timing-rev_b` |
-| Clock skew of `clk` across the hierarchy | at most 100 ps | 64.0 ps at SS, 69.7 ps at FF over 26,411 clock pins | 63.6 ps, 70.6 ps | A1 63.4 ps, 68.6 ps; B1 64.9 ps, 71.5 ps | flat timing |
-| I/O budgets | 400, 400, 450, 400, 450 ps and 1.0 ns; revision B 550 ps on completion inputs and host read outputs | every interface met, worst +24.7 ps setup (`rdreq_ready`) and +16.8 ps hold (`scan_out`) | completion inputs +30.9 ps, host read outputs +68.9 ps at 550 ps; worst hold +14.4 ps | A1 within 5 ps of A on every interface; B1 loses 25.9 ps of B's `rdreq_ready` setup (11.2 ps left) and 5.6 ps of `db_ready` hold, see Status | [doc/margins.rst](doc/margins.rst) |
+| Core clock, routed and extracted, 5% OCV | 1.0 GHz, no negative slack at SS, TT, FF in both modes | bank +43.7 ps setup, +8.5 ps hold; fetch +11.7 ps, +10.5 ps; top +24.1 ps, +16.4 ps | top +24.1 ps, +13.8 ps (partitions as A) | A1 +21.0 ps setup, +16.7 ps hold; B1 +20.0 ps, +14.5 ps (partitions as A) | sign-off of each level |
+| Flat timing across the hierarchy | no negative slack in func and shift at SS and FF | +14.6 ps setup at SS, +10.1 ps hold at FF; shift +5,296 ps, +10.1 ps | +14.6 ps, +10.1 ps; shift +5,296 ps, +10.1 ps | A1 +14.6 ps, +10.1 ps; B1 +14.6 ps, +10.1 ps (both at least their own 10 ps) | `make flat-timing`, `flat-timing-rev_b` |
+| Clock skew of `clk` across the hierarchy | at most 100 ps | 64.0 ps at SS, 69.7 ps at FF over 26,411 clock pins | 63.6 ps, 70.6 ps | A1 63.2 ps, 68.6 ps; B1 62.4 ps, 69.6 ps | flat timing |
+| I/O budgets | 400, 400, 450, 400, 450 ps and 1.0 ns; revision B 550 ps on completion inputs and host read outputs | every interface met, worst +24.7 ps setup (`rdreq_ready`) and +16.8 ps hold (`scan_out`) | completion inputs +30.9 ps, host read outputs +68.9 ps at 550 ps; worst hold +14.4 ps | every interface met; against their bases, A1 loses 5.5 ps of A's `rdreq_ready` hold (78.6 ps left) and B1 5.8 ps of B's `rdreq_ready` setup (31.3 ps left), every other interface within 5 ps, see Status | [doc/margins.rst](doc/margins.rst) |
 | Host read pins (revision B) | southern quarter of the west edge, every other pin unchanged | 180.5 to 186.2 um | 80.6 to 86.2 um (quarter ends at 98.1 um), order kept, 0 other pins changed | A1 as A, B1 as B | `make check-targets-rev_b` |
-| ECO size | revision B at most 1,500 added or moved, none in a bank, no clock cell changed; revisions A1 and B1 at most 300 each | | 266 added, 143 moved (409); 454 resized, 254 removed; 0 clock cells, 0 partition cells | A1 88 added, 4 moved (92 of 300); B1 88 and 4 (92); 0 clock cells, 2 new registers on existing leaves | sign-off frozen and goals, `check-targets-rev_b` |
+| ECO size | revision B at most 1,500 added or moved, none in a bank, no clock cell changed; revisions A1 and B1 at most 300 each | | 266 added, 143 moved (409); 454 resized, 254 removed; 0 clock cells, 0 partition cells | A1 89 added, 4 moved (93 of 300); B1 89 and 4 (93); 0 clock cells, 2 new registers on existing leaves | sign-off frozen and goals, `check-targets-rev_b` |
 | Fixed consume latency | at most 8 cycles | 7 on every request of every run | same RTL | 7 on every request | bench `consume_latency_max` |
 | Descriptor fetch, full groups | 13.0 bytes per cycle (13.6 GB/s planned) | 13.01 bytes per cycle | same RTL | 13.01 bytes per cycle | bench `test=workload` |
 | Hits on resident lines | 0.99 lines per cycle | 1.00 | same RTL | 1.00 | bench `test=workload` |
@@ -132,9 +137,9 @@ repair buffers, and at the top the buffers of the 512-bit buses that cross the d
 | `make four-state` | The top's RTL and netlists from X, with no control output unknown after reset (`four-state-rev_b` for revision B's gates) |
 | `make bench-four-state` | The bench's twelve runs in the simulator's four states from X, and a run with a flipped bit that must fail |
 | `make chip-top-timing` | A chip top that holds the block as its SS and FF Liberty, on the interface budgets, set against flat timing of the block |
-| `make interface-margins-rev_a` | Flat timing by interface at SS and FF for the margin note (also `-rev_b`) |
+| `make interface-margins-rev_a` | Flat timing by interface at SS and FF for the margin note, with the reference registers that the constraints took (also `-rev_b`; `-rev_a1` and `-rev_b1` count from their base's registers and from their own, and must fail on a register that the layout lacks) |
 | `make model` | The Murphi models (Debian package `rumur`), outside CI |
-| `make pictures` | Placement pictures of every level and the floorplan picture; `runs/LEVEL_routed.png` draws a final layout |
+| `make pictures` | Placement pictures of every level and the floorplan picture; `runs/LEVEL_routed.png` draws a final layout; `make pause-pictures` marks the ECO's cells on the tops of A1 and B1 |
 
 `build/` is the build folder. Every stage saves its database there and reruns only when the content of
 its inputs changes.
