@@ -22,13 +22,16 @@ in [runs/](runs/runs.rst); the routed pictures are `runs/LEVEL_routed.png`.
 ## Status
 
 Release 1.1 is commit 6f34596. One `make signoff` on a clean clone of it, with an empty build folder,
-rebuilt revision A, revision B's ECO and the A1 and B1 ECOs to GDS and ended with `sign-off: 26 passed, 2 failed`
-(run 45, [runs/14_release.rst](runs/14_release.rst)). The two failures are the target checks of
-revisions A1 and B1, below. A first release run on a915e59 (run 44) ended with 27 passed, 1 failed, with
-revision B1 losing 25.9 ps of an interface margin; the commits since hold the clock wires and the base
-gates' sizes in the ECO's routing and count the revisions' margins from their bases' reference
-registers. Release 1.0 was commit 33efa97 (run 38, [runs/12_release.rst](runs/12_release.rst)):
-revisions A and B, `sign-off: 18 passed, 0 failed`; release 1.1 rebuilds them with the same figures.
+rebuilt revision A, revision B's ECO and the A1 and B1 ECOs to GDS and ended with `sign-off: 26 passed,
+2 failed` (run 45, [runs/14_release.rst](runs/14_release.rst)). The two failures are the target checks
+of revisions A1 and B1: each loses just over 5 ps of one interface margin, below. A first release run on
+a915e59 (run 44) ended with 27 passed, 1 failed: there revision B1 lost 25.9 ps of `rdreq_ready` setup
+and 5.6 ps of `db_ready` hold, and revision A1 kept 79.4 of 84.1 ps of `rdreq_ready` hold counted from
+its own reference register. The commits since hold the clock wires and the base gates' sizes in the
+ECO's routing and count the revisions' margins from their bases' reference registers; those after
+6f34596 add `make pause-pictures` and the notes. Release 1.0 was commit 33efa97 (run 38,
+[runs/12_release.rst](runs/12_release.rst)): revisions A and B, `sign-off: 18 passed, 0 failed`;
+release 1.1 rebuilds them with the same figures.
 
 - `wqe_bank`, `wqe_fetch` and the four top revisions end in SIGNOFF PASS with the release bars, each
   record in range ([runs/signoff_wqe_bank.txt](runs/signoff_wqe_bank.txt),
