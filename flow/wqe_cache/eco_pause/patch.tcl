@@ -19,6 +19,17 @@ read_constraints $::env(SDC)
 set stream [open $results/reports/base.clocks w]
 puts $stream [eco_clock_arrivals]
 close $stream
+
+# BASE PORT HOLD
+# Hold slack at FF of each input port of the base, for the routing stage's threshold voltage restore.
+set stream [open $results/reports/base.port_hold w]
+foreach port [get_ports [all_inputs -no_clocks]] {
+  set path [find_timing_paths -from $port -path_delay min -scene ff]
+  if {[llength $path]} {
+    puts $stream [format "%s %.1f" [get_full_name $port] [get_property $path slack]]
+  }
+}
+close $stream
 remove_fillers
 
 # Cells and nets of the netlist by their written names, in which the database escapes brackets.

@@ -11,10 +11,98 @@ set ::eco_renamed [eco_read_record $results/reports/renamed]
 set ::eco_clock_joins [eco_read_record $results/reports/joins]
 set block [ord::get_db_block]
 
+# TAP BUFFERS
+# New loads of a base net that lie beyond the net's base pins, by more than tap_reach microns, hang on a
+# buffer of their own beside the net's driver. So the base net keeps its wire and the base driver its size
+# below; the repair sizes the buffer for the new wire.
+proc eco_tap_far_loads {record reach buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set base_nets [dict get $record nets]
+  set base_cells [dict get $record cells]
+  set added [dict get [eco_changes $record] added]
+  set nets {}
+  foreach name $added {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      if {[dict exists $base_nets [$net getName]]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set taps 0
+  dict for {name net} $nets {
+    set driver [eco_driver $net]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] ||
+        ![dict exists $base_cells [eco_base_name [[$driver getInst] getName]]]} continue
+    set base_terms [eco_renamed_terms [dict get $base_nets $name]]
+    set box {}
+    set new_loads {}
+    foreach iterm [$net getITerms] {
+      lassign [eco_center [[$iterm getInst] getBBox]] x y
+      if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in $base_terms} {
+        if {![llength $box]} {
+          set box [list $x $y $x $y]
+        }
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+      } elseif {![$iterm isOutputSignal]} {
+        lappend new_loads [list $iterm $x $y]
+      }
+    }
+    lassign $box x0 y0 x1 y1
+    set margin [expr {$reach * $dbu}]
+    set far {}
+    foreach item $new_loads {
+      lassign $item iterm x y
+      if {$x < $x0 - $margin || $x > $x1 + $margin || $y < $y0 - $margin || $y > $y1 + $margin} {
+        lappend far [sta::db_to_sta_pin $iterm]
+      }
+    }
+    if {![llength $far]} continue
+    lassign [eco_center [[$driver getInst] getBBox]] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    insert_buffer -buffer_cell $buffer -load_pins $far -location $location -buffer_name eco_pause_tap \
+      -net_name eco_pause_tap_net
+    puts "eco_repair: [llength $far] new loads of $name on a tap buffer"
+    incr taps
+  }
+  return $taps
+}
+puts "eco_repair: [eco_tap_far_loads $record $tap_reach $tap_buffer] tap buffers"
+
+# The scope without its base gates and nets.
+proc eco_new_only_scope {record scope} {
+  lassign $scope nets cells
+  set base_cells [dict get $record cells]
+  set base_nets [dict get $record nets]
+  foreach name [dict keys $cells] {
+    if {[dict exists $base_cells [eco_base_name $name]]} {
+      dict unset cells $name
+    }
+  }
+  foreach name [dict keys $nets] {
+    if {[dict exists $base_nets $name]} {
+      dict unset nets $name
+    }
+  }
+  list $nets $cells
+}
+
 # SCOPE
 # Only the new cells and the nets that they or the renamed spare flops touch may change. Every base cell,
 # the registers and the clock network are held, and no logic is rebuilt.
 set scope [eco_added_scope $record]
+
+# BASE GATES AND NETS HELD
+# A base gate that drives a net with new loads is held at its base size and place, and the base net is not
+# buffered again: the new loads near it stay on it as they are, those far from it are on a tap buffer. A
+# base gate sized or moved changes its input pins, and the nets into it are routed again: on revision B1
+# the inverter _18497_, sized for four new loads, took the ready net after rebuffer7655 from its 41 um on
+# M7 to 30 um of M5 in jogs, and rdreq_ready lost 4.6 ps of setup in the next gate. A base net buffered
+# again changes the base paths through it.
+set scope [eco_new_only_scope $record $scope]
 set held [eco_hold $scope]
 set locked [eco_lock [lindex $scope 1]]
 set_opt_config -keep_port_buffers $keep_port_buffers -keep_logic 1 -copy_registers off -area_per_period $eco_area_per_period

@@ -15,7 +15,9 @@ lassign [split $signal_layers -] bottom_layer top_layer
 
 # ROUTED SCOPE
 # The routed repair sizes the new cells and the base gates that the repair on estimated wires sized, and
-# holds every other base gate at its base size. Sizing a base gate on the routed database changes its input
+# holds every other base gate at its base size, and every base net as it is. A new cell on a base net is
+# held at its size too, since the base net keeps its wire to the cell's pin (KEPT WIRES), and a second
+# pass may only change its threshold voltage. Sizing a base gate on the routed database changes its input
 # pins, so the nets into it are routed again; the repair counts them as short Steiner trees, but the
 # router lays them among the routed neighbours. So on revision B1 the routed repair sized rebuffer7655 up
 # (BUFx6f to BUFx12f) for one new load, its 64 um input net was routed again in jogs on M5 (13.1 to
@@ -35,6 +37,27 @@ proc eco_routed_scope {record scope} {
     }
   }
   puts "eco_route: $kept base gates held at their base size in the routed repair"
+  set base_nets [dict get $record nets]
+  set joined 0
+  set joined_cells {}
+  foreach name [dict keys $cells] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [dict exists $base_nets [$net getName]]} {
+        dict unset cells $name
+        dict set joined_cells $name 1
+        incr joined
+        break
+      }
+    }
+  }
+  puts "eco_route: $joined new cells on base nets held at their size in the routed repair"
+  set ::eco_joined_cells $joined_cells
+  foreach name [dict keys $nets] {
+    if {[dict exists $base_nets $name]} {
+      dict unset nets $name
+    }
+  }
   list $nets $cells
 }
 
@@ -146,8 +169,147 @@ proc eco_route_held {report} {
   puts "eco_route: [eco_release_wires $held] clock nets held while routing, [llength $keepouts] blockages beside them"
 }
 
+# KEPT WIRES
+# A base net that only gains loads, or loses those of removed cells, keeps its routed wire, and the router
+# joins the new pins to it. Routed again from nothing, the ready net after rebuffer7655 on revision B1,
+# 41 um on M7 in revision B, came back as 30 um of M5 in jogs for one new load, and rdreq_ready lost 4.6 ps
+# of setup in the gate after it. A net is routed again as before if it is new, a clock net, or a port's,
+# if it lost its driver or a load whose cell stays, if a base cell on it was sized or moved, or, after the
+# routed repair, if a new cell on it was sized or moved since the first routing. A wire that led to a
+# removed cell's pin stays as a stub, which the router may move.
+proc eco_cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [eco_cell_place $inst]
+  }
+  return $places
+}
+
+# A cell's footprint and place. The threshold voltage flavors of a cell share its layout but for the
+# implant layers, so a swap between them changes no pin.
+proc eco_cell_place {inst} {
+  list [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}] {*}[$inst getLocation] [$inst getOrient]
+}
+
+proc eco_take_up_keeping {record places} {
+  set block [ord::get_db_block]
+  set changes [eco_changes $record]
+  set changed {}
+  foreach kind {added moved resized} {
+    foreach name [dict get $changes $kind] {
+      dict set changed [eco_new_name $name] 1
+    }
+  }
+  set base [dict get $record nets]
+  set touched 0
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    set reroute [expr {![dict exists $base $name]}]
+    if {!$reroute} {
+      set base_terms [eco_renamed_terms [dict get $base $name]]
+      set terms [eco_terms $net]
+      if {$terms ne $base_terms && ([$net getSigType] eq "CLOCK" || [llength [$net getBTerms]])} {
+        set reroute 1
+      }
+      foreach term $base_terms {
+        if {$term ni $terms &&
+            (![regexp {^(.*)/[^/]+$} $term match inst_name] || [$block findInst $inst_name] ne "NULL")} {
+          set reroute 1
+        }
+      }
+      set driver [eco_driver $net]
+      if {$terms ne $base_terms && ($driver eq "NULL" ||
+          "[[$driver getInst] getName]/[[$driver getMTerm] getName]" ni $base_terms)} {
+        set reroute 1
+      }
+      foreach iterm [$net getITerms] {
+        if {$reroute} break
+        set inst [$iterm getInst]
+        set term "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {$term in $base_terms} {
+          set reroute [dict exists $changed [$inst getName]]
+        } elseif {[dict size $places]} {
+          set place [eco_cell_place $inst]
+          set reroute [expr {![dict exists $places [$inst getName]] ||
+            [dict get $places [$inst getName]] ne $place}]
+        }
+      }
+      if {!$reroute && $terms ne $base_terms} {
+        incr kept
+      }
+    }
+    if {!$reroute} continue
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+  puts "eco_route: $kept base nets with new or removed loads keep their wire"
+  return $touched
+}
+
+# PORT HOLD
+# The repairs take new cells to faster threshold voltages to reach their setup margins, and on a path from
+# an input port a faster gate takes hold margin that the chip top counts on: on revision A1 the AO32x1
+# ahead of fetch_rdreq_ready, RVT in synthesis, became SLVT, and rdreq_ready lost 5.5 ps of hold at FF
+# (release run 45). So on the routed database, while an input port's hold slack at FF is more than
+# eco_port_hold_loss under the base's (reports/base.port_hold), a new cell on its worst hold path that is
+# faster than synthesis made it steps back one flavor towards synthesis's, the first on the path whose
+# paths keep eco_restore_setup_margin at SS: the 10 ps that flat timing must keep, and 5 ps for the
+# difference between this timing, with the partitions' views, and flat timing. The flavors of a cell share
+# its pins, so no wire changes.
+proc eco_port_hold_restore {patch base_hold loss margin} {
+  set flavors {SL L R}
+  set masters {}
+  set stream [open $patch]
+  foreach line [split [read $stream] \n] {
+    if {[lindex $line 0] eq "cell"} {
+      dict set masters [lindex $line 1] [lindex $line 2]
+    }
+  }
+  close $stream
+  set steps 0
+  set stream [open $base_hold]
+  foreach line [split [string trim [read $stream]] \n] {
+    lassign $line name base
+    set port [get_ports $name]
+    while {1} {
+      set path [find_timing_paths -from $port -path_delay min -scene ff]
+      if {![llength $path] || [get_property $path slack] >= $base - $loss} break
+      puts [format "eco_route: %s hold at FF %.1f ps, %.1f ps on the base" $name [get_property $path slack] $base]
+      set stepped 0
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {![llength $cell] || ![dict exists $masters [get_full_name $cell]]} continue
+        set output [get_pins -quiet -of_objects $cell -filter "direction == output"]
+        if {[get_property $point pin] ne $output} continue
+        regexp {_ASAP7_75t_(R|L|SL)$} [dict get $masters [get_full_name $cell]] match synthesis
+        if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [get_property $cell ref_name] match stem flavor]} continue
+        if {[lsearch $flavors $flavor] >= [lsearch $flavors $synthesis]} continue
+        set slower [lindex $flavors [expr {[lsearch $flavors $flavor] + 1}]]
+        replace_cell $cell $stem$slower
+        set setup [get_property [find_timing_paths -through $output -path_delay max -scene ss] slack]
+        if {$setup < $margin} {
+          puts [format "eco_route: %s stays %s%s, setup at SS %.1f ps as %s%s" [get_full_name $cell] $stem $flavor \
+            $setup $stem $slower]
+          replace_cell $cell $stem$flavor
+          continue
+        }
+        puts [format "eco_route: %s %s%s to %s%s, setup at SS %.1f ps" [get_full_name $cell] $stem $flavor $stem \
+          $slower $setup]
+        incr steps
+        set stepped 1
+        break
+      }
+      if {!$stepped} break
+    }
+  }
+  close $stream
+  return $steps
+}
+
 # ROUTING
-puts "eco_route: [eco_take_up $record] nets routed again, [eco_upper_layers $record $patch_long_net $patch_layers] of the new ones on $patch_layers"
+puts "eco_route: [eco_take_up_keeping $record {}] nets routed again, [eco_upper_layers $record $patch_long_net $patch_layers] of the new ones on $patch_layers"
 eco_route_held $results/reports/eco_route.drc
 
 # ROUTED REPAIR
@@ -157,6 +319,7 @@ set_opt_config -keep_port_buffers $keep_port_buffers -keep_logic 1 -copy_registe
 extract_parasitics -ext_model_file $rules -for_timing
 read_constraints $::env(SDC)
 set scope [eco_routed_scope $record [eco_added_scope $record]]
+set places [eco_cell_places]
 set held [eco_hold $scope]
 set locked [eco_lock [lindex $scope 1]]
 repair_timing -setup -setup_margin $eco_routed_setup_margin -skip_remap -skip_cell_moves -skip_placing_again \
@@ -165,11 +328,25 @@ repair_timing -hold -hold_margin $eco_routed_hold_margin -hold_missed_only -skip
   -skip_placing_again
 eco_unlock $locked
 eco_release $held
+
+# The new cells on base nets change only their threshold voltage, which changes no pin.
+lassign $scope nets cells
+set scope [list $nets [dict merge $cells $::eco_joined_cells]]
+set held [eco_hold $scope]
+set locked [eco_lock [lindex $scope 1]]
+repair_timing -setup -sequence vt_swap -setup_margin $eco_routed_setup_margin -skip_remap -skip_placing_again \
+  -skip_last_gasp
+eco_unlock $locked
+eco_release $held
 eco_legalize $record
 global_connect
-puts "eco_route: [eco_take_up $record] nets routed again after the repair"
+puts "eco_route: [eco_take_up_keeping $record $places] nets routed again after the repair"
 eco_upper_layers $record $patch_long_net $patch_layers
 eco_route_held $results/reports/eco_route.drc
+extract_parasitics -ext_model_file $rules -for_timing
+read_constraints $::env(SDC)
+puts "eco_route: [eco_port_hold_restore $eco_patch $results/reports/base.port_hold $eco_port_hold_loss \
+  $eco_restore_setup_margin] threshold voltage steps back on port hold paths"
 write_db $results/12_route_detail.odb
 
 # CHECKS

@@ -20,6 +20,15 @@ set eco_routed_hold_margin 20
 set eco_area_per_period 30
 set patch_long_net 150
 set patch_layers M6-M7
+# New loads farther than tap_reach microns beyond a base net's pins hang on a tap buffer beside its driver
+# (repair.tcl).
+set tap_reach 10
+set tap_buffer BUFx2_ASAP7_75t_SL
+# On the routed database, an input port whose hold slack at FF is more than eco_port_hold_loss ps under the
+# base's takes new cells on its hold path back towards synthesis's threshold voltage, where their paths
+# keep eco_restore_setup_margin ps of setup at SS (route.tcl).
+set eco_port_hold_loss 2
+set eco_restore_setup_margin 15
 
 # CHECKS
 # A register's clock arrival may differ from the base's by this much at SS and at FF, as in revision B.
