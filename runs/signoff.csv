@@ -60,20 +60,20 @@ wqe_cache_rev_a1,bench_rotate_doorbell_wait_max,1
 wqe_cache_rev_a1,bench_rotate_lines_per_cycle,0.205
 wqe_cache_rev_a1,bench_rotate_ptr_displaced,73
 wqe_cache_rev_a1,bench_trackers_busy_max,32
-wqe_cache_rev_a1,cell_area_um2,5297.98
+wqe_cache_rev_a1,cell_area_um2,5298.47
 wqe_cache_rev_a1,core_area_um2,115380
 wqe_cache_rev_a1,die_area_um2,118359
 wqe_cache_rev_a1,excepted_endpoints,352
 wqe_cache_rev_a1,exceptions,18
-wqe_cache_rev_a1,hold_slack_ns,0.016212
+wqe_cache_rev_a1,hold_slack_ns,0.016402
 wqe_cache_rev_a1,max_delays_ns,11
-wqe_cache_rev_a1,pause_cells_added_moved,92
+wqe_cache_rev_a1,pause_cells_added_moved,112
 wqe_cache_rev_a1,period_ns,1
-wqe_cache_rev_a1,power_mw,333.635
-wqe_cache_rev_a1,setup_slack_ns,0.02218
+wqe_cache_rev_a1,power_mw,333.633
+wqe_cache_rev_a1,setup_slack_ns,0.022351
 wqe_cache_rev_a1,synth_cells,12050
 wqe_cache_rev_a1,timed_endpoints,25286
-wqe_cache_rev_a1,wire_length_um,1.17118e+06
+wqe_cache_rev_a1,wire_length_um,1.17104e+06
 wqe_cache_rev_b,bench_consume_latency_max,7
 wqe_cache_rev_b,bench_credit_starved_cycles,726
 wqe_cache_rev_b,bench_cycles,32144
@@ -112,21 +112,21 @@ wqe_cache_rev_b1,bench_rotate_doorbell_wait_max,1
 wqe_cache_rev_b1,bench_rotate_lines_per_cycle,0.205
 wqe_cache_rev_b1,bench_rotate_ptr_displaced,73
 wqe_cache_rev_b1,bench_trackers_busy_max,32
-wqe_cache_rev_b1,cell_area_um2,5293.79
+wqe_cache_rev_b1,cell_area_um2,5294.14
 wqe_cache_rev_b1,core_area_um2,115380
 wqe_cache_rev_b1,die_area_um2,118359
-wqe_cache_rev_b1,eco_cells_added_moved,92
+wqe_cache_rev_b1,eco_cells_added_moved,113
 wqe_cache_rev_b1,excepted_endpoints,352
 wqe_cache_rev_b1,exceptions,18
-wqe_cache_rev_b1,hold_slack_ns,0.011654
+wqe_cache_rev_b1,hold_slack_ns,0.014544
 wqe_cache_rev_b1,max_delays_ns,11
-wqe_cache_rev_b1,pause_cells_added_moved,92
+wqe_cache_rev_b1,pause_cells_added_moved,113
 wqe_cache_rev_b1,period_ns,1
 wqe_cache_rev_b1,power_mw,333.629
-wqe_cache_rev_b1,setup_slack_ns,0.024106
+wqe_cache_rev_b1,setup_slack_ns,0.018758
 wqe_cache_rev_b1,synth_cells,12050
 wqe_cache_rev_b1,timed_endpoints,25286
-wqe_cache_rev_b1,wire_length_um,1.16715e+06
+wqe_cache_rev_b1,wire_length_um,1.1674e+06
 wqe_fetch,bench_consume_latency_max,7
 wqe_fetch,bench_credit_starved_cycles,726
 wqe_fetch,bench_cycles,32144
