@@ -337,7 +337,7 @@ and ECO scripts were run at full size, the change (the requirement, :doc:`plan`,
 patch plan with its RTL difference and the ECO plan) was read by a reader who had no part in it, hunting
 faults in the pause rule and the ECO. Rows PR-1 to PR-5 are the cases that the change request named,
 rows PR-6 to PR-10 are what the reading found, and rows PR-11 to PR-14 came from the trial runs on
-revision B1's misses after runs 42 and 44. The reading modelled the port cycle by cycle (300 random
+the misses of revisions A1 and B1 after runs 42, 44 and 45. The reading modelled the port cycle by cycle (300 random
 runs of 20,000 cycles with pause toggles, stalls and gaps) and found no read lost, duplicated or
 reordered, no ``rdreq_valid`` rising while paused and the stated bound holding, for the port logic as
 patched. It read but did not start the trial ECO runs, simulated no RTL or netlist and ran no B1 trial.
@@ -444,9 +444,10 @@ patched. It read but did not start the trial ECO runs, simulated no RTL or netli
        then keeps 11.2 ps (trial 43f). The repair still sizes ``rebuffer7655`` up for the new loads, so
        the net ahead of it is routed again in jogs and ``rdreq_ready`` kept 11.2 of revision B's 37.1 ps
        (release run 44). The routed repair now sizes only new cells and the base gates that the repair on
-       estimated wires sized (trial 45a), and B1 keeps 31.3 ps; the 5.8 ps that it loses stay open
-       (PR-14).
-     - Flat timing and interface margins of A1 and B1 (``runs/13_pause.rst``, 43a to 43h, 45a to 45h)
+       estimated wires sized (trial 45a), and B1 kept 31.3 ps in run 45. Since 30a235e no base gate is
+       sized and the net keeps its base wire: B1 keeps 33.3 ps (release run 46, PR-14).
+     - Flat timing and interface margins of A1 and B1 (``runs/13_pause.rst``, 43a to 43h, 45a to 45h,
+       46a to 46i)
    * - PR-12
      - The constraints count port delays from the register nearest the mean clock arrival
        (``at_mean_arrival``). A few picoseconds of clock change move that choice to another register,
@@ -470,16 +471,21 @@ patched. It read but did not start the trial ECO runs, simulated no RTL or netli
      - The ECO's routing holds every clock net that keeps its connections, with a routing blockage beside
        each segment on M4 and above of a net under the double-spacing rule while the router runs
        (``flow/wqe_cache/eco_pause/route.tcl``). Only the two joined leaves are rewired, and arrivals
-       stay within 1.9 and 2.2 ps of the bases (release run 45). The router still moves signal nets
-       around the 240 or so that it routes: sign-off counts 2,026 nets rerouted on A1 and 1,868 on B1
-       (2,178 and 2,208 in run 44).
+       stay within 1.6 and 1.7 ps of the bases (release run 46). The router still moves signal nets
+       around the new and taken-up nets that it routes: sign-off counts 2,065 nets rerouted on A1 and 2,162
+       on B1 (2,026 and 1,868 in run 45, 2,178 and 2,208 in run 44).
      - ECO check of clock wires and arrivals (``reports/eco_final.clocks``, trials 45b to 45e)
    * - PR-14
      - The new logic joins the ``rdreq_ready`` paths. On A1 the new AO32x1 before ``fetch_rdreq_ready``
-       is faster at FF than the gate it replaces, and the hold margin of the ``rdreq_ready`` input loses
-       5.5 ps while its setup loses 3.3 ps. On B1 the ready net after ``rebuffer7655`` gains the new gate
-       30 um from its other loads, and the setup margin loses 5.8 ps.
+       is faster at FF than the gate it replaces, and the hold margin of the ``rdreq_ready`` input lost
+       5.5 ps while its setup lost 3.3 ps (release run 45). On B1 the ready net after ``rebuffer7655``
+       gained the new gate 30 um from its other loads and was routed again, and the setup margin lost
+       5.8 ps.
      - medium
-     - None found: a slower gate, a buffer of its own or the gate in the replaced gate's place each moved
-       the loss to setup or made it larger (trials 45f to 45h). Both stay open in ``signoff/pending``.
-     - Interface margins of A1 and B1 (``runs/13_pause.rst``)
+     - The ECO holds every base gate and base net (30a235e): new loads far from a base net hang on a tap
+       buffer beside its driver, a base net that only gains or loses loads keeps its routed wire, and the
+       new cells on it keep their size on the routed database. A port that loses more than 2 ps of hold at
+       FF takes the new cells on its worst hold path back towards synthesis's threshold voltage while
+       their paths keep 15 ps at SS: A1's AO32x1 goes from SLVT to LVT. A1 keeps 80.1 of 84.1 ps of hold
+       and B1 33.3 of 37.1 ps of setup; no interface of either loses more than 4.0 ps (release run 46).
+     - Interface margins of A1 and B1 (``runs/13_pause.rst``, trials 46a to 46i, run 46)

@@ -101,17 +101,25 @@ scripts for both:
   new register joins the clock leaf and scan chain of a register beside it: ``rdreq_held`` beside
   ``rdreq_valid``, ahead of it in its chain, and ``pause_rd`` beside ``done_rdata[0]``. Only new cells
   are legalized, with every base cell locked.
-* ``repair.tcl`` buffers and sizes the new paths on estimated wires, with the base cells held, except the
-  gates that drive the patch's nets, which may be resized. New nets over 150 um go on M6 and M7.
+* ``repair.tcl`` first hangs the new loads of a base net that lie more than 10 um beyond its base pins on
+  a tap buffer beside its driver, then buffers and sizes the new paths on estimated wires with every base
+  gate and base net held: no base gate is sized or moved and no base net is buffered again, since that
+  changes the base paths and has the nets into a sized gate routed again (revision B1's ``_18497_`` and
+  ``rebuffer7655``, ``runs/13_pause.rst``). New nets over 150 um go on M6 and M7.
 * ``route.tcl`` routes the touched nets again and repairs once more on extracted wires, setup and then
-  hold to 20 ps. That repair sizes the new cells and the base gates that ``repair.tcl`` sized, and no other
-  base gate, since a base gate sized on the routed database has its input nets routed again (revision
-  B1's ``rebuffer7655``, ``runs/13_pause.rst``). While the router runs, every clock net that keeps its
-  connections is held: its wire stands as special wires, with a routing blockage beside each segment on
-  M4 and above of a net under the tree's double-spacing rule, so that the router neither moves it nor
-  lays a signal wire nearer than the rule allows; afterwards the same wire is attached again. Only the
-  two leaves that the new registers join are routed again. Held without the blockages, as tried for
-  revision B (above), the clock nets kept their wires but not their spacing.
+  hold to 20 ps. A base net that only gains loads, or loses those of removed cells, keeps its routed
+  wire, and the router joins the new pins to it; the new cells on such nets keep their size in that
+  repair and may change only their threshold voltage, which changes no pin. On the routed database, an
+  input port whose hold slack at FF is more than 2 ps under its base's (``reports/base.port_hold``,
+  written by ``patch.tcl``) takes the new cells on its worst hold path back towards synthesis's threshold
+  voltage, one flavor at a time, while their paths keep 15 ps of setup at SS: the repairs make new gates
+  faster for their setup margins, and on a port's path that takes hold margin from the chip top. While
+  the router runs, every clock net that keeps its connections is held: its wire stands as special wires,
+  with a routing blockage beside each segment on M4 and above of a net under the tree's double-spacing
+  rule, so that the router neither moves it nor lays a signal wire nearer than the rule allows;
+  afterwards the same wire is attached again. Only the two leaves that the new registers join are routed
+  again. Held without the blockages, as tried for revision B (above), the clock nets kept their wires but
+  not their spacing.
 * ``flow/scripts/final.tcl`` fills the rows and writes the database, DEF and netlist, and ``check.tcl``
   checks the final database against the base.
 
@@ -124,20 +132,23 @@ equal to the patched RTL with the partitions as black boxes.
 Cells, places and paths
 -----------------------
 
-Each revision adds 89 cells and moves 4 (release run 45, ``runs/13_pause.rst``): 61 copied from
-the synthesis and 28 buffers and delay cells of the repairs. ``runs/wqe_cache_rev_a1_eco.png`` and
-``runs/wqe_cache_rev_b1_eco.png`` (``make pause-pictures``) mark them on each top. The new registers stand
-beside the registers whose leaves they join: ``pause_rd`` with its origin at (148.6, 368.3) um beside
-``done_rdata[0]`` in the register block above the fetch partition, ``rdreq_held`` at (100.6, 92.3) um on
-A1 and (100.4, 92.3) um on B1 beside ``rdreq_valid`` in the west channel.
-The port logic sits beside the host read port registers (about x 101 to 114 um, y 38 to 92 um) and the
-register logic beside the register block. The five new nets over 150 um, the pause from the register
-block to the host read port about 330 um away among them, are laid on M6 and M7 over the partitions and
-buffered by the repair against the slew and capacitance limits; the other new nets take the layers the
-router gives them.
+Revision A1 adds 112 cells and B1 113, and neither moves or resizes a base cell (trial 46i and release
+run 46, ``runs/13_pause.rst``): 61 copied from the synthesis, 13 tap buffers and 38 (B1 39) buffers and
+delay cells of the repairs; 14 base gates that drove only the replaced logic are removed.
+``runs/wqe_cache_rev_a1_eco.png`` and ``runs/wqe_cache_rev_b1_eco.png`` (``make pause-pictures``) mark
+them on each top. The new registers stand beside the registers whose leaves they join: ``pause_rd``
+beside ``done_rdata[0]`` in the register block above the fetch partition, ``rdreq_held`` beside
+``rdreq_valid`` in the west channel. The port logic sits beside the host read port registers (about x 101
+to 114 um, y 38 to 92 um) and the register logic beside the register block. The five new nets over
+150 um, the pause from the register block to the host read port about 330 um away among them, are laid
+on M6 and M7 over the partitions and buffered by the repair against the slew and capacitance limits; the
+other new nets take the layers the router gives them. The tap buffers stand beside the base drivers of
+the 13 base nets whose new loads lie farther than 10 um beyond their pins, the inverted ready
+``_11188_`` among them; the base wires of the 79 base nets that only gain or lose loads are kept.
 
 The paths, flat on the final layouts at SS (setup) and FF (hold), each group's worst, with each
-revision's own constraints (``make pause-paths`` on the build of release run 45):
+revision's own constraints (``make pause-paths`` on the build of trial 46i, which release run 46 rebuilt
+byte for byte):
 
 .. list-table::
    :header-rows: 1
@@ -154,64 +165,66 @@ revision's own constraints (``make pause-paths`` on the build of release run 45)
      - B1 hold
    * - ``CTRL`` write to ``PAUSE_RD``
      - 
-     - 159.7 ps
+     - 86.8 ps
      - 
-     - 64.1 ps
+     - 61.4 ps
      - 
-     - 155.1 ps
+     - 121.6 ps
      - 
-     - 62.5 ps
+     - 60.3 ps
    * - ``PAUSE_RD`` to the host read port registers
      - 
-     - 325.5 ps
+     - 183.7 ps
      - 
-     - 213.6 ps
+     - 218.2 ps
      - 
-     - 332.1 ps
+     - 258.8 ps
      - 
-     - 222.7 ps
+     - 235.3 ps
    * - ``PAUSE_RD`` to the read data
      - 
-     - 304.8 ps
+     - 196.7 ps
      - 
-     - 107.9 ps
+     - 105.0 ps
      - 
-     - 332.5 ps
+     - 182.5 ps
      - 
-     - 106.7 ps
+     - 106.5 ps
    * - Next state of ``rdreq_valid``, ``rdreq_held``, ``fetch_rdreq_ready``
      - 95.6 ps
-     - 51.3 ps
+     - 24.8 ps
      - 62.1 ps
-     - 49.1 ps
+     - 51.9 ps
      - 90.2 ps
-     - 36.6 ps
+     - 18.6 ps
      - 62.2 ps
-     - 55.5 ps
+     - 51.5 ps
    * - Read data bits 0 and 1
      - 231.7 ps
-     - 304.8 ps
+     - 149.8 ps
      - 39.3 ps
-     - 44.2 ps
+     - 45.0 ps
      - 231.7 ps
-     - 320.2 ps
+     - 131.0 ps
      - 39.3 ps
-     - 44.2 ps
+     - 45.1 ps
    * - From ``rdreq_ready``
      - 24.7 ps
-     - 21.3 ps
+     - 22.8 ps
      - 84.1 ps
-     - 78.4 ps
+     - 79.8 ps
      - 37.1 ps
-     - 31.5 ps
+     - 33.5 ps
      - 82.1 ps
-     - 79.2 ps
+     - 79.0 ps
 
-The port's next state takes the pause and the held flag, so its setup falls from about 90 to 51 and 37
-ps; ``rdreq_ready``'s worst path, into the address and tag registers, is the base's own. Counted from the
-base's reference registers, as the 5 ps bound is judged (``doc/margins.rst``), revision B1 keeps 31.3 of
-revision B's 37.1 ps on that path and revision A1 78.6 of revision A's 84.1 ps of hold into
-``fetch_rdreq_ready``; both losses are beyond the bound (``signoff/pending``).
+The port's next state takes the pause and the held flag, so its setup falls from about 90 ps to 25 and
+19 ps, the least into ``fetch_rdreq_ready``, whose new AO32x1 the routing stage took back from SLVT to
+LVT for ``rdreq_ready``'s hold at FF (RVT, as synthesis made it, would leave it under the 15 ps kept).
+``rdreq_ready``'s worst setup path, into the address and tag registers, is the base's own. Counted from
+the base's reference registers, as the 5 ps bound is judged (``doc/margins.rst``), revision A1 keeps
+80.1 of revision A's 84.1 ps of ``rdreq_ready`` hold and B1 33.3 of revision B's 37.1 ps of its setup;
+every interface of both stays within the bound.
 
 Changes to the bench and model
 ------------------------------

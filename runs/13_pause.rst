@@ -180,13 +180,76 @@ Run  Result                                         Cause and change that follow
                                                     10 ps. Not kept.
 ===  =============================================  ========================================================
 
-Both remaining losses are on the ``rdreq_ready`` paths that the new logic joins. On A1 the hold path to
-``fetch_rdreq_ready`` runs through the new AO32x1 after ``rebuffer7655``, 23.3 ps at FF where the base's
-OA211x2 took 31.2 ps, and the data pin's slower slew lowers the register's hold time by 1.0 ps; its setup
-at SS keeps 21.4 of revision A's 24.7 ps, so the new gate trades 3.3 ps of setup for 5.5 ps of hold on the
-same input (45g, 45h). On B1 the ready net after ``rebuffer7655`` gains the new gate 30 um from its other
-loads and is routed again: the AND2x4 after it takes 2.6 ps more, and the clocks of the reference and
-capturing registers arrive 2.1 and 1.2 ps later than on revision B, through the trunk's new neighbours.
+After these trials, in run 45, both remaining losses were on the ``rdreq_ready`` paths that the new logic
+joins. On A1 the hold path to ``fetch_rdreq_ready`` ran through the new AO32x1 after ``rebuffer7655``,
+23.3 ps at FF where the base's OA211x2 took 31.2 ps, and the data pin's slower slew lowered the register's
+hold time by 1.0 ps; its setup at SS kept 21.4 of revision A's 24.7 ps, so the new gate traded 3.3 ps of
+setup for 5.5 ps of hold on the same input (45g, 45h). On B1 the ready net after ``rebuffer7655`` gained
+the new gate 30 um from its other loads and was routed again: the AND2x4 after it took 2.6 ps more, and
+the clocks of the reference and capturing registers arrived 2.1 and 1.2 ps later than on revision B,
+through the trunk's new neighbours.
+
+Trials on the base nets and port hold
+-------------------------------------
+
+Trials 46a to 46i ran the ECO stages of both revisions and their own checks on the build of release run
+45, each from the paths of the trial before it. 46i was kept (30a235e), and run 46 is the release run on
+it (``runs/14_release.rst``). Losses are against the base's margins, counted from the base's reference
+registers.
+
+===  =============================================  ========================================================
+Run  Result                                         Cause and change that followed
+===  =============================================  ========================================================
+46a  A1 loses 5.0 ps of ``rdreq_ready`` hold; B1    Power recovery after the setup repair, and each base
+     12.7 ps of ``rdreq_ready`` setup and 12.8 ps   net routed again kept on M6 and M7 where its base wire
+     of the completion inputs'                      ran mostly there. The ready net after ``rebuffer7655``
+                                                    came back as a staircase of M7 and M6 (56 um, 16.9 fF
+                                                    with ``_18497_`` sized to INVx4), and the completion
+                                                    inputs' nets gained neighbours. Power recovery left the
+                                                    AO32x1 SLVT. Not kept.
+46b  B1 ``rdreq_ready`` setup 2.6 ps                The placement repair held every base gate, and the
+                                                    routing kept the wire of each base net that only gains
+                                                    loads or loses those of removed cells. The inverter
+                                                    ``_18497_``, held at INVx1, then drove the 77 um new
+                                                    wire to the pause logic (120 ps). Not kept as it was.
+46c  B1 loses 6.6 ps of ``rdreq_ready`` setup, A1   With 46b, new loads more than 10 um beyond a base
+     9.0 ps of its hold                             net's pins hang on a tap buffer beside its driver (13
+                                                    taps). The ready net keeps its wire; the tap net of
+                                                    ``_11188_`` runs beside the AO33x2 output on the
+                                                    ``rdreq_tag`` path (+0.5 fF). On A1 the routed repair
+                                                    buffered the ready net again (``rebuffer76932`` took
+                                                    four base loads), so the AO32x1 saw a lighter net.
+46d  B1 loses 5.1 ps of setup, A1 6.7 ps of hold    With 46c, no base net is buffered again, and each new
+                                                    cell whose own worst hold path at FF starts at a port
+                                                    steps back towards synthesis's threshold voltage while
+                                                    its paths keep 30 ps at SS. The AO32x1's worst hold
+                                                    path starts at a register, so it was not taken.
+46e  B1 loses 5.4 ps of setup, A1 6.7 ps of hold    Any hold path from an input port qualifies. The routed
+                                                    repair sized the AO32x1 (x2), so the ready net was
+                                                    routed again (M5, 29 um); the step back was refused,
+                                                    its paths short of 30 ps on the wires before the last
+                                                    routing.
+46f  A1 passes (hold 80.1 ps, 4.0 lost); B1 loses   New cells on base nets keep their size in the routed
+     5.4 ps on a new path                           repair; the step back keeps 20 ps. B1's worst
+                                                    ``rdreq_ready`` path is now the pause's, through the
+                                                    tap buffer and two LVT gates into ``rdreq_valid``,
+                                                    which the routed repair could no longer change.
+46g  A1 flat setup 3.6 ps, hold 6.5 ps lost; B1     A pass of threshold voltage swaps alone on the new
+     hold 5.7 ps lost                               cells on base nets, and the step back only for a port
+                                                    that lost more than 2 ps of hold against the base. The
+                                                    step back still ran before the last routing: on its
+                                                    wires it refused the AO32x1, and the routing differed
+                                                    (a base net on a ``cpl_fifo`` to bank path, 57 to
+                                                    86 um).
+46h  A1 passes; B1 loses 3.8 ps of setup and 5.7    The step back runs on the routed database, on
+     ps of hold                                     extracted wires, along the port's worst hold path, one
+                                                    cell and one flavor at a time; a swap between flavors
+                                                    changes no pin. B1's AO32x1 stayed SLVT: LVT left its
+                                                    paths 19.7 ps, under the 20 ps kept.
+46i  A1 and B1 pass every own check: at most 4.0    The step back keeps 15 ps: the 10 ps of the flat check
+     and 3.8 ps lost                                and 5 ps for the difference between the stage's timing,
+                                                    with the partitions' views, and flat timing. Kept.
+===  =============================================  ========================================================
 
 What the ECO changed
 --------------------
@@ -197,16 +260,20 @@ The patch of both revisions changes the next state of ``rdreq_valid``, ``fetch_r
 ``rdreq_valid`` on ``clknet_leaf_11_clk``, ahead of it in chain 22, and ``pause_rd`` beside
 ``done_rdata[0]`` on ``clknet_leaf_37_clk``, ahead of it in chain 25. The hand-off scan chain map lists
 both. A changed register's cone taps each base signal where its base logic did, so a signal that two
-cones read at different places is copied once for each. The repairs add buffers on the new nets and
-resize the base gates that drive them.
+cones read at different places is copied once for each. Since 30a235e the repairs add buffers on the new
+nets only: no base gate is sized or moved and no base net buffered again, new loads far from a base net
+take a tap buffer beside its driver, and a base net that only gains or loses loads keeps its wire. Until
+then the repairs resized the base gates that drive the new nets.
 
-Counts against each base (``reports/eco_final.eco``, and sign-off's frozen check), in release run 45,
-in run 44 before the routing held the clock wires and the routed repair the base sizes, and in run 41
-before the tap change:
+Counts against each base (``reports/eco_final.eco``, and sign-off's frozen check), in release run 46,
+in run 45 before the ECO held the base gates and nets, in run 44 before the routing held the clock wires
+and the routed repair the base sizes, and in run 41 before the tap change:
 
 ========  =====  =====  ===============  =======  =======  ================================  ======
 Revision  Added  Moved  Added and moved  Resized  Removed  Clock arrivals against base       Run
 ========  =====  =====  ===============  =======  =======  ================================  ======
+A1        112    0      112 (of 300)     0        14       within 1.6 ps, 2.7 ps on leaves    46
+B1        113    0      113 (of 300)     0        14       within 1.7 ps, 2.7 ps on leaves    46
 A1        89     4      93 (of 300)      14       14       within 2.2 ps, 3.3 ps on leaves    45
 B1        89     4      93 (of 300)      14       14       within 1.9 ps, 2.7 ps on leaves    45
 A1        88     4      92 (of 300)      15       14       within 2.6 ps, 3.2 ps on leaves    44
@@ -226,25 +293,25 @@ Results
 
 Both ECO netlists are equivalent to the patched RTL (``make equivalence-wqe_cache_rev_a1``, ``-rev_b1``,
 EQUIVALENT), and revision A's final netlist against the patched RTL is not (NOT-EQUIVALENT), as it must
-be. Sign-off gives A1 +21.0 ps of setup at SS and +16.7 ps of hold at FF, B1 +20.0 ps and +14.5 ps (run 44:
-+22.2 and +16.2 ps, +24.1 and +11.7 ps). The own checks, in release runs 45 and 44; the margins of run 45
-count from the base's reference registers, those of run 44 from the revision's own:
+be. Sign-off gives A1 +22.4 ps of setup at SS and +16.4 ps of hold at FF, B1 +18.8 ps and +14.5 ps (run 45:
++21.0 and +16.7 ps, +20.0 and +14.5 ps). The own checks, in release runs 46 and 45, with the margins
+counted from the base's reference registers:
 
 =========================================  ==================  ==================  ==================
-Check                                      Revision A1         Revision B1         B1 in run 44
+Check                                      Revision A1         Revision B1         A1 / B1 in run 45
 =========================================  ==================  ==================  ==================
-Flat setup at SS, func (at least 10 ps)    +14.6 ps            +14.6 ps            +11.2 ps
-Flat hold at FF, func                      +10.1 ps            +10.1 ps            +10.1 ps
-``clk`` skew across the hierarchy (SS/FF)  63.2 / 68.6 ps      62.4 / 69.6 ps      64.9 / 71.5 ps
+Flat setup at SS, func (at least 10 ps)    +14.6 ps            +14.6 ps            +14.6 / +14.6 ps
+Flat hold at FF, func                      +10.1 ps            +10.1 ps            +10.1 / +10.1 ps
+``clk`` skew across the hierarchy (SS/FF)  63.3 / 68.5 ps      62.4 / 69.6 ps      63.2 / 68.6, 62.4 / 69.6
 Scan shift                                 28 chains pass      28 chains pass      28 chains pass
 Four states from X on the gates            no control unknown  no control unknown  no control unknown
-Interface margins against the base         one beyond 5 ps     one beyond 5 ps     two beyond 5 ps
+Most margin lost against the base          4.0 ps              3.8 ps              5.5 / 5.8 ps
 LEF abstract against the base              equal               equal               equal
 =========================================  ==================  ==================  ==================
 
-Revision A1 passed every own check in run 44. Each revision's one miss stands in ``signoff/pending``:
-A1's ``rdreq_ready`` hold at FF keeps 78.6 of revision A's 84.1 ps, and B1's ``rdreq_ready`` setup at SS
-31.3 of revision B's 37.1 ps (the paths under *Trials on the routing and the margins*; PR-14 in
-``doc/design_review.rst``). The routing now keeps every clock wire of the base but the joined leaves,
-and the routed repair keeps the base gates' sizes, which took B1's ``rdreq_ready`` loss from 25.9 to
-5.8 ps.
+Every own check of both revisions passes in run 46, and ``signoff/pending`` is empty. A1's largest loss
+is ``rdreq_ready``'s hold at FF, 80.1 of revision A's 84.1 ps, through the new AO32x1, now LVT, ahead of
+``fetch_rdreq_ready``; B1's is ``rdreq_ready``'s setup at SS, 33.3 of revision B's 37.1 ps, where the
+ready net after ``rebuffer7655`` keeps its base wire with a branch to the new gate (PR-14 in
+``doc/design_review.rst``). The next losses are B1's completion inputs (setup 27.2 of 30.9 ps, 3.7 ps)
+and ``rdreq_ready``'s hold on B1 (78.8 of 82.1 ps, 3.3 ps).

@@ -92,8 +92,8 @@ The GDS, DEF and netlist of revisions A and B and of both partitions are byte fo
 and so are revision A1's and B1's those of trial 43f. Trials 45a to 45h then ran on this build
 (``runs/13_pause.rst``).
 
-Run 45: release 1.1
--------------------
+Run 45: the second release run
+------------------------------
 
 Run 45 is the same run on a clean clone of 6f34596, whose A1 and B1 routing holds every clock wire but
 the joined leaves' and whose routed repair keeps the base gates' sizes (e61caca), and whose margins of A1
@@ -162,3 +162,76 @@ Chip-top timing                        both corners pass
 The GDS, DEF and netlist of revisions A and B and of both partitions are byte for byte those of runs 42
 and 44, and revision A1's and B1's those of trial 45e. The A1 and B1 records of ``runs/signoff.csv``
 (1aad13b) stayed in range, so they were not renewed.
+
+Run 46: release 1.1
+-------------------
+
+Run 46 is the same run on a clean clone of 350671f, whose A1 and B1 ECO holds every base gate and base
+net, keeps the wires of the base nets that only gain or lose loads and takes new gates on a port's hold
+path back towards synthesis's threshold voltage (30a235e), and whose A1 and B1 records were renewed for it
+(350671f). It took 1 hour 38 minutes and ended with::
+
+  sign-off: 28 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 12 12 40
+
+   * - Level
+     - Verdict
+     - Setup, SS
+     - Hold, FF
+     - Other figures
+   * - ``wqe_bank``
+     - SIGNOFF PASS, 28 checks
+     - +43.7 ps
+     - +8.5 ps
+     - record 26 of 26 in range
+   * - ``wqe_fetch``
+     - SIGNOFF PASS, 28 checks
+     - +11.7 ps
+     - +10.5 ps
+     - record 26 of 26 in range
+   * - ``wqe_cache`` (revision A)
+     - SIGNOFF PASS, 30 checks
+     - +24.1 ps
+     - +16.4 ps
+     - levels 2 of 2, goals 4 of 4, record in range
+   * - ``wqe_cache_rev_b``
+     - SIGNOFF PASS, 31 checks
+     - +24.1 ps
+     - +13.8 ps
+     - frozen, goals (409 of 1,500 added or moved), record in range
+   * - ``wqe_cache_rev_a1``
+     - SIGNOFF PASS, 31 checks
+     - +22.4 ps
+     - +16.4 ps
+     - frozen 6 of 6, goals (112 of 300 added or moved), record in range
+   * - ``wqe_cache_rev_b1``
+     - SIGNOFF PASS, 31 checks
+     - +18.8 ps
+     - +14.5 ps
+     - frozen 6 of 6, goals (113 of 300 added or moved), record in range
+
+Every own check passed, each with its failing case:
+
+=====================================  ============================================================
+Check                                  Result
+=====================================  ============================================================
+Flat timing, A / B                     func +14.6 ps setup at SS, +10.1 ps hold at FF, both
+Flat timing, A1 / B1                   +14.6 / +10.1 ps, both
+``clk`` skew                           A 64.0 / 69.7, B 63.6 / 70.6, A1 63.3 / 68.5, B1 62.4 / 69.6 ps at SS / FF
+Equivalence                            revision B, A1 and B1 EQUIVALENT
+Scan shift, four-state                 all 28 chains of each top revision; no control output unknown
+Interface margins                      A, B, A1, B1 and the case with a missing reference register
+Targets, A / B                         every target passes
+Targets, A1                            every target passes; at most 4.0 ps of a margin lost against A (``rdreq_ready`` hold at FF, 80.1 ps left)
+Targets, B1                            every target passes; at most 3.8 ps lost against B (``rdreq_ready`` setup at SS, 33.3 ps left)
+Hand-off                               four revisions; LEF abstracts of A1 and B1 equal those of A and B
+Chip-top timing                        both corners pass
+=====================================  ============================================================
+
+The GDS, DEF and netlist of revisions A and B and of both partitions are byte for byte those of runs 42,
+44 and 45, and revision A1's and B1's those of trial 46i, whose records 350671f wrote with ``make
+signoff-wqe_cache_rev_a1 SIGNOFF_FLAGS=--record`` and ``-rev_b1`` (both SIGNOFF PASS, 30 checks and the
+record written). ``runs/signoff_wqe_cache_rev_a1.txt`` and ``-rev_b1.txt`` are this run's excerpts.

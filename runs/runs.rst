@@ -97,8 +97,16 @@ Run  Level      Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Are
 45   wqe_fetch  sign-off       +11.7     0         +10.5      0         0    24,525      57,305  2026-12-21  6f34596  ``14_release.rst``
 45   wqe_cache  sign-off       +24.1     0         +16.4      0         0    115,379     54,251  2026-12-21  6f34596  ``14_release.rst``
 45   rev B      sign-off       +24.1     0         +13.8      0         0    115,379     54,263  2026-12-21  6f34596  ``14_release.rst``
-45   rev A1     sign-off       +21.0     0         +16.7      0         0    115,379     54,326  2026-12-21  6f34596  ``signoff_wqe_cache_rev_a1.txt``
-45   rev B1     sign-off       +20.0     0         +14.5      0         0    115,379     54,338  2026-12-21  6f34596  ``signoff_wqe_cache_rev_b1.txt``
+45   rev A1     sign-off       +21.0     0         +16.7      0         0    115,379     54,326  2026-12-21  6f34596  ``14_release.rst``
+45   rev B1     sign-off       +20.0     0         +14.5      0         0    115,379     54,338  2026-12-21  6f34596  ``14_release.rst``
+46i  rev A1     eco check      +27.1     0         +18.9      0         0    115,379     54,349  2026-12-22  30a235e  ``13_pause.rst``
+46i  rev B1     eco check      +19.3     0         +15.6      0         0    115,379     54,362  2026-12-22  30a235e  ``13_pause.rst``
+46   wqe_bank   sign-off       +43.7     0         +8.5       0         0    15,768      18,713  2026-12-22  350671f  ``14_release.rst``
+46   wqe_fetch  sign-off       +11.7     0         +10.5      0         0    24,525      57,305  2026-12-22  350671f  ``14_release.rst``
+46   wqe_cache  sign-off       +24.1     0         +16.4      0         0    115,379     54,251  2026-12-22  350671f  ``14_release.rst``
+46   rev B      sign-off       +24.1     0         +13.8      0         0    115,379     54,263  2026-12-22  350671f  ``14_release.rst``
+46   rev A1     sign-off       +22.4     0         +16.4      0         0    115,379     54,349  2026-12-22  350671f  ``signoff_wqe_cache_rev_a1.txt``
+46   rev B1     sign-off       +18.8     0         +14.5      0         0    115,379     54,362  2026-12-22  350671f  ``signoff_wqe_cache_rev_b1.txt``
 ===  =========  =============  ========  ========  =========  ========  ===  ==========  ======  ==========  =======  ==========================
 
 From run 12 on, the partitions go through the clock tree, routing and fill. Their figures are at
@@ -124,7 +132,7 @@ top's sign-off failed the slew limit and was stopped before its DRC. Run 34 adds
 stage to that build and signs the top off again, and run 35 is revision B's ECO on it, with its own
 sign-off configuration. Run 36 signs the partitions off again on the same build with the GDS streamed
 without timestamps, and run 37 signs the top and revision B off on those partition runs, both to the
-record. Run 38 is release 1.0, ``make signoff`` on a clean clone of 33efa97, with the release bars. Run 39 repeats it on a clean clone of e01f182, whose later commits change only documents and messages. Runs 40 are the trial ECOs of revisions A1 and B1 on release 1.0's build (figures of the router's extraction at the ECO's last check, run 40g), and run 41 their sign-off with the scripts of that time (``13_pause.rst``). Run 42 is ``make signoff`` on a clean clone of 3ab1263, the state of run 41; runs 43a to 43h are trials on revision B1's misses on its build, of which 43f was kept (figures of the router's extraction at the ECO's last check); run 44 is the first release run of release 1.1, ``make signoff`` on a clean clone of a915e59; runs 45a to 45h are trials on its build, of which 45a and 45e were kept (figures of the router's extraction at the ECO's last check, 45e); run 45 is release 1.1, ``make signoff`` on a clean clone of 6f34596 (``14_release.rst``). Their cells count the top's own instances, taps included and fill left out.
+record. Run 38 is release 1.0, ``make signoff`` on a clean clone of 33efa97, with the release bars. Run 39 repeats it on a clean clone of e01f182, whose later commits change only documents and messages. Runs 40 are the trial ECOs of revisions A1 and B1 on release 1.0's build (figures of the router's extraction at the ECO's last check, run 40g), and run 41 their sign-off with the scripts of that time (``13_pause.rst``). Run 42 is ``make signoff`` on a clean clone of 3ab1263, the state of run 41; runs 43a to 43h are trials on revision B1's misses on its build, of which 43f was kept (figures of the router's extraction at the ECO's last check); run 44 is the first release run of release 1.1, ``make signoff`` on a clean clone of a915e59; runs 45a to 45h are trials on its build, of which 45a and 45e were kept (figures of the router's extraction at the ECO's last check, 45e); run 45 is the second release run of release 1.1, ``make signoff`` on a clean clone of 6f34596; runs 46a to 46i are trials on its build, of which 46i was kept (figures of the router's extraction at the ECO's last check); run 46 is release 1.1, ``make signoff`` on a clean clone of 350671f (``14_release.rst``). Their cells count the top's own instances, taps included and fill left out.
 DRC is the router's marker count, and sign-off's deck passed every run from 22 on.
 
 Run 8 stopped at the floorplan on the reset synchronizers' first stages, which the timer lists as

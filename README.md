@@ -21,17 +21,17 @@ in [runs/](runs/runs.rst); the routed pictures are `runs/LEVEL_routed.png`.
 
 ## Status
 
-Release 1.1 is commit 6f34596. One `make signoff` on a clean clone of it, with an empty build folder,
-rebuilt revision A, revision B's ECO and the A1 and B1 ECOs to GDS and ended with `sign-off: 26 passed,
-2 failed` (run 45, [runs/14_release.rst](runs/14_release.rst)). The two failures are the target checks
-of revisions A1 and B1: each loses just over 5 ps of one interface margin, below. A first release run on
-a915e59 (run 44) ended with 27 passed, 1 failed: there revision B1 lost 25.9 ps of `rdreq_ready` setup
-and 5.6 ps of `db_ready` hold, and revision A1 kept 79.4 of 84.1 ps of `rdreq_ready` hold counted from
-its own reference register. The commits since hold the clock wires and the base gates' sizes in the
-ECO's routing and count the revisions' margins from their bases' reference registers; those after
-6f34596 add `make pause-pictures` and the notes. Release 1.0 was commit 33efa97 (run 38,
-[runs/12_release.rst](runs/12_release.rst)): revisions A and B, `sign-off: 18 passed, 0 failed`;
-release 1.1 rebuilds them with the same figures.
+Release 1.1 is commit 350671f. One `make signoff` on a clean clone of it, with an empty build folder,
+rebuilt revision A, revision B's ECO and the A1 and B1 ECOs to GDS and ended with `sign-off: 28 passed,
+0 failed` (run 46, [runs/14_release.rst](runs/14_release.rst)). Two earlier release runs of release 1.1
+failed the target checks of revisions A1 and B1: run 45 on 6f34596 (26 passed, 2 failed), where A1 lost
+5.5 ps of revision A's `rdreq_ready` hold and B1 5.8 ps of revision B's `rdreq_ready` setup, and run 44
+on a915e59 (27 passed, 1 failed). Since then the ECO holds every base gate and base net, keeps the wires
+of the base nets that gain loads, and takes new gates on a port's hold path back towards synthesis's
+threshold voltage (30a235e), and the A1 and B1 sign-off records were written anew (350671f); the
+commits after 350671f change only notes and pictures. Release 1.0
+was commit 33efa97 (run 38, [runs/12_release.rst](runs/12_release.rst)): revisions A and B, `sign-off:
+18 passed, 0 failed`; release 1.1 rebuilds them with the same figures.
 
 - `wqe_bank`, `wqe_fetch` and the four top revisions end in SIGNOFF PASS with the release bars, each
   record in range ([runs/signoff_wqe_bank.txt](runs/signoff_wqe_bank.txt),
@@ -42,21 +42,20 @@ release 1.1 rebuilds them with the same figures.
   [runs/signoff_wqe_cache_rev_b1.txt](runs/signoff_wqe_cache_rev_b1.txt)). The top passes 30 checks,
   levels and its outline goal among them; revision B 31, frozen, its 550 ps budgets and its ECO size
   among them; revisions A1 and B1 31 each, with their frozen clock tree, pins and outline and the goal of
-  at most 300 cells added or moved (93 each).
+  at most 300 cells added or moved (112 and 113).
 - Revisions A1 and B1 are built by `make` as functional ECOs of revisions A and B, whose finals they
-  leave as built, and both ECO netlists are proved equal to the patched RTL. The ECO's routing keeps
-  every clock wire of the base but the two leaves that the new registers join. The bench passes on the
-  patched copy with the pause runs ([eco/README.rst](eco/README.rst)); `runs/wqe_cache_rev_a1_eco.png`
-  and `runs/wqe_cache_rev_b1_eco.png` mark the ECO's cells on each top.
-- The project's own checks pass for revisions A and B: flat timing and `clk` skew across the
+  leave as built, and both ECO netlists are proved equal to the patched RTL. The ECO sizes, moves and
+  buffers no base cell or net, and its routing keeps every clock wire of the base but the two leaves that
+  the new registers join. The bench passes on the patched copy with the pause runs
+  ([eco/README.rst](eco/README.rst)); `runs/wqe_cache_rev_a1_eco.png` and
+  `runs/wqe_cache_rev_b1_eco.png` mark the ECO's cells on each top.
+- The project's own checks pass for all four revisions: flat timing and `clk` skew across the
   hierarchy, the scan shift through every chain, the four-state runs, the floorplan and target checks,
-  revision B's pin locations and instance count, the equivalence proofs, the interface margins and the
-  chip-top timing on the hand-off views.
-- Revisions A1 and B1 pass all own checks but one interface margin each: both keep 14.6 ps of flat
-  setup at SS (at least 10 ps asked), but A1 loses 5.5 ps of revision A's `rdreq_ready` hold at FF (78.6
-  ps left) and B1 5.8 ps of revision B's `rdreq_ready` setup at SS (31.3 ps left), where 5 ps may go.
-  Both stand in `signoff/pending` with their causes ([runs/13_pause.rst](runs/13_pause.rst)), so the
-  revisions' own checks are not met.
+  revision B's and B1's pin locations and instance counts, the equivalence proofs, the interface margins
+  and the chip-top timing on the hand-off views. Revisions A1 and B1 keep 14.6 ps of flat setup at SS
+  (at least 10 ps asked), and no interface of either loses more than 5 ps of its base's margin: A1 loses
+  at most 4.0 ps (`rdreq_ready` hold at FF, 80.1 of 84.1 ps), B1 at most 3.8 ps (`rdreq_ready` setup at
+  SS, 33.3 of 37.1 ps). `signoff/pending` is empty.
 - `make handoff` built the four revisions' hand-off in the same run; the LEF abstracts of A1 and B1
   equal those of A and B.
 
@@ -76,7 +75,7 @@ other estimates in each report.
 
 ## Targets and measured figures
 
-The figures come from release 1.1, run 45 on commit 6f34596 ([runs/14_release.rst](runs/14_release.rst)).
+The figures come from release 1.1, run 46 on commit 350671f ([runs/14_release.rst](runs/14_release.rst)).
 Those of revisions A and B equal release 1.0's (run 38 on 33efa97, [runs/12_release.rst](runs/12_release.rst)),
 whose layouts are byte for byte those of runs 33 to 37 ([runs/10_closure.rst](runs/10_closure.rst),
 [runs/11_rev_b.rst](runs/11_rev_b.rst)); revisions A1 and B1 are described in
@@ -84,12 +83,12 @@ whose layouts are byte for byte those of runs 33 to 37 ([runs/10_closure.rst](ru
 
 | Target | Specification | Revision A | Revision B | Revisions A1 / B1 | Source |
 |---|---|---|---| --- |---|
-| Core clock, routed and extracted, 5% OCV | 1.0 GHz, no negative slack at SS, TT, FF in both modes | bank +43.7 ps setup, +8.5 ps hold; fetch +11.7 ps, +10.5 ps; top +24.1 ps, +16.4 ps | top +24.1 ps, +13.8 ps (partitions as A) | A1 +21.0 ps setup, +16.7 ps hold; B1 +20.0 ps, +14.5 ps (partitions as A) | sign-off of each level |
+| Core clock, routed and extracted, 5% OCV | 1.0 GHz, no negative slack at SS, TT, FF in both modes | bank +43.7 ps setup, +8.5 ps hold; fetch +11.7 ps, +10.5 ps; top +24.1 ps, +16.4 ps | top +24.1 ps, +13.8 ps (partitions as A) | A1 +22.4 ps setup, +16.4 ps hold; B1 +18.8 ps, +14.5 ps (partitions as A) | sign-off of each level |
 | Flat timing across the hierarchy | no negative slack in func and shift at SS and FF | +14.6 ps setup at SS, +10.1 ps hold at FF; shift +5,296 ps, +10.1 ps | +14.6 ps, +10.1 ps; shift +5,296 ps, +10.1 ps | A1 +14.6 ps, +10.1 ps; B1 +14.6 ps, +10.1 ps (both at least their own 10 ps) | `make flat-timing`, `flat-timing-rev_b` |
-| Clock skew of `clk` across the hierarchy | at most 100 ps | 64.0 ps at SS, 69.7 ps at FF over 26,411 clock pins | 63.6 ps, 70.6 ps | A1 63.2 ps, 68.6 ps; B1 62.4 ps, 69.6 ps | flat timing |
-| I/O budgets | 400, 400, 450, 400, 450 ps and 1.0 ns; revision B 550 ps on completion inputs and host read outputs | every interface met, worst +24.7 ps setup (`rdreq_ready`) and +16.8 ps hold (`scan_out`) | completion inputs +30.9 ps, host read outputs +68.9 ps at 550 ps; worst hold +14.4 ps | every interface met; against their bases, A1 loses 5.5 ps of A's `rdreq_ready` hold (78.6 ps left) and B1 5.8 ps of B's `rdreq_ready` setup (31.3 ps left), every other interface within 5 ps, see Status | [doc/margins.rst](doc/margins.rst) |
+| Clock skew of `clk` across the hierarchy | at most 100 ps | 64.0 ps at SS, 69.7 ps at FF over 26,411 clock pins | 63.6 ps, 70.6 ps | A1 63.3 ps, 68.5 ps; B1 62.4 ps, 69.6 ps | flat timing |
+| I/O budgets | 400, 400, 450, 400, 450 ps and 1.0 ns; revision B 550 ps on completion inputs and host read outputs | every interface met, worst +24.7 ps setup (`rdreq_ready`) and +16.8 ps hold (`scan_out`) | completion inputs +30.9 ps, host read outputs +68.9 ps at 550 ps; worst hold +14.4 ps | every interface met, each within 5 ps of its base's margin: A1 loses at most 4.0 ps (`rdreq_ready` hold, 80.1 ps left), B1 at most 3.8 ps (`rdreq_ready` setup, 33.3 ps left) | [doc/margins.rst](doc/margins.rst) |
 | Host read pins (revision B) | southern quarter of the west edge, every other pin unchanged | 180.5 to 186.2 um | 80.6 to 86.2 um (quarter ends at 98.1 um), order kept, 0 other pins changed | A1 as A, B1 as B | `make check-targets-rev_b` |
-| ECO size | revision B at most 1,500 added or moved, none in a bank, no clock cell changed; revisions A1 and B1 at most 300 each | | 266 added, 143 moved (409); 454 resized, 254 removed; 0 clock cells, 0 partition cells | A1 89 added, 4 moved (93 of 300); B1 89 and 4 (93); 0 clock cells, 2 new registers on existing leaves | sign-off frozen and goals, `check-targets-rev_b` |
+| ECO size | revision B at most 1,500 added or moved, none in a bank, no clock cell changed; revisions A1 and B1 at most 300 each | | 266 added, 143 moved (409); 454 resized, 254 removed; 0 clock cells, 0 partition cells | A1 112 added, 0 moved (112 of 300); B1 113 and 0 (113); 0 resized, 14 removed; 0 clock cells, 2 new registers on existing leaves | sign-off frozen and goals, `check-targets-rev_b` |
 | Fixed consume latency | at most 8 cycles | 7 on every request of every run | same RTL | 7 on every request | bench `consume_latency_max` |
 | Descriptor fetch, full groups | 13.0 bytes per cycle (13.6 GB/s planned) | 13.01 bytes per cycle | same RTL | 13.01 bytes per cycle | bench `test=workload` |
 | Hits on resident lines | 0.99 lines per cycle | 1.00 | same RTL | 1.00 | bench `test=workload` |
@@ -97,7 +96,7 @@ whose layouts are byte for byte those of runs 33 to 37 ([runs/10_closure.rst](ru
 | Utilization at final | bank 52%, fetch 54% (within 2 points) | bank 53.5%, fetch 53.8% | partitions as A | partitions as A | sign-off placement, `check_targets.py` |
 | Outline | about 1.3 times as tall as wide; die at most 118,400 um2 | 301.698 x 392.310 um, 1.30, 118,359 um2 | unchanged (frozen) | unchanged (frozen) | sign-off goals, `check_targets.py aspect` |
 | Channels between partitions | at most 12 um | 11.970 to 11.988 um | same | same | `check_targets.py channels` |
-| SLVT share of cells | at most 32% | top 7.3%, bank 12.9%, fetch 8.5%, 10.0% over the hierarchy | top 7.6%, 10.1% over the hierarchy | A1 top 7.3%, B1 7.7%; 10.0% and 10.1% over the hierarchy | `check_targets.py slvt` |
+| SLVT share of cells | at most 32% | top 7.3%, bank 12.9%, fetch 8.5%, 10.0% over the hierarchy | top 7.6%, 10.1% over the hierarchy | A1 top 7.3%, B1 7.6%; 10.0% and 10.1% over the hierarchy | `check_targets.py slvt` |
 | Static IR drop | 3% per rail, 1.5% top and 1.5% each partition | top 0.46%, bank 0.58%, fetch 0.12% | top 0.46% | sign-off `ir` passes on both | sign-off `ir` |
 | Coverage | 90% of lines and branches | 99.4% lines (1,595 of 1,605), 98.9% branches (620 of 627) | same | 99.4% lines (1,601 of 1,611), 98.9% branches (624 of 631) | sign-off `coverage` of the top |
 | Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 20 of 20; bank 27 of 30, 16 of 20; fetch 27 of 30, 18 of 20 | top 30 of 30, 20 of 20 | top 30 of 30, 20 of 20 | sign-off `mutants` |
