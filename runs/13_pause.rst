@@ -315,3 +315,16 @@ is ``rdreq_ready``'s hold at FF, 80.1 of revision A's 84.1 ps, through the new A
 ready net after ``rebuffer7655`` keeps its base wire with a branch to the new gate (PR-14 in
 ``doc/design_review.rst``). The next losses are B1's completion inputs (setup 27.2 of 30.9 ps, 3.7 ps)
 and ``rdreq_ready``'s hold on B1 (78.8 of 82.1 ps, 3.3 ps).
+
+Weaknesses that stand, none failing a check:
+
+* What is left under the 5 ps bound is thin: 1.0 ps on A1's ``rdreq_ready`` hold and 1.2 ps on B1's
+  ``rdreq_ready`` setup. The router's result moves with any change of its input (trial 46g routed a base
+  net of a ``cpl_fifo`` to bank path again, 57 to 86 um, and A1's flat setup fell to 3.6 ps), so a later
+  ECO on these tops has to be judged on trial runs of its own.
+* The pause's port path into ``fetch_rdreq_ready`` keeps 24.8 ps (A1) and 18.6 ps (B1) of flat setup at
+  SS, against about 90 ps on A and B, since its AO32x1 is LVT for the port's hold at FF.
+* A kept base wire that led to a removed cell's pin stays as a stub. The router reported no violation and
+  sign-off's DRC and LVS pass, but no check of the project looks for such stubs.
+* The tap reach of 10 um, the 2 ps of hold loss that starts the step back and the 15 ps that it keeps
+  come from trials 46c to 46i (``flow/wqe_cache/eco_pause/settings.tcl``).
