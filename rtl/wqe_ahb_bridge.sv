@@ -51,13 +51,16 @@ module wqe_ahb_bridge (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      // In reset every request is answered at once with an error
+      // In reset every request is answered at once with an error. The answer is loaded only as ack
+      // rises, since the slave samples it unsynchronized while ack is high.
       ack <= req_sync;
       active <= req_sync;
       busy <= 1'b0;
       armed <= 1'b1;
-      resp_error <= 1'b1;
-      resp_rdata <= '0;
+      if (req_sync && !ack) begin
+        resp_error <= 1'b1;
+        resp_rdata <= '0;
+      end
     end else begin
       if (!req_sync) armed <= 1'b1;
       if (start) begin

@@ -9,6 +9,7 @@ module wqe_bank_reserve (
   input  logic [15:0]  resv_index,
   input  logic [5:0]   resv_set,
   input  logic [2:0]   resv_count,
+  input  logic         resv_evict,
   output logic         resv_done,
   output logic         resv_grant,
   output logic [7:0]   resv_ways,
@@ -39,7 +40,6 @@ module wqe_bank_reserve (
   input  logic [111:0] tag_rdata
 );
 
-  localparam logic [3:0] VICTIM_DENIES = 4'd8;
   localparam logic [2:0] TAG_WAIT_LIMIT = 3'd4;
   localparam logic [8:0] HOLD_IDLE_LIMIT = 9'd511;
 
@@ -48,6 +48,7 @@ module wqe_bank_reserve (
   logic [15:0] req_index;
   logic [5:0]  req_set;
   logic [2:0]  req_count;
+  logic        req_evict;
 
   logic        decide_valid;
   logic [3:0]  set_occupied;
@@ -63,20 +64,17 @@ module wqe_bank_reserve (
   logic [7:0]  grant_ways;
   logic [103:0] tag_line;        // queue and index of the line of each way
 
-  logic [5:0]  deny_set;
-  logic [3:0]  deny_count;
-
   logic        hold_valid;
   logic [5:0]  hold_set;
   logic [9:0]  hold_queue;
-  logic [3:0]  hold_count;
+  logic [63:0] set_fresh;       // a line of the set filled since its last victim request
   logic [8:0]  hold_idle;
 
   logic [3:0]  read_back;       // the way's tag read of the previous cycle is on rd_out
   logic [39:0] victim_queues;   // queue of the line read from each way
   logic [3:0]  victim_filled;
   logic [5:0]  victim_age;
-  logic        victim_exclude;  // leave out the lines of the holding queue
+  logic [9:0]  victim_requester;
   logic        victim_ready;
 
   logic [3:0]  fill_exclude;
@@ -90,16 +88,7 @@ module wqe_bank_reserve (
   logic        grant;
   logic [3:0]  chosen;
   logic [7:0]  line_ways;
-  logic        deny_same;
-  logic [3:0]  deny_next;
-  logic        deny_fill;
-  logic        run_fill;
-  logic        victim_due;
-  logic        run_victim;
-  logic [3:0]  hold_next;
-  logic        hold_due;
-  logic        hold_fill;
-  logic        hold_victim;
+  logic        victim_try;
   logic        victim_read;
   logic [3:0]  victim_other;
   logic [1:0]  victim_pick;
@@ -129,6 +118,7 @@ module wqe_bank_reserve (
       req_index <= resv_index;
       req_set <= resv_set;
       req_count <= resv_count;
+      req_evict <= resv_evict;
     end
   end
 
@@ -196,77 +186,53 @@ module wqe_bank_reserve (
     end
   end
 
-  // DENY RUN
-  // Requests in a held set leave the run alone. A fill in the counted set starts the run again, so a line
-  // is named only after eight denies that came after it filled, which gives its consumer time to take it.
-  assign deny_same = deny_count != 4'd0 && deny_set == req_set;
-  assign deny_next = deny_same ? deny_count + 4'd1 : 4'd1;
-  assign victim_due = deny_next >= VICTIM_DENIES;
-  assign run_victim = decide_valid && !held && !grant && victim_due && |set_filled;
-  assign deny_fill = fill_done && fill_done_set == req_set;
-  assign run_fill = fill_done && fill_done_set == deny_set;
+  // VICTIM
+  // Only a request marked by the fetch partition may name a victim. Its deny reads the tags of every filled
+  // way of the set, unless the set is held for another queue, and names the oldest line of another queue.
+  // A set in which a line filled since its last victim request names none this time, which gives the
+  // line's consumer another eight denies of the requester to take it.
+  assign victim_try = decide_valid && !grant && req_evict && !held_out;
+  assign victim_read = victim_try && |set_filled && !set_fresh[req_set];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      deny_count <= 4'd0;
-      deny_set <= 6'd0;
-    end else if (decide_valid && !held && !grant) begin
-      deny_set <= req_set;
-      if (deny_fill || (victim_due && |set_filled)) begin
-        deny_count <= 4'd0;
-      end else if (victim_due) begin
-        deny_count <= VICTIM_DENIES;
-      end else begin
-        deny_count <= deny_next;
+      set_fresh <= '0;
+    end else begin
+      for (int set = 0; set < 64; set++) begin
+        if (fill_done && fill_done_set == 6'(set)) begin
+          set_fresh[set] <= 1'b1;
+        end else if (victim_try && req_set == 6'(set)) begin
+          set_fresh[set] <= 1'b0;
+        end
       end
-    end else if ((decide_valid && !held && grant && deny_set == req_set) || run_fill) begin
-      deny_count <= 4'd0;
     end
   end
 
   // SET HOLD
-  // The run that names a victim also holds its set for the denied queue, so the ways that the flush frees
-  // go to that queue. Its own denies go on counting, and every eighth names the oldest line of another
-  // queue. A fill in the held set starts that count again. The hold ends with a grant to the queue or after
-  // 512 cycles without a request of it there.
-  assign hold_next = hold_count + 4'd1;
-  assign hold_due = hold_next >= VICTIM_DENIES;
-  assign hold_fill = fill_done && fill_done_set == hold_set;
-  assign hold_victim = decide_valid && held_own && !grant && hold_due && |set_filled;
-  assign victim_read = run_victim || hold_victim;
-
+  // The first victim read outside a held set also holds that set for the requesting queue, so the ways
+  // that the flush frees go to it. The hold ends with a grant to the queue in the set or after 512 cycles
+  // without a request of it there.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
-      hold_count <= 4'd0;
       hold_idle <= 9'd0;
-    end else if (run_victim && !hold_valid) begin
+    end else if (victim_read && !hold_valid) begin
       hold_valid <= 1'b1;
-      hold_count <= 4'd0;
       hold_idle <= 9'd0;
     end else if (decide_valid && held_own) begin
       hold_idle <= 9'd0;
       if (grant) begin
         hold_valid <= 1'b0;
-      end else if (hold_fill || (hold_due && |set_filled)) begin
-        hold_count <= 4'd0;
-      end else if (hold_due) begin
-        hold_count <= VICTIM_DENIES;
-      end else begin
-        hold_count <= hold_next;
       end
     end else if (hold_valid && hold_idle == HOLD_IDLE_LIMIT) begin
       hold_valid <= 1'b0;
     end else if (hold_valid) begin
       hold_idle <= hold_idle + 9'd1;
-      if (hold_fill) begin
-        hold_count <= 4'd0;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (run_victim && !hold_valid) begin
+    if (victim_read && !hold_valid) begin
       hold_set <= req_set;
       hold_queue <= req_queue;
     end
@@ -316,7 +282,7 @@ module wqe_bank_reserve (
       tag_set <= req_set;
       victim_filled <= set_filled;
       victim_age <= set_age;
-      victim_exclude <= held_own;
+      victim_requester <= req_queue;
       grant_ways <= line_ways;
       for (int way = 0; way < 4; way++) begin
         tag_line[26*way +: 26] <= {req_queue, req_index + {13'd0, rank[way]}};
@@ -352,7 +318,7 @@ module wqe_bank_reserve (
 
   always_comb begin
     for (int way = 0; way < 4; way++) begin
-      victim_other[way] = victim_filled[way] && !(victim_exclude && victim_queues[10*way +: 10] == hold_queue);
+      victim_other[way] = victim_filled[way] && victim_queues[10*way +: 10] != victim_requester;
     end
   end
 

@@ -152,6 +152,7 @@ module wqe_cache
   logic [INDEX_BITS-1:0]               resv_index;
   logic [SET_BITS-1:0]                 resv_set;
   logic [2:0]                          resv_count;
+  logic                                resv_evict;
   logic [NUM_BANKS-1:0]                resv_done;
   logic [NUM_BANKS-1:0]                resv_grant;
   logic [NUM_BANKS-1:0][2*NUM_WAYS-1:0] resv_ways;
@@ -451,6 +452,7 @@ module wqe_cache
     .resv_index            (resv_index),
     .resv_set              (resv_set),
     .resv_count            (resv_count),
+    .resv_evict            (resv_evict),
     .resv_done             (resv_done[0]),
     .resv_grant            (resv_grant[0]),
     .resv_ways             (resv_ways[0]),
@@ -494,6 +496,7 @@ module wqe_cache
     .resv_index            (resv_index),
     .resv_set              (resv_set),
     .resv_count            (resv_count),
+    .resv_evict            (resv_evict),
     .resv_done             (resv_done[1]),
     .resv_grant            (resv_grant[1]),
     .resv_ways             (resv_ways[1]),
@@ -537,6 +540,7 @@ module wqe_cache
     .resv_index            (resv_index),
     .resv_set              (resv_set),
     .resv_count            (resv_count),
+    .resv_evict            (resv_evict),
     .resv_done             (resv_done[2]),
     .resv_grant            (resv_grant[2]),
     .resv_ways             (resv_ways[2]),
@@ -580,6 +584,7 @@ module wqe_cache
     .resv_index            (resv_index),
     .resv_set              (resv_set),
     .resv_count            (resv_count),
+    .resv_evict            (resv_evict),
     .resv_done             (resv_done[3]),
     .resv_grant            (resv_grant[3]),
     .resv_ways             (resv_ways[3]),
@@ -620,6 +625,7 @@ module wqe_cache
     .resv_index          (resv_index),
     .resv_set            (resv_set),
     .resv_count          (resv_count),
+    .resv_evict          (resv_evict),
     .resv_done           (resv_done),
     .resv_grant          (resv_grant),
     .resv_victim         (resv_victim),

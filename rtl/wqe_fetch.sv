@@ -44,6 +44,7 @@ module wqe_fetch
   output logic [INDEX_BITS-1:0]        resv_index,
   output logic [SET_BITS-1:0]          resv_set,
   output logic [2:0]                   resv_count,
+  output logic                         resv_evict,
   input  logic [NUM_BANKS-1:0]         resv_done,
   input  logic [NUM_BANKS-1:0]         resv_grant,
   input  logic [NUM_BANKS-1:0]         resv_victim,
@@ -173,6 +174,8 @@ module wqe_fetch
   logic [3:0]             grant_entry;
   logic [INDEX_BITS-1:0]  grant_fi;
   logic                   issue_eval_valid;
+  logic                   deny_valid;
+  logic                   deny_restart;
   logic                   issue_hold_valid;
   logic [3:0]             issue_hold_entry;
   logic                   issue_busy;
@@ -280,6 +283,9 @@ module wqe_fetch
     .flush_end_entry        (flush_hold_entry),
     .issue_eval_valid       (issue_eval_valid),
     .issue_eval_entry       (issue_hold_entry),
+    .deny_valid             (deny_valid),
+    .deny_restart           (deny_restart),
+    .deny_entry             (issue_hold_entry),
     .issue_hold_valid       (issue_hold_valid),
     .issue_hold_entry       (issue_hold_entry),
     .flush_hold_valid       (flush_hold_valid),
@@ -397,13 +403,15 @@ module wqe_fetch
     .issue_accept        (issue_accept),
     .b_issue             (b_issue),
     .b_entry             (b_entry),
-    .b_row               (b_row[ROW_CREDIT_LSB+CREDIT_BITS-1:0]),
+    .b_row               (b_row[ROW_DENIES_LSB+2:0]),
     .b_enable            (b_enable),
     .b_flushing          (b_flushing),
     .grant_valid         (grant_valid),
     .grant_entry         (grant_entry),
     .grant_fi            (grant_fi),
     .issue_eval_valid    (issue_eval_valid),
+    .deny_valid          (deny_valid),
+    .deny_restart        (deny_restart),
     .hold_valid          (issue_hold_valid),
     .hold_entry          (issue_hold_entry),
     .free_valid          (free_valid),
@@ -420,6 +428,7 @@ module wqe_fetch
     .resv_index          (resv_index),
     .resv_set            (resv_set),
     .resv_count          (resv_count),
+    .resv_evict          (resv_evict),
     .resv_done           (resv_done),
     .resv_grant          (resv_grant),
     .resv_victim         (resv_victim),

@@ -26,13 +26,15 @@ module wqe_issue
   input  logic                   issue_accept,
   input  logic                   b_issue,
   input  logic [3:0]             b_entry,
-  input  logic [ROW_CREDIT_LSB+CREDIT_BITS-1:0] b_row,
+  input  logic [ROW_DENIES_LSB+2:0] b_row,
   input  logic                   b_enable,
   input  logic                   b_flushing,
   output logic                   grant_valid,
   output logic [3:0]             grant_entry,
   output logic [INDEX_BITS-1:0]  grant_fi,
   output logic                   issue_eval_valid,
+  output logic                   deny_valid,
+  output logic                   deny_restart,
   output logic                   hold_valid,
   output logic [3:0]             hold_entry,
 
@@ -53,6 +55,7 @@ module wqe_issue
   output logic [INDEX_BITS-1:0]  resv_index,
   output logic [SET_BITS-1:0]    resv_set,
   output logic [2:0]             resv_count,
+  output logic                   resv_evict,
   input  logic [3:0]             resv_done,
   input  logic [3:0]             resv_grant,
   input  logic [3:0]             resv_victim,
@@ -78,7 +81,7 @@ module wqe_issue
   output logic                   cfg_evt_deny
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     REQUEST,
     ROW,
@@ -86,6 +89,7 @@ module wqe_issue
     ROOM,
     DECIDE,
     RESERVE,
+    TRACK,
     SEND
   } state_t;
 
@@ -101,6 +105,8 @@ module wqe_issue
   logic [BASE_BITS-1:0]   base;
   logic [3:0]             size;
   logic [CREDIT_BITS-1:0] credit;
+  logic                   wanted;
+  logic [2:0]             denies;
   logic [INDEX_BITS-1:0]  posted;
   logic [INDEX_BITS-1:0]  fetched;
   logic [2:0]             group_left;
@@ -116,6 +122,7 @@ module wqe_issue
   logic [7:0]             ways;
   logic [QUEUE_BITS-1:0]  denied_victim_queue;
   logic                   go;
+  logic                   take;
   logic                   abort;
   logic [7:0]             ways_by_offset;
   logic [3:0]             quarters;
@@ -253,8 +260,15 @@ module wqe_issue
           state <= go ? RESERVE : IDLE;
         end
         RESERVE: begin
-          if (done) begin
-            state <= granted ? SEND : IDLE;
+          if (done && !granted) begin
+            state <= IDLE;
+          end else if (done) begin
+            state <= free_valid ? SEND : TRACK;
+          end
+        end
+        TRACK: begin
+          if (free_valid) begin
+            state <= SEND;
           end
         end
         default: begin
@@ -266,7 +280,8 @@ module wqe_issue
     end
   end
 
-  assign start = state == IDLE && free_valid && (pick_valid || tracked_first);
+  // An issue starts while every tracker is busy, and a grant waits for the first one to free
+  assign start = state == IDLE && (pick_valid || tracked_first);
   assign pick_take = start && !tracked_first;
   assign issue_request = state == REQUEST;
   assign issue_queue = queue;
@@ -278,11 +293,15 @@ module wqe_issue
   assign grant_entry = entry;
   assign grant_fi = fi + 16'(count);
   assign issue_eval_valid = abort || (state == RESERVE && done && !granted);
+  assign deny_valid = state == RESERVE && done && !granted;
+  assign deny_restart = resv_evict;
 
   // REQUEST DATA
   always_ff @(posedge clk) begin
     if (start) begin
       queue <= tracked_first ? tracked_queue : pick_queue;
+    end
+    if (take) begin
       tag <= free_tag;
     end
     if (state == ROW && b_issue) begin
@@ -294,6 +313,8 @@ module wqe_issue
       base <= b_row[ROW_BASE_LSB +: BASE_BITS];
       size <= b_row[ROW_SIZE_LSB +: 4];
       credit <= b_row[ROW_CREDIT_LSB +: CREDIT_BITS];
+      wanted <= b_row[ROW_WANTED_BIT];
+      denies <= b_row[ROW_DENIES_LSB +: 3];
     end
     if (state == COUNT) begin
       posted <= pi - fi;
@@ -325,12 +346,14 @@ module wqe_issue
       resv_index <= fi;
       resv_set <= set;
       resv_count <= count;
+      resv_evict <= wanted && denies == 3'd7;
     end
   end
 
   // TRACKER FILL
-  assign alloc_valid = grant_valid;
-  assign alloc_tag = tag;
+  assign take = (state == RESERVE && done && granted && free_valid) || (state == TRACK && free_valid);
+  assign alloc_valid = take;
+  assign alloc_tag = free_tag;
   assign alloc_bank = bank;
   assign alloc_set = set;
   assign alloc_ways = ways_by_offset;

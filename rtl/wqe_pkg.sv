@@ -33,6 +33,9 @@ package wqe_pkg;
   localparam int ROW_BASE_LSB = 48;
   localparam int ROW_SIZE_LSB = 92;
   localparam int ROW_CREDIT_LSB = 96;
+  localparam int ROW_ERROR_BIT = 112;
+  localparam int ROW_WANTED_BIT = 113;   // a consume found no line fetched
+  localparam int ROW_DENIES_LSB = 114;   // denies in a row, 3 bits
 
   // LINE PLACEMENT
   function automatic logic [1:0] line_bank(input logic [QUEUE_BITS-1:0] queue, input logic [INDEX_BITS-1:0] index);

@@ -77,6 +77,11 @@ module wqe_ptr_table
   input  logic                    issue_eval_valid,
   input  logic [3:0]              issue_eval_entry,
 
+  // DENY COUNT
+  input  logic                    deny_valid,
+  input  logic                    deny_restart,
+  input  logic [3:0]              deny_entry,
+
   // HOLDS
   input  logic                    issue_hold_valid,
   input  logic [3:0]              issue_hold_entry,
@@ -96,7 +101,6 @@ module wqe_ptr_table
 );
 
   localparam int ENTRIES = PTR_CACHE_ENTRIES;
-  localparam int ROW_ERROR_BIT = 112;
   localparam int WAIT_LIMIT = 4;
   localparam int RESERVE = 3;
   localparam int WRITE_BACK_LEVEL = 6;
@@ -114,6 +118,8 @@ module wqe_ptr_table
   logic [3:0]            entry_size   [ENTRIES];
   logic [CREDIT_BITS-1:0] entry_credit [ENTRIES];
   logic [ENTRIES-1:0]    entry_error;
+  logic [ENTRIES-1:0]    entry_wanted;
+  logic [2:0]            entry_denies [ENTRIES];
   logic [3:0]            lookup_hold  [ENTRIES];
 
   // STAGE REGISTERS
@@ -136,6 +142,7 @@ module wqe_ptr_table
 
   logic                  s3_valid;
   logic [ENTRIES-1:0]    s3_onehot;
+  logic                  s3_wanted;     // the consume in C2 found no line fetched and no grant came
 
   logic                  write_back_valid;
   logic [3:0]            write_back_entry;
@@ -153,7 +160,7 @@ module wqe_ptr_table
   function automatic logic [127:0] pack_row(input logic [INDEX_BITS-1:0] pi, input logic [INDEX_BITS-1:0] fi,
                                             input logic [INDEX_BITS-1:0] ci, input logic [BASE_BITS-1:0] base,
                                             input logic [3:0] size, input logic [CREDIT_BITS-1:0] credit,
-                                            input logic error);
+                                            input logic error, input logic wanted, input logic [2:0] denies);
     pack_row = '0;
     pack_row[ROW_PI_LSB +: INDEX_BITS] = pi;
     pack_row[ROW_FI_LSB +: INDEX_BITS] = fi;
@@ -162,6 +169,8 @@ module wqe_ptr_table
     pack_row[ROW_SIZE_LSB +: 4] = size;
     pack_row[ROW_CREDIT_LSB +: CREDIT_BITS] = credit;
     pack_row[ROW_ERROR_BIT] = error;
+    pack_row[ROW_WANTED_BIT] = wanted;
+    pack_row[ROW_DENIES_LSB +: 3] = denies;
   endfunction
 
   function automatic logic [3:0] first_index(input logic [ENTRIES-1:0] mask);
@@ -201,6 +210,7 @@ module wqe_ptr_table
       lookup_busy[e] = (lookup_hold[e] != '0) || (s3_valid && s3_onehot[e]);
       pinned[e] = lookup_busy[e]
                   || (c2_valid && c2_onehot[e])
+                  || (s3_wanted && s3_onehot[e])
                   || (b_valid && b_onehot[e])
                   || (issue_hold_valid && issue_hold_entry == 4'(e))
                   || (flush_hold_valid && flush_hold_entry == 4'(e));
@@ -449,9 +459,11 @@ module wqe_ptr_table
     if (!rst_n) begin
       c2_valid <= 1'b0;
       s3_valid <= 1'b0;
+      s3_wanted <= 1'b0;
     end else begin
       c2_valid <= cons_valid;
       s3_valid <= c2_lookup;
+      s3_wanted <= c2_valid && c2_usable && c2_active && c2_fi == c2_ci && !(grant_valid && c2_onehot[grant_entry]);
     end
   end
 
@@ -495,7 +507,7 @@ module wqe_ptr_table
     for (int e = 0; e < ENTRIES; e++) begin
       if (b_onehot[e]) begin
         b_row = b_row | pack_row(entry_pi[e], entry_fi[e], entry_ci[e], entry_base[e], entry_size[e],
-                                 entry_credit[e], entry_error[e]);
+                                 entry_credit[e], entry_error[e], entry_wanted[e], entry_denies[e]);
       end
     end
     if (b_fill) begin
@@ -506,6 +518,7 @@ module wqe_ptr_table
   // ENTRY UPDATE
   logic [ENTRIES-1:0] entry_fill;
   logic [ENTRIES-1:0] entry_changed;
+  logic [ENTRIES-1:0] entry_marked;
   logic [ENTRIES-1:0] entry_alloc;
   logic [ENTRIES-1:0] eval_onehot;
   logic [ENTRIES-1:0] write_back_onehot;
@@ -541,6 +554,8 @@ module wqe_ptr_table
     logic                   write_credit;
     logic                   write_error;
     logic                   clear_error;
+    logic                   set_wanted;
+    logic                   write_deny;
     logic                   pointer_load;
     logic                   setting_load;
     logic                   pointer_clk;
@@ -552,6 +567,8 @@ module wqe_ptr_table
     logic [3:0]             size_q;
     logic [CREDIT_BITS-1:0] credit_q;
     logic                   error_q;
+    logic                   wanted_q;
+    logic [2:0]             denies_q;
     logic [QUEUE_BITS-1:0]  queue_q;
 
     assign fill = (c2_valid && c2_fill && c2_onehot[e]) || (b_valid && b_fill && b_onehot[e]);
@@ -566,10 +583,13 @@ module wqe_ptr_table
     assign write_error = error_hit_vector[e];
     assign write_grant = grant_valid && grant_entry == 4'(e);
     assign write_flush_end = flush_end_valid && flush_end_entry == 4'(e);
+    assign set_wanted = s3_wanted && s3_onehot[e] && !wanted_q;
+    assign write_deny = deny_valid && deny_entry == 4'(e);
     assign pointer_load = fill || write_pi || write_index || write_commit || write_grant || write_flush_end;
     assign setting_load = fill || write_base_low || write_base_high || write_credit || clear_error || write_error;
     assign entry_changed[e] = write_pi || write_index || write_commit || write_grant || write_flush_end
                               || write_base_low || write_base_high || write_credit || clear_error || write_error;
+    assign entry_marked[e] = set_wanted || write_deny;
 
     // POINTER FIELDS
     wqe_clock_gate u_pointer_gate (
@@ -640,6 +660,26 @@ module wqe_ptr_table
       end
     end
 
+    // WANTED AND DENY COUNT
+    // A grant clears both, and so does a write of the indices. The count stays at 7 until a deny of a
+    // request that could name a victim starts it again.
+    always_ff @(posedge clk) begin
+      if (write_index || write_grant) begin
+        wanted_q <= 1'b0;
+      end else if (set_wanted) begin
+        wanted_q <= 1'b1;
+      end else if (fill) begin
+        wanted_q <= fill_row[ROW_WANTED_BIT];
+      end
+      if (write_index || write_grant) begin
+        denies_q <= 3'd0;
+      end else if (write_deny) begin
+        denies_q <= deny_restart ? 3'd0 : denies_q + {2'd0, denies_q != 3'd7};
+      end else if (fill) begin
+        denies_q <= fill_row[ROW_DENIES_LSB +: 3];
+      end
+    end
+
     // TAG
     always_ff @(posedge clk) begin
       if (entry_alloc[e]) begin
@@ -654,6 +694,8 @@ module wqe_ptr_table
     assign entry_size[e] = size_q;
     assign entry_credit[e] = credit_q;
     assign entry_error[e] = error_q;
+    assign entry_wanted[e] = wanted_q;
+    assign entry_denies[e] = denies_q;
     assign entry_queue[e] = queue_q;
     assign entry_fill[e] = fill;
   end
@@ -669,7 +711,7 @@ module wqe_ptr_table
       end
     end else begin
       entry_valid <= entry_valid | entry_alloc;
-      entry_dirty <= ((entry_dirty & ~write_back_onehot) | entry_changed) & ~entry_alloc;
+      entry_dirty <= ((entry_dirty & ~write_back_onehot) | entry_changed | entry_marked) & ~entry_alloc;
       entry_pending <= ((entry_pending & ~eval_onehot) | entry_changed) & ~entry_alloc;
       if (issue_eval_valid) begin
         entry_pending[issue_eval_entry] <= 1'b1;
@@ -720,7 +762,8 @@ module wqe_ptr_table
 
   assign write_back_row = pack_row(entry_pi[write_back_entry], entry_fi[write_back_entry], entry_ci[write_back_entry],
                                    entry_base[write_back_entry], entry_size[write_back_entry],
-                                   entry_credit[write_back_entry], entry_error[write_back_entry]);
+                                   entry_credit[write_back_entry], entry_error[write_back_entry],
+                                   entry_wanted[write_back_entry], entry_denies[write_back_entry]);
 
   // POINTER MACROS
   for (genvar m = 0; m < 4; m++) begin : g_macro

@@ -37,8 +37,6 @@ module wqe_queue_cfg
   output logic                  config_flush_set
 );
 
-  localparam int ROW_ERROR_BIT = 112;
-
   typedef enum logic [1:0] {
     IDLE,
     REQUEST,
