@@ -37,7 +37,7 @@ set partition_inputs [get_ports {
   beat_cancel
   evict_*
   fill_valid fill_set* fill_way* fill_data*
-  resv_valid resv_queue* resv_index* resv_set* resv_count*
+  resv_valid resv_queue* resv_index* resv_set* resv_count* resv_evict
   scan_in*
 }]
 set_input_delay {*}$core -max 4000 $partition_inputs

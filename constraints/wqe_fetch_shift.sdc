@@ -46,7 +46,7 @@ set_input_delay {*}$core -min 0 $partition_inputs
 set partition_outputs [get_ports {
   db_ready
   lkup_*
-  resv_valid* resv_queue* resv_index* resv_set* resv_count*
+  resv_valid* resv_queue* resv_index* resv_set* resv_count* resv_evict
   rdreq_valid rdreq_addr* rdreq_tag*
   trk_hit trk_bank* trk_set* trk_way*
   cfg_done cfg_error cfg_rdata* cfg_evt_*

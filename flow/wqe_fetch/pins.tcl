@@ -15,7 +15,7 @@ set_io_pin_constraint -group -order -region left:$band_bottom-$band_top -pin_nam
 
 # EAST EDGE
 set_io_pin_constraint -group -order -region right:$band_bottom-$band_top -pin_names [concat \
-  [ports {cons_* resv_queue* resv_index* resv_set* resv_count*}] \
+  [ports {cons_* resv_queue* resv_index* resv_set* resv_count* resv_evict}] \
   {lkup_valid[1] resv_valid[1] resv_done[1] resv_grant[1] resv_victim[1]} [ports {resv_ways_1* resv_victim_queue_1*}] \
   {lkup_valid[3] resv_valid[3] resv_done[3] resv_grant[3] resv_victim[3]} [ports {resv_ways_3* resv_victim_queue_3*}]]
 
