@@ -67,7 +67,9 @@ module wqe_bank_reserve (
   logic        hold_valid;
   logic [5:0]  hold_set;
   logic [9:0]  hold_queue;
-  logic [63:0] set_fresh;       // a line of the set filled since its last victim request
+  logic [63:0] fill_recent;     // a line of the set filled in this period of 64 cycles
+  logic [63:0] fill_older;      // or in the one before
+  logic [5:0]  fill_period;
   logic [8:0]  hold_idle;
 
   logic [3:0]  read_back;       // the way's tag read of the previous cycle is on rd_out
@@ -88,7 +90,6 @@ module wqe_bank_reserve (
   logic        grant;
   logic [3:0]  chosen;
   logic [7:0]  line_ways;
-  logic        victim_try;
   logic        victim_read;
   logic [3:0]  victim_other;
   logic [1:0]  victim_pick;
@@ -187,22 +188,28 @@ module wqe_bank_reserve (
   end
 
   // VICTIM
-  // Only a request marked by the fetch partition may name a victim. Its deny reads the tags of every filled
-  // way of the set, unless the set is held for another queue, and names the oldest line of another queue.
-  // A set in which a line filled since its last victim request names none this time, which gives the
-  // line's consumer another eight denies of the requester to take it.
-  assign victim_try = decide_valid && !grant && req_evict && !held_out;
-  assign victim_read = victim_try && |set_filled && !set_fresh[req_set];
+  // Only a request marked by the fetch partition may name a victim, and only when the bank can hold the
+  // set for it. Its deny reads the tags of every filled way of the set and names the oldest line of
+  // another queue. A set in which a line filled in the last 64 to 128 cycles names none, which gives the
+  // line's consumer time to take it.
+  assign victim_read = decide_valid && !grant && req_evict && (!hold_valid || held_own) && |set_filled
+                       && !fill_recent[req_set] && !fill_older[req_set];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      set_fresh <= '0;
+      fill_period <= 6'd0;
+      fill_recent <= '0;
+      fill_older <= '0;
     end else begin
+      fill_period <= fill_period + 6'd1;
       for (int set = 0; set < 64; set++) begin
+        if (fill_period == 6'd63) begin
+          fill_older[set] <= fill_recent[set];
+        end
         if (fill_done && fill_done_set == 6'(set)) begin
-          set_fresh[set] <= 1'b1;
-        end else if (victim_try && req_set == 6'(set)) begin
-          set_fresh[set] <= 1'b0;
+          fill_recent[set] <= 1'b1;
+        end else if (fill_period == 6'd63) begin
+          fill_recent[set] <= 1'b0;
         end
       end
     end

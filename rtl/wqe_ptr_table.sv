@@ -556,6 +556,7 @@ module wqe_ptr_table
     logic                   clear_error;
     logic                   set_wanted;
     logic                   write_deny;
+    logic [2:0]             denies_next;
     logic                   pointer_load;
     logic                   setting_load;
     logic                   pointer_clk;
@@ -583,13 +584,14 @@ module wqe_ptr_table
     assign write_error = error_hit_vector[e];
     assign write_grant = grant_valid && grant_entry == 4'(e);
     assign write_flush_end = flush_end_valid && flush_end_entry == 4'(e);
-    assign set_wanted = s3_wanted && s3_onehot[e] && !wanted_q;
+    assign set_wanted = s3_wanted && s3_onehot[e] && (!wanted_q || write_deny);
     assign write_deny = deny_valid && deny_entry == 4'(e);
     assign pointer_load = fill || write_pi || write_index || write_commit || write_grant || write_flush_end;
     assign setting_load = fill || write_base_low || write_base_high || write_credit || clear_error || write_error;
     assign entry_changed[e] = write_pi || write_index || write_commit || write_grant || write_flush_end
                               || write_base_low || write_base_high || write_credit || clear_error || write_error;
-    assign entry_marked[e] = set_wanted || write_deny;
+    assign denies_next = deny_restart ? 3'd0 : denies_q + {2'd0, denies_q != 3'd7};
+    assign entry_marked[e] = set_wanted || (write_deny && (wanted_q || denies_next != denies_q));
 
     // POINTER FIELDS
     wqe_clock_gate u_pointer_gate (
@@ -661,20 +663,23 @@ module wqe_ptr_table
     end
 
     // WANTED AND DENY COUNT
-    // A grant clears both, and so does a write of the indices. The count stays at 7 until a deny of a
-    // request that could name a victim starts it again.
+    // A grant, the end of a flush and a write of the indices clear both. A deny clears WANTED, so only a
+    // consume since the last deny marks the next request. The count stays at 7 until a deny of a request
+    // that could name a victim starts it again.
     always_ff @(posedge clk) begin
-      if (write_index || write_grant) begin
+      if (write_index || write_grant || write_flush_end) begin
         wanted_q <= 1'b0;
       end else if (set_wanted) begin
         wanted_q <= 1'b1;
+      end else if (write_deny) begin
+        wanted_q <= 1'b0;
       end else if (fill) begin
         wanted_q <= fill_row[ROW_WANTED_BIT];
       end
-      if (write_index || write_grant) begin
+      if (write_index || write_grant || write_flush_end) begin
         denies_q <= 3'd0;
       end else if (write_deny) begin
-        denies_q <= deny_restart ? 3'd0 : denies_q + {2'd0, denies_q != 3'd7};
+        denies_q <= denies_next;
       end else if (fill) begin
         denies_q <= fill_row[ROW_DENIES_LSB +: 3];
       end
