@@ -61,8 +61,10 @@ block follows its reset pins a fixed few cycles late. These reset pipeline regis
      - At the fifth rising edge of ``clk`` (sixth if the synchronizer misses the first edge)
        ``db_ready`` and ``cons_ready`` rise and the four ``cpl_credit`` pulses begin. AHB accesses
        complete normally within 8 ``hclk`` cycles.
-   * - ``hresetn`` low
-     - ``ahb_readyout`` is high and ``ahb_resp`` 0.
+   * - ``hresetn`` falls
+     - From the third rising edge of ``hclk`` (fourth if the synchronizer misses the first edge),
+       ``ahb_readyout`` is high and ``ahb_resp`` 0 while ``hresetn`` is low. Until then a data phase in
+       progress can hold ``ahb_readyout`` low.
    * - ``hresetn`` rises
      - An access may start in the first ``hclk`` cycle. The slave takes its address phase at once, leaves
        reset 2 ``hclk`` cycles later and hands the access to the core no earlier than 4 ``hclk`` cycles

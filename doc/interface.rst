@@ -300,7 +300,8 @@ Doorbell
 An accepted doorbell sets the queue's ``PI`` to ``db_pi``. Doorbells take effect in the order they are
 accepted. A doorbell to a disabled or flushing queue is accepted and written, and nothing is fetched until
 the queue is enabled and its flush has ended. ``db_ready`` falls while doorbells wait for a pointer
-macro. A doorbell that has waited four cycles takes the macro, so doorbells always progress.
+macro or a pointer cache entry. While more than three pointer cache entries are free or clean,
+``db_ready`` is never low for more than 15 cycles in a row. With fewer, no bound is given.
 
 The driver moves ``PI`` forward only, never more than the ring size ahead of ``CI``, and only to a
 descriptor boundary.
@@ -326,16 +327,15 @@ The DMA engine returns each read as four beats, ``cpl_beat`` 0 to 3 each once, c
 tags. The sender may send a beat only while it holds a credit, and each beat uses one.
 
 * The block has ``CPL_FIFO_DEPTH`` = 4 beats of buffer. The sender holds no credit during a core reset.
-  When the reset ends, ``cpl_credit`` pulses high for one cycle four times in a row, returning the whole
-  buffer.
-* After that, every buffer entry that is freed gives one ``cpl_credit`` pulse, for a delivered beat and a
-  dropped beat alike.
+  When the reset ends, ``cpl_credit`` is high for four consecutive cycles, returning the whole buffer.
+* After that, every buffer entry that is freed gives one ``cpl_credit`` pulse, in the order the beats
+  arrived, for a delivered beat and a dropped beat alike.
 * A beat whose tracker is free, or whose quarter was not allocated in that tracker, is dropped and counted
   in ``CNT_DROP``.
 * ``cpl_valid`` during a core reset is ignored and returns no credit.
-* A beat at the pins in cycle t returns its credit in cycle t+6 at the earliest. A bank takes at most one
-  beat every two cycles into its fill register, so beats for one bank back-to-back return their credits
-  more slowly.
+* A delivered beat at the pins in cycle t returns its credit in cycle t+6 at the earliest, a dropped beat
+  in t+5. A bank takes at most one beat every two cycles into its fill register, so beats for one bank
+  back-to-back return their credits more slowly.
 
 Consume and descriptor
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -409,8 +409,12 @@ descriptors of one to four lines. When it misses, the answers of the next three 
 and the request answered four cycles after the miss is looked up at the true ``CI``, so the queue resumes
 within the pipeline depth. A request whose guess was wrong starts no continuation read, so it cannot
 take that lookup's data port (DR-15 in :doc:`design_review`). The pipeline model bounds a run of
-not-ready answers on a resident queue at 4, and at 7 while its lines are still arriving. With other
-queues in between, order and data are kept and the rate is measured, not guaranteed.
+not-ready answers on a resident queue at 4, and at 7 while its lines are still arriving. The run is
+counted from the first request accepted no earlier than the cycle before the ``cpl_credit`` pulse of the
+last beat of the descriptor at ``CI``, with no other queue using that bank. For a beat that meets no
+other beat this is 5 cycles after the beat is at the pins, and for the fourth of four back-to-back beats
+for one bank 8 cycles after it. With other queues in between, order and data are kept and the rate is
+measured, not guaranteed.
 
 Descriptor format and placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -437,7 +441,7 @@ IDLE and BUSY get an OKAY response with no wait state. Every transfer is handled
 whatever ``ahb_burst`` says.
 
 * Only 32-bit (``ahb_size`` = 3'b010), word-aligned accesses are allowed. Any other size or alignment
-  gets one wait cycle and then ERROR.
+  gets one OKAY wait cycle and then the two-cycle ERROR response, three data-phase cycles in all.
 * A valid access crosses to ``clk`` and back, so its data phase holds ``ahb_readyout`` low for a number
   of cycles that is not fixed. One access is outstanding at a time.
 * An ERROR response takes two cycles, ``ahb_resp`` high with ``ahb_readyout`` low, then both high.
@@ -447,7 +451,8 @@ Registers
 ---------
 
 The global registers are at 0x0000 to 0x002C. Any address not listed reads 0 and ignores writes with an
-OKAY response. The counters are 32 bits, wrap, and are cleared by a core reset.
+OKAY response. A write to a read-only global register is ignored with OKAY. The counters are 32 bits,
+wrap, and are cleared by a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -684,8 +689,9 @@ Core reset alone (``rst_n`` low):
 
 AHB reset alone (``hresetn`` low):
 
-* While ``hresetn`` is low the slave is idle with ``ahb_readyout`` high and ``ahb_resp`` 0. A data phase
-  that the reset finds in progress is dropped.
+* From the third rising edge of ``hclk`` after ``hresetn`` falls (fourth if the synchronizer misses the
+  first edge), the slave is idle with ``ahb_readyout`` high and ``ahb_resp`` 0. A data phase that the
+  reset finds in progress is dropped.
 * An access already handed to the core completes there and its result is dropped.
 * Core traffic, counters and registers are unaffected.
 * The slave samples the address phase in flops without reset, so an access offered in the first

@@ -332,8 +332,9 @@ also in the cycle it would be written, is dropped, and a reservation never takes
 fill. Assertions in the bank check both, and that a filled line stays reserved.
 
 A beat of a free tracker or of an unallocated quarter is dropped and counted. A beat, delivered or
-dropped, frees its FIFO entry and returns one credit, and a tracker frees after its four beats. A beat
-at the pins in cycle t returns its credit in t+6 at the earliest.
+dropped, frees its FIFO entry and returns one credit, and a tracker frees after its four beats. A
+delivered beat at the pins in cycle t returns its credit in cycle t+6 at the earliest, a dropped beat in
+t+5.
 
 Consume
 ~~~~~~~
@@ -518,6 +519,26 @@ Doorbell, fetch issue and consume on one queue in consecutive cycles meet in one
 other's updates without a stall. Consumes that rotate over more than 16 queues of one pointer macro miss
 every time, and each needs a read and later a write-back of its dirty row, so they get at most one line
 every two cycles.
+
+These priorities bound how long ``db_ready`` stays low. Doorbells pass the top's two-entry skid buffer
+and then a two-entry doorbell queue in the fetch partition, whose head asks for the operation port.
+``db_ready`` rises two cycles after the port takes a doorbell from a full queue. For a doorbell that
+reaches the head in cycle h, ``db_ready`` is low from h+2 at the earliest, and the doorbell has waited
+four cycles in h+4.
+
+* Until then an issue, or a register access or flush that has waited four cycles, can be taken ahead of
+  it, the last in h+3.
+* An operation leaves the port's first stage in its fifth cycle there, when it has waited four cycles and
+  takes its macro first. It needs a sixth when in the fifth a consume of the same queue misses and loses
+  the macro to a write-back that has waited four cycles, because the operation then shares the
+  consume's read.
+* From h+4 only an issue that has waited four cycles goes ahead, and an issue asks again six cycles
+  after it leaves that stage at the earliest.
+
+The doorbell is therefore taken in h+15 at the latest, and ``db_ready`` rises by h+17. This needs a free
+or clean entry for each operation that misses, so it holds while more than three entries are free or
+clean. With fewer, such an operation waits for write-backs, the doorbells behind it wait with it, and the
+priorities give no bound.
 
 Port conflicts
 --------------
@@ -890,7 +911,9 @@ Fetch throughput
 
 The tracker count is the parameter ``NUM_TRACKERS`` of ``wqe_fetch``, set as the module default because
 a hardened block takes no parameter override. Counts from 24 to 48 are accepted, and it is 32. A tracker
-is busy for one host round trip of 600 ns.
+is busy for one host round trip of 600 ns. The round trip runs from the cycle in which the DMA engine
+takes the read to the cycle of its first beat at the pins, the four beats following in consecutive
+cycles. The fetch figure is reads taken times 256 bytes over at least 20,000 cycles of steady load.
 
 * Full groups: 32 x 256 B / 600 ns = 13.65 GB/s, which is 13.65 bytes per cycle or one 64-byte line
   every 4.7 cycles.
@@ -903,9 +926,12 @@ is busy for one host round trip of 600 ns.
 The count is set by measurement. With a 600 ns round trip the bench's workload measured 13.04 bytes per
 cycle with 32 trackers (sign-off bench run on commit 2704b01, ``test=workload``, ``FIGURE
 fetch_bytes_per_cycle``), and 13.01 in four states (``make bench-four-state`` on the same commit),
-against the locked goal of 13.0. The margin is thin. With issue and completion handling each tracker
-holds its read about 630 ns rather than 600, and 32 x 256 B / 630 ns is 13.0 bytes per cycle, below the
-estimate of 13.65.
+against the locked goal of 13.0. The bench does not yet take the figure as defined above. Its host model
+sends the first beat of a read 602 cycles after taking it and then the beats of the reads that are due,
+one a cycle in random order, and ``test=workload`` counts the wanted lines delivered in 6,000 cycles
+after 2,000 cycles of load. The margin is thin. With issue and completion handling each tracker holds its
+read about 630 ns rather than 600, and 32 x 256 B / 630 ns is 13.0 bytes per cycle, below the estimate
+of 13.65.
 
 .. list-table::
    :header-rows: 1

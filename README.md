@@ -90,7 +90,7 @@ whose layouts are byte for byte those of runs 33 to 37 ([runs/10_closure.rst](ru
 | Host read pins (revision B) | southern quarter of the west edge, every other pin unchanged | 180.5 to 186.2 um | 80.6 to 86.2 um (quarter ends at 98.1 um), order kept, 0 other pins changed | A1 as A, B1 as B | `make check-targets-rev_b` |
 | ECO size | revision B at most 1,500 added or moved, none in a bank, no clock cell changed; revisions A1 and B1 at most 300 each | | 266 added, 143 moved (409); 454 resized, 254 removed; 0 clock cells, 0 partition cells | A1 112 added, 0 moved (112 of 300); B1 113 and 0 (113); 0 resized, 14 removed; 0 clock cells, 2 new registers on existing leaves | sign-off frozen and goals, `check-targets-rev_b` |
 | Fixed consume latency | at most 8 cycles | 7 on every request of every run | same RTL | 7 on every request | bench `consume_latency_max` |
-| Descriptor fetch, full groups | 13.0 bytes per cycle (13.6 GB/s planned) | 13.01 bytes per cycle | same RTL | 13.01 bytes per cycle | bench `test=workload` |
+| Descriptor fetch, full groups | 13.0 bytes per cycle (13.6 GB/s planned), as reads taken x 256 B over at least 20,000 cycles of steady load, with the first beat of each read at the pins 600 cycles after the DMA engine takes it and the other three in the next cycles | 13.01 bytes per cycle | same RTL | 13.01 bytes per cycle | bench `test=workload`, which counts wanted lines over 6,000 cycles with the first beat 602 cycles after the read ([doc/plan.rst](doc/plan.rst)) |
 | Hits on resident lines | 0.99 lines per cycle | 1.00 | same RTL | 1.00 | bench `test=workload` |
 | One line per doorbell | reported beside the full-group figure | 6.09 bytes per cycle | same RTL | 6.09 bytes per cycle | bench `test=one_line` |
 | Utilization at final | bank 52%, fetch 54% (within 2 points) | bank 53.5%, fetch 53.8% | partitions as A | partitions as A | sign-off placement, `check_targets.py` |
