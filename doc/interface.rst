@@ -621,10 +621,12 @@ Where requests meet
        not-ready and counted. Consumes rotating over more than 16 queues of one pointer macro get at
        most one line every two cycles.
    * - Reservation in a set without enough free ways
-     - Denied, nothing changes, and the queue is tried again. After eight denies of one set in a row, the
-       queue owning the set's oldest filled line is flushed and fetched again later. With several queues
-       contending for one set, a line can be flushed a few cycles after it fills, and these queues barely
-       advance (DR-17, open at this revision).
+     - Denied, nothing changes but the queue's deny count, and the queue is tried again. A queue whose
+       consume found it with no line fetched since its last deny, after eight denies in a row, makes the
+       bank flush the queue of the set's oldest filled line that is not its own, and holds the set for
+       it. No line is named within 64 cycles of its fill, and no victim is named while the bank holds
+       another set. A queue whose consumer does not ask never causes a flush, and a queue is never its
+       own victim.
    * - Flush lookups of a queue and consume requests in every cycle
      - A flush lookup waits for a slot without a consume request. After waiting four cycles it takes the
        slot, and the consume in it gets no lookup and is answered not-ready.
@@ -942,6 +944,10 @@ wqe_bank
      - in
      - 3
      - 1 to 4
+   * - ``resv_evict``
+     - in
+     - 1
+     - a deny of this request may name a victim
    * - ``resv_done``
      - out
      - 1
@@ -957,8 +963,8 @@ wqe_bank
    * - ``resv_victim``
      - out
      - 1
-     - with a deny: the set was denied 8 times in a row and ``resv_victim_queue`` owns its oldest filled
-       line
+     - with a deny of a request with ``resv_evict``: ``resv_victim_queue`` owns the set's oldest filled
+       line that is not the requester's
    * - ``resv_victim_queue``
      - out
      - 10
@@ -1053,9 +1059,9 @@ wqe_fetch
      - out
      - 4
      - per bank, the other ``resv_*`` outputs go to all four banks
-   * - ``resv_queue``, ``resv_index``, ``resv_set``, ``resv_count``
+   * - ``resv_queue``, ``resv_index``, ``resv_set``, ``resv_count``, ``resv_evict``
      - out
-     - 10, 16, 6, 3
+     - 10, 16, 6, 3, 1
      - 
    * - ``resv_done``, ``resv_grant``, ``resv_victim``
      - in

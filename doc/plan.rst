@@ -198,7 +198,13 @@ Queue ``q`` lives in pointer macro ``q[1:0]``, row ``q[9:2]``. The 128-bit row h
    * - [112]
      - error
      - placement error, set when the merge reports a crossing head
-   * - [127:113]
+   * - [113]
+     - wanted
+     - a consume found the queue enabled with ``FI = CI`` since its last deny
+   * - [116:114]
+     - denies
+     - the queue's denied reservations in a row, saturating at 7
+   * - [127:117]
      - zero
      - written as 0
 
@@ -206,7 +212,9 @@ The enable bit, the ready bit and the flushing bit of each queue are flops outsi
 1,024-bit arrays. A core reset clears them and leaves the rows as they are, so no stale row can be
 enabled after a reset. The placement error bit lives in the row and, like the other row fields, keeps
 what the pointer macro holds over a core reset. The ready bit holds only the pointer and credit terms of
-readiness, and the scheduler masks it with the enable bit and the inverted flushing bit.
+readiness, and the scheduler masks it with the enable bit and the inverted flushing bit. A write of
+``QCI`` clears the wanted bit and the deny count, so software's rewrite of a row before an enable also
+clears what they held before a core reset.
 
 Lines, tags and trackers
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -261,7 +269,7 @@ A consume that returns credit therefore re-arms a queue whose doorbell came whil
 Fetch issue
 ~~~~~~~~~~~
 
-* A round-robin pick over the ready bitmap starts one issue at a time, and only while a tracker is free.
+* A round-robin pick over the ready bitmap starts one issue at a time, whether or not a tracker is free.
 * The issue takes ``n = n_next`` lines. A partial group (``n < 4 - FI[1:0]``) is held back while fewer
   than four trackers are free, so the last trackers go to reads that end a group.
 * The first queue held back this way while none is tracked becomes the tracked queue, and we count its
@@ -269,48 +277,62 @@ Fetch issue
   group and all, as long as it is still ready. Tracking ends when the queue issues or is no longer ready
   (disabled, flushing, no posted line or no credit), and a deny of the tracked queue restarts its count.
 * The issue asks ``bank(q, g)`` to reserve ``n`` ways in ``set(q, g)``, all or nothing.
-* On a grant, ``FI`` moves by ``n``, a tracker is filled, and a host read of group ``g`` goes out with
-  the tracker number as its tag.
-* On a deny nothing changes and the queue is tried again later. When a bank reports that one set was
-  denied eight times in a row, it names the queue owning that set's oldest filled line, and that queue
-  is flushed.
+* On a grant, ``FI`` moves by ``n``. The issue then takes the first free tracker, in the cycle of the
+  grant if one is free, fills it and sends a host read of group ``g`` with the tracker number as its tag.
+* On a deny nothing changes but the queue's deny count, and the queue is tried again later.
+
+Because the issue runs while every tracker is busy, a grant is usually waiting when a tracker frees, and
+the tracker is taken again two cycles after its fourth beat leaves the completion FIFO. Starting only
+with a free tracker left each tracker idle for a whole issue, and for every deny before it, after each
+read (`Fetch throughput`_).
 
 A bank serves one reservation at a time and picks free ways in ascending order. For a request at the bank
 port in cycle V, ``resv_done`` comes in V+5 for a grant whose tag writes did not wait, in V+3 for a deny
 and in V+6 for a deny that reads victim tags. Tag writes of one grant go to the four tag macros in parallel
 with one common wait counter, so after four cycles of waiting they take the port in the fifth.
 
-Only consecutive denies of one set count towards a victim. A deny of another set restarts the count at
-1, and a grant to the counted set or a fill of one of its lines clears it. On the eighth deny the tags of
-every filled way of the set are read under the tag port rule. A set with no filled line names no victim,
-and its count stays at 8 until a fill clears it. A line is therefore named only after eight denies of its
-set that came after it filled.
+Victims
+~~~~~~~
 
-The deny that names a victim also makes the bank hold that set for the denied queue A, one hold per bank.
-While the hold stands:
+A queue can be denied for good when its set is full of lines of other queues that are not consumed
+(DR-10). A bank then flushes one of those queues as a victim, but only on behalf of a queue whose
+consumer is waiting, so that a flush always lets a waiting queue progress.
 
-* A reservation in the set from another queue is denied. It neither counts towards A's run nor names a
-  victim.
-* A's denies in the set keep their own count, which a fill in the set also clears, and every eighth names
-  the queue of the oldest filled line in the set that is not A's, or no victim if there is none.
-* Reservations in other sets follow the deny run above and leave A's count alone.
-* The hold ends when A is granted in the set, or after 512 cycles in which no reservation of A in the set
-  arrived.
+* A consume whose queue is enabled, not flushing and has ``FI = CI`` sets the queue's wanted bit in the
+  pointer cache entry one cycle later, unless a grant of that entry comes in the cycle of the consume's
+  read. A deny, a grant, the end of a flush and a ``QCI`` write clear it.
+* Every deny adds one to the queue's deny count, up to 7. A grant, the end of a flush and a ``QCI`` write
+  clear it.
+* The issue marks a reservation (``resv_evict``) when the wanted bit is set and the count is 7, so the
+  deny of that reservation would be the queue's eighth in a row and a consume found the queue empty
+  since its seventh. The deny of a marked reservation starts the count again.
+* A bank that denies a marked reservation names a victim when it holds no set or holds this set for the
+  requester, the set has a filled line of another queue, and no line of the set filled in the current or
+  the previous period of 64 cycles. It reads the tags of the filled ways under the tag port rule and
+  names the queue of the oldest filled line that is not the requester's.
+* The deny that names a victim also makes the bank hold the set for the requester, one hold per bank.
+  While the hold stands, a reservation of another queue in the set is denied and names no victim. The
+  hold ends when the requester is granted in the set, or after 512 cycles in which no reservation of it
+  arrived there.
 
-The ways that a victim's flush frees therefore go to A. The fetch partition flushes one queue at a time,
-and a victim that arrives while another is waiting to be flushed is dropped, since the deny that named
-it recurs.
+A queue is therefore never its own victim, and a queue whose consumer does not ask never causes a flush.
+Two queues that need one set and are not consumed settle: the one that holds the set keeps it and the
+other is denied until a line is consumed, with no host read in between. A queue larger than the cache
+stops fetching once the cache holds what fits of it. Denies of other queues or other sets do not touch a
+queue's count, so two waiting queues denied in turn in two sets of one bank each name a victim after
+eight of their own denies.
 
-The fill rule gives the owner of a line time to consume it before the line can be named. Without it, a
-run that had reached 8 while the set held only lines on their way named the first line to fill at the
-next deny, and the line was flushed about 5 cycles after it filled, before a consumer asked for it.
-Queues with their head groups in one set were flushed again and again and barely advanced (DR-17 in
-:doc:`design_review`). The set hold keeps third queues out of the set, but it cannot help two queues
-that need the same set, since the queue whose lines fill is then the victim itself. In random bench runs
-two pairs of queues flushed each other in turn for 30,000 cycles, and the drain ended with stuck queues
-(`Verification plan`_). The issue starts at most one reservation every 11 cycles, so a line is named at
-least 78 cycles after the last fill of its set. A packet engine that leaves a filled line unconsumed for
-longer can still lose it to a victim flush, which costs a refetch but never correctness.
+The fill guard gives the consumer of a line that has just filled 64 to 128 cycles to take it before the
+line can be named. Without a guard, a waiting queue whose set holds lines of a queue that is also being
+consumed names that queue as soon as its first line fills, before its consumer has the whole
+descriptor, and two such queues flush each other in turn (DR-17). A victim is named only where the bank
+can hold the set for the requester, since the ways that the flush frees would otherwise go to whichever
+queue the round robin reaches first, often the victim itself. A consumer that leaves a filled line
+unconsumed for longer than the guard can still lose it to a victim flush, which costs a refetch but never
+correctness.
+
+The fetch partition flushes one queue at a time, and a victim that arrives while another is waiting to be
+flushed is dropped, since a later marked deny names one again.
 
 Because the driver rings doorbells only at descriptor boundaries and no descriptor crosses a group, a
 fetch never ends inside a descriptor. A resident descriptor is therefore whole once its beats arrive
@@ -587,10 +609,12 @@ Crossings and test
 
 Register accesses cross from ``hclk`` to ``clk`` by a four-phase request and acknowledge handshake
 through ``wqe_sync`` flops, with an active line back to ``hclk`` that stays up for the whole access.
-Address, write data and read data are held stable while the request is up (a qualified crossing), so
-these buses need no synchronizer, and their paths are constrained with a written reason. While the core
-is in reset, its side of the crossing answers every request at once with ERROR, so ``STATUS`` reads 1
-whenever an access completes. After an AHB reset the result of an abandoned access is dropped, and the
+Address and write data are held stable while the request is up, and read data and the error bit while
+the acknowledge is up (a qualified crossing), so these buses need no synchronizer, and their paths are
+constrained with a written reason. While the core is in reset, its side of the crossing answers every
+request at once with ERROR, so ``STATUS`` reads 1 whenever an access completes. The ERROR and its zero
+read data are loaded only in the cycle the acknowledge rises, so a core reset that arrives while the
+acknowledge of a completed access is up leaves that access's answer as it is. After an AHB reset the result of an abandoned access is dropped, and the
 slave waits 4 ``hclk`` cycles and until the active line falls before it sends the next request. Nothing
 else crosses.
 
@@ -1214,11 +1238,11 @@ whole sign-off runs on commit ff0e78d, the bank catches 27 of 30 and 16 of 20, a
 branches not reached are listed in the run record of the mutant runs.
 
 The random run passes with seeds 1 and 2, which are in the regression, and with every seed from 1 to 60
-in the four-state simulator. Each test and the per-cycle block seed their own random state from
-``+seed``. On the RTL before the fill rule of the deny run, seeds 2, 8, 12, 30, 36, 38, 40, 57, 58 and 60
-of 1 to 60 ended with queues that did not drain within the bench's bound, because two queues whose head
-groups need every way of one set evicted each other (DR-17 in :doc:`design_review`, `Fetch issue`_).
-Seed 2 stays in the regression for that case.
+in the four-state simulator on the RTL with the victim rule of `Victims`_. Each test and the per-cycle
+block seed their own random state from ``+seed``. With that rule but no fill guard, seed 1 ended with
+three consumed queues that flushed each other in turn and did not drain within the bench's bound (DR-17
+in :doc:`design_review`), and seed 2 did as well before the guard against a grant in the consume's read
+cycle, so both stay in the regression for those cases.
 
 Gate-level simulation of the same runs on the netlists, from random initial states, has not yet run
 clean. Assertions in the merge, the completion buffer and the bank's reservation act in the first
