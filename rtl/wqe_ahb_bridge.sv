@@ -82,4 +82,13 @@ module wqe_ahb_bridge (
     end
   end
 
+  // ASSERTIONS
+  // The slave takes the read data and the error in hclk without a synchronizer, once it sees ack high
+  always_ff @(posedge clk) begin
+    if (ack && $past(ack)) begin
+      assert (resp_rdata === $past(resp_rdata) && resp_error === $past(resp_error))
+        else $error("register crossing: resp_rdata or resp_error changed while ack was high");
+    end
+  end
+
 endmodule

@@ -142,9 +142,9 @@ module wqe_tb;
   int cycle = 0;
   int errors = 0;
   string test_name = "workload";
-  localparam string TEST_NAMES[15] = '{"workload", "one_line", "stream", "credit", "wrap", "rotate", "cancel", "reconfig",
+  localparam string TEST_NAMES[16] = '{"workload", "one_line", "stream", "credit", "wrap", "rotate", "cancel", "reconfig",
                                        "core_reset", "ahb", "full", "random", "starve", "bank_corners",
-                                       "fetch_corners"};
+                                       "fetch_corners", "ack_reset"};
   int seed = 1;
   bit checking = 0;                       // outputs are judged once a reset has acted
   int rst_low_cycles = 0;
@@ -1341,6 +1341,13 @@ module wqe_tb;
     while (test_now != "fetch_corners") @(posedge clk);
     seed_process(0);
     test_fetch_corners();
+    test_now = "";
+  end
+
+  initial begin
+    while (test_now != "ack_reset") @(posedge clk);
+    seed_process(0);
+    test_ack_reset();
     test_now = "";
   end
 

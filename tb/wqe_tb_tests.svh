@@ -1145,6 +1145,56 @@
     auto_consume = 0;
   endtask
 
+  // CORE RESET UNDER A RAISED ACKNOWLEDGE
+  // A read of ID is handed to the core, and the core reset pin falls a swept number of clk cycles after
+  // the address phase. The reset acts in the crossing five clk edges after the pin (synchronizer and
+  // reset pipeline). The acknowledge rises about 10 cycles after the address phase and the dropped
+  // request is seen low about 17 cycles after it, so offsets 0 to 19 make the reset act before the
+  // acknowledge, at every edge while it is high with the request still high, and after both fall. The
+  // sweep runs at both hclk edges of the 5-cycle pattern of the two clocks. Every read must end OKAY
+  // with the ID or with the two-cycle ERROR, which the AHB checks above judge.
+  localparam int ACK_RESET_OFFSETS = 20;
+  localparam int ACK_RESET_LOW = 40;
+
+  task automatic test_ack_reset();
+    for (int phase = 0; phase < 2; phase++) begin
+      string pattern;
+      pattern = "";
+      for (int offset = 0; offset < ACK_RESET_OFFSETS; offset++) begin
+        bit [31:0] data;
+        bit error;
+        bit asserted;
+        asserted = 0;
+        do @(negedge hclk); while (int'($realtime / HCLK_PERIOD_NS + 0.5) % 2 != phase);
+        ahb_drive_address(0, REG_ID, 3'b010);
+        fork
+          begin
+            @(posedge hclk);
+            repeat (offset) @(posedge clk);
+            @(negedge clk);
+            rst_n = 0;
+            asserted = 1;
+          end
+        join_none
+        ahb_finish(0, 32'd0, data, error);
+        wait (asserted);
+        clocks(ACK_RESET_LOW);
+        @(negedge clk);
+        rst_n = 1;
+        wait_credits();
+        hclocks(10);
+
+        if (!error && data != ID_VALUE) fail($sformatf("reset at offset %0d, hclk phase %0d: OKAY read of ID carries %h", offset, phase, data));
+        pattern = {pattern, error ? "E" : "O"};
+      end
+      $display("%0d: reads of ID with a core reset at offsets 0 to %0d, hclk phase %0d: %s", cycle, ACK_RESET_OFFSETS - 1, phase, pattern);
+      if (pattern[0] != "E" || pattern[ACK_RESET_OFFSETS - 1] != "O")
+        fail($sformatf("hclk phase %0d: the sweep of core resets does not reach from before the acknowledge to after it (%s)", phase, pattern));
+    end
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_STATUS, 32'd1);
+  endtask
+
   // FULL TRACKERS, POINTER CACHE, FIFO AND SET
   task automatic test_full();
     int owner;
