@@ -142,9 +142,10 @@ module wqe_tb;
   int cycle = 0;
   int errors = 0;
   string test_name = "workload";
-  localparam string TEST_NAMES[16] = '{"workload", "one_line", "stream", "credit", "wrap", "rotate", "cancel", "reconfig",
+  localparam string TEST_NAMES[19] = '{"workload", "one_line", "stream", "credit", "wrap", "rotate", "cancel", "reconfig",
                                        "core_reset", "ahb", "full", "random", "starve", "bank_corners",
-                                       "fetch_corners", "ack_reset"};
+                                       "fetch_corners", "ack_reset", "split_denies", "larger_than_cache",
+                                       "shared_set"};
   int seed = 1;
   bit checking = 0;                       // outputs are judged once a reset has acted
   int rst_low_cycles = 0;
@@ -1348,6 +1349,27 @@ module wqe_tb;
     while (test_now != "ack_reset") @(posedge clk);
     seed_process(0);
     test_ack_reset();
+    test_now = "";
+  end
+
+  initial begin
+    while (test_now != "split_denies") @(posedge clk);
+    seed_process(0);
+    test_split_denies();
+    test_now = "";
+  end
+
+  initial begin
+    while (test_now != "larger_than_cache") @(posedge clk);
+    seed_process(0);
+    test_larger_than_cache();
+    test_now = "";
+  end
+
+  initial begin
+    while (test_now != "shared_set") @(posedge clk);
+    seed_process(0);
+    test_shared_set();
     test_now = "";
   end
 

@@ -339,3 +339,238 @@
     drain(triple);
     drain(singles[2]);
   endtask
+
+  // VICTIM RULE
+  // A victim is named only for a queue whose consumer asked for a line while it had none fetched, after
+  // eight of its own denies in a row, and never the requester itself.
+  //
+  // An issue takes about 12 cycles from the pick to the bank's answer. With at most four ready queues
+  // taking turns, eight denies of one queue take 8 * 4 * ISSUE_CYCLES, and the flush of a victim's four
+  // lines about FLUSH_CYCLES. A bank holds one set at a time, so a victim named for the second queue of a
+  // bank may be fetched again ahead of that queue, which then needs eight more denies. Three such rounds
+  // make the bound.
+  localparam int ISSUE_CYCLES = 16;
+  localparam int FLUSH_CYCLES = 100;
+  localparam int VICTIM_ROUND = 8 * 4 * ISSUE_CYCLES + FLUSH_CYCLES;
+  localparam int SPLIT_BOUND = 3 * VICTIM_ROUND;
+
+  // Fail unless the group at the index of the queue sits in the given bank and set
+  function automatic void expect_place(int queue, bit [15:0] index, int bank, int set);
+    if (line_bank(10'(queue), index) != 2'(bank) || line_set(10'(queue), index) != 6'(set))
+      fail($sformatf("queue %0d places line %h in bank %0d set %0d, expected bank %0d set %0d", queue, index,
+                     line_bank(10'(queue), index), line_set(10'(queue), index), bank, set));
+  endfunction
+
+  // DENIES IN TWO SETS OF ONE BANK
+  // Queues 202 and 1020 fill sets 11 and 47 of bank 3 with one 4-line descriptor each and are not
+  // consumed. Queues 425 and 486 then post a 4-line descriptor each in those sets, and their consumer
+  // asks for one of the two in every cycle, so the round robin issue denies them in turn. Each must have
+  // its host read within SPLIT_BOUND cycles of the doorbells, and its descriptor delivered a host round
+  // trip later.
+  task automatic test_split_denies();
+    int parked[2];
+    int needy[2];
+    bit [15:0] parked_start[2];
+    bit [15:0] needy_start[2];
+    int sets[2];
+    int reads_before[2];
+    int read_at[2];
+    int turn;
+    int start;
+    int limit;
+    bit [31:0] denies_before;
+    bit [31:0] denies;
+    bit [31:0] flushes_before;
+    bit [31:0] flushes;
+    parked = '{202, 1020};
+    needy = '{425, 486};
+    parked_start = '{16'hA194, 16'hC13C};
+    needy_start = '{16'hA448, 16'hD434};
+    sets = '{11, 47};
+    model.victims_possible = 1;
+    foreach (parked[k]) begin
+      expect_place(parked[k], parked_start[k], 3, sets[k]);
+      expect_place(needy[k], needy_start[k], 3, sets[k]);
+    end
+
+    foreach (parked[k]) begin
+      configure(parked[k], 6, 4, parked_start[k]);
+      void'(post(parked[k], 4, MIX_LONG));
+    end
+    foreach (parked[k]) wait_fetched(parked[k]);
+
+    reg_read(REG_CNT_DENY, denies_before);
+    reg_read(REG_CNT_FLUSH, flushes_before);
+    foreach (needy[k]) configure(needy[k], 6, 4, needy_start[k]);
+    foreach (needy[k]) begin
+      reads_before[k] = reads_of(needy[k]);
+      read_at[k] = -1;
+      void'(post(needy[k], 4, MIX_LONG));
+    end
+    wait_doorbells();
+    start = cycle;
+    limit = cycle + SPLIT_BOUND + host_round_trip + TRIP_OVERHEAD;
+    turn = 0;
+    while (cycle < limit && (model.queues[needy[0]].ci != posted[needy[0]] || model.queues[needy[1]].ci != posted[needy[1]])) begin
+      if (consume_plan.size() < 2) begin
+        void'(plan_consume(needy[turn]));
+        turn = 1 - turn;
+      end
+      foreach (needy[k]) if (read_at[k] < 0 && reads_of(needy[k]) != reads_before[k]) read_at[k] = cycle;
+      @(posedge clk);
+    end
+    wait_consumes();
+    reg_read(REG_CNT_DENY, denies);
+    reg_read(REG_CNT_FLUSH, flushes);
+
+    foreach (needy[k]) begin
+      if (read_at[k] < 0)
+        fail($sformatf("queue %0d, asked for in every other cycle, not fetched in %0d cycles past queue %0d: %0d denies and %0d flushes",
+                       needy[k], cycle - start, parked[k], denies - denies_before, flushes - flushes_before));
+      else if (read_at[k] - start > SPLIT_BOUND)
+        fail($sformatf("queue %0d fetched %0d cycles after its doorbell, bound %0d", needy[k], read_at[k] - start, SPLIT_BOUND));
+      else if (model.queues[needy[k]].ci != posted[needy[k]])
+        fail($sformatf("descriptor of queue %0d not delivered %0d cycles after its host read", needy[k], cycle - read_at[k]));
+      else $display("%0d: queue %0d fetched %0d cycles after its doorbell, bound %0d", cycle, needy[k], read_at[k] - start, SPLIT_BOUND);
+    end
+    $display("%0d: %0d denies and %0d flushes while queues %0d and %0d waited", cycle, denies - denies_before,
+             flushes - flushes_before, needy[0], needy[1]);
+
+    foreach (parked[k]) drain(parked[k]);
+    foreach (needy[k]) drain(needy[k]);
+    foreach (parked[k]) disable_queue(parked[k]);
+    foreach (needy[k]) disable_queue(needy[k]);
+  endtask
+
+  // QUEUE LARGER THAN THE CACHE
+  // Queue 511 has a ring of 32,768 lines and a credit of 65,535, and posts 6,000 lines at once, with host
+  // reads answered in 20 to 80 cycles and nothing consumed. Its fill stops at the first group whose set
+  // already holds one of its groups (FI 3E20 from 3A60, 960 lines). From then on the queue must not be
+  // its own victim: no flush, no host read of it and no change of FI until LARGE_WINDOW cycles after the
+  // doorbell, while its reservations are denied, and then every fetched line still hits. No consumer
+  // waits, so the model takes no refetch of a group at CI.
+  localparam int LARGE_FILL = 8000;
+  localparam int LARGE_WINDOW = 20000;
+
+  task automatic test_larger_than_cache();
+    int queue;
+    bit [15:0] first;
+    bit [15:0] full_fi;
+    bit used[int];
+    int start;
+    int limit;
+    int reads;
+    int serials[$];
+    bit [31:0] pointers;
+    bit [31:0] flushes_before;
+    bit [31:0] flushes;
+    bit [31:0] denies_before;
+    bit [31:0] denies;
+    queue = 511;
+    first = 16'h3A60;
+    full_fi = first;
+    while (!used.exists({line_bank(10'(queue), full_fi), line_set(10'(queue), full_fi)})) begin
+      used[{line_bank(10'(queue), full_fi), line_set(10'(queue), full_fi)}] = 1;
+      full_fi += 16'd4;
+    end
+    host_round_trip = 20;
+    host_extra_delay = 60;
+    model.victims_possible = 0;
+
+    configure(queue, 15, 65535, first);
+    void'(post(queue, 6000, MIX_ANY));
+    wait_doorbells();
+    start = cycle;
+    limit = cycle + LARGE_FILL;
+    while (model.queues[queue].fi != full_fi && cycle < limit) @(posedge clk);
+    if (model.queues[queue].fi != full_fi) fail($sformatf("queue %0d not fetched to FI %h in %0d cycles (model FI %h)", queue, full_fi, LARGE_FILL, model.queues[queue].fi));
+    wait_reads_done();
+    clocks(model.settle + 8);
+    $display("%0d: queue %0d holds %0d lines, %0d cycles after its doorbell", cycle, queue, distance(first, full_fi), cycle - start);
+
+    reads = reads_accepted;
+    reg_read(REG_CNT_FLUSH, flushes_before);
+    reg_read(REG_CNT_DENY, denies_before);
+    while (cycle < start + LARGE_WINDOW) @(posedge clk);
+    reg_read(REG_CNT_FLUSH, flushes);
+    reg_read(REG_CNT_DENY, denies);
+    reg_read(queue_address(queue, WORD_PTR), pointers);
+    if (reads_accepted != reads)
+      fail($sformatf("%0d host reads after the cache held all of queue %0d that fits, with nothing consumed", reads_accepted - reads, queue));
+    if (flushes != flushes_before) fail($sformatf("%0d flushes while queue %0d filled the cache and nothing was consumed", flushes - flushes_before, queue));
+    if (pointers[31:16] != full_fi) fail($sformatf("queue %0d FI %h at the end of the window, expected %h", queue, pointers[31:16], full_fi));
+    if (denies == denies_before) fail($sformatf("no deny counted while queue %0d had %0d lines posted beyond FI", queue, distance(full_fi, posted[queue])));
+    $display("%0d: %0d denies, %0d flushes and %0d host reads since queue %0d filled", cycle, denies - denies_before,
+             flushes - flushes_before, reads_accepted - reads, queue);
+
+    for (int k = 0; k < 16; k++) serials.push_back(plan_consume(queue));
+    wait_consumes();
+    if (lines_of(serials) != 16) fail($sformatf("%0d of 16 requests of queue %0d carried a line, its lines are no longer resident", lines_of(serials), queue));
+
+    disable_queue(queue);
+    model.victims_possible = 1;
+    host_round_trip = int'(HOST_ROUND_TRIP_NS / period_ns + 0.5);
+    host_extra_delay = 0;
+  endtask
+
+  // TWO UNCONSUMED QUEUES IN ONE SET
+  // Queue 647 posts one 4-line descriptor and queue 470 one line, both in set 12 of bank 2, with host
+  // reads answered in 20 to 60 cycles and nothing consumed. The queue that reserves the set first keeps
+  // its lines and the other is denied without a victim, so after SHARED_SETTLE cycles exactly one of them
+  // is fetched, and for SHARED_WINDOW cycles there is no host read of either, no flush and no change of
+  // FI. Their consumers then ask, and both drain.
+  localparam int SHARED_SETTLE = 2000;
+  localparam int SHARED_WINDOW = 10000;
+
+  task automatic test_shared_set();
+    int queues[2];
+    bit [15:0] starts[2];
+    int reads;
+    bit [31:0] pointers_before[2];
+    bit [31:0] pointers[2];
+    bit [31:0] flushes_before;
+    bit [31:0] flushes;
+    int fetched;
+    queues = '{647, 470};
+    starts = '{16'hA4BC, 16'h0380};
+    foreach (queues[k]) expect_place(queues[k], starts[k], 2, 12);
+    host_round_trip = 20;
+    host_extra_delay = 40;
+    model.victims_possible = 0;
+
+    foreach (queues[k]) configure(queues[k], 6, 16, starts[k]);
+    void'(post(queues[0], 4, MIX_LONG));
+    void'(post(queues[1], 1, MIX_SINGLE));
+    wait_doorbells();
+    clocks(SHARED_SETTLE);
+    if (reads_outstanding != 0) fail($sformatf("%0d host reads outstanding %0d cycles after the doorbells", reads_outstanding, SHARED_SETTLE));
+
+    reg_read(REG_CNT_FLUSH, flushes_before);
+    reads = reads_accepted;
+    fetched = 0;
+    foreach (queues[k]) begin
+      reg_read(queue_address(queues[k], WORD_PTR), pointers_before[k]);
+      if (pointers_before[k][31:16] == pointers_before[k][15:0]) fetched++;
+      else if (pointers_before[k][31:16] != starts[k])
+        fail($sformatf("queue %0d FI %h, expected %h with all of it fetched or %h with none", queues[k], pointers_before[k][31:16], pointers_before[k][15:0], starts[k]));
+    end
+    if (fetched != 1) fail($sformatf("%0d of the two queues that need set 12 of bank 2 hold their lines, expected one", fetched));
+
+    clocks(SHARED_WINDOW);
+    reg_read(REG_CNT_FLUSH, flushes);
+    foreach (queues[k]) begin
+      reg_read(queue_address(queues[k], WORD_PTR), pointers[k]);
+      if (pointers[k][31:16] != pointers_before[k][31:16]) fail($sformatf("queue %0d FI moved from %h to %h with nothing consumed", queues[k], pointers_before[k][31:16], pointers[k][31:16]));
+    end
+    if (reads_accepted != reads) fail($sformatf("%0d host reads in %0d cycles while queues %0d and %0d were not consumed", reads_accepted - reads, SHARED_WINDOW, queues[0], queues[1]));
+    if (flushes != flushes_before) fail($sformatf("%0d flushes in %0d cycles while queues %0d and %0d were not consumed", flushes - flushes_before, SHARED_WINDOW, queues[0], queues[1]));
+    $display("%0d: queues %0d and %0d settled with FI %h and %h, %0d flushes in the window", cycle, queues[0], queues[1],
+             pointers[0][31:16], pointers[1][31:16], flushes - flushes_before);
+
+    model.victims_possible = 1;
+    foreach (queues[k]) drain(queues[k]);
+    foreach (queues[k]) check_pointers(queues[k], 1);
+    foreach (queues[k]) disable_queue(queues[k]);
+    host_round_trip = int'(HOST_ROUND_TRIP_NS / period_ns + 0.5);
+    host_extra_delay = 0;
+  endtask
