@@ -200,6 +200,7 @@ module wqe_tb;
   int host_extra_delay = 0;
   bit host_hold = 0;                      // completions wait while set
   bit host_reverse = 0;                   // beats of a read in descending order
+  bit host_in_order = 0;                  // the four beats of a read back to back in ascending order, oldest read first
   bit held_queue[int];                    // completions of these queues wait
   int held_beat_queue = -1;               // one quarter of this queue's reads waits
   int host_read_gap = 0;                  // with a gap, reads complete one at a time that many cycles apart
@@ -220,6 +221,11 @@ module wqe_tb;
   int uncertain_beats = 0;                // beats that the block may drop
   bit cpl_garbage = 0;                    // drive cpl_valid during a core reset
   bit inject_data = 0;                    // +inject: one bit of one wanted beat is flipped, which the model must catch
+
+  int last_beat_at[NUM_TAGS] = '{default: -1};  // cycle the block took the last beat of the tag's read, or -1
+  bit idle_measure = 0;                   // reads taken now add their tracker's idle time
+  longint idle_sum = 0;
+  int idle_count = 0;
 
   int latency_max = 0;
   int hits_seen = 0;
@@ -329,6 +335,7 @@ module wqe_tb;
     in_flight.delete();
     void_until = cycle + LATENCY + 4;
     for (int t = 0; t < NUM_TAGS; t++) host[t].busy = 0;
+    for (int t = 0; t < NUM_TAGS; t++) last_beat_at[t] = -1;
     reads_outstanding = 0;
     reads_of_queue.delete();
     credits = 0;
@@ -509,6 +516,10 @@ module wqe_tb;
         host[rdreq_tag].left = 4'hf;
         host[rdreq_tag].info = info;
         host[rdreq_tag].accepted = cycle;
+        if (idle_measure && last_beat_at[rdreq_tag] >= 0) begin
+          idle_sum += cycle - last_beat_at[rdreq_tag];
+          idle_count++;
+        end
         for (int b = 0; b < 4; b++) host[rdreq_tag].lines[b] = model.read_host(rdreq_addr + 52'(64 * b));
         reads_accepted++;
         reads_outstanding++;
@@ -572,17 +583,28 @@ module wqe_tb;
         candidates = '{oldest};
       end
     end
+    if (host_in_order && candidates.size() > 0) begin
+      int first = candidates[0];
+      foreach (candidates[k]) begin
+        int t = candidates[k];
+        if (host[t].left != 4'hf && host[first].left == 4'hf) first = t;
+        else if ((host[t].left != 4'hf) == (host[first].left != 4'hf) && host[t].due < host[first].due) first = t;
+      end
+      candidates = '{first};
+    end
     if (candidates.size() == 0) return;
     begin
       int tag;
       int beat;
       bit [3:0] free;
-      tag = host_reverse ? candidates[0] : candidates[pick(0, candidates.size() - 1)];
+      tag = (host_reverse || host_in_order) ? candidates[0] : candidates[pick(0, candidates.size() - 1)];
       free = beat_free(tag);
       beat = -1;
       for (int b = 0; b < 4; b++) begin
         if (free[b]) begin
-          if (host_reverse || beat < 0 || chance(50)) beat = b;
+          if (host_in_order) begin
+            if (beat < 0) beat = b;
+          end else if (host_reverse || beat < 0 || chance(50)) beat = b;
         end
       end
       cpl_valid_next = 1;
@@ -604,6 +626,7 @@ module wqe_tb;
       else if (!host[tag].info.certain[beat]) uncertain_beats++;
       if (host[tag].left == 0) begin
         host[tag].busy = 0;
+        last_beat_at[tag] = cycle + 1;
         host_next_read = cycle + host_read_gap;
         reads_outstanding--;
       end

@@ -53,32 +53,72 @@
   endtask
 
   // WORKLOAD
+  // Full-group fetch rate: 64 queues with rings of 1,024 lines and a credit of 64 start at a group
+  // boundary and get whole 4-line descriptors in steps of 16 lines, so that at least 48 lines stay posted
+  // beyond CI. The packet engine asks in every cycle for the next queue in round-robin order that has
+  // posted lines. The host holds rdreq_ready high and sends the four beats of a read back to back, the
+  // first a host round trip after it took the read. Reads taken are counted over FETCH_WINDOW cycles
+  // that start FETCH_WARM_UP cycles after the first posts.
+  localparam int FETCH_QUEUES = 64;
+  localparam int FETCH_WARM_UP = 3000;
+  localparam int FETCH_WINDOW = 24000;
+
+  bit round_robin_asking = 0;
+
+  task automatic round_robin_consumer(int queues[$]);
+    int turn;
+    turn = 0;
+    while (round_robin_asking) begin
+      if (consume_plan.size() < 2) begin
+        for (int k = 0; k < queues.size(); k++) begin
+          int q = queues[(turn + k) % queues.size()];
+          if (model.queues[q].pi != model.queues[q].ci) begin
+            void'(plan_consume(q));
+            turn = (turn + k + 1) % queues.size();
+            break;
+          end
+        end
+      end
+      @(posedge clk);
+    end
+  endtask
+
   task automatic test_workload();
     int queues[$];
     int burst_queue;
     int burst[$];
-    real fetch_rate;
+    int reads_before;
     real hit_rate;
-    for (int k = 0; k < 48; k++) queues.push_back((k * 21 + 2) % 1000);
-    foreach (queues[k]) configure(queues[k], 9, 16);
+    for (int k = 0; k < FETCH_QUEUES; k++) queues.push_back((k * 21 + 2) % NUM_QUEUES);
+    foreach (queues[k]) configure(queues[k], 10, 64, 16'($urandom) & 16'hFFFC);
     burst_queue = 1001;
     configure(burst_queue, 10, 512, 16'h0100);
 
-    active = queues;
-    auto_consume = 1;
+    // sustained fetch of full groups
+    host_in_order = 1;
     feed_queues = queues;
-    feed_ahead = 48;
+    feed_ahead = 64;
     feed_chunk = 16;
-    feed_mix = MIX_ANY;
+    feed_mix = MIX_LONG;
     start_feeder();
-    clocks(2000);
-    window_open();
-    clocks(6000);
-    fetch_rate = window_rate();
-    figure("fetch_bytes_per_cycle", fetch_rate);
+    round_robin_asking = 1;
+    fork
+      round_robin_consumer(queues);
+    join_none
+    clocks(FETCH_WARM_UP);
+    reads_before = reads_accepted;
+    idle_sum = 0;
+    idle_count = 0;
+    idle_measure = 1;
+    clocks(FETCH_WINDOW);
+    idle_measure = 0;
+    figure("fetch_bytes_per_cycle", real'(reads_accepted - reads_before) * 256.0 / real'(FETCH_WINDOW));
+    $display("%0d: %0d reads taken in %0d cycles, a tracker taken again %0.1f cycles after its last beat on average (%0d reads)",
+             cycle, reads_accepted - reads_before, FETCH_WINDOW, (idle_count > 0) ? real'(idle_sum) / real'(idle_count) : 0.0, idle_count);
+    round_robin_asking = 0;
     stop_feeder();
     drain_all(queues);
-    auto_consume = 0;
+    host_in_order = 0;
 
     // hit burst on one queue with every line resident
     void'(post(burst_queue, 480, MIX_ANY));
