@@ -78,11 +78,11 @@
       "+test=rotate",
       "+test=reconfig",
       "+test=core_reset",
-      "+test=ahb",
+      "+test=ahb,ack_reset",
       "+test=full,bank_corners",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=starve"
+      "+test=starve,split_denies,larger_than_cache,shared_set"
     ]
   },
   "spec": "doc/plan.rst",

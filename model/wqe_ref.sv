@@ -110,7 +110,7 @@ package wqe_ref;
     int live_dry;
     int settle = 32;
     int live_gap = 8;
-    bit victims_possible = 1;             // a denied set may flush a queue at any time
+    bit victims_possible = 1;             // a flush for a waiting queue may drop lines, whose group at CI is read again
 
     int last_request[int];                // queue -> C0 cycles of its recent requests
     int run_start[int];

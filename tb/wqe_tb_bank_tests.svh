@@ -1,6 +1,19 @@
   // BANK CORNER CASES
   localparam int VICTIM_WAIT = 2000;
-  int hold_gap = 150;                     // cycles between two victims of one hold, from hold_victims
+
+  // VICTIM RULE
+  // A victim is named only for a queue whose consumer asked for a line while it had none fetched, after
+  // eight of its own denies in a row, and never the requester itself.
+  //
+  // An issue takes about 12 cycles from the pick to the bank's answer. With at most four ready queues
+  // taking turns, eight denies of one queue take 8 * 4 * ISSUE_CYCLES, and the flush of a victim's four
+  // lines about FLUSH_CYCLES. A bank holds one set at a time, so a victim named for the second queue of a
+  // bank may be fetched again ahead of that queue, which then needs eight more denies. Three such rounds
+  // make the bound.
+  localparam int ISSUE_CYCLES = 16;
+  localparam int FLUSH_CYCLES = 100;
+  localparam int VICTIM_ROUND = 8 * 4 * ISSUE_CYCLES + FLUSH_CYCLES;
+  localparam int SPLIT_BOUND = 3 * VICTIM_ROUND;
 
   task automatic test_bank_corners();
     model.victims_possible = 1;
@@ -113,32 +126,30 @@
   endtask
 
   // HOLD VICTIMS
-  // Set 3 of bank 0 holds single lines of queues B, A and C, filled in that order, A's in way 0, and a
-  // line of D in way 3 that waits at the host. A (264) then needs three more ways. Its eighth deny names
-  // B, the oldest line, and holds the set for A, and the next eighth deny names C, the oldest line that
-  // is not A's. Then only A's own line is filled, so every eighth deny reads the tags and names no victim.
-  // Once D's line fills, D is named eight denies after that fill. A has bit 8 set and bit 4 clear, and
-  // the set has bit 1 set, so a compare of the hold that drops one of these bits shows.
+  // Set 3 of bank 0 holds single lines of queues B, E and C, filled in that order with E's in way 0, and
+  // a line of D in way 3 that waits at the host. A (264) then posts four lines, which need the whole
+  // set, and its consumer asks for it once while nothing of it is fetched. Its victims are named in the
+  // order the lines filled: B, which also holds the set for A, then E and C, whose refetches the hold
+  // refuses. The set then holds no filled line of another queue, so A's further denies name no victim.
+  // Once D's line fills, D is named and A must be granted. A has bit 8 set and bit 4 clear, and the set
+  // has bit 1 set, so a compare of the hold that drops one of these bits shows.
   //
-  // Queue P of the bank is polled with the last line of its descriptor at the host. Up to C's flush
-  // it is polled in three cycles of every four, so a victim tag read finds a free port within three
-  // cycles and never displaces a lookup. Then it is polled in every cycle, so each tag read displaces
-  // a lookup after its wait, and the displacement count shows when the hold count restarts.
+  // Queue P of the bank is polled with the last line of its descriptor at the host. Up to C's flush it
+  // is polled in three cycles of every four, so a victim tag read finds a free port within three cycles
+  // and never displaces a lookup. Then it is polled in every cycle, so the tag read that names D
+  // displaces a lookup after its wait.
   task automatic hold_victims();
     int needy;
     int oldest;
+    int middle;
     int newer;
     int waiting;
     int polled;
     int reads;
-    int named_first;
-    int named_second;
-    int named_third;
-    int read_first;
-    int read_second;
-    int interval;
-    int filled_at;
-    int limit;
+    int named[3];
+    int read_at;
+    int named_last;
+    int hold_gap;
     bit [31:0] flushes;
     bit [31:0] flushes_now;
     bit [31:0] displaced_before;
@@ -149,6 +160,8 @@
     configure(needy, 6, 16);
     oldest = unused_queue(0, 3, 16'h0100);
     configure(oldest, 6, 16, 16'h0100);
+    middle = unused_queue(0, 3, 16'h0100);
+    configure(middle, 6, 16, 16'h0100);
     newer = unused_queue(0, 3, 16'h0100);
     configure(newer, 6, 16, 16'h0100);
     waiting = unused_queue(0, 3, 16'h0100);
@@ -158,15 +171,15 @@
     if (line_set(10'(needy), 0) != 3 || line_bank(10'(needy), 0) != 0) fail("queue 264 not in set 3 of bank 0");
 
     // way 0 reserved first and filled second
-    held_queue[needy] = 1;
-    reads = reads_of(needy);
-    void'(post(needy, 1, MIX_SINGLE));
+    held_queue[middle] = 1;
+    reads = reads_of(middle);
+    void'(post(middle, 1, MIX_SINGLE));
     wait_doorbells();
-    wait_read_of(needy, reads);
+    wait_read_of(middle, reads);
     void'(post(oldest, 1, MIX_SINGLE));
     wait_delivered(oldest);
-    held_queue.delete(needy);
-    wait_delivered(needy);
+    held_queue.delete(middle);
+    wait_delivered(middle);
     void'(post(newer, 1, MIX_SINGLE));
     wait_delivered(newer);
     held_queue[waiting] = 1;
@@ -186,47 +199,46 @@
     start_polling(polled);
     reg_read(REG_CNT_TAG_DISPLACED, displaced_before);
 
-    // first victim by the deny run, second by the hold
+    // three victims in the order their lines filled, the last two under the hold
     reg_read(REG_CNT_FLUSH, flushes);
     reads = reads_of(needy);
-    void'(post(needy, 3, MIX_SINGLE));
+    void'(post(needy, 4, MIX_SINGLE));
     wait_doorbells();
-    wait_flush_count(flushes + 1, VICTIM_WAIT, named_first);
-    if (named_first < 0) fail($sformatf("no victim named for queue %0d within %0d cycles", needy, VICTIM_WAIT));
-    wait_flush_count(flushes + 2, VICTIM_WAIT, named_second);
-    if (named_second < 0) fail($sformatf("no second victim named for queue %0d within %0d cycles", needy, VICTIM_WAIT));
-    expect_victim("set hold", newer, '{needy});
+    void'(plan_consume(needy));
+    for (int k = 0; k < 3; k++) begin
+      wait_flush_count(flushes + 32'(k + 1), VICTIM_WAIT, named[k]);
+      if (named[k] < 0) fail($sformatf("victim %0d of queue %0d not named within %0d cycles", k + 1, needy, VICTIM_WAIT));
+      case (k)
+        0: expect_victim("first victim", oldest, '{middle, newer, waiting});
+        1: expect_victim("second victim", middle, '{newer, waiting});
+        default: expect_victim("third victim", newer, '{waiting});
+      endcase
+    end
     expect_victim("set hold", oldest, '{});
+    expect_victim("set hold", middle, '{});
     reg_read(REG_CNT_TAG_DISPLACED, displaced);
     if (displaced != displaced_before)
       fail($sformatf("%0d lookups displaced by victim tag reads that had a free port within three cycles", displaced - displaced_before));
-    hold_gap = named_second - named_first;
-    $display("%0d: victims of queue %0d flushed in cycles %0d and %0d", cycle, needy, named_first, named_second);
+    hold_gap = named[2] - named[1];
+    $display("%0d: victims of queue %0d flushed in cycles %0d, %0d and %0d", cycle, needy, named[0], named[1], named[2]);
 
-    // only the holding queue's line is filled: two tag reads and no victim
+    // no filled line of another queue, so no victim
     poll_idle = 0;
-    flushes += 2;
-    wait_displaced(VICTIM_WAIT, read_first);
-    wait_displaced(VICTIM_WAIT, read_second);
-    interval = read_second - read_first;
+    flushes += 3;
+    clocks(3 * ((hold_gap > 200) ? hold_gap : 200));
     reg_read(REG_CNT_FLUSH, flushes_now);
-    if (flushes_now != flushes) fail("victim named while the only filled line of set 3 is the holding queue's");
-    $display("%0d: tag reads of the hold in cycles %0d and %0d", cycle, read_first, read_second);
-    if (read_first < 0 || read_second < 0) fail("no tag reads of the hold seen");
-    else if (4 * interval < 3 * hold_gap) fail($sformatf("tag reads of the hold %0d cycles apart, eight denies take about %0d", interval, hold_gap));
+    if (flushes_now != flushes) fail("victim named while set 3 holds no filled line of a queue other than the requester");
 
-    // a fill late in the count starts it again
-    limit = read_second + interval * 7 / 10;
-    while (cycle < limit) @(posedge clk);
+    // the reserved line fills and is named next, by a tag read that displaces a lookup
+    reg_read(REG_CNT_TAG_DISPLACED, displaced_before);
     held_queue.delete(waiting);
     wait_delivered(waiting, 0);
-    filled_at = cycle;
-    wait_flush_count(flushes + 1, VICTIM_WAIT, named_third);
-    if (named_third < 0) fail($sformatf("no victim named within %0d cycles after the fill in the held set", VICTIM_WAIT));
+    wait_displaced(VICTIM_WAIT, read_at);
+    if (read_at < 0) fail("no lookup displaced by a victim tag read while the bank is polled in every cycle");
+    wait_flush_count(flushes + 1, VICTIM_WAIT, named_last);
+    if (named_last < 0) fail($sformatf("no victim named within %0d cycles after the fill in the held set", VICTIM_WAIT));
     else begin
-      $display("%0d: line filled in cycle %0d and its queue flushed in cycle %0d", cycle, filled_at, named_third);
-      if (5 * (named_third - filled_at) < 4 * interval)
-        fail($sformatf("victim flushed %0d cycles after a fill in the held set, eight denies take about %0d", named_third - filled_at, interval));
+      $display("%0d: tag read in cycle %0d and queue %0d flushed in cycle %0d", cycle, read_at, waiting, named_last);
       expect_victim("after the fill", waiting, '{});
     end
     limit_grant(needy, reads);
@@ -236,19 +248,24 @@
     held_beat = 0;
     drain(needy);
     drain(oldest);
+    drain(middle);
     drain(newer);
     drain(waiting);
     drain(polled);
   endtask
 
   // DENIES IN TWO SETS
-  // Two queues of bank 3 need ways in two full sets, 10 and 11, and are denied in turn. Each deny of
-  // the other set starts the deny run again, so no victim is named while they alternate.
+  // Two queues of bank 3 need ways in two full sets, 10 and 11, and are denied in turn. While their
+  // consumers do not ask, no victim is named. Then a consumer asks for one of the two in every cycle,
+  // and each must be granted within SPLIT_BOUND, with the owner of its set flushed as the victim.
   localparam int ALTERNATE_DENIES = 24;
 
   task automatic alternate_denies();
     int owners[2];
     int needy[2];
+    int reads[2];
+    int turn;
+    int start;
     int limit;
     bit [31:0] flushes;
     bit [31:0] flushes_now;
@@ -265,16 +282,37 @@
 
     reg_read(REG_CNT_FLUSH, flushes);
     reg_read(REG_CNT_DENY, denies_before);
-    foreach (needy[k]) void'(post(needy[k], 1, MIX_SINGLE));
+    foreach (needy[k]) begin
+      reads[k] = reads_of(needy[k]);
+      void'(post(needy[k], 1, MIX_SINGLE));
+    end
     wait_doorbells();
     limit = cycle + 3000;
     do reg_read(REG_CNT_DENY, denies); while (denies < denies_before + ALTERNATE_DENIES && cycle < limit);
     if (denies < denies_before + ALTERNATE_DENIES) fail($sformatf("%0d denies of two full sets, expected %0d", denies - denies_before, ALTERNATE_DENIES));
     reg_read(REG_CNT_FLUSH, flushes_now);
-    if (flushes_now != flushes) fail($sformatf("victim named after %0d denies that alternate between two sets", denies - denies_before));
+    if (flushes_now != flushes) fail($sformatf("victim named after %0d denies of queues whose consumers do not ask", denies - denies_before));
 
-    foreach (owners[k]) drain(owners[k]);
+    start = cycle;
+    limit = cycle + SPLIT_BOUND;
+    turn = 0;
+    while ((reads_of(needy[0]) == reads[0] || reads_of(needy[1]) == reads[1]) && cycle < limit) begin
+      if (consume_plan.size() < 2) begin
+        void'(plan_consume(needy[turn]));
+        turn = 1 - turn;
+      end
+      @(posedge clk);
+    end
+    wait_consumes();
+    foreach (needy[k]) begin
+      if (reads_of(needy[k]) == reads[k]) fail($sformatf("queue %0d, asked for in every other cycle, not granted within %0d cycles", needy[k], SPLIT_BOUND));
+      else expect_victim("alternate denies", owners[k], '{});
+    end
+    if (reads_of(needy[0]) != reads[0] && reads_of(needy[1]) != reads[1])
+      $display("%0d: queues %0d and %0d granted within %0d cycles of their consumers' first request", cycle, needy[0], needy[1], cycle - start);
+
     foreach (needy[k]) drain(needy[k]);
+    foreach (owners[k]) drain(owners[k]);
   endtask
 
   // MATCH PATTERNS
@@ -339,20 +377,6 @@
     drain(triple);
     drain(singles[2]);
   endtask
-
-  // VICTIM RULE
-  // A victim is named only for a queue whose consumer asked for a line while it had none fetched, after
-  // eight of its own denies in a row, and never the requester itself.
-  //
-  // An issue takes about 12 cycles from the pick to the bank's answer. With at most four ready queues
-  // taking turns, eight denies of one queue take 8 * 4 * ISSUE_CYCLES, and the flush of a victim's four
-  // lines about FLUSH_CYCLES. A bank holds one set at a time, so a victim named for the second queue of a
-  // bank may be fetched again ahead of that queue, which then needs eight more denies. Three such rounds
-  // make the bound.
-  localparam int ISSUE_CYCLES = 16;
-  localparam int FLUSH_CYCLES = 100;
-  localparam int VICTIM_ROUND = 8 * 4 * ISSUE_CYCLES + FLUSH_CYCLES;
-  localparam int SPLIT_BOUND = 3 * VICTIM_ROUND;
 
   // Fail unless the group at the index of the queue sits in the given bank and set
   function automatic void expect_place(int queue, bit [15:0] index, int bank, int set);

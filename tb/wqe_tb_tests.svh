@@ -663,7 +663,7 @@
     ring_doorbell(crossing);
     drain(crossing);
 
-    // a parked queue holding one line of a set that another queue needs whole
+    // a parked queue holding one line of a set that another queue, whose consumer asks, needs whole
     model.victims_possible = 1;
     parked = 70;
     configure(parked, 6, 16);
@@ -676,7 +676,11 @@
     wait_doorbells();
     begin
       int limit = cycle + 6000;
-      while (reads_of_queue.exists(needy) == 0 && cycle < limit) @(posedge clk);
+      while (reads_of_queue.exists(needy) == 0 && cycle < limit) begin
+        if (consume_plan.size() < 2) void'(plan_consume(needy));
+        @(posedge clk);
+      end
+      wait_consumes();
       if (!reads_of_queue.exists(needy)) fail("the needy queue never fetched its group past the parked queue");
     end
     drain(needy);
@@ -1527,6 +1531,27 @@
   endtask
 
   // STARVATION BOUNDS
+  // A consumer that asks for one queue in every cycle while asking is set
+  bit asking = 0;
+
+  task automatic start_asking(int queue);
+    asking = 1;
+    fork
+      begin
+        while (asking) begin
+          if (consume_plan.size() < 2) void'(plan_consume(queue));
+          @(posedge clk);
+        end
+      end
+    join_none
+  endtask
+
+  task automatic stop_asking();
+    asking = 0;
+    clocks(1);
+    wait_consumes();
+  endtask
+
   task automatic test_starve();
     model.victims_possible = 1;
     for (int bank = 0; bank < 4; bank++) set_hold(128 + bank);
@@ -1536,11 +1561,11 @@
   endtask
 
   // SET HOLD
-  // Two queues park two filled lines each in one set, and a third needs the whole set. Its eighth deny
-  // names the first victim and holds the set for it, so the refetch of the victim is denied, and the
-  // next eight denies name the second. The needy queue then needs 16 denies, each within a round of
-  // the three ready queues, and two flushes, which 2,000 cycles cover. Each bank holds its own set, so
-  // the case runs once in every bank.
+  // Two queues park two filled lines each in one set, and a third needs the whole set while its
+  // consumer asks for it in every cycle. Its eighth deny names the first victim and holds the set for
+  // it, so the refetch of the victim is denied, and the next eight denies name the second. The needy
+  // queue then needs 16 denies, each within a round of the three ready queues, and two flushes, which
+  // 2,000 cycles cover. Each bank holds its own set, so the case runs once in every bank.
   localparam int HOLD_BOUND = 2000;
 
   task automatic set_hold(int needy);
@@ -1562,7 +1587,9 @@
     wait_doorbells();
     start = cycle;
     limit = cycle + HOLD_BOUND;
+    start_asking(needy);
     while (reads_of(needy) == 0 && cycle < limit) @(posedge clk);
+    stop_asking();
     if (reads_of(needy) == 0) fail($sformatf("queue %0d needing a whole set was not granted within %0d cycles while queues %0d and %0d park in it",
                                              needy, HOLD_BOUND, first, second));
     else $display("%0d: queue %0d granted %0d cycles after its doorbell", cycle, needy, cycle - start);
@@ -1580,9 +1607,10 @@
   endtask
 
   // HOLD RELEASE
-  // The set hold case again, with the needy queue disabled as soon as the first victim's flush is
-  // counted. The hold then stands with no request of its queue, so the victim's refetch is refused in
-  // the set until 512 cycles after the last request, and must be granted after that.
+  // The set hold case again, with the needy queue's consumer asking until the first victim's flush is
+  // counted, and the queue disabled then. The hold then stands with no request of its queue, so the
+  // victim's refetch is refused in the set until 512 cycles after the last request, and must be granted
+  // after that.
   localparam int HOLD_IDLE = 512;
   localparam int HOLD_IDLE_SLACK = 256;
 
@@ -1609,7 +1637,9 @@
     void'(post(needy, 4, MIX_SINGLE));
     wait_doorbells();
     limit = cycle + HOLD_BOUND;
+    start_asking(needy);
     do reg_read(REG_CNT_FLUSH, flushes); while (flushes == flushes_before && cycle < limit);
+    stop_asking();
     if (flushes == flushes_before) fail($sformatf("no victim flushed within %0d cycles for queue %0d", HOLD_BOUND, needy));
     disable_queue(needy);
     disabled = cycle;
@@ -1633,10 +1663,10 @@
 
   // HOLD WITHOUT A VICTIM
   // The set hold case with the second parked queue's read waiting at the host, so its two lines are
-  // reserved but not filled. The first victim's flush leaves no filled line of another queue in the
-  // set, so the needy queue's further denies name no victim and nothing more is flushed. Once the
-  // waiting read completes, the next eighth deny names the second queue, and the needy queue must then
-  // be granted.
+  // reserved but not filled, and with the needy queue's consumer asking throughout. The first victim's
+  // flush leaves no filled line of another queue in the set, so the needy queue's further denies name
+  // no victim and nothing more is flushed. Once the waiting read completes, a later eighth deny names
+  // the second queue, and the needy queue must then be granted.
   localparam int NO_VICTIM_WAIT = 1000;
 
   task automatic hold_without_victim(int needy);
@@ -1666,6 +1696,7 @@
     needy_reads = reads_of(needy);
     void'(post(needy, 4, MIX_SINGLE));
     wait_doorbells();
+    start_asking(needy);
     clocks(NO_VICTIM_WAIT);
     reg_read(REG_CNT_FLUSH, flushes);
     if (flushes != flushes_before + 1)
@@ -1676,6 +1707,7 @@
     held_queue.delete(second);
     limit = cycle + HOLD_BOUND;
     while (reads_of(needy) == needy_reads && cycle < limit) @(posedge clk);
+    stop_asking();
     if (reads_of(needy) == needy_reads) fail($sformatf("queue %0d not granted within %0d cycles after the reserved lines filled", needy, HOLD_BOUND));
 
     drain(needy);
