@@ -1071,9 +1071,14 @@ runs, so some tests share a run.
    * - Run
      - Covers
    * - ``+test=workload``
-     - Sustained full-group workload with a 600 ns host round trip. Prints ``FIGURE
-       fetch_bytes_per_cycle``, ``FIGURE hit_lines_per_cycle`` and ``FIGURE consume_latency_max``, and
-       gives the activity for power.
+     - Sustained full-group fetch: 64 queues with rings of 1,024 lines and a credit of 64 get whole
+       4-line descriptors in steps of 16 lines, keeping at least 48 lines posted beyond ``CI``. The
+       packet engine asks in every cycle for the next queue in round-robin order that has posted lines,
+       and the host sends a read's four beats back to back, the first 600 cycles after it takes the read.
+       Reads taken in 24,000 cycles after 3,000 give ``FIGURE fetch_bytes_per_cycle``, and the run prints
+       the mean cycles from a tracker's last beat to its next read. A hit burst on one queue gives
+       ``FIGURE hit_lines_per_cycle``. Prints ``FIGURE consume_latency_max`` and gives the activity for
+       power.
    * - ``+test=one_line``
      - One line per doorbell over many queues. Prints ``FIGURE one_line_bytes_per_cycle``.
    * - ``+test=stream,cancel``
@@ -1099,36 +1104,48 @@ runs, so some tests share a run.
    * - ``+test=reconfig``
      - Disable with resident lines and an outstanding read, reconfigure, enable. A descriptor that
        crosses its group, while another queue on the same set keeps working. A parked queue holding a
-       set. A disable at swept offsets into a stream of 4-line hits (``flush_against_consumes``), after
-       which the queue returns on a new ring at the same indices. A fill whose line the flush frees in
-       the cycle of its write, after which another queue owns the way (``fill_after_free``).
+       set that a queue whose consumer asks needs whole. A disable at swept offsets into a stream of
+       4-line hits (``flush_against_consumes``), after which the queue returns on a new ring at the same
+       indices. A fill whose line the flush frees in the cycle of its write, after which another queue
+       owns the way (``fill_after_free``).
    * - ``+test=core_reset``
      - Core reset alone in mid-traffic, then a doorbell and a consume in the first cycle after it ends.
        The flush engine's restart after a core reset and its round robin within a group of queues
        (``flush_order_after_reset``). Both resets in test mode.
-   * - ``+test=ahb``
+   * - ``+test=ahb,ack_reset``
      - Register accesses, ERROR during a core reset, AHB reset alone in mid-traffic, and an access in the
        first ``hclk`` cycle after ``hresetn`` rises, which must be served. A QCI write clears the
-       placement error bit.
+       placement error bit. A core reset that acts in the crossing before, during and after the
+       acknowledge of a read of ID, at both ``hclk`` phases (``ack_reset``): each read ends OKAY with the
+       ID or with the two-cycle ERROR, and the crossing's assertion holds its read data and error while
+       ``ack`` is high.
    * - ``+test=full,bank_corners``
      - Full trackers, full pointer cache, full completion FIFO, exhausted credits, every way of a set in
        use. Host reads that wait in the skid entry, and a tag write against lookups in each of the four
-       banks. Bank corners: the exact victim of each step of a set hold, no victim while only the holding
-       queue's line is filled, the hold count restarted by a fill, victim tag reads that never displace a
-       lookup polled in three cycles of four (``hold_victims``), denies alternating between two sets that
-       name no victim (``alternate_denies``), and hits of descriptors in ways 0, 1 and 3 or 1 and 3 and
-       beside a filled way 3 (``way_patterns``).
+       banks. Bank corners: victims named in the order their lines filled, the last two under a set hold,
+       for a queue whose consumer waits with nothing fetched, no victim while the held set has no filled
+       line of another queue, and victim tag reads that never displace a lookup polled in three cycles of
+       four and displace one polled in every cycle (``hold_victims``). Two queues denied in turn in two
+       sets name no victim while their consumers do not ask, and are both granted, with the owners of the
+       sets as victims, once a consumer asks for them in turn (``alternate_denies``). Hits of
+       descriptors in ways 0, 1 and 3 or 1 and 3 and beside a filled way 3 (``way_patterns``).
    * - ``+test=random +seed=1``, ``+seed=2``
      - Random mix of all of the above. Seed 2 stalled before the fill rule of the deny run.
-   * - ``+test=starve``
+   * - ``+test=starve,split_denies,larger_than_cache,shared_set``
      - The set hold in each of the four banks (``set_hold``). Two queues park two filled lines each in
-       one set and are not consumed, and a third queue needing the whole set must be granted within
-       2,000 cycles. The partial-group bound (``partial_bound``). Six queues keep every tracker busy
-       with full groups while one queue posts a single line, which must be delivered within the bound,
-       also while software writes enable to it. A hold whose queue is disabled refuses the victim's
-       refetch and ends 512 cycles after the queue's last request (``hold_release``). A held set whose
-       other lines are reserved but not filled names no victim until they fill
-       (``hold_without_victim``).
+       one set and are not consumed, and a third queue needing the whole set, whose consumer asks for it
+       in every cycle, must be granted within 2,000 cycles. The partial-group bound (``partial_bound``).
+       Six queues keep every tracker busy with full groups while one queue posts a single line, which must
+       be delivered within the bound, also while software writes enable to it. A hold whose queue is
+       disabled refuses the victim's refetch and ends 512 cycles after the queue's last request
+       (``hold_release``). A held set whose other lines are reserved but not filled names no victim until
+       they fill (``hold_without_victim``). Queues 425 and 486, asked for in turn in every cycle, need sets 11 and
+       47 of bank 3, which unconsumed queues fill, and each must be fetched within 1,836 cycles
+       (``split_denies``). A queue with a credit of 65,535 posts 6,000 lines and is not consumed. Once
+       the cache holds what fits of it, there is no flush, no host read and no move of its fetch index
+       until 20,000 cycles after its doorbell, and its lines still hit (``larger_than_cache``). Two
+       unconsumed queues that need one set settle with one of them fetched, and no host read or flush
+       follows for 10,000 cycles (``shared_set``).
 
 The workload figures are held against the top-level goals: ``fetch_bytes_per_cycle`` at least 13.0,
 ``hit_lines_per_cycle`` at least 0.99 while the requested lines are resident, and
