@@ -1124,8 +1124,8 @@ runs, so some tests share a run.
        use. Host reads that wait in the skid entry, and a tag write against lookups in each of the four
        banks. Bank corners: victims named in the order their lines filled, the last two under a set hold,
        for a queue whose consumer waits with nothing fetched, no victim while the held set has no filled
-       line of another queue, and victim tag reads that never displace a lookup polled in three cycles of
-       four and displace one polled in every cycle (``hold_victims``). Two queues denied in turn in two
+       line of another queue, a line named no sooner than 64 cycles after it fills, and victim tag reads
+       that never displace a lookup polled in three cycles of four (``hold_victims``). Two queues denied in turn in two
        sets name no victim while their consumers do not ask, and are both granted, with the owners of the
        sets as victims, once a consumer asks for them in turn (``alternate_denies``). Hits of
        descriptors in ways 0, 1 and 3 or 1 and 3 and beside a filled way 3 (``way_patterns``).

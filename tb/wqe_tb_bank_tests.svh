@@ -2,14 +2,14 @@
   localparam int VICTIM_WAIT = 2000;
 
   // VICTIM RULE
-  // A victim is named only for a queue whose consumer asked for a line while it had none fetched, after
-  // eight of its own denies in a row, and never the requester itself.
+  // A victim is named only for a queue whose consumer asked for a line since its last deny while it had
+  // none fetched, at the eighth of its denies in a row, and never the requester itself.
   //
   // An issue takes about 12 cycles from the pick to the bank's answer. With at most four ready queues
   // taking turns, eight denies of one queue take 8 * 4 * ISSUE_CYCLES, and the flush of a victim's four
-  // lines about FLUSH_CYCLES. A bank holds one set at a time, so a victim named for the second queue of a
-  // bank may be fetched again ahead of that queue, which then needs eight more denies. Three such rounds
-  // make the bound.
+  // lines about FLUSH_CYCLES. A bank holds one set at a time and names a victim only for the queue it can
+  // hold the set for, so the second waiting queue of a bank may need eight more denies after the first
+  // is granted. Three such rounds make the bound.
   localparam int ISSUE_CYCLES = 16;
   localparam int FLUSH_CYCLES = 100;
   localparam int VICTIM_ROUND = 8 * 4 * ISSUE_CYCLES + FLUSH_CYCLES;
@@ -52,9 +52,9 @@
     end
   endtask
 
-  // Polls a queue in three cycles of every four, or in every cycle with poll_idle clear
+  // Polls a queue in three cycles of every four, and poll_other, if any, in the fourth
   bit polling = 0;
-  bit poll_idle = 1;
+  int poll_other = -1;
 
   task automatic start_polling(int queue);
     polling = 1;
@@ -63,7 +63,7 @@
         while (polling) begin
           if (consume_plan.size() < 4) begin
             for (int k = 0; k < 3; k++) void'(plan_consume(queue));
-            void'(plan_consume(poll_idle ? -1 : queue));
+            void'(plan_consume(poll_other));
           end
           @(posedge clk);
         end
@@ -74,17 +74,6 @@
   task automatic stop_polling();
     polling = 0;
     wait_consumes();
-  endtask
-
-  // Cycle of the next rise of the displaced lookup count, or -1
-  task automatic wait_displaced(int limit_cycles, output int at);
-    bit [31:0] count_before;
-    bit [31:0] count_now;
-    int limit;
-    limit = cycle + limit_cycles;
-    reg_read(REG_CNT_TAG_DISPLACED, count_before);
-    do reg_read(REG_CNT_TAG_DISPLACED, count_now); while (count_now == count_before && cycle < limit);
-    at = (count_now != count_before) ? cycle : -1;
   endtask
 
   // Polls a queue whose descriptor is not whole for the given cycles, which must give no hit
@@ -128,16 +117,16 @@
   // HOLD VICTIMS
   // Set 3 of bank 0 holds single lines of queues B, E and C, filled in that order with E's in way 0, and
   // a line of D in way 3 that waits at the host. A (264) then posts four lines, which need the whole
-  // set, and its consumer asks for it once while nothing of it is fetched. Its victims are named in the
-  // order the lines filled: B, which also holds the set for A, then E and C, whose refetches the hold
-  // refuses. The set then holds no filled line of another queue, so A's further denies name no victim.
-  // Once D's line fills, D is named and A must be granted. A has bit 8 set and bit 4 clear, and the set
-  // has bit 1 set, so a compare of the hold that drops one of these bits shows.
+  // set, and its consumer asks for it while nothing of it is fetched. Its victims are named in the order
+  // the lines filled: B, which also holds the set for A, then E and C, whose refetches the hold refuses.
+  // The set then holds no filled line of another queue, so A's further denies name no victim. Once D's
+  // line fills, D is named, no sooner than 64 cycles after its fill, and A must be granted. A has bit 8
+  // set and bit 4 clear, and the set has bit 1 set, so a compare of the hold that drops one of these
+  // bits shows.
   //
-  // Queue P of the bank is polled with the last line of its descriptor at the host. Up to C's flush it
-  // is polled in three cycles of every four, so a victim tag read finds a free port within three cycles
-  // and never displaces a lookup. Then it is polled in every cycle, so the tag read that names D
-  // displaces a lookup after its wait.
+  // Queue P of the bank is polled in three cycles of every four with the last line of its descriptor at
+  // the host, and A is asked for in the fourth. A's requests need no lookup, so a victim tag read, and
+  // the tag write of A's grant, find a free port within three cycles and never displace a lookup.
   task automatic hold_victims();
     int needy;
     int oldest;
@@ -147,7 +136,7 @@
     int polled;
     int reads;
     int named[3];
-    int read_at;
+    int filled_at;
     int named_last;
     int hold_gap;
     bit [31:0] flushes;
@@ -195,7 +184,7 @@
     wait_doorbells();
     wait_read_of(polled, reads);
     clocks(host_round_trip + 100);
-    poll_idle = 1;
+    poll_other = needy;
     start_polling(polled);
     reg_read(REG_CNT_TAG_DISPLACED, displaced_before);
 
@@ -204,7 +193,6 @@
     reads = reads_of(needy);
     void'(post(needy, 4, MIX_SINGLE));
     wait_doorbells();
-    void'(plan_consume(needy));
     for (int k = 0; k < 3; k++) begin
       wait_flush_count(flushes + 32'(k + 1), VICTIM_WAIT, named[k]);
       if (named[k] < 0) fail($sformatf("victim %0d of queue %0d not named within %0d cycles", k + 1, needy, VICTIM_WAIT));
@@ -216,34 +204,33 @@
     end
     expect_victim("set hold", oldest, '{});
     expect_victim("set hold", middle, '{});
-    reg_read(REG_CNT_TAG_DISPLACED, displaced);
-    if (displaced != displaced_before)
-      fail($sformatf("%0d lookups displaced by victim tag reads that had a free port within three cycles", displaced - displaced_before));
     hold_gap = named[2] - named[1];
     $display("%0d: victims of queue %0d flushed in cycles %0d, %0d and %0d", cycle, needy, named[0], named[1], named[2]);
 
     // no filled line of another queue, so no victim
-    poll_idle = 0;
     flushes += 3;
     clocks(3 * ((hold_gap > 200) ? hold_gap : 200));
     reg_read(REG_CNT_FLUSH, flushes_now);
     if (flushes_now != flushes) fail("victim named while set 3 holds no filled line of a queue other than the requester");
 
-    // the reserved line fills and is named next, by a tag read that displaces a lookup
-    reg_read(REG_CNT_TAG_DISPLACED, displaced_before);
+    // the reserved line fills and is named next, once the fill is 64 cycles old
     held_queue.delete(waiting);
     wait_delivered(waiting, 0);
-    wait_displaced(VICTIM_WAIT, read_at);
-    if (read_at < 0) fail("no lookup displaced by a victim tag read while the bank is polled in every cycle");
+    filled_at = cycle;
     wait_flush_count(flushes + 1, VICTIM_WAIT, named_last);
     if (named_last < 0) fail($sformatf("no victim named within %0d cycles after the fill in the held set", VICTIM_WAIT));
     else begin
-      $display("%0d: tag read in cycle %0d and queue %0d flushed in cycle %0d", cycle, read_at, waiting, named_last);
+      $display("%0d: line of queue %0d filled in cycle %0d and flushed in cycle %0d", cycle, waiting, filled_at, named_last);
       expect_victim("after the fill", waiting, '{});
+      if (named_last - filled_at < 64) fail($sformatf("queue %0d flushed %0d cycles after its line filled", waiting, named_last - filled_at));
     end
     limit_grant(needy, reads);
+    reg_read(REG_CNT_TAG_DISPLACED, displaced);
+    if (displaced != displaced_before)
+      fail($sformatf("%0d lookups displaced by victim tag reads and tag writes that had a free port within three cycles", displaced - displaced_before));
 
     stop_polling();
+    poll_other = -1;
     held_beat_queue = -1;
     held_beat = 0;
     drain(needy);
