@@ -512,7 +512,10 @@ module wqe_tb;
         if (info.queue == trace_queue) $display("%0d: trace read tag %0d group %h possible %b certain %b", cycle, rdreq_tag, info.first[15:2], info.possible, info.certain);
         host[rdreq_tag].busy = 1;
         host[rdreq_tag].address = rdreq_addr;
-        host[rdreq_tag].due = cycle + host_round_trip + ((host_extra_delay > 0) ? pick(0, host_extra_delay) : 0);
+        // The in-order host puts the first beat at the pins exactly host_round_trip cycles after the take,
+        // one cycle ahead of the others, whose beat is driven a cycle after it is due.
+        host[rdreq_tag].due = cycle + host_round_trip - (host_in_order ? 1 : 0)
+                              + ((host_extra_delay > 0) ? pick(0, host_extra_delay) : 0);
         host[rdreq_tag].left = 4'hf;
         host[rdreq_tag].info = info;
         host[rdreq_tag].accepted = cycle;
