@@ -1,6 +1,19 @@
   // BANK CORNER CASES
   localparam int VICTIM_WAIT = 2000;
-  int hold_gap = 150;                     // cycles between two victims of one hold, from hold_victims
+
+  // VICTIM RULE
+  // A victim is named only for a queue whose consumer asked for a line since its last deny while it had
+  // none fetched, at the eighth of its denies in a row, and never the requester itself.
+  //
+  // An issue takes about 12 cycles from the pick to the bank's answer. With at most four ready queues
+  // taking turns, eight denies of one queue take 8 * 4 * ISSUE_CYCLES, and the flush of a victim's four
+  // lines about FLUSH_CYCLES. A bank holds one set at a time and names a victim only for the queue it can
+  // hold the set for, so the second waiting queue of a bank may need eight more denies after the first
+  // is granted. Three such rounds make the bound.
+  localparam int ISSUE_CYCLES = 16;
+  localparam int FLUSH_CYCLES = 100;
+  localparam int VICTIM_ROUND = 8 * 4 * ISSUE_CYCLES + FLUSH_CYCLES;
+  localparam int SPLIT_BOUND = 3 * VICTIM_ROUND;
 
   task automatic test_bank_corners();
     model.victims_possible = 1;
@@ -39,9 +52,9 @@
     end
   endtask
 
-  // Polls a queue in three cycles of every four, or in every cycle with poll_idle clear
+  // Polls a queue in three cycles of every four, and poll_other, if any, in the fourth
   bit polling = 0;
-  bit poll_idle = 1;
+  int poll_other = -1;
 
   task automatic start_polling(int queue);
     polling = 1;
@@ -50,7 +63,7 @@
         while (polling) begin
           if (consume_plan.size() < 4) begin
             for (int k = 0; k < 3; k++) void'(plan_consume(queue));
-            void'(plan_consume(poll_idle ? -1 : queue));
+            void'(plan_consume(poll_other));
           end
           @(posedge clk);
         end
@@ -61,17 +74,6 @@
   task automatic stop_polling();
     polling = 0;
     wait_consumes();
-  endtask
-
-  // Cycle of the next rise of the displaced lookup count, or -1
-  task automatic wait_displaced(int limit_cycles, output int at);
-    bit [31:0] count_before;
-    bit [31:0] count_now;
-    int limit;
-    limit = cycle + limit_cycles;
-    reg_read(REG_CNT_TAG_DISPLACED, count_before);
-    do reg_read(REG_CNT_TAG_DISPLACED, count_now); while (count_now == count_before && cycle < limit);
-    at = (count_now != count_before) ? cycle : -1;
   endtask
 
   // Polls a queue whose descriptor is not whole for the given cycles, which must give no hit
@@ -113,32 +115,30 @@
   endtask
 
   // HOLD VICTIMS
-  // Set 3 of bank 0 holds single lines of queues B, A and C, filled in that order, A's in way 0, and a
-  // line of D in way 3 that waits at the host. A (264) then needs three more ways. Its eighth deny names
-  // B, the oldest line, and holds the set for A, and the next eighth deny names C, the oldest line that
-  // is not A's. Then only A's own line is filled, so every eighth deny reads the tags and names no victim.
-  // Once D's line fills, D is named eight denies after that fill. A has bit 8 set and bit 4 clear, and
-  // the set has bit 1 set, so a compare of the hold that drops one of these bits shows.
+  // Set 3 of bank 0 holds single lines of queues B, E and C, filled in that order with E's in way 0, and
+  // a line of D in way 3 that waits at the host. A (264) then posts four lines, which need the whole
+  // set, and its consumer asks for it while nothing of it is fetched. Its victims are named in the order
+  // the lines filled: B, which also holds the set for A, then E and C, whose refetches the hold refuses.
+  // The set then holds no filled line of another queue, so A's further denies name no victim. Once D's
+  // line fills, D is named, no sooner than 64 cycles after its fill, and A must be granted. A has bit 8
+  // set and bit 4 clear, and the set has bit 1 set, so a compare of the hold that drops one of these
+  // bits shows.
   //
-  // Queue P of the bank is polled with the last line of its descriptor at the host. Up to C's flush
-  // it is polled in three cycles of every four, so a victim tag read finds a free port within three
-  // cycles and never displaces a lookup. Then it is polled in every cycle, so each tag read displaces
-  // a lookup after its wait, and the displacement count shows when the hold count restarts.
+  // Queue P of the bank is polled in three cycles of every four with the last line of its descriptor at
+  // the host, and A is asked for in the fourth. A's requests need no lookup, so a victim tag read, and
+  // the tag write of A's grant, find a free port within three cycles and never displace a lookup.
   task automatic hold_victims();
     int needy;
     int oldest;
+    int middle;
     int newer;
     int waiting;
     int polled;
     int reads;
-    int named_first;
-    int named_second;
-    int named_third;
-    int read_first;
-    int read_second;
-    int interval;
+    int named[3];
     int filled_at;
-    int limit;
+    int named_last;
+    int hold_gap;
     bit [31:0] flushes;
     bit [31:0] flushes_now;
     bit [31:0] displaced_before;
@@ -149,6 +149,8 @@
     configure(needy, 6, 16);
     oldest = unused_queue(0, 3, 16'h0100);
     configure(oldest, 6, 16, 16'h0100);
+    middle = unused_queue(0, 3, 16'h0100);
+    configure(middle, 6, 16, 16'h0100);
     newer = unused_queue(0, 3, 16'h0100);
     configure(newer, 6, 16, 16'h0100);
     waiting = unused_queue(0, 3, 16'h0100);
@@ -158,15 +160,15 @@
     if (line_set(10'(needy), 0) != 3 || line_bank(10'(needy), 0) != 0) fail("queue 264 not in set 3 of bank 0");
 
     // way 0 reserved first and filled second
-    held_queue[needy] = 1;
-    reads = reads_of(needy);
-    void'(post(needy, 1, MIX_SINGLE));
+    held_queue[middle] = 1;
+    reads = reads_of(middle);
+    void'(post(middle, 1, MIX_SINGLE));
     wait_doorbells();
-    wait_read_of(needy, reads);
+    wait_read_of(middle, reads);
     void'(post(oldest, 1, MIX_SINGLE));
     wait_delivered(oldest);
-    held_queue.delete(needy);
-    wait_delivered(needy);
+    held_queue.delete(middle);
+    wait_delivered(middle);
     void'(post(newer, 1, MIX_SINGLE));
     wait_delivered(newer);
     held_queue[waiting] = 1;
@@ -182,73 +184,75 @@
     wait_doorbells();
     wait_read_of(polled, reads);
     clocks(host_round_trip + 100);
-    poll_idle = 1;
+    poll_other = needy;
     start_polling(polled);
     reg_read(REG_CNT_TAG_DISPLACED, displaced_before);
 
-    // first victim by the deny run, second by the hold
+    // three victims in the order their lines filled, the last two under the hold
     reg_read(REG_CNT_FLUSH, flushes);
     reads = reads_of(needy);
-    void'(post(needy, 3, MIX_SINGLE));
+    void'(post(needy, 4, MIX_SINGLE));
     wait_doorbells();
-    wait_flush_count(flushes + 1, VICTIM_WAIT, named_first);
-    if (named_first < 0) fail($sformatf("no victim named for queue %0d within %0d cycles", needy, VICTIM_WAIT));
-    wait_flush_count(flushes + 2, VICTIM_WAIT, named_second);
-    if (named_second < 0) fail($sformatf("no second victim named for queue %0d within %0d cycles", needy, VICTIM_WAIT));
-    expect_victim("set hold", newer, '{needy});
+    for (int k = 0; k < 3; k++) begin
+      wait_flush_count(flushes + 32'(k + 1), VICTIM_WAIT, named[k]);
+      if (named[k] < 0) fail($sformatf("victim %0d of queue %0d not named within %0d cycles", k + 1, needy, VICTIM_WAIT));
+      case (k)
+        0: expect_victim("first victim", oldest, '{middle, newer, waiting});
+        1: expect_victim("second victim", middle, '{newer, waiting});
+        default: expect_victim("third victim", newer, '{waiting});
+      endcase
+    end
     expect_victim("set hold", oldest, '{});
-    reg_read(REG_CNT_TAG_DISPLACED, displaced);
-    if (displaced != displaced_before)
-      fail($sformatf("%0d lookups displaced by victim tag reads that had a free port within three cycles", displaced - displaced_before));
-    hold_gap = named_second - named_first;
-    $display("%0d: victims of queue %0d flushed in cycles %0d and %0d", cycle, needy, named_first, named_second);
+    expect_victim("set hold", middle, '{});
+    hold_gap = named[2] - named[1];
+    $display("%0d: victims of queue %0d flushed in cycles %0d, %0d and %0d", cycle, needy, named[0], named[1], named[2]);
 
-    // only the holding queue's line is filled: two tag reads and no victim
-    poll_idle = 0;
-    flushes += 2;
-    wait_displaced(VICTIM_WAIT, read_first);
-    wait_displaced(VICTIM_WAIT, read_second);
-    interval = read_second - read_first;
+    // no filled line of another queue, so no victim
+    flushes += 3;
+    clocks(3 * ((hold_gap > 200) ? hold_gap : 200));
     reg_read(REG_CNT_FLUSH, flushes_now);
-    if (flushes_now != flushes) fail("victim named while the only filled line of set 3 is the holding queue's");
-    $display("%0d: tag reads of the hold in cycles %0d and %0d", cycle, read_first, read_second);
-    if (read_first < 0 || read_second < 0) fail("no tag reads of the hold seen");
-    else if (4 * interval < 3 * hold_gap) fail($sformatf("tag reads of the hold %0d cycles apart, eight denies take about %0d", interval, hold_gap));
+    if (flushes_now != flushes) fail("victim named while set 3 holds no filled line of a queue other than the requester");
 
-    // a fill late in the count starts it again
-    limit = read_second + interval * 7 / 10;
-    while (cycle < limit) @(posedge clk);
+    // the reserved line fills and is named next, once the fill is 64 cycles old
     held_queue.delete(waiting);
     wait_delivered(waiting, 0);
     filled_at = cycle;
-    wait_flush_count(flushes + 1, VICTIM_WAIT, named_third);
-    if (named_third < 0) fail($sformatf("no victim named within %0d cycles after the fill in the held set", VICTIM_WAIT));
+    wait_flush_count(flushes + 1, VICTIM_WAIT, named_last);
+    if (named_last < 0) fail($sformatf("no victim named within %0d cycles after the fill in the held set", VICTIM_WAIT));
     else begin
-      $display("%0d: line filled in cycle %0d and its queue flushed in cycle %0d", cycle, filled_at, named_third);
-      if (5 * (named_third - filled_at) < 4 * interval)
-        fail($sformatf("victim flushed %0d cycles after a fill in the held set, eight denies take about %0d", named_third - filled_at, interval));
+      $display("%0d: line of queue %0d filled in cycle %0d and flushed in cycle %0d", cycle, waiting, filled_at, named_last);
       expect_victim("after the fill", waiting, '{});
+      if (named_last - filled_at < 64) fail($sformatf("queue %0d flushed %0d cycles after its line filled", waiting, named_last - filled_at));
     end
     limit_grant(needy, reads);
+    reg_read(REG_CNT_TAG_DISPLACED, displaced);
+    if (displaced != displaced_before)
+      fail($sformatf("%0d lookups displaced by victim tag reads and tag writes that had a free port within three cycles", displaced - displaced_before));
 
     stop_polling();
+    poll_other = -1;
     held_beat_queue = -1;
     held_beat = 0;
     drain(needy);
     drain(oldest);
+    drain(middle);
     drain(newer);
     drain(waiting);
     drain(polled);
   endtask
 
   // DENIES IN TWO SETS
-  // Two queues of bank 3 need ways in two full sets, 10 and 11, and are denied in turn. Each deny of
-  // the other set starts the deny run again, so no victim is named while they alternate.
+  // Two queues of bank 3 need ways in two full sets, 10 and 11, and are denied in turn. While their
+  // consumers do not ask, no victim is named. Then a consumer asks for one of the two in every cycle,
+  // and each must be granted within SPLIT_BOUND, with the owner of its set flushed as the victim.
   localparam int ALTERNATE_DENIES = 24;
 
   task automatic alternate_denies();
     int owners[2];
     int needy[2];
+    int reads[2];
+    int turn;
+    int start;
     int limit;
     bit [31:0] flushes;
     bit [31:0] flushes_now;
@@ -265,16 +269,37 @@
 
     reg_read(REG_CNT_FLUSH, flushes);
     reg_read(REG_CNT_DENY, denies_before);
-    foreach (needy[k]) void'(post(needy[k], 1, MIX_SINGLE));
+    foreach (needy[k]) begin
+      reads[k] = reads_of(needy[k]);
+      void'(post(needy[k], 1, MIX_SINGLE));
+    end
     wait_doorbells();
     limit = cycle + 3000;
     do reg_read(REG_CNT_DENY, denies); while (denies < denies_before + ALTERNATE_DENIES && cycle < limit);
     if (denies < denies_before + ALTERNATE_DENIES) fail($sformatf("%0d denies of two full sets, expected %0d", denies - denies_before, ALTERNATE_DENIES));
     reg_read(REG_CNT_FLUSH, flushes_now);
-    if (flushes_now != flushes) fail($sformatf("victim named after %0d denies that alternate between two sets", denies - denies_before));
+    if (flushes_now != flushes) fail($sformatf("victim named after %0d denies of queues whose consumers do not ask", denies - denies_before));
 
-    foreach (owners[k]) drain(owners[k]);
+    start = cycle;
+    limit = cycle + SPLIT_BOUND;
+    turn = 0;
+    while ((reads_of(needy[0]) == reads[0] || reads_of(needy[1]) == reads[1]) && cycle < limit) begin
+      if (consume_plan.size() < 2) begin
+        void'(plan_consume(needy[turn]));
+        turn = 1 - turn;
+      end
+      @(posedge clk);
+    end
+    wait_consumes();
+    foreach (needy[k]) begin
+      if (reads_of(needy[k]) == reads[k]) fail($sformatf("queue %0d, asked for in every other cycle, not granted within %0d cycles", needy[k], SPLIT_BOUND));
+      else expect_victim("alternate denies", owners[k], '{});
+    end
+    if (reads_of(needy[0]) != reads[0] && reads_of(needy[1]) != reads[1])
+      $display("%0d: queues %0d and %0d granted within %0d cycles of their consumers' first request", cycle, needy[0], needy[1], cycle - start);
+
     foreach (needy[k]) drain(needy[k]);
+    foreach (owners[k]) drain(owners[k]);
   endtask
 
   // MATCH PATTERNS
@@ -338,4 +363,225 @@
     held_beat = 0;
     drain(triple);
     drain(singles[2]);
+  endtask
+
+  // Fail unless the group at the index of the queue sits in the given bank and set
+  function automatic void expect_place(int queue, bit [15:0] index, int bank, int set);
+    if (line_bank(10'(queue), index) != 2'(bank) || line_set(10'(queue), index) != 6'(set))
+      fail($sformatf("queue %0d places line %h in bank %0d set %0d, expected bank %0d set %0d", queue, index,
+                     line_bank(10'(queue), index), line_set(10'(queue), index), bank, set));
+  endfunction
+
+  // DENIES IN TWO SETS OF ONE BANK
+  // Queues 202 and 1020 fill sets 11 and 47 of bank 3 with one 4-line descriptor each and are not
+  // consumed. Queues 425 and 486 then post a 4-line descriptor each in those sets, and their consumer
+  // asks for one of the two in every cycle, so the round robin issue denies them in turn. Each must have
+  // its host read within SPLIT_BOUND cycles of the doorbells, and its descriptor delivered a host round
+  // trip later.
+  task automatic test_split_denies();
+    int parked[2];
+    int needy[2];
+    bit [15:0] parked_start[2];
+    bit [15:0] needy_start[2];
+    int sets[2];
+    int reads_before[2];
+    int read_at[2];
+    int turn;
+    int start;
+    int limit;
+    bit [31:0] denies_before;
+    bit [31:0] denies;
+    bit [31:0] flushes_before;
+    bit [31:0] flushes;
+    parked = '{202, 1020};
+    needy = '{425, 486};
+    parked_start = '{16'hA194, 16'hC13C};
+    needy_start = '{16'hA448, 16'hD434};
+    sets = '{11, 47};
+    model.victims_possible = 1;
+    foreach (parked[k]) begin
+      expect_place(parked[k], parked_start[k], 3, sets[k]);
+      expect_place(needy[k], needy_start[k], 3, sets[k]);
+    end
+
+    foreach (parked[k]) begin
+      configure(parked[k], 6, 4, parked_start[k]);
+      void'(post(parked[k], 4, MIX_LONG));
+    end
+    foreach (parked[k]) wait_fetched(parked[k]);
+
+    reg_read(REG_CNT_DENY, denies_before);
+    reg_read(REG_CNT_FLUSH, flushes_before);
+    foreach (needy[k]) configure(needy[k], 6, 4, needy_start[k]);
+    foreach (needy[k]) begin
+      reads_before[k] = reads_of(needy[k]);
+      read_at[k] = -1;
+      void'(post(needy[k], 4, MIX_LONG));
+    end
+    wait_doorbells();
+    start = cycle;
+    limit = cycle + SPLIT_BOUND + host_round_trip + TRIP_OVERHEAD;
+    turn = 0;
+    while (cycle < limit && (model.queues[needy[0]].ci != posted[needy[0]] || model.queues[needy[1]].ci != posted[needy[1]])) begin
+      if (consume_plan.size() < 2) begin
+        void'(plan_consume(needy[turn]));
+        turn = 1 - turn;
+      end
+      foreach (needy[k]) if (read_at[k] < 0 && reads_of(needy[k]) != reads_before[k]) read_at[k] = cycle;
+      @(posedge clk);
+    end
+    wait_consumes();
+    reg_read(REG_CNT_DENY, denies);
+    reg_read(REG_CNT_FLUSH, flushes);
+
+    foreach (needy[k]) begin
+      if (read_at[k] < 0)
+        fail($sformatf("queue %0d, asked for in every other cycle, not fetched in %0d cycles past queue %0d: %0d denies and %0d flushes",
+                       needy[k], cycle - start, parked[k], denies - denies_before, flushes - flushes_before));
+      else if (read_at[k] - start > SPLIT_BOUND)
+        fail($sformatf("queue %0d fetched %0d cycles after its doorbell, bound %0d", needy[k], read_at[k] - start, SPLIT_BOUND));
+      else if (model.queues[needy[k]].ci != posted[needy[k]])
+        fail($sformatf("descriptor of queue %0d not delivered %0d cycles after its host read", needy[k], cycle - read_at[k]));
+      else $display("%0d: queue %0d fetched %0d cycles after its doorbell, bound %0d", cycle, needy[k], read_at[k] - start, SPLIT_BOUND);
+    end
+    $display("%0d: %0d denies and %0d flushes while queues %0d and %0d waited", cycle, denies - denies_before,
+             flushes - flushes_before, needy[0], needy[1]);
+
+    foreach (parked[k]) drain(parked[k]);
+    foreach (needy[k]) drain(needy[k]);
+    foreach (parked[k]) disable_queue(parked[k]);
+    foreach (needy[k]) disable_queue(needy[k]);
+  endtask
+
+  // QUEUE LARGER THAN THE CACHE
+  // Queue 511 has a ring of 32,768 lines and a credit of 65,535, and posts 6,000 lines at once, with host
+  // reads answered in 20 to 80 cycles and nothing consumed. Its fill stops at the first group whose set
+  // already holds one of its groups (FI 3E20 from 3A60, 960 lines). From then on the queue must not be
+  // its own victim: no flush, no host read of it and no change of FI until LARGE_WINDOW cycles after the
+  // doorbell, while its reservations are denied, and then every fetched line still hits. No consumer
+  // waits, so the model takes no refetch of a group at CI.
+  localparam int LARGE_FILL = 8000;
+  localparam int LARGE_WINDOW = 20000;
+
+  task automatic test_larger_than_cache();
+    int queue;
+    bit [15:0] first;
+    bit [15:0] full_fi;
+    bit used[int];
+    int start;
+    int limit;
+    int reads;
+    int serials[$];
+    bit [31:0] pointers;
+    bit [31:0] flushes_before;
+    bit [31:0] flushes;
+    bit [31:0] denies_before;
+    bit [31:0] denies;
+    queue = 511;
+    first = 16'h3A60;
+    full_fi = first;
+    while (!used.exists({line_bank(10'(queue), full_fi), line_set(10'(queue), full_fi)})) begin
+      used[{line_bank(10'(queue), full_fi), line_set(10'(queue), full_fi)}] = 1;
+      full_fi += 16'd4;
+    end
+    host_round_trip = 20;
+    host_extra_delay = 60;
+    model.victims_possible = 0;
+
+    configure(queue, 15, 65535, first);
+    void'(post(queue, 6000, MIX_ANY));
+    wait_doorbells();
+    start = cycle;
+    limit = cycle + LARGE_FILL;
+    while (model.queues[queue].fi != full_fi && cycle < limit) @(posedge clk);
+    if (model.queues[queue].fi != full_fi) fail($sformatf("queue %0d not fetched to FI %h in %0d cycles (model FI %h)", queue, full_fi, LARGE_FILL, model.queues[queue].fi));
+    wait_reads_done();
+    clocks(model.settle + 8);
+    $display("%0d: queue %0d holds %0d lines, %0d cycles after its doorbell", cycle, queue, distance(first, full_fi), cycle - start);
+
+    reads = reads_accepted;
+    reg_read(REG_CNT_FLUSH, flushes_before);
+    reg_read(REG_CNT_DENY, denies_before);
+    while (cycle < start + LARGE_WINDOW) @(posedge clk);
+    reg_read(REG_CNT_FLUSH, flushes);
+    reg_read(REG_CNT_DENY, denies);
+    reg_read(queue_address(queue, WORD_PTR), pointers);
+    if (reads_accepted != reads)
+      fail($sformatf("%0d host reads after the cache held all of queue %0d that fits, with nothing consumed", reads_accepted - reads, queue));
+    if (flushes != flushes_before) fail($sformatf("%0d flushes while queue %0d filled the cache and nothing was consumed", flushes - flushes_before, queue));
+    if (pointers[31:16] != full_fi) fail($sformatf("queue %0d FI %h at the end of the window, expected %h", queue, pointers[31:16], full_fi));
+    if (denies == denies_before) fail($sformatf("no deny counted while queue %0d had %0d lines posted beyond FI", queue, distance(full_fi, posted[queue])));
+    $display("%0d: %0d denies, %0d flushes and %0d host reads since queue %0d filled", cycle, denies - denies_before,
+             flushes - flushes_before, reads_accepted - reads, queue);
+
+    for (int k = 0; k < 16; k++) serials.push_back(plan_consume(queue));
+    wait_consumes();
+    if (lines_of(serials) != 16) fail($sformatf("%0d of 16 requests of queue %0d carried a line, its lines are no longer resident", lines_of(serials), queue));
+
+    disable_queue(queue);
+    model.victims_possible = 1;
+    host_round_trip = int'(HOST_ROUND_TRIP_NS / period_ns + 0.5);
+    host_extra_delay = 0;
+  endtask
+
+  // TWO UNCONSUMED QUEUES IN ONE SET
+  // Queue 647 posts one 4-line descriptor and queue 470 one line, both in set 12 of bank 2, with host
+  // reads answered in 20 to 60 cycles and nothing consumed. The queue that reserves the set first keeps
+  // its lines and the other is denied without a victim, so after SHARED_SETTLE cycles exactly one of them
+  // is fetched, and for SHARED_WINDOW cycles there is no host read of either, no flush and no change of
+  // FI. Their consumers then ask, and both drain.
+  localparam int SHARED_SETTLE = 2000;
+  localparam int SHARED_WINDOW = 10000;
+
+  task automatic test_shared_set();
+    int queues[2];
+    bit [15:0] starts[2];
+    int reads;
+    bit [31:0] pointers_before[2];
+    bit [31:0] pointers[2];
+    bit [31:0] flushes_before;
+    bit [31:0] flushes;
+    int fetched;
+    queues = '{647, 470};
+    starts = '{16'hA4BC, 16'h0380};
+    foreach (queues[k]) expect_place(queues[k], starts[k], 2, 12);
+    host_round_trip = 20;
+    host_extra_delay = 40;
+    model.victims_possible = 0;
+
+    foreach (queues[k]) configure(queues[k], 6, 16, starts[k]);
+    void'(post(queues[0], 4, MIX_LONG));
+    void'(post(queues[1], 1, MIX_SINGLE));
+    wait_doorbells();
+    clocks(SHARED_SETTLE);
+    if (reads_outstanding != 0) fail($sformatf("%0d host reads outstanding %0d cycles after the doorbells", reads_outstanding, SHARED_SETTLE));
+
+    reg_read(REG_CNT_FLUSH, flushes_before);
+    reads = reads_accepted;
+    fetched = 0;
+    foreach (queues[k]) begin
+      reg_read(queue_address(queues[k], WORD_PTR), pointers_before[k]);
+      if (pointers_before[k][31:16] == pointers_before[k][15:0]) fetched++;
+      else if (pointers_before[k][31:16] != starts[k])
+        fail($sformatf("queue %0d FI %h, expected %h with all of it fetched or %h with none", queues[k], pointers_before[k][31:16], pointers_before[k][15:0], starts[k]));
+    end
+    if (fetched != 1) fail($sformatf("%0d of the two queues that need set 12 of bank 2 hold their lines, expected one", fetched));
+
+    clocks(SHARED_WINDOW);
+    reg_read(REG_CNT_FLUSH, flushes);
+    foreach (queues[k]) begin
+      reg_read(queue_address(queues[k], WORD_PTR), pointers[k]);
+      if (pointers[k][31:16] != pointers_before[k][31:16]) fail($sformatf("queue %0d FI moved from %h to %h with nothing consumed", queues[k], pointers_before[k][31:16], pointers[k][31:16]));
+    end
+    if (reads_accepted != reads) fail($sformatf("%0d host reads in %0d cycles while queues %0d and %0d were not consumed", reads_accepted - reads, SHARED_WINDOW, queues[0], queues[1]));
+    if (flushes != flushes_before) fail($sformatf("%0d flushes in %0d cycles while queues %0d and %0d were not consumed", flushes - flushes_before, SHARED_WINDOW, queues[0], queues[1]));
+    $display("%0d: queues %0d and %0d settled with FI %h and %h, %0d flushes in the window", cycle, queues[0], queues[1],
+             pointers[0][31:16], pointers[1][31:16], flushes - flushes_before);
+
+    model.victims_possible = 1;
+    foreach (queues[k]) drain(queues[k]);
+    foreach (queues[k]) check_pointers(queues[k], 1);
+    foreach (queues[k]) disable_queue(queues[k]);
+    host_round_trip = int'(HOST_ROUND_TRIP_NS / period_ns + 0.5);
+    host_extra_delay = 0;
   endtask

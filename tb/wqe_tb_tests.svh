@@ -53,32 +53,72 @@
   endtask
 
   // WORKLOAD
+  // Full-group fetch rate: 64 queues with rings of 1,024 lines and a credit of 64 start at a group
+  // boundary and get whole 4-line descriptors in steps of 16 lines, so that at least 48 lines stay posted
+  // beyond CI. The packet engine asks in every cycle for the next queue in round-robin order that has
+  // posted lines. The host holds rdreq_ready high and sends the four beats of a read back to back, the
+  // first a host round trip after it took the read. Reads taken are counted over FETCH_WINDOW cycles
+  // that start FETCH_WARM_UP cycles after the first posts.
+  localparam int FETCH_QUEUES = 64;
+  localparam int FETCH_WARM_UP = 3000;
+  localparam int FETCH_WINDOW = 24000;
+
+  bit round_robin_asking = 0;
+
+  task automatic round_robin_consumer(int queues[$]);
+    int turn;
+    turn = 0;
+    while (round_robin_asking) begin
+      if (consume_plan.size() < 2) begin
+        for (int k = 0; k < queues.size(); k++) begin
+          int q = queues[(turn + k) % queues.size()];
+          if (model.queues[q].pi != model.queues[q].ci) begin
+            void'(plan_consume(q));
+            turn = (turn + k + 1) % queues.size();
+            break;
+          end
+        end
+      end
+      @(posedge clk);
+    end
+  endtask
+
   task automatic test_workload();
     int queues[$];
     int burst_queue;
     int burst[$];
-    real fetch_rate;
+    int reads_before;
     real hit_rate;
-    for (int k = 0; k < 48; k++) queues.push_back((k * 21 + 2) % 1000);
-    foreach (queues[k]) configure(queues[k], 9, 16);
+    for (int k = 0; k < FETCH_QUEUES; k++) queues.push_back((k * 21 + 2) % NUM_QUEUES);
+    foreach (queues[k]) configure(queues[k], 10, 64, 16'($urandom) & 16'hFFFC);
     burst_queue = 1001;
     configure(burst_queue, 10, 512, 16'h0100);
 
-    active = queues;
-    auto_consume = 1;
+    // sustained fetch of full groups
+    host_in_order = 1;
     feed_queues = queues;
-    feed_ahead = 48;
+    feed_ahead = 64;
     feed_chunk = 16;
-    feed_mix = MIX_ANY;
+    feed_mix = MIX_LONG;
     start_feeder();
-    clocks(2000);
-    window_open();
-    clocks(6000);
-    fetch_rate = window_rate();
-    figure("fetch_bytes_per_cycle", fetch_rate);
+    round_robin_asking = 1;
+    fork
+      round_robin_consumer(queues);
+    join_none
+    clocks(FETCH_WARM_UP);
+    reads_before = reads_accepted;
+    idle_sum = 0;
+    idle_count = 0;
+    idle_measure = 1;
+    clocks(FETCH_WINDOW);
+    idle_measure = 0;
+    figure("fetch_bytes_per_cycle", real'(reads_accepted - reads_before) * 256.0 / real'(FETCH_WINDOW));
+    $display("%0d: %0d reads taken in %0d cycles, a tracker taken again %0.1f cycles after its last beat on average (%0d reads)",
+             cycle, reads_accepted - reads_before, FETCH_WINDOW, (idle_count > 0) ? real'(idle_sum) / real'(idle_count) : 0.0, idle_count);
+    round_robin_asking = 0;
     stop_feeder();
     drain_all(queues);
-    auto_consume = 0;
+    host_in_order = 0;
 
     // hit burst on one queue with every line resident
     void'(post(burst_queue, 480, MIX_ANY));
@@ -623,7 +663,7 @@
     ring_doorbell(crossing);
     drain(crossing);
 
-    // a parked queue holding one line of a set that another queue needs whole
+    // a parked queue holding one line of a set that another queue, whose consumer asks, needs whole
     model.victims_possible = 1;
     parked = 70;
     configure(parked, 6, 16);
@@ -636,7 +676,11 @@
     wait_doorbells();
     begin
       int limit = cycle + 6000;
-      while (reads_of_queue.exists(needy) == 0 && cycle < limit) @(posedge clk);
+      while (reads_of_queue.exists(needy) == 0 && cycle < limit) begin
+        if (consume_plan.size() < 2) void'(plan_consume(needy));
+        @(posedge clk);
+      end
+      wait_consumes();
       if (!reads_of_queue.exists(needy)) fail("the needy queue never fetched its group past the parked queue");
     end
     drain(needy);
@@ -1145,6 +1189,56 @@
     auto_consume = 0;
   endtask
 
+  // CORE RESET UNDER A RAISED ACKNOWLEDGE
+  // A read of ID is handed to the core, and the core reset pin falls a swept number of clk cycles after
+  // the address phase. The reset acts in the crossing five clk edges after the pin (synchronizer and
+  // reset pipeline). The acknowledge rises about 10 cycles after the address phase and the dropped
+  // request is seen low about 17 cycles after it, so offsets 0 to 19 make the reset act before the
+  // acknowledge, at every edge while it is high with the request still high, and after both fall. The
+  // sweep runs at both hclk edges of the 5-cycle pattern of the two clocks. Every read must end OKAY
+  // with the ID or with the two-cycle ERROR, which the AHB checks above judge.
+  localparam int ACK_RESET_OFFSETS = 20;
+  localparam int ACK_RESET_LOW = 40;
+
+  task automatic test_ack_reset();
+    for (int phase = 0; phase < 2; phase++) begin
+      string pattern;
+      pattern = "";
+      for (int offset = 0; offset < ACK_RESET_OFFSETS; offset++) begin
+        bit [31:0] data;
+        bit error;
+        bit asserted;
+        asserted = 0;
+        do @(negedge hclk); while (int'($realtime / HCLK_PERIOD_NS + 0.5) % 2 != phase);
+        ahb_drive_address(0, REG_ID, 3'b010);
+        fork
+          begin
+            @(posedge hclk);
+            repeat (offset) @(posedge clk);
+            @(negedge clk);
+            rst_n = 0;
+            asserted = 1;
+          end
+        join_none
+        ahb_finish(0, 32'd0, data, error);
+        wait (asserted);
+        clocks(ACK_RESET_LOW);
+        @(negedge clk);
+        rst_n = 1;
+        wait_credits();
+        hclocks(10);
+
+        if (!error && data != ID_VALUE) fail($sformatf("reset at offset %0d, hclk phase %0d: OKAY read of ID carries %h", offset, phase, data));
+        pattern = {pattern, error ? "E" : "O"};
+      end
+      $display("%0d: reads of ID with a core reset at offsets 0 to %0d, hclk phase %0d: %s", cycle, ACK_RESET_OFFSETS - 1, phase, pattern);
+      if (pattern[0] != "E" || pattern[ACK_RESET_OFFSETS - 1] != "O")
+        fail($sformatf("hclk phase %0d: the sweep of core resets does not reach from before the acknowledge to after it (%s)", phase, pattern));
+    end
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_STATUS, 32'd1);
+  endtask
+
   // FULL TRACKERS, POINTER CACHE, FIFO AND SET
   task automatic test_full();
     int owner;
@@ -1437,6 +1531,27 @@
   endtask
 
   // STARVATION BOUNDS
+  // A consumer that asks for one queue in every cycle while asking is set
+  bit asking = 0;
+
+  task automatic start_asking(int queue);
+    asking = 1;
+    fork
+      begin
+        while (asking) begin
+          if (consume_plan.size() < 2) void'(plan_consume(queue));
+          @(posedge clk);
+        end
+      end
+    join_none
+  endtask
+
+  task automatic stop_asking();
+    asking = 0;
+    clocks(1);
+    wait_consumes();
+  endtask
+
   task automatic test_starve();
     model.victims_possible = 1;
     for (int bank = 0; bank < 4; bank++) set_hold(128 + bank);
@@ -1446,11 +1561,11 @@
   endtask
 
   // SET HOLD
-  // Two queues park two filled lines each in one set, and a third needs the whole set. Its eighth deny
-  // names the first victim and holds the set for it, so the refetch of the victim is denied, and the
-  // next eight denies name the second. The needy queue then needs 16 denies, each within a round of
-  // the three ready queues, and two flushes, which 2,000 cycles cover. Each bank holds its own set, so
-  // the case runs once in every bank.
+  // Two queues park two filled lines each in one set, and a third needs the whole set while its
+  // consumer asks for it in every cycle. Its eighth deny names the first victim and holds the set for
+  // it, so the refetch of the victim is denied, and the next eight denies name the second. The needy
+  // queue then needs 16 denies, each within a round of the three ready queues, and two flushes, which
+  // 2,000 cycles cover. Each bank holds its own set, so the case runs once in every bank.
   localparam int HOLD_BOUND = 2000;
 
   task automatic set_hold(int needy);
@@ -1472,7 +1587,9 @@
     wait_doorbells();
     start = cycle;
     limit = cycle + HOLD_BOUND;
+    start_asking(needy);
     while (reads_of(needy) == 0 && cycle < limit) @(posedge clk);
+    stop_asking();
     if (reads_of(needy) == 0) fail($sformatf("queue %0d needing a whole set was not granted within %0d cycles while queues %0d and %0d park in it",
                                              needy, HOLD_BOUND, first, second));
     else $display("%0d: queue %0d granted %0d cycles after its doorbell", cycle, needy, cycle - start);
@@ -1490,9 +1607,10 @@
   endtask
 
   // HOLD RELEASE
-  // The set hold case again, with the needy queue disabled as soon as the first victim's flush is
-  // counted. The hold then stands with no request of its queue, so the victim's refetch is refused in
-  // the set until 512 cycles after the last request, and must be granted after that.
+  // The set hold case again, with the needy queue's consumer asking until the first victim's flush is
+  // counted, and the queue disabled then. The hold then stands with no request of its queue, so the
+  // victim's refetch is refused in the set until 512 cycles after the last request, and must be granted
+  // after that.
   localparam int HOLD_IDLE = 512;
   localparam int HOLD_IDLE_SLACK = 256;
 
@@ -1519,7 +1637,9 @@
     void'(post(needy, 4, MIX_SINGLE));
     wait_doorbells();
     limit = cycle + HOLD_BOUND;
+    start_asking(needy);
     do reg_read(REG_CNT_FLUSH, flushes); while (flushes == flushes_before && cycle < limit);
+    stop_asking();
     if (flushes == flushes_before) fail($sformatf("no victim flushed within %0d cycles for queue %0d", HOLD_BOUND, needy));
     disable_queue(needy);
     disabled = cycle;
@@ -1543,10 +1663,10 @@
 
   // HOLD WITHOUT A VICTIM
   // The set hold case with the second parked queue's read waiting at the host, so its two lines are
-  // reserved but not filled. The first victim's flush leaves no filled line of another queue in the
-  // set, so the needy queue's further denies name no victim and nothing more is flushed. Once the
-  // waiting read completes, the next eighth deny names the second queue, and the needy queue must then
-  // be granted.
+  // reserved but not filled, and with the needy queue's consumer asking throughout. The first victim's
+  // flush leaves no filled line of another queue in the set, so the needy queue's further denies name
+  // no victim and nothing more is flushed. Once the waiting read completes, a later eighth deny names
+  // the second queue, and the needy queue must then be granted.
   localparam int NO_VICTIM_WAIT = 1000;
 
   task automatic hold_without_victim(int needy);
@@ -1576,6 +1696,7 @@
     needy_reads = reads_of(needy);
     void'(post(needy, 4, MIX_SINGLE));
     wait_doorbells();
+    start_asking(needy);
     clocks(NO_VICTIM_WAIT);
     reg_read(REG_CNT_FLUSH, flushes);
     if (flushes != flushes_before + 1)
@@ -1586,6 +1707,7 @@
     held_queue.delete(second);
     limit = cycle + HOLD_BOUND;
     while (reads_of(needy) == needy_reads && cycle < limit) @(posedge clk);
+    stop_asking();
     if (reads_of(needy) == needy_reads) fail($sformatf("queue %0d not granted within %0d cycles after the reserved lines filled", needy, HOLD_BOUND));
 
     drain(needy);
