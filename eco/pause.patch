@@ -13,16 +13,16 @@ diff -ruN a/design.json b/design.json
 -      "+test=rotate",
 -      "+test=reconfig",
 -      "+test=core_reset",
--      "+test=ahb",
+-      "+test=ahb,ack_reset",
 +      "+test=rotate,pause_set",
 +      "+test=reconfig,pause_flush",
 +      "+test=core_reset,pause_core_reset,pause_first_access",
-+      "+test=ahb,pause_registers,pause_ahb_reset",
++      "+test=ahb,ack_reset,pause_registers,pause_ahb_reset",
        "+test=full,bank_corners",
        "+test=random +seed=1",
        "+test=random +seed=2",
--      "+test=starve"
-+      "+test=starve,pause_drain"
+-      "+test=starve,split_denies,larger_than_cache,shared_set"
++      "+test=starve,split_denies,larger_than_cache,shared_set,pause_drain"
      ]
    },
    "spec": "doc/plan.rst",
@@ -139,7 +139,7 @@ diff -ruN a/model/wqe_ref.sv b/model/wqe_ref.sv
 diff -ruN a/rtl/wqe_cache.sv b/rtl/wqe_cache.sv
 --- a/rtl/wqe_cache.sv
 +++ b/rtl/wqe_cache.sv
-@@ -200,6 +200,7 @@
+@@ -201,6 +201,7 @@
    logic [1:0]                cpl_port_beat;
    logic [LINE_BITS-1:0]      cpl_port_data;
    logic                      doorbell_event;
@@ -147,7 +147,7 @@ diff -ruN a/rtl/wqe_cache.sv b/rtl/wqe_cache.sv
  
    wqe_west_ports u_west (
      .clk               (clk),
-@@ -228,7 +229,8 @@
+@@ -229,7 +230,8 @@
      .cpl_port_tag      (cpl_port_tag),
      .cpl_port_beat     (cpl_port_beat),
      .cpl_port_data     (cpl_port_data),
@@ -157,7 +157,7 @@ diff -ruN a/rtl/wqe_cache.sv b/rtl/wqe_cache.sv
    );
  
    // COMPLETION BUFFER AND STEERING
-@@ -412,7 +414,10 @@
+@@ -413,7 +415,10 @@
      .drop_event          (drop_event),
      .doorbell_event      (doorbell_event),
      .error_event         (cmt_error),
@@ -314,21 +314,22 @@ diff -ruN a/tb/wqe_tb.sv b/tb/wqe_tb.sv
    localparam int WORD_BASE_LO = 0;
    localparam int WORD_BASE_HI = 1;
    localparam int WORD_CREDIT = 2;
-@@ -142,9 +143,11 @@
+@@ -142,10 +143,12 @@
    int cycle = 0;
    int errors = 0;
    string test_name = "workload";
--  localparam string TEST_NAMES[15] = '{"workload", "one_line", "stream", "credit", "wrap", "rotate", "cancel", "reconfig",
-+  localparam string TEST_NAMES[24] = '{"workload", "one_line", "stream", "credit", "wrap", "rotate", "cancel", "reconfig",
+-  localparam string TEST_NAMES[19] = '{"workload", "one_line", "stream", "credit", "wrap", "rotate", "cancel", "reconfig",
++  localparam string TEST_NAMES[28] = '{"workload", "one_line", "stream", "credit", "wrap", "rotate", "cancel", "reconfig",
                                         "core_reset", "ahb", "full", "random", "starve", "bank_corners",
--                                       "fetch_corners"};
-+                                       "fetch_corners", "pause_set", "pause_clear", "pause_long", "pause_drain",
+                                        "fetch_corners", "ack_reset", "split_denies", "larger_than_cache",
+-                                       "shared_set"};
++                                       "shared_set", "pause_set", "pause_clear", "pause_long", "pause_drain",
 +                                       "pause_registers", "pause_core_reset", "pause_ahb_reset", "pause_flush",
 +                                       "pause_first_access"};
    int seed = 1;
    bit checking = 0;                       // outputs are judged once a reset has acted
    int rst_low_cycles = 0;
-@@ -315,6 +318,7 @@
+@@ -322,6 +325,7 @@
      sample_doorbell();
      sample_consume();
      sample_answer();
@@ -336,7 +337,7 @@ diff -ruN a/tb/wqe_tb.sv b/tb/wqe_tb.sv
      sample_host();
  
      drive_doorbell();
-@@ -711,6 +715,28 @@
+@@ -738,6 +742,28 @@
      return reads_of_queue.exists(queue) ? reads_of_queue[queue] : 0;
    endfunction
  
@@ -365,7 +366,7 @@ diff -ruN a/tb/wqe_tb.sv b/tb/wqe_tb.sv
    // Progress lines with +verbose
    always @(posedge clk) begin
      if (verbose && cycle % 2000 == 0) begin
-@@ -792,7 +818,12 @@
+@@ -819,7 +845,12 @@
    endtask
  
    // Address phase driven from a falling edge of hclk; it is taken at the next rising edge with ahb_readyout high
@@ -378,7 +379,7 @@ diff -ruN a/tb/wqe_tb.sv b/tb/wqe_tb.sv
      ahb_sel = 1;
      ahb_trans = 2'b10;
      ahb_addr = address;
-@@ -803,6 +834,9 @@
+@@ -830,6 +861,9 @@
    endfunction
  
    task automatic ahb_finish(bit write, bit [31:0] wdata, output bit [31:0] rdata, output bit error);
@@ -388,7 +389,7 @@ diff -ruN a/tb/wqe_tb.sv b/tb/wqe_tb.sv
      while (!ahb_readyout && !ahb_abort) @(negedge hclk);
      @(negedge hclk);
      ahb_sel = chance(50);
-@@ -812,6 +846,12 @@
+@@ -839,6 +873,12 @@
      while (!ahb_readyout && !ahb_abort) @(negedge hclk);
      rdata = ahb_rdata;
      error = ahb_resp;
@@ -401,7 +402,7 @@ diff -ruN a/tb/wqe_tb.sv b/tb/wqe_tb.sv
      @(negedge hclk);
      ahb_sel = 0;
    endtask
-@@ -1198,6 +1238,7 @@
+@@ -1225,6 +1265,7 @@
    `include "wqe_tb_tests.svh"
    `include "wqe_tb_bank_tests.svh"
    `include "wqe_tb_fetch_tests.svh"
@@ -409,7 +410,7 @@ diff -ruN a/tb/wqe_tb.sv b/tb/wqe_tb.sv
  
    initial begin
      model = new();
-@@ -1344,6 +1385,69 @@
+@@ -1399,6 +1440,69 @@
      test_now = "";
    end
  
@@ -479,7 +480,7 @@ diff -ruN a/tb/wqe_tb.sv b/tb/wqe_tb.sv
    task automatic finish();
      clocks(20);
      if (reads_outstanding != 0 && !host_hold) wait_reads_done();
-@@ -1351,6 +1455,7 @@
+@@ -1406,6 +1510,7 @@
      figure_int("cycles", cycle);
      $display("answers %0d, hits %0d, not-ready %0d, lines %0d, host reads %0d, doorbells %0d",
               model.answers, hits_seen, not_ready_seen, lines_seen, reads_accepted, doorbells_accepted);
@@ -1205,7 +1206,7 @@ diff -ruN a/tb/wqe_tb_pause_tests.svh b/tb/wqe_tb_pause_tests.svh
 diff -ruN a/tb/wqe_tb_tests.svh b/tb/wqe_tb_tests.svh
 --- a/tb/wqe_tb_tests.svh
 +++ b/tb/wqe_tb_tests.svh
-@@ -980,8 +980,8 @@
+@@ -1024,8 +1024,8 @@
      reg_expect(REG_STATUS, 32'd1);
      reg_expect(REG_ERROR, 32'd0);
      reg_expect(16'h000C, 32'd0);
