@@ -446,6 +446,115 @@ proc eco_release {held} {
   }
 }
 
+# HELD CLOCK WIRES
+# The router moves wires of other nets to make way for the ones it routes, clock wires among them: on
+# revision B1 the wire from the root buffer of the completion FIFO's gated tree was laid again longer, and
+# a register's clock arrived 5.6 ps later than on revision B, and revision B's own ECO moved the clock
+# arrivals beside the completion FIFO by up to 9.9 ps. So each clock net that keeps its wire is held
+# while the router runs: its wire is detached from the net and its shapes stand as the net's special
+# wires, which the router keeps and routes around. Afterwards the special wires go and the same wire is
+# attached again; a leaf that a new register joins has lost its wire and is routed as any changed net.
+# The router keeps only the layer's own spacing from a special wire, not the double spacing of the tree's
+# non-default rule: held so, revision B1's trunks got 148 um of moved neighbours at the least spacing
+# (17 um on revision B), up to 11 fF more, and clock arrivals moved by up to 39 ps. So beside each
+# segment of a held net with that rule, on M4 and above, a routing blockage as wide as the difference
+# stands on each side, one spacing off the wire, while the router runs.
+proc eco_hold_clock_wires {} {
+  set block [ord::get_db_block]
+  set held {}
+  set keepouts {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set widen [eco_rule_widening $net]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          error "eco_hold_clock_wires: [$net getName] has a via that is not a technology via"
+        }
+        set box [$via getBBox]
+        odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+        continue
+      }
+      set layer [$shape getTechLayer]
+      lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+      if {![dict exists $widen [$layer getName]]} continue
+      set extra [dict get $widen [$layer getName]]
+      set gap [$layer getSpacing]
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        if {$x1 - $x0 <= $y1 - $y0} continue
+        lappend keepouts [odb::dbObstruction_create $block $layer $x0 [expr {$y1 + $gap}] $x1 [expr {$y1 + $gap + $extra}]]
+        lappend keepouts [odb::dbObstruction_create $block $layer $x0 [expr {$y0 - $gap - $extra}] $x1 [expr {$y0 - $gap}]]
+      } else {
+        if {$y1 - $y0 <= $x1 - $x0} continue
+        lappend keepouts [odb::dbObstruction_create $block $layer [expr {$x1 + $gap}] $y0 [expr {$x1 + $gap + $extra}] $y1]
+        lappend keepouts [odb::dbObstruction_create $block $layer [expr {$x0 - $gap - $extra}] $y0 [expr {$x0 - $gap}] $y1]
+      }
+    }
+    set items [eco_wire_items $wire]
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire $swire $items]
+  }
+  return [list $held $keepouts]
+}
+
+# {layer widening}: how much more than the layer's own spacing the net's rule keeps other wires away, on
+# M4 and above, in database units.
+proc eco_rule_widening {net} {
+  set rule [$net getNonDefaultRule]
+  set widen {}
+  if {$rule eq "NULL"} {
+    return $widen
+  }
+  foreach layer_rule [$rule getLayerRules] {
+    set layer [$layer_rule getLayer]
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 4} continue
+    set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+    if {$extra > 0} {
+      dict set widen [$layer getName] $extra
+    }
+  }
+  return $widen
+}
+
+proc eco_release_wires {held} {
+  foreach item $held {
+    lassign $item net wire swire items
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+    if {[eco_wire $net] ne $items} {
+      error "eco_release_wires: the wire of [$net getName] changed while it was held"
+    }
+  }
+  llength $held
+}
+
+proc eco_wire_items {wire} {
+  set items {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    lappend items [$wire getOpcode $i] [$wire getCoord $i]
+  }
+  return $items
+}
+
+proc eco_route_held {report} {
+  lassign [eco_hold_clock_wires] held keepouts
+  eco_route $report
+  foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+  }
+  puts "eco_route: [eco_release_wires $held] clock nets held while routing, [llength $keepouts] blockages beside them"
+}
+
 # Legalizes the cells that are new or changed against revision A, with every other cell locked where it
 # stands.
 proc eco_legalize {record} {

@@ -124,16 +124,20 @@ puts $stream $::eco_clock_joins
 close $stream
 
 # DEAD LOGIC
-# The base cells that fed only the moved data pins now drive nothing and go, back to the registers.
+# The base cells that fed only the moved data pins now drive nothing and go, back to the registers. A net
+# can be queued twice, by two inputs that it drives, so a destroyed net is remembered and passed over.
 set removed 0
 set queue $dropped
+set destroyed [dict create]
 while {[llength $queue]} {
   set queue [lassign $queue net]
+  if {[dict exists $destroyed $net]} continue
   if {[$net isSpecial] || [llength [$net getBTerms]]} continue
   set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
   if {[llength $loads]} continue
   set driver [eco_driver $net]
   if {$driver eq "NULL"} {
+    dict set destroyed $net 1
     odb::dbNet_destroy $net
     continue
   }
@@ -146,6 +150,7 @@ while {[llength $queue]} {
     }
   }
   odb::dbInst_destroy $inst
+  dict set destroyed $net 1
   odb::dbNet_destroy $net
   incr removed
 }
@@ -169,13 +174,48 @@ proc patch_neighbours {inst} {
   return $neighbours
 }
 
+# The register that a new gate's output alone feeds, or NULL.
+proc patch_register_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set loads [lmap other [[$iterm getNet] getITerms] { if {[$other isOutputSignal]} continue; set other }]
+    if {[llength $loads] != 1} {
+      return NULL
+    }
+    set load [[lindex $loads 0] getInst]
+    if {[$load findITerm CLK] ne "NULL" && [[lindex $loads 0] getMTerm] ne [[$load findITerm CLK] getMTerm]} {
+      return $load
+    }
+  }
+  return NULL
+}
+
 set new_names [lmap inst $new_cells { $inst getName }]
 set places {}
 foreach inst $new_cells {
   if {[dict exists $anchored [$inst getName]]} {
     dict set places [$inst getName] [list {*}[$inst getLocation] fixed]
-    continue
   }
+}
+
+# A gate that alone feeds a register's data sits beside it, so the register's far inputs come from other
+# registers with a whole cycle to spare, while a port's late input keeps a short wire. Placed at the
+# center of its other neighbours, the pause's last gate ahead of the held read register landed 300 um
+# away, beside the pause register, and the port's path crossed the die.
+foreach inst $new_cells {
+  set name [$inst getName]
+  if {[dict exists $places $name]} continue
+  set register [patch_register_load $inst]
+  if {$register eq "NULL"} continue
+  if {[dict exists $places [$register getName]]} {
+    dict set places $name [dict get $places [$register getName]]
+  } elseif {[$register getName] ni $new_names} {
+    dict set places $name [list {*}[eco_center [$register getBBox]] fixed]
+  }
+}
+
+foreach inst $new_cells {
+  if {[dict exists $places [$inst getName]]} continue
   set points {}
   foreach cell [patch_neighbours $inst] {
     if {[$cell getName] in $new_names} continue

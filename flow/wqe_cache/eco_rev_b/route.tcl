@@ -36,7 +36,7 @@ proc eco_branch_layers {record} {
 
 # ROUTING
 puts "eco_route: [eco_take_up $record] nets routed again, [eco_branch_layers $record] of them on $branch_layers"
-eco_route $results/reports/eco_route.drc
+eco_route_held $results/reports/eco_route.drc
 
 # ROUTED REPAIR
 # The estimates of the repair stage leave the changed ports' paths near zero on extracted wires, so
@@ -69,7 +69,7 @@ eco_release $held
 eco_legalize $record
 global_connect
 puts "eco_route: [eco_take_up $record] nets routed again after the repair, [eco_branch_layers $record] of them on $branch_layers"
-eco_route $results/reports/eco_route.drc
+eco_route_held $results/reports/eco_route.drc
 write_db $results/12_route_detail.odb
 
 # CHECKS
