@@ -99,10 +99,11 @@ for it (``test=reconfig``, flush against consumes in flight).
      - A paused queue keeps one filled line in a set. Another queue's 4-line group that maps there is
        denied on every retry while the bank is nearly empty.
      - serious
-     - After eight denies of one set in a row, the bank names the queue owning the set's oldest filled
-       line, which is flushed and fetched again later.
+     - After eight denies in a row of a queue whose consumer found it empty, the bank names the queue
+       owning the set's oldest filled line of another queue, which is flushed and fetched again later
+       (`Victim rule, issue start and register crossing`_).
      - Murphi message model (no deadlock with a parked queue). Bench runs ``test=reconfig`` (parked
-       queue) and ``test=full`` (every way of a set).
+       queue, its needy queue asked for) and ``test=full`` (every way of a set).
    * - DR-11
      - With one doorbell per one-line descriptor over many queues, each read holds a tracker for 600 ns
        with a single line, and fetch falls to 3.4 GB/s against 13.65 GB/s.
@@ -176,13 +177,11 @@ for it (``test=reconfig``, flush against consumes in flight).
        The line is flushed about 5 cycles after it fills, before a consumer asks for it. In one random
        run three queues in one set were flushed 44 to 76 times each and barely advanced.
      - serious for throughput under set contention, not for correctness
-     - A fill in the set clears its deny count and its hold count, so a line is named only after eight
-       denies that came after it filled. The set hold of DR-18 alone does not cure it, since with two
-       queues in one set the queue whose lines fill is the victim itself. Status: in the RTL since the
-       commit that clears the count on a fill.
-     - Bench run ``test=random`` with seed 2, which stalled with the set hold alone. With the fill rule
-       seeds 1 to 60 finish without a stuck queue in the four-state simulator, against 10 of 60 stuck
-       before it.
+     - First a fill in the set cleared its deny count. That rule left two unconsumed queues flushing each
+       other (VR-3), so the victim rule now names a line only on behalf of a waiting queue and never
+       within 64 cycles of the line's fill (VR-6, VR-7).
+     - Bench runs ``test=random`` with seeds 1 and 2, and seeds 1 to 60 in the four-state simulator
+       without a stuck queue. ``test=starve`` (``shared_set``).
    * - DR-18
      - Queues B and C each park two filled lines in one set and are not consumed. Queue A needs the
        whole set. The deny limit names B, B is flushed and is ready again at once, so the round-robin
@@ -489,3 +488,110 @@ patched. It read but did not start the trial ECO runs, simulated no RTL or netli
        their paths keep 15 ps at SS: A1's AO32x1 goes from SLVT to LVT. A1 keeps 80.1 of 84.1 ps of hold
        and B1 33.3 of 37.1 ps of setup; no interface of either loses more than 4.0 ps (release run 46).
      - Interface margins of A1 and B1 (``runs/13_pause.rst``, trials 46a to 46i, run 46)
+
+
+Victim rule, issue start and register crossing
+----------------------------------------------
+
+Five faults of release 1.1 were found by directed cases at the ports (VR-1 to VR-5). Their fixes change
+the victim rule of :doc:`plan` (Victims), the fetch issue and the core side of the register crossing.
+Before the layout ran, the fixes were read by a reader who had no part in them, hunting starvation,
+livelock and deadlock in the new rule and the issue, and working each case through the RTL step by step
+(VR-6 to VR-12). The reading simulated nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - VR-1
+     - Queues 425 and 486 need full sets 11 and 47 of bank 3, held by unconsumed queues 202 and 1020,
+       and the packet engine asks for one of the two in every cycle. The bank kept one deny run, and a
+       deny of the other set restarted it at 1, so the round robin's alternation never reached eight: 1,826
+       denies, no flush and no read of either queue in 20,000 cycles.
+     - serious
+     - Each queue counts its own denies in its pointer row, so denies of other queues and sets leave the
+       count alone.
+     - ``test=starve`` (``split_denies``), ``test=full,bank_corners`` (``alternate_denies``)
+   * - VR-2
+     - Queue 511 (credit 65,535) posts 6,000 lines and is not consumed. Once the cache holds 960 of its
+       lines its next group is denied eight times, the bank names the owner of the set's oldest line,
+       queue 511 itself, and flushes it: 1,135 host reads and four self-flushes in 20,000 cycles.
+     - serious
+     - The victim is the oldest filled line that is not the requester's, and only a queue whose consumer
+       found it empty can name one, so a queue that holds what fits is denied until a line is consumed.
+     - ``test=starve`` (``larger_than_cache``)
+   * - VR-3
+     - Queues 647 and 470 need one set, neither is consumed. Each names the other once its lines fill:
+       182 host reads of the same five lines and 181 flushes in 30,000 cycles (DR-17 left open).
+     - serious for bandwidth
+     - A victim is named only on behalf of a queue whose consumer asked while it had no line fetched.
+     - ``test=starve`` (``shared_set``)
+   * - VR-4
+     - Sixty-four queues with full groups and a host round trip of 600 cycles: 12.86 bytes per cycle
+       against the goal of 13.0. An issue started only while a tracker was free, so each tracker waited
+       about 33 cycles after its last beat for a whole issue and the denies before it.
+     - serious for the stated rate
+     - The issue starts while every tracker is busy, and its grant waits for the first tracker to free.
+       The workload run gives 13.10 bytes per cycle in the sign-off bench and 13.15 in four states.
+     - ``test=workload``, which now takes the figure as the plan defines it
+   * - VR-5
+     - A core reset reaches the crossing while the acknowledge of a completed access is high. The reset
+       branch loaded the error bit and zero read data at every edge, so both changed under the high
+       acknowledge that the slave samples without a synchronizer, and its flops could resolve apart.
+     - medium
+     - In reset the error and read data are loaded only in the cycle the acknowledge rises.
+     - ``test=ahb`` (``ack_reset``), with an assertion in the bridge that failed 14 times before
+   * - VR-6
+     - Without a fill guard, a waiting queue names a queue that is also being consumed as soon as its first
+       line fills, before its consumer has the whole descriptor, and two such queues flush each other in
+       turn.
+     - serious
+     - No line is named within 64 to 128 cycles of its fill.
+     - ``test=random`` seed 1, which ended with three such queues stuck before the guard;
+       ``hold_victims`` checks the 64 cycles
+   * - VR-7
+     - A guard bit per set, cleared by the next marked request, is used up by a second waiting queue, whose
+       request clears it, so the third names the line 13 cycles after its fill.
+     - medium
+     - The guard is kept by time, two bits a set for this period of 64 cycles and the one before, and no
+       request clears it.
+     - Reasoned from the RTL. No run puts two waiting queues on one guarded set (listed weakness).
+   * - VR-8
+     - A bank that holds set S1 for queue A names a victim for queue B in set S2 without a hold. The victim
+       is ready again at once and the round robin often gives it S2 back before B.
+     - medium
+     - A victim is named only when the bank holds no set or holds this one for the requester.
+     - ``split_denies`` (two waiting queues in two sets of one bank)
+   * - VR-9
+     - A consume reads ``FI = CI`` in the cycle a grant moves ``FI`` and sets the wanted bit one cycle after
+       the grant cleared it, so the queue's next group can name a victim while its first is in flight.
+     - medium
+     - The wanted bit is not set by a consume whose read coincides with a grant of that entry.
+     - ``test=random`` seeds 1 and 2, which ended with queues flushing each other on a first version of
+       the rule that had neither this guard nor the fill guard
+   * - VR-10
+     - The wanted bit stays set after the consumer stops asking, and a disable or a victim flush leaves a
+       deny count of 7, so a later request is marked at once.
+     - low
+     - Every deny clears the wanted bit, so only a consume since the queue's last deny marks a request.
+       The end of a flush and a ``QCI`` write clear both fields.
+     - Reasoned from the RTL. No directed run (listed weakness).
+   * - VR-11
+     - Every deny marked the pointer row dirty, even when neither field changed, so queues denied in turn
+       caused write-backs that aged past consumes.
+     - low
+     - A deny marks the row dirty only when the wanted bit or the count changes.
+     - ``test=rotate`` (its write-back and displacement figures)
+   * - VR-12
+     - Bench runs and documents still described the removed rule, and ``alternate_denies`` failed any
+       flush after alternating denies.
+     - medium
+     - ``hold_victims`` and ``alternate_denies`` check the new rule, and the plan, the interface and the
+       message model describe it.
+     - The bench runs and ``make model``
+

@@ -22,10 +22,10 @@ and the measured figures side by side. What is seen at the ports
 and registers is specified in :doc:`interface`, and what the chip top needs to build around the block in
 :doc:`integration`.
 
-The RTL is frozen at commit 1c3ff77, the last commit that changes ``rtl/`` (it clears the set deny count
-on a fill, DR-17 in :doc:`design_review`). From then on, an RTL change needs a reason from a sign-off
-report, a review row or a failing test, and its commit message names it. The outline derived at the
-freeze is in `Outline at RTL freeze`_.
+The RTL was frozen at commit 1c3ff77 and last changed at commit 8ee1faf, for the victim rule, the issue
+ahead of a free tracker and the crossing's answer in reset (VR-1 to VR-12 in :doc:`design_review`). An
+RTL change needs a reason from a sign-off report, a review row or a failing test, and its commit message
+names it. The outline derived at the freeze is in `Outline at RTL freeze`_ and holds for the changed RTL.
 
 Levels and names
 ----------------
@@ -947,15 +947,14 @@ cycles. The fetch figure is reads taken times 256 bytes over at least 20,000 cyc
 * One issue at a time must finish within 256 / 13.65 = 18.7 cycles on average to keep up with the
   trackers.
 
-The count is set by measurement. With a 600 ns round trip the bench's workload measured 13.04 bytes per
-cycle with 32 trackers (sign-off bench run on commit 2704b01, ``test=workload``, ``FIGURE
-fetch_bytes_per_cycle``), and 13.01 in four states (``make bench-four-state`` on the same commit),
-against the locked goal of 13.0. The bench does not yet take the figure as defined above. Its host model
-sends the first beat of a read 602 cycles after taking it and then the beats of the reads that are due,
-one a cycle in random order, and ``test=workload`` counts the wanted lines delivered in 6,000 cycles
-after 2,000 cycles of load. The margin is thin. With issue and completion handling each tracker holds its
-read about 630 ns rather than 600, and 32 x 256 B / 630 ns is 13.0 bytes per cycle, below the estimate
-of 13.65.
+The count is set by measurement. The workload run (``test=workload``) keeps 64 queues posted with whole
+groups, its host takes every read at once and puts the first beat at the pins 600 cycles later, and the
+figure counts the reads taken in 24,000 cycles after 3,000 cycles of load. It measured 13.10 bytes per
+cycle in the sign-off bench and 13.15 in four states, against the locked goal of 13.0, with a tracker
+taken again 21 cycles (19 in four states) after its read's last beat on average. Each tracker then holds
+a read about 625 cycles rather than 600, so the margin is thin. With the issue started only while a
+tracker was free, the same run measured 12.88 (12.80 to 12.88 over six seeds), each tracker waiting 32
+cycles after its last beat for a whole issue and the denies before it.
 
 .. list-table::
    :header-rows: 1
@@ -969,10 +968,10 @@ of 13.65.
      - about 9.8, scaled from the measurement
    * - 31
      - 13.23 bytes per cycle
-     - about 12.6, scaled from the measurement
+     - about 12.7, scaled from the measurement
    * - 32
      - 13.65 bytes per cycle
-     - 13.04, measured
+     - 13.10, measured
 
 24 trackers would bring the fetch partition nearest its planned size but give at most 10.2, and 31 fall
 short by the same measurement scaled, so 32 is the smallest count that meets the goal.
@@ -1300,33 +1299,54 @@ resident queue may see.
    * - ``pipeline_two``
      - pipeline, 2 queues polled in turn every cycle, 2 banks, K = 9
      - 9,261,024
-     - 141 s
+     - 97 s
      - no error
    * - ``pipeline_one``
      - pipeline, 1 queue polled in any pattern, K = 9
      - 373,178
-     - 6 s
+     - 5 s
      - no error
    * - ``pipeline_fix``
      - as ``pipeline_one`` with the early cancel and the lost-hit check, K = 7
      - 213,800
-     - 4 s
+     - 2 s
      - no error
    * - ``pipeline_one_bad``
      - as ``pipeline_one`` with K = 8
-     - 331,519
-     - 4 s
+     - 292,664
+     - 2 s
      - error, as it must
    * - ``message_two``
      - messages, 2 queues on one set of 2 ways, rings of 3 entries, credit of 2 lines, host reads of 2
-       lines, 2 trackers, a victim after 2 denies in a row, queue 0 may park
-     - 3,321,172
-     - 73 s
+       lines, 2 trackers, a marked request on the second deny in a row, queue 0 may park, queue 1 may be
+       disabled
+     - 10,134,186
+     - 199 s
+     - no error
+   * - ``message_keep``
+     - as ``message_two`` without the disable
+     - 4,812,252
+     - 151 s
      - no error
    * - ``message_bad``
      - as ``message_two`` with a flush drain that ignores the reservation in flight
-     - 841
+     - 2,558
      - 0 s
+     - error, as it must
+   * - ``message_own_bad``
+     - as ``message_two`` with the victim chosen from every filled line, the requester's included
+     - 231,428
+     - 2 s
+     - error, as it must
+   * - ``message_unwanted_bad``
+     - as ``message_two`` with requests marked whether or not WANTED is set
+     - 4,343
+     - 0 s
+     - error, as it must
+   * - ``message_fresh_bad``
+     - as ``message_keep`` with a fill guard that marked requests never clear
+     - 1,237,824
+     - 48 s
      - error, as it must
 
 The smallest K that holds was found by changing the constants. With the early cancel, which the RTL now
@@ -1363,9 +1383,14 @@ The message model checks ring order and credit, that a filled line is reserved, 
 belongs to a line of its queue between ``CI`` and ``FI`` (or to the line whose eviction is in flight),
 that no two ways hold one line, that every fetched line has its way, that filled data is the tagged
 line, that a tracker's pending beats point at reserved unfilled ways of its own lines, that the fill
-register targets its own reserved line, that the consume answer is the line at ``CI``, and that no state
-is stuck. From every state queue 1 can drain, and so can queue 0 unless it parked. With queue 0 parked
-on a filled way, queue 1 drains only through the victim flush (DR-10).
+register targets its own reserved line, that the consume answer is the line at ``CI``, that a queue with
+WANTED set has no line fetched, that a queue is never its own victim, that a victim is named only for a
+request of a queue with WANTED set, and that no state is stuck. From every state queue 1 can drain, and
+so can queue 0 unless it parked. Each consumer may ask in any state, so two queues whose consumers do not
+ask never flush each other. A disable and the enable after it leave ``PI = CI``, so the liveness result
+for queue 1 comes from the run without a disable (``message_keep``). There a queue 1 that meets a parked
+queue 0 on filled ways drains only by asking until its marked request names queue 0 (DR-10), and with a
+fill guard that marked requests never clear it cannot drain (``message_fresh_bad``).
 
 The models found two faults in the rules as first written.
 
@@ -1402,9 +1427,14 @@ The models also required these choices.
 * A completion for a tracker of a queue being flushed is filled as usual, since the flush waits for the
   tracker to drain. An eviction cannot race a flush lookup, since the drain also waits for the queue's
   requests in flight and so for their evictions.
-* A victim named while it is already flushing or disabled is ignored. The victim may be the queue that
-  was denied, and that queue is then flushed. In the RTL a running flush absorbs the victim, and a
-  disabled queue, which holds no lines, gets a flush that frees nothing.
+* A victim named while it is already flushing or disabled is ignored. In the RTL a running flush absorbs
+  the victim, and a disabled queue, which holds no lines, gets a flush that frees nothing. A queue with
+  WANTED set has no fetched line, so its only lines in the set are lines whose eviction is on its way.
+  The victim choice must skip these as well, or the queue names itself (``message_own_bad``). The RTL
+  compares the tag of every filled way with the requester.
+* The model has no time, so its fill guard is a bit per set that a fill sets and the next marked
+  request clears. The RTL keeps the guard for 64 to 128 cycles instead, so that a second waiting queue
+  cannot use it up (VR-7 in :doc:`design_review`).
 * The request that forms its index in the cycle a repair arrives is counted.
 * The merge's "was counted" is ``lkup_counted`` as sent in C2, not cleared by later repairs.
 * A lookup that sees ``lres_cross`` starts no continuation reads.
@@ -1417,8 +1447,11 @@ The models leave these out.
   real content allows.
 * The message model has no pipeline timing (a consume is one lookup, one commit and one delayed
   eviction, one at a time per queue), no tag port rule or displaced lookups, no completion FIFO or
-  credits, no reset, no multi-line descriptors, one set only, and no round robin (any ready queue may
-  issue). Its messages are atomic, so it cannot show a one-cycle gap between two RTL signals, such as the
-  registered tracker check of DR-14. The RTL assertion on the flush covers that gap.
+  credits, no reset, no multi-line descriptors and no round robin (any ready queue may issue). It has one
+  set only, so no denies in other sets of a bank. A set hold lasts until its queue's grant, without the
+  end after 512 idle cycles. Queue 0 parks and is never disabled, and the deny limit is 2 instead of 8.
+  Its messages are atomic, so it cannot show a one-cycle gap between two RTL signals. Two such gaps are
+  the registered tracker check of DR-14, which the RTL assertion on the flush covers, and a consume that
+  would set WANTED in the cycle of a grant of the same entry (VR-9).
 * Both models are small (two queues, one set or two banks), and their results hold for the RTL only as
   far as the RTL follows the rules modeled. The bench runs of :doc:`design_review` cover the rest.

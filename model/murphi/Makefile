@@ -8,7 +8,7 @@ CFLAGS := -O2 -mcx16
 # Each run is a model variant: a sed script applied to the model, then checked.
 # A run named *_bad must report an error, every other run must finish without one.
 PIPELINE_RUNS := pipeline_two pipeline_one pipeline_fix pipeline_one_bad
-MESSAGE_RUNS := message_two message_bad
+MESSAGE_RUNS := message_two message_keep message_bad message_own_bad message_unwanted_bad message_fresh_bad
 
 pipeline_two_edit :=
 pipeline_one_edit := -e 's/^  NQ: 2;/  NQ: 1;/' -e 's/^  ROUND_ROBIN: true;/  ROUND_ROBIN: false;/'
@@ -16,7 +16,11 @@ pipeline_fix_edit := $(pipeline_one_edit) -e 's/^  K: 9;/  K: 7;/' \
   -e 's/^  EARLY_CANCEL: false;/  EARLY_CANCEL: true;/' -e 's/^  LOST_HIT_CHECK: false;/  LOST_HIT_CHECK: true;/'
 pipeline_one_bad_edit := $(pipeline_one_edit) -e 's/^  K: 9;/  K: 8;/'
 message_two_edit :=
+message_keep_edit := -e 's/^  SOFTWARE_DISABLE: true;/  SOFTWARE_DISABLE: false;/'
 message_bad_edit := -e 's/^  DRAIN_RESERVATION: true;/  DRAIN_RESERVATION: false;/'
+message_own_bad_edit := -e 's/^  VICTIM_OWN_LINES: false;/  VICTIM_OWN_LINES: true;/'
+message_unwanted_bad_edit := -e 's/^  MARK_NEEDS_WANTED: true;/  MARK_NEEDS_WANTED: false;/'
+message_fresh_bad_edit := $(message_keep_edit) -e 's/^  FRESH_CLEAR: true;/  FRESH_CLEAR: false;/'
 
 message_flags := --deadlock-detection stuck
 

@@ -7,8 +7,12 @@ const
   RING: 3;                   -- ring entries
   CREDIT: 2;                 -- credit limit in lines
   MOD: 4;                    -- index counters wrap here
-  DENY_LIMIT: 2;             -- denies in a row that name a victim
+  DENY_LIMIT: 2;             -- a marked request is denied for the DENY_LIMIT-th time in a row
   DRAIN_RESERVATION: true;   -- a flush also waits for the queue's reservation in flight
+  SOFTWARE_DISABLE: true;    -- software disables and enables queue 1
+  MARK_NEEDS_WANTED: true;   -- only a waiting queue's request is marked
+  VICTIM_OWN_LINES: false;   -- the victim may be the owner of the requester's own line
+  FRESH_CLEAR: true;         -- a marked request clears the set's fresh bit
 
 -- TYPES
 type
@@ -19,6 +23,7 @@ type
   index_t: 0..MOD-1;
   dist_t: 0..MOD-1;
   count_t: 1..GROUP;
+  denies_t: 0..DENY_LIMIT-1;
   reason_t: enum { DISABLE, VICTIM };
   phase_t: enum { NONE, DRAIN, LOOKUP };
 
@@ -53,6 +58,8 @@ type
     offset: beat_t;          -- CI mod GROUP
     enabled: boolean;
     parked: boolean;         -- consumer stopped for good
+    wanted: boolean;         -- consumer asked while no line was fetched
+    denies: denies_t;        -- denies in a row, saturating
     phase: phase_t;          -- flush
     reason: reason_t;
     next: index_t;           -- next flush lookup
@@ -64,7 +71,9 @@ type
 var
   way: array [way_t] of way_state_t;
   age: array [way_t] of 0..WAYS;      -- fill order of filled ways, 1 is the oldest
-  deny_count: 0..DENY_LIMIT;
+  fresh: boolean;                     -- a line filled since the set's last marked request
+  hold_valid: boolean;                -- set held for one queue
+  hold_q: qid;
   fill_valid: boolean;                -- bank fill register
   fill_way: way_t;
   fill_data: line_t;
@@ -72,6 +81,7 @@ var
   resv_q: qid;
   resv_index: index_t;
   resv_count: count_t;
+  resv_evict: boolean;
   done_valid: boolean;                -- answer on its way to the fetch
   done_grant: boolean;
   done_ways: array [beat_t] of way_t;
@@ -81,6 +91,7 @@ var
   issue_q: qid;
   issue_index: index_t;
   issue_count: count_t;
+  issue_evict: boolean;
   tracker: array [trk_t] of tracker_t;
   queue: array [qid] of queue_t;
 
@@ -152,6 +163,12 @@ begin
   undefine way[w];
   way[w].reserved := false;
   way[w].filled := false;
+
+  -- The fresh bit only matters while a line is filled, and the next fill sets it, so it is cleared
+  -- here to merge states.
+  if !exists v: way_t do way[v].filled end then
+    fresh := false;
+  end;
 end;
 
 function dec(a: index_t): index_t;
@@ -216,10 +233,12 @@ begin
   issue_q := q;
   issue_index := queue[q].fi;
   issue_count := next_count(q);
+  issue_evict := (queue[q].wanted | !MARK_NEEDS_WANTED) & queue[q].denies = DENY_LIMIT - 1;
   resv_valid := true;
   resv_q := q;
   resv_index := queue[q].fi;
   resv_count := next_count(q);
+  resv_evict := issue_evict;
 end;
 end;
 
@@ -228,14 +247,20 @@ rule "bank answers reservation"
   resv_valid
 ==>
 var n: 0..GROUP;
+    held_out: boolean;
+    oldest: 0..WAYS;
 begin
   undefine done_ways;
   done_valid := true;
   done_victim := false;
   undefine done_victim_q;
-  if free_ways() >= resv_count then
+  held_out := hold_valid & hold_q != resv_q;
+  if free_ways() >= resv_count & !held_out then
     done_grant := true;
-    deny_count := 0;
+    if hold_valid then
+      hold_valid := false;
+      undefine hold_q;
+    end;
     n := 0;
     for w: way_t do
       if n < resv_count & way_free(w) then
@@ -248,22 +273,34 @@ begin
     end;
   else
     done_grant := false;
-    if deny_count + 1 = DENY_LIMIT then
-      deny_count := 0;
-      for w: way_t do
-        if age[w] = 1 then
-          done_victim := true;
-          done_victim_q := way[w].tag.q;
+
+    -- victim read
+    if resv_evict & !held_out then
+      if !fresh & exists w: way_t do way[w].filled end then
+        if !hold_valid then
+          hold_valid := true;
+          hold_q := resv_q;
+        end;
+        oldest := 0;
+        for w: way_t do
+          if way[w].filled & (VICTIM_OWN_LINES | way[w].tag.q != resv_q)
+             & (oldest = 0 | age[w] < oldest) then
+            oldest := age[w];
+            done_victim := true;
+            done_victim_q := way[w].tag.q;
+          end;
         end;
       end;
-    else
-      deny_count := deny_count + 1;
+      if FRESH_CLEAR then
+        fresh := false;
+      end;
     end;
   end;
   resv_valid := false;
   undefine resv_q;
   undefine resv_index;
   undefine resv_count;
+  undefine resv_evict;
 end;
 
 -- FETCH GRANT OR DENY
@@ -294,9 +331,18 @@ begin
       end;
     end;
     queue[q].fi := inc(queue[q].fi, issue_count);
-  elsif done_victim then
-    if queue[done_victim_q].enabled & queue[done_victim_q].phase = NONE then
-      start_flush(done_victim_q, VICTIM);
+    queue[q].wanted := false;
+    queue[q].denies := 0;
+  else
+    if issue_evict then
+      queue[q].denies := 0;
+    elsif queue[q].denies < DENY_LIMIT - 1 then
+      queue[q].denies := queue[q].denies + 1;
+    end;
+    if done_victim then
+      if queue[done_victim_q].enabled & queue[done_victim_q].phase = NONE then
+        start_flush(done_victim_q, VICTIM);
+      end;
     end;
   end;
   done_valid := false;
@@ -308,6 +354,7 @@ begin
   undefine issue_q;
   undefine issue_index;
   undefine issue_count;
+  undefine issue_evict;
 end;
 
 -- COMPLETION BEAT
@@ -348,6 +395,7 @@ begin
       if age[w] > oldest then oldest := age[w]; end;
     end;
     age[fill_way] := oldest + 1;
+    fresh := true;
   end;
   fill_valid := false;
   undefine fill_way;
@@ -379,6 +427,14 @@ begin
   end;
 end;
 
+rule "consumer asks with no line fetched"
+  queue[q].enabled & queue[q].phase = NONE & !queue[q].parked & !queue[q].wanted
+  & queue[q].ci = queue[q].fi
+==>
+begin
+  queue[q].wanted := true;
+end;
+
 rule "eviction reaches the bank"
   queue[q].evict_valid
 ==>
@@ -399,7 +455,7 @@ end;
 -- QUEUE FLUSH
 ruleset q: qid do
 rule "disable"
-  queue[q].enabled & queue[q].phase = NONE
+  SOFTWARE_DISABLE & q = 1 & queue[q].enabled & queue[q].phase = NONE
 ==>
 begin
   start_flush(q, DISABLE);
@@ -443,8 +499,13 @@ begin
   queue[q].fi := queue[q].ci;
   queue[q].phase := NONE;
   undefine queue[q].next;
+  -- A disabled queue's doorbell index, WANTED and deny count are written here instead of at the
+  -- enable. Nothing reads them in between, and the states merge.
   if queue[q].reason = DISABLE then
     queue[q].enabled := false;
+    queue[q].pi := queue[q].ci;
+    queue[q].wanted := false;
+    queue[q].denies := 0;
   end;
   undefine queue[q].reason;
 end;
@@ -453,8 +514,6 @@ rule "enable"
   !queue[q].enabled & queue[q].phase = NONE
 ==>
 begin
-  queue[q].pi := queue[q].ci;
-  queue[q].fi := queue[q].ci;
   queue[q].enabled := true;
 end;
 end;
@@ -468,7 +527,9 @@ begin
     way[w].filled := false;
     age[w] := 0;
   end;
-  deny_count := 0;
+  fresh := false;
+  hold_valid := false;
+  undefine hold_q;
   fill_valid := false;
   undefine fill_way;
   undefine fill_data;
@@ -476,6 +537,7 @@ begin
   undefine resv_q;
   undefine resv_index;
   undefine resv_count;
+  undefine resv_evict;
   done_valid := false;
   undefine done_grant;
   undefine done_ways;
@@ -485,6 +547,7 @@ begin
   undefine issue_q;
   undefine issue_index;
   undefine issue_count;
+  undefine issue_evict;
   for t: trk_t do
     undefine tracker[t];
     tracker[t].valid := false;
@@ -497,6 +560,8 @@ begin
     queue[q].offset := 0;
     queue[q].enabled := true;
     queue[q].parked := false;
+    queue[q].wanted := false;
+    queue[q].denies := 0;
     queue[q].phase := NONE;
     queue[q].evict_valid := false;
   end;
@@ -568,6 +633,17 @@ invariant "a tracker points at reserved unfilled ways"
 
 invariant "the fill register targets its own reserved line"
   fill_valid -> way[fill_way].reserved & way[fill_way].tag = fill_data;
+
+invariant "a waiting queue has no line fetched"
+  forall q: qid do
+    queue[q].wanted -> queue[q].fi = queue[q].ci
+  end;
+
+invariant "a queue is never its own victim"
+  done_valid & done_victim -> done_victim_q != issue_q;
+
+invariant "a victim is named only for a waiting queue"
+  done_valid & done_victim -> queue[issue_q].wanted;
 
 liveness "queue 1 can drain"
   queue[1].ci = queue[1].pi;
