@@ -1177,7 +1177,13 @@ runs, so some tests share a run.
        that never displace a lookup polled in three cycles of four (``hold_victims``). Two queues denied in turn in two
        sets name no victim while their consumers do not ask, and are both granted, with the owners of the
        sets as victims, once a consumer asks for them in turn (``alternate_denies``). Hits of
-       descriptors in ways 0, 1 and 3 or 1 and 3 and beside a filled way 3 (``way_patterns``).
+       descriptors in ways 0, 1 and 3 or 1 and 3 and beside a filled way 3 (``way_patterns``). A line
+       reserved at the end of its group beside one to three parked lines, right after a reservation of
+       the bank in a free set, must hit (``tag_offsets``). In every set index, twice and with the fills
+       32 cycles apart in the 64-cycle period, a denied queue whose consumer asks from 40 to 52 cycles
+       after the set fills, so that its marked request is decided within 64 cycles of the fill, names no
+       victim. Asking again 140 cycles after the fill, it names the filled queue and is granted within
+       400 cycles. Queues 0 and 1023 are among the victims (``set_guards``).
    * - ``+test=random +seed=1``, ``+seed=2``
      - Random mix of all of the above. Seed 2 stalled before the fill rule of the deny run.
    * - ``+test=starve,split_denies,larger_than_cache,shared_set``

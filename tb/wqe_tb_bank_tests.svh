@@ -20,6 +20,30 @@
     hold_victims();
     alternate_denies();
     way_patterns();
+    tag_offsets();
+    set_guards();
+  endtask
+
+  // Start index of a queue whose group at the given offset sits in the given bank and set
+  function automatic bit [15:0] index_in(int queue, int bank, int set, int offset);
+    for (int group = 0; group < 256; group++) begin
+      bit [15:0] index = {6'(0), 8'(group), 2'(offset)};
+      if (line_bank(10'(queue), index) == 2'(bank) && line_set(10'(queue), index) == 6'(set)) return index;
+    end
+    fail($sformatf("no group of queue %0d in bank %0d set %0d", queue, bank, set));
+    return 16'd0;
+  endfunction
+
+  // The lowest queue of no earlier case from the given one on
+  function automatic int spare_queue(int from);
+    for (int q = from; q < NUM_QUEUES; q++) if (!posted.exists(q)) return q;
+    fail($sformatf("no queue left from %0d on", from));
+    return -1;
+  endfunction
+
+  // A 64-line ring whose group at the given offset sits in the given bank and set
+  task automatic place_queue(int queue, int bank, int set, int offset = 0, int credit = 16);
+    configure(queue, 6, credit, index_in(queue, bank, set, offset));
   endtask
 
   // A queue of no earlier case whose line at the index sits in the given bank and set
@@ -584,4 +608,149 @@
     foreach (queues[k]) disable_queue(queues[k]);
     host_round_trip = int'(HOST_ROUND_TRIP_NS / period_ns + 0.5);
     host_extra_delay = 0;
+  endtask
+
+  // TAG INDEX OF A RESERVATION
+  // A set of bank 2 holds single lines of one to three parked queues in its lowest ways. The last
+  // reservation of the bank, that of a queue now consumed, went to a set that is free again. A queue
+  // then reserves one line at the group offset that leaves it no room past the parked ways, so a tag
+  // formed from the free ways of the earlier set would name the next group. The line must hit.
+  task automatic tag_offsets();
+    int parked[$];
+    int earlier;
+    int late;
+    int serials[$];
+    for (int taken = 1; taken <= 3; taken++) begin
+      parked.delete();
+      for (int k = 0; k < taken; k++) begin
+        parked.push_back(spare_queue(300));
+        place_queue(parked[k], 2, 36);
+        void'(post(parked[k], 1, MIX_SINGLE));
+        wait_fetched(parked[k]);
+      end
+      earlier = spare_queue(300);
+      place_queue(earlier, 2, 37);
+      void'(post(earlier, 1, MIX_SINGLE));
+      wait_fetched(earlier);
+      drain(earlier);
+
+      late = spare_queue(300);
+      place_queue(late, 2, 36, 4 - taken);
+      void'(post(late, 1, MIX_SINGLE));
+      wait_fetched(late);
+      serials.delete();
+      for (int k = 0; k < 4; k++) serials.push_back(plan_consume(late));
+      wait_consumes();
+      if (lines_of(serials) != 1)
+        fail($sformatf("line %h of queue %0d, reserved beside %0d parked lines after a reservation in a free set, gave %0d lines in 4 requests",
+                       posted[late] - 16'd1, late, taken, lines_of(serials)));
+      drain(late);
+      foreach (parked[k]) drain(parked[k]);
+    end
+  endtask
+
+  // FILL GUARD IN EVERY SET
+  // Each set s of bank s mod 4 runs two trials. In the first, queue V(s) reserves the whole set with one
+  // 4-line descriptor whose read waits at the host, and queue N(s), with one line posted there, is
+  // denied while its consumer does not ask, until its deny count is full. The read then completes, and
+  // from GUARD_ASK cycles after its last line is delivered the consumer of N(s) asks in every cycle for
+  // GUARD_WINDOW cycles. A deny clears the wanted bit, so only an issue that starts in that window is
+  // marked, and it is decided less than 64 cycles after the fill, which must name no victim. Once the
+  // fill is GUARD_QUIET cycles old the consumer asks again, and V(s) must be named and N(s) granted within
+  // GUARD_BOUND. In the second trial N(s)'s read waits at the host and V(s), now flushed, is the queue
+  // denied, and N(s) must be named in the same way. Where a fill falls in the bank's 64-cycle period
+  // decides when its guard ends, so the second release lies 32 cycles later in that period than the
+  // first. Queues 0 and 1023 are among the victims, so the victim compare meets all-zero and all-one
+  // queue numbers. Host reads are answered after 20 cycles, which keeps the 128 trials short.
+  localparam int GUARD_ASK = 40;
+  localparam int GUARD_WINDOW = 12;
+  localparam int GUARD_QUIET = 140;
+  localparam int GUARD_BOUND = 400;
+  localparam int GUARD_DENIES = 100;
+
+  task automatic ask_for(int queue, int count);
+    for (int k = 0; k < count; k++) begin
+      if (consume_plan.size() < 2) void'(plan_consume(queue));
+      @(posedge clk);
+    end
+  endtask
+
+  // Wait until every posted line of the queue has come from the host
+  task automatic wait_all_delivered(int queue);
+    int limit;
+    bit done;
+    limit = cycle + 3000;
+    do begin
+      @(posedge clk);
+      done = 1;
+      for (bit [15:0] index = model.queues[queue].ci; index != posted[queue]; index++)
+        if (!model.queues[queue].delivered.exists(index)) done = 0;
+    end while (!done && cycle < limit);
+    if (!done) fail($sformatf("lines of queue %0d not delivered", queue));
+  endtask
+
+  task automatic guard_trial(string step, int owner, int requester, int phase);
+    int reads;
+    int filled_at;
+    int asked_at;
+    reads = reads_of(requester);
+    clocks(GUARD_DENIES);
+    while (cycle % 64 != phase) @(posedge clk);
+    held_queue.delete(owner);
+    wait_all_delivered(owner);
+    filled_at = cycle;
+
+    clocks(GUARD_ASK);
+    ask_for(requester, GUARD_WINDOW);
+    wait_consumes();
+    if (filled_at + GUARD_QUIET > cycle) clocks(filled_at + GUARD_QUIET - cycle);
+    if (reads_of(requester) != reads)
+      fail($sformatf("%s: queue %0d granted, so a victim was named, after its consumer asked from %0d to %0d cycles after the fill of queue %0d",
+                     step, requester, GUARD_ASK, GUARD_ASK + GUARD_WINDOW, owner));
+
+    asked_at = cycle;
+    while (reads_of(requester) == reads && cycle < asked_at + GUARD_BOUND) ask_for(requester, 1);
+    wait_consumes();
+    if (reads_of(requester) == reads)
+      fail($sformatf("%s: queue %0d not granted within %0d cycles of asking from %0d cycles after the fill of queue %0d",
+                     step, requester, GUARD_BOUND, GUARD_QUIET, owner));
+    else expect_victim(step, owner, '{});
+    if (verbose) $display("%0d: %s: fill at %0d, queue %0d granted %0d cycles after asking", cycle, step, filled_at, requester, cycle - asked_at);
+  endtask
+
+  task automatic set_guards();
+    int owners[64];
+    int needy[64];
+    int drained[$];
+    int reads;
+    int phase;
+    host_round_trip = 20;
+    for (int s = 0; s < 64; s++) begin
+      int bank = s % 4;
+      case (s)
+        5: owners[s] = 0;
+        58: owners[s] = 1023;
+        default: owners[s] = spare_queue(400);
+      endcase
+      if (posted.exists(owners[s])) fail($sformatf("queue %0d already used", owners[s]));
+      place_queue(owners[s], bank, s, 0, 4);
+      held_queue[owners[s]] = 1;
+      reads = reads_of(owners[s]);
+      void'(post(owners[s], 4, MIX_LONG));
+      wait_doorbells();
+      wait_read_of(owners[s], reads);
+
+      needy[s] = spare_queue(400);
+      place_queue(needy[s], bank, s, 0, 4);
+      held_queue[needy[s]] = 1;
+      void'(post(needy[s], 1, MIX_SINGLE));
+      wait_doorbells();
+      phase = cycle % 64;
+      guard_trial($sformatf("set %0d of bank %0d, first trial", s, bank), owners[s], needy[s], phase);
+      guard_trial($sformatf("set %0d of bank %0d, second trial", s, bank), needy[s], owners[s], (phase + 32) % 64);
+      disable_queue(needy[s]);
+    end
+    foreach (owners[s]) drained.push_back(owners[s]);
+    drain_all(drained);
+    host_round_trip = int'(HOST_ROUND_TRIP_NS / period_ns + 0.5);
   endtask
