@@ -1179,7 +1179,10 @@ runs, so some tests share a run.
        sets as victims, once a consumer asks for them in turn (``alternate_denies``). Hits of
        descriptors in ways 0, 1 and 3 or 1 and 3 and beside a filled way 3 (``way_patterns``). A line
        reserved at the end of its group beside one to three parked lines, right after a reservation of
-       the bank in a free set, must hit (``tag_offsets``). In every set index, twice and with the fills
+       the bank in a free set, must hit (``tag_offsets``). Lookups of resident single-line descriptors
+       in bank 0, three cycles in four, all hit while the fourth cycles carry the flush lookups of a
+       queue whose continuation line in way 3 carries an extra count of 2 and has its next lines filled
+       (``flush_beside_hits``). In every set index, twice and with the fills
        32 cycles apart in the 64-cycle period, a denied queue whose consumer asks from 40 to 52 cycles
        after the set fills, so that its marked request is decided within 64 cycles of the fill, names no
        victim. Asking again 140 cycles after the fill, it names the filled queue and is granted within

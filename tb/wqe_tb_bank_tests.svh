@@ -21,6 +21,7 @@
     alternate_denies();
     way_patterns();
     tag_offsets();
+    flush_beside_hits();
     set_guards();
   endtask
 
@@ -647,6 +648,130 @@
       drain(late);
       foreach (parked[k]) drain(parked[k]);
     end
+  endtask
+
+  // FLUSH BESIDE HITS
+  // A set of bank 0 holds the four lines of one group of queue V, a 2-line descriptor in ways 2 and 3,
+  // reserved beside two parked lines that were consumed later, and a 2-line descriptor in ways 0 and 1.
+  // The continuation line in way 3 carries 2 in the bits of a head's extra count, so its flush lookup
+  // would find a complete head there. V also has the read of its next group waiting at the host, and
+  // twelve queues hold four single-line descriptors each in other sets of bank 0. V is disabled, and
+  // its flush waits for that read. The twelve queues are then asked for, four at a time in turn, in
+  // three cycles of every four, and the read is released, so V's flush lookups take the fourth cycles
+  // while the lookups beside them hit lines of the same bank. A flush lookup reads no data and no line
+  // is fetched meanwhile, so every one of these requests must hit.
+  localparam int BESIDE_QUEUES = 12;
+  localparam int BESIDE_RELEASE = 12;
+
+  // A 2-line descriptor whose continuation line carries the given value in the extra count bits
+  function automatic void post_pair(int queue, bit [1:0] alias_extra);
+    line_t line;
+    bit [15:0] index;
+    index = posted[queue];
+    model.write_line(queue, index, make_line(queue, index, 1, 1));
+    line = make_line(queue, index + 16'd1, 0, 0);
+    line[9:8] = alias_extra;
+    model.write_line(queue, index + 16'd1, line);
+    posted[queue] = index + 16'd2;
+    ring_doorbell(queue);
+  endfunction
+
+  // Start index of a run of whole groups of the queue from the given bank on, none of whose sets the
+  // map holds, which then holds them all
+  function automatic bit [15:0] stream_start(int queue, int bank, int lines, ref bit used[int]);
+    for (int first = 0; first < 4096; first++) begin
+      bit free;
+      if (line_bank(10'(queue), {first[13:0], 2'b00}) != 2'(bank)) continue;
+      free = 1;
+      for (int group = first; group < first + (lines + 3) / 4; group++) begin
+        bit [15:0] index = {group[13:0], 2'b00};
+        if (used.exists({line_bank(10'(queue), index), line_set(10'(queue), index)})) free = 0;
+      end
+      if (!free) continue;
+      for (int group = first; group < first + (lines + 3) / 4; group++) begin
+        bit [15:0] index = {group[13:0], 2'b00};
+        used[{line_bank(10'(queue), index), line_set(10'(queue), index)}] = 1;
+      end
+      return {first[13:0], 2'b00};
+    end
+    fail($sformatf("no free run of %0d lines for queue %0d", lines, queue));
+    return 16'd0;
+  endfunction
+
+  task automatic flush_beside_hits();
+    int flushed;
+    int streams[BESIDE_QUEUES];
+    int asked[BESIDE_QUEUES];
+    int serials[$];
+    int reads;
+    int parked[2];
+    int active[$];
+    int pending;
+    int slot;
+    int turn;
+    bit used[int];
+    host_round_trip = 20;
+    pending = 4;
+    flushed = spare_queue(300);
+    configure(flushed, 6, 16, stream_start(flushed, 0, 8, used));
+    for (int k = 0; k < 2; k++) begin
+      parked[k] = spare_queue(300);
+      place_queue(parked[k], line_bank(10'(flushed), posted[flushed]), line_set(10'(flushed), posted[flushed]));
+      void'(post(parked[k], 1, MIX_SINGLE));
+      wait_fetched(parked[k]);
+    end
+    post_pair(flushed, 2'd2);
+    wait_fetched(flushed);
+    foreach (parked[k]) drain(parked[k]);
+    post_pair(flushed, 2'd0);
+    wait_fetched(flushed);
+    held_queue[flushed] = 1;
+    reads = reads_of(flushed);
+    void'(post(flushed, 4, MIX_LONG));
+    wait_doorbells();
+    wait_read_of(flushed, reads);
+    foreach (streams[k]) begin
+      streams[k] = spare_queue(300);
+      configure(streams[k], 6, 16, stream_start(streams[k], 0, 4, used));
+      void'(post(streams[k], 4, MIX_SINGLE));
+      asked[k] = 0;
+    end
+    foreach (streams[k]) wait_all_delivered(streams[k]);
+    clocks(model.settle + 8);
+
+    start_disable(flushed);
+    for (int k = 0; k < 4; k++) active.push_back(k);
+    slot = 0;
+    turn = 0;
+    while (active.size() > 0) begin
+      if (slot == BESIDE_RELEASE) held_queue.delete(flushed);
+      if (consume_plan.size() < 2) begin
+        if (slot % 4 == 3) void'(plan_consume(-1));
+        else begin
+          int pick = turn % active.size();
+          int k = active[pick];
+          serials.push_back(plan_consume(streams[k]));
+          asked[k]++;
+          if (asked[k] < 4) turn = pick + 1;
+          else begin
+            active.delete(pick);
+            turn = pick;
+            if (pending < BESIDE_QUEUES) begin
+              active.push_back(pending);
+              pending++;
+            end
+          end
+        end
+        slot++;
+      end
+      @(posedge clk);
+    end
+    wait_consumes();
+    wait_flushed(flushed);
+    if (lines_of(serials) != serials.size())
+      fail($sformatf("%0d of %0d requests of queues with resident single-line descriptors in bank 0 not hit while queue %0d was flushed beside them",
+                     serials.size() - lines_of(serials), serials.size(), flushed));
+    host_round_trip = int'(HOST_ROUND_TRIP_NS / period_ns + 0.5);
   endtask
 
   // FILL GUARD IN EVERY SET
