@@ -104,9 +104,10 @@ route_detail_INPUT := 11_route_global.odb
 $(foreach level,$(LEVELS),$(eval $(level)_STAGES := $(PARTITION_STAGES)) \
   $(eval $(level)_route_global_INPUT := 10_cts.odb) $(eval $(level)_route_global_DATABASE := 11_route_global))
 
-# The top ends with a scripted ECO on its routed database for the last violations, with the ECO's
-# procedures.
+# The top and the bank end with a scripted ECO on their routed database for the last violations, with
+# the ECO's procedures.
 wqe_cache_STAGES += route_eco
+wqe_bank_STAGES += route_eco
 route_eco_DATABASE := 13_route_eco
 route_eco_INPUT := 12_route_detail.odb
 route_eco_SCRIPTS := flow/wqe_cache/eco.tcl

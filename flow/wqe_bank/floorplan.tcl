@@ -18,11 +18,18 @@ foreach inst $data_macros place $data_places {
 }
 
 # TAG MACROS
-# A 2x2 cluster in the middle of the band, pins outward toward the data macros' address pins.
+# A 2x2 cluster in the middle of the band, pins outward toward the data macros' address pins. The M4
+# supply bars of both columns end at the cluster's middle, which therefore sits halfway between two strap
+# pairs: a strap over a bar's end takes a via whose M4 landing reaches 6 nm past the bar, a bend that the
+# deck refuses (M4.AUX.3).
 set tag_macros [lsort -dictionary [get_cells -filter "ref_name == fakeram7_64x28"]]
 set tag_width 14.63
 set tag_height 6.0
+set strap_first [expr {$core_margin + $strap_offset}]
+set strap_gap_middle [expr {($strap_width + $strap_spacing + $strap_pitch) / 2}]
 set center_x [expr {$core_margin + $core_width / 2}]
+set center_x [expr {$strap_first + $strap_gap_middle \
+  + round(($center_x - $strap_first - $strap_gap_middle) / $strap_pitch) * $strap_pitch}]
 set band_y [expr {$south + $data_height + ($north - $south - $data_height - 2 * $tag_height) / 2}]
 set band_y [expr {$core_margin + ceil(($band_y - $core_margin) / $row_height) * $row_height}]
 set tag_places [list \

@@ -448,12 +448,14 @@ proc eco_release {held} {
 
 # HELD CLOCK WIRES
 # The router moves wires of other nets to make way for the ones it routes, clock wires among them: on
-# revision B1 the wire from the root buffer of the completion FIFO's gated tree was laid again longer, and
-# a register's clock arrived 5.6 ps later than on revision B, and revision B's own ECO moved the clock
-# arrivals beside the completion FIFO by up to 9.9 ps. So each clock net that keeps its wire is held
-# while the router runs: its wire is detached from the net and its shapes stand as the net's special
-# wires, which the router keeps and routes around. Afterwards the special wires go and the same wire is
-# attached again; a leaf that a new register joins has lost its wire and is routed as any changed net.
+# revision B1 the wire from the root buffer of the completion FIFO's gated tree was laid again longer and
+# a register's clock arrived 5.6 ps later, and revision B's own ECO moved the arrivals beside the
+# completion FIFO by up to 9.9 ps. So each clock net that keeps its wire is held while the router runs:
+# its wire is detached from the net and its shapes stand as the net's special wires, which the router
+# keeps and routes around. Afterwards the special wires go and the same wire is attached again; a leaf
+# that a new register joins has lost its wire and is routed as any changed net. Signal wires are not
+# held: holding every one left A1's router with 253 violations, and holding those within 0.3 um of the
+# trunks on M6 and M7 (5,200 nets) cost revision B 17 ps of setup on its completion paths.
 # The router keeps only the layer's own spacing from a special wire, not the double spacing of the tree's
 # non-default rule: held so, revision B1's trunks got 148 um of moved neighbours at the least spacing
 # (17 um on revision B), up to 11 fF more, and clock arrivals moved by up to 39 ps. So beside each

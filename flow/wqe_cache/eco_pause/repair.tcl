@@ -97,13 +97,20 @@ set scope [eco_added_scope $record]
 
 # BASE GATES AND NETS HELD
 # A base gate that drives a net with new loads is held at its base size and place, and the base net is not
-# buffered again: the new loads near it stay on it as they are, those far from it are on a tap buffer. A
+# buffered again: the new loads near it stay on it as they are, those far from it are on a tap buffer,
+# which keeps its size while the repair buffers the tap's own net. A
 # base gate sized or moved changes its input pins, and the nets into it are routed again: on revision B1
 # the inverter _18497_, sized for four new loads, took the ready net after rebuffer7655 from its 41 um on
 # M7 to 30 um of M5 in jogs, and rdreq_ready lost 4.6 ps of setup in the next gate. A base net buffered
 # again changes the base paths through it.
 set scope [eco_new_only_scope $record $scope]
 set held [eco_hold $scope]
+foreach inst [$block getInsts] {
+  if {[string match eco_pause_tap* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
 set locked [eco_lock [lindex $scope 1]]
 set_opt_config -keep_port_buffers $keep_port_buffers -keep_logic 1 -copy_registers off -area_per_period $eco_area_per_period
 puts "eco_repair: [dict size [lindex $scope 0]] nets and [dict size [lindex $scope 1]] cells in scope,\
