@@ -465,6 +465,7 @@ proc eco_hold_clock_wires {} {
   set block [ord::get_db_block]
   set held {}
   set keepouts {}
+  set candidates {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} continue
     set wire [$net getWire]
@@ -492,12 +493,12 @@ proc eco_hold_clock_wires {} {
       set gap [$layer getSpacing]
       if {[$layer getDirection] eq "HORIZONTAL"} {
         if {$x1 - $x0 <= $y1 - $y0} continue
-        lappend keepouts [odb::dbObstruction_create $block $layer $x0 [expr {$y1 + $gap}] $x1 [expr {$y1 + $gap + $extra}]]
-        lappend keepouts [odb::dbObstruction_create $block $layer $x0 [expr {$y0 - $gap - $extra}] $x1 [expr {$y0 - $gap}]]
+        lappend candidates [list $layer $x0 [expr {$y1 + $gap}] $x1 [expr {$y1 + $gap + $extra}]]
+        lappend candidates [list $layer $x0 [expr {$y0 - $gap - $extra}] $x1 [expr {$y0 - $gap}]]
       } else {
         if {$y1 - $y0 <= $x1 - $x0} continue
-        lappend keepouts [odb::dbObstruction_create $block $layer [expr {$x1 + $gap}] $y0 [expr {$x1 + $gap + $extra}] $y1]
-        lappend keepouts [odb::dbObstruction_create $block $layer [expr {$x0 - $gap - $extra}] $y0 [expr {$x0 - $gap}] $y1]
+        lappend candidates [list $layer [expr {$x1 + $gap}] $y0 [expr {$x1 + $gap + $extra}] $y1]
+        lappend candidates [list $layer [expr {$x0 - $gap - $extra}] $y0 [expr {$x0 - $gap}] $y1]
       }
     }
     set items [eco_wire_items $wire]
@@ -505,6 +506,51 @@ proc eco_hold_clock_wires {} {
     $net setSpecial
     lappend held [list $net $wire $swire $items]
   }
+
+  # A blockage that a kept signal wire already crosses is left out, since the router would move that wire
+  # off it: the base's own router leaves neighbours at the layer's spacing beside the trunks, and evicted,
+  # they took 3.8 fF off a trunk of the merge's registers and moved 39 clock arrivals by up to 8.8 ps.
+  set bucket 5000
+  set wires {}
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] < 4} continue
+      lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+      for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+        for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+          dict lappend wires "[[$shape getTechLayer] getName] $bx $by" [list $x0 $y0 $x1 $y1]
+        }
+      }
+    }
+  }
+  set kept 0
+  foreach candidate $candidates {
+    lassign $candidate layer x0 y0 x1 y1
+    set crossed 0
+    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket && !$crossed} {incr bx} {
+      for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket && !$crossed} {incr by} {
+        set key "[$layer getName] $bx $by"
+        if {![dict exists $wires $key]} continue
+        foreach box [dict get $wires $key] {
+          lassign $box a0 b0 a1 b1
+          if {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0} {
+            set crossed 1
+            break
+          }
+        }
+      }
+    }
+    if {$crossed} {
+      incr kept
+      continue
+    }
+    lappend keepouts [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+  }
+  puts "eco_route: $kept blockages beside clock wires left out where a kept wire crosses them"
   return [list $held $keepouts]
 }
 

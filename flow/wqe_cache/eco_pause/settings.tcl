@@ -34,14 +34,13 @@ set eco_port_hold_loss 2
 set eco_restore_setup_margin 15
 
 # CHECKS
-# A register's clock arrival may differ from the base's by this much at SS and at FF, as in revision B
-# (eco_rev_b/settings.tcl), whose reasons hold here: A1 moved the same 39 registers by up to 8.8 ps.
+# A register's clock arrival may differ from the base's by this much at SS and at FF, as in revision B.
 # Registers on a leaf that a new register joins, which takes its load and is routed again, are reported
 # apart under the same bound. The router held no clock wire at first and moved some to make way for the
 # new nets: with the new nets over 60 um on M6 and M7, which put 43 nets of revision B1 beside the trunk in
 # the center column, the arrivals moved by up to 20 ps; with only those over 150 um there, by 3.4 to
 # 5.6 ps. The routing stage now holds every clock wire but the joined leaves' (route.tcl).
-set eco_clock_tolerance 10.0
+set eco_clock_tolerance 5.0
 set eco_joined_leaf_tolerance 5.0
 
 # LIMITS

@@ -47,14 +47,11 @@ set eco_size_passes 20
 # CHECKS
 # On the router's extraction, the paths to and from the ECO ports must keep this much setup slack at SS,
 # which covers the 27 ps by which sign-off reads long repeater chains slower, and no hold slack may be
-# negative. A register's clock arrival may differ from revision A's by this much at SS and at FF, a tenth
-# of the tree's skew bound. The clock wires are held while the router runs, but the signal wires beside
-# them move: on the layout of release 1.2 the router relaid the M7 channel beside a trunk of the merge's
-# registers, which lost 3.8 fF of neighbours, and 39 registers' clocks arrived up to 8.7 ps early, where
-# earlier layouts moved arrivals by 2.3 to 4.1 ps. Flat timing checks the skew itself, and the interface
-# margins the ports.
+# negative. A register's clock arrival may differ from revision A's by this much at SS and at FF, a fifth
+# of the tree's skew bound. The router moves some clock wires to make way and new wires run beside
+# others, and in two ECO runs on revision A's final that moved arrivals by 3.2 and 4.1 ps.
 set eco_port_setup_floor 27
-set eco_clock_tolerance 10.0
+set eco_clock_tolerance 5.0
 
 # LIMITS
 set eco_instance_limit 1500
