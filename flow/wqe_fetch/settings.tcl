@@ -89,6 +89,9 @@ set routed_switching_repair 1
 # Hold inside a partition reads 4 to 6 ps worse in flat timing than alone, so the routed repair keeps
 # 12 ps in hand.
 set routed_hold_margin 12
+# The routed repair keeps setup slack in hand as well. At +6.4 ps of sign-off setup (run 47) the SS view's
+# minimum period came out at 1,000.3 ps, which fails the top's period check, so 15 ps are kept.
+set routed_setup_margin 15
 
 # PARASITICS
 set signal_wire_layers {M2 M3}

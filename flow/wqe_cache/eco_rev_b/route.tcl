@@ -62,6 +62,15 @@ repair_timing -hold -hold_margin $eco_routed_hold_margin -hold_missed_only -skip
   -skip_placing_again
 eco_unlock $locked
 eco_release $held
+# The completion inputs keep only a few ps of hold, since the ECO's clock arrivals there move by up to
+# 4.6 ps: the paths of every ECO port under eco_port_hold_margin are padded to it.
+set scope [eco_scope $eco_ports]
+set held [eco_hold $scope]
+set locked [eco_lock [lindex $scope 1]]
+repair_timing -hold -hold_margin $eco_port_hold_margin -hold_missed_only -skip_remap -skip_cell_moves \
+  -skip_placing_again
+eco_unlock $locked
+eco_release $held
 set held [eco_hold_clock_network]
 puts "eco_route: [eco_size_late_paths $eco_size_target $eco_size_passes] cells of late paths sized up"
 puts "eco_route: [eco_size_slow_drivers [expr {$slew_margin / 100.0}]] drivers of nets over the slew limit sized up"

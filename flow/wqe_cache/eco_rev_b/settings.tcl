@@ -35,6 +35,9 @@ set eco_setup_margin 35
 set eco_hold_margin 20
 set eco_routed_setup_margin 40
 set eco_routed_hold_margin 20
+# On revision B of run 47 the completion input cpl_data[504] kept 1.3 ps of hold on the router's
+# extraction and missed by 0.6 ps at sign-off.
+set eco_port_hold_margin 6
 # Percent of area that 1% of the period is worth to the repairs. At the default of 1.2 the setup repair
 # took back every step on the port paths, since the worst path lies outside its scope, and area counts
 # for little in an ECO of a few hundred cells.
