@@ -468,11 +468,13 @@ patched. It read but did not start the trial ECO runs, simulated no RTL or netli
        arrivals moved by up to 39 ps.
      - serious
      - The ECO's routing holds every clock net that keeps its connections, with a routing blockage beside
-       each segment on M4 and above of a net under the double-spacing rule while the router runs
-       (``flow/wqe_cache/eco_pause/route.tcl``). Only the two joined leaves are rewired, and arrivals
-       stay within 1.6 and 1.7 ps of the bases (release run 46). The router still moves signal nets
-       around the new and taken-up nets that it routes: sign-off counts 2,065 nets rerouted on A1 and 2,162
-       on B1 (2,026 and 1,868 in run 45, 2,178 and 2,208 in run 44).
+       each segment on M4 and above of a net under the double-spacing rule while the router runs, except
+       where a kept signal wire already runs (``eco_route_held`` in ``flow/wqe_cache/eco.tcl``, which
+       revision B's routing also uses). Only the two joined leaves are rewired. A blockage over a kept
+       wire moved it off, and in run 47 that took 3.8 fF from a trunk beside the merge's registers and
+       moved 39 arrivals by 8.8 ps; without those blockages arrivals stay within 1.8 ps (A1) and 1.5 ps
+       (B1) of the bases. The router still moves signal nets around the new and taken-up nets that it
+       routes.
      - ECO check of clock wires and arrivals (``reports/eco_final.clocks``, trials 45b to 45e)
    * - PR-14
      - The new logic joins the ``rdreq_ready`` paths. On A1 the new AO32x1 before ``fetch_rdreq_ready``

@@ -5,8 +5,8 @@ These are the margins that the block leaves on each interface, at the external d
 :doc:`integration`, for the four revisions. They come from flat timing of the routed block, the top with
 every partition's netlist and the parasitics of the sign-off extraction, in functional mode with 5% OCV,
 30 ps of setup and 8 ps of hold uncertainty (``make interface-margins-rev_a``, ``-rev_b``, ``-rev_a1`` and
-``-rev_b1``). The figures come from release run 46 on commit 350671f (``runs/14_release.rst``), which
-rebuilt all four revisions; those of revisions A and B equal release 1.0's (run 38). Port delays count
+``-rev_b1``). The figures come from run 47 (``runs/15_victims.rst``), the layouts of all four revisions
+built again for the victim rule, the fetch issue and the crossing's reset. Port delays count
 from the mean clock arrival at the registers of the whole block: the constraints take the register
 nearest it. Revisions A1 and B1 are counted from the registers that their base's run took, which lie
 within 0.4 ps of their own mean arrivals, so that each difference from the base is a change of the paths
@@ -30,100 +30,100 @@ Revisions A and A1
    * - Doorbell
      - ``db_valid``, ``db_queue``, ``db_pi``
      - 400 ps
-     - 142.9 ps
-     - 26.8 ps
-     - 142.4 ps
-     - 27.3 ps
+     - 149.6 ps
+     - 29.2 ps
+     - 150.4 ps
+     - 28.4 ps
    * - 
      - ``db_ready``
      - 400 ps
-     - 316.9 ps
-     - 39.7 ps
-     - 317.2 ps
-     - 39.6 ps
+     - 238.1 ps
+     - 78.2 ps
+     - 236.8 ps
+     - 78.9 ps
    * - Host read request
      - ``rdreq_valid``, ``rdreq_addr``, ``rdreq_tag``
      - 400 ps
-     - 67.5 ps
-     - 66.0 ps
-     - 67.7 ps
-     - 65.9 ps
+     - 107.6 ps
+     - 79.3 ps
+     - 105.9 ps
+     - 79.9 ps
    * - 
      - ``rdreq_ready``
      - 400 ps
-     - 24.7 ps
-     - 84.1 ps
-     - 22.9 ps
-     - 80.1 ps
+     - 35.6 ps
+     - 81.5 ps
+     - 28.7 ps
+     - 91.2 ps
    * - Completion
      - ``cpl_valid``, ``cpl_tag``, ``cpl_beat``, ``cpl_data``
      - 450 ps
-     - 26.4 ps
-     - 24.8 ps
-     - 25.1 ps
-     - 24.6 ps
+     - 37.3 ps
+     - 16.0 ps
+     - 38.0 ps
+     - 15.3 ps
    * - 
      - ``cpl_credit``
      - 450 ps
-     - 190.0 ps
-     - 91.2 ps
-     - 190.2 ps
-     - 91.1 ps
+     - 118.2 ps
+     - 115.9 ps
+     - 116.8 ps
+     - 116.4 ps
    * - Consume request
      - ``cons_valid``, ``cons_queue``
      - 400 ps
-     - 38.3 ps
-     - 39.3 ps
-     - 38.1 ps
-     - 39.2 ps
+     - 166.3 ps
+     - 26.4 ps
+     - 167.4 ps
+     - 25.6 ps
    * - 
      - ``cons_ready``
      - 400 ps
-     - 175.2 ps
-     - 114.7 ps
-     - 175.3 ps
-     - 114.7 ps
+     - 138.6 ps
+     - 130.4 ps
+     - 137.4 ps
+     - 131.1 ps
    * - Descriptor
      - ``desc_*``
      - 450 ps
-     - 57.3 ps
-     - 19.2 ps
-     - 57.4 ps
-     - 19.2 ps
+     - 10.3 ps
+     - 27.7 ps
+     - 10.0 ps
+     - 27.7 ps
    * - AHB-Lite
      - inputs, on ``hclk``
      - 1.0 ns
-     - 1,035.8 ps
-     - 21.4 ps
-     - 1,035.8 ps
-     - 21.4 ps
+     - 1,086.7 ps
+     - 21.3 ps
+     - 1,086.7 ps
+     - 21.3 ps
    * - 
      - outputs, on ``hclk``
      - 1.0 ns
-     - 1,231.4 ps
-     - 58.4 ps
-     - 1,231.4 ps
-     - 58.4 ps
+     - 1,212.8 ps
+     - 57.7 ps
+     - 1,212.8 ps
+     - 57.7 ps
    * - Scan, functional mode
      - ``scan_in``
      - 400 ps (1.0 ns on ``hclk``)
-     - 30.4 ps
-     - 31.6 ps
-     - 29.5 ps
-     - 31.6 ps
+     - 51.9 ps
+     - 27.1 ps
+     - 49.2 ps
+     - 27.3 ps
    * - 
      - ``scan_out``
      - 400 ps (1.0 ns on ``hclk``)
-     - 49.0 ps
-     - 16.8 ps
-     - 49.9 ps
-     - 16.8 ps
+     - 42.1 ps
+     - 39.5 ps
+     - 39.5 ps
+     - 39.5 ps
    * - Resets
      - ``rst_n``, ``hresetn`` to their first synchronizer stage
      - 1 ns bound
-     - 926.7 ps
+     - 923.3 ps
      - 
-     - 926.7 ps
+     - 923.3 ps
      - 
 
 Revisions B and B1
@@ -143,118 +143,117 @@ Revisions B and B1
    * - Doorbell
      - ``db_valid``, ``db_queue``, ``db_pi``
      - 400 ps
-     - 142.3 ps
-     - 27.2 ps
-     - 141.6 ps
-     - 27.0 ps
+     - 149.6 ps
+     - 30.8 ps
+     - 149.3 ps
+     - 30.7 ps
    * - 
      - ``db_ready``
      - 400 ps
-     - 316.5 ps
-     - 44.3 ps
-     - 317.0 ps
-     - 44.5 ps
+     - 253.7 ps
+     - 85.0 ps
+     - 253.7 ps
+     - 85.0 ps
    * - Host read request
      - ``rdreq_valid``, ``rdreq_addr``, ``rdreq_tag``
      - 550 ps
-     - 68.9 ps
-     - 17.2 ps
-     - 68.0 ps
-     - 22.2 ps
+     - 76.0 ps
+     - 48.5 ps
+     - 74.6 ps
+     - 48.4 ps
    * - 
      - ``rdreq_ready``
      - 400 ps
-     - 37.1 ps
-     - 82.1 ps
-     - 33.3 ps
-     - 78.8 ps
+     - 76.6 ps
+     - 92.4 ps
+     - 65.1 ps
+     - 95.5 ps
    * - Completion
      - ``cpl_valid``, ``cpl_tag``, ``cpl_beat``, ``cpl_data``
      - 550 ps
-     - 30.9 ps
-     - 22.0 ps
-     - 27.2 ps
-     - 20.8 ps
+     - 84.3 ps
+     - 12.9 ps
+     - 81.0 ps
+     - 13.0 ps
    * - 
      - ``cpl_credit``
      - 450 ps
-     - 197.4 ps
-     - 84.0 ps
-     - 197.3 ps
-     - 84.8 ps
+     - 121.1 ps
+     - 115.4 ps
+     - 120.9 ps
+     - 115.3 ps
    * - Consume request
      - ``cons_valid``, ``cons_queue``
      - 400 ps
-     - 37.7 ps
-     - 39.6 ps
-     - 37.6 ps
-     - 38.8 ps
+     - 166.2 ps
+     - 28.3 ps
+     - 166.2 ps
+     - 28.2 ps
    * - 
      - ``cons_ready``
      - 400 ps
-     - 181.3 ps
-     - 112.2 ps
-     - 181.3 ps
-     - 113.0 ps
+     - 153.8 ps
+     - 137.3 ps
+     - 153.8 ps
+     - 137.4 ps
    * - Descriptor
      - ``desc_*``
      - 450 ps
-     - 57.4 ps
-     - 16.7 ps
-     - 56.4 ps
-     - 17.4 ps
+     - 17.6 ps
+     - 25.5 ps
+     - 17.9 ps
+     - 25.2 ps
    * - AHB-Lite
      - inputs, on ``hclk``
      - 1.0 ns
-     - 1,035.8 ps
-     - 21.4 ps
-     - 1,035.8 ps
-     - 21.4 ps
+     - 1,086.7 ps
+     - 21.3 ps
+     - 1,086.7 ps
+     - 21.3 ps
    * - 
      - outputs, on ``hclk``
      - 1.0 ns
-     - 1,231.4 ps
-     - 58.4 ps
-     - 1,231.4 ps
-     - 58.4 ps
+     - 1,212.8 ps
+     - 57.7 ps
+     - 1,212.8 ps
+     - 57.7 ps
    * - Scan, functional mode
      - ``scan_in``
      - 400 ps (1.0 ns on ``hclk``)
+     - 47.3 ps
+     - 29.4 ps
+     - 43.4 ps
      - 29.7 ps
-     - 31.9 ps
-     - 28.7 ps
-     - 31.1 ps
    * - 
      - ``scan_out``
      - 400 ps (1.0 ns on ``hclk``)
-     - 48.7 ps
-     - 14.4 ps
-     - 49.6 ps
-     - 15.6 ps
+     - 46.5 ps
+     - 38.9 ps
+     - 45.6 ps
+     - 38.8 ps
    * - Resets
      - ``rst_n``, ``hresetn`` to their first synchronizer stage
      - 1 ns bound
-     - 926.7 ps
+     - 923.6 ps
      - 
-     - 926.7 ps
+     - 923.6 ps
      - 
 
-Revisions A1 and B1 keep every interface within 5 ps of their bases. A1's largest loss is the hold of
-``rdreq_ready``, 84.1 to 80.1 ps, through the new AO32x1 ahead of ``fetch_rdreq_ready``, which the ECO
-takes back from SLVT to LVT on the routed database for this hold; its setup, the tightest of A1, moves from
-24.7 to 22.9 ps. B1's largest is the setup of ``rdreq_ready``, 37.1 to 33.3 ps: the ready net after
-``rebuffer7655`` keeps its base wire and gains a branch to the new gate. In release run 45 A1 lost 5.5 ps
-of that hold and B1 5.8 ps of that setup, and in run 44 B1 kept only 11.2 ps there (:doc:`design_review`,
-PR-11 and PR-14). With their own reference registers, the revisions' ``cons_ready`` setup and ``db_ready``
-hold move by up to 6.8 ps more, the registers' reconvergence credit (PR-12).
+Revisions A1 and B1 keep every interface but one within 5 ps of their bases. The exception is the setup
+of ``rdreq_ready``, the tightest input of both: A1 keeps 28.7 of revision A's 35.6 ps (6.9 ps lost) and
+B1 65.1 of revision B's 76.6 ps (11.5 ps lost), against the bound of 5 ps. Its worst path, into the
+address and tag registers, is the base's own, and it slows where the pause's new loads, on tap buffers
+beside the base drivers, join its nets. The hold of ``rdreq_ready`` grows on both. The next largest
+losses are 2.7 ps (A1, ``scan_in`` setup) and 3.9 ps (B1, ``scan_in`` setup). The miss stands in
+``signoff/pending`` (``runs/15_victims.rst``, trials 47e to 47g).
 
 Revision B's completion inputs and host read outputs carry 100 and 150 ps more external delay than in
 revision A, and its ECO gives them back: the host read outputs have a chain of their own from each
-register to the moved pin, and the completion inputs' paths are sized. The host read outputs keep 17.2 ps
-of hold at FF in revision B, against 66.0 ps in revision A, since the new chains are faster.
+register to the moved pin, and the completion inputs' paths are sized. The host read outputs keep 48.5 ps
+of hold at FF in revision B, against 79.3 ps in revision A, since the new chains are faster.
 
-The hand-off Liberty carries no OCV, so a chip top that times the block on its views reads input setup up
-to 25 ps better and output setup up to 21 ps worse than these figures at SS (``make chip-top-timing``,
-:doc:`integration`). The chip top should budget against the lower of the two figures.
+The hand-off Liberty carries no OCV, so a chip top that times revision A on its views reads input setup
+up to 12.9 ps better and output setup up to 2.5 ps worse than these figures at SS (``make
+chip-top-timing``, :doc:`integration`). The chip top should budget against the lower of the two figures.
 
 Scan in shift mode has more than 5 ns on every chain at 100 MHz.

@@ -16,8 +16,8 @@ of that queue still in flight, and the output merge checks each guess against th
 wrong guess costs a not-ready answer, never a wrong descriptor.
 
 The block is built in ASAP7 at 1.0 GHz with 36 SRAM macros in three levels. We planned about 106,000
-cells. Synthesis gives about 111,000 over the hierarchy, and the routed levels of runs 33 and 34
-(``runs/runs.rst``) place about 163,000 without taps and fill. `Sizes and margins`_ gives the estimate
+cells. Synthesis gives about 114,000 over the hierarchy, and the routed levels of run 47
+(``runs/runs.rst``) place about 166,000 without taps and fill. `Sizes and margins`_ gives the estimate
 and the measured figures side by side. What is seen at the ports
 and registers is specified in :doc:`interface`, and what the chip top needs to build around the block in
 :doc:`integration`.
@@ -38,27 +38,27 @@ Levels and names
      - Module
      - Instances
      - Contents
-     - Cells (estimate, synthesized, placed in runs 33 and 34)
+     - Cells (estimate, synthesized, placed in run 47)
      - Macros
    * - Top
      - ``wqe_cache``
      - (top)
      - West and east port registers, completion FIFO and distribution, output merge, AHB-Lite slave and
        its crossing, global registers
-     - 12,000, 11,985, 42,733
+     - 12,000, 12,018, 42,449
      - none
    * - Bank partition
      - ``wqe_bank``
      - ``u_bank0`` to ``u_bank3``
      - Tag macros, line state, tag compare, data macros, fill register, continuation reads, way
        reservation
-     - 19,000, 13,161, 16,614 each
+     - 19,000, 13,669, 17,021 each
      - 4 ``fakeram_256x128`` (data), 4 ``fakeram7_64x28`` (tags)
    * - Fetch partition
      - ``wqe_fetch``
      - ``u_fetch``
      - Pointer macros and pointer cache, ready scheduler, trackers, queue flush, per-queue registers
-     - 18,000, 46,396, 53,962
+     - 18,000, 47,384, 55,429
      - 4 ``fakeram_256x128`` (pointer rows)
 
 The estimates add up to about 106,000 cells and 36 macros. The synthesized cells are those of the final
@@ -732,31 +732,31 @@ count is set at twice the estimate of each level: 38,000 for a bank, 36,000 for 
      - 12,000
      - about 106,000
    * - Synthesized cells
-     - 13,161
-     - 46,396
-     - 11,985
-     - 111,025
+     - 13,669
+     - 47,384
+     - 12,018
+     - 114,078
    * - Size-check ceiling (1.5 x planned)
      - 57,000
      - 54,000
      - 36,000
      - 
    * - Placed cells, routed (no taps or fill)
-     - 16,614
-     - 53,962
-     - 42,733
-     - 163,151
+     - 17,021
+     - 55,429
+     - 42,449
+     - 165,962
    * - Utilization
      - 53.5%
-     - 53.8%
-     - 83.5% (partitions as macros)
+     - 54.0%
+     - 83.2% (partitions as macros)
      - 
 
-Synthesis lands within 5% of the estimate over the hierarchy. The bank comes in at 0.69 times its
-estimate, the top at 1.00 and the fetch partition at 2.58, for the reasons below, so the corrected
-estimate of the fetch partition is its synthesized 46,396 cells, which still passes the size check (54,000).
-The placed count is about 1.5 times the estimate. Scan, the clock trees and hold and repair buffers add
-26% to the bank and 16% to the fetch partition, and the top's placed count is mostly buffers of the 512-bit
+Synthesis lands 7.6% above the estimate over the hierarchy. The bank comes in at 0.72 times its
+estimate, the top at 1.00 and the fetch partition at 2.63, for the reasons below, so the corrected
+estimate of the fetch partition is its synthesized 47,384 cells, which still passes the size check (54,000).
+The placed count is about 1.6 times the estimate. Scan, the clock trees and hold and repair buffers add
+25% to the bank and 17% to the fetch partition, and the top's placed count is mostly buffers of the 512-bit
 buses that cross the die.
 
 The first placement of every level, run 11 (``runs/runs.rst``), gave the first correction. Synthesized cells come from the
@@ -1212,7 +1212,7 @@ twelve runs then take about 7 seconds together. ``make bench-four-state`` runs t
 simulator's four states from X, and passes only if every run passes and a run with one flipped bit of a
 fetched line fails. Its logs carry the same ``FIGURE`` lines, which ``check_targets.py bench`` reads.
 
-.. list-table:: Figures of the sign-off bench run on commit 2704b01 and of the four-state runs of the same commit
+.. list-table:: Figures of the sign-off bench run of run 47 and of the four-state runs of the same layouts' commit
    :header-rows: 1
    :widths: 28 12 12 12 30
 
@@ -1223,8 +1223,8 @@ fetched line fails. Its logs carry the same ``FIGURE`` lines, which ``check_targ
      - Goal or bound
    * - ``fetch_bytes_per_cycle``
      - ``workload``
-     - 13.04
-     - 13.01
+     - 13.10
+     - 13.15
      - at least 13.0, thin margin (`Fetch throughput`_)
    * - ``hit_lines_per_cycle``
      - ``workload``
@@ -1238,12 +1238,12 @@ fetched line fails. Its logs carry the same ``FIGURE`` lines, which ``check_targ
      - at most 8
    * - ``one_line_bytes_per_cycle``
      - ``one_line``
-     - 6.12
-     - 6.12
+     - 6.14
+     - 6.14
      - measured, no goal
    * - ``interleaved_lines_per_cycle``
      - ``stream``
-     - 0.70
+     - 0.64
      - 0.73
      - measured, no goal
    * - ``rotate_lines_per_cycle``
@@ -1255,12 +1255,12 @@ fetched line fails. Its logs carry the same ``FIGURE`` lines, which ``check_targ
 The rotate figure comes from 20 queues on one pointer macro and is within the plan's bound. The two
 simulators draw different random numbers, so the figures of a run differ slightly between them.
 
-Mutant testing of the top on commit f866536 catches 30 of 30 mutants over all modules and 20 of 20 in
-control logic, and the runs reach 99.4% of the RTL's lines (1,595 of 1,605) and 98.9% of its branches
-(620 of 627). Each partition draws its own mutants from its RTL and is tested where it stands. In their
-whole sign-off runs on commit ff0e78d, the bank catches 27 of 30 and 16 of 20, and the fetch partition
-27 of 30 and 18 of 20. The survivors of each mutant run, the test that now catches each, and the
-branches not reached are listed in the run record of the mutant runs.
+Mutant testing of the top in its sign-off run of run 47 catches 29 of 30 mutants over all modules and 19
+of 20 in control logic, and the runs reach 99.4% of the RTL's lines (1,616 of 1,626) and 99.1% of its
+branches (635 of 641). Each partition draws its own mutants from its RTL and is tested where it stands. In
+their sign-off runs of run 47 the bank catches 27 of 30 and 15 of 20, and the fetch partition 26 of 30 and
+16 of 20. The survivors of the earlier mutant runs, and the test that catches each, are listed in the run
+record of the mutant runs, and those of the bank's runs on the victim rule in ``runs/15_victims.rst``.
 
 The random run passes with seeds 1 and 2, which are in the regression, and with every seed from 1 to 60
 in the four-state simulator on the RTL with the victim rule of `Victims`_. Each test and the per-cycle

@@ -26,7 +26,8 @@ The ECO
   dont_touch and locked, and no logic rebuilt.
 * ``route.tcl`` takes up the wires of every net that is new or reaches a new, moved or resized cell,
   routes them again with the chains' long nets on M6 and M7, and repairs once more on extracted wires:
-  setup on the changed ports' paths and hold to 20 ps on the moved ports' paths. Paths elsewhere that
+  setup on the changed ports' paths, hold to 20 ps on the moved ports' paths and to 6 ps on every
+  changed port's paths, since the completion inputs' clock arrivals move by a few ps. Paths elsewhere that
   the routing leaves under 0 ps at SS are sized up, drive by drive, toward 15 ps with the clock network
   and the registers held, since the setup repair takes its steps back on long repeater chains.
 * ``flow/scripts/final.tcl`` fills the rows and writes the database, DEF and netlist, and
@@ -39,12 +40,12 @@ at SS on a path to or from the changed ports, on negative setup at SS or hold at
 pin out of place, order or status, and (the check) on a register clock arrival more than 5 ps from
 revision A's.
 
-The router moves some clock wires to make way (54 and 56 clock nets in two runs on revision A's
-final), and dont_touch does not stop it. Making the clock nets special during routing kept every clock
-wire, but the router then ignored their non-default spacing at about 1,000 places, and the clock
-arrival of completion buffer registers rose by 13 ps. The clock nets are therefore routed as usual,
-the rewired ones are listed in ``reports/eco_final.clocks``, and the clock arrivals are held to
-revision A's.
+The router moves wires of other nets to make way, clock wires among them (65 clock nets and an arrival
+9.9 ps off on the revision A of run 47), and dont_touch does not stop it. The routing therefore holds
+every clock wire as special wires while the router runs, with a blockage for the tree's double spacing
+beside each segment on M4 and above that no kept signal wire crosses, as the pause's routing does
+(``eco_route_held`` in ``flow/wqe_cache/eco.tcl``). No clock net is rewired, and the arrivals stay
+within 4.8 ps of revision A's (run 47); ``reports/eco_final.clocks`` lists any rewired net.
 
 Sign-off
 --------
@@ -96,13 +97,15 @@ scripts for both:
   base cone nearest its data pin comes first, where the logic it replaces tapped the signal; otherwise,
   and for a new register, the earliest copy by logic depth and distance. The patch lists the new cells,
   their connections and the moved data pins.
-* ``patch.tcl`` records the base, adds the cells at the center of the base cells they connect to, moves
+* ``patch.tcl`` records the base, adds the cells (a gate that alone feeds a register's data beside that
+  register, the others at the center of the base cells they connect to), moves
   the changed registers' data pins onto them and removes the base gates that then drive nothing. Each
   new register joins the clock leaf and scan chain of a register beside it: ``rdreq_held`` beside
   ``rdreq_valid``, ahead of it in its chain, and ``pause_rd`` beside ``done_rdata[0]``. Only new cells
   are legalized, with every base cell locked.
-* ``repair.tcl`` first hangs the new loads of a base net that lie more than 10 um beyond its base pins on
-  a tap buffer beside its driver, then buffers and sizes the new paths on estimated wires with every base
+* ``repair.tcl`` first hangs the new loads of a base net that lie outside its base pins on a tap buffer
+  beside its driver, which keeps its BUFx2 size, then buffers and sizes the new paths on estimated wires
+  with every base
   gate and base net held: no base gate is sized or moved and no base net is buffered again, since that
   changes the base paths and has the nets into a sized gate routed again (revision B1's ``_18497_`` and
   ``rebuffer7655``, ``runs/13_pause.rst``). New nets over 150 um go on M6 and M7.
@@ -116,10 +119,11 @@ scripts for both:
   faster for their setup margins, and on a port's path that takes hold margin from the chip top. While
   the router runs, every clock net that keeps its connections is held: its wire stands as special wires,
   with a routing blockage beside each segment on M4 and above of a net under the tree's double-spacing
-  rule, so that the router neither moves it nor lays a signal wire nearer than the rule allows;
-  afterwards the same wire is attached again. Only the two leaves that the new registers join are routed
-  again. Held without the blockages, as tried for revision B (above), the clock nets kept their wires but
-  not their spacing.
+  rule that no kept signal wire crosses, so that the router neither moves it nor lays a new signal wire
+  nearer than the rule allows; afterwards the same wire is attached again. Only the two leaves that the
+  new registers join are routed again. Held without the blockages the clock nets kept their wires but
+  not their spacing, and with blockages over kept wires the router moved those wires off and the
+  trunks lost coupling (``runs/15_victims.rst``, trial 47j).
 * ``flow/scripts/final.tcl`` fills the rows and writes the database, DEF and netlist, and ``check.tcl``
   checks the final database against the base.
 
@@ -132,23 +136,23 @@ equal to the patched RTL with the partitions as black boxes.
 Cells, places and paths
 -----------------------
 
-Revision A1 adds 112 cells and B1 113, and neither moves or resizes a base cell (trial 46i and release
-run 46, ``runs/13_pause.rst``): 61 copied from the synthesis, 13 tap buffers and 38 (B1 39) buffers and
-delay cells of the repairs; 14 base gates that drove only the replaced logic are removed.
-``runs/wqe_cache_rev_a1_eco.png`` and ``runs/wqe_cache_rev_b1_eco.png`` (``make pause-pictures``) mark
-them on each top. The new registers stand beside the registers whose leaves they join: ``pause_rd``
-beside ``done_rdata[0]`` in the register block above the fetch partition, ``rdreq_held`` beside
-``rdreq_valid`` in the west channel. The port logic sits beside the host read port registers (about x 101
-to 114 um, y 38 to 92 um) and the register logic beside the register block. The five new nets over
-150 um, the pause from the register block to the host read port about 330 um away among them, are laid
-on M6 and M7 over the partitions and buffered by the repair against the slew and capacitance limits; the
-other new nets take the layers the router gives them. The tap buffers stand beside the base drivers of
-the 13 base nets whose new loads lie farther than 10 um beyond their pins, the inverted ready
-``_11188_`` among them; the base wires of the 79 base nets that only gain or lose loads are kept.
+Revision A1 adds 120 cells and B1 120, and neither moves or resizes a base cell (run 47,
+``runs/15_victims.rst``): 56 copied from the synthesis, 43 tap buffers and 21 buffers of the repairs; 15
+base gates that drove only the replaced logic are removed. ``runs/wqe_cache_rev_a1_eco.png`` and
+``runs/wqe_cache_rev_b1_eco.png`` (``make pause-pictures``) mark them on each top. The new registers stand
+beside the registers whose leaves they join: ``pause_rd`` beside ``done_rdata[0]`` in the register block
+above the fetch partition, ``rdreq_held`` beside ``rdreq_valid`` near the fetch partition's south edge,
+where the host read port's registers stand. A new gate whose output alone feeds a register's data stands
+beside that register, and the other new gates at the center of their neighbours, so the port logic sits
+beside the host read port registers and the register logic beside the register block. The six new nets
+over 150 um, the pause from the register block to the host read port about 320 um away among them, are
+laid on M6 and M7 over the partitions and buffered by the repair against the slew and capacitance limits;
+the other new nets take the layers the router gives them. Every new load of a base net outside that net's
+pins hangs on a tap buffer beside the base driver, 43 in all, and each tap keeps its BUFx2 size while the
+repair buffers its own net; the base wires of the nets that only gain or lose loads are kept.
 
 The paths, flat on the final layouts at SS (setup) and FF (hold), each group's worst, with each
-revision's own constraints (``make pause-paths`` on the build of trial 46i, which release run 46 rebuilt
-byte for byte):
+revision's own constraints (``make pause-paths`` on the layouts of run 47):
 
 .. list-table::
    :header-rows: 1
@@ -165,66 +169,65 @@ byte for byte):
      - B1 hold
    * - ``CTRL`` write to ``PAUSE_RD``
      - 
-     - 86.8 ps
+     - 485.1 ps
      - 
-     - 61.4 ps
+     - 46.2 ps
      - 
-     - 121.6 ps
+     - 486.9 ps
      - 
-     - 60.3 ps
+     - 48.0 ps
    * - ``PAUSE_RD`` to the host read port registers
      - 
-     - 183.7 ps
+     - 307.8 ps
      - 
-     - 218.2 ps
+     - 214.9 ps
      - 
-     - 258.8 ps
+     - 330.0 ps
      - 
-     - 235.3 ps
+     - 213.5 ps
    * - ``PAUSE_RD`` to the read data
      - 
-     - 196.7 ps
+     - 161.9 ps
      - 
-     - 105.0 ps
+     - 97.1 ps
      - 
-     - 182.5 ps
+     - 133.1 ps
      - 
-     - 106.5 ps
+     - 100.8 ps
    * - Next state of ``rdreq_valid``, ``rdreq_held``, ``fetch_rdreq_ready``
-     - 95.6 ps
-     - 24.8 ps
+     - 105.3 ps
+     - 106.2 ps
+     - 52.9 ps
+     - 63.0 ps
+     - 107.3 ps
+     - 100.0 ps
+     - 53.7 ps
      - 62.1 ps
-     - 51.9 ps
-     - 90.2 ps
-     - 18.6 ps
-     - 62.2 ps
-     - 51.5 ps
    * - Read data bits 0 and 1
-     - 231.7 ps
-     - 149.8 ps
-     - 39.3 ps
-     - 45.0 ps
-     - 231.7 ps
-     - 131.0 ps
-     - 39.3 ps
-     - 45.1 ps
+     - 292.7 ps
+     - 161.9 ps
+     - 38.8 ps
+     - 41.4 ps
+     - 292.3 ps
+     - 133.1 ps
+     - 38.8 ps
+     - 41.5 ps
    * - From ``rdreq_ready``
-     - 24.7 ps
-     - 22.8 ps
-     - 84.1 ps
-     - 79.8 ps
-     - 37.1 ps
-     - 33.5 ps
-     - 82.1 ps
-     - 79.0 ps
+     - 35.6 ps
+     - 28.0 ps
+     - 81.5 ps
+     - 91.5 ps
+     - 76.6 ps
+     - 65.2 ps
+     - 92.4 ps
+     - 94.2 ps
 
-The port's next state takes the pause and the held flag, so its setup falls from about 90 ps to 25 and
-19 ps, the least into ``fetch_rdreq_ready``, whose new AO32x1 the routing stage took back from SLVT to
-LVT for ``rdreq_ready``'s hold at FF (RVT, as synthesis made it, would leave it under the 15 ps kept).
-``rdreq_ready``'s worst setup path, into the address and tag registers, is the base's own. Counted from
-the base's reference registers, as the 5 ps bound is judged (``doc/margins.rst``), revision A1 keeps
-80.1 of revision A's 84.1 ps of ``rdreq_ready`` hold and B1 33.3 of revision B's 37.1 ps of its setup;
-every interface of both stays within the bound.
+The port's next state keeps about 100 ps of setup, since the gates ahead of ``rdreq_held`` and
+``fetch_rdreq_ready`` stand beside them. ``rdreq_ready``'s worst setup path, into the address and tag
+registers, is the base's own, and it loses 7.6 ps on A1 and 11.4 ps on B1 where the pause's taps join its
+nets. Counted from the base's reference registers, as the 5 ps bound is judged (``doc/margins.rst``),
+revision A1 keeps 28.7 of revision A's 35.6 ps of ``rdreq_ready`` setup and B1 65.1 of revision B's 76.6
+ps, both over the bound, which ``signoff/pending`` lists; every other interface of both stays within it.
 
 Changes to the bench and model
 ------------------------------
@@ -241,7 +244,7 @@ The patch changes these existing runs and files, and nothing else in them:
   completion, and counts a line as surely fetched only from a read formed before the pause.
 
 ``STATUS`` reads of the old runs are unchanged, since bit 1 is 0 whenever ``PAUSE_RD`` is 0. Every old run
-keeps its figures (13.01 bytes per cycle in the workload run, 1.00 hit lines per cycle, latency 7 on every
+keeps its figures (13.10 bytes per cycle in the sign-off workload run, 1.00 hit lines per cycle, latency 7 on every
 request). Each new test fails on revision A's RTL: ``pause_registers`` on the ``ID``, ``pause_set`` on
 ``STATUS``, and the other seven on a read presented while ``PAUSE_RD`` is set.
 
