@@ -301,7 +301,8 @@ An accepted doorbell sets the queue's ``PI`` to ``db_pi``. Doorbells take effect
 accepted. A doorbell to a disabled or flushing queue is accepted and written, and nothing is fetched until
 the queue is enabled and its flush has ended. ``db_ready`` falls while doorbells wait for a pointer
 macro or a pointer cache entry. While more than three pointer cache entries are free or clean,
-``db_ready`` is never low for more than 15 cycles in a row. With fewer, no bound is given.
+``db_ready`` is never low for more than 15 cycles in a row. With fewer, no bound is given. A waiting
+doorbell is always taken in the end.
 
 The driver moves ``PI`` forward only, never more than the ring size ahead of ``CI``, and only to a
 descriptor boundary.

@@ -560,7 +560,13 @@ four cycles in h+4.
 The doorbell is therefore taken in h+15 at the latest, and ``db_ready`` rises by h+17. This needs a free
 or clean entry for each operation that misses, so it holds while more than three entries are free or
 clean. With fewer, such an operation waits for write-backs, the doorbells behind it wait with it, and the
-priorities give no bound.
+priorities give no bound. The doorbell is still taken in the end. An operation that waits for an entry
+stays in the port's first stage, so no later operation passes the port. Entries then change only through
+consumes of lines already resident or fetched by reads already issued, through the first wanted mark of a
+queue, and through the operations already past the port, which is a finite amount of work. A consume
+pins one entry from its C1 through its C1+10 and consumes come one a cycle, so they pin at most eleven
+entries at a time. Once that work is done, the write-backs leave at least five entries free or clean, and
+the waiting operation and then the doorbells behind it are taken.
 
 Port conflicts
 --------------
