@@ -190,7 +190,7 @@ for it (``test=reconfig``, flush against consumes in flight).
      - serious
      - The deny that names a victim makes the bank hold the set for the denied queue. Other queues are
        refused there without counting, every eighth deny of A names the next holder, and the hold ends
-       when A is granted or after 512 cycles without a reservation of A in the set.
+       when A is granted or after 512 cycles without a marked reservation of A in the set.
      - Bench run ``test=starve`` (set hold case in each bank, the hold's end 512 cycles after its queue
        is disabled, and no victim while the other lines are reserved but not filled).
    * - DR-19
@@ -499,7 +499,7 @@ Five faults of release 1.1 were found by directed cases at the ports (VR-1 to VR
 the victim rule of :doc:`plan` (Victims), the fetch issue and the core side of the register crossing.
 Before the layout ran, the fixes were read by a reader who had no part in them, hunting starvation,
 livelock and deadlock in the new rule and the issue, and working each case through the RTL step by step
-(VR-6 to VR-12). The reading simulated nothing.
+(VR-6 to VR-12). The reading simulated nothing. A later directed case at the ports found VR-13.
 
 .. list-table::
    :header-rows: 1
@@ -596,4 +596,13 @@ livelock and deadlock in the new rule and the issue, and working each case throu
      - ``hold_victims`` and ``alternate_denies`` check the new rule, and the plan, the interface and the
        message model describe it.
      - The bench runs and ``make model``
+   * - VR-13
+     - A queue holds its set after naming a victim, and its consumer then stops asking. The queue stays
+       ready, so its unmarked reservations kept the hold's idle count at zero, and a waiting queue in
+       another set of the bank, full of unconsumed lines, was denied without a victim for good: 1,840
+       denies and no host read in 20,000 cycles.
+     - serious
+     - Only a marked reservation of the holding queue starts the idle count again, so the hold ends 512
+       cycles after its consumer stops asking.
+     - ``test=starve`` (``stale_hold``)
 

@@ -626,8 +626,9 @@ Where requests meet
        consume found it with no line fetched since its last deny, after eight denies in a row, makes the
        bank flush the queue of the set's oldest filled line that is not its own, and holds the set for
        it. No line is named within 64 cycles of its fill, and no victim is named while the bank holds
-       another set. A queue whose consumer does not ask never causes a flush, and a queue is never its
-       own victim.
+       another set. The hold ends when the queue is granted in the set, or after 512 cycles without such
+       a marked request of it there. A queue whose consumer does not ask never causes a flush, and a
+       queue is never its own victim.
    * - Flush lookups of a queue and consume requests in every cycle
      - A flush lookup waits for a slot without a consume request. After waiting four cycles it takes the
        slot, and the consume in it gets no lookup and is answered not-ready.

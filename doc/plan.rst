@@ -312,8 +312,9 @@ consumer is waiting, so that a flush always lets a waiting queue progress.
   names the queue of the oldest filled line that is not the requester's.
 * The deny that names a victim also makes the bank hold the set for the requester, one hold per bank.
   While the hold stands, a reservation of another queue in the set is denied and names no victim. The
-  hold ends when the requester is granted in the set, or after 512 cycles in which no reservation of it
-  arrived there.
+  hold ends when the requester is granted in the set, or after 512 cycles in which no marked reservation
+  of it arrived there. Its unmarked reservations do not keep the hold, so a queue whose consumer stopped
+  asking gives the set up, and a queue waiting in another set of the bank can name a victim.
 
 A queue is therefore never its own victim, and a queue whose consumer does not ask never causes a flush.
 Two queues that need one set and are not consumed settle: the one that holds the set keeps it and the
@@ -1195,13 +1196,13 @@ runs, so some tests share a run.
        400 cycles. Queues 0 and 1023 are among the victims (``set_guards``).
    * - ``+test=random +seed=1``, ``+seed=2``
      - Random mix of all of the above. Seed 2 stalled before the fill rule of the deny run.
-   * - ``+test=starve,split_denies,larger_than_cache,shared_set``
+   * - ``+test=starve,split_denies,larger_than_cache,shared_set,stale_hold``
      - The set hold in each of the four banks (``set_hold``). Two queues park two filled lines each in
        one set and are not consumed, and a third queue needing the whole set, whose consumer asks for it
        in every cycle, must be granted within 2,000 cycles. The partial-group bound (``partial_bound``).
        Six queues keep every tracker busy with full groups while one queue posts a single line, which must
        be delivered within the bound, also while software writes enable to it. A hold whose queue is
-       disabled refuses the victim's refetch and ends 512 cycles after the queue's last request
+       disabled refuses the victim's refetch and ends 512 cycles after the queue's last marked request
        (``hold_release``). A held set whose other lines are reserved but not filled names no victim until
        they fill (``hold_without_victim``). Queues 425 and 486, asked for in turn in every cycle, need sets 11 and
        47 of bank 3, which unconsumed queues fill, and each must be fetched within 1,836 cycles
@@ -1209,7 +1210,10 @@ runs, so some tests share a run.
        the cache holds what fits of it, there is no flush, no host read and no move of its fetch index
        until 20,000 cycles after its doorbell, and its lines still hit (``larger_than_cache``). Two
        unconsumed queues that need one set settle with one of them fetched, and no host read or flush
-       follows for 10,000 cycles (``shared_set``).
+       follows for 10,000 cycles (``shared_set``). In bank 3, a queue asked for in every cycle names a
+       victim in set 18 and holds the set, and its consumer then stops asking; a queue asked for in every
+       cycle in set 2, full of unconsumed lines, must have its host read within 1,124 cycles (the hold's
+       512 idle cycles and one victim round) and be delivered (``stale_hold``).
 
 The workload figures are held against the top-level goals: ``fetch_bytes_per_cycle`` at least 13.0,
 ``hit_lines_per_cycle`` at least 0.99 while the requested lines are resident, and

@@ -21,8 +21,8 @@ diff -ruN a/design.json b/design.json
        "+test=full,bank_corners",
        "+test=random +seed=1",
        "+test=random +seed=2",
--      "+test=starve,split_denies,larger_than_cache,shared_set"
-+      "+test=starve,split_denies,larger_than_cache,shared_set,pause_drain"
+-      "+test=starve,split_denies,larger_than_cache,shared_set,stale_hold"
++      "+test=starve,split_denies,larger_than_cache,shared_set,stale_hold,pause_drain"
      ]
    },
    "spec": "doc/plan.rst",
@@ -318,12 +318,12 @@ diff -ruN a/tb/wqe_tb.sv b/tb/wqe_tb.sv
    int cycle = 0;
    int errors = 0;
    string test_name = "workload";
--  localparam string TEST_NAMES[19] = '{"workload", "one_line", "stream", "credit", "wrap", "rotate", "cancel", "reconfig",
-+  localparam string TEST_NAMES[28] = '{"workload", "one_line", "stream", "credit", "wrap", "rotate", "cancel", "reconfig",
+-  localparam string TEST_NAMES[20] = '{"workload", "one_line", "stream", "credit", "wrap", "rotate", "cancel", "reconfig",
++  localparam string TEST_NAMES[29] = '{"workload", "one_line", "stream", "credit", "wrap", "rotate", "cancel", "reconfig",
                                         "core_reset", "ahb", "full", "random", "starve", "bank_corners",
                                         "fetch_corners", "ack_reset", "split_denies", "larger_than_cache",
--                                       "shared_set"};
-+                                       "shared_set", "pause_set", "pause_clear", "pause_long", "pause_drain",
+-                                       "shared_set", "stale_hold"};
++                                       "shared_set", "stale_hold", "pause_set", "pause_clear", "pause_long", "pause_drain",
 +                                       "pause_registers", "pause_core_reset", "pause_ahb_reset", "pause_flush",
 +                                       "pause_first_access"};
    int seed = 1;
@@ -410,7 +410,7 @@ diff -ruN a/tb/wqe_tb.sv b/tb/wqe_tb.sv
  
    initial begin
      model = new();
-@@ -1399,6 +1440,69 @@
+@@ -1406,6 +1447,69 @@
      test_now = "";
    end
  
@@ -480,7 +480,7 @@ diff -ruN a/tb/wqe_tb.sv b/tb/wqe_tb.sv
    task automatic finish();
      clocks(20);
      if (reads_outstanding != 0 && !host_hold) wait_reads_done();
-@@ -1406,6 +1510,7 @@
+@@ -1413,6 +1517,7 @@
      figure_int("cycles", cycle);
      $display("answers %0d, hits %0d, not-ready %0d, lines %0d, host reads %0d, doorbells %0d",
               model.answers, hits_seen, not_ready_seen, lines_seen, reads_accepted, doorbells_accepted);

@@ -218,7 +218,8 @@ module wqe_bank_reserve (
   // SET HOLD
   // The first victim read outside a held set also holds that set for the requesting queue, so the ways
   // that the flush frees go to it. The hold ends with a grant to the queue in the set or after 512 cycles
-  // without a request of it there.
+  // without a marked request of it there. Only a marked request shows that the queue's consumer still
+  // waits; its other requests do not keep the hold.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
@@ -226,11 +227,11 @@ module wqe_bank_reserve (
     end else if (victim_read && !hold_valid) begin
       hold_valid <= 1'b1;
       hold_idle <= 9'd0;
-    end else if (decide_valid && held_own) begin
+    end else if (decide_valid && held_own && grant) begin
+      hold_valid <= 1'b0;
       hold_idle <= 9'd0;
-      if (grant) begin
-        hold_valid <= 1'b0;
-      end
+    end else if (decide_valid && held_own && req_evict) begin
+      hold_idle <= 9'd0;
     end else if (hold_valid && hold_idle == HOLD_IDLE_LIMIT) begin
       hold_valid <= 1'b0;
     end else if (hold_valid) begin

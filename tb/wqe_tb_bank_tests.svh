@@ -611,6 +611,109 @@
     host_extra_delay = 0;
   endtask
 
+  // A HOLD WHOSE QUEUE NO LONGER WAITS
+  // In bank 3, queues 1010 and 29 fill set 18 with two lines each and queue 900 fills set 2 with four,
+  // and none of them is consumed. Queue 34 posts four lines in set 18 and is asked for in every cycle
+  // until its marked deny flushes queue 1010 and the bank holds set 18 for it; it still lacks two ways.
+  // From then on only queue 277 is asked for, in every cycle, with four lines posted in set 2. Queue 34
+  // stays ready, so its reservations go on, but none is marked, and the hold must end. Queue 277 must then
+  // name queue 900, have its host read within STALE_BOUND cycles of its doorbell (the hold's 512 idle cycles
+  // and one victim round) and be delivered.
+  localparam int STALE_FLUSH_BOUND = 1000;
+  localparam int STALE_BOUND = 512 + VICTIM_ROUND;
+
+  task automatic test_stale_hold();
+    int parked[3];
+    bit [15:0] parked_start[3];
+    int parked_lines[3];
+    int parked_sets[3];
+    int holder;
+    int waiter;
+    bit [15:0] holder_start;
+    bit [15:0] waiter_start;
+    int start;
+    int limit;
+    int read_at;
+    int reads_before;
+    bit [31:0] flushes_before;
+    bit [31:0] flushes;
+    bit [31:0] denies_before;
+    bit [31:0] denies;
+    parked = '{1010, 29, 900};
+    parked_start = '{16'h9B54, 16'hB618, 16'h310C};
+    parked_lines = '{2, 2, 4};
+    parked_sets = '{18, 18, 2};
+    holder = 34;
+    holder_start = 16'hD4E4;
+    waiter = 277;
+    waiter_start = 16'h9168;
+    foreach (parked[k]) expect_place(parked[k], parked_start[k], 3, parked_sets[k]);
+    expect_place(holder, holder_start, 3, 18);
+    expect_place(waiter, waiter_start, 3, 2);
+    host_round_trip = 10;
+    host_extra_delay = 0;
+    model.victims_possible = 1;
+
+    foreach (parked[k]) begin
+      configure(parked[k], 6, 4, parked_start[k]);
+      void'(post(parked[k], parked_lines[k], MIX_LONG));
+    end
+    foreach (parked[k]) wait_fetched(parked[k]);
+
+    configure(holder, 6, 4, holder_start);
+    configure(waiter, 6, 4, waiter_start);
+
+    // The holder is asked for until its victim is flushed
+    reg_read(REG_CNT_FLUSH, flushes_before);
+    void'(post(holder, 4, MIX_LONG));
+    wait_doorbells();
+    start_asking(holder);
+    start = cycle;
+    limit = cycle + STALE_FLUSH_BOUND;
+    flushes = flushes_before;
+    while (cycle < limit && flushes == flushes_before) reg_read(REG_CNT_FLUSH, flushes);
+    if (flushes == flushes_before)
+      fail($sformatf("no flush in %0d cycles while queue %0d, asked for in every cycle, needed set 18 of bank 3", cycle - start, holder));
+    $display("%0d: %0d flush %0d cycles after queue %0d's doorbell, FI %h", cycle, flushes - flushes_before, cycle - start,
+             holder, model.queues[holder].fi);
+
+    // Only the waiter is asked for from now on
+    stop_asking();
+    start_asking(waiter);
+    reg_read(REG_CNT_FLUSH, flushes_before);
+    reg_read(REG_CNT_DENY, denies_before);
+    reads_before = reads_of(waiter);
+    read_at = -1;
+    void'(post(waiter, 4, MIX_LONG));
+    wait_doorbells();
+    start = cycle;
+    limit = cycle + STALE_BOUND + host_round_trip + TRIP_OVERHEAD;
+    while (cycle < limit && model.queues[waiter].ci != posted[waiter]) begin
+      if (read_at < 0 && reads_of(waiter) != reads_before) read_at = cycle;
+      @(posedge clk);
+    end
+    stop_asking();
+    reg_read(REG_CNT_FLUSH, flushes);
+    reg_read(REG_CNT_DENY, denies);
+    if (read_at < 0)
+      fail($sformatf("queue %0d, asked for in every cycle, not fetched in %0d cycles while queue %0d no longer asked: %0d denies and %0d flushes",
+                     waiter, cycle - start, holder, denies - denies_before, flushes - flushes_before));
+    else if (read_at - start > STALE_BOUND)
+      fail($sformatf("queue %0d fetched %0d cycles after its doorbell, bound %0d", waiter, read_at - start, STALE_BOUND));
+    else if (model.queues[waiter].ci != posted[waiter])
+      fail($sformatf("descriptor of queue %0d not delivered %0d cycles after its host read", waiter, cycle - read_at));
+    else $display("%0d: queue %0d fetched %0d cycles after its doorbell, bound %0d; %0d denies and %0d flushes", cycle, waiter,
+                  read_at - start, STALE_BOUND, denies - denies_before, flushes - flushes_before);
+
+    foreach (parked[k]) drain(parked[k]);
+    drain(holder);
+    drain(waiter);
+    foreach (parked[k]) disable_queue(parked[k]);
+    disable_queue(holder);
+    disable_queue(waiter);
+    host_round_trip = int'(HOST_ROUND_TRIP_NS / period_ns + 0.5);
+  endtask
+
   // TAG INDEX OF A RESERVATION
   // A set of bank 2 holds single lines of one to three parked queues in its lowest ways. The last
   // reservation of the bank, that of a queue now consumed, went to a set that is free again. A queue
