@@ -94,19 +94,19 @@ scripts for both:
   decodes are exercised. A register whose next state differs, or that only the synthesis has, is
   changed. Its fan-in cone is taken from the synthesis, and every net of it whose values match a net of
   the base, with the same variables, is taken from the base. For a changed register the copy in its own
-  base cone nearest its data pin comes first, where the logic it replaces tapped the signal; otherwise,
-  and for a new register, the earliest copy by logic depth and distance. The patch lists the new cells,
-  their connections and the moved data pins.
+  base cone nearest its data pin comes first, where the logic it replaces tapped the signal. A new
+  register takes the copy that any changed register's cone carries nearest that register's data pin, so
+  that both tap the signal at one net. Otherwise the earliest copy by logic depth and distance is taken.
+  The patch lists the new cells, their connections and the moved data pins.
 * ``patch.tcl`` records the base, adds the cells (a gate that alone feeds a register's data beside that
   register, the others at the center of the base cells they connect to), moves
   the changed registers' data pins onto them and removes the base gates that then drive nothing. Each
   new register joins the clock leaf and scan chain of a register beside it: ``rdreq_held`` beside
   ``rdreq_valid``, ahead of it in its chain, and ``pause_rd`` beside ``done_rdata[0]``. Only new cells
   are legalized, with every base cell locked.
-* ``repair.tcl`` first hangs the new loads of a base net that lie outside its base pins on a tap buffer
-  beside its driver, which keeps its BUFx2 size, then buffers and sizes the new paths on estimated wires
-  with every base
-  gate and base net held: no base gate is sized or moved and no base net is buffered again, since that
+* ``repair.tcl`` first hangs every new load of a base net that does not sit at one of its base pins on a
+  tap buffer beside its driver, which keeps its BUFx2 size, then buffers and sizes the new paths on
+  estimated wires with every base gate and base net held: no base gate is sized or moved and no base net is buffered again, since that
   changes the base paths and has the nets into a sized gate routed again (revision B1's ``_18497_`` and
   ``rebuffer7655``, ``runs/13_pause.rst``). New nets over 150 um go on M6 and M7.
 * ``route.tcl`` routes the touched nets again and repairs once more on extracted wires, setup and then
@@ -116,8 +116,12 @@ scripts for both:
   input port whose hold slack at FF is more than 2 ps under its base's (``reports/base.port_hold``,
   written by ``patch.tcl``) takes the new cells on its worst hold path back towards synthesis's threshold
   voltage, one flavor at a time, while their paths keep 15 ps of setup at SS: the repairs make new gates
-  faster for their setup margins, and on a port's path that takes hold margin from the chip top. While
-  the router runs, every clock net that keeps its connections is held: its wire stands as special wires,
+  faster for their setup margins, and on a port's path that takes hold margin from the chip top. Then
+  a port whose setup slack at SS is more than 2 ps under its base's (``reports/base.port_setup``) takes
+  the gates on its worst path, base gates too, to the next faster threshold voltage, one at a time, where
+  their hold paths keep 15 ps at FF and an input its hold within 2 ps of the base's: the new loads and
+  wires beside the base's paths slow them although every base gate and net is held, and a flavor swap
+  changes no pin. While the router runs, every clock net that keeps its connections is held: its wire stands as special wires,
   with a routing blockage beside each segment on M4 and above of a net under the tree's double-spacing
   rule that no kept signal wire crosses, so that the router neither moves it nor lays a new signal wire
   nearer than the rule allows; afterwards the same wire is attached again. Only the two leaves that the

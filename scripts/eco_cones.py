@@ -544,7 +544,7 @@ def main():
     # cone takes one of these first, the nearest the register, so that it taps the signal where the base
     # logic it replaces tapped it. The earliest copy lies further up the base's own path: on revisions A1
     # and B1 it was the host read port's ready net, 64 um long on the port's critical path, whose new load
-    # and new route cost that path 10 to 30 ps. A new register's cone takes the earliest copy.
+    # and new route cost that path 10 to 30 ps. A new register's cone takes such a tap of another cone (below).
     def base_cone(name):
         depths = {}
         frontier = [base.pin_net(name, "D")]
@@ -566,7 +566,15 @@ def main():
 
     cones = {name: base_cone(name) for kind, name, _ in changed if kind == "register" and name in base.registers}
     context = {"name": None, "cone": {}}
-    taps = {"cone": 0, "earliest": 0}
+    taps = {"cone": 0, "shared": 0, "earliest": 0}
+    # A new register's cone first takes a copy that a changed register's cone carries, the nearest that
+    # register's data pin, so that both tap a signal at one net. On revision A1 run 47, the new rdreq_held
+    # took the earliest copy of the ready term, the output of a NOR2x1 three buffers ahead of the copy that
+    # the changed rdreq_valid took; its second tap slowed that NOR2x1 and the base's rdreq_ready path.
+    shared_depth = {}
+    for depths in cones.values():
+        for net, depth in depths.items():
+            shared_depth[net] = min(depth, shared_depth.get(net, depth))
 
     # SPARE FLOPS
     spares = sorted(name for name, (master, pins) in base_instances.items()
@@ -598,6 +606,11 @@ def main():
             taps["cone"] += 1
             nearest = min(cone_depth[net] for net in in_cone)
             return min((net for net in in_cone if cone_depth[net] == nearest), key=cost)
+        in_shared = [net for net in candidates if net in shared_depth and base.driver[net][0] != ""]
+        if context["name"] is None and in_shared:
+            taps["shared"] += 1
+            nearest = min(shared_depth[net] for net in in_shared)
+            return min((net for net in in_shared if shared_depth[net] == nearest), key=cost)
         taps["earliest"] += 1
         return min(candidates, key=cost)
 
@@ -752,7 +765,8 @@ def main():
         masters[master] += 1
     report.insert(0, f"registers changed {len(changed) - len(new_registers)}, new {len(new_registers)}, "
                      f"cells added {len(cells)}, patterns {WIDTH}")
-    report.append(f"base nets taken: {taps['cone']} from a changed register's base cone, {taps['earliest']} the earliest copy")
+    report.append(f"base nets taken: {taps['cone']} from a changed register's base cone, {taps['shared']} from another "
+                  f"changed register's cone, {taps['earliest']} the earliest copy")
     for kind, name, _ in changed:
         report.append(f"changed {kind} {name}{' (new)' if name in new_registers else ''}")
     for master, count in sorted(masters.items()):

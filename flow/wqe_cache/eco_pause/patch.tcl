@@ -30,6 +30,24 @@ foreach port [get_ports [all_inputs -no_clocks]] {
   }
 }
 close $stream
+
+# BASE PORT SETUP
+# Setup slack at SS of each input and output port of the base, for the routing stage's threshold voltage
+# restore.
+set stream [open $results/reports/base.port_setup w]
+foreach port [get_ports [all_inputs -no_clocks]] {
+  set path [find_timing_paths -from $port -path_delay max -scene ss]
+  if {[llength $path]} {
+    puts $stream [format "%s %.1f" [get_full_name $port] [get_property $path slack]]
+  }
+}
+foreach port [get_ports [all_outputs]] {
+  set path [find_timing_paths -to $port -path_delay max -scene ss]
+  if {[llength $path]} {
+    puts $stream [format "%s %.1f" [get_full_name $port] [get_property $path slack]]
+  }
+}
+close $stream
 remove_fillers
 
 # Cells and nets of the netlist by their written names, in which the database escapes brackets.

@@ -12,9 +12,9 @@ set ::eco_clock_joins [eco_read_record $results/reports/joins]
 set block [ord::get_db_block]
 
 # TAP BUFFERS
-# New loads of a base net that lie beyond the net's base pins, by more than tap_reach microns, hang on a
-# buffer of their own beside the net's driver. So the base net keeps its wire and the base driver its size
-# below; the repair sizes the buffer for the new wire.
+# New loads of a base net farther than tap_reach microns from every base pin of the net hang on a buffer of
+# their own beside the net's driver. So the base net keeps its wire and the base driver its size below, and
+# the net gains one small input beside its driver; the repair sizes the buffer for the new wire.
 proc eco_tap_far_loads {record reach buffer} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -32,31 +32,34 @@ proc eco_tap_far_loads {record reach buffer} {
     }
   }
   set taps 0
+  set margin [expr {$reach * $dbu}]
   dict for {name net} $nets {
     set driver [eco_driver $net]
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] ||
         ![dict exists $base_cells [eco_base_name [[$driver getInst] getName]]]} continue
     set base_terms [eco_renamed_terms [dict get $base_nets $name]]
-    set box {}
+    set base_points {}
     set new_loads {}
     foreach iterm [$net getITerms] {
       lassign [eco_center [[$iterm getInst] getBBox]] x y
       if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in $base_terms} {
-        if {![llength $box]} {
-          set box [list $x $y $x $y]
-        }
-        lassign $box x0 y0 x1 y1
-        set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+        lappend base_points [list $x $y]
       } elseif {![$iterm isOutputSignal]} {
         lappend new_loads [list $iterm $x $y]
       }
     }
-    lassign $box x0 y0 x1 y1
-    set margin [expr {$reach * $dbu}]
     set far {}
     foreach item $new_loads {
       lassign $item iterm x y
-      if {$x < $x0 - $margin || $x > $x1 + $margin || $y < $y0 - $margin || $y > $y1 + $margin} {
+      set near 0
+      foreach point $base_points {
+        lassign $point px py
+        if {abs($x - $px) + abs($y - $py) <= $margin} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} {
         lappend far [sta::db_to_sta_pin $iterm]
       }
     }
@@ -97,7 +100,7 @@ set scope [eco_added_scope $record]
 
 # BASE GATES AND NETS HELD
 # A base gate that drives a net with new loads is held at its base size and place, and the base net is not
-# buffered again: the new loads near it stay on it as they are, those far from it are on a tap buffer,
+# buffered again: the new loads at its base pins stay on it as they are, the others are on a tap buffer,
 # which keeps its size while the repair buffers the tap's own net. A
 # base gate sized or moved changes its input pins, and the nets into it are routed again: on revision B1
 # the inverter _18497_, sized for four new loads, took the ready net after rebuffer7655 from its 41 um on

@@ -200,6 +200,78 @@ proc eco_port_hold_restore {patch base_hold loss margin} {
   return $steps
 }
 
+# PORT SETUP
+# The new loads and wires beside the base's paths slow them, though every base gate and net is held: on
+# revision A1 of run 48 the host read port's ready path lost 8.8 ps of setup at SS to one tap input on the
+# ready net after rebuffer7731 and to the wire of _13738_, which ran beside it to rdreq_valid and was cut
+# back when that register's data moved to the new logic, leaving the net's farther neighbours. So on the
+# routed database, while a port's setup slack at SS is more than eco_port_setup_loss under the base's
+# (reports/base.port_setup), a gate on its worst path that is slower than SLVT steps to the next faster
+# flavor, the first on the path whose own hold paths at FF keep eco_restore_hold_margin and, on an input,
+# the port its hold within eco_port_hold_loss of the base's. On revision B1 the same run's new wires ran
+# beside the buffered path from count_deny[31] to scan_out[24] (2.6 fF more on one of its nets), which lost
+# 9.9 ps. The flavors of a cell share its pins, so no wire changes.
+proc eco_port_setup_restore {base_setup base_hold loss hold_loss margin limit} {
+  set flavors {SL L R}
+  set holds {}
+  set stream [open $base_hold]
+  foreach line [split [string trim [read $stream]] \n] {
+    dict set holds {*}$line
+  }
+  close $stream
+  set steps 0
+  set stream [open $base_setup]
+  foreach line [split [string trim [read $stream]] \n] {
+    lassign $line name base
+    set port [get_ports $name]
+    set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    set tried {}
+    while {$steps < $limit} {
+      set path [find_timing_paths $side $port -path_delay max -scene ss]
+      if {![llength $path] || [get_property $path slack] >= $base - $loss} break
+      set stepped 0
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {![llength $cell] || [get_full_name $cell] in $tried} continue
+        if {[get_property $pin direction] ne "output"} continue
+        if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [get_property $cell ref_name] match stem flavor]} continue
+        set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+        set clocked 0
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set clocked 1
+          }
+        }
+        if {$clocked} continue
+        lappend tried [get_full_name $cell]
+        set faster [lindex $flavors [expr {[lsearch $flavors $flavor] - 1}]]
+        replace_cell $cell $stem$faster
+        set hold [find_timing_paths -through $pin -path_delay min -scene ff]
+        set port_hold [find_timing_paths $side $port -path_delay min -scene ff]
+        if {([llength $hold] && [get_property $hold slack] < $margin) ||
+            ([llength $port_hold] && [dict exists $holds $name] &&
+             [get_property $port_hold slack] < [dict get $holds $name] - $hold_loss)} {
+          replace_cell $cell $stem$flavor
+          continue
+        }
+        puts [format "eco_route: %s %s%s to %s%s, %s setup at SS %.1f ps, %.1f ps on the base" [get_full_name $cell] \
+          $stem $flavor $stem $faster $name [get_property [find_timing_paths $side $port -path_delay max -scene ss] slack] $base]
+        incr steps
+        set stepped 1
+        break
+      }
+      if {!$stepped} {
+        puts [format "eco_route: %s setup at SS %.1f ps, %.1f ps on the base, no gate left to step" $name \
+          [get_property $path slack] $base]
+        break
+      }
+    }
+  }
+  close $stream
+  return $steps
+}
+
 # ROUTING
 puts "eco_route: [eco_take_up_keeping $record {}] nets routed again, [eco_upper_layers $record $patch_long_net $patch_layers] of the new ones on $patch_layers"
 eco_route_held $results/reports/eco_route.drc
@@ -239,6 +311,8 @@ extract_parasitics -ext_model_file $rules -for_timing
 read_constraints $::env(SDC)
 puts "eco_route: [eco_port_hold_restore $eco_patch $results/reports/base.port_hold $eco_port_hold_loss \
   $eco_restore_setup_margin] threshold voltage steps back on port hold paths"
+puts "eco_route: [eco_port_setup_restore $results/reports/base.port_setup $results/reports/base.port_hold \
+  $eco_port_setup_loss $eco_port_hold_loss $eco_restore_hold_margin $eco_restore_limit] threshold voltage steps on port setup paths"
 write_db $results/12_route_detail.odb
 
 # CHECKS

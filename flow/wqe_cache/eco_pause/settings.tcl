@@ -20,11 +20,12 @@ set eco_routed_hold_margin 20
 set eco_area_per_period 30
 set patch_long_net 150
 set patch_layers M6-M7
-# New loads farther than tap_reach microns beyond a base net's pins hang on a tap buffer beside its driver,
-# which keeps this size so that the base net sees one small input; the repair buffers the tap's own net
-# (repair.tcl). With a reach of 10 um, two new gates 6 um beyond the pins of a net on the rdreq_ready path
-# loaded it directly, and a tap sized up to BUFx4 for its 100 um wire loaded another, and A1 lost 11 ps of
-# that port's setup.
+# New loads farther than tap_reach microns from every base pin of a base net hang on a tap buffer beside
+# its driver, which keeps this size so that the base net sees one small input; the repair buffers the tap's
+# own net (repair.tcl). With a reach of 10 um, two new gates 6 um beyond the pins of a net on the rdreq_ready
+# path loaded it directly, and a tap sized up to BUFx4 for its 100 um wire loaded another, and A1 lost 11 ps
+# of that port's setup. Measured from the box of the base pins instead, a new gate inside that box loaded
+# the ready net after rebuffer7731 directly with its own wire (4.3 fF), and A1 lost 9.4 ps.
 set tap_reach 0
 set tap_buffer BUFx2_ASAP7_75t_SL
 # On the routed database, an input port whose hold slack at FF is more than eco_port_hold_loss ps under the
@@ -32,6 +33,13 @@ set tap_buffer BUFx2_ASAP7_75t_SL
 # keep eco_restore_setup_margin ps of setup at SS (route.tcl).
 set eco_port_hold_loss 2
 set eco_restore_setup_margin 15
+# A port whose setup slack at SS is more than eco_port_setup_loss ps under the base's takes gates on
+# its worst path to faster threshold voltages, at most eco_restore_limit of them, where their hold paths
+# keep eco_restore_hold_margin ps at FF (route.tcl). Flat timing reads a few ps more loss than this timing
+# with the partitions' views, so the step ends 3 ps inside the bound of 5.
+set eco_port_setup_loss 2
+set eco_restore_hold_margin 15
+set eco_restore_limit 200
 
 # CHECKS
 # A register's clock arrival may differ from the base's by this much at SS and at FF, as in revision B.
