@@ -4,8 +4,9 @@ lassign [macro_column_edges fakeram_256x128] west_inner east_inner band_bottom b
 set west_inner [expr {$west_inner + 1.0}]
 set east_inner [expr {$east_inner - 1.0}]
 set middle [expr {($west_inner + $east_inner) / 2}]
-set band_bottom [expr {$band_bottom - 6.0}]
-set band_top [expr {$band_top + 6.0}]
+# The band ends at the macro rows: beside a macro the core margin of 0.54 um leaves no way to a pin, and the
+# router took the scan ports 170 um round (setup -61 ps). Its 140 pins then take every M4 track of the band
+# rather than every second one (129 slots).
 
 # NORTH EDGE
 # Data of the upper macros (bits 511 to 256).
@@ -28,4 +29,4 @@ set_io_pin_constraint -group -order -region right:$band_bottom-$band_top -pin_na
   resv_* cfg_evt_* clk rst_n bank_id* scan_en
 }] [scan_pairs {0 1 2}]]
 
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 1 -min_distance_in_tracks

@@ -5,14 +5,15 @@ set partition_liberty {}
 
 # FLOORPLAN
 # Two macro rows of 84 um and a midline band of 12.36 um for the tag macros. The top's outline follows the
-# bank's width at a fixed aspect, so the width sets the die area: at 0.52 the bank of the victim rule was
-# 90.396 um wide and the die 119,568 um2, over its goal of 118,400. A taller bank of the same width gave the
-# die back but took the top's channels, and the top missed setup by 33 ps; at 0.526 the bank is about
-# 89.4 um wide and the top keeps release 1.1's room.
+# bank's width at a fixed aspect, so the width sets the die area, and the bank's final utilization must stay
+# within two points of 52%. At 0.52 with a core margin of 1.08 um the bank of the victim rule was 90.396 um
+# wide and the die 119,568 um2, over its goal of 118,400. A taller bank of the same width gave the die back
+# but took the top's channels (setup -32.9 ps at the top), and a target of 0.526 met the die (118,069 um2)
+# at a final utilization of 54.07%. A margin of 0.54 um, two rows, keeps the core of 0.52 and narrows the
+# die; the pins sit between the macros, which stand at the core's edges.
 set core_rows 668
-set core_margin 1.08
-set utilization_target 0.526
-set utilization_band 0.02
+set core_margin 0.54
+set utilization_target 0.52
 set macro_halo 1.08
 
 # PINS
