@@ -121,7 +121,10 @@ scripts for both:
   the gates on its worst path, base gates too, to the next faster threshold voltage, one at a time, where
   their hold paths keep 15 ps at FF and an input its hold within 2 ps of the base's: the new loads and
   wires beside the base's paths slow them although every base gate and net is held, and a flavor swap
-  changes no pin. While the router runs, every clock net that keeps its connections is held: its wire stands as special wires,
+  changes no pin. Before the router runs, every new net whose pins span more than 30 um takes twice the
+  spacing of every layer, and the base nets on the paths from or to any port with less than 60 ps of
+  setup at SS keep their wires: the router had laid the scan_in[18] route 2 to 3 um longer and new nets
+  beside it, on SLVT buffers that no flavor step mends. While the router runs, every clock net that keeps its connections is held: its wire stands as special wires,
   with a routing blockage beside each segment on M4 and above of a net under the tree's double-spacing
   rule that no kept signal wire crosses, so that the router neither moves it nor lays a new signal wire
   nearer than the rule allows; afterwards the same wire is attached again. Only the two leaves that the

@@ -577,8 +577,25 @@ def main():
             shared_depth[net] = min(depth, shared_depth.get(net, depth))
 
     # SPARE FLOPS
+    # A free spare flop has its data pin on the tie net, or on a buffer tree of it: the top's repair buffers
+    # the tie net for its many loads (load_slew43935 and load_slew43941 on revision A of run 48).
+    def tie_root(net):
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            driver, _ = base.driver.get(net, (None, None))
+            if driver not in base.gates:
+                break
+            master, pins = base.gates[driver]
+            inputs = [bits[0] for pin, bits in pins.items() if pin not in library[master]["outputs"] and bits]
+            if not re.match(r"BUF", master) or len(inputs) != 1:
+                break
+            net = inputs[0]
+        return net
+
     spares = sorted(name for name, (master, pins) in base_instances.items()
-                    if re.fullmatch(arguments.spares, name) and pins.get("D", [None])[0] == arguments.spare_tie)
+                    if re.fullmatch(arguments.spares, name) and pins.get("D")
+                    and tie_root(pins["D"][0]) == arguments.spare_tie)
     if len(spares) < len(new_registers):
         fail(f"{len(new_registers)} new registers, {len(spares)} free spare flops")
 

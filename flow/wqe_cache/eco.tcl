@@ -594,13 +594,69 @@ proc eco_wire_items {wire} {
   return $items
 }
 
-proc eco_route_held {report} {
+# Holds the wires of the given signal nets as special wires, as eco_hold_clock_wires does for the clock
+# nets, without blockages beside them. A net with a via that is not a technology via is left to the router.
+proc eco_hold_signal_wires {nets} {
+  set held {}
+  set skipped 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} continue
+    set boxes {}
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    set plain 1
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set plain 0
+          break
+        }
+        set box [$via getBBox]
+        lappend boxes [list $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}]]
+      } else {
+        lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+    if {!$plain} {
+      incr skipped
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach box $boxes {
+      if {[llength $box] == 3} {
+        lassign $box via x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        lassign $box layer x0 y0 x1 y1
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+      }
+    }
+    set items [eco_wire_items $wire]
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire $swire $items]
+  }
+  if {$skipped} {
+    puts "eco_route: $skipped guarded nets with a via that is not a technology via left to the router"
+  }
+  return $held
+}
+
+# Routes with every clock wire held, and the wires of the given signal nets too.
+proc eco_route_held {report {signals {}}} {
   lassign [eco_hold_clock_wires] held keepouts
+  set guarded [eco_hold_signal_wires $signals]
   eco_route $report
   foreach keepout $keepouts {
     odb::dbObstruction_destroy $keepout
   }
   puts "eco_route: [eco_release_wires $held] clock nets held while routing, [llength $keepouts] blockages beside them"
+  if {[llength $signals]} {
+    puts "eco_route: [eco_release_wires $guarded] signal nets held while routing"
+  }
 }
 
 # Legalizes the cells that are new or changed against revision A, with every other cell locked where it

@@ -272,9 +272,132 @@ proc eco_port_setup_restore {base_setup base_hold loss hold_loss margin limit} {
   return $steps
 }
 
+# GUARDED NETS
+# The router moves routed base nets to make way for the new wires. On revision A1 of run 48 it laid the
+# scan_in[18] route into the fetch partition 2 to 3 um longer, next to new nets, and that port lost 11.3 ps
+# of setup at SS on SLVT buffers that no flavor step can mend. So the base nets on the paths from or to any
+# port with less than eco_guard_slack of setup at SS, and every routed signal net with a shape within
+# eco_guard_gap of theirs on the same layer, keep their wires while the router runs, where their
+# connections are the base's.
+proc eco_guard_names {slack gap} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set paths {}
+  lappend paths {*}[find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $slack -scene ss]
+  lappend paths {*}[find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $slack -scene ss]
+  set names {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      foreach net [get_nets -quiet -of_objects [get_property $point pin]] {
+        dict set names [get_full_name $net] 1
+      }
+    }
+  }
+  set path_nets [dict size $names]
+
+  set bucket 5000
+  set grow [expr {round($gap * $dbu)}]
+  set grown {}
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  dict for {name _} $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} continue
+      set layer [[$shape getTechLayer] getName]
+      set x0 [expr {[$shape xMin] - $grow}]
+      set y0 [expr {[$shape yMin] - $grow}]
+      set x1 [expr {[$shape xMax] + $grow}]
+      set y1 [expr {[$shape yMax] + $grow}]
+      for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+        for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+          dict lappend grown "$layer $bx $by" [list $x0 $y0 $x1 $y1]
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    if {[dict exists $names [$net getName]]} continue
+    set near 0
+    $shapes begin [$net getWire]
+    while {!$near && [$shapes next $shape]} {
+      if {[$shape isVia]} continue
+      set layer [[$shape getTechLayer] getName]
+      lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+      for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket && !$near} {incr bx} {
+        for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket && !$near} {incr by} {
+          set key "$layer $bx $by"
+          if {![dict exists $grown $key]} continue
+          foreach box [dict get $grown $key] {
+            lassign $box a0 b0 a1 b1
+            if {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0} {
+              set near 1
+              break
+            }
+          }
+        }
+      }
+    }
+    if {$near} {
+      dict set names [$net getName] 1
+    }
+  }
+  puts "eco_route: [llength $paths] port paths under $slack ps, $path_nets nets on them, [dict size $names] with their neighbours"
+  dict keys $names
+}
+
+# The guarded nets that the router may leave as they are: routed, and connected as in the base.
+proc eco_guarded {record names} {
+  set block [ord::get_db_block]
+  set base_nets [dict get $record nets]
+  set nets {}
+  foreach name $names {
+    if {![dict exists $base_nets $name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    if {[eco_terms $net] ne [eco_renamed_terms [dict get $base_nets $name]]} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
+extract_parasitics -ext_model_file $rules -for_timing
+read_constraints $::env(SDC)
+set guard_names [eco_guard_names $eco_guard_slack $eco_guard_gap]
+
+# SPACING OF NEW NETS
+# The router lays the new nets beside the base's routes at the layer's spacing: on revision A1 of run 48
+# two buffered nets of the pause ran beside the scan_in[18] route into the fetch partition (1.7 and 1.3 fF
+# on one of its nets), on SLVT buffers that no flavor step can mend. So every new net whose pins span more
+# than eco_spaced_net microns takes twice the spacing of every layer.
+proc eco_space_new_nets {record reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set base [dict get $record nets]
+  if {[$block findNonDefaultRule eco_pause_spacing] eq "NULL"} {
+    create_ndr -name eco_pause_spacing -spacing *2
+  }
+  set spaced 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $base [$net getName]] || [$net getSigType] eq "CLOCK"} continue
+    set box [$net getTermBBox]
+    if {([$box dx] + [$box dy]) / double($dbu) > $reach} {
+      assign_ndr -ndr eco_pause_spacing -net [$net getName]
+      incr spaced
+    }
+  }
+  return $spaced
+}
+
 # ROUTING
+puts "eco_route: [eco_space_new_nets $record $eco_spaced_net] new nets over $eco_spaced_net um at twice the spacing"
 puts "eco_route: [eco_take_up_keeping $record {}] nets routed again, [eco_upper_layers $record $patch_long_net $patch_layers] of the new ones on $patch_layers"
-eco_route_held $results/reports/eco_route.drc
+eco_route_held $results/reports/eco_route.drc [eco_guarded $record $guard_names]
 
 # ROUTED REPAIR
 # The new paths are sized and buffered once more on extracted wires, with the same scope and holds, and
@@ -306,7 +429,8 @@ eco_legalize $record
 global_connect
 puts "eco_route: [eco_take_up_keeping $record $places] nets routed again after the repair"
 eco_upper_layers $record $patch_long_net $patch_layers
-eco_route_held $results/reports/eco_route.drc
+puts "eco_route: [eco_space_new_nets $record $eco_spaced_net] new nets over $eco_spaced_net um at twice the spacing"
+eco_route_held $results/reports/eco_route.drc [eco_guarded $record $guard_names]
 extract_parasitics -ext_model_file $rules -for_timing
 read_constraints $::env(SDC)
 puts "eco_route: [eco_port_hold_restore $eco_patch $results/reports/base.port_hold $eco_port_hold_loss \

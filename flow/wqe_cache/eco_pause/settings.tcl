@@ -20,6 +20,8 @@ set eco_routed_hold_margin 20
 set eco_area_per_period 30
 set patch_long_net 150
 set patch_layers M6-M7
+# New nets whose pins span more than this many microns take twice the spacing of every layer (route.tcl).
+set eco_spaced_net 30
 # New loads farther than tap_reach microns from every base pin of a base net hang on a tap buffer beside
 # its driver, which keeps this size so that the base net sees one small input; the repair buffers the tap's
 # own net (repair.tcl). With a reach of 10 um, two new gates 6 um beyond the pins of a net on the rdreq_ready
@@ -40,6 +42,13 @@ set eco_restore_setup_margin 15
 set eco_port_setup_loss 2
 set eco_restore_hold_margin 15
 set eco_restore_limit 200
+
+# GUARDED NETS
+# While the router runs, the base nets on the paths from or to any port with less than eco_guard_slack ps
+# of setup at SS, and the routed signal nets within eco_guard_gap microns of them on a layer, keep their
+# wires where their connections are the base's (route.tcl).
+set eco_guard_slack 60
+set eco_guard_gap 0
 
 # CHECKS
 # A register's clock arrival may differ from the base's by this much at SS and at FF, as in revision B.
