@@ -14,6 +14,7 @@ set partition_liberty {}
 set core_rows 668
 set core_margin 0.54
 set utilization_target 0.52
+set utilization_band 0.02
 set macro_halo 1.08
 
 # PINS
