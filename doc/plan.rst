@@ -16,14 +16,14 @@ of that queue still in flight, and the output merge checks each guess against th
 wrong guess costs a not-ready answer, never a wrong descriptor.
 
 The block is built in ASAP7 at 1.0 GHz with 36 SRAM macros in three levels. We planned about 106,000
-cells. Synthesis gives about 114,000 over the hierarchy, and the routed levels of run 47
-(``runs/runs.rst``) place about 166,000 without taps and fill. `Sizes and margins`_ gives the estimate
+cells. Synthesis gives about 114,000 over the hierarchy, and the routed levels of run 48
+(``runs/runs.rst``) place about 164,000 without taps and fill. `Sizes and margins`_ gives the estimate
 and the measured figures side by side. What is seen at the ports
 and registers is specified in :doc:`interface`, and what the chip top needs to build around the block in
 :doc:`integration`.
 
-The RTL was frozen at commit 1c3ff77 and last changed at commit 8ee1faf, for the victim rule, the issue
-ahead of a free tracker and the crossing's answer in reset (VR-1 to VR-12 in :doc:`design_review`). An
+The RTL was frozen at commit 1c3ff77 and last changed at commit f009e50, for the end of a set hold
+whose queue no longer waits (VR-13 in :doc:`design_review`). An
 RTL change needs a reason from a sign-off report, a review row or a failing test, and its commit message
 names it. The outline derived at the freeze is in `Outline at RTL freeze`_ and holds for the changed RTL.
 
@@ -38,27 +38,27 @@ Levels and names
      - Module
      - Instances
      - Contents
-     - Cells (estimate, synthesized, placed in run 47)
+     - Cells (estimate, synthesized, placed in run 48)
      - Macros
    * - Top
      - ``wqe_cache``
      - (top)
      - West and east port registers, completion FIFO and distribution, output merge, AHB-Lite slave and
        its crossing, global registers
-     - 12,000, 12,018, 42,449
+     - 12,000, 12,013, 41,856
      - none
    * - Bank partition
      - ``wqe_bank``
      - ``u_bank0`` to ``u_bank3``
      - Tag macros, line state, tag compare, data macros, fill register, continuation reads, way
        reservation
-     - 19,000, 13,669, 17,021 each
+     - 19,000, 13,540, 16,580 each
      - 4 ``fakeram_256x128`` (data), 4 ``fakeram7_64x28`` (tags)
    * - Fetch partition
      - ``wqe_fetch``
      - ``u_fetch``
      - Pointer macros and pointer cache, ready scheduler, trackers, queue flush, per-queue registers
-     - 18,000, 47,384, 55,429
+     - 18,000, 47,380, 55,450
      - 4 ``fakeram_256x128`` (pointer rows)
 
 The estimates add up to about 106,000 cells and 36 macros. The synthesized cells are those of the final
@@ -1222,7 +1222,7 @@ twelve runs then take about 7 seconds together. ``make bench-four-state`` runs t
 simulator's four states from X, and passes only if every run passes and a run with one flipped bit of a
 fetched line fails. Its logs carry the same ``FIGURE`` lines, which ``check_targets.py bench`` reads.
 
-.. list-table:: Figures of the sign-off bench run of run 47 and of the four-state runs of the same layouts' commit
+.. list-table:: Figures of the sign-off bench run of run 48 and of the four-state runs of the same layouts' commit
    :header-rows: 1
    :widths: 28 12 12 12 30
 
@@ -1265,11 +1265,13 @@ fetched line fails. Its logs carry the same ``FIGURE`` lines, which ``check_targ
 The rotate figure comes from 20 queues on one pointer macro and is within the plan's bound. The two
 simulators draw different random numbers, so the figures of a run differ slightly between them.
 
-Mutant testing of the top in its sign-off run of run 47 catches 29 of 30 mutants over all modules and 19
-of 20 in control logic, and the runs reach 99.4% of the RTL's lines (1,616 of 1,626) and 99.1% of its
-branches (635 of 641). Each partition draws its own mutants from its RTL and is tested where it stands. In
-their sign-off runs of run 47 the bank catches 27 of 30 and 15 of 20, and the fetch partition 26 of 30 and
-16 of 20. The survivors of the earlier mutant runs, and the test that catches each, are listed in the run
+Mutant testing of the top in its sign-off run of run 48 catches 29 of 30 mutants over all modules and 18
+of 20 in control logic, and the runs reach 99.4% of the RTL's lines (1,617 of 1,627) and 99.1% of its
+branches (634 of 640). Survivor 100 of that run lies in the set hold of ``u_bank0`` (any marked request
+renews the hold), where ``stale_hold``, which runs in bank 3, does not reach; no run of that case in bank
+0 is written. Each partition draws its own mutants from its RTL and is tested where it stands. In their
+sign-off runs of run 48 the bank catches 27 of 30 and 15 of 20, and the fetch partition 26 of 30 and 16 of
+20. The survivors of the earlier mutant runs, and the test that catches each, are listed in the run
 record of the mutant runs, and those of the bank's runs on the victim rule in ``runs/15_victims.rst``.
 
 The random run passes with seeds 1 and 2, which are in the regression, and with every seed from 1 to 60

@@ -143,23 +143,25 @@ equal to the patched RTL with the partitions as black boxes.
 Cells, places and paths
 -----------------------
 
-Revision A1 adds 120 cells and B1 120, and neither moves or resizes a base cell (run 47,
-``runs/15_victims.rst``): 56 copied from the synthesis, 43 tap buffers and 21 buffers of the repairs; 15
-base gates that drove only the replaced logic are removed. ``runs/wqe_cache_rev_a1_eco.png`` and
+Revision A1 adds 122 cells and B1 122, moves no base cell, and steps 16 (A1) and 22 (B1) gates of the
+ports' setup paths to a faster threshold voltage, which changes no pin (run 48, ``runs/16_stale_hold.rst``):
+56 copied from the synthesis, 48 tap buffers and 18 buffers of the repairs; 13 base gates that drove only
+the replaced logic are removed. ``runs/wqe_cache_rev_a1_eco.png`` and
 ``runs/wqe_cache_rev_b1_eco.png`` (``make pause-pictures``) mark them on each top. The new registers stand
 beside the registers whose leaves they join: ``pause_rd`` beside ``done_rdata[0]`` in the register block
 above the fetch partition, ``rdreq_held`` beside ``rdreq_valid`` near the fetch partition's south edge,
 where the host read port's registers stand. A new gate whose output alone feeds a register's data stands
 beside that register, and the other new gates at the center of their neighbours, so the port logic sits
-beside the host read port registers and the register logic beside the register block. The six new nets
-over 150 um, the pause from the register block to the host read port about 320 um away among them, are
-laid on M6 and M7 over the partitions and buffered by the repair against the slew and capacitance limits;
-the other new nets take the layers the router gives them. Every new load of a base net outside that net's
-pins hangs on a tap buffer beside the base driver, 43 in all, and each tap keeps its BUFx2 size while the
-repair buffers its own net; the base wires of the nets that only gain or lose loads are kept.
+beside the host read port registers and the register logic beside the register block. New nets over
+150 um would go on M6 and M7; the pause from the register block to the host read port,
+about 320 um, is buffered by the repair against the slew and capacitance limits, and no new net of run 48
+spans more than 150 um. The 37 new nets over 30 um take twice the spacing of every layer, and the other new
+nets take the layers the router gives them. Every new load of a base net that does not sit at one of that
+net's pins hangs on a tap buffer beside the base driver, 48 in all, and each tap keeps its BUFx2 size while
+the repair buffers its own net; the base wires of the nets that only gain or lose loads are kept.
 
 The paths, flat on the final layouts at SS (setup) and FF (hold), each group's worst, with each
-revision's own constraints (``make pause-paths`` on the layouts of run 47):
+revision's own constraints (``make pause-paths`` on the layouts of run 48):
 
 .. list-table::
    :header-rows: 1
@@ -176,65 +178,65 @@ revision's own constraints (``make pause-paths`` on the layouts of run 47):
      - B1 hold
    * - ``CTRL`` write to ``PAUSE_RD``
      - 
-     - 485.1 ps
+     - 54.5 ps
      - 
-     - 46.2 ps
+     - 51.6 ps
      - 
-     - 486.9 ps
+     - 28.2 ps
      - 
-     - 48.0 ps
+     - 53.1 ps
    * - ``PAUSE_RD`` to the host read port registers
      - 
-     - 307.8 ps
+     - 362.5 ps
      - 
-     - 214.9 ps
+     - 206.2 ps
      - 
-     - 330.0 ps
+     - 384.3 ps
      - 
-     - 213.5 ps
+     - 192.9 ps
    * - ``PAUSE_RD`` to the read data
      - 
-     - 161.9 ps
-     - 
-     - 97.1 ps
-     - 
-     - 133.1 ps
+     - 302.2 ps
      - 
      - 100.8 ps
+     - 
+     - 318.7 ps
+     - 
+     - 101.2 ps
    * - Next state of ``rdreq_valid``, ``rdreq_held``, ``fetch_rdreq_ready``
-     - 105.3 ps
-     - 106.2 ps
-     - 52.9 ps
-     - 63.0 ps
-     - 107.3 ps
-     - 100.0 ps
-     - 53.7 ps
-     - 62.1 ps
+     - 200.5 ps
+     - 76.5 ps
+     - 50.5 ps
+     - 58.4 ps
+     - 199.2 ps
+     - 76.4 ps
+     - 51.0 ps
+     - 58.9 ps
    * - Read data bits 0 and 1
-     - 292.7 ps
-     - 161.9 ps
-     - 38.8 ps
-     - 41.4 ps
-     - 292.3 ps
-     - 133.1 ps
-     - 38.8 ps
-     - 41.5 ps
+     - 324.1 ps
+     - 268.1 ps
+     - 34.8 ps
+     - 25.7 ps
+     - 324.0 ps
+     - 268.4 ps
+     - 34.3 ps
+     - 25.5 ps
    * - From ``rdreq_ready``
-     - 35.6 ps
-     - 28.0 ps
-     - 81.5 ps
-     - 91.5 ps
-     - 76.6 ps
-     - 65.2 ps
-     - 92.4 ps
-     - 94.2 ps
+     - 31.9 ps
+     - 36.8 ps
+     - 87.7 ps
+     - 91.6 ps
+     - 56.4 ps
+     - 57.1 ps
+     - 95.9 ps
+     - 102.2 ps
 
-The port's next state keeps about 100 ps of setup, since the gates ahead of ``rdreq_held`` and
+The port's next state keeps about 76 ps of setup, since the gates ahead of ``rdreq_held`` and
 ``fetch_rdreq_ready`` stand beside them. ``rdreq_ready``'s worst setup path, into the address and tag
-registers, is the base's own, and it loses 7.6 ps on A1 and 11.4 ps on B1 where the pause's taps join its
-nets. Counted from the base's reference registers, as the 5 ps bound is judged (``doc/margins.rst``),
-revision A1 keeps 28.7 of revision A's 35.6 ps of ``rdreq_ready`` setup and B1 65.1 of revision B's 76.6
-ps, both over the bound, which ``signoff/pending`` lists; every other interface of both stays within it.
+registers, is the base's own; the taps, the held port path nets, the spacing of the new nets and the
+threshold voltage steps leave it no slower than on the base. Counted from the base's reference registers,
+as the 5 ps bound is judged (``doc/margins.rst``), no interface of A1 or B1 loses more than 4.6 ps: the
+most is the scan inputs' setup, A1 35.2 of revision A's 39.8 ps and B1 31.7 of revision B's 35.7 ps.
 
 Changes to the bench and model
 ------------------------------

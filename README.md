@@ -21,38 +21,36 @@ in [runs/](runs/runs.rst); the routed pictures are `runs/LEVEL_routed.png`.
 
 ## Status
 
-The layouts of this commit come from run 47 ([runs/15_victims.rst](runs/15_victims.rst)). The victim
-rule, the fetch issue and the core side of the register crossing changed the RTL of all three levels
-(rows VR-1 to VR-12 of [doc/design_review.rst](doc/design_review.rst)), so every level was built again,
-revision B's ECO ran on the new revision A and the pause ECO on the new A and B. Each level was then signed
-off once with `--record` on the work build, and the project's own checks ran on the same layouts. No
-`make signoff` from a clean clone has run on this commit. Release 1.1 was commit 350671f (run 46,
-[runs/14_release.rst](runs/14_release.rst), `sign-off: 28 passed, 0 failed`), and release 1.0 commit
-33efa97 (run 38).
+The layouts of this commit come from run 48 ([runs/16_stale_hold.rst](runs/16_stale_hold.rst)). A bank's
+set hold now lasts only while its queue's marked requests show that its consumer waits (row VR-13 of
+[doc/design_review.rst](doc/design_review.rst)), so the bank was built again at a core margin of two rows,
+every top revision on it, revision B's ECO on the new revision A and the pause ECO on the new A and B. Each
+level was then signed off once with `--record` on the work build, and the project's own checks ran on the
+same layouts. No `make signoff` from a clean clone has run on this commit, so the release bars have not
+been applied. Release 1.1 was commit 350671f (run 46, [runs/14_release.rst](runs/14_release.rst),
+`sign-off: 28 passed, 0 failed`), and release 1.0 commit 33efa97 (run 38).
 
-- The design is not signed off. `wqe_bank` and `wqe_fetch` end in SIGNOFF PASS, and the four top
-  revisions pass every sign-off check but one goal: the die is 119,568 um2 against the locked 118,400
+- Every level and every top revision ends in SIGNOFF PASS
   ([runs/signoff_wqe_bank.txt](runs/signoff_wqe_bank.txt),
   [runs/signoff_wqe_fetch.txt](runs/signoff_wqe_fetch.txt),
   [runs/signoff_wqe_cache.txt](runs/signoff_wqe_cache.txt),
   [runs/signoff_wqe_cache_rev_b.txt](runs/signoff_wqe_cache_rev_b.txt),
   [runs/signoff_wqe_cache_rev_a1.txt](runs/signoff_wqe_cache_rev_a1.txt),
-  [runs/signoff_wqe_cache_rev_b1.txt](runs/signoff_wqe_cache_rev_b1.txt)). The top's outline follows the
-  bank's width at the aspect of 1.3, and the new RTL made each bank 0.8 um wider; `signoff/pending`
-  gives the cause and the layout that would mend it, which has not been built. Those runs wrote the
-  records of `runs/signoff.csv`. Revisions B, A1 and B1 keep their frozen clock tree, pins and outline,
-  and their ECO sizes are within their goals (revision B 383 of 1,500 added or moved, A1 and B1 120 of
-  300 each).
+  [runs/signoff_wqe_cache_rev_b1.txt](runs/signoff_wqe_cache_rev_b1.txt)); those runs wrote the records of
+  `runs/signoff.csv`. The die is 301.266 x 391.770 um, 118,027 um2, under the locked 118,400. Revisions
+  B, A1 and B1 keep their frozen clock tree, pins and outline, and their ECO sizes are within their goals
+  (revision B 411 of 1,500 added or moved, A1 and B1 122 of 300 each).
 - The ECO netlists of revisions B, A1 and B1 are proved equal to their RTL, and the bench passes on the
   patched copy with the pause runs ([eco/README.rst](eco/README.rst)).
 - The project's own checks pass for all four revisions but one target: flat timing and `clk` skew
   across the hierarchy, the scan shift through every chain, the four-state runs, the floorplan check,
-  revision B's pin locations and instance counts, the interface margins, the hand-off with its checks
-  and the chip-top timing on the hand-off views. Revisions A1 and B1 each lose more than 5 ps of one
-  interface margin of their base, the setup of `rdreq_ready` at SS: A1 keeps 28.7 of revision A's 35.6
-  ps (6.9 ps lost), B1 65.1 of revision B's 76.6 ps (11.5 ps lost). The worst path of that input is the
-  base's own and slows where the pause's new loads join its nets; `signoff/pending` lists both, with
-  the trials behind them ([doc/margins.rst](doc/margins.rst)).
+  revision B's pin locations and instance counts, the interface margins (no interface of A1 or B1 loses
+  more than 4.6 ps of its base's margin), the hand-off with its checks and the chip-top timing on the
+  hand-off views. Revisions A1 and B1 miss their own floor of 10 ps of flat setup at SS: A1 has +8.6 ps
+  and B1 +6.1 ps, on the path from the completion FIFO into a bank's fill line, which is the base's own
+  (revision B has +6.4 ps there); `signoff/pending` lists both.
+- The design is therefore not signed off for release: the clean-clone `make signoff` with the release
+  bars has not run, and it would count the two target checks of A1 and B1 as failures.
 - `make handoff` built the four revisions' hand-off; the LEF abstracts of A1 and B1 equal those of A and
   B.
 
@@ -64,7 +62,9 @@ Open:
   which serves a chip top that reads the block's netlist; one that reads the Liberty uses the `.clocks`
   files instead.
 - The listed mutant survivors of the partitions have no test that reaches them from the top's ports
-  ([runs/07_mutants.rst](runs/07_mutants.rst)).
+  ([runs/07_mutants.rst](runs/07_mutants.rst)). The top's survivor 100, the set hold renewed by any marked
+  request, lies in `u_bank0`, where `stale_hold` does not run; a run of that case in bank 0 is not written
+  ([runs/16_stale_hold.rst](runs/16_stale_hold.rst)).
 
 Timing views of the SRAMs are typical only, so every path through an SRAM is an estimate, and the LVS
 of the kit traces metal to pins without extracting devices. Sign-off's own notes list these and the
@@ -72,42 +72,42 @@ other estimates in each report.
 
 ## Targets and measured figures
 
-The figures come from run 47 on the layouts of this commit ([runs/15_victims.rst](runs/15_victims.rst)):
+The figures come from run 48 on the layouts of this commit ([runs/16_stale_hold.rst](runs/16_stale_hold.rst)):
 the sign-off run of each level, the project's own checks and the bench. Release 1.1's figures are in
 [runs/14_release.rst](runs/14_release.rst).
 
 | Target | Specification | Revision A | Revision B | Revisions A1 / B1 | Source |
 |---|---|---|---| --- |---|
-| Core clock, routed and extracted, 5% OCV | 1.0 GHz, no negative slack at SS, TT, FF in both modes | bank +6.2 ps setup, +10.7 ps hold; fetch +9.1 ps, +10.8 ps; top +27.0 ps, +13.0 ps | top +21.6 ps, +12.1 ps (partitions as A) | A1 +26.9 ps setup, +13.3 ps hold; B1 +21.5 ps, +12.5 ps (partitions as A) | sign-off of each level |
-| Flat timing across the hierarchy | no negative slack in func and shift at SS and FF | +10.3 ps setup at SS, +10.7 ps hold at FF; shift +5,206 ps, +10.7 ps | +17.6 ps, +10.7 ps; shift +5,206 ps, +10.7 ps | A1 +17.7 ps, +10.7 ps; B1 +10.3 ps, +10.7 ps (both at least their own 10 ps) | `make flat-timing`, `flat-timing-rev_b` |
-| Clock skew of `clk` across the hierarchy | at most 100 ps | 51.4 ps at SS, 49.5 ps at FF | 52.3 ps, 50.4 ps | A1 51.8 ps, 49.7 ps; B1 52.2 ps, 50.0 ps | flat timing |
-| I/O budgets | 400, 400, 450, 400, 450 ps and 1.0 ns; revision B 550 ps on completion inputs and host read outputs | every interface met, worst +10.3 ps setup (descriptor outputs) and +16.0 ps hold (completion inputs) | completion inputs +84.3 ps, host read outputs +76.0 ps at 550 ps; worst hold +12.9 ps | every interface met; each within 5 ps of its base's margin but `rdreq_ready` setup, where A1 loses 6.9 ps (28.7 ps left) and B1 11.5 ps (65.1 ps left), listed in `signoff/pending` | [doc/margins.rst](doc/margins.rst) |
+| Core clock, routed and extracted, 5% OCV | 1.0 GHz, no negative slack at SS, TT, FF in both modes | bank +20.1 ps setup, +5.4 ps hold; fetch +9.1 ps, +10.8 ps; top +12.8 ps, +10.6 ps | top +4.4 ps, +4.1 ps (partitions as A) | A1 +8.0 ps setup, +10.6 ps hold; B1 +4.2 ps, +3.1 ps (partitions as A) | sign-off of each level |
+| Flat timing across the hierarchy | no negative slack in func and shift at SS and FF | +13.9 ps setup at SS, +10.1 ps hold at FF; shift +5,143 ps, +10.1 ps | +6.4 ps, +7.7 ps; shift +5,145 ps, +7.7 ps | A1 +8.6 ps, +10.1 ps; B1 +6.1 ps, +7.3 ps; both under their own floor of 10 ps of setup (`signoff/pending`) | `make flat-timing`, `flat-timing-rev_b` |
+| Clock skew of `clk` across the hierarchy | at most 100 ps | 67.3 ps at SS, 48.9 ps at FF | 67.9 ps, 49.2 ps | A1 67.7 ps, 49.3 ps; B1 68.1 ps, 49.3 ps | flat timing |
+| I/O budgets | 400, 400, 450, 400, 450 ps and 1.0 ns; revision B 550 ps on completion inputs and host read outputs | every interface met, worst +19.8 ps setup (scan outputs) and +10.5 ps hold (AHB inputs) | completion inputs +56.0 ps, host read outputs +51.6 ps at 550 ps; worst hold +7.7 ps | every interface met and within 5 ps of its base's margin: at most 4.6 ps lost (A1) and 4.0 ps (B1), both on the scan inputs' setup | [doc/margins.rst](doc/margins.rst) |
 | Host read pins (revision B) | southern quarter of the west edge, every other pin unchanged | 181.4 to 187.0 um | 81.0 to 86.7 um (quarter ends at 98.6 um), order kept, 0 other pins changed | A1 as A, B1 as B | `make check-targets-rev_b` |
-| ECO size | revision B at most 1,500 added or moved, none in a bank, no clock cell changed; revisions A1 and B1 at most 300 each | | 264 added, 119 moved (383); 625 resized, 258 removed; 0 clock cells, 0 partition cells | A1 120 added, 0 moved (120 of 300); B1 120 and 0 (120); 0 resized, 15 removed; 0 clock cells, 2 new registers on existing leaves | sign-off frozen and goals, `check-targets-rev_b` |
+| ECO size | revision B at most 1,500 added or moved, none in a bank, no clock cell changed; revisions A1 and B1 at most 300 each | | 293 added, 118 moved (411); 649 resized, 364 removed; 0 clock cells, 0 partition cells | A1 122 added, 0 moved (122 of 300); B1 122 and 0 (122); 16 and 22 resized (threshold voltage), 13 removed; 0 clock cells, 2 new registers on existing leaves | sign-off frozen and goals, `check-targets-rev_b` |
 | Fixed consume latency | at most 8 cycles | 7 on every request of every run | same RTL | 7 on every request | bench `consume_latency_max` |
 | Descriptor fetch, full groups | 13.0 bytes per cycle (13.6 GB/s planned), as reads taken x 256 B over at least 20,000 cycles of steady load, with the first beat of each read at the pins 600 cycles after the DMA engine takes it and the other three in the next cycles | 13.10 bytes per cycle (13.15 in four states) | same RTL | 13.10 bytes per cycle | bench `test=workload` ([doc/plan.rst](doc/plan.rst), Fetch throughput) |
 | Hits on resident lines | 0.99 lines per cycle | 1.00 | same RTL | 1.00 | bench `test=workload` |
 | One line per doorbell | reported beside the full-group figure | 6.14 bytes per cycle | same RTL | 6.14 bytes per cycle | bench `test=one_line` |
-| Utilization at final | bank 52%, fetch 54% (within 2 points) | bank 53.5%, fetch 54.0% | partitions as A | partitions as A | sign-off placement, `check_targets.py` |
-| Outline | about 1.3 times as tall as wide; die at most 118,400 um2 | 303.318 x 394.200 um, 1.30, 119,568 um2, over the goal (`signoff/pending`) | unchanged (frozen) | unchanged (frozen) | sign-off goals, `check_targets.py aspect` |
+| Utilization at final | bank 52%, fetch 54% (within 2 points) | bank 53.3%, fetch 54.0% | partitions as A | partitions as A | sign-off placement, `check_targets.py` |
+| Outline | about 1.3 times as tall as wide; die at most 118,400 um2 | 301.266 x 391.770 um, 1.30, 118,027 um2 | unchanged (frozen) | unchanged (frozen) | sign-off goals, `check_targets.py aspect` |
 | Channels between partitions | at most 12 um | 11.970 to 11.988 um | same | same | `check_targets.py channels` |
-| SLVT share of cells | at most 32% | top 6.7%, bank 13.3%, fetch 7.3%, 9.6% over the hierarchy | top 7.2%, 9.8% over the hierarchy | A1 top 6.8%, B1 7.3%; 9.6% and 9.8% over the hierarchy | `check_targets.py slvt` |
-| Static IR drop | 3% per rail, 1.5% top and 1.5% each partition | top 1.33%, bank 0.51%, fetch 0.10% | top 1.33% | sign-off `ir` passes on both | sign-off `ir` |
-| Coverage | 90% of lines and branches | 99.4% lines (1,616 of 1,626), 99.1% branches (635 of 641) | same | 99.4% lines, 99.1% branches | sign-off `coverage` of the top |
-| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 19 of 20; bank 27 of 30, 15 of 20; fetch 26 of 30, 16 of 20 | top 29 of 30, 19 of 20 | top 29 of 30, 19 of 20 | sign-off `mutants` |
+| SLVT share of cells | at most 32% | top 9.7%, bank 12.6%, fetch 7.3%, 10.1% over the hierarchy | top 10.1%, 10.2% over the hierarchy | A1 9.8%, B1 10.3%; 10.1% and 10.2% over the hierarchy | `check_targets.py slvt` |
+| Static IR drop | 3% per rail, 1.5% top and 1.5% each partition | top 1.18%, sign-off `ir` passes on each level | top 1.18% | sign-off `ir` passes on both | sign-off `ir` |
+| Coverage | 90% of lines and branches | 99.4% lines (1,617 of 1,627), 99.1% branches (634 of 640) | same | 99.4% lines (1,623 of 1,633), 99.1% branches (638 of 644) | sign-off `coverage` of the top |
+| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 18 of 20; bank 27 of 30, 15 of 20; fetch 26 of 30, 16 of 20 | top 29 of 30, 18 of 20 | top 29 of 30, 18 of 20 | sign-off `mutants` |
 | Trackers | 24 to 48 | 32 | same | 32 | `rtl/wqe_fetch.sv` |
 
 ## Sizes
 
 The requirement estimates about 106,000 cells: 19,000 for each bank, 18,000 for the fetch partition and
-12,000 for the top. Synthesis gives 13,669 for a bank, 47,384 for the fetch partition and 12,018 for the
-top, 114,078 over the hierarchy, 7.6% above the estimate. The fetch partition is 2.6 times its estimate,
+12,000 for the top. Synthesis gives 13,540 for a bank, 47,380 for the fetch partition and 12,013 for the
+top, 113,553 over the hierarchy, 7.1% above the estimate. The fetch partition is 2.6 times its estimate,
 because its three 1,024-bit queue flag arrays and its 16-entry pointer cache of full rows take about
 32,000 cells, which its estimate left out; its corrected estimate is its synthesized count. The locked
 planned counts in `signoff/*.limits.toml` (38,000, 36,000 and 24,000) are the size check's ceilings,
-set at twice each estimate, and every level passes the size check (the fetch partition's 47,384 against
-1.5 x 36,000). Placed and routed, without taps and fill, the levels hold 17,021 cells a bank, 55,429 in
-the fetch partition and 42,449 in the top, about 166,000 over the hierarchy (run 47): scan, clock trees
+set at twice each estimate, and every level passes the size check (the fetch partition's 47,380 against
+1.5 x 36,000). Placed and routed, without taps and fill, the levels hold 16,580 cells a bank, 55,450 in
+the fetch partition and 41,856 in the top, about 164,000 over the hierarchy (run 48): scan, clock trees
 and repair buffers, and at the top the buffers of the 512-bit buses that cross the die.
 [doc/plan.rst](doc/plan.rst) carries the corrected sizes.
 
