@@ -170,8 +170,11 @@ own floor of 10 ps of flat setup: A1 +8.6 ps and B1 +6.1 ps, on the path from th
 ``signoff/pending``.
 
 The top's mutant run leaves survivor 100 in the new code: with ``decide_valid && held_own`` stuck at 1,
-any marked request in the bank renews the hold. The mutant lies in ``u_bank0``, and ``stale_hold`` runs in
-bank 3, so no run sees it; the same case in bank 0 would. That run is not written.
+any marked request in the bank renews the hold. The mutant lies in ``u_bank0``, and ``stale_hold`` ran in
+bank 3 only. After the runs, ``stale_hold`` runs its case in bank 0 as well (queues 100 to 104): it passes
+on the RTL and fails on that mutant made by hand (queue 104 not fetched in 1,395 cycles, 127 denies and
+no flush). No sign-off run has followed, so the figures above predate it; the bench's recorded figures
+are those of the workload run, which it does not touch.
 
 Not run: ``make signoff`` on a clean clone, and the release bars, which compare each run with the record
 that run 48 wrote.

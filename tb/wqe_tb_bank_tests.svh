@@ -618,11 +618,30 @@
   // From then on only queue 277 is asked for, in every cycle, with four lines posted in set 2. Queue 34
   // stays ready, so its reservations go on, but none is marked, and the hold must end. Queue 277 must then
   // name queue 900, have its host read within STALE_BOUND cycles of its doorbell (the hold's 512 idle cycles
-  // and one victim round) and be delivered.
+  // and one victim round) and be delivered. The same case then runs in sets 18 and 2 of bank 0 with queues
+  // of no earlier case, since each bank holds its sets apart.
   localparam int STALE_FLUSH_BOUND = 1000;
   localparam int STALE_BOUND = 512 + VICTIM_ROUND;
 
   task automatic test_stale_hold();
+    int queues[5];
+    bit [15:0] starts[5];
+    int from;
+    int sets[5];
+    stale_hold(3, '{1010, 29, 900, 34, 277}, '{16'h9B54, 16'hB618, 16'h310C, 16'hD4E4, 16'h9168});
+    sets = '{18, 18, 2, 18, 2};
+    from = 100;
+    foreach (queues[k]) begin
+      queues[k] = spare_queue(from);
+      from = queues[k] + 1;
+      starts[k] = index_in(queues[k], 0, sets[k], 0);
+    end
+    stale_hold(0, queues, starts);
+  endtask
+
+  // Queues and starts: the two parked queues of the holder's set, the parked queue of the waiter's set, the
+  // holder and the waiter.
+  task automatic stale_hold(int bank, int queues[5], bit [15:0] starts[5]);
     int parked[3];
     bit [15:0] parked_start[3];
     int parked_lines[3];
@@ -639,17 +658,17 @@
     bit [31:0] flushes;
     bit [31:0] denies_before;
     bit [31:0] denies;
-    parked = '{1010, 29, 900};
-    parked_start = '{16'h9B54, 16'hB618, 16'h310C};
+    parked = '{queues[0], queues[1], queues[2]};
+    parked_start = '{starts[0], starts[1], starts[2]};
     parked_lines = '{2, 2, 4};
     parked_sets = '{18, 18, 2};
-    holder = 34;
-    holder_start = 16'hD4E4;
-    waiter = 277;
-    waiter_start = 16'h9168;
-    foreach (parked[k]) expect_place(parked[k], parked_start[k], 3, parked_sets[k]);
-    expect_place(holder, holder_start, 3, 18);
-    expect_place(waiter, waiter_start, 3, 2);
+    holder = queues[3];
+    holder_start = starts[3];
+    waiter = queues[4];
+    waiter_start = starts[4];
+    foreach (parked[k]) expect_place(parked[k], parked_start[k], bank, parked_sets[k]);
+    expect_place(holder, holder_start, bank, 18);
+    expect_place(waiter, waiter_start, bank, 2);
     host_round_trip = 10;
     host_extra_delay = 0;
     model.victims_possible = 1;
@@ -673,7 +692,7 @@
     flushes = flushes_before;
     while (cycle < limit && flushes == flushes_before) reg_read(REG_CNT_FLUSH, flushes);
     if (flushes == flushes_before)
-      fail($sformatf("no flush in %0d cycles while queue %0d, asked for in every cycle, needed set 18 of bank 3", cycle - start, holder));
+      fail($sformatf("no flush in %0d cycles while queue %0d, asked for in every cycle, needed set 18 of bank %0d", cycle - start, holder, bank));
     $display("%0d: %0d flush %0d cycles after queue %0d's doorbell, FI %h", cycle, flushes - flushes_before, cycle - start,
              holder, model.queues[holder].fi);
 
