@@ -1269,8 +1269,8 @@ simulators draw different random numbers, so the figures of a run differ slightl
 Mutant testing of the top in its sign-off run of run 48 catches 29 of 30 mutants over all modules and 18
 of 20 in control logic, and the runs reach 99.4% of the RTL's lines (1,617 of 1,627) and 99.1% of its
 branches (634 of 640). Survivor 100 of that run lies in the set hold of ``u_bank0`` (any marked request
-renews the hold), which ``stale_hold`` then reached in bank 3 only; its case now runs in bank 0 as well and
-fails on that mutant made by hand, and no sign-off mutant run has followed. Each partition draws its own mutants from its RTL and is tested where it stands. In their
+renews the hold), which ``stale_hold`` then reached in bank 3 only; its case now runs in bank 0 as well, and the mutant
+run of ``make ci`` on c210b42 catches it (29 of 30 and 19 of 20). Each partition draws its own mutants from its RTL and is tested where it stands. In their
 sign-off runs of run 48 the bank catches 27 of 30 and 15 of 20, and the fetch partition 26 of 30 and 16 of
 20. The survivors of the earlier mutant runs, and the test that catches each, are listed in the run
 record of the mutant runs, and those of the bank's runs on the victim rule in ``runs/15_victims.rst``.

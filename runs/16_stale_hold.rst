@@ -173,8 +173,10 @@ The top's mutant run leaves survivor 100 in the new code: with ``decide_valid &&
 any marked request in the bank renews the hold. The mutant lies in ``u_bank0``, and ``stale_hold`` ran in
 bank 3 only. After the runs, ``stale_hold`` runs its case in bank 0 as well (queues 100 to 104): it passes
 on the RTL and fails on that mutant made by hand (queue 104 not fetched in 1,395 cycles, 127 denies and
-no flush). No sign-off run has followed, so the figures above predate it; the bench's recorded figures
-are those of the workload run, which it does not touch.
+no flush). The mutant run of ``make ci`` on a clean clone of c210b42 (sign-off ``--only
+lock,design,bench,coverage,mutants`` of the top, the same draw) then catches 29 of 30 and 19 of 20, with
+survivors 30 and 97 left. No whole sign-off run has followed, so the table above predates it; the bench's
+recorded figures are those of the workload run, which it does not touch.
 
 Not run: ``make signoff`` on a clean clone, and the release bars, which compare each run with the record
 that run 48 wrote.

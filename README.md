@@ -63,8 +63,9 @@ Open:
   files instead.
 - The listed mutant survivors of the partitions have no test that reaches them from the top's ports
   ([runs/07_mutants.rst](runs/07_mutants.rst)). The top's survivor 100, the set hold renewed by any marked
-  request, lay in `u_bank0`, where `stale_hold` did not run; its case now runs in bank 0 too and fails on
-  that mutant made by hand, but no sign-off mutant run has followed
+  request, lay in `u_bank0`, where `stale_hold` did not run; its case now runs in bank 0 too, and the mutant
+  run of `make ci` on a clean clone of c210b42 catches it (29 of 30, 19 of 20), though no whole sign-off run
+  has followed
   ([runs/16_stale_hold.rst](runs/16_stale_hold.rst)).
 
 Timing views of the SRAMs are typical only, so every path through an SRAM is an estimate, and the LVS
