@@ -20,6 +20,37 @@ define run_pause_stage
   laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD)/wqe_cache_$(1)/$(2).log $(5) > /dev/null
 endef
 
+# SETUP FLOOR
+# Each round writes the routed top's netlist and DEF, extracts it as flat timing does, chooses the steps on
+# flat timing and applies them. A round after the first that chooses nothing ends the stage.
+# $(call run_pause_floor,REVISION,PARTITION_NETLISTS,PARTITION_SPEF)
+define run_pause_floor
+@results=$(BUILD)/wqe_cache_$(1); input=12_route_detail.odb; \
+for round in $(PAUSE_FLOOR_ROUNDS); do \
+  echo "wqe_cache_$(1): floor round $$round"; \
+  LEVEL=wqe_cache RESULTS=$$results INPUT=$$input \
+    laypnr -exit -no_init -no_splash -threads $(THREADS) -log $$results/floor_write_$$round.log \
+    $(PAUSE_FLOW)/floor_write.tcl > /dev/null || { tail -5 $$results/floor_write_$$round.log; exit 1; }; \
+  LEVEL=wqe_cache DEF=$$results/floor/wqe_cache.def SPEF=$$results/floor/wqe_cache.spef \
+    openroad -no_splash -no_init -threads $(THREADS) -exit flow/scripts/spef_open.tcl \
+    > $$results/floor/spef_$$round.log 2>&1 || { tail -20 $$results/floor/spef_$$round.log; exit 1; }; \
+  RESULTS=$$results SDC=$(pause_sdc_$(1)) BASE_LABEL="$(pause_label_$(1))" PATCH=$$results/patch/patch.txt \
+    NETLISTS="$$results/floor/wqe_cache.v $(2)" SPEF="$$results/floor/wqe_cache.spef $(3)" \
+    laypnr -exit -no_init -no_splash -threads $(THREADS) -log $$results/floor_steps_$$round.log \
+    $(PAUSE_FLOW)/floor.tcl > /dev/null || { tail -5 $$results/floor_steps_$$round.log; exit 1; }; \
+  grep '^floor:' $$results/floor_steps_$$round.log; \
+  cp $$results/reports/floor.steps $$results/reports/floor_$$round.steps; \
+  if [ $$round != 1 ] && [ ! -s $$results/reports/floor.changes ]; then break; fi; \
+  LEVEL=wqe_cache RESULTS=$$results SDC=$(pause_sdc_$(1)) BASE_LABEL="$(pause_label_$(1))" \
+    PATCH=$$results/patch/patch.txt INPUT=$$input DATABASE=13_floor \
+    laypnr -exit -no_init -no_splash -threads $(THREADS) -log $$results/floor_$$round.log \
+    $(PAUSE_FLOW)/floor_apply.tcl > /dev/null || { tail -5 $$results/floor_$$round.log; exit 1; }; \
+  grep '^floor:' $$results/floor_$$round.log; \
+  input=13_floor.odb; \
+done
+
+endef
+
 # PATHS OF THE PAUSE
 # $(call pause_paths,REVISION,CORNER,SDC,NETLISTS,SPEF,OUT)
 define pause_paths
