@@ -1179,9 +1179,13 @@ $(PAUSE_SYNTH)/1_synth.v: $(PAUSE)/rtl.sha1
 # cells beside the logic they join, moves the changed registers' data pins onto them, renames two spare
 # flops after the new registers and removes the logic that then drives nothing; the repair stage buffers
 # and sizes the new paths with every base cell held; the route stage routes the touched nets again and
-# repairs once more on extracted wires. The final stage and a last count against the base follow. Each
-# stage fails past 300 cells added or moved or on any change to the clock network.
+# repairs once more on extracted wires. The floor stage then times the routed top flat with the
+# partitions, as the check does, and steps gates on paths under its target to faster threshold voltages or
+# larger drives, in up to PAUSE_FLOOR_ROUNDS rounds, each on the last one's routed result. The final stage
+# and a last count against the base follow. Each stage fails past 300 cells added or moved or on any
+# change to the clock network.
 PAUSE_FLOW := flow/wqe_cache/eco_pause
+PAUSE_FLOOR_ROUNDS := 1 2 3
 pause_base_rev_a1 := $(BUILD)/wqe_cache/final
 pause_base_rev_b1 := $(ECO)/final
 pause_sdc_rev_a1 := $(wqe_cache_SDC)
@@ -1228,9 +1232,15 @@ $(BUILD)/wqe_cache_$(1)/2_repair.odb: $(BUILD)/wqe_cache_$(1)/1_patch.odb $(PAUS
 $(BUILD)/wqe_cache_$(1)/12_route_detail.odb: $(BUILD)/wqe_cache_$(1)/2_repair.odb $(PAUSE_FLOW)/route.tcl $(PAUSE_SCRIPTS)
 	$$(call run_pause_stage,$(1),route,2_repair.odb,12_route_detail,$(PAUSE_FLOW)/route.tcl)
 
+$(BUILD)/wqe_cache_$(1)/13_floor.odb: $(BUILD)/wqe_cache_$(1)/12_route_detail.odb $(PAUSE_FLOW)/floor_write.tcl \
+  $(PAUSE_FLOW)/floor.tcl $(PAUSE_FLOW)/floor_apply.tcl flow/scripts/spef_open.tcl $(PAUSE_SCRIPTS) \
+  $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final/$(level).v) \
+  $(foreach item,$(FLAT_PARTITION_SPEF),$(lastword $(subst =, ,$(item))))
+	$$(call run_pause_floor,$(1),$(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final/$(level).v),$(FLAT_PARTITION_SPEF))
+
 $(BUILD)/wqe_cache_$(1)/final/wqe_cache.def $(BUILD)/wqe_cache_$(1)/final/wqe_cache.v: $(BUILD)/wqe_cache_$(1)/final/wqe_cache.odb ;
-$(BUILD)/wqe_cache_$(1)/final/wqe_cache.odb: $(BUILD)/wqe_cache_$(1)/12_route_detail.odb flow/scripts/final.tcl $(PAUSE_SCRIPTS)
-	$$(call run_pause_stage,$(1),final,12_route_detail.odb,final/wqe_cache,flow/scripts/final.tcl)
+$(BUILD)/wqe_cache_$(1)/final/wqe_cache.odb: $(BUILD)/wqe_cache_$(1)/13_floor.odb flow/scripts/final.tcl $(PAUSE_SCRIPTS)
+	$$(call run_pause_stage,$(1),final,13_floor.odb,final/wqe_cache,flow/scripts/final.tcl)
 
 $(BUILD)/wqe_cache_$(1)/reports/eco_final.eco: $(BUILD)/wqe_cache_$(1)/final/wqe_cache.odb $(PAUSE_FLOW)/check.tcl $(PAUSE_SCRIPTS)
 	$$(call run_pause_stage,$(1),check,final/wqe_cache.odb,final/wqe_cache,$(PAUSE_FLOW)/check.tcl)

@@ -131,6 +131,18 @@ scripts for both:
   new registers join are routed again. Held without the blockages the clock nets kept their wires but
   not their spacing, and with blockages over kept wires the router moved those wires off and the
   trunks lost coupling (``runs/15_victims.rst``, trial 47j).
+* The floor rounds hold the revision's flat setup at SS to its own floor of 10 ps. Each round writes the
+  routed top's netlist and DEF (``floor_write.tcl``), extracts it as flat timing does, and times it flat
+  with the partitions' final netlists and parasitics (``floor.tcl``), since the partitions' views leave
+  out the derates inside them and read the completion FIFO's chains into ``u_bank3`` 2 to 23 ps more
+  optimistically. While an endpoint is under 12 ps, a gate of the top on its path takes the next faster
+  threshold voltage, or where none gains, a buffer or inverter the next larger drive, whichever gains
+  that endpoint the most without lowering the design's worst slack. ``floor_apply.tcl`` applies the
+  changes where their hold paths keep 15 ps at FF, legalizes the cells of a new footprint with every
+  other cell locked, and routes their nets again, at twice the spacing over 30 um. A second and third
+  round start from the last one's result and end the stage when they choose nothing. Those chains are
+  the base's own: revision B reads 6.4 ps there, and the pause's new nets beside them took A1 from
+  13.9 to 8.6 ps (run 48).
 * ``flow/scripts/final.tcl`` fills the rows and writes the database, DEF and netlist, and ``check.tcl``
   checks the final database against the base.
 

@@ -43,6 +43,14 @@ set eco_port_setup_loss 2
 set eco_restore_hold_margin 15
 set eco_restore_limit 200
 
+# SETUP FLOOR
+# After routing, while flat timing at SS, on the same parasitics as the check, reads less than
+# floor_setup_target ps on an endpoint, a gate of the top on its path takes a faster threshold voltage or
+# a buffer a larger drive, at most floor_change_limit of them (floor.tcl). The check asks 10 ps; the
+# rest covers the fill and the changed cells' nets routed again.
+set floor_setup_target 12
+set floor_change_limit 80
+
 # GUARDED NETS
 # While the router runs, the base nets on the paths from or to any port with less than eco_guard_slack ps
 # of setup at SS, and the routed signal nets within eco_guard_gap microns of them on a layer, keep their
