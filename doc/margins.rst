@@ -6,7 +6,8 @@ These are the margins that the block leaves on each interface, at the external d
 every partition's netlist and the parasitics of the sign-off extraction, in functional mode with 5% OCV,
 30 ps of setup and 8 ps of hold uncertainty (``make interface-margins-rev_a``, ``-rev_b``, ``-rev_a1`` and
 ``-rev_b1``). The figures come from run 48 (``runs/16_stale_hold.rst``), the layouts of all four revisions
-built again for the set hold rule and the die area. Port delays count
+built again for the set hold rule and the die area; revisions A1 and B1 with the floor stage of run 49
+(``runs/17_setup_floor.rst``) gave the same figures. Port delays count
 from the mean clock arrival at the registers of the whole block: the constraints take the register
 nearest it. Revisions A1 and B1 are counted from the registers that their base's run took, which lie
 within 0.4 ps of their own mean arrivals, so that each difference from the base is a change of the paths

@@ -70,7 +70,7 @@ wqe_cache_rev_a1,max_delays_ns,11
 wqe_cache_rev_a1,pause_cells_added_moved,122
 wqe_cache_rev_a1,period_ns,1
 wqe_cache_rev_a1,power_mw,338.882
-wqe_cache_rev_a1,setup_slack_ns,0.008047
+wqe_cache_rev_a1,setup_slack_ns,0.010862
 wqe_cache_rev_a1,synth_cells,12079
 wqe_cache_rev_a1,timed_endpoints,25294
 wqe_cache_rev_a1,wire_length_um,1.17953e+06
@@ -112,7 +112,7 @@ wqe_cache_rev_b1,bench_rotate_doorbell_wait_max,1
 wqe_cache_rev_b1,bench_rotate_lines_per_cycle,0.209
 wqe_cache_rev_b1,bench_rotate_ptr_displaced,75
 wqe_cache_rev_b1,bench_trackers_busy_max,32
-wqe_cache_rev_b1,cell_area_um2,5165.83
+wqe_cache_rev_b1,cell_area_um2,5165.84
 wqe_cache_rev_b1,core_area_um2,115052
 wqe_cache_rev_b1,die_area_um2,118027
 wqe_cache_rev_b1,eco_cells_added_moved,122
@@ -123,10 +123,10 @@ wqe_cache_rev_b1,max_delays_ns,11
 wqe_cache_rev_b1,pause_cells_added_moved,122
 wqe_cache_rev_b1,period_ns,1
 wqe_cache_rev_b1,power_mw,338.881
-wqe_cache_rev_b1,setup_slack_ns,0.00418
+wqe_cache_rev_b1,setup_slack_ns,0.00959
 wqe_cache_rev_b1,synth_cells,12079
 wqe_cache_rev_b1,timed_endpoints,25294
-wqe_cache_rev_b1,wire_length_um,1.17342e+06
+wqe_cache_rev_b1,wire_length_um,1.17343e+06
 wqe_fetch,bench_consume_latency_max,7
 wqe_fetch,bench_credit_starved_cycles,746
 wqe_fetch,bench_cycles,61685

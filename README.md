@@ -21,13 +21,15 @@ in [runs/](runs/runs.rst); the routed pictures are `runs/LEVEL_routed.png`.
 
 ## Status
 
-The layouts of this commit come from run 48 ([runs/16_stale_hold.rst](runs/16_stale_hold.rst)). A bank's
-set hold now lasts only while its queue's marked requests show that its consumer waits (row VR-13 of
+The layouts of this commit come from run 48 ([runs/16_stale_hold.rst](runs/16_stale_hold.rst)) and, for
+revisions A1 and B1, run 49 ([runs/17_setup_floor.rst](runs/17_setup_floor.rst)). A bank's set hold now
+lasts only while its queue's marked requests show that its consumer waits (row VR-13 of
 [doc/design_review.rst](doc/design_review.rst)), so the bank was built again at a core margin of two rows,
-every top revision on it, revision B's ECO on the new revision A and the pause ECO on the new A and B. Each
-level was then signed off once with `--record` on the work build, and the project's own checks ran on the
-same layouts. No `make signoff` from a clean clone has run on this commit, so the release bars have not
-been applied. Release 1.1 was commit 350671f (run 46, [runs/14_release.rst](runs/14_release.rst),
+every top revision on it, revision B's ECO on the new revision A and the pause ECO on the new A and B. The
+pause ECO then gained a floor stage that holds the flat setup of A1 and B1 to their own floor. Each level
+was signed off once with `--record` on the work build (A1 and B1 in run 49, the others in run 48), and the
+project's own checks ran on the same layouts. No `make signoff` from a clean clone has run on this
+commit, so the release bars have not been applied. Release 1.1 was commit 350671f (run 46, [runs/14_release.rst](runs/14_release.rst),
 `sign-off: 28 passed, 0 failed`), and release 1.0 commit 33efa97 (run 38).
 
 - Every level and every top revision ends in SIGNOFF PASS
@@ -42,15 +44,13 @@ been applied. Release 1.1 was commit 350671f (run 46, [runs/14_release.rst](runs
   (revision B 411 of 1,500 added or moved, A1 and B1 122 of 300 each).
 - The ECO netlists of revisions B, A1 and B1 are proved equal to their RTL, and the bench passes on the
   patched copy with the pause runs ([eco/README.rst](eco/README.rst)).
-- The project's own checks pass for all four revisions but one target: flat timing and `clk` skew
-  across the hierarchy, the scan shift through every chain, the four-state runs, the floorplan check,
-  revision B's pin locations and instance counts, the interface margins (no interface of A1 or B1 loses
-  more than 4.6 ps of its base's margin), the hand-off with its checks and the chip-top timing on the
-  hand-off views. Revisions A1 and B1 miss their own floor of 10 ps of flat setup at SS: A1 has +8.6 ps
-  and B1 +6.1 ps, on the path from the completion FIFO into a bank's fill line, which is the base's own
-  (revision B has +6.4 ps there); `signoff/pending` lists both.
-- The design is therefore not signed off for release: the clean-clone `make signoff` with the release
-  bars has not run, and it would count the two target checks of A1 and B1 as failures.
+- The project's own checks pass for all four revisions: flat timing and `clk` skew across the hierarchy,
+  the scan shift through every chain, the four-state runs, the floorplan check, revision B's pin
+  locations and instance counts, the interface margins (no interface of A1 or B1 loses more than 4.6 ps
+  of its base's margin), the flat setup floor of 10 ps of A1 and B1 (+12.5 and +12.1 ps), the hand-off
+  with its checks and the chip-top timing on the hand-off views. `signoff/pending` is empty.
+- The design is not signed off for release until the clean-clone `make signoff` with the release bars
+  runs on this commit.
 - `make handoff` built the four revisions' hand-off; the LEF abstracts of A1 and B1 equal those of A and
   B.
 
@@ -64,8 +64,8 @@ Open:
 - The listed mutant survivors of the partitions have no test that reaches them from the top's ports
   ([runs/07_mutants.rst](runs/07_mutants.rst)). The top's survivor 100, the set hold renewed by any marked
   request, lay in `u_bank0`, where `stale_hold` did not run; its case now runs in bank 0 too, and the mutant
-  run of `make ci` on a clean clone of c210b42 catches it (29 of 30, 19 of 20), though no whole sign-off run
-  has followed
+  run of `make ci` on a clean clone of c210b42 and the sign-off runs of A1 and B1 in run 49 catch it (29 of
+  30, 19 of 20); the top's own whole sign-off has not run since
   ([runs/16_stale_hold.rst](runs/16_stale_hold.rst)).
 
 Timing views of the SRAMs are typical only, so every path through an SRAM is an estimate, and the LVS
@@ -80,12 +80,12 @@ the sign-off run of each level, the project's own checks and the bench. Release 
 
 | Target | Specification | Revision A | Revision B | Revisions A1 / B1 | Source |
 |---|---|---|---| --- |---|
-| Core clock, routed and extracted, 5% OCV | 1.0 GHz, no negative slack at SS, TT, FF in both modes | bank +20.1 ps setup, +5.4 ps hold; fetch +9.1 ps, +10.8 ps; top +12.8 ps, +10.6 ps | top +4.4 ps, +4.1 ps (partitions as A) | A1 +8.0 ps setup, +10.6 ps hold; B1 +4.2 ps, +3.1 ps (partitions as A) | sign-off of each level |
-| Flat timing across the hierarchy | no negative slack in func and shift at SS and FF | +13.9 ps setup at SS, +10.1 ps hold at FF; shift +5,143 ps, +10.1 ps | +6.4 ps, +7.7 ps; shift +5,145 ps, +7.7 ps | A1 +8.6 ps, +10.1 ps; B1 +6.1 ps, +7.3 ps; both under their own floor of 10 ps of setup (`signoff/pending`) | `make flat-timing`, `flat-timing-rev_b` |
-| Clock skew of `clk` across the hierarchy | at most 100 ps | 67.3 ps at SS, 48.9 ps at FF | 67.9 ps, 49.2 ps | A1 67.7 ps, 49.3 ps; B1 68.1 ps, 49.3 ps | flat timing |
+| Core clock, routed and extracted, 5% OCV | 1.0 GHz, no negative slack at SS, TT, FF in both modes | bank +20.1 ps setup, +5.4 ps hold; fetch +9.1 ps, +10.8 ps; top +12.8 ps, +10.6 ps | top +4.4 ps, +4.1 ps (partitions as A) | A1 +10.9 ps setup, +10.6 ps hold; B1 +9.6 ps, +3.1 ps (partitions as A; run 49) | sign-off of each level |
+| Flat timing across the hierarchy | no negative slack in func and shift at SS and FF; A1 and B1 at least 10 ps of setup at SS (own floor) | +13.9 ps setup at SS, +10.1 ps hold at FF; shift +5,143 ps, +10.1 ps | +6.4 ps, +7.7 ps; shift +5,145 ps, +7.7 ps | A1 +12.5 ps, +10.1 ps; B1 +12.1 ps, +7.0 ps (run 49) | `make flat-timing`, `flat-timing-rev_b`, `flat-timing-rev_a1` |
+| Clock skew of `clk` across the hierarchy | at most 100 ps | 67.3 ps at SS, 48.9 ps at FF | 67.9 ps, 49.2 ps | A1 67.7 ps, 49.3 ps; B1 68.1 ps, 49.3 ps (run 49) | flat timing |
 | I/O budgets | 400, 400, 450, 400, 450 ps and 1.0 ns; revision B 550 ps on completion inputs and host read outputs | every interface met, worst +19.8 ps setup (scan outputs) and +10.5 ps hold (AHB inputs) | completion inputs +56.0 ps, host read outputs +51.6 ps at 550 ps; worst hold +7.7 ps | every interface met and within 5 ps of its base's margin: at most 4.6 ps lost (A1) and 4.0 ps (B1), both on the scan inputs' setup | [doc/margins.rst](doc/margins.rst) |
 | Host read pins (revision B) | southern quarter of the west edge, every other pin unchanged | 181.4 to 187.0 um | 81.0 to 86.7 um (quarter ends at 98.6 um), order kept, 0 other pins changed | A1 as A, B1 as B | `make check-targets-rev_b` |
-| ECO size | revision B at most 1,500 added or moved, none in a bank, no clock cell changed; revisions A1 and B1 at most 300 each | | 293 added, 118 moved (411); 649 resized, 364 removed; 0 clock cells, 0 partition cells | A1 122 added, 0 moved (122 of 300); B1 122 and 0 (122); 16 and 22 resized (threshold voltage), 13 removed; 0 clock cells, 2 new registers on existing leaves | sign-off frozen and goals, `check-targets-rev_b` |
+| ECO size | revision B at most 1,500 added or moved, none in a bank, no clock cell changed; revisions A1 and B1 at most 300 each | | 293 added, 118 moved (411); 649 resized, 364 removed; 0 clock cells, 0 partition cells | A1 122 added, 0 moved (122 of 300); B1 122 and 0 (122); 18 and 28 resized (threshold voltage, and one larger drive on B1), 13 removed; 0 clock cells, 2 new registers on existing leaves (run 49) | sign-off frozen and goals, `check-targets-rev_b` |
 | Fixed consume latency | at most 8 cycles | 7 on every request of every run | same RTL | 7 on every request | bench `consume_latency_max` |
 | Descriptor fetch, full groups | 13.0 bytes per cycle (13.6 GB/s planned), as reads taken x 256 B over at least 20,000 cycles of steady load, with the first beat of each read at the pins 600 cycles after the DMA engine takes it and the other three in the next cycles | 13.10 bytes per cycle (13.15 in four states) | same RTL | 13.10 bytes per cycle | bench `test=workload` ([doc/plan.rst](doc/plan.rst), Fetch throughput) |
 | Hits on resident lines | 0.99 lines per cycle | 1.00 | same RTL | 1.00 | bench `test=workload` |
@@ -96,7 +96,7 @@ the sign-off run of each level, the project's own checks and the bench. Release 
 | SLVT share of cells | at most 32% | top 9.7%, bank 12.6%, fetch 7.3%, 10.1% over the hierarchy | top 10.1%, 10.2% over the hierarchy | A1 9.8%, B1 10.3%; 10.1% and 10.2% over the hierarchy | `check_targets.py slvt` |
 | Static IR drop | 3% per rail, 1.5% top and 1.5% each partition | top 1.18%, sign-off `ir` passes on each level | top 1.18% | sign-off `ir` passes on both | sign-off `ir` |
 | Coverage | 90% of lines and branches | 99.4% lines (1,617 of 1,627), 99.1% branches (634 of 640) | same | 99.4% lines (1,623 of 1,633), 99.1% branches (638 of 644) | sign-off `coverage` of the top |
-| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 18 of 20; bank 27 of 30, 15 of 20; fetch 26 of 30, 16 of 20 | top 29 of 30, 18 of 20 | top 29 of 30, 18 of 20 | sign-off `mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 18 of 20; bank 27 of 30, 15 of 20; fetch 26 of 30, 16 of 20 | top 29 of 30, 18 of 20 | top 29 of 30, 19 of 20 (run 49, with `stale_hold` in bank 0) | sign-off `mutants` |
 | Trackers | 24 to 48 | 32 | same | 32 | `rtl/wqe_fetch.sv` |
 
 ## Sizes
