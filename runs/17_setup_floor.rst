@@ -125,4 +125,5 @@ of both pass. Revision B itself keeps +6.4 ps of flat setup on the same chains; 
 and its layout is unchanged.
 
 Not run on this build: sign-off of the partitions, revision A and revision B, whose layouts are run 48's
-(their final DEFs were written again, byte for byte the same), and ``make signoff`` from a clean clone.
+(their final DEFs were written again, byte for byte the same), and ``make signoff`` from a clean clone,
+which run 50 then gave (``18_release.rst``).

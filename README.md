@@ -21,15 +21,18 @@ in [runs/](runs/runs.rst); the routed pictures are `runs/LEVEL_routed.png`.
 
 ## Status
 
-The layouts of this commit come from run 48 ([runs/16_stale_hold.rst](runs/16_stale_hold.rst)) and, for
+Release 1.2 is commit 1b92c3d: `make signoff` on a clean clone of it, with an empty build folder and
+the release bars, ended in `sign-off: 28 passed, 0 failed` (run 50, [runs/18_release.rst](runs/18_release.rst)),
+with SIGNOFF PASS at every level and on every top revision, every own check passed and
+`signoff/pending` empty. Later commits change only documents and run records. The layouts come from run 48 ([runs/16_stale_hold.rst](runs/16_stale_hold.rst)) and, for
 revisions A1 and B1, run 49 ([runs/17_setup_floor.rst](runs/17_setup_floor.rst)). A bank's set hold now
 lasts only while its queue's marked requests show that its consumer waits (row VR-13 of
 [doc/design_review.rst](doc/design_review.rst)), so the bank was built again at a core margin of two rows,
 every top revision on it, revision B's ECO on the new revision A and the pause ECO on the new A and B. The
 pause ECO then gained a floor stage that holds the flat setup of A1 and B1 to their own floor. Each level
 was signed off once with `--record` on the work build (A1 and B1 in run 49, the others in run 48), and the
-project's own checks ran on the same layouts. No `make signoff` from a clean clone has run on this
-commit, so the release bars have not been applied. Release 1.1 was commit 350671f (run 46, [runs/14_release.rst](runs/14_release.rst),
+project's own checks ran on the same layouts; run 50 rebuilt every final DEF byte for byte. Release 1.1
+was commit 350671f (run 46, [runs/14_release.rst](runs/14_release.rst),
 `sign-off: 28 passed, 0 failed`), and release 1.0 commit 33efa97 (run 38).
 
 - Every level and every top revision ends in SIGNOFF PASS
@@ -39,7 +42,7 @@ commit, so the release bars have not been applied. Release 1.1 was commit 350671
   [runs/signoff_wqe_cache_rev_b.txt](runs/signoff_wqe_cache_rev_b.txt),
   [runs/signoff_wqe_cache_rev_a1.txt](runs/signoff_wqe_cache_rev_a1.txt),
   [runs/signoff_wqe_cache_rev_b1.txt](runs/signoff_wqe_cache_rev_b1.txt)); those runs wrote the records of
-  `runs/signoff.csv`. The die is 301.266 x 391.770 um, 118,027 um2, under the locked 118,400. Revisions
+  `runs/signoff.csv`, and run 50 repeated them with the release bars. The die is 301.266 x 391.770 um, 118,027 um2, under the locked 118,400. Revisions
   B, A1 and B1 keep their frozen clock tree, pins and outline, and their ECO sizes are within their goals
   (revision B 411 of 1,500 added or moved, A1 and B1 122 of 300 each).
 - The ECO netlists of revisions B, A1 and B1 are proved equal to their RTL, and the bench passes on the
@@ -49,8 +52,8 @@ commit, so the release bars have not been applied. Release 1.1 was commit 350671
   locations and instance counts, the interface margins (no interface of A1 or B1 loses more than 4.6 ps
   of its base's margin), the flat setup floor of 10 ps of A1 and B1 (+12.5 and +12.1 ps), the hand-off
   with its checks and the chip-top timing on the hand-off views. `signoff/pending` is empty.
-- The design is not signed off for release until the clean-clone `make signoff` with the release bars
-  runs on this commit.
+- The design is signed off: run 50 applied the release bars to every level and top revision, with
+  every record in range.
 - `make handoff` built the four revisions' hand-off; the LEF abstracts of A1 and B1 equal those of A and
   B.
 
@@ -64,9 +67,8 @@ Open:
 - The listed mutant survivors of the partitions have no test that reaches them from the top's ports
   ([runs/07_mutants.rst](runs/07_mutants.rst)). The top's survivor 100, the set hold renewed by any marked
   request, lay in `u_bank0`, where `stale_hold` did not run; its case now runs in bank 0 too, and the mutant
-  run of `make ci` on a clean clone of c210b42 and the sign-off runs of A1 and B1 in run 49 catch it (29 of
-  30, 19 of 20); the top's own whole sign-off has not run since
-  ([runs/16_stale_hold.rst](runs/16_stale_hold.rst)).
+  run of `make ci` on a clean clone of c210b42 and every top revision's sign-off in run 50 catch it (29 of
+  30, 19 of 20), leaving survivors 30 and 97 ([runs/16_stale_hold.rst](runs/16_stale_hold.rst)).
 
 Timing views of the SRAMs are typical only, so every path through an SRAM is an estimate, and the LVS
 of the kit traces metal to pins without extracting devices. Sign-off's own notes list these and the
@@ -74,9 +76,10 @@ other estimates in each report.
 
 ## Targets and measured figures
 
-The figures come from run 48 on the layouts of this commit ([runs/16_stale_hold.rst](runs/16_stale_hold.rst)):
-the sign-off run of each level, the project's own checks and the bench. Release 1.1's figures are in
-[runs/14_release.rst](runs/14_release.rst).
+The figures come from run 48 ([runs/16_stale_hold.rst](runs/16_stale_hold.rst)) and, where a cell says so,
+run 49 ([runs/17_setup_floor.rst](runs/17_setup_floor.rst)): the sign-off run of each level, the project's
+own checks and the bench. Release 1.2 (run 50, [runs/18_release.rst](runs/18_release.rst)) gave the same
+figures from a clean clone. Release 1.1's figures are in [runs/14_release.rst](runs/14_release.rst).
 
 | Target | Specification | Revision A | Revision B | Revisions A1 / B1 | Source |
 |---|---|---|---| --- |---|
@@ -96,7 +99,7 @@ the sign-off run of each level, the project's own checks and the bench. Release 
 | SLVT share of cells | at most 32% | top 9.7%, bank 12.6%, fetch 7.3%, 10.1% over the hierarchy | top 10.1%, 10.2% over the hierarchy | A1 9.8%, B1 10.3%; 10.1% and 10.2% over the hierarchy | `check_targets.py slvt` |
 | Static IR drop | 3% per rail, 1.5% top and 1.5% each partition | top 1.18%, sign-off `ir` passes on each level | top 1.18% | sign-off `ir` passes on both | sign-off `ir` |
 | Coverage | 90% of lines and branches | 99.4% lines (1,617 of 1,627), 99.1% branches (634 of 640) | same | 99.4% lines (1,623 of 1,633), 99.1% branches (638 of 644) | sign-off `coverage` of the top |
-| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 18 of 20; bank 27 of 30, 15 of 20; fetch 26 of 30, 16 of 20 | top 29 of 30, 18 of 20 | top 29 of 30, 19 of 20 (run 49, with `stale_hold` in bank 0) | sign-off `mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 19 of 20; bank 27 of 30, 15 of 20; fetch 26 of 30, 16 of 20 (run 50) | top 29 of 30, 19 of 20 | top 29 of 30, 19 of 20 | sign-off `mutants` |
 | Trackers | 24 to 48 | 32 | same | 32 | `rtl/wqe_fetch.sv` |
 
 ## Sizes
