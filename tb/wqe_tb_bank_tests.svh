@@ -616,10 +616,13 @@
   // and none of them is consumed. Queue 34 posts four lines in set 18 and is asked for in every cycle
   // until its marked deny flushes queue 1010 and the bank holds set 18 for it; it still lacks two ways.
   // From then on only queue 277 is asked for, in every cycle, with four lines posted in set 2. Queue 34
-  // stays ready, so its reservations go on, but none is marked, and the hold must end. Queue 277 must then
+  // stays ready, so its reservations go on, but its consumer no longer asks, and the hold must end. Queue 277 must then
   // name queue 900, have its host read within STALE_BOUND cycles of its doorbell (the hold's 512 idle cycles
   // and one victim round) and be delivered. The same case then runs in sets 18 and 2 of bank 0 with queues
-  // of no earlier case, since each bank holds its sets apart.
+  // of no earlier case, since each bank holds its sets apart. It runs a third time in bank 2, where the
+  // holder is disabled after its victim's flush and enabled again at a new index whose group lies in set 5
+  // of bank 3. Its consumer goes on asking, in turn with the waiter's, and finds it empty, but none of
+  // those consumes concerns the held set, so the hold must end all the same.
   localparam int STALE_FLUSH_BOUND = 1000;
   localparam int STALE_BOUND = 512 + VICTIM_ROUND;
 
@@ -637,11 +640,17 @@
       starts[k] = index_in(queues[k], 0, sets[k], 0);
     end
     stale_hold(0, queues, starts);
+    foreach (queues[k]) begin
+      queues[k] = spare_queue(from);
+      from = queues[k] + 1;
+      starts[k] = index_in(queues[k], 2, sets[k], 0);
+    end
+    stale_hold(2, queues, starts, 1);
   endtask
 
   // Queues and starts: the two parked queues of the holder's set, the parked queue of the waiter's set, the
-  // holder and the waiter.
-  task automatic stale_hold(int bank, int queues[5], bit [15:0] starts[5]);
+  // holder and the waiter. A moved holder is given a new index in another bank once it holds the set.
+  task automatic stale_hold(int bank, int queues[5], bit [15:0] starts[5], bit moved = 0);
     int parked[3];
     bit [15:0] parked_start[3];
     int parked_lines[3];
@@ -654,6 +663,7 @@
     int limit;
     int read_at;
     int reads_before;
+    int turn;
     bit [31:0] flushes_before;
     bit [31:0] flushes;
     bit [31:0] denies_before;
@@ -696,9 +706,14 @@
     $display("%0d: %0d flush %0d cycles after queue %0d's doorbell, FI %h", cycle, flushes - flushes_before, cycle - start,
              holder, model.queues[holder].fi);
 
-    // Only the waiter is asked for from now on
+    // Only the waiter is asked for from now on, or the waiter and the moved holder in turn
     stop_asking();
-    start_asking(waiter);
+    if (moved) begin
+      disable_queue(holder);
+      configure(holder, 6, 4, index_in(holder, (bank + 1) % 4, 5, 0));
+    end else begin
+      start_asking(waiter);
+    end
     reg_read(REG_CNT_FLUSH, flushes_before);
     reg_read(REG_CNT_DENY, denies_before);
     reads_before = reads_of(waiter);
@@ -707,15 +722,21 @@
     wait_doorbells();
     start = cycle;
     limit = cycle + STALE_BOUND + host_round_trip + TRIP_OVERHEAD;
+    turn = 0;
     while (cycle < limit && model.queues[waiter].ci != posted[waiter]) begin
       if (read_at < 0 && reads_of(waiter) != reads_before) read_at = cycle;
+      if (moved && consume_plan.size() < 2) begin
+        void'(plan_consume(turn ? holder : waiter));
+        turn = 1 - turn;
+      end
       @(posedge clk);
     end
-    stop_asking();
+    if (moved) wait_consumes();
+    else stop_asking();
     reg_read(REG_CNT_FLUSH, flushes);
     reg_read(REG_CNT_DENY, denies);
     if (read_at < 0)
-      fail($sformatf("queue %0d, asked for in every cycle, not fetched in %0d cycles while queue %0d no longer asked: %0d denies and %0d flushes",
+      fail($sformatf("queue %0d, asked for, not fetched in %0d cycles after queue %0d held its set: %0d denies and %0d flushes",
                      waiter, cycle - start, holder, denies - denies_before, flushes - flushes_before));
     else if (read_at - start > STALE_BOUND)
       fail($sformatf("queue %0d fetched %0d cycles after its doorbell, bound %0d", waiter, read_at - start, STALE_BOUND));
@@ -730,6 +751,119 @@
     foreach (parked[k]) disable_queue(parked[k]);
     disable_queue(holder);
     disable_queue(waiter);
+    host_round_trip = int'(HOST_ROUND_TRIP_NS / period_ns + 0.5);
+  endtask
+
+  // A HOLD WHOSE QUEUE THE ROUND ROBIN REACHES SELDOM
+  // Queues 497 and 352 fill set 3 of bank 1 with two lines each and queue 64 fills set 49 of bank 2 with
+  // four, and none of them is consumed. Seven queues then post four lines each in set 49 of bank 2 and are
+  // not asked for, so they stay ready and are denied in turn, and the round robin reaches a queue only
+  // about every 90 cycles. 3,000 cycles later queue 66 posts four lines in set 3 of bank 1 and is asked for
+  // in every cycle. Its marked denies then come more than 512 cycles apart, and the hold of set 3 must
+  // stand between them: queue 66 must have its host read within SLOW_BOUND cycles of its doorbell, with no
+  // host read of queue 497 or 352 before it, and be delivered.
+  //
+  // Nine queues take turns (the seven, queue 66 and a refetched victim), and queue 66 needs two victims of
+  // eight denies each.
+  localparam int SLOW_BOUND = 2 * 8 * 9 * ISSUE_CYCLES + 2 * FLUSH_CYCLES;
+
+  task automatic test_slow_holder();
+    int parked[3];
+    bit [15:0] parked_start[3];
+    int parked_lines[3];
+    int parked_banks[3];
+    int parked_sets[3];
+    int denied[7];
+    bit [15:0] denied_start[7];
+    int holder;
+    bit [15:0] holder_start;
+    int victim_reads[2];
+    int start;
+    int limit;
+    int read_at;
+    int reads_before;
+    bit [31:0] flushes_before;
+    bit [31:0] flushes;
+    bit [31:0] denies_before;
+    bit [31:0] denies;
+    parked = '{497, 352, 64};
+    parked_start = '{16'hB860, 16'hD824, 16'hA458};
+    parked_lines = '{2, 2, 4};
+    parked_banks = '{1, 1, 2};
+    parked_sets = '{3, 3, 49};
+    denied = '{765, 827, 383, 158, 942, 825, 337};
+    denied_start = '{16'h9584, 16'hA94C, 16'hD7BC, 16'h7260, 16'hD810, 16'h5684, 16'h8604};
+    holder = 66;
+    holder_start = 16'h3ABC;
+    foreach (parked[k]) begin
+      if (posted.exists(parked[k])) fail($sformatf("queue %0d was used by an earlier case", parked[k]));
+      expect_place(parked[k], parked_start[k], parked_banks[k], parked_sets[k]);
+    end
+    foreach (denied[k]) begin
+      if (posted.exists(denied[k])) fail($sformatf("queue %0d was used by an earlier case", denied[k]));
+      expect_place(denied[k], denied_start[k], 2, 49);
+    end
+    if (posted.exists(holder)) fail($sformatf("queue %0d was used by an earlier case", holder));
+    expect_place(holder, holder_start, 1, 3);
+    host_round_trip = 10;
+    host_extra_delay = 0;
+    model.victims_possible = 1;
+
+    foreach (parked[k]) begin
+      configure(parked[k], 6, 4, parked_start[k]);
+      void'(post(parked[k], parked_lines[k], MIX_LONG));
+    end
+    foreach (parked[k]) wait_fetched(parked[k]);
+
+    foreach (denied[k]) begin
+      configure(denied[k], 6, 4, denied_start[k]);
+      void'(post(denied[k], 4, MIX_LONG));
+    end
+    wait_doorbells();
+    clocks(3000);
+
+    configure(holder, 6, 4, holder_start);
+    foreach (victim_reads[k]) victim_reads[k] = reads_of(parked[k]);
+    reads_before = reads_of(holder);
+    reg_read(REG_CNT_FLUSH, flushes_before);
+    reg_read(REG_CNT_DENY, denies_before);
+    read_at = -1;
+    void'(post(holder, 4, MIX_LONG));
+    wait_doorbells();
+    start_asking(holder);
+    start = cycle;
+    limit = cycle + SLOW_BOUND + host_round_trip + TRIP_OVERHEAD;
+    while (cycle < limit && model.queues[holder].ci != posted[holder]) begin
+      if (read_at < 0 && reads_of(holder) != reads_before) begin
+        read_at = cycle;
+        foreach (victim_reads[k]) begin
+          if (reads_of(parked[k]) != victim_reads[k])
+            fail($sformatf("queue %0d read again %0d times before queue %0d, which holds set 3 of bank 1", parked[k],
+                           reads_of(parked[k]) - victim_reads[k], holder));
+        end
+      end
+      @(posedge clk);
+    end
+    stop_asking();
+    reg_read(REG_CNT_FLUSH, flushes);
+    reg_read(REG_CNT_DENY, denies);
+    if (read_at < 0)
+      fail($sformatf("queue %0d, asked for in every cycle, not fetched in %0d cycles: %0d denies, %0d flushes, queues %0d and %0d read again %0d and %0d times",
+                     holder, cycle - start, denies - denies_before, flushes - flushes_before, parked[0], parked[1],
+                     reads_of(parked[0]) - victim_reads[0], reads_of(parked[1]) - victim_reads[1]));
+    else if (read_at - start > SLOW_BOUND)
+      fail($sformatf("queue %0d fetched %0d cycles after its doorbell, bound %0d", holder, read_at - start, SLOW_BOUND));
+    else if (model.queues[holder].ci != posted[holder])
+      fail($sformatf("descriptor of queue %0d not delivered %0d cycles after its host read", holder, cycle - read_at));
+    else $display("%0d: queue %0d fetched %0d cycles after its doorbell, bound %0d; %0d denies and %0d flushes", cycle, holder,
+                  read_at - start, SLOW_BOUND, denies - denies_before, flushes - flushes_before);
+
+    foreach (parked[k]) drain(parked[k]);
+    foreach (denied[k]) drain(denied[k]);
+    drain(holder);
+    foreach (parked[k]) disable_queue(parked[k]);
+    foreach (denied[k]) disable_queue(denied[k]);
+    disable_queue(holder);
     host_round_trip = int'(HOST_ROUND_TRIP_NS / period_ns + 0.5);
   endtask
 
