@@ -190,7 +190,7 @@ for it (``test=reconfig``, flush against consumes in flight).
      - serious
      - The deny that names a victim makes the bank hold the set for the denied queue. Other queues are
        refused there without counting, every eighth deny of A names the next holder, and the hold ends
-       when A is granted or after 512 cycles without a marked reservation of A in the set.
+       when A is granted or once its consumer stops asking (VR-14).
      - Bench run ``test=starve`` (set hold case in each bank, the hold's end 512 cycles after its queue
        is disabled, and no victim while the other lines are reserved but not filled).
    * - DR-19
@@ -499,7 +499,10 @@ Five faults of release 1.1 were found by directed cases at the ports (VR-1 to VR
 the victim rule of :doc:`plan` (Victims), the fetch issue and the core side of the register crossing.
 Before the layout ran, the fixes were read by a reader who had no part in them, hunting starvation,
 livelock and deadlock in the new rule and the issue, and working each case through the RTL step by step
-(VR-6 to VR-12). The reading simulated nothing. A later directed case at the ports found VR-13.
+(VR-6 to VR-12). The reading simulated nothing. Later directed cases at the ports found VR-13 and VR-14.
+The fix of VR-14 adds the port ``lkup_empty`` from the fetch partition to the banks. Before its layout
+ran, it was read in the same way, and that reading ran its cases as directed simulations (VR-15 and
+VR-16).
 
 .. list-table::
    :header-rows: 1
@@ -602,7 +605,37 @@ livelock and deadlock in the new rule and the issue, and working each case throu
        another set of the bank, full of unconsumed lines, was denied without a victim for good: 1,840
        denies and no host read in 20,000 cycles.
      - serious
-     - Only a marked reservation of the holding queue starts the idle count again, so the hold ends 512
-       cycles after its consumer stops asking.
+     - The hold ends once 512 cycles pass without a consume that finds the holding queue enabled with no
+       line fetched and its next line in the held set, so it ends once its consumer stops asking (VR-14).
      - ``test=starve`` (``stale_hold``)
+   * - VR-14
+     - Queues 497 and 352 park two lines each in set 3 of bank 1, and seven ready queues are denied in
+       turn in the full set 49 of bank 2, so the round robin reaches queue 66, which needs the whole of
+       set 3 and is asked for in every cycle, every 88 cycles. Only its marked requests, one in eight,
+       kept the hold, so the hold lapsed 512 cycles after each. Queue 497, ready again after its flush,
+       then took the two free ways, and queue 66 was never fetched: 29 flushes and 14 refetches of each
+       victim in 30,000 cycles.
+     - serious
+     - A consume that finds its queue enabled with ``FI = CI`` is sent to every bank (``lkup_empty``
+       with the lookup's queue, index and set), and only such consumes of the holder whose next line
+       lies in the held set keep the hold. The hold therefore stands however seldom the issue reaches
+       the holder.
+     - ``test=slow_holder`` (fails before the fix)
+   * - VR-15
+     - With the consume rule of VR-14 comparing the queue alone, a holder in set 18 of bank 3 is
+       disabled after its victim's flush, its ``QCI`` is rewritten to a group in another bank and it is
+       enabled again. Its consumer goes on asking and finds it empty, so the hold of set 18 stands for
+       good: a queue waiting in set 2 of the bank had no host read in 30,000 cycles (2,706 denies), and
+       a queue with two lines for the two free ways of set 18 none either.
+     - serious
+     - Only a consume whose next line lies in the held set of this bank keeps the hold.
+     - ``test=stale_hold`` (third case, holder moved to another bank)
+   * - VR-16
+     - ``slow_holder`` with queue 66 asked for once every N cycles. With N of 1 and 500 it is read 1,372
+       and 1,647 cycles after its doorbell, with N of 513 and 530 after 3,204 and 3,820, and with N of
+       560 and 600 never in 12,000 cycles (7 and 10 flushes).
+     - low
+     - None. A consumer that asks less often than once in 512 cycles counts as one that stopped asking,
+       as the plan states. A longer idle limit would only move the bound.
+     - Directed runs outside the bench. Listed weakness.
 

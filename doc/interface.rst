@@ -626,9 +626,10 @@ Where requests meet
        consume found it with no line fetched since its last deny, after eight denies in a row, makes the
        bank flush the queue of the set's oldest filled line that is not its own, and holds the set for
        it. No line is named within 64 cycles of its fill, and no victim is named while the bank holds
-       another set. The hold ends when the queue is granted in the set, or after 512 cycles without such
-       a marked request of it there. A queue whose consumer does not ask never causes a flush, and a
-       queue is never its own victim.
+       another set. The hold ends when the queue is granted in the set, or once 512 cycles pass without a
+       consume that finds the queue enabled with no line fetched and its next line in the held set,
+       however seldom the queue's reservations come. A queue whose consumer does not ask never causes a
+       flush, and a queue is never its own victim.
    * - Flush lookups of a queue and consume requests in every cycle
      - A flush lookup waits for a slot without a consume request. After waiting four cycles it takes the
        slot, and the consume in it gets no lookup and is answered not-ready.
@@ -832,7 +833,7 @@ wqe_bank
    * - ``bank_id``
      - in
      - 2
-     - tied at the top, used only for assertions and naming
+     - tied at the top. The set hold compares it with the bank of a consume's line.
    * - ``scan_en``
      - in
      - 1
@@ -861,6 +862,12 @@ wqe_bank
      - in
      - 6
      - 
+   * - ``lkup_empty``
+     - in
+     - 1
+     - in C3: a consume found ``lkup_queue`` enabled, not flushing and with ``FI = CI``, and its next
+       line is ``lkup_index`` in ``lkup_set``. It keeps a set hold of that queue if the line lies in the
+       held set of this bank.
    * - ``lres_valid``
      - out
      - 1
@@ -1045,6 +1052,12 @@ wqe_fetch
      - out
      - 1
      - the request is counted (1 when it got a bank lookup)
+   * - ``lkup_empty``
+     - out
+     - 1
+     - the request found its queue enabled, not flushing and with ``FI = CI`` in a usable pointer cache
+       entry, and no flush lookup took the slot. ``lkup_queue``, ``lkup_index`` and ``lkup_set`` name the
+       queue and its next line, and every bank reads them.
    * - ``cmt_valid``, ``cmt_queue``
      - in
      - 1, 10

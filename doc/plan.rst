@@ -312,16 +312,22 @@ consumer is waiting, so that a flush always lets a waiting queue progress.
   names the queue of the oldest filled line that is not the requester's.
 * The deny that names a victim also makes the bank hold the set for the requester, one hold per bank.
   While the hold stands, a reservation of another queue in the set is denied and names no victim. The
-  hold ends when the requester is granted in the set, or after 512 cycles in which no marked reservation
-  of it arrived there. Its unmarked reservations do not keep the hold, so a queue whose consumer stopped
-  asking gives the set up, and a queue waiting in another set of the bank can name a victim.
+  hold ends when the requester is granted in the set, or once 512 cycles pass, from the start of the hold
+  or from the last such consume, without a consume that finds the requester enabled, not flushing and
+  with ``FI = CI``, and its next line in the held set. The fetch partition sends each such consume to
+  every bank (``lkup_empty`` with the lookup's queue, index and set), unless a flush lookup takes its
+  slot, so the hold stands while the consumer waits, however many ready queues the round robin serves
+  between two reservations of the requester. A consumer that asks less often than once in 512 cycles
+  counts as one that stopped. A queue whose consumer stopped asking, that was disabled, or whose ``QCI``
+  was rewritten to a group elsewhere gives the set up, and a queue waiting in another set of the bank
+  can then name a victim.
 
 A queue is therefore never its own victim, and a queue whose consumer does not ask never causes a flush.
 Two queues that need one set and are not consumed settle: the one that holds the set keeps it and the
 other is denied until a line is consumed, with no host read in between. A queue larger than the cache
 stops fetching once the cache holds what fits of it. Denies of other queues or other sets do not touch a
 queue's count, so two waiting queues denied in turn in two sets of one bank each name a victim after
-eight of their own denies.
+eight of their own denies, the second once the first one's hold has ended.
 
 The fill guard gives the consumer of a line that has just filled 64 to 128 cycles to take it before the
 line can be named. Without a guard, a waiting queue whose set holds lines of a queue that is also being
@@ -1196,13 +1202,18 @@ runs, so some tests share a run.
        400 cycles. Queues 0 and 1023 are among the victims (``set_guards``).
    * - ``+test=random +seed=1``, ``+seed=2``
      - Random mix of all of the above. Seed 2 stalled before the fill rule of the deny run.
-   * - ``+test=starve,split_denies,larger_than_cache,shared_set,stale_hold``
-     - The set hold in each of the four banks (``set_hold``). Two queues park two filled lines each in
+   * - ``+test=slow_holder,starve,split_denies,larger_than_cache,shared_set,stale_hold``
+     - Queues 497 and 352 park two lines each in set 3 of bank 1, and seven queues posted in the full set
+       49 of bank 2 are not consumed, so they are denied in turn and the round robin reaches a queue only
+       about every 90 cycles. Queue 66 then needs the whole of set 3 and is asked for in every cycle. Its
+       marked denies come more than 512 cycles apart, and it must have its host read within 2,504 cycles
+       of its doorbell, with no host read of queue 497 or 352 before it (``slow_holder``).
+       The set hold in each of the four banks (``set_hold``). Two queues park two filled lines each in
        one set and are not consumed, and a third queue needing the whole set, whose consumer asks for it
        in every cycle, must be granted within 2,000 cycles. The partial-group bound (``partial_bound``).
        Six queues keep every tracker busy with full groups while one queue posts a single line, which must
        be delivered within the bound, also while software writes enable to it. A hold whose queue is
-       disabled refuses the victim's refetch and ends 512 cycles after the queue's last marked request
+       disabled refuses the victim's refetch and ends about 512 cycles after the disable
        (``hold_release``). A held set whose other lines are reserved but not filled names no victim until
        they fill (``hold_without_victim``). Queues 425 and 486, asked for in turn in every cycle, need sets 11 and
        47 of bank 3, which unconsumed queues fill, and each must be fetched within 1,836 cycles
@@ -1213,8 +1224,9 @@ runs, so some tests share a run.
        follows for 10,000 cycles (``shared_set``). In bank 3, a queue asked for in every cycle names a
        victim in set 18 and holds the set, and its consumer then stops asking; a queue asked for in every
        cycle in set 2, full of unconsumed lines, must have its host read within 1,124 cycles (the hold's
-       512 idle cycles and one victim round) and be delivered; the same case runs again in bank 0
-       (``stale_hold``).
+       512 idle cycles and one victim round) and be delivered; the same case runs again in bank 0, and in
+       bank 2 with the holder disabled and enabled at an index in bank 3, where its consumer goes on
+       asking while the waiter is asked for (``stale_hold``).
 
 The workload figures are held against the top-level goals: ``fetch_bytes_per_cycle`` at least 13.0,
 ``hit_lines_per_cycle`` at least 0.99 while the requested lines are resident, and
@@ -1471,7 +1483,7 @@ The models leave these out.
   eviction, one at a time per queue), no tag port rule or displaced lookups, no completion FIFO or
   credits, no reset, no multi-line descriptors and no round robin (any ready queue may issue). It has one
   set only, so no denies in other sets of a bank. A set hold lasts until its queue's grant, without the
-  end after 512 idle cycles. Queue 0 parks and is never disabled, and the deny limit is 2 instead of 8.
+  end 512 cycles after its consumer stops asking. Queue 0 parks and is never disabled, and the deny limit is 2 instead of 8.
   Its messages are atomic, so it cannot show a one-cycle gap between two RTL signals. Two such gaps are
   the registered tracker check of DR-14, which the RTL assertion on the flush covers, and a consume that
   would set WANTED in the cycle of a grant of the same entry (VR-9).

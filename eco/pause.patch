@@ -21,8 +21,8 @@ diff -ruN a/design.json b/design.json
        "+test=full,bank_corners",
        "+test=random +seed=1",
        "+test=random +seed=2",
--      "+test=starve,split_denies,larger_than_cache,shared_set,stale_hold"
-+      "+test=starve,split_denies,larger_than_cache,shared_set,stale_hold,pause_drain"
+-      "+test=slow_holder,starve,split_denies,larger_than_cache,shared_set,stale_hold"
++      "+test=slow_holder,starve,split_denies,larger_than_cache,shared_set,stale_hold,pause_drain"
      ]
    },
    "spec": "doc/plan.rst",
@@ -139,7 +139,7 @@ diff -ruN a/model/wqe_ref.sv b/model/wqe_ref.sv
 diff -ruN a/rtl/wqe_cache.sv b/rtl/wqe_cache.sv
 --- a/rtl/wqe_cache.sv
 +++ b/rtl/wqe_cache.sv
-@@ -201,6 +201,7 @@
+@@ -202,6 +202,7 @@
    logic [1:0]                cpl_port_beat;
    logic [LINE_BITS-1:0]      cpl_port_data;
    logic                      doorbell_event;
@@ -147,7 +147,7 @@ diff -ruN a/rtl/wqe_cache.sv b/rtl/wqe_cache.sv
  
    wqe_west_ports u_west (
      .clk               (clk),
-@@ -229,7 +230,8 @@
+@@ -230,7 +231,8 @@
      .cpl_port_tag      (cpl_port_tag),
      .cpl_port_beat     (cpl_port_beat),
      .cpl_port_data     (cpl_port_data),
@@ -157,7 +157,7 @@ diff -ruN a/rtl/wqe_cache.sv b/rtl/wqe_cache.sv
    );
  
    // COMPLETION BUFFER AND STEERING
-@@ -413,7 +415,10 @@
+@@ -414,7 +416,10 @@
      .drop_event          (drop_event),
      .doorbell_event      (doorbell_event),
      .error_event         (cmt_error),
@@ -318,13 +318,13 @@ diff -ruN a/tb/wqe_tb.sv b/tb/wqe_tb.sv
    int cycle = 0;
    int errors = 0;
    string test_name = "workload";
--  localparam string TEST_NAMES[20] = '{"workload", "one_line", "stream", "credit", "wrap", "rotate", "cancel", "reconfig",
-+  localparam string TEST_NAMES[29] = '{"workload", "one_line", "stream", "credit", "wrap", "rotate", "cancel", "reconfig",
+-  localparam string TEST_NAMES[21] = '{"workload", "one_line", "stream", "credit", "wrap", "rotate", "cancel", "reconfig",
++  localparam string TEST_NAMES[30] = '{"workload", "one_line", "stream", "credit", "wrap", "rotate", "cancel", "reconfig",
                                         "core_reset", "ahb", "full", "random", "starve", "bank_corners",
                                         "fetch_corners", "ack_reset", "split_denies", "larger_than_cache",
--                                       "shared_set", "stale_hold"};
-+                                       "shared_set", "stale_hold", "pause_set", "pause_clear", "pause_long", "pause_drain",
-+                                       "pause_registers", "pause_core_reset", "pause_ahb_reset", "pause_flush",
+-                                       "shared_set", "stale_hold", "slow_holder"};
++                                       "shared_set", "stale_hold", "slow_holder", "pause_set", "pause_clear", "pause_long",
++                                       "pause_drain", "pause_registers", "pause_core_reset", "pause_ahb_reset", "pause_flush",
 +                                       "pause_first_access"};
    int seed = 1;
    bit checking = 0;                       // outputs are judged once a reset has acted
@@ -410,7 +410,7 @@ diff -ruN a/tb/wqe_tb.sv b/tb/wqe_tb.sv
  
    initial begin
      model = new();
-@@ -1406,6 +1447,69 @@
+@@ -1413,6 +1454,69 @@
      test_now = "";
    end
  
@@ -480,7 +480,7 @@ diff -ruN a/tb/wqe_tb.sv b/tb/wqe_tb.sv
    task automatic finish();
      clocks(20);
      if (reads_outstanding != 0 && !host_hold) wait_reads_done();
-@@ -1413,6 +1517,7 @@
+@@ -1420,6 +1524,7 @@
      figure_int("cycles", cycle);
      $display("answers %0d, hits %0d, not-ready %0d, lines %0d, host reads %0d, doorbells %0d",
               model.answers, hits_seen, not_ready_seen, lines_seen, reads_accepted, doorbells_accepted);

@@ -14,6 +14,7 @@ module wqe_bank (
   input  logic [9:0]   lkup_queue,
   input  logic [15:0]  lkup_index,
   input  logic [5:0]   lkup_set,
+  input  logic         lkup_empty,
 
   output logic         lres_valid,
   output logic         lres_hit,
@@ -191,6 +192,10 @@ module wqe_bank (
     .clk               (clk),
     .rst_n             (reserve_rst_n),
     .bank_id           (bank_id),
+    .lkup_empty        (lkup_empty),
+    .lkup_queue        (lkup_queue),
+    .lkup_index        (lkup_index),
+    .lkup_set          (lkup_set),
     .resv_valid        (resv_valid),
     .resv_queue        (resv_queue),
     .resv_index        (resv_index),

@@ -4,6 +4,11 @@ module wqe_bank_reserve (
   input  logic         rst_n,
   input  logic [1:0]   bank_id,
 
+  input  logic         lkup_empty,
+  input  logic [9:0]   lkup_queue,
+  input  logic [15:0]  lkup_index,
+  input  logic [5:0]   lkup_set,
+
   input  logic         resv_valid,
   input  logic [9:0]   resv_queue,
   input  logic [15:0]  resv_index,
@@ -71,6 +76,11 @@ module wqe_bank_reserve (
   logic [63:0] fill_older;      // or in the one before
   logic [5:0]  fill_period;
   logic [8:0]  hold_idle;
+  logic        empty_valid;     // a consume found the queue enabled with no line fetched
+  logic [9:0]  empty_queue;
+  logic [1:0]  empty_bank;      // bank and set of the consume's line
+  logic [5:0]  empty_set;
+  logic        holder_waits;
 
   logic [3:0]  read_back;       // the way's tag read of the previous cycle is on rd_out
   logic [39:0] victim_queues;   // queue of the line read from each way
@@ -217,9 +227,26 @@ module wqe_bank_reserve (
 
   // SET HOLD
   // The first victim read outside a held set also holds that set for the requesting queue, so the ways
-  // that the flush frees go to it. The hold ends with a grant to the queue in the set or after 512 cycles
-  // without a marked request of it there. Only a marked request shows that the queue's consumer still
-  // waits; its other requests do not keep the hold.
+  // that the flush frees go to it. The hold ends with a grant to the queue in the set, or once 512 cycles
+  // pass without a consume that finds the queue empty with its next line in the held set. The consumes
+  // keep the hold however seldom the issue reaches the queue. A queue that is disabled, whose consumer
+  // stopped asking, or whose index was rewritten to a group elsewhere gives the set up.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      empty_valid <= 1'b0;
+    end else begin
+      empty_valid <= lkup_empty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    empty_queue <= lkup_queue;
+    empty_bank <= wqe_pkg::line_bank(lkup_queue, lkup_index);
+    empty_set <= lkup_set;
+  end
+
+  assign holder_waits = empty_valid && empty_queue == hold_queue && empty_bank == bank_id && empty_set == hold_set;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
@@ -230,7 +257,7 @@ module wqe_bank_reserve (
     end else if (decide_valid && held_own && grant) begin
       hold_valid <= 1'b0;
       hold_idle <= 9'd0;
-    end else if (decide_valid && held_own && req_evict) begin
+    end else if (holder_waits) begin
       hold_idle <= 9'd0;
     end else if (hold_valid && hold_idle == HOLD_IDLE_LIMIT) begin
       hold_valid <= 1'b0;

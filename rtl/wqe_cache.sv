@@ -129,6 +129,7 @@ module wqe_cache
   logic [SET_BITS-1:0]                 lkup_set;
   logic [2:0]                          lkup_count;
   logic                                lkup_counted;
+  logic                                lkup_empty;
   logic [NUM_BANKS-1:0]                lres_valid;
   logic [NUM_BANKS-1:0]                lres_hit;
   logic [NUM_BANKS-1:0]                lres_head;
@@ -429,6 +430,7 @@ module wqe_cache
     .lkup_queue            (lkup_queue),
     .lkup_index            (lkup_index),
     .lkup_set              (lkup_set),
+    .lkup_empty            (lkup_empty),
     .lres_valid            (lres_valid[0]),
     .lres_hit              (lres_hit[0]),
     .lres_head             (lres_head[0]),
@@ -473,6 +475,7 @@ module wqe_cache
     .lkup_queue            (lkup_queue),
     .lkup_index            (lkup_index),
     .lkup_set              (lkup_set),
+    .lkup_empty            (lkup_empty),
     .lres_valid            (lres_valid[1]),
     .lres_hit              (lres_hit[1]),
     .lres_head             (lres_head[1]),
@@ -517,6 +520,7 @@ module wqe_cache
     .lkup_queue            (lkup_queue),
     .lkup_index            (lkup_index),
     .lkup_set              (lkup_set),
+    .lkup_empty            (lkup_empty),
     .lres_valid            (lres_valid[2]),
     .lres_hit              (lres_hit[2]),
     .lres_head             (lres_head[2]),
@@ -561,6 +565,7 @@ module wqe_cache
     .lkup_queue            (lkup_queue),
     .lkup_index            (lkup_index),
     .lkup_set              (lkup_set),
+    .lkup_empty            (lkup_empty),
     .lres_valid            (lres_valid[3]),
     .lres_hit              (lres_hit[3]),
     .lres_head             (lres_head[3]),
@@ -614,6 +619,7 @@ module wqe_cache
     .lkup_set            (lkup_set),
     .lkup_count          (lkup_count),
     .lkup_counted        (lkup_counted),
+    .lkup_empty          (lkup_empty),
     .cmt_valid           (cmt_valid),
     .cmt_queue           (cmt_queue),
     .cmt_repair          (cmt_repair),

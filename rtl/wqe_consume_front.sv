@@ -37,6 +37,7 @@ module wqe_consume_front
   output logic [SET_BITS-1:0]   lkup_set,
   output logic [2:0]            lkup_count,
   output logic                  lkup_counted,
+  output logic                  lkup_empty,
   output logic                  cfg_evt_displaced
 );
 
@@ -155,11 +156,13 @@ module wqe_consume_front
       lkup_valid <= '0;
       lkup_flush <= 1'b0;
       lkup_counted <= 1'b0;
+      lkup_empty <= 1'b0;
       cfg_evt_displaced <= 1'b0;
     end else begin
       lkup_req <= c2_valid;
       lkup_flush <= flush_lookup_taken;
       lkup_counted <= c2_lookup;
+      lkup_empty <= c2_valid && c2_usable && c2_active && c2_fi == c2_ci && !flush_lookup_taken;
       cfg_evt_displaced <= c2_valid && c2_displaced;
       if (flush_lookup_taken) begin
         lkup_valid <= 4'b0001 << flush_bank;

@@ -29,6 +29,7 @@ module wqe_fetch
   output logic [SET_BITS-1:0]          lkup_set,
   output logic [2:0]                   lkup_count,
   output logic                         lkup_counted,
+  output logic                         lkup_empty,
 
   // COMMIT
   input  logic                         cmt_valid,
@@ -353,6 +354,7 @@ module wqe_fetch
     .lkup_set           (lkup_set),
     .lkup_count         (lkup_count),
     .lkup_counted       (lkup_counted),
+    .lkup_empty         (lkup_empty),
     .cfg_evt_displaced  (cfg_evt_displaced)
   );
 

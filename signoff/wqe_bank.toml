@@ -56,9 +56,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
-
-# UNREAD INPUTS
-[[allow]]
-what = "unread_input"
-names = ["bank_id"]
-reason = "tied to the bank number at the top; only the bank's assertions read it, and synthesis drops them"

@@ -1609,8 +1609,8 @@
   // HOLD RELEASE
   // The set hold case again, with the needy queue's consumer asking until the first victim's flush is
   // counted, and the queue disabled then. The hold then stands with no request of its queue, so the
-  // victim's refetch is refused in the set until 512 cycles after the last marked request, and must be
-  // granted after that.
+  // victim's refetch is refused in the set until 512 cycles after a consume last found the queue enabled
+  // and empty, and must be granted after that.
   localparam int HOLD_IDLE = 512;
   localparam int HOLD_IDLE_SLACK = 256;
 

@@ -9,7 +9,7 @@ set band_top [expr {$band_top + 6.0}]
 
 # WEST EDGE
 set_io_pin_constraint -group -order -region left:$band_bottom-$band_top -pin_names [concat \
-  [ports {db_* lkup_flush lkup_queue* lkup_index* lkup_set*}] \
+  [ports {db_* lkup_flush lkup_empty lkup_queue* lkup_index* lkup_set*}] \
   {lkup_valid[0] resv_valid[0] resv_done[0] resv_grant[0] resv_victim[0]} [ports {resv_ways_0* resv_victim_queue_0*}] \
   {lkup_valid[2] resv_valid[2] resv_done[2] resv_grant[2] resv_victim[2]} [ports {resv_ways_2* resv_victim_queue_2*}]]
 
