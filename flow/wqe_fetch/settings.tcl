@@ -35,6 +35,7 @@ set pin_sides {
   lkup_index* left
   lkup_set* left
   lkup_flush left
+  lkup_empty left
   db_* left
   resv_* right
   cons_* right
@@ -61,9 +62,11 @@ set synchronizer_first_stage {*.stage1*}
 # fill, and the detours left setup at -145 ps after routing. At 0.50 that share is 7.6% and setup is met.
 set place_density 0.50
 
-# The lookup outputs leave the consume front at mid-height for the south edge, and the event outputs
-# leave their units for the north edge, so their registers stand at the pins.
-set pin_registers {lkup_req lkup_count* lkup_counted cfg_evt_*}
+# The lookup outputs leave the consume front at mid-height and the tracker answers leave the trackers for
+# the south edge, and the event outputs leave their units for the north edge, so their registers stand at
+# the pins. Placed with its logic, the trk_hit register once sat 146 um from its pin and the tracker
+# answers missed their output budget by up to 22 ps.
+set pin_registers {lkup_req lkup_count* lkup_counted cfg_evt_* trk_hit trk_bank* trk_set* trk_way*}
 
 # CLOCK TREE
 # Margins that place each SRAM's clock between the setup and the hold of its inputs, on the estimate before
