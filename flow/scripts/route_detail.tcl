@@ -47,6 +47,31 @@ if {$lift_case} {
   read_constraints $::env(SDC)
 }
 
+# ROUTER MARKERS
+# The routed repair's rounds route their changes again, and the top's run 51 ended with one short between
+# a changed net and its neighbour. The nets that the markers name lose their wires and are routed again,
+# up to three times.
+set violations [router_violations $results/reports/route_detail.drc_check]
+for {set round 1} {$violations && $round <= 3} {incr round} {
+  set stream [open $results/reports/route_detail.drc_check]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
+  close $stream
+  set taken 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet [string range $name 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+  }
+  if {!$taken} break
+  global_route -allow_congestion
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $results/reports/route_detail.drc -verbose 1
+  set violations [router_violations $results/reports/route_detail.drc_check]
+  puts "route_detail: $taken nets routed again, router violations $violations"
+}
+
 # The database is written before extraction, which drops the router's patches.
 write_db $results/12_route_detail.odb
 
