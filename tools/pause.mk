@@ -26,6 +26,11 @@ endef
 # $(call run_pause_floor,REVISION,PARTITION_NETLISTS,PARTITION_SPEF)
 define run_pause_floor
 @results=$(BUILD)/wqe_cache_$(1); input=12_route_detail.odb; \
+RESULTS=$$results SDC=$(pause_sdc_$(1)) BASE_LABEL="$(pause_label_$(1))" PATCH=$$results/patch/patch.txt \
+  PORT_BASE_OUT=$$results/reports/floor.port_base \
+  NETLISTS="$(pause_base_$(1))/wqe_cache.v $(2)" SPEF="$(pause_base_$(1))/wqe_cache.spef $(3)" \
+  laypnr -exit -no_init -no_splash -threads $(THREADS) -log $$results/floor_base.log \
+  $(PAUSE_FLOW)/floor.tcl > /dev/null || { tail -5 $$results/floor_base.log; exit 1; }; \
 for round in $(PAUSE_FLOOR_ROUNDS); do \
   echo "wqe_cache_$(1): floor round $$round"; \
   LEVEL=wqe_cache RESULTS=$$results INPUT=$$input \
@@ -35,6 +40,7 @@ for round in $(PAUSE_FLOOR_ROUNDS); do \
     openroad -no_splash -no_init -threads $(THREADS) -exit flow/scripts/spef_open.tcl \
     > $$results/floor/spef_$$round.log 2>&1 || { tail -20 $$results/floor/spef_$$round.log; exit 1; }; \
   RESULTS=$$results SDC=$(pause_sdc_$(1)) BASE_LABEL="$(pause_label_$(1))" PATCH=$$results/patch/patch.txt \
+    PORT_BASE=$$results/reports/floor.port_base \
     NETLISTS="$$results/floor/wqe_cache.v $(2)" SPEF="$$results/floor/wqe_cache.spef $(3)" \
     laypnr -exit -no_init -no_splash -threads $(THREADS) -log $$results/floor_steps_$$round.log \
     $(PAUSE_FLOW)/floor.tcl > /dev/null || { tail -5 $$results/floor_steps_$$round.log; exit 1; }; \
