@@ -142,7 +142,12 @@ scripts for both:
   other cell locked, and routes their nets again, at twice the spacing over 30 um. A second and third
   round start from the last one's result and end the stage when they choose nothing. Those chains are
   the base's own: revision B reads 6.4 ps there, and the pause's new nets beside them took A1 from
-  13.9 to 8.6 ps (run 48).
+  13.9 to 8.6 ps (run 48). The rounds also hold each bus's worst port to its base: before the first
+  round the base is timed flat in the same way (``reports/floor.port_base``), and a bus whose worst
+  port reads more than 4 ps of setup under the base's worst port of that bus takes the same steps on
+  that port's path. The ECO's timing on the partitions' views had read no such loss where flat timing
+  read 14.7 ps on A1's scan outputs and 28.1 ps on B1's ``rdreq_ready`` (run 51). A fast buffer steps
+  to the next fast one (BUFx6f to BUFx12f), since on those scan chains a BUFx8 or BUFx10 was slower.
 * ``flow/scripts/final.tcl`` fills the rows and writes the database, DEF and netlist, and ``check.tcl``
   checks the final database against the base.
 

@@ -33,9 +33,13 @@ set lines [split [string trim [read $stream]] \n]
 close $stream
 set applied 0
 set kept_back 0
+set port_cells {}
 foreach line $lines {
   if {$line eq ""} continue
-  lassign $line name from to
+  lassign $line name from to kind
+  if {$kind eq "port"} {
+    dict set port_cells $name 1
+  }
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
     error "floor: $name is not a $from on this database"
@@ -58,7 +62,9 @@ puts "floor: $applied changes applied, $kept_back kept back for hold"
 # A larger drive changes the cell's footprint: the changed cells are legalized with every other cell
 # held, and each net on a cell whose footprint or place changed is routed again, at twice the spacing
 # where its pins span more than eco_spaced_net microns. The chains from the completion FIFO run side by
-# side: on revision B1, six of them routed again at the layers' spacing cost a neighbour 3.1 ps.
+# side: on revision B1, six of them routed again at the layers' spacing cost a neighbour 3.1 ps. The nets
+# of a change for a port's path keep the layers' spacing: the long scan chain nets of A1 and B1 routed
+# again at twice the spacing took 16 to 38 ps from their own or a neighbouring chain.
 set moved {}
 foreach inst [$block getInsts] {
   if {[dict get $places [$inst getName]] ne [floor_place $inst]} {
@@ -89,7 +95,7 @@ if {[dict size $moved]} {
       odb::dbWire_destroy [$net getWire]
       incr rerouted
       set box [$net getTermBBox]
-      if {([$box dx] + [$box dy]) / double($dbu) > $eco_spaced_net} {
+      if {![dict exists $port_cells [$inst getName]] && ([$box dx] + [$box dy]) / double($dbu) > $eco_spaced_net} {
         assign_ndr -ndr eco_pause_spacing -net [$net getName]
         incr spaced
       }

@@ -50,6 +50,10 @@ set eco_restore_limit 200
 # rest covers the fill and the changed cells' nets routed again.
 set floor_setup_target 12
 set floor_change_limit 80
+# A bus whose worst port reads more than floor_port_loss ps of setup under the base's worst port of that bus,
+# on the same flat timing, takes the same steps on that port's path. The interface check allows 5 ps; the
+# last 1 ps covers the fill and the nets routed again.
+set floor_port_loss 4
 
 # GUARDED NETS
 # While the router runs, the base nets on the paths from or to any port with less than eco_guard_slack ps
