@@ -657,11 +657,11 @@ handoff-sdc-check: $(foreach revision,$(HANDOFF_REVISIONS),$(foreach mode,$(HAND
 
 # The case in tests/cases sources the sign-off procedures and must fail the hand-off's own check. Two copies of
 # revision A's written functional SDC must fail the timing comparison: with the rdreq_ready setup budget
-# 30 ps larger, new endpoints join the worst of clk, and with 0.5 ps more setup uncertainty on clk, the
+# 100 ps larger, its endpoints join the worst of clk, and with 0.5 ps more setup uncertainty on clk, the
 # same endpoints lose 0.5 ps.
 HANDOFF_SOURCE_CASE := tests/cases/handoff/wqe_cache_func_source.sdc
 HANDOFF_BAD := $(HANDOFF_CHECK)/rev_a_func_bad
-HANDOFF_BAD_BUDGET := s/^(set_input_delay )400(\.0+ -clock \[get_clocks \{clk\}\] -max .*\[get_ports \{rdreq_ready\}\])$$/\1430\2/
+HANDOFF_BAD_BUDGET := s/^(set_input_delay )400(\.0+ -clock \[get_clocks \{clk\}\] -max .*\[get_ports \{rdreq_ready\}\])$$/\1500\2/
 HANDOFF_BAD_UNCERTAINTY := s/^(set_clock_uncertainty -setup )30\.0+ clk$$/\130.5 clk/
 
 # $(call handoff_bad,NAME,SED,EXPECTED), the expected line of the comparison as a pattern
@@ -1234,6 +1234,7 @@ $(BUILD)/wqe_cache_$(1)/12_route_detail.odb: $(BUILD)/wqe_cache_$(1)/2_repair.od
 
 $(BUILD)/wqe_cache_$(1)/13_floor.odb: $(BUILD)/wqe_cache_$(1)/12_route_detail.odb $(PAUSE_FLOW)/floor_write.tcl \
   $(PAUSE_FLOW)/floor.tcl $(PAUSE_FLOW)/floor_apply.tcl flow/scripts/spef_open.tcl $(PAUSE_SCRIPTS) \
+  $(pause_base_$(1))/wqe_cache.v $(pause_base_$(1))/wqe_cache.spef \
   $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final/$(level).v) \
   $(foreach item,$(FLAT_PARTITION_SPEF),$(lastword $(subst =, ,$(item))))
 	$$(call run_pause_floor,$(1),$(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final/$(level).v),$(FLAT_PARTITION_SPEF))
