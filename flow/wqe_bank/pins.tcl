@@ -5,7 +5,7 @@ set west_inner [expr {$west_inner + 1.0}]
 set east_inner [expr {$east_inner - 1.0}]
 set middle [expr {($west_inner + $east_inner) / 2}]
 # The band ends at the macro rows: beside a macro the core margin of 0.54 um leaves no way to a pin, and the
-# router took the scan ports 170 um round (setup -61 ps). Its 140 pins then take every M4 track of the band
+# router took the scan ports 170 um round (setup -61 ps). Its 141 pins then take every M4 track of the band
 # rather than every second one (129 slots).
 
 # NORTH EDGE

@@ -37,7 +37,8 @@ set strap_offset 1.08
 
 # SCAN
 set scan_chains {clk {0 1 2}}
-set scan_chain_limit 1200
+# The bank's three chains hold 3,619 flops; a fourth chain would change the ports of every partition copy.
+set scan_chain_limit 1250
 set synchronizer_first_stage {*.stage1*}
 
 # PLACEMENT
