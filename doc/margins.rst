@@ -5,9 +5,8 @@ These are the margins that the block leaves on each interface, at the external d
 :doc:`integration`, for the four revisions. They come from flat timing of the routed block, the top with
 every partition's netlist and the parasitics of the sign-off extraction, in functional mode with 5% OCV,
 30 ps of setup and 8 ps of hold uncertainty (``make interface-margins-rev_a``, ``-rev_b``, ``-rev_a1`` and
-``-rev_b1``). The figures come from run 48 (``runs/16_stale_hold.rst``), the layouts of all four revisions
-built again for the set hold rule and the die area; revisions A1 and B1 with the floor stage of run 49
-(``runs/17_setup_floor.rst``) gave the same figures. Port delays count
+``-rev_b1``). The figures come from run 51 (``runs/19_slow_holder.rst``), the layouts of all four
+revisions built again for the set hold rule of VR-14. Port delays count
 from the mean clock arrival at the registers of the whole block: the constraints take the register
 nearest it. Revisions A1 and B1 are counted from the registers that their base's run took, which lie
 within 0.4 ps of their own mean arrivals, so that each difference from the base is a change of the paths
@@ -31,100 +30,100 @@ Revisions A and A1
    * - Doorbell
      - ``db_valid``, ``db_queue``, ``db_pi``
      - 400 ps
-     - 137.6 ps
-     - 18.9 ps
-     - 138.0 ps
-     - 18.6 ps
+     - 148.5 ps
+     - 24.7 ps
+     - 148.8 ps
+     - 24.5 ps
    * - 
      - ``db_ready``
      - 400 ps
-     - 245.6 ps
-     - 78.0 ps
-     - 245.2 ps
-     - 78.2 ps
+     - 281.6 ps
+     - 69.7 ps
+     - 281.1 ps
+     - 69.8 ps
    * - Host read request
      - ``rdreq_valid``, ``rdreq_addr``, ``rdreq_tag``
      - 400 ps
-     - 27.4 ps
-     - 91.6 ps
-     - 27.2 ps
-     - 91.9 ps
+     - 136.8 ps
+     - 110.1 ps
+     - 136.5 ps
+     - 110.0 ps
    * - 
      - ``rdreq_ready``
      - 400 ps
-     - 31.9 ps
-     - 87.7 ps
-     - 34.7 ps
-     - 91.5 ps
+     - 66.3 ps
+     - 31.2 ps
+     - 63.8 ps
+     - 50.6 ps
    * - Completion
      - ``cpl_valid``, ``cpl_tag``, ``cpl_beat``, ``cpl_data``
      - 450 ps
-     - 32.2 ps
-     - 17.4 ps
-     - 31.2 ps
-     - 17.1 ps
+     - 40.5 ps
+     - 19.3 ps
+     - 39.2 ps
+     - 19.3 ps
    * - 
      - ``cpl_credit``
      - 450 ps
-     - 74.2 ps
-     - 133.0 ps
-     - 73.2 ps
-     - 133.5 ps
+     - 165.3 ps
+     - 137.2 ps
+     - 165.1 ps
+     - 137.3 ps
    * - Consume request
      - ``cons_valid``, ``cons_queue``
      - 400 ps
-     - 236.0 ps
-     - 44.3 ps
-     - 236.1 ps
-     - 44.1 ps
+     - 253.0 ps
+     - 18.2 ps
+     - 252.7 ps
+     - 18.5 ps
    * - 
      - ``cons_ready``
      - 400 ps
-     - 189.0 ps
-     - 100.4 ps
-     - 188.7 ps
-     - 100.5 ps
+     - 200.7 ps
+     - 122.8 ps
+     - 201.0 ps
+     - 122.5 ps
    * - Descriptor
      - ``desc_*``
      - 450 ps
-     - 46.5 ps
-     - 22.4 ps
-     - 46.5 ps
-     - 22.4 ps
+     - 33.9 ps
+     - 29.0 ps
+     - 33.9 ps
+     - 29.0 ps
    * - AHB-Lite
      - inputs, on ``hclk``
      - 1.0 ns
-     - 1,079.7 ps
-     - 10.5 ps
-     - 1,079.7 ps
-     - 10.5 ps
+     - 1,006.7 ps
+     - 22.0 ps
+     - 1,006.7 ps
+     - 22.0 ps
    * - 
      - outputs, on ``hclk``
      - 1.0 ns
-     - 1,207.2 ps
-     - 57.8 ps
-     - 1,207.2 ps
-     - 57.8 ps
+     - 1,222.4 ps
+     - 56.7 ps
+     - 1,222.4 ps
+     - 56.7 ps
    * - Scan, functional mode
      - ``scan_in``
      - 400 ps (1.0 ns on ``hclk``)
-     - 39.8 ps
-     - 22.2 ps
-     - 35.2 ps
-     - 22.0 ps
+     - 39.1 ps
+     - 20.7 ps
+     - 37.0 ps
+     - 20.6 ps
    * - 
      - ``scan_out``
      - 400 ps (1.0 ns on ``hclk``)
-     - 19.8 ps
-     - 18.7 ps
-     - 17.4 ps
-     - 18.9 ps
+     - 75.6 ps
+     - 41.9 ps
+     - 72.3 ps
+     - 41.7 ps
    * - Resets
      - ``rst_n``, ``hresetn`` to their first synchronizer stage
      - 1 ns bound
-     - 926.8 ps
+     - 926.2 ps
      - 
-     - 926.8 ps
+     - 926.2 ps
      - 
 
 Revisions B and B1
@@ -144,116 +143,117 @@ Revisions B and B1
    * - Doorbell
      - ``db_valid``, ``db_queue``, ``db_pi``
      - 400 ps
-     - 138.4 ps
-     - 21.3 ps
-     - 138.5 ps
-     - 21.3 ps
+     - 148.2 ps
+     - 22.8 ps
+     - 148.7 ps
+     - 22.3 ps
    * - 
      - ``db_ready``
      - 400 ps
-     - 251.1 ps
-     - 96.0 ps
-     - 251.0 ps
-     - 96.0 ps
+     - 279.0 ps
+     - 64.5 ps
+     - 278.5 ps
+     - 65.0 ps
    * - Host read request
      - ``rdreq_valid``, ``rdreq_addr``, ``rdreq_tag``
      - 550 ps
-     - 51.6 ps
-     - 33.6 ps
-     - 51.5 ps
-     - 33.5 ps
+     - 71.3 ps
+     - 57.2 ps
+     - 71.4 ps
+     - 57.4 ps
    * - 
      - ``rdreq_ready``
      - 400 ps
-     - 56.4 ps
-     - 95.9 ps
-     - 58.2 ps
-     - 102.6 ps
+     - 105.8 ps
+     - 23.8 ps
+     - 102.0 ps
+     - 41.5 ps
    * - Completion
      - ``cpl_valid``, ``cpl_tag``, ``cpl_beat``, ``cpl_data``
      - 550 ps
-     - 56.0 ps
-     - 7.7 ps
-     - 57.5 ps
-     - 7.8 ps
+     - 57.7 ps
+     - 9.1 ps
+     - 56.1 ps
+     - 9.1 ps
    * - 
      - ``cpl_credit``
      - 450 ps
-     - 79.0 ps
-     - 150.7 ps
-     - 78.5 ps
-     - 151.0 ps
+     - 163.6 ps
+     - 113.9 ps
+     - 163.5 ps
+     - 114.1 ps
    * - Consume request
      - ``cons_valid``, ``cons_queue``
      - 400 ps
-     - 235.6 ps
-     - 46.7 ps
-     - 235.5 ps
-     - 46.8 ps
+     - 253.9 ps
+     - 15.2 ps
+     - 253.8 ps
+     - 15.1 ps
    * - 
      - ``cons_ready``
      - 400 ps
-     - 189.3 ps
-     - 92.6 ps
-     - 189.4 ps
-     - 92.4 ps
+     - 197.2 ps
+     - 105.0 ps
+     - 197.2 ps
+     - 105.1 ps
    * - Descriptor
      - ``desc_*``
      - 450 ps
-     - 46.8 ps
-     - 14.6 ps
-     - 47.0 ps
-     - 14.5 ps
+     - 30.4 ps
+     - 21.5 ps
+     - 30.3 ps
+     - 21.8 ps
    * - AHB-Lite
      - inputs, on ``hclk``
      - 1.0 ns
-     - 1,079.7 ps
-     - 10.5 ps
-     - 1,079.7 ps
-     - 10.5 ps
+     - 1,006.7 ps
+     - 22.0 ps
+     - 1,006.7 ps
+     - 22.0 ps
    * - 
      - outputs, on ``hclk``
      - 1.0 ns
-     - 1,207.2 ps
-     - 57.8 ps
-     - 1,207.2 ps
-     - 57.8 ps
+     - 1,222.4 ps
+     - 56.7 ps
+     - 1,222.4 ps
+     - 56.7 ps
    * - Scan, functional mode
      - ``scan_in``
      - 400 ps (1.0 ns on ``hclk``)
-     - 35.7 ps
-     - 23.8 ps
-     - 31.7 ps
-     - 23.9 ps
+     - 38.1 ps
+     - 17.6 ps
+     - 36.0 ps
+     - 17.4 ps
    * - 
      - ``scan_out``
      - 400 ps (1.0 ns on ``hclk``)
-     - 18.7 ps
-     - 17.8 ps
-     - 19.1 ps
-     - 17.7 ps
+     - 68.9 ps
+     - 35.9 ps
+     - 81.3 ps
+     - 36.0 ps
    * - Resets
      - ``rst_n``, ``hresetn`` to their first synchronizer stage
      - 1 ns bound
-     - 927.0 ps
+     - 926.2 ps
      - 
-     - 927.0 ps
+     - 926.2 ps
      - 
 
-Revisions A1 and B1 keep every interface within 5 ps of their bases. The largest loss of each is the
-setup of the scan inputs: A1 keeps 35.2 of revision A's 39.8 ps (4.6 ps lost) and B1 31.7 of revision B's
-35.7 ps (4.0 ps lost). The setup of ``rdreq_ready``, the input that the pause's logic joins, is 2.8 ps (A1)
-and 1.8 ps (B1) above its base's, and its hold grows on both. The ECO holds the wires of the base's port
-paths while it routes, spaces its own longer nets and steps gates of a port's path that it slowed to a
-faster threshold voltage (``eco/README.rst``, ``runs/16_stale_hold.rst``).
+Revisions A1 and B1 keep every interface within 5 ps of their bases. The largest loss of A1 is the setup
+of the scan outputs, 72.3 of revision A's 75.6 ps (3.3 ps lost), and that of B1 the setup of
+``rdreq_ready``, the input that the pause's logic joins, 102.0 of revision B's 105.8 ps (3.8 ps lost).
+The ECO holds the wires of the base's tightest port paths while it routes, spaces its own longer nets,
+steps gates of a port's path that it slowed to a faster threshold voltage, and its floor stage gives
+each bus whose worst port lost more than 4 ps on flat timing faster or larger gates on that path
+(``eco/README.rst``, ``runs/19_slow_holder.rst``).
 
 Revision B's completion inputs and host read outputs carry 100 and 150 ps more external delay than in
 revision A, and its ECO gives them back: the host read outputs have a chain of their own from each
-register to the moved pin, and the completion inputs' paths are sized. The host read outputs keep 33.6 ps
-of hold at FF in revision B, against 91.6 ps in revision A, since the new chains are faster.
+register to the moved pin, and the completion inputs' paths are sized. The host read outputs keep 57.2 ps
+of hold at FF in revision B, against 110.1 ps in revision A, since the new chains are faster.
 
 The hand-off Liberty carries no OCV, so a chip top that times revision A on its views reads input setup
-up to 12.5 ps better and output setup up to 9.5 ps worse than these figures at SS (``make
-chip-top-timing``, :doc:`integration`). The chip top should budget against the lower of the two figures.
+up to 11.6 ps better and output setup up to 5.4 ps worse (23.9 ps on the scan outputs) than these
+figures at SS (``make chip-top-timing``, :doc:`integration`). The chip top should budget against the lower of the two figures.
 
 Scan in shift mode has more than 5 ns on every chain at 100 MHz.
