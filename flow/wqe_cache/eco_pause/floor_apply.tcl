@@ -58,6 +58,17 @@ foreach line $lines {
 }
 puts "floor: $applied changes applied, $kept_back kept back for hold"
 
+# SLEW
+# The ECO's own repair times its taps and new nets on estimated wires, and sign-off read up to 495 ps of
+# slew against the limit of 320 on routed ones (B1, the tap of eco_pause_17). With the test controls
+# switching, the driver of each net over the limit takes the next drive until the net is under the limit
+# less the slew margin, as the top's routed ECO stage does. The clock network is held.
+set held [eco_hold_clock_network]
+set sized [eco_size_slow_drivers [expr {$slew_margin / 100.0}]]
+eco_release $held
+read_constraints $::env(SDC)
+puts "floor: $sized drivers of nets over the slew limit sized up"
+
 # PLACES AND WIRES
 # A larger drive changes the cell's footprint: the changed cells are legalized with every other cell
 # held, and each net on a cell whose footprint or place changed is routed again, at twice the spacing
