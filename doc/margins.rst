@@ -32,7 +32,7 @@ Revisions A and A1
      - 400 ps
      - 148.5 ps
      - 24.7 ps
-     - 148.8 ps
+     - 148.9 ps
      - 24.5 ps
    * - 
      - ``db_ready``
@@ -47,48 +47,48 @@ Revisions A and A1
      - 136.8 ps
      - 110.1 ps
      - 136.5 ps
-     - 110.0 ps
+     - 110.1 ps
    * - 
      - ``rdreq_ready``
      - 400 ps
      - 66.3 ps
      - 31.2 ps
-     - 63.8 ps
-     - 50.6 ps
+     - 62.9 ps
+     - 51.2 ps
    * - Completion
      - ``cpl_valid``, ``cpl_tag``, ``cpl_beat``, ``cpl_data``
      - 450 ps
      - 40.5 ps
      - 19.3 ps
-     - 39.2 ps
-     - 19.3 ps
+     - 39.9 ps
+     - 19.4 ps
    * - 
      - ``cpl_credit``
      - 450 ps
      - 165.3 ps
      - 137.2 ps
-     - 165.1 ps
-     - 137.3 ps
+     - 165.0 ps
+     - 137.2 ps
    * - Consume request
      - ``cons_valid``, ``cons_queue``
      - 400 ps
      - 253.0 ps
      - 18.2 ps
-     - 252.7 ps
-     - 18.5 ps
+     - 252.8 ps
+     - 18.4 ps
    * - 
      - ``cons_ready``
      - 400 ps
      - 200.7 ps
      - 122.8 ps
-     - 201.0 ps
-     - 122.5 ps
+     - 200.8 ps
+     - 122.6 ps
    * - Descriptor
      - ``desc_*``
      - 450 ps
      - 33.9 ps
      - 29.0 ps
-     - 33.9 ps
+     - 33.6 ps
      - 29.0 ps
    * - AHB-Lite
      - inputs, on ``hclk``
@@ -109,14 +109,14 @@ Revisions A and A1
      - 400 ps (1.0 ns on ``hclk``)
      - 39.1 ps
      - 20.7 ps
-     - 37.0 ps
+     - 34.7 ps
      - 20.6 ps
    * - 
      - ``scan_out``
      - 400 ps (1.0 ns on ``hclk``)
      - 75.6 ps
      - 41.9 ps
-     - 72.3 ps
+     - 78.0 ps
      - 41.7 ps
    * - Resets
      - ``rst_n``, ``hresetn`` to their first synchronizer stage
@@ -145,43 +145,43 @@ Revisions B and B1
      - 400 ps
      - 148.2 ps
      - 22.8 ps
-     - 148.7 ps
-     - 22.3 ps
+     - 148.6 ps
+     - 22.4 ps
    * - 
      - ``db_ready``
      - 400 ps
      - 279.0 ps
      - 64.5 ps
      - 278.5 ps
-     - 65.0 ps
+     - 64.9 ps
    * - Host read request
      - ``rdreq_valid``, ``rdreq_addr``, ``rdreq_tag``
      - 550 ps
      - 71.3 ps
      - 57.2 ps
-     - 71.4 ps
-     - 57.4 ps
+     - 72.0 ps
+     - 57.5 ps
    * - 
      - ``rdreq_ready``
      - 400 ps
      - 105.8 ps
      - 23.8 ps
-     - 102.0 ps
+     - 99.7 ps
      - 41.5 ps
    * - Completion
      - ``cpl_valid``, ``cpl_tag``, ``cpl_beat``, ``cpl_data``
      - 550 ps
      - 57.7 ps
      - 9.1 ps
-     - 56.1 ps
+     - 54.7 ps
      - 9.1 ps
    * - 
      - ``cpl_credit``
      - 450 ps
      - 163.6 ps
      - 113.9 ps
-     - 163.5 ps
-     - 114.1 ps
+     - 163.4 ps
+     - 114.2 ps
    * - Consume request
      - ``cons_valid``, ``cons_queue``
      - 400 ps
@@ -194,15 +194,15 @@ Revisions B and B1
      - 400 ps
      - 197.2 ps
      - 105.0 ps
-     - 197.2 ps
+     - 197.1 ps
      - 105.1 ps
    * - Descriptor
      - ``desc_*``
      - 450 ps
      - 30.4 ps
      - 21.5 ps
-     - 30.3 ps
-     - 21.8 ps
+     - 32.0 ps
+     - 21.7 ps
    * - AHB-Lite
      - inputs, on ``hclk``
      - 1.0 ns
@@ -222,15 +222,15 @@ Revisions B and B1
      - 400 ps (1.0 ns on ``hclk``)
      - 38.1 ps
      - 17.6 ps
-     - 36.0 ps
-     - 17.4 ps
+     - 32.5 ps
+     - 17.3 ps
    * - 
      - ``scan_out``
      - 400 ps (1.0 ns on ``hclk``)
      - 68.9 ps
      - 35.9 ps
-     - 81.3 ps
-     - 36.0 ps
+     - 76.6 ps
+     - 36.1 ps
    * - Resets
      - ``rst_n``, ``hresetn`` to their first synchronizer stage
      - 1 ns bound
@@ -239,13 +239,14 @@ Revisions B and B1
      - 926.2 ps
      - 
 
-Revisions A1 and B1 keep every interface within 5 ps of their bases. The largest loss of A1 is the setup
-of the scan outputs, 72.3 of revision A's 75.6 ps (3.3 ps lost), and that of B1 the setup of
-``rdreq_ready``, the input that the pause's logic joins, 102.0 of revision B's 105.8 ps (3.8 ps lost).
-The ECO holds the wires of the base's tightest port paths while it routes, spaces its own longer nets,
-steps gates of a port's path that it slowed to a faster threshold voltage, and its floor stage gives
-each bus whose worst port lost more than 4 ps on flat timing faster or larger gates on that path
-(``eco/README.rst``, ``runs/19_slow_holder.rst``).
+Revision A1 keeps every interface within 5 ps of revision A: the largest loss is the setup of the scan
+inputs, 34.7 of revision A's 39.1 ps (4.4 ps lost). Revision B1 does not: the setup of ``rdreq_ready``,
+the input that the pause's logic joins, keeps 99.7 of revision B's 105.8 ps (6.1 ps lost), and that of the
+scan inputs 32.5 of 38.1 ps (5.6 ps lost), against the bound of 5 ps (``signoff/pending``). The ECO holds
+the wires of the base's tightest port paths while it routes, spaces its own longer nets, steps gates of a
+port's path that it slowed to a faster threshold voltage, and its floor stage gives each bus whose worst
+port lost more than 4 ps on flat timing faster or larger gates on that path; the slew sizing that follows
+in the same stage moved B1's figures past the bound (``eco/README.rst``, ``runs/19_slow_holder.rst``).
 
 Revision B's completion inputs and host read outputs carry 100 and 150 ps more external delay than in
 revision A, and its ECO gives them back: the host read outputs have a chain of their own from each

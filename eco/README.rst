@@ -160,10 +160,9 @@ equal to the patched RTL with the partitions as black boxes.
 Cells, places and paths
 -----------------------
 
-Revision A1 adds 122 cells and B1 122, moves no base cell, and steps 16 (A1) and 22 (B1) gates of the
-ports' setup paths to a faster threshold voltage, which changes no pin (run 48, ``runs/16_stale_hold.rst``):
-56 copied from the synthesis, 48 tap buffers and 18 buffers of the repairs; 13 base gates that drove only
-the replaced logic are removed. ``runs/wqe_cache_rev_a1_eco.png`` and
+Revision A1 adds 147 cells and moves 10, and B1 adds 151 and moves 19; 47 (A1) and 114 (B1) cells take
+a faster threshold voltage or a larger drive, and 13 base gates that drove only the replaced logic are
+removed (run 51, ``runs/19_slow_holder.rst``). ``runs/wqe_cache_rev_a1_eco.png`` and
 ``runs/wqe_cache_rev_b1_eco.png`` (``make pause-pictures``) mark them on each top. The new registers stand
 beside the registers whose leaves they join: ``pause_rd`` beside ``done_rdata[0]`` in the register block
 above the fetch partition, ``rdreq_held`` beside ``rdreq_valid`` near the fetch partition's south edge,
@@ -248,12 +247,10 @@ revision's own constraints (``make pause-paths`` on the layouts of run 48):
      - 95.9 ps
      - 102.2 ps
 
-The port's next state keeps about 76 ps of setup, since the gates ahead of ``rdreq_held`` and
-``fetch_rdreq_ready`` stand beside them. ``rdreq_ready``'s worst setup path, into the address and tag
-registers, is the base's own; the taps, the held port path nets, the spacing of the new nets and the
-threshold voltage steps leave it no slower than on the base. Counted from the base's reference registers,
-as the 5 ps bound is judged (``doc/margins.rst``), no interface of A1 or B1 loses more than 4.6 ps: the
-most is the scan inputs' setup, A1 35.2 of revision A's 39.8 ps and B1 31.7 of revision B's 35.7 ps.
+The table above is that of run 48's layouts; ``make pause-paths`` has not run on run 51's. Counted from
+the base's reference registers, as the 5 ps bound is judged (``doc/margins.rst``), A1 loses at most 4.4
+ps (scan inputs' setup) on run 51's layouts, and B1 6.1 ps on ``rdreq_ready`` and 5.6 ps on the scan
+inputs, over the bound (``signoff/pending``).
 
 Changes to the bench and model
 ------------------------------

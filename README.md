@@ -21,41 +21,33 @@ in [runs/](runs/runs.rst); the routed pictures are `runs/LEVEL_routed.png`.
 
 ## Status
 
-Release 1.2 is commit 1b92c3d: `make signoff` on a clean clone of it, with an empty build folder and
-the release bars, ended in `sign-off: 28 passed, 0 failed` (run 50, [runs/18_release.rst](runs/18_release.rst)),
-with SIGNOFF PASS at every level and on every top revision, every own check passed and
-`signoff/pending` empty. Later commits change only documents and run records. The layouts come from run 48 ([runs/16_stale_hold.rst](runs/16_stale_hold.rst)) and, for
-revisions A1 and B1, run 49 ([runs/17_setup_floor.rst](runs/17_setup_floor.rst)). A bank's set hold now
-lasts only while its queue's marked requests show that its consumer waits (row VR-13 of
-[doc/design_review.rst](doc/design_review.rst)), so the bank was built again at a core margin of two rows,
-every top revision on it, revision B's ECO on the new revision A and the pause ECO on the new A and B. The
-pause ECO then gained a floor stage that holds the flat setup of A1 and B1 to their own floor. Each level
-was signed off once with `--record` on the work build (A1 and B1 in run 49, the others in run 48), and the
-project's own checks ran on the same layouts; run 50 rebuilt every final DEF byte for byte. Release 1.1
-was commit 350671f (run 46, [runs/14_release.rst](runs/14_release.rst),
-`sign-off: 28 passed, 0 failed`), and release 1.0 commit 33efa97 (run 38).
+Release 1.2 is commit 1b92c3d (run 50, [runs/18_release.rst](runs/18_release.rst), `sign-off: 28 passed,
+0 failed`). Main has moved on from it: a bank's set hold now stands while its queue's consumer finds the
+queue empty with its next line in the held set, however seldom the issue reaches the queue (rows VR-14 to
+VR-16 of [doc/design_review.rst](doc/design_review.rst)). That change added the port `lkup_empty` to both
+partitions, so every level, revision B's ECO and the pause ECO of A1 and B1 were built again (run 51,
+[runs/19_slow_holder.rst](runs/19_slow_holder.rst)), and each level was signed off once with `--record`
+on that work build. No clean clone of main has run `make signoff` yet, so main is not released, and it is
+not signed off: `signoff/pending` holds two rows.
 
-- Every level and every top revision ends in SIGNOFF PASS
+- The bank, the fetch partition, revision A and revision B end in SIGNOFF PASS
   ([runs/signoff_wqe_bank.txt](runs/signoff_wqe_bank.txt),
   [runs/signoff_wqe_fetch.txt](runs/signoff_wqe_fetch.txt),
   [runs/signoff_wqe_cache.txt](runs/signoff_wqe_cache.txt),
-  [runs/signoff_wqe_cache_rev_b.txt](runs/signoff_wqe_cache_rev_b.txt),
-  [runs/signoff_wqe_cache_rev_a1.txt](runs/signoff_wqe_cache_rev_a1.txt),
-  [runs/signoff_wqe_cache_rev_b1.txt](runs/signoff_wqe_cache_rev_b1.txt)); those runs wrote the records of
-  `runs/signoff.csv`, and run 50 repeated them with the release bars. The die is 301.266 x 391.770 um, 118,027 um2, under the locked 118,400. Revisions
-  B, A1 and B1 keep their frozen clock tree, pins and outline, and their ECO sizes are within their goals
-  (revision B 411 of 1,500 added or moved, A1 and B1 122 of 300 each).
+  [runs/signoff_wqe_cache_rev_b.txt](runs/signoff_wqe_cache_rev_b.txt)). Revision A1 passes every check
+  but one pin 8 ps over the slew limit ([runs/signoff_wqe_cache_rev_a1.txt](runs/signoff_wqe_cache_rev_a1.txt)),
+  and revision B1 ends in SIGNOFF PASS ([runs/signoff_wqe_cache_rev_b1.txt](runs/signoff_wqe_cache_rev_b1.txt)).
+  Those runs wrote the records of `runs/signoff.csv`. The die is 301.374 x 391.770 um, 118,069 um2, under
+  the locked 118,400. Revisions B, A1 and B1 keep their frozen clock tree, pins and outline, and their ECO
+  sizes are within their goals.
 - The ECO netlists of revisions B, A1 and B1 are proved equal to their RTL, and the bench passes on the
   patched copy with the pause runs ([eco/README.rst](eco/README.rst)).
-- The project's own checks pass for all four revisions: flat timing and `clk` skew across the hierarchy,
-  the scan shift through every chain, the four-state runs, the floorplan check, revision B's pin
-  locations and instance counts, the interface margins (no interface of A1 or B1 loses more than 4.6 ps
-  of its base's margin), the flat setup floor of 10 ps of A1 and B1 (+12.5 and +12.1 ps), the hand-off
-  with its checks and the chip-top timing on the hand-off views. `signoff/pending` is empty.
-- The design is signed off: run 50 applied the release bars to every level and top revision, with
-  every record in range.
-- `make handoff` built the four revisions' hand-off; the LEF abstracts of A1 and B1 equal those of A and
-  B.
+- The project's own checks pass for revisions A, B and A1: flat timing and `clk` skew across the
+  hierarchy, the scan shift through every chain, the four-state runs, the floorplan check, revision B's
+  pin locations and instance counts, the interface margins, the flat setup floor of 10 ps of A1 (+12.6 ps),
+  the hand-off with its checks and the chip-top timing on the hand-off views. Revision B1 passes them all
+  but the interface bound of 5 ps: `rdreq_ready` keeps 6.1 ps and the scan inputs 5.6 ps less setup than
+  on revision B.
 
 Open:
 
@@ -65,10 +57,11 @@ Open:
   which serves a chip top that reads the block's netlist; one that reads the Liberty uses the `.clocks`
   files instead.
 - The listed mutant survivors of the partitions have no test that reaches them from the top's ports
-  ([runs/07_mutants.rst](runs/07_mutants.rst)). The top's survivor 100, the set hold renewed by any marked
-  request, lay in `u_bank0`, where `stale_hold` did not run; its case now runs in bank 0 too, and the mutant
-  run of `make ci` on a clean clone of c210b42 and every top revision's sign-off in run 50 catch it (29 of
-  30, 19 of 20), leaving survivors 30 and 97 ([runs/16_stale_hold.rst](runs/16_stale_hold.rst)).
+  ([runs/07_mutants.rst](runs/07_mutants.rst)); the top's runs leave survivors 30 and 97.
+- A consumer that asks for a waiting queue less often than once in 512 cycles counts as one that stopped,
+  so its set hold still lapses (row VR-16 of [doc/design_review.rst](doc/design_review.rst)).
+- The bank's three scan chains hold 1,206 and 1,207 flops, over the 1,200 planned for every chain; the
+  bank's limit is 1,250, since a fourth chain would change every bank's ports.
 
 Timing views of the SRAMs are typical only, so every path through an SRAM is an estimate, and the LVS
 of the kit traces metal to pins without extracting devices. Sign-off's own notes list these and the
@@ -76,43 +69,42 @@ other estimates in each report.
 
 ## Targets and measured figures
 
-The figures come from run 48 ([runs/16_stale_hold.rst](runs/16_stale_hold.rst)) and, where a cell says so,
-run 49 ([runs/17_setup_floor.rst](runs/17_setup_floor.rst)): the sign-off run of each level, the project's
-own checks and the bench. Release 1.2 (run 50, [runs/18_release.rst](runs/18_release.rst)) gave the same
-figures from a clean clone. Release 1.1's figures are in [runs/14_release.rst](runs/14_release.rst).
+The figures come from run 51 ([runs/19_slow_holder.rst](runs/19_slow_holder.rst)): the sign-off run of
+each level, the project's own checks and the bench. No clean clone has repeated them yet.
+Release 1.2's figures are in [runs/18_release.rst](runs/18_release.rst).
 
 | Target | Specification | Revision A | Revision B | Revisions A1 / B1 | Source |
 |---|---|---|---| --- |---|
-| Core clock, routed and extracted, 5% OCV | 1.0 GHz, no negative slack at SS, TT, FF in both modes | bank +20.1 ps setup, +5.4 ps hold; fetch +9.1 ps, +10.8 ps; top +12.8 ps, +10.6 ps | top +4.4 ps, +4.1 ps (partitions as A) | A1 +10.9 ps setup, +10.6 ps hold; B1 +9.6 ps, +3.1 ps (partitions as A; run 49) | sign-off of each level |
-| Flat timing across the hierarchy | no negative slack in func and shift at SS and FF; A1 and B1 at least 10 ps of setup at SS (own floor) | +13.9 ps setup at SS, +10.1 ps hold at FF; shift +5,143 ps, +10.1 ps | +6.4 ps, +7.7 ps; shift +5,145 ps, +7.7 ps | A1 +12.5 ps, +10.1 ps; B1 +12.1 ps, +7.0 ps (run 49) | `make flat-timing`, `flat-timing-rev_b`, `flat-timing-rev_a1` |
-| Clock skew of `clk` across the hierarchy | at most 100 ps | 67.3 ps at SS, 48.9 ps at FF | 67.9 ps, 49.2 ps | A1 67.7 ps, 49.3 ps; B1 68.1 ps, 49.3 ps (run 49) | flat timing |
-| I/O budgets | 400, 400, 450, 400, 450 ps and 1.0 ns; revision B 550 ps on completion inputs and host read outputs | every interface met, worst +19.8 ps setup (scan outputs) and +10.5 ps hold (AHB inputs) | completion inputs +56.0 ps, host read outputs +51.6 ps at 550 ps; worst hold +7.7 ps | every interface met and within 5 ps of its base's margin: at most 4.6 ps lost (A1) and 4.0 ps (B1), both on the scan inputs' setup | [doc/margins.rst](doc/margins.rst) |
-| Host read pins (revision B) | southern quarter of the west edge, every other pin unchanged | 181.4 to 187.0 um | 81.0 to 86.7 um (quarter ends at 98.6 um), order kept, 0 other pins changed | A1 as A, B1 as B | `make check-targets-rev_b` |
-| ECO size | revision B at most 1,500 added or moved, none in a bank, no clock cell changed; revisions A1 and B1 at most 300 each | | 293 added, 118 moved (411); 649 resized, 364 removed; 0 clock cells, 0 partition cells | A1 122 added, 0 moved (122 of 300); B1 122 and 0 (122); 18 and 28 resized (threshold voltage, and one larger drive on B1), 13 removed; 0 clock cells, 2 new registers on existing leaves (run 49) | sign-off frozen and goals, `check-targets-rev_b` |
+| Core clock, routed and extracted, 5% OCV | 1.0 GHz, no negative slack at SS, TT, FF in both modes | bank +34.4 ps setup, +9.9 ps hold; fetch +12.9 ps, +10.9 ps; top +19.7 ps, +12.8 ps | top +16.9 ps, +9.3 ps (partitions as A) | A1 +10.0 ps setup, +12.7 ps hold, one pin 8 ps over the slew limit; B1 +12.1 ps, +9.6 ps (partitions as A) | sign-off of each level |
+| Flat timing across the hierarchy | no negative slack in func and shift at SS and FF; A1 and B1 at least 10 ps of setup at SS (own floor) | +12.7 ps setup at SS, +10.0 ps hold at FF; shift +5,212 ps, +10.0 ps | +12.7 ps, +9.1 ps; shift +5,209 ps, +9.1 ps | A1 +12.6 ps, +10.0 ps; B1 +12.7 ps, +9.7 ps | `make flat-timing`, `flat-timing-rev_b`, `flat-timing-rev_a1` |
+| Clock skew of `clk` across the hierarchy | at most 100 ps | 55.8 ps at SS, 51.7 ps at FF | 56.5 ps, 51.8 ps | A1 56.3 ps, 52.1 ps; B1 57.2 ps, 52.1 ps | flat timing |
+| I/O budgets | 400, 400, 450, 400, 450 ps and 1.0 ns; revision B 550 ps on completion inputs and host read outputs | every interface met, worst +33.9 ps setup (descriptor outputs) and +18.2 ps hold (consume inputs) | completion inputs +57.7 ps, host read outputs +71.3 ps at 550 ps; worst hold +9.1 ps | every interface met; A1 within 5 ps of revision A on every interface (at most 4.4 ps lost, scan inputs); B1 **not met**: `rdreq_ready` 6.1 ps and the scan inputs 5.6 ps under revision B, against 5 ps | [doc/margins.rst](doc/margins.rst) |
+| Host read pins (revision B) | southern quarter of the west edge, every other pin unchanged | 181.4 to 187.0 um | 80.4 to 86.1 um (quarter ends at 97.9 um), order kept, 0 other pins changed | A1 as A, B1 as B | `make check-targets-rev_b` |
+| ECO size | revision B at most 1,500 added or moved, none in a bank, no clock cell changed; revisions A1 and B1 at most 300 each | | 277 added, 83 moved (360); 560 resized, 252 removed; 0 clock cells, 0 partition cells | A1 147 added, 10 moved (157 of 300); B1 151 and 19 (170); 47 and 114 resized, 13 removed; 0 clock cells, 2 new registers on existing leaves | sign-off frozen and goals, `check-targets-rev_b` |
 | Fixed consume latency | at most 8 cycles | 7 on every request of every run | same RTL | 7 on every request | bench `consume_latency_max` |
 | Descriptor fetch, full groups | 13.0 bytes per cycle (13.6 GB/s planned), as reads taken x 256 B over at least 20,000 cycles of steady load, with the first beat of each read at the pins 600 cycles after the DMA engine takes it and the other three in the next cycles | 13.10 bytes per cycle (13.15 in four states) | same RTL | 13.10 bytes per cycle | bench `test=workload` ([doc/plan.rst](doc/plan.rst), Fetch throughput) |
 | Hits on resident lines | 0.99 lines per cycle | 1.00 | same RTL | 1.00 | bench `test=workload` |
 | One line per doorbell | reported beside the full-group figure | 6.14 bytes per cycle | same RTL | 6.14 bytes per cycle | bench `test=one_line` |
-| Utilization at final | bank 52%, fetch 54% (within 2 points) | bank 53.3%, fetch 54.0% | partitions as A | partitions as A | sign-off placement, `check_targets.py` |
-| Outline | about 1.3 times as tall as wide; die at most 118,400 um2 | 301.266 x 391.770 um, 1.30, 118,027 um2 | unchanged (frozen) | unchanged (frozen) | sign-off goals, `check_targets.py aspect` |
+| Utilization at final | bank 52%, fetch 54% (within 2 points) | bank 53.5%, fetch 54.2% | partitions as A | partitions as A | sign-off placement, `check_targets.py` |
+| Outline | about 1.3 times as tall as wide; die at most 118,400 um2 | 301.374 x 391.770 um, 1.30, 118,069 um2 | unchanged (frozen) | unchanged (frozen) | sign-off goals, `check_targets.py aspect` |
 | Channels between partitions | at most 12 um | 11.970 to 11.988 um | same | same | `check_targets.py channels` |
-| SLVT share of cells | at most 32% | top 9.7%, bank 12.6%, fetch 7.3%, 10.1% over the hierarchy | top 10.1%, 10.2% over the hierarchy | A1 9.8%, B1 10.3%; 10.1% and 10.2% over the hierarchy | `check_targets.py slvt` |
-| Static IR drop | 3% per rail, 1.5% top and 1.5% each partition | top 1.18%, sign-off `ir` passes on each level | top 1.18% | sign-off `ir` passes on both | sign-off `ir` |
-| Coverage | 90% of lines and branches | 99.4% lines (1,617 of 1,627), 99.1% branches (634 of 640) | same | 99.4% lines (1,623 of 1,633), 99.1% branches (638 of 644) | sign-off `coverage` of the top |
-| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 19 of 20; bank 27 of 30, 15 of 20; fetch 26 of 30, 16 of 20 (run 50) | top 29 of 30, 19 of 20 | top 29 of 30, 19 of 20 | sign-off `mutants` |
+| SLVT share of cells | at most 32% | top 6.7%, bank 14.2%, fetch 7.7%, 10.2% over the hierarchy | top 7.1%, 10.3% over the hierarchy | A1 7.0%, B1 7.5%; 10.3% and 10.4% over the hierarchy | `check_targets.py slvt` |
+| Static IR drop | 3% per rail, 1.5% top and 1.5% each partition | top 1.21%, sign-off `ir` passes on each level | top 1.21% | sign-off `ir` passes on both | sign-off `ir` |
+| Coverage | 90% of lines and branches | 99.4% lines (1,628 of 1,638), 99.1% branches (636 of 642) | same | 99.4% lines (1,634 of 1,644), 99.1% branches (640 of 646) | sign-off `coverage` of the top |
+| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 19 of 20; bank 27 of 30, 15 of 20; fetch 26 of 30, 16 of 20 | top 29 of 30, 19 of 20 | top 29 of 30, 19 of 20 | sign-off `mutants` |
 | Trackers | 24 to 48 | 32 | same | 32 | `rtl/wqe_fetch.sv` |
 
 ## Sizes
 
 The requirement estimates about 106,000 cells: 19,000 for each bank, 18,000 for the fetch partition and
-12,000 for the top. Synthesis gives 13,540 for a bank, 47,380 for the fetch partition and 12,013 for the
-top, 113,553 over the hierarchy, 7.1% above the estimate. The fetch partition is 2.6 times its estimate,
+12,000 for the top. Synthesis gives 13,601 for a bank, 47,611 for the fetch partition and 12,009 for the
+top, 114,024 over the hierarchy, 7.6% above the estimate. The fetch partition is 2.6 times its estimate,
 because its three 1,024-bit queue flag arrays and its 16-entry pointer cache of full rows take about
 32,000 cells, which its estimate left out; its corrected estimate is its synthesized count. The locked
 planned counts in `signoff/*.limits.toml` (38,000, 36,000 and 24,000) are the size check's ceilings,
-set at twice each estimate, and every level passes the size check (the fetch partition's 47,380 against
-1.5 x 36,000). Placed and routed, without taps and fill, the levels hold 16,580 cells a bank, 55,450 in
-the fetch partition and 41,856 in the top, about 164,000 over the hierarchy (run 48): scan, clock trees
+set at twice each estimate, and every level passes the size check (the fetch partition's 47,611 against
+1.5 x 36,000). Placed and routed, without taps and fill, the levels hold 17,063 cells a bank, 56,222 in
+the fetch partition and 36,307 in the top, about 161,000 over the hierarchy (run 51): scan, clock trees
 and repair buffers, and at the top the buffers of the 512-bit buses that cross the die.
 [doc/plan.rst](doc/plan.rst) carries the corrected sizes.
 
