@@ -45,8 +45,10 @@ module wqe_bank_reserve (
   input  logic [111:0] tag_rdata
 );
 
-  localparam logic [2:0] TAG_WAIT_LIMIT = 3'd4;
-  localparam logic [8:0] HOLD_IDLE_LIMIT = 9'd511;
+  localparam logic [2:0]  TAG_WAIT_LIMIT = 3'd4;
+  localparam logic [2:0]  HOLD_DENY_LIMIT = 3'd7;
+  localparam logic [5:0]  WATCH_LIMIT = 6'd63;
+  localparam logic [10:0] OTHERS_LIMIT = 11'd2047;
 
   logic        req_valid;
   logic [9:0]  req_queue;
@@ -75,12 +77,22 @@ module wqe_bank_reserve (
   logic [63:0] fill_recent;     // a line of the set filled in this period of 64 cycles
   logic [63:0] fill_older;      // or in the one before
   logic [5:0]  fill_period;
-  logic [8:0]  hold_idle;
+  logic [2:0]  hold_denies;     // denies of the holder in the set since its last victim read
+  logic        watch_valid;     // first other queue to request since the holder was last seen
+  logic [9:0]  watch_queue;
+  logic [5:0]  watch_count;
+  logic [10:0] others_count;    // requests of other queues since the holder was last seen
   logic        empty_valid;     // a consume found the queue enabled with no line fetched
   logic [9:0]  empty_queue;
   logic [1:0]  empty_bank;      // bank and set of the consume's line
   logic [5:0]  empty_set;
   logic        holder_waits;
+  logic        holder_here;
+  logic        holder_moved;
+  logic        holder_seen;
+  logic        other_request;
+  logic        watch_hit;
+  logic        hold_lapsed;
 
   logic [3:0]  read_back;       // the way's tag read of the previous cycle is on rd_out
   logic [39:0] victim_queues;   // queue of the line read from each way
@@ -198,12 +210,12 @@ module wqe_bank_reserve (
   end
 
   // VICTIM
-  // Only a request marked by the fetch partition may name a victim, and only when the bank can hold the
-  // set for it. Its deny reads the tags of every filled way of the set and names the oldest line of
-  // another queue. A set in which a line filled in the last 64 to 128 cycles names none, which gives the
-  // line's consumer time to take it.
-  assign victim_read = decide_valid && !grant && req_evict && (!hold_valid || held_own) && |set_filled
-                       && !fill_recent[req_set] && !fill_older[req_set];
+  // A request marked by the fetch partition may name a victim when the bank holds no set, and so may
+  // every eighth deny of the holder in its held set, marked or not. The deny reads the tags of every
+  // filled way of the set and names the oldest line of another queue. A set in which a line filled in
+  // the last 64 to 128 cycles names none, which gives the line's consumer time to take it.
+  assign victim_read = decide_valid && !grant && |set_filled && !fill_recent[req_set] && !fill_older[req_set]
+                       && ((req_evict && !hold_valid) || (held_own && (req_evict || hold_denies == HOLD_DENY_LIMIT)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -226,11 +238,15 @@ module wqe_bank_reserve (
   end
 
   // SET HOLD
-  // The first victim read outside a held set also holds that set for the requesting queue, so the ways
-  // that the flush frees go to it. The hold ends with a grant to the queue in the set, or once 512 cycles
-  // pass without a consume that finds the queue empty with its next line in the held set. The consumes
-  // keep the hold however seldom the issue reaches the queue. A queue that is disabled, whose consumer
-  // stopped asking, or whose index was rewritten to a group elsewhere gives the set up.
+  // The first victim read outside a held set holds that set for the requesting queue, so the ways that
+  // the flush frees go to it. The holder's own requests then name the further victims, so one consume
+  // that found it waiting carries the hold to its grant. The hold ends with that grant, or at once when
+  // the holder turns up elsewhere (a request for another set of the bank, or a consume that finds it
+  // empty with its next line outside the held set). A holder that was disabled or moved without a
+  // consume gives the set up once the bank has taken 64 requests of one other queue, or 2,048 of other
+  // queues, with no request of the holder in the set and no consume of it waiting there. Between two
+  // picks of a ready queue the round robin picks another queue at most 36 times and all others together
+  // at most 1,027 times, so a holder whose picks reach the bank keeps the set.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       empty_valid <= 1'b0;
@@ -245,24 +261,25 @@ module wqe_bank_reserve (
     empty_set <= lkup_set;
   end
 
-  assign holder_waits = empty_valid && empty_queue == hold_queue && empty_bank == bank_id && empty_set == hold_set;
+  assign holder_waits = hold_valid && empty_valid && empty_queue == hold_queue && empty_bank == bank_id
+                        && empty_set == hold_set;
+  assign holder_here = decide_valid && held_own;
+  assign holder_moved = hold_valid && ((decide_valid && req_queue == hold_queue && req_set != hold_set)
+                        || (empty_valid && empty_queue == hold_queue && !(empty_bank == bank_id && empty_set == hold_set)));
+  assign holder_seen = holder_here || holder_waits;
+  assign other_request = decide_valid && hold_valid && req_queue != hold_queue;
+  assign watch_hit = watch_valid && req_queue == watch_queue;
+  assign hold_lapsed = other_request && (others_count == OTHERS_LIMIT || (watch_hit && watch_count == WATCH_LIMIT));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
-      hold_idle <= 9'd0;
     end else if (victim_read && !hold_valid) begin
       hold_valid <= 1'b1;
-      hold_idle <= 9'd0;
-    end else if (decide_valid && held_own && grant) begin
+    end else if (holder_here && grant) begin
       hold_valid <= 1'b0;
-      hold_idle <= 9'd0;
-    end else if (holder_waits) begin
-      hold_idle <= 9'd0;
-    end else if (hold_valid && hold_idle == HOLD_IDLE_LIMIT) begin
+    end else if (holder_moved || hold_lapsed) begin
       hold_valid <= 1'b0;
-    end else if (hold_valid) begin
-      hold_idle <= hold_idle + 9'd1;
     end
   end
 
@@ -270,6 +287,38 @@ module wqe_bank_reserve (
     if (victim_read && !hold_valid) begin
       hold_set <= req_set;
       hold_queue <= req_queue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (victim_read) begin
+      hold_denies <= 3'd0;
+    end else if (holder_here && !grant && hold_denies != HOLD_DENY_LIMIT) begin
+      hold_denies <= hold_denies + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      watch_valid <= 1'b0;
+      others_count <= 11'd0;
+    end else if ((victim_read && !hold_valid) || holder_seen) begin
+      watch_valid <= 1'b0;
+      others_count <= 11'd0;
+    end else if (other_request) begin
+      others_count <= others_count + 11'd1;
+      if (!watch_valid) begin
+        watch_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (other_request && !watch_valid) begin
+      watch_queue <= req_queue;
+      watch_count <= 6'd1;
+    end else if (other_request && watch_hit) begin
+      watch_count <= watch_count + 6'd1;
     end
   end
 

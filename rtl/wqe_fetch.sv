@@ -177,6 +177,7 @@ module wqe_fetch
   logic                   issue_eval_valid;
   logic                   deny_valid;
   logic                   deny_restart;
+  logic                   deny_wanted;
   logic                   issue_hold_valid;
   logic [3:0]             issue_hold_entry;
   logic                   issue_busy;
@@ -286,6 +287,7 @@ module wqe_fetch
     .issue_eval_entry       (issue_hold_entry),
     .deny_valid             (deny_valid),
     .deny_restart           (deny_restart),
+    .deny_wanted            (deny_wanted),
     .deny_entry             (issue_hold_entry),
     .issue_hold_valid       (issue_hold_valid),
     .issue_hold_entry       (issue_hold_entry),
@@ -414,6 +416,7 @@ module wqe_fetch
     .issue_eval_valid    (issue_eval_valid),
     .deny_valid          (deny_valid),
     .deny_restart        (deny_restart),
+    .deny_wanted         (deny_wanted),
     .hold_valid          (issue_hold_valid),
     .hold_entry          (issue_hold_entry),
     .free_valid          (free_valid),

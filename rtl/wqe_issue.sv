@@ -35,6 +35,7 @@ module wqe_issue
   output logic                   issue_eval_valid,
   output logic                   deny_valid,
   output logic                   deny_restart,
+  output logic                   deny_wanted,
   output logic                   hold_valid,
   output logic [3:0]             hold_entry,
 
@@ -295,6 +296,7 @@ module wqe_issue
   assign issue_eval_valid = abort || (state == RESERVE && done && !granted);
   assign deny_valid = state == RESERVE && done && !granted;
   assign deny_restart = resv_evict;
+  assign deny_wanted = wanted;
 
   // REQUEST DATA
   always_ff @(posedge clk) begin

@@ -80,6 +80,7 @@ module wqe_ptr_table
   // DENY COUNT
   input  logic                    deny_valid,
   input  logic                    deny_restart,
+  input  logic                    deny_wanted,    // the denied request read WANTED set
   input  logic [3:0]              deny_entry,
 
   // HOLDS
@@ -591,7 +592,7 @@ module wqe_ptr_table
     assign entry_changed[e] = write_pi || write_index || write_commit || write_grant || write_flush_end
                               || write_base_low || write_base_high || write_credit || clear_error || write_error;
     assign denies_next = deny_restart ? 3'd0 : denies_q + {2'd0, denies_q != 3'd7};
-    assign entry_marked[e] = set_wanted || (write_deny && (wanted_q || denies_next != denies_q));
+    assign entry_marked[e] = set_wanted || (write_deny && ((deny_wanted && wanted_q) || denies_next != denies_q));
 
     // POINTER FIELDS
     wqe_clock_gate u_pointer_gate (
@@ -663,15 +664,15 @@ module wqe_ptr_table
     end
 
     // WANTED AND DENY COUNT
-    // A grant, the end of a flush and a write of the indices clear both. A deny clears WANTED, so only a
-    // consume since the last deny marks the next request. The count stays at 7 until a deny of a request
-    // that could name a victim starts it again.
+    // A grant, the end of a flush and a write of the indices clear both. A deny clears WANTED only if its
+    // request read it set, so a consume since that row read still marks the next request. The count
+    // stays at 7 until a deny of a request that could name a victim starts it again.
     always_ff @(posedge clk) begin
       if (write_index || write_grant || write_flush_end) begin
         wanted_q <= 1'b0;
       end else if (set_wanted) begin
         wanted_q <= 1'b1;
-      end else if (write_deny) begin
+      end else if (write_deny && deny_wanted) begin
         wanted_q <= 1'b0;
       end else if (fill) begin
         wanted_q <= fill_row[ROW_WANTED_BIT];
