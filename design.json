@@ -82,7 +82,7 @@
       "+test=full,bank_corners",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=slow_holder,starve,split_denies,larger_than_cache,shared_set,stale_hold"
+      "+test=rare_consumer,slow_holder,starve,split_denies,larger_than_cache,shared_set,stale_hold"
     ]
   },
   "spec": "doc/plan.rst",

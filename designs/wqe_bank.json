@@ -71,7 +71,7 @@
       "+test=full,bank_corners",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=slow_holder,starve"
+      "+test=rare_consumer,slow_holder,starve"
     ]
   },
   "spec": "doc/plan.rst",

@@ -142,10 +142,10 @@ module wqe_tb;
   int cycle = 0;
   int errors = 0;
   string test_name = "workload";
-  localparam string TEST_NAMES[21] = '{"workload", "one_line", "stream", "credit", "wrap", "rotate", "cancel", "reconfig",
+  localparam string TEST_NAMES[22] = '{"workload", "one_line", "stream", "credit", "wrap", "rotate", "cancel", "reconfig",
                                        "core_reset", "ahb", "full", "random", "starve", "bank_corners",
                                        "fetch_corners", "ack_reset", "split_denies", "larger_than_cache",
-                                       "shared_set", "stale_hold", "slow_holder"};
+                                       "shared_set", "stale_hold", "slow_holder", "rare_consumer"};
   int seed = 1;
   bit checking = 0;                       // outputs are judged once a reset has acted
   int rst_low_cycles = 0;
@@ -1410,6 +1410,13 @@ module wqe_tb;
     while (test_now != "slow_holder") @(posedge clk);
     seed_process(0);
     test_slow_holder();
+    test_now = "";
+  end
+
+  initial begin
+    while (test_now != "rare_consumer") @(posedge clk);
+    seed_process(0);
+    test_rare_consumer();
     test_now = "";
   end
 

@@ -2,8 +2,9 @@
   localparam int VICTIM_WAIT = 2000;
 
   // VICTIM RULE
-  // A victim is named only for a queue whose consumer asked for a line since its last deny while it had
-  // none fetched, at the eighth of its denies in a row, and never the requester itself.
+  // A first victim is named only for a queue whose consumer asked for a line since its last deny while it
+  // had none fetched, at the eighth of its denies in a row, and never the requester itself. That victim
+  // holds the set for the queue, whose every eighth deny there names the next one without a further ask.
   //
   // An issue takes about 12 cycles from the pick to the bank's answer. With at most four ready queues
   // taking turns, eight denies of one queue take 8 * 4 * ISSUE_CYCLES, and the flush of a victim's four
@@ -617,12 +618,13 @@
   // until its marked deny flushes queue 1010 and the bank holds set 18 for it; it still lacks two ways.
   // From then on only queue 277 is asked for, in every cycle, with four lines posted in set 2. Queue 34
   // stays ready, so its reservations go on, but its consumer no longer asks, and the hold must end. Queue 277 must then
-  // name queue 900, have its host read within STALE_BOUND cycles of its doorbell (the hold's 512 idle cycles
-  // and one victim round) and be delivered. The same case then runs in sets 18 and 2 of bank 0 with queues
-  // of no earlier case, since each bank holds its sets apart. It runs a third time in bank 2, where the
-  // holder is disabled after its victim's flush and enabled again at a new index whose group lies in set 5
-  // of bank 3. Its consumer goes on asking, in turn with the waiter's, and finds it empty, but none of
-  // those consumes concerns the held set, so the hold must end all the same.
+  // name queue 900, have its host read within STALE_BOUND cycles of its doorbell (512 cycles for the
+  // holder's last victim and one victim round of the waiter) and be delivered. The same case then
+  // runs in sets 18 and 2 of bank 0 with queues of no earlier case, since each bank holds its sets apart.
+  // It runs a third time in bank 2, where the holder is disabled after its victim's flush and enabled
+  // again at a new index whose group lies in set 5 of bank 3. Its consumer goes on asking, in turn with
+  // the waiter's, and finds it empty, but none of those consumes concerns the held set, so the hold must
+  // end all the same.
   localparam int STALE_FLUSH_BOUND = 1000;
   localparam int STALE_BOUND = 512 + VICTIM_ROUND;
 
@@ -759,7 +761,7 @@
   // four, and none of them is consumed. Seven queues then post four lines each in set 49 of bank 2 and are
   // not asked for, so they stay ready and are denied in turn, and the round robin reaches a queue only
   // about every 90 cycles. 3,000 cycles later queue 66 posts four lines in set 3 of bank 1 and is asked for
-  // in every cycle. Its marked denies then come more than 512 cycles apart, and the hold of set 3 must
+  // in every cycle. Its eighth denies then come more than 512 cycles apart, and the hold of set 3 must
   // stand between them: queue 66 must have its host read within SLOW_BOUND cycles of its doorbell, with no
   // host read of queue 497 or 352 before it, and be delivered.
   //
@@ -864,6 +866,121 @@
     foreach (parked[k]) disable_queue(parked[k]);
     foreach (denied[k]) disable_queue(denied[k]);
     disable_queue(holder);
+    host_round_trip = int'(HOST_ROUND_TRIP_NS / period_ns + 0.5);
+  endtask
+
+  // A HOLD WHOSE CONSUMER ASKS SELDOM
+  // Queue 344 fills set 41 of bank 3 with four lines, and queues 215 and 580 fill set 44 of bank 0 with two
+  // lines each, and none of them is consumed. About 2,500 cycles later queue 504 posts four lines in set 44
+  // of bank 0, and its consumer asks for it once every RARE_PERIOD cycles, counted from the doorbell, and
+  // for nothing else. Queue 504 is the only ready queue, so it is denied about every 12 cycles, and the
+  // deny after its second ask is the first that a consume since the previous deny marks. The hold made
+  // there must stand until the holder is granted, without a further ask: queue 504 must have its host
+  // read within RARE_BOUND cycles of its doorbell, with no host read of queue 215 or 580 before it, and
+  // be delivered. The case runs again in set 44 of bank 2 with queues of no earlier case, asked for once
+  // every 1,999 cycles.
+  //
+  // Three queues take turns (queue 504 and the two refetched victims), and queue 504 needs two victims of
+  // eight denies each after its second ask.
+  localparam int RARE_PERIOD = 656;
+  localparam int RARE_SETTLE = 2500;
+
+  task automatic test_rare_consumer();
+    int queues[3];
+    bit [15:0] starts[3];
+    int from;
+    if (posted.exists(344)) fail("queue 344 was used by an earlier case");
+    expect_place(344, 16'hC7AC, 3, 41);
+    configure(344, 6, 4, 16'hC7AC);
+    void'(post(344, 4, MIX_LONG));
+    wait_fetched(344);
+    rare_consumer(0, '{215, 580, 504}, '{16'h4194, 16'h6970, 16'h0130}, RARE_PERIOD);
+    drain(344);
+    disable_queue(344);
+    from = 600;
+    foreach (queues[k]) begin
+      queues[k] = spare_queue(from);
+      from = queues[k] + 1;
+      starts[k] = index_in(queues[k], 2, 44, 0);
+    end
+    rare_consumer(2, queues, starts, 1999);
+  endtask
+
+  // Queues and starts: the two parked queues and the queue whose consumer asks once every period
+  task automatic rare_consumer(int bank, int queues[3], bit [15:0] starts[3], int period);
+    int parked[2];
+    int holder;
+    int victim_reads[2];
+    int reads_before;
+    int start;
+    int limit;
+    int bound;
+    int asks;
+    int read_at;
+    bit [31:0] flushes_before;
+    bit [31:0] flushes;
+    bit [31:0] denies_before;
+    bit [31:0] denies;
+    parked = '{queues[0], queues[1]};
+    holder = queues[2];
+    foreach (queues[k]) begin
+      if (posted.exists(queues[k])) fail($sformatf("queue %0d was used by an earlier case", queues[k]));
+      expect_place(queues[k], starts[k], bank, 44);
+    end
+    host_round_trip = 10;
+    host_extra_delay = 0;
+    model.victims_possible = 1;
+
+    foreach (parked[k]) begin
+      configure(parked[k], 6, 4, starts[k]);
+      void'(post(parked[k], 2, MIX_LONG));
+    end
+    foreach (parked[k]) wait_fetched(parked[k]);
+    configure(holder, 6, 4, starts[2]);
+    clocks(RARE_SETTLE);
+
+    foreach (victim_reads[k]) victim_reads[k] = reads_of(parked[k]);
+    reads_before = reads_of(holder);
+    reg_read(REG_CNT_FLUSH, flushes_before);
+    reg_read(REG_CNT_DENY, denies_before);
+    read_at = -1;
+    void'(post(holder, 4, MIX_LONG));
+    start = cycle;
+    bound = period + 2 * (8 * 3 * ISSUE_CYCLES + FLUSH_CYCLES);
+    limit = start + bound + host_round_trip + TRIP_OVERHEAD;
+    asks = 0;
+    while (cycle < limit && read_at < 0) begin
+      if (cycle - start == asks * period) begin
+        void'(plan_consume(holder));
+        asks++;
+      end
+      if (reads_of(holder) != reads_before) begin
+        read_at = cycle;
+        foreach (victim_reads[k]) begin
+          if (reads_of(parked[k]) != victim_reads[k])
+            fail($sformatf("queue %0d read again %0d times before queue %0d, which holds set 44 of bank %0d", parked[k],
+                           reads_of(parked[k]) - victim_reads[k], holder, bank));
+        end
+      end
+      @(posedge clk);
+    end
+    wait_consumes();
+    reg_read(REG_CNT_FLUSH, flushes);
+    reg_read(REG_CNT_DENY, denies);
+    if (read_at < 0)
+      fail($sformatf("queue %0d, asked for once every %0d cycles, not fetched in %0d cycles: %0d asks, %0d denies, %0d flushes, queues %0d and %0d read again %0d and %0d times",
+                     holder, period, cycle - start, asks, denies - denies_before, flushes - flushes_before, parked[0], parked[1],
+                     reads_of(parked[0]) - victim_reads[0], reads_of(parked[1]) - victim_reads[1]));
+    else if (read_at - start > bound)
+      fail($sformatf("queue %0d fetched %0d cycles after its doorbell, bound %0d", holder, read_at - start, bound));
+    else $display("%0d: queue %0d, asked for once every %0d cycles, fetched %0d cycles after its doorbell, bound %0d; %0d asks, %0d denies and %0d flushes",
+                  cycle, holder, period, read_at - start, bound, asks, denies - denies_before, flushes - flushes_before);
+
+    drain(holder);
+    foreach (parked[k]) drain(parked[k]);
+    check_pointers(holder, 1);
+    disable_queue(holder);
+    foreach (parked[k]) disable_queue(parked[k]);
     host_round_trip = int'(HOST_ROUND_TRIP_NS / period_ns + 0.5);
   endtask
 

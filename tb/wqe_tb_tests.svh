@@ -1609,9 +1609,9 @@
   // HOLD RELEASE
   // The set hold case again, with the needy queue's consumer asking until the first victim's flush is
   // counted, and the queue disabled then. The hold then stands with no request of its queue, so the
-  // victim's refetch is refused in the set until 512 cycles after a consume last found the queue enabled
-  // and empty, and must be granted after that.
-  localparam int HOLD_IDLE = 512;
+  // victim's refetch is refused in the set until the bank has taken 64 of its requests, at least 8 cycles
+  // apart, and must be granted after that.
+  localparam int HOLD_IDLE = 64 * 8;
   localparam int HOLD_IDLE_SLACK = 256;
 
   task automatic hold_release(int needy);
