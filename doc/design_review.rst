@@ -189,10 +189,11 @@ for it (``test=reconfig``, flush against consumes in flight).
        way. Four ways are never free together, A is never fetched, and host reads are wasted.
      - serious
      - The deny that names a victim makes the bank hold the set for the denied queue. Other queues are
-       refused there without counting, every eighth deny of A names the next holder, and the hold ends
-       when A is granted or once its consumer stops asking (VR-14).
-     - Bench run ``test=starve`` (set hold case in each bank, the hold's end 512 cycles after its queue
-       is disabled, and no victim while the other lines are reserved but not filled).
+       refused there without counting, every eighth deny of A names the next victim, and the hold ends
+       when A is granted, or after requests of other queues once A no longer requests the set (VR-16).
+     - Bench run ``test=starve`` (set hold case in each bank, the hold's end after 64 requests of the
+       victim once its queue is disabled, and no victim while the other lines are reserved but not
+       filled).
    * - DR-19
      - The last beat of a disabled queue's read waits in the bank's fill register behind consume reads.
        The tracker has freed after its four beats, so the flush finds no tracker, frees the way, and the
@@ -501,8 +502,10 @@ Before the layout ran, the fixes were read by a reader who had no part in them, 
 livelock and deadlock in the new rule and the issue, and working each case through the RTL step by step
 (VR-6 to VR-12). The reading simulated nothing. Later directed cases at the ports found VR-13 and VR-14.
 The fix of VR-14 adds the port ``lkup_empty`` from the fetch partition to the banks. Before its layout
-ran, it was read in the same way, and that reading ran its cases as directed simulations (VR-15 and
-VR-16).
+ran, it was read in the same way, and that reading ran its cases as directed simulations (VR-15). A
+directed case with a consumer that asks once every 656 cycles found VR-16 and VR-17, whose fixes change
+the bank's set hold and the pointer cache's WANTED bit. VR-18 is a weakness of that fix found by
+reasoning.
 
 .. list-table::
    :header-rows: 1
@@ -605,8 +608,8 @@ VR-16).
        another set of the bank, full of unconsumed lines, was denied without a victim for good: 1,840
        denies and no host read in 20,000 cycles.
      - serious
-     - The hold ends once 512 cycles pass without a consume that finds the holding queue enabled with no
-       line fetched and its next line in the held set, so it ends once its consumer stops asking (VR-14).
+     - Every eighth deny of the holder in the held set names its next victim, so the hold ends in the
+       holder's grant after its consumer stops asking (VR-16).
      - ``test=starve`` (``stale_hold``)
    * - VR-14
      - Queues 497 and 352 park two lines each in set 3 of bank 1, and seven ready queues are denied in
@@ -617,9 +620,9 @@ VR-16).
        victim in 30,000 cycles.
      - serious
      - A consume that finds its queue enabled with ``FI = CI`` is sent to every bank (``lkup_empty``
-       with the lookup's queue, index and set), and only such consumes of the holder whose next line
-       lies in the held set keep the hold. The hold therefore stands however seldom the issue reaches
-       the holder.
+       with the lookup's queue, index and set). Such a consume of the holder whose next line lies in the
+       held set restarts the hold's counts, as a request of the holder there does, and the hold ends only
+       after requests of other queues (VR-16), so it stands however seldom the issue reaches the holder.
      - ``test=slow_holder`` (fails before the fix)
    * - VR-15
      - With the consume rule of VR-14 comparing the queue alone, a holder in set 18 of bank 3 is
@@ -628,14 +631,39 @@ VR-16).
        good: a queue waiting in set 2 of the bank had no host read in 30,000 cycles (2,706 denies), and
        a queue with two lines for the two free ways of set 18 none either.
      - serious
-     - Only a consume whose next line lies in the held set of this bank keeps the hold.
+     - Only a consume whose next line lies in the held set of this bank keeps the hold, and a consume of
+       the holder whose next line lies elsewhere ends it.
      - ``test=stale_hold`` (third case, holder moved to another bank)
    * - VR-16
-     - ``slow_holder`` with queue 66 asked for once every N cycles. With N of 1 and 500 it is read 1,372
-       and 1,647 cycles after its doorbell, with N of 513 and 530 after 3,204 and 3,820, and with N of
-       560 and 600 never in 12,000 cycles (7 and 10 flushes).
+     - Queues 215 and 580 park two lines each in set 44 of bank 0, and queue 504, which needs the whole
+       set, is asked for once every 656 cycles. Its marked deny names queue 215 and holds the set, but it
+       still lacks two ways, and no consume comes within 512 cycles, so the hold ends. Queue 215, ready
+       since its flush, takes the two free ways, the next ask names queue 580, and the round repeats:
+       no host read of queue 504 in 30,000 cycles, 17 flushes, and the victims read again 9 and 8 times.
+       Periods from 520 to 2,000 cycles fail the same way in every bank. Any idle limit in cycles leaves
+       the case for a slower consumer.
+     - serious
+     - Every eighth deny of the holder in the held set reads the victim tags again, marked or not, so the
+       one ask that started the hold carries it to the grant. The hold ends with the grant, at once on a
+       request or an empty consume of the holder that concerns another set, or after the bank has taken
+       64 requests of one other queue or 2,048 of other queues since the holder last requested the set or
+       was found waiting there. Between two picks of a ready queue the round robin picks another queue at
+       most 36 times and all others at most 1,027 times, so neither count ends the hold of a ready holder
+       whose picks reach the bank.
+     - ``test=rare_consumer`` (fails before the fix, and with the fix of VR-17 alone)
+   * - VR-17
+     - In ``rare_consumer``, queue 504 is the only ready queue, so it is denied about every 11 cycles. A
+       consume that found it empty set WANTED after the row read of the request in flight, whose deny then
+       cleared it, so the ask was lost. The asks at 0, 656 and 1,312 cycles marked nothing.
+     - medium
+     - A deny clears WANTED only if its request read it set.
+     - ``test=rare_consumer`` (fails with the fix of VR-16 alone: no flush in 1,885 cycles)
+   * - VR-18
+     - A holder whose partial group is held back for want of free trackers sends no request to the bank at
+       that pick. If that repeats over several laps of the round robin while many other queues request
+       the bank, the bank's counts end a hold whose holder is still ready, and a victim can take the
+       freed ways. The holder's next ask starts a new hold.
      - low
-     - None. A consumer that asks less often than once in 512 cycles counts as one that stopped asking,
-       as the plan states. A longer idle limit would only move the bound.
-     - Directed runs outside the bench. Listed weakness.
+     - None. The partial group bound lets one held-back queue at a time go ahead after eight hold-backs.
+     - Reasoning only, no case run. Listed weakness.
 

@@ -625,11 +625,13 @@ Where requests meet
      - Denied, nothing changes but the queue's deny count, and the queue is tried again. A queue whose
        consume found it with no line fetched since its last deny, after eight denies in a row, makes the
        bank flush the queue of the set's oldest filled line that is not its own, and holds the set for
-       it. No line is named within 64 cycles of its fill, and no victim is named while the bank holds
-       another set. The hold ends when the queue is granted in the set, or once 512 cycles pass without a
-       consume that finds the queue enabled with no line fetched and its next line in the held set,
-       however seldom the queue's reservations come. A queue whose consumer does not ask never causes a
-       flush, and a queue is never its own victim.
+       it. Every eighth deny of the holder in the held set then names the next victim, without a further
+       consume. No line is named within 64 cycles of its fill, and no victim is named while the bank
+       holds another set. The hold ends when the queue is granted in the set, or at once when a request
+       or an empty consume of the queue concerns a line outside the held set. A holder that no longer
+       requests the set gives it up once the bank has taken 64 requests of one other queue or 2,048 of
+       other queues since the holder's last request there or empty consume. A queue whose consumer does
+       not ask never starts a hold, and a queue is never its own victim.
    * - Flush lookups of a queue and consume requests in every cycle
      - A flush lookup waits for a slot without a consume request. After waiting four cycles it takes the
        slot, and the consume in it gets no lookup and is answered not-ready.
@@ -866,8 +868,8 @@ wqe_bank
      - in
      - 1
      - in C3: a consume found ``lkup_queue`` enabled, not flushing and with ``FI = CI``, and its next
-       line is ``lkup_index`` in ``lkup_set``. It keeps a set hold of that queue if the line lies in the
-       held set of this bank.
+       line is ``lkup_index`` in ``lkup_set``. A set hold of that queue restarts its counts if the line
+       lies in the held set of this bank, and ends otherwise.
    * - ``lres_valid``
      - out
      - 1

@@ -22,9 +22,8 @@ and the measured figures side by side. What is seen at the ports
 and registers is specified in :doc:`interface`, and what the chip top needs to build around the block in
 :doc:`integration`.
 
-The RTL was frozen at commit 1c3ff77 and last changed at commit 922a929, for a set hold that stands
-while its queue's consumer waits, however seldom the issue reaches the queue (VR-14 in
-:doc:`design_review`). An
+The RTL was frozen at commit 1c3ff77 and last changed for a set hold that stands until its holder is
+granted, however seldom its consumer asks (VR-16 and VR-17 in :doc:`design_review`). An
 RTL change needs a reason from a sign-off report, a review row or a failing test, and its commit message
 names it. The outline derived at the freeze is in `Outline at RTL freeze`_ and holds for the changed RTL.
 
@@ -301,30 +300,37 @@ consumer is waiting, so that a flush always lets a waiting queue progress.
 
 * A consume whose queue is enabled, not flushing and has ``FI = CI`` sets the queue's wanted bit in the
   pointer cache entry one cycle later, unless a grant of that entry comes in the cycle of the consume's
-  read. A deny, a grant, the end of a flush and a ``QCI`` write clear it.
+  read. A grant, the end of a flush and a ``QCI`` write clear it, and so does the deny of a request that
+  read it set. A consume that comes after the row read of a request in flight therefore still marks the
+  next one.
 * Every deny adds one to the queue's deny count, up to 7. A grant, the end of a flush and a ``QCI`` write
   clear it.
 * The issue marks a reservation (``resv_evict``) when the wanted bit is set and the count is 7, so the
   deny of that reservation would be the queue's eighth in a row and a consume found the queue empty
   since its seventh. The deny of a marked reservation starts the count again.
-* A bank that denies a marked reservation names a victim when it holds no set or holds this set for the
-  requester, the set has a filled line of another queue, and no line of the set filled in the current or
-  the previous period of 64 cycles. It reads the tags of the filled ways under the tag port rule and
-  names the queue of the oldest filled line that is not the requester's.
+* A bank that holds no set and denies a marked reservation names a victim when the set has a filled line
+  of another queue and no line of the set filled in the current or the previous period of 64 cycles. It
+  reads the tags of the filled ways under the tag port rule and names the queue of the oldest filled
+  line that is not the requester's.
 * The deny that names a victim also makes the bank hold the set for the requester, one hold per bank.
-  While the hold stands, a reservation of another queue in the set is denied and names no victim. The
-  hold ends when the requester is granted in the set, or once 512 cycles pass, from the start of the hold
-  or from the last such consume, without a consume that finds the requester enabled, not flushing and
-  with ``FI = CI``, and its next line in the held set. The fetch partition sends each such consume to
-  every bank (``lkup_empty`` with the lookup's queue, index and set), unless a flush lookup takes its
-  slot, so the hold stands while the consumer waits, however many ready queues the round robin serves
-  between two reservations of the requester. A consumer that asks less often than once in 512 cycles
-  counts as one that stopped. A queue whose consumer stopped asking, that was disabled, or whose ``QCI``
-  was rewritten to a group elsewhere gives the set up, and a queue waiting in another set of the bank
-  can then name a victim.
+  While the hold stands, a reservation of another queue in the set is denied and names no victim, and
+  every eighth deny of the holder in the set, marked or not, reads the tags again under the same rule
+  and names the next victim. One consume that found the holder waiting therefore carries the hold to
+  its grant, however seldom the consumer asks again.
+* The hold ends when the holder is granted in the set. It ends at once when the holder turns up
+  elsewhere: a request of it for another set of the bank, or a consume that finds it enabled, not
+  flushing and with ``FI = CI`` with its next line outside the held set. The fetch partition sends each
+  such consume to every bank (``lkup_empty`` with the lookup's queue, index and set), unless a flush
+  lookup takes its slot.
+* A holder that was disabled, or moved without a consume, sends nothing more to the set. The hold then
+  ends once the bank has taken 64 requests of one other queue, or 2,048 requests of other queues, with
+  no request of the holder in the held set and no consume of it waiting there. Between two picks of a
+  ready queue the round robin picks another queue at most 32 times, 36 with the partial group bound, and
+  all others together at most 1,027 times, so a holder whose picks reach the bank keeps the set. Once
+  the hold has ended, a queue waiting in another set of the bank can name a victim.
 
-A queue is therefore never its own victim, and a queue whose consumer does not ask never causes a flush.
-Two queues that need one set and are not consumed settle: the one that holds the set keeps it and the
+A queue is therefore never its own victim, and a queue whose consumer does not ask never starts a hold,
+so every flush serves a hold that a consume started. Two queues that need one set and are not consumed settle: the one that holds the set keeps it and the
 other is denied until a line is consumed, with no host read in between. A queue larger than the cache
 stops fetching once the cache holds what fits of it. Denies of other queues or other sets do not touch a
 queue's count, so two waiting queues denied in turn in two sets of one bank each name a victim after
@@ -340,7 +346,7 @@ unconsumed for longer than the guard can still lose it to a victim flush, which 
 correctness.
 
 The fetch partition flushes one queue at a time, and a victim that arrives while another is waiting to be
-flushed is dropped, since a later marked deny names one again.
+flushed is dropped, since a later eighth deny of the holder names one again.
 
 Because the driver rings doorbells only at descriptor boundaries and no descriptor crosses a group, a
 fetch never ends inside a descriptor. A resident descriptor is therefore whole once its beats arrive
@@ -1204,19 +1210,24 @@ runs, so some tests share a run.
        400 cycles. Queues 0 and 1023 are among the victims (``set_guards``).
    * - ``+test=random +seed=1``, ``+seed=2``
      - Random mix of all of the above. Seed 2 stalled before the fill rule of the deny run.
-   * - ``+test=slow_holder,starve,split_denies,larger_than_cache,shared_set,stale_hold``
-     - Queues 497 and 352 park two lines each in set 3 of bank 1, and seven queues posted in the full set
-       49 of bank 2 are not consumed, so they are denied in turn and the round robin reaches a queue only
-       about every 90 cycles. Queue 66 then needs the whole of set 3 and is asked for in every cycle. Its
-       marked denies come more than 512 cycles apart, and it must have its host read within 2,504 cycles
-       of its doorbell, with no host read of queue 497 or 352 before it (``slow_holder``).
+   * - ``+test=rare_consumer,slow_holder,starve,split_denies,larger_than_cache,shared_set,stale_hold``
+     - Queues 215 and 580 park two lines each in set 44 of bank 0. Queue 504 then needs the whole set,
+       and its consumer asks for it once every 656 cycles from its doorbell on. It must have its host read
+       within 1,624 cycles of its doorbell, with no host read of queue 215 or 580 before it, and the same
+       case runs in set 44 of bank 2 with a period of 1,999 cycles and a bound of 2,967
+       (``rare_consumer``). Queues 497 and 352 park two lines each in set 3 of bank 1, and seven queues
+       posted in the full set 49 of bank 2 are not consumed, so they are denied in turn and the round
+       robin reaches a queue only about every 90 cycles. Queue 66 then needs the whole of set 3 and is
+       asked for in every cycle. Its eighth denies come more than 512 cycles apart, and it must have its
+       host read within 2,504 cycles of its doorbell, with no host read of queue 497 or 352 before it
+       (``slow_holder``).
        The set hold in each of the four banks (``set_hold``). Two queues park two filled lines each in
        one set and are not consumed, and a third queue needing the whole set, whose consumer asks for it
        in every cycle, must be granted within 2,000 cycles. The partial-group bound (``partial_bound``).
        Six queues keep every tracker busy with full groups while one queue posts a single line, which must
        be delivered within the bound, also while software writes enable to it. A hold whose queue is
-       disabled refuses the victim's refetch and ends about 512 cycles after the disable
-       (``hold_release``). A held set whose other lines are reserved but not filled names no victim until
+       disabled refuses the victim's refetch until the bank has taken 64 of its requests, from 256 to
+       2,512 cycles after the disable (``hold_release``). A held set whose other lines are reserved but not filled names no victim until
        they fill (``hold_without_victim``). Queues 425 and 486, asked for in turn in every cycle, need sets 11 and
        47 of bank 3, which unconsumed queues fill, and each must be fetched within 1,836 cycles
        (``split_denies``). A queue with a credit of 65,535 posts 6,000 lines and is not consumed. Once
@@ -1225,8 +1236,8 @@ runs, so some tests share a run.
        unconsumed queues that need one set settle with one of them fetched, and no host read or flush
        follows for 10,000 cycles (``shared_set``). In bank 3, a queue asked for in every cycle names a
        victim in set 18 and holds the set, and its consumer then stops asking; a queue asked for in every
-       cycle in set 2, full of unconsumed lines, must have its host read within 1,124 cycles (the hold's
-       512 idle cycles and one victim round) and be delivered; the same case runs again in bank 0, and in
+       cycle in set 2, full of unconsumed lines, must have its host read within 1,124 cycles (512 cycles
+       for the holder's last victim and one victim round) and be delivered; the same case runs again in bank 0, and in
        bank 2 with the holder disabled and enabled at an index in bank 3, where its consumer goes on
        asking while the waiter is asked for (``stale_hold``).
 
@@ -1483,7 +1494,7 @@ The models leave these out.
   eviction, one at a time per queue), no tag port rule or displaced lookups, no completion FIFO or
   credits, no reset, no multi-line descriptors and no round robin (any ready queue may issue). It has one
   set only, so no denies in other sets of a bank. A set hold lasts until its queue's grant, without the
-  end 512 cycles after its consumer stops asking. Queue 0 parks and is never disabled, and the deny limit is 2 instead of 8.
+  end after requests of other queues or on a move of the holder. Queue 0 parks and is never disabled, and the deny limit is 2 instead of 8.
   Its messages are atomic, so it cannot show a one-cycle gap between two RTL signals. Two such gaps are
   the registered tracker check of DR-14, which the RTL assertion on the flush covers, and a consume that
   would set WANTED in the cycle of a grant of the same entry (VR-9).
