@@ -21,8 +21,8 @@ diff -ruN a/design.json b/design.json
        "+test=full,bank_corners",
        "+test=random +seed=1",
        "+test=random +seed=2",
--      "+test=slow_holder,starve,split_denies,larger_than_cache,shared_set,stale_hold"
-+      "+test=slow_holder,starve,split_denies,larger_than_cache,shared_set,stale_hold,pause_drain"
+-      "+test=rare_consumer,slow_holder,starve,split_denies,larger_than_cache,shared_set,stale_hold"
++      "+test=rare_consumer,slow_holder,starve,split_denies,larger_than_cache,shared_set,stale_hold,pause_drain"
      ]
    },
    "spec": "doc/plan.rst",
@@ -318,14 +318,14 @@ diff -ruN a/tb/wqe_tb.sv b/tb/wqe_tb.sv
    int cycle = 0;
    int errors = 0;
    string test_name = "workload";
--  localparam string TEST_NAMES[21] = '{"workload", "one_line", "stream", "credit", "wrap", "rotate", "cancel", "reconfig",
-+  localparam string TEST_NAMES[30] = '{"workload", "one_line", "stream", "credit", "wrap", "rotate", "cancel", "reconfig",
+-  localparam string TEST_NAMES[22] = '{"workload", "one_line", "stream", "credit", "wrap", "rotate", "cancel", "reconfig",
++  localparam string TEST_NAMES[31] = '{"workload", "one_line", "stream", "credit", "wrap", "rotate", "cancel", "reconfig",
                                         "core_reset", "ahb", "full", "random", "starve", "bank_corners",
                                         "fetch_corners", "ack_reset", "split_denies", "larger_than_cache",
--                                       "shared_set", "stale_hold", "slow_holder"};
-+                                       "shared_set", "stale_hold", "slow_holder", "pause_set", "pause_clear", "pause_long",
-+                                       "pause_drain", "pause_registers", "pause_core_reset", "pause_ahb_reset", "pause_flush",
-+                                       "pause_first_access"};
+-                                       "shared_set", "stale_hold", "slow_holder", "rare_consumer"};
++                                       "shared_set", "stale_hold", "slow_holder", "rare_consumer", "pause_set", "pause_clear",
++                                       "pause_long", "pause_drain", "pause_registers", "pause_core_reset", "pause_ahb_reset",
++                                       "pause_flush", "pause_first_access"};
    int seed = 1;
    bit checking = 0;                       // outputs are judged once a reset has acted
    int rst_low_cycles = 0;
@@ -410,7 +410,7 @@ diff -ruN a/tb/wqe_tb.sv b/tb/wqe_tb.sv
  
    initial begin
      model = new();
-@@ -1413,6 +1454,69 @@
+@@ -1420,6 +1461,69 @@
      test_now = "";
    end
  
@@ -480,7 +480,7 @@ diff -ruN a/tb/wqe_tb.sv b/tb/wqe_tb.sv
    task automatic finish();
      clocks(20);
      if (reads_outstanding != 0 && !host_hold) wait_reads_done();
-@@ -1420,6 +1524,7 @@
+@@ -1427,6 +1531,7 @@
      figure_int("cycles", cycle);
      $display("answers %0d, hits %0d, not-ready %0d, lines %0d, host reads %0d, doorbells %0d",
               model.answers, hits_seen, not_ready_seen, lines_seen, reads_accepted, doorbells_accepted);
