@@ -460,9 +460,11 @@ proc eco_release {held} {
 # non-default rule: held so, revision B1's trunks got 148 um of moved neighbours at the least spacing
 # (17 um on revision B), up to 11 fF more, and clock arrivals moved by up to 39 ps. So beside each
 # segment of a held net with that rule, on M4 and above, a routing blockage as wide as the difference
-# stands on each side, one spacing off the wire, while the router runs.
+# stands on each side, one spacing off the wire, while the router runs. A stage may add a blockage of
+# eco_clock_keepout_pitches tracks beyond each, left out on its own where a kept wire crosses it.
 proc eco_hold_clock_wires {} {
   set block [ord::get_db_block]
+  set pitches [expr {[info exists ::eco_clock_keepout_pitches] ? $::eco_clock_keepout_pitches : 0}]
   set held {}
   set keepouts {}
   set candidates {}
@@ -489,16 +491,25 @@ proc eco_hold_clock_wires {} {
       lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
       odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
       if {![dict exists $widen [$layer getName]]} continue
-      set extra [dict get $widen [$layer getName]]
       set gap [$layer getSpacing]
+      set inner [dict get $widen [$layer getName]]
+      set outer [expr {$pitches * [$layer getPitch]}]
       if {[$layer getDirection] eq "HORIZONTAL"} {
         if {$x1 - $x0 <= $y1 - $y0} continue
-        lappend candidates [list $layer $x0 [expr {$y1 + $gap}] $x1 [expr {$y1 + $gap + $extra}]]
-        lappend candidates [list $layer $x0 [expr {$y0 - $gap - $extra}] $x1 [expr {$y0 - $gap}]]
+        lappend candidates [list $layer $x0 [expr {$y1 + $gap}] $x1 [expr {$y1 + $gap + $inner}]]
+        lappend candidates [list $layer $x0 [expr {$y0 - $gap - $inner}] $x1 [expr {$y0 - $gap}]]
+        if {$outer > 0} {
+          lappend candidates [list $layer $x0 [expr {$y1 + $gap + $inner}] $x1 [expr {$y1 + $gap + $inner + $outer}]]
+          lappend candidates [list $layer $x0 [expr {$y0 - $gap - $inner - $outer}] $x1 [expr {$y0 - $gap - $inner}]]
+        }
       } else {
         if {$y1 - $y0 <= $x1 - $x0} continue
-        lappend candidates [list $layer [expr {$x1 + $gap}] $y0 [expr {$x1 + $gap + $extra}] $y1]
-        lappend candidates [list $layer [expr {$x0 - $gap - $extra}] $y0 [expr {$x0 - $gap}] $y1]
+        lappend candidates [list $layer [expr {$x1 + $gap}] $y0 [expr {$x1 + $gap + $inner}] $y1]
+        lappend candidates [list $layer [expr {$x0 - $gap - $inner}] $y0 [expr {$x0 - $gap}] $y1]
+        if {$outer > 0} {
+          lappend candidates [list $layer [expr {$x1 + $gap + $inner}] $y0 [expr {$x1 + $gap + $inner + $outer}] $y1]
+          lappend candidates [list $layer [expr {$x0 - $gap - $inner - $outer}] $y0 [expr {$x0 - $gap - $inner}] $y1]
+        }
       }
     }
     set items [eco_wire_items $wire]

@@ -272,6 +272,57 @@ proc eco_port_setup_restore {base_setup base_hold loss hold_loss margin limit} {
   return $steps
 }
 
+# NEW PATHS
+# The new logic takes its inputs from base nets where they already run, and a base chain may be long: on
+# A1 of the new RTL the reset of the pause register came from the west port's reset register through six
+# base buffers and the new gates, already SLVT, and missed setup at SS by 2.4 ps. So while the worst path
+# through a new net keeps less than the margin at SS, a gate on it that is slower than SLVT, base or new,
+# steps to the next faster flavor, the first on the path whose own hold paths at FF keep the hold margin.
+# The flavors of a cell share its pins, so no wire changes.
+proc eco_new_setup_restore {nets margin hold_margin limit} {
+  set flavors {SL L R}
+  set steps 0
+  set tried {}
+  while {$steps < $limit} {
+    set path [find_timing_paths -through [get_nets $nets] -path_delay max -scene ss]
+    if {![llength $path] || [get_property $path slack] >= $margin} break
+    set stepped 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {![llength $cell] || [get_full_name $cell] in $tried} continue
+      if {[get_property $pin direction] ne "output"} continue
+      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [get_property $cell ref_name] match stem flavor]} continue
+      set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+      set clocked 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clocked 1
+        }
+      }
+      if {$clocked} continue
+      lappend tried [get_full_name $cell]
+      set faster [lindex $flavors [expr {[lsearch $flavors $flavor] - 1}]]
+      replace_cell $cell $stem$faster
+      set hold [find_timing_paths -through $pin -path_delay min -scene ff]
+      if {[llength $hold] && [get_property $hold slack] < $hold_margin} {
+        replace_cell $cell $stem$flavor
+        continue
+      }
+      puts [format "eco_route: %s %s%s to %s%s, new paths' setup at SS %.1f ps" [get_full_name $cell] $stem $flavor \
+        $stem $faster [get_property [find_timing_paths -through [get_nets $nets] -path_delay max -scene ss] slack]]
+      incr steps
+      set stepped 1
+      break
+    }
+    if {!$stepped} {
+      puts [format "eco_route: new paths' setup at SS %.1f ps, no gate left to step" [get_property $path slack]]
+      break
+    }
+  }
+  return $steps
+}
+
 # GUARDED NETS
 # The router moves routed base nets to make way for the new wires. On revision A1 of run 48 it laid the
 # scan_in[18] route into the fetch partition 2 to 3 um longer, next to new nets, and that port lost 11.3 ps
@@ -437,6 +488,8 @@ puts "eco_route: [eco_port_hold_restore $eco_patch $results/reports/base.port_ho
   $eco_restore_setup_margin] threshold voltage steps back on port hold paths"
 puts "eco_route: [eco_port_setup_restore $results/reports/base.port_setup $results/reports/base.port_hold \
   $eco_port_setup_loss $eco_port_hold_loss $eco_restore_hold_margin $eco_restore_limit] threshold voltage steps on port setup paths"
+puts "eco_route: [eco_new_setup_restore [dict keys [lindex [eco_added_scope $record] 0]] $eco_restore_setup_margin \
+  $eco_restore_hold_margin $eco_restore_limit] threshold voltage steps on new paths"
 write_db $results/12_route_detail.odb
 
 # CHECKS

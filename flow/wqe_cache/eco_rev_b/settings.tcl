@@ -56,5 +56,10 @@ set eco_size_passes 20
 set eco_port_setup_floor 27
 set eco_clock_tolerance 5.0
 
+# The host read chains run on M6 and M7 beside the trunks of the completion FIFO's gated trees. At the
+# trunks' own double spacing, 88 um of one chain beside one trunk and others beside the levels under it
+# moved 40 registers' clock arrivals by 5.6 to 6.2 ps, so new wires keep one more track off them.
+set eco_clock_keepout_pitches 1
+
 # LIMITS
 set eco_instance_limit 1500
