@@ -97,23 +97,41 @@ if {[dict size $moved]} {
   }
   set dbu [$block getDbUnitsPerMicron]
   set rerouted 0
-  set spaced 0
+  set spaced {}
   foreach inst [$block getInsts] {
     if {[dict get $places [$inst getName]] eq [floor_place $inst]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+      set length [[$net getWire] getLength]
       odb::dbWire_destroy [$net getWire]
       incr rerouted
       set box [$net getTermBBox]
       if {![dict exists $port_cells [$inst getName]] && ([$box dx] + [$box dy]) / double($dbu) > $eco_spaced_net} {
         assign_ndr -ndr eco_pause_spacing -net [$net getName]
-        incr spaced
+        dict set spaced [$net getName] $length
       }
     }
   }
-  puts "floor: [dict size $moved] cells with a new footprint or place, $rerouted nets routed again, $spaced at twice the spacing"
+  puts "floor: [dict size $moved] cells with a new footprint or place, $rerouted nets routed again, [dict size $spaced] at twice the spacing"
   eco_route_held $results/reports/floor_route.drc
+
+  # Among the routed wires, twice the spacing can send a net round a detour: on A1 of the new RTL the tap
+  # of rdreq_ready's path to the pause gates came back 267 um long against 178, and the path lost 25 ps.
+  # A net whose wire grew by more than floor_detour is routed again at the layers' own spacing.
+  set detours 0
+  dict for {name length} $spaced {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL" || [[$net getWire] getLength] <= $length * (1 + $floor_detour / 100.0)} continue
+    puts [format "floor: %s routed %.1f um long against %.1f, again at the layers' spacing" $name \
+      [expr {[[$net getWire] getLength] / double($dbu)}] [expr {$length / double($dbu)}]]
+    $net setNonDefaultRule NULL
+    odb::dbWire_destroy [$net getWire]
+    incr detours
+  }
+  if {$detours} {
+    eco_route_held $results/reports/floor_route.drc
+  }
 }
 write_db $results/13_floor.odb
 

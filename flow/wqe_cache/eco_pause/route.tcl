@@ -272,19 +272,32 @@ proc eco_port_setup_restore {base_setup base_hold loss hold_loss margin limit} {
   return $steps
 }
 
-# NEW PATHS
+# LATE PATHS
 # The new logic takes its inputs from base nets where they already run, and a base chain may be long: on
 # A1 of the new RTL the reset of the pause register came from the west port's reset register through six
-# base buffers and the new gates, already SLVT, and missed setup at SS by 2.4 ps. So while the worst path
-# through a new net keeps less than the margin at SS, a gate on it that is slower than SLVT, base or new,
-# steps to the next faster flavor, the first on the path whose own hold paths at FF keep the hold margin.
-# The flavors of a cell share its pins, so no wire changes.
-proc eco_new_setup_restore {nets margin hold_margin limit} {
+# base buffers and the new gates, already SLVT, and missed setup at SS by 2.4 ps. And the router moves
+# base wires to make way: on B1 the base path from bank 1's fill_ready to the completion FIFO missed by
+# 0.4 ps. So while the worst path through the given nets, or of the whole design with none given, keeps
+# less than the margin at SS, a gate on it that is slower than SLVT, base or new, steps to the next faster
+# flavor, the first on the path whose own hold paths at FF keep the hold margin. The flavors of a cell
+# share its pins, so no wire changes.
+proc eco_worst_setup_path {through} {
+  set worst {}
+  foreach path [find_timing_paths {*}$through -path_delay max -scene ss] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
+}
+
+proc eco_late_path_restore {nets margin hold_margin limit} {
   set flavors {SL L R}
   set steps 0
   set tried {}
+  set through [expr {[llength $nets] ? [list -through [get_nets $nets]] : {}}]
   while {$steps < $limit} {
-    set path [find_timing_paths -through [get_nets $nets] -path_delay max -scene ss]
+    set path [eco_worst_setup_path $through]
     if {![llength $path] || [get_property $path slack] >= $margin} break
     set stepped 0
     foreach point [get_property $path points] {
@@ -309,14 +322,15 @@ proc eco_new_setup_restore {nets margin hold_margin limit} {
         replace_cell $cell $stem$flavor
         continue
       }
-      puts [format "eco_route: %s %s%s to %s%s, new paths' setup at SS %.1f ps" [get_full_name $cell] $stem $flavor \
-        $stem $faster [get_property [find_timing_paths -through [get_nets $nets] -path_delay max -scene ss] slack]]
+      puts [format "eco_route: %s %s%s to %s%s, setup at SS %.1f ps" [get_full_name $cell] $stem $flavor \
+        $stem $faster [get_property [eco_worst_setup_path $through] slack]]
       incr steps
       set stepped 1
       break
     }
     if {!$stepped} {
-      puts [format "eco_route: new paths' setup at SS %.1f ps, no gate left to step" [get_property $path slack]]
+      puts [format "eco_route: setup at SS %.1f ps at %s, no gate left to step" [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
       break
     }
   }
@@ -482,14 +496,38 @@ puts "eco_route: [eco_take_up_keeping $record $places] nets routed again after t
 eco_upper_layers $record $patch_long_net $patch_layers
 puts "eco_route: [eco_space_new_nets $record $eco_spaced_net] new nets over $eco_spaced_net um at twice the spacing"
 eco_route_held $results/reports/eco_route.drc [eco_guarded $record $guard_names]
+
+# ROUTER MARKERS
+# On B1 of the new RTL the router left 18 markers among new and base nets south of the register block.
+# The signal nets that the markers name lose their wires and are routed again, up to three times, with
+# the clock and guarded wires held as before.
+set violations [router_violations $results/reports/eco_route.drc_check]
+for {set round 1} {$violations && $round <= 3} {incr round} {
+  set stream [open $results/reports/eco_route.drc_check]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
+  close $stream
+  set taken 0
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr taken
+  }
+  if {!$taken} break
+  eco_route_held $results/reports/eco_route.drc [eco_guarded $record $guard_names]
+  set violations [router_violations $results/reports/eco_route.drc_check]
+  puts "eco_route: $taken nets of the router's markers routed again, router violations $violations"
+}
 extract_parasitics -ext_model_file $rules -for_timing
 read_constraints $::env(SDC)
 puts "eco_route: [eco_port_hold_restore $eco_patch $results/reports/base.port_hold $eco_port_hold_loss \
   $eco_restore_setup_margin] threshold voltage steps back on port hold paths"
 puts "eco_route: [eco_port_setup_restore $results/reports/base.port_setup $results/reports/base.port_hold \
   $eco_port_setup_loss $eco_port_hold_loss $eco_restore_hold_margin $eco_restore_limit] threshold voltage steps on port setup paths"
-puts "eco_route: [eco_new_setup_restore [dict keys [lindex [eco_added_scope $record] 0]] $eco_restore_setup_margin \
+puts "eco_route: [eco_late_path_restore [dict keys [lindex [eco_added_scope $record] 0]] $eco_restore_setup_margin \
   $eco_restore_hold_margin $eco_restore_limit] threshold voltage steps on new paths"
+set steps [eco_late_path_restore {} $eco_restore_setup_margin $eco_restore_hold_margin $eco_restore_limit]
+puts "eco_route: $steps threshold voltage steps on late paths"
 write_db $results/12_route_detail.odb
 
 # CHECKS

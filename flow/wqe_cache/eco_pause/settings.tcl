@@ -54,6 +54,9 @@ set floor_change_limit 80
 # on the same flat timing, takes the same steps on that port's path. The interface check allows 5 ps; the
 # last 1 ps covers the fill and the nets routed again.
 set floor_port_loss 4
+# A net of a floor change routed at twice the spacing whose wire grows by more than this share, in percent,
+# is routed again at the layers' own spacing (floor_apply.tcl).
+set floor_detour 20
 
 # GUARDED NETS
 # While the router runs, the base nets on the paths from or to any port with less than eco_guard_slack ps
