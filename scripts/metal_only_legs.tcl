@@ -82,7 +82,20 @@ proc register {name} {
 lassign [eco_region] eco_x0 eco_y0 eco_x1 eco_y1
 puts $report [format "eco_region %.3f %.3f %.3f %.3f" $eco_x0 $eco_y0 $eco_x1 $eco_y1]
 
+# The repair buffers the tie net's long fanout, so a spare input may sit behind one of those buffers.
 set tie_net [$block findNet spare_tie_low]
+set tie_nets [list $tie_net]
+for {set k 0} {$k < [llength $tie_nets]} {incr k} {
+  foreach iterm [[lindex $tie_nets $k] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [$out getNet] ni $tie_nets} {
+        lappend tie_nets [$out getNet]
+      }
+    }
+  }
+}
 set spares {}
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] && [$inst getName] ne "spare_tie"} {
@@ -102,7 +115,7 @@ proc spare_free {inst} {
     } elseif {$name eq "CLK"} {
       if {$net eq "" || [llength [get_property [sta_pin $iterm] clocks]] == 0} { return 0 }
     } elseif {$name ni {SE SI}} {
-      if {$net ne $::tie_net} { return 0 }
+      if {$net eq "" || $net ni $::tie_nets} { return 0 }
     }
   }
   return 1
