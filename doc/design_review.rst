@@ -389,12 +389,12 @@ patched. It read but did not start the trial ECO runs, simulated no RTL or netli
        fetch partition, to the spares of the ECO region. The request put that at 340 um or more and 53 fF
        against an x1 spare's 46 fF, with no repeater possible.
      - serious
-     - Confirmed and corrected from the final layouts (``make metal-only-legs``, both revisions alike). The
-       legs are 412 to 444 um of wire, 74 to 79 fF at 0.18 fF/um, against 46.1 fF for an x1 spare
-       output. Slew fails first: an x1 spare reaches the 320 ps limit at about 125 um, and these legs give
-       1.22 to 1.34 ns. The region's BUFx4 and INVx2 spares still give 869 and 999 ps at the far pin.
-       Even the 100 to 130 um legs to the host read port registers, within slew, miss setup by 92 to
-       203 ps with one spare gate in the next state. The change is therefore a functional ECO with new
+     - Confirmed and corrected from the final layouts (``make metal-only-legs`` on run 52's, both
+       revisions alike). The legs are 421 to 442 um of wire, 76 to 80 fF at 0.18 fF/um, against 46.1 fF
+       for an x1 spare output. Slew fails first: an x1 spare reaches the 320 ps limit at about 125 um, and
+       these legs give 1.29 to 1.39 ns. The region's BUFx4 and INVx2 spares still give 860 and 1,003 ps
+       at the far pin. Even the 117 to 158 um legs to the host read port registers miss setup by 160 to
+       232 ps with one spare gate in the next state. The change is therefore a functional ECO with new
        cells beside the logic they join. :doc:`plan` says where a later base-layer revision adds spares.
      - Revision A1 and B1 sign-off
    * - PR-6

@@ -324,7 +324,7 @@ enable of every clock gate. ``test_mode`` bypasses both reset synchronizers. The
 passes the two reset pipeline registers, which are scan flops on the chains like every other flop.
 Chains stay inside one clock domain, and each partition chain runs from its bit of ``scan_in`` to the
 same bit of ``scan_out`` through buffers and inverters alone. The stitch holds a chain to at most 1,200
-flops, and a bank's three chains to 1,250 (1,206 and 1,207 in run 51), so one load of the longest chain
+flops, and a bank's three chains to 1,250 (1,213 and 1,214 in run 52), so one load of the longest chain
 takes about 12.1 us at 100 MHz.
 
 .. list-table::

@@ -16,8 +16,8 @@ of that queue still in flight, and the output merge checks each guess against th
 wrong guess costs a not-ready answer, never a wrong descriptor.
 
 The block is built in ASAP7 at 1.0 GHz with 36 SRAM macros in three levels. We planned about 106,000
-cells. Synthesis gives about 114,000 over the hierarchy, and the routed levels of run 51
-(``runs/runs.rst``) place about 161,000 without taps and fill. `Sizes and margins`_ gives the estimate
+cells. Synthesis gives about 114,000 over the hierarchy, and the routed levels of run 52
+(``runs/runs.rst``) place about 163,000 without taps and fill. `Sizes and margins`_ gives the estimate
 and the measured figures side by side. What is seen at the ports
 and registers is specified in :doc:`interface`, and what the chip top needs to build around the block in
 :doc:`integration`.
@@ -38,27 +38,27 @@ Levels and names
      - Module
      - Instances
      - Contents
-     - Cells (estimate, synthesized, placed in run 51)
+     - Cells (estimate, synthesized, placed in run 52)
      - Macros
    * - Top
      - ``wqe_cache``
      - (top)
      - West and east port registers, completion FIFO and distribution, output merge, AHB-Lite slave and
        its crossing, global registers
-     - 12,000, 12,009, 36,307
+     - 12,000, 12,009, 39,498
      - none
    * - Bank partition
      - ``wqe_bank``
      - ``u_bank0`` to ``u_bank3``
      - Tag macros, line state, tag compare, data macros, fill register, continuation reads, way
        reservation
-     - 19,000, 13,601, 17,063 each
+     - 19,000, 13,724, 17,071 each
      - 4 ``fakeram_256x128`` (data), 4 ``fakeram7_64x28`` (tags)
    * - Fetch partition
      - ``wqe_fetch``
      - ``u_fetch``
      - Pointer macros and pointer cache, ready scheduler, trackers, queue flush, per-queue registers
-     - 18,000, 47,611, 56,222
+     - 18,000, 47,116, 55,175
      - 4 ``fakeram_256x128`` (pointer rows)
 
 The estimates add up to about 106,000 cells and 36 macros. The synthesized cells are those of the final
@@ -680,8 +680,8 @@ domain. In the RTL each ``scan_out`` is tied to 0 and the flow stitches the chai
      - ``hclk``
 
 ``scan_in`` and ``scan_out`` are therefore 4 x 3 + 7 + 8 + 1 = 28 bits wide. We estimated about 1,000
-flops a chain. The stitch holds a chain to at most 1,200, and a bank's to 1,250, since a bank has 3,619
-scan flops on its three chains (run 51) and a fourth chain would change every bank's ports. The fetch
+flops a chain. The stitch holds a chain to at most 1,200, and a bank's to 1,250, since a bank has 3,641
+scan flops on its three chains (run 52) and a fourth chain would change every bank's ports. The fetch
 partition has 1,108 or 1,109 on each of seven
 (``runs/03_fetch_outline.rst``), and the top's eight ``clk`` chains hold 2,514 flops west of the center
 column on five chains, 579 east of it, 540 above the fetch partition and 427 below it
@@ -1248,7 +1248,7 @@ twelve runs then take about 7 seconds together. ``make bench-four-state`` runs t
 simulator's four states from X, and passes only if every run passes and a run with one flipped bit of a
 fetched line fails. Its logs carry the same ``FIGURE`` lines, which ``check_targets.py bench`` reads.
 
-.. list-table:: Figures of the sign-off bench run of run 51 and of the four-state runs of the same layouts' commit
+.. list-table:: Figures of the sign-off bench run of run 52 and of the four-state runs of the same RTL
    :header-rows: 1
    :widths: 28 12 12 12 30
 
@@ -1291,11 +1291,12 @@ fetched line fails. Its logs carry the same ``FIGURE`` lines, which ``check_targ
 The rotate figure comes from 20 queues on one pointer macro and is within the plan's bound. The two
 simulators draw different random numbers, so the figures of a run differ slightly between them.
 
-Mutant testing of the top in its sign-off run of run 51 catches 29 of 30 mutants over all modules and 19
-of 20 in control logic, with survivors 30 and 97 left, and the runs reach 99.4% of the RTL's lines (1,628
-of 1,638) and 99.1% of its branches (636 of 642). Each partition draws its own mutants from its RTL and is
-tested where it stands. In their sign-off runs of run 51 the bank catches 27 of 30 and 15 of 20, and the
-fetch partition 26 of 30 and 16 of 20. The survivors of the earlier mutant runs, and the test that catches each, are listed in the run
+Mutant testing of the top in its sign-off runs of run 52 catches 29 of 30 mutants over all modules and 17
+of 20 in control logic, and the runs reach 99.4% of the RTL's lines (1,643 of 1,653) and 99.1% of its
+branches (646 of 652). Each partition draws its own mutants from its RTL and is tested where it stands.
+In their sign-off runs of run 52 the bank catches 27 of 30 and 15 of 20, and the fetch partition 26 of 30
+and 16 of 20. Four survivors lie in the set hold's new logic and have no test yet (``runs/07_mutants.rst``,
+Set hold of run 52). The survivors of the earlier mutant runs, and the test that catches each, are listed in the run
 record of the mutant runs, and those of the bank's runs on the victim rule in ``runs/15_victims.rst``.
 
 The random run passes with seeds 1 and 2, which are in the regression, and with every seed from 1 to 60

@@ -44,8 +44,11 @@ The router moves wires of other nets to make way, clock wires among them (65 clo
 9.9 ps off on the revision A of run 47), and dont_touch does not stop it. The routing therefore holds
 every clock wire as special wires while the router runs, with a blockage for the tree's double spacing
 beside each segment on M4 and above that no kept signal wire crosses, as the pause's routing does
-(``eco_route_held`` in ``flow/wqe_cache/eco.tcl``). No clock net is rewired, and the arrivals stay
-within 4.8 ps of revision A's (run 47); ``reports/eco_final.clocks`` lists any rewired net.
+(``eco_route_held`` in ``flow/wqe_cache/eco.tcl``). Revision B adds a blockage one track wide beyond
+each of those, left out on its own where a kept wire crosses it: at the double spacing alone, its host
+read chains on M6 and M7 ran along the trunks of the completion FIFO's gated tree and moved 40 arrivals
+by up to 6.2 ps (``runs/20_rare_consumer.rst``). No clock net is rewired, and the arrivals stay within
+3.6 ps of revision A's (run 52); ``reports/eco_final.clocks`` lists any rewired net.
 
 Sign-off
 --------
@@ -124,7 +127,12 @@ scripts for both:
   changes no pin. Before the router runs, every new net whose pins span more than 30 um takes twice the
   spacing of every layer, and the base nets on the paths from or to any port with less than 60 ps of
   setup at SS keep their wires: the router had laid the scan_in[18] route 2 to 3 um longer and new nets
-  beside it, on SLVT buffers that no flavor step mends. While the router runs, every clock net that keeps its connections is held: its wire stands as special wires,
+  beside it, on SLVT buffers that no flavor step mends. The nets that the router's markers name are
+  routed again, up to three times. Last, while the worst path through a new net, and then the worst path
+  of the whole design, keeps less than 15 ps at SS, a gate on it slower than SLVT, base or new, takes the
+  next faster flavor where its hold paths keep 15 ps at FF: on the layouts of run 52 the pause register's
+  reset came from the west port's reset register through six base buffers, and the router's moves of base
+  wires slowed a base path of B1 to -0.4 ps. While the router runs, every clock net that keeps its connections is held: its wire stands as special wires,
   with a routing blockage beside each segment on M4 and above of a net under the tree's double-spacing
   rule that no kept signal wire crosses, so that the router neither moves it nor lays a new signal wire
   nearer than the rule allows; afterwards the same wire is attached again. Only the two leaves that the
@@ -139,7 +147,9 @@ scripts for both:
   threshold voltage, or where none gains, a buffer or inverter the next larger drive, whichever gains
   that endpoint the most without lowering the design's worst slack. ``floor_apply.tcl`` applies the
   changes where their hold paths keep 15 ps at FF, legalizes the cells of a new footprint with every
-  other cell locked, and routes their nets again, at twice the spacing over 30 um. A second and third
+  other cell locked, and routes their nets again, at twice the spacing over 30 um; a net whose wire
+  comes back more than 20% longer is routed again at the layers' own spacing, since on A1 of run 52 the
+  rule sent the tap net of ``rdreq_ready``'s path round a detour (267 um against 178). A second and third
   round start from the last one's result and end the stage when they choose nothing. Those chains are
   the base's own: revision B reads 6.4 ps there, and the pause's new nets beside them took A1 from
   13.9 to 8.6 ps (run 48). The rounds also hold each bus's worst port to its base: before the first
@@ -160,24 +170,24 @@ equal to the patched RTL with the partitions as black boxes.
 Cells, places and paths
 -----------------------
 
-Revision A1 adds 147 cells and moves 10, and B1 adds 151 and moves 19; 47 (A1) and 114 (B1) cells take
+Revision A1 adds 129 cells and moves none, and B1 adds 170 and moves 2; 26 (A1) and 94 (B1) cells take
 a faster threshold voltage or a larger drive, and 13 base gates that drove only the replaced logic are
-removed (run 51, ``runs/19_slow_holder.rst``). ``runs/wqe_cache_rev_a1_eco.png`` and
+removed (run 52, ``runs/20_rare_consumer.rst``). ``runs/wqe_cache_rev_a1_eco.png`` and
 ``runs/wqe_cache_rev_b1_eco.png`` (``make pause-pictures``) mark them on each top. The new registers stand
 beside the registers whose leaves they join: ``pause_rd`` beside ``done_rdata[0]`` in the register block
 above the fetch partition, ``rdreq_held`` beside ``rdreq_valid`` near the fetch partition's south edge,
 where the host read port's registers stand. A new gate whose output alone feeds a register's data stands
 beside that register, and the other new gates at the center of their neighbours, so the port logic sits
 beside the host read port registers and the register logic beside the register block. New nets over
-150 um would go on M6 and M7; the pause from the register block to the host read port,
-about 320 um, is buffered by the repair against the slew and capacitance limits, and no new net of run 48
-spans more than 150 um. The 37 new nets over 30 um take twice the spacing of every layer, and the other new
-nets take the layers the router gives them. Every new load of a base net that does not sit at one of that
-net's pins hangs on a tap buffer beside the base driver, 48 in all, and each tap keeps its BUFx2 size while
+150 um go on M6 and M7; the pause from the register block to the host read port,
+about 320 um, is buffered by the repair against the slew and capacitance limits. The new nets over 30 um
+(53 on A1 and 78 on B1 in run 52) take twice the spacing of every layer, and the other new nets take the
+layers the router gives them. Every new load of a base net that does not sit at one of that net's pins
+hangs on a tap buffer beside the base driver, 51 in all, and each tap keeps its BUFx2 size while
 the repair buffers its own net; the base wires of the nets that only gain or lose loads are kept.
 
 The paths, flat on the final layouts at SS (setup) and FF (hold), each group's worst, with each
-revision's own constraints (``make pause-paths`` on the layouts of run 48):
+revision's own constraints (``make pause-paths`` on the layouts of run 52):
 
 .. list-table::
    :header-rows: 1
@@ -194,63 +204,61 @@ revision's own constraints (``make pause-paths`` on the layouts of run 48):
      - B1 hold
    * - ``CTRL`` write to ``PAUSE_RD``
      - 
-     - 54.5 ps
+     - 19.1 ps
      - 
-     - 51.6 ps
+     - 39.7 ps
      - 
-     - 28.2 ps
+     - 33.0 ps
      - 
-     - 53.1 ps
+     - 34.1 ps
    * - ``PAUSE_RD`` to the host read port registers
      - 
-     - 362.5 ps
+     - 517.3 ps
      - 
-     - 206.2 ps
+     - 127.7 ps
      - 
-     - 384.3 ps
+     - 457.8 ps
      - 
-     - 192.9 ps
+     - 125.0 ps
    * - ``PAUSE_RD`` to the read data
      - 
-     - 302.2 ps
+     - 407.2 ps
      - 
-     - 100.8 ps
+     - 113.0 ps
      - 
-     - 318.7 ps
+     - 263.7 ps
      - 
-     - 101.2 ps
+     - 110.7 ps
    * - Next state of ``rdreq_valid``, ``rdreq_held``, ``fetch_rdreq_ready``
-     - 200.5 ps
-     - 76.5 ps
-     - 50.5 ps
-     - 58.4 ps
-     - 199.2 ps
-     - 76.4 ps
-     - 51.0 ps
-     - 58.9 ps
-   * - Read data bits 0 and 1
-     - 324.1 ps
-     - 268.1 ps
-     - 34.8 ps
-     - 25.7 ps
-     - 324.0 ps
-     - 268.4 ps
+     - 227.8 ps
+     - 44.9 ps
+     - 42.7 ps
      - 34.3 ps
-     - 25.5 ps
+     - 225.0 ps
+     - 59.4 ps
+     - 45.5 ps
+     - 29.0 ps
+   * - Read data bits 0 and 1
+     - 337.1 ps
+     - 329.3 ps
+     - 39.2 ps
+     - 39.0 ps
+     - 337.1 ps
+     - 213.4 ps
+     - 39.2 ps
+     - 38.9 ps
    * - From ``rdreq_ready``
-     - 31.9 ps
-     - 36.8 ps
-     - 87.7 ps
-     - 91.6 ps
-     - 56.4 ps
-     - 57.1 ps
-     - 95.9 ps
-     - 102.2 ps
+     - 29.7 ps
+     - 36.5 ps
+     - 42.7 ps
+     - 82.1 ps
+     - 56.1 ps
+     - 59.4 ps
+     - 60.0 ps
+     - 91.8 ps
 
-The table above is that of run 48's layouts; ``make pause-paths`` has not run on run 51's. Counted from
-the base's reference registers, as the 5 ps bound is judged (``doc/margins.rst``), A1 loses at most 4.4
-ps (scan inputs' setup) on run 51's layouts, and B1 6.1 ps on ``rdreq_ready`` and 5.6 ps on the scan
-inputs, over the bound (``signoff/pending``).
+Counted from the base's reference registers, as the 5 ps bound is judged (``doc/margins.rst``), A1 loses
+at most 1.1 ps (``db_ready``'s setup) and B1 1.2 ps (the host read outputs' setup) on these layouts.
 
 Changes to the bench and model
 ------------------------------

@@ -684,3 +684,41 @@ lock,design,bench,mutants -j 3``, folder ``build/sb/bank_mut``) passes with 27 o
 eac5138 (``signoff run signoff/wqe_fetch.toml --only lock,design,bench,mutants -j 6``, folder
 ``build/sb/fetch_mut_final``) also passes, with 27 of 30 and 18 of 20 as before, in 436 s for the
 mutants.
+
+Set hold of run 52
+------------------
+
+The sign-off runs of run 52 (``runs/20_rare_consumer.rst``) drew their mutants from the RTL of the new
+set hold. The bank caught 27 of 30 and 15 of 20, the fetch partition 26 of 30 and 16 of 20, and revision
+B's top 29 of 30 and 17 of 20, each over its bar. Four survivors lie in the logic that the set hold's
+mend added or changed, and no bench case reaches them yet:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Mutant
+     - What it changes
+     - The case that would catch it
+   * - bank 94 (ctl), ``watch_hit`` stuck at 1
+     - Every request of another queue counts as one of the watched queue, so a hold whose holder no
+       longer requests ends after 64 requests of other queues in all rather than 64 of one.
+     - ``hold_release`` has one other requester, the refetched victim, so both rules end the hold at
+       the same request. A dead hold with two other queues requesting in turn, with a bound between
+       64 and 128 of their requests, would catch it.
+   * - top 101 (ctl), ``other_request`` with ``hold_valid`` inverted in ``u_bank1``
+     - The counts never advance while bank 1 holds a set, so a hold there whose holder was disabled
+       never ends.
+     - ``hold_release`` runs in bank 2 alone. The same case in every bank, as ``set_hold`` runs.
+   * - top 103 (ctl), ``holder_seen`` stuck at 0 in ``u_bank2``
+     - The holder's requests and waiting consumes never restart the counts, so a holder that still
+       waits loses the set after 64 requests of another queue.
+     - Every case grants its holder before that. ``hold_without_victim`` with the reserved read held
+       longer, and a check that the refetched victim is not read before the holder.
+   * - top 98 (ctl), the deny count's saturation at 7 stuck off in ``u_fetch``
+     - The count wraps from 7 to 0, so a consume that comes after the eighth deny marks a request only
+       once the count has come round to 7 again, up to eight denies later.
+     - The cases bound the read, not the deny at which the victim is named. ``rare_consumer`` with a
+       bound on the flush after the ask.
+
+These are listed here and have no test yet.
