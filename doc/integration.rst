@@ -156,7 +156,7 @@ first synchronizer stage within 1 ns of the pin.
 Pins
 ----
 
-Pins of the west and east edges are on M4 and M6, those of the north and south edges on M5. Each group
+Pins of the west and east edges are on M4, those of the north and south edges on M5. Each group
 below is placed in the order given, south to north on the west and east edges and west to east on the
 north and south edges, at a pitch of 0.096 um on its layer. Positions are pin centers in um from the die's
 south-west corner, on the final DEF of revision A. :doc:`pins_rev_a` and :doc:`pins_rev_b` list every
@@ -175,8 +175,8 @@ pin of each revision.
      - M4
      - ``db_pi[0]`` to ``db_pi[15]``, ``db_queue[0]`` to ``db_queue[9]``, ``db_ready``, ``db_valid``
    * - west
-     - 254.736 to 288.656 um
-     - M6
+     - 258.156 to 283.596 um
+     - M4
      - ``cpl_valid``, ``cpl_tag[0]`` to ``cpl_tag[5]``, ``cpl_beat[0]``, ``cpl_beat[1]``, ``cpl_credit``,
        ``cpl_data[256]`` to ``cpl_data[511]``
    * - west
@@ -194,15 +194,15 @@ pin of each revision.
      - ``desc_resp``, ``desc_hit``, ``desc_valid``, ``desc_last``, ``desc_queue[0]`` to
        ``desc_queue[9]``, ``desc_data[256]`` to ``desc_data[511]``
    * - east
-     - 194.704 to 196.112 um
-     - M6
+     - 197.964 to 199.020 um
+     - M4
      - ``cons_queue[0]`` to ``cons_queue[9]``, ``cons_ready``, ``cons_valid``
    * - east
      - 151.980 to 176.460 um
      - M4
      - ``desc_data[0]`` to ``desc_data[255]``
    * - north
-     - 146.988 to 156.396 um
+     - 158.028 to 167.436 um
      - M5
      - ``hclk``, ``hresetn``, then ``ahb_addr``, ``ahb_burst``, ``ahb_prot``, ``ahb_rdata``,
        ``ahb_ready``, ``ahb_readyout``, ``ahb_resp``, ``ahb_sel``, ``ahb_size``, ``ahb_trans``,
@@ -211,7 +211,7 @@ pin of each revision.
      - 95.724 to 205.164 um
      - M5
      - scan pairs 19, 20, 21, 0, 1, 2, 6, 7, 8, 22, 23 below the west bank column; scan pairs 24, 12, 13,
-       14, then ``clk`` (151.500 um), ``rst_n``, ``test_mode``, ``scan_en``, then scan pairs 15, 16, 17,
+       14, then ``clk`` (164.940 um), ``rst_n``, ``test_mode``, ``scan_en``, then scan pairs 15, 16, 17,
        18, 27, 25 below the fetch partition; scan pairs 3, 4, 5, 9, 10, 11, 26 below the east bank column
 
 A scan pair is ``scan_in[b]`` followed by ``scan_out[b]``. The supplies ``VDD`` and ``VSS`` are the
