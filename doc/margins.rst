@@ -253,7 +253,8 @@ register to the moved pin, and the completion inputs' paths are sized. The host 
 of hold at FF in revision B, against 78.0 ps in revision A, since the new chains are faster.
 
 The hand-off Liberty carries no OCV, so a chip top that times revision A on its views reads input setup
-up to 11.6 ps better and output setup up to 5.4 ps worse (23.9 ps on the scan outputs) than these
-figures at SS (``make chip-top-timing``, :doc:`integration`). The chip top should budget against the lower of the two figures.
+up to 12.6 ps better and output setup up to 17.0 ps worse (the consume outputs; the descriptor outputs
+keep 5.2 ps there against 14.5 ps here) than these figures at SS (``make chip-top-timing`` of run 53,
+:doc:`integration`). The chip top should budget against the lower of the two figures.
 
 Scan in shift mode has more than 5 ns on every chain at 100 MHz.
