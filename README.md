@@ -74,8 +74,8 @@ other estimates in each report.
 ## Targets and measured figures
 
 The figures come from run 52 ([runs/20_rare_consumer.rst](runs/20_rare_consumer.rst)): the sign-off run of
-each level, the project's own checks and the bench. The release run 53 ([runs/21_release.rst](runs/21_release.rst))
-rebuilt the same layouts from a clean clone and repeated them.
+each level, the project's own checks and the bench. Run 53 ([runs/21_release_run.rst](runs/21_release_run.rst))
+rebuilt the same layouts from a clean clone and repeated the own checks and the partitions' sign-off.
 
 | Target | Specification | Revision A | Revision B | Revisions A1 / B1 | Source |
 |---|---|---|---| --- |---|
