@@ -172,7 +172,7 @@ top's sign-off failed the slew limit and was stopped before its DRC. Run 34 adds
 stage to that build and signs the top off again, and run 35 is revision B's ECO on it, with its own
 sign-off configuration. Run 36 signs the partitions off again on the same build with the GDS streamed
 without timestamps, and run 37 signs the top and revision B off on those partition runs, both to the
-record. Run 38 is release 1.0, ``make signoff`` on a clean clone of 33efa97, with the release bars. Run 39 repeats it on a clean clone of e01f182, whose later commits change only documents and messages. Runs 40 are the trial ECOs of revisions A1 and B1 on release 1.0's build (figures of the router's extraction at the ECO's last check, run 40g), and run 41 their sign-off with the scripts of that time (``13_pause.rst``). Run 42 is ``make signoff`` on a clean clone of 3ab1263, the state of run 41; runs 43a to 43h are trials on revision B1's misses on its build, of which 43f was kept (figures of the router's extraction at the ECO's last check); run 44 is the first release run of release 1.1, ``make signoff`` on a clean clone of a915e59; runs 45a to 45h are trials on its build, of which 45a and 45e were kept (figures of the router's extraction at the ECO's last check, 45e); run 45 is the second release run of release 1.1, ``make signoff`` on a clean clone of 6f34596; runs 46a to 46i are trials on its build, of which 46i was kept (figures of the router's extraction at the ECO's last check); run 46 is release 1.1, ``make signoff`` on a clean clone of 350671f (``14_release.rst``). Run 47a is the first sign-off of the bank on the RTL of the victim rule, which failed the slew limit, DRC and mutants, and run 47 the sign-off with ``--record`` of each level on the work build of 70a2909, after the trials of ``15_victims.rst``; no clean clone has run ``make signoff`` on it. Run 48a is the slack and electrical sign-off of the top on the bank of 676 rows (trial 48a of ``16_stale_hold.rst``; its hold failed by 0.015 ps), and run 48 the sign-off with ``--record`` of each level on the work build of e8e1996, after the trials of ``16_stale_hold.rst`` (the fetch's layout is run 47's); no clean clone has run ``make signoff`` on it. Run 49b is trial 49b of ``17_setup_floor.rst`` on revision B1 (flat timing, the project's own check), and run 49 the sign-off with ``--record`` of revisions A1 and B1 with the floor stage, on the work build of 5ad5771, whose other levels are run 48's layouts. Run 50 is release 1.2, ``make signoff`` on a clean clone of 1b92c3d with the release bars (``18_release.rst``). Run 51a is the fetch partition of the set hold's new RTL on release 1.2's flow (the flow's own extraction at its final stage), run 51c the top on the fetch of trial 51b, stopped by one router marker, and run 51 the sign-off with ``--record`` of each level on the work build of the following commits (``19_slow_holder.rst``; the cells of run 51 are the flow's final count, fill left out); no clean clone has run ``make signoff`` on it. Their cells count the top's own instances, taps included and fill left out. Run 52a is revision B's ECO of run 51 on the new revision A, which failed its clock arrival check by 1.2 ps, run 52d revision A1's route stage before the faster-flavor steps on new paths, and run 52f A1's first floor round before the detour rule (figures of the router's extraction at the stage's check); run 52 is the sign-off with ``--record`` of each level on the work build of the commits shown (``20_rare_consumer.rst``, cells as in run 51).
+record. Run 38 is release 1.0, ``make signoff`` on a clean clone of 33efa97, with the release bars. Run 39 repeats it on a clean clone of e01f182, whose later commits change only documents and messages. Runs 40 are the trial ECOs of revisions A1 and B1 on release 1.0's build (figures of the router's extraction at the ECO's last check, run 40g), and run 41 their sign-off with the scripts of that time (``13_pause.rst``). Run 42 is ``make signoff`` on a clean clone of 3ab1263, the state of run 41; runs 43a to 43h are trials on revision B1's misses on its build, of which 43f was kept (figures of the router's extraction at the ECO's last check); run 44 is the first release run of release 1.1, ``make signoff`` on a clean clone of a915e59; runs 45a to 45h are trials on its build, of which 45a and 45e were kept (figures of the router's extraction at the ECO's last check, 45e); run 45 is the second release run of release 1.1, ``make signoff`` on a clean clone of 6f34596; runs 46a to 46i are trials on its build, of which 46i was kept (figures of the router's extraction at the ECO's last check); run 46 is release 1.1, ``make signoff`` on a clean clone of 350671f (``14_release.rst``). Run 47a is the first sign-off of the bank on the RTL of the victim rule, which failed the slew limit, DRC and mutants, and run 47 the sign-off with ``--record`` of each level on the work build of 70a2909, after the trials of ``15_victims.rst``; no clean clone has run ``make signoff`` on it. Run 48a is the slack and electrical sign-off of the top on the bank of 676 rows (trial 48a of ``16_stale_hold.rst``; its hold failed by 0.015 ps), and run 48 the sign-off with ``--record`` of each level on the work build of e8e1996, after the trials of ``16_stale_hold.rst`` (the fetch's layout is run 47's); no clean clone has run ``make signoff`` on it. Run 49b is trial 49b of ``17_setup_floor.rst`` on revision B1 (flat timing, the project's own check), and run 49 the sign-off with ``--record`` of revisions A1 and B1 with the floor stage, on the work build of 5ad5771, whose other levels are run 48's layouts. Run 50 is release 1.2, ``make signoff`` on a clean clone of 1b92c3d with the release bars (``18_release.rst``). Run 51a is the fetch partition of the set hold's new RTL on release 1.2's flow (the flow's own extraction at its final stage), run 51c the top on the fetch of trial 51b, stopped by one router marker, and run 51 the sign-off with ``--record`` of each level on the work build of the following commits (``19_slow_holder.rst``; the cells of run 51 are the flow's final count, fill left out); no clean clone has run ``make signoff`` on it. Their cells count the top's own instances, taps included and fill left out. Run 52a is revision B's ECO of run 51 on the new revision A, which failed its clock arrival check by 1.2 ps, run 52d revision A1's route stage before the faster-flavor steps on new paths, and run 52f A1's first floor round before the detour rule (figures of the router's extraction at the stage's check); run 52 is the sign-off with ``--record`` of each level on the work build of the commits shown (``20_rare_consumer.rst``, cells as in run 51). Run 53 is ``make signoff`` on a clean clone of 9eed564 with the release bars (``21_release_run.rst``); its partitions passed with run 52's figures, and it had not ended when recorded.
 DRC is the router's marker count, and sign-off's deck passed every run from 22 on.
 
 Run 8 stopped at the floorplan on the reset synchronizers' first stages, which the timer lists as
